@@ -1,0 +1,70 @@
+=======================================
+Avesta-VTSEL Design Review
+=======================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each finding was shown with a failing
+case. A second reading of the plan found five further cases (S1 to S5). The
+specification carries every fix. No requirement was eased.
+
+2 Findings
+==========
+
+The table lists each finding with its severity, its fix and the test or run
+that covers it. Test names are the testbench runs (+test=NAME), the project's
+own test targets (make NAME) and sign-off checks.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Failing case                                 Severity  Fix                                              Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+R1     A VT turns AIS-V and its first read is       serious   Each visit reads the entry twice on consecutive  line-clock-test (latency
+       ignored, so the pins change 678 cycles                 cycles and uses it when both reads agree and     assertion), +test=review
+       later against a limit of 7                             parity holds; latency 6 cycles from the first
+                                                              read
+R2     Acquisition needs 116,640 cycles, so a       serious   The test starts from the acquired state written  line-clock-test, +test=workload
+       test under 50,000 cycles sees every VT                 into the SRAM models; a line-lost bit shows the  (acquisition)
+       LOP-V and measures no loss                             declaration where both members are failed
+R3     After an odd number of loads a stop resets   serious   init done is a level cleared by the rx reset;    +test=review
+       only the rx toggle, so the restart load is             sys ends of both toggles held at 0 while lost;
+       lost and the port runs on defaults                     the restart load is sent after init done
+R4     Top SRAMs and status entries are read        serious   Initialization sweep of the six top SRAMs with   reset-x-test, +test=reset_traffic
+       before anything wrote them, so xc outputs              xc_valid and cfg_in_ready at 0; a chip reset
+       go X                                                   counts as a loss until init done
+R5     A stop under the 32-cycle timeout is never   serious   Toggle every 2 rx_clk cycles, timeout 8 sys_clk  +test=line_restart
+       reset, and a status word from a runt pulse             cycles; every status word rewritten at every
+       is kept                                                VT byte
+R6     A reset in the cycle after a switch clears   serious   The first full sweep after the initialization    +test=reset_cross
+       the post, so the cross-connect disagrees               sweep posts every pair
+       with the pair state
+R7     The die arithmetic left 45 um unassigned     minor     Channels and strip add up to the die             make floorplan-check
+R8     The SRAM Liberty exists at m55C, not m40C    minor     The fast corner pairs the SRAM m55C view with    sign-off timing (corners)
+                                                              the cells' m40C view
+R9     Port budgets ignore the 5% derate on the     minor     Stated in the budgets                            sign-off timing (ports)
+       port registers' clock insertion
+R10    Leaving shift lets a functional edge write   minor     MEN gated by shift and by the released reset;    +test=reset_cross
+       scan-loaded data into an SRAM                          a chip reset is required after shift
+R11    A packet sized by its opcode alone can       minor     Header carries the word count; unknown opcodes   +test=config
+       desynchronize the parser; pair 672 holds               and out-of-range values discarded with an error
+       cfg_in_ready low for good
+R12    A raw status or state read returns a         minor     Both are served at the pair's accepted visit     +test=review, +test=config
+       collision mixture or a state before an
+       update in flight
+S1     An exchange of roles moves the selected      serious   xc_select is the physical port; the pair state   +test=sncp
+       line without a post, so a later post                   keeps the last posted port and a visit posts
+       moves traffic to the failed port                       whenever the selected port differs
+S2     A visit rejected for disagreeing reads       serious   A request stays pending until an accepted        +test=review
+       loses a pending command and the post-all               visit; a rejected visit still posts in the
+       post                                                   post-all sweep and counts its timer tick
+S3     One expected label per port gives false      serious   Each pair's provisioning holds its own expected  +test=sncp
+       PLM-V on ports with mixed VT mappings                  label, and the selector declares PLM from the
+                                                              reported label; 000 falls back to the port's
+S4     The line-clock test cannot see stale status  minor     After each restart check the test reloads the    line-clock-test
+       on a second restart, because the first                 port's acquired contexts and clear status words
+       fill left LOP-V everywhere                             before the next stop
+S5     A pcfg load and the init-done load meet      serious   One outstanding load of any kind; a load         +test=review
+       within one sys_clk cycle, the toggle pulse             requested at init done while one is outstanding
+       is missed and writes stall                             is sent after the acknowledge
+=====  ===========================================  ========  ===============================================  ==============================

@@ -1,0 +1,302 @@
+=======================================
+Avesta-VTSEL Interface
+=======================================
+
+1 Top Ports
+===========
+
+The ports of vtsel_top are listed in the table below. N is 0 to 3. Every
+output is driven by a register, and every input is registered before use,
+except the clocks, rst_n and scan_mode.
+
+=================  ====  =====  ==========  ==========================================================
+Port               Dir   Bits   Clock       Function
+=================  ====  =====  ==========  ==========================================================
+lineN_data         in    8      rx_clkN     STS-12 byte
+lineN_frame        in    1      rx_clkN     first byte of the frame
+lineN_spe          in    1      rx_clkN     SPE byte
+lineN_v1           in    1      rx_clkN     with lineN_frame: this frame carries V1
+rx_clkN            in    1                  recovered line clock, 77.76 MHz, may stop
+cfg_in_data        in    16     sys_clk     request word
+cfg_in_valid       in    1      sys_clk     request word valid
+cfg_in_ready       out   1      sys_clk     request word accepted when valid and ready
+cfg_out_data       out   16     sys_clk     response word
+cfg_out_valid      out   1      sys_clk     response word valid
+cfg_out_ready      in    1      sys_clk     response word taken when valid and ready
+xc_pair            out   10     sys_clk     pair index of the post
+xc_select          out   1      sys_clk     selected port: 0 for port 2r, 1 for port 2r+1
+xc_valid           out   1      sys_clk     one cycle a post
+xc_frame           in    1      sys_clk     cross-connect 8 kHz frame strobe, one cycle wide
+sys_clk            in    1                  system clock, 116.64 MHz
+rst_n              in    1      async       chip reset, active low
+scan_clk           in    1                  shift clock, 50 MHz
+scan_mode          in    1      static      1 in shift mode
+scan_en            in    1      scan_clk    shift enable
+scan_in            in    40     scan_clk    chain inputs: [8N+7:8N] partition N, [39:32] top
+scan_out           out   40     scan_clk    chain outputs, same order
+=================  ====  =====  ==========  ==========================================================
+
+A request word is taken in the cycle in which cfg_in_valid and cfg_in_ready
+are both 1. cfg_out_data and cfg_out_valid hold until cfg_out_ready is 1.
+
+2 Partition Ports
+=================
+
+The ports of vtsel_line are listed below. The top connects partition N's line
+ports to the lineN ports, its scan ports to scan_in[8N+7:8N] and
+scan_out[8N+7:8N], and its status and pcfg ports to the selector.
+
+=================  ====  =====  ==========  ==========================================================
+Port               Dir   Bits   Clock       Function
+=================  ====  =====  ==========  ==========================================================
+line_data          in    8      rx_clk      STS-12 byte
+line_frame         in    1      rx_clk      first byte of the frame
+line_spe           in    1      rx_clk      SPE byte
+line_v1            in    1      rx_clk      with line_frame: this frame carries V1
+rx_clk             in    1                  line clock
+status_addr        in    9      sys_clk     VT index to read (0 to 335)
+status_rd          in    1      sys_clk     read enable
+status_data        out   16     sys_clk     status word, two cycles after its address is registered
+port_override      out   1      sys_clk     status_data is to be replaced by the failed word
+port_lost          out   1      sys_clk     line clock lost
+pcfg_write         in    1      sys_clk     load pcfg_data into the port configuration
+pcfg_data          in    16     sys_clk     port configuration word
+pcfg_busy          out   1      sys_clk     a load is outstanding, a write must wait
+sys_clk            in    1                  system clock
+rst_n              in    1      async       chip reset, active low
+scan_mode          in    1      static      1 in shift mode
+scan_en            in    1      scan_clk    shift enable
+scan_in            in    8      scan_clk    chain inputs
+scan_out           out   8      scan_clk    chain outputs
+=================  ====  =====  ==========  ==========================================================
+
+status_addr and status_rd are registered at the partition's east edge in the
+cycle after the top drives them (R-1). The SRAM samples them at R, the word is
+registered beside the SRAM at R+1 and is on status_data from then until the
+next edge. port_override is registered alongside it and is 1 when the port
+was lost or not yet initialized at the read (R). With status_rd at 0 the
+status SRAM is not enabled and status_data holds its last value.
+
+A pcfg write is taken in a cycle with pcfg_write at 1 and pcfg_busy at 0. A
+write in a cycle with pcfg_busy at 1 is ignored, so the top must not issue
+one.
+
+3 Status Word
+=============
+
+The partition writes one status word per VT. The fields are listed below.
+
+========  ==========  ===================================================================
+Bits      Field       Meaning
+========  ==========  ===================================================================
+0         AIS-V       pointer interpreter in AIS
+1         LOP-V       pointer interpreter in LOP, or the failed word
+2         UNEQ-V      accepted label 000
+3         PLM-V       accepted label mismatches the port's expected label
+4         SD-V        BIP-2 errors in the last window at or above the SD threshold
+5         SF-V        BIP-2 errors in the last window at or above the SF threshold, or the
+                      failed word
+8:6       label       accepted signal label
+9         RDI-V       V5 bit 8 of the last V5
+10        lost        line lost, only in the failed word
+14:11     reserved    0
+15        parity      the word holds an odd number of ones
+========  ==========  ===================================================================
+
+The LOP-V fill word is 16'h0002 (LOP-V set, parity 0). The failed word is
+16'h0422 (LOP-V, SF-V and lost, parity 0). Bits 2 to 5 and 9 are 0 whenever
+bit 0 or bit 1 is 1.
+
+4 Selector Words
+================
+
+4.1 Pair State
+--------------
+
+The pair state is one 32-bit word per pair, in bank p mod 4 at address p div 4.
+Its default, written by the initialization sweep, is 0.
+
+========  ==========  ===================================================================
+Bits      Field       Meaning
+========  ==========  ===================================================================
+0         active      active role: 0 working, 1 protection
+1         posted      last posted port: 0 port 2r, 1 port 2r+1
+4:2       request     LO 6, FS 5, SF 4, SD 3, MS 2, WTR 1, NR 0
+7:5       command     stored command: none 0, LO 1, FS-P 2, FS-W 3, MS-P 4, MS-W 5
+8         holdoff     hold-off running
+15:9      hcount      hold-off ticks left
+29:16     wcount      WTR ticks left
+31:30     reserved    0
+========  ==========  ===================================================================
+
+4.2 Provisioning
+----------------
+
+The provisioning is one 16-bit word per pair, in bank p mod 2 at address p div
+2. Its default is 16'h0001.
+
+========  ==========  ===================================================================
+Bits      Field       Meaning
+========  ==========  ===================================================================
+0         revertive   1: return to working after WTR
+1         exchange    1: working is port 2r+1, protection port 2r
+4:2       label       expected label, 000: use the partitions' PLM-V
+11:5      holdoff     hold-off time in timer ticks (0 to 127)
+15:12     reserved    0
+========  ==========  ===================================================================
+
+4.3 Global Registers
+--------------------
+
+The global registers are written and read by packets.
+
+=====  ===============  ====  =========  =====================================================
+Index  Register         Bits  Default    Meaning
+=====  ===============  ====  =========  =====================================================
+0      TICK_FRAMES      16    800        xc_frame pulses per timer tick; 0 is read as 1
+1      WTR_TICKS        14    3000       WTR time in timer ticks
+2      REJECT_COUNT     16    0          rejected visits, saturating, read only
+3      DROP_COUNT       16    0          events dropped on a full log, saturating, read only
+4      PORT_STATE       8     0xff       [3:0] port_lost, [7:4] override, read only
+5      LOG_LEVEL        7     0          entries in the event log, read only
+=====  ===============  ====  =========  =====================================================
+
+Writing a read-only or unknown index is an error.
+
+4.4 Event Log Entry
+-------------------
+
+An entry is two words, returned by DRAIN_LOG.
+
+=======  ========  ===================================================================
+Word     Bits      Meaning
+=======  ========  ===================================================================
+1        15        1: an entry follows, 0: the log was empty (rest 0)
+1        14:12     cause: the request after the visit
+1        11        new selected port
+1        10        0
+1        9:0       pair
+2        15:0      frame count at the visit
+=======  ========  ===================================================================
+
+5 Partition Context Words
+=========================
+
+The pointer and overhead contexts are internal, but a test that starts from
+an acquired state writes them, so their layout is fixed here. A cleared word
+(0) is the state after the fill: LOP, no label, no counts.
+
+The pointer context word is listed below.
+
+========  ==========  ===================================================================
+Bits      Field       Meaning
+========  ==========  ===================================================================
+1:0       state       LOP 00, NORM 01, AIS 10 (11 is read as LOP)
+8:2       active      active pointer
+15:9      candidate   candidate pointer
+17:16     ccount      consecutive equal candidates or valid pointers seen
+20:18     icount      consecutive invalid pointers
+22:21     acount      consecutive AIS words
+30:23     v1          saved V1 byte
+31        v1seen      V1 saved and V2 not yet seen
+========  ==========  ===================================================================
+
+The overhead context word is listed below.
+
+========  ==========  ===================================================================
+Bits      Field       Meaning
+========  ==========  ===================================================================
+1:0       bip         BIP-2 accumulator, bit 1 odd bits, bit 0 even bits
+2         started     a V5 seen since the last pointer change
+5:3       label       accepted label
+8:6       clabel      candidate label
+11:9      lcount      consecutive V5s with the candidate label
+17:12     errors      BIP-2 errors in this window, saturating at 63
+21:18     window      V5s seen in this window
+22        sd          SD-V
+23        sf          SF-V
+24        rdi         RDI-V
+31:25     reserved    0
+========  ==========  ===================================================================
+
+The port configuration word (pcfg_data) is listed below. Its reset value is 0
+(no PLM check, SD and SF disabled).
+
+========  ==========  ===================================================================
+Bits      Field       Meaning
+========  ==========  ===================================================================
+2:0       label       expected label
+8:3       sd          SD threshold in errors per window, 0 disables
+14:9      sf          SF threshold in errors per window, 0 disables
+15        reserved    0
+========  ==========  ===================================================================
+
+6 Configuration Packets
+=======================
+
+6.1 Format
+----------
+
+Every packet, request or response, starts with a header word: opcode in
+[15:12], the number of words that follow in [11:8] and a tag in [7:0], which
+the response repeats. The requests are listed below. Pair words carry the pair
+in [9:0] and must be below 672. A port word carries the port in [1:0].
+
+======  ==============  ======  ==========================  ======================================
+Code    Request         Words   Words after the header      Response words after the header
+======  ==============  ======  ==========================  ======================================
+1       WRITE_PROV      2       pair, provisioning          none
+2       READ_PROV       1       pair                        provisioning
+3       WRITE_PORT      2       port, configuration         none
+4       COMMAND         2       pair, command [2:0]         result, state [15:0], state [31:16]
+5       READ_STATE      1       pair                        state [15:0], state [31:16]
+6       READ_STATUS     1       port [10:9], VT [8:0]       status word
+7       DRAIN_LOG       0                                   entry word 1, entry word 2
+8       WRITE_REG       2       index, value                none
+9       READ_REG        1       index                       value
+======  ==============  ======  ==========================  ======================================
+
+Commands are 1 LO, 2 FS-P, 3 FS-W, 4 MS-P, 5 MS-W and 6 clear. The COMMAND
+result word is 1 when the command was accepted and 0 when it was refused.
+READ_STATUS returns the word of VT v of the port as the selector used it at
+the accepted visit of pair 2v + port div 2, after the override.
+
+6.2 Errors
+----------
+
+An error response is a header with opcode 15 and one word: 1 for an unknown
+opcode (0, 10 to 15), 2 for a word count that does not match the opcode, and 3
+for a pair of 672 or more, a VT of 336 or more, a command of 0 or 7, or a
+register index that the request cannot use. The request's words are read up to
+its word count before the error response is sent, and the request has no
+effect.
+
+7 Outcomes Where Requests Meet
+==============================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+==========================================  ================================================================
+Case                                        Outcome
+==========================================  ================================================================
+WRITE_PROV to a pair in the cycle its       The visit uses the old or the new word, never a mixture, and the
+visit reads its provisioning                next visit uses the new word. The order is free.
+COMMAND to a pair whose visit is in         The command waits in the pending register and is applied at the
+flight                                      next accepted visit whose evaluation starts after it was taken.
+COMMAND or READ_STATE at a rejected visit   It stays pending until an accepted visit.
+READ_STATE while the pair switches          The state after the accepted visit that serves the request.
+DRAIN_LOG on a full log while an event is   Both take effect: the oldest entry is returned and the new event
+posted                                      is kept. DROP_COUNT does not count.
+Event posted on a full log, no drain        The event is dropped and DROP_COUNT increments.
+Status read while the rx side writes the    The reads may return a mixture. The visit is rejected unless
+same entry                                  both reads agree with odd parity.
+Top reset in any cycle of a switch          Pair state and provisioning return to default, and the post-all
+                                            sweep posts every pair from that state.
+WRITE_PORT during a line restart            The load waits until the outstanding load is acknowledged, or
+                                            is dropped with the load if the port is lost again. The value
+                                            written is kept on the sys side and loaded after init done.
+WRITE_PORT while the port is lost           Taken. The shadow is updated and loaded after init done.
+Line loss during a status read              Reads from the cycle after the loss is declared are overridden.
+Two requests in one packet stream           Handled one at a time, in order.
+==========================================  ================================================================

@@ -1,0 +1,500 @@
+=======================================
+Avesta-VTSEL VT1.5 Path Selector
+=======================================
+
+1 Design
+========
+
+Avesta-VTSEL is the VT1.5 path-protection (UPSR/SNCP) selector of a quad OC-12
+two-ring add-drop multiplexer in IHP SG13G2. Each of the four line ports
+carries 12 STS-1s of 28 VT1.5s, which gives 336 VTs a port and 1,344 in all.
+The VTs form 672 fixed working/protection pairs. Pair p (0 to 671) belongs to
+ring r = p mod 2 and VT index v = p div 2. Its working member is VT v of port
+2r and its protection member is VT v of port 2r+1, unless the pair's exchange
+bit swaps the two roles.
+
+Four identical line partitions (vtsel_line) monitor the VTs of one port each
+and keep a 16-bit status word for every VT. The top level (vtsel_top) sweeps
+the pairs at one pair per sys_clk cycle, applies SNCP request priority to both
+status words, the pair's state and its provisioning, and posts every change of
+selected line to the cross-connect port. Configuration packets provision
+pairs, carry operator commands and drain a switch event log. The ports,
+registers and packets are given in the interface document.
+
+Timing is signed off at slow_1p08V_125C with 5% OCV, and hold also at
+fast_1p32V_m40C. The SRAM views exist at fast_1p32V_m55C, so the fast corner
+pairs that view with the cells' m40C view.
+
+2 Levels and Memories
+=====================
+
+The design is hardened in two levels, listed in the table below. The
+partition is laid out once and placed four times.
+
+============  ============  ===========  ==============================================
+Level         Instances     Est. cells   SRAMs
+============  ============  ===========  ==============================================
+vtsel_line    u_line0..3    13,000       2 x 2P 512x32 (pointer and overhead context),
+                                         1 x 2P 512x16 (status)
+vtsel_top     1             14,000       4 x 1P 256x32 (pair state),
+                                         2 x 1P 512x16 (provisioning)
+============  ============  ===========  ==============================================
+
+The SRAMs are the kit's RM_IHPSG13_2P_512x32_c2_bm_bist,
+RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist and
+RM_IHPSG13_1P_512x16_c2_bm_bist. Each sits behind a wrapper that ties A_DLY
+and B_DLY to 1, holds the BIST inputs inactive, writes all bits (mask all
+ones) and gates MEN off in shift mode and while the domain's released reset is
+asserted. Read data leaves the macro after the clock edge at which the address
+was sampled, and it is captured by a register beside the macro's output pins
+with no logic in between, because the slow-corner clock-to-output times below
+leave little of the period.
+
+The table gives the Liberty clock-to-output figures at the slow corner.
+
+=================  ==========
+SRAM               t(CQ) ns
+=================  ==========
+2P 512x32          6.62
+2P 512x16          6.42
+1P 256x32          5.19
+1P 512x16          6.31
+=================  ==========
+
+The event log depth, parameter EVENT_LOG_DEPTH of vtsel_top (16 to 64), is the
+sizing parameter of the top. Its value is set from the first synthesis count
+and is recorded in the run records.
+
+3 Clocks, Resets and Modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed in the table below. These names are used in every SDC
+and in the sign-off limits.
+
+===========  ============  ====================================  =====================================
+Clock        Period ns     Source                                Reaches
+===========  ============  ====================================  =====================================
+sys_clk      8.573         top pin sys_clk, one scan mux         top logic and SRAMs, each partition's
+                                                                 sys_clk pin
+rx_clk0..3   12.859        top pins rx_clk0..3, one scan mux     pin rx_clk of partition 0..3
+                           each in the west channel
+scan_clk     20.0          top pin scan_clk                      every register through the scan
+                                                                 muxes, shift mode only
+===========  ============  ====================================  =====================================
+
+sys_clk is 116.64 MHz (six times the 19.44 MHz SONET reference). The line
+clocks are 77.76 MHz plus 20 ppm, asynchronous to sys_clk and to each other,
+and each stops without warning on loss of signal. Setup uncertainty is 3% of
+the period (0.258 ns, 0.386 ns and 0.6 ns) and hold uncertainty is 0.05 ns.
+
+3.2 Modes
+---------
+
+In func, scan_mode and scan_en are 0. In shift, both are 1 and scan_clk drives
+every register, including both ports of every SRAM. A partition's SDC for
+shift defines scan_clk on its rx_clk and sys_clk pins. Scan chains hold at
+most 400 flip-flops, never cross from one clock tree to another and never end
+on the first stage of a synchronizer. A partition has 8 chains and the top 8
+of its own, so the top has 40 scan inputs and 40 scan outputs.
+
+3.3 Resets
+----------
+
+The chip reset rst_n is asynchronous and active low. Every domain has its own
+reset synchronizer that asserts asynchronously and releases after two edges
+of its own clock. The domains and their resets are listed below.
+
+==================  ========================  ==============================================
+Domain              Reset source              Effect of a reset of this domain alone
+==================  ========================  ==============================================
+top sys             rst_n                     pipelines, pending request, event log and
+                                              configuration cleared; initialization sweep
+                                              of the six top SRAMs, then a post-all sweep
+partition sys       rst_n                     loss flag set (port lost), toggles held at 0,
+                                              configuration shadow to its default
+partition rx        rst_n or line loss        pipeline and handshake ends cleared, line
+                                              input ignored, then the LOP-V fill
+partition rx        rst_n only                activity toggle and its divider
+(activity)
+==================  ========================  ==============================================
+
+rst_n must be held low for at least 8 sys_clk cycles (68.6 ns), which covers
+five rx_clk periods and the two-stage synchronizers of every domain. In shift
+mode scan_mode holds every released reset inactive, and a chip reset is
+required after leaving shift. No port accepts a transfer while the logic
+behind it is in reset: cfg_in_ready and xc_valid are 0, and a partition
+ignores its line input while its rx domain is in reset.
+
+A reset of a partition's rx domain alone happens only through line loss
+(section 5.2). The top's sys domain and the partitions' sys domains share
+rst_n, so they are always reset together.
+
+4 Ports and Budgets
+===================
+
+The ports are grouped by interface in the table below. I/O delays are
+referenced to the mean clock arrival at the port registers.
+
+=========  ====================  ===========  ========  ================  =====================
+Level      Interface             Clock        Edge      External budget   Internal budget
+=========  ====================  ===========  ========  ================  =====================
+top        line N                rx_clkN      west      input 45%         6.69 ns
+top        configuration         sys_clk      north     50% each way      4.03 ns
+top        cross-connect         sys_clk      east      65% each way      2.74 ns
+top        clock and reset                    east
+top        test                  scan_clk     south     50% (project)
+partition  line                  rx_clk       west      45% at the top    6.69 ns less channel
+partition  status, port, pcfg    sys_clk      east      see section 6.3
+=========  ====================  ===========  ========  ================  =====================
+
+The internal budget is the period times one minus the external share, less
+the setup uncertainty. For the cross-connect it is 8.573 x 0.35 - 0.258 =
+2.74 ns, so the xc output registers are placed on the east edge and drive the
+pins directly. Each budget shrinks further by the 5% derate on the port
+registers' clock insertion, about 0.2 ns.
+
+5 Operation
+===========
+
+5.1 Line Format
+---------------
+
+The framer presents the STS-12 byte stream on rx_clk, one byte a cycle, with
+every STS-1 SPE aligned to the transport frame (its J1 in the first SPE column
+of row 0). line_frame is 1 on the first byte of the frame (row 0, column 0).
+line_spe is 1 on SPE bytes. line_v1 is 1 together with line_frame on the frame
+whose VT bytes are V1, which the framer derives from H4.
+
+The byte locator counts rows (0 to 8) and columns c (0 to 1079) from
+line_frame, and the multiframe phase f (0 to 3) from line_v1. Column c belongs
+to STS-1 n = c mod 12 at STS column s = c div 12. Columns s = 0 to 2 are
+transport overhead, s = 3 is the path overhead, and s = 32 and s = 61 are fixed
+stuff. The 84 remaining columns, numbered k = 0 to 83 in order, carry the VTs:
+column k belongs to VT (n x 28 + k mod 28) and is column k div 28 of that VT.
+A VT byte is processed only where line_spe is 1. Its byte number in the frame
+is b = 3 x row + k div 28, and b = 0 is the VT's V byte (V1, V2, V3 and V4 in
+phases 0 to 3). Payload positions q count the other 104 bytes of the
+multiframe from the byte after V2: q = 26 x ((f + 3) mod 4) + b - 1.
+
+5.2 VT Pointer Interpreter
+--------------------------
+
+The interpreter keeps one pointer context word per VT (interface document,
+section 5). At V1 it saves the byte and sets the V1 flag. At V2 it forms the
+pointer word w = {V1, V2} and clears the flag. A V2 without a saved V1 counts
+as an invalid pointer. The fields of w are NDF = w[15:12], SS = w[11:10] and
+the pointer value w[9:0], whose odd bits (w[9], w[7], ..) are the I bits and
+even bits the D bits. The word is classified as follows.
+
+==================  ================================================================
+Class               Condition
+==================  ================================================================
+AIS                 w = 16'hFFFF
+NDF                 NDF within one bit of 1001, SS = 11, value 0 to 103
+normal              NDF within one bit of 0110, SS = 11, value 0 to 103
+increment           normal NDF, SS = 11, three or more I bits and at most two D bits
+                    inverted against the active pointer, state NORM
+decrement           as increment with D and I exchanged
+invalid             every other word
+==================  ================================================================
+
+Increment and decrement are tested before the value check, since their value
+is not a pointer. The states are LOP (code 00, the cleared context), NORM (01)
+and AIS (10). Code 11 is read as LOP. Counters count consecutive pointers and
+clear on any other class.
+
+==========  =========================================  ==========================
+State       Event                                      Next
+==========  =========================================  ==========================
+NORM        normal, value = active                     NORM
+NORM        increment or decrement                     NORM, active +1 or -1
+                                                       (modulo 104)
+NORM        NDF                                        NORM, active = value
+NORM        normal, value = candidate, third in a row  NORM, active = value
+NORM        AIS, third in a row                        AIS
+any         invalid, eighth in a row                   LOP
+AIS         NDF                                        NORM, active = value
+AIS, LOP    normal, same value third in a row          NORM, active = value
+LOP         AIS, third in a row                        AIS
+==========  =========================================  ==========================
+
+Any change of the active pointer, and every entry to or exit from NORM, clears
+the V5 monitor's start flag, so that the first BIP-2 after it is not judged.
+
+5.3 V5 Monitor
+--------------
+
+In NORM the byte at payload position q = active pointer is V5. From that V5
+to the byte before the next, every payload byte adds its bit parities to the
+BIP-2 accumulator (bit 1, the MSB, over the odd bits 1, 3, 5, 7, and bit 2 over
+the even bits). At each V5 the accumulator is compared with V5 bits 1 and 2
+when the start flag is set, and the mismatched bits (0 to 2) are added to the
+window's error count. The accumulator then restarts with V5's own parity and
+the start flag is set. V5 bits 5 to 7 are the signal label and bit 8 is RDI-V.
+A label is accepted after five consecutive equal V5 labels.
+
+SD and SF use windows of 16 V5 bytes (8 ms). At the end of a window, SD-V is
+set when the error count reached the port's SD threshold and cleared
+otherwise, and SF-V likewise. A threshold of 0 disables that defect. The
+count then clears. An error count saturates at 63.
+
+5.4 Defect Integrator and Status Writer
+---------------------------------------
+
+The status word is computed from both context words and the port's
+configuration, and written at every processed VT byte, so every entry is
+rewritten within one row and an entry damaged by a stopping clock is repaired
+at the VT's next byte. The fields are listed in the interface document. AIS-V
+and LOP-V follow the pointer state. UNEQ-V is an accepted label of 000, and
+PLM-V an accepted label that is neither 000, 001 nor the expected label, with
+an expected label of 000 or 001 disabling it. UNEQ-V, PLM-V, SD-V, SF-V and
+RDI-V are 0 while AIS-V or LOP-V is 1. Bit 15 makes the word's parity odd.
+
+5.5 Line Loss and Restart
+-------------------------
+
+A toggle register in the rx domain flips every 2 rx_clk cycles. It and its
+divider are reset only by the chip reset, never by line loss, so that a
+stopped port can be seen to restart. The partition's sys logic synchronizes
+the toggle, which changes every 3 sys_clk cycles, and declares the line lost
+after 8 sys_clk cycles without a change. From the next status read the
+partition flags its words as failed (port_override), and the loss asserts the
+rx domain's reset asynchronously. Any stop longer than about 5 rx_clk periods
+is therefore declared. The worst case for the 1,500-cycle bound is derived in
+the table.
+
+=======================================================  ==========================
+Step                                                     sys_clk cycles after the
+                                                         last rx_clk edge
+=======================================================  ==========================
+loss declared (toggle every 3, synchronizer 2, timeout   16
+8, flag 1, margin 2)
+every pair of the port read with the failed word         16 + 672 + 4 = 692
+last resulting post at the cross-connect pins            692 + 6 = 698
+required                                                 1,500
+=======================================================  ==========================
+
+When four changes of the toggle are seen in a row, each within the timeout,
+the loss flag clears and the rx reset releases on rx_clk. The rx domain then
+writes the LOP-V word into all 512 status entries and clears both contexts
+(512 rx_clk cycles), and raises init done, a level that the rx reset clears.
+The sys side synchronizes it, and the override is (line lost or not init
+done). A chip reset sets the loss flag, so the override holds from reset until
+each port's first init done. Every VT of the port reads LOP-V from the loss
+until its pointer interpreter reaches NORM again, and never a word from before
+the stop.
+
+5.6 Port Configuration Shadow
+-----------------------------
+
+The port's configuration (expected label, SD and SF thresholds) is held on the
+partition's sys side. The rx side copies it when its synchronized load toggle
+changes and answers with an acknowledge toggle. Exactly one load may be
+outstanding. A load is sent after every pcfg write and once after each rise of
+the synchronized init done. While a load is outstanding, pcfg_busy is 1 and a
+further write is refused by the top (it waits). If init done rises while a load
+is outstanding, the new load is remembered and sent when the acknowledge
+returns. While the port is lost the sys ends of both toggles are held at 0, as
+the rx ends are by the rx reset, so both ends restart equal, the outstanding
+load is dropped and pcfg_busy is 0.
+
+5.7 Status Read Port
+--------------------
+
+The partition's status SRAM is written on port A by rx_clk and read on port B
+by sys_clk. The 2P SRAM has no collision handling, so a read of an entry while
+it is written can return a mixture of the old and new word. Each visit
+therefore reads the entry twice on consecutive cycles. A write of a VT's entry
+occurs at most once every 300 rx_clk cycles, so one write can disturb only one
+of the two reads. The selector uses the word only when both reads agree and
+parity holds.
+
+5.8 Selector Sweep
+------------------
+
+The top pipeline is timed from R, the sys_clk edge at which the status SRAMs
+sample the address of pair p. Each stage is a register, placed as listed.
+
+=======  ==============================================================  ===============
+Edge     Action                                                          Place
+=======  ==============================================================  ===============
+R-2      sweep counter issues pair p                                     selector
+R-1      status address registered at the partitions' east edge          partitions
+R        first status read                                               partitions
+R+1      second read of the entry, first word registered at the SRAM     partitions
+R+2      first word at the selector, second word at the SRAM,            selector, top
+         pair state and provisioning read                                SRAMs
+R+3      second word at the selector, pair state and provisioning        selector
+         registered beside their SRAMs
+R+4      SNCP evaluation registered: new state, port and post            selector
+R+5      pair state written back, post to the transit register and the   selector
+         event log
+R+6      xc output register drives the pins                              east edge
+=======  ==============================================================  ===============
+
+The latency from the first status read to the cross-connect pins is 6 cycles
+against the limit of 7. The pair state is interleaved over four banks (bank p
+mod 4, address p div 4), and the write-back distance of 3 is not a multiple of
+4, so a read and a write-back never meet in one bank. The provisioning is
+interleaved over two banks (bank p mod 2, address p div 2), and the bank that
+the sweep does not read in a cycle is free for a configuration access. A pair
+reads one ring for two cycles and consecutive pairs alternate rings, so every
+status port reads in every cycle. A pair is revisited after 672 cycles, so the
+sweep needs no bypass.
+
+A visit is accepted when both reads of both members agree and hold odd
+parity, after the override has replaced the words of a failed port with the
+failed word. A rejected visit keeps the pair's state as it
+was, but for the running hold-off and WTR counts, which still decrement on a
+timer tick. It counts the event in REJECT_COUNT, still makes the post of the
+post-all sweep from the kept state, and leaves a pending request waiting for
+the next accepted visit.
+
+5.9 Initialization and Post-All Sweep
+-------------------------------------
+
+Nothing in the six top SRAMs is valid after power-up, so after every top reset
+an initialization sweep writes the default pair state into the four banks in
+parallel (168 cycles) and the default provisioning into both banks (336
+cycles). The sweep then starts at pair 0, and its first full sweep posts every
+pair's selected port whether it changed or not, so the cross-connect agrees
+with the pair state after any reset. xc_valid and cfg_in_ready stay 0 until
+the initialization sweep ends.
+
+5.10 SNCP Selection
+-------------------
+
+Each member is graded from its status word: failed (2) when any of AIS-V,
+LOP-V, UNEQ-V, PLM-V, SF-V or line lost is 1, degraded (1) when only SD-V is 1,
+and good (0). Where the pair's provisioned expected label is not 000, the
+selector ignores the word's PLM-V bit and declares PLM itself from the word's
+label by the rule of section 5.4 against the pair's own label. The working
+member is W and the protection member P. The request codes in order of
+priority are LO (6), FS (5), SF (4), SD (3), MS (2), WTR (1) and NR (0).
+
+An accepted visit evaluates the rules below in order, and the first that
+applies sets the active role A and the request Q.
+
+=====  ==============================================  ==========================================
+Rule   Condition                                       Action
+=====  ==============================================  ==========================================
+1      command LO                                      A = W, Q = LO
+2      command FS-P or FS-W                            A = P or W, Q = FS
+3      grades differ, better member active             Q = SF or SD (by the worse grade)
+4      grades differ, worse member active,             hold-off starts or counts down, A kept
+       hold-off value not 0 and not expired
+5      grades differ, worse member active              A = better member, Q = SF or SD, a stored
+                                                       MS command is cleared
+6      grades equal, command MS-P or MS-W              A = P or W, Q = MS
+7      grades equal and good, A = P, revertive,        A = W, Q = NR
+       Q is FS or MS (its command was cleared)
+8      grades equal and good, A = P, revertive,        Q = WTR, WTR count = WTR_TICKS
+       Q is not WTR
+9      grades equal and good, Q = WTR                  at a count of 0, A = W and Q = NR, else the
+                                                       count decrements on a tick
+10     otherwise                                       A kept, Q = NR
+=====  ==============================================  ==========================================
+
+Hold-off starts when rule 4 first applies, loading the pair's hold-off value,
+and counts down one per timer tick. Rule 4 no longer applies once the running
+count is 0, so the switch of rule 5 is made at the first visit that finds the
+count at 0 with the grades still differing. Under every rule but 4 the
+hold-off stops (running 0, count 0), and under every rule but 8 and 9 the WTR
+count is 0.
+
+A command is applied at the pair's next accepted visit. LO is always accepted.
+FS-P and FS-W are accepted unless LO is stored. MS-P and MS-W are accepted when
+neither LO nor FS is stored and the target member's grade is not worse than the
+other's. An accepted command replaces the stored one. Clear removes the stored
+command, so a revertive pair on P returns to W at once by rule 7 when W is
+good. A refused command leaves the state as
+it was, and the response says so. Rules 1 to 10 are evaluated after the
+command has been applied.
+
+The selected physical port is 0 for port 2r and 1 for port 2r+1: it is A when
+the exchange bit is 0 and the inverse of A when it is 1. The pair state keeps
+the last posted port. The visit posts the pair whenever the selected port
+differs from it (including a change of the exchange bit alone), and at every
+visit of the post-all sweep. Each post that changes the port is also written
+to the event log with its cause (Q) and the frame-count time stamp.
+
+5.11 Timers
+-----------
+
+xc_frame is the cross-connect's 8 kHz frame strobe, one sys_clk cycle wide.
+A prescaler counts xc_frame pulses and makes a timer tick every TICK_FRAMES
+frames (default 800, 100 ms). A tick is held for one full sweep starting at
+pair 0, so every pair sees each tick exactly once. Ticks that come faster
+than one a sweep are merged. The frame count for time stamps is a 16-bit
+counter of xc_frame pulses.
+
+5.12 Configuration and Event Log
+--------------------------------
+
+Packets are 16-bit words under valid/ready. The first word carries the opcode,
+the word count and a tag, so that a packet with an unknown opcode, a wrong
+word count or an out-of-range pair, VT or register is discarded whole and
+answered with an error. The parser handles one packet at a time, and
+cfg_in_ready is 0 from the last word of a request until its response has been
+sent. A pair command, pair state read or status read waits in the pending
+register until an accepted visit of its pair, and then returns the state or
+status word after that visit. The event log is a FIFO of EVENT_LOG_DEPTH
+entries. A full log drops new events and counts them.
+
+6 Floorplan
+===========
+
+6.1 Partition
+-------------
+
+A partition holds about 390,000 um2 of SRAM (685 x 220 um twice, 403 x 220 um
+once) and an estimated 285,000 um2 of cells after scan, tree and repair. At 52%
+utilization its core is about 1.30 mm2, or 1,395 x 930 um at 1.5:1. The
+pointer-context SRAM and the status SRAM lie along the north edge with their
+pins facing south, the status SRAM at the east end. The overhead-context SRAM
+lies along the south edge, mirrored so that its pins face north. The logic
+band between them runs west to east in the order of the pipeline. The sys
+logic and the status capture registers sit at the east end beside the status
+SRAM's pins. Signals route on Metal1 to Metal5, with power straps on TopMetal1
+and Metal5 stripes across the SRAMs' Metal4 supply pins.
+
+6.2 Top
+-------
+
+The top stacks the four partitions in orientation R0 on the west side,
+partition 0 to the south, so that each partition's west edge is on the die's
+west edge with a channel of 20 um for the line port buffers and the rx_clk scan
+mux. Channels between partitions and along the north and south edges are 25 um
+and hold only buffers. East of the stack, after a 25 um channel, a strip of
+about 480 um holds the top logic. The selector sits at mid-height near the
+partitions' status pins. Its SRAMs are stacked above and below it against the
+east side of the strip (a 256x32 bank is 417 um wide), which leaves a routing
+corridor along the partitions. The configuration interface sits at the north
+end and the xc output registers on the east edge at mid-height. The die is
+20 + 1,395 + 25 + 480 = 1,920 um wide and 25 + 4 x 930 + 3 x 25 + 25 = 3,845 um
+high. Only power crosses the partitions on TopMetal2, whose lines wider than
+5 um keep 5 um apart where they run side by side for over 50 um.
+
+6.3 Partition Budgets
+---------------------
+
+The partition's east pins are registered on both sides: the top's sweep
+registers drive status_addr and pcfg, and the top captures status_data and
+port_override in the selector. With up to about 1.9 mm of wire between the
+partition's east edge and the selector, the partition keeps 60% of the sys_clk
+period as the external share of its east ports each way, and the partition's
+internal paths to and from these pins take the rest.
+
+7 Clock Trees and Power
+=======================
+
+The sys_clk tree runs from the pin at mid-height of the east edge to a trunk
+along the strip's west side, with taps at the four partition sys_clk pins, so
+that the partitions' internal insertion is balanced with the top's sinks. Its
+targets are insertion of at most 5.1 ns from the pin to every sink, partitions
+included, and skew of at most 0.8 ns. Each rx_clk tree starts at the
+partition's west pin, with insertion of at most 2.7 ns and skew of at most
+0.5 ns. Static IR drop is shared as 1.5% in the partition and 1.5% at the top.
