@@ -1,0 +1,275 @@
+// ============================================================================
+// vtsel_line.sv
+// Line partition, VT monitor of one port
+// ============================================================================
+
+module vtsel_line (
+  input  logic [7:0]  line_data,
+  input  logic        line_frame,
+  input  logic        line_spe,
+  input  logic        line_v1,
+  input  logic        rx_clk,
+  input  logic [8:0]  status_addr,
+  input  logic        status_rd,
+  output logic [15:0] status_data,
+  output logic        port_override,
+  output logic        port_lost,
+  input  logic        pcfg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] pcfg_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        pcfg_busy,
+  input  logic        sys_clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [7:0]  scan_out
+);
+
+  // Chains are stitched after synthesis
+  assign scan_out = 8'd0;
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic sys_reset_n;
+  logic rx_reset_n;
+  logic rx_chip_reset_n;
+  logic rx_reset_source_n;
+  logic lost;
+
+  vtsel_reset_sync u_sys_reset_sync (
+    .clk           (sys_clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .reset_n       (sys_reset_n)
+  );
+
+  // Line loss resets the rx domain asynchronously
+  assign rx_reset_source_n = rst_n & ~lost;
+
+  vtsel_reset_sync u_rx_reset_sync (
+    .clk           (rx_clk),
+    .async_reset_n (rx_reset_source_n),
+    .scan_mode     (scan_mode),
+    .reset_n       (rx_reset_n)
+  );
+
+  vtsel_reset_sync u_rx_chip_reset_sync (
+    .clk           (rx_clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .reset_n       (rx_chip_reset_n)
+  );
+
+  // ==========================================================================
+  // Byte locator
+  // ==========================================================================
+
+  logic       init_done;
+  logic       read_valid;
+  logic [8:0] read_addr;
+  logic [7:0] byte_data;
+  logic       v_byte;
+  logic [1:0] phase;
+  logic [6:0] position;
+
+  vtsel_line_byte_locator u_byte_locator (
+    .clk        (rx_clk),
+    .reset_n    (rx_reset_n),
+    .enable     (init_done),
+    .line_data  (line_data),
+    .line_frame (line_frame),
+    .line_spe   (line_spe),
+    .line_v1    (line_v1),
+    .read_valid (read_valid),
+    .read_addr  (read_addr),
+    .byte_data  (byte_data),
+    .v_byte     (v_byte),
+    .phase      (phase),
+    .position   (position)
+  );
+
+  // ==========================================================================
+  // Context SRAMs and rx pipeline
+  // ==========================================================================
+
+  logic [31:0] pointer_read_data;
+  logic [31:0] overhead_read_data;
+  logic        context_write_enable;
+  logic [8:0]  context_write_addr;
+  logic [31:0] pointer_write_data;
+  logic [31:0] overhead_write_data;
+  logic        status_write_enable;
+  logic [8:0]  status_write_addr;
+  logic [15:0] status_write_data;
+  logic [14:0] port_config;
+
+  vtsel_sram_2p_512x32 u_pointer_ram (
+    .write_clk     (rx_clk),
+    .write_reset_n (rx_reset_n),
+    .write_enable  (context_write_enable),
+    .write_addr    (context_write_addr),
+    .write_data    (pointer_write_data),
+    .read_clk      (rx_clk),
+    .read_reset_n  (rx_reset_n),
+    .read_enable   (read_valid),
+    .read_addr     (read_addr),
+    .read_data     (pointer_read_data),
+    .scan_mode     (scan_mode)
+  );
+
+  vtsel_sram_2p_512x32 u_overhead_ram (
+    .write_clk     (rx_clk),
+    .write_reset_n (rx_reset_n),
+    .write_enable  (context_write_enable),
+    .write_addr    (context_write_addr),
+    .write_data    (overhead_write_data),
+    .read_clk      (rx_clk),
+    .read_reset_n  (rx_reset_n),
+    .read_enable   (read_valid),
+    .read_addr     (read_addr),
+    .read_data     (overhead_read_data),
+    .scan_mode     (scan_mode)
+  );
+
+  vtsel_line_rx_pipeline u_rx_pipeline (
+    .clk                  (rx_clk),
+    .reset_n              (rx_reset_n),
+    .read_valid           (read_valid),
+    .read_addr            (read_addr),
+    .byte_data            (byte_data),
+    .v_byte               (v_byte),
+    .phase                (phase),
+    .position             (position),
+    .pointer_read_data    (pointer_read_data),
+    .overhead_read_data   (overhead_read_data),
+    .port_config          (port_config),
+    .context_write_enable (context_write_enable),
+    .context_write_addr   (context_write_addr),
+    .pointer_write_data   (pointer_write_data),
+    .overhead_write_data  (overhead_write_data),
+    .status_write_enable  (status_write_enable),
+    .status_write_addr    (status_write_addr),
+    .status_write_data    (status_write_data),
+    .init_done            (init_done)
+  );
+
+  // ==========================================================================
+  // Status SRAM and read port
+  // ==========================================================================
+
+  logic [8:0]  status_read_addr;
+  logic        status_read_enable;
+  logic [15:0] status_read_data;
+  logic        init_done_synced;
+
+  vtsel_sram_2p_512x16 u_status_ram (
+    .write_clk     (rx_clk),
+    .write_reset_n (rx_reset_n),
+    .write_enable  (status_write_enable),
+    .write_addr    (status_write_addr),
+    .write_data    (status_write_data),
+    .read_clk      (sys_clk),
+    .read_reset_n  (sys_reset_n),
+    .read_enable   (status_read_enable),
+    .read_addr     (status_read_addr),
+    .read_data     (status_read_data),
+    .scan_mode     (scan_mode)
+  );
+
+  vtsel_sync u_init_done_sync (
+    .clk      (sys_clk),
+    .reset_n  (sys_reset_n),
+    .data_in  (init_done),
+    .data_out (init_done_synced)
+  );
+
+  vtsel_line_status_port u_status_port (
+    .clk              (sys_clk),
+    .reset_n          (sys_reset_n),
+    .status_addr      (status_addr),
+    .status_rd        (status_rd),
+    .lost             (lost),
+    .init_done_synced (init_done_synced),
+    .ram_read_addr    (status_read_addr),
+    .ram_read_enable  (status_read_enable),
+    .ram_read_data    (status_read_data),
+    .status_data      (status_data),
+    .port_override    (port_override)
+  );
+
+  // ==========================================================================
+  // Line activity and loss
+  // ==========================================================================
+
+  logic activity_toggle;
+  logic toggle_synced;
+
+  vtsel_line_activity u_activity (
+    .clk     (rx_clk),
+    .reset_n (rx_chip_reset_n),
+    .toggle  (activity_toggle)
+  );
+
+  vtsel_sync u_toggle_sync (
+    .clk      (sys_clk),
+    .reset_n  (sys_reset_n),
+    .data_in  (activity_toggle),
+    .data_out (toggle_synced)
+  );
+
+  vtsel_line_loss_monitor u_loss_monitor (
+    .clk           (sys_clk),
+    .reset_n       (sys_reset_n),
+    .toggle_synced (toggle_synced),
+    .lost          (lost)
+  );
+
+  assign port_lost = lost;
+
+  // ==========================================================================
+  // Port configuration
+  // ==========================================================================
+
+  logic load_toggle;
+  logic load_synced;
+  logic ack_toggle;
+  logic ack_synced;
+
+  vtsel_sync u_load_sync (
+    .clk      (rx_clk),
+    .reset_n  (rx_reset_n),
+    .data_in  (load_toggle),
+    .data_out (load_synced)
+  );
+
+  vtsel_sync u_ack_sync (
+    .clk      (sys_clk),
+    .reset_n  (sys_reset_n),
+    .data_in  (ack_toggle),
+    .data_out (ack_synced)
+  );
+
+  vtsel_line_config_shadow u_config_shadow (
+    .sys_clk          (sys_clk),
+    .sys_reset_n      (sys_reset_n),
+    .pcfg_write       (pcfg_write),
+    .pcfg_data        (pcfg_data[14:0]),
+    .pcfg_busy        (pcfg_busy),
+    .lost             (lost),
+    .init_done_synced (init_done_synced),
+    .ack_synced       (ack_synced),
+    .load_toggle      (load_toggle),
+    .rx_clk           (rx_clk),
+    .rx_reset_n       (rx_reset_n),
+    .load_synced      (load_synced),
+    .ack_toggle       (ack_toggle),
+    .port_config      (port_config)
+  );
+
+endmodule

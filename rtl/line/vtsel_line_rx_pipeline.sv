@@ -1,0 +1,211 @@
+// ============================================================================
+// vtsel_line_rx_pipeline.sv
+// Context read-modify-write, status write and reset fill
+// ============================================================================
+
+module vtsel_line_rx_pipeline (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        read_valid,
+  input  logic [8:0]  read_addr,
+  input  logic [7:0]  byte_data,
+  input  logic        v_byte,
+  input  logic [1:0]  phase,
+  input  logic [6:0]  position,
+  input  logic [31:0] pointer_read_data,
+  input  logic [31:0] overhead_read_data,
+  input  logic [14:0] port_config,
+  output logic        context_write_enable,
+  output logic [8:0]  context_write_addr,
+  output logic [31:0] pointer_write_data,
+  output logic [31:0] overhead_write_data,
+  output logic        status_write_enable,
+  output logic [8:0]  status_write_addr,
+  output logic [15:0] status_write_data,
+  output logic        init_done
+);
+
+  // ==========================================================================
+  // SRAM read stage
+  // ==========================================================================
+
+  logic       read_valid_read;
+  logic [8:0] addr_read;
+  logic [7:0] data_read;
+  logic       v_byte_read;
+  logic [1:0] phase_read;
+  logic [6:0] position_read;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_valid_read <= 1'b0;
+      addr_read       <= 9'd0;
+      data_read       <= 8'd0;
+      v_byte_read     <= 1'b0;
+      phase_read      <= 2'd0;
+      position_read   <= 7'd0;
+    end else begin
+      read_valid_read <= read_valid;
+      addr_read       <= read_addr;
+      data_read       <= byte_data;
+      v_byte_read     <= v_byte;
+      phase_read      <= phase;
+      position_read   <= position;
+    end
+  end
+
+  // ==========================================================================
+  // Context capture stage
+  // ==========================================================================
+
+  // Captured straight from the SRAM pins, since t(CQ) leaves little margin
+  logic [31:0] pointer_context;
+  logic [31:0] overhead_context;
+  logic        valid_capture;
+  logic [8:0]  addr_capture;
+  logic [7:0]  data_capture;
+  logic        v1_capture;
+  logic        v2_capture;
+  logic        payload_capture;
+  logic [6:0]  position_capture;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pointer_context  <= 32'd0;
+      overhead_context <= 32'd0;
+      valid_capture    <= 1'b0;
+      addr_capture     <= 9'd0;
+      data_capture     <= 8'd0;
+      v1_capture       <= 1'b0;
+      v2_capture       <= 1'b0;
+      payload_capture  <= 1'b0;
+      position_capture <= 7'd0;
+    end else begin
+      pointer_context  <= pointer_read_data;
+      overhead_context <= overhead_read_data;
+      valid_capture    <= read_valid_read;
+      addr_capture     <= addr_read;
+      data_capture     <= data_read;
+      v1_capture       <= v_byte_read && (phase_read == 2'd0);
+      v2_capture       <= v_byte_read && (phase_read == 2'd1);
+      payload_capture  <= !v_byte_read;
+      position_capture <= position_read;
+    end
+  end
+
+  // ==========================================================================
+  // Compute stage
+  // ==========================================================================
+
+  logic [31:0] pointer_next;
+  logic [31:0] overhead_next;
+  logic        restart_monitor;
+  logic        in_norm;
+  logic        v5_byte;
+
+  vtsel_line_pointer u_pointer (
+    .context_in      (pointer_context),
+    .byte_data       (data_capture),
+    .v1_byte         (v1_capture),
+    .v2_byte         (v2_capture),
+    .context_out     (pointer_next),
+    .restart_monitor (restart_monitor)
+  );
+
+  // V5 sits at the payload position equal to the active pointer
+  assign in_norm = pointer_context[1:0] == 2'b01;
+  assign v5_byte = payload_capture && in_norm && (position_capture == pointer_context[8:2]);
+
+  vtsel_line_v5_monitor u_v5_monitor (
+    .context_in   (overhead_context),
+    .byte_data    (data_capture),
+    .payload_byte (payload_capture),
+    .v5_byte      (v5_byte),
+    .restart      (restart_monitor),
+    .sd_threshold (port_config[8:3]),
+    .sf_threshold (port_config[14:9]),
+    .context_out  (overhead_next)
+  );
+
+  // ==========================================================================
+  // Reset fill
+  // ==========================================================================
+
+  logic [9:0] fill_count;
+  logic       fill_active;
+  logic       fill_done;
+
+  assign fill_active = !fill_count[9];
+
+  // init_done rises with the last fill write into the status SRAM
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fill_count <= 10'd0;
+      fill_done  <= 1'b0;
+      init_done  <= 1'b0;
+    end else begin
+      if (fill_active) begin
+        fill_count <= fill_count + 10'd1;
+      end
+      fill_done <= !fill_active;
+      init_done <= fill_done;
+    end
+  end
+
+  // ==========================================================================
+  // Context write-back
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      context_write_enable <= 1'b0;
+      context_write_addr   <= 9'd0;
+      pointer_write_data   <= 32'd0;
+      overhead_write_data  <= 32'd0;
+    end else begin
+      context_write_enable <= fill_active || valid_capture;
+      context_write_addr   <= fill_active ? fill_count[8:0] : addr_capture;
+      pointer_write_data   <= fill_active ? 32'd0 : pointer_next;
+      overhead_write_data  <= fill_active ? 32'd0 : overhead_next;
+    end
+  end
+
+  // ==========================================================================
+  // Status write
+  // ==========================================================================
+
+  // A cleared context gives the LOP-V fill word, so the fill needs no mux here
+  logic [9:0]  status_flags_next;
+  logic        status_parity_next;
+  logic [9:0]  status_flags;
+  logic        status_parity;
+
+  vtsel_line_defects u_defects (
+    .pointer_state  (pointer_write_data[1:0]),
+    .label          (overhead_write_data[5:3]),
+    .sd             (overhead_write_data[22]),
+    .sf             (overhead_write_data[23]),
+    .rdi            (overhead_write_data[24]),
+    .expected_label (port_config[2:0]),
+    .status_flags   (status_flags_next),
+    .status_parity  (status_parity_next)
+  );
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_write_enable <= 1'b0;
+      status_write_addr   <= 9'd0;
+      status_parity       <= 1'b0;
+      status_flags        <= 10'd0;
+    end else begin
+      status_write_enable <= context_write_enable;
+      status_write_addr   <= context_write_addr;
+      status_parity       <= status_parity_next;
+      status_flags        <= status_flags_next;
+    end
+  end
+
+  // Lost and reserved bits are 0 on the rx side
+  assign status_write_data = {status_parity, 5'd0, status_flags};
+
+endmodule
