@@ -1,0 +1,217 @@
+=======================================
+Avesta-VTSEL Floorplan
+=======================================
+
+1 Partition
+===========
+
+1.1 Size
+--------
+
+The partition holds three SRAMs and the logic of one line port. Its core is
+sized so that cells and SRAMs fill 52% of it after scan insertion, the clock
+tree and repair, at an aspect ratio of 1.5:1. The cell area comes from the
+first synthesis of the partition at the real clocks, which gave 1,146 cells
+(379 registers) and 25,503 um2 of logic. The derivation is given in the table
+below.
+
+==========================================  ================  ==========================================
+Item                                        Area um2          Basis
+==========================================  ================  ==========================================
+Pointer and overhead context, 2P 512x32     2 x 150,650       685.49 x 219.77 um each
+Status, 2P 512x16                           88,482            402.61 x 219.77 um
+Logic after synthesis                       25,503            1,146 cells
+Scan flip-flops                             5,499             379 x (63.50 - 48.99) um2
+Clock tree and repair                       5,580             18% of the logic with scan
+Total                                       426,364
+Core at 52%                                 819,930           1,109 x 739 um at 1.5:1
+==========================================  ================  ==========================================
+
+The core is rounded to whole sites and rows, and the die adds a margin of one
+site pitch times ten on the west and east sides and one row on the north and
+south sides, as listed below.
+
+============  ==================  ===============================================
+Outline       Size um             Placement
+============  ==================  ===============================================
+Core          1,108.80 x 737.10   2,310 sites of 0.48 um, 195 rows of 3.78 um
+Die           1,118.40 x 744.66   core from (4.80, 3.78) to (1,113.60, 740.88)
+============  ==================  ===============================================
+
+The core area is 817,297 um2, so the planned cells and SRAMs fill 52.2% of
+it. After placement the cells take 38,097 um2 (678 of the 2,105 cells are
+tie cells of the SRAM's constant inputs), which gives 52.4%.
+
+1.2 SRAMs
+---------
+
+The pointer and overhead contexts are read for the same VT in the same cycle,
+so they share the west column and the pointer interpreter and V5 monitor lie
+between their pins. The status SRAM is written by the defect integrator and
+read on sys_clk, so it sits at the east end beside the sys ports. Every SRAM
+has its pins on one long edge, and that edge faces the logic band. The
+placements are listed below, as lower-left corners of the outline.
+
+======================  ===========  ================  =====================================
+Instance                Orientation  Origin um         Edge
+======================  ===========  ================  =====================================
+u_pointer_ram.u_macro   R0           (4.80, 521.11)    north, west end, pins south
+u_status_ram.u_macro    R0           (710.88, 521.11)  north, east end, pins south
+u_overhead_ram.u_macro  MX           (4.80, 3.78)      south, west end, pins north
+======================  ===========  ================  =====================================
+
+The two north SRAMs stand 20.59 um apart. The logic band between the north
+and south SRAMs is 297.56 um high and the south-east corner beside the
+overhead SRAM is open to logic.
+
+1.3 Keep-outs
+-------------
+
+Each SRAM has a hard placement blockage over its outline and a halo, clipped
+to the core. The halo is smaller on the pin side, so the capture registers
+sit close to the read data pins.
+
+==============  ======  ===============================================
+Side            Halo    Reason
+==============  ======  ===============================================
+Pin side        6 um    room for the pin access of the router
+Other sides     10 um   no cell in the narrow gap next to the outline
+==============  ======  ===============================================
+
+1.4 Pins
+--------
+
+The pins are placed on the die edge in the regions below, with buses kept
+together in bit order. Horizontal edges use Metal2 and vertical edges Metal3.
+
+============================================  ======  ===========================================
+Ports                                         Edge    Region
+============================================  ======  ===========================================
+line_data, line_frame, line_spe, line_v1,     west    die centre, 60 um
+rx_clk
+status_addr, status_rd, status_data,          east    85 um band ending 5 um below the status
+port_override, port_lost, pcfg_write,                 SRAM's south edge
+pcfg_data, pcfg_busy, sys_clk, rst_n
+scan_mode, scan_en, scan_in, scan_out         east    50 um band below the sys ports
+============================================  ======  ===========================================
+
+1.5 Power Grid
+--------------
+
+The cells are fed by Metal1 rails under every row, which join TopMetal1
+straps through stacked vias. The SRAM supply pins (VDD!, VDDARRAY! and VSS!)
+run upright on Metal4, so Metal5 stripes cross each SRAM and rise to the same
+TopMetal1 straps. The TopMetal1 straps are the partition's supply pins, which
+the top joins from TopMetal2.
+
+=========  ==========  ========  =========  ==========================================
+Layer      Direction   Width um  Pitch um   Use
+=========  ==========  ========  =========  ==========================================
+Metal1     horizontal  0.44      7.56       rails under every row, VDD and VSS alternate
+Metal5     horizontal  3.00      20.00      stripes over each SRAM, VDD and VSS 4 um apart
+TopMetal1  vertical    3.20      60.48      straps and supply pins, VDD and VSS 4 um apart
+=========  ==========  ========  =========  ==========================================
+
+1.6 Routing Layers
+------------------
+
+Signals route on Metal2 to Metal5, with Metal1 inside the cells. TopMetal1
+carries only the supply, and nothing in the partition uses TopMetal2.
+
+2 Top
+=====
+
+2.1 Size
+--------
+
+The four partitions stand on the west side of the die in orientation R0,
+partition 0 to the south, with a west channel of 20 um for the line port
+buffers and the rx_clk scan muxes and 25 um channels between the partitions
+and along the north and south edges. East of the stack, after a 25 um
+channel, a strip of 480 um holds the top logic and its SRAMs. The sizes are
+derived in the table below.
+
+===========  ==========================================  ====================  ==========================
+Outline      Sum um                                      Size um               Rounded um
+===========  ==========================================  ====================  ==========================
+Die width    20 + 1,118.40 + 25 + 480                    1,643.40              1,643.52 (whole sites)
+Die height   25 + 4 x 744.66 + 3 x 25 + 25               3,103.64              3,103.38 (821 rows)
+Core         die less 4.80 um west and east and          1,633.92 x 3,095.82   from (4.80, 3.78)
+             3.78 um south and north
+===========  ==========================================  ====================  ==========================
+
+The north channel is 24.74 um after rounding. The first top synthesis, with
+the partition as a hardened block and EVENT_LOG_DEPTH at 32, gave 7,317 cells
+of its own (1,731 registers) and 133,622 um2 of logic.
+
+2.2 Partitions and SRAMs
+------------------------
+
+The partitions are placed as listed below. The channels south, between and
+north of them, and the channel east of the stack, carry soft blockages, so
+that only buffers stand there. The four rx_clk scan muxes are placed in the
+west channel, level with the middle of their partition.
+
+=========  ===========  ==================
+Instance   Orientation  Origin um
+=========  ===========  ==================
+u_line0    R0           (20.00, 25.00)
+u_line1    R0           (20.00, 794.66)
+u_line2    R0           (20.00, 1,564.32)
+u_line3    R0           (20.00, 2,333.98)
+=========  ===========  ==================
+
+The six top SRAMs stand against the east side of the core, in two stacks
+that begin 150 um above and below mid-height, where the selector lies. Each
+faces the selector with its pins. The narrow provisioning banks stand next to
+the selector, so the wires to the outer state banks pass beside them and not
+over them, and the stacks leave a corridor of 58.68 um between the strip's
+west edge and the state banks. SRAMs in one stack are 60 um apart, because
+the pins of the outer ones face into these gaps. The placements are listed
+below, and the keep-outs are those of the partition.
+
+=====================  ===========  ====================
+Instance               Orientation  Origin um
+=====================  ===========  ====================
+u_state_bank1.u_macro  R0           (1,222.08, 2,131.81)
+u_state_bank0.u_macro  R0           (1,222.08, 1,953.03)
+u_prov_bank0.u_macro   R0           (1,401.60, 1,701.69)
+u_prov_bank1.u_macro   MX           (1,401.60, 1,210.35)
+u_state_bank2.u_macro  MX           (1,222.08, 1,031.57)
+u_state_bank3.u_macro  MX           (1,222.08, 852.79)
+=====================  ===========  ====================
+
+2.3 Pins
+--------
+
+The top pins are placed in the regions below.
+
+==============================  ======  ===============================================
+Ports                           Edge    Region
+==============================  ======  ===============================================
+lineN_*, rx_clkN                west    60 um at the middle of partition N
+cfg_*                           north   over the strip, 20 um from each end
+xc_*                            east    55 um band ending 5 um below mid-height
+sys_clk, rst_n                  east    15 um band starting 5 um above mid-height
+scan_*                          south   under the strip, 20 um from each end
+==============================  ======  ===============================================
+
+2.4 Power Grid
+--------------
+
+The top uses the partition's Metal1 rails, TopMetal1 straps and SRAM stripes,
+and adds TopMetal2 straps, which alone cross the partitions and join their
+TopMetal1 supply pins. TopMetal2 lines wider than 5 um must keep 5 um apart
+where they run side by side for over 50 um, so the straps are 6 um wide with
+5 um between VDD and VSS.
+
+=========  ==========  ========  =========  =================================
+Layer      Direction   Width um  Pitch um   Use
+=========  ==========  ========  =========  =================================
+TopMetal2  horizontal  6.00      60.00      straps and supply pins of the top
+=========  ==========  ========  =========  =================================
+
+2.5 Routing Layers
+------------------
+
+Signals route on Metal2 to TopMetal1. TopMetal2 carries only the supply.

@@ -1,0 +1,24 @@
+# ==============================================================================
+# abstract.tcl
+# Abstract and timing view of the placed partition
+# ==============================================================================
+
+set out    $::env(LAYOUT_OUT)
+set corner $::env(LAYOUT_CORNER)
+
+foreach lib $::env(LAYOUT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+
+# A driving cell on the clock pins would count into every arc of the view
+set ::skip_port_drivers 1
+read_sdc $::env(LAYOUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block_name [[ord::get_db_block] getName]
+write_timing_model -library_name ${block_name}_$corner $out/${block_name}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$block_name.lef
+}

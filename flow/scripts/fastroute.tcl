@@ -1,0 +1,18 @@
+# ==============================================================================
+# fastroute.tcl
+# Global routing layers and capacity adjustments
+# ==============================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 carries the cell pins, so it keeps the least capacity
+set_global_routing_layer_adjustment Metal2    0.65
+set_global_routing_layer_adjustment Metal3    0.50
+set_global_routing_layer_adjustment Metal4    0.15
+set_global_routing_layer_adjustment Metal5    0.15
+if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1" || $::env(MAX_ROUTING_LAYER) eq "TopMetal2"} {
+  set_global_routing_layer_adjustment TopMetal1 0.15
+}
+if {$::env(MAX_ROUTING_LAYER) eq "TopMetal2"} {
+  set_global_routing_layer_adjustment TopMetal2 0.15
+}

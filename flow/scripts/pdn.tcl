@@ -1,0 +1,56 @@
+# ==============================================================================
+# pdn.tcl
+# Power grid of both levels
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Global connections
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set level $::env(FLOORPLAN_LEVEL)
+
+# ------------------------------------------------------------------------------
+# Cell grid
+# ------------------------------------------------------------------------------
+if {$level eq "partition"} {
+  define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+} else {
+  define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
+}
+
+add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -pitch 7.56  -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.20 -pitch 60.48 -offset 15.12 -spacing 4.0
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+# Straps over 5 um wide keep 5 um apart wherever they run side by side
+if {$level eq "top"} {
+  add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0 -spacing 5.0
+  add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+}
+
+# ------------------------------------------------------------------------------
+# SRAM grid
+# ------------------------------------------------------------------------------
+# The SRAM supply pins run upright on Metal4; Metal5 stripes cross them and
+# rise to the TopMetal1 straps
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 3.0 -pitch 20.0 -offset 6.0 -spacing 4.0
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+# ------------------------------------------------------------------------------
+# Partition grid at the top
+# ------------------------------------------------------------------------------
+if {$level eq "top"} {
+  define_pdn_grid -name partition_grid -macro -cells {vtsel_line} -voltage_domains CORE
+  add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
+}

@@ -1,0 +1,76 @@
+# ==============================================================================
+# config.mk
+# Layout settings of the top level
+# ==============================================================================
+
+export DESIGN_NAME             = vtsel_top
+export DESIGN_NICKNAME         = vtsel_top
+export PLATFORM                = ihp-sg13g2
+
+REPO_DIR   := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SCRIPT_DIR := $(REPO_DIR)/flow/scripts
+LEVEL_DIR  := $(REPO_DIR)/build/vtsel_top
+LINE_DIR   := $(REPO_DIR)/build/vtsel_line
+SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES    ?= $(LEVEL_DIR)/synth.v
+export SDC_FILE               ?= $(firstword $(wildcard \
+                                 $(REPO_DIR)/constraints/vtsel_top.flow.sdc \
+                                 $(REPO_DIR)/constraints/vtsel_top.func.sdc \
+                                 $(LEVEL_DIR)/scratch.sdc))
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# The partition comes as the abstract and timing views of its placed layout
+SRAM_NAMES = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+export ADDITIONAL_LEFS         = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) \
+                                 $(LINE_DIR)/vtsel_line.lef
+export ADDITIONAL_GDS          = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS    = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib) \
+                                 $(LINE_DIR)/vtsel_line_slow.lib
+export ADDITIONAL_FAST_LIBS    = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) \
+                                 $(LINE_DIR)/vtsel_line_fast.lib
+export ADDITIONAL_TYP_LIBS     = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+export CORNERS                 = slow fast
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Die and core in um; doc/floorplan.rst derives both
+export DIE_AREA                = 0 0 1643.52 3103.38
+export CORE_AREA               = 4.80 3.78 1638.72 3099.60
+export FLOORPLAN_LEVEL         = top
+export MACRO_PLACEMENT_TCL     = $(SCRIPT_DIR)/floorplan.tcl
+export PRE_IO_PLACEMENT_TCL    = $(SCRIPT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL      = $(SCRIPT_DIR)/scan_swap.tcl
+export SCAN_SWAP_SDC           = $(SDC_FILE)
+export PDN_TCL                 = $(SCRIPT_DIR)/pdn.tcl
+export MAKE_TRACKS             = $(SCRIPT_DIR)/tracks.tcl
+export FASTROUTE_TCL           = $(SCRIPT_DIR)/fastroute.tcl
+export MACRO_PLACE_HALO        = 0 0
+export MACRO_HALO              = 10
+export MACRO_HALO_PINS         = 6
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+# TopMetal2 carries only the supply, which alone crosses the partitions
+export MIN_ROUTING_LAYER       = Metal2
+export MAX_ROUTING_LAYER       = TopMetal1
+export SUPPLY_TOP_LAYER        = TopMetal2
+export IO_PLACER_H             = Metal3
+export IO_PLACER_V             = Metal2
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY           = 0.55
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export TNS_END_PERCENT         = 100
+export HOLD_SLACK_MARGIN       = 0.1
