@@ -1,0 +1,314 @@
+// ============================================================================
+// vtsel_selector.sv
+// SNCP evaluation, write-back word and post
+// ============================================================================
+
+module vtsel_selector (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        stage2_valid,
+  input  logic [9:0]  stage2_pair,
+  input  logic        stage3_valid,
+  input  logic [9:0]  stage3_pair,
+  input  logic        stage3_tick,
+  input  logic        stage3_post_all,
+
+  input  logic        accepted,
+  input  logic [15:0] word_even,
+  input  logic [15:0] word_odd,
+  input  logic [31:0] state_word,
+  input  logic [15:0] provision_word,
+  input  logic [13:0] wtr_ticks,
+
+  input  logic        pending_valid,
+  input  logic        pending_is_command,
+  input  logic [9:0]  pending_pair,
+  input  logic [2:0]  pending_command,
+  input  logic        pending_member,
+
+  output logic        eval_valid,
+  output logic [9:0]  eval_pair,
+  output logic [31:0] eval_state,
+  output logic        eval_event,
+  output logic        eval_served,
+  output logic        eval_result,
+  output logic [15:0] eval_status,
+  output logic        eval_reject,
+
+  output logic        post_valid,
+  output logic [9:0]  post_pair,
+  output logic        post_select
+);
+
+  localparam logic [2:0] REQUEST_NR    = 3'd0;
+  localparam logic [2:0] REQUEST_WTR   = 3'd1;
+  localparam logic [2:0] REQUEST_MS    = 3'd2;
+  localparam logic [2:0] REQUEST_SD    = 3'd3;
+  localparam logic [2:0] REQUEST_SF    = 3'd4;
+  localparam logic [2:0] REQUEST_FS    = 3'd5;
+  localparam logic [2:0] REQUEST_LO    = 3'd6;
+
+  localparam logic [2:0] COMMAND_NONE  = 3'd0;
+  localparam logic [2:0] COMMAND_LO    = 3'd1;
+  localparam logic [2:0] COMMAND_FS_P  = 3'd2;
+  localparam logic [2:0] COMMAND_FS_W  = 3'd3;
+  localparam logic [2:0] COMMAND_MS_P  = 3'd4;
+  localparam logic [2:0] COMMAND_MS_W  = 3'd5;
+  localparam logic [2:0] COMMAND_CLEAR = 3'd6;
+
+  localparam logic [1:0] GRADE_GOOD    = 2'd0;
+  localparam logic [1:0] GRADE_SD      = 2'd1;
+  localparam logic [1:0] GRADE_FAILED  = 2'd2;
+
+  // ----------------------------------------------------------------------------
+  // Pending request match (R+3)
+  // ----------------------------------------------------------------------------
+
+  logic pending_hit;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_hit <= 1'b0;
+    end else begin
+      pending_hit <= pending_valid && stage2_valid && (pending_pair == stage2_pair);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Member grades
+  // ----------------------------------------------------------------------------
+
+  function automatic logic [1:0] member_grade(input logic [15:0] word, input logic [2:0] expected);
+    logic mismatch;
+    logic failed;
+    // A pair label other than 000 replaces the port's PLM-V
+    if (expected == 3'd0) begin
+      mismatch = word[3];
+    end else begin
+      mismatch = (word[8:6] > 3'd1) && (word[8:6] != expected) && (expected != 3'd1);
+    end
+    failed = word[0] || word[1] || word[2] || mismatch || word[5] || word[10];
+    if (failed) begin
+      return GRADE_FAILED;
+    end else if (word[4]) begin
+      return GRADE_SD;
+    end else begin
+      return GRADE_GOOD;
+    end
+  endfunction
+
+  logic        active_old;
+  logic        posted_old;
+  logic [2:0]  request_old;
+  logic [2:0]  command_old;
+  logic        holdoff_old;
+  logic [6:0]  hcount_old;
+  logic [13:0] wcount_old;
+  logic        revertive;
+  logic        exchange;
+  logic [2:0]  expected_label;
+  logic [6:0]  holdoff_time;
+  logic [1:0]  grade_even;
+  logic [1:0]  grade_odd;
+  logic [1:0]  grade_working;
+  logic [1:0]  grade_protection;
+
+  assign active_old       = state_word[0];
+  assign posted_old       = state_word[1];
+  assign request_old      = state_word[4:2];
+  assign command_old      = state_word[7:5];
+  assign holdoff_old      = state_word[8];
+  assign hcount_old       = state_word[15:9];
+  assign wcount_old       = state_word[29:16];
+  assign revertive        = provision_word[0];
+  assign exchange         = provision_word[1];
+  assign expected_label   = provision_word[4:2];
+  assign holdoff_time     = provision_word[11:5];
+
+  assign grade_even       = member_grade(word_even, expected_label);
+  assign grade_odd        = member_grade(word_odd, expected_label);
+  assign grade_working    = exchange ? grade_odd : grade_even;
+  assign grade_protection = exchange ? grade_even : grade_odd;
+
+  // ----------------------------------------------------------------------------
+  // Running counts
+  // ----------------------------------------------------------------------------
+
+  logic [6:0]  hcount_counted;
+  logic [13:0] wcount_counted;
+
+  assign hcount_counted = (stage3_tick && (hcount_old != 7'd0)) ? hcount_old - 7'd1 : hcount_old;
+  assign wcount_counted = (stage3_tick && (wcount_old != 14'd0)) ? wcount_old - 14'd1 : wcount_old;
+
+  // ----------------------------------------------------------------------------
+  // Operator command
+  // ----------------------------------------------------------------------------
+
+  logic       command_hit;
+  logic       command_accept;
+  logic       lock_stored;
+  logic       force_stored;
+  logic [2:0] command_now;
+
+  assign command_hit  = pending_hit && pending_is_command;
+  assign lock_stored  = (command_old == COMMAND_LO);
+  assign force_stored = (command_old == COMMAND_FS_P) || (command_old == COMMAND_FS_W);
+
+  always_comb begin
+    case (pending_command)
+      COMMAND_LO    : command_accept = 1'b1;
+      COMMAND_FS_P  : command_accept = !lock_stored;
+      COMMAND_FS_W  : command_accept = !lock_stored;
+      COMMAND_MS_P  : command_accept = !lock_stored && !force_stored && (grade_protection <= grade_working);
+      COMMAND_MS_W  : command_accept = !lock_stored && !force_stored && (grade_working <= grade_protection);
+      COMMAND_CLEAR : command_accept = 1'b1;
+      default       : command_accept = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    if (command_hit && command_accept && (pending_command == COMMAND_CLEAR)) begin
+      command_now = COMMAND_NONE;
+    end else if (command_hit && command_accept) begin
+      command_now = pending_command;
+    end else begin
+      command_now = command_old;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Request priority
+  // ----------------------------------------------------------------------------
+
+  logic        grades_differ;
+  logic        better_role;
+  logic [2:0]  fault_request;
+  logic        holdoff_expired;
+  logic        both_good;
+  logic        revert_ready;
+  logic        manual_stored;
+  logic        active_new;
+  logic [2:0]  request_new;
+  logic [2:0]  command_new;
+  logic        holdoff_new;
+  logic [6:0]  hcount_new;
+  logic [13:0] wcount_new;
+
+  assign grades_differ   = (grade_working != grade_protection);
+  assign better_role     = (grade_protection < grade_working);
+  assign fault_request   = ((grade_working == GRADE_FAILED) || (grade_protection == GRADE_FAILED)) ? REQUEST_SF : REQUEST_SD;
+  assign holdoff_expired = holdoff_old && (hcount_old == 7'd0);
+  assign both_good       = (grade_working == GRADE_GOOD) && (grade_protection == GRADE_GOOD);
+  assign revert_ready    = both_good && active_old && revertive;
+  assign manual_stored   = (command_now == COMMAND_MS_P) || (command_now == COMMAND_MS_W);
+
+  always_comb begin
+    active_new  = active_old;
+    request_new = REQUEST_NR;
+    command_new = command_now;
+    holdoff_new = 1'b0;
+    hcount_new  = 7'd0;
+    wcount_new  = 14'd0;
+    if (command_now == COMMAND_LO) begin
+      active_new  = 1'b0;
+      request_new = REQUEST_LO;
+    end else if ((command_now == COMMAND_FS_P) || (command_now == COMMAND_FS_W)) begin
+      active_new  = (command_now == COMMAND_FS_P);
+      request_new = REQUEST_FS;
+    end else if (grades_differ && (active_old == better_role)) begin
+      request_new = fault_request;
+    end else if (grades_differ && (holdoff_time != 7'd0) && !holdoff_expired) begin
+      request_new = request_old;
+      holdoff_new = 1'b1;
+      hcount_new  = holdoff_old ? hcount_counted : holdoff_time;
+    end else if (grades_differ) begin
+      active_new  = better_role;
+      request_new = fault_request;
+      if (manual_stored) begin
+        command_new = COMMAND_NONE;
+      end
+    end else if (manual_stored) begin
+      active_new  = (command_now == COMMAND_MS_P);
+      request_new = REQUEST_MS;
+    end else if (revert_ready && ((request_old == REQUEST_FS) || (request_old == REQUEST_MS))) begin
+      active_new  = 1'b0;
+    end else if (revert_ready && (request_old != REQUEST_WTR)) begin
+      request_new = REQUEST_WTR;
+      wcount_new  = wtr_ticks;
+    end else if (both_good && (request_old == REQUEST_WTR) && (wcount_old == 14'd0)) begin
+      active_new  = 1'b0;
+    end else if (both_good && (request_old == REQUEST_WTR)) begin
+      request_new = REQUEST_WTR;
+      wcount_new  = wcount_counted;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Next state and post (R+4)
+  // ----------------------------------------------------------------------------
+
+  logic        select_new;
+  logic        select_kept;
+  logic        changed_new;
+  logic        changed_kept;
+  logic        posted_kept;
+  logic [31:0] state_accepted;
+  logic [31:0] state_kept;
+  logic [6:0]  hcount_kept;
+  logic        post_now;
+
+  assign select_new     = active_new ^ exchange;
+  assign changed_new    = (select_new != posted_old);
+  assign state_accepted = {2'b00, wcount_new, hcount_new, holdoff_new, command_new, request_new, select_new, active_new};
+
+  // A rejected visit still runs the hold-off and WTR counts and makes the post-all post
+  assign select_kept    = active_old ^ exchange;
+  assign changed_kept   = (select_kept != posted_old);
+  assign posted_kept    = stage3_post_all ? select_kept : posted_old;
+  assign hcount_kept    = holdoff_old ? hcount_counted : hcount_old;
+  assign state_kept     = {state_word[31:30], wcount_counted, hcount_kept, state_word[8:2], posted_kept, active_old};
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      eval_valid  <= 1'b0;
+      eval_pair   <= 10'd0;
+      eval_state  <= 32'd0;
+      eval_event  <= 1'b0;
+      post_now    <= 1'b0;
+      eval_served <= 1'b0;
+      eval_result <= 1'b0;
+      eval_status <= 16'd0;
+      eval_reject <= 1'b0;
+    end else begin
+      eval_valid  <= stage3_valid;
+      eval_pair   <= stage3_pair;
+      eval_state  <= accepted ? state_accepted : state_kept;
+      eval_event  <= stage3_valid && (accepted ? changed_new : (stage3_post_all && changed_kept));
+      post_now    <= stage3_valid && ((accepted && changed_new) || stage3_post_all);
+      eval_served <= stage3_valid && accepted && pending_hit;
+      eval_result <= command_hit && command_accept;
+      eval_status <= pending_member ? word_odd : word_even;
+      eval_reject <= stage3_valid && !accepted;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Transit register toward the east edge (R+5)
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      post_valid  <= 1'b0;
+      post_pair   <= 10'd0;
+      post_select <= 1'b0;
+    end else begin
+      post_valid <= post_now;
+      if (post_now) begin
+        post_pair   <= eval_pair;
+        post_select <= eval_state[1];
+      end
+    end
+  end
+
+endmodule

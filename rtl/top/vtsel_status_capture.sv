@@ -1,0 +1,75 @@
+// ============================================================================
+// vtsel_status_capture.sv
+// Double status read capture and agreement check
+// ============================================================================
+
+module vtsel_status_capture (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [3:0][15:0] status_data,
+  input  logic [3:0]       port_override,
+  input  logic             first_ring,
+  input  logic             second_ring,
+  output logic [15:0]      word_even,
+  output logic [15:0]      word_odd,
+  output logic             accepted,
+  output logic [3:0]       override_seen
+);
+
+  localparam logic [15:0] FAILED_WORD = 16'h0422;
+
+  // ----------------------------------------------------------------------------
+  // Port capture (R+2 and R+3)
+  // ----------------------------------------------------------------------------
+
+  logic [3:0][15:0] captured_data;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      captured_data <= '0;
+      override_seen <= 4'hf;
+    end else begin
+      captured_data <= status_data;
+      override_seen <= port_override;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // First read, held for the comparison
+  // ----------------------------------------------------------------------------
+
+  logic [15:0] first_even;
+  logic [15:0] first_odd;
+  logic        parity_even;
+  logic        parity_odd;
+
+  assign first_even = override_seen[{first_ring, 1'b0}] ? FAILED_WORD : captured_data[{first_ring, 1'b0}];
+  assign first_odd  = override_seen[{first_ring, 1'b1}] ? FAILED_WORD : captured_data[{first_ring, 1'b1}];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      word_even   <= 16'd0;
+      word_odd    <= 16'd0;
+      parity_even <= 1'b0;
+      parity_odd  <= 1'b0;
+    end else begin
+      word_even   <= first_even;
+      word_odd    <= first_odd;
+      parity_even <= ^first_even;
+      parity_odd  <= ^first_odd;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Second read and agreement
+  // ----------------------------------------------------------------------------
+
+  logic [15:0] second_even;
+  logic [15:0] second_odd;
+
+  assign second_even = override_seen[{second_ring, 1'b0}] ? FAILED_WORD : captured_data[{second_ring, 1'b0}];
+  assign second_odd  = override_seen[{second_ring, 1'b1}] ? FAILED_WORD : captured_data[{second_ring, 1'b1}];
+
+  assign accepted = parity_even && parity_odd && (second_even == word_even) && (second_odd == word_odd);
+
+endmodule
