@@ -31,14 +31,15 @@ pairs that view with the cells' m40C view.
 The design is hardened in two levels, listed in the table below. The
 partition is laid out once and placed four times.
 
-============  ============  ===========  ==============================================
-Level         Instances     Est. cells   SRAMs
-============  ============  ===========  ==============================================
-vtsel_line    u_line0..3    13,000       2 x 2P 512x32 (pointer and overhead context),
-                                         1 x 2P 512x16 (status)
-vtsel_top     1             14,000       4 x 1P 256x32 (pair state),
-                                         2 x 1P 512x16 (provisioning)
-============  ============  ===========  ==============================================
+============  ============  ===========  ===========  ==============================================
+Level         Instances     Early est.   First        SRAMs
+                            cells        synthesis
+============  ============  ===========  ===========  ==============================================
+vtsel_line    u_line0..3    13,000       1,146        2 x 2P 512x32 (pointer and overhead context),
+                                                      1 x 2P 512x16 (status)
+vtsel_top     1             14,000       7,317        4 x 1P 256x32 (pair state),
+                                                      2 x 1P 512x16 (provisioning)
+============  ============  ===========  ===========  ==============================================
 
 The SRAMs are the kit's RM_IHPSG13_2P_512x32_c2_bm_bist,
 RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist and
@@ -62,8 +63,10 @@ SRAM               t(CQ) ns
 =================  ==========
 
 The event log depth, parameter EVENT_LOG_DEPTH of vtsel_top (16 to 64), is the
-sizing parameter of the top. Its value is set from the first synthesis count
-and is recorded in the run records.
+sizing parameter of the top. The first synthesis of the top alone gave about
+137 cells an entry (5,165 cells at 16 entries and 11,727 at 64), so the depth
+is 64, the value nearest the estimate of 14,000 cells. The first-synthesis
+column above is at a depth of 32.
 
 3 Clocks, Resets and Modes
 ==========================
@@ -450,16 +453,20 @@ entries. A full log drops new events and counts them.
 6.1 Partition
 -------------
 
-A partition holds about 390,000 um2 of SRAM (685 x 220 um twice, 403 x 220 um
-once) and an estimated 285,000 um2 of cells after scan, tree and repair. At 52%
-utilization its core is about 1.30 mm2, or 1,395 x 930 um at 1.5:1. The
-pointer-context SRAM and the status SRAM lie along the north edge with their
-pins facing south, the status SRAM at the east end. The overhead-context SRAM
-lies along the south edge, mirrored so that its pins face north. The logic
-band between them runs west to east in the order of the pipeline. The sys
-logic and the status capture registers sit at the east end beside the status
-SRAM's pins. Signals route on Metal1 to Metal5, with power straps on TopMetal1
-and Metal5 stripes across the SRAMs' Metal4 supply pins.
+A partition holds 389,782 um2 of SRAM (685.49 x 219.77 um twice and 402.61 x
+219.77 um once). Its first synthesis gave 1,146 cells, far below the early
+estimate of 13,000, because every VT's state lives in the SRAMs. With scan,
+tree and repair the cells take about 36,600 um2. At 52% utilization of cells
+and SRAMs together its core is about 0.82 mm2, or 1,108.80 x 737.10 um at
+1.5:1, and the die is 1,118.40 x 744.66 um. The floorplan document derives
+these sizes. The pointer-context SRAM and the status SRAM lie along the north
+edge with their pins facing south, the status SRAM at the east end, 20.59 um
+apart. The overhead-context SRAM lies along the south edge, mirrored so that
+its pins face north. The logic band between them runs west to east in the
+order of the pipeline. The sys logic and the status capture registers sit at
+the east end beside the status SRAM's pins. Signals route on Metal1 to Metal5,
+with power straps on TopMetal1 and Metal5 stripes across the SRAMs' Metal4
+supply pins.
 
 6.2 Top
 -------
@@ -469,14 +476,15 @@ partition 0 to the south, so that each partition's west edge is on the die's
 west edge with a channel of 20 um for the line port buffers and the rx_clk scan
 mux. Channels between partitions and along the north and south edges are 25 um
 and hold only buffers. East of the stack, after a 25 um channel, a strip of
-about 480 um holds the top logic. The selector sits at mid-height near the
+480 um holds the top logic. The selector sits at mid-height near the
 partitions' status pins. Its SRAMs are stacked above and below it against the
 east side of the strip (a 256x32 bank is 417 um wide), which leaves a routing
 corridor along the partitions. The configuration interface sits at the north
 end and the xc output registers on the east edge at mid-height. The die is
-20 + 1,395 + 25 + 480 = 1,920 um wide and 25 + 4 x 930 + 3 x 25 + 25 = 3,845 um
-high. Only power crosses the partitions on TopMetal2, whose lines wider than
-5 um keep 5 um apart where they run side by side for over 50 um.
+20 + 1,118.40 + 25 + 480 = 1,643.40 um wide (1,643.52 um on whole sites) and
+25 + 4 x 744.66 + 3 x 25 + 25 = 3,103.64 um high (3,103.38 um on whole rows).
+Only power crosses the partitions on TopMetal2, whose lines wider than 5 um
+keep 5 um apart where they run side by side for over 50 um.
 
 6.3 Partition Budgets
 ---------------------
