@@ -1,0 +1,74 @@
+# ==============================================================================
+# vtsel_top.shift.sdc
+# Top level constraints, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift mode holds scan_mode and scan_en at 1. Every clock mux then passes
+# scan_clk, the released resets are inactive, the SRAM enables are off and
+# every flop loads its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# scan_clk
+create_clock -name scan_clk -period 20.000 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.600 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
+
+# Propagation once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# scan_clk interfaces
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Every data port follows scan_clk in shift, the functional ones too, so
+# that no endpoint is left unconstrained while the tester drives them
+set shift_inputs  [get_ports {scan_in[*] scan_en line*_data[*] line*_frame line*_spe line*_v1
+                              cfg_in_data[*] cfg_in_valid cfg_out_ready xc_frame}]
+set shift_outputs [get_ports {scan_out[*] cfg_in_ready cfg_out_data[*] cfg_out_valid
+                              xc_pair[*] xc_select xc_valid}]
+set scan_outside  [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_outside -max 10.000 $shift_inputs
+set_input_delay  {*}$scan_outside -min  0.000 $shift_inputs
+set_output_delay {*}$scan_outside -max 10.000 $shift_outputs
+set_output_delay {*}$scan_outside -min  0.000 $shift_outputs
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+
+# rst_n stays asynchronous in shift. scan_mode holds every synchronizer
+# clear inactive, but the partition views still check their rst_n pins
+# against the partition clocks, so the route gets the functional bound.
+set_max_delay 8.573 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,269 @@
+=======================================
+Avesta-VTSEL Timing Constraints
+=======================================
+
+1 Design
+========
+
+Both levels are constrained in two modes, func and shift, with one SDC file
+for each level and mode. The files are arranged by clock and then by
+interface, and every exception carries its reason on the line above it.
+
+============  ======  ===================================
+Level         Mode    File
+============  ======  ===================================
+vtsel_line    func    constraints/vtsel_line.func.sdc
+vtsel_line    shift   constraints/vtsel_line.shift.sdc
+vtsel_top     func    constraints/vtsel_top.func.sdc
+vtsel_top     shift   constraints/vtsel_top.shift.sdc
+============  ======  ===================================
+
+The flow reads the func file of each level. Because the scan flops of the
+kit check their scan data pin in every mode, the chain paths are timed in
+func as well, so no separate flow variant is kept.
+
+2 Clocks
+========
+
+The clocks of each mode are listed in the table below. Uncertainty is 3% of
+the period for setup and 0.05 ns for hold, as the specification (section 3.1)
+requires. The clock names are those of the sign-off limits.
+
+===========  ======  ========================  =========  ==========  =========
+Clock        Mode    Defined on                Period ns  Setup ns    Hold ns
+===========  ======  ========================  =========  ==========  =========
+sys_clk      func    port sys_clk (both)       8.573      0.258       0.050
+rx_clk       func    port rx_clk (partition)   12.859     0.386       0.050
+rx_clk0..3   func    ports rx_clk0..3 (top)    12.859     0.386       0.050
+scan_clk     shift   ports rx_clk and          20.000     0.600       0.050
+                     sys_clk (partition),
+                     port scan_clk (top)
+===========  ======  ========================  =========  ==========  =========
+
+At the top, each clock reaches its registers and the partition pins through
+a scan clock mux (sg13g2_mux2_2). Case analysis on scan_mode fixes every mux,
+so no clock is defined on an inner pin and no clock groups are used.
+
+Clocks are ideal until the clock tree is built. A flow that sets
+::clock_tree_built to 1 and sources the file again after the tree gets
+propagated clocks, and port delays that count from the mean clock arrival
+(section 5).
+
+3 Modes
+=======
+
+The modes are set by case analysis on the two test ports, as listed below.
+
+======  =========  =======  =====================================================
+Mode    scan_mode  scan_en  Effect
+======  =========  =======  =====================================================
+func    0          0        functional clocks, resets released by synchronizers
+shift   1          1        scan_clk on every register, synchronizer clears held
+                            inactive, SRAM enables off, flops load scan data
+======  =========  =======  =====================================================
+
+rst_n is never held by case analysis. In shift, scan_mode holds the clear of
+every reset synchronizer inactive, so rst_n reaches no register inside the
+logic it drives.
+
+4 Variation and Port Electrical
+===============================
+
+Every file derates cell and net delays by 5% early and late (0.95 and 1.05).
+The SRAMs and the partition views have slow, typical and fast views, so no
+10% derate applies.
+
+Every input, clocks included, is driven by sg13g2_buf_4, and every output
+carries 20 fF. The load stands for the input of a repeater and a short stub
+of wire at the next level. The flow writes the partition's timing views with
+::skip_port_drivers set to 1, which leaves out the driving cells, because a
+driving cell on the clock pins would be counted into every arc of a view.
+
+5 Port Budgets
+==============
+
+5.1 Method
+----------
+
+Every budget is given as the external share of the period of the port's
+clock. An input delay of that share is applied as -max and 0 as -min, and
+outputs likewise. The delays are referenced to the mean clock arrival at the
+port registers. Each file sources the sign-off procedures for port budgets
+and takes the clock options from at_mean_arrival, which gives the plain clock
+before the tree and adds a reference pin at the register nearest the mean
+after it. Values are
+rounded up to the next picosecond.
+
+The internal budget is the period less the external share and the setup
+uncertainty. The 5% derate on the port registers' clock insertion takes about
+0.2 ns more from it.
+
+5.2 Top
+-------
+
+The table gives the budgets of the top in func. The shares are those of the
+sign-off limits (specification, section 4).
+
+==============  ===================================  ========  ======  ==========  ==========
+Interface       Ports                                Clock     Share   Delay ns    Inside ns
+==============  ===================================  ========  ======  ==========  ==========
+line N          lineN_data, lineN_frame, lineN_spe,  rx_clkN   45% in  5.787       6.686
+                lineN_v1
+configuration   cfg_in_data, cfg_in_valid,           sys_clk   50%     4.287       4.028
+                cfg_out_ready (in), cfg_in_ready,              each
+                cfg_out_data, cfg_out_valid (out)              way
+cross-connect   xc_frame (in), xc_pair, xc_select,   sys_clk   65%     5.573       2.742
+                xc_valid (out)                                 each
+                                                               way
+==============  ===================================  ========  ======  ==========  ==========
+
+The rx_clkN domains have no register at the top, since the line ports pass
+straight to the partition pins. at_mean_arrival then gives no reference pin,
+and the line inputs count from the clock edge at the pin.
+
+5.3 Partition
+-------------
+
+The partition's budgets are derived from the top's, as listed below.
+
+============  =====================================  ========  ======  ==========  ==========
+Interface     Ports                                  Clock     Share   Delay ns    Inside ns
+============  =====================================  ========  ======  ==========  ==========
+line          line_data, line_frame, line_spe,       rx_clk    50% in  6.430       6.043
+              line_v1
+status read   status_addr, status_rd (in),           sys_clk   60%     5.144       3.171
+              status_data (out)                                each
+                                                               way
+port state    pcfg_write, pcfg_data (in),            sys_clk   60%     5.144       3.171
+and config    port_override, port_lost,                        each
+              pcfg_busy (out)                                  way
+============  =====================================  ========  ======  ==========  ==========
+
+The line input is the top's external 45% plus 5% (0.643 ns) for the line
+port buffers and the rx_clk scan mux in the 20 um west channel. The clock
+passes the same channel, so its delay there offsets part of the data's. The
+east ports keep 60% outside each way for the wire of up to about 1.9 mm
+between the partition's east edge and the selector (specification, section
+6.3).
+
+5.4 Shift
+---------
+
+In shift every data port of both levels, functional ones included, counts
+against scan_clk with 50% of 20 ns outside each way: 10.000 ns, which leaves
+9.400 ns inside. The top's registers and the partition pins are scan-clocked
+in shift, so the functional ports are synchronous to scan_clk there as well.
+
+6 Crossings
+===========
+
+6.1 Partition
+-------------
+
+The partition has two clocks, which are unrelated. Every crossing is listed
+in the table below with its scheme in the sign-off configuration.
+
+====================================  ============================  ============  ============
+From                                  To                            Direction     Scheme
+====================================  ============================  ============  ============
+u_activity.toggle                     u_toggle_sync                 rx to sys     synchroniser
+u_rx_pipeline.init_done               u_init_done_sync              rx to sys     synchroniser
+u_config_shadow.ack_toggle            u_ack_sync                    rx to sys     synchroniser
+u_config_shadow.load_toggle           u_load_sync                   sys to rx     synchroniser
+u_config_shadow.shadow (15 bits)      u_config_shadow.port_config   sys to rx     qualified by
+                                                                                  u_load_sync
+u_loss_monitor.lost                   u_rx_reset_sync (clear)       sys to rx     reset
+rst_n                                 u_sys_reset_sync,             pin to both   reset
+                                      u_rx_reset_sync,
+                                      u_rx_chip_reset_sync
+====================================  ============================  ============  ============
+
+No clock groups or full false paths are used. Each crossing gets
+set_max_delay -ignore_clock_latency of one sys_clk period (8.573 ns, the
+shorter of the two periods) from any register of the source clock to the
+destination register, and set_false_path -hold on the same paths.
+
+The bound is long enough to leave the placer free and short enough for each
+scheme, as follows.
+
+- The activity toggle changes every 2 rx_clk cycles (25.7 ns). A spread of
+  up to 8.573 ns in its delay lets two seen changes lie at most 34.3 ns
+  (4 sys_clk cycles) apart, and one cycle of sampling makes 5, below the loss
+  timeout of 8 cycles.
+- The rx copy of the configuration is enabled from the output of the second
+  stage of u_load_sync, so it samples the shadow at least two rx_clk periods
+  (25.7 ns) after the shadow and the load toggle changed together. The shadow
+  is not written again until the acknowledge returns.
+- Init done and the two handshake toggles are single bits whose value is held
+  far longer than the bound.
+- Line loss asserts the rx reset through the clear pins, and u_rx_reset_sync
+  releases it on rx_clk. The bound keeps the assertion within one sys_clk
+  cycle of the declaration, which the loss budget of the specification
+  (section 5.5) allows for.
+
+6.2 Top
+-------
+
+The top holds registers of sys_clk alone, so its only crossings are the ones
+from rst_n, listed below.
+
+================  ===============================  ======  ==========================================
+From              To                               Mode    Scheme
+================  ===============================  ======  ==========================================
+rst_n             u_sys_reset_sync                 func    reset
+rst_n             u_line0..3 rst_n                 func    other: checked inside each partition
+rst_n             u_line0..3 rst_n                 shift   other: synchronizer clears held by scan_mode
+scan_in           u_line0..3 scan_in               func    other: loaded only while scan_en is 1
+================  ===============================  ======  ==========================================
+
+7 Exceptions
+============
+
+The table lists every exception of the four files. No multicycle path is
+used, and no false path or maximum delay lies inside one clock.
+
+=======================  =====  =========================================  ==================================================
+File                     Mode   Exception                                  Reason
+=======================  =====  =========================================  ==================================================
+both levels              func   set_case_analysis 0 on scan_mode, scan_en  functional mode
+both levels              shift  set_case_analysis 1 on scan_mode, scan_en  shift mode
+both levels              func   set_max_delay 8.573 -ignore_clock_latency  rst_n is asynchronous and reaches only reset
+                                and set_false_path -hold from rst_n        synchronizers
+vtsel_top.shift.sdc      shift  the same on rst_n                          the partition views check their rst_n pins
+                                                                           against the partition clocks
+both levels              func   set_max_delay 10.000 from scan_in and      no clock times the scan ports outside shift
+                                to scan_out
+vtsel_line.func.sdc      func   set_max_delay 8.573 -ignore_clock_latency  the six crossings of section 6.1
+                                and set_false_path -hold, six pairs
+=======================  =====  =========================================  ==================================================
+
+The scan port bounds are applied only once a scan input drives a pin, since
+the chains are stitched in layout and before that they would match no path.
+In shift, paths between the rx and sys trees inside a partition are paths of
+scan_clk and carry no exception, so their hold must be met in layout like that
+of any path within one clock. These are the paths into u_toggle_sync,
+u_init_done_sync, u_ack_sync, u_load_sync and u_config_shadow.port_config.
+
+8 Sign-off Configuration
+========================
+
+Each level has its own configuration, which includes its locked limits and
+names the flow's outputs. Its contents are listed below.
+
+=====================  ===================================================  ===================================================
+Entry                  Partition                                            Top
+=====================  ===================================================  ===================================================
+design                 designs/vtsel_line.json, tested as dut.u_line0 by    design.json
+                       the top's testbench
+files                  build/vtsel_line/synth.v, final.def, final.gds       build/vtsel_top/synth.v, final.def, final.gds
+modes                  func (main) and shift                                func (main) and shift
+macros                 the four SRAM kinds                                  the four SRAM kinds, and vtsel_line with its LEF,
+                                                                            GDS and a Liberty view for each corner
+port budgets           section 5.3 and 5.4, driver and load                 locked for func, section 5.4, driver and load
+crossings              section 6.1                                          section 6.2
+inserted               scan_in and scan_out, scan_en held at 0              the same
+allow                  pcfg_data[15] unread, a reserved bit                 none
+=====================  ===================================================  ===================================================
+
+The rows of signoff/pending list each check that cannot pass yet, with its
+reason.

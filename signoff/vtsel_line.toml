@@ -1,0 +1,147 @@
+# ==============================================================================
+# vtsel_line.toml
+# Sign-off configuration of the line partition
+# ==============================================================================
+
+include = "signoff/vtsel_line.limits.toml"
+design  = "designs/vtsel_line.json"
+
+# ------------------------------------------------------------------------------
+# Implementation
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/vtsel_line/synth.v"
+def   = "build/vtsel_line/final.def"
+gds   = "build/vtsel_line/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Line input: the top's 45% plus 5% for the west channel
+[[timing.port]]
+name      = "line_*"
+modes     = ["func"]
+input_pct = [0, 50]
+against   = "mean"
+
+# East ports: 60% outside each way for the wire to the selector
+[[timing.port]]
+name       = "status_*"
+modes      = ["func"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+against    = "mean"
+
+[[timing.port]]
+name       = "pcfg_*"
+modes      = ["func"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+against    = "mean"
+
+[[timing.port]]
+name       = "port_*"
+modes      = ["func"]
+output_pct = [0, 60]
+against    = "mean"
+
+# Shift: every data port at half the scan_clk period
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+against    = "mean"
+
+# Drive and load of every port
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_activity.toggle*"]
+reason = "activity toggle of the rx domain, taken to sys_clk by u_toggle_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_pipeline.init_done*"]
+reason = "init done level of the rx domain, taken to sys_clk by u_init_done_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_shadow.ack_toggle*"]
+reason = "acknowledge toggle of the rx copy, taken to sys_clk by u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_shadow.load_toggle*"]
+reason = "load toggle of the configuration shadow, taken to rx_clk by u_load_sync"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_config_shadow.shadow*"]
+gated_by = ["u_load_sync.stage2*"]
+reason   = "the shadow is held from the load toggle until the acknowledge returns, and the rx copy is enabled by the synchronized load toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "chip reset, asserted asynchronously and released by the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_loss_monitor.lost*"]
+modes  = ["func"]
+reason = "line loss asserts the rx reset asynchronously, and u_rx_reset_sync releases it on rx_clk"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pcfg_data[15]"]
+reason = "bit 15 of the port configuration word is reserved"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains during layout"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vtsel_line.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vtsel_line.shift.sdc"]

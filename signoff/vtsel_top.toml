@@ -1,0 +1,104 @@
+# ==============================================================================
+# vtsel_top.toml
+# Sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/vtsel_top.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Implementation
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/vtsel_top/synth.v"
+def   = "build/vtsel_top/final.def"
+gds   = "build/vtsel_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "vtsel_line"
+lef  = "build/vtsel_line/vtsel_line.lef"
+gds  = "build/vtsel_line/final.gds"
+lib  = { slow_1p08V_125C = "build/vtsel_line/vtsel_line_slow_1p08V_125C.lib", typ_1p20V_25C = "build/vtsel_line/vtsel_line_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/vtsel_line/vtsel_line_fast_1p32V_m40C.lib" }
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Shift: every data port at half the scan_clk period
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# Drive and load of every port
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_sys_reset_sync.stage*"]
+modes  = ["func"]
+reason = "chip reset, asserted asynchronously and released on sys_clk by the top's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_line*.rst_n"]
+modes  = ["func"]
+reason = "inside each partition rst_n reaches only reset synchronizers, which the partition's own crossing check verifies"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode holds the clear of every reset synchronizer inactive in shift, so rst_n reaches no register there"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_line*.scan_in"]
+modes  = ["func"]
+reason = "the partition chains load scan_in only in shift, and the scan enable held at 0 deselects it in func"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains during layout"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vtsel_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vtsel_top.shift.sdc"]
