@@ -1,0 +1,250 @@
+=======================================
+Avesta-VTSEL Line-Clock Test
+=======================================
+
+1 Test Bench
+============
+
+The line-clock test runs vtsel_top from its pins, with the kit's functional
+SRAM models and cell models, in the simulator's four-state mode. Four line
+sources drive full STS-12 traffic while each line clock is stopped and
+restarted twice at random phase. The test shows the loss bound of the
+specification (section 5.5), that no other port changes state, that no control
+output is unknown, and that a restarted port reads LOP-V until its pointers
+are reacquired. A run takes under 50,000 sys_clk cycles and exits non-zero on
+any failure. The bench top is vtsel_line_clock_tb, and +seed=N draws every
+random choice.
+
+The stimulus is listed in the table below.
+
+================  ==============================================================
+Input             Stimulus
+================  ==============================================================
+sys_clk           8.573 ns
+rx_clk0..3        12.858 to 12.860 ns, random start phase per port
+line data         STS-12 frames with every SPE aligned to the transport frame,
+                  line_spe on SPE columns, line_v1 on the first frame of each
+                  multiframe
+V1, V2            normal pointer (NDF 0110, size 11) with the VT's own value,
+                  0 to 103
+V3, V4            random
+V5                at the payload position equal to the pointer, the VT's own
+                  label (1 to 7), BIP-2 over the VT SPE before it, RDI-V 0
+payload           random bytes
+configuration     READ_STATUS, READ_REG and READ_STATE packets
+xc_frame          one pulse every 14,580 cycles
+================  ==============================================================
+
+1.1 Start State
+---------------
+
+Pointer acquisition needs three multiframes, at least 116,640 sys_clk cycles,
+so the test starts from the acquired state. After the reset fill, when every
+port's override has cleared and the post-all sweep has ended, the bench writes
+the words below into every VT's entries of the partitions' SRAM models (layouts
+in the interface document, section 5). The pair states stay at their default,
+and the reference starts from the same state. The line sources stay idle until
+then, and each starts a multiframe at a random time afterwards.
+
+=================  ===========================================================
+SRAM               Word written
+=================  ===========================================================
+pointer context    NORM, active and candidate pointer equal to the stimulus,
+                   three valid pointers seen, no invalid or AIS count, no V1
+overhead context   label and candidate label equal to the stimulus, five
+                   labels seen, V5 seen (so the first BIP-2 is judged), no
+                   errors, SD-V, SF-V or RDI-V
+status             the label with odd parity, no defect
+=================  ===========================================================
+
+2 Sequence
+==========
+
+The steps of a run are listed in the table below.
+
+=====  ==================================================================
+Step   Action
+=====  ==================================================================
+1      chip reset for 20 cycles, with the line sources idle
+2      initialization sweep, post-all sweep and the fill of every port
+3      acquired state written, line sources started
+4      eight stops in a random interleave of the two rings, each ring
+       stopping its working port, then its protection port, twice
+5      final checks of contexts, counters, port state and pair states
+=====  ==================================================================
+
+Each stop follows the steps below.
+
+=====  ==================================================================
+Step   Action
+=====  ==================================================================
+1      wait 50 to 400 cycles, then stop the clock after a random edge,
+       high or low
+2      hold it stopped for 30 to 1,200 cycles, then restart it after a
+       random fraction of a period
+3      after the override clears, hold every VT of the port at LOP-V for
+       at least one full sweep
+4      idle the port's source for 550 cycles, so that no read-modify-write
+       is in flight, then write the acquired state of that port again
+       (contexts and clear status words)
+5      restart the source on a new multiframe and wait 300 cycles
+=====  ==================================================================
+
+The pair states are left to the selection rules and followed by the
+reference. A stop of a working port moves every pair of the ring to
+protection, the reload then puts them in WTR on protection, and the following
+stop of the protection port moves them back to working. Every stop therefore
+changes the selection of all 336 pairs of its ring, so every declaration is
+seen as a post at the cross-connect pins. The READ_STATUS packets of step 2
+show the line-lost bit.
+
+3 Checks
+========
+
+The checks are listed in the table below. A failure of any check ends the run
+with a non-zero exit.
+
+==================================  ========================================================
+Check                               Rule
+==================================  ========================================================
+loss bound                          all 336 pairs of the stopped port's ring post the other
+                                    member within 1,500 cycles of the last rising rx_clk
+                                    edge, and FIGURE loss_cycles gives the worst stop
+loss declaration                    the first overridden status read is at most 17 cycles
+                                    after the last rising edge (16 to declare, then the
+                                    next read)
+read-to-pin latency                 assertion from the status SRAM read enable at R of a
+                                    pair's first read to its post at the pins: exactly 6
+                                    cycles, and never over 7
+selection reference                 every visit rebuilt from both reads of both members at
+                                    the partition pins, with the override, agreement and
+                                    parity rules, and every post predicted by pair, select
+                                    and cycle, none missing or extra
+other ports                         every read of a running port returns its clear word
+                                    without override, posts come only from the stopped
+                                    port's ring, and PORT_STATE shows no other port
+unknown outputs                     cfg_in_ready, cfg_out_valid and xc_valid known on
+                                    every cycle from reset, xc_pair and xc_select known
+                                    with xc_valid, cfg_out_data known with cfg_out_valid
+LOP-V after restart                 the override holds for at least the 512 rx_clk cycles
+                                    of the fill, every status entry and pointer context
+                                    of the port is LOP when it clears, and then every read
+                                    of every VT returns 16'h0002 until the reload
+READ_STATUS                         each reply is the word of a visit after the request,
+                                    16'h0422 during a loss and 16'h0002 after restart
+contexts                            a V1 sent over 5 us earlier is saved in a NORM context,
+                                    a pointer left the context NORM on the stimulus value
+                                    without an invalid count, and a V5 left the label and
+                                    no BIP-2 error
+counters and state                  REJECT_COUNT rises by the reference's rejected visits,
+                                    PORT_STATE ends at 0, READ_STATE agrees with the
+                                    reference
+reset                               cfg_in_ready and xc_valid stay 0 through the
+                                    initialization sweep, and the post-all sweep posts
+                                    pairs 0 to 671 in order on consecutive cycles
+==================================  ========================================================
+
+4 Four-State Reset Test
+=======================
+
+The reset test (bench top vtsel_reset_x_tb) holds rst_n low for the minimum of
+8 sys_clk cycles from time 0 and then runs about 5,400 cycles. Every SRAM
+array and register starts unknown. In one run the line clocks are stopped from
+time 0 and start after 2,500 cycles, and in the other they run from time 0
+with traffic. On every cycle the control outputs must be known, as in section
+3. The run also checks the post-all sweep, PORT_STATE (16'h00ff while the
+clocks are stopped, 16'h0000 after the fill) and one READ_STATUS reply in each
+state.
+
+5 Results
+=========
+
+The test is run with make line-clock-test (seed TEST_SEED, default 1), the
+reset test with make reset-x-test, and make line-clock-two-state runs the same
+line-clock bench in two states. Ten seeds of the line-clock test gave the
+results below, all with no error.
+
+=========================  ================  ========================================
+Figure                     Seeds 1 to 10     Note
+=========================  ================  ========================================
+loss_cycles                689               limit 1,500
+first overridden read      11.6 to 12.0      cycles after the last rising edge
+read-to-pin latency        6                 cycles, on every post
+run length                 31,768 to 34,457  sys_clk cycles
+posts checked              2,688             eight stops of 336 pairs
+visits checked             30,725 to 33,414
+rejected visits            5 to 12           at writes of the acquired state and at
+                                             loss edges, matched by REJECT_COUNT
+READ_STATUS replies        24                8 with the line-lost bit
+contexts checked after V1  8,155 to 9,402
+contexts checked after V2  0 to 807          672 with seed 1
+contexts checked after V5  839 to 1,151
+=========================  ================  ========================================
+
+A run of seed 1 took under two seconds, build included. make
+line-clock-two-state gave the same figures for seed 1.
+
+The reset test passed in both runs with no unknown control output. Port 0's
+status data was unknown under the override on 3,280 cycles with the clocks
+stopped and on 338 cycles with them running, and none of it reached an
+output.
+
+6 Deliberate Faults
+===================
+
+Every check was seen to fail once. make line-clock-faults and make
+reset-x-faults run the benches with +fault=NAME and require a non-zero exit and
+the check's own message. Most faults set a wrong expectation in the bench,
+and the others change the stimulus, force a signal or write an SRAM model.
+No design file is changed. The faults are listed below.
+
+==================  ==============================================================
+Fault               Bad input
+==================  ==============================================================
+bound               loss bound of 100 cycles
+declare             declaration bound of 4 cycles
+latency             read-to-pin latency expected as 5
+limit               latency limit of 5
+select              predicted selection inverted
+stale               the status words from before the stop written back when the
+                    override clears, as a restart that reuses old SRAM content
+stale_second        the same at the second restart of each port only, which the
+                    reload makes detectable
+fill                one unread status entry left with a clear word
+fill_time           fill expected to last 51,200 rx_clk cycles
+lop_count           337 VTs expected after restart
+x_output            cfg_in_ready forced unknown for two cycles
+other_port          the active port of the other ring overridden for one sweep
+bip                 every V5 sent with inverted BIP-2
+pointer             every V1 sent with NDF 1111
+pointer_v2          every V2 sent as 8'hFF, a pointer value over 103
+failed_word         failed word expected as 16'h0420
+history             READ_STATUS reply compared with visits after a later time
+reject              REJECT_COUNT expected one higher
+port_state          PORT_STATE expected 16'h0001 at the end
+port_state_stop     PORT_STATE expected without the stopped port's override
+pair_state          one request bit of the reference state inverted
+post_all            post-all sweep expected to select protection
+init_window         outputs expected at 0 for 1,000 cycles after reset
+read_pair           one port's status read address forced to another entry
+cycle_limit         cycle limit of 10,000
+skip_reset          reset test run without a chip reset
+reset_window        reset test outputs expected at 0 for 1,000 cycles
+response            reset test PORT_STATE expected 16'h0001
+post_all (reset)    reset test post-all order shifted by one pair
+==================  ==============================================================
+
+7 Limits
+========
+
+A run is shorter than one multiframe, so a VT sees at most one pointer and one
+V5, no SD or SF window ends, and no restarted port reacquires. Acquisition is
+left to a separate run. The check after V2 needs a full frame after a source
+starts, so its count depends on the seed (none with seeds 3, 5 and 8), while
+the check after V1 runs with every seed.
+Reads that collide with a status write cannot return a mixture in the
+functional SRAM model. The bench finds the end of the fill at the partition's
+port_override pin and not from init done itself. The sweep start reads VT 0 of
+ring 1 three times, and the bench takes the last two as the visit. Stops are
+never shorter than 30 cycles, so stops near the 8-cycle timeout are not
+covered here.
