@@ -1,0 +1,123 @@
+# ==============================================================================
+# tests.mk
+# Line-clock and four-state reset simulations
+# ==============================================================================
+
+.PHONY: line-clock-test line-clock-faults line-clock-two-state reset-x-test reset-x-faults
+
+TEST_SEED           ?= 1
+LINE_TEST_DIR       ?= $(CURDIR)/build/tests
+LINE_TEST_SIM       := poppy
+LINE_TEST_KIT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LINE_TEST_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+LINE_TEST_RTL := $(sort $(wildcard $(addsuffix /*_pkg.sv,rtl/common rtl/line rtl/top))) \
+                 $(filter-out %_pkg.sv,$(sort $(wildcard $(addsuffix /*.sv,rtl/common rtl/line rtl/top))))
+
+LINE_TEST_KIT := $(LINE_TEST_KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                 $(LINE_TEST_KIT_SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+                 $(LINE_TEST_KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                 $(LINE_TEST_KIT_SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+                 $(LINE_TEST_KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(LINE_TEST_KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(LINE_TEST_KIT_CELLS)/sg13g2_stdcell.v \
+                 $(LINE_TEST_KIT_CELLS)/sg13g2_udp.v
+
+LINE_TEST_BENCH := tests/line_clock/vtsel_line_clock_pkg.sv \
+                   tests/line_clock/vtsel_line_source.sv \
+                   tests/line_clock/vtsel_selector_reference.sv
+
+LINE_TEST_OPTIONS := +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4
+
+# One run: $(1) top, $(2) extra sources, $(3) log name, $(4) plusargs
+line_test_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
+                $(addprefix $(CURDIR)/,$(LINE_TEST_RTL) $(LINE_TEST_BENCH) $(2)) $(LINE_TEST_KIT) \
+                --top $(1) --seed $(TEST_SEED) +seed=$(TEST_SEED) $(TEST_ARGS) $(4) > $(LINE_TEST_DIR)/$(3).log 2>&1
+
+# Deliberate faults as name:message, the message a regular expression that the
+# run must print; each check of the benches is seen to fail once here
+LINE_CLOCK_FAULTS := bound:pairs.posted.within \
+                     declare:first.failed.read \
+                     latency:expected.5 \
+                     limit:limit.5 \
+                     select:expected.pair \
+                     stale:stale.status \
+                     stale_second:stale.status \
+                     fill:status.entries.not.LOP-V \
+                     fill_time:before.the.fill \
+                     lop_count:VTs.read.after.restart \
+                     x_output:unknown.control.output \
+                     other_port:state.change.on.another.port \
+                     other_port:VT.[0-9]*.changed \
+                     bip:no.BIP-2.errors \
+                     pointer:expected.NORM.with.V1.saved \
+                     pointer_v2:without.invalid.counts \
+                     failed_word:READ_STATUS.port.[0-9].VT.[0-9]*.returned.0422,.expected.0420 \
+                     history:not.a.word.of.a.visit \
+                     reject:REJECT_COUNT \
+                     port_state:PORT_STATE.0000.at.the.end \
+                     port_state_stop:PORT_STATE.[0-9a-f]*.while.port \
+                     pair_state:READ_STATE.pair \
+                     post_all:post-all.sweep \
+                     init_window:during.the.initialization.sweep \
+                     read_pair:read.different.entries \
+                     cycle_limit:no.end.after
+RESET_X_FAULTS    := skip_reset:unknown.control.output \
+                     reset_window:before.the.initialization.sweep.ends \
+                     response:argument.0004:.response \
+                     post_all:post-all.sweep
+
+# Every fault run must fail and print its message: $(1) top, $(2) bench,
+# $(3) plusargs, $(4) faults, $(5) log prefix
+line_test_faults = for item in $(4); do \
+	  fault=$${item%%:*}; pattern=$${item\#*:}; \
+	  if $(call line_test_run,$(1),$(2),$(5)_$$fault,$(3) +fault=$$fault); then \
+	    echo "fault $$fault: not detected"; exit 1; \
+	  fi; \
+	  grep -q -- "$$pattern" $(LINE_TEST_DIR)/$(5)_$$fault.log || \
+	    { echo "fault $$fault: failed without the message '$$pattern'"; exit 1; }; \
+	  echo "fault $$fault: detected: $$(grep -m1 -- "$$pattern" $(LINE_TEST_DIR)/$(5)_$$fault.log | sed 's/.*: //')"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Line clocks stopped and restarted
+# ------------------------------------------------------------------------------
+line-clock-test:
+	@mkdir -p $(LINE_TEST_DIR)
+	@$(call line_test_run,vtsel_line_clock_tb,tests/line_clock/vtsel_line_clock_tb.sv,line_clock) || \
+	  { tail -n 40 $(LINE_TEST_DIR)/line_clock.log; echo "line-clock test: FAIL"; exit 1; }
+	@grep -E "^FIGURE|line-clock test:" $(LINE_TEST_DIR)/line_clock.log
+	@grep -q "^FIGURE loss_cycles" $(LINE_TEST_DIR)/line_clock.log
+
+line-clock-faults:
+	@mkdir -p $(LINE_TEST_DIR)
+	@$(call line_test_faults,vtsel_line_clock_tb,tests/line_clock/vtsel_line_clock_tb.sv,,$(LINE_CLOCK_FAULTS),line_clock)
+
+# The same bench in two states, as the sign-off bench runs
+line-clock-two-state:
+	@mkdir -p $(LINE_TEST_DIR)/two_state
+	@cd $(LINE_TEST_DIR)/two_state && $(LINE_TEST_SIM) verilate --binary --timing -j 4 +define+FUNCTIONAL \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vtsel_line_clock_tb \
+	  $(addprefix $(CURDIR)/,$(LINE_TEST_RTL) $(LINE_TEST_BENCH) tests/line_clock/vtsel_line_clock_tb.sv) $(LINE_TEST_KIT) \
+	  --Mdir obj > build.log 2>&1 || { tail -n 20 build.log; exit 1; }
+	@$(LINE_TEST_DIR)/two_state/obj/Vvtsel_line_clock_tb +seed=$(TEST_SEED) $(TEST_ARGS) > $(LINE_TEST_DIR)/line_clock_two_state.log 2>&1 || \
+	  { tail -n 40 $(LINE_TEST_DIR)/line_clock_two_state.log; echo "line-clock test: FAIL"; exit 1; }
+	@grep -E "^FIGURE|line-clock test:" $(LINE_TEST_DIR)/line_clock_two_state.log
+
+# ------------------------------------------------------------------------------
+# Four-state outputs after reset
+# ------------------------------------------------------------------------------
+reset-x-test:
+	@mkdir -p $(LINE_TEST_DIR)
+	@for clocks in stopped running; do \
+	  $(call line_test_run,vtsel_reset_x_tb,tests/reset_x/vtsel_reset_x_tb.sv,reset_x_$$clocks,+line_clocks=$$clocks) || \
+	    { tail -n 40 $(LINE_TEST_DIR)/reset_x_$$clocks.log; echo "reset-x test ($$clocks): FAIL"; exit 1; }; \
+	  grep "reset-x test:" $(LINE_TEST_DIR)/reset_x_$$clocks.log; \
+	done
+
+reset-x-faults:
+	@mkdir -p $(LINE_TEST_DIR)
+	@$(call line_test_faults,vtsel_reset_x_tb,tests/reset_x/vtsel_reset_x_tb.sv,+line_clocks=running,$(RESET_X_FAULTS),reset_x)
