@@ -1,0 +1,75 @@
+# ==============================================================================
+# checks.mk
+# Own layout checks and the target that runs every own check
+# ==============================================================================
+
+CHECK_DIR      ?= $(BUILD_DIR)/checks
+CHECK_LINE_DIR ?= $(BUILD_DIR)/vtsel_line
+CHECK_TOP_DIR  ?= $(BUILD_DIR)/vtsel_top
+CHECK_PYTHON   ?= $(PYTHON_EXE)
+
+.PHONY: check-utilization check-tm2-spacing own-checks
+
+# ------------------------------------------------------------------------------
+# Utilization and channels
+# ------------------------------------------------------------------------------
+# 52% is the figure the partition core was sized for. A band of 2 points
+# either side holds every layout whose core, sized again from its own cells
+# at 52%, would differ by less than 4% in area.
+CHECK_UTILIZATION           ?= 52.0
+CHECK_UTILIZATION_TOLERANCE ?= 2.0
+CHECK_ASPECT                ?= 1.5
+CHECK_ASPECT_TOLERANCE      ?= 0.03
+CHECK_CHANNEL               ?= 25.0
+
+CHECK_KIT_LEFS = $(TECH_LEF) $(CELL_LEF) \
+  $(foreach s,$(vtsel_line_SRAMS) $(vtsel_top_SRAMS),$(SRAM_DIR)/lef/$(s).lef)
+
+check-utilization:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	echo "partition: $(CHECK_LINE_DIR)/final.def"; \
+	$(CHECK_PYTHON) checks/utilization.py --level partition --def $(CHECK_LINE_DIR)/final.def \
+	  --lef $(CHECK_KIT_LEFS) \
+	  --utilization $(CHECK_UTILIZATION) --utilization-tolerance $(CHECK_UTILIZATION_TOLERANCE) \
+	  --aspect $(CHECK_ASPECT) --aspect-tolerance $(CHECK_ASPECT_TOLERANCE) \
+	  > $(CHECK_DIR)/utilization_partition.txt || status=1; cat $(CHECK_DIR)/utilization_partition.txt; \
+	echo "top: $(CHECK_TOP_DIR)/final.def"; \
+	$(CHECK_PYTHON) checks/utilization.py --level top --def $(CHECK_TOP_DIR)/final.def \
+	  --lef $(CHECK_KIT_LEFS) $(CHECK_LINE_DIR)/vtsel_line.lef \
+	  --channel $(CHECK_CHANNEL) --instances u_line0 u_line1 u_line2 u_line3 \
+	  > $(CHECK_DIR)/utilization_top.txt || status=1; cat $(CHECK_DIR)/utilization_top.txt; \
+	if [ $$status -ne 0 ]; then echo "check-utilization: FAIL"; exit 1; fi; echo "check-utilization: PASS"
+
+# ------------------------------------------------------------------------------
+# TopMetal2 spacing
+# ------------------------------------------------------------------------------
+CHECK_TM2_GDS ?= $(CHECK_TOP_DIR)/final.gds
+
+check-tm2-spacing:
+	@mkdir -p $(CHECK_DIR)
+	@echo "layout: $(CHECK_TM2_GDS)"
+	@$(CHECK_PYTHON) checks/tm2_spacing.py $(CHECK_TM2_GDS) --width 5.0 --space 5.0 --run 50.0 \
+	  --report $(CHECK_DIR)/tm2_spacing.txt \
+	  && echo "check-tm2-spacing: PASS" || { echo "check-tm2-spacing: FAIL, places in $(CHECK_DIR)/tm2_spacing.txt"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Every own check
+# ------------------------------------------------------------------------------
+# Each runs even when one before it failed; the target fails if any did
+OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-tm2-spacing \
+              check-clock-slew scan-shift-sim
+
+own-checks:
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target > $(CHECK_DIR)/$$target.log 2>&1 || failed="$$failed $$target"; \
+	  cat $(CHECK_DIR)/$$target.log; \
+	done; \
+	echo "=== own checks"; \
+	for target in $(OWN_CHECKS); do \
+	  case " $$failed " in *" $$target "*) echo "FAIL $$target" ;; *) echo "PASS $$target" ;; esac; \
+	done; \
+	test -z "$$failed"

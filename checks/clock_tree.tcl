@@ -1,0 +1,181 @@
+# ==============================================================================
+# clock_tree.tcl
+# Clock insertion and skew over every sink, flat
+# ==============================================================================
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set corner   $::env(CHECK_CORNER)
+set enforced $::env(CHECK_ENFORCE)
+set out      $::env(CHECK_OUT)
+
+set sys_insertion_limit $::env(CHECK_SYS_INSERTION)
+set sys_skew_limit      $::env(CHECK_SYS_SKEW)
+set rx_insertion_limit  $::env(CHECK_RX_INSERTION)
+set rx_skew_limit       $::env(CHECK_RX_SKEW)
+
+set failed 0
+proc miss {message} {
+  global failed enforced
+  if {$enforced} {
+    puts "FAIL $message"
+    set failed 1
+  } else {
+    puts "INFO over the limit, reported only: $message"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------------------
+# Every clock pin of a register or SRAM, with the clocks that reach it. A sink
+# that no clock reaches fails the check.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_name $clock]
+  }
+  if {$clocks eq ""} {
+    puts "FAIL unclocked sink [get_full_name $pin]"
+    set failed 1
+    continue
+  }
+  foreach clock $clocks {
+    dict lappend sinks $clock $pin
+  }
+}
+
+proc arrival {pin {kind max}} {
+  set value [get_property $pin arrival_${kind}_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    check_fail "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# Insertion from a reference pin, and the spread of the sinks' late arrivals.
+# The spread of the earliest early arrival to the latest late one, which
+# holds the derates, is given beside it.
+proc spread {pins reference} {
+  global early_spread
+  set origin  [arrival $reference]
+  set longest ""
+  set shortest ""
+  set earliest ""
+  foreach pin $pins {
+    set early [expr {[arrival $pin min] - [arrival $reference min]}]
+    if {$earliest eq "" || $early < $earliest} {
+      set earliest $early
+    }
+    set value [expr {[arrival $pin] - $origin}]
+    if {$longest eq "" || $value > [lindex $longest 0]} {
+      set longest [list $value [get_full_name $pin]]
+    }
+    if {$shortest eq "" || $value < [lindex $shortest 0]} {
+      set shortest [list $value [get_full_name $pin]]
+    }
+  }
+  set early_spread [expr {[lindex $longest 0] - $earliest}]
+  return [list $longest $shortest]
+}
+
+set table [open $out/clock_tree_$corner.txt w]
+puts $table [format "%-10s %-28s %6s %10s %10s %8s %8s  %s" clock reference sinks insertion earliest skew derated latest_sink]
+
+proc report_tree {clock reference pins insertion_limit skew_limit} {
+  global table corner early_spread
+  lassign [spread $pins $reference] longest shortest
+  set skew [expr {[lindex $longest 0] - [lindex $shortest 0]}]
+  set line [format "%-10s %-28s %6d %10.3f %10.3f %8.3f %8.3f  %s" $clock [get_full_name $reference] \
+    [llength $pins] [lindex $longest 0] [lindex $shortest 0] $skew $early_spread [lindex $longest 1]]
+  puts $table $line
+  puts "RESULT $corner $line"
+  if {[lindex $longest 0] > $insertion_limit} {
+    miss [format "%s %s: insertion %.3f ns over %.3f ns at %s" $clock $corner \
+      [lindex $longest 0] $insertion_limit [lindex $longest 1]]
+  }
+  if {$skew > $skew_limit} {
+    miss [format "%s %s: skew %.3f ns over %.3f ns (%s to %s)" $clock $corner \
+      $skew $skew_limit [lindex $shortest 1] [lindex $longest 1]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# sys_clk from the top pin
+# ------------------------------------------------------------------------------
+if {![dict exists $sinks sys_clk]} {
+  check_fail "sys_clk reaches no sink"
+}
+set sys_pins [dict get $sinks sys_clk]
+set sys_names {}
+foreach pin $sys_pins {
+  lappend sys_names [get_full_name $pin]
+}
+
+# Each partition's sys registers and status SRAM read clock must be among them
+foreach instance $::env(CHECK_INSTANCES) {
+  set inside [llength [lsearch -all -glob $sys_names $instance/*]]
+  if {$inside == 0} {
+    puts "FAIL sys_clk reaches no sink in $instance"
+    set failed 1
+  }
+  foreach required $::env(CHECK_SYS_REQUIRED) {
+    if {[lsearch -exact $sys_names $instance/$required] < 0} {
+      puts "FAIL sys_clk does not reach $instance/$required"
+      set failed 1
+    }
+  }
+  puts "INFO sys_clk sinks in $instance: $inside"
+}
+foreach required $::env(CHECK_SYS_TOP_REQUIRED) {
+  if {[lsearch -exact $sys_names $required] < 0} {
+    puts "FAIL sys_clk does not reach $required"
+    set failed 1
+  }
+}
+report_tree sys_clk [get_ports sys_clk] $sys_pins \
+  $sys_insertion_limit $sys_skew_limit
+
+# ------------------------------------------------------------------------------
+# rx_clk inside each partition
+# ------------------------------------------------------------------------------
+# The reference is the top cell that drives the partition's rx_clk pin, so
+# the insertion also holds the top's wire up to the pin
+foreach instance $::env(CHECK_INSTANCES) {
+  set drivers {}
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet $instance/rx_clk]] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers $pin
+      }
+    }
+  }
+  if {[llength $drivers] != 1} {
+    check_fail "$instance/rx_clk has [llength $drivers] drivers"
+  }
+  set clocks {}
+  foreach clock [get_property [lindex $drivers 0] clocks] {
+    lappend clocks [get_name $clock]
+  }
+  if {[llength $clocks] != 1} {
+    check_fail "$instance/rx_clk carries clocks {$clocks}"
+  }
+  set clock [lindex $clocks 0]
+  set pins {}
+  foreach pin [dict get $sinks $clock] {
+    if {[string match $instance/* [get_full_name $pin]]} {
+      lappend pins $pin
+    } else {
+      puts "FAIL $clock reaches [get_full_name $pin] outside $instance"
+      set failed 1
+    }
+  }
+  if {$pins eq ""} {
+    check_fail "$clock reaches no sink in $instance"
+  }
+  report_tree $clock [lindex $drivers 0] $pins $rx_insertion_limit $rx_skew_limit
+}
+
+close $table
+exit $failed
