@@ -1,0 +1,193 @@
+# ==============================================================================
+# checks.mk
+# Own checks that run the router's timer and the simulator
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+CHECK_DIR       ?= $(BUILD_DIR)/checks
+CHECK_LINE_DIR  ?= $(BUILD_DIR)/vtsel_line
+CHECK_TOP_DIR   ?= $(BUILD_DIR)/vtsel_top
+CHECK_THREADS   ?= 4
+CHECK_INSTANCES := u_line0 u_line1 u_line2 u_line3
+CHECK_MODES     := func shift
+CHECK_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
+
+CHECK_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+               RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# The SRAM views exist at m55C, so the fast corner pairs them with the cells' m40C
+CHECK_LIBS_slow_1p08V_125C = $(CELL_SLOW) $(foreach s,$(CHECK_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib)
+CHECK_LIBS_fast_1p32V_m40C = $(CELL_FAST) $(foreach s,$(CHECK_SRAMS),$(SRAM_DIR)/lib/$(s)_fast_1p32V_m55C.lib)
+
+# The kit gives one calibrated rule set. Capacitance is taken 12% up at the
+# slow corner and 12% down at the fast one, the spread of the sign-off run's
+# own extraction corners.
+CHECK_RC_RULES               = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CHECK_C_UNIT_slow_1p08V_125C := 1.12
+CHECK_C_UNIT_fast_1p32V_m40C := 0.88
+CHECK_ANTENNA_CAP_slow_1p08V_125C = $(shell sed -n '/cell *(sg13g2_antennanp)/,/^  }/s/^ *capacitance : \([0-9.]*\);/\1/p' $(CELL_SLOW) | head -1)
+CHECK_ANTENNA_CAP_fast_1p32V_m40C = $(shell sed -n '/cell *(sg13g2_antennanp)/,/^  }/s/^ *capacitance : \([0-9.]*\);/\1/p' $(CELL_FAST) | head -1)
+
+# A flat SPEF can be named instead, as CHECK_SPEF_corner=file
+CHECK_SPEF_slow_1p08V_125C ?= $(CHECK_DIR)/spef/flat_slow_1p08V_125C.spef
+CHECK_SPEF_fast_1p32V_m40C ?= $(CHECK_DIR)/spef/flat_fast_1p32V_m40C.spef
+
+CHECK_SDC_DIR ?= $(CURDIR)/constraints
+
+# $(1) mode, $(2) corner
+check_flat_env = CHECK_LIBS="$(CHECK_LIBS_$(2))" \
+  CHECK_NETLISTS="$(abspath $(CHECK_LINE_DIR)/final.v $(CHECK_TOP_DIR)/final.v)" \
+  CHECK_TOP=vtsel_top CHECK_SPEF=$(CHECK_SPEF_$(2)) \
+  CHECK_SDC=$(CHECK_SDC_DIR)/vtsel_top.$(1).sdc \
+  CHECK_BLOCK_SDC=$(CHECK_SDC_DIR)/vtsel_line.$(1).sdc \
+  CHECK_INSTANCES="$(CHECK_INSTANCES)" CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(CHECK_DIR)
+
+# A run's lines of result, and a failure where the timer warned that the
+# parasitics name a pin or node the netlists lack: $(1) log
+check_log = grep -E '^(RESULT|FAIL|INFO)' $(1) || { tail -20 $(1); status=1; }; \
+  if grep -E 'WARNING STA-[0-9]+\] .*\.spef' $(1) | head -5 | grep .; then \
+    echo "FAIL parasitics: the SPEF and the netlists disagree, see $(1)"; status=1; fi
+
+.PHONY: check-spef check-flat-timing check-clock-tree check-clock-slew scan-shift-sim
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Each level is extracted from its routed database, and the partition's nets
+# are joined to the top's at every copy's pins
+check-spef:
+	mkdir -p $(CHECK_DIR)/spef
+	@set -e; for level in line:$(CHECK_LINE_DIR) top:$(CHECK_TOP_DIR); do \
+	  name=$${level%%:*}; dir=$${level#*:}; \
+	  test -f $$dir/final.odb || { echo "FAIL spef: no $$dir/final.odb"; exit 1; }; \
+	  CHECK_DB=$$dir/final.odb CHECK_RULES=$(CHECK_RC_RULES) CHECK_SPEF=$(CHECK_DIR)/spef/$$name.spef \
+	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/spef.tcl > $(CHECK_DIR)/spef/$$name.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/spef/$$name.log; echo "FAIL spef: extraction of $$name"; exit 1; }; \
+	done
+	@set -e; for corner in $(CHECK_CORNERS); do \
+	  case $$corner in \
+	    slow*) unit=$(CHECK_C_UNIT_slow_1p08V_125C); pin=$(CHECK_ANTENNA_CAP_slow_1p08V_125C) ;; \
+	    fast*) unit=$(CHECK_C_UNIT_fast_1p32V_m40C); pin=$(CHECK_ANTENNA_CAP_fast_1p32V_m40C) ;; \
+	  esac; \
+	  test -n "$$pin" || { echo "FAIL spef: no antenna pin capacitance in the $$corner Liberty"; exit 1; }; \
+	  for name in line top; do \
+	    grep -q '^\*C_UNIT 1 PF$$' $(CHECK_DIR)/spef/$$name.spef || { echo "FAIL spef: unit of $$name"; exit 1; }; \
+	    sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$unit PF/" $(CHECK_DIR)/spef/$$name.spef > $(CHECK_DIR)/spef/$${name}_$$corner.spef; \
+	  done; \
+	  $(PYTHON_EXE) checks/spef_merge.py --top $(CHECK_DIR)/spef/top_$$corner.spef \
+	    --block $(CHECK_DIR)/spef/line_$$corner.spef --instances $(CHECK_INSTANCES) \
+	    --physical sg13g2_antennanp=$$pin --output $(CHECK_DIR)/spef/flat_$$corner.spef; \
+	done
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+# $(1) mode, $(2) corner
+define flat_timing_run
+	  $(call check_flat_env,$(1),$(2)) $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl \
+	    > $(CHECK_DIR)/flat_$(1)_$(2).log 2>&1 || status=1; \
+	  $(call check_log,$(CHECK_DIR)/flat_$(1)_$(2).log); \
+
+endef
+
+check-flat-timing: check-spef
+	@status=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) \
+	if [ $$status -ne 0 ]; then echo "check-flat-timing: FAIL"; exit 1; fi; echo "check-flat-timing: PASS"
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# Limits of the specification, enforced at the slow corner and reported at
+# the fast one
+CHECK_SYS_INSERTION ?= 5.1
+CHECK_SYS_SKEW      ?= 0.8
+CHECK_RX_INSERTION  ?= 2.7
+CHECK_RX_SKEW       ?= 0.5
+
+# $(1) corner
+define clock_tree_run
+	  $(call check_flat_env,func,$(1)) CHECK_ENFORCE=$(if $(filter slow%,$(1)),1,0) \
+	  CHECK_SYS_INSERTION=$(CHECK_SYS_INSERTION) CHECK_SYS_SKEW=$(CHECK_SYS_SKEW) \
+	  CHECK_RX_INSERTION=$(CHECK_RX_INSERTION) CHECK_RX_SKEW=$(CHECK_RX_SKEW) \
+	  CHECK_SYS_REQUIRED="u_status_ram.u_macro/B_CLK" \
+	  CHECK_SYS_TOP_REQUIRED="$(foreach b,$(CHECK_TOP_SRAM_INSTANCES),$(b).u_macro/A_CLK)" \
+	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/clock_tree.tcl > $(CHECK_DIR)/clock_tree_$(1).log 2>&1 \
+	    || status=1; \
+	  $(call check_log,$(CHECK_DIR)/clock_tree_$(1).log); \
+
+endef
+
+CHECK_TOP_SRAM_INSTANCES := u_state_bank0 u_state_bank1 u_state_bank2 u_state_bank3 u_prov_bank0 u_prov_bank1
+
+check-clock-tree: check-spef
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(call clock_tree_run,$(corner))) \
+	if [ $$status -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; echo "check-clock-tree: PASS"
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+# Every constraint file of the project is read for a clock path limit; the
+# layout is measured only where one is set
+CHECK_SDC_FILES ?= $(shell find $(CURDIR) -path $(CURDIR)/build -prune -o -name '*.sdc' -print | sort)
+
+# $(1) mode, $(2) corner
+define clock_slew_run
+	  $(call check_flat_env,$(1),$(2)) CHECK_CLOCK_SLEW_LIMITS=$(CHECK_DIR)/clock_slew_limits.txt \
+	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/clock_slew.tcl > $(CHECK_DIR)/clock_slew_$(1)_$(2).log 2>&1 \
+	    || status=1; \
+	  $(call check_log,$(CHECK_DIR)/clock_slew_$(1)_$(2).log); \
+
+endef
+
+check-clock-slew:
+	@mkdir -p $(CHECK_DIR)
+	@test -n "$(CHECK_SDC_FILES)" || { echo "check-clock-slew: FAIL, no constraint file found"; exit 1; }
+	@$(PYTHON_EXE) checks/clock_slew_limits.py $(CHECK_SDC_FILES) > $(CHECK_DIR)/clock_slew_limits.txt \
+	  2> $(CHECK_DIR)/clock_slew_files.txt || { cat $(CHECK_DIR)/clock_slew_files.txt; echo "check-clock-slew: FAIL"; exit 1; }
+	@cat $(CHECK_DIR)/clock_slew_files.txt
+	@if [ ! -s $(CHECK_DIR)/clock_slew_limits.txt ]; then \
+	  echo "check-clock-slew: no constraint file sets set_max_transition -clock_path, so there is no limit to measure"; \
+	  echo "check-clock-slew: PASS"; exit 0; fi; \
+	echo "check-clock-slew: limits found:"; cat $(CHECK_DIR)/clock_slew_limits.txt; \
+	$(MAKE) --no-print-directory check-spef > $(CHECK_DIR)/clock_slew_spef.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/clock_slew_spef.log; echo "check-clock-slew: FAIL"; exit 1; }; \
+	status=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call clock_slew_run,$(mode),$(corner)))) \
+	if [ $$status -ne 0 ]; then echo "check-clock-slew: FAIL"; exit 1; fi; echo "check-clock-slew: PASS"
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# Both levels' final netlists with the kit's cell and SRAM models, zero delay
+CHECK_SIM        := poppy
+CHECK_SCAN_DIR    = $(CHECK_DIR)/scan
+CHECK_KIT_MODELS  = $(foreach s,$(CHECK_SRAMS),$(SRAM_DIR)/verilog/$(s).v) \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+CHECK_LINE_CHAINS ?= $(CHECK_LINE_DIR)/scan_chains.txt
+CHECK_TOP_CHAINS  ?= $(CHECK_TOP_DIR)/scan_chains.txt
+CHECK_SIM_NETLISTS ?= $(abspath $(CHECK_LINE_DIR)/final.v $(CHECK_TOP_DIR)/final.v)
+
+scan-shift-sim:
+	@mkdir -p $(CHECK_SCAN_DIR)
+	@for file in $(CHECK_SIM_NETLISTS) $(CHECK_LINE_CHAINS) $(CHECK_TOP_CHAINS); do \
+	  test -f $$file || { echo "scan-shift-sim: FAIL, no $$file"; exit 1; }; done
+	@echo "netlists: $(CHECK_SIM_NETLISTS)"
+	@echo "chains:   $(abspath $(CHECK_LINE_CHAINS) $(CHECK_TOP_CHAINS))"
+	@echo "+define+FUNCTIONAL" > $(CHECK_SCAN_DIR)/files.f
+	@for file in $(CHECK_KIT_MODELS) $(CHECK_SIM_NETLISTS) $(CURDIR)/checks/scan_shift_tb.sv; do \
+	  echo $$file >> $(CHECK_SCAN_DIR)/files.f; done
+	@cd $(CHECK_SCAN_DIR) && $(CHECK_SIM) sim -f files.f -nospecify --timescale 1ns/1ps \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(CHECK_SCAN_DIR)/cache \
+	  --top scan_shift_tb +line_chains=$(abspath $(CHECK_LINE_CHAINS)) +top_chains=$(abspath $(CHECK_TOP_CHAINS)) \
+	  > scan_shift.log 2>&1; status=$$?; \
+	grep -E '^(chain at|SCAN SHIFT|ERROR)' scan_shift.log || tail -20 scan_shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' scan_shift.log; then \
+	  echo "scan-shift-sim: FAIL (simulator exit $$status)"; exit 1; fi; \
+	echo "scan-shift-sim: PASS"
