@@ -18,6 +18,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_SLOW    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_FAST    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_TYP     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
@@ -59,21 +60,29 @@ $(BUILD_DIR)/$(1)/synth.v: $$($(1)_RTL) $$(call level_sdc,$(1)) tools/synth.tcl 
 	grep -E 'FLOW-04[0-2]' $(BUILD_DIR)/$(1)/synth/synth.log || true
 endef
 
-# The partition is a hardened block at the top
+# The partition is a hardened block at the top, timed by its slow view
 vtsel_top_BLACKBOXES := vtsel_line
-vtsel_top_EXTRA_LIBS  = $(wildcard $(BUILD_DIR)/vtsel_line/vtsel_line_slow.lib)
+vtsel_top_EXTRA_LIBS  = $(wildcard $(BUILD_DIR)/vtsel_line/vtsel_line_slow_1p08V_125C.lib)
 vtsel_top_EXTRA_LEFS  = $(wildcard $(BUILD_DIR)/vtsel_line/vtsel_line.lef)
 
 $(eval $(call synth_rule,vtsel_line))
 $(eval $(call synth_rule,vtsel_top))
 
 # ------------------------------------------------------------------------------
-# Layout through placement
+# Layout
 # ------------------------------------------------------------------------------
+# The check run of make ci-flow places in a folder of its own, so it leaves
+# the stages of the full layout as they are
+LAYOUT_WORK ?= orfs
+
+# Settings of the layout tool that every repair step of the flow reads
+LAYOUT_TOOL_SETTINGS := $(CURDIR)/tools/repair_settings.tcl
+export LAYOUT_TOOL_SETTINGS
+
 # $(1) level
 orfs_call = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
+  WORK_HOME=$(BUILD_DIR)/$(1)/$(LAYOUT_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
   NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(BUILD_DIR)/$(1)/synth.v \
@@ -81,72 +90,163 @@ orfs_call = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 
-orfs_results = $(BUILD_DIR)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
-orfs_logs    = $(BUILD_DIR)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
+orfs_results = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/results/ihp-sg13g2/$(1)/base
+orfs_logs    = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/logs/ihp-sg13g2/$(1)/base
+orfs_reports = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/reports/ihp-sg13g2/$(1)/base
 
-# Each stage is run by name, so the netlist of synthesis is taken as it stands
-place_stages := do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop \
-                do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-gp_stages    := do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+level_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lef/$(s).lef) $($(1)_EXTRA_LEFS)
+slow_libs  = $(CELL_SLOW) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib) $($(1)_EXTRA_LIBS)
+fast_libs  = $(CELL_FAST) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lib/$(s)_fast_1p32V_m55C.lib) \
+             $(subst _slow_1p08V_125C.lib,_fast_1p32V_m40C.lib,$($(1)_EXTRA_LIBS))
+typ_libs   = $(CELL_TYP) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lib/$(s)_typ_1p20V_25C.lib) \
+             $(subst _slow_1p08V_125C.lib,_typ_1p20V_25C.lib,$($(1)_EXTRA_LIBS))
 
-# $(1) level, $(2) stages, $(3) database, $(4) global route, $(5) name of the reports
-define layout_run
-	mkdir -p $(call orfs_results,$(1))
-	cp $(BUILD_DIR)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v
-	cp $(call level_sdc,$(1)) $(call orfs_results,$(1))/1_2_yosys.sdc
-	$(call orfs_call,$(1)) $(2)
-	LAYOUT_DB=$(call orfs_results,$(1))/$(3) LAYOUT_SDC=$(abspath $(call level_sdc,$(1))) \
-	LAYOUT_OUT=$(BUILD_DIR)/$(1) LAYOUT_NAME=$(5) LAYOUT_LIBS="$(CELL_SLOW) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib) $($(1)_EXTRA_LIBS)" \
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_GRT=$(4) FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
+# Stages of the stock flow, each run by name, so the netlist of synthesis is
+# taken as it stands and a run can start again at the stage that changed
+stages_place  := do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop \
+                 do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+stages_gp     := do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+stages_cts    := do-4_1_cts do-4_cts
+stages_grt    := do-5_1_grt
+stages_route  := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+stages_finish := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The repair on the routed database runs once for each mode whose constraints
+# exist, the functional mode first; a level's own edits come from flow/LEVEL/eco.tcl
+eco_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).func.sdc constraints/$(1).shift.sdc))
+
+# make layout-line FROM=grt UNTIL=grt restarts at global routing and stops there
+layout_order   := place cts grt route eco finish
+FROM           ?= place
+UNTIL          ?= finish
+stage_position  = $(strip $(foreach i,1 2 3 4 5 6,$(if $(filter $(1),$(word $(i),$(layout_order))),$(i))))
+layout_steps    = $(wordlist $(call stage_position,$(FROM)),$(call stage_position,$(UNTIL)),$(layout_order))
+
+# $(1) level, $(2) database, $(3) global route, $(4) name of the reports
+define report_run
+	LAYOUT_DB=$(call orfs_results,$(1))/$(2) LAYOUT_SDC=$(abspath $(call level_sdc,$(1))) \
+	LAYOUT_OUT=$(BUILD_DIR)/$(1) LAYOUT_NAME=$(4) LAYOUT_LIBS="$(call slow_libs,$(1))" \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_GRT=$(3) FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
 	MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) \
 	$(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/report_place.tcl \
-	  > $(BUILD_DIR)/$(1)/report_place.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/report_place.log; exit 1; }
+	  > $(BUILD_DIR)/$(1)/report_$(4).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/report_$(4).log; exit 1; }
 endef
 
-# $(1) level
+# $(1) level, $(2) corner name, $(3) libraries
+define final_report_run
+	LAYOUT_DB=$(call orfs_results,$(1))/6_final.odb LAYOUT_SDC=$(abspath $(call level_sdc,$(1))) \
+	LAYOUT_OUT=$(BUILD_DIR)/$(1) LAYOUT_CORNER=$(2) LAYOUT_LIBS="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYOUT_DRC=$(call orfs_reports,$(1))/5_route_drc.rpt LAYOUT_ECO_MARKERS=$(call orfs_results,$(1))/5_4_eco_markers.txt \
+	$(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/report_final.tcl \
+	  > $(BUILD_DIR)/$(1)/report_final_$(2).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/report_final_$(2).log; exit 1; }
+endef
+
+# Widths that keep each picture under 300 kB
+vtsel_line_PICTURE_WIDTH := 560
+vtsel_top_PICTURE_WIDTH  := 420
+
+# $(1) level, $(2) DEF, $(3) picture
 define picture_run
-	LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lef/$(s).lef) $($(1)_EXTRA_LEFS)" \
-	LAYOUT_DEF=$(BUILD_DIR)/$(1)/placed.def LAYOUT_PNG=$(BUILD_DIR)/$(1)/placed.png \
+	LAYOUT_LEFS="$(call level_lefs,$(1))" LAYOUT_DEF=$(2) LAYOUT_PNG=$(3) LAYOUT_PNG_WIDTH=$($(1)_PICTURE_WIDTH) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_splash -exit flow/scripts/picture.tcl \
 	  > $(BUILD_DIR)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/picture.log; exit 1; }
 endef
 
-.PHONY: layout-line layout-top layout-line-gp
+# $(1) level. Each step logs to build/LEVEL/layout_STEP.log.
+define layout_flow
+	mkdir -p $(call orfs_results,$(1))
+	@set -e; for step in $(layout_steps); do \
+	  echo "layout $(1): $$step"; \
+	  log=$(BUILD_DIR)/$(1)/layout_$$step.log; \
+	  case $$step in \
+	    place)  cp $(BUILD_DIR)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v; \
+	            cp $(call level_sdc,$(1)) $(call orfs_results,$(1))/1_2_yosys.sdc; \
+	            $(call orfs_call,$(1)) $(stages_place) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
+	    cts)    $(call orfs_call,$(1)) $(stages_cts) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
+	    grt)    $(call orfs_call,$(1)) $(stages_grt) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
+	    route)  $(call orfs_call,$(1)) $(stages_route) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
+	    eco)    rm -f $(call orfs_results,$(1))/5_4_eco_markers.txt $(call orfs_results,$(1))/5_4_eco_drc.rpt; \
+	            for mode in $(call eco_modes,$(1)); do \
+	              drc=$(call orfs_reports,$(1))/5_route_drc.rpt; \
+	              test -f $(call orfs_results,$(1))/5_4_eco_drc.rpt && drc=$(call orfs_results,$(1))/5_4_eco_drc.rpt; \
+	              LAYOUT_DIR=$(call orfs_results,$(1)) LAYOUT_MODE=$$mode \
+	              LAYOUT_SDC=$(CURDIR)/constraints/$(1).$$mode.sdc \
+	              LAYOUT_SLOW_LIBS="$(call slow_libs,$(1))" LAYOUT_FAST_LIBS="$(call fast_libs,$(1))" \
+	              LAYOUT_ECO=$(CURDIR)/flow/$(1)/eco.tcl PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DRC=$$drc \
+	              MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
+	              MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) \
+	              FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
+	              LEVEL_FILL_CELLS="$(call config_value,$(1),LEVEL_FILL_CELLS)" \
+	              $(LAYOUT_EXE) -threads $(THREADS) -exit tools/eco.tcl > $${log%.log}_$$mode.log 2>&1 \
+	                || { tail -30 $${log%.log}_$$mode.log; exit 1; }; \
+	            done ;; \
+	    finish) $(call orfs_call,$(1)) $(stages_finish) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
+	  esac; \
+	done
+	$(if $(filter place,$(layout_steps)),$(call report_run,$(1),3_place.odb,0,placed))
+	$(if $(filter place,$(layout_steps)),$(call picture_run,$(1),$(BUILD_DIR)/$(1)/placed.def,$(BUILD_DIR)/$(1)/placed.png))
+	$(if $(filter finish,$(layout_steps)),$(call layout_outputs,$(1)))
+endef
+
+# $(1) level
+define layout_outputs
+	cp $(call orfs_results,$(1))/6_final.def $(BUILD_DIR)/$(1)/final.def
+	cp $(call orfs_results,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds
+	cp $(call orfs_results,$(1))/6_final.v   $(BUILD_DIR)/$(1)/final.v
+	cp $(call orfs_results,$(1))/6_final.odb $(BUILD_DIR)/$(1)/final.odb
+	cp $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/scan_chains.txt $(BUILD_DIR)/$(1)/scan_chains.txt
+	$(call final_report_run,$(1),slow_1p08V_125C,$(call slow_libs,$(1)))
+	$(call final_report_run,$(1),fast_1p32V_m40C,$(call fast_libs,$(1)))
+	$(call picture_run,$(1),$(BUILD_DIR)/$(1)/final.def,$(BUILD_DIR)/$(1)/final.png)
+	cat $(BUILD_DIR)/$(1)/final_summary_*.txt
+endef
+
+.PHONY: layout-line layout-top layout-line-gp gds
 layout-line: $(BUILD_DIR)/vtsel_line/synth.v
-	$(call layout_run,vtsel_line,$(place_stages),3_place.odb,1,placed)
-	$(call picture_run,vtsel_line)
+	$(call layout_flow,vtsel_line)
 
 layout-line-gp: $(BUILD_DIR)/vtsel_line/synth.v
-	$(call layout_run,vtsel_line,$(gp_stages),3_3_place_gp.odb,0,global_placed)
+	mkdir -p $(call orfs_results,vtsel_line)
+	cp $(BUILD_DIR)/vtsel_line/synth.v $(call orfs_results,vtsel_line)/1_2_yosys.v
+	cp $(call level_sdc,vtsel_line) $(call orfs_results,vtsel_line)/1_2_yosys.sdc
+	$(call orfs_call,vtsel_line) $(stages_gp) > $(BUILD_DIR)/vtsel_line/layout_gp.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/vtsel_line/layout_gp.log; exit 1; }
+	$(call report_run,vtsel_line,3_3_place_gp.odb,0,global_placed)
 
 layout-top: $(BUILD_DIR)/vtsel_top/synth.v
-	$(call layout_run,vtsel_top,$(place_stages),3_place.odb,1,placed)
-	$(call picture_run,vtsel_top)
+	$(call layout_flow,vtsel_top)
 
 # ------------------------------------------------------------------------------
 # Partition views for the top
 # ------------------------------------------------------------------------------
 # One corner a session, from constraints without driving cells, so each view
 # keeps its own clock-to-output
-ABSTRACT_CORNERS := slow fast
+LINE_VIEWS := $(foreach c,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD_DIR)/vtsel_line/vtsel_line_$(c).lib)
 
-$(call orfs_results,vtsel_line)/3_place.odb: $(BUILD_DIR)/vtsel_line/synth.v
+# $(1) corner, $(2) libraries
+define view_run
+	LAYOUT_DB=$(BUILD_DIR)/vtsel_line/final.odb LAYOUT_SDC=$(abspath $(call level_sdc,vtsel_line)) \
+	LAYOUT_LIBS="$(2)" LAYOUT_CORNER=$(1) LAYOUT_OUT=$(BUILD_DIR)/vtsel_line PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/abstract.tcl \
+	  > $(BUILD_DIR)/vtsel_line/views_$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/vtsel_line/views_$(1).log; exit 1; }
+endef
+
+.PHONY: views-line abstract-line
+views-line:
+	test -f $(BUILD_DIR)/vtsel_line/final.odb || { echo "views: no routed partition, run make layout-line"; exit 1; }
+	$(call view_run,slow_1p08V_125C,$(call slow_libs,vtsel_line))
+	$(call view_run,typ_1p20V_25C,$(call typ_libs,vtsel_line))
+	$(call view_run,fast_1p32V_m40C,$(call fast_libs,vtsel_line))
+
+abstract-line: views-line
+
+# Both levels to GDS, the partition first
+gds:
 	$(MAKE) layout-line
-
-.PHONY: abstract-line
-abstract-line: $(call orfs_results,vtsel_line)/3_place.odb
-	for corner in $(ABSTRACT_CORNERS); do \
-	  case $$corner in \
-	    slow) libs="$(CELL_SLOW) $(foreach s,$(vtsel_line_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib)" ;; \
-	    fast) libs="$(CELL_FAST) $(foreach s,$(vtsel_line_SRAMS),$(SRAM_DIR)/lib/$(s)_fast_1p32V_m55C.lib)" ;; \
-	  esac; \
-	  LAYOUT_DB=$(call orfs_results,vtsel_line)/3_place.odb LAYOUT_SDC=$(abspath $(call level_sdc,vtsel_line)) \
-	  LAYOUT_LIBS="$$libs" LAYOUT_CORNER=$$corner LAYOUT_OUT=$(BUILD_DIR)/vtsel_line \
-	  PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/abstract.tcl \
-	    > $(BUILD_DIR)/vtsel_line/abstract_$$corner.log 2>&1 || exit 1; \
-	done
+	$(MAKE) views-line
+	$(MAKE) $(BUILD_DIR)/vtsel_top/synth.v
+	$(MAKE) layout-top
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -157,9 +257,11 @@ check_env = CHECK_LAYOUT=$(2) CHECK_LEVEL=$(1) \
   CHECK_LIBS="$(CELL_SLOW) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib) $($(1)_EXTRA_LIBS)" \
   CHECK_CONFIG=$(CURDIR)/flow/$(1)/config.mk
 
-# A layout other than the placed one can be named, as LINE_LAYOUT=file.def
-LINE_LAYOUT ?= $(BUILD_DIR)/vtsel_line/placed.def
-TOP_LAYOUT  ?= $(BUILD_DIR)/vtsel_top/placed.def
+# The finished layout's database by default; another can be named, as
+# LINE_LAYOUT=file.odb. A DEF has no core area of its own, so the check takes
+# its core from the rows, which the keep-outs cut.
+LINE_LAYOUT ?= $(BUILD_DIR)/vtsel_line/final.odb
+TOP_LAYOUT  ?= $(BUILD_DIR)/vtsel_top/final.odb
 
 .PHONY: floorplan-check-line floorplan-check-top
 floorplan-check-line:
@@ -183,7 +285,7 @@ setup-check-line:
 	$(call check_env,vtsel_line,$(LINE_CHECK_DB)) \
 	CHECK_SDC=$(LINE_CHECK_SDC) \
 	  $(LAYOUT_EXE) -exit flow/scripts/setup_check.tcl > $(BUILD_DIR)/vtsel_line/setup_check.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|setup check)' $(BUILD_DIR)/vtsel_line/setup_check.log; \
+	  status=$$?; grep -E '^(FAIL|INFO|setup check)' $(BUILD_DIR)/vtsel_line/setup_check.log; \
 	  if grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD_DIR)/vtsel_line/setup_check.log; then \
 	    echo "FAIL constraints: objects named in the SDC are missing"; exit 1; fi; \
 	  test $$status -eq 0
