@@ -78,6 +78,12 @@ Pin side        6 um    room for the pin access of the router
 Other sides     10 um   no cell in the narrow gap next to the outline
 ==============  ======  ===============================================
 
+The gap between the two north SRAMs is one keep-out from the pin-side halo
+to the core edge, the rows are cut back from each SRAM by the 10 um halo,
+and row pieces shorter than 5 um are removed. Without these a strip of
+0.59 um between the keep-outs of the two north SRAMs kept its rows, and the
+single fill cells placed there broke the minimum pSD area rule.
+
 1.4 Pins
 --------
 
@@ -116,7 +122,46 @@ TopMetal1  vertical    3.20      60.48      straps and supply pins, VDD and VSS 
 ------------------
 
 Signals route on Metal2 to Metal5, with Metal1 inside the cells. TopMetal1
-carries only the supply, and nothing in the partition uses TopMetal2.
+carries only the supply, and nothing in the partition uses TopMetal2. The
+global router keeps 35% of the Metal2 tracks, 50% of Metal3 and 85% above,
+since Metal2 also serves the cell pins. Fill cells (no decap cells, which
+break the Metal1 spacing rule of the kit) are placed after global routing and
+before detailed routing.
+
+1.7 Scan Chains
+---------------
+
+Every flip-flop is replaced by its scan twin after the floorplan, and the
+chains are stitched by location after global placement. The partition has
+eight chains on scan_in[7:0] and scan_out[7:0], shared between its two clock
+trees in proportion to their flip-flops, with at least one chain each. Each
+tree's flip-flops are cut into vertical strips of equal count, one a chain,
+and a chain runs through its strip in bands of 30 um, alternating direction.
+A chain never ends on the first stage of a synchronizer. Each scan input and
+output has a buffer beside its pin. The chains are listed below.
+
+=========  =========  ==================
+Chains     Tree       Flip-flops a chain
+=========  =========  ==================
+0          sys_clk    62
+1 to 7     rx_clk     45 or 46
+=========  =========  ==================
+
+scan_en reaches every scan enable through a buffer tree of its own, built by
+halving the loads by location into groups of at most eight, with one buffer
+a group. The tree is held against later repairs. The instance order of each
+chain is written with the layout, as scan_chains.txt beside it.
+
+1.8 Clock Trees
+---------------
+
+rx_clk enters at the west pin and sys_clk at the east pin. The kit's fanout
+limit of 8 holds on clock nets, so the tree's leaf clusters hold at most
+eight sinks within 60 um, and the skew the tree builder may spend is bounded
+by 0.25 ns. The SRAM clock pins are sinks of the same trees. After the tree
+is built the constraints are read again, so that the port budgets count from
+the mean clock arrival of the tree, before setup and hold repair at the slow
+and fast corners.
 
 2 Top
 =====
@@ -142,7 +187,9 @@ Core         die less 4.80 um west and east and          1,633.92 x 3,095.82   f
 
 The north channel is 24.74 um after rounding. The first top synthesis, with
 the partition as a hardened block and EVENT_LOG_DEPTH at 32, gave 7,317 cells
-of its own (1,731 registers) and 133,622 um2 of logic.
+of its own (1,731 registers) and 133,622 um2 of logic. With EVENT_LOG_DEPTH
+at 64 the top has 11,717 cells of its own (2,688 registers), which the strip
+holds at the same die size.
 
 2.2 Partitions and SRAMs
 ------------------------
@@ -162,23 +209,30 @@ u_line3    R0           (20.00, 2,333.98)
 =========  ===========  ==================
 
 The six top SRAMs stand against the east side of the core, in two stacks
-that begin 150 um above and below mid-height, where the selector lies. Each
+that begin 450 um above and below mid-height, where the selector lies. Each
 faces the selector with its pins. The narrow provisioning banks stand next to
 the selector, so the wires to the outer state banks pass beside them and not
 over them, and the stacks leave a corridor of 58.68 um between the strip's
 west edge and the state banks. SRAMs in one stack are 60 um apart, because
-the pins of the outer ones face into these gaps. The placements are listed
+the pins of the outer ones face into these gaps.
+
+The stacks stand 450 um from mid-height, and not closer, because an SRAM
+leaves only TopMetal1 for wires that cross it upright. With the stacks 150 um
+from mid-height they covered the band from 852 um to 2,310 um, and with
+EVENT_LOG_DEPTH at 64 the 961 nets that cross the band between partitions 1
+and 2 had 582 tracks, so global routing failed. The free band round the
+selector is now 900 um high over the whole strip. The placements are listed
 below, and the keep-outs are those of the partition.
 
 =====================  ===========  ====================
 Instance               Orientation  Origin um
 =====================  ===========  ====================
-u_state_bank1.u_macro  R0           (1,222.08, 2,131.81)
-u_state_bank0.u_macro  R0           (1,222.08, 1,953.03)
-u_prov_bank0.u_macro   R0           (1,401.60, 1,701.69)
-u_prov_bank1.u_macro   MX           (1,401.60, 1,210.35)
-u_state_bank2.u_macro  MX           (1,222.08, 1,031.57)
-u_state_bank3.u_macro  MX           (1,222.08, 852.79)
+u_state_bank1.u_macro  R0           (1,222.08, 2,431.81)
+u_state_bank0.u_macro  R0           (1,222.08, 2,253.03)
+u_prov_bank0.u_macro   R0           (1,401.60, 2,001.69)
+u_prov_bank1.u_macro   MX           (1,401.60, 910.35)
+u_state_bank2.u_macro  MX           (1,222.08, 731.57)
+u_state_bank3.u_macro  MX           (1,222.08, 552.79)
 =====================  ===========  ====================
 
 2.3 Pins
@@ -203,7 +257,8 @@ The top uses the partition's Metal1 rails, TopMetal1 straps and SRAM stripes,
 and adds TopMetal2 straps, which alone cross the partitions and join their
 TopMetal1 supply pins. TopMetal2 lines wider than 5 um must keep 5 um apart
 where they run side by side for over 50 um, so the straps are 6 um wide with
-5 um between VDD and VSS.
+5 um between VDD and VSS, and the nearest pair of the next period lies 43 um
+away. The straps are listed below.
 
 =========  ==========  ========  =========  =================================
 Layer      Direction   Width um  Pitch um   Use
@@ -211,7 +266,42 @@ Layer      Direction   Width um  Pitch um   Use
 TopMetal2  horizontal  6.00      60.00      straps and supply pins of the top
 =========  ==========  ========  =========  =================================
 
+The partitions cut the rails of the west channel off from the straps of the
+strip, so the first TopMetal1 pair of the top is placed inside that channel,
+2 um from the core edge. With the partition's offset of 15.12 um the pair
+fell on the partitions' west edges, and the stubs left beside them missed a
+rail (VSS at 2,332.04 um had no via). The TopMetal2 straps start 22 um above
+the core edge, so that no via of theirs in a channel lies within the
+TopMetal1 spacing of a partition edge, and the top's straps stop 2 um short
+of the partitions' north and south edges, which the abstract covers with
+TopMetal1.
+
+The rows are cut round the macros before the rx_clk scan muxes are placed. A
+row that already holds a fixed cell is not cut, and its rails would cross the
+partition.
+
 2.5 Routing Layers
 ------------------
 
-Signals route on Metal2 to TopMetal1. TopMetal2 carries only the supply.
+Signals route on Metal2 to TopMetal1, with the layer capacities of the
+partition. TopMetal2 carries only the supply.
+
+The partition's abstract carries no antenna areas, so before global routing
+an antenna diode is placed beside each partition input pin and beside each
+top gate input that a partition output drives. Each clock pin that meets
+its scan mux directly gets a buffer beside the pin, since the port buffering
+of placement passes clock ports by.
+
+2.6 Scan Chains and Clock Tree
+------------------------------
+
+The top's own 2,688 flip-flops are all on the sys_clk tree behind
+u_sys_clock_mux, and form eight chains of 336 on scan_in[39:32] and
+scan_out[39:32], stitched as in the partition. scan_in[31:0] and
+scan_out[31:0] reach the partitions' chains through the netlist.
+
+The sys_clk tree starts at the scan mux beside the east pin. The partitions'
+sys_clk pins are sinks of the tree, and their timing views give their own
+insertion, so the tree builder balances the top's registers and SRAMs
+against the partitions' internal sinks. The skew it may spend is bounded by
+0.4 ns, and the scan muxes keep their one instance each.

@@ -7,3 +7,10 @@ R003,uncommitted,vtsel_top,placement,0.142,0.000,-0.037,4929,not run,175982,9572
 R003,uncommitted,vtsel_top,placement,-0.001,-0.001,-0.119,3212,not run,173330,9375
 R003,uncommitted,vtsel_top,placement,0.182,0.000,-0.069,3190,not run,173867,9432
 R003,uncommitted,vtsel_top,placement,0.680,0.000,-0.181,1550,not run,173379,9360
+R004,uncommitted,vtsel_line,route,1.464,0.000,0.076,22,0,43154,2470
+R004,uncommitted,vtsel_line,route,1.459,0.000,0.082,22,0,42891,2452
+R004,uncommitted,vtsel_line,route,1.470,0.000,0.065,3,0,43177,2477
+R005,uncommitted,vtsel_top,route,1.084,0.000,0.084,1269,37,183410,10024
+R005,uncommitted,vtsel_top,route,0.569,0.000,0.079,1511,0,186165,10233
+R005,uncommitted,vtsel_top,route,1.328,0.000,0.128,283,0,285142,15580
+R005,uncommitted,vtsel_top,route,1.361,0.000,0.064,2,0,285507,15559

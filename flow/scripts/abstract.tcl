@@ -1,6 +1,6 @@
 # ==============================================================================
 # abstract.tcl
-# Abstract and timing view of the placed partition
+# Abstract and timing view of the routed partition, one corner
 # ==============================================================================
 
 set out    $::env(LAYOUT_OUT)
@@ -13,12 +13,17 @@ read_db $::env(LAYOUT_DB)
 
 # A driving cell on the clock pins would count into every arc of the view
 set ::skip_port_drivers 1
+set ::clock_tree_built  1
 read_sdc $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 set block_name [[ord::get_db_block] getName]
 write_timing_model -library_name ${block_name}_$corner $out/${block_name}_$corner.lib
-if {$corner eq "slow"} {
+if {[string match "slow*" $corner]} {
   write_abstract_lef -bloat_occupied_layers $out/$block_name.lef
 }

@@ -119,6 +119,19 @@ proc place_partition {} {
   place_at $status   [snap_down [expr {$::core_x1 - $status_w}] $::step_x] \
     [expr {$::core_y1 - $status_h}] R0 south
   place_at $overhead $::core_x0 $::core_y0 MX north
+
+  # The keep-outs of the two north SRAMs leave a strip narrower than a site
+  # pair between them, where a lone fill cell breaks the implant area rule.
+  # One keep-out covers the whole gap, rows are cut back by the halo, and
+  # pieces under 5 um go.
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set gap_x0 [expr {[[$pointer getBBox] xMax]}]
+  set gap_x1 [expr {[[$status getBBox] xMin]}]
+  set gap_y0 [expr {min([[$pointer getBBox] yMin], [[$status getBBox] yMin]) - round($::halo_pins * $dbu)}]
+  set gap_y1 [expr {round($::core_y1 * $dbu)}]
+  odb::dbBlockage_create $block $gap_x0 $gap_y0 $gap_x1 $gap_y1
+  cut_rows -halo_width_x $::halo -row_min_width 5.0
 }
 
 # ------------------------------------------------------------------------------
@@ -126,7 +139,7 @@ proc place_partition {} {
 # ------------------------------------------------------------------------------
 set ::channel_west  20.0
 set ::channel_inner 25.0
-set ::selector_gap  150.0
+set ::selector_gap  450.0
 set ::sram_gap      60.0
 
 proc place_top {} {
@@ -163,20 +176,6 @@ proc place_top {} {
     $soft setSoft
   }
 
-  # Line clock muxes in the west channel, level with their partition's rx_clk
-  set row_h 3.78
-  foreach y $line_y index {0 1 2 3} {
-    set mux [$block findInst "u_rx_clock_mux$index.u_mux"]
-    if {$mux eq "NULL"} {
-      utl::error FLW 904 "floorplan: no u_rx_clock_mux$index.u_mux"
-    }
-    set row [expr {floor(($y + $line_h / 2.0 - $::core_y0) / $row_h)}]
-    set mux_y [expr {$::core_y0 + $row * $row_h}]
-    $mux setOrient [expr {int($row) % 2 ? "MX" : "R0"}]
-    $mux setLocation [expr {round(($::core_x0 + 2 * $::step_x) * $dbu)}] [expr {round($mux_y * $dbu)}]
-    $mux setPlacementStatus FIRM
-  }
-
   # SRAMs against the east side, pins facing the selector at mid-height. The
   # narrow provisioning banks sit next to the selector, so the wires to the
   # outer state banks pass beside them rather than over them.
@@ -201,6 +200,23 @@ proc place_top {} {
     set y [expr {$y - $height}]
     place_at $sram $x $y MX north
     set y [expr {$y - $::sram_gap}]
+  }
+
+  # Line clock muxes in the west channel, level with their partition's rx_clk.
+  # The rows are cut round the macros first: a row that holds a fixed cell
+  # is left whole by the later cut and would run its rails across a partition.
+  cut_rows
+  set row_h 3.78
+  foreach y $line_y index {0 1 2 3} {
+    set mux [$block findInst "u_rx_clock_mux$index.u_mux"]
+    if {$mux eq "NULL"} {
+      utl::error FLW 904 "floorplan: no u_rx_clock_mux$index.u_mux"
+    }
+    set row [expr {floor(($y + $line_h / 2.0 - $::core_y0) / $row_h)}]
+    set mux_y [expr {$::core_y0 + $row * $row_h}]
+    $mux setOrient [expr {int($row) % 2 ? "MX" : "R0"}]
+    $mux setLocation [expr {round(($::core_x0 + 2 * $::step_x) * $dbu)}] [expr {round($mux_y * $dbu)}]
+    $mux setPlacementStatus FIRM
   }
 }
 

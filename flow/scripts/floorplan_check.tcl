@@ -420,8 +420,6 @@ proc traced_source {net} {
 }
 
 set enable_faults 0
-set stitched 0
-set next [dict create]
 set sources [dict create]
 foreach inst $scan_flops {
   set sce [$inst findITerm SCE]
@@ -444,52 +442,155 @@ if {$enable_faults > 0} {
   pass scan "scan_en reaches every SCE"
 }
 
-# Chains: counted from each scan input along the scan data pins
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[string match "scan_in*" [$bterm getName]] && $net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        incr stitched
+# Chains: walked from each of the level's scan inputs along the scan data
+# pins, through buffers and delay cells, to the scan output of the same index
+proc repeater_output {inst} {
+  set pin [$inst findITerm X]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm Y]
+  }
+  return $pin
+}
+
+proc next_in_chain {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list flop [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  if {$depth > 16} {
+    return {}
+  }
+  # A repeater on the path is taken only where it leads on to the chain
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      set out [[repeater_output $inst] getNet]
+      if {$out ne "NULL" && [llength [next_in_chain $out [expr {$depth + 1}]]] > 0} {
+        return [list repeater $inst]
       }
     }
   }
+  return {}
 }
-if {$stitched == 0} {
-  puts "INFO chains: not stitched yet, no scan input reaches a scan data pin"
-} else {
-  set chains 0
-  set longest 0
-  foreach bterm [$block getBTerms] {
-    if {![string match "scan_in*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set length 0
-    set net [$bterm getNet]
-    while {$net ne "NULL" && $length <= 2000} {
-      set follower ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          set follower [$iterm getInst]
-        }
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
       }
-      if {$follower eq ""} {
-        break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set first_port [expr {$level eq "vtsel_line" ? 0 : 32}]
+set chains  0
+set longest 0
+set chain_faults 0
+set in_chains 0
+for {set port $first_port} {$port < $first_port + 8} {incr port} {
+  set bterm [$block findBTerm "scan_in\[$port\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail chains "no scan_in\[$port\]"
+    continue
+  }
+  set net    [$bterm getNet]
+  set length 0
+  set roots  {}
+  set last   ""
+  set parity 0
+  while {$length <= 2000} {
+    set step [next_in_chain $net]
+    if {[llength $step] == 0} {
+      break
+    }
+    lassign $step kind inst
+    if {$kind eq "port"} {
+      break
+    }
+    if {$kind eq "flop"} {
+      if {$parity} {
+        incr chain_faults
+        fail chains "[$inst getName] takes its scan data inverted"
       }
       incr length
-      set net [[$follower findITerm Q] getNet]
+      set last $inst
+      set root [clock_root [[$inst findITerm CLK] getNet]]
+      if {$root ni $roots} {
+        lappend roots $root
+      }
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      if {[regexp {^sg13g2_inv} [[$inst getMaster] getName]]} {
+        set parity [expr {!$parity}]
+      }
+      set net [[repeater_output $inst] getNet]
     }
-    incr chains
-    set longest [expr {max($longest, $length)}]
+    if {$net eq "NULL"} {
+      break
+    }
   }
+  if {$length == 0} {
+    continue
+  }
+  incr chains
+  incr in_chains $length
+  set longest [expr {max($longest, $length)}]
+  set out_names {}
+  foreach out [$net getBTerms] {
+    lappend out_names [$out getName]
+  }
+  if {"scan_out\[$port\]" ni $out_names} {
+    incr chain_faults
+    fail chains "chain of scan_in\[$port\] ends at [join $out_names], not scan_out\[$port\]"
+  }
+  if {[llength $roots] != 1} {
+    incr chain_faults
+    fail chains "chain of scan_in\[$port\] crosses clock trees: [join $roots]"
+  }
+  if {[string match "*sync.stage1*" [$last getName]]} {
+    incr chain_faults
+    fail chains "chain of scan_in\[$port\] ends on [$last getName]"
+  }
+}
+if {$chains == 0} {
+  puts "INFO chains: not stitched yet, no scan input reaches a scan data pin"
+} else {
   if {$longest > 400} {
+    incr chain_faults
     fail chains "a chain holds $longest flops, over 400"
   }
-  if {$chains != 8 && $level eq "vtsel_line"} {
+  if {$chains != 8} {
+    incr chain_faults
     fail chains "$chains chains, expected 8"
   }
-  if {$longest <= 400} {
-    pass chains "$chains chains, the longest $longest flops"
+  if {$in_chains != [llength $scan_flops]} {
+    incr chain_faults
+    fail chains "$in_chains of [llength $scan_flops] scan flops are in chains"
+  }
+  if {$chain_faults == 0} {
+    pass chains "$chains chains of $in_chains flops, the longest $longest, each on one clock tree"
   }
 }
 

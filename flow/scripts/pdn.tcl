@@ -27,12 +27,21 @@ if {$level eq "partition"} {
 }
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -pitch 7.56  -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.20 -pitch 60.48 -offset 15.12 -spacing 4.0
+# At the top the first strap pair stands inside the west channel, whose
+# rails the partitions cut off from every other strap
+if {$level eq "partition"} {
+  set strap_offset 15.12
+} else {
+  set strap_offset 2.00
+}
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.20 -pitch 60.48 -offset $strap_offset -spacing 4.0
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # Straps over 5 um wide keep 5 um apart wherever they run side by side
 if {$level eq "top"} {
-  add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0 -spacing 5.0
+  # The offset keeps every TopMetal2 via in a channel clear of the
+  # partitions' edges by the TopMetal1 spacing
+  add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 22.0 -spacing 5.0
   add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 }
 
@@ -51,6 +60,9 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 # Partition grid at the top
 # ------------------------------------------------------------------------------
 if {$level eq "top"} {
-  define_pdn_grid -name partition_grid -macro -cells {vtsel_line} -voltage_domains CORE
+  # The partition's abstract covers it with TopMetal1, so the top's straps
+  # end short of its north and south edges by more than the spacing
+  define_pdn_grid -name partition_grid -macro -cells {vtsel_line} -voltage_domains CORE \
+    -halo {0.0 2.0 0.0 2.0}
   add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 }

@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture.tcl
-# Small picture of a placed level
+# Small picture of a level's layout
 # ==============================================================================
 
 foreach lef $::env(LAYOUT_LEFS) {
@@ -8,9 +8,8 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible true
-save_image -width 900 $::env(LAYOUT_PNG)
+# Fill cells and the Metal1 rails would cover the picture
+save_image -width $::env(LAYOUT_PNG_WIDTH) \
+  -display_option {Layers/Metal1 false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(LAYOUT_PNG)

@@ -27,8 +27,27 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
 puts $setup_report
+# The check lists endpoints that no clock reaches, though a set_max_delay
+# from a port (the scan inputs) may bound their paths; those are counted apart
 if {[regexp -line {^Warning: There (is|are) (\d+) unconstrained endpoint} $setup_report -> verb count]} {
-  fail endpoints "$count unconstrained endpoints"
+  set open_ends 0
+  set bounded   0
+  foreach line [split [lindex [regexp -inline {unconstrained endpoints?\.\n((?:  \S+\n?)+)} $setup_report] 1] "\n"] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]] > 0} {
+      incr bounded
+    } else {
+      incr open_ends
+    }
+  }
+  puts "INFO endpoints: $bounded endpoints bounded by set_max_delay alone"
+  if {$open_ends > 0 || $bounded + $open_ends != $count} {
+    fail endpoints "[expr {$count - $bounded}] unconstrained endpoints"
+  }
 }
 if {[regexp -line {^Warning: There (is|are) (\d+) .*no clock} $setup_report -> verb count]} {
   fail endpoints "$count register clock pins without a clock"

@@ -44,6 +44,7 @@ export MACRO_PLACEMENT_TCL     = $(SCRIPT_DIR)/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL    = $(SCRIPT_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL      = $(SCRIPT_DIR)/scan_swap.tcl
 export SCAN_SWAP_SDC           = $(SDC_FILE)
+export LEVEL_SDC_FILE          = $(SDC_FILE)
 export PDN_TCL                 = $(SCRIPT_DIR)/pdn.tcl
 export MAKE_TRACKS             = $(SCRIPT_DIR)/tracks.tcl
 export FASTROUTE_TCL           = $(SCRIPT_DIR)/fastroute.tcl
@@ -67,4 +68,35 @@ export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export TNS_END_PERCENT         = 100
+export PRE_GLOBAL_PLACE_TCL    = $(SCRIPT_DIR)/place_pre.tcl
 export HOLD_SLACK_MARGIN       = 0.1
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Eight chains on scan_in[7:0], shared between the rx_clk and sys_clk trees
+export POST_GLOBAL_PLACE_TCL   = $(SCRIPT_DIR)/scan_stitch.tcl
+export SCAN_FIRST_PORT         = 0
+export SCAN_CHAINS             = 8
+export SCAN_CHAIN_FILE         = $(WORK_HOME)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too. Skew is bounded, or
+# the tree builder spends it on timing.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                 -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(SCRIPT_DIR)/cts_post.tcl
+
+# ------------------------------------------------------------------------------
+# Routing and finish
+# ------------------------------------------------------------------------------
+# Fill cells go in before detailed routing, which then routes round them.
+# Decap cells break Metal1 spacing in the kit's rules, so fill cells only.
+export FILL_CELLS              =
+export LEVEL_FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL    = $(SCRIPT_DIR)/fill.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(SCRIPT_DIR)/global_route_pre.tcl

@@ -30,12 +30,14 @@ SRAM_NAMES = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 
 export ADDITIONAL_LEFS         = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef) \
                                  $(LINE_DIR)/vtsel_line.lef
-export ADDITIONAL_GDS          = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_GDS          = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds) \
+                                 $(LINE_DIR)/final.gds
 export ADDITIONAL_SLOW_LIBS    = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib) \
-                                 $(LINE_DIR)/vtsel_line_slow.lib
+                                 $(LINE_DIR)/vtsel_line_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS    = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib) \
-                                 $(LINE_DIR)/vtsel_line_fast.lib
-export ADDITIONAL_TYP_LIBS     = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+                                 $(LINE_DIR)/vtsel_line_fast_1p32V_m40C.lib
+export ADDITIONAL_TYP_LIBS     = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib) \
+                                 $(LINE_DIR)/vtsel_line_typ_1p20V_25C.lib
 export CORNERS                 = slow fast
 
 # ------------------------------------------------------------------------------
@@ -49,6 +51,7 @@ export MACRO_PLACEMENT_TCL     = $(SCRIPT_DIR)/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL    = $(SCRIPT_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL      = $(SCRIPT_DIR)/scan_swap.tcl
 export SCAN_SWAP_SDC           = $(SDC_FILE)
+export LEVEL_SDC_FILE          = $(SDC_FILE)
 export PDN_TCL                 = $(SCRIPT_DIR)/pdn.tcl
 export MAKE_TRACKS             = $(SCRIPT_DIR)/tracks.tcl
 export FASTROUTE_TCL           = $(SCRIPT_DIR)/fastroute.tcl
@@ -73,4 +76,41 @@ export PLACE_DENSITY           = 0.55
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export TNS_END_PERCENT         = 100
+export PRE_GLOBAL_PLACE_TCL    = $(SCRIPT_DIR)/place_pre.tcl
 export HOLD_SLACK_MARGIN       = 0.1
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Eight chains of the top's own on scan_in[39:32]; scan_in[31:0] reach the
+# partitions through the netlist
+export POST_GLOBAL_PLACE_TCL   = $(SCRIPT_DIR)/scan_stitch.tcl
+export SCAN_FIRST_PORT         = 32
+export SCAN_CHAINS             = 8
+export SCAN_CHAIN_FILE         = $(WORK_HOME)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The partitions' sys_clk pins are sinks whose insertion comes from their
+# timing views, so the tree balances the top's registers against the
+# partitions' own. The scan clock muxes keep their one instance each.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                 -max_skew 0.4 -no_gate_clones
+export PRE_CTS_TCL             = $(SCRIPT_DIR)/clock_ports.tcl
+export CLOCK_PORTS             = sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(SCRIPT_DIR)/cts_post.tcl
+
+# The clock muxes select by an input ahead of the reference pins, where the
+# stock metrics report does not end
+export SKIP_REPORT_METRICS     = 1
+
+# ------------------------------------------------------------------------------
+# Routing and finish
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL    = $(SCRIPT_DIR)/global_route_pre.tcl
+export FILL_CELLS              =
+export LEVEL_FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL    = $(SCRIPT_DIR)/fill.tcl
