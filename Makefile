@@ -38,3 +38,60 @@ ci-flow: $(BUILD_DIR)/vtsel_line/synth.v
 	$(MAKE) equivalence-line
 
 floorplan-check: floorplan-check-line floorplan-check-top
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+SIGNOFF_CMD ?= signoff
+CI_OUT      := $(BUILD_DIR)/signoff-ci
+CI_LINE_DB   = $(call orfs_results,vtsel_line)/3_3_place_gp.odb
+
+.PHONY: ci ci-signoff ci-early ci-floorplan
+ci: ci-signoff ci-flow ci-floorplan ci-early line-clock-test reset-x-test
+
+# Mutants join the bench from the first landing whose bench passed
+ci-signoff:
+	$(SIGNOFF_CMD) lock
+	$(SIGNOFF_CMD) run signoff/vtsel_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/vtsel_top
+	$(SIGNOFF_CMD) run signoff/vtsel_line.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/vtsel_line
+
+ci-floorplan: ci-flow
+	$(MAKE) floorplan-check-line LAYOUT_WORK=orfs_check LINE_LAYOUT=$(CI_LINE_DB)
+
+# The top is judged on its synthesized netlist, which needs the partition's views
+ci-early: ci-flow
+	$(SIGNOFF_CMD) run signoff/vtsel_line.toml --early $(BUILD_DIR)/vtsel_line/global_placed.def --out $(CI_OUT)/vtsel_line.early
+	$(MAKE) layout-line
+	$(MAKE) views-line
+	$(MAKE) $(BUILD_DIR)/vtsel_top/synth.v
+	$(SIGNOFF_CMD) run signoff/vtsel_top.toml --early $(BUILD_DIR)/vtsel_top/synth.v --out $(CI_OUT)/vtsel_top.early
+
+# ------------------------------------------------------------------------------
+# Sign-off and hand-off
+# ------------------------------------------------------------------------------
+# From an empty build folder: both levels to GDS, the partition signed off
+# before the top that reads its views, then the project's own checks
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) gds
+	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS)
+	$(SIGNOFF_CMD) run signoff/vtsel_top.toml -j $(THREADS)
+	$(MAKE) own-checks
+	$(MAKE) line-clock-test
+	$(MAKE) reset-x-test
+
+HANDOFF := $(BUILD_DIR)/handoff
+
+handoff: check-spef
+	mkdir -p $(HANDOFF)
+	cp $(BUILD_DIR)/vtsel_top/final.gds $(HANDOFF)/vtsel_top.gds
+	cp $(BUILD_DIR)/vtsel_line/final.gds $(HANDOFF)/vtsel_line.gds
+	cp $(BUILD_DIR)/vtsel_line/vtsel_line.lef $(HANDOFF)/
+	cp $(BUILD_DIR)/vtsel_line/vtsel_line_*.lib $(HANDOFF)/
+	cp $(BUILD_DIR)/vtsel_top/final.v $(HANDOFF)/vtsel_top.v
+	cp $(BUILD_DIR)/vtsel_line/final.v $(HANDOFF)/vtsel_line.v
+	cp $(CHECK_DIR)/spef/line.spef $(HANDOFF)/vtsel_line.spef
+	cp $(CHECK_DIR)/spef/top.spef $(HANDOFF)/vtsel_top.spef
+	cp constraints/vtsel_top.func.sdc constraints/vtsel_top.shift.sdc $(HANDOFF)/
+	cp constraints/vtsel_line.func.sdc constraints/vtsel_line.shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
