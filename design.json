@@ -35,7 +35,7 @@
     {"port": "rx_clk1", "period_ns": 12.859, "target_ns": 12.859},
     {"port": "rx_clk2", "period_ns": 12.859, "target_ns": 12.859},
     {"port": "rx_clk3", "period_ns": 12.859, "target_ns": 12.859},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 20.0}
+    {"port": "scan_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
