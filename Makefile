@@ -49,11 +49,11 @@ CI_LINE_DB   = $(call orfs_results,vtsel_line)/3_3_place_gp.odb
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-floorplan ci-early line-clock-test reset-x-test
 
-# Mutants join the bench from the first landing whose bench passed
+# Mutants joined with the first passing bench, coverage at RTL freeze
 ci-signoff:
 	$(SIGNOFF_CMD) lock
-	$(SIGNOFF_CMD) run signoff/vtsel_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/vtsel_top
-	$(SIGNOFF_CMD) run signoff/vtsel_line.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/vtsel_line
+	$(SIGNOFF_CMD) run signoff/vtsel_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/vtsel_top
+	$(SIGNOFF_CMD) run signoff/vtsel_line.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/vtsel_line
 
 ci-floorplan: ci-flow
 	$(MAKE) floorplan-check-line LAYOUT_WORK=orfs_check LINE_LAYOUT=$(CI_LINE_DB)
