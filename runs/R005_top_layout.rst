@@ -95,5 +95,16 @@ pin, with the partitions' sys_clk pins as sinks whose insertion comes from
 their views. No trunk was built by hand. Its insertion of 1.570 ns and spread
 of 0.517 ns are within the 5.1 ns and 0.8 ns of the specification, with
 derates, by the views and not by flat timing. The rx_clk paths take 1.06 ns at
-most to the partitions' internal sinks. The whole sign-off run of the top, drc
-and lvs among it, had not been made when this was written.
+most to the partitions' internal sinks.
+
+A whole sign-off run of the final top was started after the partition's. By
+the time of writing it had passed design, size, structure, antenna, placement,
+grid, crossings, parasitics, electrical, corners, clocks, constrained, sdc and
+exceptions, and equiv, slack, rtl, power and ir failed only on the project's
+open-items rows, which have nothing under them. Its lvs was left open because
+no run had yet shown the partition's GDS clean; after a run of the partition's
+drc and lvs alone, which both passed, a run of the top's lvs passed every item
+but that open-items row. The levels check stays open, because no whole run of
+the partition has passed (its mutants row is open). The top's drc with the
+extra rules and its routing check had not ended after 90 minutes, and the
+stricter antenna deck of the kit was not run.
