@@ -44,7 +44,7 @@ floorplan-check: floorplan-check-line floorplan-check-top
 # ------------------------------------------------------------------------------
 SIGNOFF_CMD ?= signoff
 CI_OUT      := $(BUILD_DIR)/signoff-ci
-CI_LINE_DB   = $(call orfs_results,vtsel_line)/3_3_place_gp.odb
+CI_LINE_DB   = $(BUILD_DIR)/vtsel_line/orfs_check/results/ihp-sg13g2/vtsel_line/base/3_3_place_gp.odb
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-floorplan ci-early line-clock-test reset-x-test
