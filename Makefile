@@ -44,10 +44,9 @@ floorplan-check: floorplan-check-line floorplan-check-top
 # ------------------------------------------------------------------------------
 SIGNOFF_CMD ?= signoff
 CI_OUT      := $(BUILD_DIR)/signoff-ci
-CI_LINE_DB   = $(BUILD_DIR)/vtsel_line/orfs_check/results/ihp-sg13g2/vtsel_line/base/3_3_place_gp.odb
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
-ci: ci-signoff ci-flow ci-floorplan ci-early line-clock-test reset-x-test
+ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test reset-x-test
 
 # Mutants joined with the first passing bench, coverage at RTL freeze
 ci-signoff:
@@ -55,8 +54,10 @@ ci-signoff:
 	$(SIGNOFF_CMD) run signoff/vtsel_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/vtsel_top
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/vtsel_line
 
-ci-floorplan: ci-flow
-	$(MAKE) floorplan-check-line LAYOUT_WORK=orfs_check LINE_LAYOUT=$(CI_LINE_DB)
+# Global placement leaves cells in the keep-outs until legalization, so the
+# check reads the partition that ci-early lays out
+ci-floorplan: ci-early
+	$(MAKE) floorplan-check-line
 
 # The top is judged on its synthesized netlist, which needs the partition's views
 ci-early: ci-flow
