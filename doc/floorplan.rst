@@ -256,25 +256,39 @@ scan_*                          south   under the strip, 20 um from each end
 The top uses the partition's Metal1 rails, TopMetal1 straps and SRAM stripes,
 and adds TopMetal2 straps, which alone cross the partitions and join their
 TopMetal1 supply pins. TopMetal2 lines wider than 5 um must keep 5 um apart
-where they run side by side for over 50 um, so the straps are 6 um wide with
-5 um between VDD and VSS, and the nearest pair of the next period lies 43 um
-away. The straps are listed below.
+where they run side by side for over 50 um, power straps included, so every
+strap is 6 um wide with 5 um between VDD and VSS. Each partition is crossed
+by 13 pairs, and each of the five channels across the strip (below the first
+partition, between the partitions and above the last) carries one pair of
+its own. Every strap is also a supply pin of the top. The straps are listed
+below.
 
-=========  ==========  ========  =========  =================================
+=========  ==========  ========  =========  ================================================
 Layer      Direction   Width um  Pitch um   Use
-=========  ==========  ========  =========  =================================
-TopMetal2  horizontal  6.00      60.00      straps and supply pins of the top
-=========  ==========  ========  =========  =================================
+=========  ==========  ========  =========  ================================================
+TopMetal2  horizontal  6.00      57.00      13 pairs over each partition, VSS of the first
+                                            21.83 um above its south edge
+TopMetal2  horizontal  6.00      none       one pair in each channel, VSS 21 um below a
+                                            partition's south edge or 3 um above the last
+                                            partition
+=========  ==========  ========  =========  ================================================
+
+Pairs over a partition stand 40 um apart and a channel pair stands at least
+24.83 um from its neighbours. The channel pair is required because the grid
+builder joins a channel's rails and TopMetal1 stubs to TopMetal2 by straps
+of its own where no strap crosses the channel. Those straps were 2 to 3 um
+wide and kept only the 2 um spacing of the technology LEF, which holds no
+wide-line rule, and four of them ran 4.40 to 4.87 um from a 6 um strap over
+about 1,150 um. Every via of a channel pair lies 3 um or more from a
+partition edge, clear of the TopMetal1 spacing, and the top's TopMetal1
+straps stop 2 um short of the partitions' north and south edges, which the
+abstract covers with TopMetal1.
 
 The partitions cut the rails of the west channel off from the straps of the
 strip, so the first TopMetal1 pair of the top is placed inside that channel,
 2 um from the core edge. With the partition's offset of 15.12 um the pair
 fell on the partitions' west edges, and the stubs left beside them missed a
-rail (VSS at 2,332.04 um had no via). The TopMetal2 straps start 22 um above
-the core edge, so that no via of theirs in a channel lies within the
-TopMetal1 spacing of a partition edge, and the top's straps stop 2 um short
-of the partitions' north and south edges, which the abstract covers with
-TopMetal1.
+rail (VSS at 2,332.04 um had no via).
 
 The rows are cut round the macros before the rx_clk scan muxes are placed. A
 row that already holds a fixed cell is not cut, and its rails would cross the

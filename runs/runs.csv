@@ -14,3 +14,4 @@ R005,uncommitted,vtsel_top,route,1.084,0.000,0.084,1269,37,183410,10024
 R005,uncommitted,vtsel_top,route,0.569,0.000,0.079,1511,0,186165,10233
 R005,uncommitted,vtsel_top,route,1.328,0.000,0.128,283,0,285142,15580
 R005,uncommitted,vtsel_top,route,1.361,0.000,0.064,2,0,285507,15559
+R006,uncommitted,vtsel_top,route,1.340,0.000,0.081,3,0,285946,15456

@@ -39,9 +39,36 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # Straps over 5 um wide keep 5 um apart wherever they run side by side
 if {$level eq "top"} {
-  # The offset keeps every TopMetal2 via in a channel clear of the
-  # partitions' edges by the TopMetal1 spacing
-  add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 22.0 -spacing 5.0
+  # Partition edges
+  set block       [ord::get_db_block]
+  set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+  set partitions  {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vtsel_line"} {
+      set box [$inst getBBox]
+      lappend partitions [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  set partitions [lsort -real -index 0 $partitions]
+
+  # Every channel gets a pair of its own. Without one the grid builder
+  # mends the channel with straps 2 to 3 um wide that it spaces by the
+  # LEF's 2 um, within 5 um of the straps beside them.
+  # Offsets place strap centres. Every via in a channel stays 3 um or
+  # more from a partition edge, clear of the TopMetal1 spacing.
+  foreach edges $partitions {
+    set bottom [lindex $edges 0]
+    add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 57.0 \
+      -offset [expr {$bottom - 18.0 - $core_bottom}] -number_of_straps 1
+    add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 57.0 \
+      -offset [expr {$bottom + 24.83 - $core_bottom}] -number_of_straps 13
+  }
+
+  # The last pair ends 1 um short of the core's top edge, which the
+  # builder's own fit test refuses without -allow_out_of_core
+  set top_edge [lindex $partitions end 1]
+  add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 57.0 \
+    -offset [expr {$top_edge + 6.0 - $core_bottom}] -number_of_straps 1 -allow_out_of_core
   add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 }
 
