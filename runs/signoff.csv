@@ -1,0 +1,16 @@
+name,figure,value
+vtsel_line,bench_cycles,412827
+vtsel_line,bench_sweep_cycles,672
+vtsel_line,cell_area_um2,43177.3
+vtsel_line,core_area_um2,570012
+vtsel_line,die_area_um2,832828
+vtsel_line,excepted_endpoints,70
+vtsel_line,exceptions,20
+vtsel_line,hold_slack_ns,0.038339
+vtsel_line,max_delays_ns,18.573
+vtsel_line,period_ns,8.573
+vtsel_line,power_mw,17.2602
+vtsel_line,setup_slack_ns,1.47285
+vtsel_line,synth_cells,1139
+vtsel_line,timed_endpoints,2078
+vtsel_line,wire_length_um,133661
