@@ -178,19 +178,19 @@ no such delay, and a bit lost in a chain shows as one of these.
 8 Results
 =========
 
-The checks were run with make own-checks on the layouts listed below. The
-hashes are the first 16 hexadecimal digits of each file's SHA-256.
+The checks were run with make own-checks on the layouts that commit a729676
+builds (run R006), whose files are listed below. The hashes are the first 16
+hexadecimal digits of each file's SHA-256. A clean rebuild from that commit
+gave the same files.
 
 ==============  ===========================  ======================================
 Level           File                         SHA-256 (first 16)
 ==============  ===========================  ======================================
-vtsel_line      final.def                    eb860801c01a27fa
-vtsel_line      final.odb                    29fb66ef62e11f9c
-vtsel_line      final.v                      a87e77384ee8e74b
-vtsel_top       final.def                    fdf878663b1e49b6
-vtsel_top       final.odb                    d199cda485148a5b
-vtsel_top       final.gds                    9cd5d801ff4a9c6d
-vtsel_top       final.v                      3c13a2be1cae10f7
+vtsel_line      final.def                    0b5757d77d37e551
+vtsel_line      final.v                      ff83e34d8ea58e5b
+vtsel_top       final.def                    449e9ce8f58e1b97
+vtsel_top       final.gds                    cc8d857fcff09b56
+vtsel_top       final.v                      51de4161dd230e5a
 ==============  ===========================  ======================================
 
 The outcome of each check is given below.
@@ -198,70 +198,60 @@ The outcome of each check is given below.
 ======================  ========  ==================================================================
 Target                  Result    Figures
 ======================  ========  ==================================================================
-check-flat-timing       pass      worst setup +1.322 ns (func, slow), worst hold +0.056 ns
-                                  (shift, fast)
-check-clock-tree        pass      sys_clk 1.491 ns and 0.346 ns at the slow corner, rx_clk at most
-                                  0.567 ns and 0.241 ns
-check-utilization       pass      52.94%, aspect 1.504, widest channel 25.00 um
-check-tm2-spacing       fail      four places where a 2 or 3 um line runs 4.40 to 4.87 um from a
-                                  6 um strap for about 1,150 um
+check-flat-timing       fail      func meets setup (+1.332 ns) and hold (+0.043 ns); shift misses
+                                  hold at xc_pair[9] by 0.266 ns (slow) and 0.040 ns (fast)
+check-clock-tree        pass      sys_clk 1.716 ns and 0.411 ns at the slow corner, rx_clk
+                                  0.676 ns and 0.277 ns
+check-utilization       pass      52.97%, aspect 1.504, channels 20.00 to 25.00 um
+check-tm2-spacing       pass      114 TopMetal2 shapes, all 6 um, no pair closer than 5 um
 check-clock-slew        pass      no constraint file sets a clock path limit
 scan-shift-sim          pass      40 chains as listed, 464 cycles
 ======================  ========  ==================================================================
 
-The flat slack of each mode and corner is listed below. Endpoints are the
-timer's, and the excluded D pins (section 2) are those of shift mode.
+The flat slack of each mode and corner is listed below. The excluded D pins
+(section 2) are those of shift mode.
 
 =====  ================  ==========  ==========  ==========  =====================================
 Mode   Corner            Setup ns    Hold ns     Endpoints   Worst hold endpoint
 =====  ================  ==========  ==========  ==========  =====================================
-func   slow_1p08V_125C   +1.322      +0.195      13,763      u_line1/u_overhead_ram.u_macro
-                                                             A_DIN[0]
-func   fast_1p32V_m40C   +2.342      +0.075      13,763      u_line1/u_overhead_ram.u_macro
-                                                             A_DIN[0]
-shift  slow_1p08V_125C   +5.431      +0.210      9,594       u_pair_banks.state_read[113] SCD
-shift  fast_1p32V_m40C   +7.922      +0.056      9,594       u_pair_banks.state_read[113] SCD
+func   slow_1p08V_125C   +1.332      +0.198      13,764      u_line0/u_overhead_ram.u_macro
+                                                             A_DIN[23]
+func   fast_1p32V_m40C   +2.233      +0.043      13,764      u_line0/u_pointer_ram.u_macro
+                                                             A_ADDR[8]
+shift  slow_1p08V_125C   +4.419      -0.266      9,595       xc_pair[9]
+shift  fast_1p32V_m40C   +7.688      -0.040      9,595       xc_pair[9]
 =====  ================  ==========  ==========  ==========  =====================================
 
-In shift mode 4,191 D pins were not judged. Their worst hold was -0.468 ns
-at the slow corner and -0.152 ns at the fast one, on the crossings into the
-partitions' synchronizers (u_config_shadow.ack_toggle to u_ack_sync.stage1,
-u_activity.toggle to u_toggle_sync.stage1). In shift mode scan_clk reaches
-a partition's sys registers through the top's sys_clk tree, and on the worst
-of these paths its late arrival there is 3.330 ns against an early 2.222 ns
-at the rx register that launches, so these D pins would miss hold if they
-were loaded. They are not loaded in shift mode, but in a capture cycle
-(scan_en at 0 with scan_clk running) they would be. The project defines no
-such mode.
+The shift-mode miss is an output budget. The flat check counts the output
+delay of xc_pair from the mean scan_clk arrival at the port registers as the
+flat timer finds it, which lands on a clock pin inside u_line0, while the
+sign-off command, timing the partition by its views, meets the same budget.
+The earlier layout of R005 missed in the same place by 0.218 ns, so the
+grid change of R006 did not cause it. The cause is not yet settled, and the
+miss stands in the pending list.
+
+In shift mode 4,191 D pins were not judged, on the crossings into the
+partitions' synchronizers. scan_clk reaches a partition's sys registers
+through the top's sys_clk tree later than the rx register that launches, so
+these D pins would miss hold in a capture cycle (scan_en at 0 with scan_clk
+running). They are not loaded in shift mode, and the project defines no
+capture mode.
 
 The clock trees at the slow corner are listed below, in ns.
 
 =========  =====  =========  =========  ======  ========
 Clock      Sinks  Insertion  Earliest   Skew    Derated
 =========  =====  =========  =========  ======  ========
-sys_clk    2,946  1.491      1.146      0.346   0.455
-rx_clk0    322    0.565      0.325      0.241   0.272
-rx_clk1    322    0.567      0.326      0.241   0.272
-rx_clk2    322    0.566      0.325      0.241   0.272
-rx_clk3    322    0.566      0.325      0.241   0.272
+sys_clk    2,946  1.716      1.306      0.411   0.535
+rx_clk0    322    0.676      0.399      0.277   0.315
+rx_clk1    322    0.676      0.399      0.277   0.315
+rx_clk2    322    0.677      0.400      0.277   0.315
+rx_clk3    322    0.676      0.399      0.277   0.315
 =========  =====  =========  =========  ======  ========
 
-At the fast corner sys_clk reads 0.590 ns and 0.138 ns and each rx_clk
-0.227 ns and 0.092 ns. Each partition holds 63 sys_clk sinks, its status
-SRAM's read clock among them, which is the earliest sys_clk sink.
-
-The TopMetal2 places are listed below. In each a narrow line in a channel
-between partitions, or in the south channel, runs beside a 6 um strap. The
-same layout has no pair of two wide lines closer than 5 um.
-
-===========================================  ========  =========================
-Place um                                     Space um  Lines
-===========================================  ========  =========================
-(12.40, 1,539.78) to (1,164.72, 1,544.17)    4.395     6 um strap, 2 um line
-(12.40, 1,546.17) to (1,164.72, 1,551.00)    4.825     2 um line, 6 um strap
-(5.20, 17.91) to (1,157.52, 22.78)           4.870     2 um line, 6 um strap
-(5.20, 2,319.78) to (1,157.52, 2,324.50)     4.720     6 um strap, 3 um line
-===========================================  ========  =========================
+At the fast corner sys_clk reads 0.676 ns and 0.169 ns and each rx_clk
+0.264 ns and 0.103 ns. Each partition holds 63 sys_clk sinks, its status
+SRAM's read clock among them.
 
 9 Checks Seen to Fail
 =====================

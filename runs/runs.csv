@@ -9,9 +9,11 @@ R003,uncommitted,vtsel_top,placement,0.182,0.000,-0.069,3190,not run,173867,9432
 R003,uncommitted,vtsel_top,placement,0.680,0.000,-0.181,1550,not run,173379,9360
 R004,uncommitted,vtsel_line,route,1.464,0.000,0.076,22,0,43154,2470
 R004,uncommitted,vtsel_line,route,1.459,0.000,0.082,22,0,42891,2452
-R004,uncommitted,vtsel_line,route,1.470,0.000,0.065,3,0,43177,2477
+R004,5f790c6,vtsel_line,route,1.470,0.000,0.065,3,0,43177,2477
 R005,uncommitted,vtsel_top,route,1.084,0.000,0.084,1269,37,183410,10024
 R005,uncommitted,vtsel_top,route,0.569,0.000,0.079,1511,0,186165,10233
 R005,uncommitted,vtsel_top,route,1.328,0.000,0.128,283,0,285142,15580
-R005,uncommitted,vtsel_top,route,1.361,0.000,0.064,2,0,285507,15559
-R006,uncommitted,vtsel_top,route,1.340,0.000,0.081,3,0,285946,15456
+R005,5f790c6,vtsel_top,route,1.361,0.000,0.064,2,0,285507,15559
+R006,a729676,vtsel_top,route,1.340,0.000,0.081,3,0,285946,15456
+R007,43d5866,vtsel_line,signoff,1.473,0.000,0.038,3,0,43177,2477
+R007,a729676,vtsel_top,signoff,1.334,0.000,0.054,3,not run,285946,15456
