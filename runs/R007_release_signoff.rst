@@ -16,8 +16,11 @@ The top was run with the timing, layout and logic groups on the layout of
 a729676. Every check passed, and the only failures were six rows of the
 pending list (equiv, rtl, routing, power, ir, slack) with nothing under
 them, which were then removed. The kit's DRC deck with its extra rules had
-not finished on the top in an earlier attempt after 90 minutes, and the
-top's lvs and levels checks wait for a passing whole run of the partition.
+not finished on the top in an earlier attempt after 90 minutes. Once the
+partition had passed its whole run in the same checkout, the top's bench,
+gatesim, lvs and levels checks were run on the same layout: each passed, and
+the only failures were their pending rows, which were then removed. The
+top's DRC was started last and had not ended when this record was written.
 
 The table gives the sign-off figures.
 

@@ -19,14 +19,15 @@ floorplan is derived in [doc/floorplan.rst](doc/floorplan.rst).
 ## Status
 
 **Not signed off.** The partition passes a whole run of the sign-off
-command (SIGNOFF PASS) on the layout that commit 43d5866 builds (run R007). The top passes
-the timing, layout and logic groups of the sign-off command on its final
-layout, but its DRC, LVS, gate-level simulation and the levels check have not
-yet been run on that layout, and the project's flat timing check misses hold
-in shift mode at one output. signoff/pending lists each open item with its
-figure. The design holds far fewer cells than the early estimate (about 25,000
-placed cells against 66,000), because every VT's state lives in the SRAMs, and
-no logic was added to reach the estimate.
+command (SIGNOFF PASS) on the layout that commit 43d5866 builds (run R007).
+On the top's final layout every check of the sign-off command has passed in
+separate group runs but DRC, whose run with the kit's extra rules had not
+ended when this was written, and the top has had no whole run, so it has no
+record row. The project's flat timing check misses hold in shift mode at one
+output. signoff/pending lists each open item with its figure. The design
+holds far fewer cells than the early estimate (about 25,000 placed cells
+against 66,000), because every VT's state lives in the SRAMs, and no logic
+was added to reach the estimate.
 
 RTL freeze is declared at commit 43d5866. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -60,7 +61,7 @@ at every corner and mode it times, unless the run names an own check.
 | Line clock's last edge to every pair failed | <= 1,500 cycles | 689 cycles (loss_cycles) | c24abcf line-clock test |
 | Line-clock test length | < 50,000 cycles | 32,523 cycles | c24abcf line-clock test |
 | Sweep period at the xc pins | <= 672 cycles | 672 (bench_sweep_cycles) | 43d5866 R007 |
-| DRC and LVS | clean | partition clean; top not yet run on its final layout | 43d5866 R007 |
+| DRC and LVS | clean | partition clean; top LVS clean, top DRC not ended | 43d5866 / a729676 R007 |
 | Cells (early estimate) | about 66,000 | 4 x 2,477 + 15,456 = 25,364 placed | a729676 R006 |
 | SRAMs | 18 | 18 | |
 
@@ -74,15 +75,15 @@ Closed:
   catches 27 of 30 mutants at both levels and covers every reachable line
   and branch but one unreachable saturation.
 - Partition: whole sign-off run passes on its layout (R007).
-- Top: timing, layout and logic groups of the sign-off command pass on the
-  final layout; TopMetal2 spacing fixed (R006).
+- Top: every check of the sign-off command but DRC passes on the final
+  layout in group runs (R007); TopMetal2 spacing fixed (R006).
 - Line-clock test (loss_cycles 689) and four-state reset test pass; scan shift
   simulation flushes all 40 chains.
 
 Open (each stands in signoff/pending):
 
-- Top DRC and LVS on the final layout, the top's gate-level simulation, the
-  levels check and the top's record row.
+- Top DRC with the kit's extra rules on the final layout, and a whole run of
+  the top for its record row.
 - Flat timing in shift mode misses hold by 0.266 ns at xc_pair[9]. The flat
   check counts the output budget from a scan_clk arrival inside a partition,
   where sign-off with the partition's views meets it; the cause is not yet
