@@ -20,7 +20,20 @@ not finished on the top in an earlier attempt after 90 minutes. Once the
 partition had passed its whole run in the same checkout, the top's bench,
 gatesim, lvs and levels checks were run on the same layout: each passed, and
 the only failures were their pending rows, which were then removed. The
-top's DRC was started last and had not ended when this record was written.
+top's DRC then passed in 19 minutes, with the partition taken as a black box
+that its own run had cleared. With every top row gone from the pending list
+(commit ed2f90a) the top's whole run gave SIGNOFF PASS, and its figures went
+to runs/signoff.csv.
+
+::
+
+    PASS  drc          3 of 3 items passed, 1129 s
+    PASS  lvs          12 of 12 items passed, 497 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS vtsel_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check read N/A in that checkout, which has no copy of the locked
+limits beside it; in the working checkout it passes.
 
 The table gives the sign-off figures.
 

@@ -16,4 +16,4 @@ R005,uncommitted,vtsel_top,route,1.328,0.000,0.128,283,0,285142,15580
 R005,5f790c6,vtsel_top,route,1.361,0.000,0.064,2,0,285507,15559
 R006,a729676,vtsel_top,route,1.340,0.000,0.081,3,0,285946,15456
 R007,43d5866,vtsel_line,signoff,1.473,0.000,0.038,3,0,43177,2477
-R007,a729676,vtsel_top,signoff,1.334,0.000,0.054,3,not run,285946,15456
+R007,ed2f90a,vtsel_top,signoff,1.334,0.000,0.054,3,0,285946,15456

@@ -14,3 +14,18 @@ vtsel_line,setup_slack_ns,1.47285
 vtsel_line,synth_cells,1139
 vtsel_line,timed_endpoints,2078
 vtsel_line,wire_length_um,133661
+vtsel_top,bench_cycles,412827
+vtsel_top,bench_sweep_cycles,672
+vtsel_top,cell_area_um2,285946
+vtsel_top,core_area_um2,5.05832e+06
+vtsel_top,die_area_um2,5.10047e+06
+vtsel_top,excepted_endpoints,150
+vtsel_top,exceptions,10
+vtsel_top,hold_slack_ns,0.05408
+vtsel_top,max_delays_ns,18.573
+vtsel_top,period_ns,8.573
+vtsel_top,power_mw,96.4842
+vtsel_top,setup_slack_ns,1.33351
+vtsel_top,synth_cells,11725
+vtsel_top,timed_endpoints,14215
+vtsel_top,wire_length_um,1.40427e+06

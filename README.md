@@ -18,16 +18,13 @@ floorplan is derived in [doc/floorplan.rst](doc/floorplan.rst).
 
 ## Status
 
-**Not signed off.** The partition passes a whole run of the sign-off
-command (SIGNOFF PASS) on the layout that commit 43d5866 builds (run R007).
-On the top's final layout every check of the sign-off command has passed in
-separate group runs but DRC, whose run with the kit's extra rules had not
-ended when this was written, and the top has had no whole run, so it has no
-record row. The project's flat timing check misses hold in shift mode at one
-output. signoff/pending lists each open item with its figure. The design
-holds far fewer cells than the early estimate (about 25,000 placed cells
-against 66,000), because every VT's state lives in the SRAMs, and no logic
-was added to reach the estimate.
+**Not signed off.** Both levels pass a whole run of the sign-off command
+(SIGNOFF PASS) on the layouts that commit ed2f90a builds (run R007), but the
+project's own flat timing check across the hierarchy misses hold in shift
+mode at one output, so the design is not signed off. signoff/pending lists
+that miss with its figure. The design holds far fewer cells than the early
+estimate (about 25,000 placed cells against 66,000), because every VT's state
+lives in the SRAMs, and no logic was added to reach the estimate.
 
 RTL freeze is declared at commit 43d5866. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -40,8 +37,8 @@ at every corner and mode it times, unless the run names an own check.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| sys_clk setup, slow corner, 5% OCV, 3% uncertainty | >= 0 | partition +1.473 ns, top +1.334 ns | 43d5866 / a729676 R007 |
-| Hold, slow and fast corners, both modes | >= 0 | partition +0.038 ns, top +0.054 ns | 43d5866 / a729676 R007 |
+| sys_clk setup, slow corner, 5% OCV, 3% uncertainty | >= 0 | partition +1.473 ns, top +1.334 ns | 43d5866 / ed2f90a R007 |
+| Hold, slow and fast corners, both modes | >= 0 | partition +0.038 ns, top +0.054 ns | 43d5866 / ed2f90a R007 |
 | Flat timing across the hierarchy (own check), func | >= 0 | setup +1.332 ns, hold +0.043 ns | a729676 R006 |
 | Flat timing across the hierarchy (own check), shift | >= 0 | setup +4.419 ns, **hold -0.266 ns** at xc_pair[9] | a729676 R006 |
 | rx_clk0-3 at 77.76 MHz +20 ppm (12.859 ns) | >= 0 | in the partition's slack above | 43d5866 R007 |
@@ -56,12 +53,12 @@ at every corner and mode it times, unless the run names an own check.
 | Partition utilization and aspect (own check) | 52%, 1.5:1 | 52.97%, 1.504 | a729676 R006 |
 | Plain channels at the top (own check) | <= 25 um | 20.00 to 25.00 um | a729676 R006 |
 | TopMetal2 spacing, lines over 5 um (own check) | >= 5 um | passes, no pair closer | a729676 R006 |
-| Static IR drop per rail | 1.5% a level | partition 0.027%, top 0.046% (fed at every strap) | 43d5866 / a729676 R007 |
+| Static IR drop per rail | 1.5% a level | partition 0.027%, top 0.046% (fed at every strap) | 43d5866 / ed2f90a R007 |
 | Status read to cross-connect pins | <= 7 cycles | 6 cycles on every post | c24abcf line-clock test |
 | Line clock's last edge to every pair failed | <= 1,500 cycles | 689 cycles (loss_cycles) | c24abcf line-clock test |
 | Line-clock test length | < 50,000 cycles | 32,523 cycles | c24abcf line-clock test |
 | Sweep period at the xc pins | <= 672 cycles | 672 (bench_sweep_cycles) | 43d5866 R007 |
-| DRC and LVS | clean | partition clean; top LVS clean, top DRC not ended | 43d5866 / a729676 R007 |
+| DRC and LVS | clean | clean at both levels | 43d5866 / ed2f90a R007 |
 | Cells (early estimate) | about 66,000 | 4 x 2,477 + 15,456 = 25,364 placed | a729676 R006 |
 | SRAMs | 18 | 18 | |
 
@@ -75,15 +72,13 @@ Closed:
   catches 27 of 30 mutants at both levels and covers every reachable line
   and branch but one unreachable saturation.
 - Partition: whole sign-off run passes on its layout (R007).
-- Top: every check of the sign-off command but DRC passes on the final
-  layout in group runs (R007); TopMetal2 spacing fixed (R006).
+- Top: whole sign-off run passes on the final layout (R007); TopMetal2
+  spacing fixed (R006).
 - Line-clock test (loss_cycles 689) and four-state reset test pass; scan shift
   simulation flushes all 40 chains.
 
 Open (each stands in signoff/pending):
 
-- Top DRC with the kit's extra rules on the final layout, and a whole run of
-  the top for its record row.
 - Flat timing in shift mode misses hold by 0.266 ns at xc_pair[9]. The flat
   check counts the output budget from a scan_clk arrival inside a partition,
   where sign-off with the partition's views meets it; the cause is not yet
