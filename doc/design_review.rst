@@ -68,3 +68,21 @@ S5     A pcfg load and the init-done load meet      serious   One outstanding lo
        within one sys_clk cycle, the toggle pulse             requested at init done while one is outstanding
        is missed and writes stall                             is sent after the acknowledge
 =====  ===========================================  ========  ===============================================  ==============================
+
+3 Changes After Review
+======================
+
+The changes below altered the plan after its review. They have not been
+through an independent review of their own, which stays open.
+
+=====  ===========================================  ===============================================  ==============================
+Ref    Change                                       Reason                                           Checked by
+=====  ===========================================  ===============================================  ==============================
+C1     Partition core 1,108.80 x 737.10 um and top  First synthesis gave 1,146 partition cells       make check-utilization,
+       die 1,643.52 x 3,103.38 um, in place of      against 13,000 planned, since the VT state is    make floorplan-check
+       1,395 x 930 and 1,920 x 3,845 um             in the SRAMs; 52% and 1.5:1 kept
+C2     EVENT_LOG_DEPTH 64                           The top's count nearest 14,000 in the range      +test=config (full log of 64)
+                                                    16 to 64
+C3     Top SRAM stacks 450 um from mid-height       Global routing of the depth-64 netlist           router, sign-off routing
+                                                    overflowed round the selector
+=====  ===========================================  ===============================================  ==============================
