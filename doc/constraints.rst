@@ -265,5 +265,6 @@ inserted               scan_in and scan_out, scan_en held at 0              the 
 allow                  pcfg_data[15] unread, a reserved bit                 none
 =====================  ===================================================  ===================================================
 
-The rows of signoff/pending list each check that cannot pass yet, with its
-reason.
+The rows of tb/pending list each check that cannot pass yet, with its
+reason. While the bench is held, tb/pending is the one list of open items, and
+its held row lets either level list an item.
