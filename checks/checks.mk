@@ -92,6 +92,75 @@ check-clock-slew-fault:
 	  CHECK_SDC_FILES="$(CHECK_SDC_FILES) $(CHECK_FAULT_DIR)/slew/constraints/vtsel_top.slew.sdc"
 
 # ------------------------------------------------------------------------------
+# Power tables
+# ------------------------------------------------------------------------------
+# Tables of the specification's power section from a sign-off output folder
+# that holds both levels, such as the release build's build/signoff
+SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff
+POWER_DIR     ?= $(CHECK_DIR)/power
+POWER_PYTHON  ?= python3
+POWER_BANKS   ?= 8
+POWER_LEVELS  := vtsel_line vtsel_top
+
+.PHONY: power-tables power-compare power-tables-fault
+
+power-tables:
+	@mkdir -p $(POWER_DIR)
+	@for level in $(POWER_LEVELS); do \
+	  echo "$$level: $(SIGNOFF_DIR)/$$level"; \
+	  $(POWER_PYTHON) checks/power_table.py $(SIGNOFF_DIR)/$$level --banks $(POWER_BANKS) \
+	    > $(POWER_DIR)/$$level.rst || { echo "power-tables: FAIL"; exit 1; }; \
+	  cat $(POWER_DIR)/$$level.rst; echo; \
+	done
+
+# Before and after a change, from two sign-off output folders
+POWER_BEFORE_DIR ?=
+POWER_AFTER_DIR  ?=
+POWER_LABELS     ?= before after
+
+power-compare:
+	@test -n "$(POWER_BEFORE_DIR)" -a -n "$(POWER_AFTER_DIR)" \
+	  || { echo "power-compare: FAIL, POWER_BEFORE_DIR and POWER_AFTER_DIR are needed"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	@for level in $(POWER_LEVELS); do \
+	  echo "$$level: $(POWER_BEFORE_DIR)/$$level against $(POWER_AFTER_DIR)/$$level"; \
+	  $(POWER_PYTHON) checks/power_table.py --compare $(POWER_BEFORE_DIR)/$$level $(POWER_AFTER_DIR)/$$level \
+	    --labels $(POWER_LABELS) --banks $(POWER_BANKS) \
+	    > $(POWER_DIR)/$${level}_compare.rst || { echo "power-compare: FAIL"; exit 1; }; \
+	  cat $(POWER_DIR)/$${level}_compare.rst; echo; \
+	done
+
+# Copies of the top's power files with one fault each, and one copy left
+# clean, which must pass: a missing log, a cut line, a clock buffer taken out
+# of the clock group, and no partition run beside the top
+POWER_FAULT_DIR ?= $(CHECK_FAULT_DIR)/power
+POWER_FAULTS    := missing unparsed total partition
+
+power-tables-fault:
+	@rm -rf $(POWER_FAULT_DIR)
+	@for case in clean $(POWER_FAULTS); do \
+	  for level in $(POWER_LEVELS); do \
+	    mkdir -p $(POWER_FAULT_DIR)/$$case/$$level/power; \
+	    cp $(SIGNOFF_DIR)/$$level/report.json $(POWER_FAULT_DIR)/$$case/$$level/ || exit 1; \
+	    cp $(SIGNOFF_DIR)/$$level/power/instances.tsv $(SIGNOFF_DIR)/$$level/power/clocks.log \
+	      $(POWER_FAULT_DIR)/$$case/$$level/power/ || exit 1; \
+	  done; \
+	done
+	@rm $(POWER_FAULT_DIR)/missing/vtsel_top/power/clocks.log
+	@sed -i '2s/\t[^\t]*$$//' $(POWER_FAULT_DIR)/unparsed/vtsel_top/power/instances.tsv
+	@sed -i '0,/^GROUP clock /{/^GROUP clock /d}' $(POWER_FAULT_DIR)/total/vtsel_top/power/clocks.log
+	@rm -r $(POWER_FAULT_DIR)/partition/vtsel_line
+	@status=0; \
+	if $(POWER_PYTHON) checks/power_table.py $(POWER_FAULT_DIR)/clean/vtsel_top > /dev/null; then \
+	  echo "clean: passes"; else echo "clean: fails"; status=1; fi; \
+	for case in $(POWER_FAULTS); do \
+	  if $(POWER_PYTHON) checks/power_table.py $(POWER_FAULT_DIR)/$$case/vtsel_top > /dev/null 2> $(POWER_FAULT_DIR)/$$case.txt; \
+	  then echo "$$case: not caught"; status=1; \
+	  else echo "$$case: caught, `cat $(POWER_FAULT_DIR)/$$case.txt`"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "power-tables-fault: FAIL"; exit 1; fi; echo "power-tables-fault: PASS"
+
+# ------------------------------------------------------------------------------
 # Every own check
 # ------------------------------------------------------------------------------
 # Each runs even when one before it failed; the target fails if any did
