@@ -137,6 +137,7 @@ Other targets:
 | `make ber-test` | the BER test of the partition's SD-V and SF-V detectors |
 | `make reject-test` | the planted status parity and REJECT_COUNT test |
 | `make integration-figures` | the clock and crossing figures of the integration notes |
+| `make power-tables SIGNOFF_DIR=...` | the power tables of the specification (section 7.2) from a sign-off output folder, and with `make power-compare` the tables before and after a change |
 | `make own-checks` | the project's own checks of doc/signoff.rst |
 
 ## Tools
