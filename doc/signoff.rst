@@ -51,6 +51,12 @@ Notes and the specification's table of the sys_clk tree as built (section
 part of make own-checks, and it needs make handoff first, because it also
 reads the reference pins of the hand-off constraints.
 
+make power-tables writes the specification's power tables (section 7.2)
+from a sign-off output folder, and make power-compare the tables of two
+such folders side by side. Neither is part of make own-checks. Both fail on
+a missing file, a line that cannot be parsed, or sums of the instances'
+power that differ from the sign-off figures by more than 1 nW.
+
 2 Flat Timing
 =============
 
@@ -398,6 +404,25 @@ scan-shift-sim          partition netlist with one flop's SCD tied to 0     fail
 scan-shift-sim          partition chain list with chain 3 at 44 flops       fail: flush shows 45 in every copy
 ======================  ==================================================  ==================================
 
+make power-tables-fault copies the power files of both levels from a
+sign-off output folder (SIGNOFF_DIR) five times into build/checks/fault,
+plants one fault in the top of four of the copies, and passes only when the
+clean copy passes and each fault fails. It passed on the sign-off output of
+R008, with the outcomes below.
+
+=========  ==================================================  =========================================
+Copy       Planted                                             Outcome
+=========  ==================================================  =========================================
+clean      nothing                                             passes
+missing    the top's clocks.log removed                        fail: missing file
+unparsed   the last field of the first instance line cut       fail: unparsed line, at line 2 of
+                                                               instances.tsv
+total      the first clock cell's group line removed, so the   fail: clock_power_mw adds up to
+           cell counts as combinational                        5.457199 mW, report.json gives 5.499629
+partition  the partition's folder removed                      fail: vtsel_line reads 0 W and no
+                                                               sign-off folder of it was found
+=========  ==================================================  =========================================
+
 10 Not Run and Open Points
 ==========================
 
@@ -427,3 +452,7 @@ The following was not run or is not covered.
   their shift timing, which check-flat-timing covers in shift mode.
 - The TopMetal2 check measures the parallel run along each merged edge, so a
   run broken by a jog in one of the lines is measured in pieces.
+- The power tables' sums pass within 1 nW, so a lost cell that only leaks
+  (about 0.04 nW) goes unseen. The grouping of register banks by generate
+  index was tried on made-up names only, since neither level has such a
+  register, and no run has yet held a clock gate cell.
