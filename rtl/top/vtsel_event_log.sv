@@ -8,6 +8,7 @@ module vtsel_event_log #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [29:0] push_entry,
   input  logic        pop,
@@ -27,6 +28,7 @@ module vtsel_event_log #(
   logic                    do_push;
   logic                    do_pop;
   logic                    dropped;
+  logic [DEPTH-1:0]        entry_write;
 
   assign empty      = (level == 7'd0);
   assign full       = (level == FULL_LEVEL);
@@ -48,11 +50,24 @@ module vtsel_event_log #(
   // Entry storage
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      entries <= '0;
-    end else if (do_push) begin
-      entries[write_pointer] <= push_entry;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    assign entry_write[index] = do_push && (write_pointer == POINTER_BITS'(index));
+
+    vtsel_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[index]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        entries[index] <= '0;
+      end else begin
+        entries[index] <= push_entry;
+      end
     end
   end
 

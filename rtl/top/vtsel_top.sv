@@ -473,6 +473,7 @@ module vtsel_top #(
   ) u_event_log (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .push       (eval_event),
     .push_entry ({eval_state[4:1], eval_pair, frame_count}),
     .pop        (log_pop),
