@@ -296,26 +296,36 @@ setup-check-line:
 # ------------------------------------------------------------------------------
 # The checker refuses links and inputs in its working folder, so it runs in
 # the real build folder with its inputs one folder below
-EQ_DIR  = $(REAL_BUILD)/vtsel_line/equivalence
 comma  := ,
 empty  :=
 space  := $(empty) $(empty)
 
-.PHONY: equivalence-line
-equivalence-line: $(BUILD_DIR)/vtsel_line/synth.v
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	cp $(BUILD_DIR)/vtsel_line/synth.v $(EQ_DIR)/in/net.v
-	cp -r $(BUILD_DIR)/vtsel_line/synth/synth_stages $(EQ_DIR)/in/stages
-	$(SYNTH_EXE) ref --top vtsel_line --lib $(CELL_SLOW) \
-	  $(foreach s,$(vtsel_line_SRAMS),--lib $(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib) \
-	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(abspath $(vtsel_line_RTL)) \
-	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(CELL_SLOW) $(foreach s,$(vtsel_line_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib),'$(l)'))|" \
-	  tools/eqcheck/vtsel_line.yaml.in > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; \
-	  test $$status -eq 0 || { echo "equivalence: exit $$status, not a pass"; exit 1; }
+# Each level's synthesized netlist against its RTL. The clock gates of the
+# RTL are proved as the enables they stand for (clock_gates: as_enables); the
+# partition is a box at the top, compared at its pins.
+eq_dir  = $(REAL_BUILD)/$(1)/equivalence
+eq_libs = $(CELL_SLOW) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib) $($(1)_EXTRA_LIBS)
+
+define equivalence_rule
+.PHONY: equivalence-$(2)
+equivalence-$(2): $(BUILD_DIR)/$(1)/synth.v
+	rm -rf $$(call eq_dir,$(1))
+	mkdir -p $$(call eq_dir,$(1))/in
+	cp $(BUILD_DIR)/$(1)/synth.v $$(call eq_dir,$(1))/in/net.v
+	cp -r $(BUILD_DIR)/$(1)/synth/synth_stages $$(call eq_dir,$(1))/in/stages
+	$(SYNTH_EXE) ref --top $(1) $$(foreach l,$$(call eq_libs,$(1)),--lib $$(l)) \
+	  $$(foreach b,$$($(1)_BLACKBOXES),--blackbox $$(b)) \
+	  --findings $$(call eq_dir,$(1))/in/findings.txt -o $$(call eq_dir,$(1))/in/ref.v $$(abspath $$($(1)_RTL)) \
+	  > $$(call eq_dir,$(1))/ref.log 2>&1 || { tail -20 $$(call eq_dir,$(1))/ref.log; exit 1; }
+	sed -e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(foreach l,$$(call eq_libs,$(1)),'$$(l)'))|" \
+	  tools/eqcheck/$(1).yaml.in > $$(call eq_dir,$(1))/job.yaml
+	cd $$(call eq_dir,$(1)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$$$?; tail -5 eqcheck.log; \
+	  test $$$$status -eq 0 || { echo "equivalence $(1): exit $$$$status, not a pass"; exit 1; }
+endef
+
+$(eval $(call equivalence_rule,vtsel_line,line))
+$(eval $(call equivalence_rule,vtsel_top,top))
 
 # ------------------------------------------------------------------------------
 # Pictures for the run records
