@@ -59,6 +59,7 @@ ci-early: ci-flow
 	$(MAKE) layout-line
 	$(MAKE) views-line
 	$(MAKE) $(BUILD_DIR)/vtsel_top/synth.v
+	$(MAKE) equivalence-top
 	$(SIGNOFF_CMD) run signoff/vtsel_top.toml --early $(BUILD_DIR)/vtsel_top/synth.v --out $(CI_OUT)/vtsel_top.early
 
 # ------------------------------------------------------------------------------

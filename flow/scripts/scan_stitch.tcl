@@ -26,6 +26,10 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]
 }
 
+proc is_clock_gate {inst} {
+  return [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]
+}
+
 proc is_inverter {inst} {
   return [regexp {^sg13g2_(inv|clkinv)_} [[$inst getMaster] getName]]
 }
@@ -39,7 +43,9 @@ proc net_driver {net} {
   return ""
 }
 
-# Source of a clock pin: the port, or the first cell that is not a repeater
+# Source of a clock pin: the port, or the first cell that is neither a
+# repeater nor a clock gate. A gate's flops shift on its source's clock, since
+# scan_en opens every gate.
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -52,6 +58,10 @@ proc clock_source {net} {
       return "undriven [$net getName]"
     }
     set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![is_repeater $inst]} {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }
