@@ -196,6 +196,91 @@ foreach {name pattern} {"status capture" "*u_status_capture.*" "cross-connect po
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# Each gate's own clock pin, and the sinks behind it, found by walking its
+# output through the tree's buffers. Sinks behind no gate form the ungated
+# group of each clock.
+proc gate_sinks {pin} {
+  set found {}
+  set pending [list $pin]
+  while {$pending ne ""} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach net [get_nets -quiet -of_objects $driver] {
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load direction] ne "input" || [get_property $load is_hierarchical]} {
+          continue
+        }
+        set cell [get_property [get_cells -of_objects $load] ref_name]
+        if {[regexp {^sg13g2_(buf|clkbuf|inv|clkinv)_} $cell]} {
+          foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+            lappend pending $output
+          }
+        } else {
+          lappend found [get_full_name $load]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set gated [dict create]
+set gate_count 0
+puts $table [format "gate %-56s %-8s %6s %8s %8s %8s" gate clock sinks clk_pin sink_min sink_max]
+foreach cell [get_cells -hierarchical *] {
+  if {![regexp {^sg13g2_s?lgcp_} [get_property $cell ref_name]]} {
+    continue
+  }
+  incr gate_count
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set output    [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+  set behind [gate_sinks $output]
+  if {$behind eq ""} {
+    puts "FAIL clock gate [get_full_name $cell] drives no sink"
+    set failed 1
+    continue
+  }
+  set origin [arrival [get_ports sys_clk]]
+  set low ""
+  set high ""
+  set clock_names {}
+  foreach name $behind {
+    dict set gated $name [get_full_name $cell]
+    set value [expr {[arrival [get_pins $name]] - $origin}]
+    if {$low eq "" || $value < $low} {
+      set low $value
+    }
+    if {$high eq "" || $value > $high} {
+      set high $value
+    }
+  }
+  foreach clock [get_property $clock_pin clocks] {
+    lappend clock_names [get_name $clock]
+  }
+  puts $table [format "gate %-56s %-8s %6d %8.3f %8.3f %8.3f" [get_full_name $cell] [join $clock_names ,] \
+    [llength $behind] [expr {[arrival $clock_pin] - $origin}] $low $high]
+}
+puts "INFO clock gates: $gate_count, sinks behind them: [dict size $gated]"
+
+# Gated and ungated sys_clk sinks, each held to the same targets as the whole
+set gated_pins {}
+set free_pins {}
+foreach pin $sys_pins {
+  if {[dict exists $gated [get_full_name $pin]]} {
+    lappend gated_pins $pin
+  } else {
+    lappend free_pins $pin
+  }
+}
+foreach {name pins} [list "sys_clk gated" $gated_pins "sys_clk ungated" $free_pins] {
+  if {$pins ne ""} {
+    latency_row $name $pins
+  }
+}
+
+# ------------------------------------------------------------------------------
 # rx_clk inside each partition
 # ------------------------------------------------------------------------------
 # The reference is the top cell that drives the partition's rx_clk pin, so
