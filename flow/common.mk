@@ -80,6 +80,7 @@ export SCAN_CHAIN_FILE         = $(WORK_HOME)/scan_chains.txt
 # own skew bound, or the tree builder spends skew on timing.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
                                  -sink_clustering_size 8 -sink_clustering_max_diameter 60
+export PRE_CTS_TCL             = $(SCRIPT_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(SCRIPT_DIR)/cts_post.tcl
 

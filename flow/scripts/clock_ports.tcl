@@ -25,4 +25,3 @@ foreach name $::env(CLOCK_PORTS) {
     -buffer_name "${name}_port_buffer" -net_name "${name}_port"
   utl::info FLW 962 "clock ports: buffer on $name"
 }
-detailed_placement

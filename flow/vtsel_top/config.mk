@@ -55,7 +55,6 @@ export SCAN_FIRST_PORT         = 32
 # timing views, so the tree balances the top's registers against the
 # partitions' own. The scan clock muxes keep their one instance each.
 export CTS_ARGS               += -max_skew 0.4 -no_gate_clones
-export PRE_CTS_TCL             = $(SCRIPT_DIR)/clock_ports.tcl
 export CLOCK_PORTS             = sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 
 # The clock muxes select by an input ahead of the reference pins, where the
