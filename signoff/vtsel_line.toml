@@ -130,6 +130,14 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into chains during layout"
 
 # ------------------------------------------------------------------------------
+# Power target of release 1.1
+# ------------------------------------------------------------------------------
+# Release 1.0 (run R008) gave 17.095 mW
+[[goal]]
+figure = "power_mw"
+max    = 17.095
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -92,6 +92,24 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into chains during layout"
 
 # ------------------------------------------------------------------------------
+# Power targets of release 1.1
+# ------------------------------------------------------------------------------
+# Release 1.0 (run R008) gave 18.374 mW of sequential and clock power,
+# 95.462 mW in all and 284,362 um2 of cells
+[[goal]]
+figure = "sequential_clock_power_mw"
+value  = "sequential_power_mw + clock_power_mw"
+max    = 9.0
+
+[[goal]]
+figure = "power_mw"
+max    = 87.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 284362
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
