@@ -1,0 +1,120 @@
+# ==============================================================================
+# vtsel_line.views.sdc
+# Line partition constraints for its timing views, both modes
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# No case analysis on scan_mode or scan_en. The top holds both in each of its
+# modes, so a view written with either held would lose the arcs of the other
+# mode.
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# sys_clk
+create_clock -name sys_clk -period 8.573 [get_ports sys_clk]
+set_clock_uncertainty -setup 0.258 [get_clocks sys_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks sys_clk]
+
+# rx_clk
+create_clock -name rx_clk -period 12.859 [get_ports rx_clk]
+set_clock_uncertainty -setup 0.386 [get_clocks rx_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks rx_clk]
+
+# scan_clk reaches both clock pins through the top's scan muxes. It is
+# created once a pin, because the view ties each arc of a clock to the first
+# pin that the clock is defined on, and one clock on both pins gave the sys_clk
+# ports arcs from rx_clk.
+create_clock -name scan_clk    -period 20.000 -add [get_ports sys_clk]
+create_clock -name scan_clk_rx -period 20.000 -add [get_ports rx_clk]
+set_clock_uncertainty -setup 0.600 [get_clocks {scan_clk scan_clk_rx}]
+set_clock_uncertainty -hold  0.050 [get_clocks {scan_clk scan_clk_rx}]
+
+# The top's scan muxes pass either the functional clocks or scan_clk, never
+# both, so no path runs between the two groups
+set_clock_groups -physically_exclusive -group {sys_clk rx_clk} -group {scan_clk scan_clk_rx}
+
+# Propagation once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# rx_clk and sys_clk interfaces, func budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+set line_inputs [get_ports {line_data[*] line_frame line_spe line_v1}]
+set rx_outside  [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_outside -max 6.430 $line_inputs
+set_input_delay {*}$rx_outside -min 0.000 $line_inputs
+
+set east_inputs  [get_ports {status_addr[*] status_rd pcfg_write pcfg_data[*]}]
+set east_outputs [get_ports {status_data[*] port_override port_lost pcfg_busy}]
+set sys_outside  [at_mean_arrival sys_clk]
+set_input_delay  {*}$sys_outside -max 5.144 $east_inputs
+set_input_delay  {*}$sys_outside -min 0.000 $east_inputs
+set_output_delay {*}$sys_outside -max 5.144 $east_outputs
+set_output_delay {*}$sys_outside -min 0.000 $east_outputs
+
+# ------------------------------------------------------------------------------
+# scan_clk interfaces, shift budgets
+# ------------------------------------------------------------------------------
+
+set shift_inputs  [get_ports {scan_in[*] scan_en line_data[*] line_frame line_spe line_v1
+                              status_addr[*] status_rd pcfg_write pcfg_data[*]}]
+set shift_outputs [get_ports {scan_out[*] status_data[*] port_override port_lost pcfg_busy}]
+set scan_outside  [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_outside -max 10.000 -add_delay $shift_inputs
+set_input_delay  {*}$scan_outside -min  0.000 -add_delay $shift_inputs
+set_output_delay {*}$scan_outside -max 10.000 -add_delay $shift_outputs
+set_output_delay {*}$scan_outside -min  0.000 -add_delay $shift_outputs
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+
+# rst_n is asynchronous and reaches only the reset synchronizers, which
+# release on their own clocks. Bound its route and drop the removal check.
+set_max_delay 8.573 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ------------------------------------------------------------------------------
+# Crossings between rx_clk and sys_clk
+# ------------------------------------------------------------------------------
+
+# The functional clocks are unrelated. Each crossing gets a length bound of
+# one sys_clk period from the source clock pin, and its hold check is
+# dropped, as in the func constraints. In shift these paths belong to
+# scan_clk and keep their checks.
+
+set rx_to_sys {u_toggle_sync.stage1* u_init_done_sync.stage1* u_ack_sync.stage1*}
+set sys_to_rx {u_load_sync.stage1* u_config_shadow.port_config* u_rx_reset_sync.stage*}
+
+set_max_delay 8.573 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells $rx_to_sys]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_cells $rx_to_sys]
+set_max_delay 8.573 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_cells $sys_to_rx]
+set_false_path -hold -from [get_clocks sys_clk] -to [get_cells $sys_to_rx]
