@@ -222,9 +222,13 @@ layout-top: $(BUILD_DIR)/vtsel_top/synth.v
 # ------------------------------------------------------------------------------
 # Partition views for the top
 # ------------------------------------------------------------------------------
-# $(1) corner, $(2) libraries
+# The views hold the arcs of both modes, since the top's sign-off reads one
+# view a corner in func and in shift
+VIEW_SDC := constraints/vtsel_line.views.sdc
+
+# $(1) corner, $(2) libraries, $(3) capacitance scale
 define view_run
-	LAYOUT_DB=$(BUILD_DIR)/vtsel_line/final.odb LAYOUT_SDC=$(abspath $(call level_sdc,vtsel_line)) \
+	LAYOUT_DB=$(BUILD_DIR)/vtsel_line/final.odb LAYOUT_SDC=$(abspath $(VIEW_SDC)) \
 	LAYOUT_LIBS="$(2)" LAYOUT_CORNER=$(1) LAYOUT_C_SCALE=$(3) LAYOUT_OUT=$(BUILD_DIR)/vtsel_line PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/abstract.tcl \
 	  > $(BUILD_DIR)/vtsel_line/views_$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/vtsel_line/views_$(1).log; exit 1; }
@@ -232,12 +236,49 @@ endef
 
 # One corner a session, from constraints without driving cells, so each view
 # keeps its own clock-to-output
-.PHONY: views-line
+.PHONY: views-line check-view-modes
 views-line:
 	test -f $(BUILD_DIR)/vtsel_line/final.odb || { echo "views: no routed partition, run make layout-line"; exit 1; }
 	$(call view_run,slow_1p08V_125C,$(call slow_libs,vtsel_line),1.12)
 	$(call view_run,typ_1p20V_25C,$(call typ_libs,vtsel_line),1.00)
 	$(call view_run,fast_1p32V_m40C,$(call fast_libs,vtsel_line),0.88)
+	$(MAKE) --no-print-directory check-view-modes
+
+# Each merged view against a view of each mode, written by the hand-off's
+# view script on the parasitics that the merged view read. With scan_mode
+# free, the clear gate of each reset synchronizer takes the slower input slew
+# of rst_n and scan_mode, which puts up to 10 ps on the rst_n recovery arcs,
+# so the margin allows that much.
+VIEW_MODES_DIR    := $(BUILD_DIR)/vtsel_line/view_modes
+VIEW_MODES_MARGIN ?= 0.010
+
+# $(1) corner, $(2) libraries, $(3) mode
+define view_mode_run
+	HANDOFF_MODE=$(3) HANDOFF_CORNER=$(1) HANDOFF_DB=$(BUILD_DIR)/vtsel_line/final.odb HANDOFF_LIBS="$(2)" \
+	HANDOFF_SPEF=$(BUILD_DIR)/vtsel_line/views_$(1).spef HANDOFF_SDC=constraints/vtsel_line.$(3).sdc \
+	HANDOFF_LIB=$(VIEW_MODES_DIR)/vtsel_line_$(3)_$(1).lib \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/handoff/views.tcl > $(VIEW_MODES_DIR)/$(3)_$(1).log 2>&1 \
+	  || { tail -20 $(VIEW_MODES_DIR)/$(3)_$(1).log; status=1; }; \
+
+endef
+
+# $(1) corner, $(2) libraries
+define view_modes_corner
+	$(call view_mode_run,$(1),$(2),func) \
+	$(call view_mode_run,$(1),$(2),shift) \
+	$(PYTHON_EXE) checks/view_modes.py --merged $(BUILD_DIR)/vtsel_line/vtsel_line_$(1).lib \
+	  --mode func=$(VIEW_MODES_DIR)/vtsel_line_func_$(1).lib --mode shift=$(VIEW_MODES_DIR)/vtsel_line_shift_$(1).lib \
+	  --margin $(VIEW_MODES_MARGIN) --report $(VIEW_MODES_DIR)/$(1).txt || status=1; \
+
+endef
+
+check-view-modes:
+	@rm -rf $(VIEW_MODES_DIR) && mkdir -p $(VIEW_MODES_DIR)
+	@status=0; \
+	$(call view_modes_corner,slow_1p08V_125C,$(call slow_libs,vtsel_line)) \
+	$(call view_modes_corner,typ_1p20V_25C,$(call typ_libs,vtsel_line)) \
+	$(call view_modes_corner,fast_1p32V_m40C,$(call fast_libs,vtsel_line)) \
+	if [ $$status -ne 0 ]; then echo "check-view-modes: FAIL"; exit 1; fi; echo "check-view-modes: PASS"
 
 # Both levels to GDS, the partition first
 gds:
