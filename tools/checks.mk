@@ -191,3 +191,46 @@ scan-shift-sim:
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' scan_shift.log; then \
 	  echo "scan-shift-sim: FAIL (simulator exit $$status)"; exit 1; fi; \
 	echo "scan-shift-sim: PASS"
+
+# ------------------------------------------------------------------------------
+# Partition views at the top, by timer
+# ------------------------------------------------------------------------------
+# Every endpoint of the top in each mode and corner, timed on the hand-off
+# netlist and parasitics with the project's constraints, once with each
+# partition view and each timer: the sign-off's (openroad) and the hand-off
+# load check's (laypnr). A measurement for the integration notes, not a check.
+VIEW_TIMERS_DIR := $(CHECK_DIR)/view_timers
+VIEW_TIMER_openroad := openroad -no_splash
+VIEW_TIMER_laypnr    = $(LAYOUT_EXE)
+
+view_timer_view_merged    = $(BUILD_DIR)/vtsel_line/vtsel_line_$(2).lib
+view_timer_view_handoff_func  = $(call handoff_view,vtsel_line,func,$(2))
+view_timer_view_handoff_shift = $(call handoff_view,vtsel_line,shift,$(2))
+
+VIEW_TIMER_RUNS := openroad:merged openroad:handoff_func openroad:handoff_shift \
+                   laypnr:merged laypnr:handoff_func laypnr:handoff_shift
+
+# $(1) mode, $(2) corner, $(3) timer, $(4) view
+define view_timer_run
+	  CHECK_LEFS="$(call handoff_kit_lefs,vtsel_top) $(call handoff_lef,vtsel_line)" \
+	  CHECK_LIBS="$(call handoff_kit_libs,vtsel_top,$(2)) $(call view_timer_view_$(4),$(1),$(2))" \
+	  CHECK_NETLIST=$(call handoff_netlist,vtsel_top) CHECK_SPEF=$(call handoff_spef,vtsel_top,$(2)) \
+	  CHECK_SDC=$(CURDIR)/constraints/vtsel_top.$(1).sdc CHECK_OUT=$(VIEW_TIMERS_DIR)/$(3)_$(4)_$(1)_$(2).txt \
+	    $(VIEW_TIMER_$(3)) -threads $(CHECK_THREADS) -exit checks/view_timers.tcl \
+	    > $(VIEW_TIMERS_DIR)/$(3)_$(4)_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(VIEW_TIMERS_DIR)/$(3)_$(4)_$(1)_$(2).log; status=1; }; \
+
+endef
+
+.PHONY: view-timers
+view-timers:
+	@rm -rf $(VIEW_TIMERS_DIR) && mkdir -p $(VIEW_TIMERS_DIR)
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(foreach run,$(VIEW_TIMER_RUNS),\
+	  $(call view_timer_run,$(mode),$(corner),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))))))) \
+	if [ $$status -ne 0 ]; then echo "view-timers: FAIL"; exit 1; fi; \
+	{ echo "# make view-timers at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
+	    || echo ' with uncommitted changes'), run $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	  $(PYTHON_EXE) checks/view_timers.py --dir $(VIEW_TIMERS_DIR) --modes func shift --corners $(HANDOFF_CORNERS) \
+	    --runs $(VIEW_TIMER_RUNS); } > $(VIEW_TIMERS_DIR)/summary.txt || { cat $(VIEW_TIMERS_DIR)/summary.txt; exit 1; }; \
+	cat $(VIEW_TIMERS_DIR)/summary.txt
