@@ -6,17 +6,20 @@ Avesta-VTSEL Timing Constraints
 ========
 
 Both levels are constrained in two modes, func and shift, with one SDC file
-for each level and mode. The files are arranged by clock and then by
-interface, and every exception carries its reason on the line above it.
+for each level and mode. The partition has a fifth file, from which its
+timing views are written, that holds both modes at once (section 9). The
+files are arranged by clock and then by interface, and every exception
+carries its reason on the line above it.
 
-============  ======  ===================================
-Level         Mode    File
-============  ======  ===================================
-vtsel_line    func    constraints/vtsel_line.func.sdc
-vtsel_line    shift   constraints/vtsel_line.shift.sdc
-vtsel_top     func    constraints/vtsel_top.func.sdc
-vtsel_top     shift   constraints/vtsel_top.shift.sdc
-============  ======  ===================================
+============  ===========  ===================================
+Level         Mode         File
+============  ===========  ===================================
+vtsel_line    func         constraints/vtsel_line.func.sdc
+vtsel_line    shift        constraints/vtsel_line.shift.sdc
+vtsel_line    both, views  constraints/vtsel_line.views.sdc
+vtsel_top     func         constraints/vtsel_top.func.sdc
+vtsel_top     shift        constraints/vtsel_top.shift.sdc
+============  ===========  ===================================
 
 The flow reads the func file of each level. Because the scan flops of the
 kit check their scan data pin in every mode, the chain paths are timed in
@@ -219,7 +222,7 @@ scan_in           u_line0..3 scan_in               func    other: loaded only wh
 7 Exceptions
 ============
 
-The table lists every exception of the four files. No multicycle path is
+The table lists every exception of the five files. No multicycle path is
 used, and no false path or maximum delay lies inside one clock.
 
 =======================  =====  =========================================  ==================================================
@@ -235,6 +238,11 @@ both levels              func   set_max_delay 10.000 from scan_in and      no cl
                                 to scan_out
 vtsel_line.func.sdc      func   set_max_delay 8.573 -ignore_clock_latency  the six crossings of section 6.1
                                 and set_false_path -hold, six pairs
+vtsel_line.views.sdc     both   set_clock_groups -physically_exclusive,    the top's scan muxes pass either the functional
+                                sys_clk and rx_clk against scan_clk and    clocks or scan_clk, never both
+                                scan_clk_rx
+vtsel_line.views.sdc     both   the rst_n and crossing exceptions of the   as in func; in shift the crossings are paths of
+                                func file                                  scan_clk and keep their checks
 =======================  =====  =========================================  ==================================================
 
 The scan port bounds are applied only once a scan input drives a pin, since
@@ -268,3 +276,50 @@ allow                  pcfg_data[15] unread, a reserved bit                 none
 The rows of tb/pending list each check that cannot pass yet, with its
 reason. While the bench is held, tb/pending is the one list of open items, and
 its held row lets either level list an item.
+
+9 Partition Timing Views
+========================
+
+The top's sign-off reads one Liberty view of the partition for each corner
+and times both of its modes with it. The views are therefore written from
+constraints/vtsel_line.views.sdc, which holds the clocks, budgets and
+exceptions of func and shift together and puts no case analysis on scan_mode
+or scan_en. A view written from either mode file would lack the arcs that its
+case analysis cuts off. The func file cuts the scan_en and scan_mode arcs,
+and the shift file cuts those and the rst_n arcs.
+
+The clocks of the file are listed below. The values are those of section 2.
+
+===========  ===========  =========  ==========  =========
+Clock        Port         Period ns  Setup ns    Hold ns
+===========  ===========  =========  ==========  =========
+sys_clk      sys_clk      8.573      0.258       0.050
+rx_clk       rx_clk       12.859     0.386       0.050
+scan_clk     sys_clk      20.000     0.600       0.050
+scan_clk_rx  rx_clk       20.000     0.600       0.050
+===========  ===========  =========  ==========  =========
+
+scan_clk is created on each clock pin under a name of its own, because the
+view relates every arc of a clock to the first pin that the clock is defined
+on. With one scan_clk on both pins, the ports of the sys_clk tree would get
+arcs from rx_clk as well. The two scan clocks
+have the same period and edges, so paths between them are timed as paths of
+one clock, as in the shift file.
+
+The func budgets of section 5.3 count from rx_clk and sys_clk, and the shift
+budgets of section 5.4 from scan_clk with -add_delay. The budgets do not
+enter the view's arcs. They give the session's own slack report both modes.
+scan_mode carries no budget, since it is static in both modes.
+
+The merged view takes for each arc the worse of the two modes: the larger
+late delay, setup, hold and recovery value and the smaller early delay. This
+is safe for either mode, since the top holds scan_mode and scan_en by case
+analysis in each of its modes and so never times an arc of the other mode's
+scan controls. make check-view-modes, the last step of make views-line,
+writes a func and a shift view of each corner on the same parasitics and
+fails where the merged view lacks an arc of either, is more than 1 ps on
+the unsafe side of the worse one, or is more than 10 ps beyond it. The
+largest excess is on the rst_n recovery arcs: with scan_mode free, the clear
+gate of each reset synchronizer (rst_n or scan_mode) takes the slower input
+slew of the two, which adds up to 9.3 ps at the slow corner (Integration
+Notes, section 1.5).
