@@ -162,3 +162,19 @@ I4     The sign-off faults check had no entry and   minor     [[fault]] entries 
 I5     The partition's timing views read nominal    minor     Capacitance scaled per corner as sign-off        make handoff (load check)
        wire capacitance at every corner                       scales it
 =====  ===========================================  ========  ===============================================  ==============================
+
+6 Release Review
+================
+
+The review of release 1.0 found the case listed below.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Failing case                                 Severity  Fix                                              Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+F1     The top's sign-off times shift with the      minor     The partition's views are written from the       make views-line
+       partition's func view, since it reads one              constraints of both modes without case           (check-view-modes), sign-off
+       view a corner. The load check with the                 analysis (Timing Constraints, section 9) and     timing of both levels, make
+       shift views read the top's shift setup up              checked against a view of each mode. The         view-timers (Integration
+       to 146.6 ps lower, cause not settled                   difference is the timers' clock arrival at the   Notes, sections 1.5 and 1.6)
+                                                              reference pin, not the view
+=====  ===========================================  ========  ===============================================  ==============================

@@ -54,6 +54,30 @@ F      make integration-figures CHECK_THREADS=4    build/checks/integration_figu
        2026-12-25T22:52:36Z
 =====  ==========================================  ==========================================
 
+The runs below were made later on a copy of the R008 build folder, so they
+read the same layouts and hand-off files. Only the partition's timing views
+were written again, from the constraints of both modes (section 1.5). Each
+ran with four threads.
+
+=====  ==========================================  ==========================================
+Run    Command, commit and stamp                   Output
+=====  ==========================================  ==========================================
+V      make views-line THREADS=4, aca805e          build/vtsel_line/vtsel_line_<corner>.lib,
+                                                   the check in build/vtsel_line/view_modes
+S      signoff run signoff/vtsel_top.toml --only   build/so-views-top, report.json
+       timing -j 4 --out build/so-views-top,
+       with the views of run V
+P      signoff run signoff/vtsel_line.toml --only  build/so-views-line, report.json
+       timing -j 4 --out build/so-views-line
+T      make view-timers THREADS=4, 25e4672,        build/checks/view_timers/summary.txt
+       2026-12-26T00:29:02Z
+=====  ==========================================  ==========================================
+
+The views that run S read are those of run V byte for byte (SHA-256 in S's
+report: slow d4c524a3ac81a7a1, typical 01ae1356bb93f64d, fast
+3d7289b361305bab). The partition's abstract written by run V equals the one
+the top was laid out with.
+
 Run F loads the flat design as the own flat checks do, one mode and corner a
 session (Own Sign-off Checks, section 2), and extracts the parasitics as
 run C does. It reads the reference pins from the hand-off SDC of run H. It
@@ -149,8 +173,129 @@ vtsel_top   shift  -146.6, -1.7       -107.6, +3.0       -82.0, +3.1
 
 In func every session lies within 4 ps of sign-off. In shift the setup slack
 of the load check is lower at the slow and typical corners of both levels and
-at the top's fast corner, by up to 146.6 ps, and the cause is open
-(section 10).
+at the top's fast corner, by up to 146.6 ps. Section 1.6 gives the cause.
+
+1.5 Partition Views at the Top
+------------------------------
+
+The top's sign-off reads one Liberty view of the partition a corner, in func
+and in shift alike. Until release 1.0 that view was written from the func
+constraints, whose case analysis holds scan_mode and scan_en at 0. The flow
+now writes it from constraints of both modes with no case analysis on either
+(Timing Constraints, section 9), so the view holds every arc of the func
+view and of the shift view. The arcs that the view gained or changed are
+listed below (run V, slow corner).
+
+================================  ===============================  ==========================================
+Arcs                              Func view, shift view            View of both modes
+================================  ===============================  ==========================================
+scan_en and scan_mode to sys_clk  none, none                       setup and hold to both clock pins
+and rx_clk
+rst_n recovery to sys_clk and     present, none                    present, up to 9.3 ps larger than in func
+rx_clk
+minimum period, rx_clk and        7.655 and 7.129 ns, 7.869 and    7.869 and 7.471 ns
+sys_clk                           7.471 ns
+every other arc                   present in both                  within 1 ps of the worse mode
+================================  ===============================  ==========================================
+
+make check-view-modes, at the end of run V, wrote a func and a shift view of
+each corner on the same parasitics and found every one of their 156 arcs in
+the view of both modes, none of them on the unsafe side by more than 1 ps.
+The view exceeds the worse mode by at most 9.3, 8.6 and 7.9 ps at the slow,
+typical and fast corners, on the rst_n recovery arcs, where the clear gate
+of each reset synchronizer takes the slower input slew of rst_n and the free
+scan_mode. Taking the larger setup, hold and late delay and the smaller
+early delay of the two modes is safe for either, since the top holds
+scan_mode and scan_en by case analysis in both of its modes and so never
+times an arc of a scan control.
+
+The top's sign-off timing with these views (run S) passed every check, with
+the worst slacks of R008 in every mode and corner (setup +1.381 ns and hold
++0.065 ns). Compared endpoint by endpoint with R008 (the sta.tsv of each
+mode and corner), the same 17,048 func and 11,267 shift endpoints are
+timed, and only the four partitions' rst_n pins moved: their recovery slack
+is 9.2, 8.6 and 7.7 ps lower at the slow, typical and fast corners in both
+modes (+6.713 ns at worst). Every other endpoint lies within 0.005 ps. The
+partition's own sign-off timing (run P) gave the slack of R008 at every
+endpoint of both modes and three corners, since it reads no view.
+
+1.6 Shift Difference
+--------------------
+
+The setup difference of section 1.4 in shift comes from the two timers, not
+from the partition view. The sign-off's timer and the load check's take the
+clock arrival at an output's -reference_pin from different sides. Run T
+timed the top in both timers with the view of both modes and with the
+hand-off func and shift views, on the hand-off netlist and parasitics and
+the project's constraints. Its worst shift setup slacks are listed below in
+ns, with R008 and run H for reference.
+
+====================================  ===========  ===========  ===========
+Session                               Slow         Typ          Fast
+====================================  ===========  ===========  ===========
+sign-off, R008 (release view)         +4.2482      +6.4143      +7.6477
+sign-off's timer, both-mode view      +4.2482      +6.4143      +7.6477
+sign-off's timer, hand-off func       +4.2552      +6.4100      +7.6386
+sign-off's timer, hand-off shift      +4.2553      +6.4100      +7.6386
+load check's timer, hand-off shift    +4.1024      +6.3068      +7.5651
+load check, run H                     +4.1016      +6.3067      +7.5657
+====================================  ===========  ===========  ===========
+
+The load check's shortfall of 146.6, 107.6 and 82.0 ps thus splits into the
+parts below, in ps.
+
+====================================  ===========  ===========  ===========
+Part                                  Slow         Typ          Fast
+====================================  ===========  ===========  ===========
+timer, same view and constraints      -152.9       -103.2       -73.5
+view parasitics, hand-off against     +7.1         -4.3         -9.1
+the flow's view
+hand-off SDC against the              -0.8         -0.1         +0.6
+project's
+====================================  ===========  ===========  ===========
+
+The mode of the view adds nothing: the hand-off func and shift views give
+the same worst slack within 0.1 ps in both timers. The few ps between the
+flow's view and the hand-off views come from their parasitics. The hand-off
+views are written on the sign-off's extraction of the final DEF, and the
+flow's views on the router's own extraction (tools/README.rst). Compared
+with checks/view_modes.py at no tolerance, the hand-off views of run H and
+the views of each mode that run V wrote on the flow's parasitics differ by
+up to 24.7 ps either way at some table point.
+
+The worst shift path is the same in both sessions: u_line3's chain 1 from
+its rx_clk pin to scan_out[25], with the output budget counted from a
+register of the top. Its terms at the slow corner are listed below in ns
+(R008 and run H path reports).
+
+=================================  ==============================  ==============================
+Term                               Sign-off, R008                  Load check, run H
+=================================  ==============================  ==============================
+data arrival at scan_out[25]       6.9973                          6.9892
+reference pin                      u_event_log.entries[1699]       u_event_log.entries[1904]
+clock at the reference pin         1.8455, late                    1.6685, early
+reconvergence pessimism credit     0                               0.0223
+data required time                 11.2455                         11.0908
+slack                              +4.2482                         +4.1016
+=================================  ==============================  ==============================
+
+The sign-off's capture path repeats the launch path's late stage delays (the
+scan_clk input buffer gives 0.2207 ns in both), so it takes the late
+arrival at the reference pin. The load check takes the early one and
+credits the common part back. The required time differs by 154.7 ps and the
+arrival by 8.1 ps. The partition shows the same at its own scan_out[1]
+(-42.7 ps at the slow corner): the sign-off takes 0.6435 ns at
+u_rx_pipeline.multiframe_count[15] and no credit, the load check 0.5822 ns
+and 0.0185 ns of credit. The partition reads no view, so that part cannot
+come from one.
+
+The difference reaches every port path whose budget has a reference pin,
+in both modes and on both checks. In run T the load check's timer reads the
+func setup slack at cfg_in_ready 72.5 ps lower than the sign-off's at the
+slow corner, and the shift hold slack at scan_out[31] 154.7 ps lower. Those
+paths hold large slack in both timers, which is why only the shift setup
+showed in the worst slack. The load check's reading is the pessimistic one,
+and it passes in every mode and corner (section 1.4).
 
 2 Pins
 ======
@@ -440,7 +585,10 @@ hand-off netlists and chain descriptions in 464 cycles (run H).
 
 The hand-off holds no capture mode constraints (section 8), no ATPG patterns
 and no fault coverage figure. scan_en and scan_mode carry no arc in any
-view, since both modes hold them by case analysis. The SRAMs' BIST inputs
+hand-off view, since both modes hold them by case analysis. The flow's view
+of both modes, which the top's sign-off reads, carries their setup and hold
+arcs (section 1.5), but the top holds both ports in each mode, so no run
+has timed them. The SRAMs' BIST inputs
 are tied inactive in their wrappers, so no memory test reaches them from the
 pins.
 
@@ -517,8 +665,9 @@ the partition's exceptions with -to        The model writer leaves them out (all
 clock gating checks                        No view carries one. Neither netlist holds a clock gating cell,
                                            and the top's scan clock muxes are held by case analysis, so a
                                            change of scan_mode while the clocks run is not timed.
-shift arcs in the func view                The func views hold the func clocks alone. Use the shift views
-                                           for shift.
+shift arcs in the func view                The hand-off func views hold the func clocks alone. Use the shift
+                                           views for shift. The flow's views, which the top's sign-off reads,
+                                           hold both modes (section 1.5) and are not part of the hand-off.
 scan_clk reconvergence in the shift view   In shift both clock pins of a partition carry scan_clk, and the
                                            top cannot take back the reconvergence pessimism inside the view
                                            (allowed warning STA-3792).
@@ -575,13 +724,17 @@ period to the route across the die.
 
 The points below are open.
 
-- Sign-off at the top reads the partition's func view from the flow in both
-  modes, so its shift figures of the top do not use the shift views
-  delivered here. In shift the setup slack of run H lies below that of R008
-  by 146.6 ps, 107.6 ps and 82.0 ps at the top's slow, typical and fast
-  corners, and by 42.7 ps and 26.6 ps at the partition's slow and typical
-  corners (section 1.4). A first hand-off run on the R007 layouts showed the
-  same shortfall at the top. The partition's sessions read no view of a
-  lower level, so the partition view cannot be the whole cause. The
-  sessions also differ in the parasitics the views were written with and in
-  the arrival at the reference pin, and the cause is not settled.
+- The sign-off's timer and the hand-off load check's take the clock arrival
+  at a port budget's reference pin from different sides (section 1.6). At
+  the slow corner the sign-off's timer reads the top's worst shift setup
+  slack 152.9 ps higher than the load check's timer with the same hand-off
+  shift view, and the func setup slack at cfg_in_ready 72.5 ps higher with
+  the view of both modes (run T). The load check, the pessimistic reading,
+  passes in every mode and corner, so no path fails either way, but the
+  sign-off's port slacks are not the worst reading.
+- The hand-off views and the flow's views are written on different
+  extractions of the same layout (section 1.6), and their arcs differ by up
+  to 24.7 ps. The hand-off does not deliver the view of both modes.
+- The top's synthesis reads the partition's slow view. The release netlist
+  and layout of the top were made with the func view, and no synthesis or
+  layout of the top has been run with the view of both modes.

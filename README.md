@@ -93,6 +93,11 @@ Closed:
   shift-mode hold miss of R006 was the check's own reference pin.
 - Hand-off views of both levels (make handoff), loaded back and compared
   with sign-off in doc/integration.rst.
+- The partition's timing views that the top's sign-off reads hold the arcs
+  of both modes, and the top's shift setup difference between sign-off and
+  the hand-off load check is settled: the two timers take the clock at a
+  budget's reference pin from different sides (doc/integration.rst,
+  section 1.6).
 - Line-clock, four-state reset, BER and planted-rejection tests pass; scan
   shift simulation flushes all 40 chains.
 
