@@ -244,6 +244,7 @@ module vtsel_ber_tb;
 
   // Whole-window error counts per defect and error ratio, for the scaling check
   real          count_sum      [2][2];
+  real          count_square   [2][2];
   int           count_windows  [2][2];
 
   bit           random_errors;
@@ -415,6 +416,7 @@ module vtsel_ber_tb;
         if (rate >= 0 && multiframe - (1 << window_log2) >= MODEL_START &&
             ber_at(vt, multiframe - (1 << window_log2)) == ber) begin
           count_sum[defect][rate]    += real'(window_errors[vt][defect]);
+          count_square[defect][rate] += real'(window_errors[vt][defect] * window_errors[vt][defect]);
           count_windows[defect][rate]++;
         end
         window_errors[vt][defect] = 0;
@@ -617,6 +619,10 @@ module vtsel_ber_tb;
                  defect ? "SD" : "SF", window_log2,
                  defect ? (rate == 1 ? "1.25E-5" : "1E-6") : (rate == 1 ? "1.25E-3" : "1E-4"),
                  count_windows[defect][rate], mean, expected);
+        $display("FIGURE ber_window_sums %s window 2^%0d at %s: %0d windows, sum %0.0f, sum of squares %0.0f",
+                 defect ? "SD" : "SF", window_log2,
+                 defect ? (rate == 1 ? "1.25E-5" : "1E-6") : (rate == 1 ? "1.25E-3" : "1E-4"),
+                 count_windows[defect][rate], count_sum[defect][rate], count_square[defect][rate]);
         if (mean < expected - spread || mean > expected + spread)
           fail($sformatf("mean %s window count %0.2f, expected %0.2f within %0.2f",
                          defect ? "SD" : "SF", mean, expected, spread));
@@ -1129,6 +1135,7 @@ module vtsel_ber_tb;
     for (int defect = 0; defect < 2; defect++)
       for (int value = 0; value < 2; value++) begin
         count_sum[defect][value]     = 0.0;
+        count_square[defect][value]  = 0.0;
         count_windows[defect][value] = 0;
         late[defect][value]          = 0;
         events[defect][value]        = 0;
