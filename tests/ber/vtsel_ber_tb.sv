@@ -323,6 +323,10 @@ module vtsel_ber_tb;
     if (ber != vt_ber[vt]) begin
       vt_ber[vt]     = ber;
       vt_ratio[vt]   = compact_ratio(ber);
+      // SD-level ratios 2% thin under fault thin_sd, which one run's scaling
+      // check lets pass and a pooled seed sweep must catch
+      if (fault == "thin_sd" && ber <= SD_HIGH)
+        vt_ratio[vt] = 0.98 * vt_ratio[vt];
       error_skip[vt] = error_gap(error_state, vt_ratio[vt]);
     end
   endfunction
