@@ -3,7 +3,7 @@
 # BER detector test of the line partition in Verilator
 # ==============================================================================
 
-.PHONY: ber-test ber-build ber-faults
+.PHONY: ber-test ber-build ber-faults ber-seeds ber-replica
 
 BER_DIR       ?= $(CURDIR)/build/ber
 BER_SEED      ?= 1
@@ -57,6 +57,36 @@ ber-test: ber-build
 	done; \
 	echo "FIGURE ber_runs_seconds $$(echo "$$end - $$start" | bc | xargs printf '%.1f')"; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Seed sweep of the random run
+# ------------------------------------------------------------------------------
+BER_SEEDS     ?= 1 2 3 4
+BER_SEEDS_DIR ?= $(BER_DIR)/seeds
+BER_SEED_ARGS ?=
+
+# One random run a seed, BER_THREADS at once, then the pooled window means;
+# the summary judges every log, so a run that timed out or crashed fails there
+ber-seeds: ber-build
+	@rm -rf $(BER_SEEDS_DIR); mkdir -p $(BER_SEEDS_DIR)
+	@start=$$(date +%s.%N); \
+	printf '%s\n' $(BER_SEEDS) | xargs -P $(BER_THREADS) -I{} \
+	  sh -c 'timeout $(BER_TIMEOUT) $(BER_DIR)/obj/vtsel_ber_tb +test=random +seed=$$1 $(BER_SEED_ARGS) > $(BER_SEEDS_DIR)/random_$$1.log 2>&1' sh {} \
+	  || echo "ber-seeds: at least one run exited non-zero"; \
+	end=$$(date +%s.%N); \
+	echo "FIGURE ber_seeds_seconds $$(echo "$$end - $$start" | bc | xargs printf '%.1f')"
+	@python3 $(CURDIR)/tests/ber/window_means.py --logs $(BER_SEEDS_DIR) $(BER_SEEDS)
+
+# Replica of the injection outside the simulator, two million windows a ratio;
+# the off-by-one gap at 1.25E-3 must fail
+BER_REPLICA := python3 $(CURDIR)/tests/ber/injection_replica.py --streams 2000
+
+ber-replica:
+	@for ratio in 1E-4 1.25E-3; do $(BER_REPLICA) --ratio $$ratio --windows 200 --batches 5 || exit 1; done
+	@for ratio in 1E-6 1.25E-5; do $(BER_REPLICA) --ratio $$ratio --windows 100 --batches 10 || exit 1; done
+	@if $(BER_REPLICA) --ratio 1.25E-3 --windows 200 --fault skip_one; then \
+	  echo "fault skip_one: not detected"; exit 1; fi; \
+	echo "fault skip_one: detected"
 
 # ------------------------------------------------------------------------------
 # Deliberate faults
