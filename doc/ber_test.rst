@@ -62,7 +62,7 @@ Ratio p      q           p'           Mean, SF 1E-3 window    Mean, SD 1E-5 wind
 1E-6         0.0004158   0.00003467   0.05                    3.41
 ===========  ==========  ===========  ======================  ========================
 
-The ratio 5E-4 is used only by the deliberate fault flap (section 6).
+The ratio 5E-4 is used only by the deliberate fault flap (section 7).
 
 2.3 Start and Configuration
 ---------------------------
@@ -295,18 +295,189 @@ The random run was also made with seeds 2, 3 and 4
 (build/ber/obj/vtsel_ber_tb +test=random +seed=N), each passing in 67 to 75 s
 with the three seeds in parallel. Late changes were 1 to 3 for SF-V clears, 0
 to 1 for SD-V clears and 0 for declares, and the SD 1.25E-5 means were 41.92
-to 42.13 against 42.38, each within its check.
+to 42.13 against 42.38, each within its check. Section 6 sets these four seeds
+beside 100 further ones.
 
-6 Deliberate Faults
+6 Window Means over Seeds
+=========================
+
+6.1 Expectation
+---------------
+
+The window counts of the random run are summed by the bench from the bits it
+flipped, not read from the partition. The partition's count is held equal to
+the model's, which takes the same mismatches, by the overhead context check at
+every read, so a fault in the partition's counting fails that check and
+cannot move a window mean.
+
+Every error-carrying bit of a VT flips independently at the ratio p' of
+section 2.2, with geometric gaps between flipped bits. A BIP-2 bit mismatches
+when an odd number of its 12 bits flipped, with probability
+(1 - (1 - 2p')^12) / 2, which equals q exactly because
+1 - 2p' = (1 - 2p)^(416/12). A whole window of 2^k multiframes at one ratio
+therefore counts Binomial(2 x 2^k, q). The plain product of the ratio and the
+bits under the BIP-2 bits, 2 x 2^k x 416 x p, is higher, since an even number
+of errors under one BIP-2 bit cancels.
+
+The run departs from whole windows at one ratio only where a group's ratio
+changes at a window end, which group 0 does at every SF change and group 2 at
+multiframe 8192. The ratio changes at the multiframe start, so the last V5 of
+such a window already covers 0, 1, 2 or 3 bytes at the new ratio, for a
+pointer of 78, 79, 0 or 1. The pooling script (tests/ber/window_means.py)
+takes each byte at the ratio of its own multiframe and averages over the four
+pointers. The expectations of one seed are listed below.
+
+==================  =======  ===============  ===========  =======  ========
+Window and ratio    Windows  2 x 2^k x 416p   2 x 2^k x q  Exact    SE, one
+                                                                    seed
+==================  =======  ===============  ===========  =======  ========
+SF 2^6 at 1E-4      20,706   5.3248           5.1098       5.1193   0.0154
+SF 2^6 at 1.25E-3   10,080   66.5600          41.4083      41.3914  0.0527
+SD 2^12 at 1E-6     252      3.4079           3.4065       3.4065   0.1162
+SD 2^12 at 1.25E-5  210      42.5984          42.3782      42.3772  0.4481
+==================  =======  ===============  ===========  =======  ========
+
+The standard error is that of the binomial counts. The boundary V5s lower the
+SD 1.25E-5 mean by 0.0010, which is small against any sweep here, but they
+move the SF means by -0.0169 and +0.0095, which is 3 and 6 standard errors of
+100 seeds, so the sweep is judged against the exact column. One run's scaling
+check keeps 2 x 2^k x q, which lies at most 0.62 of one run's standard error
+from the exact mean (SF 1E-4), well inside its five.
+
+6.2 Seed Sweep
+--------------
+
+Seeds 1 to 4 gave a pooled SD 1.25E-5 mean of 41.99 over 840 windows, 1.75
+standard errors below the exact 42.38. One seed's standard error at that ratio
+is 0.448, so 100 seeds give 0.045, at which a shortfall of the size seen
+(0.39) would stand about nine standard errors out. Seeds 5 to 104 were run as
+the deciding sample, apart from the four seeds that raised the question.
+
+make ber-seeds runs the random run once a seed, BER_THREADS at a time, and
+pools the window sums of each class. It fails on a missing log, figure or
+final line, on a figure line it cannot read, on a seed that ends in BER FAIL,
+on a window count other than the schedule's, on a bench expectation other
+than 2 x 2^k x q, and on a pooled mean more than five standard errors from the
+exact expectation, which is the rule of one run's scaling check. The sweep of
+seeds 5 to 104 was the command below, with 4 runs at a time on a shared
+machine, and took 1,565 s.
+
+    make ber-seeds BER_SEEDS="5 6 ... 104" BER_SEEDS_DIR=build/ber/seeds_5_104
+
+The pooled means are listed below. z is the distance from the exact
+expectation in standard errors, the variance ratio is the sample variance of
+the windows over the binomial variance, and the last column counts the seeds
+whose own mean lies beyond two standard errors (4.6 in 100 are expected).
+
+==================  =========  =======  =======  ======  =====  ========  =========
+Window and ratio    Windows    Mean     Exact    SE      z      Variance  Seeds
+                                                                ratio     beyond 2 SE
+==================  =========  =======  =======  ======  =====  ========  =========
+SF 2^6 at 1E-4      2,070,600  5.1192   5.1193   0.0015  -0.10  1.001     7
+SF 2^6 at 1.25E-3   1,008,000  41.3830  41.3914  0.0053  -1.60  0.998     5
+SD 2^12 at 1E-6     25,200     3.4212   3.4065   0.0116  +1.27  1.005     5
+SD 2^12 at 1.25E-5  21,000     42.3919  42.3772  0.0448  +0.33  1.004     2
+==================  =========  =======  =======  ======  =====  ========  =========
+
+All 100 seeds ended in BER PASS. Seeds 1 to 4, run again by make ber-seeds
+(BER_SEEDS="1 2 3 4"), gave the figures below, and all four passed.
+
+==================  =======  =======  =======  ======  =====  ========
+Window and ratio    Windows  Mean     Exact    SE      z      Variance
+                                                              ratio
+==================  =======  =======  =======  ======  =====  ========
+SF 2^6 at 1E-4      82,824   5.1174   5.1193   0.0077  -0.25  0.990
+SF 2^6 at 1.25E-3   40,320   41.3896  41.3914  0.0264  -0.07  1.003
+SD 2^12 at 1E-6     1,008    3.3859   3.4065   0.0581  -0.35  1.037
+SD 2^12 at 1.25E-5  840      41.9857  42.3772  0.2240  -1.75  0.882
+==================  =======  =======  =======  ======  =====  ========
+
+Seeds 1 to 4 also show a low variance ratio at SD 1.25E-5 (0.882, about 2.4
+standard errors of the sample variance of 840 windows below 1), which the 100
+further seeds do not repeat (1.004).
+
+The pooling script, run on the logs of both sweeps, gives over all 104 seeds
+an SD 1.25E-5 mean of 42.3763 against 42.3772 (standard error 0.0439,
+z = -0.02), and the other three classes at -0.14, -1.58 and +1.17 standard
+errors. The sweep of seeds 5 to 104 ran with the bench of commit 14878a2. The
+bench later gained the fault thin_sd (section 6.4), so seeds 5 to 8 were run
+again at commit d549131, and their logs were identical to the sweep's apart
+from Verilator's closing lines (the source line of $finish and the wall
+time).
+
+6.3 Injection Replica
+---------------------
+
+The replica (tests/ber/injection_replica.py) repeats the bench's injection
+outside the simulator. It uses the bench's xorshift source, seeded as the
+bench seeds it, the draw floor(ln(u) / ln(1 - p')), the flipped bits laid over
+the three error-carrying bytes of each multiframe in order, and the BIP-2 bits
+on the odd and even bit positions. Each stream stands for one VT at a fixed
+ratio and has its own source, so the interleaving of the bench's VTs on one
+source is not repeated. make ber-replica runs two million windows at each
+ratio, with the results below.
+
+==================  =========  =======  ===========  ======  =====  ========
+Window and ratio    Windows    Mean     2 x 2^k x q  SE      z      Variance
+                                                                    ratio
+==================  =========  =======  ===========  ======  =====  ========
+SF 2^6 at 1E-4      2,000,000  5.1124   5.1098       0.0016  +1.64  1.000
+SF 2^6 at 1.25E-3   2,000,000  41.4056  41.4083      0.0037  -0.74  0.999
+SD 2^12 at 1E-6     2,000,000  3.4081   3.4065       0.0013  +1.29  1.002
+SD 2^12 at 1.25E-5  2,000,000  42.3860  42.3782      0.0046  +1.69  0.999
+==================  =========  =======  ===========  ======  =====  ========
+
+The replica took 29 s. The four ratios draw from the same streams, so their
+z values are not independent of each other. At SD 1.25E-5 the replica's
+difference plus five standard errors bounds an injection bias to 0.031,
+against the 0.39 shortfall of seeds 1 to 4.
+
+6.4 Checks of the Sweep
+-----------------------
+
+The sweep and the replica were each seen to fail on the bad inputs below. The
+bench fault thin_sd injects the SD-level ratios 2% thin, a shortfall that one
+run's scaling check lets pass.
+
+=======================================  =======================================  ==============================
+Bad input                                Run                                      Result
+=======================================  =======================================  ==============================
+Bench fault thin_sd, seeds 5 to 24       make ber-seeds BER_SEEDS="5 ... 24"      every run ends in BER PASS;
+                                         BER_SEED_ARGS=+fault=thin_sd             pooled SD 1.25E-5 mean 41.63,
+                                                                                  z = -7.46, the sweep fails
+Bench fault scaling (expected mean 1.5   make ber-seeds BER_SEEDS=1               fails, bench expects 7.66
+times too high), seed 1                  BER_SEED_ARGS=+fault=scaling             against 5.11
+A seed without a log, a log cut after    window_means.py on copies of the logs    fails on each
+12 lines, a figure line altered
+One added to every gap (skip_one), at    make ber-replica                         z = -129.79, fails, as
+1.25E-3                                                                           ber-replica requires it
+=======================================  =======================================  ==============================
+
+6.5 Conclusion
+--------------
+
+The low SD 1.25E-5 mean of seeds 1 to 4 is within chance. Over 100 further
+seeds the mean is 42.39 against an exact 42.38, 0.33 standard errors high,
+and the other three classes lie within 1.6 standard errors. With four classes
+watched, the chance that at least one lies 1.8 or more standard errors out in
+a run of four seeds is about 0.26. No bias was found in the injection (the
+replica agrees at every ratio), in the expectation (the exact column matches
+all four classes, including the SF boundary corrections that the plain
+2 x 2^k x q misses) or in the partition's counting, which cannot move the
+figure. The pass criteria of make ber-test are unchanged.
+
+7 Deliberate Faults
 ===================
 
 make ber-faults runs every fault below and requires BER FAIL with the
 check's own message. Each RTL fault is a patch under tests/ber/faults, applied
 to a scratch copy of the RTL in the build folder. The other faults change the
 bench through +fault=NAME on the real RTL. The random run is cut to 1,100
-multiframes for its faults. All 24 were detected in the last run of make
-ber-faults (4 min 30 s, at commit e52d259). declare_off_by_one also shows the status word and
-overhead context checks failing against the model.
+multiframes for its faults. All 25 were detected in the last run of make
+ber-faults (283 s, at commit d549131). declare_off_by_one also shows the
+status word and overhead context checks failing against the model. The fault
+thin_sd is not in the list, since one run passes with it, and belongs to the
+seed sweep (section 6.4).
 
 =====================  =============  ======================================================
 Fault                  Run            Bad input
@@ -340,7 +511,7 @@ none                   none           unknown test name, so no status and no pla
                                       checks
 =====================  =============  ======================================================
 
-7 Coverage and Limits
+8 Coverage and Limits
 =====================
 
 SF 1E-3 and SD 1E-5 were run in full with random errors over real windows.
@@ -356,6 +527,6 @@ multiframe has two V5s of one VT, and NORM is never left. A disabled setting,
 a change of the expected label alone, and configuration writes near a
 multiframe start are not run. The V5 byte never carries an error, so its own
 BIP-2 and label bits are not exercised by errors. The bench runs in two
-states. The statistical checks passed with seeds 1 to 4. With a late change
-at most 0.01 likely, a correct design fails the late-change check with a
-probability below 1E-6 a check.
+states. The statistical checks of the random run passed with seeds 1 to 104
+(section 6). With a late change at most 0.01 likely, a correct design fails
+the late-change check with a probability below 1E-6 a check.

@@ -162,3 +162,18 @@ I4     The sign-off faults check had no entry and   minor     [[fault]] entries 
 I5     The partition's timing views read nominal    minor     Capacitance scaled per corner as sign-off        make handoff (load check)
        wire capacitance at every corner                       scales it
 =====  ===========================================  ========  ===============================================  ==============================
+
+6 Findings of the Release Review
+================================
+
+A review of release 1.0 raised the findings below.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Failing case                                 Severity  Fix or finding                                   Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+F3     The BER test's SD window mean at 1.25E-5     minor     Within chance, no change. Seeds 5 to 104 give    make ber-seeds (seeds 5 to
+       came out 1.75 standard errors low over                 42.39 against an exact 42.38 (z = +0.33), the    104), make ber-replica; BER
+       seeds 1 to 4 (41.99 against 42.38)                     other ratios agree and a replica of the          Detector Test, section 6
+                                                              injection agrees. The mean is the bench's own
+                                                              count, which the partition cannot move
+=====  ===========================================  ========  ===============================================  ==============================

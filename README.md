@@ -135,6 +135,8 @@ Other targets:
 | `make bench` | the testbench runs in the simulator |
 | `make line-clock-test` | the line-clock test |
 | `make ber-test` | the BER test of the partition's SD-V and SF-V detectors |
+| `make ber-seeds` | the BER test's random run over a seed list (BER_SEEDS), with the pooled window means |
+| `make ber-replica` | a replica of the BER test's error injection outside the simulator |
 | `make reject-test` | the planted status parity and REJECT_COUNT test |
 | `make integration-figures` | the clock and crossing figures of the integration notes |
 | `make own-checks` | the project's own checks of doc/signoff.rst |
