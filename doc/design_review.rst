@@ -166,10 +166,10 @@ I5     The partition's timing views read nominal    minor     Capacitance scaled
 6 Release Review
 ================
 
-The review of release 1.0 found the case listed below.
+The review of release 1.0 found the cases listed below.
 
 =====  ===========================================  ========  ===============================================  ==============================
-Ref    Failing case                                 Severity  Fix                                              Covered by
+Ref    Failing case                                 Severity  Fix or finding                                   Covered by
 =====  ===========================================  ========  ===============================================  ==============================
 F1     The top's sign-off times shift with the      minor     The partition's views are written from the       make views-line
        partition's func view, since it reads one              constraints of both modes without case           (check-view-modes), sign-off
@@ -177,4 +177,9 @@ F1     The top's sign-off times shift with the      minor     The partition's vi
        shift views read the top's shift setup up              checked against a view of each mode. The         view-timers (Integration
        to 146.6 ps lower, cause not settled                   difference is the timers' clock arrival at the   Notes, sections 1.5 and 1.6)
                                                               reference pin, not the view
+F3     The BER test's SD window mean at 1.25E-5     minor     Within chance, no change. Seeds 5 to 104 give    make ber-seeds (seeds 5 to
+       came out 1.75 standard errors low over                 42.39 against an exact 42.38 (z = +0.33), the    104), make ber-replica; BER
+       seeds 1 to 4 (41.99 against 42.38)                     other ratios agree and a replica of the          Detector Test, section 6
+                                                              injection agrees. The mean is the bench's own
+                                                              count, which the partition cannot move
 =====  ===========================================  ========  ===============================================  ==============================
