@@ -69,9 +69,17 @@ export CAP_MARGIN              = 20
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-export POST_GLOBAL_PLACE_TCL   = $(SCRIPT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(SCRIPT_DIR)/place_post.tcl
 export SCAN_CHAINS             = 8
 export SCAN_CHAIN_FILE         = $(WORK_HOME)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Groups of spare gates of 1% of the placed cells, derived in Avesta-VTSEL
+# Floorplan, section 3
+export SPARE_SHARE             = 1
+export SPARE_LIST_FILE         = $(WORK_HOME)/spares.txt
 
 # ------------------------------------------------------------------------------
 # Clock tree

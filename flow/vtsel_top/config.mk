@@ -49,6 +49,13 @@ export PLACE_DENSITY           = 0.55
 export SCAN_FIRST_PORT         = 32
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Half the groups go beside the selector and the pair banks
+export SPARE_FOCUS             = u_selector u_pair_banks
+export SPARE_FOCUS_SHARE       = 50
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 # The partitions' sys_clk pins are sinks whose insertion comes from their
