@@ -29,12 +29,18 @@ proc miss {message} {
 # Sinks
 # ------------------------------------------------------------------------------
 # Every clock pin of a register or SRAM, with the clocks that reach it. A sink
-# that no clock reaches fails the check.
+# that no clock reaches fails the check, but for a spare flop, whose clock pin
+# is tied low.
 set sinks [dict create]
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set clocks {}
   foreach clock [get_property $pin clocks] {
     lappend clocks [get_name $clock]
+  }
+  if {$clocks eq "" && [regexp {(^|/)spare_[0-9]+_[^/]+/CLK$} [get_full_name $pin]]} {
+    incr spare_flops
+    continue
   }
   if {$clocks eq ""} {
     puts "FAIL unclocked sink [get_full_name $pin]"
@@ -45,6 +51,7 @@ foreach pin [all_registers -clock_pins] {
     dict lappend sinks $clock $pin
   }
 }
+puts "INFO spare flops with a tied clock pin, not sinks: $spare_flops"
 
 proc arrival {pin {kind max}} {
   set value [get_property $pin arrival_${kind}_rise]

@@ -33,6 +33,10 @@ proc arrival {pin {kind max}} {
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
+  # Spare flops have their clock pin tied low
+  if {$clocks eq "" && [regexp {(^|/)spare_[0-9]+_[^/]+/CLK$} [get_full_name $pin]]} {
+    continue
+  }
   if {$clocks eq ""} {
     check_fail "unclocked sink [get_full_name $pin]"
   }

@@ -18,8 +18,10 @@ proc is_inverter {inst} {
   return [regexp {^sg13g2_(inv|clkinv)_} [[$inst getMaster] getName]]
 }
 
+# Spare flops are left out of the chains
 proc is_scan_flop {inst} {
-  return [string match "sg13g2_sdf*" [[$inst getMaster] getName]]
+  return [expr {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] &&
+                ![string match "spare_*" [$inst getName]]}]
 }
 
 proc output_net {inst} {

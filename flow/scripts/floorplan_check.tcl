@@ -374,15 +374,22 @@ if {$wrong_side == 0 && $unplaced == 0} {
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
+# Spare flops stay out of the chains, with their inputs tied
 set plain 0
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_sdf} $master_name]} {
+  if {[regexp {^sg13g2_sdf} $master_name] && [string match "spare_*" [$inst getName]]} {
+    incr spare_flops
+  } elseif {[regexp {^sg13g2_sdf} $master_name]} {
     lappend scan_flops $inst
   } elseif {[regexp {^sg13g2_(df|dlh|dll)} $master_name]} {
     incr plain
   }
+}
+if {$spare_flops > 0} {
+  puts "INFO scan: $spare_flops spare flops left out of the chains"
 }
 if {$plain > 0} {
   fail scan "$plain flip-flops are not scan flops"
