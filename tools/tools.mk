@@ -191,6 +191,14 @@ define layout_flow
 	$(if $(filter finish,$(layout_steps)),$(call layout_outputs,$(1)))
 endef
 
+# Every spare of the list is present, tied and unloaded: $(1) level,
+# $(2) database, $(3) log
+define spares_check_run
+	CHECK_LAYOUT=$(2) CHECK_SPARES=$(BUILD_DIR)/$(1)/spares.txt \
+	  $(LAYOUT_EXE) -exit flow/scripts/spares_check.tcl > $(3) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|spares check)' $(3) || tail -20 $(3); test $$status -eq 0
+endef
+
 # $(1) level
 define layout_outputs
 	cp $(call orfs_results,$(1))/6_final.def $(BUILD_DIR)/$(1)/final.def
@@ -198,6 +206,8 @@ define layout_outputs
 	cp $(call orfs_results,$(1))/6_final.v   $(BUILD_DIR)/$(1)/final.v
 	cp $(call orfs_results,$(1))/6_final.odb $(BUILD_DIR)/$(1)/final.odb
 	cp $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/scan_chains.txt $(BUILD_DIR)/$(1)/scan_chains.txt
+	cp $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/spares.txt $(BUILD_DIR)/$(1)/spares.txt
+	$(call spares_check_run,$(1),$(BUILD_DIR)/$(1)/final.odb,$(BUILD_DIR)/$(1)/spares_check.log)
 	$(call final_report_run,$(1),slow_1p08V_125C,$(call slow_libs,$(1)))
 	$(call final_report_run,$(1),fast_1p32V_m40C,$(call fast_libs,$(1)))
 	$(call picture_run,$(1),$(BUILD_DIR)/$(1)/final.def,$(BUILD_DIR)/$(1)/final.png)
