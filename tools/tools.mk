@@ -249,6 +249,19 @@ views-line:
 	$(call view_run,typ_1p20V_25C,$(call typ_libs,vtsel_line),1.00)
 	$(call view_run,fast_1p32V_m40C,$(call fast_libs,vtsel_line),0.88)
 
+# The spare check on a copy of the partition's final database with the spare
+# faults of tests/faults planted, so the target fails when the check catches them
+SPARES_FAULT_DIR ?= $(BUILD_DIR)/checks/fault/spares
+
+.PHONY: check-spares-fault
+check-spares-fault:
+	@echo "check-spares-fault: deliberate fault, a spare removed, a spare output loaded, a spare flop on sys_clk"
+	@rm -rf $(SPARES_FAULT_DIR) && mkdir -p $(SPARES_FAULT_DIR)
+	@FAULT_DB=$(BUILD_DIR)/vtsel_line/final.odb FAULT_OUT=$(SPARES_FAULT_DIR)/final.odb \
+	  $(LAYOUT_EXE) -exit tests/faults/spares_fault.tcl > $(SPARES_FAULT_DIR)/plant.log 2>&1 \
+	  || { tail -20 $(SPARES_FAULT_DIR)/plant.log; echo "check-spares-fault: the fault was not planted"; exit 2; }
+	@$(call spares_check_run,vtsel_line,$(SPARES_FAULT_DIR)/final.odb,$(SPARES_FAULT_DIR)/spares_check.log)
+
 # Both levels to GDS, the partition first
 gds:
 	$(MAKE) layout-line
