@@ -52,6 +52,26 @@ if {[regexp -line {^Warning: There (is|are) (\d+) unconstrained endpoint} $setup
 if {[regexp -line {^Warning: There (is|are) (\d+) .*no clock} $setup_report -> verb count]} {
   fail endpoints "$count register clock pins without a clock"
 }
+# Spare flops have their clock pin tied low and are counted apart
+if {[regexp {Warning: There (?:is|are) \d+ unclocked register/latch pins?\.\n((?:  \S+\n?)+)} $setup_report -> names]} {
+  set unclocked 0
+  set spares    0
+  foreach line [split $names "\n"] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[regexp {^spare_[0-9]+_[^/]+/CLK$} $name]} {
+      incr spares
+    } else {
+      incr unclocked
+    }
+  }
+  puts "INFO clocks: $spares spare flop clock pins tied low"
+  if {$unclocked > 0} {
+    fail clocks "$unclocked register clock pins without a clock"
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Macros
