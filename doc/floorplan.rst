@@ -325,3 +325,190 @@ sys_clk pins are sinks of the tree, and their timing views give their own
 insertion, so the tree builder balances the top's registers and SRAMs
 against the partitions' internal sinks. The skew it may spend is bounded by
 0.4 ns, and the scan muxes keep their one instance each.
+
+3 Spare Cells
+=============
+
+3.1 Groups
+----------
+
+Both levels carry groups of spare cells for later metal-only changes. Each
+group holds ten gates and the three tie cells that hold their inputs, in two
+abutting rows, as listed below.
+
+==================  =====  ======  ==========================================
+Cell                Count  Inputs  Use
+==================  =====  ======  ==========================================
+sg13g2_sdfrbpq_1    1      5       scan flip-flop with reset, the flow's scan
+                                   twin of sg13g2_dfrbpq_1
+sg13g2_mux2_1       1      3       two-input multiplexer
+sg13g2_nand2_1      1      2       logic
+sg13g2_nor2_1       1      2       logic
+sg13g2_and2_1       1      2       logic
+sg13g2_or2_1        1      2       logic
+sg13g2_xor2_1       1      2       logic
+sg13g2_a21oi_1      1      3       logic
+sg13g2_inv_2        1      1       inverter
+sg13g2_buf_2        1      1       buffer
+sg13g2_tielo        3      none    ties the 23 inputs, eight a cell at most
+==================  =====  ======  ==========================================
+
+The flip-flop, the multiplexer and the first tie cell stand in one row
+(23.52 um) and the other gates and two tie cells in the row above it
+(23.04 um). Every input is tied low, so the flip-flop is held in reset by
+RESET_B and its Q stays 0. The kit's fanout limit of 8 holds on tie nets,
+which the sign-off electrical check applies, so the 23 inputs take three tie
+cells. Outputs are left unconnected.
+
+The instances are named spare_NN_CELL, where NN is the group's number and
+CELL its label (sdfrbpq, mux2, nand2, nor2, and2, or2, xor2, a21oi, inv, buf,
+tielo0 to tielo2), and each tie net is named after its tie cell with the
+suffix _net. The layout writes the list of spares as spares.txt beside the
+level's final database, so that a later change can find them by name.
+
+3.2 Count
+---------
+
+The groups amount to 1% of the level's cells (SPARE_SHARE of the flow
+settings), counted as gates without tie cells. The share is taken of the
+cells placed when the spares are created, after global placement and the
+scan stitch, and is rounded up to whole groups. The clock tree and repair
+then added 8% (top) and 17% (partition) to the other cells in the run of
+section 3.5, so the spares come to about 1% of the final cells. The counts
+of that run are listed below.
+
+=========  ===============  ======  ===========  =========  ==============
+Level      Cells at spares  Groups  Spare gates  Tie cells  Final cells
+=========  ===============  ======  ===========  =========  ==============
+Partition  2,316            3       30           9          2,750 (1.09%)
+Top        14,066           15      150          45         15,428 (0.97%)
+=========  ===============  ======  ===========  =========  ==============
+
+The final cell count includes the spares and their tie cells. Spare flops
+are not counted as registers by the sign-off command, and scan chains and
+clock trees do not reach them, so the four partitions and the top hold 27
+spare flops between them.
+
+3.3 Pattern
+-----------
+
+The groups stand on a regular lattice over the rows where a group fits.
+Rows are sampled every 20 um, and a sample counts where both rows of a group
+placed there lie clear of every macro, hard keep-out and soft channel
+blockage. The lattice spans the box of these samples in equal cells, one
+point at each cell's centre, with a pitch that starts from the usable area a
+group and shrinks by 10% until enough points are usable. The points are then
+taken evenly from the list. In the partition the lattice covers the logic
+band between the SRAMs and the open corner beside the overhead SRAM. At the
+top the partitions and channels are obstacles, so the lattice covers the
+strip east of the partitions.
+
+At the top half the groups (SPARE_FOCUS_SHARE) go beside the selector and
+the pair banks, where most of the top's logic lies. The box of that region
+holds the central 80% of the registers of u_selector and u_pair_banks, in x
+and in y, at global placement. The other half stand on a lattice over the
+rest of the strip, which leaves that box out.
+
+3.4 Sites and Later Steps
+-------------------------
+
+Around each lattice point every start on a grid of 20 sites, within half a
+pitch of the point, is tried where the group's two rows hold it clear of
+obstacles. The start with the least cell area left there by global
+placement wins, with a quarter of the distance from the point in pitches
+added as a penalty. A placed group becomes an obstacle to the groups that
+follow, and the detailed placement after repair legalizes the spares with
+the rest of the cells.
+
+The spares are created after the scan stitch, so no spare flop joins a
+chain. The gates and tie cells are set dont_touch, so repair and the clock
+tree leave them. The flip-flop is not dont_touch, because a dont_touch flop
+stops the tree builder, and its clock pin is tied low so that no tree
+reaches it. The floorplan check, the clock tree check and the hand-off chain
+trace leave out flops named spare_*. A spare flop in a chain would make the
+floorplan check's count of chained flops differ from its count of scan
+flops, so that check would fail, but this case was not run. The constraint
+check of the placed partition (make ci-flow) counts the tied clock pins of
+spare flops apart from unclocked registers. A copy of the placed partition
+with the clock pin of u_activity.toggle cut failed it.
+
+At the end of each layout a spare check reads the final database against
+spares.txt and fails if a spare is missing, has changed its cell, is
+unplaced, has an input that is not held by a tie cell of its own group, has
+a connected output or clock net, or has the wrong dont_touch setting, or if a
+tie cell drives more than eight inputs. After a metal-only change uses a
+spare, its line must be taken off the list. A planted fault (make
+check-spares-fault) removes one spare, loads the output of another and puts
+a spare flop on sys_clk as dont_touch, and the check failed it with seven
+findings.
+
+3.5 Placing Run
+---------------
+
+The spares were placed by make layout-line, make views-line and make
+layout-top with four threads at commit 13ddbe9, from the release 1.0 build.
+The groups kept together through legalization, each within 36 x 15 um. Their
+places in the final layouts are listed below as the box of each group.
+
+=========  =======  ====================================  ====================
+Level      Groups   Box um                                Region
+=========  =======  ====================================  ====================
+Partition  1        (174.24, 234.36) to (207.84, 241.92)  logic band
+Partition  2        (538.08, 249.48) to (559.68, 260.82)  logic band
+Partition  3        (889.92, 249.48) to (916.32, 257.04)  logic band
+Top        1 to 8   x 1,332.96 to 1,607.52,               selector and pair
+                    y 1,141.56 to 1,969.38                banks
+Top        9 to 15  x 1,225.92 to 1,522.08,               rest of the strip
+                    y 136.08 to 2,971.08
+=========  =======  ====================================  ====================
+
+3.6 Sign-off with Spares
+------------------------
+
+The sign-off command needs no entry for the spares. In the run of section
+3.5 the partition's whole run gave SIGNOFF PASS, and the top's run of every
+check but drc passed (SIGNOFF PARTIAL), followed by a run of drc alone. The
+spares are treated as follows.
+
+============  ===============================================================
+Check         Treatment of the spares
+============  ===============================================================
+placement     counted in placed_cells, cell_area_um2 and utilisation_pct
+lvs, drc      drawn and compared like every other cell
+rtl, equiv    spare flops, held in reset with constant inputs, are not
+              counted as registers (426 of 426 in the partition, 2,688 of
+              2,688 at the top, as before)
+clocks        spare flops are not clock sinks (432 clock pins in the
+              partition and 2,702 at the top, as before)
+constrained   no register clock pin without a clock is reported
+electrical    tie nets of eight inputs meet the fanout limit of 8
+structure     no unread input, undriven net or constant output is reported
+============  ===============================================================
+
+The figures of the release build (R008) and of this run are compared
+below. The slacks are the sign-off command's, at the slow corner for setup
+and the fast corner for hold, in the functional mode. The flow gives equal
+layouts from equal inputs (R008), so the other changes come from the spares,
+which move the placement and so the repairs and the clock trees.
+
+==============================  ==================  ==================
+Figure                          Release 1.0         With spares
+==============================  ==================  ==================
+Partition placed cells          2,731               2,750
+Partition utilisation_pct       76.81%              76.88%
+Partition utilization (own)     53.57%              53.62%
+Partition setup slack           1.443 ns            1.464 ns
+Partition hold slack            0.049 ns            0.039 ns
+Top placed cells                15,247              15,428
+Top utilisation_pct             77.18%              77.20%
+Top setup slack                 1.381 ns            1.312 ns
+Top hold slack                  0.065 ns            0.073 ns
+Top scan_clk arrival, shift     1.756 ns            2.714 ns
+==============================  ==================  ==================
+
+The own utilization figure is that of make own-checks, over the core
+outline. The scan_clk arrival is the mean at the top's port registers at the
+slow corner. It rose because repair made the scan_clk input buffer an
+sg13g2_buf_1 (sg13g2_buf_8 before) and put a pair of inverters between it
+and the sys_clk scan mux. It stays within the port skew limit (0.089 ns of
+0.6 ns).
