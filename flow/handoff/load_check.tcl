@@ -47,9 +47,10 @@ foreach line [split $annotation "\n"] {
   if {[llength $pin] != 1} {
     error "load check: driver $name of the annotation report is not found"
   }
+  # An open output pin, such as a spare gate's, gives the timer's null net
   set net [get_nets -quiet -of_objects $pin]
   set loads 0
-  if {[llength $net]} {
+  if {[llength $net] && $net ne "NULL"} {
     incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
