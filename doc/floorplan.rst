@@ -384,10 +384,10 @@ Partition  2,316            3       30           9          2,750 (1.09%)
 Top        14,066           15      150          45         15,428 (0.97%)
 =========  ===============  ======  ===========  =========  ==============
 
-The final cell count includes the spares and their tie cells. Spare flops
-are not counted as registers by the sign-off command, and scan chains and
-clock trees do not reach them, so the four partitions and the top hold 27
-spare flops between them.
+The final cell count includes the spares and their tie cells. The four
+partitions and the top hold 27 spare flops between them, which no scan chain
+or clock tree reaches and which the sign-off command does not count as
+registers.
 
 3.3 Pattern
 -----------
@@ -446,7 +446,8 @@ findings.
 ---------------
 
 The spares were placed by make layout-line, make views-line and make
-layout-top with four threads at commit 13ddbe9, from the release 1.0 build.
+layout-top with four threads and the flow files of commit 13ddbe9, starting
+from a copy of the release 1.0 build.
 The groups kept together through legalization, each within 36 x 15 um. Their
 places in the final layouts are listed below as the box of each group.
 
