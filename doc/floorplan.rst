@@ -467,9 +467,9 @@ Top        9 to 15  x 1,225.92 to 1,522.08,               rest of the strip
 ------------------------
 
 The sign-off command needs no entry for the spares. In the run of section
-3.5 the partition's whole run gave SIGNOFF PASS, and the top's run of every
-check but drc passed (SIGNOFF PARTIAL), followed by a run of drc alone. The
-spares are treated as follows.
+3.5 the partition's whole run gave SIGNOFF PASS. At the top every check but
+drc passed in one run, and drc passed (3 of 3 items) in a run of its own.
+The spares are treated as follows.
 
 ============  ===============================================================
 Check         Treatment of the spares
@@ -513,3 +513,8 @@ slow corner. It rose because repair made the scan_clk input buffer an
 sg13g2_buf_1 (sg13g2_buf_8 before) and put a pair of inverters between it
 and the sys_clk scan mux. It stays within the port skew limit (0.089 ns of
 0.6 ns).
+
+make own-checks passed on these layouts, and so did make handoff once its
+read-back check took an open output pin as unloaded. Before that change the
+spare gates' open outputs gave the timer a null-net warning twice each, and
+the views check failed on those warnings.
