@@ -424,8 +424,10 @@ The spares are created after the scan stitch, so no spare flop joins a
 chain. The gates and tie cells are set dont_touch, so repair and the clock
 tree leave them. The flip-flop is not dont_touch, because a dont_touch flop
 stops the tree builder, and its clock pin is tied low so that no tree
-reaches it. The floorplan check, the clock tree check and the hand-off chain
-trace leave out flops named spare_*. A spare flop in a chain would make the
+reaches it. The floorplan check, the clock tree check, the integration
+figures and the hand-off chain trace leave out flops named spare_*. Without
+that, the clock tree check failed on the 27 spare flops of the run of
+section 3.5 as unclocked sinks. A spare flop in a chain would make the
 floorplan check's count of chained flops differ from its count of scan
 flops, so that check would fail, but this case was not run. The constraint
 check of the placed partition (make ci-flow) counts the tied clock pins of
