@@ -191,6 +191,14 @@ define layout_flow
 	$(if $(filter finish,$(layout_steps)),$(call layout_outputs,$(1)))
 endef
 
+# Every spare of the list is present, tied and unloaded: $(1) level,
+# $(2) database, $(3) log
+define spares_check_run
+	CHECK_LAYOUT=$(2) CHECK_SPARES=$(BUILD_DIR)/$(1)/spares.txt \
+	  $(LAYOUT_EXE) -exit flow/scripts/spares_check.tcl > $(3) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|spares check)' $(3) || tail -20 $(3); test $$status -eq 0
+endef
+
 # $(1) level
 define layout_outputs
 	cp $(call orfs_results,$(1))/6_final.def $(BUILD_DIR)/$(1)/final.def
@@ -198,6 +206,8 @@ define layout_outputs
 	cp $(call orfs_results,$(1))/6_final.v   $(BUILD_DIR)/$(1)/final.v
 	cp $(call orfs_results,$(1))/6_final.odb $(BUILD_DIR)/$(1)/final.odb
 	cp $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/scan_chains.txt $(BUILD_DIR)/$(1)/scan_chains.txt
+	cp $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/spares.txt $(BUILD_DIR)/$(1)/spares.txt
+	$(call spares_check_run,$(1),$(BUILD_DIR)/$(1)/final.odb,$(BUILD_DIR)/$(1)/spares_check.log)
 	$(call final_report_run,$(1),slow_1p08V_125C,$(call slow_libs,$(1)))
 	$(call final_report_run,$(1),fast_1p32V_m40C,$(call fast_libs,$(1)))
 	$(call picture_run,$(1),$(BUILD_DIR)/$(1)/final.def,$(BUILD_DIR)/$(1)/final.png)
@@ -279,6 +289,19 @@ check-view-modes:
 	$(call view_modes_corner,typ_1p20V_25C,$(call typ_libs,vtsel_line)) \
 	$(call view_modes_corner,fast_1p32V_m40C,$(call fast_libs,vtsel_line)) \
 	if [ $$status -ne 0 ]; then echo "check-view-modes: FAIL"; exit 1; fi; echo "check-view-modes: PASS"
+
+# The spare check on a copy of the partition's final database with the spare
+# faults of tests/faults planted, so the target fails when the check catches them
+SPARES_FAULT_DIR ?= $(BUILD_DIR)/checks/fault/spares
+
+.PHONY: check-spares-fault
+check-spares-fault:
+	@echo "check-spares-fault: deliberate fault, a spare removed, a spare output loaded, a spare flop on sys_clk"
+	@rm -rf $(SPARES_FAULT_DIR) && mkdir -p $(SPARES_FAULT_DIR)
+	@FAULT_DB=$(BUILD_DIR)/vtsel_line/final.odb FAULT_OUT=$(SPARES_FAULT_DIR)/final.odb \
+	  $(LAYOUT_EXE) -exit tests/faults/spares_fault.tcl > $(SPARES_FAULT_DIR)/plant.log 2>&1 \
+	  || { tail -20 $(SPARES_FAULT_DIR)/plant.log; echo "check-spares-fault: the fault was not planted"; exit 2; }
+	@$(call spares_check_run,vtsel_line,$(SPARES_FAULT_DIR)/final.odb,$(SPARES_FAULT_DIR)/spares_check.log)
 
 # Both levels to GDS, the partition first
 gds:
