@@ -1,0 +1,49 @@
+# ==============================================================================
+# activity.mk
+# Enable activity of named signals in a testbench run
+# ==============================================================================
+
+.PHONY: activity activity-base activity-compare
+
+ACTIVITY_DIR    ?= $(CURDIR)/build/activity
+ACTIVITY_PROBES ?= tests/activity/vtsel_top_probes.txt
+ACTIVITY_RUN    ?= workload:1
+ACTIVITY_BASE   ?= 1f008c1
+ACTIVITY_TOOL   := tests/activity/activity_probe.py
+
+# ------------------------------------------------------------------------------
+# Build and run: $(1) root holding rtl/, $(2) folder
+# ------------------------------------------------------------------------------
+# The bench and the probe list always come from this checkout; only the RTL
+# comes from $(1), so one list measures two revisions
+activity_run = mkdir -p $(2) && \
+	python3 $(CURDIR)/$(ACTIVITY_TOOL) $(CURDIR)/$(ACTIVITY_PROBES) $(2)/vtsel_activity_probe.sv && \
+	cd $(2) && verilator --binary --timing +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -j 4 $(BENCH_KIT) $(1)/rtl/common/*.sv $(1)/rtl/line/*.sv $(1)/rtl/top/*.sv \
+	  $(addprefix $(CURDIR)/,$(BENCH_SOURCES)) $(2)/vtsel_activity_probe.sv \
+	  --top-module vtsel_tb -o vtsel_tb --Mdir obj > build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }; \
+	run=$(ACTIVITY_RUN); \
+	$(2)/obj/vtsel_tb +test=$${run%%:*} +seed=$${run\#\#*:} +period_ns=$(BENCH_PERIOD) > $(2)/run.log 2>&1; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/run.log | tail -n 1); \
+	if [ "$$last" != "BENCH PASS" ]; then tail -n 20 $(2)/run.log; echo "activity: run ended in '$${last:-no result}'"; exit 1; fi; \
+	grep '^ACTIVITY ' $(2)/run.log > $(2)/activity.txt; \
+	probes=$$(grep -cvE '^[[:space:]]*(\#|$$)' $(CURDIR)/$(ACTIVITY_PROBES)); \
+	lines=$$(wc -l < $(2)/activity.txt); \
+	if [ "$$lines" -ne "$$probes" ]; then echo "activity: $$lines results for $$probes probes"; exit 1; fi; \
+	cat $(2)/activity.txt
+
+activity:
+	@$(call activity_run,$(CURDIR),$(ACTIVITY_DIR)/current)
+
+# The RTL of revision ACTIVITY_BASE, taken from git into the build folder
+activity-base:
+	@rm -rf $(ACTIVITY_DIR)/base && mkdir -p $(ACTIVITY_DIR)/base
+	@git archive $(ACTIVITY_BASE) rtl | tar -x -C $(ACTIVITY_DIR)/base
+	@$(call activity_run,$(ACTIVITY_DIR)/base,$(ACTIVITY_DIR)/base)
+
+# Both, side by side: percent of cycles at ACTIVITY_BASE and now
+activity-compare: activity-base activity
+	@awk '{print $$2, $$7}' $(ACTIVITY_DIR)/base/activity.txt | sort > $(ACTIVITY_DIR)/base.sorted
+	@awk '{print $$2, $$7}' $(ACTIVITY_DIR)/current/activity.txt | sort > $(ACTIVITY_DIR)/current.sorted
+	@{ echo "probe base_percent current_percent"; \
+	  join -a 1 -a 2 -e missing -o 0,1.2,2.2 $(ACTIVITY_DIR)/base.sorted $(ACTIVITY_DIR)/current.sorted; } | column -t
