@@ -6,6 +6,7 @@
 module vtsel_config (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        running,
 
   input  logic [15:0] cfg_in_data,
@@ -316,20 +317,12 @@ module vtsel_config (
     if (!reset_n) begin
       parser_state <= PARSE_HEADER;
       cfg_in_ready <= 1'b0;
-      opcode       <= 4'd0;
-      word_count   <= 4'd0;
-      tag          <= 8'd0;
       words_left   <= 4'd0;
       word_index   <= 2'd0;
-      word1        <= 16'd0;
-      word2        <= 16'd0;
     end else begin
       case (parser_state)
         PARSE_HEADER : begin
           if (in_taken) begin
-            opcode     <= in_data[15:12];
-            word_count <= in_data[11:8];
-            tag        <= in_data[7:0];
             words_left <= in_data[11:8];
             word_index <= 2'd0;
             if (in_data[11:8] == 4'd0) begin
@@ -346,12 +339,6 @@ module vtsel_config (
         PARSE_BODY : begin
           if (in_taken) begin
             words_left <= words_left - 4'd1;
-            if (word_index == 2'd0) begin
-              word1 <= in_data;
-            end
-            if (word_index == 2'd1) begin
-              word2 <= in_data;
-            end
             if (word_index != 2'd2) begin
               word_index <= word_index + 2'd1;
             end
@@ -415,6 +402,70 @@ module vtsel_config (
   end
 
   // ----------------------------------------------------------------------------
+  // Request words
+  // ----------------------------------------------------------------------------
+
+  logic header_load;
+  logic word1_load;
+  logic word2_load;
+  logic header_clk;
+  logic word1_clk;
+  logic word2_clk;
+
+  assign header_load = (parser_state == PARSE_HEADER) && in_taken;
+  assign word1_load  = (parser_state == PARSE_BODY) && in_taken && (word_index == 2'd0);
+  assign word2_load  = (parser_state == PARSE_BODY) && in_taken && (word_index == 2'd1);
+
+  vtsel_clock_gate u_header_clock_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  vtsel_clock_gate u_word1_clock_gate (
+    .clk         (clk),
+    .enable      (word1_load),
+    .test_enable (scan_en),
+    .gated_clk   (word1_clk)
+  );
+
+  vtsel_clock_gate u_word2_clock_gate (
+    .clk         (clk),
+    .enable      (word2_load),
+    .test_enable (scan_en),
+    .gated_clk   (word2_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      opcode     <= 4'd0;
+      word_count <= 4'd0;
+      tag        <= 8'd0;
+    end else begin
+      opcode     <= in_data[15:12];
+      word_count <= in_data[11:8];
+      tag        <= in_data[7:0];
+    end
+  end
+
+  always_ff @(posedge word1_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      word1 <= 16'd0;
+    end else begin
+      word1 <= in_data;
+    end
+  end
+
+  always_ff @(posedge word2_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      word2 <= 16'd0;
+    end else begin
+      word2 <= in_data;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Response words
   // ----------------------------------------------------------------------------
 
@@ -430,12 +481,21 @@ module vtsel_config (
     endcase
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic response_clk;
+
+  vtsel_clock_gate u_response_clock_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge reset_n) begin
     if (!reset_n) begin
       response_word1 <= 16'd0;
       response_word2 <= 16'd0;
       response_word3 <= 16'd0;
-    end else if (response_load) begin
+    end else begin
       response_word1 <= response_first;
       response_word2 <= response_second;
       response_word3 <= response_third;
@@ -474,16 +534,36 @@ module vtsel_config (
   // Pending request
   // ----------------------------------------------------------------------------
 
-  // A status read waits for pair 2v + port div 2
+  logic pending_load;
+  logic pending_clk;
+
+  assign pending_load = (parser_state == EXECUTE) && !response_load && (opcode >= OPCODE_COMMAND) && (opcode <= OPCODE_READ_STATUS);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      pending_valid      <= 1'b0;
+      pending_valid <= 1'b0;
+    end else if (pending_load) begin
+      pending_valid <= 1'b1;
+    end else if (eval_served) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  vtsel_clock_gate u_pending_clock_gate (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  // A status read waits for pair 2v + port div 2
+  always_ff @(posedge pending_clk or negedge reset_n) begin
+    if (!reset_n) begin
       pending_is_command <= 1'b0;
       pending_pair       <= 10'd0;
       pending_command    <= 3'd0;
       pending_member     <= 1'b0;
-    end else if ((parser_state == EXECUTE) && !response_load && (opcode >= OPCODE_COMMAND) && (opcode <= OPCODE_READ_STATUS)) begin
-      pending_valid      <= 1'b1;
+    end else begin
       pending_is_command <= (opcode == OPCODE_COMMAND);
       pending_command    <= word2[2:0];
       if (opcode == OPCODE_READ_STATUS) begin
@@ -493,8 +573,6 @@ module vtsel_config (
         pending_pair   <= word1[9:0];
         pending_member <= 1'b0;
       end
-    end else if (eval_served) begin
-      pending_valid <= 1'b0;
     end
   end
 
@@ -502,16 +580,34 @@ module vtsel_config (
   // Port configuration writes
   // ----------------------------------------------------------------------------
 
+  logic port_load;
+  logic port_data_clk;
+
+  assign port_load = (parser_state == EXECUTE) && !error_held && (opcode == OPCODE_WRITE_PORT);
+
   // The write is held until a cycle with pcfg_busy at 0, when the partition takes it
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pcfg_write <= 4'h0;
-      pcfg_data  <= 16'd0;
-    end else if ((parser_state == EXECUTE) && !error_held && (opcode == OPCODE_WRITE_PORT)) begin
+    end else if (port_load) begin
       pcfg_write[port_index] <= 1'b1;
-      pcfg_data              <= word2;
     end else if ((parser_state == PORT_WAIT) && !pcfg_busy[port_index]) begin
       pcfg_write <= 4'h0;
+    end
+  end
+
+  vtsel_clock_gate u_port_data_clock_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_data_clk)
+  );
+
+  always_ff @(posedge port_data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pcfg_data <= 16'd0;
+    end else begin
+      pcfg_data <= word2;
     end
   end
 
@@ -519,21 +615,59 @@ module vtsel_config (
   // Global registers
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic tick_load;
+  logic wtr_load;
+  logic reject_load;
+  logic tick_clk;
+  logic wtr_clk;
+  logic reject_clk;
+
+  assign tick_load   = (parser_state == EXECUTE) && !error_held && (opcode == OPCODE_WRITE_REG) && (word1[0] == 1'b0);
+  assign wtr_load    = (parser_state == EXECUTE) && !error_held && (opcode == OPCODE_WRITE_REG) && (word1[0] == 1'b1);
+  assign reject_load = eval_reject && (reject_count != 16'hffff);
+
+  vtsel_clock_gate u_tick_clock_gate (
+    .clk         (clk),
+    .enable      (tick_load),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  vtsel_clock_gate u_wtr_clock_gate (
+    .clk         (clk),
+    .enable      (wtr_load),
+    .test_enable (scan_en),
+    .gated_clk   (wtr_clk)
+  );
+
+  vtsel_clock_gate u_reject_clock_gate (
+    .clk         (clk),
+    .enable      (reject_load),
+    .test_enable (scan_en),
+    .gated_clk   (reject_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge reset_n) begin
     if (!reset_n) begin
-      tick_frames  <= DEFAULT_TICKS;
-      wtr_ticks    <= DEFAULT_WTR;
+      tick_frames <= DEFAULT_TICKS;
+    end else begin
+      tick_frames <= word2;
+    end
+  end
+
+  always_ff @(posedge wtr_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      wtr_ticks <= DEFAULT_WTR;
+    end else begin
+      wtr_ticks <= word2[13:0];
+    end
+  end
+
+  always_ff @(posedge reject_clk or negedge reset_n) begin
+    if (!reset_n) begin
       reject_count <= 16'd0;
     end else begin
-      if ((parser_state == EXECUTE) && !error_held && (opcode == OPCODE_WRITE_REG) && (word1[0] == 1'b0)) begin
-        tick_frames <= word2;
-      end
-      if ((parser_state == EXECUTE) && !error_held && (opcode == OPCODE_WRITE_REG) && (word1[0] == 1'b1)) begin
-        wtr_ticks <= word2[13:0];
-      end
-      if (eval_reject && (reject_count != 16'hffff)) begin
-        reject_count <= reject_count + 16'd1;
-      end
+      reject_count <= reject_count + 16'd1;
     end
   end
 

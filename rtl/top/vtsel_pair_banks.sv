@@ -6,6 +6,7 @@
 module vtsel_pair_banks (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   input  logic                  init_active,
   input  logic                  init_state_write,
@@ -102,14 +103,56 @@ module vtsel_pair_banks (
 
   logic [3:0][31:0] state_read;
   logic [1:0][15:0] provision_read;
+  logic [3:0]       state_read_issued;
+  logic [1:0]       provision_read_issued;
 
+  // A bank's output is taken only in the cycle after it was read, because no
+  // other cycle's value is ever selected
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      state_read     <= '0;
-      provision_read <= '0;
+      state_read_issued     <= 4'h0;
+      provision_read_issued <= 2'b00;
     end else begin
-      state_read     <= state_bank_read_data;
-      provision_read <= provision_bank_read_data;
+      state_read_issued     <= state_bank_enable & ~state_bank_write;
+      provision_read_issued <= provision_bank_enable & ~provision_bank_write;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_state_read
+    logic read_clk;
+
+    vtsel_clock_gate u_state_read_clock_gate (
+      .clk         (clk),
+      .enable      (state_read_issued[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        state_read[bank] <= '0;
+      end else begin
+        state_read[bank] <= state_bank_read_data[bank];
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_provision_read
+    logic read_clk;
+
+    vtsel_clock_gate u_provision_read_clock_gate (
+      .clk         (clk),
+      .enable      (provision_read_issued[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        provision_read[bank] <= '0;
+      end else begin
+        provision_read[bank] <= provision_bank_read_data[bank];
+      end
     end
   end
 

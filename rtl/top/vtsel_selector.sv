@@ -6,6 +6,7 @@
 module vtsel_selector (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        stage2_valid,
   input  logic [9:0]  stage2_pair,
@@ -257,6 +258,8 @@ module vtsel_selector (
   logic [31:0] state_kept;
   logic [6:0]  hcount_kept;
   logic        post_now;
+  logic        status_load;
+  logic        status_clk;
 
   assign select_new     = active_new ^ exchange;
   assign changed_new    = (select_new != posted_old);
@@ -278,7 +281,6 @@ module vtsel_selector (
       post_now    <= 1'b0;
       eval_served <= 1'b0;
       eval_result <= 1'b0;
-      eval_status <= 16'd0;
       eval_reject <= 1'b0;
     end else begin
       eval_valid  <= stage3_valid;
@@ -288,8 +290,25 @@ module vtsel_selector (
       post_now    <= stage3_valid && ((accepted && changed_new) || stage3_post_all);
       eval_served <= stage3_valid && accepted && pending_hit;
       eval_result <= command_hit && command_accept;
-      eval_status <= pending_member ? word_odd : word_even;
       eval_reject <= stage3_valid && !accepted;
+    end
+  end
+
+  // The status word is read only in the cycle that serves a status request
+  assign status_load = stage3_valid && accepted && pending_hit;
+
+  vtsel_clock_gate u_status_clock_gate (
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      eval_status <= 16'd0;
+    end else begin
+      eval_status <= pending_member ? word_odd : word_even;
     end
   end
 
@@ -297,17 +316,30 @@ module vtsel_selector (
   // Transit register toward the east edge (R+5)
   // ----------------------------------------------------------------------------
 
+  logic post_clk;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      post_valid  <= 1'b0;
+      post_valid <= 1'b0;
+    end else begin
+      post_valid <= post_now;
+    end
+  end
+
+  vtsel_clock_gate u_post_clock_gate (
+    .clk         (clk),
+    .enable      (post_now),
+    .test_enable (scan_en),
+    .gated_clk   (post_clk)
+  );
+
+  always_ff @(posedge post_clk or negedge reset_n) begin
+    if (!reset_n) begin
       post_pair   <= 10'd0;
       post_select <= 1'b0;
     end else begin
-      post_valid <= post_now;
-      if (post_now) begin
-        post_pair   <= eval_pair;
-        post_select <= eval_state[1];
-      end
+      post_pair   <= eval_pair;
+      post_select <= eval_state[1];
     end
   end
 

@@ -6,6 +6,7 @@
 module vtsel_sweep (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       scan_en,
   input  logic       tick_pulse,
 
   output logic       init_active,
@@ -37,16 +38,24 @@ module vtsel_sweep (
 
   logic init_done;
   logic init_last;
+  logic init_clk;
 
   assign init_active      = !init_done;
   assign init_last        = init_active && (init_address == LAST_INIT);
   assign init_state_write = init_active && (init_address < STATE_INIT_WORDS);
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  vtsel_clock_gate u_init_clock_gate (
+    .clk         (clk),
+    .enable      (init_active),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk or negedge reset_n) begin
     if (!reset_n) begin
       init_done    <= 1'b0;
       init_address <= 9'd0;
-    end else if (init_active) begin
+    end else begin
       init_done    <= init_last;
       init_address <= init_address + 9'd1;
     end

@@ -6,6 +6,7 @@
 module vtsel_timer (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        frame_pulse,
   input  logic [15:0] tick_frames,
   output logic        tick_pulse,
@@ -16,6 +17,7 @@ module vtsel_timer (
   logic [16:0] prescale_next;
   logic [16:0] tick_limit;
   logic        prescale_wrap;
+  logic        frame_clk;
 
   // TICK_FRAMES of 0 counts as 1
   assign tick_limit    = (tick_frames == 16'd0) ? 17'd1 : {1'b0, tick_frames};
@@ -24,18 +26,30 @@ module vtsel_timer (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      frame_count    <= 16'd0;
-      prescale_count <= 16'd0;
-      tick_pulse     <= 1'b0;
+      tick_pulse <= 1'b0;
     end else begin
       tick_pulse <= frame_pulse && prescale_wrap;
-      if (frame_pulse) begin
-        frame_count <= frame_count + 16'd1;
-        if (prescale_wrap) begin
-          prescale_count <= 16'd0;
-        end else begin
-          prescale_count <= prescale_next[15:0];
-        end
+    end
+  end
+
+  // Counts on frames only
+  vtsel_clock_gate u_frame_clock_gate (
+    .clk         (clk),
+    .enable      (frame_pulse),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_count    <= 16'd0;
+      prescale_count <= 16'd0;
+    end else begin
+      frame_count <= frame_count + 16'd1;
+      if (prescale_wrap) begin
+        prescale_count <= 16'd0;
+      end else begin
+        prescale_count <= prescale_next[15:0];
       end
     end
   end

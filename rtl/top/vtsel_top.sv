@@ -232,6 +232,7 @@ module vtsel_top #(
   vtsel_timer u_timer (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .frame_pulse (frame_pulse),
     .tick_frames (tick_frames),
     .tick_pulse  (tick_pulse),
@@ -241,6 +242,7 @@ module vtsel_top #(
   vtsel_sweep u_sweep (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .tick_pulse           (tick_pulse),
     .init_active          (init_active),
     .init_state_write     (init_state_write),
@@ -311,6 +313,7 @@ module vtsel_top #(
   vtsel_pair_banks u_pair_banks (
     .clk                       (clk),
     .reset_n                   (reset_n),
+    .scan_en                   (scan_en),
     .init_active               (init_active),
     .init_state_write          (init_state_write),
     .init_address              (init_address),
@@ -428,6 +431,7 @@ module vtsel_top #(
   vtsel_selector u_selector (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .stage2_valid       (stage2_valid),
     .stage2_pair        (stage2_pair),
     .stage3_valid       (stage3_valid),
@@ -490,6 +494,7 @@ module vtsel_top #(
   vtsel_config u_config (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .running              (running),
     .cfg_in_data          (cfg_in_data),
     .cfg_in_valid         (cfg_in_valid),
