@@ -48,14 +48,21 @@ module vtsel_pair_banks (
   // Pair-state banks
   // ----------------------------------------------------------------------------
 
-  logic [3:0] read_hit;
-  logic [3:0] write_hit;
+  logic [3:0][31:0] state_read;
+  logic [3:0]       read_hit;
+  logic [3:0]       write_hit;
+  logic             writeback_changed;
+
+  // A state equal to the word read for the visit is not written back. The
+  // bank's read register still holds that word, because only the next read of
+  // the bank, 4 pairs later, reloads it.
+  assign writeback_changed = writeback_valid && (writeback_state != state_read[writeback_pair[1:0]]);
 
   // Write-back trails the read by 3 pairs, so the two never share a bank
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       read_hit[bank]  = read_valid && (read_pair[1:0] == bank[1:0]);
-      write_hit[bank] = writeback_valid && (writeback_pair[1:0] == bank[1:0]);
+      write_hit[bank] = writeback_changed && (writeback_pair[1:0] == bank[1:0]);
       if (init_active) begin
         state_bank_enable[bank]  = init_state_write;
         state_bank_write[bank]   = 1'b1;
@@ -101,7 +108,6 @@ module vtsel_pair_banks (
   // Read registers beside the SRAM outputs
   // ----------------------------------------------------------------------------
 
-  logic [3:0][31:0] state_read;
   logic [1:0][15:0] provision_read;
   logic [3:0]       state_read_issued;
   logic [1:0]       provision_read_issued;

@@ -28,7 +28,7 @@ module vtsel_selector (
   input  logic [2:0]  pending_command,
   input  logic        pending_member,
 
-  output logic        eval_write,
+  output logic        eval_valid,
   output logic [9:0]  eval_pair,
   output logic [31:0] eval_state,
   output logic        eval_event,
@@ -256,7 +256,6 @@ module vtsel_selector (
   logic        posted_kept;
   logic [31:0] state_accepted;
   logic [31:0] state_kept;
-  logic [31:0] state_next;
   logic [6:0]  hcount_kept;
   logic        post_now;
   logic        status_load;
@@ -272,13 +271,10 @@ module vtsel_selector (
   assign posted_kept    = stage3_post_all ? select_kept : posted_old;
   assign hcount_kept    = holdoff_old ? hcount_counted : hcount_old;
   assign state_kept     = {state_word[31:30], wcount_counted, hcount_kept, state_word[8:2], posted_kept, active_old};
-  assign state_next     = accepted ? state_accepted : state_kept;
 
-  // A visit that leaves the pair state as read writes nothing back, so the
-  // bank is enabled only for the read
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      eval_write  <= 1'b0;
+      eval_valid  <= 1'b0;
       eval_pair   <= 10'd0;
       eval_state  <= 32'd0;
       eval_event  <= 1'b0;
@@ -287,9 +283,9 @@ module vtsel_selector (
       eval_result <= 1'b0;
       eval_reject <= 1'b0;
     end else begin
-      eval_write  <= stage3_valid && (state_next != state_word);
+      eval_valid  <= stage3_valid;
       eval_pair   <= stage3_pair;
-      eval_state  <= state_next;
+      eval_state  <= accepted ? state_accepted : state_kept;
       eval_event  <= stage3_valid && (accepted ? changed_new : (stage3_post_all && changed_kept));
       post_now    <= stage3_valid && ((accepted && changed_new) || stage3_post_all);
       eval_served <= stage3_valid && accepted && pending_hit;

@@ -289,7 +289,7 @@ module vtsel_top #(
 
   logic [31:0]      state_word;
   logic [15:0]      provision_word;
-  logic             eval_write;
+  logic             eval_valid;
   logic [9:0]       eval_pair;
   logic [31:0]      eval_state;
   logic             provision_request;
@@ -320,7 +320,7 @@ module vtsel_top #(
     .read_valid                (stage1_valid),
     .read_pair                 (stage1_pair),
     .select_bank               (stage3_pair[1:0]),
-    .writeback_valid           (eval_write),
+    .writeback_valid           (eval_valid),
     .writeback_pair            (eval_pair),
     .writeback_state           (eval_state),
     .state_word                (state_word),
@@ -449,7 +449,7 @@ module vtsel_top #(
     .pending_pair       (pending_pair),
     .pending_command    (pending_command),
     .pending_member     (pending_member),
-    .eval_write         (eval_write),
+    .eval_valid         (eval_valid),
     .eval_pair          (eval_pair),
     .eval_state         (eval_state),
     .eval_event         (eval_event),
