@@ -88,7 +88,6 @@ module vtsel_event_log #(
       write_pointer <= '0;
       read_pointer  <= '0;
       level         <= 7'd0;
-      drop_count    <= 16'd0;
     end else begin
       if (do_push) begin
         write_pointer <= advance(write_pointer);
@@ -101,9 +100,26 @@ module vtsel_event_log #(
       end else if (do_pop && !do_push) begin
         level <= level - 7'd1;
       end
-      if (dropped && (drop_count != 16'hffff)) begin
-        drop_count <= drop_count + 16'd1;
-      end
+    end
+  end
+
+  logic drop_load;
+  logic drop_clk;
+
+  assign drop_load = dropped && (drop_count != 16'hffff);
+
+  vtsel_clock_gate u_drop_clock_gate (
+    .clk         (clk),
+    .enable      (drop_load),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drop_count <= 16'd0;
+    end else begin
+      drop_count <= drop_count + 16'd1;
     end
   end
 
