@@ -70,6 +70,41 @@ single port failure at any depth in the range (section 5.12) and the deepest
 log drops the fewest events. The first-synthesis column above is at a depth
 of 32.
 
+2.1 Top SRAM Port Cycles
+------------------------
+
+Each port of a top SRAM is enabled only in the cycles that the table below
+lists for it. MEN is also held off in shift mode and in reset, as for every
+SRAM.
+
+=================  ==============================================  ==============  ==============
+SRAM               Cycles with MEN active                          Enabled, RTL    Enabled, gated
+                                                                   of release 1.0  RTL
+=================  ==============================================  ==============  ==============
+u_state_bank0..3   1P 256x32: initialization write (168 cycles     50.0% each      25.2 to 25.3%
+                   after a top reset), the read of each visit of                   each
+                   a pair of the bank (one cycle in four), the
+                   write-back of a visit whose new state differs
+                   from the word read
+u_prov_bank0..1    1P 512x16: initialization write (336 cycles),   50.2% each      50.2% each
+                   the sweep read of each visit of a pair of the
+                   bank (one cycle in two), a configuration read
+                   or write in a cycle that the sweep leaves free
+=================  ==============================================  ==============  ==============
+
+A write-back of a pair state equal to the word read for the visit is
+dropped, which cuts the writes of each state bank from 25.1% of cycles to
+0.33 to 0.44%. The comparison reads the bank's read register, which still
+holds that word in the write-back cycle, because only the next read of the
+same bank reloads it, four pairs later. No cycle of the provisioning banks
+can be dropped. Every sweep read feeds the evaluation, every configuration
+read is returned, and a configuration write can't be known to leave the word
+unchanged without a read of its own.
+
+The figures are the share of sys_clk cycles with MEN at 1 in the workload run
+(+test=workload +seed=1) of the testbench, 423,817 cycles, from make
+activity-compare at commit 3b860b3.
+
 3 Clocks, Resets and Modes
 ==========================
 
@@ -136,6 +171,68 @@ ignores its line input while its rx domain is in reset.
 A reset of a partition's rx domain alone happens only through line loss
 (section 5.2). The top's sys domain and the partitions' sys domains share
 rst_n, so they are always reset together.
+
+3.4 Clock Gating
+----------------
+
+The top's register banks that are loaded in few cycles run on gated sys_clk.
+Each gate is the kit's latch-based clock gate (sg13g2_slgcp_1) behind the
+wrapper vtsel_clock_gate, in the module of its bank. Its enable is the bank's
+load condition, and its test enable is scan_en, so every gated register
+shifts in shift mode. A gated register keeps its name and its asynchronous
+reset and has no load enable of its own. A bank is gated only where it holds
+about 8 flip-flops or more, because the gate itself is clocked in every cycle.
+
+Each event log entry has a gate of its own. A push writes exactly one entry,
+so a gate per entry passes one edge a push, where a gate per group of entries
+would clock every entry of the group. The 30 flip-flops behind each gate need
+only a small subtree, since the kit's fanout limit of 8 applies to clock nets
+too. The read registers of the pair-state and provisioning banks are loaded
+only in the cycle after their bank was read, because no other cycle's value
+is ever used.
+
+The gated banks are listed below. The last column is the share of sys_clk
+cycles with the gate's enable at 1 in the workload run of the testbench
+(+test=workload +seed=1, 423,817 cycles), from make activity with the gate
+list of tests/activity at commit 3b860b3. Each entry's own gate is enabled in
+about one cycle of 100,000 (4 pushes into entry 0).
+
+============  ============================  ============================  ==========================  =======  =========
+Module        Registers                     Gate                          Enable                      Flops    Enable %
+============  ============================  ============================  ==========================  =======  =========
+u_event_log   entries[n], n = 0..63         g_entry[n].u_entry_gate       push into entry n           64 x 30  0.054 all
+u_event_log   drop_count                    u_drop_clock_gate             event dropped, count below  16       0.061
+                                                                          65,535
+u_config      opcode, word_count, tag       u_header_clock_gate           request header taken        16       0.197
+u_config      word1                         u_word1_clock_gate            first request word taken    16       0.142
+u_config      word2                         u_word2_clock_gate            second request word taken   16       0.024
+u_config      response_word1..3             u_response_clock_gate         response loaded             48       0.197
+u_config      pending_is_command,           u_pending_clock_gate          request passed to the       15       0.026
+              pending_pair,                                               selector
+              pending_command,
+              pending_member
+u_config      pcfg_data                     u_port_data_clock_gate        WRITE_PORT executed         16       0.004
+u_config      tick_frames                   u_tick_clock_gate             WRITE_REG of TICK_FRAMES    16       0.0002
+u_config      wtr_ticks                     u_wtr_clock_gate              WRITE_REG of WTR_TICKS      14       0.0002
+u_config      reject_count                  u_reject_clock_gate           rejected visit, count       16       0.007
+                                                                          below 65,535
+u_timer       frame_count, prescale_count   u_frame_clock_gate            frame pulse                 32       0.024
+u_sweep       init_done, init_address       u_init_clock_gate             initialization sweep        10       0.49
+u_selector    eval_status                   u_status_clock_gate           status request served       16       0.026
+u_selector    post_pair, post_select        u_post_clock_gate             post                        11       1.07
+u_pair_banks  state_read[b], b = 0..3       g_state_read[b].              bank b read in the cycle    4 x 32   24.9 each
+                                            u_state_read_clock_gate       before
+u_pair_banks  provision_read[b], b = 0, 1   g_provision_read[b].          bank b read in the cycle    2 x 16   49.8 each
+                                            u_provision_read_clock_gate   before
+============  ============================  ============================  ==========================  =======  =========
+
+The 84 gates clock 2,338 of the top's 2,694 flip-flops. The other 356 stay on
+sys_clk. The port registers (the configuration input and output registers
+and the cross-connect registers) stay there because the port budgets count
+from the clock at these registers. The visit tags of the sweep, the status
+capture and the selector's evaluation registers are loaded in every cycle
+while the sweep runs. The two status address registers are each loaded in
+half of the cycles, and the remaining banks hold fewer than 8 flip-flops.
 
 4 Ports and Budgets
 ===================
@@ -418,8 +515,8 @@ R+2      first word at the selector, second word at the SRAM,            selecto
 R+3      second word at the selector, pair state and provisioning        selector
          registered beside their SRAMs
 R+4      SNCP evaluation registered: new state, port and post            selector
-R+5      pair state written back, post to the transit register and the   selector
-         event log
+R+5      pair state written back if it changed, post to the transit      selector
+         register and the event log
 R+6      xc output register drives the pins                              east edge
 =======  ==============================================================  ===============
 
