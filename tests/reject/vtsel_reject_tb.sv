@@ -7,6 +7,8 @@
 
 `define VTSEL_STATUS_ARRAY u_harness.dut.u_line1.u_status_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
 `define VTSEL_REJECT_COUNT u_harness.dut.u_config.reject_count
+`define VTSEL_LOG_LEVEL    u_harness.dut.u_event_log.level
+`define VTSEL_DROP_COUNT   u_harness.dut.u_event_log.drop_count
 
 module vtsel_reject_tb;
 
@@ -21,8 +23,10 @@ module vtsel_reject_tb;
 
   // Registers and words
   localparam logic [15:0] REJECT_INDEX = 16'd2;
+  localparam logic [15:0] DROP_INDEX   = 16'd3;
   localparam logic [15:0] STATE_INDEX  = 16'd4;
   localparam logic [15:0] EVEN_WORD    = 16'h0000;
+  localparam logic [15:0] GOOD_WORD    = 16'h8000;
   localparam logic [15:0] COUNT_TOP    = 16'hffff;
 
   // ==========================================================================
@@ -97,15 +101,18 @@ module vtsel_reject_tb;
   // Posts
   // ==========================================================================
 
-  // Every member is LOP-V, so after the post-all sweep no pair may post
+  // Every member is LOP-V, so after the post-all sweep no pair may post but
+  // the switches that the bench causes
   int posts;
+  int switch_posts;
 
   initial posts = 0;
+  initial switch_posts = 0;
 
   always @(negedge sys_clk) begin
     if (xc_valid === 1'b1) begin
       posts++;
-      if (posts > PAIRS)
+      if (posts > PAIRS + switch_posts)
         fail($sformatf("cycle %0d: post of pair %0d, select %b, after the post-all sweep (pair %0d rejected)",
                        cycle, xc_pair, xc_select, pair));
     end
@@ -189,9 +196,13 @@ module vtsel_reject_tb;
   // ==========================================================================
 
   task automatic plant_status(input logic [15:0] word);
+    plant_status_at(vt, word);
+  endtask
+
+  task automatic plant_status_at(input int index, input logic [15:0] word);
     @(negedge sys_clk);
-    `VTSEL_STATUS_ARRAY[vt] = word;
-    $display("%0t: cycle %0d: status entry of port %0d VT %0d set to %h", $realtime, cycle, PORT, vt, word);
+    `VTSEL_STATUS_ARRAY[index] = word;
+    $display("%0t: cycle %0d: status entry of port %0d VT %0d set to %h", $realtime, cycle, PORT, index, word);
   endtask
 
   // The count has a single writer, so it is deposited by force and release
@@ -203,6 +214,28 @@ module vtsel_reject_tb;
     force `VTSEL_REJECT_COUNT = count_deposit;
     release `VTSEL_REJECT_COUNT;
     $display("%0t: cycle %0d: REJECT_COUNT set to %h", $realtime, cycle, value);
+  endtask
+
+  // A full log with DROP_COUNT one below the top, both by force and release
+  logic [6:0]  level_deposit;
+  logic [15:0] drop_deposit;
+
+  task automatic plant_full_log(input logic [15:0] value);
+    @(negedge sys_clk);
+    level_deposit = 7'd64;
+    drop_deposit  = value;
+    force `VTSEL_LOG_LEVEL = level_deposit;
+    force `VTSEL_DROP_COUNT = drop_deposit;
+    release `VTSEL_LOG_LEVEL;
+    release `VTSEL_DROP_COUNT;
+    $display("%0t: cycle %0d: event log full, DROP_COUNT set to %h", $realtime, cycle, value);
+  endtask
+
+  // A good word on the protection member of a pair whose working member is
+  // LOP-V switches the pair once, which is an event and a post
+  task automatic cause_switch(input int index);
+    switch_posts++;
+    plant_status_at(index, GOOD_WORD);
   endtask
 
   // ==========================================================================
@@ -302,6 +335,34 @@ module vtsel_reject_tb;
     if (value !== COUNT_TOP)
       fail($sformatf("REJECT_COUNT %h a sweep later, expected %h held", value, COUNT_TOP));
     plant_status(FILL_WORD);
+
+    // ------------------------------------------------------------------------
+    // Case C: DROP_COUNT saturation on a full log
+    // ------------------------------------------------------------------------
+
+    plant_full_log(16'hfffe);
+    read_register(DROP_INDEX, value);
+    expected = fault == "drop_deposit" ? 16'hfffd : 16'hfffe;
+    if (value !== expected)
+      fail($sformatf("DROP_COUNT %h after the deposit, expected %h", value, expected));
+
+    // Two switches within a sweep, then a third
+    cause_switch(vt);
+    cause_switch((vt + 1) % VTS);
+    repeat (PAIRS + 16) @(negedge sys_clk);
+    read_register(DROP_INDEX, value);
+    $display("FIGURE drop_count_after_two %h", value);
+    if (value !== COUNT_TOP)
+      fail($sformatf("DROP_COUNT %h after two dropped events from fffe, expected %h", value, COUNT_TOP));
+    cause_switch((vt + 2) % VTS);
+    repeat (PAIRS + 16) @(negedge sys_clk);
+    read_register(DROP_INDEX, value);
+    $display("FIGURE drop_count_after_three %h", value);
+    if (value !== COUNT_TOP)
+      fail($sformatf("DROP_COUNT %h after a third dropped event, expected %h held", value, COUNT_TOP));
+    if (posts != PAIRS + switch_posts + (fault == "switches" ? 1 : 0))
+      fail($sformatf("%0d posts after the post-all sweep, expected one for each of %0d switches", posts - PAIRS,
+                     switch_posts));
 
     // Summary
     repeat (PAIRS) @(negedge sys_clk);
