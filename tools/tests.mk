@@ -142,7 +142,8 @@ reject_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
 # copy of rtl/; bench faults run on the real RTL. Each entry is name:patterns,
 # and the run must fail and print every comma-separated pattern.
 REJECT_RTL_FAULTS   := parity_odd:REJECT_COUNT.rose.by.0.over,post.of.pair.[0-9]*..select.1,READ_STATUS.of.port.1.VT.[0-9]*.answered \
-                       saturation:REJECT_COUNT.000[01].after.two,REJECT_COUNT.000[12].a.sweep.later
+                       saturation:REJECT_COUNT.000[01].after.two,REJECT_COUNT.000[12].a.sweep.later \
+                       drop_saturation:DROP_COUNT.000[01].after.two,DROP_COUNT.000[12].after.a.third
 REJECT_BENCH_FAULTS := post_all:post-all.sweep.posted \
                        port_state:PORT_STATE.0000.at.cycle \
                        reply_limit:READ_REG.4:.0.response.words \
@@ -153,6 +154,8 @@ REJECT_BENCH_FAULTS := post_all:post-all.sweep.posted \
                        kept_state:READ_STATE.pair \
                        quiet:after.the.repair \
                        deposit:REJECT_COUNT.fffe.after.the.deposit \
+                       drop_deposit:DROP_COUNT.fffe.after.the.deposit \
+                       switches:posts.after.the.post-all.sweep..expected.one.for.each \
                        cycle_limit:no.end.after
 
 reject_expect = grep -q "reject test: PASS" $(2) && { echo "fault $(1): not detected"; exit 1; }; \
