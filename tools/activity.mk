@@ -3,13 +3,15 @@
 # Enable activity of named signals in a testbench run
 # ==============================================================================
 
-.PHONY: activity activity-base activity-compare
+.PHONY: activity activity-base activity-compare activity-check activity-faults
 
 ACTIVITY_DIR    ?= $(CURDIR)/build/activity
 ACTIVITY_PROBES ?= tests/activity/vtsel_top_probes.txt
 ACTIVITY_RUN    ?= workload:1
 ACTIVITY_BASE   ?= 1f008c1
 ACTIVITY_TOOL   := tests/activity/activity_probe.py
+ACTIVITY_GATES  := tests/activity/vtsel_top_gates.txt
+ACTIVITY_LIMITS := tests/activity/vtsel_top_gate_limits.txt
 
 # ------------------------------------------------------------------------------
 # Build and run: $(1) root holding rtl/, $(2) folder
@@ -47,3 +49,29 @@ activity-compare: activity-base activity
 	@awk '{print $$2, $$7}' $(ACTIVITY_DIR)/current/activity.txt | sort > $(ACTIVITY_DIR)/current.sorted
 	@{ echo "probe base_percent current_percent"; \
 	  join -a 1 -a 2 -e missing -o 0,1.2,2.2 $(ACTIVITY_DIR)/base.sorted $(ACTIVITY_DIR)/current.sorted; } | column -t
+
+# ------------------------------------------------------------------------------
+# Clock gate enables against their limits
+# ------------------------------------------------------------------------------
+# A gate whose enable is held on changes no port, so the bench can't see it;
+# this check fails where an enable is high in more cycles than its limit
+activity-check activity-faults: ACTIVITY_PROBES = $(ACTIVITY_GATES)
+
+activity-check:
+	@$(call activity_run,$(CURDIR),$(ACTIVITY_DIR)/gates)
+	@python3 tests/activity/activity_limits.py $(ACTIVITY_DIR)/gates/activity.txt $(ACTIVITY_LIMITS)
+
+# Each patch under tests/activity/faults, applied to a scratch copy of rtl/,
+# must pass the bench and fail the limits with a FAIL line for a probe
+activity-faults:
+	@for patch in tests/activity/faults/*.patch; do \
+	  name=$$(basename $$patch .patch); scratch=$(ACTIVITY_DIR)/faults/$$name; \
+	  rm -rf $$scratch && mkdir -p $$scratch && cp -r rtl $$scratch/rtl; \
+	  patch -s -p1 -d $$scratch < $$patch || { echo "fault $$name: patch does not apply"; exit 1; }; \
+	  ( $(call activity_run,$$scratch,$$scratch/run) ) > $$scratch/activity.log 2>&1 || \
+	    { tail -n 5 $$scratch/activity.log; echo "fault $$name: the bench run failed"; exit 1; }; \
+	  if python3 tests/activity/activity_limits.py $$scratch/run/activity.txt $(ACTIVITY_LIMITS) > $$scratch/limits.log; then \
+	    echo "fault $$name: not detected"; exit 1; fi; \
+	  grep -q '^FAIL ' $$scratch/limits.log || { echo "fault $$name: failed without a FAIL line"; exit 1; }; \
+	  echo "fault $$name: detected: $$(grep -m 1 '^FAIL ' $$scratch/limits.log)"; \
+	done
