@@ -564,3 +564,54 @@ Level       Lines        Branches
 vtsel_top   956 of 956   403 of 403
 vtsel_line  390 of 390   167 of 167
 ==========  ===========  ============
+
+6.3 Clock-Gated Top
+-------------------
+
+The clock gating of the top (specification section 3.4) and the dropped
+write-back of an unchanged pair state (specification section 2.1) changed
+the top's RTL, and with it the draw. The sign-off design, bench, coverage and
+mutants checks of the top at commit 3b860b3 passed, with the figures listed
+below.
+
+==============================  ===================
+Check                           Result
+==============================  ===================
+bench                           8 of 8 runs pass
+coverage, lines                 994 of 994
+coverage, branches              410 of 410
+mutants, all                    26 of 30 (86.7%)
+mutants, control                16 of 20 (80%)
+==============================  ===================
+
+Two survivors of that draw are new. They are listed below with the test or
+the reason that covers them.
+
+=================================================  ==============================================
+Survivor                                           Test or reason
+=================================================  ==============================================
+top: DROP_COUNT saturation removed                 not reached: it needs 65,535 dropped events.
+(event_log 'drop_count != 16'hffff')               Caught by make reject-test, whose case C fills
+                                                   the log and deposits 65,534 into DROP_COUNT,
+                                                   causes two switches and reads 65,535, then a
+                                                   third and reads it held (fault drop_saturation
+                                                   of make reject-faults).
+top: stage3_valid forced to 1 in the post          equivalent: it acts only before the first
+(selector post_now)                                visit after a reset. In those cycles the pair
+                                                   state and provisioning read registers hold
+                                                   their reset value, and every port's override
+                                                   is still set, because a port's LOP-V fill
+                                                   takes about 768 sys_clk cycles against about
+                                                   340 before the first visit. Both members then
+                                                   grade failed, so no pair changes and nothing
+                                                   is posted. The line-clock and four-state reset
+                                                   tests, run on the mutated RTL, passed.
+=================================================  ==============================================
+
+A clock gate whose enable is held at 1, or a write-back of an unchanged
+state, changes no port in any cycle, so neither the bench nor the own tests
+can see it. make activity-check measures the enable of every gate of the top
+and the writes of the four state banks in the workload run and fails where
+one is over its limit. make activity-faults holds the state read gates on and
+writes back every visit's state in two scratch copies of the RTL; the bench
+passes both and the check fails both.
