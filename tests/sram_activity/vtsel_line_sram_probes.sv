@@ -1,0 +1,118 @@
+// ============================================================================
+// vtsel_line_sram_probes.sv
+// Port monitors of one partition's three SRAMs
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module vtsel_line_sram_probes (
+  input logic        pointer_write_clk,
+  input logic        pointer_write_men,
+  input logic [31:0] pointer_write_data,
+  input logic [31:0] pointer_stored,
+  input logic        pointer_read_clk,
+  input logic        pointer_read_men,
+  input logic        overhead_write_clk,
+  input logic        overhead_write_men,
+  input logic [31:0] overhead_write_data,
+  input logic [31:0] overhead_stored,
+  input logic        overhead_read_clk,
+  input logic        overhead_read_men,
+  input logic        status_write_clk,
+  input logic        status_write_men,
+  input logic [15:0] status_write_data,
+  input logic [15:0] status_stored,
+  input logic        status_read_clk,
+  input logic        status_read_men,
+  input logic        init_done,
+  input logic        read_valid,
+  input logic        v_byte,
+  input logic [1:0]  phase,
+  input logic        status_read_enable,
+  input logic        lost,
+  input logic        init_done_synced
+);
+
+  // ==========================================================================
+  // Needed reads
+  // ==========================================================================
+
+  // Every write of the fill is needed, whatever the array held before
+  logic fill;
+  logic pointer_read_used;
+  logic overhead_read_used;
+  logic status_read_used;
+
+  assign fill = init_done !== 1'b1;
+
+  // Pointer context: V1, V2 and payload bytes; overhead context: V2 and
+  // payload bytes; status: reads whose word the override does not replace
+  assign pointer_read_used  = read_valid && !(v_byte && phase[1]);
+  assign overhead_read_used = read_valid && !(v_byte && phase != 2'd1);
+  assign status_read_used   = status_read_enable && !lost && init_done_synced;
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  vtsel_sram_port_monitor #(.WIDTH(32)) u_pointer_write (
+    .clk         (pointer_write_clk),
+    .enable      (pointer_write_men),
+    .write       (1'b1),
+    .write_data  (pointer_write_data),
+    .stored_data (pointer_stored),
+    .fill        (fill),
+    .read_used   (1'b0)
+  );
+
+  vtsel_sram_port_monitor #(.WIDTH(32)) u_pointer_read (
+    .clk         (pointer_read_clk),
+    .enable      (pointer_read_men),
+    .write       (1'b0),
+    .write_data  ('0),
+    .stored_data ('0),
+    .fill        (1'b0),
+    .read_used   (pointer_read_used)
+  );
+
+  vtsel_sram_port_monitor #(.WIDTH(32)) u_overhead_write (
+    .clk         (overhead_write_clk),
+    .enable      (overhead_write_men),
+    .write       (1'b1),
+    .write_data  (overhead_write_data),
+    .stored_data (overhead_stored),
+    .fill        (fill),
+    .read_used   (1'b0)
+  );
+
+  vtsel_sram_port_monitor #(.WIDTH(32)) u_overhead_read (
+    .clk         (overhead_read_clk),
+    .enable      (overhead_read_men),
+    .write       (1'b0),
+    .write_data  ('0),
+    .stored_data ('0),
+    .fill        (1'b0),
+    .read_used   (overhead_read_used)
+  );
+
+  vtsel_sram_port_monitor #(.WIDTH(16)) u_status_write (
+    .clk         (status_write_clk),
+    .enable      (status_write_men),
+    .write       (1'b1),
+    .write_data  (status_write_data),
+    .stored_data (status_stored),
+    .fill        (fill),
+    .read_used   (1'b0)
+  );
+
+  vtsel_sram_port_monitor #(.WIDTH(16)) u_status_read (
+    .clk         (status_read_clk),
+    .enable      (status_read_men),
+    .write       (1'b0),
+    .write_data  ('0),
+    .stored_data ('0),
+    .fill        (1'b0),
+    .read_used   (status_read_used)
+  );
+
+endmodule

@@ -1,0 +1,175 @@
+// ============================================================================
+// vtsel_sram_activity_tb.sv
+// SRAM port activity of the bench's workload run
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module vtsel_sram_activity_tb;
+
+  // ==========================================================================
+  // Bench and faults
+  // ==========================================================================
+
+  // The locked bench runs as it is, with its own plusargs
+  vtsel_tb u_bench ();
+
+  // no_clock holds one monitor's clock low; read_miss holds the pointer read
+  // enable of partition 0 low for 200 rx_clk cycles in mid-traffic
+  string fault = "";
+  bit    no_clock = 1'b0;
+
+  initial begin
+    void'($value$plusargs("activity_fault=%s", fault));
+    no_clock = fault == "no_clock";
+    if (fault != "")
+      $display("sram-activity: fault '%s'", fault);
+  end
+
+  initial begin
+    if (fault == "read_miss") begin
+      #1ms;
+      force u_bench.dut.u_line0.u_pointer_ram.read_men = 1'b0;
+      repeat (200) @(posedge u_bench.dut.u_line0.rx_clk);
+      release u_bench.dut.u_line0.u_pointer_ram.read_men;
+    end
+  end
+
+  // ==========================================================================
+  // Partition monitors
+  // ==========================================================================
+
+  `define VTSEL_MACRO(line, ram) u_bench.dut.line.ram.u_macro
+  `define VTSEL_ARRAY(line, ram) `VTSEL_MACRO(line, ram).i_SRAM_2P_behavioral_bm_bist.mem_arr
+
+  `define VTSEL_LINE_PROBES(name, line, clock_on) \
+    vtsel_line_sram_probes name ( \
+      .pointer_write_clk   (`VTSEL_MACRO(line, u_pointer_ram).A_CLK && clock_on), \
+      .pointer_write_men   (`VTSEL_MACRO(line, u_pointer_ram).A_MEN), \
+      .pointer_write_data  (`VTSEL_MACRO(line, u_pointer_ram).A_DIN), \
+      .pointer_stored      (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR]), \
+      .pointer_read_clk    (`VTSEL_MACRO(line, u_pointer_ram).B_CLK), \
+      .pointer_read_men    (`VTSEL_MACRO(line, u_pointer_ram).B_MEN), \
+      .overhead_write_clk  (`VTSEL_MACRO(line, u_overhead_ram).A_CLK), \
+      .overhead_write_men  (`VTSEL_MACRO(line, u_overhead_ram).A_MEN), \
+      .overhead_write_data (`VTSEL_MACRO(line, u_overhead_ram).A_DIN), \
+      .overhead_stored     (`VTSEL_ARRAY(line, u_overhead_ram)[`VTSEL_MACRO(line, u_overhead_ram).A_ADDR]), \
+      .overhead_read_clk   (`VTSEL_MACRO(line, u_overhead_ram).B_CLK), \
+      .overhead_read_men   (`VTSEL_MACRO(line, u_overhead_ram).B_MEN), \
+      .status_write_clk    (`VTSEL_MACRO(line, u_status_ram).A_CLK), \
+      .status_write_men    (`VTSEL_MACRO(line, u_status_ram).A_MEN), \
+      .status_write_data   (`VTSEL_MACRO(line, u_status_ram).A_DIN), \
+      .status_stored       (`VTSEL_ARRAY(line, u_status_ram)[`VTSEL_MACRO(line, u_status_ram).A_ADDR]), \
+      .status_read_clk     (`VTSEL_MACRO(line, u_status_ram).B_CLK), \
+      .status_read_men     (`VTSEL_MACRO(line, u_status_ram).B_MEN), \
+      .init_done           (u_bench.dut.line.u_rx_pipeline.init_done), \
+      .read_valid          (u_bench.dut.line.u_byte_locator.read_valid), \
+      .v_byte              (u_bench.dut.line.u_byte_locator.v_byte), \
+      .phase               (u_bench.dut.line.u_byte_locator.phase), \
+      .status_read_enable  (u_bench.dut.line.u_status_port.ram_read_enable), \
+      .lost                (u_bench.dut.line.u_status_port.lost), \
+      .init_done_synced    (u_bench.dut.line.u_status_port.init_done_synced) \
+    );
+
+  `VTSEL_LINE_PROBES(u_line0_probes, u_line0, !no_clock)
+  `VTSEL_LINE_PROBES(u_line1_probes, u_line1, 1'b1)
+  `VTSEL_LINE_PROBES(u_line2_probes, u_line2, 1'b1)
+  `VTSEL_LINE_PROBES(u_line3_probes, u_line3, 1'b1)
+
+  // ==========================================================================
+  // Top monitors
+  // ==========================================================================
+
+  // Every read of a bank is used: a sweep read by its pair's visit, a
+  // configuration read by its response. The initialization sweep's writes
+  // are needed, whatever the array held.
+  `define VTSEL_BANK_MONITOR(name, bank, width) \
+    vtsel_sram_port_monitor #(.WIDTH(width)) name ( \
+      .clk         (u_bench.dut.bank.u_macro.A_CLK), \
+      .enable      (u_bench.dut.bank.u_macro.A_MEN), \
+      .write       (u_bench.dut.bank.u_macro.A_WEN), \
+      .write_data  (u_bench.dut.bank.u_macro.A_DIN), \
+      .stored_data (u_bench.dut.bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[u_bench.dut.bank.u_macro.A_ADDR]), \
+      .fill        (u_bench.dut.u_sweep.init_active), \
+      .read_used   (u_bench.dut.bank.u_macro.A_MEN && !u_bench.dut.bank.u_macro.A_WEN) \
+    );
+
+  `VTSEL_BANK_MONITOR(u_state_bank0_port, u_state_bank0, 32)
+  `VTSEL_BANK_MONITOR(u_state_bank1_port, u_state_bank1, 32)
+  `VTSEL_BANK_MONITOR(u_state_bank2_port, u_state_bank2, 32)
+  `VTSEL_BANK_MONITOR(u_state_bank3_port, u_state_bank3, 32)
+  `VTSEL_BANK_MONITOR(u_prov_bank0_port, u_prov_bank0, 16)
+  `VTSEL_BANK_MONITOR(u_prov_bank1_port, u_prov_bank1, 16)
+
+  // ==========================================================================
+  // Table and verdict
+  // ==========================================================================
+
+  int rows   = 0;
+  int errors = 0;
+
+  function automatic string percent(input longint part, input longint whole);
+    if (whole == 0)
+      return "     -";
+    return $sformatf("%6.2f", 100.0 * real'(part) / real'(whole));
+  endfunction
+
+  // A port without clock cycles or enabled cycles was not measured, and a
+  // needed read without its enable is a fault of the design
+  function automatic void row(input string level, input string instance_name, input string port,
+                              input longint cycles, input longint enabled, input longint written,
+                              input longint needed, input longint missed);
+    rows++;
+    $display("ACTIVITY %-10s %-24s %-6s %9d %9d %9d %9d %s %s %s %6d", level, instance_name, port,
+             cycles, enabled, written, needed, percent(enabled, cycles), percent(needed, cycles),
+             percent(enabled - needed + missed, cycles), missed);
+    if (cycles == 0) begin
+      errors++;
+      $display("sram-activity: %s %s port %s saw no clock cycle", level, instance_name, port);
+    end else if (enabled == 0) begin
+      errors++;
+      $display("sram-activity: %s %s port %s was never enabled", level, instance_name, port);
+    end
+    if (missed != 0) begin
+      errors++;
+      $display("sram-activity: %s %s port %s: %0d needed reads without MEN", level, instance_name,
+               port, missed);
+    end
+  endfunction
+
+  `define VTSEL_ROW(level, name, port, monitor) \
+    row(level, name, port, monitor.cycles, monitor.enabled, monitor.written, monitor.needed, \
+        monitor.missed);
+
+  `define VTSEL_LINE_ROWS(line, probes) \
+    `VTSEL_ROW("vtsel_line", {line, ".u_pointer_ram"}, "A (w)", probes.u_pointer_write) \
+    `VTSEL_ROW("vtsel_line", {line, ".u_pointer_ram"}, "B (r)", probes.u_pointer_read) \
+    `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "A (w)", probes.u_overhead_write) \
+    `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "B (r)", probes.u_overhead_read) \
+    `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "A (w)", probes.u_status_write) \
+    `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "B (r)", probes.u_status_read)
+
+  final begin
+    $display("ACTIVITY %-10s %-24s %-6s %9s %9s %9s %9s %6s %6s %6s %6s", "level", "instance", "port",
+             "cycles", "enabled", "writes", "needed", "en%", "need%", "waste%", "missed");
+    `VTSEL_LINE_ROWS("u_line0", u_line0_probes)
+    `VTSEL_LINE_ROWS("u_line1", u_line1_probes)
+    `VTSEL_LINE_ROWS("u_line2", u_line2_probes)
+    `VTSEL_LINE_ROWS("u_line3", u_line3_probes)
+    `VTSEL_ROW("vtsel_top", "u_state_bank0", "A (rw)", u_state_bank0_port)
+    `VTSEL_ROW("vtsel_top", "u_state_bank1", "A (rw)", u_state_bank1_port)
+    `VTSEL_ROW("vtsel_top", "u_state_bank2", "A (rw)", u_state_bank2_port)
+    `VTSEL_ROW("vtsel_top", "u_state_bank3", "A (rw)", u_state_bank3_port)
+    `VTSEL_ROW("vtsel_top", "u_prov_bank0", "A (rw)", u_prov_bank0_port)
+    `VTSEL_ROW("vtsel_top", "u_prov_bank1", "A (rw)", u_prov_bank1_port)
+    if (rows != 30) begin
+      errors++;
+      $display("sram-activity: %0d ports in the table, expected 30", rows);
+    end
+    if (errors == 0)
+      $display("sram-activity: PASS, %0d ports", rows);
+    else
+      $display("sram-activity: FAIL, %0d errors", errors);
+  end
+
+endmodule
