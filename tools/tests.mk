@@ -1,6 +1,6 @@
 # ==============================================================================
 # tests.mk
-# Line-clock, four-state reset and rejected-visit simulations
+# Line-clock, reset, rejected-visit and SRAM activity simulations
 # ==============================================================================
 
 .PHONY: line-clock-test line-clock-faults line-clock-two-state reset-x-test reset-x-faults
@@ -185,4 +185,47 @@ reject-faults:
 	  name=$${item%%:*}; pattern=$${item#*:}; \
 	  if $(call reject_run,$(CURDIR),reject_$$name,+fault=$$name); then echo "fault $$name: not detected"; exit 1; fi; \
 	  $(call reject_expect,$$name,$(LINE_TEST_DIR)/reject_$$name.log,$$pattern); \
+	done
+
+# ------------------------------------------------------------------------------
+# SRAM port activity of the workload run
+# ------------------------------------------------------------------------------
+.PHONY: sram-activity sram-activity-faults
+
+ACTIVITY_DIR     ?= $(CURDIR)/build/sram_activity
+ACTIVITY_RUN     := +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
+ACTIVITY_BENCH   := tests/sram_activity/vtsel_sram_port_monitor.sv \
+                    tests/sram_activity/vtsel_line_sram_probes.sv \
+                    tests/sram_activity/vtsel_sram_activity_tb.sv
+ACTIVITY_BINARY  := $(ACTIVITY_DIR)/obj_dir/vtsel_sram_activity_tb
+ACTIVITY_FAULTS  := no_clock:saw.no.clock.cycle \
+                    read_miss:needed.reads.without.MEN
+
+$(ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES) $(ACTIVITY_BENCH)
+	@mkdir -p $(ACTIVITY_DIR)
+	@echo "+define+FUNCTIONAL" > $@
+	@for file in $(BENCH_KIT); do echo $$file >> $@; done
+	@for file in $(BENCH_RTL) $(BENCH_SOURCES) $(ACTIVITY_BENCH); do echo $(CURDIR)/$$file >> $@; done
+
+$(ACTIVITY_BINARY): $(ACTIVITY_DIR)/files.f
+	@cd $(ACTIVITY_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-SPECIFYIGN -f files.f --top vtsel_sram_activity_tb -o vtsel_sram_activity_tb -j 4 > build.log 2>&1 \
+	  || (tail -40 build.log; exit 1)
+
+# The bench must pass as well as the monitors
+sram-activity: $(ACTIVITY_BINARY)
+	@$(ACTIVITY_BINARY) $(ACTIVITY_RUN) > $(ACTIVITY_DIR)/workload.log 2>&1 || \
+	  { tail -n 20 $(ACTIVITY_DIR)/workload.log; echo "sram-activity: FAIL, the run stopped"; exit 1; }
+	@grep -E "^ACTIVITY|^sram-activity" $(ACTIVITY_DIR)/workload.log
+	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/workload.log || { echo "sram-activity: FAIL, no BENCH PASS"; exit 1; }
+	@grep -q "^sram-activity: PASS" $(ACTIVITY_DIR)/workload.log
+
+# Each fault must end without the pass line and print its message
+sram-activity-faults: $(ACTIVITY_BINARY)
+	@for item in $(ACTIVITY_FAULTS); do \
+	  fault=$${item%%:*}; pattern=$${item#*:}; log=$(ACTIVITY_DIR)/fault_$$fault.log; \
+	  $(ACTIVITY_BINARY) $(ACTIVITY_RUN) +activity_fault=$$fault > $$log 2>&1; \
+	  if grep -q "^sram-activity: PASS" $$log; then echo "fault $$fault: not detected"; exit 1; fi; \
+	  grep -q -- "$$pattern" $$log || { echo "fault $$fault: failed without the message '$$pattern'"; exit 1; }; \
+	  echo "fault $$fault: detected: $$(grep -m1 -- "$$pattern" $$log | sed 's/^sram-activity: //')"; \
 	done
