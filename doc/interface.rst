@@ -184,7 +184,11 @@ Word     Bits      Meaning
 
 The pointer and overhead contexts are internal, but a test that starts from
 an acquired state writes them, so their layout is fixed here. A cleared word
-(0) is the state after the fill: LOP, no label, no counts.
+(0) is the state after the fill: LOP, no label, no counts. The status entry
+is written only when its word changes, and that is judged from the contexts
+(specification, section 5.4.1), so a test that writes a VT's contexts and its
+status entry must write them consistently, with overhead bit 31 equal to the
+entry's PLM-V.
 
 The pointer context word is listed below.
 
@@ -220,7 +224,7 @@ Bits      Field       Meaning
 23        sf          SF-V
 24        rdi         RDI-V
 30:25     sd_errors   BIP-2 errors in the SD window, saturating at 63
-31        reserved    0
+31        plm         PLM-V of the VT's status entry as last written
 ========  ==========  ===================================================================
 
 The port configuration word (pcfg_data) is listed below. Its reset value is 0

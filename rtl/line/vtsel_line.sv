@@ -100,7 +100,10 @@ module vtsel_line (
 
   logic [31:0] pointer_read_data;
   logic [31:0] overhead_read_data;
-  logic        context_write_enable;
+  logic        pointer_read_enable;
+  logic        overhead_read_enable;
+  logic        pointer_write_enable;
+  logic        overhead_write_enable;
   logic [8:0]  context_write_addr;
   logic [31:0] pointer_write_data;
   logic [31:0] overhead_write_data;
@@ -112,12 +115,12 @@ module vtsel_line (
   vtsel_sram_2p_512x32 u_pointer_ram (
     .write_clk     (rx_clk),
     .write_reset_n (rx_reset_n),
-    .write_enable  (context_write_enable),
+    .write_enable  (pointer_write_enable),
     .write_addr    (context_write_addr),
     .write_data    (pointer_write_data),
     .read_clk      (rx_clk),
     .read_reset_n  (rx_reset_n),
-    .read_enable   (read_valid),
+    .read_enable   (pointer_read_enable),
     .read_addr     (read_addr),
     .read_data     (pointer_read_data),
     .scan_mode     (scan_mode)
@@ -126,38 +129,41 @@ module vtsel_line (
   vtsel_sram_2p_512x32 u_overhead_ram (
     .write_clk     (rx_clk),
     .write_reset_n (rx_reset_n),
-    .write_enable  (context_write_enable),
+    .write_enable  (overhead_write_enable),
     .write_addr    (context_write_addr),
     .write_data    (overhead_write_data),
     .read_clk      (rx_clk),
     .read_reset_n  (rx_reset_n),
-    .read_enable   (read_valid),
+    .read_enable   (overhead_read_enable),
     .read_addr     (read_addr),
     .read_data     (overhead_read_data),
     .scan_mode     (scan_mode)
   );
 
   vtsel_line_rx_pipeline u_rx_pipeline (
-    .clk                  (rx_clk),
-    .reset_n              (rx_reset_n),
-    .read_valid           (read_valid),
-    .read_addr            (read_addr),
-    .byte_data            (byte_data),
-    .v_byte               (v_byte),
-    .phase                (phase),
-    .position             (position),
-    .multiframe_start     (multiframe_start),
-    .pointer_read_data    (pointer_read_data),
-    .overhead_read_data   (overhead_read_data),
-    .port_config          (port_config),
-    .context_write_enable (context_write_enable),
-    .context_write_addr   (context_write_addr),
-    .pointer_write_data   (pointer_write_data),
-    .overhead_write_data  (overhead_write_data),
-    .status_write_enable  (status_write_enable),
-    .status_write_addr    (status_write_addr),
-    .status_write_data    (status_write_data),
-    .init_done            (init_done)
+    .clk                    (rx_clk),
+    .reset_n                (rx_reset_n),
+    .read_valid             (read_valid),
+    .read_addr              (read_addr),
+    .byte_data              (byte_data),
+    .v_byte                 (v_byte),
+    .phase                  (phase),
+    .position               (position),
+    .multiframe_start       (multiframe_start),
+    .pointer_read_data      (pointer_read_data),
+    .overhead_read_data     (overhead_read_data),
+    .port_config            (port_config),
+    .pointer_read_enable    (pointer_read_enable),
+    .overhead_read_enable   (overhead_read_enable),
+    .pointer_write_enable   (pointer_write_enable),
+    .overhead_write_enable  (overhead_write_enable),
+    .context_write_addr     (context_write_addr),
+    .pointer_write_data     (pointer_write_data),
+    .overhead_write_data    (overhead_write_data),
+    .status_write_enable    (status_write_enable),
+    .status_write_addr      (status_write_addr),
+    .status_write_data      (status_write_data),
+    .init_done              (init_done)
   );
 
   // ==========================================================================

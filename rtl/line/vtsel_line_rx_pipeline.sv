@@ -16,7 +16,10 @@ module vtsel_line_rx_pipeline (
   input  logic [31:0] pointer_read_data,
   input  logic [31:0] overhead_read_data,
   input  logic [15:0] port_config,
-  output logic        context_write_enable,
+  output logic        pointer_read_enable,
+  output logic        overhead_read_enable,
+  output logic        pointer_write_enable,
+  output logic        overhead_write_enable,
   output logic [8:0]  context_write_addr,
   output logic [31:0] pointer_write_data,
   output logic [31:0] overhead_write_data,
@@ -25,6 +28,15 @@ module vtsel_line_rx_pipeline (
   output logic [15:0] status_write_data,
   output logic        init_done
 );
+
+  // ==========================================================================
+  // SRAM read enables
+  // ==========================================================================
+
+  // V3 and V4 bytes change neither context and V1 leaves the overhead
+  // context as it is, so those bytes read nothing
+  assign pointer_read_enable  = read_valid && !(v_byte && phase[1]);
+  assign overhead_read_enable = read_valid && !(v_byte && (phase != 2'd1));
 
   // ==========================================================================
   // SRAM read stage
@@ -184,6 +196,63 @@ module vtsel_line_rx_pipeline (
   );
 
   // ==========================================================================
+  // Status flags before and after the byte
+  // ==========================================================================
+
+  // PLM-V alone depends on the expected label, which can change between two
+  // bytes of a VT. Overhead bit 31 keeps the PLM-V last written to the
+  // status entry, so the entry is known without reading it.
+  logic [31:0] overhead_update;
+  logic [9:0]  next_flags;
+  logic [9:0]  held_defect_flags;
+  logic [9:0]  held_flags;
+
+  vtsel_line_defects u_next_defects (
+    .pointer_state  (pointer_next[1:0]),
+    .label          (overhead_next[5:3]),
+    .sd             (overhead_next[22]),
+    .sf             (overhead_next[23]),
+    .rdi            (overhead_next[24]),
+    .expected_label (port_config[2:0]),
+    .status_flags   (next_flags),
+    .status_parity  ()
+  );
+
+  vtsel_line_defects u_held_defects (
+    .pointer_state  (pointer_context[1:0]),
+    .label          (overhead_context[5:3]),
+    .sd             (overhead_context[22]),
+    .sf             (overhead_context[23]),
+    .rdi            (overhead_context[24]),
+    .expected_label (port_config[2:0]),
+    .status_flags   (held_defect_flags),
+    .status_parity  ()
+  );
+
+  assign held_flags      = {held_defect_flags[9:4], overhead_context[31], held_defect_flags[2:0]};
+  assign overhead_update = {next_flags[3], overhead_next[30:0]};
+
+  // ==========================================================================
+  // Write gates
+  // ==========================================================================
+
+  // A word is written only where it changes. The same VT is read again at
+  // least 48 cycles later, far beyond the three cycles from read to write,
+  // so the captured context is the stored word.
+  logic pointer_used;
+  logic overhead_used;
+  logic pointer_write_needed;
+  logic overhead_write_needed;
+  logic status_write_needed;
+
+  assign pointer_used  = valid_capture && (v1_capture || v2_capture || payload_capture);
+  assign overhead_used = valid_capture && (v2_capture || payload_capture);
+
+  assign pointer_write_needed  = pointer_used && (pointer_next != pointer_context);
+  assign overhead_write_needed = overhead_used && (overhead_update != overhead_context);
+  assign status_write_needed   = overhead_used && (next_flags != held_flags);
+
+  // ==========================================================================
   // Reset fill
   // ==========================================================================
 
@@ -212,17 +281,23 @@ module vtsel_line_rx_pipeline (
   // Context write-back
   // ==========================================================================
 
+  logic status_write_request;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      context_write_enable <= 1'b0;
-      context_write_addr   <= 9'd0;
-      pointer_write_data   <= 32'd0;
-      overhead_write_data  <= 32'd0;
+      pointer_write_enable  <= 1'b0;
+      overhead_write_enable <= 1'b0;
+      status_write_request  <= 1'b0;
+      context_write_addr    <= 9'd0;
+      pointer_write_data    <= 32'd0;
+      overhead_write_data   <= 32'd0;
     end else begin
-      context_write_enable <= fill_active || valid_capture;
-      context_write_addr   <= fill_active ? fill_count[8:0] : addr_capture;
-      pointer_write_data   <= fill_active ? 32'd0 : pointer_next;
-      overhead_write_data  <= fill_active ? 32'd0 : overhead_next;
+      pointer_write_enable  <= fill_active || pointer_write_needed;
+      overhead_write_enable <= fill_active || overhead_write_needed;
+      status_write_request  <= fill_active || status_write_needed;
+      context_write_addr    <= fill_active ? fill_count[8:0] : addr_capture;
+      pointer_write_data    <= fill_active ? 32'd0 : pointer_next;
+      overhead_write_data   <= fill_active ? 32'd0 : overhead_update;
     end
   end
 
@@ -230,9 +305,10 @@ module vtsel_line_rx_pipeline (
   // Status write
   // ==========================================================================
 
-  // A cleared context gives the LOP-V fill word, so the fill needs no mux here
+  // A cleared context gives the LOP-V fill word, so the fill needs no mux
+  // here. PLM-V is the one kept in overhead bit 31.
+  logic [9:0]  written_defect_flags;
   logic [9:0]  status_flags_next;
-  logic        status_parity_next;
   logic [9:0]  status_flags;
   logic        status_parity;
 
@@ -243,9 +319,11 @@ module vtsel_line_rx_pipeline (
     .sf             (overhead_write_data[23]),
     .rdi            (overhead_write_data[24]),
     .expected_label (port_config[2:0]),
-    .status_flags   (status_flags_next),
-    .status_parity  (status_parity_next)
+    .status_flags   (written_defect_flags),
+    .status_parity  ()
   );
+
+  assign status_flags_next = {written_defect_flags[9:4], overhead_write_data[31], written_defect_flags[2:0]};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -254,9 +332,9 @@ module vtsel_line_rx_pipeline (
       status_parity       <= 1'b0;
       status_flags        <= 10'd0;
     end else begin
-      status_write_enable <= context_write_enable;
+      status_write_enable <= status_write_request;
       status_write_addr   <= context_write_addr;
-      status_parity       <= status_parity_next;
+      status_parity       <= ~^status_flags_next;
       status_flags        <= status_flags_next;
     end
   end
