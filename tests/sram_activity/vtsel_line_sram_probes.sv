@@ -10,6 +10,8 @@ module vtsel_line_sram_probes (
   input logic        pointer_write_men,
   input logic [31:0] pointer_write_data,
   input logic [31:0] pointer_stored,
+  input logic [1:0]  pointer_state_read,
+  input logic [1:0]  pointer_state_written,
   input logic        pointer_read_clk,
   input logic        pointer_read_men,
   input logic        overhead_write_clk,
@@ -41,6 +43,8 @@ module vtsel_line_sram_probes (
   logic fill;
   logic pointer_read_used;
   logic overhead_read_used;
+  logic overhead_read_norm_used;
+  logic overhead_change_unused;
   logic status_read_used;
 
   assign fill = init_done !== 1'b1;
@@ -51,68 +55,94 @@ module vtsel_line_sram_probes (
   assign overhead_read_used = read_valid && !(v_byte && phase != 2'd1);
   assign status_read_used   = status_read_enable && !lost && init_done_synced;
 
+  // A change of the BIP-2 sum alone, in a VT outside NORM, is never judged
+  assign overhead_change_unused = ((overhead_stored ^ overhead_write_data) & ~32'h3) == 32'd0 &&
+                                  pointer_state_written != 2'b01;
+
+  // Outside NORM the BIP-2 sum of payload bytes is never judged, so this
+  // stricter count takes the overhead context as needed at V2 and at payload
+  // bytes of a VT whose stored pointer state is NORM
+  assign overhead_read_norm_used = read_valid && (v_byte ? phase == 2'd1 : pointer_state_read == 2'b01);
+
   // ==========================================================================
   // Monitors
   // ==========================================================================
 
   vtsel_sram_port_monitor #(.WIDTH(32)) u_pointer_write (
-    .clk         (pointer_write_clk),
-    .enable      (pointer_write_men),
-    .write       (1'b1),
-    .write_data  (pointer_write_data),
-    .stored_data (pointer_stored),
-    .fill        (fill),
-    .read_used   (1'b0)
+    .clk           (pointer_write_clk),
+    .enable        (pointer_write_men),
+    .write         (1'b1),
+    .write_data    (pointer_write_data),
+    .stored_data   (pointer_stored),
+    .fill          (fill),
+    .change_unused (1'b0),
+    .read_used     (1'b0)
   );
 
   vtsel_sram_port_monitor #(.WIDTH(32)) u_pointer_read (
-    .clk         (pointer_read_clk),
-    .enable      (pointer_read_men),
-    .write       (1'b0),
-    .write_data  ('0),
-    .stored_data ('0),
-    .fill        (1'b0),
-    .read_used   (pointer_read_used)
+    .clk           (pointer_read_clk),
+    .enable        (pointer_read_men),
+    .write         (1'b0),
+    .write_data    ('0),
+    .stored_data   ('0),
+    .fill          (1'b0),
+    .change_unused (1'b0),
+    .read_used     (pointer_read_used)
   );
 
   vtsel_sram_port_monitor #(.WIDTH(32)) u_overhead_write (
-    .clk         (overhead_write_clk),
-    .enable      (overhead_write_men),
-    .write       (1'b1),
-    .write_data  (overhead_write_data),
-    .stored_data (overhead_stored),
-    .fill        (fill),
-    .read_used   (1'b0)
+    .clk           (overhead_write_clk),
+    .enable        (overhead_write_men),
+    .write         (1'b1),
+    .write_data    (overhead_write_data),
+    .stored_data   (overhead_stored),
+    .fill          (fill),
+    .change_unused (overhead_change_unused),
+    .read_used     (1'b0)
   );
 
   vtsel_sram_port_monitor #(.WIDTH(32)) u_overhead_read (
-    .clk         (overhead_read_clk),
-    .enable      (overhead_read_men),
-    .write       (1'b0),
-    .write_data  ('0),
-    .stored_data ('0),
-    .fill        (1'b0),
-    .read_used   (overhead_read_used)
+    .clk           (overhead_read_clk),
+    .enable        (overhead_read_men),
+    .write         (1'b0),
+    .write_data    ('0),
+    .stored_data   ('0),
+    .fill          (1'b0),
+    .change_unused (1'b0),
+    .read_used     (overhead_read_used)
+  );
+
+  vtsel_sram_port_monitor #(.WIDTH(32)) u_overhead_read_norm (
+    .clk           (overhead_read_clk),
+    .enable        (overhead_read_men),
+    .write         (1'b0),
+    .write_data    ('0),
+    .stored_data   ('0),
+    .fill          (1'b0),
+    .change_unused (1'b0),
+    .read_used     (overhead_read_norm_used)
   );
 
   vtsel_sram_port_monitor #(.WIDTH(16)) u_status_write (
-    .clk         (status_write_clk),
-    .enable      (status_write_men),
-    .write       (1'b1),
-    .write_data  (status_write_data),
-    .stored_data (status_stored),
-    .fill        (fill),
-    .read_used   (1'b0)
+    .clk           (status_write_clk),
+    .enable        (status_write_men),
+    .write         (1'b1),
+    .write_data    (status_write_data),
+    .stored_data   (status_stored),
+    .fill          (fill),
+    .change_unused (1'b0),
+    .read_used     (1'b0)
   );
 
   vtsel_sram_port_monitor #(.WIDTH(16)) u_status_read (
-    .clk         (status_read_clk),
-    .enable      (status_read_men),
-    .write       (1'b0),
-    .write_data  ('0),
-    .stored_data ('0),
-    .fill        (1'b0),
-    .read_used   (status_read_used)
+    .clk           (status_read_clk),
+    .enable        (status_read_men),
+    .write         (1'b0),
+    .write_data    ('0),
+    .stored_data   ('0),
+    .fill          (1'b0),
+    .change_unused (1'b0),
+    .read_used     (status_read_used)
   );
 
 endmodule

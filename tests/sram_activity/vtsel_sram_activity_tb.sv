@@ -44,31 +44,33 @@ module vtsel_sram_activity_tb;
 
   `define VTSEL_LINE_PROBES(name, line, clock_on) \
     vtsel_line_sram_probes name ( \
-      .pointer_write_clk   (`VTSEL_MACRO(line, u_pointer_ram).A_CLK && clock_on), \
-      .pointer_write_men   (`VTSEL_MACRO(line, u_pointer_ram).A_MEN), \
-      .pointer_write_data  (`VTSEL_MACRO(line, u_pointer_ram).A_DIN), \
-      .pointer_stored      (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR]), \
-      .pointer_read_clk    (`VTSEL_MACRO(line, u_pointer_ram).B_CLK), \
-      .pointer_read_men    (`VTSEL_MACRO(line, u_pointer_ram).B_MEN), \
-      .overhead_write_clk  (`VTSEL_MACRO(line, u_overhead_ram).A_CLK), \
-      .overhead_write_men  (`VTSEL_MACRO(line, u_overhead_ram).A_MEN), \
-      .overhead_write_data (`VTSEL_MACRO(line, u_overhead_ram).A_DIN), \
-      .overhead_stored     (`VTSEL_ARRAY(line, u_overhead_ram)[`VTSEL_MACRO(line, u_overhead_ram).A_ADDR]), \
-      .overhead_read_clk   (`VTSEL_MACRO(line, u_overhead_ram).B_CLK), \
-      .overhead_read_men   (`VTSEL_MACRO(line, u_overhead_ram).B_MEN), \
-      .status_write_clk    (`VTSEL_MACRO(line, u_status_ram).A_CLK), \
-      .status_write_men    (`VTSEL_MACRO(line, u_status_ram).A_MEN), \
-      .status_write_data   (`VTSEL_MACRO(line, u_status_ram).A_DIN), \
-      .status_stored       (`VTSEL_ARRAY(line, u_status_ram)[`VTSEL_MACRO(line, u_status_ram).A_ADDR]), \
-      .status_read_clk     (`VTSEL_MACRO(line, u_status_ram).B_CLK), \
-      .status_read_men     (`VTSEL_MACRO(line, u_status_ram).B_MEN), \
-      .init_done           (u_bench.dut.line.u_rx_pipeline.init_done), \
-      .read_valid          (u_bench.dut.line.u_byte_locator.read_valid), \
-      .v_byte              (u_bench.dut.line.u_byte_locator.v_byte), \
-      .phase               (u_bench.dut.line.u_byte_locator.phase), \
-      .status_read_enable  (u_bench.dut.line.u_status_port.ram_read_enable), \
-      .lost                (u_bench.dut.line.u_status_port.lost), \
-      .init_done_synced    (u_bench.dut.line.u_status_port.init_done_synced) \
+      .pointer_write_clk     (`VTSEL_MACRO(line, u_pointer_ram).A_CLK && clock_on), \
+      .pointer_write_men     (`VTSEL_MACRO(line, u_pointer_ram).A_MEN), \
+      .pointer_write_data    (`VTSEL_MACRO(line, u_pointer_ram).A_DIN), \
+      .pointer_stored        (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR]), \
+      .pointer_state_read    (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).B_ADDR][1:0]), \
+      .pointer_state_written (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR][1:0]), \
+      .pointer_read_clk      (`VTSEL_MACRO(line, u_pointer_ram).B_CLK), \
+      .pointer_read_men      (`VTSEL_MACRO(line, u_pointer_ram).B_MEN), \
+      .overhead_write_clk    (`VTSEL_MACRO(line, u_overhead_ram).A_CLK), \
+      .overhead_write_men    (`VTSEL_MACRO(line, u_overhead_ram).A_MEN), \
+      .overhead_write_data   (`VTSEL_MACRO(line, u_overhead_ram).A_DIN), \
+      .overhead_stored       (`VTSEL_ARRAY(line, u_overhead_ram)[`VTSEL_MACRO(line, u_overhead_ram).A_ADDR]), \
+      .overhead_read_clk     (`VTSEL_MACRO(line, u_overhead_ram).B_CLK), \
+      .overhead_read_men     (`VTSEL_MACRO(line, u_overhead_ram).B_MEN), \
+      .status_write_clk      (`VTSEL_MACRO(line, u_status_ram).A_CLK), \
+      .status_write_men      (`VTSEL_MACRO(line, u_status_ram).A_MEN), \
+      .status_write_data     (`VTSEL_MACRO(line, u_status_ram).A_DIN), \
+      .status_stored         (`VTSEL_ARRAY(line, u_status_ram)[`VTSEL_MACRO(line, u_status_ram).A_ADDR]), \
+      .status_read_clk       (`VTSEL_MACRO(line, u_status_ram).B_CLK), \
+      .status_read_men       (`VTSEL_MACRO(line, u_status_ram).B_MEN), \
+      .init_done             (u_bench.dut.line.u_rx_pipeline.init_done), \
+      .read_valid            (u_bench.dut.line.u_byte_locator.read_valid), \
+      .v_byte                (u_bench.dut.line.u_byte_locator.v_byte), \
+      .phase                 (u_bench.dut.line.u_byte_locator.phase), \
+      .status_read_enable    (u_bench.dut.line.u_status_port.ram_read_enable), \
+      .lost                  (u_bench.dut.line.u_status_port.lost), \
+      .init_done_synced      (u_bench.dut.line.u_status_port.init_done_synced) \
     );
 
   `VTSEL_LINE_PROBES(u_line0_probes, u_line0, !no_clock)
@@ -85,13 +87,14 @@ module vtsel_sram_activity_tb;
   // are needed, whatever the array held.
   `define VTSEL_BANK_MONITOR(name, bank, width) \
     vtsel_sram_port_monitor #(.WIDTH(width)) name ( \
-      .clk         (u_bench.dut.bank.u_macro.A_CLK), \
-      .enable      (u_bench.dut.bank.u_macro.A_MEN), \
-      .write       (u_bench.dut.bank.u_macro.A_WEN), \
-      .write_data  (u_bench.dut.bank.u_macro.A_DIN), \
-      .stored_data (u_bench.dut.bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[u_bench.dut.bank.u_macro.A_ADDR]), \
-      .fill        (u_bench.dut.u_sweep.init_active), \
-      .read_used   (u_bench.dut.bank.u_macro.A_MEN && !u_bench.dut.bank.u_macro.A_WEN) \
+      .clk           (u_bench.dut.bank.u_macro.A_CLK), \
+      .enable        (u_bench.dut.bank.u_macro.A_MEN), \
+      .write         (u_bench.dut.bank.u_macro.A_WEN), \
+      .write_data    (u_bench.dut.bank.u_macro.A_DIN), \
+      .stored_data   (u_bench.dut.bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[u_bench.dut.bank.u_macro.A_ADDR]), \
+      .fill          (u_bench.dut.u_sweep.init_active), \
+      .change_unused (1'b0), \
+      .read_used     (u_bench.dut.bank.u_macro.A_MEN && !u_bench.dut.bank.u_macro.A_WEN) \
     );
 
   `VTSEL_BANK_MONITOR(u_state_bank0_port, u_state_bank0, 32)
@@ -146,6 +149,7 @@ module vtsel_sram_activity_tb;
     `VTSEL_ROW("vtsel_line", {line, ".u_pointer_ram"}, "B (r)", probes.u_pointer_read) \
     `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "A (w)", probes.u_overhead_write) \
     `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "B (r)", probes.u_overhead_read) \
+    `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "B NORM", probes.u_overhead_read_norm) \
     `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "A (w)", probes.u_status_write) \
     `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "B (r)", probes.u_status_read)
 
@@ -162,12 +166,12 @@ module vtsel_sram_activity_tb;
     `VTSEL_ROW("vtsel_top", "u_state_bank3", "A (rw)", u_state_bank3_port)
     `VTSEL_ROW("vtsel_top", "u_prov_bank0", "A (rw)", u_prov_bank0_port)
     `VTSEL_ROW("vtsel_top", "u_prov_bank1", "A (rw)", u_prov_bank1_port)
-    if (rows != 30) begin
+    if (rows != 34) begin
       errors++;
-      $display("sram-activity: %0d ports in the table, expected 30", rows);
+      $display("sram-activity: %0d rows in the table, expected 34", rows);
     end
     if (errors == 0)
-      $display("sram-activity: PASS, %0d ports", rows);
+      $display("sram-activity: PASS, 30 ports and 4 stricter overhead read counts");
     else
       $display("sram-activity: FAIL, %0d errors", errors);
   end

@@ -14,6 +14,7 @@ module vtsel_sram_port_monitor #(
   input logic [WIDTH-1:0] write_data,
   input logic [WIDTH-1:0] stored_data,
   input logic             fill,
+  input logic             change_unused,
   input logic             read_used
 );
 
@@ -40,7 +41,7 @@ module vtsel_sram_port_monitor #(
     sampled_enable = enable === 1'b1;
     sampled_write  = sampled_enable && write === 1'b1;
     if (write === 1'b1)
-      sampled_needed = sampled_enable && (fill === 1'b1 || stored_data !== write_data);
+      sampled_needed = sampled_enable && (fill === 1'b1 || (stored_data !== write_data && change_unused !== 1'b1));
     else
       sampled_needed = read_used === 1'b1;
   end
