@@ -12,9 +12,12 @@ BER_TIMEOUT   ?= 900
 BER_TESTS     := random test_windows long_windows
 
 BER_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BER_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BER_KIT       := $(BER_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                  $(BER_SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-                 $(BER_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+                 $(BER_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(BER_CELLS)/sg13g2_stdcell.v \
+                 $(BER_CELLS)/sg13g2_udp.v
 BER_BENCH     := model/vtsel_ber_model_pkg.sv \
                  tests/common/vtsel_line_clock_pkg.sv \
                  tests/ber/vtsel_ber_test_pkg.sv \
@@ -27,7 +30,7 @@ BER_BENCH     := model/vtsel_ber_model_pkg.sv \
 # Each run is one simulation thread, so the three runs share BER_THREADS cores
 ber_build = mkdir -p $(2) && cd $(2) && verilator --binary --timing +define+FUNCTIONAL \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ps/1ps --no-sched-zero-delay --threads 1 -j $(BER_THREADS) \
-	  $(BER_KIT) $(1)/rtl/common/vtsel_sync.sv $(1)/rtl/common/vtsel_reset_sync.sv \
+	  $(BER_KIT) $(1)/rtl/common/vtsel_sync.sv $(1)/rtl/common/vtsel_reset_sync.sv $(1)/rtl/common/vtsel_clock_gate.sv \
 	  $(1)/rtl/common/vtsel_sram_2p_*.sv $(1)/rtl/line/*.sv \
 	  $(addprefix $(CURDIR)/,$(BER_BENCH)) --top-module vtsel_ber_tb -o vtsel_ber_tb --Mdir obj \
 	  > build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }

@@ -192,7 +192,10 @@ reject-faults:
 # ------------------------------------------------------------------------------
 .PHONY: sram-activity sram-activity-faults
 
+# ACTIVITY_ROOT takes the RTL from another checkout, such as a release
 ACTIVITY_DIR     ?= $(CURDIR)/build/sram_activity
+ACTIVITY_ROOT    ?= $(CURDIR)
+ACTIVITY_RTL      = $(wildcard $(addprefix $(ACTIVITY_ROOT)/,rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv))
 ACTIVITY_RUN     := +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
 ACTIVITY_BENCH   := tests/sram_activity/vtsel_sram_port_monitor.sv \
                     tests/sram_activity/vtsel_line_sram_probes.sv \
@@ -201,11 +204,12 @@ ACTIVITY_BINARY  := $(ACTIVITY_DIR)/obj_dir/vtsel_sram_activity_tb
 ACTIVITY_FAULTS  := no_clock:saw.no.clock.cycle \
                     read_miss:needed.reads.without.MEN
 
-$(ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES) $(ACTIVITY_BENCH)
+$(ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(ACTIVITY_RTL) $(BENCH_SOURCES) $(ACTIVITY_BENCH)
+	@test -n "$(ACTIVITY_RTL)" || { echo "sram-activity: no RTL under $(ACTIVITY_ROOT)"; exit 1; }
 	@mkdir -p $(ACTIVITY_DIR)
 	@echo "+define+FUNCTIONAL" > $@
-	@for file in $(BENCH_KIT); do echo $$file >> $@; done
-	@for file in $(BENCH_RTL) $(BENCH_SOURCES) $(ACTIVITY_BENCH); do echo $(CURDIR)/$$file >> $@; done
+	@for file in $(BENCH_KIT) $(ACTIVITY_RTL); do echo $$file >> $@; done
+	@for file in $(BENCH_SOURCES) $(ACTIVITY_BENCH); do echo $(CURDIR)/$$file >> $@; done
 
 $(ACTIVITY_BINARY): $(ACTIVITY_DIR)/files.f
 	@cd $(ACTIVITY_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
