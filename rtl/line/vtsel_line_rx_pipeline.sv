@@ -241,6 +241,7 @@ module vtsel_line_rx_pipeline (
   // so the captured context is the stored word.
   logic pointer_used;
   logic overhead_used;
+  logic overhead_kept;
   logic pointer_write_needed;
   logic overhead_write_needed;
   logic status_write_needed;
@@ -248,8 +249,12 @@ module vtsel_line_rx_pipeline (
   assign pointer_used  = valid_capture && (v1_capture || v2_capture || payload_capture);
   assign overhead_used = valid_capture && (v2_capture || payload_capture);
 
+  // Outside NORM a payload byte changes only the BIP-2 sum, which the first
+  // V5 after the return to NORM restarts unjudged, so that write is dropped
+  assign overhead_kept = overhead_used && (v2_capture || in_norm);
+
   assign pointer_write_needed  = pointer_used && (pointer_next != pointer_context);
-  assign overhead_write_needed = overhead_used && (overhead_update != overhead_context);
+  assign overhead_write_needed = overhead_kept && (overhead_update != overhead_context);
   assign status_write_needed   = overhead_used && (next_flags != held_flags);
 
   // ==========================================================================
