@@ -4,6 +4,7 @@
     "rtl/common/vtsel_sync.sv",
     "rtl/common/vtsel_reset_sync.sv",
     "rtl/common/vtsel_clock_mux.sv",
+    "rtl/common/vtsel_clock_gate.sv",
     "rtl/common/vtsel_sram_2p_512x32.sv",
     "rtl/common/vtsel_sram_2p_512x16.sv",
     "rtl/common/vtsel_sram_1p_256x32.sv",

@@ -20,8 +20,8 @@ module vtsel_line (
   input  logic        sys_clk,
   input  logic        rst_n,
   input  logic        scan_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
@@ -143,6 +143,7 @@ module vtsel_line (
   vtsel_line_rx_pipeline u_rx_pipeline (
     .clk                    (rx_clk),
     .reset_n                (rx_reset_n),
+    .scan_en                (scan_en),
     .read_valid             (read_valid),
     .read_addr              (read_addr),
     .byte_data              (byte_data),
@@ -274,6 +275,7 @@ module vtsel_line (
     .load_toggle      (load_toggle),
     .rx_clk           (rx_clk),
     .rx_reset_n       (rx_reset_n),
+    .scan_en          (scan_en),
     .load_synced      (load_synced),
     .ack_toggle       (ack_toggle),
     .port_config      (port_config)

@@ -15,6 +15,7 @@ module vtsel_line_config_shadow (
   output logic        load_toggle,
   input  logic        rx_clk,
   input  logic        rx_reset_n,
+  input  logic        scan_en,
   input  logic        load_synced,
   output logic        ack_toggle,
   output logic [15:0] port_config
@@ -47,18 +48,31 @@ module vtsel_line_config_shadow (
   assign load_toggle_next  = !lost && (load_toggle ^ send_load);
   assign load_waiting_next = !lost && load_request && outstanding;
 
+  logic shadow_clk;
+
+  vtsel_clock_gate u_shadow_clock_gate (
+    .clk         (sys_clk),
+    .enable      (write_taken),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge sys_reset_n) begin
+    if (!sys_reset_n) begin
+      shadow <= 16'd0;
+    end else begin
+      shadow <= pcfg_data;
+    end
+  end
+
   // Busy may stay up one cycle after the acknowledge, since it is registered
   always_ff @(posedge sys_clk or negedge sys_reset_n) begin
     if (!sys_reset_n) begin
-      shadow         <= 16'd0;
       init_done_seen <= 1'b0;
       load_toggle    <= 1'b0;
       load_waiting   <= 1'b0;
       load_busy      <= 1'b0;
     end else begin
-      if (write_taken) begin
-        shadow <= pcfg_data;
-      end
       init_done_seen <= init_done_synced;
       load_toggle    <= load_toggle_next;
       load_waiting   <= load_waiting_next;
@@ -70,12 +84,21 @@ module vtsel_line_config_shadow (
   // Rx copy
   // ==========================================================================
 
+  logic port_config_clk;
+
+  vtsel_clock_gate u_port_config_clock_gate (
+    .clk         (rx_clk),
+    .enable      (load_synced != ack_toggle),
+    .test_enable (scan_en),
+    .gated_clk   (port_config_clk)
+  );
+
   // The shadow is stable while a load is outstanding, so it crosses as a bus
-  always_ff @(posedge rx_clk or negedge rx_reset_n) begin
+  always_ff @(posedge port_config_clk or negedge rx_reset_n) begin
     if (!rx_reset_n) begin
       ack_toggle  <= 1'b0;
       port_config <= 16'd0;
-    end else if (load_synced != ack_toggle) begin
+    end else begin
       ack_toggle  <= load_synced;
       port_config <= shadow;
     end

@@ -6,6 +6,7 @@
 module vtsel_line_rx_pipeline (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        read_valid,
   input  logic [8:0]  read_addr,
   input  logic [7:0]  byte_data,
@@ -116,11 +117,19 @@ module vtsel_line_rx_pipeline (
   // Advances with the capture stage, so a byte is judged against the count of
   // its own multiframe
   logic [26:0] multiframe_count;
+  logic        multiframe_clk;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  vtsel_clock_gate u_multiframe_clock_gate (
+    .clk         (clk),
+    .enable      (multiframe_start_read),
+    .test_enable (scan_en),
+    .gated_clk   (multiframe_clk)
+  );
+
+  always_ff @(posedge multiframe_clk or negedge reset_n) begin
     if (!reset_n) begin
       multiframe_count <= 27'd0;
-    end else if (multiframe_start_read) begin
+    end else begin
       multiframe_count <= multiframe_count + 27'd1;
     end
   end
@@ -134,19 +143,33 @@ module vtsel_line_rx_pipeline (
   // computed under a new setting outside it
   logic [12:0] settings;
   logic        settings_change;
+  logic        settings_clk;
   logic [1:0]  resync_starts;
   logic        resync;
 
   assign settings_change = port_config[15:3] != settings;
   assign resync          = resync_starts != 2'd0;
 
+  vtsel_clock_gate u_settings_clock_gate (
+    .clk         (clk),
+    .enable      (settings_change),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      settings <= 13'd0;
+    end else begin
+      settings <= port_config[15:3];
+    end
+  end
+
   // A multiframe start on the edge that loads a new setting is not counted
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      settings      <= 13'd0;
       resync_starts <= 2'd0;
     end else begin
-      settings <= port_config[15:3];
       if (settings_change) begin
         resync_starts <= 2'd3;
       end else if (multiframe_start_read && resync) begin
@@ -286,7 +309,13 @@ module vtsel_line_rx_pipeline (
   // Context write-back
   // ==========================================================================
 
-  logic status_write_request;
+  logic        status_write_request;
+  logic        pointer_data_load;
+  logic        pointer_data_clk;
+  logic [1:0]  pointer_state_write;
+  logic [29:0] pointer_field_write;
+
+  assign pointer_data_load = fill_active || pointer_write_needed;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -294,17 +323,35 @@ module vtsel_line_rx_pipeline (
       overhead_write_enable <= 1'b0;
       status_write_request  <= 1'b0;
       context_write_addr    <= 9'd0;
-      pointer_write_data    <= 32'd0;
+      pointer_state_write   <= 2'd0;
       overhead_write_data   <= 32'd0;
     end else begin
-      pointer_write_enable  <= fill_active || pointer_write_needed;
+      pointer_write_enable  <= pointer_data_load;
       overhead_write_enable <= fill_active || overhead_write_needed;
       status_write_request  <= fill_active || status_write_needed;
       context_write_addr    <= fill_active ? fill_count[8:0] : addr_capture;
-      pointer_write_data    <= fill_active ? 32'd0 : pointer_next;
+      pointer_state_write   <= fill_active ? 2'd0 : pointer_next[1:0];
       overhead_write_data   <= fill_active ? 32'd0 : overhead_update;
     end
   end
+
+  // Pointer bits 31:2 reach only the SRAM, so they load with its write
+  vtsel_clock_gate u_pointer_data_clock_gate (
+    .clk         (clk),
+    .enable      (pointer_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_data_clk)
+  );
+
+  always_ff @(posedge pointer_data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pointer_field_write <= 30'd0;
+    end else begin
+      pointer_field_write <= fill_active ? 30'd0 : pointer_next[31:2];
+    end
+  end
+
+  assign pointer_write_data = {pointer_field_write, pointer_state_write};
 
   // ==========================================================================
   // Status write
@@ -333,14 +380,30 @@ module vtsel_line_rx_pipeline (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       status_write_enable <= 1'b0;
-      status_write_addr   <= 9'd0;
-      status_parity       <= 1'b0;
-      status_flags        <= 10'd0;
     end else begin
       status_write_enable <= status_write_request;
-      status_write_addr   <= context_write_addr;
-      status_parity       <= ~^status_flags_next;
-      status_flags        <= status_flags_next;
+    end
+  end
+
+  // Address and word reach only the SRAM, so they load with its write
+  logic status_data_clk;
+
+  vtsel_clock_gate u_status_data_clock_gate (
+    .clk         (clk),
+    .enable      (status_write_request),
+    .test_enable (scan_en),
+    .gated_clk   (status_data_clk)
+  );
+
+  always_ff @(posedge status_data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_write_addr <= 9'd0;
+      status_parity     <= 1'b0;
+      status_flags      <= 10'd0;
+    end else begin
+      status_write_addr <= context_write_addr;
+      status_parity     <= ~^status_flags_next;
+      status_flags      <= status_flags_next;
     end
   end
 
