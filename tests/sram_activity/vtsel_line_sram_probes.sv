@@ -8,6 +8,7 @@
 module vtsel_line_sram_probes (
   input logic        pointer_write_clk,
   input logic        pointer_write_men,
+  input logic [8:0]  pointer_write_addr,
   input logic [31:0] pointer_write_data,
   input logic [31:0] pointer_stored,
   input logic [1:0]  pointer_state_read,
@@ -16,16 +17,19 @@ module vtsel_line_sram_probes (
   input logic        pointer_read_men,
   input logic        overhead_write_clk,
   input logic        overhead_write_men,
+  input logic [8:0]  overhead_write_addr,
   input logic [31:0] overhead_write_data,
   input logic [31:0] overhead_stored,
   input logic        overhead_read_clk,
   input logic        overhead_read_men,
   input logic        status_write_clk,
   input logic        status_write_men,
+  input logic [8:0]  status_write_addr,
   input logic [15:0] status_write_data,
   input logic [15:0] status_stored,
   input logic        status_read_clk,
   input logic        status_read_men,
+  input logic        rx_reset_n,
   input logic        init_done,
   input logic        read_valid,
   input logic        v_byte,
@@ -143,6 +147,34 @@ module vtsel_line_sram_probes (
     .fill          (1'b0),
     .change_unused (1'b0),
     .read_used     (status_read_used)
+  );
+
+  // ==========================================================================
+  // Fill writes
+  // ==========================================================================
+
+  vtsel_sram_fill_monitor u_pointer_fill (
+    .clk       (pointer_write_clk),
+    .enable    (pointer_write_men),
+    .addr      (pointer_write_addr),
+    .reset_n   (rx_reset_n),
+    .init_done (init_done)
+  );
+
+  vtsel_sram_fill_monitor u_overhead_fill (
+    .clk       (overhead_write_clk),
+    .enable    (overhead_write_men),
+    .addr      (overhead_write_addr),
+    .reset_n   (rx_reset_n),
+    .init_done (init_done)
+  );
+
+  vtsel_sram_fill_monitor u_status_fill (
+    .clk       (status_write_clk),
+    .enable    (status_write_men),
+    .addr      (status_write_addr),
+    .reset_n   (rx_reset_n),
+    .init_done (init_done)
   );
 
 endmodule

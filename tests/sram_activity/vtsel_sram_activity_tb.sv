@@ -46,6 +46,7 @@ module vtsel_sram_activity_tb;
     vtsel_line_sram_probes name ( \
       .pointer_write_clk     (`VTSEL_MACRO(line, u_pointer_ram).A_CLK && clock_on), \
       .pointer_write_men     (`VTSEL_MACRO(line, u_pointer_ram).A_MEN), \
+      .pointer_write_addr    (`VTSEL_MACRO(line, u_pointer_ram).A_ADDR), \
       .pointer_write_data    (`VTSEL_MACRO(line, u_pointer_ram).A_DIN), \
       .pointer_stored        (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR]), \
       .pointer_state_read    (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).B_ADDR][1:0]), \
@@ -54,16 +55,19 @@ module vtsel_sram_activity_tb;
       .pointer_read_men      (`VTSEL_MACRO(line, u_pointer_ram).B_MEN), \
       .overhead_write_clk    (`VTSEL_MACRO(line, u_overhead_ram).A_CLK), \
       .overhead_write_men    (`VTSEL_MACRO(line, u_overhead_ram).A_MEN), \
+      .overhead_write_addr   (`VTSEL_MACRO(line, u_overhead_ram).A_ADDR), \
       .overhead_write_data   (`VTSEL_MACRO(line, u_overhead_ram).A_DIN), \
       .overhead_stored       (`VTSEL_ARRAY(line, u_overhead_ram)[`VTSEL_MACRO(line, u_overhead_ram).A_ADDR]), \
       .overhead_read_clk     (`VTSEL_MACRO(line, u_overhead_ram).B_CLK), \
       .overhead_read_men     (`VTSEL_MACRO(line, u_overhead_ram).B_MEN), \
       .status_write_clk      (`VTSEL_MACRO(line, u_status_ram).A_CLK), \
       .status_write_men      (`VTSEL_MACRO(line, u_status_ram).A_MEN), \
+      .status_write_addr     (`VTSEL_MACRO(line, u_status_ram).A_ADDR), \
       .status_write_data     (`VTSEL_MACRO(line, u_status_ram).A_DIN), \
       .status_stored         (`VTSEL_ARRAY(line, u_status_ram)[`VTSEL_MACRO(line, u_status_ram).A_ADDR]), \
       .status_read_clk       (`VTSEL_MACRO(line, u_status_ram).B_CLK), \
       .status_read_men       (`VTSEL_MACRO(line, u_status_ram).B_MEN), \
+      .rx_reset_n            (u_bench.dut.line.u_rx_pipeline.reset_n), \
       .init_done             (u_bench.dut.line.u_rx_pipeline.init_done), \
       .read_valid            (u_bench.dut.line.u_byte_locator.read_valid), \
       .v_byte                (u_bench.dut.line.u_byte_locator.v_byte), \
@@ -153,6 +157,26 @@ module vtsel_sram_activity_tb;
     `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "A (w)", probes.u_status_write) \
     `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "B (r)", probes.u_status_read)
 
+  // Every partition write port must have seen at least one whole fill
+  function automatic void fill_row(input string instance_name, input string ram, input int fills,
+                                   input int aborted, input int fill_errors);
+    $display("FILL %-8s %-15s %3d fills %3d cut short by a reset %3d errors", instance_name, ram, fills,
+             aborted, fill_errors);
+    if (fills == 0) begin
+      errors++;
+      $display("sram-activity: %s %s saw no whole fill", instance_name, ram);
+    end
+    errors += fill_errors;
+  endfunction
+
+  `define VTSEL_FILL_ROWS(line, probes) \
+    fill_row(line, "u_pointer_ram", probes.u_pointer_fill.fills, probes.u_pointer_fill.aborted, \
+             probes.u_pointer_fill.errors); \
+    fill_row(line, "u_overhead_ram", probes.u_overhead_fill.fills, probes.u_overhead_fill.aborted, \
+             probes.u_overhead_fill.errors); \
+    fill_row(line, "u_status_ram", probes.u_status_fill.fills, probes.u_status_fill.aborted, \
+             probes.u_status_fill.errors);
+
   final begin
     $display("ACTIVITY %-10s %-24s %-6s %9s %9s %9s %9s %6s %6s %6s %6s", "level", "instance", "port",
              "cycles", "enabled", "writes", "needed", "en%", "need%", "waste%", "missed");
@@ -166,6 +190,10 @@ module vtsel_sram_activity_tb;
     `VTSEL_ROW("vtsel_top", "u_state_bank3", "A (rw)", u_state_bank3_port)
     `VTSEL_ROW("vtsel_top", "u_prov_bank0", "A (rw)", u_prov_bank0_port)
     `VTSEL_ROW("vtsel_top", "u_prov_bank1", "A (rw)", u_prov_bank1_port)
+    `VTSEL_FILL_ROWS("u_line0", u_line0_probes)
+    `VTSEL_FILL_ROWS("u_line1", u_line1_probes)
+    `VTSEL_FILL_ROWS("u_line2", u_line2_probes)
+    `VTSEL_FILL_ROWS("u_line3", u_line3_probes)
     if (rows != 34) begin
       errors++;
       $display("sram-activity: %0d rows in the table, expected 34", rows);
