@@ -198,11 +198,17 @@ ACTIVITY_ROOT    ?= $(CURDIR)
 ACTIVITY_RTL      = $(wildcard $(addprefix $(ACTIVITY_ROOT)/,rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv))
 ACTIVITY_RUN     := +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
 ACTIVITY_BENCH   := tests/sram_activity/vtsel_sram_port_monitor.sv \
+                    tests/sram_activity/vtsel_sram_fill_monitor.sv \
                     tests/sram_activity/vtsel_line_sram_probes.sv \
                     tests/sram_activity/vtsel_sram_activity_tb.sv
 ACTIVITY_BINARY  := $(ACTIVITY_DIR)/obj_dir/vtsel_sram_activity_tb
 ACTIVITY_FAULTS  := no_clock:saw.no.clock.cycle \
                     read_miss:needed.reads.without.MEN
+
+# RTL faults as patch:message, each patch applied to a scratch copy of rtl/
+ACTIVITY_RTL_FAULTS := status_men_stuck:while.the.rx.domain.is.in.reset \
+                       pointer_enable_unreset:u_pointer_fill:.entry.0.written.twice \
+                       status_request_unreset:u_status_fill:.entry.0.written.twice
 
 $(ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(ACTIVITY_RTL) $(BENCH_SOURCES) $(ACTIVITY_BENCH)
 	@test -n "$(ACTIVITY_RTL)" || { echo "sram-activity: no RTL under $(ACTIVITY_ROOT)"; exit 1; }
@@ -220,7 +226,7 @@ $(ACTIVITY_BINARY): $(ACTIVITY_DIR)/files.f
 sram-activity: $(ACTIVITY_BINARY)
 	@$(ACTIVITY_BINARY) $(ACTIVITY_RUN) > $(ACTIVITY_DIR)/workload.log 2>&1 || \
 	  { tail -n 20 $(ACTIVITY_DIR)/workload.log; echo "sram-activity: FAIL, the run stopped"; exit 1; }
-	@grep -E "^ACTIVITY|^sram-activity" $(ACTIVITY_DIR)/workload.log
+	@grep -E "^ACTIVITY|^FILL|^sram-activity" $(ACTIVITY_DIR)/workload.log
 	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/workload.log || { echo "sram-activity: FAIL, no BENCH PASS"; exit 1; }
 	@grep -q "^sram-activity: PASS" $(ACTIVITY_DIR)/workload.log
 
@@ -229,6 +235,17 @@ sram-activity-faults: $(ACTIVITY_BINARY)
 	@for item in $(ACTIVITY_FAULTS); do \
 	  fault=$${item%%:*}; pattern=$${item#*:}; log=$(ACTIVITY_DIR)/fault_$$fault.log; \
 	  $(ACTIVITY_BINARY) $(ACTIVITY_RUN) +activity_fault=$$fault > $$log 2>&1; \
+	  if grep -q "^sram-activity: PASS" $$log; then echo "fault $$fault: not detected"; exit 1; fi; \
+	  grep -q -- "$$pattern" $$log || { echo "fault $$fault: failed without the message '$$pattern'"; exit 1; }; \
+	  echo "fault $$fault: detected: $$(grep -m1 -- "$$pattern" $$log | sed 's/^sram-activity: //')"; \
+	done
+	@for item in $(ACTIVITY_RTL_FAULTS); do \
+	  fault=$${item%%:*}; pattern=$${item#*:}; scratch=$(ACTIVITY_DIR)/faults/$$fault; \
+	  rm -rf $$scratch; mkdir -p $$scratch; cp -r $(CURDIR)/rtl $$scratch/rtl; \
+	  patch -s -p1 -d $$scratch < $(CURDIR)/tests/sram_activity/faults/$$fault.patch || \
+	    { echo "fault $$fault: patch does not apply"; exit 1; }; \
+	  $(MAKE) --no-print-directory sram-activity ACTIVITY_ROOT=$$scratch ACTIVITY_DIR=$$scratch/build > $$scratch/make.log 2>&1; \
+	  log=$$scratch/build/workload.log; \
 	  if grep -q "^sram-activity: PASS" $$log; then echo "fault $$fault: not detected"; exit 1; fi; \
 	  grep -q -- "$$pattern" $$log || { echo "fault $$fault: failed without the message '$$pattern'"; exit 1; }; \
 	  echo "fault $$fault: detected: $$(grep -m1 -- "$$pattern" $$log | sed 's/^sram-activity: //')"; \
