@@ -70,6 +70,112 @@ single port failure at any depth in the range (section 5.12) and the deepest
 log drops the fewest events. The first-synthesis column above is at a depth
 of 32.
 
+2.1 Partition SRAM Access
+-------------------------
+
+A partition enables each port of its three SRAMs only in the cycles listed in
+the table below. A VT byte is a byte that the byte locator passes to the rx
+pipeline (section 5.1), and V1 to V4 are its V bytes in multiframe phases 0
+to 3. The fill is the 512 rx_clk cycles after each release of the rx reset
+(section 5.5).
+
+=========================  =======  ===============================================================
+Port                       Clock    Enabled in
+=========================  =======  ===============================================================
+pointer context, read      rx_clk   V1, V2 and payload bytes
+pointer context, write     rx_clk   the fill, and V1 and V2 bytes whose new word differs from the
+                                    word read
+overhead context, read     rx_clk   V2 and payload bytes
+overhead context, write    rx_clk   the fill, V2 bytes and payload bytes of a VT in NORM, where the
+                                    new word differs from the word read
+status, write              rx_clk   the fill, and V2 and payload bytes whose status word differs
+                                    from the held word
+status, read               sys_clk  each cycle after one with status_rd at 1 (section 5.7)
+=========================  =======  ===============================================================
+
+V3 and V4 bytes change neither context, and V1 changes only the pointer
+context, so these bytes read nothing. The pointer context changes only at V1
+and V2. Outside NORM a payload byte changes only the BIP-2 sum, which the
+first V5 after the return to NORM restarts without judging it (section 5.3),
+so that write is left out.
+
+Each write is decided by comparing the word computed for the byte with the
+word read for it, which is the stored word. A write follows its read by three
+rx_clk cycles, and the next byte of the same VT is read at least 48 cycles
+later, since a frame start is followed by four overhead columns of 12 STS-1s.
+In a regular frame the distance is 348 cycles.
+
+The status word depends on the expected label only through PLM-V. Bit 31 of
+the overhead context holds the PLM-V last written to the VT's status entry
+(interface document, section 5), so the held word is formed from the two
+contexts without a read of the status SRAM. A change of the expected label
+therefore rewrites every entry whose PLM-V changes at the VT's next byte, as
+any other change of the word does. The PLM-V of a new word is formed with the
+expected label of the compute stage, one rx_clk cycle before the status stage.
+
+An access is needed by the rules below, which the SRAM activity test (make
+sram-activity) applies to every SRAM port of both levels in the testbench's
+workload run (test workload, seed 1).
+
+- A context read is needed at the bytes of the table above. A status read is
+  needed unless the port is lost or not yet initialized, since the override
+  then replaces the word (section 5.7). Every read of a top bank is needed,
+  because it serves a pair's visit or a configuration response.
+- A write is needed where it changes the stored word, and every write of the
+  fill and of the top's initialization sweep is needed, because the array's
+  content before it is not known. A change of the BIP-2 sum alone in a VT
+  outside NORM is not needed.
+
+The test also fails on a partition SRAM written while its rx domain is in
+reset, on a fill that does not write every entry exactly once, on a port
+without clock cycles or enabled cycles, and on a needed read without MEN.
+
+The table below gives, for each partition port, the share of the port's
+clock cycles in which MEN is 1 and in which the access is needed, for release
+1.0 (commit 1b5334b) and for this design. Each figure spans the four
+partitions. The needed shares are the same for both designs.
+
+=========================  =================  =================  ============
+Port                       Enabled, release   Enabled, this      Needed (%)
+                           1.0 (%)            design (%)
+=========================  =================  =================  ============
+pointer context, write     89.6 to 89.9       10.9 to 11.0       10.9 to 11.0
+pointer context, read      87.8 to 88.3       86.6 to 87.2       86.6 to 87.2
+overhead context, write    89.6 to 89.9       37.5 to 40.3       37.5 to 40.3
+overhead context, read     87.8 to 88.3       82.0 to 82.6       82.0 to 82.6
+status, write              89.6 to 89.9       2.2 to 2.5         2.2 to 2.5
+status, read               99.5               99.5               97.7 to 98.3
+=========================  =================  =================  ============
+
+Two partition ports are still enabled in cycles without a needed access. The
+overhead context is read at every payload byte, but a VT outside NORM uses
+none of these reads. With that rule 52.6 to 54.6% of rx_clk cycles need the
+read, against 82.0 to 82.6% enabled, a gap that comes from the run's many VTs
+in AIS and LOP. The pointer state is known only when the pointer context is
+captured, a cycle after both reads, so these reads can be left out only with a
+further pipeline stage that reads the overhead context a cycle after the
+pointer context. That stage needs about 60 flip-flops and writes the status
+one rx_clk cycle later, which changes the partition's outputs, so it is not
+built. The status read port is enabled in 99.5% of sys_clk cycles, and 1.2 to
+1.8 points of these fall while the port is lost or not yet initialized.
+status_data follows the SRAM output in every cycle, so these reads are kept.
+
+The top's six banks are not changed by this design. The same run gives the
+figures below for their single ports.
+
+=====================  ===========  ===========  ============
+Bank                   Enabled (%)  Writes (%)   Needed (%)
+=====================  ===========  ===========  ============
+u_state_bank0 to 3     50.0         25.1         25.2 to 25.3
+u_prov_bank0 and 1     50.2         0.5          50.2
+=====================  ===========  ===========  ============
+
+Nearly every write-back of a pair state stores the word that the bank already
+holds. With this design the sign-off power of the partition on the workload
+run, at typ_1p20V_25C in func, is 10.654 mW against 17.095 mW for release
+1.0, of which the three SRAMs draw 8.754 mW against 14.675 mW (signoff run
+--only power on a layout of this design from make layout-line).
+
 3 Clocks, Resets and Modes
 ==========================
 
@@ -136,6 +242,39 @@ ignores its line input while its rx domain is in reset.
 A reset of a partition's rx domain alone happens only through line loss
 (section 5.2). The top's sys domain and the partitions' sys domains share
 rst_n, so they are always reset together.
+
+3.4 Partition Clock Gates
+-------------------------
+
+Register banks of the partition that load in few cycles are clocked through
+vtsel_clock_gate, a wrapper of the kit's sg13g2_slgcp_1. Its test enable is
+scan_en, so in shift every flip-flop behind a gate is clocked. The gated
+banks are listed below.
+
+=========================================  =======  =====================================  ==========
+Gate and bank                              Clock    Enable                                 Flip-flops
+=========================================  =======  =====================================  ==========
+u_config_shadow.u_shadow_clock_gate,       sys_clk  a pcfg write is taken                  16
+configuration shadow
+u_config_shadow.u_port_config_clock_gate,  rx_clk   the synchronized load toggle differs   17
+rx copy and acknowledge toggle                      from the acknowledge toggle
+u_rx_pipeline.u_multiframe_clock_gate,     rx_clk   multiframe start in the read stage     27
+multiframe counter
+u_rx_pipeline.u_settings_clock_gate,       rx_clk   the rx copy's SD, SF and test bits     13
+threshold settings                                  differ from the held settings
+u_rx_pipeline.u_pointer_data_clock_gate,   rx_clk   fill or pointer context write          30
+pointer write data, bits 31:2
+u_rx_pipeline.u_status_data_clock_gate,    rx_clk   fill or status write                   20
+status write address and word
+=========================================  =======  =====================================  ==========
+
+The gates hold 123 of the partition's 428 flip-flops. The first four banks
+take a new value in exactly the cycles in which their ungated form did, since
+a load that the gate skips would have stored the value already held. The
+last two drive only SRAM inputs, which the SRAM ignores while its MEN is 0,
+so they load only with a write. Bits 1:0 of the pointer write data feed the
+status word at every byte and stay ungated. The gates therefore change no
+output of the partition.
 
 4 Ports and Budgets
 ===================
@@ -333,10 +472,11 @@ defects with planted errors.
 ---------------------------------------
 
 The status word is computed from both context words and the port's
-configuration, and written at every processed VT byte, so every entry is
-rewritten within one row and an entry damaged by a stopping clock is repaired
-at the VT's next byte. The fields are listed in the interface document. AIS-V
-and LOP-V follow the pointer state. UNEQ-V is an accepted label of 000, and
+configuration, and written where it changes (section 2.1). After every
+declared line loss the fill rewrites every entry (section 5.5). An entry
+disturbed by a clock stop too short to be declared is not rewritten until the
+VT's status word changes. The fields are listed in the interface document.
+AIS-V and LOP-V follow the pointer state. UNEQ-V is an accepted label of 000, and
 PLM-V an accepted label that is neither 000, 001 nor the expected label, with
 an expected label of 000 or 001 disabling it. UNEQ-V, PLM-V, SD-V, SF-V and
 RDI-V are 0 while AIS-V or LOP-V is 1. Bit 15 makes the word's parity odd.

@@ -564,3 +564,37 @@ Level       Lines        Branches
 vtsel_top   956 of 956   403 of 403
 vtsel_line  390 of 390   167 of 167
 ==========  ===========  ============
+
+6.3 Partition SRAM Enables and Clock Gates
+------------------------------------------
+
+The partition's SRAM enables and clock gates (specification, sections 2.1 and
+3.4) were run through the sign-off design, bench, coverage and mutants checks
+of the partition. The bench passes, coverage reaches 407 of 407 lines and 173
+of 173 branches, and the mutants check passes with 30 of 30 over all modules
+and 17 of 20 in control logic. The three control survivors are listed below
+with the own test that catches each.
+
+=================================================  ==============================================
+Survivor                                           Test that catches it
+=================================================  ==============================================
+line: status SRAM write MEN stuck at 1             fill check of make sram-activity: the status
+                                                   SRAM is written while the rx domain is in
+                                                   reset (fault status_men_stuck)
+line: status write request not reset               fill check of make sram-activity: entry 0 is
+                                                   written twice in one fill (fault
+                                                   status_request_unreset)
+line: pointer write enable not reset               fill check of make sram-activity: entry 0 is
+                                                   written twice in one fill (fault
+                                                   pointer_enable_unreset)
+=================================================  ==============================================
+
+None of the three is visible at a port. The data and address registers of the
+status write load only with a write, so a MEN stuck at 1 rewrites the word
+already held, and the writes that it adds in reset go to entry 0, which the
+fill rewrites before init done. The two registers without reset load 1 from
+the fill at the edge that releases the rx reset, one cycle early, and the
+extra write stores the fill word in entry 0. make sram-activity-faults applies
+each mutation to a scratch copy of the RTL and sees the test fail, together
+with two faults of the test's own inputs (a monitor without a clock and a
+needed read without MEN).

@@ -136,6 +136,7 @@ Other targets:
 | `make line-clock-test` | the line-clock test |
 | `make ber-test` | the BER test of the partition's SD-V and SF-V detectors |
 | `make reject-test` | the planted status parity and REJECT_COUNT test |
+| `make sram-activity` | enabled and needed cycles of every SRAM port in the workload run, and the partitions' fill writes |
 | `make integration-figures` | the clock and crossing figures of the integration notes |
 | `make own-checks` | the project's own checks of doc/signoff.rst |
 
