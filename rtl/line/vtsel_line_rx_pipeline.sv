@@ -6,6 +6,7 @@
 module vtsel_line_rx_pipeline (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        read_valid,
   input  logic [8:0]  read_addr,
   input  logic [7:0]  byte_data,
@@ -16,7 +17,10 @@ module vtsel_line_rx_pipeline (
   input  logic [31:0] pointer_read_data,
   input  logic [31:0] overhead_read_data,
   input  logic [15:0] port_config,
-  output logic        context_write_enable,
+  output logic        pointer_read_enable,
+  output logic        overhead_read_enable,
+  output logic        pointer_write_enable,
+  output logic        overhead_write_enable,
   output logic [8:0]  context_write_addr,
   output logic [31:0] pointer_write_data,
   output logic [31:0] overhead_write_data,
@@ -25,6 +29,15 @@ module vtsel_line_rx_pipeline (
   output logic [15:0] status_write_data,
   output logic        init_done
 );
+
+  // ==========================================================================
+  // SRAM read enables
+  // ==========================================================================
+
+  // V3 and V4 bytes change neither context and V1 leaves the overhead
+  // context as it is, so those bytes read nothing
+  assign pointer_read_enable  = read_valid && !(v_byte && phase[1]);
+  assign overhead_read_enable = read_valid && !(v_byte && (phase != 2'd1));
 
   // ==========================================================================
   // SRAM read stage
@@ -104,11 +117,19 @@ module vtsel_line_rx_pipeline (
   // Advances with the capture stage, so a byte is judged against the count of
   // its own multiframe
   logic [26:0] multiframe_count;
+  logic        multiframe_clk;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  vtsel_clock_gate u_multiframe_clock_gate (
+    .clk         (clk),
+    .enable      (multiframe_start_read),
+    .test_enable (scan_en),
+    .gated_clk   (multiframe_clk)
+  );
+
+  always_ff @(posedge multiframe_clk or negedge reset_n) begin
     if (!reset_n) begin
       multiframe_count <= 27'd0;
-    end else if (multiframe_start_read) begin
+    end else begin
       multiframe_count <= multiframe_count + 27'd1;
     end
   end
@@ -122,19 +143,33 @@ module vtsel_line_rx_pipeline (
   // computed under a new setting outside it
   logic [12:0] settings;
   logic        settings_change;
+  logic        settings_clk;
   logic [1:0]  resync_starts;
   logic        resync;
 
   assign settings_change = port_config[15:3] != settings;
   assign resync          = resync_starts != 2'd0;
 
+  vtsel_clock_gate u_settings_clock_gate (
+    .clk         (clk),
+    .enable      (settings_change),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      settings <= 13'd0;
+    end else begin
+      settings <= port_config[15:3];
+    end
+  end
+
   // A multiframe start on the edge that loads a new setting is not counted
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      settings      <= 13'd0;
       resync_starts <= 2'd0;
     end else begin
-      settings <= port_config[15:3];
       if (settings_change) begin
         resync_starts <= 2'd3;
       end else if (multiframe_start_read && resync) begin
@@ -184,6 +219,68 @@ module vtsel_line_rx_pipeline (
   );
 
   // ==========================================================================
+  // Status flags before and after the byte
+  // ==========================================================================
+
+  // PLM-V alone depends on the expected label, which can change between two
+  // bytes of a VT. Overhead bit 31 keeps the PLM-V last written to the
+  // status entry, so the entry is known without reading it.
+  logic [31:0] overhead_update;
+  logic [9:0]  next_flags;
+  logic [9:0]  held_defect_flags;
+  logic [9:0]  held_flags;
+
+  vtsel_line_defects u_next_defects (
+    .pointer_state  (pointer_next[1:0]),
+    .label          (overhead_next[5:3]),
+    .sd             (overhead_next[22]),
+    .sf             (overhead_next[23]),
+    .rdi            (overhead_next[24]),
+    .expected_label (port_config[2:0]),
+    .status_flags   (next_flags),
+    .status_parity  ()
+  );
+
+  vtsel_line_defects u_held_defects (
+    .pointer_state  (pointer_context[1:0]),
+    .label          (overhead_context[5:3]),
+    .sd             (overhead_context[22]),
+    .sf             (overhead_context[23]),
+    .rdi            (overhead_context[24]),
+    .expected_label (port_config[2:0]),
+    .status_flags   (held_defect_flags),
+    .status_parity  ()
+  );
+
+  assign held_flags      = {held_defect_flags[9:4], overhead_context[31], held_defect_flags[2:0]};
+  assign overhead_update = {next_flags[3], overhead_next[30:0]};
+
+  // ==========================================================================
+  // Write gates
+  // ==========================================================================
+
+  // A word is written only where it changes. The same VT is read again at
+  // least 48 cycles later, far beyond the three cycles from read to write,
+  // so the captured context is the stored word.
+  logic pointer_used;
+  logic overhead_used;
+  logic overhead_kept;
+  logic pointer_write_needed;
+  logic overhead_write_needed;
+  logic status_write_needed;
+
+  assign pointer_used  = valid_capture && (v1_capture || v2_capture || payload_capture);
+  assign overhead_used = valid_capture && (v2_capture || payload_capture);
+
+  // Outside NORM a payload byte changes only the BIP-2 sum, which the first
+  // V5 after the return to NORM restarts unjudged, so that write is dropped
+  assign overhead_kept = overhead_used && (v2_capture || in_norm);
+
+  assign pointer_write_needed  = pointer_used && (pointer_next != pointer_context);
+  assign overhead_write_needed = overhead_kept && (overhead_update != overhead_context);
+  assign status_write_needed   = overhead_used && (next_flags != held_flags);
+
+  // ==========================================================================
   // Reset fill
   // ==========================================================================
 
@@ -212,27 +309,58 @@ module vtsel_line_rx_pipeline (
   // Context write-back
   // ==========================================================================
 
+  logic        status_write_request;
+  logic        pointer_data_load;
+  logic        pointer_data_clk;
+  logic [1:0]  pointer_state_write;
+  logic [29:0] pointer_field_write;
+
+  assign pointer_data_load = fill_active || pointer_write_needed;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      context_write_enable <= 1'b0;
-      context_write_addr   <= 9'd0;
-      pointer_write_data   <= 32'd0;
-      overhead_write_data  <= 32'd0;
+      pointer_write_enable  <= 1'b0;
+      overhead_write_enable <= 1'b0;
+      status_write_request  <= 1'b0;
+      context_write_addr    <= 9'd0;
+      pointer_state_write   <= 2'd0;
+      overhead_write_data   <= 32'd0;
     end else begin
-      context_write_enable <= fill_active || valid_capture;
-      context_write_addr   <= fill_active ? fill_count[8:0] : addr_capture;
-      pointer_write_data   <= fill_active ? 32'd0 : pointer_next;
-      overhead_write_data  <= fill_active ? 32'd0 : overhead_next;
+      pointer_write_enable  <= pointer_data_load;
+      overhead_write_enable <= fill_active || overhead_write_needed;
+      status_write_request  <= fill_active || status_write_needed;
+      context_write_addr    <= fill_active ? fill_count[8:0] : addr_capture;
+      pointer_state_write   <= fill_active ? 2'd0 : pointer_next[1:0];
+      overhead_write_data   <= fill_active ? 32'd0 : overhead_update;
     end
   end
+
+  // Pointer bits 31:2 reach only the SRAM, so they load with its write
+  vtsel_clock_gate u_pointer_data_clock_gate (
+    .clk         (clk),
+    .enable      (pointer_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_data_clk)
+  );
+
+  always_ff @(posedge pointer_data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pointer_field_write <= 30'd0;
+    end else begin
+      pointer_field_write <= fill_active ? 30'd0 : pointer_next[31:2];
+    end
+  end
+
+  assign pointer_write_data = {pointer_field_write, pointer_state_write};
 
   // ==========================================================================
   // Status write
   // ==========================================================================
 
-  // A cleared context gives the LOP-V fill word, so the fill needs no mux here
+  // A cleared context gives the LOP-V fill word, so the fill needs no mux
+  // here. PLM-V is the one kept in overhead bit 31.
+  logic [9:0]  written_defect_flags;
   logic [9:0]  status_flags_next;
-  logic        status_parity_next;
   logic [9:0]  status_flags;
   logic        status_parity;
 
@@ -243,21 +371,39 @@ module vtsel_line_rx_pipeline (
     .sf             (overhead_write_data[23]),
     .rdi            (overhead_write_data[24]),
     .expected_label (port_config[2:0]),
-    .status_flags   (status_flags_next),
-    .status_parity  (status_parity_next)
+    .status_flags   (written_defect_flags),
+    .status_parity  ()
   );
+
+  assign status_flags_next = {written_defect_flags[9:4], overhead_write_data[31], written_defect_flags[2:0]};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       status_write_enable <= 1'b0;
-      status_write_addr   <= 9'd0;
-      status_parity       <= 1'b0;
-      status_flags        <= 10'd0;
     end else begin
-      status_write_enable <= context_write_enable;
-      status_write_addr   <= context_write_addr;
-      status_parity       <= status_parity_next;
-      status_flags        <= status_flags_next;
+      status_write_enable <= status_write_request;
+    end
+  end
+
+  // Address and word reach only the SRAM, so they load with its write
+  logic status_data_clk;
+
+  vtsel_clock_gate u_status_data_clock_gate (
+    .clk         (clk),
+    .enable      (status_write_request),
+    .test_enable (scan_en),
+    .gated_clk   (status_data_clk)
+  );
+
+  always_ff @(posedge status_data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_write_addr <= 9'd0;
+      status_parity     <= 1'b0;
+      status_flags      <= 10'd0;
+    end else begin
+      status_write_addr <= context_write_addr;
+      status_parity     <= ~^status_flags_next;
+      status_flags      <= status_flags_next;
     end
   end
 
