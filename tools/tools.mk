@@ -257,10 +257,11 @@ views-line:
 # Each merged view against a view of each mode, written by the hand-off's
 # view script on the parasitics that the merged view read. With scan_mode
 # free, the clear gate of each reset synchronizer takes the slower input slew
-# of rst_n and scan_mode, which puts up to 10 ps on the rst_n recovery arcs,
-# so the margin allows that much.
+# of rst_n and scan_mode, which puts 8 to 11 ps on the rst_n recovery arcs
+# of the layouts so far (the worst of these slacks at the top is over 6 ns),
+# so the margin allows 20 ps.
 VIEW_MODES_DIR    := $(BUILD_DIR)/vtsel_line/view_modes
-VIEW_MODES_MARGIN ?= 0.010
+VIEW_MODES_MARGIN ?= 0.020
 
 # $(1) corner, $(2) libraries, $(3) mode
 define view_mode_run
