@@ -177,9 +177,16 @@ F1     The top's sign-off times shift with the      minor     The partition's vi
        shift views read the top's shift setup up              checked against a view of each mode. The         view-timers (Integration
        to 146.6 ps lower, cause not settled                   difference is the timers' clock arrival at the   Notes, sections 1.5 and 1.6)
                                                               reference pin, not the view
+F2     The README's open list does not name F1      minor     The README names F1 in its closed list and the   README (release 1.1)
+                                                              timer difference of the port paths in its open
+                                                              list
 F3     The BER test's SD window mean at 1.25E-5     minor     Within chance, no change. Seeds 5 to 104 give    make ber-seeds (seeds 5 to
        came out 1.75 standard errors low over                 42.39 against an exact 42.38 (z = +0.33), the    104), make ber-replica; BER
        seeds 1 to 4 (41.99 against 42.38)                     other ratios agree and a replica of the          Detector Test, section 6
                                                               injection agrees. The mean is the bench's own
                                                               count, which the partition cannot move
+F4     The clock gate wrapper is used by nothing    minor     84 gates at the top and 6 in the partition       make signoff (R009), make
+                                                              clock rarely loaded banks through it             equivalence-line and
+                                                              (Specification, sections 3.4 and 3.5)            equivalence-top, make
+                                                                                                               scan-shift-sim
 =====  ===========================================  ========  ===============================================  ==============================

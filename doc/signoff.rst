@@ -51,7 +51,7 @@ Notes and the specification's table of the sys_clk tree as built (section
 part of make own-checks, and it needs make handoff first, because it also
 reads the reference pins of the hand-off constraints.
 
-make power-tables writes the specification's power tables (section 7.2)
+make power-tables writes the specification's power tables (section 7.3)
 from a sign-off output folder, and make power-compare the tables of two
 such folders side by side. Neither is part of make own-checks. Both fail on
 a missing file, a line that cannot be parsed, or sums of the instances'

@@ -850,8 +850,9 @@ Setting                         Value
 sink clustering                 on, 8 sinks a cluster (the kit's fanout limit),
                                 clusters of at most 60 um
 skew bound                      0.4 ns at the top, 0.25 ns in the partition
-clock gate clones               none at the top, so each scan clock mux stays one
-                                instance
+clock gate clones               none at the top, so each scan clock mux and each
+                                clock gate stays one instance (the partition's six
+                                gates also came out uncloned)
 clock pin buffer                sg13g2_buf_8 beside each clock pin, placed before
                                 the tree
 timing repair                   after the tree, with the constraints read again on
@@ -893,7 +894,46 @@ status path that much setup and costs it as much hold. The cross-connect
 registers, on the east edge, are clocked within 0.02 ns of the top's mean.
 A hand-built trunk was not needed, since the tree meets its targets.
 
-7.2 Power
+7.2 Clock Gates in the Trees
+----------------------------
+
+The 84 gates of the top (section 3.4) sit on the sys_clk tree, and the six
+gates of each partition (section 3.5) on its sys_clk and rx_clk trees. Each
+gate is placed by the flow and then, before the tree is built, moved to the
+centre of the registers that it clocks and legalized with them, so that its
+own subtree is short and the enable net carries the distance. The tree
+builder takes each gate's clock pin as a sink of the tree above it and builds
+a subtree of its own below the gate's output. It balances the gated branches
+against the free ones coarsely, and the gates' clock pins are reached 0.35 to
+0.83 ns before the last register. The settings of section 7.1 hold for both
+kinds of branch, and no gate is cloned.
+
+Each gate's enable is timed by the setup and hold checks of the gate's latch
+against its clock pin, at every corner in both modes. The scan enable reaches
+each gate's test enable through the scan enable tree, and holds every gate
+open in shift. The table below gives the sys_clk latency from the top's pin
+to the gated and the ungated registers, both levels flat, from make
+own-checks (check-clock-tree) on the release 1.1 layouts.
+
+====================  =====  =================  =================
+Group                 Sinks  Slow min/mean/max  Fast min/mean/max
+                             ns                 ns
+====================  =====  =================  =================
+gated registers       2,402  1.709/1.802/1.886  0.675/0.708/0.735
+ungated registers     554    1.488/1.765/1.829  0.589/0.694/0.722
+every register        2,956  1.488 to 1.886     0.589 to 0.735
+====================  =====  =================  =================
+
+Over every sink, gated and ungated, the sys_clk insertion is 1.886 ns and the
+skew 0.398 ns at the slow corner, against 5.1 and 0.8 ns. Each partition's
+rx_clk tree reaches its 370 sinks, 107 of them behind its five rx_clk gates,
+with 0.740 ns of insertion and 0.273 ns of skew, against 2.7 and 0.5 ns. Gating took the top's tree from 511 to 1,228 clock
+buffers (the tree builder's reports of the release 1.0 and 1.1 layouts). Of
+the top's clock buffers in the release 1.1 layout, 1,051 lie behind a gate
+and switch only in the cycles that load their banks, and 181 are always
+clocked, against 519 in release 1.0 (a count over the final databases).
+
+7.3 Power
 ---------
 
 Power is computed by the sign-off command at typ_1p20V_25C in the func mode,
@@ -929,7 +969,7 @@ Each share is a share of the level's total. The block tables list every
 block that holds flip-flops, and the register bank tables the eight largest
 banks.
 
-7.2.1 Release 1.0
+7.3.1 Release 1.0
 ~~~~~~~~~~~~~~~~~
 
 The tables below were written by ``make power-tables SIGNOFF_DIR=<release
@@ -1047,7 +1087,7 @@ u_config.response_word3                 16  0.082   0.1%
 u_config.pcfg_data                      16  0.082   0.1%
 ==============================  ==========  =====  =====
 
-7.2.2 Release 1.1
+7.3.2 Release 1.1
 ~~~~~~~~~~~~~~~~~
 
 Release 1.1 adds clock gating and SRAM enable gating. Its tables, and a table

@@ -145,7 +145,7 @@ Other targets:
 | `make reject-test` | the planted status parity and REJECT_COUNT test |
 | `make sram-activity` | enabled and needed cycles of every SRAM port in the workload run, and the partitions' fill writes |
 | `make integration-figures` | the clock and crossing figures of the integration notes |
-| `make power-tables SIGNOFF_DIR=...` | the power tables of the specification (section 7.2) from a sign-off output folder, and with `make power-compare` the tables before and after a change |
+| `make power-tables SIGNOFF_DIR=...` | the power tables of the specification (section 7.3) from a sign-off output folder, and with `make power-compare` the tables before and after a change |
 | `make own-checks` | the project's own checks of doc/signoff.rst |
 
 ## Tools
