@@ -195,59 +195,59 @@ reject-faults:
 # ------------------------------------------------------------------------------
 .PHONY: sram-activity sram-activity-faults
 
-# ACTIVITY_ROOT takes the RTL from another checkout, such as a release
-ACTIVITY_DIR     ?= $(CURDIR)/build/sram_activity
-ACTIVITY_ROOT    ?= $(CURDIR)
-ACTIVITY_RTL      = $(wildcard $(addprefix $(ACTIVITY_ROOT)/,rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv))
-ACTIVITY_RUN     := +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
-ACTIVITY_BENCH   := tests/sram_activity/vtsel_sram_port_monitor.sv \
+# SRAM_ACTIVITY_ROOT takes the RTL from another checkout, such as a release
+SRAM_ACTIVITY_DIR     ?= $(CURDIR)/build/sram_activity
+SRAM_ACTIVITY_ROOT    ?= $(CURDIR)
+SRAM_ACTIVITY_RTL      = $(wildcard $(addprefix $(SRAM_ACTIVITY_ROOT)/,rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv))
+SRAM_ACTIVITY_RUN     := +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
+SRAM_ACTIVITY_BENCH   := tests/sram_activity/vtsel_sram_port_monitor.sv \
                     tests/sram_activity/vtsel_sram_fill_monitor.sv \
                     tests/sram_activity/vtsel_line_sram_probes.sv \
                     tests/sram_activity/vtsel_sram_activity_tb.sv
-ACTIVITY_BINARY  := $(ACTIVITY_DIR)/obj_dir/vtsel_sram_activity_tb
-ACTIVITY_FAULTS  := no_clock:saw.no.clock.cycle \
+SRAM_ACTIVITY_BINARY  := $(SRAM_ACTIVITY_DIR)/obj_dir/vtsel_sram_activity_tb
+SRAM_ACTIVITY_FAULTS  := no_clock:saw.no.clock.cycle \
                     read_miss:needed.reads.without.MEN
 
 # RTL faults as patch:message, each patch applied to a scratch copy of rtl/
-ACTIVITY_RTL_FAULTS := status_men_stuck:while.the.rx.domain.is.in.reset \
+SRAM_ACTIVITY_RTL_FAULTS := status_men_stuck:while.the.rx.domain.is.in.reset \
                        pointer_enable_unreset:u_pointer_fill:.entry.0.written.twice \
                        status_request_unreset:u_status_fill:.entry.0.written.twice
 
-$(ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(ACTIVITY_RTL) $(BENCH_SOURCES) $(ACTIVITY_BENCH)
-	@test -n "$(ACTIVITY_RTL)" || { echo "sram-activity: no RTL under $(ACTIVITY_ROOT)"; exit 1; }
-	@mkdir -p $(ACTIVITY_DIR)
+$(SRAM_ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(SRAM_ACTIVITY_RTL) $(BENCH_SOURCES) $(SRAM_ACTIVITY_BENCH)
+	@test -n "$(SRAM_ACTIVITY_RTL)" || { echo "sram-activity: no RTL under $(SRAM_ACTIVITY_ROOT)"; exit 1; }
+	@mkdir -p $(SRAM_ACTIVITY_DIR)
 	@echo "+define+FUNCTIONAL" > $@
-	@for file in $(BENCH_KIT) $(ACTIVITY_RTL); do echo $$file >> $@; done
-	@for file in $(BENCH_SOURCES) $(ACTIVITY_BENCH); do echo $(CURDIR)/$$file >> $@; done
+	@for file in $(BENCH_KIT) $(SRAM_ACTIVITY_RTL); do echo $$file >> $@; done
+	@for file in $(BENCH_SOURCES) $(SRAM_ACTIVITY_BENCH); do echo $(CURDIR)/$$file >> $@; done
 
-$(ACTIVITY_BINARY): $(ACTIVITY_DIR)/files.f
-	@cd $(ACTIVITY_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+$(SRAM_ACTIVITY_BINARY): $(SRAM_ACTIVITY_DIR)/files.f
+	@cd $(SRAM_ACTIVITY_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-SPECIFYIGN -f files.f --top vtsel_sram_activity_tb -o vtsel_sram_activity_tb -j 4 > build.log 2>&1 \
 	  || (tail -40 build.log; exit 1)
 
 # The bench must pass as well as the monitors
-sram-activity: $(ACTIVITY_BINARY)
-	@$(ACTIVITY_BINARY) $(ACTIVITY_RUN) > $(ACTIVITY_DIR)/workload.log 2>&1 || \
-	  { tail -n 20 $(ACTIVITY_DIR)/workload.log; echo "sram-activity: FAIL, the run stopped"; exit 1; }
-	@grep -E "^ACTIVITY|^FILL|^sram-activity" $(ACTIVITY_DIR)/workload.log
-	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/workload.log || { echo "sram-activity: FAIL, no BENCH PASS"; exit 1; }
-	@grep -q "^sram-activity: PASS" $(ACTIVITY_DIR)/workload.log
+sram-activity: $(SRAM_ACTIVITY_BINARY)
+	@$(SRAM_ACTIVITY_BINARY) $(SRAM_ACTIVITY_RUN) > $(SRAM_ACTIVITY_DIR)/workload.log 2>&1 || \
+	  { tail -n 20 $(SRAM_ACTIVITY_DIR)/workload.log; echo "sram-activity: FAIL, the run stopped"; exit 1; }
+	@grep -E "^ACTIVITY|^FILL|^sram-activity" $(SRAM_ACTIVITY_DIR)/workload.log
+	@grep -q "^BENCH PASS" $(SRAM_ACTIVITY_DIR)/workload.log || { echo "sram-activity: FAIL, no BENCH PASS"; exit 1; }
+	@grep -q "^sram-activity: PASS" $(SRAM_ACTIVITY_DIR)/workload.log
 
 # Each fault must end without the pass line and print its message
-sram-activity-faults: $(ACTIVITY_BINARY)
-	@for item in $(ACTIVITY_FAULTS); do \
-	  fault=$${item%%:*}; pattern=$${item#*:}; log=$(ACTIVITY_DIR)/fault_$$fault.log; \
-	  $(ACTIVITY_BINARY) $(ACTIVITY_RUN) +activity_fault=$$fault > $$log 2>&1; \
+sram-activity-faults: $(SRAM_ACTIVITY_BINARY)
+	@for item in $(SRAM_ACTIVITY_FAULTS); do \
+	  fault=$${item%%:*}; pattern=$${item#*:}; log=$(SRAM_ACTIVITY_DIR)/fault_$$fault.log; \
+	  $(SRAM_ACTIVITY_BINARY) $(SRAM_ACTIVITY_RUN) +activity_fault=$$fault > $$log 2>&1; \
 	  if grep -q "^sram-activity: PASS" $$log; then echo "fault $$fault: not detected"; exit 1; fi; \
 	  grep -q -- "$$pattern" $$log || { echo "fault $$fault: failed without the message '$$pattern'"; exit 1; }; \
 	  echo "fault $$fault: detected: $$(grep -m1 -- "$$pattern" $$log | sed 's/^sram-activity: //')"; \
 	done
-	@for item in $(ACTIVITY_RTL_FAULTS); do \
-	  fault=$${item%%:*}; pattern=$${item#*:}; scratch=$(ACTIVITY_DIR)/faults/$$fault; \
+	@for item in $(SRAM_ACTIVITY_RTL_FAULTS); do \
+	  fault=$${item%%:*}; pattern=$${item#*:}; scratch=$(SRAM_ACTIVITY_DIR)/faults/$$fault; \
 	  rm -rf $$scratch; mkdir -p $$scratch; cp -r $(CURDIR)/rtl $$scratch/rtl; \
 	  patch -s -p1 -d $$scratch < $(CURDIR)/tests/sram_activity/faults/$$fault.patch || \
 	    { echo "fault $$fault: patch does not apply"; exit 1; }; \
-	  $(MAKE) --no-print-directory sram-activity ACTIVITY_ROOT=$$scratch ACTIVITY_DIR=$$scratch/build > $$scratch/make.log 2>&1; \
+	  $(MAKE) --no-print-directory sram-activity SRAM_ACTIVITY_ROOT=$$scratch SRAM_ACTIVITY_DIR=$$scratch/build > $$scratch/make.log 2>&1; \
 	  log=$$scratch/build/workload.log; \
 	  if grep -q "^sram-activity: PASS" $$log; then echo "fault $$fault: not detected"; exit 1; fi; \
 	  grep -q -- "$$pattern" $$log || { echo "fault $$fault: failed without the message '$$pattern'"; exit 1; }; \
