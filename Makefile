@@ -40,7 +40,8 @@ SIGNOFF_CMD ?= signoff
 CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
-ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test reset-x-test ber-test reject-test
+ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test reset-x-test ber-test reject-test \
+    activity-check sram-activity
 
 # Mutants joined with the first passing bench, coverage at RTL freeze
 ci-signoff:
@@ -80,6 +81,8 @@ signoff:
 	$(MAKE) reset-x-test
 	$(MAKE) ber-test
 	$(MAKE) reject-test
+	$(MAKE) activity-check
+	$(MAKE) sram-activity
 
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
