@@ -662,9 +662,10 @@ the partition's exceptions with -to        The model writer leaves them out (all
                                            three func views). They end at its synchronizers and between its
                                            own registers, inside the view, and at scan_out, whose 10.000 ns
                                            bound becomes a plain clock-to-output arc.
-clock gating checks                        No view carries one. Neither netlist holds a clock gating cell,
-                                           and the top's scan clock muxes are held by case analysis, so a
-                                           change of scan_mode while the clocks run is not timed.
+clock gating checks                        The views carry no gate of the partition. Its six gates are timed
+                                           inside the partition's own sign-off, and the top's 84 in the top's.
+                                           The top's scan clock muxes are held by case analysis, so a change
+                                           of scan_mode while the clocks run is not timed.
 shift arcs in the func view                The hand-off func views hold the func clocks alone. Use the shift
                                            views for shift. The flow's views, which the top's sign-off reads,
                                            hold both modes (section 1.5) and are not part of the hand-off.

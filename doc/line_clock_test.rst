@@ -192,9 +192,14 @@ output.
 6 Deliberate Faults
 ===================
 
-Every check was seen to fail once. make line-clock-faults and make
+Every check but one was seen to fail once. make line-clock-faults and make
 reset-x-faults run the benches with +fault=NAME and require a non-zero exit and
-the check's own message. Most faults set a wrong expectation in the bench,
+the check's own message. The fault bip is no longer caught, so make
+line-clock-faults fails on it: the contexts check reads bits 17:12 of the
+overhead context as the BIP-2 error count, which since the BER detectors
+(specification, section 5.3.1) is the SF window's count, and the test runs
+for less than one multiframe with the thresholds it sets. The miss stands
+until the check reads the window counts under an enabled threshold. Most faults set a wrong expectation in the bench,
 and the others change the stimulus, force a signal or write an SRAM model.
 No design file is changed. The faults are listed below.
 

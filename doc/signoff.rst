@@ -455,4 +455,4 @@ The following was not run or is not covered.
 - The power tables' sums pass within 1 nW, so a lost cell that only leaks
   (about 0.04 nW) goes unseen. The grouping of register banks by generate
   index was tried on made-up names only, since neither level has such a
-  register, and no run has yet held a clock gate cell.
+  register.
