@@ -506,6 +506,11 @@ proc clock_root {net} {
       return ""
     }
     set inst [$driver getInst]
+    # scan_en opens every clock gate, so a gated flop shifts on the gate's clock
+    if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
