@@ -14,6 +14,10 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate\w+|dlyb\w+)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+proc is_clock_gate {inst} {
+  return [regexp {^sg13g2_s?lgcp_[0-9]+$} [[$inst getMaster] getName]]
+}
+
 proc is_inverter {inst} {
   return [regexp {^sg13g2_(inv|clkinv)_} [[$inst getMaster] getName]]
 }
@@ -37,7 +41,9 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
-# Source of a clock net: a port or the first pin that is no repeater's
+# Source of a clock net: a port or the first pin that is neither a repeater's
+# nor a clock gate's. scan_en opens every gate, so a gated flop shifts on the
+# clock of the gate's own tree.
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
@@ -58,6 +64,10 @@ proc clock_source {net} {
       return "undriven"
     }
     set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![is_repeater $inst]} {
       return "[plain [$inst getName]]/[[$driver getMTerm] getName]"
     }
