@@ -15,78 +15,63 @@ back before it ends.
 1.1 Layouts and Runs
 --------------------
 
-The figures in this document belong to the layouts listed below, which the
-release sign-off run R008 (Release 1.0 Sign-off) built in a fresh clone of
-commit 1b5334b with an empty build folder. The RTL, the constraints and the
-layout scripts are unchanged up to 089d262. Each hash is the first 16
-hexadecimal digits of the file's SHA-256.
+The figures in this document belong to the layouts of release 1.1 (commit
+09e5967), which the release sign-off run R009 (Release 1.1 Sign-off) timed
+and checked. They are listed below. Each hash is the first 16 hexadecimal
+digits of the file's SHA-256.
 
 ==========  ==========  ==================
 Level       File        SHA-256 (first 16)
 ==========  ==========  ==================
-vtsel_line  final.def   e5cf87c8d493b6ad
-vtsel_line  final.gds   0773d9ce4006a126
-vtsel_line  final.v     a074a0231d2bc8fc
-vtsel_top   final.def   8c99cb63868d89bf
-vtsel_top   final.gds   8928f7e480813a0c
-vtsel_top   final.v     816351b0887ee3b6
+vtsel_line  final.def   e0efc9ac259243b5
+vtsel_line  final.gds   6c1d959119cf83ce
+vtsel_line  final.v     9ff6ca04905033d2
+vtsel_top   final.def   eff0222e1cece2b1
+vtsel_top   final.gds   840949ee46fe404d
+vtsel_top   final.v     61bc12cf11f2f29e
 ==========  ==========  ==================
 
-Every figure names one of the runs listed below, all made in that clone.
-Runs C and F ran with four threads, and R008 and run H with eight. The only
-change in the clone's working tree was runs/signoff.csv, which R008 renewed
-and which run H reads for its comparison with sign-off. The hand-off files
-and the report of run F therefore say "with uncommitted changes". The
-renewed file was committed unchanged in d1271e0.
+Every figure names one of the runs listed below. Runs H2, C2, F2 and T2
+were made on a copy of the release 1.1 build folder, so they read the
+release layouts, at commit 487f05c. That commit differs from 09e5967 only
+in the hand-off's scan chain trace, which had stopped at the clock gates
+(section 5.1). The sign-off figures of R009 are read from the sign-off
+reports of that build, which list the SHA-256 of the table above for the
+final DEF and GDS of each level.
 
 =====  ==========================================  ==========================================
 Run    Command, commit and stamp                   Output
 =====  ==========================================  ==========================================
-R008   make signoff SIGNOFF_ARGS=--record          build/signoff/vtsel_line and
-       THREADS=8, 1b5334b                          build/signoff/vtsel_top, report.json in
+R009   release sign-off of both levels, 09e5967    build/signoff/vtsel_line and
+                                                   build/signoff/vtsel_top, report.json in
                                                    each
-H      make handoff THREADS=8 after R008,          build/handoff, summary in
-       1b5334b, 2026-12-25T22:46:14Z               build/handoff/check/views.txt
-C      make check-clock-tree as one of R008's      build/checks/clock_tree_slow_1p08V_125C.txt
-       own checks, CHECK_THREADS=4, 1b5334b        and clock_tree_fast_1p32V_m40C.txt
-F      make integration-figures CHECK_THREADS=4    build/checks/integration_figures.txt
-       after run H, 1b5334b,
-       2026-12-25T22:52:36Z
+H2     make handoff THREADS=6 with                 build/handoff, summary in
+       HANDOFF_SIGNOFF_CSV holding the worst       build/handoff/check/views.txt
+       slacks of R009, 487f05c,
+       2026-12-26T02:18:20Z
+C2     make check-clock-tree CHECK_THREADS=4,      build/checks/clock_tree_slow_1p08V_125C.txt
+       487f05c, 2026-12-26T02:24Z                  and clock_tree_fast_1p32V_m40C.txt
+F2     make integration-figures CHECK_THREADS=4    build/checks/integration_figures.txt
+       after run H2, 487f05c,
+       2026-12-26T02:19:07Z
+T2     make view-timers CHECK_THREADS=6 after      build/checks/view_timers/summary.txt
+       run H2, 487f05c, 2026-12-26T02:23:35Z
 =====  ==========================================  ==========================================
 
-The runs below were made later on a copy of the R008 build folder, so they
-read the same layouts and hand-off files. Only the partition's timing views
-were written again, from the constraints of both modes (section 1.5). Each
-ran with four threads.
+The recorded sign-off figures (runs/signoff.csv) are still those of release
+1.0, so run H2 was given the worst setup and hold slack of each R009 report
+instead. Run C2 wrote the same output, byte for byte, as the clock tree
+check of the release 1.1 build's own checks.
 
-=====  ==========================================  ==========================================
-Run    Command, commit and stamp                   Output
-=====  ==========================================  ==========================================
-V      make views-line THREADS=4, aca805e          build/vtsel_line/vtsel_line_<corner>.lib,
-                                                   the check in build/vtsel_line/view_modes
-S      signoff run signoff/vtsel_top.toml --only   build/so-views-top, report.json
-       timing -j 4 --out build/so-views-top,
-       with the views of run V
-P      signoff run signoff/vtsel_line.toml --only  build/so-views-line, report.json
-       timing -j 4 --out build/so-views-line
-T      make view-timers THREADS=4, 25e4672,        build/checks/view_timers/summary.txt
-       2026-12-26T00:29:02Z
-=====  ==========================================  ==========================================
-
-The views that run S read are those of run V byte for byte (SHA-256 in S's
-report: slow d4c524a3ac81a7a1, typical 01ae1356bb93f64d, fast
-3d7289b361305bab). The partition's abstract written by run V equals the one
-the top was laid out with.
-
-Run F loads the flat design as the own flat checks do, one mode and corner a
-session (Own Sign-off Checks, section 2), and extracts the parasitics as
-run C does. It reads the reference pins from the hand-off SDC of run H. It
+Run F2 loads the flat design as the own flat checks do, one mode and corner
+a session (Own Sign-off Checks, section 2), and extracts the parasitics as
+run C2 does. It reads the reference pins from the hand-off SDC of run H2. It
 fails where a clock, a group of sinks, a reference pin or a slack cannot be
 read. make integration-doc-figures prints every figure that this document
-takes from runs H, C and F and from the layouts, each with its file and
+takes from runs H2, C2 and F2 and from the layouts, each with its file and
 line. The comparison with sign-off by mode and corner in section 1.4 is
 taken from the last table of build/handoff/check/views.txt, and the
-sign-off figures from the R008 reports.
+sign-off figures from the R009 reports.
 
 1.2 Files
 ---------
@@ -96,7 +81,7 @@ vtsel_line, <mode> is func or shift, and <corner> is slow_1p08V_125C,
 typ_1p20V_25C or fast_1p32V_m40C.
 
 =============================  ==============================================  ==============================================
-File                           Contents                                        Checked in run H
+File                           Contents                                        Checked in run H2
 =============================  ==============================================  ==============================================
 <level>.gds                    final layout with the kit's cells and SRAMs     top cell named after the level, and the
                                merged                                          layout of every cell of the netlist present
@@ -105,15 +90,15 @@ File                           Contents                                        C
                                to the supply layer, and the supply pins        in section 6. The partition's equals the
                                                                                abstract that the top was laid out with.
 <level>.v                      final netlist, scan stitched, with the          module with 78 (partition) or 182 (top) port
-                               antenna diodes and without fill cells or        bits
-                               supply ports
+                               antenna diodes, clock gates and spare cells,    bits
+                               and without fill cells or supply ports
 <level>_scan_chains.txt        each chain with its ports, clock tree, length   lengths and ports traced again, stitch order,
                                and flop order, traced from scan_in to          and a shift simulation of both netlists
                                scan_out through the routed database            (section 5)
 <level>_<mode>_<corner>.lib    timing view of one mode and corner, written in  pins of the netlist, clock-to-output falling
                                a session of its own from the level's           from slow to fast, and port paths within
-                               constraints and the corner's parasitics         10.5 ps of the netlist's (bound 25 ps)
-<level>_rcmax.spef,            parasitics of the final DEF from the kit's RC   2,861 (partition) or 15,312 (top) nets, and
+                               constraints and the corner's parasitics         7.5 ps of the netlist's (bound 25 ps)
+<level>_rcmax.spef,            parasitics of the final DEF from the kit's RC   2,943 (partition) or 11,418 (top) nets, and
 <level>_rcnom.spef,            rules, with the capacitance scaled by 1.12      the three files differing in their unit line
 <level>_rcmin.spef             (rcmax, slow corner) and 0.88 (rcmin, fast      alone
                                corner) through the unit line
@@ -131,8 +116,8 @@ session that reads the project's file on the routed database with all three
 corners loaded, and resolves every budget into plain set_input_delay and
 set_output_delay commands with a -reference_pin (section 2.3). The file
 sources nothing, and its header names the source file, the corners, the
-commit and the run stamp. Run H gives 186 port delays at the top in func and
-348 in shift, and 114 and 148 at the partition.
+commit and the run stamp. Run H2 gives 186 port delays at the top in func
+and 348 in shift, and 114 and 148 at the partition.
 
 1.4 Load Check
 --------------
@@ -140,169 +125,169 @@ commit and the run stamp. Run H gives 186 port delays at the top in func and
 Each view is read back in a fresh timing session with the level's LEF,
 Liberty, netlist, SPEF and SDC, and the top's session reads the partition's
 hand-off LEF and view of the same mode and corner. The table gives the worst
-slack of each session in ns (run H).
+slack of each session in ns (run H2).
 
 ==========  =====  =================  =================  =================  =========
 Level       Mode   Slow setup, hold   Typ setup, hold    Fast setup, hold   Endpoints
 ==========  =====  =================  =================  =================  =========
-vtsel_line  func   +1.443, +0.179     +2.378, +0.114     +2.646, +0.049     1,517
-vtsel_line  shift  +7.766, +0.350     +8.418, +0.191     +8.776, +0.099     1,097
-vtsel_top   func   +1.381, +0.292     +2.207, +0.145     +2.394, +0.063     8,861
-vtsel_top   shift  +4.102, +0.361     +6.307, +0.200     +7.566, +0.105     6,184
+vtsel_line  func   +1.439, +0.169     +2.339, +0.103     +2.632, +0.068     1,532
+vtsel_line  shift  +7.768, +0.338     +8.395, +0.180     +8.736, +0.091     1,111
+vtsel_top   func   +1.334, +0.320     +1.899, +0.165     +2.195, +0.064     8,974
+vtsel_top   shift  +4.624, +0.266     +6.672, +0.190     +7.793, +0.090     6,289
 ==========  =====  =================  =================  =================  =========
 
-Run H compares these figures with the sign-off reports of R008, which read
-the same layouts (each report lists the SHA-256 of section 1.1 for the final
-DEF and GDS of its level). Both levels gave SIGNOFF PASS, with a worst setup
-slack of +1.443 ns and hold slack of +0.049 ns at the partition, and
-+1.381 ns and +0.065 ns at the top. The load check's worst slacks agree with
-these within 0.1 ps at the partition. At the top, setup agrees and hold is
-2.4 ps lower (+0.063 ns, func at the fast corner).
+Run H2 compares these figures with the sign-off reports of R009, which read
+the same layouts. R009's slack checks passed at both levels, with a worst
+setup slack of +1.439 ns and hold slack of +0.068 ns at the partition, and
++1.334 ns and +0.064 ns at the top. The load check's worst slacks agree with
+these within 0.2 ps at the partition and 0.3 ps at the top.
 
 The table gives each session's slack less that of sign-off in the same mode
-and corner, in ps (run H against R008).
+and corner, in ps (run H2 against R009).
 
 ==========  =====  =================  =================  =================
 Level       Mode   Slow setup, hold   Typ setup, hold    Fast setup, hold
 ==========  =====  =================  =================  =================
-vtsel_line  func   -0.1, +0.2         +0.8, +0.2         +0.3, 0.0
-vtsel_line  shift  -42.7, 0.0         -26.6, -0.1        +0.1, 0.0
-vtsel_top   func   0.0, +0.7          +3.8, +0.3         +2.3, -2.4
-vtsel_top   shift  -146.6, -1.7       -107.6, +3.0       -82.0, +3.1
+vtsel_line  func   0.0, +0.2          +0.1, +0.1         +0.9, +0.2
+vtsel_line  shift  -0.3, 0.0          -0.3, -0.1         -0.2, -0.2
+vtsel_top   func   +0.2, +0.3         +8.2, +0.4         +7.6, +0.3
+vtsel_top   shift  -194.2, -3.5       -137.2, +3.1       -51.0, +1.1
 ==========  =====  =================  =================  =================
 
-In func every session lies within 4 ps of sign-off. In shift the setup slack
-of the load check is lower at the slow and typical corners of both levels and
-at the top's fast corner, by up to 146.6 ps. Section 1.6 gives the cause.
+Every partition session lies within 1 ps of sign-off, and every top session
+in func within 9 ps. At the top in shift the setup slack of the load check
+is lower at every corner, by up to 194.2 ps. Section 1.6 gives the cause.
 
 1.5 Partition Views at the Top
 ------------------------------
 
 The top's sign-off reads one Liberty view of the partition a corner, in func
-and in shift alike. Until release 1.0 that view was written from the func
-constraints, whose case analysis holds scan_mode and scan_en at 0. The flow
-now writes it from constraints of both modes with no case analysis on either
-(Timing Constraints, section 9), so the view holds every arc of the func
-view and of the shift view. The arcs that the view gained or changed are
-listed below (run V, slow corner).
+and in shift alike. The flow writes it from the constraints of both modes
+with no case analysis on either (Timing Constraints, section 9), so the view
+holds every arc of the func view and of the shift view. R009 is the first
+release whose top was signed off with it, and the flow at 09e5967 gives the
+same view to the top's synthesis and layout. The arcs that the view gains
+over the func view, or changes, are listed below (slow corner, from the
+per-mode views that the release 1.1 build wrote for its view mode check).
 
 ================================  ===============================  ==========================================
 Arcs                              Func view, shift view            View of both modes
 ================================  ===============================  ==========================================
 scan_en and scan_mode to sys_clk  none, none                       setup and hold to both clock pins
 and rx_clk
-rst_n recovery to sys_clk and     present, none                    present, up to 9.3 ps larger than in func
+rst_n recovery to sys_clk and     present, none                    present, up to 11.0 ps larger than in func
 rx_clk
-minimum period, rx_clk and        7.655 and 7.129 ns, 7.869 and    7.869 and 7.471 ns
-sys_clk                           7.471 ns
+minimum period, rx_clk and        7.729 and 7.123 ns, 7.943 and    7.943 and 7.465 ns
+sys_clk                           7.465 ns
 every other arc                   present in both                  within 1 ps of the worse mode
 ================================  ===============================  ==========================================
 
-make check-view-modes, at the end of run V, wrote a func and a shift view of
-each corner on the same parasitics and found every one of their 156 arcs in
-the view of both modes, none of them on the unsafe side by more than 1 ps.
-The view exceeds the worse mode by at most 9.3, 8.6 and 7.9 ps at the slow,
-typical and fast corners, on the rst_n recovery arcs, where the clear gate
-of each reset synchronizer takes the slower input slew of rst_n and the free
-scan_mode. Taking the larger setup, hold and late delay and the smaller
-early delay of the two modes is safe for either, since the top holds
-scan_mode and scan_en by case analysis in both of its modes and so never
-times an arc of a scan control.
+The view mode check of the release 1.1 build wrote a func and a shift view
+of each corner on the same parasitics and found every one of their 156 arcs
+in the view of both modes, none of them on the unsafe side. The view exceeds
+the worse mode by at most 11.0, 9.8 and 8.5 ps at the slow, typical and fast
+corners, on the rst_n recovery arcs, against the check's margin of 20 ps
+(Timing Constraints, section 9). The clear gate of each reset synchronizer
+takes the slower input slew of rst_n and the free scan_mode there. Taking
+the larger setup, hold and late delay and the smaller early delay of the two
+modes is safe for either, since the top holds scan_mode and scan_en by case
+analysis in both of its modes and so never times an arc of a scan control.
+Every arc other than the two rst_n arcs lies within 1 ps of the worse mode
+(checks/view_modes.py with a margin of 1 ps on the same views).
 
-The top's sign-off timing with these views (run S) passed every check, with
-the worst slacks of R008 in every mode and corner (setup +1.381 ns and hold
-+0.065 ns). Compared endpoint by endpoint with R008 (the sta.tsv of each
-mode and corner), the same 17,048 func and 11,267 shift endpoints are
-timed, and only the four partitions' rst_n pins moved: their recovery slack
-is 9.2, 8.6 and 7.7 ps lower at the slow, typical and fast corners in both
-modes (+6.713 ns at worst). Every other endpoint lies within 0.005 ps. The
-partition's own sign-off timing (run P) gave the slack of R008 at every
-endpoint of both modes and three corners, since it reads no view.
+The endpoint-by-endpoint comparison of a top sign-off with the view of both
+modes against one with the func view was made on the release 1.0 layouts
+only. There, only the four partitions' rst_n recovery slacks moved, by at
+most 9.2 ps. It was not repeated on the release 1.1 layouts.
 
 1.6 Shift Difference
 --------------------
 
 The setup difference of section 1.4 in shift comes from the two timers, not
 from the partition view. The sign-off's timer and the load check's take the
-clock arrival at an output's -reference_pin from different sides. Run T
+clock arrival at an output's -reference_pin from different sides. Run T2
 timed the top in both timers with the view of both modes and with the
 hand-off func and shift views, on the hand-off netlist and parasitics and
 the project's constraints. Its worst shift setup slacks are listed below in
-ns, with R008 and run H for reference.
+ns, with R009 and run H2 for reference.
 
 ====================================  ===========  ===========  ===========
 Session                               Slow         Typ          Fast
 ====================================  ===========  ===========  ===========
-sign-off, R008 (release view)         +4.2482      +6.4143      +7.6477
-sign-off's timer, both-mode view      +4.2482      +6.4143      +7.6477
-sign-off's timer, hand-off func       +4.2552      +6.4100      +7.6386
-sign-off's timer, hand-off shift      +4.2553      +6.4100      +7.6386
-load check's timer, hand-off shift    +4.1024      +6.3068      +7.5651
-load check, run H                     +4.1016      +6.3067      +7.5657
+sign-off, R009 (view of both modes)   +4.8178      +6.8095      +7.8440
+sign-off's timer, both-mode view      +4.8178      +6.8095      +7.8440
+sign-off's timer, hand-off func       +4.8142      +6.7942      +7.8586
+sign-off's timer, hand-off shift      +4.8142      +6.7942      +7.8767
+load check's timer, both-mode view    +4.6257      +6.6875      +7.8158
+load check's timer, hand-off shift    +4.6215      +6.6720      +7.7946
+load check, run H2                    +4.6236      +6.6723      +7.7930
 ====================================  ===========  ===========  ===========
 
-The load check's shortfall of 146.6, 107.6 and 82.0 ps thus splits into the
+The load check's shortfall of 194.2, 137.2 and 51.0 ps thus splits into the
 parts below, in ps.
 
 ====================================  ===========  ===========  ===========
 Part                                  Slow         Typ          Fast
 ====================================  ===========  ===========  ===========
-timer, same view and constraints      -152.9       -103.2       -73.5
-view parasitics, hand-off against     +7.1         -4.3         -9.1
+timer, same view and constraints      -192.7       -122.2       -82.1
+view parasitics, hand-off against     -3.6         -15.3        +32.7
 the flow's view
-hand-off SDC against the              -0.8         -0.1         +0.6
+hand-off SDC against the              +2.1         +0.3         -1.6
 project's
 ====================================  ===========  ===========  ===========
 
-The mode of the view adds nothing: the hand-off func and shift views give
-the same worst slack within 0.1 ps in both timers. The few ps between the
-flow's view and the hand-off views come from their parasitics. The hand-off
-views are written on the sign-off's extraction of the final DEF, and the
-flow's views on the router's own extraction (tools/README.rst). Compared
-with checks/view_modes.py at no tolerance, the hand-off views of run H and
-the views of each mode that run V wrote on the flow's parasitics differ by
-up to 24.7 ps either way at some table point.
+The mode of the hand-off view adds nothing in the load check's timer, where
+the func and shift views give the same worst slack at every corner. In the
+sign-off's timer they agree at the slow and typical corners and differ by
+18.1 ps at the fast one. The part of the parasitics comes from the two
+extractions. The hand-off views are written on the sign-off's extraction of
+the final DEF, and the flow's views on the router's own extraction
+(tools/README.rst). Compared with checks/view_modes.py at no tolerance, the
+hand-off views of run H2 and the views of each mode that the release 1.1
+build wrote on the flow's parasitics differ by up to 41.8 ps either way at
+some table point.
 
-The worst shift path is the same in both sessions: u_line3's chain 1 from
-its rx_clk pin to scan_out[25], with the output budget counted from a
-register of the top. Its terms at the slow corner are listed below in ns
-(R008 and run H path reports).
+The worst shift path of the load check runs from u_line3's chain 5, through
+its rx_clk pin, to scan_out[29], with the output budget counted from a
+register of the top. The sign-off's worst path is u_line3's chain 2 to
+scan_out[26] (+4.8178 ns), and scan_out[29] follows it at +4.8253 ns. The
+terms of scan_out[29] at the slow corner are listed below in ns (R009 and
+run H2 path reports).
 
 =================================  ==============================  ==============================
-Term                               Sign-off, R008                  Load check, run H
+Term                               Sign-off, R009                  Load check, run H2
 =================================  ==============================  ==============================
-data arrival at scan_out[25]       6.9973                          6.9892
-reference pin                      u_event_log.entries[1699]       u_event_log.entries[1904]
-clock at the reference pin         1.8455, late                    1.6685, early
-reconvergence pessimism credit     0                               0.0223
-data required time                 11.2455                         11.0908
-slack                              +4.2482                         +4.1016
+data arrival at scan_out[29]       7.8304                          7.8398
+reference pin                      u_event_log.entries[881]        u_event_log.entries[698]
+clock at the reference pin         3.2557, late                    2.9469, early
+reconvergence pessimism credit     0                               0.1165
+data required time                 12.6557                         12.4634
+slack                              +4.8253                         +4.6236
 =================================  ==============================  ==============================
 
-The sign-off's capture path repeats the launch path's late stage delays (the
-scan_clk input buffer gives 0.2207 ns in both), so it takes the late
+The sign-off's capture path repeats the launch path's late stage delays up
+to the scan_clk load buffer (1.2234 ns in both), so it takes the late
 arrival at the reference pin. The load check takes the early one and
-credits the common part back. The required time differs by 154.7 ps and the
-arrival by 8.1 ps. The partition shows the same at its own scan_out[1]
-(-42.7 ps at the slow corner): the sign-off takes 0.6435 ns at
-u_rx_pipeline.multiframe_count[15] and no credit, the load check 0.5822 ns
-and 0.0185 ns of credit. The partition reads no view, so that part cannot
-come from one.
+credits the common part back. The required time differs by 192.3 ps and the
+arrival by 9.4 ps. At the partition the load check lies within 0.3 ps of
+sign-off in shift on these layouts (section 1.4), where release 1.0 showed
+42.7 ps at the slow corner.
 
 The difference reaches every port path whose budget has a reference pin,
-in both modes and on both checks. In run T the load check's timer reads the
-func setup slack at cfg_in_ready 72.5 ps lower than the sign-off's at the
-slow corner, and the shift hold slack at scan_out[31] 154.7 ps lower. Those
-paths hold large slack in both timers, which is why only the shift setup
-showed in the worst slack. The load check's reading is the pessimistic one,
-and it passes in every mode and corner (section 1.4).
+in both modes and on both checks. In run T2 the load check's timer reads the
+func setup slack at cfg_out_data[2] 106.0 ps lower than the sign-off's at
+the slow corner with the view of both modes, and the shift hold slack at
+scan_out[13] 196.3 ps lower. Those paths hold large slack in both timers,
+which is why only the shift setup showed in the worst slack. The load
+check's reading is the pessimistic one, and it passes in every mode and
+corner (section 1.4).
 
 2 Pins
 ======
 
 Every signal pin is one shape of 0.20 x 0.72 um on the die edge, on Metal2
 at the north and south edges and on Metal3 at the east and west edges
-(hand-off LEF of run H). Positions are pin centres from the lower-left corner
+(hand-off LEF of run H2). Positions are pin centres from the lower-left corner
 of the die. A budget is the external share of the clock period, applied as
 the -max delay with 0 as -min. It counts from the clock arrival at the
 reference pin of section 2.3 unless noted.
@@ -322,12 +307,12 @@ cfg_in_data[15:0], cfg_in_valid,   in     north   x 1,589.28 to 1,621.92    sys_
 cfg_out_ready
 cfg_in_ready, cfg_out_data[15:0],  out    north   x 1,604.64 to 1,622.88    sys_clk       50%, 4.287 ns         50%, 10.000 ns
 cfg_out_valid
-xc_frame                           in     east    y 1,492.26                sys_clk       65%, 5.573 ns         50%, 10.000 ns
-xc_pair[9:0], xc_select,           out    east    y 1,493.10 to 1,502.34    sys_clk       65%, 5.573 ns         50%, 10.000 ns
+xc_frame                           in     east    y 1,535.94                sys_clk       65%, 5.573 ns         50%, 10.000 ns
+xc_pair[9:0], xc_select,           out    east    y 1,536.78 to 1,546.02    sys_clk       65%, 5.573 ns         50%, 10.000 ns
 xc_valid
-rst_n                              in     east    y 1,556.94                async         8.573 ns route        8.573 ns route
+rst_n                              in     east    y 1,570.38                async         8.573 ns route        8.573 ns route
                                                                                           bound, no hold check  bound, no hold check
-sys_clk                            in     east    y 1,557.78                sys_clk       8.573 ns period       not used
+sys_clk                            in     east    y 1,571.22                sys_clk       8.573 ns period       not used
 scan_clk                           in     south   x 1,184.16                scan_clk      not used              20.0 ns period
 scan_en                            in     south   x 1,185.12                scan_clk      held at 0             held at 1
 scan_in[39:0]                      in     south   x 1,186.08 to 1,223.52    scan_clk      10.000 ns route       50%, 10.000 ns
@@ -370,15 +355,15 @@ scan_in[7:0]                       in     east    y 355.74 to 361.62        scan
 scan_mode                          in     east    y 362.46                  static        held at 0             held at 1
 scan_out[7:0]                      out    east    y 363.30 to 369.18        scan_clk      10.000 ns route       50%, 10.000 ns
                                                                                           bound
-pcfg_busy                          out    east    y 466.62                  sys_clk       60%, 5.144 ns         50%, 10.000 ns
-pcfg_data[15:0], pcfg_write        in     east    y 467.46 to 480.90        sys_clk       60%, 5.144 ns         50%, 10.000 ns
-port_lost, port_override           out    east    y 481.74 and 482.58       sys_clk       60%, 5.144 ns         50%, 10.000 ns
-rst_n                              in     east    y 483.42                  async         8.573 ns route        none, clears held
+pcfg_busy                          out    east    y 467.46                  sys_clk       60%, 5.144 ns         50%, 10.000 ns
+pcfg_data[15:0], pcfg_write        in     east    y 468.30 to 481.74        sys_clk       60%, 5.144 ns         50%, 10.000 ns
+port_lost, port_override           out    east    y 482.58 and 483.42       sys_clk       60%, 5.144 ns         50%, 10.000 ns
+rst_n                              in     east    y 484.26                  async         8.573 ns route        none, clears held
                                                                                           bound, no hold check  by scan_mode
-status_addr[8:0]                   in     east    y 484.26 to 490.98        sys_clk       60%, 5.144 ns         50%, 10.000 ns
-status_data[15:0]                  out    east    y 491.82 to 504.42        sys_clk       60%, 5.144 ns         50%, 10.000 ns
-status_rd                          in     east    y 505.26                  sys_clk       60%, 5.144 ns         50%, 10.000 ns
-sys_clk                            in     east    y 506.10                  sys_clk       8.573 ns period       scan_clk, 20.0 ns
+status_addr[8:0]                   in     east    y 485.10 to 491.82        sys_clk       60%, 5.144 ns         50%, 10.000 ns
+status_data[15:0]                  out    east    y 492.66 to 505.26        sys_clk       60%, 5.144 ns         50%, 10.000 ns
+status_rd                          in     east    y 506.10                  sys_clk       60%, 5.144 ns         50%, 10.000 ns
+sys_clk                            in     east    y 506.94                  sys_clk       8.573 ns period       scan_clk, 20.0 ns
 VDD, VSS                           inout  face    TopMetal1 straps,         supply
                                                   section 6.1
 =================================  =====  ======  ========================  ============  ====================  ====================
@@ -387,36 +372,39 @@ VDD, VSS                           inout  face    TopMetal1 straps,         supp
 ------------------
 
 The port delays of the hand-off SDC count from the clock arrival at the
-registers listed below (run H), and the insertion is the late arrival at the
-top's reference less that at its clock pin (run F). A chip flow that times
-vtsel_top with an ideal clock at its pin must add that insertion to the
-budgets, or use the hand-off SDC with propagated clocks as written.
+registers listed below (run H2), and the insertion is the late arrival at
+the top's reference less that at its clock pin (run F2). A chip flow that
+times vtsel_top with an ideal clock at its pin must add that insertion to
+the budgets, or use the hand-off SDC with propagated clocks as written.
 
-==========  =====  ========  ==================================================  =============
-Level       Mode   Clock     Reference pin                                       Insertion ns,
-                                                                                 slow and fast
-==========  =====  ========  ==================================================  =============
-vtsel_top   func   sys_clk   u_event_log.entries[1904]$_DFFE_PP0P_/CLK           1.359, 0.541
-vtsel_top   func   rx_clkN   none, the clock edge at the pin                     0, 0
-vtsel_top   shift  scan_clk  u_event_log.entries[1904]$_DFFE_PP0P_/CLK           1.788, 0.754
-vtsel_line  func   sys_clk   u_config_shadow.shadow[8]$_DFFE_PP0P_/CLK
-vtsel_line  func   rx_clk    u_rx_pipeline.pointer_write_data[25]$_DFF_PP0_/CLK
-vtsel_line  shift  scan_clk  u_rx_pipeline.multiframe_count[15]$_DFFE_PP0P_/CLK
-==========  =====  ========  ==================================================  =============
+==========  =====  ========  ====================================================  =============
+Level       Mode   Clock     Reference pin                                         Insertion ns,
+                                                                                   slow and fast
+==========  =====  ========  ====================================================  =============
+vtsel_top   func   sys_clk   u_event_log.entries[698]$_DFF_PP0_/CLK                1.798, 0.710
+vtsel_top   func   rx_clkN   none, the clock edge at the pin                       0, 0
+vtsel_top   shift  scan_clk  u_event_log.entries[698]$_DFF_PP0_/CLK                3.248, 1.203
+vtsel_line  func   sys_clk   u_status_port.status_data[7]$_DFF_PP0_/CLK
+vtsel_line  func   rx_clk    u_rx_pipeline.overhead_write_data[20]$_DFF_PP0_/CLK
+vtsel_line  shift  scan_clk  u_rx_pipeline.pointer_context[21]$_DFF_PP0_/CLK
+==========  =====  ========  ====================================================  =============
 
 3 Clock Insertion
 =================
 
 The tables of this section give the late rising arrival at each group of
 sinks less that at the clock's top pin, as minimum, mean and maximum in ns,
-with sg13g2_buf_4 driving the pin as the constraints set it (run F). The
-sinks are the clock pins of every register and SRAM. A partition pin row
-gives the arrival at the first cell inside the pin. The earliest early
-arrival, quoted below each table, holds the 5% derate.
+with sg13g2_buf_4 driving the pin as the constraints set it (run F2). The
+sinks are the clock pins of every register and SRAM. The clock gates are
+not sinks. Each gate's clock pin is a node of the tree above it, and its
+registers are reached through the gate's own subtree (specification,
+section 7.2). A partition pin row gives the arrival at the first cells
+inside the pin. The earliest early arrival, quoted below each table, holds
+the 5% derate.
 
 The specification (section 7) limits the insertion at the slow corner to
 5.1 ns for sys_clk and to 2.7 ns for each rx_clk tree from the partition's
-pin, and the skew to 0.8 ns and 0.5 ns. Run C checks these limits and meets
+pin, and the skew to 0.8 ns and 0.5 ns. Run C2 checks these limits and meets
 them.
 
 3.1 sys_clk
@@ -424,78 +412,87 @@ them.
 
 sys_clk enters on the east edge and reaches the top's registers and SRAMs
 and the four partitions' sys_clk pins through u_sys_clock_mux. Each
-partition holds 64 sys_clk sinks, among them its status SRAM's read clock.
+partition holds 64 sys_clk sinks, among them its status SRAM's read clock,
+and its sys_clk pin drives five cells: four buffers of the partition's tree
+and the clock gate of its configuration shadow. The insertion is listed
+below.
 
 ======================  =====  =======================  =======================
 Group                   Sinks  Slow                     Fast
 ======================  =====  =======================  =======================
-every sink              2,950  1.110, 1.362, 1.395      0.446, 0.542, 0.557
-u_line0 sys_clk pin     1      0.980                    0.393
-u_line1 sys_clk pin     1      0.981                    0.400
-u_line2 sys_clk pin     1      1.011                    0.402
-u_line3 sys_clk pin     1      1.004                    0.403
-u_line0 sinks           64     1.113, 1.286, 1.295      0.446, 0.517, 0.520
-u_line1 sinks           64     1.110, 1.283, 1.292      0.451, 0.522, 0.525
-u_line2 sinks           64     1.151, 1.324, 1.333      0.456, 0.527, 0.530
-u_line3 sinks           64     1.136, 1.310, 1.319      0.455, 0.526, 0.529
-status capture          102    1.318, 1.350, 1.361      0.520, 0.538, 0.548
-cross-connect port      13     1.350, 1.356, 1.386      0.536, 0.539, 0.550
+every sink              2,956  1.488, 1.795, 1.886      0.589, 0.705, 0.735
+top sinks               2,700  1.488, 1.798, 1.886      0.589, 0.707, 0.735
+u_line0 sys_clk pin     5      1.414, 1.416, 1.417      0.552, 0.554, 0.555
+u_line1 sys_clk pin     5      1.427, 1.428, 1.430      0.557, 0.559, 0.560
+u_line2 sys_clk pin     5      1.443, 1.445, 1.447      0.563, 0.565, 0.566
+u_line3 sys_clk pin     5      1.426, 1.428, 1.429      0.558, 0.560, 0.561
+u_line0 sinks           64     1.545, 1.747, 1.763      0.603, 0.687, 0.697
+u_line1 sinks           64     1.558, 1.761, 1.776      0.609, 0.692, 0.702
+u_line2 sinks           64     1.574, 1.777, 1.792      0.615, 0.698, 0.708
+u_line3 sinks           64     1.556, 1.759, 1.774      0.609, 0.693, 0.703
+status capture          102    1.712, 1.756, 1.805      0.674, 0.689, 0.721
+cross-connect port      13     1.764, 1.808, 1.816      0.695, 0.714, 0.718
 ======================  =====  =======================  =======================
 
-The skew is 0.285 ns at the slow corner and 0.111 ns at the fast one
-(run C). The earliest early arrival is 1.005 ns and 0.403 ns.
+The skew is 0.398 ns at the slow corner and 0.146 ns at the fast one
+(run C2). The earliest early arrival is 1.346 ns and 0.533 ns. At the slow
+corner the 2,402 sinks behind a clock gate, the partitions' included, are
+reached 1.709 to 1.886 ns after the pin, and the 554 others 1.488 to
+1.829 ns (run C2).
 
 3.2 rx_clk0 to rx_clk3
 ----------------------
 
 Each rx_clkN enters on the west edge beside partition N and reaches only
-that partition's rx_clk pin, through its scan mux in the west channel. The
-insertion from each clock pin is listed below.
+that partition's rx_clk pin, through its scan mux in the west channel.
+Inside the partition, 107 of the 370 sinks lie behind its five rx_clk gates
+(run C2). The insertion from each clock pin is listed below.
 
 ========================  =====  =======================  =======================
 Group                     Sinks  Slow                     Fast
 ========================  =====  =======================  =======================
-rx_clk0 sinks             368    0.783, 0.987, 1.038      0.318, 0.397, 0.414
-rx_clk1 sinks             368    0.785, 0.988, 1.040      0.318, 0.398, 0.415
-rx_clk2 sinks             368    0.789, 0.993, 1.044      0.320, 0.399, 0.416
-rx_clk3 sinks             368    0.784, 0.988, 1.039      0.318, 0.397, 0.415
-u_line0 rx_clk pin        1      0.435                    0.183
-u_line1 rx_clk pin        1      0.437                    0.183
-u_line2 rx_clk pin        1      0.441                    0.184
-u_line3 rx_clk pin        1      0.436                    0.183
+rx_clk0 sinks             370    0.885, 1.108, 1.158      0.366, 0.458, 0.482
+rx_clk1 sinks             370    0.886, 1.110, 1.159      0.367, 0.458, 0.482
+rx_clk2 sinks             370    0.888, 1.112, 1.161      0.367, 0.459, 0.483
+rx_clk3 sinks             370    0.885, 1.109, 1.158      0.366, 0.458, 0.482
+u_line0 rx_clk pin        1      0.418                    0.175
+u_line1 rx_clk pin        1      0.419                    0.175
+u_line2 rx_clk pin        1      0.421                    0.176
+u_line3 rx_clk pin        1      0.419                    0.175
 ========================  =====  =======================  =======================
 
-The skew inside each partition is 0.255 ns at the slow corner and 0.096 ns
-at the fast one (run C). The earliest early arrival is 0.709 ns and
-0.288 ns.
+The skew inside each partition is 0.273 ns at the slow corner and 0.116 ns
+at the fast one (run C2). The earliest early arrival is 0.801 ns and
+0.331 ns.
 
 3.3 scan_clk in Shift
 ---------------------
 
 scan_clk enters on the south edge and reaches every sink through the
 scan muxes of sys_clk and of each rx_clkN, so each partition receives it at
-two pins. The insertion in shift mode is listed below.
+two pins. scan_en holds every clock gate open, so the gated registers shift
+on every scan_clk edge. The insertion in shift mode is listed below.
 
 ========================  =====  =======================  =======================
 Group                     Sinks  Slow                     Fast
 ========================  =====  =======================  =======================
-every sink                4,422  1.539, 2.123, 3.206      0.658, 0.857, 1.211
-top registers and SRAMs   2,694  1.566, 1.797, 1.824      0.661, 0.756, 0.769
-u_lineN sys_clk pin       1      1.408 to 1.440           0.606 to 0.616
-u_lineN sys sinks         64     1.539 to 1.762           0.658 to 0.743
-u_line0 rx_clk pin        1      1.863                    0.709
-u_line1 rx_clk pin        1      1.898                    0.737
-u_line2 rx_clk pin        1      2.587                    0.967
-u_line3 rx_clk pin        1      2.603                    0.980
-u_line0 rx sinks          368    2.211, 2.414, 2.466      0.844, 0.923, 0.940
-u_line1 rx sinks          368    2.247, 2.450, 2.501      0.872, 0.951, 0.969
-u_line2 rx sinks          368    2.936, 3.139, 3.191      1.102, 1.181, 1.199
-u_line3 rx sinks          368    2.951, 3.155, 3.206      1.115, 1.194, 1.211
+every sink                4,436  2.938, 3.538, 4.646      1.082, 1.278, 1.620
+top registers and SRAMs   2,700  2.938, 3.249, 3.336      1.082, 1.199, 1.228
+u_lineN sys_clk pin       5      2.864 to 2.897           1.045 to 1.059
+u_lineN sys sinks         64     2.995 to 3.243           1.096 to 1.201
+u_line0 rx_clk pin        1      2.952                    0.987
+u_line1 rx_clk pin        1      2.984                    1.013
+u_line2 rx_clk pin        1      3.891                    1.301
+u_line3 rx_clk pin        1      3.906                    1.313
+u_line0 rx sinks          370    3.419, 3.642, 3.692      1.178, 1.270, 1.294
+u_line1 rx sinks          370    3.451, 3.674, 3.724      1.205, 1.296, 1.320
+u_line2 rx sinks          370    4.359, 4.582, 4.632      1.493, 1.584, 1.608
+u_line3 rx sinks          370    4.373, 4.597, 4.646      1.505, 1.597, 1.620
 ========================  =====  =======================  =======================
 
 The scan_clk tree is not balanced across the clock trees it feeds, because
 no chain crosses from one tree to another. The earliest early arrival is
-1.393 ns and 0.595 ns.
+2.658 ns and 0.979 ns.
 
 4 Reset
 =======
@@ -526,19 +523,21 @@ after release                   The top initializes its six SRAMs and then posts
 ----------
 
 The top has 40 chains. Chain k runs from scan_in[k] to scan_out[k], with a
-buffer beside each pin. The 4,392 flops are those of the four partitions
-(426 each) and the top's own 2,688, and the longest chain holds 336, below
+buffer beside each pin. The 4,406 flops are those of the four partitions
+(428 each) and the top's own 2,694, and the longest chain holds 337, below
 the limit of 400 (specification, section 3.2). The chains are listed below
-by the top's ports, from the hand-off chain descriptions of run H.
+by the top's ports, from the hand-off chain descriptions of run H2. The
+trace takes a gated flop's clock from the tree above its clock gate, since
+scan_en holds every gate open in shift, so every chain runs on one tree.
 
-============  ==========================  ===============================  =====
+============  ==========================  ===============================  ==========
 Top ports     Chains                      Clock tree at the top            Flops
-============  ==========================  ===============================  =====
+============  ==========================  ===============================  ==========
 8N            partition N, chain 0        sys_clk (u_sys_clock_mux)        63
-8N+1          partition N, chain 1        rx_clkN (u_rx_clock_muxN)        51
-8N+2 to 8N+7  partition N, chains 2 to 7  rx_clkN (u_rx_clock_muxN)        52
-32 to 39      the top's own               sys_clk (u_sys_clock_mux)        336
-============  ==========================  ===============================  =====
+8N+1 to 8N+6  partition N, chains 1 to 6  rx_clkN (u_rx_clock_muxN)        52
+8N+7          partition N, chain 7        rx_clkN (u_rx_clock_muxN)        53
+32 to 39      the top's own               sys_clk (u_sys_clock_mux)        336 or 337
+============  ==========================  ===============================  ==========
 
 The first and last flop of each partition chain are listed below, without
 the cell suffix of the instance name. The chain descriptions hold the full
@@ -547,14 +546,14 @@ order of every chain.
 =====  ========================================  ========================================
 Chain  First flop                                Last flop
 =====  ========================================  ========================================
-0      u_config_shadow.shadow[5]                 u_status_port.status_data[0]
-1      u_rx_pipeline.overhead_context[3]         u_rx_pipeline.pointer_context[8]
-2      u_rx_pipeline.overhead_context[10]        u_rx_pipeline.pointer_write_data[13]
-3      u_rx_pipeline.overhead_write_data[14]     u_rx_pipeline.pointer_write_data[0]
-4      u_byte_locator.read_addr[8]               u_rx_pipeline.context_write_addr[3]
-5      u_rx_pipeline.overhead_context[16]        u_rx_pipeline.pointer_write_data[26]
-6      u_rx_pipeline.overhead_write_data[31]     u_rx_pipeline.status_write_addr[0]
-7      u_config_shadow.port_config[4]            u_activity.toggle
+0      u_config_shadow.shadow[0]                 u_status_port.status_data[0]
+1      u_rx_pipeline.overhead_context[2]         u_rx_pipeline.pointer_context[7]
+2      u_rx_pipeline.overhead_write_data[13]     u_rx_pipeline.pointer_field_write[13]
+3      u_rx_pipeline.overhead_write_data[12]     u_rx_pipeline.pointer_context[0]
+4      u_rx_pipeline.overhead_write_data[16]     u_rx_pipeline.pointer_field_write[14]
+5      u_rx_pipeline.overhead_context[18]        u_rx_pipeline.pointer_context[25]
+6      u_rx_pipeline.overhead_write_data[25]     u_rx_pipeline.status_write_addr[3]
+7      u_config_shadow.port_config[9]            u_activity.toggle
 =====  ========================================  ========================================
 
 5.2 Shift Mode
@@ -567,18 +566,19 @@ Signal                           Shift mode
 ===============================  ==================================================================
 scan_mode                        1 and static. Every clock mux passes scan_clk, every released
                                  reset is held inactive and every SRAM is disabled.
-scan_en                          1, so every flop loads its scan input
+scan_en                          1, so every flop loads its scan input and every clock gate is
+                                 open
 scan_clk                         at most 50 MHz (20.0 ns, setup uncertainty 0.6 ns)
 scan_in, scan_out                10.000 ns outside each way, from the reference pin of section 2.3
 functional clocks, rst_n and     not used. The shift simulation holds the clocks and data at 0
 data inputs                      and rst_n at 1.
 ===============================  ==================================================================
 
-In run H the top's shift views meet setup with 4.102 ns and hold with
-0.105 ns to spare. The tightest setup path ends at scan_out[25], the
-rx_clk3 chain 1 of u_line3, whose scan_clk arrives latest (section 3.3). The
+In run H2 the top's shift views meet setup with 4.624 ns and hold with
+0.090 ns to spare. The tightest setup path ends at scan_out[29], the
+rx_clk3 chain 5 of u_line3, whose scan_clk arrives latest (section 3.3). The
 shift simulation of the own checks (zero delay) flushed all 40 chains of the
-hand-off netlists and chain descriptions in 464 cycles (run H).
+hand-off netlists and chain descriptions in 465 cycles (run H2).
 
 5.3 Not Provided
 ----------------
@@ -588,9 +588,8 @@ and no fault coverage figure. scan_en and scan_mode carry no arc in any
 hand-off view, since both modes hold them by case analysis. The flow's view
 of both modes, which the top's sign-off reads, carries their setup and hold
 arcs (section 1.5), but the top holds both ports in each mode, so no run
-has timed them. The SRAMs' BIST inputs
-are tied inactive in their wrappers, so no memory test reaches them from the
-pins.
+has timed them. The SRAMs' BIST inputs are tied inactive in their wrappers,
+so no memory test reaches them from the pins.
 
 6 Power
 =======
@@ -599,7 +598,7 @@ pins.
 ------------------------
 
 The grid of both levels is listed below (Floorplan, sections 1.5 and 2.4),
-with the supply pins of the hand-off LEFs of run H. In each level the SRAM
+with the supply pins of the hand-off LEFs of run H2. In each level the SRAM
 pins VDD!, VDDARRAY! and VSS! are joined to VDD and VSS.
 
 ==========  =========  ==========  ========  ========  ===================================================
@@ -629,19 +628,19 @@ highest at y 3,081.64 um.
 The static IR drop limit is 3% per rail. The drops of the two levels add,
 so the limit is shared as 1.5% in the partition and 1.5% at the top
 (specification, section 7). The sign-off assumptions and the figures of
-R008 (commit 1b5334b) are listed below. The figures are estimates.
+R009 (commit 09e5967) are listed below. The figures are estimates.
 
 ====================  ==========================================  ==========================================
 Item                  vtsel_line                                  vtsel_top
 ====================  ==========================================  ==========================================
 supply                ideal at every TopMetal1 pin shape          ideal at every TopMetal2 pin shape, which
                                                                   is every strap of section 6.1 (57 shapes
-                                                                  a net in R008)
+                                                                  a net in R009)
 load                  the partition's cells and SRAMs             the top's cells and SRAMs, each partition
                                                                   counted by its Liberty view only
 budget                1.5%                                        1.5%
-worst static drop     0.026%                                      0.047%
-power (workload)      17.09 mW                                    95.46 mW
+worst static drop     0.024%                                      0.044%
+power (workload)      10.66 mW                                    53.82 mW
 ====================  ==========================================  ==========================================
 
 The chip's package, bumps and own grid up to the TopMetal2 straps are not
@@ -662,8 +661,10 @@ the partition's exceptions with -to        The model writer leaves them out (all
                                            three func views). They end at its synchronizers and between its
                                            own registers, inside the view, and at scan_out, whose 10.000 ns
                                            bound becomes a plain clock-to-output arc.
-clock gating checks                        The views carry no gate of the partition. Its six gates are timed
-                                           inside the partition's own sign-off, and the top's 84 in the top's.
+clock gating checks                        The partition's six gates, one on sys_clk and five on rx_clk, and
+                                           the register banks they clock lie inside the view, which holds
+                                           port arcs only. The six gates are timed in the partition's own
+                                           sign-off, and the top's 84 in the top's.
                                            The top's scan clock muxes are held by case analysis, so a change
                                            of scan_mode while the clocks run is not timed.
 shift arcs in the func view                The hand-off func views hold the func clocks alone. Use the shift
@@ -674,12 +675,11 @@ scan_clk reconvergence in the shift view   In shift both clock pins of a partiti
                                            (allowed warning STA-3792).
 one reference pin for all corners          The hand-off SDC keeps one register for all three corners. The
                                            project's constraints, read in a session of one mode and corner,
-                                           choose one a session (at the slow corner u_selector.eval_state[22]
-                                           in func and u_event_log.entries[1857] in shift, at the fast corner
-                                           entries[241] and entries[334]), each within 0.5 ps of the mean over
-                                           the top's own sinks. In run F the hand-off's pin lies 9 ps below
-                                           that mean at the slow corner and 2 ps below it at the fast one, in
-                                           both modes.
+                                           choose one a session (at the slow corner u_selector.eval_state[31]
+                                           and at the fast corner u_event_log.entries[1274], in both modes),
+                                           each within 0.5 ps of the mean over the top's own sinks. In run F2
+                                           the hand-off's pin lies within 0.5 ps of that mean at the slow
+                                           corner and 3 ps above it at the fast one, in both modes.
 supply connections                         The netlists have no supply ports, so chip LVS takes VDD and VSS
                                            from the LEF and GDS pins.
 RC corners and noise                       The slow and fast SPEF scale the nominal capacitance by 1.12 and
@@ -696,19 +696,19 @@ the clocks running is not timed.
 
 In shift the D pins of the scan flops are not observed, and the flat check
 counts them apart without judging them (Own Sign-off Checks, section 2).
-Their hold slack in shift serves as an estimate of a capture cycle. Run F
-finds 4,379 such D pins, each with a timed hold check, and those with a
+Their hold slack in shift serves as an estimate of a capture cycle. Run F2
+finds 4,393 such D pins, each with a timed hold check, and those with a
 negative slack are listed below. Every one of their worst paths starts at a
 flop behind the partition's sys_clk pin and ends at one behind its rx_clk
-pin. At the slow corner scan_clk reaches each partition's rx_clk pin 0.455
-to 1.171 ns after its sys_clk pin (section 3.3).
+pin. At the slow corner scan_clk reaches each partition's rx_clk pin 0.088
+to 1.029 ns after the first cells of its sys_clk pin (section 3.3).
 
 ======================================  ===========  ===========  ================
 D pins (every copy u_lineN)             Slow count   Fast count   Worst hold ns,
                                                                   slow and fast
 ======================================  ===========  ===========  ================
-u_config_shadow.port_config             64           44           -0.827, -0.257
-u_load_sync.stage1                      4            2            -0.755, -0.222
+u_config_shadow.port_config             32           32           -0.785, -0.190
+u_load_sync.stage1                      2            2            -0.805, -0.196
 ======================================  ===========  ===========  ================
 
 9 Use of the Cross-Connect Port
@@ -728,14 +728,14 @@ The points below are open.
 - The sign-off's timer and the hand-off load check's take the clock arrival
   at a port budget's reference pin from different sides (section 1.6). At
   the slow corner the sign-off's timer reads the top's worst shift setup
-  slack 152.9 ps higher than the load check's timer with the same hand-off
-  shift view, and the func setup slack at cfg_in_ready 72.5 ps higher with
-  the view of both modes (run T). The load check, the pessimistic reading,
-  passes in every mode and corner, so no path fails either way, but the
-  sign-off's port slacks are not the worst reading.
+  slack 192.7 ps higher than the load check's timer with the same hand-off
+  shift view, and the func setup slack at cfg_out_data[2] 106.0 ps higher
+  with the view of both modes (run T2). The load check, the pessimistic
+  reading, passes in every mode and corner, so no path fails either way,
+  but the sign-off's port slacks are not the worst reading.
 - The hand-off views and the flow's views are written on different
   extractions of the same layout (section 1.6), and their arcs differ by up
-  to 24.7 ps. The hand-off does not deliver the view of both modes.
-- The top's synthesis reads the partition's slow view. The release netlist
-  and layout of the top were made with the func view, and no synthesis or
-  layout of the top has been run with the view of both modes.
+  to 41.8 ps. The hand-off does not deliver the view of both modes.
+- The endpoint-by-endpoint comparison of the top's sign-off with the view
+  of both modes against the func view (section 1.5) was made on the release
+  1.0 layouts and has not been repeated on the release 1.1 layouts.
