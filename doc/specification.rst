@@ -861,37 +861,41 @@ timing repair                   after the tree, with the constraints read again 
 
 At the top the four partitions' sys_clk pins are sinks of the tree like the
 top's registers. Each partition's timing view gives its sys_clk pin a clock
-tree path, the insertion from the pin to the partition's own sinks (0.28 to
-0.75 ns late at the slow corner over the view's slew range), and the tree builder
-balances the pin's arrival plus that path against the top's sinks. The
-partitions' pins are therefore reached about 0.37 ns before the top's
-registers, and the partitions' own sinks land within 0.09 ns of the top's
-mean. The table below gives the latency from the sys_clk pin, measured by make
-integration-figures on the layouts of the release run R008 (commit 1b5334b).
+tree path, the insertion from the pin to the partition's own sinks (0.30 to
+0.78 ns late at the slow corner over the view's slew range), and the tree
+builder balances the pin's arrival plus that path against the top's sinks.
+The partitions' pins are therefore reached 0.35 to 0.38 ns before the top's
+mean, and the partitions' own sinks land within 0.06 ns of it. Each pin
+drives five cells inside the partition, four buffers of its tree and the
+clock gate of its configuration shadow. The table below gives the latency
+from the sys_clk pin, measured by make integration-figures (run F2 of the
+integration notes) on the layouts of release 1.1 (commit 09e5967, release
+run R009).
 
 ==========================  =====  =================  =================
 Group                       Sinks  Slow min/mean/max  Fast min/mean/max
                                    ns                 ns
 ==========================  =====  =================  =================
-u_line0 sys_clk pin         1      0.980              0.393
-u_line1 sys_clk pin         1      0.981              0.400
-u_line2 sys_clk pin         1      1.011              0.402
-u_line3 sys_clk pin         1      1.004              0.403
-u_line0 sinks               64     1.113/1.286/1.295  0.446/0.517/0.520
-u_line1 sinks               64     1.110/1.283/1.292  0.451/0.522/0.525
-u_line2 sinks               64     1.151/1.324/1.333  0.456/0.527/0.530
-u_line3 sinks               64     1.136/1.310/1.319  0.455/0.526/0.529
-status capture registers    102    1.318/1.350/1.361  0.520/0.538/0.548
-cross-connect registers     13     1.350/1.356/1.386  0.536/0.539/0.550
-top sinks                   2,694  1.137/1.368/1.395  0.449/0.544/0.557
-every sink                  2,950  1.110/1.362/1.395  0.446/0.542/0.557
+u_line0 sys_clk pin         5      1.414/1.416/1.417  0.552/0.554/0.555
+u_line1 sys_clk pin         5      1.427/1.428/1.430  0.557/0.559/0.560
+u_line2 sys_clk pin         5      1.443/1.445/1.447  0.563/0.565/0.566
+u_line3 sys_clk pin         5      1.426/1.428/1.429  0.558/0.560/0.561
+u_line0 sinks               64     1.545/1.747/1.763  0.603/0.687/0.697
+u_line1 sinks               64     1.558/1.761/1.776  0.609/0.692/0.702
+u_line2 sinks               64     1.574/1.777/1.792  0.615/0.698/0.708
+u_line3 sinks               64     1.556/1.759/1.774  0.609/0.693/0.703
+status capture registers    102    1.712/1.756/1.805  0.674/0.689/0.721
+cross-connect registers     13     1.764/1.808/1.816  0.695/0.714/0.718
+top sinks                   2,700  1.488/1.798/1.886  0.589/0.707/0.735
+every sink                  2,956  1.488/1.795/1.886  0.589/0.705/0.735
 ==========================  =====  =================  =================
 
-The insertion is 1.395 ns and the skew 0.285 ns at the slow corner, against
-5.1 and 0.8 ns. The status capture registers are clocked 0.03 to 0.07 ns
-after the partitions' sinks that launch the status words, which gives the
-status path that much setup and costs it as much hold. The cross-connect
-registers, on the east edge, are clocked within 0.02 ns of the top's mean.
+The insertion is 1.886 ns and the skew 0.398 ns at the slow corner, against
+5.1 and 0.8 ns. The status capture registers are clocked, by mean, between
+0.02 ns before and 0.01 ns after the partitions' sinks that launch the status
+words, so the status path gains or loses little to the skew. The
+cross-connect registers, on the east edge, are clocked within 0.02 ns of the
+top's mean.
 A hand-built trunk was not needed, since the tree meets its targets.
 
 7.2 Clock Gates in the Trees
