@@ -373,21 +373,20 @@ The groups amount to 1% of the level's cells (SPARE_SHARE of the flow
 settings), counted as gates without tie cells. The share is taken of the
 cells placed when the spares are created, after global placement and the
 scan stitch, and is rounded up to whole groups. The clock tree and repair
-then added 8% (top) and 17% (partition) to the other cells in the run of
-section 3.5, so the spares come to about 1% of the final cells. The counts
-of that run are listed below.
+then add cells, so the spare gates come to about 1% of the final cells. The
+counts of the release 1.1 layouts (run R009) are listed below.
 
 =========  ===============  ======  ===========  =========  ==============
 Level      Cells at spares  Groups  Spare gates  Tie cells  Final cells
 =========  ===============  ======  ===========  =========  ==============
-Partition  2,316            3       30           9          2,750 (1.09%)
-Top        14,066           15      150          45         15,428 (0.97%)
+Partition  2,424            3       30           9          2,843 (1.06%)
+Top        9,344            10      100          30         11,454 (0.87%)
 =========  ===============  ======  ===========  =========  ==============
 
-The final cell count includes the spares and their tie cells. The four
-partitions and the top hold 27 spare flops between them, which no scan chain
-or clock tree reaches and which the sign-off command does not count as
-registers.
+The final cell count includes the spares and their tie cells, and the share
+in parentheses is that of the spare gates. The four partitions and the top
+hold 22 spare flops between them, which no scan chain or clock tree reaches
+and which the sign-off command does not count as registers.
 
 3.3 Pattern
 -----------
@@ -426,8 +425,8 @@ tree leave them. The flip-flop is not dont_touch, because a dont_touch flop
 stops the tree builder, and its clock pin is tied low so that no tree
 reaches it. The floorplan check, the clock tree check, the integration
 figures and the hand-off chain trace leave out flops named spare_*. Without
-that, the clock tree check failed on the 27 spare flops of the run of
-section 3.5 as unclocked sinks. A spare flop in a chain would make the
+that, the clock tree check failed on the 27 spare flops of the first spare run
+(section 3.6) as unclocked sinks. A spare flop in a chain would make the
 floorplan check's count of chained flops differ from its count of scan
 flops, so that check would fail, but this case was not run. The constraint
 check of the placed partition (make ci-flow) counts the tied clock pins of
@@ -447,31 +446,29 @@ findings.
 3.5 Placing Run
 ---------------
 
-The spares were placed by make layout-line, make views-line and make
-layout-top with four threads and the flow files of commit 13ddbe9, starting
-from a copy of the release 1.0 build.
-The groups kept together through legalization, each within 36 x 15 um. Their
-places in the final layouts are listed below as the box of each group.
+The spares of release 1.1 were placed by make signoff in the release run
+R009 (commit 6a04872), whose layouts equal those of the working build byte
+for byte. The groups kept together through legalization, each within
+38 x 15 um. Their places in the final layouts are listed below as the box of
+each group.
 
 =========  =======  ====================================  ====================
 Level      Groups   Box um                                Region
 =========  =======  ====================================  ====================
-Partition  1        (174.24, 234.36) to (207.84, 241.92)  logic band
-Partition  2        (538.08, 249.48) to (559.68, 260.82)  logic band
-Partition  3        (889.92, 249.48) to (916.32, 257.04)  logic band
-Top        1 to 8   x 1,332.96 to 1,607.52,               selector and pair
-                    y 1,141.56 to 1,969.38                banks
-Top        9 to 15  x 1,225.92 to 1,522.08,               rest of the strip
+Partition  1        (167.04, 253.26) to (204.96, 264.60)  logic band
+Partition  2        (533.28, 249.48) to (562.08, 257.04)  logic band
+Partition  3        (891.36, 249.48) to (918.72, 257.04)  logic band
+Top        1 to 5   x 1,427.04 to 1,531.20,               selector and pair
+                    y 1,111.32 to 1,988.28                banks
+Top        6 to 10  x 1,234.08 to 1,523.04,               rest of the strip
                     y 136.08 to 2,971.08
 =========  =======  ====================================  ====================
 
 3.6 Sign-off with Spares
 ------------------------
 
-The sign-off command needs no entry for the spares. In the run of section
-3.5 the partition's whole run gave SIGNOFF PASS. At the top every check but
-drc passed in one run, and drc passed (3 of 3 items) in a run of its own.
-The spares are treated as follows.
+The sign-off command needs no entry for the spares. In the release run R009
+both levels gave SIGNOFF PASS with them. The spares are treated as follows.
 
 ============  ===============================================================
 Check         Treatment of the spares
@@ -479,20 +476,25 @@ Check         Treatment of the spares
 placement     counted in placed_cells, cell_area_um2 and utilisation_pct
 lvs, drc      drawn and compared like every other cell
 rtl, equiv    spare flops, held in reset with constant inputs, are not
-              counted as registers (426 of 426 in the partition, 2,688 of
-              2,688 at the top, as before)
-clocks        spare flops are not clock sinks (432 clock pins in the
-              partition and 2,702 at the top, as before)
+              counted as registers (428 in the partition and 2,694 at the
+              top in R009, the registers of the RTL)
+clocks        spare flops are not clock sinks
 constrained   no register clock pin without a clock is reported
 electrical    tie nets of eight inputs meet the fanout limit of 8
 structure     no unread input, undriven net or constant output is reported
 ============  ===============================================================
 
-The figures of the release build (R008) and of this run are compared
-below. The slacks are the sign-off command's, at the slow corner for setup
-and the fast corner for hold, in the functional mode. The flow gives equal
-layouts from equal inputs (R008), so the other changes come from the spares,
-which move the placement and so the repairs and the clock trees.
+The spares alone were first placed on the release 1.0 RTL, in a working
+run from the release 1.0 build with the flow files of commit 13ddbe9, by make
+layout-line, make views-line and make layout-top with four threads. In that
+run 15 groups were placed at the top and 3 in the partition, the partition's
+whole sign-off run passed, and at the top every check but drc passed in one
+run and drc in a run of its own. Its figures are compared below with those
+of release 1.0 (R008). The slacks are the sign-off command's, at the slow
+corner for setup and the fast corner for hold, in the functional mode. The
+flow gives equal layouts from equal inputs (R008), so the changes come from
+the spares, which move the placement and so the repairs and the clock
+trees.
 
 ==============================  ==================  ==================
 Figure                          Release 1.0         With spares
@@ -516,7 +518,7 @@ sg13g2_buf_1 (sg13g2_buf_8 before) and put a pair of inverters between it
 and the sys_clk scan mux. It stays within the port skew limit (0.089 ns of
 0.6 ns).
 
-make own-checks passed on these layouts, and so did make handoff once its
+make own-checks passed on those layouts, and so did make handoff once its
 read-back check took an open output pin as unloaded. Before that change the
 spare gates' open outputs gave the timer a null-net warning twice each, and
 the views check failed on those warnings.

@@ -16,33 +16,35 @@ back before it ends.
 --------------------
 
 The figures in this document belong to the layouts of release 1.1 (commit
-09e5967), which the release sign-off run R009 (Release 1.1 Sign-off) timed
+6a04872), which the release sign-off run R009 (Release 1.1 Sign-off) timed
 and checked. They are listed below. Each hash is the first 16 hexadecimal
-digits of the file's SHA-256.
+digits of the file's SHA-256 in the release run's build folder. The working
+build that the runs below read holds the same DEF and netlist files, and GDS
+files that equal these record for record but for the time stamps of their
+library and cell headers.
 
 ==========  ==========  ==================
 Level       File        SHA-256 (first 16)
 ==========  ==========  ==================
 vtsel_line  final.def   e0efc9ac259243b5
-vtsel_line  final.gds   6c1d959119cf83ce
+vtsel_line  final.gds   cf2cbce144f06328
 vtsel_line  final.v     9ff6ca04905033d2
 vtsel_top   final.def   eff0222e1cece2b1
-vtsel_top   final.gds   840949ee46fe404d
+vtsel_top   final.gds   d433aeb7db230163
 vtsel_top   final.v     61bc12cf11f2f29e
 ==========  ==========  ==================
 
-Every figure names one of the runs listed below. Runs H2, C2, F2 and T2
-were made on a copy of the release 1.1 build folder, so they read the
-release layouts, at commit 487f05c. That commit differs from 09e5967 only
-in the hand-off's scan chain trace, which had stopped at the clock gates
-(section 5.1). The sign-off figures of R009 are read from the sign-off
-reports of that build, which list the SHA-256 of the table above for the
-final DEF and GDS of each level.
+Every figure names one of the runs listed below. Runs H2, C2, F2 and T2 were
+made on a copy of the working build, whose layouts equal the release run's
+as described above, at commit 487f05c. That commit holds the hand-off's scan
+chain trace through the clock gates (section 5.1), and differs from the
+release commit 6a04872 only in documents. The working build's sign-off
+reports give every figure of the R009 reports but the simulation time.
 
 =====  ==========================================  ==========================================
 Run    Command, commit and stamp                   Output
 =====  ==========================================  ==========================================
-R009   release sign-off of both levels, 09e5967    build/signoff/vtsel_line and
+R009   release sign-off of both levels, 6a04872    build/signoff/vtsel_line and
                                                    build/signoff/vtsel_top, report.json in
                                                    each
 H2     make handoff THREADS=6 with                 build/handoff, summary in
@@ -137,7 +139,7 @@ vtsel_top   shift  +4.624, +0.266     +6.672, +0.190     +7.793, +0.090     6,28
 ==========  =====  =================  =================  =================  =========
 
 Run H2 compares these figures with the sign-off reports of R009, which read
-the same layouts. R009's slack checks passed at both levels, with a worst
+the same layouts. R009 gave SIGNOFF PASS at both levels, with a worst
 setup slack of +1.439 ns and hold slack of +0.068 ns at the partition, and
 +1.334 ns and +0.064 ns at the top. The load check's worst slacks agree with
 these within 0.2 ps at the partition and 0.3 ps at the top.
@@ -165,7 +167,7 @@ The top's sign-off reads one Liberty view of the partition a corner, in func
 and in shift alike. The flow writes it from the constraints of both modes
 with no case analysis on either (Timing Constraints, section 9), so the view
 holds every arc of the func view and of the shift view. R009 is the first
-release whose top was signed off with it, and the flow at 09e5967 gives the
+release whose top was signed off with it, and the flow at 6a04872 gives the
 same view to the top's synthesis and layout. The arcs that the view gains
 over the func view, or changes, are listed below (slow corner, from the
 per-mode views that the release 1.1 build wrote for its view mode check).
@@ -628,7 +630,7 @@ highest at y 3,081.64 um.
 The static IR drop limit is 3% per rail. The drops of the two levels add,
 so the limit is shared as 1.5% in the partition and 1.5% at the top
 (specification, section 7). The sign-off assumptions and the figures of
-R009 (commit 09e5967) are listed below. The figures are estimates.
+R009 (commit 6a04872) are listed below. The figures are estimates.
 
 ====================  ==========================================  ==========================================
 Item                  vtsel_line                                  vtsel_top

@@ -853,8 +853,9 @@ skew bound                      0.4 ns at the top, 0.25 ns in the partition
 clock gate clones               none at the top, so each scan clock mux and each
                                 clock gate stays one instance (the partition's six
                                 gates also came out uncloned)
-clock pin buffer                sg13g2_buf_8 beside each clock pin, placed before
-                                the tree
+clock pin buffer                sg13g2_buf_8 beside each clock pin of the top,
+                                placed before the tree; the partition's clock pins
+                                drive their trees directly
 timing repair                   after the tree, with the constraints read again on
                                 the built tree
 ==============================  ===================================================
@@ -869,7 +870,7 @@ mean, and the partitions' own sinks land within 0.06 ns of it. Each pin
 drives five cells inside the partition, four buffers of its tree and the
 clock gate of its configuration shadow. The table below gives the latency
 from the sys_clk pin, measured by make integration-figures (run F2 of the
-integration notes) on the layouts of release 1.1 (commit 09e5967, release
+integration notes) on the layouts of release 1.1 (commit 6a04872, release
 run R009).
 
 ==========================  =====  =================  =================
@@ -1094,7 +1095,120 @@ u_config.pcfg_data                      16  0.082   0.1%
 7.3.2 Release 1.1
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds clock gating and SRAM enable gating. Its tables, and a table
-of each level before and after the change, will follow from its release run,
-written by ``make power-compare POWER_BEFORE_DIR=<release 1.0 build>/signoff
-POWER_AFTER_DIR=<release 1.1 build>/signoff POWER_LABELS="R008 <run>"``.
+Release 1.1 adds clock gating and SRAM enable gating. The tables below were
+written by ``make power-tables`` and ``make power-compare`` (labels R008 and
+R009) from the sign-off output of the release 1.0 run R008 and of the working
+build whose layouts equal those of the release run R009 byte for byte, with
+the same workload run.
+
+The power of the partition is given by group in the table below.
+
+==============================  =========  =======  ======
+Group                           Instances       mW   Share
+==============================  =========  =======  ======
+sequential (flip-flops)               431    1.255   11.8%
+clock tree                            106    0.481    4.5%
+clock gates                             6    0.008    0.1%
+combinational                       2,299    0.156    1.5%
+physical cells (antenna, fill)     26,286  < 0.001  < 0.1%
+SRAM u_overhead_ram.u_macro             1    3.587   33.7%
+SRAM u_pointer_ram.u_macro              1    2.809   26.4%
+SRAM u_status_ram.u_macro               1    2.358   22.1%
+total                                       10.655  100.0%
+==============================  =========  =======  ======
+
+The partition is compared with release 1.0 below. The register banks are the
+largest of release 1.0.
+
+===============================================  =======  =======  =========
+Group                                            R008 mW  R009 mW  Change mW
+===============================================  =======  =======  =========
+sequential (flip-flops)                            1.670    1.255     -0.414
+clock tree                                         0.580    0.481     -0.099
+clock gates                                        0.000    0.008     +0.008
+combinational                                      0.169    0.156     -0.013
+physical cells (antenna, fill)                   < 0.001  < 0.001     +0.000
+SRAM u_overhead_ram.u_macro                        5.381    3.587     -1.794
+SRAM u_pointer_ram.u_macro                         5.394    2.809     -2.585
+SRAM u_status_ram.u_macro                          3.900    2.358     -1.542
+total                                             17.095   10.655     -6.439
+register bank u_rx_pipeline.pointer_context        0.115    0.115     +0.000
+register bank u_rx_pipeline.pointer_write_data     0.112    0.000     -0.112
+register bank u_rx_pipeline.overhead_context       0.109    0.107     -0.001
+register bank u_rx_pipeline.overhead_write_data    0.107    0.107     -0.000
+register bank u_rx_pipeline.multiframe_count       0.087  < 0.001     -0.087
+register bank u_config_shadow.shadow               0.080  < 0.001     -0.080
+register bank u_status_port.status_data            0.077    0.077     -0.000
+register bank u_config_shadow.port_config          0.052  < 0.001     -0.052
+register bank u_rx_pipeline.data_capture           0.042    0.045     +0.003
+register bank u_rx_pipeline.addr_read              0.040    0.043     +0.003
+register bank u_status_port.ram_read_addr          0.041    0.043     +0.002
+register bank u_rx_pipeline.addr_capture           0.040    0.042     +0.002
+===============================================  =======  =======  =========
+
+The power of the top is given by group in the table below. Each partition
+counts with its own sign-off figure.
+
+==============================  =========  =======  ======
+Group                           Instances       mW   Share
+==============================  =========  =======  ======
+sequential (flip-flops)             2,704    2.856    5.3%
+clock tree                          1,242    2.062    3.8%
+clock gates                            84    0.168    0.3%
+combinational                       7,108    0.591    1.1%
+physical cells (antenna, fill)     83,172  < 0.001  < 0.1%
+SRAM u_prov_bank0.u_macro               1    1.165    2.2%
+SRAM u_prov_bank1.u_macro               1    1.165    2.2%
+SRAM u_state_bank0.u_macro              1    0.800    1.5%
+SRAM u_state_bank1.u_macro              1    0.798    1.5%
+SRAM u_state_bank2.u_macro              1    0.801    1.5%
+SRAM u_state_bank3.u_macro              1    0.798    1.5%
+partition u_line0                       1   10.655   19.8%
+partition u_line1                       1   10.655   19.8%
+partition u_line2                       1   10.655   19.8%
+partition u_line3                       1   10.655   19.8%
+own cells and SRAMs                         11.203   20.8%
+total                                       53.824  100.0%
+==============================  =========  =======  ======
+
+The top is compared with release 1.0 below.
+
+============================================  =======  =======  =========
+Group                                         R008 mW  R009 mW  Change mW
+============================================  =======  =======  =========
+sequential (flip-flops)                        12.874    2.856    -10.018
+clock tree                                      5.500    2.062     -3.438
+clock gates                                     0.000    0.168     +0.168
+combinational                                   0.697    0.591     -0.106
+physical cells (antenna, fill)                < 0.001  < 0.001     +0.000
+SRAM u_prov_bank0.u_macro                       1.165    1.165     +0.000
+SRAM u_prov_bank1.u_macro                       1.165    1.165     +0.000
+SRAM u_state_bank0.u_macro                      1.420    0.800     -0.620
+SRAM u_state_bank1.u_macro                      1.420    0.798     -0.622
+SRAM u_state_bank2.u_macro                      1.421    0.801     -0.621
+SRAM u_state_bank3.u_macro                      1.421    0.798     -0.624
+partition u_line0                              17.095   10.655     -6.439
+partition u_line1                              17.095   10.655     -6.439
+partition u_line2                              17.095   10.655     -6.439
+partition u_line3                              17.095   10.655     -6.439
+own cells and SRAMs                            27.083   11.203    -15.880
+total                                          95.462   53.824    -41.638
+register bank u_event_log.entries               9.027    0.704     -8.322
+register bank u_pair_banks.state_read           0.639    0.165     -0.475
+register bank u_status_capture.captured_data    0.305    0.310     +0.005
+register bank u_selector.eval_state             0.164    0.165     +0.002
+register bank u_pair_banks.provision_read       0.162    0.083     -0.079
+register bank u_status_capture.word_even        0.085    0.083     -0.002
+register bank u_config.response_word3           0.082  < 0.001     -0.082
+register bank u_config.pcfg_data                0.082    0.002     -0.080
+register bank u_status_capture.word_odd         0.082    0.081     -0.000
+register bank u_config.cfg_out_data             0.081    0.081     +0.001
+============================================  =======  =======  =========
+
+The top's sequential and clock power, clock gates included, fell from
+18.374 to 5.087 mW, against a target of at most 9.0 mW, and the top's power
+from 95.462 to 53.824 mW, against at most 87.0 mW. The partition's power fell
+from 17.095 to 10.655 mW. Of the top's fall of 41.6 mW, 25.8 mW come from the
+four partitions, 10.0 mW from the top's flip-flops, most of them the event
+log's entries, 3.3 mW from the top's clock tree less its gates and 2.5 mW
+from the state banks' dropped write-backs.

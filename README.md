@@ -19,51 +19,62 @@ integration is described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0, commit 1b5334b. Signed off.** In a fresh clone of that commit
+**Release 1.1, commit 6a04872. Signed off.** In a fresh clone of that commit
 with an empty build folder, make signoff gave SIGNOFF PASS at both levels,
-and every own check and test passed (run R008, runs/R008_release_1_0.rst).
-make handoff then wrote and read back every hand-off view. signoff/pending
-is empty. The commits after 1b5334b hold the run's record, the documents'
-figures and a make target that draws the record's pictures; none of them
-changes an input of the build.
+and every own check and test passed (run R009, runs/R009_release_1_1.rst).
+make handoff then wrote and read back every hand-off view. tb/pending, the
+one list of open items while the bench is held, holds only the held bench's
+permission row and lists no open item. make ci passed from a clean clone of
+09e5967, which differs from the release commit only in the hand-off's scan
+chain trace and in documents. The commits after 6a04872 hold the run's
+record and documents only; none of them changes an input of the build.
 
-RTL freeze was declared at 43d5866. After it, SD-V and SF-V were rebuilt as
-BER detectors (75f183d), because a window of 16 V5 bytes could measure only a
-BER near 1E-3 (design review I1), and a review of that change found that a
-threshold change judged an old count against new limits, which a
-resynchronization now prevents (fb5aacf, review V1). The freeze is declared
-again at 1b5334b, whose RTL last changed at fb5aacf.
+Release 1.1 is the block's first power recovery. The top's register banks
+that load in few cycles, the event log's 64 entries first, and six banks of
+each partition run on gated clocks (specification, sections 3.4, 3.5 and
+7.2), the SRAM ports are enabled only in the cycles whose data is used
+(sections 2.1 and 2.2), and both levels carry spare-cell groups for later
+metal-only changes (floorplan document, section 3). The RTL freeze is
+declared again at 6a04872, whose RTL last changed for the power report of
+release 1.0 (specification, section 7.3).
 
-The design holds far fewer cells than the early estimate (about 26,000 placed
+Release 1.0 is commit 1b5334b (run R008). It is built as this release is,
+from a clean checkout of that commit with make signoff.
+
+The design holds fewer cells than the early estimate (about 23,000 placed
 cells against 66,000), because every VT's state lives in the SRAMs, and no
 logic was added to reach the estimate.
 
 ## Targets and results
 
-The table gives each target against its measured figure, all from run R008
-at commit 1b5334b. Slacks are the sign-off command's, at every corner and
+The table gives each target against its measured figure, all from run R009
+at commit 6a04872. Slacks are the sign-off command's, at every corner and
 mode it times, unless the row names an own check or test.
 
 | Target | Limit | Measured |
 |---|---|---|
-| sys_clk setup, slow corner, 5% OCV, 3% uncertainty | >= 0 | partition +1.443 ns, top +1.381 ns |
-| Hold, slow and fast corners, both modes | >= 0 | partition +0.049 ns, top +0.065 ns |
-| Flat timing across the hierarchy (own check), func | >= 0 | setup +1.389 ns, hold +0.053 ns |
-| Flat timing across the hierarchy (own check), shift | >= 0 | setup +4.099 ns, hold +0.115 ns |
+| sys_clk setup, slow corner, 5% OCV, 3% uncertainty | >= 0 | partition +1.439 ns, top +1.334 ns |
+| Hold, slow and fast corners, both modes | >= 0 | partition +0.068 ns, top +0.064 ns |
+| Flat timing across the hierarchy (own check), func | >= 0 | setup +1.340 ns, hold +0.069 ns |
+| Flat timing across the hierarchy (own check), shift | >= 0 | setup +4.585 ns, hold +0.114 ns |
 | rx_clk0-3 at 77.76 MHz +20 ppm (12.859 ns) | >= 0 | in the partition's slack above |
 | scan_clk 50 MHz, shift mode | >= 0 | in both levels' slack above |
-| sys_clk insertion, pin to every sink (own check, slow) | <= 5.1 ns | 1.395 ns over 2,950 sinks |
-| sys_clk skew (own check, slow) | <= 0.8 ns | 0.285 ns (0.391 ns with derates) |
-| rx_clk insertion in the partition (own check, slow) | <= 2.7 ns | 0.614 ns |
-| rx_clk skew (own check, slow) | <= 0.5 ns | 0.255 ns (0.289 ns with derates) |
+| Top sequential plus clock power (workload, typical) | <= 9.0 mW | 5.087 mW (R008 18.374 mW) |
+| Top power, partitions included | <= 87.0 mW | 53.824 mW (R008 95.462 mW) |
+| Top cell area | <= 284,362 um2 | 257,603 um2 |
+| Partition power | <= 17.095 mW | 10.655 mW |
+| sys_clk insertion, pin to every sink, gated and ungated (own check, slow) | <= 5.1 ns | 1.886 ns over 2,956 sinks |
+| sys_clk skew (own check, slow) | <= 0.8 ns | 0.398 ns (0.540 ns with derates) |
+| rx_clk insertion in the partition (own check, slow) | <= 2.7 ns | 0.740 ns |
+| rx_clk skew (own check, slow) | <= 0.5 ns | 0.273 ns (0.317 ns with derates) |
 | Line input budget, west edge | 45% of 12.86 ns | constrained, sdc check passes |
 | Configuration budget, north edge | 50% of 8.57 ns each way | constrained, sdc check passes |
 | Cross-connect budget, east edge | 65% of 8.57 ns each way | constrained, sdc check passes |
-| Partition utilization and aspect (own check) | 52%, 1.5:1 | 53.57%, 1.504 (check allows 52 +- 2%) |
+| Partition utilization and aspect (own check) | 52%, 1.5:1 | 53.80%, 1.504 (check allows 52 +- 2%) |
 | Die area, partition and top (locked goals) | <= 832,830 and 5,100,470 um2 | 832,828 and 5,100,467 um2 |
 | Plain channels at the top (own check) | <= 25 um | 20.00 to 25.00 um |
 | TopMetal2 spacing, lines over 5 um (own check) | >= 5 um | passes |
-| Static IR drop per rail | 1.5% a level | partition 0.026%, top 0.047% (fed at every strap: estimates) |
+| Static IR drop per rail | 1.5% a level | partition 0.024%, top 0.044% (fed at every strap: estimates) |
 | SD-V and SF-V per GR-253 (BER test) | declare at 10^-x, clear at 10^-(x+1) | SF 1E-3 and SD 1E-5 in full: every change resolved within two windows, none flapping |
 | Status read to cross-connect pins (line-clock test) | <= 7 cycles | 6 cycles on every post |
 | Line clock's last edge to every pair failed (line-clock test) | <= 1,500 cycles | 689 cycles (loss_cycles) |
@@ -71,52 +82,96 @@ mode it times, unless the row names an own check or test.
 | Sweep period at the xc pins | <= 672 cycles | 672 (bench_sweep_cycles) |
 | DRC and LVS | clean | clean at both levels |
 | Mutants caught by the bench | sign-off mutants check | passes: partition 30 of 30, top 27 of 30 |
-| Cells (early estimate) | about 66,000 | 4 x 2,731 + 15,247 = 26,171 placed |
+| Cells (early estimate) | about 66,000 | 4 x 2,843 + 11,454 = 22,826 placed |
+| Spare cells | about 1% of each level | partition 30 gates, top 100 gates, with their tie cells |
 | SRAMs | 18 | 18 |
+
+The table below compares the releases, all from the sign-off reports of R008
+and R009 (power on the workload run at the typical corner).
+
+| Figure | Release 1.0 (R008) | Release 1.1 (R009) |
+|---|---|---|
+| Top power, partitions included | 95.462 mW | 53.824 mW |
+| Top sequential / clock / combinational power | 12.874 / 5.500 / 0.697 mW | 2.856 / 2.230 / 0.591 mW |
+| Top SRAMs | 8.012 mW | 5.527 mW |
+| Partition power | 17.095 mW | 10.655 mW |
+| Partition SRAMs | 14.675 mW | 8.754 mW |
+| Clock gates | none | 84 at the top, 6 in each partition |
+| Top cell area, placed cells | 284,362 um2, 15,247 | 257,603 um2, 11,454 |
+| Partition cell area, placed cells | 48,071 um2, 2,731 | 49,909 um2, 2,843 |
+| Setup slack, partition and top | +1.443, +1.381 ns | +1.439, +1.334 ns |
+| Hold slack, partition and top | +0.049, +0.065 ns | +0.068, +0.064 ns |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, review tables (R1 to R12, S1 to S5, the review of
-  the later changes V1 to V9, and the implementation faults I1 to I5) and
-  reference model.
+- Specification, interface, review tables (R1 to R12, S1 to S5, V1 to V9, the
+  implementation faults I1 to I5 and the findings F1 to F4 of the release 1.0
+  review) and reference model.
+- Power recovery of release 1.1: clock gates at both levels, SRAM enables cut
+  to the cycles whose data is used, with per-port figures from make
+  sram-activity and gate enables held to limits by make activity-check; every
+  power and area target met.
+- Spare-cell groups at both levels, placed after global placement and
+  checked at the end of each layout.
+- F1: the partition's timing views hold the arcs of both modes, so the top's
+  sign-off times shift on real arcs; the 147 ps shift difference of the hand-off
+  load check is the two timers' reading of the reference pin's clock, not the
+  view (integration notes, sections 1.5 and 1.6).
+- F3: the BER test's low SD window mean over four seeds is within chance over
+  100 more (BER test document, section 6).
 - SD-V and SF-V as BER detectors over thresholds of 1E-3 to 1E-9, with the
   derivation of each setting's window and counts in the specification
   (section 5.3.1), and the BER test (doc/ber_test.rst).
-- RTL of both levels; the testbench passes its eight runs (about 24 s), covers
-  every line and branch, and the own reject and BER tests catch the survivors
-  that the bench cannot reach.
-- Both levels: whole sign-off run passes at release 1.0 (R008), with the
-  project's planted faults entered and caught (faults 5 of 5).
-- Flat timing across the hierarchy passes in both modes at both corners; the
-  shift-mode hold miss of R006 was the check's own reference pin.
+- RTL of both levels; the testbench passes its eight runs, covers every line
+  and branch, and the own reject, BER and SRAM activity tests catch the
+  survivors that the bench cannot reach.
+- Both levels: whole sign-off run passes at release 1.1 (R009), with the
+  project's planted faults entered and caught (faults 5 of 5), and the power
+  targets entered as sign-off goals.
+- Flat timing across the hierarchy passes in both modes at both corners, and
+  the equivalence of both levels' netlists with their RTL proves each clock
+  gate as an enable.
 - Hand-off views of both levels (make handoff), loaded back and compared
   with sign-off in doc/integration.rst.
-- The partition's timing views that the top's sign-off reads hold the arcs
-  of both modes, and the top's shift setup difference between sign-off and
-  the hand-off load check is settled: the two timers take the clock at a
-  budget's reference pin from different sides (doc/integration.rst,
-  section 1.6).
-- Line-clock, four-state reset, BER and planted-rejection tests pass; scan
-  shift simulation flushes all 40 chains.
+- Line-clock, four-state reset, BER, planted-rejection and SRAM activity
+  tests pass; scan shift simulation flushes all 40 chains through the gated
+  banks.
 
 Open:
 
+- The sign-off command's port slacks read the reference pin's late clock
+  arrival, while the hand-off load check reads the early one with its
+  pessimism credit, so sign-off's slack on port paths is up to 72.5 ps (func
+  setup) and 154.7 ps (shift hold) more optimistic than the load check's
+  (integration notes, section 10). The load check passes everywhere.
+- The line-clock test no longer catches its planted fault bip, since its
+  contexts check reads a field that the BER detectors moved; make
+  line-clock-faults fails on it (line-clock test document, section 6).
+- A status entry disturbed by a line-clock stop too short to be declared a
+  loss is no longer rewritten at the VT's next byte, since status writes are
+  gated to changes (specification, section 5.4).
+- The overhead context is still read at payload bytes outside NORM, about 30
+  points of the port's cycles, since cutting them needs a further pipeline
+  stage (specification, section 2.2).
 - Detection times were not checked against GR-253 or G.806, of which no copy
   was at hand; the worst is two windows, from 64 ms (SF 1E-3) to 18.6 h
   (SD 1E-9). Only SF 1E-3 and SD 1E-5 were run at their full window length.
-- The sign-off command's utilisation_pct reads 76.8% for the partition,
+- The sign-off command's utilisation_pct reads 77.1% for the partition,
   since it takes the core as the area of the rows, which the SRAM keep-outs
-  cut. The own check takes cells and SRAMs over the core outline, 53.57%.
+  cut. The own check takes cells and SRAMs over the core outline, 53.80%.
 - No capture mode is defined. In a capture cycle the crossings from the
-  sys_clk tree into the partitions' synchronizers would miss hold (68 D pins
-  at the slow corner in the shift-mode analysis, an estimate).
+  sys_clk tree into the partitions' synchronizers would miss hold (34 D pins
+  at the slow corner on the release 1.1 layouts, integration notes, an
+  estimate).
 - IR drop is fed at every top strap and counts the partitions by their
-  timing views, so the figures are estimates.
+  timing views, so the figures are estimates. Power comes from a simulation
+  without cell delays, so glitch power is left out.
 - Surviving mutants stand in doc/verification.rst with their reasons; one
   (u_line0 load_waiting_next) changes only a response time that the
-  specification does not bound.
+  specification does not bound, and one at the top (selector post_now) is
+  argued equivalent, not proved.
 
 ## Building
 
@@ -126,9 +181,10 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the sign-off command's lock, design, bench and mutants checks at both
 levels, the flow of the partition through global placement with its
-constraint, macro and supply checks and the equivalence of that netlist with
-the RTL, the early sign-off of both levels, the floorplan check, and the
-line-clock, four-state reset, BER and planted-rejection tests.
+constraint, macro and supply checks, the equivalence of both levels'
+synthesized netlists with their RTL, the early sign-off of both levels, the
+floorplan check, the line-clock, four-state reset, BER and planted-rejection
+tests, the clock gate activity check and the SRAM activity test.
 
 Other targets:
 
@@ -144,6 +200,9 @@ Other targets:
 | `make ber-replica` | a replica of the BER test's error injection outside the simulator |
 | `make reject-test` | the planted status parity and REJECT_COUNT test |
 | `make sram-activity` | enabled and needed cycles of every SRAM port in the workload run, and the partitions' fill writes |
+| `make activity-check` | each clock gate enable's share of cycles in the workload run against its limit |
+| `make equivalence-line`, `make equivalence-top` | each level's synthesized netlist proved equal to its RTL |
+| `make view-timers` | the top's endpoint slacks with each partition view in both timers (integration notes, section 1.6) |
 | `make integration-figures` | the clock and crossing figures of the integration notes |
 | `make power-tables SIGNOFF_DIR=...` | the power tables of the specification (section 7.3) from a sign-off output folder, and with `make power-compare` the tables before and after a change |
 | `make own-checks` | the project's own checks of doc/signoff.rst |
