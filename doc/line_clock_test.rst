@@ -200,7 +200,7 @@ overhead context as the BIP-2 error count, which since the BER detectors
 (specification, section 5.3.1) is the SF window's count, and the test runs
 for less than one multiframe with the thresholds it sets. The miss stands
 until the check reads the window counts under an enabled threshold. On the
-release 1.1 RTL (commit 6a04872) make line-clock-faults detected the 14
+release 1.1 RTL (commit 6a04872) make line-clock-faults detected the 12
 faults ahead of bip and stopped at "fault bip: not detected", and the 12
 faults after it, run alone through LINE_CLOCK_FAULTS, were each detected. Most faults set a wrong expectation in the bench,
 and the others change the stimulus, force a signal or write an SRAM model.
