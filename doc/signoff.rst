@@ -26,9 +26,10 @@ Target                  Measures                                        Limit   
 ======================  ==============================================  ============================  ================
 check-flat-timing       setup and hold slack of the flat design,        no negative slack             1, 3.2, 4
                         func and shift, slow and fast corners
-check-clock-tree        sys_clk insertion and skew over every sink,     sys_clk 5.1 ns and 0.8 ns;    7, 7.1
-                        its latency by group (reported); rx_clk         rx_clk 2.7 ns and 0.5 ns,
-                        insertion and skew in each partition            at the slow corner
+check-clock-tree        sys_clk insertion and skew over every sink,     sys_clk 5.1 ns and 0.8 ns;    7, 7.1, 7.2
+                        its latency by group and behind each clock      rx_clk 2.7 ns and 0.5 ns,
+                        gate (reported); rx_clk insertion and skew in   at the slow corner
+                        each partition
 check-utilization       partition cells and SRAMs over the core,        52% +- 2 points,              6.1, 6.2
                         core aspect ratio, top channel widths           1.5 +- 0.03, 25 um
 check-tm2-spacing       TopMetal2 space beside lines wider than 5 um    5 um where the run            6.2
@@ -40,8 +41,36 @@ scan-shift-sim          pattern flush through all 40 chains of the      length a
                         final netlists in shift mode                    bit out as shifted in
 ======================  ==============================================  ============================  ================
 
-Two more targets in checks/checks.mk, make check-flat-timing-fault and make
-check-clock-slew-fault, plant a fault for a run by hand (section 9). make
+Release 1.1 added the checks below, which judge the clock gates, the
+enables and the spare cells. They run where their inputs are made, not in
+make own-checks, and each exits non-zero when a limit is missed. The column
+on the right gives the targets that run each one.
+
+====================  ==============================================  ============================  ======================
+Check                 Measures                                        Limit                         Run by
+====================  ==============================================  ============================  ======================
+activity-check        share of cycles in which each gate enable of    each probe's limit, 1% to     make signoff, make ci
+                      the top and each state bank write is active,    51% (section 8.1)
+                      workload run
+sram-activity         enabled, written and needed cycles of every     no needed access without      make signoff, make ci
+                      SRAM port of both levels, workload run, and     its enable, a whole fill on
+                      the fills of the partitions' write ports        every partition write port
+spare check           every spare cell of a finished level against    present, placed, tied, open   make layout-line,
+                      its list                                        (section 8.5)                 make layout-top
+check-view-modes      the partition's timing view of both modes       every arc, 1 ps on the        make views-line
+                      against a func and a shift view, each corner    unsafe side, 20 ps beyond
+equivalence-line,     each level's synthesized netlist against its    proved equal, each clock      make ci
+equivalence-top       RTL                                             gate taken as an enable
+floorplan-check       floorplan, scan flops and chains of a level,    each chain on one clock       make ci (partition)
+                      a flop's clock followed through clock gates     tree, as listed
+hand-off chain trace  scan chains of both levels as delivered, a      each chain on one clock       make handoff
+                      flop's clock followed through clock gates       tree
+====================  ==============================================  ============================  ======================
+
+Further targets plant a fault for a run by hand: make
+check-flat-timing-fault and make check-clock-slew-fault in
+checks/checks.mk, and make check-spares-fault, make activity-faults and make
+sram-activity-faults for the checks of release 1.1 (section 10). make
 integration-figures reads the flat design of section 2 in each mode and
 corner and reports the clock insertion by group of sinks, the reference pins
 of the port budgets and the hold slack of the shift-mode D pins that
@@ -82,8 +111,8 @@ One session is run for each mode and corner. It reads the cell and SRAM
 Liberty of the corner (the SRAMs' fast view is at m55C), both final
 netlists, links vtsel_top and reads the merged SPEF. Every driver that has a
 load must carry parasitics, in the top's session below and in the flat one.
-Drivers of unloaded nets (the unused read outputs of the SRAMs' write ports,
-320 in R008) are counted and left out. A warning of the timer that the SPEF
+Drivers of unloaded nets (the unused read outputs of the SRAMs' write ports
+and the open outputs of the spare cells) are counted and left out. A warning of the timer that the SPEF
 names a pin or node that the netlists lack also fails the check, since the
 two would then come from different layouts. The top's constraints of the
 mode are first read in a session of the top's own routed database, with the
@@ -94,7 +123,7 @@ resolved. The flat session then reads that file with propagated clocks, so
 every sys_clk and scan_clk port budget counts from a top register, as the
 specification's budgets do, and never from a register inside a partition.
 The top holds no rx_clk register, so the line inputs' budgets count from the
-rx_clk edge at the top pin (section 10). Each session lists the reference
+rx_clk edge at the top pin (section 11). Each session lists the reference
 pin of every clock and fails on one that the flat netlist lacks. The
 partition's exceptions are not in the top's file, so the partition's
 constraints are run in a scratch interpreter that records them, and each is
@@ -109,7 +138,7 @@ SCD, the checks on D are still reported. They are counted apart and not
 judged, and this is done only where the timer's own logic simulation shows
 SCE at 1 on that flop, so no D pin is left out in func mode. make
 integration-figures gives the hold slack of these D pins as an estimate of a
-capture cycle (section 8).
+capture cycle (section 9).
 
 3 Clock Trees
 =============
@@ -137,6 +166,19 @@ pin (the first cell inside it), each partition's own sinks, and the top's
 status capture and cross-connect registers. These rows are reported and not
 judged. make integration-figures gives the same groups for the
 specification's table (section 7.1).
+
+A spare flop, whose clock pin is tied low, is counted apart and is not a
+sink. Every other register or SRAM clock pin that no clock reaches fails.
+
+Every clock gate (sg13g2_slgcp and sg13g2_lgcp cells) is listed with its
+clock, the number of sinks behind it and the arrival at its clock pin and at
+its earliest and latest sink, in clock_tree_CORNER.txt. The sinks behind a
+gate are found by following its output through buffers and inverters. A gate
+that drives no sink fails. The sys_clk sinks are then split into those
+behind a gate and the others, and the latency of each group is given as
+minimum, mean and maximum. These rows are reported and not judged, but both
+groups belong to the sys_clk sinks on which the insertion and skew limits
+bind.
 
 4 Utilization and Channels
 ==========================
@@ -213,150 +255,315 @@ edges before, with no unknown bit. The check fails on a port with no chain
 in the lists, a measured length other than the listed one, or a chain with
 no such delay, and a bit lost in a chain shows as one of these.
 
-8 Results
+8 Clock Gates, Enables and Spares
+=================================
+
+8.1 Gate Activity
+-----------------
+
+A clock gate whose enable is held at 1 changes no port, so the bench cannot
+see it (Verification, section 6.3). make activity-check runs the bench's
+workload run (test workload, seed 1) with probes on the enables of the
+top's clock gates and on the writes of the four state banks, and counts the
+sys_clk cycles in which each is 1. The event log's entry gates are probed as
+the log's entry write and as entry 0's own enable. The limits are upper
+bounds from the design, listed below. The check fails on a probe over its
+limit, a probe with an unknown value, a probe not measured or a probe
+without a limit.
+
+========================================  =====  ============================================
+Probes                                    Limit  Reason
+========================================  =====  ============================================
+state_read0 to state_read3                25%    a state bank is read in one cycle of four
+provision_read0, provision_read1          51%    the sweep reads a provisioning bank in one
+                                                 cycle of two, plus configuration reads
+state_bank0_write to state_bank3_write    1%     written after reset and where a visit
+                                                 changes the pair's state
+16 other probes                           2%     banks loaded on events of the workload
+========================================  =====  ============================================
+
+Two more probes count the edges of two gated clocks, state_read0's and
+entry 0's. Their limit of 100% cannot fail, and they are reported only. The
+six clock gates of each partition have no probe (section 11).
+
+8.2 SRAM Activity
+-----------------
+
+make sram-activity runs the same workload with monitors on every SRAM port
+of both levels: three two-port SRAMs in each partition and the six banks of
+the top. For each port it counts the clock cycles, the enabled cycles, the
+writes and the needed accesses by the rules of the specification (section
+2.2). The overhead read port is counted a second time with only its reads at
+NORM bytes as needed, so that row's waste gives the reads outside NORM
+(specification, section 2.2). Waste is reported and not judged. A fill monitor on each partition write port
+follows the fill after every rx_clk reset. The test fails on a port without
+a clock cycle or an enabled cycle, a needed read without its enable, a write
+port without a whole fill, a fill error, a table of other than 34 rows, or
+a bench run that does not end in BENCH PASS.
+
+8.3 Equivalence with Clock Gates
+--------------------------------
+
+make equivalence-line and make equivalence-top prove each level's
+synthesized netlist equal to its RTL. A library clock gate in the netlist
+may stand for the enable of the flip-flops behind it, so every gate of the
+RTL's clock gate wrapper is proved as an enable. The SRAMs, and at the top
+the four partitions, are compared at their pins alone. The registers are
+matched freely rather than one to one, the reference may start in any
+state, and glitches on clocks and resets are not looked for (section 11).
+The proof reads the synthesized netlist, not the final one of the layout.
+
+8.4 Scan Chains through Clock Gates
+-----------------------------------
+
+Each chain must stay on one clock tree, because a flop on another tree
+could miss hold at the crossing in shift. scan_en opens every clock gate,
+so a gated flop shifts on the clock of the gate's own tree. The floorplan
+check (make floorplan-check) and the hand-off's chain trace (make handoff)
+therefore follow a flop's clock from its pin through buffers, inverters and
+clock gates to its source, as the scan stitch does. Before this, both took a
+gate's output for the root of a tree, and both failed on the release 1.1
+layouts with every gated chain read as crossing trees. The floorplan check
+also counts the chained flops against the scan flops, needs eight chains of
+at most 400 flops ending at their own scan outputs, and fails a chain that
+ends on a synchronizer's first stage.
+
+8.5 Spare Cells
+---------------
+
+At the end of each layout the spare check reads the final database against
+the level's spares.txt (Floorplan, section 3.4). It fails where a spare is
+missing, has changed its cell, is not placed, has an input that is not held
+by a tie cell of its own group, has a connected output or clock net, or has
+the wrong dont_touch setting, or where a tie cell drives more than eight
+inputs or a spare that the list does not hold is found.
+
+8.6 Partition View Modes
+------------------------
+
+make check-view-modes, the last step of make views-line, writes a func and
+a shift view of each corner on the parasitics that the merged view read,
+and compares them arc by arc with the merged view (Timing Constraints,
+section 9). It fails where the merged view lacks an arc of either mode, is
+more than 1 ps on the unsafe side of the worse mode, or more than 20 ps
+beyond it, and on any Liberty text that it does not understand.
+
+9 Results
 =========
 
-The results below come from R008, the release sign-off run. make signoff
-was run in a fresh clone of commit 1b5334b with an empty build folder. It
-laid out both levels, ran the sign-off command on each, which gave SIGNOFF
-PASS at both, and then ran make own-checks, which passed all six checks. The
-layouts' files are listed below. The hashes are the first 16 hexadecimal
-digits of each file's SHA-256.
+The results below come from R009, the release 1.1 sign-off run. make
+signoff was run in a fresh clone of commit 6a04872 with an empty build
+folder, and make handoff after it. It laid out both levels, ran the
+sign-off command on each, which gave SIGNOFF PASS at both, and then ran make
+own-checks, which passed all six checks, and the tests. The layouts' files
+are listed below. The hashes are the first 16 hexadecimal digits of each
+file's SHA-256.
 
 ==============  ===========================  ======================================
 Level           File                         SHA-256 (first 16)
 ==============  ===========================  ======================================
-vtsel_line      final.def                    e5cf87c8d493b6ad
-vtsel_line      final.gds                    0773d9ce4006a126
-vtsel_line      final.v                      a074a0231d2bc8fc
-vtsel_top       final.def                    8c99cb63868d89bf
-vtsel_top       final.gds                    8928f7e480813a0c
-vtsel_top       final.v                      816351b0887ee3b6
+vtsel_line      final.def                    e0efc9ac259243b5
+vtsel_line      final.gds                    cf2cbce144f06328
+vtsel_line      final.v                      9ff6ca04905033d2
+vtsel_top       final.def                    eff0222e1cece2b1
+vtsel_top       final.gds                    d433aeb7db230163
+vtsel_top       final.v                      61bc12cf11f2f29e
 ==============  ===========================  ======================================
 
-The outcome of each check in R008 is given below.
+The outcome of each own check in R009 is given below.
 
 ======================  ========  ==================================================================
 Target                  Result    Figures
 ======================  ========  ==================================================================
-check-flat-timing       pass      func setup +1.389 ns and hold +0.053 ns, shift setup +4.099 ns
-                                  and hold +0.115 ns, the worst of both corners
-check-clock-tree        pass      sys_clk 1.395 ns and 0.285 ns over 2,950 sinks, rx_clk at most
-                                  0.614 ns and 0.255 ns over 368 sinks each, at the slow corner
-check-utilization       pass      53.57%, aspect 1.504, channels 20.00 to 25.00 um
+check-flat-timing       pass      func setup +1.340 ns and hold +0.069 ns, shift setup +4.585 ns
+                                  and hold +0.114 ns, the worst of both corners
+check-clock-tree        pass      sys_clk 1.886 ns and 0.398 ns over 2,956 sinks, rx_clk at most
+                                  0.741 ns and 0.273 ns over 370 sinks each, at the slow corner,
+                                  108 clock gates listed
+check-utilization       pass      53.80%, aspect 1.504, channels 20.00 to 25.00 um
 check-tm2-spacing       pass      114 TopMetal2 shapes, all 6 um wide, no pair closer than 5 um
                                   over a run of more than 50 um
 check-clock-slew        pass      no constraint file sets a clock path limit
-scan-shift-sim          pass      40 chains as listed (63, 51 and six of 52 flops in each
-                                  partition, 336 in each top chain), 464 cycles
+scan-shift-sim          pass      40 chains as listed (63, 53 and six of 52 flops in each
+                                  partition, two of 336 and six of 337 at the top), 465 cycles
 ======================  ========  ==================================================================
 
-In every flat session of R008 each loaded driver carried parasitics, at the
-top and on the flat design, and 320 drivers without load were left out. The
-merge joined 312 nets at the partitions' pins. The 98 port delays of sys_clk
-and the 348 of scan_clk each count from one top register, whose clock
-arrival lies within 1 ps of the mean over the top's own sinks in both modes
-and at both corners (make integration-figures). The 22 port delays of each
-rx_clk count from the clock edge at its pin. The partition's func
-constraints gave 16 exceptions, applied to each of the four copies, and its
-shift constraints hold none.
+In every flat session of R009 each loaded driver carried parasitics, at the
+top and on the flat design. 100 drivers without load were left out in the
+top's session and 540 in the flat one, where R008 left out 320. The 220
+more are as many as the spare gates (30 in each partition and 100 at the
+top), whose outputs are open. The merge joined 312 nets at the partitions'
+pins. The 98 port delays of sys_clk and the 348 of scan_clk each count from
+one top register (u_selector.eval_state[31] at the slow corner and
+u_event_log.entries[1274] at the fast one), whose clock arrival lies within
+0.5 ps of the mean over the top's own sinks (Integration Notes, section 7).
+The 22 port delays of each rx_clk count from the clock edge at its pin. The
+partition's func constraints gave 16 exceptions, applied to each of the
+four copies (64 in all), and its shift constraints hold none.
 
-The worst slack of each mode, corner and check in R008 is listed below. The
-timer counts 14,326 endpoints in func and 9,969 in shift.
+The worst slack of each mode, corner and check in R009 is listed below. The
+timer counts 14,498 endpoints in func and 10,141 in shift.
 
 =====  ================  =====  ========  ================================================
 Mode   Corner            Check  Slack ns  Worst endpoint
 =====  ================  =====  ========  ================================================
-func   slow_1p08V_125C   setup  +1.389    u_pair_banks.provision_read[9] D
-func   slow_1p08V_125C   hold   +0.189    u_line2/u_pointer_ram.u_macro A_DIN[24]
-func   fast_1p32V_m40C   setup  +2.397    u_xc_port.frame_pulse D
-func   fast_1p32V_m40C   hold   +0.053    u_line2/u_status_ram.u_macro A_ADDR[5]
-shift  slow_1p08V_125C   setup  +4.099    scan_out[25]
-shift  slow_1p08V_125C   hold   +0.368    u_line0/u_config_shadow.port_config[4] SCD
-shift  fast_1p32V_m40C   setup  +7.564    scan_out[25]
-shift  fast_1p32V_m40C   hold   +0.115    u_pair_banks.state_read[127] SCD
+func   slow_1p08V_125C   setup  +1.340    u_pair_banks.provision_read[18] D
+func   slow_1p08V_125C   hold   +0.174    u_line0/u_overhead_ram.u_macro A_DIN[8]
+func   fast_1p32V_m40C   setup  +2.199    u_xc_port.frame_pulse D
+func   fast_1p32V_m40C   hold   +0.069    u_line0/u_overhead_ram.u_macro A_DIN[8]
+shift  slow_1p08V_125C   setup  +4.585    scan_out[26]
+shift  slow_1p08V_125C   hold   +0.298    u_line0/u_rx_pipeline.overhead_context[18] SCD
+shift  fast_1p32V_m40C   setup  +7.784    scan_out[26]
+shift  fast_1p32V_m40C   hold   +0.114    u_line0/u_config_shadow.shadow[0] SCD
 =====  ================  =====  ========  ================================================
 
-The worst func setup path starts at u_prov_bank0, and it is the path that
-the sign-off command reports worst at the top, at +1.381 ns. The two func
-hold paths are the partition's writes into its SRAMs, which the partition's
-sign-off also reports worst (+0.178 ns and +0.049 ns). The shift setup path
-runs from a register in u_line3 to scan_out[25], where the sign-off command
-reports +4.248 ns, 0.149 ns more than the flat check. xc_pair[9], which
-missed hold in shift by 0.266 ns in R006 while the flat check's reference
-pin lay inside u_line0, now meets it by +0.416 ns at the slow corner and
-+0.128 ns at the fast one. These are the slacks of the xc_pair_hold fault run
-(section 9) plus the 1 ns that the fault adds.
+The worst func setup path starts at u_prov_bank1, and it is the path that
+the sign-off command reports worst at the top, at +1.334 ns. The two func
+hold paths are the partition's write into its overhead SRAM. The
+partition's sign-off reports its worst hold on SRAM inputs too, +0.169 ns at
+u_overhead_ram (slow) and +0.068 ns at u_status_ram (fast). The shift setup
+path runs from a register in u_line3 to scan_out[26], where the sign-off
+command reports +4.818 ns, 0.233 ns more than the flat check. xc_pair[9],
+which missed hold in shift by 0.266 ns in R006 while the flat check's
+reference pin lay inside u_line0, meets it by +0.460 ns at the slow corner
+and +0.162 ns at the fast one. These are the slacks of the xc_pair_hold
+fault run of R009 (section 10) plus the 1 ns that the fault adds.
 
-In shift mode 4,379 D pins were not judged at each corner (section 2). Their
-worst setup was +7.162 ns (slow) and +8.424 ns (fast), and their worst hold
--0.827 ns and -0.257 ns. make integration-figures, run in the same clone
-after make handoff, gives the hold slack of each as an estimate of a capture
-cycle (scan_en at 0 with scan_clk running), a mode that the project does not
-define. Every one of these D pins has a timed hold check. Those with a
-negative slack are listed below (R008). Each worst path starts at a flop
-behind the partition's sys_clk pin and ends at one behind its rx_clk pin,
-because in shift scan_clk reaches each partition's rx_clk pin 0.46 to
-1.17 ns after its sys_clk pin at the slow corner.
+In shift mode 4,393 D pins were not judged at each corner (section 2). Their
+worst setup was +6.998 ns (slow) and +8.459 ns (fast), and their worst hold
+-0.805 ns and -0.196 ns. make integration-figures (run F2 of the
+Integration Notes, on layouts equal to R009's) gives the hold slack of each
+as an estimate of a capture cycle (scan_en at 0 with scan_clk running), a
+mode that the project does not define. Every one of these D pins has a timed
+hold check. Those with a negative slack are listed below. Each worst path
+starts at a flop behind the partition's sys_clk pin and ends at one behind
+its rx_clk pin, because in shift scan_clk reaches each partition's rx_clk
+pin 0.088 to 1.029 ns after its sys_clk pin at the slow corner (Integration
+Notes, section 8).
 
 ======================================  ==========  ==========  ================
 D pins (every copy u_lineN)             Slow count  Fast count  Worst hold ns,
                                                                 slow and fast
 ======================================  ==========  ==========  ================
-u_config_shadow.port_config             64          44          -0.827, -0.257
-u_load_sync.stage1                      4           2           -0.755, -0.222
+u_config_shadow.port_config             32          32          -0.785, -0.190
+u_load_sync.stage1                      2           2           -0.805, -0.196
 ======================================  ==========  ==========  ================
 
-The clock trees at the slow corner in R008 are listed below, in ns.
+The clock trees at the slow corner in R009 are listed below, in ns.
 
 =========  =====  =========  =========  ======  ========
 Clock      Sinks  Insertion  Earliest   Skew    Derated
 =========  =====  =========  =========  ======  ========
-sys_clk    2,950  1.395      1.110      0.285   0.391
-rx_clk0    368    0.613      0.359      0.255   0.289
-rx_clk1    368    0.614      0.359      0.255   0.289
-rx_clk2    368    0.614      0.359      0.255   0.289
-rx_clk3    368    0.613      0.358      0.255   0.289
+sys_clk    2,956  1.886      1.488      0.398   0.540
+rx_clk0    370    0.740      0.467      0.273   0.317
+rx_clk1    370    0.740      0.468      0.273   0.317
+rx_clk2    370    0.741      0.468      0.273   0.318
+rx_clk3    370    0.740      0.467      0.273   0.317
 =========  =====  =========  =========  ======  ========
 
-At the fast corner sys_clk reads 0.557 ns and 0.111 ns (0.153 ns with the
-derates) and each rx_clk 0.241 ns and 0.096 ns (0.110 ns). Each partition
-holds 64 sys_clk sinks, its status SRAM's read clock among them. The
-check's sys_clk latency rows equal those of the specification's table
-(section 7.1), which make integration-figures gave in the same clone.
+At the fast corner sys_clk reads 0.735 ns and 0.146 ns (0.203 ns with the
+derates) and each rx_clk 0.308 ns and 0.116 ns (0.134 ns). Each partition
+holds 64 sys_clk sinks, its status SRAM's read clock among them, and 22
+spare flops with a tied clock pin were counted apart. The check's sys_clk
+latency rows equal those of the specification's table (section 7.1), which
+make integration-figures gave on layouts equal to R009's.
+
+The check found 108 clock gates in R009: 84 at the top, all on sys_clk, and
+six in each partition, one on sys_clk and five on its rx_clk. Every gate
+drives sinks, 2,830 in all. The gates are summarized below at the slow
+corner, with the arrival at the gates' clock pins and at the sinks behind
+them, from the clock's source, in ns.
+
+=================================  =====  =====  ==============  ==============
+Gates                              Gates  Sinks  Gate clock pin  Sinks behind
+=================================  =====  =====  ==============  ==============
+sys_clk, top and partitions        88     2,402  0.960 to 1.445  1.709 to 1.886
+rx_clkN, in partition N (each)     5      107    0.685 to 0.744  1.101 to 1.161
+=================================  =====  =====  ==============  ==============
+
+The sys_clk latency of the two groups of sinks is listed below, from the top
+pin, as minimum, mean and maximum in ns.
+
+================  =====  ===================  ===================
+Group             Sinks  Slow                 Fast
+================  =====  ===================  ===================
+sys_clk gated     2,402  1.709, 1.802, 1.886  0.675, 0.708, 0.735
+sys_clk ungated   554    1.488, 1.765, 1.829  0.589, 0.694, 0.722
+================  =====  ===================  ===================
+
+The latest sys_clk sink, u_event_log.entries[1189], lies behind a gate, so
+the gates set the insertion of the whole tree. The earliest lies behind
+none.
+
+The checks of release 1.1 gave the results below. The first four ran in R009
+itself. The equivalence and floorplan checks are not part of make signoff,
+so they were run afterwards on a copy of the R009 build, at commit 362b64e,
+whose build inputs equal those of 6a04872. The proof read R009's
+synthesized netlists, which make was told not to rebuild.
+
+======================  ========  ==================================================================
+Check                   Result    Figures
+======================  ========  ==================================================================
+activity-check          pass      28 probes, none over its limit or unknown, over 423,817 cycles.
+                                  State reads 24.88% (limit 25%), provisioning reads 49.75%
+                                  (51%), state bank writes 0.33% to 0.44% (1%), the other gate
+                                  enables 0.0002% to 1.07% (2%)
+sram-activity           pass      30 ports and the 4 overhead NORM counts, no needed access
+                                  without its enable; 9 fills on every partition write port, no
+                                  fill error
+spare check             pass      partition 30 gates and 9 tie cells in 3 groups, top 100 gates
+                                  and 30 tie cells in 10 groups
+check-view-modes        pass      156 arcs a corner, 8 only in the merged view, largest excess
+                                  11.0 ps (slow), 9.8 ps (typical), 8.5 ps (fast), no shortfall
+hand-off chain trace    pass      8 chains of 428 flops in the partition, 40 chains of 4,406
+                                  flops at the top (2,694 its own)
+equivalence-line        pass      equivalent, 3 SRAMs compared at their pins, clock gates as
+                                  enables (after R009)
+equivalence-top         pass      equivalent, 6 SRAMs and 4 partitions compared at their pins,
+                                  clock gates as enables (after R009)
+floorplan-check         pass      partition 15 items, 8 chains of 428 flops, the longest 63; top
+                                  19 items, 8 chains of 2,694 flops, the longest 337; each chain on
+                                  one clock tree (after R009)
+======================  ========  ==================================================================
+
+make ci passed from a clean clone of commit 09e5967, which ran the
+equivalence of both levels and the partition's floorplan check on its own
+build with the same outcome.
 
 After the own checks, make signoff ran the line-clock test (32,523 cycles,
 no error), the four-state reset test (5,460 cycles with the line clocks
-stopped and again running, no unknown control output), the BER test and the
-planted-rejection test, and each passed in R008.
+stopped and again running, no unknown control output), the BER test, the
+planted-rejection test, the gate activity check and the SRAM activity test,
+and each passed in R009.
 
-9 Checks Seen to Fail
-=====================
+10 Checks Seen to Fail
+======================
 
 The sign-off configuration of the top carries five planted faults as
 [[fault]] entries, listed below. The sign-off command's faults check plants
 each in a scratch copy of the checkout, runs the command, and passes only
-when the command fails with the message given in quotes. In R008 (commit
-1b5334b) it passed 5 of 5, and the figures below are taken from its logs.
+when the command fails with the message given in quotes. In R009 (commit
+6a04872) it passed 5 of 5, on the release 1.1 layouts, and the figures below
+are taken from its logs.
 
 =================  ======================  ========================================  ==================================
-Fault              Command                 Planted                                   Outcome in R008
+Fault              Command                 Planted                                   Outcome in R009
 =================  ======================  ========================================  ==================================
 xc_pair_hold       make check-flat-timing  an outside hold of 1 ns on xc_pair[9] in  "FAIL shift slow_1p08V_125C: hold
-                                           shift (minimum output delay -1 ns)        slack": -0.584 ns, and -0.872 ns
+                                           shift (minimum output delay -1 ns)        slack": -0.540 ns, and -0.838 ns
                                                                                      at the fast corner, xc_pair[9]
                                                                                      the worst hold endpoint at both
 weak_clock_buffer  make check-clock-slew   a constraint file with                    "clock pins over their slew
-                                           set_max_transition 0.800 -clock_path on   limit": 39 pins at the slow corner
-                                           every clock, and the top's 519 clock      in each mode, worst 1.132 ns at
-                                           tree cells at their weakest size          clkbuf_2_0_0__00255_/A, none at
-                                                                                     the fast corner (0.374 ns)
+                                           set_max_transition 0.800 -clock_path on   limit": 27 pins in func and 30 in
+                                           every clock, and the top's 1,232 clock    shift at the slow corner, worst
+                                           tree cells at their weakest size          1.517 ns at clkbuf_3_2_0__00255_/A,
+                                                                                     none at the fast corner (0.507 ns)
 sys_reset_open     make reset-x-test       the top's sys_clk reset synchronizer      "unknown control output:
                                            with its asynchronous reset tied          cfg_in_ready" from cycle 12, in
                                            inactive in the RTL                       26,511 of 26,512 cycles
 broken_chain       make scan-shift-sim     SCD of the tenth flop of the top's        "SCAN SHIFT FAIL": the chain at
                                            first chain tied low in the routed        scan_out[32] shows no length,
-                                           netlist                                   first wrong bit after edge 337
+                                           netlist (u_event_log.entries[1673])       first wrong bit after edge 337
 stale_second       make line-clock-test    a port's status words from before its     "stale status": port 2 read old
                                            second stop written back after its        words at VT 16 to 21 after its
                                            restart, in the testbench                 restart
@@ -364,16 +571,23 @@ stale_second       make line-clock-test    a port's status words from before its
 
 make check-flat-timing-fault and make check-clock-slew-fault plant the first
 two of these faults in build/checks/fault and fail when the check catches
-them. Both were run after R008 on a build whose final DEFs equal R008's: the
-first failed with shift hold at -0.584 ns (slow) and -0.872 ns (fast), the
-second with 39 clock pins over 0.8 ns at the slow corner in each mode
-(worst 1.132 ns). With the 0.8 ns limit alone and the tree as built, the
-clock slew check passed, worst 0.488 ns (shift, slow).
+them. Both were run after R009 on a copy of its build: the first failed with
+shift hold at -0.540 ns (slow) and -0.838 ns (fast), the second with 27
+clock pins over 0.8 ns in func and 30 in shift at the slow corner (worst
+1.517 ns), as in the sign-off faults check. With the 0.8 ns limit alone and
+the tree as built, the clock slew check failed on the release 1.1 layouts,
+where it passed on R008's (worst 0.488 ns). In shift at the slow corner
+three pins on the scan_clk path into the top's sys_clk scan mux read over
+0.8 ns: load_slew3980/X 1.005 ns, rebuffer1740/A 1.011 ns and
+u_sys_clock_mux.u_mux/A1 1.017 ns. Every other pin of both modes and
+corners stayed under 0.8 ns, the worst in func 0.180 ns (slow). No
+constraint sets a clock path limit, so the check passes on the release
+(section 11).
 
 Each own check was also run once on a bad input when the checks were
 written (commit 400caaf), on the layouts of that time, as listed below. The
 inputs were made in build/checks/bad and are not kept in the repository.
-None of these runs was repeated on the layouts of R008. The runs of
+None of these runs was repeated on the layouts of R008 or R009. The runs of
 check-flat-timing, check-clock-tree and check-clock-slew predate the session
 on the top's layout (section 2), which changed how the constraints are read
 but not how parasitics, slack, insertion and slew are judged. The final top
@@ -407,8 +621,8 @@ scan-shift-sim          partition chain list with chain 3 at 44 flops       fail
 make power-tables-fault copies the power files of both levels from a
 sign-off output folder (SIGNOFF_DIR) five times into build/checks/fault,
 plants one fault in the top of four of the copies, and passes only when the
-clean copy passes and each fault fails. It passed on the sign-off output of
-R008, with the outcomes below.
+clean copy passes and each fault fails. It was run after R009 on R009's
+sign-off output and passed, with the outcomes below.
 
 =========  ==================================================  =========================================
 Copy       Planted                                             Outcome
@@ -418,31 +632,73 @@ missing    the top's clocks.log removed                        fail: missing fil
 unparsed   the last field of the first instance line cut       fail: unparsed line, at line 2 of
                                                                instances.tsv
 total      the first clock cell's group line removed, so the   fail: clock_power_mw adds up to
-           cell counts as combinational                        5.457199 mW, report.json gives 5.499629
+           cell counts as combinational                        2.181234 mW, report.json gives 2.230450
 partition  the partition's folder removed                      fail: vtsel_line reads 0 W and no
                                                                sign-off folder of it was found
 =========  ==================================================  =========================================
 
-10 Not Run and Open Points
+The checks of release 1.1 were seen to fail on the planted faults below.
+Every run was made after R009 on a copy of the R009 build at commit 362b64e.
+The fault targets plant their faults themselves. The other bad inputs were
+made by hand in the copy and are not kept in the repository.
+
+=====================  ==================================================  ==================================
+Check                  Planted                                             Outcome
+=====================  ==================================================  ==================================
+activity-check         state read gates held on in a scratch copy of the   fail: state_read0 at 100% against
+                       RTL (make activity-faults, state_read_always)       at most 25%, the bench passing
+activity-check         every visit's state written back (make              fail: state_bank0_write at
+                       activity-faults, writeback_always)                  25.11% against at most 1%, the
+                                                                           bench passing
+sram-activity          one monitor's clock held low (make                  fail: u_line0.u_pointer_ram port
+                       sram-activity-faults, no_clock)                     A saw no clock cycle
+sram-activity          pointer read enable of u_line0 held low for 200     fail: 187 needed reads without MEN
+                       rx_clk cycles (read_miss)
+sram-activity          status SRAM write MEN stuck at 1 in the RTL         fail: write to entry 0 while the
+                       (status_men_stuck)                                  rx domain is in reset
+sram-activity          pointer write enable without reset in the RTL       fail: entry 0 written twice in one
+                       (pointer_enable_unreset)                            fill
+sram-activity          status write request without reset in the RTL       fail: entry 0 written twice in one
+                       (status_request_unreset)                            fill
+spare check            one spare removed, a spare output loaded, a spare   fail: 7 findings
+                       flop put on sys_clk as dont_touch (make
+                       check-spares-fault)
+check-view-modes       one setup value of the merged slow view 10 ps       fail: optimistic by 10.0 ps on
+                       lower                                               line_frame setup to rx_clk
+equivalence-line       the enable of u_config_shadow's sys_clk gate tied   fail: not equivalent, the gate's
+                       to 1 in a copy of the synthesized netlist           input named as the difference
+floorplan-check        in a copy of the final partition, the first flop    fail: the chain of scan_in[0]
+                       of chain 0 (u_config_shadow.shadow[0], behind the   crosses clock trees rx_clk and
+                       sys_clk gate) clocked by an rx_clk gate instead     sys_clk
+hand-off chain trace   the same copy                                       fail: scan_in[0] runs through flops
+                                                                           of 2 clocks
+=====================  ==================================================  ==================================
+
+The equivalence of the top was not run on a bad input.
+
+11 Not Run and Open Points
 ==========================
 
 The following was not run or is not covered.
 
 - The shift-mode D pins are not judged (section 2), and no capture mode is
-  timed. By the estimate of section 8, 68 D pins at the slow corner and 46
-  at the fast one would miss hold in a capture cycle, all on crossings from
-  a partition's sys_clk tree into its rx_clk tree (R008).
+  timed. By the estimate of section 9, 34 D pins at each corner would miss
+  hold in a capture cycle, all on crossings from a partition's sys_clk tree
+  into its rx_clk tree (run F2 of the Integration Notes, on layouts equal
+  to R009's).
 - The top holds no rx_clk register, so the line inputs' port delays count
   from the rx_clk edge at the top pin, as the constraints document sets
-  them for the top. The partition's registers are reached about 1 ns later
-  at the slow corner (0.99 ns on average over each partition's rx_clk
-  sinks, R008), so the top's line budget is looser in setup and tighter in
+  them for the top. The partition's registers are reached about 1.1 ns
+  later at the slow corner (1.108 to 1.112 ns on average over each
+  partition's rx_clk sinks on the release 1.1 layouts, Integration Notes,
+  section 3.2), so the top's line budget is looser in setup and tighter in
   hold than the partition's own, which counts from its registers.
-- The bad inputs of section 9 were not repeated on the layouts of R008, and
-  the merged SPEF was last compared with separate reads (section 2) on the
-  layouts of commit 400caaf.
-- At scan_out[25] in shift the flat check finds 0.149 ns less setup slack
-  than the sign-off command (R008). The difference has not been traced.
+- The bad inputs of the six own checks (section 10) were not repeated on
+  the layouts of R008 or R009, and the merged SPEF was last compared with
+  separate reads (section 2) on the layouts of commit 400caaf.
+- At scan_out[26] in shift the flat check finds 0.233 ns less setup slack
+  than the sign-off command (R009), where R008 found 0.149 ns at
+  scan_out[25]. The difference has not been traced.
 - Flat timing uses the capacitance scale of section 2 for the corners, not
   a minimum and maximum rule set of the kit, which has none.
 - Flat timing grounds every coupling capacitance. No crosstalk or noise
@@ -456,3 +712,27 @@ The following was not run or is not covered.
   (about 0.04 nW) goes unseen. The grouping of register banks by generate
   index was tried on made-up names only, since neither level has such a
   register.
+- scan_clk reaches the top's sys_clk scan mux with a slew of 1.017 ns in
+  shift at the slow corner on the release 1.1 layouts, against 0.488 ns
+  worst on any clock pin of R008's (section 10). No constraint sets a clock
+  path transition limit, so no check judges it, and its cause has not been
+  traced.
+- The six clock gates of each partition have no activity limit. A partition
+  gate held open would show only in the partition's power figure, and no
+  own test would fail on it.
+- The gate activity check and the SRAM activity test measure one workload
+  run (test workload, seed 1). An enable that is active more often under
+  other traffic is not seen.
+- The equivalence proof matches registers freely, lets the reference start
+  in any state and does not look for glitches on clocks and resets, so a
+  glitch at a clock gate's output is not covered by it. It reads the
+  synthesized netlists, not the final ones. The equivalence of the top was
+  not seen to fail on a bad input.
+- The clock tree check lists each gate's sinks by following buffers and
+  inverters from its output. A gate behind another gate would be counted as
+  a sink of the first. No level holds such a pair, and the case was not
+  run.
+- The equivalence and floorplan checks of section 9, the fault targets
+  and bad inputs of the release 1.1 checks and make power-tables-fault
+  (section 10) were run after R009 on a copy of its build, not by R009
+  itself.
