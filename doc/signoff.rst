@@ -265,7 +265,7 @@ A clock gate whose enable is held at 1 changes no port, so the bench cannot
 see it (Verification, section 6.3). make activity-check runs the bench's
 workload run (test workload, seed 1) with probes on the enables of the
 top's clock gates and on the writes of the four state banks, and counts the
-sys_clk cycles in which each is 1. The event log's entry gates are probed as
+cycles of each probe's clock in which the probe is 1. The event log's entry gates are probed as
 the log's entry write and as entry 0's own enable. The limits are upper
 bounds from the design, listed below. The check fails on a probe over its
 limit, a probe with an unknown value, a probe not measured or a probe
