@@ -155,6 +155,15 @@ Open:
 - The overhead context is still read at payload bytes outside NORM, about 30
   points of the port's cycles, since cutting them needs a further pipeline
   stage (specification, section 2.2).
+- The scan_clk path from its pin to the top's sys_clk scan mux reaches a
+  slew of 1.017 ns at the slow corner in shift (R009 layout; 0.488 ns in
+  R008). No Liberty or constraint limit covers it, so every check passes, but
+  the clock slew check fails it once a 0.8 ns clock-path limit is set (own
+  checks document, section 11). scan_clk is not among the clock pins that the
+  flow buffers before the tree, and repair gave it a small buffer; the cause
+  is not traced further.
+- The partition's six clock gates have no activity limit, so a gate held
+  open would show only in the partition's power.
 - Detection times were not checked against GR-253 or G.806, of which no copy
   was at hand; the worst is two windows, from 64 ms (SF 1E-3) to 18.6 h
   (SD 1E-9). Only SF 1E-3 and SD 1E-5 were run at their full window length.
