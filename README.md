@@ -159,9 +159,10 @@ Open:
   slew of 1.017 ns at the slow corner in shift (R009 layout; 0.488 ns in
   R008). No Liberty or constraint limit covers it, so every check passes, but
   the clock slew check fails it once a 0.8 ns clock-path limit is set (own
-  checks document, section 11). scan_clk is not among the clock pins that the
-  flow buffers before the tree, and repair gave it a small buffer; the cause
-  is not traced further.
+  checks document, section 11). Placement's port buffering gave scan_clk an
+  sg13g2_buf_1, and repair a sg13g2_buf_2 and pairs of inverters out to the
+  five clock muxes; scan_clk is not among the clock pins that the flow
+  buffers with an sg13g2_buf_8 before the tree.
 - The partition's six clock gates have no activity limit, so a gate held
   open would show only in the partition's power.
 - Detection times were not checked against GR-253 or G.806, of which no copy
