@@ -108,4 +108,6 @@ Not run in R009: make line-clock-faults, whose planted fault bip is no longer
 caught (line-clock test document, section 6), and make ci, which passed
 from a clean clone of 09e5967 with an empty HOME in 20 min 26 s while other
 runs shared the machine. Commit 09e5967 differs from the release commit only
-in the hand-off's scan chain trace and in documents.
+in the hand-off's scan chain trace and in documents. make ci passed again
+from a clean clone of 963bf37, which holds the release commit and later
+documents, with an empty HOME in 16 min 11 s.
