@@ -24,14 +24,16 @@ sys_clk           8.573 ns
 rx_clk0..3        12.858 to 12.860 ns, random start phase per port
 line data         STS-12 frames with every SPE aligned to the transport frame,
                   line_spe on SPE columns, line_v1 on the first frame of each
-                  multiframe
+                  multiframe, and while a source is idle, three bare multiframe
+                  starts after each load of the port configuration
 V1, V2            normal pointer (NDF 0110, size 11) with the VT's own value,
                   0 to 103
 V3, V4            random
 V5                at the payload position equal to the pointer, the VT's own
                   label (1 to 7), BIP-2 over the VT SPE before it, RDI-V 0
 payload           random bytes
-configuration     READ_STATUS, READ_REG and READ_STATE packets
+configuration     one WRITE_PORT packet a port, then READ_STATUS, READ_REG and
+                  READ_STATE packets
 xc_frame          one pulse every 14,580 cycles
 ================  ==============================================================
 
@@ -45,6 +47,20 @@ the words below into every VT's entries of the partitions' SRAM models (layouts
 in the interface document, section 5). The pair states stay at their default,
 and the reference starts from the same state. The line sources stay idle until
 then, and each starts a multiframe at a random time afterwards.
+
+The BIP-2 errors of a V5 are seen only in the SD and SF window counts, and a
+disabled defect keeps no count (specification, section 5.3.1). The bench
+therefore writes every port's configuration with SF-V at 10^-3, SD-V at 10^-5
+and the label check off, during the fill. Each load of a new setting into the
+rx copy starts a resynchronization that lasts three multiframe starts and
+restarts both counts at every V5, which is longer than a run. Once the rx copy
+holds the setting, the idle source of the port therefore sends three frame
+pulses with line_v1 and no SPE bytes, every other rx_clk cycle, which end the
+resynchronization before any V5 is counted. This is done after the reset fill
+and again in the idle time after each restart, since the line loss resets the
+rx copy and the fill loads it again. In runs of seeds 1 and 5 the multiframe
+counter of every port reached 4 at most, far below the 64 multiframes of the
+SF window, so no window ends and SD-V and SF-V stay clear.
 
 =================  ===========================================================
 SRAM               Word written
@@ -66,8 +82,9 @@ The steps of a run are listed in the table below.
 Step   Action
 =====  ==================================================================
 1      chip reset for 20 cycles, with the line sources idle
-2      initialization sweep, post-all sweep and the fill of every port
-3      acquired state written, line sources started
+2      initialization sweep, port configuration written, post-all sweep
+       and the fill of every port
+3      bare multiframe starts, acquired state written, line sources started
 4      eight stops in a random interleave of the two rings, each ring
        stopping its working port, then its protection port, twice
 5      final checks of contexts, counters, port state and pair states
@@ -85,8 +102,9 @@ Step   Action
 3      after the override clears, hold every VT of the port at LOP-V for
        at least one full sweep
 4      idle the port's source for 550 cycles, so that no read-modify-write
-       is in flight, then write the acquired state of that port again
-       (contexts and clear status words)
+       is in flight, with the bare multiframe starts after 275 cycles, then
+       write the acquired state of that port again (contexts and clear
+       status words)
 5      restart the source on a new multiframe and wait 300 cycles
 =====  ==================================================================
 
@@ -134,8 +152,10 @@ READ_STATUS                         each reply is the word of a visit after the 
                                     16'h0422 during a loss and 16'h0002 after restart
 contexts                            a V1 sent over 5 us earlier is saved in a NORM context,
                                     a pointer left the context NORM on the stimulus value
-                                    without an invalid count, and a V5 left the label and
-                                    no BIP-2 error
+                                    without an invalid count, and a V5 left the label, an
+                                    SF and an SD count of 0 and no partial-window flag,
+                                    with the rx copy of the port configuration holding the
+                                    bench's setting
 counters and state                  REJECT_COUNT rises by the reference's rejected visits,
                                     PORT_STATE ends at 0, READ_STATE agrees with the
                                     reference
@@ -161,28 +181,34 @@ state.
 
 The test is run with make line-clock-test (seed TEST_SEED, default 1), the
 reset test with make reset-x-test, and make line-clock-two-state runs the same
-line-clock bench in two states. Ten seeds of the line-clock test gave the
-results below, all with no error.
+line-clock bench in two states. Ten seeds of the line-clock test, run with
+make line-clock-test TEST_SEED=1 to 10 on the release 1.1 RTL with the port
+configuration and bare multiframe starts of section 1.1, gave the results
+below, all with no error. The same ten runs without them (commit 2586b2a)
+gave the same figures for every seed.
 
 =========================  ================  ========================================
 Figure                     Seeds 1 to 10     Note
 =========================  ================  ========================================
-loss_cycles                689               limit 1,500
+loss_cycles                688 to 689        limit 1,500, 688 with seed 3
 first overridden read      11.6 to 12.0      cycles after the last rising edge
 read-to-pin latency        6                 cycles, on every post
 run length                 31,768 to 34,457  sys_clk cycles
 posts checked              2,688             eight stops of 336 pairs
 visits checked             30,725 to 33,414
-rejected visits            5 to 12           at writes of the acquired state and at
+rejected visits            5 to 11           at writes of the acquired state and at
                                              loss edges, matched by REJECT_COUNT
 READ_STATUS replies        24                8 with the line-lost bit
-contexts checked after V1  8,155 to 9,402
-contexts checked after V2  0 to 807          672 with seed 1
+contexts checked after V1  8,153 to 9,402
+contexts checked after V2  0 to 810          672 with seed 1
 contexts checked after V5  839 to 1,151
 =========================  ================  ========================================
 
 A run of seed 1 took under two seconds, build included. make
-line-clock-two-state gave the same figures for seed 1.
+line-clock-two-state fails with seed 1, at cycle 6,050 with "unexpected post
+of pair 308 select 0", during the second stop. It fails in the same way at
+commit 2586b2a, so the failure does not come from the port configuration, and
+its cause has not been found.
 
 The reset test passed in both runs with no unknown control output. Port 0's
 status data was unknown under the override on 3,280 cycles with the clocks
@@ -192,19 +218,28 @@ output.
 6 Deliberate Faults
 ===================
 
-Every check but one was seen to fail once. make line-clock-faults and make
+Every check was seen to fail once. make line-clock-faults and make
 reset-x-faults run the benches with +fault=NAME and require a non-zero exit and
-the check's own message. The fault bip is no longer caught, so make
-line-clock-faults fails on it: the contexts check reads bits 17:12 of the
-overhead context as the BIP-2 error count, which since the BER detectors
-(specification, section 5.3.1) is the SF window's count, and the test runs
-for less than one multiframe with the thresholds it sets. The miss stands
-until the check reads the window counts under an enabled threshold. On the
-release 1.1 RTL (commit 6a04872) make line-clock-faults detected the 12
-faults ahead of bip and stopped at "fault bip: not detected", and the 12
-faults after it, run alone through LINE_CLOCK_FAULTS, were each detected. Most faults set a wrong expectation in the bench,
-and the others change the stimulus, force a signal or write an SRAM model.
-No design file is changed. The faults are listed below.
+the check's own message. Most faults set a wrong expectation in the bench,
+and the others change the stimulus, leave out a step of the bench, force a
+signal or write an SRAM model. No design file is changed.
+
+Since the BER detectors were added (specification, section 5.3.1), the
+contexts check missed bip. The check read bits 17:12 of the overhead context,
+which became the SF window's count, and the bench left the port configuration
+at its reset value, so both defects were disabled and each V5 cleared both
+counts. Writing the setting alone is not enough, since the resynchronization
+that it starts restarts the counts at every V5 of the run. With the port
+configuration and the bare multiframe starts of section 1.1, and both counts
+and the partial-window flags checked, make line-clock-faults detected all 28
+of its entries (27 faults, other_port with two messages) on the release 1.1
+RTL with seed 1. bip failed each of the 1,023 V5
+checks of the run, the first with "overhead context 04002d25 after V5,
+expected label 4 and no BIP-2 errors" (an SF and an SD count of 2). With seeds
+1 to 10, bip and resync each failed every V5 check of the run, 839 to 1,151.
+make reset-x-faults detected its four faults.
+
+The faults are listed below.
 
 ==================  ==============================================================
 Fault               Bad input
@@ -224,6 +259,9 @@ lop_count           337 VTs expected after restart
 x_output            cfg_in_ready forced unknown for two cycles
 other_port          the active port of the other ring overridden for one sweep
 bip                 every V5 sent with inverted BIP-2
+resync              no bare multiframe starts, so every V5 falls in a
+                    resynchronization
+disabled            no WRITE_PORT, so SD-V and SF-V stay disabled
 pointer             every V1 sent with NDF 1111
 pointer_v2          every V2 sent as 8'hFF, a pointer value over 103
 failed_word         failed word expected as 16'h0420
@@ -246,7 +284,10 @@ post_all (reset)    reset test post-all order shifted by one pair
 ========
 
 A run is shorter than one multiframe, so a VT sees at most one pointer and one
-V5, no SD or SF window ends, and no restarted port reacquires. Acquisition is
+V5, no SD or SF window ends, and no restarted port reacquires. The BIP-2 check
+therefore shows that a V5's errors are counted, and the judgement of a window
+is left to the BER test. The bare multiframe starts that end the
+resynchronization are a bench shortcut and not a signal that a framer sends. Acquisition is
 left to a separate run. The check after V2 needs a full frame after a source
 starts, so its count depends on the seed (none with seeds 3, 5 and 8), while
 the check after V1 runs with every seed.

@@ -38,6 +38,7 @@ package vtsel_line_clock_pkg;
   localparam logic [2:0] REQUEST_SF  = 3'd4;
 
   // Packet opcodes
+  localparam logic [3:0] OPCODE_WRITE_PORT  = 4'd3;
   localparam logic [3:0] OPCODE_READ_STATE  = 4'd5;
   localparam logic [3:0] OPCODE_READ_STATUS = 4'd6;
   localparam logic [3:0] OPCODE_READ_REG    = 4'd9;
@@ -147,6 +148,9 @@ package vtsel_line_clock_pkg;
   realtime    vt_v1_sent [PORTS][VTS];
   realtime    vt_v2_sent [PORTS][VTS];
   realtime    vt_v5_sent [PORTS][VTS];
+
+  // Multiframe starts that an idle source still has to send
+  int         idle_multiframes [PORTS];
 
   int unsigned error_count;
 

@@ -99,11 +99,19 @@ module vtsel_line_source #(
     end
 
     if (!run) begin
-      aligned    = 1'b0;
-      line_frame <= 1'b0;
-      line_spe   <= 1'b0;
-      line_v1    <= 1'b0;
-      line_data  <= 8'(next_random(random_state));
+      aligned   = 1'b0;
+      line_spe  <= 1'b0;
+      line_data <= 8'(next_random(random_state));
+
+      // Bare multiframe starts on every other cycle, with no SPE bytes
+      if (idle_multiframes[PORT] > 0 && !line_frame) begin
+        idle_multiframes[PORT]--;
+        line_frame <= 1'b1;
+        line_v1    <= 1'b1;
+      end else begin
+        line_frame <= 1'b0;
+        line_v1    <= 1'b0;
+      end
     end else begin
       // A new run starts a multiframe, as a framer does after reframing
       if (!aligned) begin

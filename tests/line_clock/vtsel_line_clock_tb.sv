@@ -13,6 +13,10 @@ module vtsel_line_clock_tb;
   // Run settings
   // ==========================================================================
 
+  // SF-V at 10^-3 and SD-V at 10^-5, no label check. A disabled defect
+  // keeps no error count, so the BIP-2 check needs both enabled.
+  localparam logic [15:0] PORT_SETTING = {1'b0, 6'd3, 6'd5, 3'd0};
+
   int unsigned seed;
   int unsigned random_state;
   string       fault;
@@ -216,6 +220,13 @@ module vtsel_line_clock_tb;
   assign probe_override[2]    = u_harness.dut.u_line2.port_override;
   assign probe_override[3]    = u_harness.dut.u_line3.port_override;
 
+  wire [15:0] probe_port_config [PORTS];
+
+  assign probe_port_config[0] = u_harness.dut.u_line0.port_config;
+  assign probe_port_config[1] = u_harness.dut.u_line1.port_config;
+  assign probe_port_config[2] = u_harness.dut.u_line2.port_config;
+  assign probe_port_config[3] = u_harness.dut.u_line3.port_config;
+
   int enable_cycle = 1000000000;
 
   vtsel_selector_reference u_reference (
@@ -327,6 +338,9 @@ module vtsel_line_clock_tb;
     logic [7:0]  v1_byte;
     realtime     settled;
     settled = $realtime - 5.0e6;
+    if (probe_port_config[port] !== PORT_SETTING)
+      fail($sformatf("port %0d: configuration %h without SD-V and SF-V, so no BIP-2 error is counted",
+                     port, probe_port_config[port]));
     for (int vt = 0; vt < VTS; vt++) begin
       pointer_word  = stored_pointer(port, vt);
       overhead_word = stored_overhead(port, vt);
@@ -348,9 +362,12 @@ module vtsel_line_clock_tb;
       if (vt_v5_sent[port][vt] >= 0.0 && vt_v5_sent[port][vt] < settled) begin
         bip_checks++;
         if (overhead_word[2] !== 1'b1 || overhead_word[5:3] !== vt_label[port][vt] ||
-            overhead_word[17:12] !== 6'd0 || overhead_word[24:22] !== 3'd0)
+            overhead_word[17:12] !== 6'd0 || overhead_word[30:25] !== 6'd0 || overhead_word[24:22] !== 3'd0)
           fail($sformatf("port %0d VT %0d: overhead context %h after V5, expected label %0d and no BIP-2 errors",
                          port, vt, overhead_word, vt_label[port][vt]));
+        if (overhead_word[21:20] !== 2'b00)
+          fail($sformatf("port %0d VT %0d: overhead context %h after V5, counts restarted by a resynchronization",
+                         port, vt, overhead_word));
       end
     end
   endtask
@@ -590,9 +607,10 @@ module vtsel_line_clock_tb;
   end
 
   task automatic config_request(input logic [3:0] opcode, input logic [15:0] argument,
-                                output logic [15:0] reply [3], output int reply_count, output int taken_cycle);
+                                output logic [15:0] reply [3], output int reply_count, output int taken_cycle,
+                                input int argument_count = 1, input logic [15:0] second_argument = 16'd0);
     logic [15:0] header;
-    logic [15:0] words [2];
+    logic [15:0] words [3];
     int          waited;
 
     while (config_busy)
@@ -600,11 +618,12 @@ module vtsel_line_clock_tb;
     config_busy = 1'b1;
     @(negedge sys_clk);
     response_words.delete();
-    header   = {opcode, 4'd1, next_tag};
+    header   = {opcode, 4'(argument_count), next_tag};
     next_tag = next_tag + 8'd1;
     words[0] = header;
     words[1] = argument;
-    for (int index = 0; index < 2; index++) begin
+    words[2] = second_argument;
+    for (int index = 0; index <= argument_count; index++) begin
       cfg_in_data  = words[index];
       cfg_in_valid = 1'b1;
       while (cfg_in_ready !== 1'b1)
@@ -676,6 +695,19 @@ module vtsel_line_clock_tb;
     if (reply_count != 1 || (reply[0][7:0] & ~(8'h01 << port)) !== expected)
       fail($sformatf("PORT_STATE %h while port %0d is lost, expected %h with bit %0d either way",
                      reply[0], port, expected, port));
+  endtask
+
+  // Three bare multiframe starts from the idle source end the
+  // resynchronization that the load of the setting starts. Sent only once
+  // the rx copy holds the setting, so that no start is lost to the load.
+  task automatic end_resync(input int port);
+    fork
+      begin
+        wait (probe_port_config[port] === PORT_SETTING);
+        if (fault != "resync")
+          idle_multiframes[port] = 3;
+      end
+    join_none
   endtask
 
   // A VT whose visit comes a few cycles after the request is taken
@@ -778,7 +810,9 @@ module vtsel_line_clock_tb;
 
     // Reload the acquired state once the idle source has drained the pipeline
     source_run[port] = 1'b0;
-    wait_cycles(550);
+    wait_cycles(275);
+    end_resync(port);
+    wait_cycles(275);
     load_port(port);
     change_cycle[port] = cycle;
     wait_cycles(4);
@@ -820,6 +854,12 @@ module vtsel_line_clock_tb;
       @(negedge sys_clk);
     end
 
+    // SD-V and SF-V enabled during the fill
+    if (fault != "disabled")
+      for (int k = 0; k < PORTS; k++)
+        config_request(OPCODE_WRITE_PORT, 16'(k), reply, reply_count, taken_cycle, 2, PORT_SETTING);
+    $display("%0t: port settings written at cycle %0d", $realtime, cycle);
+
     // Post-all sweep and the fill of every port
     deadline = cycle + 4000;
     while ((sweep_posts < PAIRS || override_seen[0] || override_seen[1] || override_seen[2] ||
@@ -829,6 +869,8 @@ module vtsel_line_clock_tb;
       fail($sformatf("post-all sweep posted %0d pairs", sweep_posts));
     if (override_seen[0] || override_seen[1] || override_seen[2] || override_seen[3])
       fail("init done not seen on every port");
+    for (int k = 0; k < PORTS; k++)
+      end_resync(k);
     enable_cycle = cycle + 2;
     config_request(OPCODE_READ_REG, 16'd2, reply, reply_count, taken_cycle);
     reject_base = reply[0];

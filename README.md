@@ -146,9 +146,10 @@ Open:
   pessimism credit, so sign-off's slack on port paths is up to 72.5 ps (func
   setup) and 154.7 ps (shift hold) more optimistic than the load check's
   (integration notes, section 10). The load check passes everywhere.
-- The line-clock test no longer catches its planted fault bip, since its
-  contexts check reads a field that the BER detectors moved; make
-  line-clock-faults fails on it (line-clock test document, section 6).
+- make line-clock-two-state, the line-clock bench in two states, fails with
+  seed 1 at its second stop on an unexpected post of pair 308, at commit
+  2586b2a as well, while the four-state run passes. Its cause has not been
+  found (line-clock test document, section 5).
 - A status entry disturbed by a line-clock stop too short to be declared a
   loss is no longer rewritten at the VT's next byte, since status writes are
   gated to changes (specification, section 5.4).
