@@ -54,6 +54,8 @@ LINE_CLOCK_FAULTS := bound:pairs.posted.within \
                      other_port:state.change.on.another.port \
                      other_port:VT.[0-9]*.changed \
                      bip:no.BIP-2.errors \
+                     resync:counts.restarted.by.a.resynchronization \
+                     disabled:without.SD-V.and.SF-V \
                      pointer:expected.NORM.with.V1.saved \
                      pointer_v2:without.invalid.counts \
                      failed_word:READ_STATUS.port.[0-9].VT.[0-9]*.returned.0422,.expected.0420 \
