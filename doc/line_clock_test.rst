@@ -207,8 +207,14 @@ contexts checked after V5  839 to 1,151
 A run of seed 1 took under two seconds, build included. make
 line-clock-two-state fails with seed 1, at cycle 6,050 with "unexpected post
 of pair 308 select 0", during the second stop. It fails in the same way at
-commit 2586b2a, so the failure does not come from the port configuration, and
-its cause has not been found.
+commit 2586b2a, so the failure does not come from the port configuration. It
+passed at release 1.0 (1b5334b). Bisection on the RTL puts the change at
+commit 62d8c24, the clock gates of the top's register banks, and with the
+configuration block alone taken back to its form before that commit the run
+passes. A model of sg13g2_slgcp_1 whose latch follows its enable only while
+the clock is low, in place of the kit's, fails in the same way. The cause,
+a fault of the design or the two-state simulator's ordering of gated clocks,
+has not been found.
 
 The reset test passed in both runs with no unknown control output. Port 0's
 status data was unknown under the override on 3,280 cycles with the clocks

@@ -26,8 +26,9 @@ make handoff then wrote and read back every hand-off view. tb/pending, the
 one list of open items while the bench is held, holds only the held bench's
 permission row and lists no open item. make ci passed from a clean clone of
 963bf37, which holds the release commit and later documents, with an empty
-HOME in 16 minutes. The commits after 6a04872 hold the run's record and
-documents only; none of them changes an input of the build.
+HOME in 16 minutes. The commits after 6a04872 hold the run's record,
+documents, and a fix of the line-clock test (a092452) that makes it catch its
+planted fault bip again; none of them changes an input of the build.
 
 Release 1.1 is the block's first power recovery. The top's register banks
 that load in few cycles, the event log's 64 entries first, and six banks of
@@ -146,10 +147,15 @@ Open:
   pessimism credit, so sign-off's slack on port paths is up to 72.5 ps (func
   setup) and 154.7 ps (shift hold) more optimistic than the load check's
   (integration notes, section 10). The load check passes everywhere.
-- make line-clock-two-state, the line-clock bench in two states, fails with
-  seed 1 at its second stop on an unexpected post of pair 308, at commit
-  2586b2a as well, while the four-state run passes. Its cause has not been
-  found (line-clock test document, section 5).
+- make line-clock-two-state, the line-clock bench in the two-state
+  simulator, fails with seed 1 at its second stop on an unexpected post of
+  pair 308, while the four-state run, the bench and gate-level simulation
+  pass. It passed at release 1.0. Bisection puts the change at 62d8c24, and
+  within it at the configuration block's clock gates; a race-free model of
+  the gate cell fails the same way, so the kit model's latch is not the
+  cause. Whether it is a fault of the design or of the two-state simulator's
+  ordering of gated clocks has not been found (line-clock test document,
+  section 5). The run is not part of make ci or make signoff.
 - A status entry disturbed by a line-clock stop too short to be declared a
   loss is no longer rewritten at the VT's next byte, since status writes are
   gated to changes (specification, section 5.4).
