@@ -113,4 +113,5 @@ from a clean clone of 09e5967 with an empty HOME in 20 min 26 s while other
 runs shared the machine. Commit 09e5967 differs from the release commit only
 in the hand-off's scan chain trace and in documents. make ci passed again
 from a clean clone of 963bf37, which holds the release commit and later
-documents, with an empty HOME in 16 min 11 s.
+documents, with an empty HOME in 16 min 11 s, and from a clean clone of
+d3d61d8, which adds the line-clock test's fix, in 20 min 18 s.

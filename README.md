@@ -25,10 +25,11 @@ and every own check and test passed (run R009, runs/R009_release_1_1.rst).
 make handoff then wrote and read back every hand-off view. tb/pending, the
 one list of open items while the bench is held, holds only the held bench's
 permission row and lists no open item. make ci passed from a clean clone of
-963bf37, which holds the release commit and later documents, with an empty
-HOME in 16 minutes. The commits after 6a04872 hold the run's record,
-documents, and a fix of the line-clock test (a092452) that makes it catch its
-planted fault bip again; none of them changes an input of the build.
+d3d61d8, which holds the release commit, later documents and the line-clock
+test's fix, with an empty HOME in 20 minutes. The commits after 6a04872 hold
+the run's record, documents, and a fix of the line-clock test (a092452) that
+makes it catch its planted fault bip again; none of them changes an input of
+the build.
 
 Release 1.1 is the block's first power recovery. The top's register banks
 that load in few cycles, the event log's 64 entries first, and six banks of
