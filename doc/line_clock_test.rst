@@ -212,9 +212,22 @@ passed at release 1.0 (1b5334b). Bisection on the RTL puts the change at
 commit 62d8c24, the clock gates of the top's register banks, and with the
 configuration block alone taken back to its form before that commit the run
 passes. A model of sg13g2_slgcp_1 whose latch follows its enable only while
-the clock is low, in place of the kit's, fails in the same way. The cause,
-a fault of the design or the two-state simulator's ordering of gated clocks,
-has not been found.
+the clock is low, in place of the kit's, fails in the same way. Within the
+configuration block the gate of WTR_TICKS alone makes the difference: with
+that register back on the free clock under its load enable, the run passes.
+The cause is the simulation of the reset. The two-state simulator starts
+every variable at 0, so the synchronized reset is low from time 0 and never
+falls, and a register's "negedge reset_n" never fires. A register on the free
+clock still takes its reset value at the first clock edge in reset, but a
+gated register sees no edge while its gate is closed, so WTR_TICKS keeps 0
+instead of its reset value, and the protection reverts at once. The four-state
+run sees the reset fall from X to 0. Started from all ones
+(+verilator+rand+reset+1, through TEST_ARGS), the two-state run passes with
+the same figures, loss_cycles 689 in 32,523 cycles. The flip-flops' reset is
+level-sensitive in the kit's cells, so the layout takes its reset values, and
+the sign-off's gate-level simulation from random starts and from all ones
+passes. The run from zeros stays a listed failure of the two-state run, not
+of the design.
 
 The reset test passed in both runs with no unknown control output. Port 0's
 status data was unknown under the override on 3,280 cycles with the clocks

@@ -108,7 +108,8 @@ Not run in R009: make line-clock-faults, whose planted fault bip was not
 caught on the release (line-clock test document, section 6; after the run a
 test-only change, a092452, made the test catch it, and make line-clock-faults
 then detected all 28 faults), make line-clock-two-state, which fails since
-the top's clock gates (line-clock test document, section 5), and make ci, which passed
+the top's clock gates because its zero start never lets the reset fall for
+the gated registers (line-clock test document, section 5), and make ci, which passed
 from a clean clone of 09e5967 with an empty HOME in 20 min 26 s while other
 runs shared the machine. Commit 09e5967 differs from the release commit only
 in the hand-off's scan chain trace and in documents. make ci passed again

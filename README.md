@@ -150,13 +150,14 @@ Open:
   (integration notes, section 10). The load check passes everywhere.
 - make line-clock-two-state, the line-clock bench in the two-state
   simulator, fails with seed 1 at its second stop on an unexpected post of
-  pair 308, while the four-state run, the bench and gate-level simulation
-  pass. It passed at release 1.0. Bisection puts the change at 62d8c24, and
-  within it at the configuration block's clock gates; a race-free model of
-  the gate cell fails the same way, so the kit model's latch is not the
-  cause. Whether it is a fault of the design or of the two-state simulator's
-  ordering of gated clocks has not been found (line-clock test document,
-  section 5). The run is not part of make ci or make signoff.
+  pair 308, since the top's clock gates (62d8c24); the four-state run, the
+  bench and gate-level simulation pass. The two-state simulator starts every
+  variable at 0, so the synchronized reset never falls and a gated register
+  such as WTR_TICKS, whose gate stays closed in reset, never takes its reset
+  value; started from all ones the run passes. The cells' reset is
+  level-sensitive, so this is a fault of the simulation's reset, not of the
+  design (line-clock test document, section 5). The run is not part of make
+  ci or make signoff.
 - A status entry disturbed by a line-clock stop too short to be declared a
   loss is no longer rewritten at the VT's next byte, since status writes are
   gated to changes (specification, section 5.4).
