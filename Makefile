@@ -6,6 +6,28 @@
 .DEFAULT_GOAL := ci-flow
 BUILD_DIR     := $(CURDIR)/build
 
+# ------------------------------------------------------------------------------
+# Release 1.2 RTL
+# ------------------------------------------------------------------------------
+# rtl/ stays as frozen at release 1.1, so that make rebuilds the layouts that
+# the metal-only change starts from. The patches of eco/rtl are applied to a
+# copy, which every test and the sign-off of release 1.2 read, with design
+# files that name the copy.
+ECO_DIR     := $(BUILD_DIR)/eco
+ECO_RTL     := build/eco/rtl
+ECO_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
+
+$(ECO_DIR)/rtl.mk: $(ECO_PATCHES) $(shell find rtl -type f) designs/vtsel_line.json design.json
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/designs
+	mkdir -p $(ECO_DIR)/designs
+	cp -r rtl $(ECO_DIR)/rtl
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
+	sed 's#"rtl/#"$(ECO_RTL)/#' designs/vtsel_line.json > $(ECO_DIR)/designs/vtsel_line.json
+	sed 's#"rtl/#"$(ECO_RTL)/#' design.json > $(ECO_DIR)/design.json
+	printf 'ECO_RTL_PATCHES := %s\n' "$(ECO_PATCHES)" > $@
+
+include $(ECO_DIR)/rtl.mk
+
 -include $(sort $(wildcard tools/*.mk))
 include checks/checks.mk
 
