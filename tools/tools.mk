@@ -191,10 +191,11 @@ define layout_flow
 	$(if $(filter finish,$(layout_steps)),$(call layout_outputs,$(1)))
 endef
 
-# Every spare of the list is present, tied and unloaded: $(1) level,
-# $(2) database, $(3) log
+# Every spare of the list is present, tied and unloaded, and each one that a
+# metal-only change took drives its logic: $(1) level, $(2) database, $(3) log
 define spares_check_run
 	CHECK_LAYOUT=$(2) CHECK_SPARES=$(BUILD_DIR)/$(1)/spares.txt \
+	CHECK_SPARES_USED=$$(ls $(BUILD_DIR)/$(1)/spares_used.txt 2>/dev/null) \
 	  $(LAYOUT_EXE) -exit flow/scripts/spares_check.tcl > $(3) 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO|spares check)' $(3) || tail -20 $(3); test $$status -eq 0
 endef
@@ -207,6 +208,7 @@ define layout_outputs
 	cp $(call orfs_results,$(1))/6_final.odb $(BUILD_DIR)/$(1)/final.odb
 	cp $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/scan_chains.txt $(BUILD_DIR)/$(1)/scan_chains.txt
 	cp $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/spares.txt $(BUILD_DIR)/$(1)/spares.txt
+	rm -f $(BUILD_DIR)/$(1)/spares_used.txt
 	$(call spares_check_run,$(1),$(BUILD_DIR)/$(1)/final.odb,$(BUILD_DIR)/$(1)/spares_check.log)
 	$(call final_report_run,$(1),slow_1p08V_125C,$(call slow_libs,$(1)))
 	$(call final_report_run,$(1),fast_1p32V_m40C,$(call fast_libs,$(1)))

@@ -1,0 +1,174 @@
+# ==============================================================================
+# metal_eco.mk
+# Release 1.2 metal-only change of the release 1.1 layouts
+# ==============================================================================
+
+# make gds builds the release 1.1 layouts from rtl/, the ECO's start. make eco
+# checks them against the final DEFs of release 1.1, keeps a copy of each
+# level, patches the partition on its spare gates in metal, writes its views
+# again and merges the top's GDS with the patched partition. The top's own
+# layout is not touched.
+
+.PHONY: eco eco-base eco-synth eco-line eco-top eco-picture eco-paths
+
+ECO_BASE_DIR  := $(BUILD_DIR)/base
+ECO_SUMS      := eco/release_1_1.sha256
+ECO_VARIANT   := eco
+ECO_LINE_DIR  := $(ECO_DIR)/vtsel_line
+ECO_PATCH_LOG := $(BUILD_DIR)/vtsel_line/eco_patch.log
+
+# The router adds no cell: antennas are mended with metal alone
+ECO_ROUTE_ARGS := -bridge_antennas
+
+eco_results = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+eco_reports = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/reports/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+eco_logs    = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/logs/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+
+eco:
+	$(MAKE) eco-base
+	$(MAKE) eco-synth
+	$(MAKE) eco-line
+	$(MAKE) views-line
+	$(MAKE) eco-top
+
+# ------------------------------------------------------------------------------
+# Start
+# ------------------------------------------------------------------------------
+# A kept copy that still matches the release 1.1 sums is used again, so make
+# eco can run twice; otherwise the levels of make gds must match them
+eco_base_files := final.def final.odb final.gds final.v spares.txt scan_chains.txt
+
+eco-base:
+	@if (cd $(ECO_BASE_DIR) 2>/dev/null && sha256sum --quiet -c $(CURDIR)/$(ECO_SUMS)); then \
+	  echo "eco-base: kept copy matches release 1.1"; \
+	elif (cd $(BUILD_DIR) && sha256sum -c $(CURDIR)/$(ECO_SUMS)); then \
+	  rm -rf $(ECO_BASE_DIR); \
+	  for level in vtsel_line vtsel_top; do \
+	    mkdir -p $(ECO_BASE_DIR)/$$level; \
+	    for file in $(eco_base_files); do cp $(BUILD_DIR)/$$level/$$file $(ECO_BASE_DIR)/$$level/; done; \
+	    cp $(BUILD_DIR)/$$level/final_summary_*.txt $(ECO_BASE_DIR)/$$level/; \
+	    cp $(BUILD_DIR)/$$level/$(LAYOUT_WORK)/results/ihp-sg13g2/$$level/base/5_4_eco_markers.txt \
+	       $(ECO_BASE_DIR)/$$level/router_markers.txt; \
+	  done; \
+	  cp $(BUILD_DIR)/vtsel_line/vtsel_line.lef $(BUILD_DIR)/vtsel_line/vtsel_line_*.lib $(ECO_BASE_DIR)/vtsel_line/; \
+	  echo "eco-base: release 1.1 layouts kept in $(ECO_BASE_DIR)"; \
+	else \
+	  echo "eco-base: the layouts differ from release 1.1, run make gds from rtl/ first"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Netlist of the release 1.2 RTL
+# ------------------------------------------------------------------------------
+ECO_LINE_RTL  = $(patsubst rtl/%,$(ECO_RTL)/%,$(vtsel_line_RTL))
+
+eco-synth: $(ECO_LINE_DIR)/synth.v
+
+$(ECO_LINE_DIR)/synth.v: $(ECO_LINE_RTL) $(call level_sdc,vtsel_line) tools/synth.tcl
+	mkdir -p $(ECO_LINE_DIR)/synth
+	printf '%s\n' $(abspath $(ECO_LINE_RTL)) > $(ECO_LINE_DIR)/synth/sources.f
+	SYNTH_TOP=vtsel_line SYNTH_OUT_DIR=$(ECO_LINE_DIR)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=$(abspath $(call level_sdc,vtsel_line)) SYNTH_SOURCES=$(ECO_LINE_DIR)/synth/sources.f \
+	SYNTH_LIBS="$(call slow_libs,vtsel_line)" SYNTH_LEFS="$(call level_lefs,vtsel_line)" \
+	SYNTH_BLACKBOXES="" SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH_EXE) tools/synth.tcl > $(ECO_LINE_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(ECO_LINE_DIR)/synth/synth.log; exit 1; }
+	cp $(ECO_LINE_DIR)/synth/synth.v $@
+
+# ------------------------------------------------------------------------------
+# Partition patch
+# ------------------------------------------------------------------------------
+# The patch is written as the fill stage of a flow variant of its own, whose
+# final report and GDS merge are the stock flow's
+eco-line:
+	test -f $(ECO_BASE_DIR)/vtsel_line/final.odb || { echo "eco-line: no start, run make eco-base"; exit 1; }
+	rm -rf $(call eco_results,vtsel_line) $(call eco_reports,vtsel_line) $(call eco_logs,vtsel_line)
+	mkdir -p $(call eco_results,vtsel_line) $(call eco_reports,vtsel_line) $(call eco_logs,vtsel_line)
+	ECO_START_DB=$(ECO_BASE_DIR)/vtsel_line/final.odb ECO_OUT_DB=$(call eco_results,vtsel_line)/6_1_fill.odb \
+	ECO_RECORD=$(BUILD_DIR)/vtsel_line/eco_patch.txt ECO_DRC_REPORT=$(call eco_reports,vtsel_line)/eco_route_drc.rpt \
+	ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
+	MIN_ROUTING_LAYER=$(call config_value,vtsel_line,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call config_value,vtsel_line,MAX_ROUTING_LAYER) \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/eco_status_refresh.tcl > $(ECO_PATCH_LOG) 2>&1 \
+	  || { tail -30 $(ECO_PATCH_LOG); exit 1; }
+	grep '^eco:' $(ECO_PATCH_LOG)
+	cp $(call orfs_results,vtsel_line)/6_1_fill.sdc $(call orfs_results,vtsel_line)/6_final.sdc $(call eco_results,vtsel_line)/
+	$(call orfs_call,vtsel_line) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(BUILD_DIR)/vtsel_line/layout_eco_finish.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/vtsel_line/layout_eco_finish.log; exit 1; }
+	cp $(call eco_results,vtsel_line)/6_final.def $(BUILD_DIR)/vtsel_line/final.def
+	cp $(call eco_results,vtsel_line)/6_final.gds $(BUILD_DIR)/vtsel_line/final.gds
+	cp $(call eco_results,vtsel_line)/6_final.v   $(BUILD_DIR)/vtsel_line/final.v
+	cp $(call eco_results,vtsel_line)/6_final.odb $(BUILD_DIR)/vtsel_line/final.odb
+	sed -n 's/^cells //p' $(BUILD_DIR)/vtsel_line/eco_patch.txt | tr ' ' '\n' > $(BUILD_DIR)/vtsel_line/spares_used.txt
+	awk 'NR == FNR { used[$$1] = 1; next } !($$1 in used)' $(BUILD_DIR)/vtsel_line/spares_used.txt \
+	  $(ECO_BASE_DIR)/vtsel_line/spares.txt > $(BUILD_DIR)/vtsel_line/spares.txt
+	$(call spares_check_run,vtsel_line,$(BUILD_DIR)/vtsel_line/final.odb,$(BUILD_DIR)/vtsel_line/spares_check.log)
+	$(call eco_report_run,vtsel_line,slow_1p08V_125C,$(call slow_libs,vtsel_line),$(call eco_reports,vtsel_line)/eco_route_drc.rpt,none)
+	$(call eco_report_run,vtsel_line,fast_1p32V_m40C,$(call fast_libs,vtsel_line),$(call eco_reports,vtsel_line)/eco_route_drc.rpt,none)
+	$(call picture_run,vtsel_line,$(BUILD_DIR)/vtsel_line/final.def,$(BUILD_DIR)/vtsel_line/final.png)
+	$(MAKE) --no-print-directory eco-picture
+	cat $(BUILD_DIR)/vtsel_line/final_summary_*.txt
+
+# Final figures of a level's patched or re-merged database: $(1) level,
+# $(2) corner, $(3) libraries, $(4) router report, $(5) marker count file
+define eco_report_run
+	LAYOUT_DB=$(BUILD_DIR)/$(1)/final.odb LAYOUT_SDC=$(abspath $(call level_sdc,$(1))) \
+	LAYOUT_OUT=$(BUILD_DIR)/$(1) LAYOUT_CORNER=$(2) LAYOUT_LIBS="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYOUT_DRC=$(4) LAYOUT_ECO_MARKERS=$(5) \
+	$(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/report_final.tcl \
+	  > $(BUILD_DIR)/$(1)/report_final_$(2).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/report_final_$(2).log; exit 1; }
+endef
+
+# The partition with the patched nets and the spares taken marked
+eco-picture:
+	$(PYTHON_EXE) flow/scripts/picture_eco.py --def $(BUILD_DIR)/vtsel_line/final.def \
+	  $(addprefix --lef ,$(call level_lefs,vtsel_line)) --record $(BUILD_DIR)/vtsel_line/eco_patch.txt \
+	  --png $(BUILD_DIR)/vtsel_line/eco_patch.png --zoom-png $(BUILD_DIR)/vtsel_line/eco_patch_zoom.png \
+	  --width $(vtsel_line_PICTURE_WIDTH) > $(BUILD_DIR)/vtsel_line/picture_eco.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/vtsel_line/picture_eco.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+# The top's database, DEF and netlist stay those of release 1.1. Its GDS is
+# merged again with the patched partition, and its figures are read again
+# with the partition's new views.
+eco-top:
+	test -f $(ECO_BASE_DIR)/vtsel_top/final.odb || { echo "eco-top: no start, run make eco-base"; exit 1; }
+	rm -rf $(call eco_results,vtsel_top) $(call eco_logs,vtsel_top)
+	mkdir -p $(call eco_results,vtsel_top) $(call eco_logs,vtsel_top)
+	cp $(ECO_BASE_DIR)/vtsel_top/final.def $(call eco_results,vtsel_top)/6_final.def
+	cp $(ECO_BASE_DIR)/vtsel_top/final.odb $(call eco_results,vtsel_top)/6_final.odb
+	cp $(ECO_BASE_DIR)/vtsel_top/final.v   $(call eco_results,vtsel_top)/6_final.v
+	$(call orfs_call,vtsel_top) FLOW_VARIANT=$(ECO_VARIANT) do-gds > $(BUILD_DIR)/vtsel_top/layout_eco_merge.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/vtsel_top/layout_eco_merge.log; exit 1; }
+	for file in final.def final.odb final.v; do cp $(ECO_BASE_DIR)/vtsel_top/$$file $(BUILD_DIR)/vtsel_top/; done
+	cp $(call eco_results,vtsel_top)/6_final.gds $(BUILD_DIR)/vtsel_top/final.gds
+	$(call eco_report_run,vtsel_top,slow_1p08V_125C,$(call slow_libs,vtsel_top),none,$(ECO_BASE_DIR)/vtsel_top/router_markers.txt)
+	$(call eco_report_run,vtsel_top,fast_1p32V_m40C,$(call fast_libs,vtsel_top),none,$(ECO_BASE_DIR)/vtsel_top/router_markers.txt)
+	cat $(BUILD_DIR)/vtsel_top/final_summary_*.txt
+
+# ------------------------------------------------------------------------------
+# Slack of the patched cone
+# ------------------------------------------------------------------------------
+# The request register's setup and hold before and after the patch, each
+# corner in a session of its own, in each mode
+ECO_PATHS_DIR := $(BUILD_DIR)/vtsel_line/eco_paths
+
+# $(1) name, $(2) database, $(3) corner, $(4) libraries, $(5) mode
+define eco_paths_run
+	LAYOUT_NAME=$(1)_$(5) LAYOUT_DB=$(2) LAYOUT_SDC=$(CURDIR)/constraints/vtsel_line.$(5).sdc LAYOUT_CORNER=$(3) \
+	LAYOUT_LIBS="$(4)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$(1)_$(5)_$(3).log 2>&1 \
+	  || { tail -20 $(ECO_PATHS_DIR)/$(1)_$(5)_$(3).log; exit 1; }
+	grep '^eco paths' $(ECO_PATHS_DIR)/$(1)_$(5)_$(3).log >> $(ECO_PATHS_DIR)/summary.txt
+
+endef
+
+eco-paths:
+	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	$(foreach mode,func shift,\
+	  $(call eco_paths_run,base,$(ECO_BASE_DIR)/vtsel_line/final.odb,slow_1p08V_125C,$(call slow_libs,vtsel_line),$(mode)) \
+	  $(call eco_paths_run,base,$(ECO_BASE_DIR)/vtsel_line/final.odb,fast_1p32V_m40C,$(call fast_libs,vtsel_line),$(mode)) \
+	  $(call eco_paths_run,patched,$(BUILD_DIR)/vtsel_line/final.odb,slow_1p08V_125C,$(call slow_libs,vtsel_line),$(mode)) \
+	  $(call eco_paths_run,patched,$(BUILD_DIR)/vtsel_line/final.odb,fast_1p32V_m40C,$(call fast_libs,vtsel_line),$(mode)))
+	cat $(ECO_PATHS_DIR)/summary.txt
