@@ -123,8 +123,8 @@ pointer context, write     rx_clk   the fill, and V1 and V2 bytes whose new word
 overhead context, read     rx_clk   V2 and payload bytes
 overhead context, write    rx_clk   the fill, V2 bytes and payload bytes of a VT in NORM, where the
                                     new word differs from the word read
-status, write              rx_clk   the fill, and V2 and payload bytes whose status word differs
-                                    from the held word
+status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload bytes whose
+                                    status word differs from the held word
 status, read               sys_clk  each cycle after one with status_rd at 1 (section 5.7)
 =========================  =======  ===============================================================
 
@@ -569,10 +569,14 @@ defects with planted errors.
 ---------------------------------------
 
 The status word is computed from both context words and the port's
-configuration, and written where it changes (section 2.2). After every
-declared line loss the fill rewrites every entry (section 5.5). An entry
-disturbed by a clock stop too short to be declared is not rewritten until the
-VT's status word changes. The fields are listed in the interface document.
+configuration, and written where it changes (section 2.2). Every entry is also
+written once each VT multiframe, at the VT's V2 byte, where the word is
+computed whether or not it changes. An entry disturbed by a line-clock stop
+too short to be declared a loss (section 5.5), or upset in any other way,
+therefore holds the computed word again within one multiframe (500 us) of its
+line clock running, plus the three rx_clk cycles from the byte to its write.
+After every declared line loss the fill rewrites every entry (section 5.5).
+The fields are listed in the interface document.
 AIS-V and LOP-V follow the pointer state. UNEQ-V is an accepted label of 000, and
 PLM-V an accepted label that is neither 000, 001 nor the expected label, with
 an expected label of 000 or 001 disabling it. UNEQ-V, PLM-V, SD-V, SF-V and
@@ -636,6 +640,14 @@ therefore reads the entry twice on consecutive cycles. A write of a VT's entry
 occurs at most once every 300 rx_clk cycles, so one write can disturb only one
 of the two reads. The selector uses the word only when both reads agree and
 parity holds.
+
+The entry is written only at a byte of its own VT, at most once a byte, and
+three rx_clk cycles after it. The multiframe refresh of section 5.4 writes at
+the V2 byte, where a change could already be written, so it adds no write
+between two bytes of the VT. The bytes of one VT lie 29 STS columns apart
+within a row (348 rx_clk cycles, the fixed stuff column included) and 32 STS
+columns apart across a row boundary (384 cycles), so two writes of one entry
+stay at least 348 rx_clk cycles apart, and the argument above holds.
 
 5.8 Selector Sweep
 ------------------

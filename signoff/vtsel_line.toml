@@ -4,14 +4,17 @@
 # ==============================================================================
 
 include = "signoff/vtsel_line.limits.toml"
-design  = "designs/vtsel_line.json"
+# The release 1.2 RTL: rtl/ with the patches of eco/rtl, copied by make
+design  = "build/eco/designs/vtsel_line.json"
 
 # ------------------------------------------------------------------------------
 # Implementation
 # ------------------------------------------------------------------------------
 
+# The layout is release 1.1's with the metal-only change of release 1.2, and
+# the netlist it is proved against is the release 1.2 RTL's
 [files]
-synth = "build/vtsel_line/synth.v"
+synth = "build/eco/vtsel_line/synth.v"
 def   = "build/vtsel_line/final.def"
 gds   = "build/vtsel_line/final.gds"
 
@@ -136,6 +139,36 @@ reason = "flops are swapped for scan flops and stitched into chains during layou
 [[goal]]
 figure = "power_mw"
 max    = 17.095
+
+# ------------------------------------------------------------------------------
+# Release 1.2: metal-only change
+# ------------------------------------------------------------------------------
+[frozen]
+start  = "build/base/vtsel_line/final.def"
+keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the status refresh of release 1.2 is wired on spare gates of the release 1.1 layout in metal only"
+
+# Release 1.1 (run R009) gave 10.655 mW; the refresh adds one status write a
+# VT multiframe
+[[goal]]
+figure = "power_mw"
+max    = 10.80
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ------------------------------------------------------------------------------
 # Modes

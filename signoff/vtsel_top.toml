@@ -4,7 +4,8 @@
 # ==============================================================================
 
 include = "signoff/vtsel_top.limits.toml"
-design  = "design.json"
+# The release 1.2 RTL: rtl/ with the patches of eco/rtl, copied by make
+design  = "build/eco/design.json"
 
 # ------------------------------------------------------------------------------
 # Implementation
@@ -108,6 +109,16 @@ max    = 87.0
 [[goal]]
 figure = "cell_area_um2"
 max    = 284362
+
+# ------------------------------------------------------------------------------
+# Release 1.2: the top's layout unchanged
+# ------------------------------------------------------------------------------
+# Only the partition's views and its GDS inside the top's are new
+[frozen]
+start  = "build/base/vtsel_top/final.def"
+keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.2 changes the partition in metal only and leaves the top's layout as release 1.1 made it"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -43,6 +43,18 @@ if {[dict size $expected] == 0} {
   exit 1
 }
 
+# Spares that a metal-only change has taken, one name a line
+set used {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  if {![file exists $::env(CHECK_SPARES_USED)]} {
+    puts "FAIL input: $::env(CHECK_SPARES_USED) is missing"
+    exit 1
+  }
+  set handle [open $::env(CHECK_SPARES_USED) r]
+  set used [regexp -all -inline {\S+} [read $handle]]
+  close $handle
+}
+
 # ------------------------------------------------------------------------------
 # Each spare
 # ------------------------------------------------------------------------------
@@ -123,10 +135,45 @@ dict for {name item} $expected {
   }
 }
 
+# A taken spare keeps its cell and place, stays dont_touch, and has left
+# its tie cells for the logic that it now drives
+foreach name $used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "taken spare $name is missing"
+    continue
+  }
+  if {[dict exists $expected $name]} {
+    fail "taken spare $name is also listed as free"
+  }
+  if {![$inst isDoNotTouch]} {
+    fail "taken spare $name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "taken spare $name/[[$iterm getMTerm] getName] is open"
+    } elseif {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] < 2} {
+        fail "taken spare $name drives nothing"
+      }
+    } elseif {[set driver [net_driver $net]] ne "" && [string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
+      fail "taken spare $name/[[$iterm getMTerm] getName] is still tied"
+    }
+  }
+}
+if {[llength $used] > 0} {
+  puts "INFO spares: [llength $used] taken by a metal-only change ([join $used {, }])"
+}
+
 # Spares that the list does not hold
 set extra 0
 foreach inst [$block getInsts] {
-  if {[string match "spare_*" [$inst getName]] && ![dict exists $expected [$inst getName]]} {
+  if {[string match "spare_*" [$inst getName]] && ![dict exists $expected [$inst getName]] &&
+      [lsearch -exact $used [$inst getName]] < 0} {
     incr extra
     fail "[$inst getName] is not on the list"
   }
