@@ -42,7 +42,7 @@ ber_run = start=$$(date +%s.%N); \
 	  echo "FIGURE ber_run_seconds $(2) $$(echo "$$end - $$start" | bc | xargs printf '%.1f')" >> $(3)
 
 ber-build:
-	@$(call ber_build,$(CURDIR),$(BER_DIR))
+	@$(call ber_build,$(ECO_DIR),$(BER_DIR))
 
 # The three runs in parallel, a pass only on a final BER PASS of each
 ber-test: ber-build
@@ -135,7 +135,7 @@ ber-faults: ber-build
 	@for item in $(BER_RTL_FAULTS); do \
 	  name=$${item%%:*}; rest=$${item#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; \
 	  scratch=$(BER_DIR)/faults/$$name; rm -rf $$scratch; mkdir -p $$scratch; \
-	  cp -r $(CURDIR)/rtl $$scratch/rtl; \
+	  cp -r $(ECO_DIR)/rtl $$scratch/rtl; \
 	  patch -s -p1 -d $$scratch < $(CURDIR)/tests/ber/faults/$$name.patch || { echo "fault $$name: patch does not apply"; exit 1; }; \
 	  $(call ber_build,$$scratch,$$scratch/build) ; \
 	  $(call ber_run,$$scratch/build/obj/vtsel_ber_tb,$$test,$$scratch/run.log,$(BER_FAULT_LENGTH)); \

@@ -172,3 +172,25 @@ eco-paths:
 	  $(call eco_paths_run,patched,$(BUILD_DIR)/vtsel_line/final.odb,slow_1p08V_125C,$(call slow_libs,vtsel_line),$(mode)) \
 	  $(call eco_paths_run,patched,$(BUILD_DIR)/vtsel_line/final.odb,fast_1p32V_m40C,$(call fast_libs,vtsel_line),$(mode)))
 	cat $(ECO_PATHS_DIR)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence of the release 1.2 netlist
+# ------------------------------------------------------------------------------
+# The netlist that sign-off proves the patched layout against, checked against
+# the release 1.2 RTL as equivalence-line checks release 1.1's
+ECO_EQ_DIR = $(REAL_BUILD)/eco/vtsel_line/equivalence
+
+.PHONY: equivalence-line-eco
+equivalence-line-eco: $(ECO_LINE_DIR)/synth.v
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in
+	cp $(ECO_LINE_DIR)/synth.v $(ECO_EQ_DIR)/in/net.v
+	cp -r $(ECO_LINE_DIR)/synth/synth_stages $(ECO_EQ_DIR)/in/stages
+	$(SYNTH_EXE) ref --top vtsel_line $(foreach l,$(call eq_libs,vtsel_line),--lib $(l)) \
+	  --findings $(ECO_EQ_DIR)/in/findings.txt -o $(ECO_EQ_DIR)/in/ref.v $(abspath $(ECO_LINE_RTL)) \
+	  > $(ECO_EQ_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/ref.log; exit 1; }
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(call eq_libs,vtsel_line),'$(l)'))|" \
+	  tools/eqcheck/vtsel_line.yaml.in > $(ECO_EQ_DIR)/job.yaml
+	cd $(ECO_EQ_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  test $$status -eq 0 || { echo "equivalence vtsel_line release 1.2: exit $$status, not a pass"; exit 1; }

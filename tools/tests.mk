@@ -14,6 +14,8 @@ LINE_TEST_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
+# The release 1.2 RTL, the copy of rtl/ with the patches of eco/rtl
+LINE_TEST_ROOT ?= $(ECO_DIR)
 LINE_TEST_RTL := $(sort $(wildcard $(addsuffix /*_pkg.sv,rtl/common rtl/line rtl/top))) \
                  $(filter-out %_pkg.sv,$(sort $(wildcard $(addsuffix /*.sv,rtl/common rtl/line rtl/top))))
 
@@ -35,7 +37,7 @@ LINE_TEST_OPTIONS := +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads
 
 # One run: $(1) top, $(2) extra sources, $(3) log name, $(4) plusargs
 line_test_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
-                $(addprefix $(CURDIR)/,$(LINE_TEST_RTL) $(LINE_TEST_BENCH) $(2)) $(LINE_TEST_KIT) \
+                $(addprefix $(LINE_TEST_ROOT)/,$(LINE_TEST_RTL)) $(addprefix $(CURDIR)/,$(LINE_TEST_BENCH) $(2)) $(LINE_TEST_KIT) \
                 --top $(1) --seed $(TEST_SEED) +seed=$(TEST_SEED) $(TEST_ARGS) $(4) > $(LINE_TEST_DIR)/$(3).log 2>&1
 
 # Deliberate faults as name:message, the message a regular expression that the
@@ -104,7 +106,7 @@ line-clock-two-state:
 	@mkdir -p $(LINE_TEST_DIR)/two_state
 	@cd $(LINE_TEST_DIR)/two_state && $(LINE_TEST_SIM) verilate --binary --timing -j 4 +define+FUNCTIONAL \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vtsel_line_clock_tb \
-	  $(addprefix $(CURDIR)/,$(LINE_TEST_RTL) $(LINE_TEST_BENCH) tests/line_clock/vtsel_line_clock_tb.sv) $(LINE_TEST_KIT) \
+	  $(addprefix $(LINE_TEST_ROOT)/,$(LINE_TEST_RTL)) $(addprefix $(CURDIR)/,$(LINE_TEST_BENCH) tests/line_clock/vtsel_line_clock_tb.sv) $(LINE_TEST_KIT) \
 	  --Mdir obj > build.log 2>&1 || { tail -n 20 build.log; exit 1; }
 	@$(LINE_TEST_DIR)/two_state/obj/Vvtsel_line_clock_tb +seed=$(TEST_SEED) $(TEST_ARGS) > $(LINE_TEST_DIR)/line_clock_two_state.log 2>&1 || \
 	  { tail -n 40 $(LINE_TEST_DIR)/line_clock_two_state.log; echo "line-clock test: FAIL"; exit 1; }
@@ -169,7 +171,7 @@ reject_expect = grep -q "reject test: PASS" $(2) && { echo "fault $(1): not dete
 reject-test:
 	@mkdir -p $(LINE_TEST_DIR)
 	@start=$$(date +%s.%N); \
-	$(call reject_run,$(CURDIR),reject,) || \
+	$(call reject_run,$(LINE_TEST_ROOT),reject,) || \
 	  { tail -n 40 $(LINE_TEST_DIR)/reject.log; echo "reject test: FAIL"; exit 1; }; \
 	end=$$(date +%s.%N); \
 	grep -q "^reject test: PASS" $(LINE_TEST_DIR)/reject.log || { echo "reject test: no pass line"; exit 1; }; \
@@ -181,14 +183,14 @@ reject-faults:
 	@for item in $(REJECT_RTL_FAULTS); do \
 	  name=$${item%%:*}; pattern=$${item#*:}; \
 	  scratch=$(LINE_TEST_DIR)/reject_faults/$$name; rm -rf $$scratch; mkdir -p $$scratch; \
-	  cp -r $(CURDIR)/rtl $$scratch/rtl; \
+	  cp -r $(LINE_TEST_ROOT)/rtl $$scratch/rtl; \
 	  patch -s -p1 -d $$scratch < $(CURDIR)/tests/reject/faults/$$name.patch || { echo "fault $$name: patch does not apply"; exit 1; }; \
 	  if $(call reject_run,$$scratch,reject_$$name,); then echo "fault $$name: not detected"; exit 1; fi; \
 	  $(call reject_expect,$$name,$(LINE_TEST_DIR)/reject_$$name.log,$$pattern); \
 	done
 	@for item in $(REJECT_BENCH_FAULTS); do \
 	  name=$${item%%:*}; pattern=$${item#*:}; \
-	  if $(call reject_run,$(CURDIR),reject_$$name,+fault=$$name); then echo "fault $$name: not detected"; exit 1; fi; \
+	  if $(call reject_run,$(LINE_TEST_ROOT),reject_$$name,+fault=$$name); then echo "fault $$name: not detected"; exit 1; fi; \
 	  $(call reject_expect,$$name,$(LINE_TEST_DIR)/reject_$$name.log,$$pattern); \
 	done
 
@@ -199,7 +201,7 @@ reject-faults:
 
 # SRAM_ACTIVITY_ROOT takes the RTL from another checkout, such as a release
 SRAM_ACTIVITY_DIR     ?= $(CURDIR)/build/sram_activity
-SRAM_ACTIVITY_ROOT    ?= $(CURDIR)
+SRAM_ACTIVITY_ROOT    ?= $(ECO_DIR)
 SRAM_ACTIVITY_RTL      = $(wildcard $(addprefix $(SRAM_ACTIVITY_ROOT)/,rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv))
 SRAM_ACTIVITY_RUN     := +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
 SRAM_ACTIVITY_BENCH   := tests/sram_activity/vtsel_sram_port_monitor.sv \
@@ -246,7 +248,7 @@ sram-activity-faults: $(SRAM_ACTIVITY_BINARY)
 	done
 	@for item in $(SRAM_ACTIVITY_RTL_FAULTS); do \
 	  fault=$${item%%:*}; pattern=$${item#*:}; scratch=$(SRAM_ACTIVITY_DIR)/faults/$$fault; \
-	  rm -rf $$scratch; mkdir -p $$scratch; cp -r $(CURDIR)/rtl $$scratch/rtl; \
+	  rm -rf $$scratch; mkdir -p $$scratch; cp -r $(LINE_TEST_ROOT)/rtl $$scratch/rtl; \
 	  patch -s -p1 -d $$scratch < $(CURDIR)/tests/sram_activity/faults/$$fault.patch || \
 	    { echo "fault $$fault: patch does not apply"; exit 1; }; \
 	  $(MAKE) --no-print-directory sram-activity SRAM_ACTIVITY_ROOT=$$scratch SRAM_ACTIVITY_DIR=$$scratch/build > $$scratch/make.log 2>&1; \
