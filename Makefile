@@ -16,9 +16,14 @@ BUILD_DIR     := $(CURDIR)/build
 ECO_DIR     := $(BUILD_DIR)/eco
 ECO_RTL     := build/eco/rtl
 ECO_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
+ECO_INPUTS  := $(ECO_PATCHES) $(sort $(shell find rtl -type f)) designs/vtsel_line.json design.json
 
-$(ECO_DIR)/rtl.mk: $(ECO_PATCHES) $(shell find rtl -type f) designs/vtsel_line.json design.json
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/designs
+# The copy is named by its inputs' content, so it is made again whenever they
+# change, whatever their dates
+ECO_STAMP   := $(firstword $(shell cat $(ECO_INPUTS) | sha256sum))
+
+$(ECO_DIR)/rtl.$(ECO_STAMP).mk: $(ECO_INPUTS)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/designs $(ECO_DIR)/rtl.*.mk
 	mkdir -p $(ECO_DIR)/designs
 	cp -r rtl $(ECO_DIR)/rtl
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
@@ -26,7 +31,7 @@ $(ECO_DIR)/rtl.mk: $(ECO_PATCHES) $(shell find rtl -type f) designs/vtsel_line.j
 	sed 's#"rtl/#"$(ECO_RTL)/#' design.json > $(ECO_DIR)/design.json
 	printf 'ECO_RTL_PATCHES := %s\n' "$(ECO_PATCHES)" > $@
 
-include $(ECO_DIR)/rtl.mk
+include $(ECO_DIR)/rtl.$(ECO_STAMP).mk
 
 -include $(sort $(wildcard tools/*.mk))
 include checks/checks.mk
@@ -63,7 +68,7 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test reset-x-test ber-test reject-test \
-    activity-check sram-activity
+    activity-check sram-activity equivalence-line-eco
 
 # Mutants joined with the first passing bench, coverage at RTL freeze
 ci-signoff:
@@ -88,7 +93,8 @@ ci-early: ci-flow
 # ------------------------------------------------------------------------------
 # Sign-off and hand-off
 # ------------------------------------------------------------------------------
-# From an empty build folder: both levels to GDS, the partition signed off
+# From an empty build folder: both levels of release 1.1 to GDS from rtl/,
+# the metal-only change of release 1.2 on them, the partition signed off
 # before the top that reads its views, then the project's own checks
 .PHONY: signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
@@ -96,6 +102,9 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) gds
+	$(MAKE) eco
+	$(MAKE) eco-paths
+	$(MAKE) equivalence-line-eco
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(SIGNOFF_CMD) run signoff/vtsel_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks

@@ -104,16 +104,21 @@ Bits      Field       Meaning
 ========  ==========  ===================================================================
 
 The LOP-V fill word is 16'h0002 (LOP-V set, parity 0). The failed word is
-16'h0422 (LOP-V, SF-V and lost, parity 0). Bits 2 to 5 and 9 are 0 whenever
-bit 0 or bit 1 is 1.
+16'h0422 (LOP-V, SF-V and lost, parity 0). Outside the failed word, bits 2 to
+5 and 9 are 0 whenever bit 0 or bit 1 is 1.
 
 An entry is written where its word changes and again at the VT's V2 byte in
 every multiframe (specification, section 5.4). An entry that a line-clock
 stop too short to be declared a loss, or an upset, has disturbed can read
 wrong until that write: at most one VT multiframe (500 us) after its line
-clock runs again, plus three rx_clk cycles. While it fails parity, the
-selector rejects the pair's visits and keeps the pair's state. With good
-parity it is taken as the VT's status for that time.
+clock runs again with the framer in step, plus the pipeline's latency. While
+it fails parity, the selector rejects every visit of the pair, REJECT_COUNT
+counts one a sweep, and the pair keeps its state, so a failure of the other
+member is acted on only after the rewrite, at the next accepted visit and
+its post (specification, sections 5.5 and 5.8). With good parity the wrong
+word is taken as the VT's status for that time. It can then raise a request,
+and with a hold-off of 0 switch the pair, which in revertive mode returns
+after the WTR time.
 
 4 Selector Words
 ================
@@ -315,7 +320,7 @@ WRITE_PORT during a line restart            The load waits until the outstanding
                                             written is kept on the sys side and loaded after init done.
 WRITE_PORT while the port is lost           Taken. The shadow is updated and loaded after init done.
 Line loss during a status read              Reads from the cycle after the loss is declared are overridden.
-Status entry disturbed by a short line-     The entry is written again at the VT's next V2 byte, within one
-clock stop or upset                         multiframe (500 us) of the line clock running (section 3).
+Status read while the rx side rewrites      The refresh stores the word that the entry holds, so both reads
+the same entry with an unchanged word       return it and the visit is accepted.
 Two requests in one packet stream           Handled one at a time, in order.
 ==========================================  ================================================================

@@ -124,7 +124,8 @@ overhead context, read     rx_clk   V2 and payload bytes
 overhead context, write    rx_clk   the fill, V2 bytes and payload bytes of a VT in NORM, where the
                                     new word differs from the word read
 status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload bytes whose
-                                    status word differs from the held word
+                                    status word differs from the held word (the word formed from
+                                    the two contexts read for the byte)
 status, read               sys_clk  each cycle after one with status_rd at 1 (section 5.7)
 =========================  =======  ===============================================================
 
@@ -573,10 +574,21 @@ configuration, and written where it changes (section 2.2). Every entry is also
 written once each VT multiframe, at the VT's V2 byte, where the word is
 computed whether or not it changes. An entry disturbed by a line-clock stop
 too short to be declared a loss (section 5.5), or upset in any other way,
-therefore holds the computed word again within one multiframe (500 us) of its
-line clock running, plus the three rx_clk cycles from the byte to its write.
-After every declared line loss the fill rewrites every entry (section 5.5).
-The fields are listed in the interface document.
+therefore holds the computed word again at the VT's first V2 byte after the
+disturbance, within one multiframe (38,880 rx_clk cycles, 500 us) of its line
+clock running plus the pipeline's latency from the byte to its write. An
+entry that a status write with an upset address has overwritten is rewritten
+in the same way at its own VT's V2 byte. After every declared line loss the
+fill rewrites every entry (section 5.5).
+
+The bound holds while the framer delivers the VT's V bytes (line_spe, line_v1
+and line_frame in step, section 5.1). While it does not, no byte of the VT is
+processed and no entry is written, and the refresh resumes at the first V2
+byte after the framer does again. Only the status SRAM is refreshed. A
+disturbed context word is mended by the pointer interpreter and the V5
+monitor as any bad input is (sections 5.2 and 5.3), and the status word that
+it gives is written at the next change or V2 byte. The fields are listed in
+the interface document.
 AIS-V and LOP-V follow the pointer state. UNEQ-V is an accepted label of 000, and
 PLM-V an accepted label that is neither 000, 001 nor the expected label, with
 an expected label of 000 or 001 disabling it. UNEQ-V, PLM-V, SD-V, SF-V and
@@ -613,7 +625,7 @@ writes the LOP-V word into all 512 status entries and clears both contexts
 The sys side synchronizes it, and the override is (line lost or not init
 done). A chip reset sets the loss flag, so the override holds from reset until
 each port's first init done. Every VT of the port reads LOP-V from the loss
-until its pointer interpreter reaches NORM again, and never a word from before
+until its pointer interpreter leaves LOP again, and never a word from before
 the stop.
 
 5.6 Port Configuration Shadow
@@ -641,13 +653,17 @@ occurs at most once every 300 rx_clk cycles, so one write can disturb only one
 of the two reads. The selector uses the word only when both reads agree and
 parity holds.
 
-The entry is written only at a byte of its own VT, at most once a byte, and
-three rx_clk cycles after it. The multiframe refresh of section 5.4 writes at
-the V2 byte, where a change could already be written, so it adds no write
-between two bytes of the VT. The bytes of one VT lie 29 STS columns apart
-within a row (348 rx_clk cycles, the fixed stuff column included) and 32 STS
-columns apart across a row boundary (384 cycles), so two writes of one entry
-stay at least 348 rx_clk cycles apart, and the argument above holds.
+The entry is written only at a byte of its own VT, at most once a byte, and a
+fixed number of rx_clk cycles after it. The multiframe refresh of section 5.4
+writes at the V2 byte, where a change could already be written, so it adds no
+write between two bytes of the VT. In a regular frame the bytes of one VT lie
+29 STS columns apart within a row (348 rx_clk cycles, the fixed stuff column
+included) and 32 STS columns apart across a row boundary (384 cycles), so two
+writes of one entry stay at least 348 rx_clk cycles apart, and the argument
+above holds. A frame start out of step can bring two bytes of a VT to 48
+cycles (section 2.2), as before the refresh. A refresh that rewrites an
+unchanged word gives a colliding read the same word, old or new, so it adds
+no rejected visit.
 
 5.8 Selector Sweep
 ------------------
