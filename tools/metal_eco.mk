@@ -9,7 +9,7 @@
 # again and merges the top's GDS with the patched partition. The top's own
 # layout is not touched.
 
-.PHONY: eco eco-base eco-synth eco-line eco-top eco-picture eco-paths
+.PHONY: eco eco-base eco-synth eco-line eco-top eco-picture eco-paths eco-top-check eco-top-check-fault
 
 ECO_BASE_DIR  := $(BUILD_DIR)/base
 ECO_SUMS      := eco/release_1_1.sha256
@@ -146,6 +146,31 @@ eco-top:
 	$(call eco_report_run,vtsel_top,slow_1p08V_125C,$(call slow_libs,vtsel_top),none,$(ECO_BASE_DIR)/vtsel_top/router_markers.txt)
 	$(call eco_report_run,vtsel_top,fast_1p32V_m40C,$(call fast_libs,vtsel_top),none,$(ECO_BASE_DIR)/vtsel_top/router_markers.txt)
 	cat $(BUILD_DIR)/vtsel_top/final_summary_*.txt
+	$(MAKE) --no-print-directory eco-top-check
+
+# The top's final DEF, netlist and database are release 1.1's, byte for byte;
+# ECO_TOP_DIR names another folder to check
+ECO_TOP_DIR ?= $(BUILD_DIR)/vtsel_top
+
+eco-top-check:
+	@grep ' vtsel_top/final.def$$' $(ECO_SUMS) | sed 's# vtsel_top/# $(ECO_TOP_DIR)/#' | sha256sum --quiet -c \
+	  || { echo "eco-top-check: FAIL, the top's final DEF is not release 1.1's"; exit 1; }
+	@for file in final.def final.v final.odb; do \
+	  cmp -s $(ECO_TOP_DIR)/$$file $(ECO_BASE_DIR)/vtsel_top/$$file \
+	    || { echo "eco-top-check: FAIL, $$file differs from release 1.1's"; exit 1; }; \
+	done
+	@echo "eco-top-check: PASS, final DEF, netlist and database equal release 1.1's"
+
+# A copy of the top with one cell moved must fail the check
+eco-top-check-fault:
+	@echo "eco-top-check-fault: deliberate fault, the x of one placed cell of the top's DEF scaled by ten"
+	@rm -rf $(ECO_DIR)/top_fault && mkdir -p $(ECO_DIR)/top_fault
+	@cp $(BUILD_DIR)/vtsel_top/final.v $(BUILD_DIR)/vtsel_top/final.odb $(ECO_DIR)/top_fault/
+	@awk '!done && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(BUILD_DIR)/vtsel_top/final.def > $(ECO_DIR)/top_fault/final.def
+	@if $(MAKE) --no-print-directory eco-top-check ECO_TOP_DIR=$(ECO_DIR)/top_fault; then \
+	  echo "eco-top-check-fault: not detected"; exit 1; fi
+	@echo "eco-top-check-fault: detected"
 
 # ------------------------------------------------------------------------------
 # Slack of the patched cone
