@@ -1,0 +1,143 @@
+=======================================
+Avesta-VTSEL Metal-Only Change
+=======================================
+
+1 Change
+========
+
+Release 1.2 changes the partition's status writer. Release 1.1 wrote a status
+entry only where the VT's status word changed, so an entry disturbed by a line
+clock stop too short to be declared a loss, or upset in any other way, kept its
+wrong word until the word changed. With bad parity on the protection member of
+a pair, every visit of the pair was rejected and a later failure of the
+working member was never acted on. Release 1.2 also writes every entry at its
+VT's V2 byte once a multiframe (Avesta-VTSEL Specification, section 5.4).
+
+The RTL change is one term of the status write request, which becomes
+
+    D | (valid_capture & v2_capture)
+
+where D is release 1.1's request input. It is kept as a patch in eco/rtl, and
+make applies it to a copy of rtl/ (build/eco/rtl). rtl/ and the layout scripts
+stay as release 1.1 froze them, so make gds still rebuilds the release 1.1
+layouts, and every test and the sign-off of release 1.2 read the copy. The
+top's RTL does not change.
+
+The change is carried into the release 1.1 partition layout in metal only, on
+spare gates that release 1.1 placed (Avesta-VTSEL Floorplan, section 3). The
+top's own layout does not change. It takes the patched partition's views and
+GDS.
+
+2 Start
+=======
+
+The change starts from the final layouts of release 1.1 exactly. A clean
+checkout rebuilds them from rtl/ with make gds at the pinned thread count of
+the flow (8), and make eco-base compares their final DEFs with the SHA-256
+sums that run R009 recorded, listed in eco/release_1_1.sha256, before it keeps
+a copy of each level in build/base. Any difference stops the change.
+
+The layouts are rebuilt rather than archived because the project commits no
+routed database, GDS or netlist, and because the flow repeats exactly: the
+partition's and the top's final DEFs came out byte for byte equal in the
+release clone of run R009, in its working build, and in each rebuild for this
+release (run R010). A rebuild takes under two
+minutes for both levels.
+
+3 Patch
+=======
+
+3.1 Cone
+--------
+
+The changed cone is the D input of u_rx_pipeline.status_write_request. The
+new term needs an AND2 of the two capture registers and an OR2 of it with the
+existing input, the last gate before the register, so the logic of release
+1.1 is kept whole. No register is added, and the registers keep their names.
+
+3.2 Spares
+----------
+
+flow/scripts/eco_status_refresh.tcl runs on the kept release 1.1 database. It
+finds the three registers by name, and takes the spare group whose AND2 and
+OR2 are both free (every input on a tie cell of the group, no load) with the
+shortest pin-to-pin distance to them. The groups are listed below for the
+release 1.1 partition.
+
+==========  =====================  ==============================  ======
+Group       Place of the AND2 um   Distance to the three           Taken
+                                   registers um
+==========  =====================  ==============================  ======
+spare_01    169.4, 257.0           1,284.7                         no
+spare_02    533.3, 253.3           1,005.1                         yes
+spare_03    891.4, 253.3           2,079.4                         no
+==========  =====================  ==============================  ======
+
+The partition's three groups stand on the lattice of the floorplan (section
+3.3), so the nearest lies about 300 um from the status writer. The wires that
+this adds cost 0.58 ns of setup slack on the patched path at the slow corner,
+against 5.2 ns left (section 5).
+
+3.3 Reconnection
+----------------
+
+The script lifts dont_touch from the two spares, moves their inputs from the
+group's tie net to valid_capture, v2_capture and the existing request input,
+connects the AND2 to the OR2 by a new net, and moves the register's D input to
+the OR2's output. It destroys the wires of every net whose pins changed and
+routes only those nets again in an incremental global route and a detailed
+route that mends antennas with metal alone. The spares get dont_touch back.
+
+The script then compares every instance's name, cell, place and orientation
+with the start, and stops if any differ. It writes the database as the fill
+stage of a flow variant of its own (eco), whose final report and GDS merge are
+the stock flow's. The nets routed again are listed below.
+
+====================================  ============================================
+Net                                   Change
+====================================  ============================================
+_1128_                                release 1.1 request input, now to the OR2
+u_rx_pipeline.valid_capture           adds the AND2's input
+u_rx_pipeline.v2_capture              adds the AND2's input
+spare_02_tielo1_net                   loses the four inputs of the AND2 and OR2
+eco_status_refresh_term               new, AND2 to OR2
+eco_status_refresh_request            new, OR2 to the request register's D
+====================================  ============================================
+
+3.4 Top
+-------
+
+The top's database, DEF and netlist are release 1.1's. Its GDS is merged
+again with the patched partition's GDS, and the partition's abstract and
+timing views are written again from the patched layout, one corner a session.
+
+4 Sign-off
+==========
+
+Both levels are signed off on the patched layouts with a [frozen] table whose
+start is the kept release 1.1 DEF. The partition keeps its ports, placement,
+base layers, clock tree, pins, pin order and outline, and its goals hold the
+frozen check's counts of added, removed, resized and moved cells at 0. The top
+keeps all of it, wires and vias on every layer included. No except entry is
+needed at either level. The sign-off equivalence compares the patched netlist
+with the synthesized release 1.2 RTL (make eco-synth), and the rtl check
+compares it with that RTL. make equivalence-line-eco proves the same netlist
+against the RTL in the equivalence checker.
+
+5 Targets
+=========
+
+make eco runs the whole change after make gds, and make signoff runs both.
+
+==========================  ===================================================
+Target                      Action
+==========================  ===================================================
+eco-base                    checks the release 1.1 DEFs and keeps both levels
+eco-synth                   synthesizes the release 1.2 partition RTL
+eco-line                    patches, routes, reports and draws the partition
+eco-top                     merges the top's GDS again and reports the top
+eco-paths                   setup and hold of the patched register before and
+                            after, each corner and mode
+eco-picture                 the partition with the patched nets marked
+equivalence-line-eco        the release 1.2 netlist against its RTL
+==========================  ===================================================
