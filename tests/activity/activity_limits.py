@@ -3,12 +3,12 @@
 # activity_limits.py
 # Compares measured enable activity with upper limits
 # ============================================================================
-"""Reads the ACTIVITY lines of a run and a limits list (NAME MAX_PERCENT a
-line) and fails unless every listed probe was measured, is never unknown and
-stays at or below its limit. A probe without a limit fails too, so the two
-lists stay in step.
+"""Reads the ACTIVITY lines of a run and one or more limits lists (NAME
+MAX_PERCENT a line) and fails unless every listed probe was measured, is
+never unknown and stays at or below its limit. A probe without a limit fails
+too, so the lists stay in step, and a name may be limited only once.
 
-Usage: activity_limits.py ACTIVITY_TXT LIMITS"""
+Usage: activity_limits.py ACTIVITY_TXT LIMITS [LIMITS ...]"""
 
 import re
 import sys
@@ -17,8 +17,8 @@ from pathlib import Path
 RESULT = re.compile(r"^ACTIVITY\s+(\w+)\s+(\d+) of\s+(\d+) cycles\s+([0-9.]+) % unknown (\d+)$")
 
 
-def read_limits(path):
-    limits = {}
+def read_limits(path, limits):
+    count = len(limits)
     for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
         line = raw.split("#", 1)[0].strip()
         if not line:
@@ -26,10 +26,11 @@ def read_limits(path):
         fields = line.split()
         if len(fields) != 2:
             sys.exit(f"{path}:{number}: expected NAME MAX_PERCENT, read '{raw.strip()}'")
+        if fields[0] in limits:
+            sys.exit(f"{path}:{number}: probe '{fields[0]}' limited twice")
         limits[fields[0]] = float(fields[1])
-    if not limits:
+    if len(limits) == count:
         sys.exit(f"{path}: no limits")
-    return limits
 
 
 def read_results(path):
@@ -46,9 +47,11 @@ def read_results(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
-    limits = read_limits(sys.argv[2])
+    limits = {}
+    for path in sys.argv[2:]:
+        read_limits(path, limits)
     results = read_results(sys.argv[1])
     failed = 0
     for name in sorted(set(limits) | set(results)):

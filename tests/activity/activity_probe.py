@@ -11,9 +11,10 @@ A probe line is: NAME CLOCK EXPRESSION. CLOCK and every name in EXPRESSION
 are hierarchical paths from the bench top (vtsel_tb.dut.u_state_bank0.clk).
 EXPRESSION runs to the end of the line and is reduced with |, so a vector
 counts while any bit is 1. Cycles in which it is X or Z are counted apart.
-Blank lines and lines from # on are ignored.
+Blank lines and lines from # on are ignored. Several lists are read as one,
+and a name may appear only once over all of them.
 
-Usage: activity_probe.py PROBES OUTPUT [BENCH_TOP]"""
+Usage: activity_probe.py PROBES [PROBES ...] OUTPUT [--bench-top BENCH_TOP]"""
 
 import re
 import sys
@@ -22,8 +23,7 @@ from pathlib import Path
 NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_]*$")
 
 
-def read_probes(path):
-    probes = []
+def read_probes(path, probes):
     for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
         line = raw.split("#", 1)[0].strip()
         if not line:
@@ -37,9 +37,6 @@ def read_probes(path):
         if any(name == other[0] for other in probes):
             sys.exit(f"{path}:{number}: probe '{name}' named twice")
         probes.append((name, clock, expression))
-    if not probes:
-        sys.exit(f"{path}: no probes")
-    return probes
 
 
 def module_text(probes, bench_top, source):
@@ -83,11 +80,26 @@ def module_text(probes, bench_top, source):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    arguments = sys.argv[1:]
+    bench_top = "vtsel_tb"
+    if "--bench-top" in arguments:
+        index = arguments.index("--bench-top")
+        if index + 1 >= len(arguments):
+            sys.exit(__doc__)
+        bench_top = arguments[index + 1]
+        del arguments[index:index + 2]
+    if len(arguments) < 2:
         sys.exit(__doc__)
-    bench_top = sys.argv[3] if len(sys.argv) == 4 else "vtsel_tb"
-    probes = read_probes(sys.argv[1])
-    Path(sys.argv[2]).write_text(module_text(probes, bench_top, sys.argv[1]))
+    *lists, output = arguments
+    if not output.endswith(".sv"):
+        sys.exit(f"output '{output}' is not a .sv file")
+    probes = []
+    for path in lists:
+        count = len(probes)
+        read_probes(path, probes)
+        if len(probes) == count:
+            sys.exit(f"{path}: no probes")
+    Path(output).write_text(module_text(probes, bench_top, " ".join(lists)))
 
 
 main()
