@@ -10,16 +10,21 @@ ACTIVITY_PROBES ?= tests/activity/vtsel_top_probes.txt
 ACTIVITY_RUN    ?= workload:1
 ACTIVITY_BASE   ?= 1f008c1
 ACTIVITY_TOOL   := tests/activity/activity_probe.py
-ACTIVITY_GATES  := tests/activity/vtsel_top_gates.txt
-ACTIVITY_LIMITS := tests/activity/vtsel_top_gate_limits.txt
+ACTIVITY_GATES  := tests/activity/vtsel_top_gates.txt tests/activity/vtsel_line_gates.txt
+ACTIVITY_LIMITS := tests/activity/vtsel_top_gate_limits.txt tests/activity/vtsel_line_gate_limits.txt
+
+# Release 1.2 RTL, the copy of rtl/ with the patches of eco/rtl that the top
+# Makefile writes, so the limits are measured on the design being released
+ACTIVITY_ROOT   ?= $(ECO_DIR)
 
 # ------------------------------------------------------------------------------
 # Build and run: $(1) root holding rtl/, $(2) folder
 # ------------------------------------------------------------------------------
-# The bench and the probe list always come from this checkout; only the RTL
+# The bench and the probe lists always come from this checkout; only the RTL
 # comes from $(1), so one list measures two revisions
 activity_run = mkdir -p $(2) && \
-	python3 $(CURDIR)/$(ACTIVITY_TOOL) $(CURDIR)/$(ACTIVITY_PROBES) $(2)/vtsel_activity_probe.sv && \
+	{ test -d $(1)/rtl/line || { echo "activity: no RTL under '$(1)'"; exit 1; }; } && \
+	python3 $(CURDIR)/$(ACTIVITY_TOOL) $(addprefix $(CURDIR)/,$(ACTIVITY_PROBES)) $(2)/vtsel_activity_probe.sv && \
 	cd $(2) && verilator --binary --timing +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -j 4 $(BENCH_KIT) $(1)/rtl/common/*.sv $(1)/rtl/line/*.sv $(1)/rtl/top/*.sv \
 	  $(addprefix $(CURDIR)/,$(BENCH_SOURCES)) $(2)/vtsel_activity_probe.sv \
@@ -29,13 +34,14 @@ activity_run = mkdir -p $(2) && \
 	last=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/run.log | tail -n 1); \
 	if [ "$$last" != "BENCH PASS" ]; then tail -n 20 $(2)/run.log; echo "activity: run ended in '$${last:-no result}'"; exit 1; fi; \
 	grep '^ACTIVITY ' $(2)/run.log > $(2)/activity.txt; \
-	probes=$$(grep -cvE '^[[:space:]]*(\#|$$)' $(CURDIR)/$(ACTIVITY_PROBES)); \
+	probes=$$(cat $(addprefix $(CURDIR)/,$(ACTIVITY_PROBES)) | grep -cvE '^[[:space:]]*(\#|$$)'); \
 	lines=$$(wc -l < $(2)/activity.txt); \
 	if [ "$$lines" -ne "$$probes" ]; then echo "activity: $$lines results for $$probes probes"; exit 1; fi; \
 	cat $(2)/activity.txt
 
 activity:
-	@$(call activity_run,$(CURDIR),$(ACTIVITY_DIR)/current)
+	@echo "activity: RTL of $(ACTIVITY_ROOT)"
+	@$(call activity_run,$(ACTIVITY_ROOT),$(ACTIVITY_DIR)/current)
 
 # The RTL of revision ACTIVITY_BASE, taken from git into the build folder
 activity-base:
@@ -58,20 +64,25 @@ activity-compare: activity-base activity
 activity-check activity-faults: ACTIVITY_PROBES = $(ACTIVITY_GATES)
 
 activity-check:
-	@$(call activity_run,$(CURDIR),$(ACTIVITY_DIR)/gates)
+	@echo "activity: RTL of $(ACTIVITY_ROOT)"
+	@$(call activity_run,$(ACTIVITY_ROOT),$(ACTIVITY_DIR)/gates)
 	@python3 tests/activity/activity_limits.py $(ACTIVITY_DIR)/gates/activity.txt $(ACTIVITY_LIMITS)
 
-# Each patch under tests/activity/faults, applied to a scratch copy of rtl/,
-# must pass the bench and fail the limits with a FAIL line for a probe
+# Each patch under tests/activity/faults, applied to a scratch copy of the
+# RTL that activity-check reads, must pass the bench and fail the limits with
+# a FAIL line for a probe. The first FAIL line is shown with the signal that
+# its probe counts, which names the gate.
 activity-faults:
 	@for patch in tests/activity/faults/*.patch; do \
 	  name=$$(basename $$patch .patch); scratch=$(ACTIVITY_DIR)/faults/$$name; \
-	  rm -rf $$scratch && mkdir -p $$scratch && cp -r rtl $$scratch/rtl; \
+	  rm -rf $$scratch && mkdir -p $$scratch && cp -r $(ACTIVITY_ROOT)/rtl $$scratch/rtl; \
 	  patch -s -p1 -d $$scratch < $$patch || { echo "fault $$name: patch does not apply"; exit 1; }; \
 	  ( $(call activity_run,$$scratch,$$scratch/run) ) > $$scratch/activity.log 2>&1 || \
 	    { tail -n 5 $$scratch/activity.log; echo "fault $$name: the bench run failed"; exit 1; }; \
 	  if python3 tests/activity/activity_limits.py $$scratch/run/activity.txt $(ACTIVITY_LIMITS) > $$scratch/limits.log; then \
 	    echo "fault $$name: not detected"; exit 1; fi; \
 	  grep -q '^FAIL ' $$scratch/limits.log || { echo "fault $$name: failed without a FAIL line"; exit 1; }; \
-	  echo "fault $$name: detected: $$(grep -m 1 '^FAIL ' $$scratch/limits.log)"; \
+	  first=$$(grep -m 1 '^FAIL ' $$scratch/limits.log); probe=$$(echo "$$first" | awk '{sub(":", "", $$2); print $$2}'); \
+	  signal=$$(cat $(ACTIVITY_PROBES) | awk -v probe=$$probe '$$1 == probe {$$1 = ""; $$2 = ""; sub(/^ +/, ""); print}'); \
+	  echo "fault $$name: detected: $$first ($$signal), $$(grep -c '^FAIL ' $$scratch/limits.log) probes failed"; \
 	done
