@@ -49,9 +49,9 @@ on the right gives the targets that run each one.
 ====================  ==============================================  ============================  ======================
 Check                 Measures                                        Limit                         Run by
 ====================  ==============================================  ============================  ======================
-activity-check        share of cycles in which each gate enable of    each probe's limit, 1% to     make signoff, make ci
-                      the top and each state bank write is active,    51% (section 8.1)
-                      workload run
+activity-check        share of cycles in which each gate enable of    each probe's limit, 0.1% to   make signoff, make ci
+                      both levels and each state bank write is        51% (section 8.1)
+                      active, workload run on the release 1.2 RTL
 sram-activity         enabled, written and needed cycles of every     no needed access without      make signoff, make ci
                       SRAM port of both levels, workload run, and     its enable, a whole fill on
                       the fills of the partitions' write ports        every partition write port
@@ -263,13 +263,16 @@ no such delay, and a bit lost in a chain shows as one of these.
 
 A clock gate whose enable is held at 1 changes no port, so the bench cannot
 see it (Verification, section 6.3). make activity-check runs the bench's
-workload run (test workload, seed 1) with probes on the enables of the
-top's clock gates and on the writes of the four state banks, and counts the
-cycles of each probe's clock in which the probe is 1. The event log's entry gates are probed as
-the log's entry write and as entry 0's own enable. The limits are upper
-bounds from the design, listed below. The check fails on a probe over its
+workload run (test workload, seed 1) with probes on the enables of the clock
+gates of both levels and on the writes of the four state banks, and counts
+the cycles of each probe's clock in which the probe is 1. The run reads the
+release 1.2 RTL, the copy of rtl/ with the patches of eco/rtl that make
+writes to build/eco. The event log's entry gates are probed as the log's
+entry write and as entry 0's own enable. The check fails on a probe over its
 limit, a probe with an unknown value, a probe not measured or a probe
 without a limit.
+
+The top's limits are upper bounds from the design, listed below.
 
 ========================================  =====  ============================================
 Probes                                    Limit  Reason
@@ -283,8 +286,49 @@ state_bank0_write to state_bank3_write    1%     written after reset and where a
 ========================================  =====  ============================================
 
 Two more probes count the edges of two gated clocks, state_read0's and
-entry 0's. Their limit of 100% cannot fail, and they are reported only. The
-six clock gates of each partition have no probe (section 11).
+entry 0's. Their limit of 100% cannot fail, and they are reported only.
+
+The six clock gates of each partition (specification, section 3.5) are
+probed in all four partitions, u_line0 to u_line3, as line0_shadow to
+line3_status_data. Their limits come from the measured duty, because the
+duty of most of them is set by the bench's line streams and configuration
+writes rather than by the design. Each limit is the highest duty of the four
+partitions plus a margin. The pointer and status data gates open with SRAM
+writes, which follow the line's bytes, and the four partitions lie within 0.2
+points of each other, so these get 2 points and are rounded up to a whole
+percent. The other four gates open once a multiframe or on a configuration
+change, in at most 66 cycles of the run, and their limit of 0.1% is over four
+times the highest of them.
+
+The table below gives each gate's duty as a share of its own clock's cycles,
+lowest and highest of the four partitions, for release 1.1 and release 1.2,
+with the limit. The release 1.2 figures are from make activity-check at
+commit 94025d5, and those of release 1.1 from make activity at the same
+commit with the same probe list and ACTIVITY_ROOT set to the checkout, which
+reads rtl/. The run covers 423,817 sys_clk cycles and 281,311 to 282,478
+rx_clk cycles a partition.
+
+=========================================  =======  ================  ================  =========
+Gate                                       Clock    Release 1.1 (%)   Release 1.2 (%)   Limit (%)
+=========================================  =======  ================  ================  =========
+u_config_shadow.u_shadow_clock_gate        sys_clk  0.0005 to 0.0019  0.0005 to 0.0019  0.1
+u_config_shadow.u_port_config_clock_gate   rx_clk   0.0039 to 0.0060  0.0039 to 0.0060  0.1
+u_rx_pipeline.u_multiframe_clock_gate      rx_clk   0.0178 to 0.0234  0.0178 to 0.0234  0.1
+u_rx_pipeline.u_settings_clock_gate        rx_clk   0.0014 to 0.0018  0.0014 to 0.0018  0.1
+u_rx_pipeline.u_pointer_data_clock_gate    rx_clk   10.918 to 11.082  10.918 to 11.082  14
+u_rx_pipeline.u_status_data_clock_gate     rx_clk   2.157 to 2.521    6.663 to 6.830    9
+=========================================  =======  ================  ================  =========
+
+Release 1.2 rewrites every status entry at its VT's V2 byte (specification,
+section 5.4), which adds 4.2 to 4.6 points to the status data gate. Every
+other probe of both levels counts the same cycles on both releases. The
+multiframe figures mix the full multiframes of the workload's start with the
+compact ones after it (Verification, section 3), so they are far above the
+0.0026% of an STS-12 line. A probe of the gated clock behind u_line0's status
+data gate, line0_status_data_edges, counts 18,791 edges, one for each cycle
+with the gate's enable at 1, and like the top's edge probes it is reported
+only. make activity-check took 1 min 27 s with four threads, against 1 min
+25 s for the top's probes alone at commit 8cb9268.
 
 8.2 SRAM Activity
 -----------------
@@ -676,6 +720,26 @@ hand-off chain trace   the same copy                                       fail:
 
 The equivalence of the top was not run on a bad input.
 
+The limits of the partitions' gates were seen to fail on the fault below,
+which make activity-faults planted in a scratch copy of the release 1.2 RTL
+at commit 94025d5. The same run planted the two faults of the top's gates in
+copies of that RTL, and each failed as in the table above, state_read0 at
+100% and state_bank0_write at 25.11%, with the bench passing.
+
+=====================  ==================================================  ==================================
+Check                  Planted                                             Outcome
+=====================  ==================================================  ==================================
+activity-check         the status data gate of every partition held open   fail: line0_status_data at 100%
+                       (make activity-faults, status_data_always)          against at most 9%, and lines 1
+                                                                           to 3 alike, the bench passing
+=====================  ==================================================  ==================================
+
+The target's message names the gate, as below.
+
+::
+
+  fault status_data_always: detected: FAIL line0_status_data: 100.0000 % against at most 9.0 %, unknown 0 (vtsel_tb.dut.u_line0.u_rx_pipeline.u_status_data_clock_gate.enable), 4 probes failed
+
 11 Not Run and Open Points
 ==========================
 
@@ -717,9 +781,15 @@ The following was not run or is not covered.
   worst on any clock pin of R008's (section 10). No constraint sets a clock
   path transition limit, so no check judges it, and its cause has not been
   traced.
-- The six clock gates of each partition have no activity limit. A partition
-  gate held open would show only in the partition's power figure, and no
-  own test would fail on it.
+- The activity limits are upper bounds only. A gate that opens less often
+  than designed passes, so the check would not see the release 1.2 status
+  refresh missing (release 1.1 gives 2.157 to 2.521% against the limit of
+  9%). A gate opened more often than designed, but within its margin, is not
+  seen either.
+- The partitions' limits are measured duties of one run plus a margin, not
+  bounds from the specification. Traffic with more configuration writes,
+  more line restarts (each followed by a fill) or only full multiframes gives
+  other duties.
 - The gate activity check and the SRAM activity test measure one workload
   run (test workload, seed 1). An enable that is active more often under
   other traffic is not seen.

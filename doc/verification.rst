@@ -614,7 +614,8 @@ can see it. make activity-check measures the enable of every gate of the top
 and the writes of the four state banks in the workload run and fails where
 one is over its limit. make activity-faults holds the state read gates on and
 writes back every visit's state in two scratch copies of the RTL; the bench
-passes both and the check fails both.
+passes both and the check fails both. The partitions' gates joined the check
+with release 1.2 (section 6.4).
 
 6.4 Partition SRAM Enables and Clock Gates
 ------------------------------------------
@@ -649,3 +650,11 @@ extra write stores the fill word in entry 0. make sram-activity-faults applies
 each mutation to a scratch copy of the RTL and sees the test fail, together
 with two faults of the test's own inputs (a monitor without a clock and a
 needed read without MEN).
+
+The partition's clock gates change no output of the partition
+(specification, section 3.5), so the bench cannot see one held open either.
+make activity-check also probes the six gates of each of the four partitions
+in the workload run on the release 1.2 RTL, and make activity-faults holds
+the status data gate open in every partition of a scratch copy, which the
+bench passes and the check fails. The Own Sign-off Checks give the duties and
+limits (section 8.1) and the fault's outcome (section 10).

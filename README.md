@@ -140,6 +140,10 @@ Closed:
 - Line-clock, four-state reset, BER, planted-rejection and SRAM activity
   tests pass; scan shift simulation flushes all 40 chains through the gated
   banks.
+- Activity limits on the six clock gates of each partition, set from the
+  workload run on the release 1.2 RTL, with the status data gate held open
+  seen to fail the check (own checks document, sections 8.1 and 10). The
+  limits bound each enable from above only.
 
 Open:
 
@@ -172,8 +176,6 @@ Open:
   sg13g2_buf_1, and repair a sg13g2_buf_2 and pairs of inverters out to the
   five clock muxes; scan_clk is not among the clock pins that the flow
   buffers with an sg13g2_buf_8 before the tree.
-- The partition's six clock gates have no activity limit, so a gate held
-  open would show only in the partition's power.
 - Detection times were not checked against GR-253 or G.806, of which no copy
   was at hand; the worst is two windows, from 64 ms (SF 1E-3) to 18.6 h
   (SD 1E-9). Only SF 1E-3 and SD 1E-5 were run at their full window length.
