@@ -190,3 +190,95 @@ F4     The clock gate wrapper is used by nothing    minor     84 gates at the to
                                                               (Specification, sections 3.4 and 3.5)            equivalence-top, make
                                                                                                                scan-shift-sim
 =====  ===========================================  ========  ===============================================  ==============================
+
+7 Release 1.2 Change
+====================
+
+7.1 Fault
+---------
+
+The fault below was found in the release 1.1 layouts after tape-out and is
+mended by release 1.2 as a metal-only change (Avesta-VTSEL Metal-Only Change).
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Failing case                                 Severity  Fix                                              Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+E1     A status entry disturbed by a line-clock     serious   Every status entry is also written at its VT's   make status-refresh-test
+       stop too short to be declared a loss, or               V2 byte once a multiframe (specification,        (fails on release 1.1 by make
+       upset, keeps its word until the VT's word              section 5.4), wired in metal on two spare        status-refresh-base),
+       changes. With bad parity on the protection             gates of the release 1.1 partition               make status-refresh-faults,
+       member, every visit of the pair is                                                                      sign-off of both levels
+       rejected, REJECT_COUNT rises once a sweep                                                               with [frozen]
+       and a failure of the working member is
+       never acted on. With good parity the
+       selector acts on a status the VT does not
+       have
+=====  ===========================================  ========  ===============================================  ==============================
+
+7.2 Review of the Change
+------------------------
+
+The change was reviewed by a reader who had no part in it and had only the
+requirements, the changed sections of the specification and the interface
+document, and the RTL patch with the file it applies to. The reader found
+the RTL term correct in every pointer state and found no added write
+position. The findings and what was done with each are listed below.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Finding                                      Severity  Fix or finding                                   Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+G1     No test can see the change, since a          major     Directed test that plants a mixed word at a      make status-refresh-test,
+       refresh of an undisturbed entry stores                 short clock stop and a single-bit upset in the   make status-refresh-base,
+       the word it holds, so its mutant survives              SRAM model's array, under full traffic for       make status-refresh-faults
+                                                              more than one multiframe
+G2     The bound holds only while the byte          major     Specification 5.4 states the condition and       Documents only. No test stops
+       locator passes the VT's V2 byte                        that the refresh resumes at the first V2 byte    the framer's signals while an
+                                                              after the framer's signals are in step again     entry is disturbed
+G3     Only the status SRAM is refreshed, and a     major     Specification 5.4 narrows the claim to the       Open: no recovery bound is
+       disturbed context word is written back             status entry, states that an entry overwritten   given for the context words,
+       faithfully; an upset status address writes             through an upset address is refreshed at its     and parity does not cover the
+       a good-parity word into another entry                  own V2 byte, and leaves the contexts to the      entry's address (a full-layer
+                                                              interpreter's and monitor's own rules            change)
+G4     The 5.7 argument depends on the SRAM's       minor     No change. Section 5.7 assumes a colliding       Specification 5.7
+       collision window, and gives 300 and 348                read returns the old word, the new word or a
+       cycles                                                 mixture. 348 is the regular frame's spacing
+                                                              and 300 the bound the argument needs
+G5     The bound is not given in cycles             minor     38,880 rx_clk cycles (one multiframe) plus       Specification 5.4, make
+                                                              seven to the write. The SPE is aligned to the    status-refresh-test
+                                                              transport frame (section 5.1), so no STS
+                                                              justification moves it
+G6     No end-to-end figure for the selector's      minor     Interface section 3 gives it as the rewrite,     Interface document, section 3;
+       response                                               the next accepted visit and its post             make status-refresh-test
+G7     A wrong word with good parity can switch a   minor     Interface section 3 says so, with the WTR         Interface document, section 3
+       pair, and in revertive mode the pair                   return in revertive mode
+       returns only after WTR
+G8     REJECT_COUNT baseline and unknown reads      minor     A refresh of an unchanged word gives a           Specification 5.7; make
+       on collisions                                          colliding read the same word, so it adds no      status-refresh-test and make
+                                                              reject. The four-state tests run full traffic    line-clock-test (no unknown
+                                                              over the refresh with no unknown control         control output)
+                                                              output
+G9     Interface section 3's rule on bits 2 to 5    minor     Corrected: the failed word is the exception      Interface document, section 3
+       and 9 contradicts the failed word
+G10    "Held word" is not defined                   minor     Specification 2.2 defines it as the word         Specification 2.2
+                                                              formed from the two contexts read for the byte
+G11    The new row of interface section 7 is a      minor     The row is replaced by a read that meets a       Interface document, section 7
+       fault, not two requests meeting                        refresh of an unchanged word
+G12    PLM-V in overhead bit 31                     note      No fault found                                   none needed
+G13    A stale context written back at the end of   note      VT addresses run from 0 to 335, so it cannot     Interface document, section 2
+       the fill if addresses reached 509 to 511               happen
+G14    Metal-only change needs spares near the      minor     The term enters at the last OR before the        Sign-off of both levels, make
+       request register; timing, equivalence and              register; both levels signed off again,          eco-paths, make
+       views again                                            equivalence proved, views written again          equivalence-line-eco, make
+                                                                                                               handoff
+G15    Power                                        note      Measured: partition power 10.733 mW against      Sign-off power (run R010)
+                                                              10.655 mW for release 1.1
+G16    An RTL comment gives 48 cycles               note      No change: 48 is the least spacing of two        Specification 2.2
+                                                              bytes of a VT after a frame start out of step,
+                                                              348 that of a regular frame. The release 1.1
+                                                              RTL stays as it was frozen
+G17    Row-boundary spacing                         note      No change: the VT's columns lie at STS columns   Specification 5.7
+                                                              j + 4, j + 33 and j + 62 of a 90-column row,
+                                                              so the spacing across a row is 32 columns
+G18    5.5 says LOP-V until NORM, wrong for a VT    note      Corrected to "until its pointer interpreter      Specification 5.5
+       receiving AIS-V                                        leaves LOP"
+=====  ===========================================  ========  ===============================================  ==============================
