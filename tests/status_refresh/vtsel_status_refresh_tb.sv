@@ -1,0 +1,987 @@
+// ============================================================================
+// vtsel_status_refresh_tb.sv
+// Disturbed status entries and their refresh
+// ============================================================================
+
+`timescale 1ps/1ps
+
+`define VTSEL_ARRAY(line, ram) u_harness.dut.line.ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+
+module vtsel_status_refresh_tb;
+
+  import vtsel_line_clock_pkg::*;
+
+  // ==========================================================================
+  // Bounds
+  // ==========================================================================
+
+  localparam int FIELDS          = 12;
+  localparam int CASES           = 16;
+  localparam int FRAME_RX        = 9720;
+  localparam int MULTIFRAME_RX   = 4 * FRAME_RX;
+  localparam int PIPELINE_RX     = 8;
+  localparam int REFRESH_BOUND   = MULTIFRAME_RX + PIPELINE_RX;
+  localparam int SWITCH_MARGIN   = PAIRS + 4 + READ_TO_PIN_MAX;
+  localparam int QUIET_SWEEPS    = 4;
+  localparam int RX_MAX_PS       = RX_PERIOD_PS + 1;
+  localparam int MULTIFRAME_SYS  = MULTIFRAME_RX * RX_MAX_PS / SYS_PERIOD_PS + 1;
+
+  localparam int KIND_STOP   = 1;
+  localparam int KIND_UPSET  = 2;
+  localparam int KIND_DOUBLE = 3;
+
+  localparam logic [15:0] RDI_BIT       = 16'h0200;
+  localparam logic [31:0] SWITCHED      = 32'h0000_0013;
+  localparam logic [15:0] REJECT_INDEX  = 16'd2;
+  localparam logic [15:0] STATE_INDEX   = 16'd4;
+
+  // ==========================================================================
+  // Case and run settings
+  // ==========================================================================
+
+  logic [31:0] case_words [CASES * FIELDS];
+  string       case_file;
+  string       fault;
+  int unsigned seed;
+  int unsigned random_state;
+  int          case_number;
+
+  int          kind;
+  int          ring;
+  int          case_vt;
+  int          pair;
+  int          working;
+  int          protection;
+  int          lag_rx;
+  int          ais_multiframe;
+  int          disturb_multiframe;
+  int          stop_cycles;
+  logic [15:0] case_mask;
+  int          window_low;
+  int          window_high;
+
+  int          refresh_bound;
+  int          cycle_limit;
+  int          rx_period [PORTS];
+  int          rx_offset [PORTS];
+  int          source_delay [PORTS];
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random(random_state) % (high - low + 1));
+  endfunction
+
+  function automatic logic [31:0] field(input int index);
+    return case_words[(case_number - 1) * FIELDS + index];
+  endfunction
+
+  initial begin
+    bit ok;
+
+    error_count = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
+    if (!$value$plusargs("case=%d", case_number))
+      case_number = 1;
+    if (fault == "missing_case")
+      case_number = CASES;
+    if (!$value$plusargs("cases=%s", case_file))
+      $fatal(1, "status-refresh test: no case file (+cases=FILE)");
+
+    for (int index = 0; index < CASES * FIELDS; index++)
+      case_words[index] = 32'hxxxx_xxxx;
+    $readmemh(case_file, case_words);
+
+    // A case line that can't run stops the test
+    ok = case_number >= 1 && case_number <= CASES;
+    if (ok)
+      for (int index = 0; index < FIELDS; index++)
+        if ($isunknown(field(index)))
+          ok = 1'b0;
+    if (!ok)
+      $fatal(1, "status-refresh test: case %0d missing or incomplete in %s", case_number, case_file);
+
+    kind               = int'(field(0));
+    ring               = int'(field(1));
+    case_vt            = int'(field(2));
+    lag_rx             = int'(field(4));
+    ais_multiframe     = int'(field(5));
+    disturb_multiframe = int'(field(6));
+    stop_cycles        = int'(field(7));
+    case_mask          = 16'(field(8));
+    window_low         = int'(field(9));
+    window_high        = int'(field(10));
+    if (fault == "bad_case")
+      kind = 0;
+    if (fault == "early_ais")
+      ais_multiframe = 0;
+    if (kind < KIND_STOP || kind > KIND_DOUBLE || ring > 1 || case_vt >= VTS || window_high < window_low ||
+        disturb_multiframe < 1 || (kind == KIND_STOP && stop_cycles == 0))
+      $fatal(1, "status-refresh test: case %0d has unusable fields", case_number);
+
+    pair       = 2 * case_vt + ring;
+    working    = 2 * ring;
+    protection = 2 * ring + 1;
+
+    random_state = (field(11) + 32'h9E3779B9 * (seed - 1)) * 32'h2545F491 + 32'h6A09E667;
+    for (int k = 0; k < PORTS; k++) begin
+      rx_period[k]    = RX_PERIOD_PS - 1 + random_range(0, 2);
+      rx_offset[k]    = random_range(0, RX_PERIOD_PS);
+      source_delay[k] = random_range(0, 600);
+      for (int v = 0; v < VTS; v++) begin
+        vt_pointer[k][v] = 10'(random_range(0, 103));
+        vt_label[k][v]   = 3'(random_range(1, 7));
+      end
+    end
+    if (field(3) < 104)
+      vt_pointer[protection][case_vt] = 10'(field(3));
+    source_delay[protection] = 0;
+    source_delay[working]    = 0;
+
+    // Deliberately wrong expectations and stimulus, each seen to fail once
+    refresh_bound = fault == "refresh_bound" ? 1000 : REFRESH_BOUND;
+    if (fault == "lost")
+      stop_cycles = 8;
+    if (fault == "mixture")
+      case_mask = 16'hffff;
+    cycle_limit = fault == "cycle_limit" ? 20000 : (disturb_multiframe + 3) * MULTIFRAME_SYS + 30000;
+
+    $display("status-refresh test: case %0d kind %0d, pair %0d (port %0d VT %0d working, port %0d VT %0d protection)",
+             case_number, kind, pair, working, case_vt, protection, case_vt);
+    $display("status-refresh test: seed %0d, case seed %0d, fault '%s'", seed, field(11), fault);
+    $display("status-refresh test: refresh bound %0d rx_clk cycles, then %0d sys_clk cycles to the switch",
+             refresh_bound, SWITCH_MARGIN);
+  end
+
+  // ==========================================================================
+  // Clocks and reset
+  // ==========================================================================
+
+  logic        sys_clk;
+  logic        rst_n;
+  logic [3:0]  rx_clk;
+  int          cycle;
+  int          rx_edges [PORTS];
+
+  initial begin
+    sys_clk = 1'b0;
+    forever begin
+      #(SYS_PERIOD_PS / 2 + 1) sys_clk = 1'b1;
+      #(SYS_PERIOD_PS / 2)     sys_clk = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+
+  always @(posedge sys_clk)
+    cycle = cycle + 1;
+
+  // Frame strobe of the cross-connect, 8 kHz
+  logic xc_frame;
+
+  initial begin
+    xc_frame = 1'b0;
+    forever begin
+      repeat (14580) @(negedge sys_clk);
+      xc_frame = 1'b1;
+      @(negedge sys_clk);
+      xc_frame = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Design and line sources
+  // ==========================================================================
+
+  bit          source_run [PORTS];
+  bit          sources_start;
+
+  logic [15:0] cfg_in_data;
+  logic        cfg_in_valid;
+  logic        cfg_in_ready;
+  logic [15:0] cfg_out_data;
+  logic        cfg_out_valid;
+  logic        cfg_out_ready;
+  logic [9:0]  xc_pair;
+  logic        xc_select;
+  logic        xc_valid;
+  realtime     protection_start;
+
+  initial sources_start = 1'b0;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_source
+    initial begin
+      source_run[k] = 1'b0;
+      wait (sources_start);
+      repeat (source_delay[k]) @(negedge sys_clk);
+      if (k == working) begin
+        wait (protection_start > 0.0);
+        while ($realtime < protection_start + real'(lag_rx) * RX_PERIOD_PS)
+          @(negedge sys_clk);
+      end
+      if (k == protection)
+        protection_start = $realtime;
+      source_run[k] = 1'b1;
+    end
+  end
+
+  initial protection_start = 0.0;
+
+  vtsel_top_harness u_harness (.*);
+
+  // ==========================================================================
+  // Probes into the partitions
+  // ==========================================================================
+
+  wire        probe_read_enable  [PORTS];
+  wire [8:0]  probe_read_addr    [PORTS];
+  wire [15:0] probe_status       [PORTS];
+  wire        probe_override     [PORTS];
+  wire        probe_write_enable [PORTS];
+  wire [8:0]  probe_write_addr   [PORTS];
+  wire [15:0] probe_write_data   [PORTS];
+
+  assign probe_read_enable[0]  = u_harness.dut.u_line0.u_status_ram.read_enable;
+  assign probe_read_enable[1]  = u_harness.dut.u_line1.u_status_ram.read_enable;
+  assign probe_read_enable[2]  = u_harness.dut.u_line2.u_status_ram.read_enable;
+  assign probe_read_enable[3]  = u_harness.dut.u_line3.u_status_ram.read_enable;
+  assign probe_read_addr[0]    = u_harness.dut.u_line0.u_status_ram.read_addr;
+  assign probe_read_addr[1]    = u_harness.dut.u_line1.u_status_ram.read_addr;
+  assign probe_read_addr[2]    = u_harness.dut.u_line2.u_status_ram.read_addr;
+  assign probe_read_addr[3]    = u_harness.dut.u_line3.u_status_ram.read_addr;
+  assign probe_status[0]       = u_harness.dut.u_line0.status_data;
+  assign probe_status[1]       = u_harness.dut.u_line1.status_data;
+  assign probe_status[2]       = u_harness.dut.u_line2.status_data;
+  assign probe_status[3]       = u_harness.dut.u_line3.status_data;
+  assign probe_override[0]     = u_harness.dut.u_line0.port_override;
+  assign probe_override[1]     = u_harness.dut.u_line1.port_override;
+  assign probe_override[2]     = u_harness.dut.u_line2.port_override;
+  assign probe_override[3]     = u_harness.dut.u_line3.port_override;
+  assign probe_write_enable[0] = u_harness.dut.u_line0.u_status_ram.write_men;
+  assign probe_write_enable[1] = u_harness.dut.u_line1.u_status_ram.write_men;
+  assign probe_write_enable[2] = u_harness.dut.u_line2.u_status_ram.write_men;
+  assign probe_write_enable[3] = u_harness.dut.u_line3.u_status_ram.write_men;
+  assign probe_write_addr[0]   = u_harness.dut.u_line0.u_status_ram.write_addr;
+  assign probe_write_addr[1]   = u_harness.dut.u_line1.u_status_ram.write_addr;
+  assign probe_write_addr[2]   = u_harness.dut.u_line2.u_status_ram.write_addr;
+  assign probe_write_addr[3]   = u_harness.dut.u_line3.u_status_ram.write_addr;
+  assign probe_write_data[0]   = u_harness.dut.u_line0.u_status_ram.write_data;
+  assign probe_write_data[1]   = u_harness.dut.u_line1.u_status_ram.write_data;
+  assign probe_write_data[2]   = u_harness.dut.u_line2.u_status_ram.write_data;
+  assign probe_write_data[3]   = u_harness.dut.u_line3.u_status_ram.write_data;
+
+  int enable_cycle = 1000000000;
+
+  vtsel_selector_reference u_reference (
+    .sys_clk       (sys_clk),
+    .cycle         (cycle),
+    .enable_cycle  (enable_cycle),
+    .read_enable   (probe_read_enable),
+    .read_addr     (probe_read_addr),
+    .status_data   (probe_status),
+    .port_override (probe_override),
+    .xc_valid      (xc_valid),
+    .xc_pair       (xc_pair),
+    .xc_select     (xc_select)
+  );
+
+  // ==========================================================================
+  // SRAM model access
+  // ==========================================================================
+
+  task automatic load_vt(input int port, input int vt, input logic [31:0] pointer_word,
+                         input logic [31:0] overhead_word, input logic [15:0] status_word);
+    case (port)
+      0: begin
+        `VTSEL_ARRAY(u_line0, u_pointer_ram)[vt]  = pointer_word;
+        `VTSEL_ARRAY(u_line0, u_overhead_ram)[vt] = overhead_word;
+        `VTSEL_ARRAY(u_line0, u_status_ram)[vt]   = status_word;
+      end
+      1: begin
+        `VTSEL_ARRAY(u_line1, u_pointer_ram)[vt]  = pointer_word;
+        `VTSEL_ARRAY(u_line1, u_overhead_ram)[vt] = overhead_word;
+        `VTSEL_ARRAY(u_line1, u_status_ram)[vt]   = status_word;
+      end
+      2: begin
+        `VTSEL_ARRAY(u_line2, u_pointer_ram)[vt]  = pointer_word;
+        `VTSEL_ARRAY(u_line2, u_overhead_ram)[vt] = overhead_word;
+        `VTSEL_ARRAY(u_line2, u_status_ram)[vt]   = status_word;
+      end
+      default: begin
+        `VTSEL_ARRAY(u_line3, u_pointer_ram)[vt]  = pointer_word;
+        `VTSEL_ARRAY(u_line3, u_overhead_ram)[vt] = overhead_word;
+        `VTSEL_ARRAY(u_line3, u_status_ram)[vt]   = status_word;
+      end
+    endcase
+  endtask
+
+  task automatic write_status(input int port, input int vt, input logic [15:0] status_word);
+    case (port)
+      0:       `VTSEL_ARRAY(u_line0, u_status_ram)[vt] = status_word;
+      1:       `VTSEL_ARRAY(u_line1, u_status_ram)[vt] = status_word;
+      2:       `VTSEL_ARRAY(u_line2, u_status_ram)[vt] = status_word;
+      default: `VTSEL_ARRAY(u_line3, u_status_ram)[vt] = status_word;
+    endcase
+  endtask
+
+  function automatic logic [15:0] stored_status(input int port, input int vt);
+    case (port)
+      0:       return `VTSEL_ARRAY(u_line0, u_status_ram)[vt];
+      1:       return `VTSEL_ARRAY(u_line1, u_status_ram)[vt];
+      2:       return `VTSEL_ARRAY(u_line2, u_status_ram)[vt];
+      default: return `VTSEL_ARRAY(u_line3, u_status_ram)[vt];
+    endcase
+  endfunction
+
+  task automatic load_port(input int port);
+    for (int vt = 0; vt < VTS; vt++)
+      load_vt(port, vt, norm_pointer_context(vt_pointer[port][vt]),
+              norm_overhead_context(vt_label[port][vt]), clear_word(vt_label[port][vt]));
+  endtask
+
+  // ==========================================================================
+  // Disturbance records
+  // ==========================================================================
+
+  bit          stop_armed;
+  bit          disturbed;
+  int          disturb_edge;
+  int          disturb_cycle;
+  logic [15:0] disturbed_word;
+  logic [15:0] computed_word;
+  bit          rewritten;
+  bit          left_reported;
+  int          rewrite_edge;
+  int          rewrite_cycle;
+  bit          working_failed;
+  int          working_fail_cycle;
+  bit          switched;
+  int          switch_cycle;
+  int          v2_write_rx;
+  int          v2_edge;
+
+  initial begin
+    stop_armed     = 1'b0;
+    disturbed      = 1'b0;
+    rewritten      = 1'b0;
+    left_reported  = 1'b0;
+    working_failed = 1'b0;
+    switched       = 1'b0;
+    v2_write_rx    = -1;
+    v2_edge        = -1;
+  end
+
+  // Interrupted write: the SRAM model finishes every write, so the bench
+  // leaves the mixture in its array while the clock is stopped
+  task automatic plant_mixture(input int port, input logic [15:0] old_word, input logic [15:0] new_word);
+    logic [15:0] mixture;
+    mixture = (new_word & case_mask) | (old_word & ~case_mask);
+    if (old_word !== clear_word(vt_label[port][case_vt]) || new_word !== computed_word)
+      fail($sformatf("port %0d VT %0d: write at the stop was %h over %h, expected %h over %h", port, case_vt,
+                     new_word, old_word, computed_word, clear_word(vt_label[port][case_vt])));
+    if (parity_holds(mixture))
+      fail($sformatf("port %0d VT %0d: mixture %h holds parity, so the visit is not rejected", port, case_vt,
+                     mixture));
+    write_status(port, case_vt, mixture);
+    disturbed_word = mixture;
+    disturb_edge   = rx_edges[port];
+    disturb_cycle  = cycle;
+    disturbed      = 1'b1;
+    $display("%0t: cycle %0d: port %0d line clock stopped for %0d rx_clk cycles at the write of VT %0d (%h over %h)",
+             $realtime, cycle, port, stop_cycles, case_vt, new_word, old_word);
+    $display("%0t: cycle %0d: bench planted the mixture %h in the SRAM model's array (bits %h of the new word)",
+             $realtime, cycle, mixture, case_mask);
+  endtask
+
+  // ==========================================================================
+  // Line clocks
+  // ==========================================================================
+
+  // The clock is held high after the rising edge that writes the armed entry
+  for (genvar k = 0; k < PORTS; k++) begin : g_clock
+    initial begin
+      int          period;
+      bit          hit;
+      logic [15:0] old_word;
+      logic [15:0] new_word;
+
+      rx_clk[k]   = 1'b0;
+      rx_edges[k] = 0;
+      #1;
+      period = rx_period[k];
+      #(rx_offset[k]);
+      forever begin
+        #(period - period / 2);
+        hit = k == protection && probe_write_enable[k] === 1'b1 && probe_write_addr[k] === 9'(case_vt);
+        if (hit) begin
+          old_word = stored_status(k, case_vt);
+          new_word = probe_write_data[k];
+          if (v2_edge >= 0 && v2_write_rx < 0 && rx_edges[k] + 1 - v2_edge <= 20)
+            v2_write_rx = rx_edges[k] + 1 - v2_edge;
+        end
+        rx_clk[k] = 1'b1;
+        rx_edges[k]++;
+        if (hit && stop_armed) begin
+          stop_armed = 1'b0;
+          #1;
+          plant_mixture(k, old_word, new_word);
+          #(stop_cycles * period - 1);
+        end
+        #(period / 2);
+        rx_clk[k] = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bytes of the case VTs
+  // ==========================================================================
+
+  bit          ais_on;
+  bit          rdi_on;
+  int          rdi_count;
+  int          multiframe_index [PORTS];
+  logic [7:0]  forced_data [PORTS];
+  event        disturb_v2_seen;
+
+  initial begin
+    ais_on          = 1'b0;
+    rdi_on          = 1'b0;
+    rdi_count       = 0;
+    for (int k = 0; k < PORTS; k++)
+      multiframe_index[k] = -1;
+  end
+
+  task automatic force_line(input int port, input logic [7:0] value);
+    forced_data[port] = value;
+    case (port)
+      0:       force u_harness.dut.line0_data = forced_data[0];
+      1:       force u_harness.dut.line1_data = forced_data[1];
+      2:       force u_harness.dut.line2_data = forced_data[2];
+      default: force u_harness.dut.line3_data = forced_data[3];
+    endcase
+  endtask
+
+  task automatic release_line(input int port);
+    case (port)
+      0:       release u_harness.dut.line0_data;
+      1:       release u_harness.dut.line1_data;
+      2:       release u_harness.dut.line2_data;
+      default: release u_harness.dut.line3_data;
+    endcase
+  endtask
+
+  // A byte of a case VT: AIS on the working member from a multiframe start,
+  // RDI-V on the protection member's V5 once armed
+  task automatic case_byte(input int port, input int number, input int frame_phase, input logic [7:0] value,
+                           output bit forced);
+    int position;
+    forced = 1'b0;
+    if (port == working) begin
+      if (!ais_on && number == 0 && frame_phase == 0 && multiframe_index[port] >= ais_multiframe &&
+          fault != "no_ais") begin
+        ais_on = 1'b1;
+        $display("%0t: cycle %0d: AIS on port %0d VT %0d from multiframe %0d", $realtime, cycle, port, case_vt,
+                 multiframe_index[port]);
+      end
+      if (ais_on) begin
+        force_line(port, 8'hff);
+        forced = 1'b1;
+      end
+    end else if (port == protection) begin
+      position = 26 * ((frame_phase + 3) % 4) + number - 1;
+      if (number == 0 && frame_phase == 1) begin
+        v2_edge = rx_edges[port];
+        if (multiframe_index[port] == disturb_multiframe)
+          -> disturb_v2_seen;
+      end else if (number != 0 && position == int'(vt_pointer[port][case_vt]) && rdi_on) begin
+        // RDI-V set, and the next V5's BIP-2 corrected for this byte's parity
+        force_line(port, value ^ (rdi_count == 0 ? 8'h01 : 8'h41));
+        forced = 1'b1;
+        if (rdi_count == 0 && kind == KIND_STOP)
+          stop_armed = 1'b1;
+        rdi_count++;
+      end
+    end
+  endtask
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_bytes
+    always @(negedge rx_clk[k]) begin
+      int  row;
+      int  column;
+      int  frame_phase;
+      int  sts_column;
+      int  vt_column;
+      bit  forced;
+
+      // The source has driven the byte of its new position
+      #1;
+      forced = 1'b0;
+      if (source_run[k] && u_harness.g_source[k].u_source.aligned) begin
+        row         = u_harness.g_source[k].u_source.row;
+        column      = u_harness.g_source[k].u_source.column;
+        frame_phase = u_harness.g_source[k].u_source.frame_phase;
+        if (row == 0 && column == 0 && frame_phase == 0)
+          multiframe_index[k]++;
+        sts_column = column / 12;
+        vt_column  = -1;
+        if (sts_column >= 4 && sts_column <= 31)
+          vt_column = sts_column - 4;
+        else if (sts_column >= 33 && sts_column <= 60)
+          vt_column = sts_column - 5;
+        else if (sts_column >= 62)
+          vt_column = sts_column - 6;
+        if (vt_column >= 0 && (column % 12) * 28 + vt_column % 28 == case_vt)
+          case_byte(k, 3 * row + vt_column / 28, frame_phase, u_harness.line_data[k], forced);
+      end
+      if (forced) begin
+        @(posedge rx_clk[k]);
+        #1;
+        release_line(k);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Case entries in the SRAM models
+  // ==========================================================================
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_entries
+    always @(posedge rx_clk[k]) begin
+      logic [15:0] word;
+      #2;
+      if (k == protection && disturbed && rx_edges[k] > disturb_edge) begin
+        word = stored_status(k, case_vt);
+        if (!rewritten && word === computed_word) begin
+          rewritten     = 1'b1;
+          rewrite_edge  = rx_edges[k];
+          rewrite_cycle = cycle;
+          $display("%0t: cycle %0d: port %0d VT %0d holds %h again, %0d rx_clk cycles after the disturbance",
+                   $realtime, cycle, k, case_vt, word, rewrite_edge - disturb_edge);
+        end else if (rewritten && word !== computed_word && !left_reported) begin
+          left_reported = 1'b1;
+          fail($sformatf("port %0d VT %0d: status entry left the computed word %h for %h after its rewrite", k,
+                         case_vt, computed_word, word));
+        end
+      end
+      if (k == working && ais_on && !working_failed && stored_status(k, case_vt)[0] === 1'b1) begin
+        working_failed     = 1'b1;
+        working_fail_cycle = cycle;
+        $display("%0t: cycle %0d: port %0d VT %0d holds AIS-V", $realtime, cycle, k, case_vt);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reads of every other VT
+  // ==========================================================================
+
+  // Each port and each VT reported once, so that later checks still print
+  bit          monitor_on;
+  int          monitored_reads;
+  bit          override_reported [PORTS];
+  bit          change_reported   [PORTS][VTS];
+  logic        monitor_valid_d1 [PORTS];
+  logic        monitor_valid_d2 [PORTS];
+  logic [8:0]  monitor_addr_d1  [PORTS];
+  logic [8:0]  monitor_addr_d2  [PORTS];
+
+  initial begin
+    monitor_on      = 1'b0;
+    monitored_reads = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      monitor_valid_d1[k] = 1'b0;
+      monitor_valid_d2[k] = 1'b0;
+    end
+  end
+
+  always @(negedge sys_clk) begin
+    int vt;
+    for (int k = 0; k < PORTS; k++) begin
+      if (monitor_on && probe_override[k] !== 1'b0 && !override_reported[k]) begin
+        override_reported[k] = 1'b1;
+        fail($sformatf("port %0d overridden at cycle %0d: a line loss declared", k, cycle));
+      end
+      if (monitor_on && monitor_valid_d2[k] === 1'b1) begin
+        vt = int'(monitor_addr_d2[k]);
+        if (vt >= VTS)
+          fail($sformatf("port %0d read entry %0d", k, vt));
+        else if (vt != case_vt || k / 2 != ring) begin
+          monitored_reads++;
+          if (probe_status[k] !== clear_word(vt_label[k][vt]) && !change_reported[k][vt]) begin
+            change_reported[k][vt] = 1'b1;
+            fail($sformatf("port %0d VT %0d changed: read %h, expected %h", k, vt, probe_status[k],
+                           clear_word(vt_label[k][vt])));
+          end
+        end
+      end
+      monitor_valid_d2[k] = monitor_valid_d1[k];
+      monitor_addr_d2[k]  = monitor_addr_d1[k];
+      monitor_valid_d1[k] = probe_read_enable[k] === 1'b1;
+      monitor_addr_d1[k]  = probe_read_addr[k];
+    end
+  end
+
+  // ==========================================================================
+  // Unknown control outputs
+  // ==========================================================================
+
+  bit x_check;
+
+  initial x_check = 1'b0;
+
+  always @(negedge sys_clk) begin
+    if (x_check) begin
+      if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid) || $isunknown(xc_valid))
+        fail($sformatf("cycle %0d: unknown control output: cfg_in_ready %b cfg_out_valid %b xc_valid %b",
+                       cycle, cfg_in_ready, cfg_out_valid, xc_valid));
+      if (xc_valid === 1'b1 && ($isunknown(xc_select) || $isunknown(xc_pair)))
+        fail($sformatf("cycle %0d: post with unknown xc_pair %b or xc_select %b", cycle, xc_pair, xc_select));
+      if (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data))
+        fail($sformatf("cycle %0d: response word unknown %b", cycle, cfg_out_data));
+    end
+  end
+
+  // ==========================================================================
+  // Posts at the cross-connect pins
+  // ==========================================================================
+
+  int sweep_posts;
+
+  initial sweep_posts = 0;
+
+  always @(negedge sys_clk) begin
+    if (xc_valid === 1'b1 && rst_n === 1'b1) begin
+      if (sweep_posts < PAIRS) begin
+        if (xc_pair !== 10'(sweep_posts) || xc_select !== (fault == "post_all"))
+          fail($sformatf("post-all sweep: post %0d was pair %0d select %b", sweep_posts, xc_pair, xc_select));
+        sweep_posts++;
+      end else if (int'(xc_pair) != pair) begin
+        fail($sformatf("cycle %0d: post of pair %0d select %b, a pair that no case touches", cycle, xc_pair,
+                       xc_select));
+      end else if (switched || xc_select !== 1'b1) begin
+        fail($sformatf("cycle %0d: post of pair %0d select %b after its switch at cycle %0d", cycle, xc_pair,
+                       xc_select, switch_cycle));
+      end else begin
+        switched     = 1'b1;
+        switch_cycle = cycle;
+        $display("%0t: cycle %0d: pair %0d switched to protection", $realtime, cycle, pair);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Configuration port
+  // ==========================================================================
+
+  logic [15:0] replies [$];
+  logic [7:0]  tag;
+  int          taken_cycle;
+
+  initial begin
+    cfg_in_data   = 16'd0;
+    cfg_in_valid  = 1'b0;
+    cfg_out_ready = 1'b1;
+    tag           = 8'h60;
+  end
+
+  always @(negedge sys_clk)
+    if (cfg_out_valid === 1'b1)
+      replies.push_back(cfg_out_data);
+
+  // One-word request; taken_cycle is the cycle its argument was taken
+  task automatic request(input logic [3:0] opcode, input logic [15:0] argument, output logic [15:0] words [$]);
+    logic [15:0] packet [2];
+    replies.delete();
+    tag++;
+    packet = '{{opcode, 4'd1, tag}, argument};
+    foreach (packet[index]) begin
+      cfg_in_data  = packet[index];
+      cfg_in_valid = 1'b1;
+      @(posedge sys_clk iff cfg_in_ready === 1'b1);
+      @(negedge sys_clk);
+      taken_cycle = cycle;
+    end
+    cfg_in_valid = 1'b0;
+    for (int waited = 0; waited < 3000; waited++) begin
+      if (replies.size() != 0 && replies.size() >= 1 + int'(replies[0][11:8]))
+        break;
+      @(negedge sys_clk);
+    end
+    words = {};
+    if (replies.size() == 0 || replies.size() < 1 + int'(replies[0][11:8]))
+      fail($sformatf("no response to opcode %0d within 3000 cycles", opcode));
+    else if (replies[0] !== {opcode, 4'(replies.size() - 1), tag ^ (fault == "header" ? 8'h01 : 8'h00)})
+      fail($sformatf("response header %h to opcode %0d tag %h", replies[0], opcode, tag));
+    else
+      words = replies[1:$];
+  endtask
+
+  task automatic read_register(input logic [15:0] index, output logic [15:0] value);
+    logic [15:0] words [$];
+    request(OPCODE_READ_REG, index, words);
+    value = 16'hxxxx;
+    if (words.size() != 1)
+      fail($sformatf("READ_REG %0d: %0d response words", index, words.size()));
+    else
+      value = words[0];
+  endtask
+
+  task automatic read_state(input int index, output logic [31:0] value);
+    logic [15:0] words [$];
+    request(OPCODE_READ_STATE, 16'(index), words);
+    value = 32'hxxxx_xxxx;
+    if (words.size() != 2)
+      fail($sformatf("READ_STATE pair %0d: %0d response words", index, words.size()));
+    else
+      value = {words[1], words[0]};
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge sys_clk);
+  endtask
+
+  // ==========================================================================
+  // Disturbance
+  // ==========================================================================
+
+  task automatic disturb();
+    int          offset;
+    int          bit_index;
+    logic [15:0] flip;
+    logic [15:0] word;
+    int          edge_target;
+
+    if (kind == KIND_STOP) begin
+      // The V5 with RDI-V writes the entry, and the clock stops at that write
+      rdi_on = fault != "no_rdi";
+      wait (disturbed || multiframe_index[protection] > disturb_multiframe);
+      if (!disturbed)
+        fail($sformatf("port %0d VT %0d: no status write at its V5 with RDI-V in multiframe %0d", protection,
+                       case_vt, disturb_multiframe));
+      return;
+    end
+
+    // Upset after a random number of rx_clk cycles, just after an edge
+    offset = random_range(window_low, window_high);
+    flip   = case_mask;
+    if (kind == KIND_UPSET) begin
+      bit_index = random_range(0, 15);
+      flip      = 16'h0001 << bit_index;
+    end
+    if (fault == "mixture")
+      flip = 16'h0000;
+    edge_target = rx_edges[protection] + offset;
+    wait (rx_edges[protection] >= edge_target);
+    #1;
+    word = stored_status(protection, case_vt);
+    write_status(protection, case_vt, word ^ flip);
+    disturbed_word = word ^ flip;
+    disturb_edge   = rx_edges[protection];
+    disturb_cycle  = cycle;
+    disturbed      = 1'b1;
+    $display("%0t: cycle %0d: bench planted %h over %h in the SRAM model's array (bits %h flipped), %0d rx_clk cycles after the V2",
+             $realtime, cycle, word ^ flip, word, flip, offset);
+    if (kind == KIND_UPSET && parity_holds(word ^ flip))
+      fail($sformatf("port %0d VT %0d: upset word %h holds parity", protection, case_vt, word ^ flip));
+    if (kind == KIND_DOUBLE && (!parity_holds(word ^ flip) || grade(word ^ flip) == grade(word)))
+      fail($sformatf("port %0d VT %0d: double upset %h does not keep parity with another grade", protection,
+                     case_vt, word ^ flip));
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    logic [15:0] reject_base;
+    logic [15:0] reject_before;
+    logic [15:0] reject_bound;
+    logic [15:0] reject_after;
+    logic [15:0] value;
+    logic [31:0] state;
+    int          bound_cycle;
+    int          switch_deadline;
+    int          expected_rejects;
+    logic [31:0] expected_state;
+    int          first_cycle;
+    int          deadline;
+    int          other;
+
+    // Chip reset, outputs checked from the first falling edge after time 0
+    rst_n = 1'b0;
+    @(posedge sys_clk);
+    x_check = 1'b1;
+    wait_cycles(20);
+    rst_n = 1'b1;
+
+    // Post-all sweep and the fill of every port
+    deadline = cycle + 4000;
+    while ((sweep_posts < PAIRS || probe_override[0] !== 1'b0 || probe_override[1] !== 1'b0 ||
+            probe_override[2] !== 1'b0 || probe_override[3] !== 1'b0) && cycle < deadline)
+      @(negedge sys_clk);
+    if (sweep_posts != PAIRS)
+      fail($sformatf("post-all sweep posted %0d pairs", sweep_posts));
+    enable_cycle = cycle + 2;
+    read_register(REJECT_INDEX, reject_base);
+    wait_cycles(8);
+
+    // Acquired state in the SRAM models, then the sources
+    for (int k = 0; k < PORTS; k++)
+      load_port(k);
+    computed_word = clear_word(vt_label[protection][case_vt]);
+    if (kind == KIND_STOP && fault != "stop_word")
+      computed_word = with_parity(computed_word[14:0] | RDI_BIT[14:0]);
+    wait_cycles(8);
+    monitor_on    = 1'b1;
+    sources_start = 1'b1;
+    $display("%0t: cycle %0d: acquired state loaded, sources started", $realtime, cycle);
+
+    // Disturbance after the protection VT's V2 of the chosen multiframe
+    @(disturb_v2_seen);
+    read_register(REJECT_INDEX, reject_before);
+    disturb();
+    if (working_failed)
+      fail($sformatf("working member failed at cycle %0d, before the disturbance", working_fail_cycle));
+    if (fault == "other_pair")
+      write_status(working, (case_vt + 5) % VTS, with_parity(15'h0002));
+
+    // Refresh bound in rx_clk cycles of the protection port
+    wait (rx_edges[protection] >= disturb_edge + refresh_bound);
+    #2;
+    bound_cycle = cycle;
+    if (!rewritten)
+      fail($sformatf("port %0d VT %0d: status entry not rewritten to %h within %0d rx_clk cycles of the disturbance (holds %h)",
+                     protection, case_vt, computed_word, refresh_bound, stored_status(protection, case_vt)));
+    if (!working_failed)
+      fail($sformatf("port %0d VT %0d: working member not failed (AIS-V) within the refresh bound", working,
+                     case_vt));
+
+    // Switch within a sweep, the reads and the post latency of the bound
+    switch_deadline = fault == "switch_bound" ? disturb_cycle + 1000 : bound_cycle + SWITCH_MARGIN;
+    while (cycle < switch_deadline)
+      @(negedge sys_clk);
+    if (!switched || switch_cycle > switch_deadline)
+      fail($sformatf("pair %0d not switched to protection within %0d cycles of the disturbance", pair,
+                     switch_deadline - disturb_cycle));
+    else if (kind != KIND_DOUBLE && rewritten &&
+             switch_cycle < rewrite_cycle + (fault == "rewrite_time" ? 5000 : 0))
+      fail($sformatf("pair %0d switched at cycle %0d, before its protection entry was rewritten at cycle %0d", pair,
+                     switch_cycle, rewrite_cycle));
+
+    // REJECT_COUNT rose while the entry failed parity, and then stops
+    read_register(REJECT_INDEX, reject_bound);
+    first_cycle = taken_cycle;
+    if (kind != KIND_DOUBLE && reject_bound == reject_before)
+      fail($sformatf("REJECT_COUNT did not rise while the protection entry failed parity (%h)", reject_bound));
+    if (fault == "reject_window") begin
+      reject_bound = reject_before;
+      first_cycle  = disturb_cycle;
+    end
+    while (cycle < first_cycle + QUIET_SWEEPS * PAIRS)
+      @(negedge sys_clk);
+    read_register(REJECT_INDEX, reject_after);
+    if (reject_after !== reject_bound)
+      fail($sformatf("REJECT_COUNT rose from %h to %h over %0d sweeps after the refresh bound and the switch", reject_bound,
+                     reject_after, (taken_cycle - first_cycle) / PAIRS));
+
+    // No port lost, untouched pairs as the reference, the pair on protection
+    read_register(STATE_INDEX, value);
+    if (value !== (fault == "port_state" ? 16'h0001 : 16'h0000))
+      fail($sformatf("PORT_STATE %h at the end, expected %h", value, fault == "port_state" ? 16'h0001 : 16'h0000));
+    for (int index = 0; index < 6; index++) begin
+      other = index < 2 ? pair ^ 1 : random_range(0, PAIRS - 1);
+      if (other == pair)
+        continue;
+      read_state(other, state);
+      if (fault == "pair_state" && index == 0)
+        state ^= 32'd4;
+      if (state !== u_reference.pair_state[other] || state !== 32'd0)
+        fail($sformatf("READ_STATE of untouched pair %0d returned %h, expected %h", other, state,
+                       u_reference.pair_state[other]));
+    end
+    read_register(REJECT_INDEX, value);
+    expected_rejects = u_reference.rejected_visits + (fault == "reject_reference" ? 1 : 0);
+    if (16'(value - reject_base) !== 16'(expected_rejects))
+      fail($sformatf("REJECT_COUNT rose by %0d, the reference rejected %0d visits", 16'(value - reject_base),
+                     expected_rejects));
+
+    // Last, since a READ_STATE waits for an accepted visit of its pair
+    expected_state = fault == "switched_state" ? SWITCHED ^ 32'd4 : SWITCHED;
+    read_state(pair, state);
+    if (state !== expected_state)
+      fail($sformatf("READ_STATE pair %0d returned %h, expected protection on SF (%h)", pair, state,
+                     expected_state));
+
+    // Summary
+    $display("status-refresh test: visits checked %0d, posts checked %0d, rejected visits %0d, other reads %0d",
+             u_reference.checked_visits, u_reference.checked_posts, u_reference.rejected_visits, monitored_reads);
+    $display("FIGURE refresh_rx_cycles %0d", rewritten ? rewrite_edge - disturb_edge : -1);
+    $display("FIGURE working_fail_cycles %0d", working_failed ? working_fail_cycle - disturb_cycle : -1);
+    $display("FIGURE switch_cycles %0d", switched ? switch_cycle - disturb_cycle : -1);
+    $display("FIGURE switch_after_rewrite %0d", switched && rewritten ? switch_cycle - rewrite_cycle : -1);
+    $display("FIGURE rejected_while_disturbed %0d", 16'(reject_bound - reject_before));
+    $display("FIGURE v2_write_rx_cycles %0d", v2_write_rx);
+    $display("FIGURE run_cycles %0d", cycle);
+    if (error_count != 0)
+      $fatal(1, "status-refresh test: case %0d failed, %0d errors", case_number, error_count);
+    $display("status-refresh test: case %0d PASS", case_number);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    wait (cycle == cycle_limit);
+    fail($sformatf("no end after %0d cycles", cycle_limit));
+    $fatal(1, "status-refresh test: case %0d failed, %0d errors", case_number, error_count);
+  end
+
+  // Deliberate fault: the entry upset again after its rewrite
+  initial begin
+    #1;
+    if (fault == "second_upset") begin
+      wait (rewritten);
+      wait_cycles(100);
+      write_status(protection, case_vt, computed_word ^ 16'h0001);
+    end
+  end
+
+  // Deliberate fault: the pair's members repaired and failed the other way
+  initial begin
+    #1;
+    if (fault == "switch_back") begin
+      wait (switched);
+      wait_cycles(10);
+      write_status(working, case_vt, clear_word(vt_label[working][case_vt]));
+      write_status(protection, case_vt, with_parity(15'h0002));
+    end
+  end
+
+  // Deliberate fault: one port reads an entry beyond the last VT
+  initial begin
+    #1;
+    if (fault == "read_entry") begin
+      wait (disturbed);
+      @(negedge sys_clk);
+      force u_harness.dut.u_line1.u_status_ram.read_addr = 9'd400;
+      @(negedge sys_clk);
+      release u_harness.dut.u_line1.u_status_ram.read_addr;
+    end
+  end
+
+  // Deliberate fault: unknown on a control output
+  initial begin
+    #1;
+    if (fault == "x_output") begin
+      wait (disturbed);
+      @(negedge sys_clk);
+      force xc_valid = 1'bx;
+      @(negedge sys_clk);
+      @(negedge sys_clk);
+      release xc_valid;
+    end
+  end
+
+endmodule
