@@ -1,6 +1,6 @@
 # ==============================================================================
 # tests.mk
-# Line-clock, reset, rejected-visit and SRAM activity simulations
+# Line-clock, reset, rejection, refresh and SRAM activity simulations
 # ==============================================================================
 
 .PHONY: line-clock-test line-clock-faults line-clock-two-state reset-x-test reset-x-faults
@@ -254,4 +254,126 @@ sram-activity-faults: $(SRAM_ACTIVITY_BINARY)
 	  if grep -q "^sram-activity: PASS" $$log; then echo "fault $$fault: not detected"; exit 1; fi; \
 	  grep -q -- "$$pattern" $$log || { echo "fault $$fault: failed without the message '$$pattern'"; exit 1; }; \
 	  echo "fault $$fault: detected: $$(grep -m1 -- "$$pattern" $$log | sed 's/^sram-activity: //')"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Status entries disturbed and refreshed
+# ------------------------------------------------------------------------------
+.PHONY: status-refresh-test status-refresh-base status-refresh-faults
+
+STATUS_REFRESH_BENCH := tests/common/vtsel_line_clock_pkg.sv \
+                        tests/common/vtsel_line_source.sv \
+                        tests/common/vtsel_top_harness.sv \
+                        tests/line_clock/vtsel_selector_reference.sv \
+                        tests/status_refresh/vtsel_status_refresh_tb.sv
+STATUS_REFRESH_CASES := tests/cases/status_refresh.hex
+STATUS_REFRESH_RUNS  := $(shell seq 1 $$(grep -c -v -E '^[[:space:]]*(//|$$)' $(STATUS_REFRESH_CASES) 2>/dev/null || echo 0))
+
+# One case: $(1) root holding rtl/, $(2) case, $(3) log name, $(4) plusargs
+status_refresh_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
+                     $(addprefix $(1)/,$(LINE_TEST_RTL)) $(addprefix $(CURDIR)/,$(STATUS_REFRESH_BENCH)) $(LINE_TEST_KIT) \
+                     --top vtsel_status_refresh_tb --seed $(TEST_SEED) +seed=$(TEST_SEED) \
+                     +cases=$(CURDIR)/$(STATUS_REFRESH_CASES) +case=$(2) $(TEST_ARGS) $(4) > $(LINE_TEST_DIR)/$(3).log 2>&1
+
+# Every comma-separated pattern of $(3) must be in log $(2)
+status_refresh_expect = echo "$(3)" | tr ',' '\n' | while read -r message; do \
+	  grep -q -- "$$message" $(2) || { echo "$(1): failed without the message '$$message'"; exit 1; }; \
+	  echo "$(1): $$(grep -m 1 -- "$$message" $(2) | sed -E 's/^(ERROR|FATAL): [^ ]*: //' | cut -c 1-120)"; \
+	done || exit 1
+
+# Release 1.1 must fail each case with these messages, as case:patterns
+STATUS_REFRESH_BASE := 1:not.rewritten.to.8280.within.38888,not.switched.to.protection,REJECT_COUNT.rose.from \
+                       2:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection,REJECT_COUNT.rose.from \
+                       3:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection
+
+# RTL faults are patches under tests/status_refresh/faults, each applied to a
+# scratch copy of the release 1.2 RTL, and some case must fail with every
+# pattern. Bench faults run one case on the release 1.2 RTL as name:case:patterns.
+STATUS_REFRESH_RTL_FAULTS   := refresh_v1:not.rewritten.to,not.switched.to.protection \
+                               refresh_odd:not.rewritten.to,not.switched.to.protection \
+                               refresh_even:not.rewritten.to,not.switched.to.protection \
+                               refresh_dropped:not.rewritten.to,not.switched.to.protection
+STATUS_REFRESH_BENCH_FAULTS := missing_case:1:case.16.missing.or.incomplete \
+                               bad_case:1:has.unusable.fields \
+                               stop_word:1:write.at.the.stop.was.8280.over \
+                               mixture:1:holds.parity..so.the.visit.is.not.rejected,REJECT_COUNT.did.not.rise \
+                               mixture:2:upset.word.[0-9a-f]*.holds.parity \
+                               mixture:3:does.not.keep.parity.with.another.grade \
+                               no_rdi:1:no.status.write.at.its.V5.with.RDI-V \
+                               refresh_bound:1:not.rewritten.to.8280.within.1000 \
+                               second_upset:2:left.the.computed.word \
+                               no_ais:2:working.member.not.failed \
+                               early_ais:3:before.the.disturbance \
+                               switch_bound:2:not.switched.to.protection.within.1000 \
+                               rewrite_time:1:before.its.protection.entry.was.rewritten \
+                               reject_window:1:REJECT_COUNT.rose.from \
+                               lost:1:a.line.loss.declared \
+                               read_entry:2:port.1.read.entry.400 \
+                               other_pair:1:a.pair.that.no.case.touches,VT.42.changed \
+                               switch_back:1:after.its.switch \
+                               post_all:1:post-all.sweep..post.0 \
+                               x_output:1:unknown.control.output \
+                               header:1:response.header \
+                               port_state:1:PORT_STATE.0000.at.the.end \
+                               pair_state:3:READ_STATE.of.untouched.pair \
+                               reject_reference:1:the.reference.rejected \
+                               switched_state:2:expected.protection.on.SF \
+                               cycle_limit:1:no.end.after
+
+status-refresh-test:
+	@mkdir -p $(LINE_TEST_DIR)
+	@test -n "$(STATUS_REFRESH_RUNS)" || { echo "status-refresh test: no case in $(STATUS_REFRESH_CASES)"; exit 1; }
+	@start=$$(date +%s); \
+	for number in $(STATUS_REFRESH_RUNS); do \
+	  log=$(LINE_TEST_DIR)/status_refresh_$$number.log; \
+	  $(call status_refresh_run,$(ECO_DIR),$$number,status_refresh_$$number,) || \
+	    { tail -n 30 $$log; echo "status-refresh test: case $$number FAIL"; exit 1; }; \
+	  grep -q "^status-refresh test: case $$number PASS" $$log || \
+	    { echo "status-refresh test: case $$number without a pass line"; exit 1; }; \
+	  grep -E "^FIGURE|planted|PASS" $$log | sed "s/^/case $$number: /"; \
+	done; \
+	echo "FIGURE status_refresh_run_seconds $$(( $$(date +%s) - start ))"
+
+# A check in itself: the target passes only where release 1.1 fails every case
+# with its messages
+status-refresh-base:
+	@mkdir -p $(LINE_TEST_DIR)
+	@test "$(words $(STATUS_REFRESH_BASE))" = "$(words $(STATUS_REFRESH_RUNS))" || \
+	  { echo "status-refresh base: $(words $(STATUS_REFRESH_BASE)) expectations for $(words $(STATUS_REFRESH_RUNS)) cases"; exit 1; }
+	@echo "status-refresh base: rtl/ as last changed at $$(git log -1 --format=%h -- rtl), seed $(TEST_SEED)"
+	@for item in $(STATUS_REFRESH_BASE); do \
+	  number=$${item%%:*}; pattern=$${item#*:}; log=$(LINE_TEST_DIR)/status_refresh_base_$$number.log; \
+	  if $(call status_refresh_run,$(CURDIR),$$number,status_refresh_base_$$number,); then \
+	    echo "status-refresh base: case $$number passed on release 1.1"; exit 1; \
+	  fi; \
+	  ! grep -q "^status-refresh test: case $$number PASS" $$log || \
+	    { echo "status-refresh base: case $$number printed a pass line"; exit 1; }; \
+	  $(call status_refresh_expect,case $$number,$$log,$$pattern); \
+	done
+	@echo "status-refresh base: every case fails on release 1.1 as expected"
+
+status-refresh-faults:
+	@mkdir -p $(LINE_TEST_DIR)
+	@for item in $(STATUS_REFRESH_RTL_FAULTS); do \
+	  name=$${item%%:*}; pattern=$${item#*:}; \
+	  scratch=$(LINE_TEST_DIR)/status_refresh_faults/$$name; rm -rf $$scratch; mkdir -p $$scratch; \
+	  cp -r $(ECO_DIR)/rtl $$scratch/rtl; \
+	  patch -s -p1 -d $$scratch < $(CURDIR)/tests/status_refresh/faults/$$name.patch || \
+	    { echo "fault $$name: patch does not apply"; exit 1; }; \
+	  failing=""; \
+	  for number in $(STATUS_REFRESH_RUNS); do \
+	    $(call status_refresh_run,$$scratch,$$number,status_refresh_$${name}_$$number,) || failing="$$failing $$number"; \
+	  done; \
+	  test -n "$$failing" || { echo "fault $$name: not detected"; exit 1; }; \
+	  for number in $$failing; do cat $(LINE_TEST_DIR)/status_refresh_$${name}_$$number.log; done > $$scratch/failing.log; \
+	  echo "fault $$name: cases failing:$$failing"; \
+	  $(call status_refresh_expect,fault $$name,$$scratch/failing.log,$$pattern); \
+	done
+	@for item in $(STATUS_REFRESH_BENCH_FAULTS); do \
+	  name=$${item%%:*}; rest=$${item#*:}; number=$${rest%%:*}; pattern=$${rest#*:}; \
+	  log=$(LINE_TEST_DIR)/status_refresh_$${name}_$$number.log; \
+	  if $(call status_refresh_run,$(ECO_DIR),$$number,status_refresh_$${name}_$$number,+fault=$$name); then \
+	    echo "fault $$name: not detected"; exit 1; \
+	  fi; \
+	  $(call status_refresh_expect,fault $$name (case $$number),$$log,$$pattern); \
 	done
