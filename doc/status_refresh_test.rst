@@ -213,8 +213,8 @@ scenario                     the case line is complete and usable, the write at 
 ---------------
 
 make status-refresh-test runs every case on the release 1.2 RTL copy that make
-builds in the build folder. With seed 1 at commit 8cb9268 every case passed, in
-25 s for the three cases on four threads. The figures are listed below, in
+builds in the build folder. With seed 1 at commit ab0becd every case passed, in
+21 s for the three cases on four threads. The figures are listed below, in
 sys_clk cycles after the disturbance unless noted.
 
 ==============================  ========  ========  ========
@@ -232,21 +232,24 @@ visits checked                  202,343   199,410   270,743
 reads of other VTs checked      808,084   796,372   1,081,280
 ==============================  ========  ========  ========
 
-Seeds 2 to 5 (TEST_SEED) passed every case as well, with refresh_rx_cycles of
-23,835 to 36,568 and switch_cycles of 35,986 to 55,416. Case 1 rewrites after
-34,212 cycles with every seed, since its disturbance is tied to the V5 of a
-fixed pointer. The same bench in the simulator's two-state mode, built as
-make line-clock-two-state builds its bench, passed the three cases from an
-all-ones start with the same figures, and case 1 from an all-zeros start.
+At the same commit, seeds 2 to 5 (TEST_SEED) passed every case as well, with
+refresh_rx_cycles of 23,835 to 36,568 and switch_cycles of 35,986 to 55,416,
+in 26 to 30 s a seed. Case 1 rewrites after 34,212 cycles with every seed,
+since its disturbance is tied to the V5 of a fixed pointer. The same bench in
+the simulator's two-state mode, built as make line-clock-two-state builds its
+bench, passed the three cases with seed 1 from an all-ones and from an
+all-zeros start, with the figures of the four-state run. No make target runs
+it in two states.
 
 5.2 Release 1.1
 ---------------
 
 make status-refresh-base runs the same cases on rtl/, whose RTL last changed at
-commit afccf6f (unchanged at 8cb9268). It passes only when every case fails
-with its messages. With seed 1 (case seeds 1 to 3) every case failed: the entry
-was never rewritten, the pair was never switched, and in cases 1 and 2
-REJECT_COUNT kept rising by one a sweep. The excerpt below is from case 1.
+commit afccf6f (unchanged at ab0becd). It passes only when every case fails
+with its messages, and it took 22 s. With seed 1 (case seeds 1 to 3) at commit
+ab0becd every case failed. The entry was never rewritten, the pair was never
+switched, and in cases 1 and 2 REJECT_COUNT kept rising by one a sweep. The
+excerpt below is from case 1.
 
 .. code-block:: text
 
@@ -259,9 +262,9 @@ REJECT_COUNT kept rising by one a sweep. The excerpt below is from case 1.
    no response to opcode 5 within 3000 cycles
    status-refresh test: case 1 failed, 6 errors
 
-Case 3 failed on the entry (16'h4042) and on the switch of pair 602 only, with
-no rejected visit, because its disturbed word holds parity and the selector
-acted on it.
+Case 3 failed on the entry (16'h4042), on the switch of pair 602 and on its
+READ_STATE, which returned 32'h00000000 (working, no request), with no rejected
+visit, because its disturbed word holds parity and the selector acted on it.
 
 6 Deliberate Faults
 ===================
@@ -310,7 +313,8 @@ switched_state      2       one request bit of the case pair's expected state in
 cycle_limit         1       cycle limit of 20,000
 ==================  ======  ===============================================================
 
-Every fault was detected with its message, in 253 s.
+At commit ab0becd every fault was detected with its message, the refresh_odd
+patch by cases 1 and 2 and refresh_even by case 3, in 252 s.
 
 7 Limits
 ========
