@@ -53,8 +53,9 @@ models once the post-all sweep and every port's fill have ended. The pair
 states stay at their default (working, no request). The port configuration
 stays at its reset value, so no resynchronization starts and no bare
 multiframe starts are needed. The protection port of the case's ring starts
-first, and its working port starts half a multiframe later (the lag of the
-case file). The working VT's AIS-V is then declared about half a multiframe
+first, the other ring's ports within 600 cycles of it, and the working port
+half a multiframe later (the lag of the case file), so it is idle only before
+any disturbance. The working VT's AIS-V is then declared about half a multiframe
 after the protection VT's V2 byte, and the disturbance is placed between the
 two, so that the refresh of the protection entry comes after the working
 member has failed.
