@@ -68,7 +68,7 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test reset-x-test ber-test reject-test \
-    activity-check sram-activity equivalence-line-eco
+    activity-check sram-activity equivalence-line-eco status-refresh-test status-refresh-base
 
 # Mutants joined with the first passing bench, coverage at RTL freeze
 ci-signoff:
@@ -114,6 +114,10 @@ signoff:
 	$(MAKE) reject-test
 	$(MAKE) activity-check
 	$(MAKE) sram-activity
+	$(MAKE) status-refresh-test
+	$(MAKE) status-refresh-base
+	$(MAKE) status-refresh-faults
+	$(MAKE) eco-top-check-fault
 
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk

@@ -244,7 +244,7 @@ G4     The 5.7 argument depends on the SRAM's       minor     No change. Section
        cycles                                                 mixture. 348 is the regular frame's spacing
                                                               and 300 the bound the argument needs
 G5     The bound is not given in cycles             minor     38,880 rx_clk cycles (one multiframe) plus       Specification 5.4, make
-                                                              seven to the write. The SPE is aligned to the    status-refresh-test
+                                                              eight to the write. The SPE is aligned to the    status-refresh-test
                                                               transport frame (section 5.1), so no STS
                                                               justification moves it
 G6     No end-to-end figure for the selector's      minor     Interface section 3 gives it as the rewrite,     Interface document, section 3;

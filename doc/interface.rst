@@ -111,7 +111,7 @@ An entry is written where its word changes and again at the VT's V2 byte in
 every multiframe (specification, section 5.4). An entry that a line-clock
 stop too short to be declared a loss, or an upset, has disturbed can read
 wrong until that write: at most one VT multiframe (500 us) after its line
-clock runs again with the framer in step, plus seven rx_clk cycles. While
+clock runs again with the framer in step, plus eight rx_clk cycles. While
 it fails parity, the selector rejects every visit of the pair, REJECT_COUNT
 counts one a sweep, and the pair keeps its state, so a failure of the other
 member is acted on only after the rewrite, at the next accepted visit and

@@ -577,8 +577,8 @@ too short to be declared a loss (section 5.5), or upset in any other way,
 therefore holds the computed word again at the VT's first V2 byte after the
 disturbance, within one multiframe (38,880 rx_clk cycles, 500 us) of its line
 clock running plus the pipeline's latency. The status SRAM takes the write at
-the seventh rx_clk edge after the one that samples the V2 byte at the
-partition's pins. An
+the eighth rising rx_clk edge after the V2 byte is driven on the partition's
+pins. An
 entry that a status write with an upset address has overwritten is rewritten
 in the same way at its own VT's V2 byte. After every declared line loss the
 fill rewrites every entry (section 5.5).

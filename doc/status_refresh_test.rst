@@ -5,11 +5,11 @@ Avesta-VTSEL Status-Refresh Test
 1 Test Bench
 ============
 
-Release 1.1 writes a partition's status entry only where the VT's status word
-changes (specification, sections 2.2 and 5.4). An entry that a line-clock stop
-too short to be declared or an upset has disturbed keeps its wrong word until
-then, so a pair whose protection entry fails parity has every visit rejected
-(specification, sections 5.7 and 5.8) and stays on a failed working member.
+Release 1.1 wrote a partition's status entry only where the VT's status word
+changed. An entry that a line-clock stop too short to be declared or an upset
+had disturbed kept its wrong word until then, so a pair whose protection entry
+failed parity had every visit rejected (specification, sections 5.7 and 5.8)
+and stayed on a failed working member.
 Release 1.2 also writes every entry once a VT multiframe, at the VT's V2 byte,
 so a disturbed entry holds its computed word again within one multiframe
 (500 us) of the disturbance.
@@ -331,6 +331,6 @@ line input rather than sent by the line source, and SD-V, SF-V and the label
 check stay disabled. A refresh write that changes a word can reject one visit
 when it falls between the visit's two reads (section 3). The odd and even
 refresh faults are caught only because the cases disturb in multiframes of both
-parities. A case file without that spread would miss one of them. Section 5.4
-of the specification still describes the writes of release 1.1, so the bound
-of one multiframe is taken from the release 1.2 change itself.
+parities. A case file without that spread would miss one of them. Stops of
+the framer's signals, which hold the refresh back (specification, section
+5.4), are not run.

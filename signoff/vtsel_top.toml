@@ -176,3 +176,10 @@ name    = "stale_second"
 patch   = "tests/faults/stale_second.patch"
 command = "make line-clock-test"
 says    = "stale status"
+
+# Release 1.2 without its RTL change: a disturbed status entry is not rewritten
+[[fault]]
+name    = "status_refresh_dropped"
+build   = "rm eco/rtl/status_refresh.patch"
+command = "make status-refresh-test"
+says    = "status entry not rewritten"
