@@ -9,7 +9,8 @@
 # again and merges the top's GDS with the patched partition. The top's own
 # layout is not touched.
 
-.PHONY: eco eco-base eco-synth eco-line eco-top eco-picture eco-paths eco-top-check eco-top-check-fault
+.PHONY: eco eco-base eco-synth eco-line eco-top eco-picture eco-paths eco-top-check eco-top-check-fault \
+        eco-line-fault eco-base-fault
 
 ECO_BASE_DIR  := $(BUILD_DIR)/base
 ECO_SUMS      := eco/release_1_1.sha256
@@ -219,3 +220,37 @@ equivalence-line-eco: $(ECO_LINE_DIR)/synth.v
 	cd $(ECO_EQ_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; \
 	  test $$status -eq 0 || { echo "equivalence vtsel_line release 1.2: exit $$status, not a pass"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Faults of the change's own checks
+# ------------------------------------------------------------------------------
+# The patch with one spare moved by a planted script must stop at the cell
+# check, and the start check must refuse a kept copy whose DEF differs
+ECO_FAULT_DIR := $(ECO_DIR)/fault
+
+eco-line-fault:
+	@echo "eco-line-fault: deliberate fault, spare_03_xor2 moved by one site during the patch"
+	@rm -rf $(ECO_FAULT_DIR)/line && mkdir -p $(ECO_FAULT_DIR)/line
+	@if ECO_START_DB=$(ECO_BASE_DIR)/vtsel_line/final.odb ECO_OUT_DB=$(ECO_FAULT_DIR)/line/patched.odb \
+	  ECO_RECORD=$(ECO_FAULT_DIR)/line/eco_patch.txt ECO_DRC_REPORT=$(ECO_FAULT_DIR)/line/drc.rpt \
+	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
+	  ECO_FAULT=$(CURDIR)/tests/faults/eco_cell_moved.tcl \
+	  MIN_ROUTING_LAYER=$(call config_value,vtsel_line,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call config_value,vtsel_line,MAX_ROUTING_LAYER) \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/eco_status_refresh.tcl > $(ECO_FAULT_DIR)/line/patch.log 2>&1; then \
+	  echo "eco-line-fault: not detected"; exit 1; fi
+	@grep -E '^eco: cell changed|cells were added' $(ECO_FAULT_DIR)/line/patch.log \
+	  || { echo "eco-line-fault: failed without the cell check's message"; exit 1; }
+	@echo "eco-line-fault: detected"
+
+eco-base-fault:
+	@echo "eco-base-fault: deliberate fault, one placed cell of a copy of the partition's DEF moved"
+	@rm -rf $(ECO_FAULT_DIR)/base && mkdir -p $(ECO_FAULT_DIR)/base/build/vtsel_line $(ECO_FAULT_DIR)/base/build/vtsel_top
+	@awk '!done && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(ECO_BASE_DIR)/vtsel_line/final.def > $(ECO_FAULT_DIR)/base/build/vtsel_line/final.def
+	@cp $(ECO_BASE_DIR)/vtsel_top/final.def $(ECO_FAULT_DIR)/base/build/vtsel_top/final.def
+	@if $(MAKE) --no-print-directory eco-base BUILD_DIR=$(ECO_FAULT_DIR)/base/build > $(ECO_FAULT_DIR)/base/eco_base.log 2>&1; then \
+	  echo "eco-base-fault: not detected"; exit 1; fi
+	@grep 'eco-base: the layouts differ' $(ECO_FAULT_DIR)/base/eco_base.log \
+	  || { echo "eco-base-fault: failed without the start check's message"; exit 1; }
+	@echo "eco-base-fault: detected"
