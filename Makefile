@@ -118,6 +118,8 @@ signoff:
 	$(MAKE) status-refresh-base
 	$(MAKE) status-refresh-faults
 	$(MAKE) eco-top-check-fault
+	$(MAKE) eco-base-fault
+	$(MAKE) eco-line-fault
 
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk

@@ -17,7 +17,7 @@ back before it ends.
 
 The figures in this document belong to the layouts of release 1.1 (commit
 6a04872), which the release sign-off run R009 (Release 1.1 Sign-off) timed
-and checked. They are listed below. Each hash is the first 16 hexadecimal
+and checked, unless section 1.7 gives them anew for release 1.2. They are listed below. Each hash is the first 16 hexadecimal
 digits of the file's SHA-256 in the release run's build folder. The working
 build that the runs below read holds the same DEF and netlist files, and GDS
 files that equal these record for record but for the time stamps of their
@@ -283,6 +283,66 @@ scan_out[13] 196.3 ps lower. Those paths hold large slack in both timers,
 which is why only the shift setup showed in the worst slack. The load
 check's reading is the pessimistic one, and it passes in every mode and
 corner (section 1.4).
+
+1.7 Release 1.2
+---------------
+
+Release 1.2 (commit e4c0ddc, run R010, Release 1.2 Sign-off) changes the
+partition in metal only: two spare gates of group spare_02 were rewired and
+six nets routed again, so that every status entry is also written once a VT
+multiframe (Avesta-VTSEL Metal-Only Change). No cell was added, removed,
+resized or moved at either level, and the top's own layout is release 1.1's.
+The final files of the release run are listed below, with the first 16
+hexadecimal digits of their SHA-256.
+
+==========  ==========  ==================  ==============================
+Level       File        SHA-256 (first 16)  Against release 1.1
+==========  ==========  ==================  ==============================
+vtsel_line  final.def   5213ae54f1b9e001    changed
+vtsel_line  final.gds   1fa5c236c1d8ca81    changed
+vtsel_line  final.v     9c75a7c473f4a5fe    changed
+vtsel_top   final.def   eff0222e1cece2b1    equal
+vtsel_top   final.gds   6d48d3d40e72e194    changed (holds the partition)
+vtsel_top   final.v     61bc12cf11f2f29e    equal
+==========  ==========  ==================  ==============================
+
+The hand-off views of run H3 (make handoff THREADS=8 in the release clone of
+run R010, e4c0ddc, 2026-12-26T05:46Z) were compared file by file with those
+of make handoff on the release 1.1 layouts rebuilt from a clean clone of
+6a04872 (run H2R, 2026-12-26T04:45Z, the same final DEFs as R009). The
+header stamps are left out of the comparison. The result is listed below.
+
+==============================  ==========  ===================================================
+View                            Changed     Difference
+==============================  ==========  ===================================================
+vtsel_line.lef, vtsel_top.lef   no          equal
+vtsel_top.v                     no          equal
+vtsel_top SPEF (three)          no          equal but for the date line
+SDC of both levels and modes    no          equal
+scan chain lists, both levels   no          equal
+vtsel_line.gds                  yes         the patched wires and the two rewired spares
+vtsel_line.v                    yes         spare_02_and2 and spare_02_or2 connected, two
+                                            nets added, the request register's D moved
+vtsel_line SPEF (three)         yes         the six patched nets, and the net numbering
+vtsel_line timing views (6)     yes         port arcs within 0.6 ps; rx_clk minimum period
+                                            7.730 to 7.861 ns (slow), 4.746 to 4.902 ns
+                                            (typ), 3.156 to 3.247 ns (fast)
+vtsel_top.gds                   yes         the new partition GDS in each of its four places
+vtsel_top timing views (6)      yes         arcs within 0.43 ps
+==============================  ==========  ===================================================
+
+The rx_clk minimum period of the partition's views rises because the
+patched path to the status write request is the longest rx_clk path now, at
+a setup slack of 5.186 ns at the slow corner against 12.859 ns. Run H3 read
+every view back, and every check passed (views check: PASS, 0 failures).
+
+Chip integration must read again the partition's GDS and netlist, its SPEF
+for flat timing, and its timing views where they are used, and the top's GDS
+and timing views. The abstracts, pins, constraints, scan chains and the
+top's netlist and parasitics need not be read again. Partition power rises
+from 10.655 to 10.733 mW on the workload run (R009 and R010). A status entry
+that a short line-clock stop or an upset disturbed reads wrong for at most
+one VT multiframe after its line clock runs again (Interface, section 3).
 
 2 Pins
 ======

@@ -67,6 +67,28 @@ hand-off chain trace  scan chains of both levels as delivered, a      each chain
                       flop's clock followed through clock gates       tree
 ====================  ==============================================  ============================  ======================
 
+Release 1.2 added the checks below for its metal-only change (Avesta-VTSEL
+Metal-Only Change). They run in make eco, which make signoff runs after make
+gds, and each exits non-zero when it fails.
+
+======================  ==============================================  ============================  ======================
+Check                   Measures                                        Limit                         Run by
+======================  ==============================================  ============================  ======================
+eco-base                final DEFs of make gds against release 1.1's    equal SHA-256                 make eco, make signoff
+                        checksums
+patch's cell check      every instance's name, cell, place and          none changed                  make eco (eco-line)
+                        orientation after the patch against the start
+spare check, taken      spares that the patch took                      present, dont_touch, untied,  make eco (eco-line)
+spares                                                                  driving (section 8.5)
+eco-top-check           the top's final DEF, netlist and database       equal to release 1.1's        make eco (eco-top)
+                        against release 1.1's
+equivalence-line-eco    the release 1.2 netlist against the release     proved equal                  make ci, make signoff
+                        1.2 RTL
+status-refresh-test     a disturbed status entry rewritten and the      38,888 rx_clk cycles, then    make ci, make signoff
+                        pair switched (Status-Refresh Test)             683 sys_clk cycles
+status-refresh-base     the same test on the release 1.1 RTL            must fail                     make ci, make signoff
+======================  ==============================================  ============================  ======================
+
 Further targets plant a fault for a run by hand: make
 check-flat-timing-fault and make check-clock-slew-fault in
 checks/checks.mk, and make check-spares-fault, make activity-faults and make
@@ -382,6 +404,12 @@ by a tie cell of its own group, has a connected output or clock net, or has
 the wrong dont_touch setting, or where a tie cell drives more than eight
 inputs or a spare that the list does not hold is found.
 
+After a metal-only change the list holds only the spares still free, and
+spares_used.txt beside it names those that the change took. The check then
+also fails where a taken spare is missing, is still on the free list, has
+lost dont_touch, has an open pin or an input still on a tie cell, or drives
+nothing.
+
 8.6 Partition View Modes
 ------------------------
 
@@ -583,7 +611,7 @@ and each passed in R009.
 10 Checks Seen to Fail
 ======================
 
-The sign-off configuration of the top carries five planted faults as
+The sign-off configuration of the top carries six planted faults as
 [[fault]] entries, listed below. The sign-off command's faults check plants
 each in a scratch copy of the checkout, runs the command, and passes only
 when the command fails with the message given in quotes. In R009 (commit
@@ -719,6 +747,37 @@ hand-off chain trace   the same copy                                       fail:
 =====================  ==================================================  ==================================
 
 The equivalence of the top was not run on a bad input.
+
+The checks of release 1.2 were seen to fail on the planted faults below. The
+sign-off faults check ran the sixth entry of the top's configuration in
+R010 (commit e4c0ddc), make signoff of R010 ran the status-refresh faults and
+eco-top-check-fault, and the activity faults ran after R010 in the working
+build, each on a scratch copy of the release 1.2 RTL.
+
+=====================  ==================================================  ==================================
+Check                  Planted                                             Outcome
+=====================  ==================================================  ==================================
+status-refresh-test    eco/rtl/status_refresh.patch removed (sign-off      fail: "status entry not
+                       fault status_refresh_dropped)                       rewritten", sign-off faults 6 of 6
+status-refresh-test    4 RTL faults (refresh at V1, every second           fail: each with its message, 30 of
+                       multiframe either parity, dropped) and 26 bench     30 detected
+                       faults (make status-refresh-faults)
+eco-top-check          the x of one placed cell of a copy of the top's     fail: the DEF's checksum differs
+                       DEF scaled by ten (make eco-top-check-fault)        from release 1.1's
+activity-check         the held word's LOP-V read from pointer state bit   fail: line0_status_data at 36.0%
+                       1 in u_held_defects (held_lop_wrong)                against at most 9%, the bench
+                                                                           passing
+activity-check         the V2 term of the status write inverted            fail: line0_status_data at 79.6%
+                       (refresh_inverted)                                  against at most 9%, the bench
+                                                                           passing
+eco-base               one placed cell of a copy of the partition's DEF     fail: "the layouts differ from
+                       moved (make eco-base-fault)                         release 1.1"
+patch's cell check     spare_03_xor2 moved by one site between the route   fail: FLW-0993, 2 cells were
+                       and the check (make eco-line-fault)                 added, removed, moved or resized
+=====================  ==================================================  ==================================
+
+make eco-base-fault and make eco-line-fault were run after R010 in the
+working build, and make signoff runs both from then on.
 
 The limits of the partitions' gates were seen to fail on the fault below,
 which make activity-faults planted in a scratch copy of the release 1.2 RTL

@@ -658,3 +658,37 @@ in the workload run on the release 1.2 RTL, and make activity-faults holds
 the status data gate open in every partition of a scratch copy, which the
 bench passes and the check fails. The Own Sign-off Checks give the duties and
 limits (section 8.1) and the fault's outcome (section 10).
+
+6.5 Release 1.2 Status Refresh
+------------------------------
+
+Release 1.2 writes every status entry at its VT's V2 byte once a multiframe
+(specification, section 5.4). A refresh of an entry that nobody disturbed
+stores the word it already holds, so the bench cannot see the change. The
+status-refresh test plants the disturbances (Status-Refresh Test) and fails
+on the release 1.1 RTL. In run R010 the partition's mutants check passed with
+29 of 30 over all modules and 16 of 20 in control logic. The survivors are
+listed below with the own test that catches each. The three control
+survivors of section 6.4 were drawn again.
+
+=================================================  ==============================================
+Survivor                                           Test that catches it
+=================================================  ==============================================
+line: held LOP-V read from pointer state bit 1     make activity-check: the held word differs for
+(u_held_defects, 'pointer_state[0] ==              every VT in LOP or AIS, so every used byte of
+pointer_state[1]')                                 such a VT writes the status entry, 36.0% of
+                                                   rx_clk cycles against a limit of 9% (fault
+                                                   held_lop_wrong of make activity-faults)
+line: V2 term of the status write inverted         make activity-check: every used payload byte
+('v2_capture || (next_flags != held_flags)')       writes the status entry, 79.6% of rx_clk
+                                                   cycles against 9% (fault refresh_inverted)
+line: status SRAM write MEN stuck at 1, status     as in section 6.4 (make sram-activity)
+write request and pointer write enable not
+reset
+=================================================  ==============================================
+
+The first two change only which cycles write the status SRAM. With the
+refresh, a word that a wrong held word leaves unwritten at a payload byte is
+written at the VT's next V2 byte, and a pointer state changes only at V1 and
+V2. Each fault was applied to a scratch copy of the release 1.2 RTL, the
+bench passed it, and the activity check failed it.

@@ -21,3 +21,5 @@ R008,1b5334b,vtsel_line,signoff,1.443,0.000,0.049,0,0,48071,2731
 R008,1b5334b,vtsel_top,signoff,1.381,0.000,0.065,0,0,284362,15247
 R009,6a04872,vtsel_line,signoff,1.439,0.000,0.068,0,0,49909,2843
 R009,6a04872,vtsel_top,signoff,1.334,0.000,0.064,0,0,257603,11454
+R010,e4c0ddc,vtsel_line,signoff,1.439,0.000,0.068,0,0,49909,2843
+R010,e4c0ddc,vtsel_top,signoff,1.334,0.000,0.064,0,0,257603,11454

@@ -9,11 +9,11 @@ vtsel_line,exceptions,20
 vtsel_line,hold_slack_ns,0.06812
 vtsel_line,max_delays_ns,18.573
 vtsel_line,period_ns,8.573
-vtsel_line,power_mw,10.6552
+vtsel_line,power_mw,10.7332
 vtsel_line,setup_slack_ns,1.43882
-vtsel_line,synth_cells,1423
+vtsel_line,synth_cells,1419
 vtsel_line,timed_endpoints,2335
-vtsel_line,wire_length_um,144655
+vtsel_line,wire_length_um,145859
 vtsel_top,bench_cycles,423816
 vtsel_top,bench_sweep_cycles,672
 vtsel_top,cell_area_um2,257603
@@ -24,7 +24,7 @@ vtsel_top,exceptions,10
 vtsel_top,hold_slack_ns,0.063716
 vtsel_top,max_delays_ns,18.573
 vtsel_top,period_ns,8.573
-vtsel_top,power_mw,53.8239
+vtsel_top,power_mw,54.136
 vtsel_top,sequential_clock_power_mw,5.08685
 vtsel_top,setup_slack_ns,1.33394
 vtsel_top,synth_cells,6681

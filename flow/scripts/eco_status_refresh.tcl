@@ -169,6 +169,12 @@ $gate_or setDoNotTouch 1
 # ------------------------------------------------------------------------------
 # Metal only
 # ------------------------------------------------------------------------------
+# ECO_FAULT names a script that plants a cell change here, so that the check
+# below can be seen to fail
+if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) ne ""} {
+  source $::env(ECO_FAULT)
+}
+
 set cells_after [cell_table $block]
 if {$cells_after ne $cells_before} {
   set changed 0

@@ -19,29 +19,32 @@ integration is described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1, commit 6a04872. Signed off.** In a fresh clone of that commit
-with an empty build folder, make signoff gave SIGNOFF PASS at both levels,
-and every own check and test passed (run R009, runs/R009_release_1_1.rst).
-make handoff then wrote and read back every hand-off view. tb/pending, the
-one list of open items while the bench is held, holds only the held bench's
-permission row and lists no open item. make ci passed from a clean clone of
-d3d61d8, which holds the release commit, later documents and the line-clock
-test's fix, with an empty HOME in 20 minutes. The commits after 6a04872 hold
-the run's record, documents, and a fix of the line-clock test (a092452) that
-makes it catch its planted fault bip again; none of them changes an input of
-the build.
+**Release 1.2, commit e4c0ddc. Signed off.** In a fresh clone of that commit
+with an empty build folder, make signoff rebuilt the release 1.1 layouts,
+checked them against release 1.1's final DEFs, made the metal-only change of
+release 1.2 on them, and gave SIGNOFF PASS at both levels, with every own
+check and test passing (run R010, runs/R010_release_1_2.rst). make handoff
+then wrote and read back every hand-off view.
 
-Release 1.1 is the block's first power recovery. The top's register banks
-that load in few cycles, the event log's 64 entries first, and six banks of
-each partition run on gated clocks (specification, sections 3.4, 3.5 and
-7.2), the SRAM ports are enabled only in the cycles whose data is used
-(sections 2.1 and 2.2), and both levels carry spare-cell groups for later
-metal-only changes (floorplan document, section 3). The RTL freeze is
-declared again at 6a04872, whose RTL last changed for the power report of
-release 1.0 (specification, section 7.3).
+Release 1.2 mends a fault of the release 1.1 partition: a status entry
+disturbed by a line-clock stop too short to be declared a loss, or upset,
+kept its wrong word until the VT's status word changed, so a pair whose
+protection entry failed parity never acted on a failure of its working member
+(design review, section 7). Every status entry is now also written at its
+VT's V2 byte once a multiframe (specification, section 5.4). The RTL change
+is one term of the status write request, kept as a patch in eco/rtl that make
+applies to a copy of rtl/; rtl/ and the layout scripts stay as release 1.1
+froze them. The change was made in metal only on two spare gates of the
+release 1.1 partition layout: no cell was added, removed, resized or moved,
+six nets were routed again, and the top's own layout is release 1.1's byte
+for byte (doc/eco.rst). The directed status-refresh test fails on release 1.1
+and passes on release 1.2 (doc/status_refresh_test.rst). The RTL freeze is
+declared again at e4c0ddc, with that test as its reason.
 
-Release 1.0 is commit 1b5334b (run R008). It is built as this release is,
-from a clean checkout of that commit with make signoff.
+Release 1.1 is commit 6a04872 (run R009), and release 1.0 is commit 1b5334b
+(run R008). Each is built as this release is, from a clean checkout of its
+commit with make signoff. tb/pending lists each open item on its own row
+with its reason.
 
 The design holds fewer cells than the early estimate (about 23,000 placed
 cells against 66,000), because every VT's state lives in the SRAMs, and no
@@ -49,8 +52,8 @@ logic was added to reach the estimate.
 
 ## Targets and results
 
-The table gives each target against its measured figure, all from run R009
-at commit 6a04872. Slacks are the sign-off command's, at every corner and
+The table gives each target against its measured figure, all from run R010
+at commit e4c0ddc. Slacks are the sign-off command's, at every corner and
 mode it times, unless the row names an own check or test.
 
 | Target | Limit | Measured |
@@ -61,10 +64,14 @@ mode it times, unless the row names an own check or test.
 | Flat timing across the hierarchy (own check), shift | >= 0 | setup +4.585 ns, hold +0.114 ns |
 | rx_clk0-3 at 77.76 MHz +20 ppm (12.859 ns) | >= 0 | in the partition's slack above |
 | scan_clk 50 MHz, shift mode | >= 0 | in both levels' slack above |
-| Top sequential plus clock power (workload, typical) | <= 9.0 mW | 5.087 mW (R008 18.374 mW) |
-| Top power, partitions included | <= 87.0 mW | 53.824 mW (R008 95.462 mW) |
+| Top sequential plus clock power (workload, typical) | <= 9.0 mW | 5.087 mW |
+| Top power, partitions included | <= 87.0 mW | 54.136 mW |
 | Top cell area | <= 284,362 um2 | 257,603 um2 |
-| Partition power | <= 17.095 mW | 10.655 mW |
+| Partition power, release 1.2 | <= 10.80 mW | 10.733 mW (R009 10.655 mW) |
+| Metal-only change: cells added, removed, resized, moved (sign-off frozen) | 0 | 0, 0, 0, 0; 6 nets routed again |
+| Base layers of release 1.1 unchanged | frozen check | partition: frozen passes (base layers, placement, clock tree, pins, outline); top: frozen passes from the release 1.1 netlist, and its final DEF equals release 1.1's (eco-top-check) |
+| Disturbed status entry rewritten (status-refresh test) | <= 38,888 rx_clk cycles | 27,677 to 36,516 cycles |
+| Pair switched after the rewrite (status-refresh test) | <= 683 sys_clk cycles | 198 to 571 cycles |
 | sys_clk insertion, pin to every sink, gated and ungated (own check, slow) | <= 5.1 ns | 1.886 ns over 2,956 sinks |
 | sys_clk skew (own check, slow) | <= 0.8 ns | 0.398 ns (0.540 ns with derates) |
 | rx_clk insertion in the partition (own check, slow) | <= 2.7 ns | 0.740 ns |
@@ -83,31 +90,39 @@ mode it times, unless the row names an own check or test.
 | Line-clock test length | < 50,000 cycles | 32,523 cycles |
 | Sweep period at the xc pins | <= 672 cycles | 672 (bench_sweep_cycles) |
 | DRC and LVS | clean | clean at both levels |
-| Mutants caught by the bench | sign-off mutants check | passes: partition 30 of 30, top 27 of 30 |
+| Mutants caught by the bench | sign-off mutants check | passes: partition 29 of 30, top 27 of 30 |
 | Cells (early estimate) | about 66,000 | 4 x 2,843 + 11,454 = 22,826 placed |
-| Spare cells | about 1% of each level | partition 30 gates, top 100 gates, with their tie cells |
+| Spare cells | about 1% of each level | partition 30 gates (2 taken by release 1.2), top 100 gates, with their tie cells |
 | SRAMs | 18 | 18 |
 
-The table below compares the releases, all from the sign-off reports of R008
-and R009 (power on the workload run at the typical corner).
+The table below compares the releases, all from the sign-off reports of R008,
+R009 and R010 (power on the workload run at the typical corner).
 
-| Figure | Release 1.0 (R008) | Release 1.1 (R009) |
-|---|---|---|
-| Top power, partitions included | 95.462 mW | 53.824 mW |
-| Top sequential / clock / combinational power | 12.874 / 5.500 / 0.697 mW | 2.856 / 2.230 / 0.591 mW |
-| Top SRAMs | 8.012 mW | 5.527 mW |
-| Partition power | 17.095 mW | 10.655 mW |
-| Partition SRAMs | 14.675 mW | 8.754 mW |
-| Clock gates | none | 84 at the top, 6 in each partition |
-| Top cell area, placed cells | 284,362 um2, 15,247 | 257,603 um2, 11,454 |
-| Partition cell area, placed cells | 48,071 um2, 2,731 | 49,909 um2, 2,843 |
-| Setup slack, partition and top | +1.443, +1.381 ns | +1.439, +1.334 ns |
-| Hold slack, partition and top | +0.049, +0.065 ns | +0.068, +0.064 ns |
+| Figure | Release 1.0 (R008) | Release 1.1 (R009) | Release 1.2 (R010) |
+|---|---|---|---|
+| Top power, partitions included | 95.462 mW | 53.824 mW | 54.136 mW |
+| Top sequential / clock / combinational power | 12.874 / 5.500 / 0.697 mW | 2.856 / 2.230 / 0.591 mW | 2.856 / 2.230 / 0.591 mW |
+| Top SRAMs | 8.012 mW | 5.527 mW | 5.526 mW |
+| Partition power | 17.095 mW | 10.655 mW | 10.733 mW |
+| Partition SRAMs | 14.675 mW | 8.754 mW | 8.828 mW |
+| Clock gates | none | 84 at the top, 6 in each partition | as release 1.1 |
+| Top cell area, placed cells | 284,362 um2, 15,247 | 257,603 um2, 11,454 | 257,603 um2, 11,454 |
+| Partition cell area, placed cells | 48,071 um2, 2,731 | 49,909 um2, 2,843 | 49,909 um2, 2,843 |
+| Partition wire length | 138,647 um | 144,655 um | 145,859 um |
+| Setup slack, partition and top | +1.443, +1.381 ns | +1.439, +1.334 ns | +1.439, +1.334 ns |
+| Hold slack, partition and top | +0.049, +0.065 ns | +0.068, +0.064 ns | +0.068, +0.064 ns |
 
 ## Closed and open
 
 Closed:
 
+- Release 1.2: the status refresh (E1 of the design review) in the RTL as a
+  patch in eco/rtl and in the release 1.1 partition layout by a metal-only
+  change on spares (doc/eco.rst), both levels signed off again with [frozen],
+  the directed status-refresh test failing on release 1.1 and passing on 1.2
+  with 30 planted faults caught (doc/status_refresh_test.rst), and the
+  change's review G1 to G18 entered with what was done for each (design
+  review, section 7).
 - Specification, interface, review tables (R1 to R12, S1 to S5, V1 to V9, the
   implementation faults I1 to I5 and the findings F1 to F4 of the release 1.0
   review) and reference model.
@@ -162,9 +177,16 @@ Open:
   level-sensitive, so this is a fault of the simulation's reset, not of the
   design (line-clock test document, section 5). The run is not part of make
   ci or make signoff.
-- A status entry disturbed by a line-clock stop too short to be declared a
-  loss is no longer rewritten at the VT's next byte, since status writes are
-  gated to changes (specification, section 5.4).
+- The status refresh bounds only the status entry. A disturbed context word
+  is mended by the pointer interpreter's and the V5 monitor's own rules, for
+  which no recovery time is given, and the status word's parity does not
+  cover its address (design review, G3; a full-layer change). The refresh
+  waits while the framer's signals are out of step, which no test runs (G2).
+- The top's [frozen] table starts from the release 1.1 netlist, since the
+  sign-off command refuses a DEF start equal to the final layout ("frozen.start
+  is the final layout itself", a tool row in tb/pending). make eco-top-check
+  stands in for the layout items and shows the top's final DEF equal to
+  release 1.1's checksum (R010).
 - The overhead context is still read at payload bytes outside NORM, about 30
   points of the port's cycles, since cutting them needs a further pipeline
   stage (specification, section 2.2).
@@ -192,7 +214,11 @@ Open:
 - Surviving mutants stand in doc/verification.rst with their reasons; one
   (u_line0 load_waiting_next) changes only a response time that the
   specification does not bound, and one at the top (selector post_now) is
-  argued equivalent, not proved.
+  argued equivalent, not proved. In R010 the partition's sample left one
+  survivor of the release 1.2 RTL (the held LOP-V in u_held_defects), and
+  four control survivors, which change only which cycles write the status
+  SRAM; each is caught by the gate activity or SRAM activity test
+  (doc/verification.rst), not by the bench.
 
 ## Building
 
@@ -203,16 +229,28 @@ The test command, which CI runs from a clean checkout, is
 It runs the sign-off command's lock, design, bench and mutants checks at both
 levels, the flow of the partition through global placement with its
 constraint, macro and supply checks, the equivalence of both levels'
-synthesized netlists with their RTL, the early sign-off of both levels, the
-floorplan check, the line-clock, four-state reset, BER and planted-rejection
-tests, the clock gate activity check and the SRAM activity test.
+synthesized netlists with their RTL (and of the release 1.2 partition
+netlist with its RTL), the early sign-off of both levels, the floorplan
+check, the line-clock, four-state reset, BER and planted-rejection tests,
+the clock gate activity check, the SRAM activity test and the status-refresh
+test on release 1.2 and on release 1.1, where it must fail.
+
+The RTL in rtl/ is release 1.1's, frozen so that make gds rebuilds the
+layouts that release 1.2 changes in metal. make applies the patches of
+eco/rtl to a copy in build/eco/rtl, and every test and the sign-off of
+release 1.2 read that copy. Releases 1.1 (6a04872) and 1.0 (1b5334b) are
+built from a clean checkout of their commit with make signoff.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make gds` | both levels to GDS, with the partition's abstract and timing views |
-| `make signoff` | both levels from a clean build to GDS, the sign-off command at each level, and the project's own checks |
+| `make gds` | both levels of release 1.1 to GDS from rtl/, with the partition's abstract and timing views |
+| `make eco` | the release 1.2 metal-only change on the layouts of make gds: start checked, partition patched, views written again, top GDS merged again (doc/eco.rst) |
+| `make signoff` | both levels from a clean build to GDS, the metal-only change, the sign-off command at each level, and the project's own checks |
+| `make status-refresh-test`, `make status-refresh-base`, `make status-refresh-faults` | the status-refresh test on release 1.2, on release 1.1 (must fail), and its planted faults |
+| `make eco-paths`, `make eco-top-check` | the patched register's slack before and after, and the top's layout against release 1.1's |
+| `make equivalence-line-eco` | the release 1.2 partition netlist proved equal to its RTL |
 | `make handoff` | the hand-off views in build/handoff: GDS, LEF, Liberty, netlists, SPEF and SDC of both modes |
 | `make bench` | the testbench runs in the simulator |
 | `make line-clock-test` | the line-clock test |
