@@ -124,7 +124,20 @@ with the synthesized release 1.2 RTL (make eco-synth), and the rtl check
 compares it with that RTL. make equivalence-line-eco proves the same netlist
 against the RTL in the equivalence checker.
 
-5 Targets
+5 Result
+========
+
+Run R010 (Release 1.2 Sign-off) made the change in a clean clone of commit
+e4c0ddc. The patch took spare_02_and2 and spare_02_or2, routed the six nets
+again with no router marker, and added 1,204 um of wire (144,655 to 145,859
+um). The sign-off frozen check counted no cell added, removed, resized or
+moved. The patched register's setup slack fell from 5.770 to 5.186 ns at the
+slow corner in func, and its hold slack rose from 0.782 to 1.121 ns, while
+every level's worst slack at every mode and corner stayed as in release 1.1.
+The patched partition is drawn with its patched nets marked in
+runs/vtsel_line_eco_patch.png.
+
+6 Targets
 =========
 
 make eco runs the whole change after make gds, and make signoff runs both.
@@ -140,4 +153,6 @@ eco-paths                   setup and hold of the patched register before and
                             after, each corner and mode
 eco-picture                 the partition with the patched nets marked
 equivalence-line-eco        the release 1.2 netlist against its RTL
+eco-base-fault              the start check on a copy with one cell moved
+eco-line-fault              the patch with one spare moved by a planted script
 ==========================  ===================================================

@@ -388,6 +388,11 @@ in parentheses is that of the spare gates. The four partitions and the top
 hold 22 spare flops between them, which no scan chain or clock tree reaches
 and which the sign-off command does not count as registers.
 
+Release 1.2 took the AND2 and the OR2 of the partition's group spare_02 for
+its metal-only change (Avesta-VTSEL Metal-Only Change), so the partition
+keeps 28 free spare gates in three groups. The nearest group lay about 300
+um from the status writer, since the lattice does not follow the logic.
+
 3.3 Pattern
 -----------
 

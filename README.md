@@ -39,7 +39,10 @@ release 1.1 partition layout: no cell was added, removed, resized or moved,
 six nets were routed again, and the top's own layout is release 1.1's byte
 for byte (doc/eco.rst). The directed status-refresh test fails on release 1.1
 and passes on release 1.2 (doc/status_refresh_test.rst). The RTL freeze is
-declared again at e4c0ddc, with that test as its reason.
+declared again at e4c0ddc, with that test as its reason. The commits after
+e4c0ddc hold the run's record, documents, faults of the change's own checks
+and a fault hook in the patch script, with which make eco gives the same
+patched DEF as the release run.
 
 Release 1.1 is commit 6a04872 (run R009), and release 1.0 is commit 1b5334b
 (run R008). Each is built as this release is, from a clean checkout of its
