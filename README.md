@@ -169,7 +169,8 @@ Open:
   arrival, while the hand-off load check reads the early one with its
   pessimism credit, so sign-off's slack on port paths is up to 72.5 ps (func
   setup) and 154.7 ps (shift hold) more optimistic than the load check's
-  (integration notes, section 10). The load check passes everywhere.
+  (R009, hand-off run H2, integration notes, section 10; not measured again
+  for R010). The load check passes everywhere, in R010's hand-off too.
 - make line-clock-two-state, the line-clock bench in the two-state
   simulator, fails with seed 1 at its second stop on an unexpected post of
   pair 308, since the top's clock gates (62d8c24); the four-state run, the
@@ -178,8 +179,8 @@ Open:
   such as WTR_TICKS, whose gate stays closed in reset, never takes its reset
   value; started from all ones the run passes. The cells' reset is
   level-sensitive, so this is a fault of the simulation's reset, not of the
-  design (line-clock test document, section 5). The run is not part of make
-  ci or make signoff.
+  design (line-clock test document, section 5, seen at d3d61d8). The run is
+  not part of make ci or make signoff.
 - The status refresh bounds only the status entry. A disturbed context word
   is mended by the pointer interpreter's and the V5 monitor's own rules, for
   which no recovery time is given, and the status word's parity does not
@@ -192,10 +193,10 @@ Open:
   release 1.1's checksum (R010).
 - The overhead context is still read at payload bytes outside NORM, about 30
   points of the port's cycles, since cutting them needs a further pipeline
-  stage (specification, section 2.2).
+  stage (specification, section 2.2; make sram-activity in R010).
 - The scan_clk path from its pin to the top's sys_clk scan mux reaches a
-  slew of 1.017 ns at the slow corner in shift (R009 layout; 0.488 ns in
-  R008). No Liberty or constraint limit covers it, so every check passes, but
+  slew of 1.017 ns at the slow corner in shift (R009 top layout, which R010
+  keeps; 0.488 ns in R008). No Liberty or constraint limit covers it, so every check passes, but
   the clock slew check fails it once a 0.8 ns clock-path limit is set (own
   checks document, section 11). Placement's port buffering gave scan_clk an
   sg13g2_buf_1, and repair a sg13g2_buf_2 and pairs of inverters out to the
@@ -203,17 +204,19 @@ Open:
   buffers with an sg13g2_buf_8 before the tree.
 - Detection times were not checked against GR-253 or G.806, of which no copy
   was at hand; the worst is two windows, from 64 ms (SF 1E-3) to 18.6 h
-  (SD 1E-9). Only SF 1E-3 and SD 1E-5 were run at their full window length.
+  (SD 1E-9). Only SF 1E-3 and SD 1E-5 were run at their full window length
+  (make ber-test in R010).
 - The sign-off command's utilisation_pct reads 77.1% for the partition,
   since it takes the core as the area of the rows, which the SRAM keep-outs
-  cut. The own check takes cells and SRAMs over the core outline, 53.80%.
+  cut. The own check takes cells and SRAMs over the core outline, 53.80%
+  (both in R010; a tool row in tb/pending).
 - No capture mode is defined. In a capture cycle the crossings from the
   sys_clk tree into the partitions' synchronizers would miss hold (34 D pins
   at the slow corner on the release 1.1 layouts, integration notes, an
   estimate).
 - IR drop is fed at every top strap and counts the partitions by their
   timing views, so the figures are estimates. Power comes from a simulation
-  without cell delays, so glitch power is left out.
+  without cell delays, so glitch power is left out (R010).
 - Surviving mutants stand in doc/verification.rst with their reasons; one
   (u_line0 load_waiting_next) changes only a response time that the
   specification does not bound, and one at the top (selector post_now) is
