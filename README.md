@@ -225,6 +225,9 @@ Open:
   four control survivors, which change only which cycles write the status
   SRAM; each is caught by the gate activity or SRAM activity test
   (doc/verification.rst), not by the bench.
+- The duplicates tool shows the status-refresh bench sharing about 43 lines
+  (and 14 shorter runs) with the line-clock bench, mostly packet and port
+  helpers, which are not yet factored into tests/common.
 
 ## Building
 
