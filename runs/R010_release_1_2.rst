@@ -192,6 +192,10 @@ activity test with the bench passing (verification document, section 6.5):
 the held LOP-V survivor at 36.0% of rx_clk cycles on the status data gate
 and the inverted V2 term at 79.6%, against a limit of 9%.
 
+make ci passed after the run from a clean clone of 0a91cf6, which holds the
+release commit, this record and the two fault targets, with an empty HOME in
+22 minutes 10 seconds.
+
 Not run in R010: make ci, make line-clock-faults, make line-clock-two-state
 (which still fails from a zero start, line-clock test document, section 5)
 and the BER seed sweep. make line-clock-faults and make reset-x-faults ran

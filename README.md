@@ -42,7 +42,9 @@ and passes on release 1.2 (doc/status_refresh_test.rst). The RTL freeze is
 declared again at e4c0ddc, with that test as its reason. The commits after
 e4c0ddc hold the run's record, documents, faults of the change's own checks
 and a fault hook in the patch script, with which make eco gives the same
-patched DEF as the release run.
+patched DEF as the release run. make ci passed from a clean clone of 0a91cf6,
+which holds the release commit and the record, with an empty HOME in 22
+minutes; the commits after it hold documents only.
 
 Release 1.1 is commit 6a04872 (run R009), and release 1.0 is commit 1b5334b
 (run R008). Each is built as this release is, from a clean checkout of its
