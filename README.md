@@ -46,6 +46,8 @@ patched DEF as the release run. make ci passed from a clean clone of 0a91cf6,
 which holds the release commit and the record, with an empty HOME in 22
 minutes; the commits after it hold documents only.
 
+![Partition with the patched nets of release 1.2 in yellow and the two spares taken in magenta (R010)](runs/vtsel_line_eco_patch.png)
+
 Release 1.1 is commit 6a04872 (run R009), and release 1.0 is commit 1b5334b
 (run R008). Each is built as this release is, from a clean checkout of its
 commit with make signoff. tb/pending lists each open item on its own row
