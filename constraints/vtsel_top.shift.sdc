@@ -27,6 +27,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock path slew, every clock of the mode
+set_max_transition 0.500 -clock_path [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Variation
 # ------------------------------------------------------------------------------

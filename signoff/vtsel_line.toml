@@ -62,10 +62,10 @@ modes      = ["func"]
 output_pct = [0, 60]
 against    = "mean"
 
-# Shift: every data port at half the scan_clk period
+# Shift and capture: every data port at half the scan_clk period
 [[timing.port]]
 name       = "*"
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 against    = "mean"
@@ -181,3 +181,7 @@ sdc  = ["constraints/vtsel_line.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/vtsel_line.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/vtsel_line.capture.sdc"]

@@ -38,10 +38,10 @@ lib  = { slow_1p08V_125C = "build/vtsel_line/vtsel_line_slow_1p08V_125C.lib", ty
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Shift: every data port at half the scan_clk period
+# Shift and capture: every data port at half the scan_clk period
 [[timing.port]]
 name       = "*"
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
@@ -74,6 +74,12 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan_mode holds the clear of every reset synchronizer inactive in shift, so rst_n reaches no register there"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "scan_mode holds the clear of every reset synchronizer inactive in capture, so rst_n reaches no register there; the tester holds it high"
 
 [[crossing]]
 scheme = "other"
@@ -133,6 +139,10 @@ sdc  = ["constraints/vtsel_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/vtsel_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/vtsel_top.capture.sdc"]
 
 # ------------------------------------------------------------------------------
 # Planted faults of the own checks

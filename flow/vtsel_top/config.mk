@@ -67,3 +67,10 @@ export CLOCK_PORTS             = sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 # The clock muxes select by an input ahead of the reference pins, where the
 # stock metrics report does not end
 export SKIP_REPORT_METRICS     = 1
+
+# ------------------------------------------------------------------------------
+# Scan clock legs
+# ------------------------------------------------------------------------------
+# scan_clk reaches each partition's rx_clk pin this long (ns, slow corner)
+# before its sys_clk pin, derived in Avesta-VTSEL Floorplan, section 2.4
+export SCAN_LEGS_LEAD          = 0.150
