@@ -115,13 +115,14 @@ stages_finish := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # The repair on the routed database runs once for each mode whose constraints
 # exist, the functional mode first; a level's own edits come from flow/LEVEL/eco.tcl
-eco_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).func.sdc constraints/$(1).shift.sdc))
+eco_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+                                                              constraints/$(1).capture.sdc))
 
 # make layout-line FROM=grt UNTIL=grt restarts at global routing and stops there
-layout_order   := place cts grt route eco finish
+layout_order   := place cts legs grt route eco finish
 FROM           ?= place
 UNTIL          ?= finish
-stage_position  = $(strip $(foreach i,1 2 3 4 5 6,$(if $(filter $(1),$(word $(i),$(layout_order))),$(i))))
+stage_position  = $(strip $(foreach i,1 2 3 4 5 6 7,$(if $(filter $(1),$(word $(i),$(layout_order))),$(i))))
 layout_steps    = $(wordlist $(call stage_position,$(FROM)),$(call stage_position,$(UNTIL)),$(layout_order))
 
 # $(1) level, $(2) database, $(3) global route, $(4) name of the reports
@@ -155,6 +156,18 @@ define picture_run
 	  > $(BUILD_DIR)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/picture.log; exit 1; }
 endef
 
+# The scan legs of the clock muxes are built on the database of the clock
+# tree, in the shift constraints, and written as the stage's result that
+# global routing reads
+# $(1) level
+define scan_legs_run
+LAYOUT_DB=$(call orfs_results,$(1))/4_1_cts.odb LAYOUT_DB_OUT=$(call orfs_results,$(1))/4_cts.odb \
+	            LAYOUT_SDC=$(CURDIR)/constraints/$(1).shift.sdc LAYOUT_LIBS="$(call slow_libs,$(1))" \
+	            LAYOUT_REPORT=$(BUILD_DIR)/$(1)/scan_legs.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	            SCAN_LEGS_LEAD=$(call config_value,$(1),SCAN_LEGS_LEAD) MACRO_HALO=$(call config_value,$(1),MACRO_HALO) \
+	            $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/scan_legs.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }
+endef
+
 # $(1) level. Each step logs to build/LEVEL/layout_STEP.log.
 define layout_flow
 	mkdir -p $(call orfs_results,$(1))
@@ -166,6 +179,7 @@ define layout_flow
 	            cp $(call level_sdc,$(1)) $(call orfs_results,$(1))/1_2_yosys.sdc; \
 	            $(call orfs_call,$(1)) $(stages_place) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
 	    cts)    $(call orfs_call,$(1)) $(stages_cts) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
+	    legs)   $(if $(call config_value,$(1),SCAN_LEGS_LEAD),$(call scan_legs_run,$(1)),echo "no scan legs") ;; \
 	    grt)    $(call orfs_call,$(1)) $(stages_grt) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
 	    route)  $(call orfs_call,$(1)) $(stages_route) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
 	    eco)    rm -f $(call orfs_results,$(1))/5_4_eco_markers.txt $(call orfs_results,$(1))/5_4_eco_drc.rpt; \
