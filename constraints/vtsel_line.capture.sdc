@@ -16,18 +16,22 @@ set_case_analysis 1 [get_ports scan_mode]
 # Clocks
 # ------------------------------------------------------------------------------
 
-# scan_clk reaches both clock pins through the top's scan muxes, so every
-# path between the functional domains is a path of this one clock
-create_clock -name scan_clk -period 20.000 [get_ports {rx_clk sys_clk}]
-set_clock_uncertainty -setup 0.600 [get_clocks scan_clk]
-set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
+# scan_clk reaches both clock pins through the top's scan muxes. At rx_clk
+# it is named scan_clk_rx, with the same edges, because sign-off reads a
+# source latency only on a clock of its own. The two are timed together with
+# no exception, so every path between the functional domains is a path of
+# scan_clk, checked for setup and hold.
+create_clock -name scan_clk    -period 20.000 [get_ports sys_clk]
+create_clock -name scan_clk_rx -period 20.000 [get_ports rx_clk]
+set_clock_uncertainty -setup 0.600 [get_clocks {scan_clk scan_clk_rx}]
+set_clock_uncertainty -hold  0.050 [get_clocks {scan_clk scan_clk_rx}]
 
 # Window of the top's delivery: scan_clk reaches rx_clk between 0.350 ns
 # before and 0.050 ns after it reaches sys_clk, at every corner. The top's
 # rx_clk scan legs lead by part of the difference between the partition's
 # two trees, so the sinks of both trees lie close together.
-set_clock_latency -source -early -0.350 -clock scan_clk [get_ports rx_clk]
-set_clock_latency -source -late   0.050 -clock scan_clk [get_ports rx_clk]
+set_clock_latency -source -early -0.350 [get_clocks scan_clk_rx]
+set_clock_latency -source -late   0.050 [get_clocks scan_clk_rx]
 
 # Propagation once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

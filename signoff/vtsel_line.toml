@@ -7,6 +7,9 @@ include = "signoff/vtsel_line.limits.toml"
 # The release 1.2 RTL: rtl/ with the patches of eco/rtl, copied by make
 design  = "build/eco/designs/vtsel_line.json"
 
+# scan_clk at the rx_clk pin in capture: the same edges, a fixed phase
+related_clocks = [["scan_clk", "scan_clk_rx"]]
+
 # ------------------------------------------------------------------------------
 # Implementation
 # ------------------------------------------------------------------------------
@@ -29,6 +32,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# In capture scan_clk is named scan_clk_rx at the rx_clk pin, with the same
+# edges and the top's delivery window as its source latency
+[[timing.clock]]
+name           = "scan_clk_rx"
+modes          = ["capture"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.6]
 
 # ------------------------------------------------------------------------------
 # Port budgets

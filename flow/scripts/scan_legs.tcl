@@ -372,4 +372,13 @@ foreach leg $legs {
 note [format "cells on the scan legs %d, worst slew at their loads %.3f ns" [llength [lsort -unique $leg_cells]] $worst_slew]
 close $report
 
+# Nets and cells of the legs, for the layout picture
+set marks [open $::env(LAYOUT_MARKS) w]
+puts $marks "# scan_clk legs: nets and cells"
+foreach name [lsort -unique $leg_cells] {
+  puts $marks "net [[[output_term [$block findInst $name]] getNet] getName]"
+}
+puts $marks "cells [lsort -unique $leg_cells]"
+close $marks
+
 write_db $::env(LAYOUT_DB_OUT)
