@@ -163,7 +163,8 @@ endef
 define scan_legs_run
 LAYOUT_DB=$(call orfs_results,$(1))/4_1_cts.odb LAYOUT_DB_OUT=$(call orfs_results,$(1))/4_cts.odb \
 	            LAYOUT_SDC=$(CURDIR)/constraints/$(1).shift.sdc LAYOUT_LIBS="$(call slow_libs,$(1))" \
-	            LAYOUT_REPORT=$(BUILD_DIR)/$(1)/scan_legs.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	            LAYOUT_REPORT=$(BUILD_DIR)/$(1)/scan_legs.txt LAYOUT_MARKS=$(BUILD_DIR)/$(1)/scan_legs_marks.txt \
+	            PLATFORM_DIR=$(PLATFORM_DIR) \
 	            SCAN_LEGS_LEAD=$(call config_value,$(1),SCAN_LEGS_LEAD) MACRO_HALO=$(call config_value,$(1),MACRO_HALO) \
 	            $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/scan_legs.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }
 endef
@@ -412,6 +413,14 @@ $(eval $(call equivalence_rule,vtsel_top,top))
 # Pictures for the run records
 # ------------------------------------------------------------------------------
 RUNS_PICTURE_WIDTH ?= 210
+
+# The top with the cells and nets of its scan_clk legs marked
+.PHONY: scan-legs-picture
+scan-legs-picture:
+	$(PYTHON_EXE) flow/scripts/picture_eco.py --def $(BUILD_DIR)/vtsel_top/final.def \
+	  $(addprefix --lef ,$(call level_lefs,vtsel_top)) --record $(BUILD_DIR)/vtsel_top/scan_legs_marks.txt \
+	  --png $(BUILD_DIR)/vtsel_top/scan_legs.png --width $(vtsel_top_PICTURE_WIDTH) \
+	  > $(BUILD_DIR)/vtsel_top/picture_scan_legs.log 2>&1 || { tail -20 $(BUILD_DIR)/vtsel_top/picture_scan_legs.log; exit 1; }
 
 .PHONY: runs-pictures
 runs-pictures:
