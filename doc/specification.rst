@@ -45,11 +45,11 @@ The SRAMs are the kit's RM_IHPSG13_2P_512x32_c2_bm_bist,
 RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist and
 RM_IHPSG13_1P_512x16_c2_bm_bist. Each sits behind a wrapper that ties A_DLY
 and B_DLY to 1, holds the BIST inputs inactive, writes all bits (mask all
-ones) and gates MEN off in shift mode and while the domain's released reset is
-asserted. Read data leaves the macro after the clock edge at which the address
-was sampled, and it is captured by a register beside the macro's output pins
-with no logic in between, because the slow-corner clock-to-output times below
-leave little of the period.
+ones) and gates MEN off while scan_mode is 1 (shift and capture) and while the
+domain's released reset is asserted. Read data leaves the macro after the
+clock edge at which the address was sampled, and it is captured by a register
+beside the macro's output pins with no logic in between, because the
+slow-corner clock-to-output times below leave little of the period.
 
 The table gives the Liberty clock-to-output figures at the slow corner.
 
@@ -74,8 +74,8 @@ of 32.
 ------------------------
 
 Each port of a top SRAM is enabled only in the cycles that the table below
-lists for it. MEN is also held off in shift mode and in reset, as for every
-SRAM.
+lists for it. MEN is also held off while scan_mode is 1 and in reset, as for
+every SRAM.
 
 =================  ==============================================  ==============  ==============
 SRAM               Cycles with MEN active                          Enabled, RTL    Enabled, gated
@@ -229,7 +229,7 @@ sys_clk      8.573         top pin sys_clk, one scan mux         top logic and S
 rx_clk0..3   12.859        top pins rx_clk0..3, one scan mux     pin rx_clk of partition 0..3
                            each in the west channel
 scan_clk     20.0          top pin scan_clk                      every register through the scan
-                                                                 muxes, shift mode only
+                                                                 muxes, shift and capture only
 ===========  ============  ====================================  =====================================
 
 sys_clk is 116.64 MHz (six times the 19.44 MHz SONET reference). The line
@@ -240,12 +240,45 @@ the period (0.258 ns, 0.386 ns and 0.6 ns) and hold uncertainty is 0.05 ns.
 3.2 Modes
 ---------
 
-In func, scan_mode and scan_en are 0. In shift, both are 1 and scan_clk drives
-every register, including both ports of every SRAM. A partition's SDC for
-shift defines scan_clk on its rx_clk and sys_clk pins. Scan chains hold at
-most 400 flip-flops, never cross from one clock tree to another and never end
-on the first stage of a synchronizer. A partition has 8 chains and the top 8
-of its own, so the top has 40 scan inputs and 40 scan outputs.
+The design has a functional mode and two scan modes, set by scan_mode and
+scan_en as listed below.
+
+=======  =========  =======  ==============================================================
+Mode     scan_mode  scan_en  Operation
+=======  =========  =======  ==============================================================
+func     0          0        functional clocks, resets from the synchronizers, SRAMs enabled
+shift    1          1        scan_clk on every register, every flop loads its scan input
+capture  1          0        scan_clk on every register, every flop loads its functional
+                             input
+=======  =========  =======  ==============================================================
+
+With scan_mode at 1 each of the top's five clock muxes (sys_clk and rx_clk0
+to rx_clk3, each a mux2 that selects scan_clk on scan_mode) passes scan_clk,
+so scan_clk drives every register and both ports of every SRAM. A
+partition's SDC for shift and for capture defines scan_clk on its rx_clk and
+sys_clk pins. scan_clk runs at up to 50 MHz in both scan modes.
+
+Scan chains hold at most 400 flip-flops, never cross from one clock tree to
+another and never end on the first stage of a synchronizer. A partition has 8
+chains and the top 8 of its own, so the top has 40 scan inputs and 40 scan
+outputs.
+
+Capture tests stuck-at faults. A pattern is loaded in shift, one scan_clk
+pulse is applied with scan_en at 0, and the result is unloaded in shift.
+At-speed (transition) capture is not offered. In capture a clock gate
+(sections 3.4 and 3.5) passes the pulse only where its functional enable,
+computed from the loaded state, is 1.
+
+In capture the paths between sys_clk and rx_clk inside a partition are paths
+of one clock, and they must meet setup and hold with no exception. The top
+delivers scan_clk to each partition's rx_clk pin between 0.350 ns before and
+0.050 ns after its sys_clk pin, at every corner.
+
+No SRAM is read or written in shift or capture, because MEN is held off
+while scan_mode is 1 (section 2). An SRAM's read data then hold the last
+functional read before scan_mode rose. Test patterns must treat them as
+unknown unless a read before scan entry has set known data (the capture test
+document).
 
 3.3 Resets
 ----------
@@ -269,15 +302,28 @@ partition rx        rst_n only                activity toggle and its divider
 ==================  ========================  ==============================================
 
 rst_n must be held low for at least 8 sys_clk cycles (68.6 ns), which covers
-five rx_clk periods and the two-stage synchronizers of every domain. In shift
-mode scan_mode holds every released reset inactive, and a chip reset is
-required after leaving shift. No port accepts a transfer while the logic
-behind it is in reset: cfg_in_ready and xc_valid are 0, and a partition
-ignores its line input while its rx domain is in reset.
+five rx_clk periods and the two-stage synchronizers of every domain. No port
+accepts a transfer while the logic behind it is in reset: cfg_in_ready and
+xc_valid are 0, and a partition ignores its line input while its rx domain is
+in reset.
 
 A reset of a partition's rx domain alone happens only through line loss
 (section 5.2). The top's sys domain and the partitions' sys domains share
 rst_n, so they are always reset together.
+
+Each synchronizer's clear is rst_n OR scan_mode, and its output is its second
+stage OR scan_mode. With scan_mode at 1, in shift and capture, every register
+is therefore out of reset and rst_n has no effect. The tester holds rst_n
+high in both modes, and a chip reset is required after scan_mode returns to
+0.
+
+In capture the activity toggle, its synchronizer and the loss monitor are
+ordinary logic on scan_clk. The monitor takes its next state from the loaded
+one as in func. It counts a quiet cycle or restarts the count on a change of
+the synchronized toggle, and it sets or clears the loss flag where the loaded
+counts call for it (section 5.5). The loss flag reaches port_lost, the status
+override and the configuration shadow as in func, but the rx reset that it
+asserts in func is held off by scan_mode.
 
 3.4 Clock Gating
 ----------------
@@ -865,8 +911,10 @@ internal paths to and from these pins take the rest.
 Each rx_clk tree starts at the partition's west pin, with insertion of at most
 2.7 ns and skew of at most 0.5 ns. The sys_clk tree has targets of at most
 5.1 ns of insertion from the top's pin to every sink, partitions included, and
-at most 0.8 ns of skew. Static IR drop is shared as 1.5% in the partition and
-1.5% at the top.
+at most 0.8 ns of skew. scan_clk has the same targets over every sink, in
+shift and in capture, all at the slow corner. The slew at every pin of a clock
+path is at most 0.5 ns in every mode, at both levels. Static IR drop is shared
+as 1.5% in the partition and 1.5% at the top.
 
 7.1 sys_clk Tree as Built
 -------------------------
