@@ -7,7 +7,7 @@ Avesta-VTSEL Interface
 
 The ports of vtsel_top are listed in the table below. N is 0 to 3. Every
 output is driven by a register, and every input is registered before use,
-except the clocks, rst_n and scan_mode.
+except the clocks, rst_n, scan_mode and scan_en.
 
 =================  ====  =====  ==========  ==========================================================
 Port               Dir   Bits   Clock       Function
@@ -29,9 +29,9 @@ xc_valid           out   1      sys_clk     one cycle a post
 xc_frame           in    1      sys_clk     cross-connect 8 kHz frame strobe, one cycle wide
 sys_clk            in    1                  system clock, 116.64 MHz
 rst_n              in    1      async       chip reset, active low
-scan_clk           in    1                  shift clock, 50 MHz
-scan_mode          in    1      static      1 in shift mode
-scan_en            in    1      scan_clk    shift enable
+scan_clk           in    1                  scan clock, up to 50 MHz (section 8)
+scan_mode          in    1      static      1 in shift and capture
+scan_en            in    1      scan_clk    1 in shift, 0 for the capture pulse
 scan_in            in    40     scan_clk    chain inputs: [8N+7:8N] partition N, [39:32] top
 scan_out           out   40     scan_clk    chain outputs, same order
 =================  ====  =====  ==========  ==========================================================
@@ -64,8 +64,8 @@ pcfg_data          in    16     sys_clk     port configuration word
 pcfg_busy          out   1      sys_clk     a load is outstanding, a write must wait
 sys_clk            in    1                  system clock
 rst_n              in    1      async       chip reset, active low
-scan_mode          in    1      static      1 in shift mode
-scan_en            in    1      scan_clk    shift enable
+scan_mode          in    1      static      1 in shift and capture
+scan_en            in    1      scan_clk    1 in shift, 0 for the capture pulse
 scan_in            in    8      scan_clk    chain inputs
 scan_out           out   8      scan_clk    chain outputs
 =================  ====  =====  ==========  ==========================================================
@@ -324,3 +324,65 @@ Status read while the rx side rewrites      The refresh stores the word that the
 the same entry with an unchanged word       return it and the visit is accepted.
 Two requests in one packet stream           Handled one at a time, in order.
 ==========================================  ================================================================
+
+8 Scan Test
+===========
+
+8.1 Modes
+---------
+
+The scan ports select one of three modes (specification, section 3.2). Their
+use in each mode is listed below for the top's pins. A partition's scan ports
+are used in the same way, with scan_clk arriving on its rx_clk and sys_clk
+pins.
+
+=====================  ===========  ==================================  ==================================
+Ports                  func         shift                               capture
+=====================  ===========  ==================================  ==================================
+scan_mode              0            1                                   1
+scan_en                0            1                                   0 for the capture pulse, 1 before
+                                                                        and after it
+scan_clk               not used     one pulse a shift, up to 50 MHz     one pulse
+scan_in[39:0]          not used     chain data                          held
+scan_out[39:0]         not used     chain data                          last flop of each chain
+rst_n                  chip reset   held at 1, no effect                held at 1, no effect
+sys_clk, rx_clk0..3    clocks       deselected, quiet or free           deselected, quiet or free
+data inputs            functional   not used                            set after the load, held through
+                                                                        the capture pulse
+data outputs           functional   not used                            follow the loaded and captured
+                                                                        state
+=====================  ===========  ==================================  ==================================
+
+The data inputs are lineN_data, lineN_frame, lineN_spe, lineN_v1,
+cfg_in_data, cfg_in_valid, cfg_out_ready and xc_frame. The data outputs are
+cfg_in_ready, cfg_out_data, cfg_out_valid, xc_pair, xc_select and xc_valid.
+
+8.2 Timing in Capture
+---------------------
+
+In capture every input and output except the clocks and scan_mode is timed
+on scan_clk with half the period outside, a budget of 10 ns each way. The
+budget counts from the mean scan_clk arrival at the registers, as every port
+budget does (integration notes, section 2.3).
+
+scan_en is one of these inputs. It may change from 0 to 10 ns after a
+scan_clk rising edge reaches the registers, so it has settled half a period
+before the next edge. Both of its changes, from shift to capture and back,
+are timed, against the setup and hold of the scan enable pin of every scan
+flop and the clock gating check at the test enable (SCE) of every clock gate.
+
+8.3 Tester Conditions
+---------------------
+
+The tester holds the conditions below through shift and capture.
+
+- scan_mode is 1 throughout.
+- rst_n is high. The reset synchronizers ignore it while scan_mode is 1, and a
+  chip reset is required after scan_mode returns to 0.
+- The functional clocks are quiet or free, since the clock muxes deselect
+  them.
+- Every data input and scan_in holds its value through the capture pulse,
+  within the budget of section 8.2.
+- No SRAM is read or written. Their read data hold the last functional read
+  before scan_mode rose and are unknown to a pattern unless a read before
+  scan entry set them.
