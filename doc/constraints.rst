@@ -5,9 +5,9 @@ Avesta-VTSEL Timing Constraints
 1 Design
 ========
 
-Both levels are constrained in two modes, func and shift, with one SDC file
-for each level and mode. The partition has a fifth file, from which its
-timing views are written, that holds both modes at once (section 9). The
+Both levels are constrained in three modes, func, shift and capture, with one
+SDC file for each level and mode. The partition has one more file, from which
+its timing views are written, that holds func and shift at once (section 9). The
 files are arranged by clock and then by interface, and every exception
 carries its reason on the line above it.
 
@@ -16,9 +16,11 @@ Level         Mode         File
 ============  ===========  ===================================
 vtsel_line    func         constraints/vtsel_line.func.sdc
 vtsel_line    shift        constraints/vtsel_line.shift.sdc
+vtsel_line    capture      constraints/vtsel_line.capture.sdc
 vtsel_line    both, views  constraints/vtsel_line.views.sdc
 vtsel_top     func         constraints/vtsel_top.func.sdc
 vtsel_top     shift        constraints/vtsel_top.shift.sdc
+vtsel_top     capture      constraints/vtsel_top.capture.sdc
 ============  ===========  ===================================
 
 The flow reads the func file of each level. Because the scan flops of the
@@ -32,20 +34,29 @@ The clocks of each mode are listed in the table below. Uncertainty is 3% of
 the period for setup and 0.05 ns for hold, as the specification (section 3.1)
 requires. The clock names are those of the sign-off limits.
 
-===========  ======  ========================  =========  ==========  =========
-Clock        Mode    Defined on                Period ns  Setup ns    Hold ns
-===========  ======  ========================  =========  ==========  =========
-sys_clk      func    port sys_clk (both)       8.573      0.258       0.050
-rx_clk       func    port rx_clk (partition)   12.859     0.386       0.050
-rx_clk0..3   func    ports rx_clk0..3 (top)    12.859     0.386       0.050
-scan_clk     shift   ports rx_clk and          20.000     0.600       0.050
-                     sys_clk (partition),
-                     port scan_clk (top)
-===========  ======  ========================  =========  ==========  =========
+===========  ========  ========================  =========  ==========  =========
+Clock        Mode      Defined on                Period ns  Setup ns    Hold ns
+===========  ========  ========================  =========  ==========  =========
+sys_clk      func      port sys_clk (both)       8.573      0.258       0.050
+rx_clk       func      port rx_clk (partition)   12.859     0.386       0.050
+rx_clk0..3   func      ports rx_clk0..3 (top)    12.859     0.386       0.050
+scan_clk     shift,    ports rx_clk and          20.000     0.600       0.050
+             capture   sys_clk (partition),
+                       port scan_clk (top)
+===========  ========  ========================  =========  ==========  =========
 
 At the top, each clock reaches its registers and the partition pins through
 a scan clock mux (sg13g2_mux2_2). Case analysis on scan_mode fixes every mux,
 so no clock is defined on an inner pin and no clock groups are used.
+
+The partition's capture file gives scan_clk a source latency at the rx_clk
+port of -0.350 ns early and +0.050 ns late, and none at the sys_clk port.
+This is the window in which the top delivers scan_clk to a partition's
+rx_clk pin, relative to its sys_clk pin, at every corner. The paths between
+the two trees are timed across the whole window.
+
+Every mode file of both levels limits the slew at every pin of a clock path
+to 0.5 ns (set_max_transition 0.500 -clock_path on every clock of the mode).
 
 Clocks are ideal until the clock tree is built. A flow that sets
 ::clock_tree_built to 1 and sources the file again after the tree gets
@@ -57,17 +68,21 @@ propagated clocks, and port delays that count from the mean clock arrival
 
 The modes are set by case analysis on the two test ports, as listed below.
 
-======  =========  =======  =====================================================
-Mode    scan_mode  scan_en  Effect
-======  =========  =======  =====================================================
-func    0          0        functional clocks, resets released by synchronizers
-shift   1          1        scan_clk on every register, synchronizer clears held
-                            inactive, SRAM enables off, flops load scan data
-======  =========  =======  =====================================================
+========  =========  =======  =====================================================
+Mode      scan_mode  scan_en  Effect
+========  =========  =======  =====================================================
+func      0          0        functional clocks, resets released by synchronizers
+shift     1          1        scan_clk on every register, synchronizer clears held
+                              inactive, SRAM enables off, flops load scan data
+capture   1          free     scan_clk on every register, synchronizer clears
+                              held inactive, SRAM enables off, scan_en timed as
+                              an input on scan_clk
+========  =========  =======  =====================================================
 
-rst_n is never held by case analysis. In shift, scan_mode holds the clear of
-every reset synchronizer inactive, so rst_n reaches no register inside the
-logic it drives.
+rst_n is never held by case analysis. In shift and capture, scan_mode holds
+the clear and the output of every reset synchronizer inactive, so rst_n
+reaches no register inside the logic it drives, and every reset pin is
+constant.
 
 4 Variation and Port Electrical
 ===============================
@@ -149,13 +164,23 @@ east ports keep 60% outside each way for the wire of up to about 1.9 mm
 between the partition's east edge and the selector (specification, section
 6.3).
 
-5.4 Shift
----------
+5.4 Shift and Capture
+---------------------
 
-In shift every data port of both levels, functional ones included, counts
-against scan_clk with 50% of 20 ns outside each way: 10.000 ns, which leaves
-9.400 ns inside. The top's registers and the partition pins are scan-clocked
-in shift, so the functional ports are synchronous to scan_clk there as well.
+In shift and capture every data port of both levels, functional ones
+included, counts against scan_clk with 50% of 20 ns outside each way, which
+is 10.000 ns and leaves 9.400 ns inside. The top's registers and the
+partition pins are scan-clocked in both modes, so the functional ports are
+synchronous to scan_clk there as well.
+
+scan_en carries the same budget in both modes, but shift holds it by case
+analysis. In capture it is free, so its change from shift to capture and back
+is timed at the scan enable pin of every scan flop and by the clock gating
+check at the test enable (SCE) of every clock gate. Capture also budgets
+rst_n like the other inputs, since the tester holds it high and scan_mode
+keeps it from every register. The top's functional clock ports carry no
+clock in shift and capture and are left unconstrained, because the clock
+muxes deselect them.
 
 6 Crossings
 ===========
@@ -181,7 +206,7 @@ rst_n                                 u_sys_reset_sync,             pin to both 
                                       u_rx_chip_reset_sync
 ====================================  ============================  ============  ============
 
-No clock groups or full false paths are used. Each crossing gets
+No clock groups or full false paths are used. In func each crossing gets
 set_max_delay -ignore_clock_latency of one sys_clk period (8.573 ns, the
 shorter of the two periods) from any register of the source clock to the
 destination register, and set_false_path -hold on the same paths.
@@ -204,53 +229,63 @@ scheme, as follows.
   cycle of the declaration, which the loss budget of the specification
   (section 5.5) allows for.
 
+In shift and capture both clock pins carry scan_clk, and the files of these
+modes hold none of these exceptions. The crossings are then paths of one clock,
+timed for setup and hold across the window of section 2. The paths from the
+loss flag and from rst_n end at clears that scan_mode holds constant, so they
+carry no check there.
+
 6.2 Top
 -------
 
 The top holds registers of sys_clk alone, so its only crossings are the ones
 from rst_n, listed below.
 
-================  ===============================  ======  ==========================================
-From              To                               Mode    Scheme
-================  ===============================  ======  ==========================================
-rst_n             u_sys_reset_sync                 func    reset
-rst_n             u_line0..3 rst_n                 func    other: checked inside each partition
-rst_n             u_line0..3 rst_n                 shift   other: synchronizer clears held by scan_mode
-scan_in           u_line0..3 scan_in               func    other: loaded only while scan_en is 1
-================  ===============================  ======  ==========================================
+================  ===============================  ========  ==========================================
+From              To                               Mode      Scheme
+================  ===============================  ========  ==========================================
+rst_n             u_sys_reset_sync                 func      reset
+rst_n             u_line0..3 rst_n                 func      other: checked inside each partition
+rst_n             u_line0..3 rst_n                 shift     other: synchronizer clears held by scan_mode
+rst_n             every reset synchronizer         capture   other: synchronizer clears held by
+                                                             scan_mode, rst_n held high by the tester
+scan_in           u_line0..3 scan_in               func      other: loaded only while scan_en is 1
+================  ===============================  ========  ==========================================
 
 7 Exceptions
 ============
 
-The table lists every exception of the five files. No multicycle path is
+The table lists every exception of the seven files. No multicycle path is
 used, and no false path or maximum delay lies inside one clock.
 
-=======================  =====  =========================================  ==================================================
-File                     Mode   Exception                                  Reason
-=======================  =====  =========================================  ==================================================
-both levels              func   set_case_analysis 0 on scan_mode, scan_en  functional mode
-both levels              shift  set_case_analysis 1 on scan_mode, scan_en  shift mode
-both levels              func   set_max_delay 8.573 -ignore_clock_latency  rst_n is asynchronous and reaches only reset
-                                and set_false_path -hold from rst_n        synchronizers
-vtsel_top.shift.sdc      shift  the same on rst_n                          the partition views check their rst_n pins
-                                                                           against the partition clocks
-both levels              func   set_max_delay 10.000 from scan_in and      no clock times the scan ports outside shift
-                                to scan_out
-vtsel_line.func.sdc      func   set_max_delay 8.573 -ignore_clock_latency  the six crossings of section 6.1
-                                and set_false_path -hold, six pairs
-vtsel_line.views.sdc     both   set_clock_groups -physically_exclusive,    the top's scan muxes pass either the functional
-                                sys_clk and rx_clk against scan_clk and    clocks or scan_clk, never both
-                                scan_clk_rx
-vtsel_line.views.sdc     both   the rst_n and crossing exceptions of the   as in func; in shift the crossings are paths of
-                                func file                                  scan_clk and keep their checks
-=======================  =====  =========================================  ==================================================
+=======================  =======  =========================================  ==================================================
+File                     Mode     Exception                                  Reason
+=======================  =======  =========================================  ==================================================
+both levels              func     set_case_analysis 0 on scan_mode, scan_en  functional mode
+both levels              shift    set_case_analysis 1 on scan_mode, scan_en  shift mode
+both levels              capture  set_case_analysis 1 on scan_mode           capture mode, scan_en left free
+both levels              func     set_max_delay 8.573 -ignore_clock_latency  rst_n is asynchronous and reaches only reset
+                                  and set_false_path -hold from rst_n        synchronizers
+vtsel_top.shift.sdc      shift    the same on rst_n                          the partition views check their rst_n pins
+                                                                             against the partition clocks
+both levels              func     set_max_delay 10.000 from scan_in and      no clock times the scan ports in func
+                                  to scan_out
+vtsel_line.func.sdc      func     set_max_delay 8.573 -ignore_clock_latency  the six crossings of section 6.1
+                                  and set_false_path -hold, six pairs
+vtsel_line.views.sdc     both     set_clock_groups -physically_exclusive,    the top's scan muxes pass either the functional
+                                  sys_clk and rx_clk against scan_clk and    clocks or scan_clk, never both
+                                  scan_clk_rx
+vtsel_line.views.sdc     both     the rst_n and crossing exceptions of the   as in func; in shift the crossings are paths of
+                                  func file                                  scan_clk and keep their checks
+=======================  =======  =========================================  ==================================================
 
 The scan port bounds are applied only once a scan input drives a pin, since
 the chains are stitched in layout and before that they would match no path.
-In shift, paths between the rx and sys trees inside a partition are paths of
-scan_clk and carry no exception, so their hold must be met in layout like that
-of any path within one clock. These are the paths into u_toggle_sync,
-u_init_done_sync, u_ack_sync, u_load_sync and u_config_shadow.port_config.
+In shift and capture, paths between the rx and sys trees inside a partition
+are paths of scan_clk and carry no exception, so their hold must be met in
+layout like that of any path within one clock. These are the paths into
+u_toggle_sync, u_init_done_sync, u_ack_sync, u_load_sync and
+u_config_shadow.port_config.
 
 8 Sign-off Configuration
 ========================
@@ -264,7 +299,7 @@ Entry                  Partition                                            Top
 design                 designs/vtsel_line.json, tested as dut.u_line0 by    design.json
                        the top's testbench
 files                  build/vtsel_line/synth.v, final.def, final.gds       build/vtsel_top/synth.v, final.def, final.gds
-modes                  func (main) and shift                                func (main) and shift
+modes                  func (main), shift and capture                       func (main), shift and capture
 macros                 the four SRAM kinds                                  the four SRAM kinds, and vtsel_line with its LEF,
                                                                             GDS and a Liberty view for each corner
 port budgets           section 5.3 and 5.4, driver and load                 locked for func, section 5.4, driver and load
@@ -281,7 +316,7 @@ its held row lets either level list an item.
 ========================
 
 The top's sign-off reads one Liberty view of the partition for each corner
-and times both of its modes with it. The views are therefore written from
+and times each of its modes with it. The views are therefore written from
 constraints/vtsel_line.views.sdc, which holds the clocks, budgets and
 exceptions of func and shift together and puts no case analysis on scan_mode
 or scan_en. A view written from either mode file would lack the arcs that its
@@ -313,9 +348,13 @@ scan_mode carries no budget, since it is static in both modes.
 
 The merged view takes for each arc the worse of the two modes: the larger
 late delay, setup, hold and recovery value and the smaller early delay. This
-is safe for either mode, since the top holds scan_mode and scan_en by case
-analysis in each of its modes and so never times an arc of the other mode's
-scan controls. make check-view-modes, the last step of make views-line,
+is safe for func and shift, since the top holds scan_mode and scan_en by case
+analysis in both and so never times an arc of the other mode's scan controls.
+In capture the top holds scan_mode alone and times the setup and hold arcs
+of scan_en to both clock pins. These arcs exist only in the merged view, so
+no per-mode view can be compared with them. The capture window of section 2
+is not part of the view, because it bears on the partition's inner paths,
+which the partition's own capture sign-off times. make check-view-modes, the last step of make views-line,
 writes a func and a shift view of each corner on the same parasitics and
 fails where the merged view lacks an arc of either, is more than 1 ps on
 the unsafe side of the worse one, or is more than 20 ps beyond it. The
