@@ -7,8 +7,8 @@ Avesta-VTSEL Timing Constraints
 
 Both levels are constrained in three modes, func, shift and capture, with one
 SDC file for each level and mode. The partition has one more file, from which
-its timing views are written, that holds func and shift at once (section 9). The
-files are arranged by clock and then by interface, and every exception
+its timing views are written, that holds func and shift at once (section 9).
+The files are arranged by clock and then by interface, and every exception
 carries its reason on the line above it.
 
 ============  ===========  ===================================
