@@ -344,6 +344,37 @@ from 10.655 to 10.733 mW on the workload run (R009 and R010). A status entry
 that a short line-clock stop or an upset disturbed reads wrong for at most
 one VT multiframe after its line clock runs again (Interface, section 3).
 
+1.8 Release 1.3
+---------------
+
+Release 1.3 is an all-layer revision of both levels. The status refresh that
+release 1.2 made in metal is folded into the RTL, and both levels are laid
+out again from it. The release adds the capture mode (section 8), the scan
+legs of the top's clock muxes (section 8.4) and a slew limit of 0.5 ns at
+every clock-path pin in every mode. The partition keeps its pins, pin order
+and outline as release 1.2 has them. Run R011 is to give this document's
+figures for the release 1.3 layouts, and until then every figure is that of
+release 1.1 or 1.2.
+
+Every view of both levels changes with the new layouts, as listed below.
+
+==============================  ==================================================================
+View                            Release 1.3 against release 1.2
+==============================  ==================================================================
+vtsel_line.lef                  pins, pin order and outline kept
+vtsel_top.lef                   abstract of the new layout
+vtsel_line.gds, vtsel_top.gds   new layouts
+vtsel_line.v                    new netlist, the status refresh synthesized instead of patched
+vtsel_top.v                     new netlist with the scan legs of the five clock muxes
+scan chain lists, both levels   chains stitched again in each layout
+SPEF, both levels (six)         extracted from the new layouts
+timing views, both levels       written from the new layouts
+SDC, func and shift             slew limit on every clock path added
+SDC, capture                    new at both levels (Timing Constraints, section 1)
+==============================  ==================================================================
+
+Chip integration must read every view of both levels again.
+
 2 Pins
 ======
 
@@ -552,9 +583,10 @@ u_line2 rx sinks          370    4.359, 4.582, 4.632      1.493, 1.584, 1.608
 u_line3 rx sinks          370    4.373, 4.597, 4.646      1.505, 1.597, 1.620
 ========================  =====  =======================  =======================
 
-The scan_clk tree is not balanced across the clock trees it feeds, because
-no chain crosses from one tree to another. The earliest early arrival is
-2.658 ns and 0.979 ns.
+The earliest early arrival is 2.658 ns and 0.979 ns. In release 1.1 the
+scan_clk tree was not balanced across the clock trees it feeds, because no
+chain crosses from one tree to another. Release 1.3 balances it for capture
+(section 8.4).
 
 4 Reset
 =======
@@ -569,7 +601,7 @@ kind                            asynchronous, active low, asserted at any time. 
 minimum low time                8 sys_clk cycles (68.6 ns), which covers five rx_clk periods
 route from the pin              8.573 ns to every reset synchronizer, with no removal check
                                 (hand-off SDC of both levels in func, and of the top in shift)
-after shift                     A chip reset is required. scan_mode holds every released reset
+after shift or capture          A chip reset is required. scan_mode holds every released reset
                                 inactive, so rst_n must be low for the minimum time after
                                 scan_mode has returned to 0.
 during reset                    cfg_in_ready and xc_valid are 0, and each partition ignores its
@@ -645,13 +677,12 @@ hand-off netlists and chain descriptions in 465 cycles (run H2).
 5.3 Not Provided
 ----------------
 
-The hand-off holds no capture mode constraints (section 8), no ATPG patterns
-and no fault coverage figure. scan_en and scan_mode carry no arc in any
-hand-off view, since both modes hold them by case analysis. The flow's view
-of both modes, which the top's sign-off reads, carries their setup and hold
-arcs (section 1.5), but the top holds both ports in each mode, so no run
-has timed them. The SRAMs' BIST inputs are tied inactive in their wrappers,
-so no memory test reaches them from the pins.
+The hand-off holds no ATPG patterns and no fault coverage figure. scan_en and
+scan_mode carry no arc in the hand-off func and shift views, since both modes
+hold them by case analysis. The flow's view of both modes, which the top's
+sign-off reads in every mode, carries their setup and hold arcs (section 1.5),
+and the top's capture timing uses those of scan_en. The SRAMs' BIST inputs are
+tied inactive in their wrappers, so no memory test reaches them from the pins.
 
 6 Power
 =======
@@ -749,29 +780,104 @@ RC corners and noise                       The slow and fast SPEF scale the nomi
                                            capacitance, but no crosstalk or noise analysis was run.
 =========================================  ===================================================================
 
-8 Modes Not Constrained
-=======================
+8 Capture Mode
+==============
 
-Only func and shift are constrained. No capture mode is defined, in which
-scan_en is 0 while scan_clk runs, and a change of scan_mode or scan_en with
-the clocks running is not timed.
+Capture applies one scan_clk pulse with scan_en at 0 between a load and an
+unload in shift, for stuck-at patterns (specification, section 3.2).
+At-speed (transition) capture is not offered. Both levels are constrained in
+capture (Timing Constraints, sections 2 and 5.4).
 
-In shift the D pins of the scan flops are not observed, and the flat check
-counts them apart without judging them (Own Sign-off Checks, section 2).
-Their hold slack in shift serves as an estimate of a capture cycle. Run F2
-finds 4,393 such D pins, each with a timed hold check, and those with a
-negative slack are listed below. Every one of their worst paths starts at a
-flop behind the partition's sys_clk pin and ends at one behind its rx_clk
-pin. At the slow corner scan_clk reaches each partition's rx_clk pin 0.088
-to 1.029 ns after the first cells of its sys_clk pin (section 3.3).
+8.1 Procedure
+-------------
 
-======================================  ===========  ===========  ================
-D pins (every copy u_lineN)             Slow count   Fast count   Worst hold ns,
-                                                                  slow and fast
-======================================  ===========  ===========  ================
-u_config_shadow.port_config             32           32           -0.785, -0.190
-u_load_sync.stage1                      2            2            -0.805, -0.196
-======================================  ===========  ===========  ================
+The tester applies each pattern in the steps listed below.
+
+====  =========  ==========================================================================
+Step  Name       Signals
+====  =========  ==========================================================================
+1     set-up     scan_mode to 1, held through every pattern. rst_n high. The functional
+                 clocks quiet or free, since the clock muxes deselect them.
+2     load       scan_en at 1 and as many scan_clk pulses as the longest chain holds flops
+                 (section 5.1). scan_in[39:0] feed the 40 chains, 8 for each partition
+                 through the top's netlist and 8 of the top's own.
+3     inputs     every data input set to the pattern's value, and held with scan_in through
+                 step 5
+4     enable     scan_en to 0
+5     capture    one scan_clk pulse, at a period of 20 ns or more
+6     enable     scan_en to 1
+7     unload     scan_clk pulses with scan_en at 1. scan_out[39:0] is observed while the
+                 next pattern is loaded.
+====  =========  ==========================================================================
+
+After the last pattern scan_mode returns to 0, and a chip reset follows
+(section 4). A change of scan_mode is not timed (section 7).
+
+8.2 Port Budgets and scan_en
+----------------------------
+
+In capture every pin of both levels has its shift budget of section 2, with
+the differences listed below.
+
+==============================  ==============================================================
+Pins                            Capture
+==============================  ==============================================================
+scan_en                         50%, 10.000 ns each way, on scan_clk
+rst_n                           50%, 10.000 ns, held high by the tester and reaching no
+                                register, since scan_mode holds every reset synchronizer
+sys_clk, rx_clk0..3 (top)       not used and unconstrained, since the clock muxes deselect them
+rx_clk (partition)              scan_clk, 20.0 ns, within the window of section 8.4
+==============================  ==============================================================
+
+scan_en may change from 0 to 10 ns after a scan_clk rising edge, counted from
+the mean scan_clk arrival at the registers as every budget is (section 2.3).
+It has then settled half a period before the next edge. Both of its changes,
+to capture and back to shift, are timed. The setup and hold of the scan
+enable pin of every scan flop and the clock gating check at the test enable
+(SCE) of every clock gate cover them. In shift scan_en holds every gate
+open, and in capture a gate passes the pulse where its functional enable,
+computed from the loaded state, is 1.
+
+8.3 SRAMs
+---------
+
+Every SRAM enable (MEN) is gated off while scan_mode is 1, so no SRAM is
+read or written in shift or capture. The read data hold the last functional
+read before scan_mode rose and are captured by the registers beside the
+SRAM outputs at the capture pulse. ATPG must treat the SRAM read data as
+unknown (X sources), unless a procedure before scan entry reads known data.
+The gate-level capture test of the project sets the same known values in
+the SRAM models of the design and of its reference, as such a read would
+(the capture test document).
+
+8.4 scan_clk Windows
+--------------------
+
+In capture the crossings between a partition's sys_clk and rx_clk trees are
+paths of scan_clk and must meet setup and hold with no exception (Timing
+Constraints, section 6.1). The partition's capture constraints state the
+window in which the top delivers scan_clk to its two clock pins. The rx_clk
+pin is reached between 0.350 ns before and 0.050 ns after the sys_clk pin,
+at every corner.
+
+The partition's rx_clk tree is longer than its sys_clk tree, 0.400 to
+0.750 ns against 0.178 to 0.436 ns at the slow corner. The top balances
+scan_clk by delay on the scan legs of its five clock muxes. A layout script
+places buffers and delay cells on these legs after the clock trees are
+built, sized from the measured arrivals, so that each partition's rx_clk pin
+leads its sys_clk pin by 0.150 ns at the slow corner. The lead is the centre
+of the window and leaves 0.200 ns on either side. The functional legs of the
+muxes and the trees below them are unchanged.
+
+At the slow corner scan_clk must reach every sink within 5.1 ns, with a skew
+of at most 0.8 ns, in shift and capture. The slew at every clock-path pin is
+at most 0.5 ns in every mode, at both levels.
+
+The release 1.1 layouts had no scan legs and reached each partition's rx_clk
+pin 0.088 to 1.029 ns after the first cells of its sys_clk pin (section 3.3).
+There the hold slack in shift of the D pins, read as an estimate of a
+capture cycle, was as low as -0.805 ns at the slow corner, on the crossings
+into u_load_sync.stage1 and u_config_shadow.port_config (run F2).
 
 9 Use of the Cross-Connect Port
 ===============================
