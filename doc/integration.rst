@@ -860,10 +860,9 @@ window in which the top delivers scan_clk to its two clock pins. The rx_clk
 pin is reached between 0.350 ns before and 0.050 ns after the sys_clk pin,
 at every corner.
 
-The partition's rx_clk tree is longer than its sys_clk tree, 0.400 to
-0.750 ns against 0.178 to 0.436 ns at the slow corner. The top balances
-scan_clk by delay on the scan legs of its five clock muxes. A layout script
-places buffers and delay cells on these legs after the clock trees are
+The partition's rx_clk tree is longer than its sys_clk tree, so the top
+balances scan_clk by delay on the scan legs of its five clock muxes. A layout
+script places buffers and delay cells on these legs after the clock trees are
 built, sized from the measured arrivals, so that each partition's rx_clk pin
 leads its sys_clk pin by 0.150 ns at the slow corner. The lead is the centre
 of the window and leaves 0.200 ns on either side. The functional legs of the
@@ -873,11 +872,12 @@ At the slow corner scan_clk must reach every sink within 5.1 ns, with a skew
 of at most 0.8 ns, in shift and capture. The slew at every clock-path pin is
 at most 0.5 ns in every mode, at both levels.
 
-The release 1.1 layouts had no scan legs and reached each partition's rx_clk
-pin 0.088 to 1.029 ns after the first cells of its sys_clk pin (section 3.3).
-There the hold slack in shift of the D pins, read as an estimate of a
-capture cycle, was as low as -0.805 ns at the slow corner, on the crossings
-into u_load_sync.stage1 and u_config_shadow.port_config (run F2).
+In the release 1.1 layouts, which had no scan legs, scan_clk reached each
+partition's rx_clk pin 0.088 to 1.029 ns after the first cells of its sys_clk
+pin (section 3.3). There the hold slack in shift of the D pins, read as an
+estimate of a capture cycle, was as low as -0.805 ns at the slow corner, on
+the crossings into u_load_sync.stage1 and u_config_shadow.port_config (run
+F2).
 
 9 Use of the Cross-Connect Port
 ===============================
