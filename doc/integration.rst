@@ -868,9 +868,8 @@ leads its sys_clk pin by 0.150 ns at the slow corner. The lead is the centre
 of the window and leaves 0.200 ns on either side. The functional legs of the
 muxes and the trees below them are unchanged.
 
-At the slow corner scan_clk must reach every sink within 5.1 ns, with a skew
-of at most 0.8 ns, in shift and capture. The slew at every clock-path pin is
-at most 0.5 ns in every mode, at both levels.
+The scan_clk tree with its legs is held to the insertion, skew and slew
+targets of the specification (section 7) in shift and capture.
 
 In the release 1.1 layouts, which had no scan legs, scan_clk reached each
 partition's rx_clk pin 0.088 to 1.029 ns after the first cells of its sys_clk
