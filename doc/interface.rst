@@ -383,6 +383,8 @@ The tester holds the conditions below through shift and capture.
   them.
 - Every data input and scan_in holds its value through the capture pulse,
   within the budget of section 8.2.
-- No SRAM is read or written. Their read data hold the last functional read
-  before scan_mode rose and are unknown to a pattern unless a read before
-  scan entry set them.
+
+No SRAM is read or written in shift or capture. The SRAMs' read data hold
+the last functional read before scan_mode rose, and they are unknown to a
+pattern unless a read before scan entry set them (specification, section
+3.2).
