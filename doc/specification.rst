@@ -992,7 +992,7 @@ against the free ones coarsely, and the gates' clock pins are reached 0.35 to
 kinds of branch, and no gate is cloned.
 
 Each gate's enable is timed by the setup and hold checks of the gate's latch
-against its clock pin, at every corner in both modes. The scan enable reaches
+against its clock pin, at every corner in every mode. The scan enable reaches
 each gate's test enable through the scan enable tree, and holds every gate
 open in shift. The table below gives the sys_clk latency from the top's pin
 to the gated and the ungated registers, both levels flat, from make
