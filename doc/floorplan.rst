@@ -326,6 +326,43 @@ insertion, so the tree builder balances the top's registers and SRAMs
 against the partitions' internal sinks. The skew it may spend is bounded by
 0.4 ns, and the scan muxes keep their one instance each.
 
+2.7 Scan Clock Legs
+-------------------
+
+scan_clk enters on the south edge beside x = 1,184 um. The sys_clk scan mux
+stands beside the east pin, and the four rx_clkN scan muxes stand in the
+west strip, each beside the middle of its partition. After the clock trees
+are built, a layout step takes out the buffers that placement put on the
+scan_clk net and builds the scan legs again. A trunk of buffers runs north
+on the east side of the partitions, at x = 1,152.4 um, with one node at
+each channel that a leg starts from. Each rx_clkN leg runs west along the
+channel nearest its mux, to a buffer in the west strip, and ends in delay
+cells beside the mux. The functional legs of the muxes and their trees are
+not touched.
+
+The delay cells are chosen one at a time from the measured arrivals at the
+slow corner, until scan_clk reaches each partition's rx_clk pin a set lead
+before the mean arrival at the four sys_clk pins. The partition's rx_clk
+tree is longer than its sys_clk tree, so its sinks lie after those of
+sys_clk when the two pins are reached together. The lead is derived from
+the insertion inside the partition at the slow corner, listed below.
+
+==========  ===================  ===================
+Tree        Insertion, ns        Middle, ns
+==========  ===================  ===================
+rx_clk      0.400 to 0.750       0.575
+sys_clk     0.178 to 0.436       0.307
+==========  ===================  ===================
+
+A lead of 0.268 ns would place the middles of both trees together. The
+lead is set to 0.150 ns (SCAN_LEGS_LEAD), so that the partition's capture
+window, rx_clk from 0.350 ns before to 0.050 ns after sys_clk, keeps
+0.200 ns of margin on each side at the slow corner and still holds the
+fast corner's lead, which is about a third of it. The sinks of the two trees
+then lie 0.118 ns apart in their middles, well inside the scan_clk skew
+target of 0.8 ns. The insertion figures are those of the layout at commit
+432e130 (make layout-line, final summary at the slow corner).
+
 3 Spare Cells
 =============
 
