@@ -58,6 +58,13 @@ proc check_parasitics {level} {
   puts "INFO parasitics $level: every loaded driver annotated, $unloaded drivers without load left out"
 }
 
+# A mode without its constraint file at either level fails before any read
+foreach name {CHECK_SDC CHECK_BLOCK_SDC} {
+  if {[info exists ::env($name)] && $::env($name) ne "" && ![file isfile $::env($name)]} {
+    check_fail "$::env(CHECK_MODE): no constraint file $::env($name)"
+  }
+}
+
 foreach lib [concat $::env(CHECK_LIBS) $::env(CHECK_VIEW_LIBS)] {
   read_liberty $lib
 }

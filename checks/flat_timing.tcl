@@ -95,7 +95,7 @@ foreach {kind name} {max setup min hold} {
   puts [format "INFO %s %s: worst %s endpoint %s" $mode $corner $name [get_full_name $pin]]
 }
 
-puts [format "RESULT mode %-5s corner %-16s setup_wns %7.3f hold_wns %7.3f endpoints %d" \
+puts [format "RESULT mode %-7s corner %-16s setup_wns %7.3f hold_wns %7.3f endpoints %d" \
   $mode $corner $setup $hold [llength $endpoints]]
 set failed 0
 if {$setup < 0} {

@@ -6,12 +6,15 @@
 INTEGRATION_HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 INTEGRATION_REPORT      ?= $(CHECK_DIR)/integration_figures.txt
 
+# The hand-off constraints hold func and shift only
+INTEGRATION_MODES       ?= func shift
+
 .PHONY: integration-figures integration-doc-figures
 
 # ------------------------------------------------------------------------------
 # Clock insertion and unobserved D pins
 # ------------------------------------------------------------------------------
-integration_reports = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+integration_reports = $(foreach mode,$(INTEGRATION_MODES),$(foreach corner,$(CHECK_CORNERS),\
   $(CHECK_DIR)/integration_$(mode)_$(corner).txt))
 
 # The reference pins are read from the hand-off constraints, so make handoff
@@ -27,7 +30,7 @@ endef
 integration-figures: check-spef
 	@rm -f $(INTEGRATION_REPORT) $(integration_reports)
 	@status=0; \
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call integration_run,$(mode),$(corner)))) \
+	$(foreach mode,$(INTEGRATION_MODES),$(foreach corner,$(CHECK_CORNERS),$(call integration_run,$(mode),$(corner)))) \
 	if [ $$status -ne 0 ]; then echo "integration-figures: FAIL"; exit 1; fi; \
 	{ echo "# make integration-figures at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
 	    || echo ' with uncommitted changes'), run $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
