@@ -11,7 +11,7 @@ CHECK_LINE_DIR  ?= $(BUILD_DIR)/vtsel_line
 CHECK_TOP_DIR   ?= $(BUILD_DIR)/vtsel_top
 CHECK_THREADS   ?= 4
 CHECK_INSTANCES := u_line0 u_line1 u_line2 u_line3
-CHECK_MODES     := func shift
+CHECK_MODES     := func shift capture
 CHECK_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
 
 CHECK_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
