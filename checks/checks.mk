@@ -8,7 +8,8 @@ CHECK_LINE_DIR ?= $(BUILD_DIR)/vtsel_line
 CHECK_TOP_DIR  ?= $(BUILD_DIR)/vtsel_top
 CHECK_PYTHON   ?= $(PYTHON_EXE)
 
-.PHONY: check-utilization check-tm2-spacing own-checks check-flat-timing-fault check-clock-slew-fault
+.PHONY: check-utilization check-tm2-spacing own-checks check-flat-timing-fault check-clock-slew-fault \
+        check-clock-slew-unlimited-fault
 
 # ------------------------------------------------------------------------------
 # Flat design inputs
@@ -79,17 +80,28 @@ check-flat-timing-fault:
 	@$(MAKE) --no-print-directory check-flat-timing CHECK_DIR=$(CHECK_FAULT_DIR)/hold/checks \
 	  CHECK_SDC_DIR=$(CHECK_FAULT_DIR)/hold/constraints
 
-# The netlist is copied and the database linked, since only the netlist changes
+# Both clock slew faults are judged in func, the one mode that the release
+# meets. For the first, the netlist is copied and the database linked, since
+# only the netlist changes.
 check-clock-slew-fault:
 	@echo "check-clock-slew-fault: deliberate fault, every top clock tree cell at its weakest size under a 0.8 ns limit"
 	@rm -rf $(CHECK_FAULT_DIR)/slew && mkdir -p $(CHECK_FAULT_DIR)/slew/vtsel_top
+	@cp -r $(CHECK_SDC_DIR) $(CHECK_FAULT_DIR)/slew/constraints
 	@cp $(CHECK_TOP_DIR)/final.v $(CHECK_FAULT_DIR)/slew/vtsel_top/final.v
 	@ln -s $(abspath $(CHECK_TOP_DIR)/final.odb) $(CHECK_FAULT_DIR)/slew/vtsel_top/final.odb
 	@patch -s -p1 -d $(CHECK_FAULT_DIR)/slew < tests/faults/clock_slew_limit.patch
 	@$(CHECK_PYTHON) tests/faults/weak_clock_buffer.py $(CHECK_FAULT_DIR)/slew/vtsel_top/final.v
-	@$(MAKE) --no-print-directory check-clock-slew CHECK_DIR=$(CHECK_FAULT_DIR)/slew/checks \
-	  CHECK_TOP_DIR=$(CHECK_FAULT_DIR)/slew/vtsel_top \
-	  CHECK_SDC_FILES="$(CHECK_SDC_FILES) $(CHECK_FAULT_DIR)/slew/constraints/vtsel_top.slew.sdc"
+	@$(MAKE) --no-print-directory check-clock-slew CHECK_MODES=func CHECK_DIR=$(CHECK_FAULT_DIR)/slew/checks \
+	  CHECK_TOP_DIR=$(CHECK_FAULT_DIR)/slew/vtsel_top CHECK_SDC_DIR=$(CHECK_FAULT_DIR)/slew/constraints
+
+check-clock-slew-unlimited-fault:
+	@echo "check-clock-slew-unlimited-fault: deliberate fault, func constraints of both levels without a clock path limit"
+	@rm -rf $(CHECK_FAULT_DIR)/unlimited && mkdir -p $(CHECK_FAULT_DIR)/unlimited
+	@cp -r $(CHECK_SDC_DIR) $(CHECK_FAULT_DIR)/unlimited/constraints
+	@$(CHECK_PYTHON) tests/faults/drop_clock_slew_limit.py $(CHECK_FAULT_DIR)/unlimited/constraints/vtsel_top.func.sdc \
+	  $(CHECK_FAULT_DIR)/unlimited/constraints/vtsel_line.func.sdc
+	@$(MAKE) --no-print-directory check-clock-slew CHECK_MODES=func CHECK_DIR=$(CHECK_FAULT_DIR)/unlimited/checks \
+	  CHECK_SDC_DIR=$(CHECK_FAULT_DIR)/unlimited/constraints
 
 # ------------------------------------------------------------------------------
 # Power tables

@@ -3,9 +3,10 @@
 # Clock path slew limits set in the constraints
 # ==============================================================================
 
-# Prints one line a limit (value and clock patterns), and nothing more when
-# no constraint file sets one. A command that names the clock path but
-# cannot be read here (a variable for the value, an unknown object) fails.
+# Prints one line a limit (value, clock patterns and where it is set), and
+# nothing more when the files set none. A command that names the clock path
+# but cannot be read here (a variable for the value, an unknown object) fails,
+# and so does a missing file.
 
 import argparse
 import os
@@ -80,10 +81,12 @@ def main():
     limits = []
     seen = set()
     for path in options.files:
+        if not os.path.isfile(path):
+            sys.exit(f"clock_slew_limits: no constraint file {os.path.abspath(path)}")
         scan(path, limits, seen)
     for value, patterns, where in limits:
         print(f"{value} {' '.join(patterns)} {where}")
-    print(f"# {len(seen)} files read: {' '.join(sorted(seen))}", file=sys.stderr)
+    print(f"{len(seen)} files read, {len(limits)} clock path limits: {' '.join(sorted(seen))}", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -146,13 +146,22 @@ command = "make check-flat-timing"
 says    = "FAIL shift slow_1p08V_125C: hold slack"
 needs   = ["build/vtsel_line/final.odb", "build/vtsel_top/final.odb", "build/vtsel_top/final.v"]
 
-# A weak root buffer under a clock path limit
+# Weak clock tree buffers under a clock path limit, judged in func, the one
+# mode whose clock slew the release meets
 [[fault]]
 name    = "weak_clock_buffer"
 patch   = "tests/faults/clock_slew_limit.patch"
 build   = "python3 tests/faults/weak_clock_buffer.py"
-command = "make check-clock-slew"
+command = "make check-clock-slew CHECK_MODES=func"
 says    = "clock pins over their slew limit"
+needs   = ["build/vtsel_line/final.odb", "build/vtsel_top/final.odb", "build/vtsel_top/final.v"]
+
+# A mode whose constraints set no clock path limit at either level
+[[fault]]
+name    = "clock_slew_unlimited"
+build   = "python3 tests/faults/drop_clock_slew_limit.py constraints/vtsel_top.func.sdc constraints/vtsel_line.func.sdc"
+command = "make check-clock-slew CHECK_MODES=func"
+says    = "sets no clock path limit"
 needs   = ["build/vtsel_line/final.odb", "build/vtsel_top/final.odb", "build/vtsel_top/final.v"]
 
 # The sys_clk reset synchronizer left without the chip reset
