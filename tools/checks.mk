@@ -130,33 +130,38 @@ check-clock-tree: check-spef
 # ------------------------------------------------------------------------------
 # Clock slew
 # ------------------------------------------------------------------------------
-# Every constraint file of the project is read for a clock path limit; the
-# layout is measured only where one is set
-CHECK_SDC_FILES ?= $(shell find $(CURDIR) -path $(CURDIR)/build -prune -o -name '*.sdc' -print | sort)
+# Each mode is measured against the clock path limits of its own constraint
+# files at both levels, vtsel_top.MODE.sdc and vtsel_line.MODE.sdc
 
 # $(1) mode, $(2) corner
 define clock_slew_run
-	  $(call check_flat_env,$(1),$(2)) CHECK_CLOCK_SLEW_LIMITS=$(CHECK_DIR)/clock_slew_limits.txt \
+	  $(call check_flat_env,$(1),$(2)) \
+	  CHECK_CLOCK_SLEW_TOP_LIMITS=$(CHECK_DIR)/clock_slew_limits_$(1)_vtsel_top.txt \
+	  CHECK_CLOCK_SLEW_LINE_LIMITS=$(CHECK_DIR)/clock_slew_limits_$(1)_vtsel_line.txt \
 	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/clock_slew.tcl > $(CHECK_DIR)/clock_slew_$(1)_$(2).log 2>&1 \
 	    || status=1; \
 	  $(call check_log,$(CHECK_DIR)/clock_slew_$(1)_$(2).log); \
 
 endef
 
-check-clock-slew:
-	@mkdir -p $(CHECK_DIR)
-	@test -n "$(CHECK_SDC_FILES)" || { echo "check-clock-slew: FAIL, no constraint file found"; exit 1; }
-	@$(PYTHON_EXE) checks/clock_slew_limits.py $(CHECK_SDC_FILES) > $(CHECK_DIR)/clock_slew_limits.txt \
-	  2> $(CHECK_DIR)/clock_slew_files.txt || { cat $(CHECK_DIR)/clock_slew_files.txt; echo "check-clock-slew: FAIL"; exit 1; }
-	@cat $(CHECK_DIR)/clock_slew_files.txt
-	@if [ ! -s $(CHECK_DIR)/clock_slew_limits.txt ]; then \
-	  echo "check-clock-slew: no constraint file sets set_max_transition -clock_path, so there is no limit to measure"; \
-	  echo "check-clock-slew: PASS"; exit 0; fi; \
-	echo "check-clock-slew: limits found:"; cat $(CHECK_DIR)/clock_slew_limits.txt; \
-	$(MAKE) --no-print-directory check-spef > $(CHECK_DIR)/clock_slew_spef.log 2>&1 \
-	  || { tail -20 $(CHECK_DIR)/clock_slew_spef.log; echo "check-clock-slew: FAIL"; exit 1; }; \
-	status=0; \
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call clock_slew_run,$(mode),$(corner)))) \
+# A mode whose limits cannot be read is not measured: $(1) mode
+define clock_slew_mode
+	  read=1; \
+	  for level in vtsel_top vtsel_line; do \
+	    if $(PYTHON_EXE) checks/clock_slew_limits.py $(CHECK_SDC_DIR)/$$level.$(1).sdc \
+	        > $(CHECK_DIR)/clock_slew_limits_$(1)_$$level.txt 2> $(CHECK_DIR)/clock_slew_files_$(1)_$$level.txt; \
+	    then sed "s/^/INFO $(1) $$level: /" $(CHECK_DIR)/clock_slew_files_$(1)_$$level.txt; \
+	    else sed "s/^/FAIL $(1) $$level: /" $(CHECK_DIR)/clock_slew_files_$(1)_$$level.txt; read=0; status=1; fi; \
+	  done; \
+	  if [ $$read -eq 1 ]; then \
+	  $(foreach corner,$(CHECK_CORNERS),$(call clock_slew_run,$(1),$(corner))) \
+	  true; else echo "FAIL $(1): not measured, since its clock path limits were not read"; fi; \
+
+endef
+
+check-clock-slew: check-spef
+	@status=0; \
+	$(foreach mode,$(CHECK_MODES),$(call clock_slew_mode,$(mode))) \
 	if [ $$status -ne 0 ]; then echo "check-clock-slew: FAIL"; exit 1; fi; echo "check-clock-slew: PASS"
 
 # ------------------------------------------------------------------------------
