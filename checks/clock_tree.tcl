@@ -5,14 +5,17 @@
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
+set mode     $::env(CHECK_MODE)
 set corner   $::env(CHECK_CORNER)
 set enforced $::env(CHECK_ENFORCE)
 set out      $::env(CHECK_OUT)
 
-set sys_insertion_limit $::env(CHECK_SYS_INSERTION)
-set sys_skew_limit      $::env(CHECK_SYS_SKEW)
-set rx_insertion_limit  $::env(CHECK_RX_INSERTION)
-set rx_skew_limit       $::env(CHECK_RX_SKEW)
+set sys_insertion_limit  $::env(CHECK_SYS_INSERTION)
+set sys_skew_limit       $::env(CHECK_SYS_SKEW)
+set rx_insertion_limit   $::env(CHECK_RX_INSERTION)
+set rx_skew_limit        $::env(CHECK_RX_SKEW)
+set scan_insertion_limit $::env(CHECK_SCAN_INSERTION)
+set scan_skew_limit      $::env(CHECK_SCAN_SKEW)
 
 set failed 0
 proc miss {message} {
@@ -87,25 +90,172 @@ proc spread {pins reference} {
   return [list $longest $shortest]
 }
 
-set table [open $out/clock_tree_$corner.txt w]
+# The func table keeps the name that the integration notes read
+if {$mode eq "func"} {
+  set table [open $out/clock_tree_$corner.txt w]
+} else {
+  set table [open $out/clock_tree_${mode}_$corner.txt w]
+}
 puts $table [format "%-10s %-28s %6s %10s %10s %8s %8s  %s" clock reference sinks insertion earliest skew derated latest_sink]
 
 proc report_tree {clock reference pins insertion_limit skew_limit} {
-  global table corner early_spread
+  global table mode corner early_spread
   lassign [spread $pins $reference] longest shortest
   set skew [expr {[lindex $longest 0] - [lindex $shortest 0]}]
   set line [format "%-10s %-28s %6d %10.3f %10.3f %8.3f %8.3f  %s" $clock [get_full_name $reference] \
     [llength $pins] [lindex $longest 0] [lindex $shortest 0] $skew $early_spread [lindex $longest 1]]
   puts $table $line
-  puts "RESULT $corner $line"
+  puts "RESULT $mode $corner $line"
   if {[lindex $longest 0] > $insertion_limit} {
-    miss [format "%s %s: insertion %.3f ns over %.3f ns at %s" $clock $corner \
+    miss [format "%s %s %s: insertion %.3f ns over %.3f ns at %s" $clock $mode $corner \
       [lindex $longest 0] $insertion_limit [lindex $longest 1]]
   }
   if {$skew > $skew_limit} {
-    miss [format "%s %s: skew %.3f ns over %.3f ns (%s to %s)" $clock $corner \
+    miss [format "%s %s %s: skew %.3f ns over %.3f ns (%s to %s)" $clock $mode $corner \
       $skew $skew_limit [lindex $shortest 1] [lindex $longest 1]]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Latency by group
+# ------------------------------------------------------------------------------
+# Minimum, mean and maximum late arrival of a group of pins, less that at the
+# clock's top pin, reported and not judged
+proc latency_row {name pins {port sys_clk}} {
+  global table mode corner
+  if {$pins eq ""} {
+    check_fail "$port latency: no sink in group $name"
+  }
+  set origin [arrival [get_ports $port]]
+  set low ""
+  set high ""
+  set sum 0.0
+  foreach pin $pins {
+    set value [expr {[arrival $pin] - $origin}]
+    set sum [expr {$sum + $value}]
+    if {$low eq "" || $value < $low} {
+      set low $value
+    }
+    if {$high eq "" || $value > $high} {
+      set high $value
+    }
+  }
+  set line [format "%-26s %6d %8.3f %8.3f %8.3f" $name [llength $pins] $low \
+    [expr {$sum / [llength $pins]}] $high]
+  puts $table "latency $line"
+  puts "RESULT $mode $corner latency $line"
+}
+
+# A hierarchical pin has no arrival of its own, so a partition pin is
+# represented by the first cells inside the copy on its net
+proc entry_pins {instance port} {
+  set entry {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$port]] {
+    if {[get_property $pin direction] eq "input" && [string match $instance/* [get_full_name $pin]]
+        && ![get_property $pin is_hierarchical]} {
+      lappend entry $pin
+    }
+  }
+  if {$entry eq ""} {
+    check_fail "no cell inside $instance on its $port pin"
+  }
+  return $entry
+}
+
+proc earliest {pins kind} {
+  set low ""
+  foreach pin $pins {
+    set value [arrival $pin $kind]
+    if {$low eq "" || $value < $low} {
+      set low $value
+    }
+  }
+  return $low
+}
+
+# ------------------------------------------------------------------------------
+# scan_clk from the top pin, shift and capture
+# ------------------------------------------------------------------------------
+# Every sink of both levels must be a scan_clk sink, with sinks in each copy
+if {$mode ne "func"} {
+  foreach clock [dict keys $sinks] {
+    if {$clock ne "scan_clk"} {
+      puts "FAIL $clock reaches [llength [dict get $sinks $clock]] sinks in $mode"
+      set failed 1
+    }
+  }
+  if {![dict exists $sinks scan_clk]} {
+    check_fail "scan_clk reaches no sink in $mode"
+  }
+  set scan_pins [dict get $sinks scan_clk]
+  set copy_pins [dict create]
+  set top_pins {}
+  foreach pin $scan_pins {
+    if {![regexp {^u_line[0-9]+/} [get_full_name $pin]]} {
+      lappend top_pins $pin
+    }
+  }
+  puts "INFO scan_clk sinks at the top: [llength $top_pins]"
+  foreach instance $::env(CHECK_INSTANCES) {
+    set inside {}
+    foreach pin $scan_pins {
+      if {[string match $instance/* [get_full_name $pin]]} {
+        lappend inside $pin
+      }
+    }
+    if {$inside eq ""} {
+      puts "FAIL scan_clk reaches no sink in $instance"
+      set failed 1
+    }
+    puts "INFO scan_clk sinks in $instance: [llength $inside]"
+    dict set copy_pins $instance $inside
+  }
+  report_tree scan_clk [get_ports scan_clk] $scan_pins $scan_insertion_limit $scan_skew_limit
+
+  puts $table [format "latency %-26s %6s %8s %8s %8s" group sinks min mean max]
+  foreach instance $::env(CHECK_INSTANCES) {
+    latency_row "$instance sys_clk pin" [entry_pins $instance sys_clk] scan_clk
+    latency_row "$instance rx_clk pin" [entry_pins $instance rx_clk] scan_clk
+    latency_row "$instance sinks" [dict get $copy_pins $instance] scan_clk
+  }
+  latency_row "top sinks" $top_pins scan_clk
+
+  # In capture each copy's rx_clk pin and sys_clk pin are reached by the same
+  # edge at different times. The arrival at a pin is the earliest late arrival
+  # at its first cells. With the derates the difference lies between the
+  # rx_clk pin's early arrival less the sys_clk pin's late one and the rx_clk
+  # pin's late arrival less the sys_clk pin's early one.
+  if {$mode eq "capture"} {
+    set late_origin  [arrival [get_ports scan_clk]]
+    set early_origin [arrival [get_ports scan_clk] min]
+    puts $table [format "window %-10s %8s %8s %10s %8s %8s" copy rx_clk sys_clk difference early late]
+    set rows {}
+    foreach instance $::env(CHECK_INSTANCES) {
+      set rx_entry  [entry_pins $instance rx_clk]
+      set sys_entry [entry_pins $instance sys_clk]
+      set rx_late   [expr {[earliest $rx_entry max] - $late_origin}]
+      set sys_late  [expr {[earliest $sys_entry max] - $late_origin}]
+      set rx_early  [expr {[earliest $rx_entry min] - $early_origin}]
+      set sys_early [expr {[earliest $sys_entry min] - $early_origin}]
+      set row [list $rx_late $sys_late [expr {$rx_late - $sys_late}] \
+        [expr {$rx_early - $sys_late}] [expr {$rx_late - $sys_early}]]
+      lappend rows $row
+      set line [format "%-10s %8.3f %8.3f %10.3f %8.3f %8.3f" $instance {*}$row]
+      puts $table "window $line"
+      puts "INFO $mode $corner window $line"
+    }
+    set columns {}
+    foreach index {0 1 2 3 4} {
+      set values [lmap row $rows {lindex $row $index}]
+      lappend columns [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+    }
+    puts [format "RESULT %s %s partition pins over %d copies: rx_clk %.3f to %.3f ns, sys_clk %.3f to %.3f ns,\
+ rx_clk less sys_clk %.3f to %.3f ns, with the derates %.3f to %.3f ns" $mode $corner [llength $rows] \
+      {*}[lrange $columns 0 5] [lindex $columns 6] [lindex $columns 9]]
+  }
+
+  close $table
+  exit $failed
 }
 
 # ------------------------------------------------------------------------------
@@ -149,41 +299,9 @@ report_tree sys_clk [get_ports sys_clk] $sys_pins \
 # ------------------------------------------------------------------------------
 # The partitions' pins, their inside sinks and the top's status capture and
 # cross-connect registers, for the clocking section of the specification
-proc latency_row {name pins} {
-  global table corner
-  if {$pins eq ""} {
-    check_fail "sys_clk latency: no sink in group $name"
-  }
-  set origin [arrival [get_ports sys_clk]]
-  set low ""
-  set high ""
-  set sum 0.0
-  foreach pin $pins {
-    set value [expr {[arrival $pin] - $origin}]
-    set sum [expr {$sum + $value}]
-    if {$low eq "" || $value < $low} {
-      set low $value
-    }
-    if {$high eq "" || $value > $high} {
-      set high $value
-    }
-  }
-  set line [format "%-26s %6d %8.3f %8.3f %8.3f" $name [llength $pins] $low \
-    [expr {$sum / [llength $pins]}] $high]
-  puts $table "latency $line"
-  puts "RESULT $corner latency $line"
-}
-
 puts $table [format "latency %-26s %6s %8s %8s %8s" group sinks min mean max]
 foreach instance $::env(CHECK_INSTANCES) {
-  set entry {}
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/sys_clk]] {
-    if {[get_property $pin direction] eq "input" && [string match $instance/* [get_full_name $pin]]
-        && ![get_property $pin is_hierarchical]} {
-      lappend entry $pin
-    }
-  }
-  latency_row "$instance pin" $entry
+  latency_row "$instance pin" [entry_pins $instance sys_clk]
   set inside {}
   foreach pin $sys_pins {
     if {[string match $instance/* [get_full_name $pin]]} {
