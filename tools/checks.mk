@@ -106,17 +106,20 @@ CHECK_SYS_INSERTION ?= 5.1
 CHECK_SYS_SKEW      ?= 0.8
 CHECK_RX_INSERTION  ?= 2.7
 CHECK_RX_SKEW       ?= 0.5
+CHECK_SCAN_INSERTION ?= 5.1
+CHECK_SCAN_SKEW      ?= 0.8
 
-# $(1) corner
+# $(1) mode, $(2) corner
 define clock_tree_run
-	  $(call check_flat_env,func,$(1)) CHECK_ENFORCE=$(if $(filter slow%,$(1)),1,0) \
+	  $(call check_flat_env,$(1),$(2)) CHECK_ENFORCE=$(if $(filter slow%,$(2)),1,0) \
 	  CHECK_SYS_INSERTION=$(CHECK_SYS_INSERTION) CHECK_SYS_SKEW=$(CHECK_SYS_SKEW) \
 	  CHECK_RX_INSERTION=$(CHECK_RX_INSERTION) CHECK_RX_SKEW=$(CHECK_RX_SKEW) \
+	  CHECK_SCAN_INSERTION=$(CHECK_SCAN_INSERTION) CHECK_SCAN_SKEW=$(CHECK_SCAN_SKEW) \
 	  CHECK_SYS_REQUIRED="u_status_ram.u_macro/B_CLK" \
 	  CHECK_SYS_TOP_REQUIRED="$(foreach b,$(CHECK_TOP_SRAM_INSTANCES),$(b).u_macro/A_CLK)" \
-	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/clock_tree.tcl > $(CHECK_DIR)/clock_tree_$(1).log 2>&1 \
-	    || status=1; \
-	  $(call check_log,$(CHECK_DIR)/clock_tree_$(1).log); \
+	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/clock_tree.tcl \
+	    > $(CHECK_DIR)/clock_tree_$(if $(filter func,$(1)),,$(1)_)$(2).log 2>&1 || status=1; \
+	  $(call check_log,$(CHECK_DIR)/clock_tree_$(if $(filter func,$(1)),,$(1)_)$(2).log); \
 
 endef
 
@@ -124,7 +127,7 @@ CHECK_TOP_SRAM_INSTANCES := u_state_bank0 u_state_bank1 u_state_bank2 u_state_ba
 
 check-clock-tree: check-spef
 	@status=0; \
-	$(foreach corner,$(CHECK_CORNERS),$(call clock_tree_run,$(corner))) \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call clock_tree_run,$(mode),$(corner)))) \
 	if [ $$status -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; echo "check-clock-tree: PASS"
 
 # ------------------------------------------------------------------------------
