@@ -25,18 +25,20 @@ the limits are listed below.
 Target                  Measures                                        Limit                         Specification
 ======================  ==============================================  ============================  ================
 check-flat-timing       setup and hold slack of the flat design,        no negative slack             1, 3.2, 4
-                        func and shift, slow and fast corners
+                        func, shift and capture, slow and fast corners
 check-clock-tree        sys_clk insertion and skew over every sink,     sys_clk 5.1 ns and 0.8 ns;    7, 7.1, 7.2
-                        its latency by group and behind each clock      rx_clk 2.7 ns and 0.5 ns,
-                        gate (reported); rx_clk insertion and skew in   at the slow corner
-                        each partition
+                        its latency by group and behind each clock      rx_clk 2.7 ns and 0.5 ns;
+                        gate (reported); rx_clk insertion and skew in   scan_clk 5.1 ns and 0.8 ns,
+                        each partition; scan_clk insertion and skew     at the slow corner
+                        over every sink in shift and capture, and its
+                        arrival at each copy's pins (reported)
 check-utilization       partition cells and SRAMs over the core,        52% +- 2 points,              6.1, 6.2
                         core aspect ratio, top channel widths           1.5 +- 0.03, 25 um
 check-tm2-spacing       TopMetal2 space beside lines wider than 5 um    5 um where the run            6.2
                         over runs of more than 50 um                    exceeds 50 um
-check-clock-slew        slew at every clock tree pin                    each set_max_transition       none
-                                                                        -clock_path of the
-                                                                        constraints
+check-clock-slew        slew at every clock tree pin, func, shift and   each set_max_transition       none
+                        capture, slow and fast corners                  -clock_path of the mode's
+                                                                        constraints at both levels
 scan-shift-sim          pattern flush through all 40 chains of the      length as listed, every       3.2
                         final netlists in shift mode                    bit out as shifted in
 ======================  ==============================================  ============================  ================
@@ -129,18 +131,20 @@ and their Liberty pin capacitance as plain nodes. On the layouts of commit
 400caaf the joined wires moved the arrival at u_line0's clock roots by under
 1 ps, against separate reads. That comparison has not been repeated since.
 
-One session is run for each mode and corner. It reads the cell and SRAM
-Liberty of the corner (the SRAMs' fast view is at m55C), both final
-netlists, links vtsel_top and reads the merged SPEF. Every driver that has a
-load must carry parasitics, in the top's session below and in the flat one.
-Drivers of unloaded nets (the unused read outputs of the SRAMs' write ports
-and the open outputs of the spare cells) are counted and left out. A warning of the timer that the SPEF
-names a pin or node that the netlists lack also fails the check, since the
-two would then come from different layouts. The top's constraints of the
-mode are first read in a session of the top's own routed database, with the
-partition by its timing view and the top's own parasitics, as sign-off reads
-them. There the port-budget helper finds the mean clock arrival over the
-top's registers, and the constraints are written out with its reference pins
+One session is run for each mode (func, shift and capture) and corner. A
+mode whose constraint file is missing at either level fails before any read.
+The session reads the cell and SRAM Liberty of the corner (the SRAMs' fast
+view is at m55C), both final netlists, links vtsel_top and reads the merged
+SPEF. Every driver that has a load must carry parasitics, in the top's
+session below and in the flat one. Drivers of unloaded nets (the unused read
+outputs of the SRAMs' write ports and the open outputs of the spare cells)
+are counted and left out. A warning of the timer that the SPEF names a pin
+or node that the netlists lack also fails the check, since the two would
+then come from different layouts. The top's constraints of the mode are
+first read in a session of the top's own routed database, with the partition
+by its timing view and the top's own parasitics, as sign-off reads them.
+There the port-budget helper finds the mean clock arrival over the top's
+registers, and the constraints are written out with its reference pins
 resolved. The flat session then reads that file with propagated clocks, so
 every sys_clk and scan_clk port budget counts from a top register, as the
 specification's budgets do, and never from a register inside a partition.
@@ -158,19 +162,28 @@ The cells' timing checks on D carry no condition on SCE. In shift mode,
 where the case analysis holds every scan flop's SCE at 1 and the flop loads
 SCD, the checks on D are still reported. They are counted apart and not
 judged, and this is done only where the timer's own logic simulation shows
-SCE at 1 on that flop, so no D pin is left out in func mode. make
-integration-figures gives the hold slack of these D pins as an estimate of a
-capture cycle (section 9).
+SCE at 1 on that flop, so no D pin is left out in func or capture mode,
+where scan_en is an input timed on scan_clk. make integration-figures gives
+the hold slack of the shift D pins as an estimate of a capture cycle
+(section 9).
+
+The repository holds no capture constraints yet, so check-flat-timing fails
+in capture (make check-flat-timing at commit 5f5f992). As a trial, scratch
+copies of the shift files without the case analysis on scan_en were timed on
+the release 1.2 layouts at the same commit. Capture then missed hold by
+0.805 ns at the slow corner and 0.196 ns at the fast one, both at
+u_line3/u_load_sync.stage1, with setup slack of 4.585 ns and 7.725 ns. These
+figures are not those of the project's capture constraints.
 
 3 Clock Trees
 =============
 
-The check runs at both corners in func mode on the flat design of section 2.
-The sinks are the clock pins of every register and SRAM. A sink that no clock
-reaches fails. Insertion is the late rising arrival at a sink less that at
-the reference, and skew is the spread of the late arrivals over the sinks.
-The spread from the earliest early arrival to the latest late one, which
-holds the 5% derates, is given beside it and not judged.
+The check runs at both corners in func, shift and capture on the flat design
+of section 2. The sinks are the clock pins of every register and SRAM. A
+sink that no clock reaches fails. Insertion is the late rising arrival at a
+sink less that at the reference, and skew is the spread of the late arrivals
+over the sinks. The spread from the earliest early arrival to the latest
+late one, which holds the 5% derates, is given beside it and not judged.
 
 For sys_clk the reference is the top pin, and the sinks are every sys_clk
 sink of both levels. The check fails unless every partition copy has sinks
@@ -201,6 +214,70 @@ behind a gate and the others, and the latency of each group is given as
 minimum, mean and maximum. These rows are reported and not judged, but both
 groups belong to the sys_clk sinks on which the insertion and skew limits
 bind.
+
+3.1 scan_clk in Shift and Capture
+---------------------------------
+
+In shift and capture every sink of both levels must be reached by scan_clk
+and by no other clock, and every copy must hold scan_clk sinks. Insertion
+counts from the scan_clk top pin and skew spans every sink. scan_clk is held
+to the sys_clk targets of 5.1 ns and 0.8 ns (specification, section 7),
+which the specification does not set for scan_clk itself, at the slow corner
+and is reported at the fast one. Latency rows give each copy's sys_clk and
+rx_clk pins, each copy's sinks and the top's sinks, in
+clock_tree_MODE_CORNER.txt.
+
+In capture one scan_clk edge reaches each copy's rx_clk and sys_clk pins at
+different times. The check reports for each copy the arrival at both pins
+from the scan_clk top pin and their difference (rx_clk less sys_clk), and
+with the derates the range from the rx_clk pin's early arrival less the
+sys_clk pin's late one to the rx_clk pin's late arrival less the sys_clk
+pin's early one. A RESULT line gives the minimum and maximum over the
+copies. This is the window that the partition's capture constraints state,
+and it is reported, not judged. A hierarchical pin has no arrival, so the
+arrival at a pin is the earliest late arrival at its first cells inside the
+copy, which adds the partition's short wire to them.
+
+The figures of the release 1.2 layouts, from make check-clock-tree at
+commit 5f5f992 (2026-12-26), are given below. Shift was run with the
+committed constraints. Capture, whose constraints the repository does not
+hold, was run with the scratch copies of section 2 and gave the same tree
+figures as shift. The check fails on the skew at the slow corner.
+
+=======  ===============  =====  =========  ========  ==========  ========
+Mode     Corner           Sinks  Insertion  Skew      Derated     Result
+                                 ns         ns        spread ns
+=======  ===============  =====  =========  ========  ==========  ========
+shift    slow_1p08V_125C  4,436  4.646      1.708     1.988       fail
+shift    fast_1p32V_m40C  4,436  1.620      0.539     0.642       reported
+capture  slow_1p08V_125C  4,436  4.646      1.708     1.988       fail
+capture  fast_1p32V_m40C  4,436  1.620      0.539     0.642       reported
+=======  ===============  =====  =========  ========  ==========  ========
+
+The earliest sink is the top SRAM clock u_prov_bank0.u_macro/A_CLK (2.938 ns
+at the slow corner) and the latest u_line3's
+u_rx_pipeline.pointer_field_write[20] (4.646 ns). The skew comes from the
+rx_clk pins of u_line2 and u_line3, which scan_clk reaches about 1 ns after
+their sys_clk pins, where u_line0 and u_line1 see about 0.1 ns. The capture
+window of each copy is given in the table below, in ns from the scan_clk top
+pin.
+
+=======  ===============  ======  =======  ==========  ===============
+Copy     Corner           rx_clk  sys_clk  Difference  With derates
+=======  ===============  ======  =======  ==========  ===============
+u_line0  slow_1p08V_125C  2.952   2.864    0.087       -0.194 to 0.360
+u_line1  slow_1p08V_125C  2.984   2.877    0.107       -0.177 to 0.381
+u_line2  slow_1p08V_125C  3.891   2.894    0.997       0.627 to 1.273
+u_line3  slow_1p08V_125C  3.906   2.877    1.030       0.658 to 1.303
+u_line0  fast_1p32V_m40C  0.987   1.045    -0.058      -0.152 to 0.041
+u_line1  fast_1p32V_m40C  1.013   1.050    -0.037      -0.134 to 0.063
+u_line2  fast_1p32V_m40C  1.301   1.056    0.245       0.121 to 0.346
+u_line3  fast_1p32V_m40C  1.313   1.051    0.263       0.137 to 0.363
+=======  ===============  ======  =======  ==========  ===============
+
+Over the copies the difference runs from 0.087 to 1.030 ns at the slow
+corner (-0.194 to 1.303 ns with the derates) and from -0.058 to 0.263 ns at
+the fast one (-0.152 to 0.363 ns).
 
 4 Utilization and Channels
 ==========================
@@ -249,17 +326,58 @@ lines 4 um apart.
 6 Clock Slew
 ============
 
-Every constraint file of the repository (every .sdc outside build) is read,
-with the files that it sources, for set_max_transition with -clock_path. A
-command whose value or clocks cannot be read, a source that cannot be
-followed, or a set_max_transition in a form not understood fails the check.
-When no file sets a clock path limit, the check says so and passes. When one
-does, the slew at every pin of every clock tree (ports, buffers, inverters,
-muxes, gates and sinks: every pin where the timer propagates that clock) is
-measured on the flat design of section 2 at each corner and mode, against the
-tightest limit that names the pin's clock. A limit set in the partition's
-file, such as one on rx_clk, is applied to rx_clk0 to rx_clk3 over both
-levels, which is stricter than applying it to the partition alone.
+Each mode (func, shift and capture) is judged against the clock path limits
+of its own constraint files, vtsel_top.MODE.sdc and vtsel_line.MODE.sdc.
+Each file is read, with the files that it sources, for set_max_transition
+with -clock_path. A missing file, a command whose value or clocks cannot be
+read, a source that cannot be followed, or a set_max_transition in a form
+not understood fails the mode, which is then not measured.
+
+The slew at every pin of every clock tree is measured on the flat design of
+section 2 at both corners. These are the ports, the partitions' clock pins,
+buffers, inverters, clock gates, muxes and the register and SRAM clock pins,
+every pin where the timer propagates a clock. A limit of the top's file
+binds every pin of its clocks at both levels. A limit of the partition's
+file names the partition's clocks and binds, inside each copy, the top
+clocks that reach that clock's ports there (the partition's rx_clk is
+rx_clk2 in u_line2 in func, and scan_clk in shift and capture). Where both
+bind a pin, the tighter applies.
+
+A mode fails where a pin is over its limit, where either file sets no clock
+path limit, where a clock that a file creates has no limit in that file, and
+where a limit names a clock that the mode lacks. For each mode and corner
+the check reports the worst pin of each clock and overall (the RESULT line),
+and lists the pins over, the 20 worst in the log and every one in
+clock_slew_MODE_CORNER.txt.
+
+No committed constraint file sets a clock path limit yet and the capture
+files are missing, so the check fails in every mode on the release 1.2
+layouts (make check-clock-slew at commit 5f5f992). A limit of 0.5 ns on
+every clock is planned for every mode at both levels. It was tried on
+scratch copies of the constraints, with capture made from shift as in
+section 2, in the run Clock Slew Check on Release 1.2 at 0.5 ns (make
+check-clock-slew at commit 5f5f992, 2026-12-26). The results are given
+below.
+
+=======  ===============  ===========  ====  ========  ================================
+Mode     Corner           Clock pins   Over  Worst ns  Worst pin
+=======  ===============  ===========  ====  ========  ================================
+func     slow_1p08V_125C  7,997        0     0.180     u_line0/clkbuf_leaf_0__0168_/A
+func     fast_1p32V_m40C  7,997        0     0.077     u_line0/clkbuf_leaf_0__0168_/A
+shift    slow_1p08V_125C  7,995        6     1.017     u_sys_clock_mux.u_mux/A1
+shift    fast_1p32V_m40C  7,995        0     0.358     u_sys_clock_mux.u_mux/A1
+capture  slow_1p08V_125C  7,995        6     1.017     u_sys_clock_mux.u_mux/A1
+capture  fast_1p32V_m40C  7,995        0     0.358     u_sys_clock_mux.u_mux/A1
+=======  ===============  ===========  ====  ========  ================================
+
+The six pins over lie on the scan_clk path from its pin to the clock
+muxes: u_sys_clock_mux.u_mux/A1 1.017 ns, rebuffer1740/A 1.011 ns,
+load_slew3980/X 1.005 ns, u_rx_clock_mux3.u_mux/A1 0.630 ns,
+u_rx_clock_mux2.u_mux/A1 0.629 ns and rebuffer1738/Y 0.628 ns. The scan_clk
+pin drives an sg13g2_buf_1, which drives an sg13g2_buf_2 (load_slew3980), and
+the top's other clock pins get an sg13g2_buf_8 before the tree. In func the
+worst pins, 0.180 ns at the slow corner, are the same rx_clk tree pin in
+each copy, and the worst sys_clk pin reads 0.168 ns.
 
 7 Scan Shift Simulation
 =======================
@@ -611,10 +729,13 @@ and each passed in R009.
 10 Checks Seen to Fail
 ======================
 
-The sign-off configuration of the top carries six planted faults as
-[[fault]] entries, listed below. The sign-off command's faults check plants
-each in a scratch copy of the checkout, runs the command, and passes only
-when the command fails with the message given in quotes. In R009 (commit
+The sign-off configuration of the top carries seven planted faults as
+[[fault]] entries. The five of release 1.1 are listed below, and the other
+two are status_refresh_dropped (below) and clock_slew_unlimited (after the
+table). The sign-off command's faults check plants each in a scratch copy
+of the checkout, runs the command, and passes only when the command passes
+on a clean copy and fails on the planted one with the message given in
+quotes. In R009 (commit
 6a04872) it passed 5 of 5, on the release 1.1 layouts, and the figures below
 are taken from its logs.
 
@@ -653,8 +774,43 @@ three pins on the scan_clk path into the top's sys_clk scan mux read over
 0.8 ns: load_slew3980/X 1.005 ns, rebuffer1740/A 1.011 ns and
 u_sys_clock_mux.u_mux/A1 1.017 ns. Every other pin of both modes and
 corners stayed under 0.8 ns, the worst in func 0.180 ns (slow). No
-constraint sets a clock path limit, so the check passes on the release
-(section 11).
+constraint set a clock path limit, so the check of that time passed on the
+release (section 11).
+
+Since commit c9b74c9 the clock slew check reads only each mode's own
+constraints, so the fault's patch appends its 0.8 ns limit to the top's func
+file. The fault is judged in func alone (make check-clock-slew
+CHECK_MODES=func in the [[fault]] entry and in make check-clock-slew-fault),
+because the release misses any limit under 1.02 ns in shift and capture. A
+seventh entry, clock_slew_unlimited, removes every clock path limit from the
+func files of both levels (tests/faults/drop_clock_slew_limit.py, also make
+check-clock-slew-unlimited-fault) and expects "sets no clock path limit".
+The runs below were made at commit 5f5f992 on the release 1.2 layouts,
+each with the committed constraints and with the scratch constraints of
+section 6, which carry the 0.5 ns limit in every mode. The sign-off faults
+check was not run.
+
+==================================  ===========  ==============================================
+Run                                 Constraints  Outcome
+==================================  ===========  ==============================================
+make check-clock-slew-fault         committed    fail: 27 clock pins over 0.8 ns in func at the
+                                                 slow corner, worst 1.517 ns at
+                                                 clkbuf_3_2_0__00255_/A, none at the fast
+                                                 corner (0.507 ns), and vtsel_line.func.sdc
+                                                 sets no clock path limit
+make check-clock-slew-fault         scratch      fail: 74 pins over 0.5 ns at the slow corner
+                                                 (worst 1.517 ns) and 6 at the fast one
+                                                 (0.507 ns)
+make check-clock-slew-unlimited-    scratch      fail: vtsel_top.func.sdc and vtsel_line.func.sdc
+fault                                            set no clock path limit, no pin judged
+make check-clock-slew-unlimited-    committed    stops before the check, since there is no
+fault                                            limit to remove
+make check-clock-slew               scratch,     pass: 7,997 pins, none over, worst 0.180 ns
+CHECK_MODES=func                    func only
+make check-clock-slew, make         committed    fail: no limit in func and shift, no capture
+check-clock-tree, make                           files ("no constraint file")
+check-flat-timing
+==================================  ===========  ==============================================
 
 Each own check was also run once on a bad input when the checks were
 written (commit 400caaf), on the layouts of that time, as listed below. The
@@ -770,7 +926,7 @@ activity-check         the held word's LOP-V read from pointer state bit   fail:
 activity-check         the V2 term of the status write inverted            fail: line0_status_data at 79.6%
                        (refresh_inverted)                                  against at most 9%, the bench
                                                                            passing
-eco-base               one placed cell of a copy of the partition's DEF     fail: "the layouts differ from
+eco-base               one placed cell of a copy of the partition's DEF    fail: "the layouts differ from
                        moved (make eco-base-fault)                         release 1.1"
 patch's cell check     spare_03_xor2 moved by one site between the route   fail: FLW-0993, 2 cells were
                        and the check (make eco-line-fault)                 added, removed, moved or resized
@@ -804,11 +960,18 @@ The target's message names the gate, as below.
 
 The following was not run or is not covered.
 
-- The shift-mode D pins are not judged (section 2), and no capture mode is
-  timed. By the estimate of section 9, 34 D pins at each corner would miss
-  hold in a capture cycle, all on crossings from a partition's sys_clk tree
-  into its rx_clk tree (run F2 of the Integration Notes, on layouts equal
-  to R009's).
+- The shift-mode D pins are not judged (section 2). Capture is timed from
+  its own constraints, which the repository does not hold yet, so the flat
+  timing, clock tree and clock slew checks fail in capture. By the estimate
+  of section 9, 34 D pins at each corner would miss hold in a capture cycle,
+  all on crossings from a partition's sys_clk tree into its rx_clk tree (run
+  F2 of the Integration Notes, on layouts equal to R009's). The scratch
+  capture trial of section 2 also missed hold, by 0.805 ns at the slow
+  corner.
+- scan_clk misses the 0.8 ns skew target in shift and capture at the slow
+  corner on the release 1.2 layouts, with 1.708 ns, because it reaches the
+  rx_clk pins of u_line2 and u_line3 about 1 ns after their sys_clk pins
+  (section 3.1).
 - The top holds no rx_clk register, so the line inputs' port delays count
   from the rx_clk edge at the top pin, as the constraints document sets
   them for the top. The partition's registers are reached about 1.1 ns
@@ -836,10 +999,20 @@ The following was not run or is not covered.
   index was tried on made-up names only, since neither level has such a
   register.
 - scan_clk reaches the top's sys_clk scan mux with a slew of 1.017 ns in
-  shift at the slow corner on the release 1.1 layouts, against 0.488 ns
-  worst on any clock pin of R008's (section 10). No constraint sets a clock
-  path transition limit, so no check judges it, and its cause has not been
-  traced.
+  shift and capture at the slow corner on the release 1.2 layouts, whose top
+  is release 1.1's, against 0.488 ns worst on any clock pin of R008's
+  (section 10). The scan_clk pin drives an sg13g2_buf_1 and an sg13g2_buf_2
+  where the other clock pins get an sg13g2_buf_8 (section 6). It fails the
+  planned 0.5 ns limit. The committed constraints set no clock path limit,
+  so check-clock-slew fails every mode on the missing limit instead.
+- The sign-off faults weak_clock_buffer and clock_slew_unlimited need make
+  check-clock-slew CHECK_MODES=func to pass on a clean copy, which needs a
+  clock path limit in the func constraints of both levels. Until they carry
+  one, the sign-off faults check fails on both entries. The first fault's
+  patch appends to the end of the top's func constraints and stops applying
+  if their last lines change.
+- The arrival at a partition pin is taken at its first cells inside the
+  copy (section 3.1), so it includes the partition's wire to them.
 - The activity limits are upper bounds only. A gate that opens less often
   than designed passes, so the check would not see the release 1.2 status
   refresh missing (release 1.1 gives 2.157 to 2.521% against the limit of
