@@ -11,7 +11,7 @@ CHECK_LINE_DIR  ?= $(BUILD_DIR)/vtsel_line
 CHECK_TOP_DIR   ?= $(BUILD_DIR)/vtsel_top
 CHECK_THREADS   ?= 4
 CHECK_INSTANCES := u_line0 u_line1 u_line2 u_line3
-CHECK_MODES     := func shift
+CHECK_MODES     := func shift capture
 CHECK_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
 
 CHECK_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
@@ -106,17 +106,20 @@ CHECK_SYS_INSERTION ?= 5.1
 CHECK_SYS_SKEW      ?= 0.8
 CHECK_RX_INSERTION  ?= 2.7
 CHECK_RX_SKEW       ?= 0.5
+CHECK_SCAN_INSERTION ?= 5.1
+CHECK_SCAN_SKEW      ?= 0.8
 
-# $(1) corner
+# $(1) mode, $(2) corner
 define clock_tree_run
-	  $(call check_flat_env,func,$(1)) CHECK_ENFORCE=$(if $(filter slow%,$(1)),1,0) \
+	  $(call check_flat_env,$(1),$(2)) CHECK_ENFORCE=$(if $(filter slow%,$(2)),1,0) \
 	  CHECK_SYS_INSERTION=$(CHECK_SYS_INSERTION) CHECK_SYS_SKEW=$(CHECK_SYS_SKEW) \
 	  CHECK_RX_INSERTION=$(CHECK_RX_INSERTION) CHECK_RX_SKEW=$(CHECK_RX_SKEW) \
+	  CHECK_SCAN_INSERTION=$(CHECK_SCAN_INSERTION) CHECK_SCAN_SKEW=$(CHECK_SCAN_SKEW) \
 	  CHECK_SYS_REQUIRED="u_status_ram.u_macro/B_CLK" \
 	  CHECK_SYS_TOP_REQUIRED="$(foreach b,$(CHECK_TOP_SRAM_INSTANCES),$(b).u_macro/A_CLK)" \
-	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/clock_tree.tcl > $(CHECK_DIR)/clock_tree_$(1).log 2>&1 \
-	    || status=1; \
-	  $(call check_log,$(CHECK_DIR)/clock_tree_$(1).log); \
+	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/clock_tree.tcl \
+	    > $(CHECK_DIR)/clock_tree_$(if $(filter func,$(1)),,$(1)_)$(2).log 2>&1 || status=1; \
+	  $(call check_log,$(CHECK_DIR)/clock_tree_$(if $(filter func,$(1)),,$(1)_)$(2).log); \
 
 endef
 
@@ -124,39 +127,44 @@ CHECK_TOP_SRAM_INSTANCES := u_state_bank0 u_state_bank1 u_state_bank2 u_state_ba
 
 check-clock-tree: check-spef
 	@status=0; \
-	$(foreach corner,$(CHECK_CORNERS),$(call clock_tree_run,$(corner))) \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call clock_tree_run,$(mode),$(corner)))) \
 	if [ $$status -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; echo "check-clock-tree: PASS"
 
 # ------------------------------------------------------------------------------
 # Clock slew
 # ------------------------------------------------------------------------------
-# Every constraint file of the project is read for a clock path limit; the
-# layout is measured only where one is set
-CHECK_SDC_FILES ?= $(shell find $(CURDIR) -path $(CURDIR)/build -prune -o -name '*.sdc' -print | sort)
+# Each mode is measured against the clock path limits of its own constraint
+# files at both levels, vtsel_top.MODE.sdc and vtsel_line.MODE.sdc
 
 # $(1) mode, $(2) corner
 define clock_slew_run
-	  $(call check_flat_env,$(1),$(2)) CHECK_CLOCK_SLEW_LIMITS=$(CHECK_DIR)/clock_slew_limits.txt \
+	  $(call check_flat_env,$(1),$(2)) \
+	  CHECK_CLOCK_SLEW_TOP_LIMITS=$(CHECK_DIR)/clock_slew_limits_$(1)_vtsel_top.txt \
+	  CHECK_CLOCK_SLEW_LINE_LIMITS=$(CHECK_DIR)/clock_slew_limits_$(1)_vtsel_line.txt \
 	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/clock_slew.tcl > $(CHECK_DIR)/clock_slew_$(1)_$(2).log 2>&1 \
 	    || status=1; \
 	  $(call check_log,$(CHECK_DIR)/clock_slew_$(1)_$(2).log); \
 
 endef
 
-check-clock-slew:
-	@mkdir -p $(CHECK_DIR)
-	@test -n "$(CHECK_SDC_FILES)" || { echo "check-clock-slew: FAIL, no constraint file found"; exit 1; }
-	@$(PYTHON_EXE) checks/clock_slew_limits.py $(CHECK_SDC_FILES) > $(CHECK_DIR)/clock_slew_limits.txt \
-	  2> $(CHECK_DIR)/clock_slew_files.txt || { cat $(CHECK_DIR)/clock_slew_files.txt; echo "check-clock-slew: FAIL"; exit 1; }
-	@cat $(CHECK_DIR)/clock_slew_files.txt
-	@if [ ! -s $(CHECK_DIR)/clock_slew_limits.txt ]; then \
-	  echo "check-clock-slew: no constraint file sets set_max_transition -clock_path, so there is no limit to measure"; \
-	  echo "check-clock-slew: PASS"; exit 0; fi; \
-	echo "check-clock-slew: limits found:"; cat $(CHECK_DIR)/clock_slew_limits.txt; \
-	$(MAKE) --no-print-directory check-spef > $(CHECK_DIR)/clock_slew_spef.log 2>&1 \
-	  || { tail -20 $(CHECK_DIR)/clock_slew_spef.log; echo "check-clock-slew: FAIL"; exit 1; }; \
-	status=0; \
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call clock_slew_run,$(mode),$(corner)))) \
+# A mode whose limits cannot be read is not measured: $(1) mode
+define clock_slew_mode
+	  read=1; \
+	  for level in vtsel_top vtsel_line; do \
+	    if $(PYTHON_EXE) checks/clock_slew_limits.py $(CHECK_SDC_DIR)/$$level.$(1).sdc \
+	        > $(CHECK_DIR)/clock_slew_limits_$(1)_$$level.txt 2> $(CHECK_DIR)/clock_slew_files_$(1)_$$level.txt; \
+	    then sed "s/^/INFO $(1) $$level: /" $(CHECK_DIR)/clock_slew_files_$(1)_$$level.txt; \
+	    else sed "s/^/FAIL $(1) $$level: /" $(CHECK_DIR)/clock_slew_files_$(1)_$$level.txt; read=0; status=1; fi; \
+	  done; \
+	  if [ $$read -eq 1 ]; then \
+	  $(foreach corner,$(CHECK_CORNERS),$(call clock_slew_run,$(1),$(corner))) \
+	  true; else echo "FAIL $(1): not measured, since its clock path limits were not read"; fi; \
+
+endef
+
+check-clock-slew: check-spef
+	@status=0; \
+	$(foreach mode,$(CHECK_MODES),$(call clock_slew_mode,$(mode))) \
 	if [ $$status -ne 0 ]; then echo "check-clock-slew: FAIL"; exit 1; fi; echo "check-clock-slew: PASS"
 
 # ------------------------------------------------------------------------------
