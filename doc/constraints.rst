@@ -49,11 +49,15 @@ At the top, each clock reaches its registers and the partition pins through
 a scan clock mux (sg13g2_mux2_2). Case analysis on scan_mode fixes every mux,
 so no clock is defined on an inner pin and no clock groups are used.
 
-The partition's capture file gives scan_clk a source latency at the rx_clk
-port of -0.350 ns early and +0.050 ns late, and none at the sys_clk port.
-This is the window in which the top delivers scan_clk to a partition's
-rx_clk pin, relative to its sys_clk pin, at every corner. The paths between
-the two trees are timed across the whole window.
+In the partition's capture file scan_clk is defined at the sys_clk port and
+scan_clk_rx, with the same period and edges, at the rx_clk port. The second
+name carries the window in which the top delivers scan_clk to a partition's
+rx_clk pin, relative to its sys_clk pin, at every corner: a source latency
+of -0.350 ns early and +0.050 ns late. Sign-off reads a source latency only
+on a clock, not on a port or a generated clock, hence the second name. The
+two clocks are timed together with no group or exception, and the sign-off
+configuration declares them related, so the paths between the two trees
+are paths of scan_clk timed across the whole window.
 
 Every mode file of both levels limits the slew at every pin of a clock path
 to 0.5 ns (set_max_transition 0.500 -clock_path on every clock of the mode).
@@ -229,8 +233,9 @@ scheme, as follows.
   cycle of the declaration, which the loss budget of the specification
   (section 5.5) allows for.
 
-In shift and capture both clock pins carry scan_clk, and the files of these
-modes hold none of these exceptions. The crossings are then paths of one clock,
+In shift and capture both clock pins carry scan_clk (scan_clk_rx at rx_clk in
+capture), and the files of these modes hold none of these exceptions. The
+crossings are then paths of one clock,
 timed for setup and hold across the window of section 2. The paths from the
 loss flag and from rst_n end at clears that scan_mode holds constant, so they
 carry no check there.
