@@ -252,6 +252,30 @@ if {$mode ne "func"} {
     puts [format "RESULT %s %s partition pins over %d copies: rx_clk %.3f to %.3f ns, sys_clk %.3f to %.3f ns,\
  rx_clk less sys_clk %.3f to %.3f ns, with the derates %.3f to %.3f ns" $mode $corner [llength $rows] \
       {*}[lrange $columns 0 5] [lindex $columns 6] [lindex $columns 9]]
+
+    # The window that the partition's capture constraints state, as the
+    # source latency of scan_clk_rx, holds the difference with the derates
+    # at every corner
+    set handle [open $::env(CHECK_BLOCK_SDC) r]
+    set text [read $handle]
+    close $handle
+    set window {}
+    foreach edge {early late} {
+      if {![regexp -line "^set_clock_latency -source -$edge +(\\S+) +\\\[get_clocks scan_clk_rx\\\]" $text -> value]} {
+        check_fail "$mode $corner: no $edge source latency of scan_clk_rx in $::env(CHECK_BLOCK_SDC)"
+      }
+      lappend window $value
+    }
+    lassign $window window_early window_late
+    set low  [lindex $columns 6]
+    set high [lindex $columns 9]
+    puts [format "RESULT %s %s window of the partition's constraints %.3f to %.3f ns, delivered %.3f to %.3f ns" \
+      $mode $corner $window_early $window_late $low $high]
+    if {$low < $window_early || $high > $window_late} {
+      puts [format "FAIL %s %s: scan_clk reaches rx_clk %.3f to %.3f ns from sys_clk, outside the window %.3f to %.3f ns" \
+        $mode $corner $low $high $window_early $window_late]
+      set failed 1
+    }
   }
 
   close $table

@@ -245,7 +245,15 @@ foreach band [lsort -real -decreasing $used] {
   lappend trunk [$next getName]
 }
 note "trunk at x [format %.1f $trunk_x] um: [llength $trunk] buffers on [llength $used] channels"
-estimate_parasitics -placement
+
+# The long legs run on the upper layers, whose resistance is a small part of
+# the estimate from placement, so the legs are timed on a global route
+source $::env(FASTROUTE_SCRIPT)
+global_route
+proc estimate {} {
+  estimate_parasitics -global_routing
+}
+estimate
 
 # ------------------------------------------------------------------------------
 # Balance
@@ -291,13 +299,13 @@ proc add_delay {leg_name mux_name x y need_proc} {
     set cell [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [get_pins "$mux_name/A1"] \
       -location [list [expr {$x + 2.0}] $y] -buffer_name scan_leg_${leg_name}_delay \
       -net_name scan_leg_${leg_name}_delay]
-    estimate_parasitics -placement
+    estimate
     foreach smaller [lrange $::delay_cells 1 end] {
       if {[$need_proc] > -$::tolerance} {
         break
       }
       replace_cell [$cell getName] $smaller
-      estimate_parasitics -placement
+      estimate
     }
     lappend cells "[$cell getName] [[$cell getMaster] getName]"
     incr count
@@ -344,7 +352,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement
-estimate_parasitics -placement
+global_route -start_incremental
+global_route -end_incremental
+estimate
 
 set worst_slew 0.0
 foreach name [lsort -unique $leg_cells] {
