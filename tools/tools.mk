@@ -166,6 +166,9 @@ LAYOUT_DB=$(call orfs_results,$(1))/4_1_cts.odb LAYOUT_DB_OUT=$(call orfs_result
 	            LAYOUT_REPORT=$(BUILD_DIR)/$(1)/scan_legs.txt LAYOUT_MARKS=$(BUILD_DIR)/$(1)/scan_legs_marks.txt \
 	            PLATFORM_DIR=$(PLATFORM_DIR) \
 	            SCAN_LEGS_LEAD=$(call config_value,$(1),SCAN_LEGS_LEAD) MACRO_HALO=$(call config_value,$(1),MACRO_HALO) \
+	            FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
+	            MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
+	            MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) \
 	            $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/scan_legs.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }
 endef
 
