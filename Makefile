@@ -123,3 +123,6 @@ signoff:
 
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
+
+# Release 1.2 layouts from their commit
+include flow/release_1_2.mk
