@@ -124,5 +124,5 @@ signoff:
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
 
-# Release 1.2 layouts from their commit
+# Release 1.2 layouts from their commit, and the abstract check against them
 include flow/release_1_2.mk
