@@ -13,9 +13,7 @@ ACTIVITY_TOOL   := tests/activity/activity_probe.py
 ACTIVITY_GATES  := tests/activity/vtsel_top_gates.txt tests/activity/vtsel_line_gates.txt
 ACTIVITY_LIMITS := tests/activity/vtsel_top_gate_limits.txt tests/activity/vtsel_line_gate_limits.txt
 
-# Release 1.2 RTL, the copy of rtl/ with the patches of eco/rtl that the top
-# Makefile writes, so the limits are measured on the design being released
-ACTIVITY_ROOT   ?= $(ECO_DIR)
+ACTIVITY_ROOT   ?= $(CURDIR)
 
 # ------------------------------------------------------------------------------
 # Build and run: $(1) root holding rtl/, $(2) folder

@@ -22,8 +22,7 @@ BENCH_KIT      := $(BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                   $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(BENCH_CELLS)/sg13g2_stdcell.v \
                   $(BENCH_CELLS)/sg13g2_udp.v
-# The release 1.2 RTL, the copy of rtl/ with the patches of eco/rtl
-BENCH_RTL      := $(wildcard $(addprefix $(ECO_RTL)/,common/*.sv line/*.sv top/*.sv))
+BENCH_RTL      := $(wildcard rtl/common/*.sv) $(wildcard rtl/line/*.sv) $(wildcard rtl/top/*.sv)
 BENCH_SOURCES  := model/vtsel_ber_model_pkg.sv \
                   model/vtsel_line_model_pkg.sv \
                   model/vtsel_selector_model_pkg.sv \

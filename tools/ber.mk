@@ -10,6 +10,7 @@ BER_SEED      ?= 1
 BER_THREADS   ?= 4
 BER_TIMEOUT   ?= 900
 BER_TESTS     := random test_windows long_windows
+BER_ROOT      ?= $(CURDIR)
 
 BER_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BER_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -42,7 +43,7 @@ ber_run = start=$$(date +%s.%N); \
 	  echo "FIGURE ber_run_seconds $(2) $$(echo "$$end - $$start" | bc | xargs printf '%.1f')" >> $(3)
 
 ber-build:
-	@$(call ber_build,$(ECO_DIR),$(BER_DIR))
+	@$(call ber_build,$(BER_ROOT),$(BER_DIR))
 
 # The three runs in parallel, a pass only on a final BER PASS of each
 ber-test: ber-build
@@ -135,7 +136,7 @@ ber-faults: ber-build
 	@for item in $(BER_RTL_FAULTS); do \
 	  name=$${item%%:*}; rest=$${item#*:}; test=$${rest%%:*}; pattern=$${rest#*:}; \
 	  scratch=$(BER_DIR)/faults/$$name; rm -rf $$scratch; mkdir -p $$scratch; \
-	  cp -r $(ECO_DIR)/rtl $$scratch/rtl; \
+	  cp -r $(BER_ROOT)/rtl $$scratch/rtl; \
 	  patch -s -p1 -d $$scratch < $(CURDIR)/tests/ber/faults/$$name.patch || { echo "fault $$name: patch does not apply"; exit 1; }; \
 	  $(call ber_build,$$scratch,$$scratch/build) ; \
 	  $(call ber_run,$$scratch/build/obj/vtsel_ber_tb,$$test,$$scratch/run.log,$(BER_FAULT_LENGTH)); \

@@ -14,8 +14,8 @@ LINE_TEST_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
-# The release 1.2 RTL, the copy of rtl/ with the patches of eco/rtl
-LINE_TEST_ROOT ?= $(ECO_DIR)
+# LINE_TEST_ROOT holds the rtl/ that the tests read
+LINE_TEST_ROOT ?= $(CURDIR)
 LINE_TEST_RTL := $(sort $(wildcard $(addsuffix /*_pkg.sv,rtl/common rtl/line rtl/top))) \
                  $(filter-out %_pkg.sv,$(sort $(wildcard $(addsuffix /*.sv,rtl/common rtl/line rtl/top))))
 
@@ -201,7 +201,7 @@ reject-faults:
 
 # SRAM_ACTIVITY_ROOT takes the RTL from another checkout, such as a release
 SRAM_ACTIVITY_DIR     ?= $(CURDIR)/build/sram_activity
-SRAM_ACTIVITY_ROOT    ?= $(ECO_DIR)
+SRAM_ACTIVITY_ROOT    ?= $(CURDIR)
 SRAM_ACTIVITY_RTL      = $(wildcard $(addprefix $(SRAM_ACTIVITY_ROOT)/,rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv))
 SRAM_ACTIVITY_RUN     := +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
 SRAM_ACTIVITY_BENCH   := tests/sram_activity/vtsel_sram_port_monitor.sv \
@@ -283,7 +283,8 @@ status_refresh_expect = echo "$(3)" | tr ',' '\n' | while read -r message; do \
 	  echo "$(1): $$(grep -m 1 -- "$$message" $(2) | sed -E 's/^(ERROR|FATAL): [^ ]*: //' | cut -c 1-120)"; \
 	done || exit 1
 
-# Release 1.1 must fail each case with these messages, as case:patterns
+# The RTL without the refresh must fail each case with these messages, as
+# case:patterns. It is rtl/ with the reverse patch, which equals release 1.1's RTL.
 STATUS_REFRESH_BASE := 1:not.rewritten.to.8280.within.38888,not.switched.to.protection,REJECT_COUNT.rose.from \
                        2:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection,REJECT_COUNT.rose.from \
                        3:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection
@@ -328,7 +329,7 @@ status-refresh-test:
 	@start=$$(date +%s); \
 	for number in $(STATUS_REFRESH_RUNS); do \
 	  log=$(LINE_TEST_DIR)/status_refresh_$$number.log; \
-	  $(call status_refresh_run,$(ECO_DIR),$$number,status_refresh_$$number,) || \
+	  $(call status_refresh_run,$(LINE_TEST_ROOT),$$number,status_refresh_$$number,) || \
 	    { tail -n 30 $$log; echo "status-refresh test: case $$number FAIL"; exit 1; }; \
 	  grep -q "^status-refresh test: case $$number PASS" $$log || \
 	    { echo "status-refresh test: case $$number without a pass line"; exit 1; }; \
@@ -336,30 +337,37 @@ status-refresh-test:
 	done; \
 	echo "FIGURE status_refresh_run_seconds $$(( $$(date +%s) - start ))"
 
-# A check in itself: the target passes only where release 1.1 fails every case
-# with its messages
+STATUS_REFRESH_DROPPED  := tests/faults/status_refresh_dropped.patch
+STATUS_REFRESH_BASE_DIR := $(LINE_TEST_DIR)/status_refresh_base
+
+# A check in itself: the target passes only where the RTL without the refresh
+# fails every case with its messages
 status-refresh-base:
 	@mkdir -p $(LINE_TEST_DIR)
 	@test "$(words $(STATUS_REFRESH_BASE))" = "$(words $(STATUS_REFRESH_RUNS))" || \
 	  { echo "status-refresh base: $(words $(STATUS_REFRESH_BASE)) expectations for $(words $(STATUS_REFRESH_RUNS)) cases"; exit 1; }
-	@echo "status-refresh base: rtl/ as last changed at $$(git log -1 --format=%h -- rtl), seed $(TEST_SEED)"
+	@rm -rf $(STATUS_REFRESH_BASE_DIR) && mkdir -p $(STATUS_REFRESH_BASE_DIR)
+	@cp -r $(LINE_TEST_ROOT)/rtl $(STATUS_REFRESH_BASE_DIR)/rtl
+	@patch -s -p1 -d $(STATUS_REFRESH_BASE_DIR) < $(CURDIR)/$(STATUS_REFRESH_DROPPED) || \
+	  { echo "status-refresh base: $(STATUS_REFRESH_DROPPED) does not apply to rtl/"; exit 1; }
+	@echo "status-refresh base: rtl/ of $$(git log -1 --format=%h -- rtl) without the refresh ($(STATUS_REFRESH_DROPPED)), seed $(TEST_SEED)"
 	@for item in $(STATUS_REFRESH_BASE); do \
 	  number=$${item%%:*}; pattern=$${item#*:}; log=$(LINE_TEST_DIR)/status_refresh_base_$$number.log; \
-	  if $(call status_refresh_run,$(CURDIR),$$number,status_refresh_base_$$number,); then \
-	    echo "status-refresh base: case $$number passed on release 1.1"; exit 1; \
+	  if $(call status_refresh_run,$(STATUS_REFRESH_BASE_DIR),$$number,status_refresh_base_$$number,); then \
+	    echo "status-refresh base: case $$number passed without the refresh"; exit 1; \
 	  fi; \
 	  ! grep -q "^status-refresh test: case $$number PASS" $$log || \
 	    { echo "status-refresh base: case $$number printed a pass line"; exit 1; }; \
 	  $(call status_refresh_expect,case $$number,$$log,$$pattern); \
 	done
-	@echo "status-refresh base: every case fails on release 1.1 as expected"
+	@echo "status-refresh base: every case fails without the refresh as expected"
 
 status-refresh-faults:
 	@mkdir -p $(LINE_TEST_DIR)
 	@for item in $(STATUS_REFRESH_RTL_FAULTS); do \
 	  name=$${item%%:*}; pattern=$${item#*:}; \
 	  scratch=$(LINE_TEST_DIR)/status_refresh_faults/$$name; rm -rf $$scratch; mkdir -p $$scratch; \
-	  cp -r $(ECO_DIR)/rtl $$scratch/rtl; \
+	  cp -r $(LINE_TEST_ROOT)/rtl $$scratch/rtl; \
 	  patch -s -p1 -d $$scratch < $(CURDIR)/tests/status_refresh/faults/$$name.patch || \
 	    { echo "fault $$name: patch does not apply"; exit 1; }; \
 	  failing=""; \
@@ -374,7 +382,7 @@ status-refresh-faults:
 	@for item in $(STATUS_REFRESH_BENCH_FAULTS); do \
 	  name=$${item%%:*}; rest=$${item#*:}; number=$${rest%%:*}; pattern=$${rest#*:}; \
 	  log=$(LINE_TEST_DIR)/status_refresh_$${name}_$$number.log; \
-	  if $(call status_refresh_run,$(ECO_DIR),$$number,status_refresh_$${name}_$$number,+fault=$$name); then \
+	  if $(call status_refresh_run,$(LINE_TEST_ROOT),$$number,status_refresh_$${name}_$$number,+fault=$$name); then \
 	    echo "fault $$name: not detected"; exit 1; \
 	  fi; \
 	  $(call status_refresh_expect,fault $$name (case $$number),$$log,$$pattern); \
