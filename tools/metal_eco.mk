@@ -1,19 +1,37 @@
 # ==============================================================================
 # metal_eco.mk
-# Release 1.2 metal-only change of the release 1.1 layouts
+# Metal-only change of a released layout
 # ==============================================================================
 
-# make gds builds the release 1.1 layouts from rtl/, the ECO's start. make eco
-# checks them against the final DEFs of release 1.1, keeps a copy of each
-# level, patches the partition on its spare gates in metal, writes its views
-# again and merges the top's GDS with the patched partition. The top's own
-# layout is not touched.
+# A metal-only change starts from a release's final layouts, which make gds
+# rebuilds from rtl/ as that release froze it. The change names its start,
+# its patch script and its RTL patches, on make's command line or in a file
+# given as ECO_SETTINGS. Release 1.2 (commit e4c0ddc) was made with these:
+#
+#   ECO_SUMS         = eco/release_1_1.sha256
+#   ECO_SCRIPT       = flow/scripts/eco_status_refresh.tcl
+#   ECO_RTL_PATCHES  = eco/rtl/status_refresh.patch
+#   ECO_PATHS_SCRIPT = flow/scripts/eco_paths.tcl
+#
+# No target here is part of make ci or make signoff.
 
-.PHONY: eco eco-base eco-synth eco-line eco-top eco-picture eco-paths eco-top-check eco-top-check-fault \
-        eco-line-fault eco-base-fault
+.PHONY: eco eco-settings eco-rtl eco-base eco-synth eco-line eco-top eco-picture eco-paths eco-top-check \
+        eco-top-check-fault eco-line-fault eco-base-fault
 
+ECO_SETTINGS ?=
+ifneq ($(ECO_SETTINGS),)
+include $(ECO_SETTINGS)
+endif
+
+ECO_SUMS         ?=
+ECO_SCRIPT       ?=
+ECO_RTL_PATCHES  ?=
+ECO_PATHS_SCRIPT ?=
+ECO_FAULT_SCRIPT ?= tests/faults/eco_cell_moved.tcl
+
+ECO_DIR       := $(BUILD_DIR)/eco
+ECO_RTL       := build/eco/rtl
 ECO_BASE_DIR  := $(BUILD_DIR)/base
-ECO_SUMS      := eco/release_1_1.sha256
 ECO_VARIANT   := eco
 ECO_LINE_DIR  := $(ECO_DIR)/vtsel_line
 ECO_PATCH_LOG := $(BUILD_DIR)/vtsel_line/eco_patch.log
@@ -25,7 +43,15 @@ eco_results = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/results/ihp-sg13g2/$(1)/$(ECO_VAR
 eco_reports = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/reports/ihp-sg13g2/$(1)/$(ECO_VARIANT)
 eco_logs    = $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/logs/ihp-sg13g2/$(1)/$(ECO_VARIANT)
 
-eco:
+# A target of the change stops here unless its start and patch script are named
+eco-settings:
+	@test -n "$(ECO_SUMS)" -a -n "$(ECO_SCRIPT)" \
+	  || { echo "eco: name ECO_SUMS and ECO_SCRIPT (and ECO_RTL_PATCHES), or an ECO_SETTINGS file"; exit 1; }
+	@for file in $(ECO_SUMS) $(ECO_SCRIPT) $(ECO_RTL_PATCHES); do \
+	  test -f $$file || { echo "eco: $$file does not exist"; exit 1; }; \
+	done
+
+eco: eco-settings
 	$(MAKE) eco-base
 	$(MAKE) eco-synth
 	$(MAKE) eco-line
@@ -35,13 +61,13 @@ eco:
 # ------------------------------------------------------------------------------
 # Start
 # ------------------------------------------------------------------------------
-# A kept copy that still matches the release 1.1 sums is used again, so make
-# eco can run twice; otherwise the levels of make gds must match them
+# A kept copy that still matches the base release's sums is used again, so
+# make eco can run twice; otherwise the levels of make gds must match them
 eco_base_files := final.def final.odb final.gds final.v spares.txt scan_chains.txt
 
-eco-base:
+eco-base: eco-settings
 	@if (cd $(ECO_BASE_DIR) 2>/dev/null && sha256sum --quiet -c $(CURDIR)/$(ECO_SUMS)); then \
-	  echo "eco-base: kept copy matches release 1.1"; \
+	  echo "eco-base: kept copy matches $(ECO_SUMS)"; \
 	elif (cd $(BUILD_DIR) && sha256sum -c $(CURDIR)/$(ECO_SUMS)); then \
 	  rm -rf $(ECO_BASE_DIR); \
 	  for level in vtsel_line vtsel_top; do \
@@ -52,19 +78,38 @@ eco-base:
 	       $(ECO_BASE_DIR)/$$level/router_markers.txt; \
 	  done; \
 	  cp $(BUILD_DIR)/vtsel_line/vtsel_line.lef $(BUILD_DIR)/vtsel_line/vtsel_line_*.lib $(ECO_BASE_DIR)/vtsel_line/; \
-	  echo "eco-base: release 1.1 layouts kept in $(ECO_BASE_DIR)"; \
+	  echo "eco-base: layouts of $(ECO_SUMS) kept in $(ECO_BASE_DIR)"; \
 	else \
-	  echo "eco-base: the layouts differ from release 1.1, run make gds from rtl/ first"; exit 1; \
+	  echo "eco-base: the layouts differ from $(ECO_SUMS), run make gds from rtl/ first"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------
-# Netlist of the release 1.2 RTL
+# RTL of the change and its netlist
 # ------------------------------------------------------------------------------
-ECO_LINE_RTL  = $(patsubst rtl/%,$(ECO_RTL)/%,$(vtsel_line_RTL))
+# The patches are applied to a copy of rtl/, with design files that name the
+# copy for the change's sign-off. The copy is made again only when its inputs'
+# content differs, so the netlist is not synthesized again for nothing.
+ECO_RTL_INPUTS = $(ECO_RTL_PATCHES) $(sort $(shell find rtl -type f)) designs/vtsel_line.json design.json
+ECO_LINE_RTL   = $(call rtl_files,$(ECO_RTL)/common $(ECO_RTL)/line)
+
+eco-rtl: $(ECO_DIR)/rtl.sha256
+
+$(ECO_DIR)/rtl.sha256: eco-settings
+	@mkdir -p $(ECO_DIR)
+	@cat $(ECO_RTL_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -d $(ECO_DIR)/rtl; then \
+	  rm $@.new; echo "eco-rtl: copy in $(ECO_RTL) up to date"; \
+	else \
+	  rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/designs && mkdir -p $(ECO_DIR)/designs && cp -r rtl $(ECO_DIR)/rtl && \
+	  for patch in $(ECO_RTL_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done && \
+	  sed 's#"rtl/#"$(ECO_RTL)/#' designs/vtsel_line.json > $(ECO_DIR)/designs/vtsel_line.json && \
+	  sed 's#"rtl/#"$(ECO_RTL)/#' design.json > $(ECO_DIR)/design.json && \
+	  mv $@.new $@ && echo "eco-rtl: rtl/ with$(if $(ECO_RTL_PATCHES),$(addprefix $(space),$(ECO_RTL_PATCHES)), no patch) in $(ECO_RTL)"; \
+	fi
 
 eco-synth: $(ECO_LINE_DIR)/synth.v
 
-$(ECO_LINE_DIR)/synth.v: $(ECO_LINE_RTL) $(call level_sdc,vtsel_line) tools/synth.tcl
+$(ECO_LINE_DIR)/synth.v: $(ECO_DIR)/rtl.sha256 $(call level_sdc,vtsel_line) tools/synth.tcl
 	mkdir -p $(ECO_LINE_DIR)/synth
 	printf '%s\n' $(abspath $(ECO_LINE_RTL)) > $(ECO_LINE_DIR)/synth/sources.f
 	SYNTH_TOP=vtsel_line SYNTH_OUT_DIR=$(ECO_LINE_DIR)/synth SYNTH_THREADS=$(THREADS) \
@@ -78,9 +123,11 @@ $(ECO_LINE_DIR)/synth.v: $(ECO_LINE_RTL) $(call level_sdc,vtsel_line) tools/synt
 # ------------------------------------------------------------------------------
 # Partition patch
 # ------------------------------------------------------------------------------
-# The patch is written as the fill stage of a flow variant of its own, whose
-# final report and GDS merge are the stock flow's
-eco-line:
+# The patch script writes the fill stage of a flow variant of its own, whose
+# final report and GDS merge are the stock flow's. It takes the environment
+# below, stops on any cell added, removed, moved or resized, and writes the
+# spares it took as a line "cells NAME ..." of its record.
+eco-line: eco-settings
 	test -f $(ECO_BASE_DIR)/vtsel_line/final.odb || { echo "eco-line: no start, run make eco-base"; exit 1; }
 	rm -rf $(call eco_results,vtsel_line) $(call eco_reports,vtsel_line) $(call eco_logs,vtsel_line)
 	mkdir -p $(call eco_results,vtsel_line) $(call eco_reports,vtsel_line) $(call eco_logs,vtsel_line)
@@ -89,7 +136,7 @@ eco-line:
 	ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
 	MIN_ROUTING_LAYER=$(call config_value,vtsel_line,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config_value,vtsel_line,MAX_ROUTING_LAYER) \
-	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/eco_status_refresh.tcl > $(ECO_PATCH_LOG) 2>&1 \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit $(ECO_SCRIPT) > $(ECO_PATCH_LOG) 2>&1 \
 	  || { tail -30 $(ECO_PATCH_LOG); exit 1; }
 	grep '^eco:' $(ECO_PATCH_LOG)
 	cp $(call orfs_results,vtsel_line)/6_1_fill.sdc $(call orfs_results,vtsel_line)/6_final.sdc $(call eco_results,vtsel_line)/
@@ -130,8 +177,8 @@ eco-picture:
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
-# The top's database, DEF and netlist stay those of release 1.1. Its GDS is
-# merged again with the patched partition, and its figures are read again
+# The top's database, DEF and netlist stay those of the base release. Its GDS
+# is merged again with the patched partition, and its figures are read again
 # with the partition's new views.
 eco-top:
 	test -f $(ECO_BASE_DIR)/vtsel_top/final.odb || { echo "eco-top: no start, run make eco-base"; exit 1; }
@@ -149,18 +196,18 @@ eco-top:
 	cat $(BUILD_DIR)/vtsel_top/final_summary_*.txt
 	$(MAKE) --no-print-directory eco-top-check
 
-# The top's final DEF, netlist and database are release 1.1's, byte for byte;
-# ECO_TOP_DIR names another folder to check
+# The top's final DEF, netlist and database are the base release's, byte for
+# byte; ECO_TOP_DIR names another folder to check
 ECO_TOP_DIR ?= $(BUILD_DIR)/vtsel_top
 
-eco-top-check:
+eco-top-check: eco-settings
 	@grep ' vtsel_top/final.def$$' $(ECO_SUMS) | sed 's# vtsel_top/# $(ECO_TOP_DIR)/#' | sha256sum --quiet -c \
-	  || { echo "eco-top-check: FAIL, the top's final DEF is not release 1.1's"; exit 1; }
+	  || { echo "eco-top-check: FAIL, the top's final DEF is not the one of $(ECO_SUMS)"; exit 1; }
 	@for file in final.def final.v final.odb; do \
 	  cmp -s $(ECO_TOP_DIR)/$$file $(ECO_BASE_DIR)/vtsel_top/$$file \
-	    || { echo "eco-top-check: FAIL, $$file differs from release 1.1's"; exit 1; }; \
+	    || { echo "eco-top-check: FAIL, $$file differs from the kept start's"; exit 1; }; \
 	done
-	@echo "eco-top-check: PASS, final DEF, netlist and database equal release 1.1's"
+	@echo "eco-top-check: PASS, final DEF, netlist and database equal the base release's"
 
 # A copy of the top with one cell moved must fail the check
 eco-top-check-fault:
@@ -176,21 +223,23 @@ eco-top-check-fault:
 # ------------------------------------------------------------------------------
 # Slack of the patched cone
 # ------------------------------------------------------------------------------
-# The request register's setup and hold before and after the patch, each
-# corner in a session of its own, in each mode
+# Setup and hold of the patched registers before and after the patch, each
+# corner in a session of its own, in each mode. ECO_PATHS_SCRIPT names the
+# registers and prints lines that begin "eco paths".
 ECO_PATHS_DIR := $(BUILD_DIR)/vtsel_line/eco_paths
 
 # $(1) name, $(2) database, $(3) corner, $(4) libraries, $(5) mode
 define eco_paths_run
 	LAYOUT_NAME=$(1)_$(5) LAYOUT_DB=$(2) LAYOUT_SDC=$(CURDIR)/constraints/vtsel_line.$(5).sdc LAYOUT_CORNER=$(3) \
 	LAYOUT_LIBS="$(4)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$(1)_$(5)_$(3).log 2>&1 \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit $(ECO_PATHS_SCRIPT) > $(ECO_PATHS_DIR)/$(1)_$(5)_$(3).log 2>&1 \
 	  || { tail -20 $(ECO_PATHS_DIR)/$(1)_$(5)_$(3).log; exit 1; }
 	grep '^eco paths' $(ECO_PATHS_DIR)/$(1)_$(5)_$(3).log >> $(ECO_PATHS_DIR)/summary.txt
 
 endef
 
 eco-paths:
+	@test -f "$(ECO_PATHS_SCRIPT)" || { echo "eco-paths: name the change's ECO_PATHS_SCRIPT"; exit 1; }
 	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
 	$(foreach mode,func shift,\
 	  $(call eco_paths_run,base,$(ECO_BASE_DIR)/vtsel_line/final.odb,slow_1p08V_125C,$(call slow_libs,vtsel_line),$(mode)) \
@@ -200,10 +249,10 @@ eco-paths:
 	cat $(ECO_PATHS_DIR)/summary.txt
 
 # ------------------------------------------------------------------------------
-# Equivalence of the release 1.2 netlist
+# Equivalence of the change's netlist
 # ------------------------------------------------------------------------------
 # The netlist that sign-off proves the patched layout against, checked against
-# the release 1.2 RTL as equivalence-line checks release 1.1's
+# the patched RTL as equivalence-line checks rtl/
 ECO_EQ_DIR = $(REAL_BUILD)/eco/vtsel_line/equivalence
 
 .PHONY: equivalence-line-eco
@@ -216,34 +265,36 @@ equivalence-line-eco: $(ECO_LINE_DIR)/synth.v
 	  --findings $(ECO_EQ_DIR)/in/findings.txt -o $(ECO_EQ_DIR)/in/ref.v $(abspath $(ECO_LINE_RTL)) \
 	  > $(ECO_EQ_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/ref.log; exit 1; }
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(call eq_libs,vtsel_line),'$(l)'))|" \
-	  tools/eqcheck/vtsel_line.yaml.in > $(ECO_EQ_DIR)/job.yaml
+	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/vtsel_line.yaml.in > $(ECO_EQ_DIR)/job.yaml
 	cd $(ECO_EQ_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; \
-	  test $$status -eq 0 || { echo "equivalence vtsel_line release 1.2: exit $$status, not a pass"; exit 1; }
+	  test $$status -eq 0 || { echo "equivalence vtsel_line with $(ECO_RTL_PATCHES): exit $$status, not a pass"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Faults of the change's own checks
 # ------------------------------------------------------------------------------
-# The patch with one spare moved by a planted script must stop at the cell
-# check, and the start check must refuse a kept copy whose DEF differs
+# The patch with one cell moved by a planted script must stop at the cell
+# check, and the start check must refuse a kept copy whose DEF differs. The
+# patch script sources ECO_FAULT after its edits, where it is given, and
+# prints "eco: cell changed" for each cell that differs from the start.
 ECO_FAULT_DIR := $(ECO_DIR)/fault
 
-eco-line-fault:
-	@echo "eco-line-fault: deliberate fault, spare_03_xor2 moved by one site during the patch"
+eco-line-fault: eco-settings
+	@echo "eco-line-fault: deliberate fault, $(ECO_FAULT_SCRIPT) moves a cell during the patch"
 	@rm -rf $(ECO_FAULT_DIR)/line && mkdir -p $(ECO_FAULT_DIR)/line
 	@if ECO_START_DB=$(ECO_BASE_DIR)/vtsel_line/final.odb ECO_OUT_DB=$(ECO_FAULT_DIR)/line/patched.odb \
 	  ECO_RECORD=$(ECO_FAULT_DIR)/line/eco_patch.txt ECO_DRC_REPORT=$(ECO_FAULT_DIR)/line/drc.rpt \
 	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
-	  ECO_FAULT=$(CURDIR)/tests/faults/eco_cell_moved.tcl \
+	  ECO_FAULT=$(CURDIR)/$(ECO_FAULT_SCRIPT) \
 	  MIN_ROUTING_LAYER=$(call config_value,vtsel_line,MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(call config_value,vtsel_line,MAX_ROUTING_LAYER) \
-	  $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/eco_status_refresh.tcl > $(ECO_FAULT_DIR)/line/patch.log 2>&1; then \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit $(ECO_SCRIPT) > $(ECO_FAULT_DIR)/line/patch.log 2>&1; then \
 	  echo "eco-line-fault: not detected"; exit 1; fi
 	@grep -E '^eco: cell changed|cells were added' $(ECO_FAULT_DIR)/line/patch.log \
 	  || { echo "eco-line-fault: failed without the cell check's message"; exit 1; }
 	@echo "eco-line-fault: detected"
 
-eco-base-fault:
+eco-base-fault: eco-settings
 	@echo "eco-base-fault: deliberate fault, one placed cell of a copy of the partition's DEF moved"
 	@rm -rf $(ECO_FAULT_DIR)/base && mkdir -p $(ECO_FAULT_DIR)/base/build/vtsel_line $(ECO_FAULT_DIR)/base/build/vtsel_top
 	@awk '!done && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
