@@ -6,33 +6,6 @@
 .DEFAULT_GOAL := ci-flow
 BUILD_DIR     := $(CURDIR)/build
 
-# ------------------------------------------------------------------------------
-# Release 1.2 RTL
-# ------------------------------------------------------------------------------
-# rtl/ stays as frozen at release 1.1, so that make rebuilds the layouts that
-# the metal-only change starts from. The patches of eco/rtl are applied to a
-# copy, which every test and the sign-off of release 1.2 read, with design
-# files that name the copy.
-ECO_DIR     := $(BUILD_DIR)/eco
-ECO_RTL     := build/eco/rtl
-ECO_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
-ECO_INPUTS  := $(ECO_PATCHES) $(sort $(shell find rtl -type f)) designs/vtsel_line.json design.json
-
-# The copy is named by its inputs' content, so it is made again whenever they
-# change, whatever their dates
-ECO_STAMP   := $(firstword $(shell cat $(ECO_INPUTS) | sha256sum))
-
-$(ECO_DIR)/rtl.$(ECO_STAMP).mk: $(ECO_INPUTS)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/designs $(ECO_DIR)/rtl.*.mk
-	mkdir -p $(ECO_DIR)/designs
-	cp -r rtl $(ECO_DIR)/rtl
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
-	sed 's#"rtl/#"$(ECO_RTL)/#' designs/vtsel_line.json > $(ECO_DIR)/designs/vtsel_line.json
-	sed 's#"rtl/#"$(ECO_RTL)/#' design.json > $(ECO_DIR)/design.json
-	printf 'ECO_RTL_PATCHES := %s\n' "$(ECO_PATCHES)" > $@
-
-include $(ECO_DIR)/rtl.$(ECO_STAMP).mk
-
 -include $(sort $(wildcard tools/*.mk))
 include checks/checks.mk
 
@@ -68,7 +41,7 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test reset-x-test ber-test reject-test \
-    activity-check sram-activity equivalence-line-eco status-refresh-test status-refresh-base
+    activity-check sram-activity status-refresh-test status-refresh-base
 
 # Mutants joined with the first passing bench, coverage at RTL freeze
 ci-signoff:
@@ -93,18 +66,16 @@ ci-early: ci-flow
 # ------------------------------------------------------------------------------
 # Sign-off and hand-off
 # ------------------------------------------------------------------------------
-# From an empty build folder: both levels of release 1.1 to GDS from rtl/,
-# the metal-only change of release 1.2 on them, the partition signed off
-# before the top that reads its views, then the project's own checks
+# From an empty build folder: release 1.2's layouts from its commit, which
+# the frozen tables start from, both levels to GDS from rtl/, the partition
+# signed off before the top that reads its views, then the project's own checks
 .PHONY: signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
 signoff:
+	$(MAKE) release-1-2
 	$(MAKE) gds
-	$(MAKE) eco
-	$(MAKE) eco-paths
-	$(MAKE) equivalence-line-eco
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(SIGNOFF_CMD) run signoff/vtsel_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
@@ -117,9 +88,6 @@ signoff:
 	$(MAKE) status-refresh-test
 	$(MAKE) status-refresh-base
 	$(MAKE) status-refresh-faults
-	$(MAKE) eco-top-check-fault
-	$(MAKE) eco-base-fault
-	$(MAKE) eco-line-fault
 
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
