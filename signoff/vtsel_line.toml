@@ -4,17 +4,14 @@
 # ==============================================================================
 
 include = "signoff/vtsel_line.limits.toml"
-# The release 1.2 RTL: rtl/ with the patches of eco/rtl, copied by make
-design  = "build/eco/designs/vtsel_line.json"
+design  = "designs/vtsel_line.json"
 
 # ------------------------------------------------------------------------------
 # Implementation
 # ------------------------------------------------------------------------------
 
-# The layout is release 1.1's with the metal-only change of release 1.2, and
-# the netlist it is proved against is the release 1.2 RTL's
 [files]
-synth = "build/eco/vtsel_line/synth.v"
+synth = "build/vtsel_line/synth.v"
 def   = "build/vtsel_line/final.def"
 gds   = "build/vtsel_line/final.gds"
 
@@ -141,34 +138,19 @@ figure = "power_mw"
 max    = 17.095
 
 # ------------------------------------------------------------------------------
-# Release 1.2: metal-only change
+# Release 1.3: boundary of release 1.2
 # ------------------------------------------------------------------------------
+# make release-1-2 rebuilds the start from the release commit
 [frozen]
-start  = "build/base/vtsel_line/final.def"
-keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the status refresh of release 1.2 is wired on spare gates of the release 1.1 layout in metal only"
+start  = "build/release_1_2/vtsel_line/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is an all-layer revision of both levels, while the chip's floorplan and the partition's abstract stay as release 1.2 left them"
 
 # Release 1.1 (run R009) gave 10.655 mW; the refresh adds one status write a
 # VT multiframe
 [[goal]]
 figure = "power_mw"
 max    = 10.80
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -4,8 +4,7 @@
 # ==============================================================================
 
 include = "signoff/vtsel_top.limits.toml"
-# The release 1.2 RTL: rtl/ with the patches of eco/rtl, copied by make
-design  = "build/eco/design.json"
+design  = "design.json"
 
 # ------------------------------------------------------------------------------
 # Implementation
@@ -111,16 +110,13 @@ figure = "cell_area_um2"
 max    = 284362
 
 # ------------------------------------------------------------------------------
-# Release 1.2: the top's layout unchanged
+# Release 1.3: boundary of release 1.2
 # ------------------------------------------------------------------------------
-# Only the partition's views and its GDS inside the top's are new. The top's
-# final DEF is release 1.1's, byte for byte (make eco-top-check), and the
-# frozen check refuses a DEF start equal to the final layout, so it starts
-# from the release 1.1 netlist.
+# make release-1-2 rebuilds the start from the release commit
 [frozen]
-start  = "build/base/vtsel_top/final.v"
-keep   = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 1.2 changes the partition in metal only and leaves the top's layout as release 1.1 made it"
+start  = "build/release_1_2/vtsel_top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is an all-layer revision of both levels, while the chip's floorplan and the partition's abstract stay as release 1.2 left them"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -177,9 +173,9 @@ patch   = "tests/faults/stale_second.patch"
 command = "make line-clock-test"
 says    = "stale status"
 
-# Release 1.2 without its RTL change: a disturbed status entry is not rewritten
+# The status refresh taken out of rtl/: a disturbed status entry is not rewritten
 [[fault]]
 name    = "status_refresh_dropped"
-build   = "rm eco/rtl/status_refresh.patch"
+patch   = "tests/faults/status_refresh_dropped.patch"
 command = "make status-refresh-test"
 says    = "status entry not rewritten"
