@@ -17,11 +17,16 @@ The RTL change is one term of the status write request, which becomes
 
     D | (valid_capture & v2_capture)
 
-where D is release 1.1's request input. It is kept as a patch in eco/rtl, and
-make applies it to a copy of rtl/ (build/eco/rtl). rtl/ and the layout scripts
-stay as release 1.1 froze them, so make gds still rebuilds the release 1.1
-layouts, and every test and the sign-off of release 1.2 read the copy. The
-top's RTL does not change.
+where D is release 1.1's request input. Release 1.2 kept it as a patch in
+eco/rtl, which its make applied to a copy of rtl/ (build/eco/rtl). rtl/ and
+the layout scripts stayed as release 1.1 froze them, so make gds rebuilt the
+release 1.1 layouts, and every test and the sign-off of release 1.2 read the
+copy. The top's RTL did not change.
+
+Release 1.3 is an all-layer revision, and its rtl/ holds the change. Its RTL
+equals release 1.2's copy file for file, and make equivalence-release-1-2
+proves the partition netlist of release 1.2's RTL equal to rtl/. The patch
+itself stays in release 1.2's commit (e4c0ddc).
 
 The change is carried into the release 1.1 partition layout in metal only, on
 spare gates that release 1.1 placed (Avesta-VTSEL Floorplan, section 3). The
@@ -31,11 +36,11 @@ GDS.
 2 Start
 =======
 
-The change starts from the final layouts of release 1.1 exactly. A clean
-checkout rebuilds them from rtl/ with make gds at the pinned thread count of
-the flow (8), and make eco-base compares their final DEFs with the SHA-256
-sums that run R009 recorded, listed in eco/release_1_1.sha256, before it keeps
-a copy of each level in build/base. Any difference stops the change.
+The change started from the final layouts of release 1.1 exactly. A clean
+checkout of e4c0ddc rebuilds them from rtl/ with make gds at the pinned thread
+count of the flow (8), and make eco-base compares their final DEFs with the
+SHA-256 sums that run R009 recorded, listed in eco/release_1_1.sha256, before
+it keeps a copy of each level in build/base. Any difference stops the change.
 
 The layouts are rebuilt rather than archived because the project commits no
 routed database, GDS or netlist, and because the flow repeats exactly: the
@@ -114,15 +119,17 @@ timing views are written again from the patched layout, one corner a session.
 4 Sign-off
 ==========
 
-Both levels are signed off on the patched layouts with a [frozen] table whose
-start is the kept release 1.1 DEF. The partition keeps its ports, placement,
-base layers, clock tree, pins, pin order and outline, and its goals hold the
-frozen check's counts of added, removed, resized and moved cells at 0. The top
-keeps all of it, wires and vias on every layer included. No except entry is
-needed at either level. The sign-off equivalence compares the patched netlist
-with the synthesized release 1.2 RTL (make eco-synth), and the rtl check
-compares it with that RTL. make equivalence-line-eco proves the same netlist
-against the RTL in the equivalence checker.
+Release 1.2 signed off both levels on the patched layouts with a [frozen]
+table whose start was the kept release 1.1 layout. The partition kept its
+ports, placement, base layers, clock tree, pins, pin order and outline, and its
+goals held the frozen check's counts of added, removed, resized and moved
+cells at 0. The top started from the release 1.1 netlist and kept its ports,
+netlist, clock tree and logic, and make eco-top-check showed its final DEF,
+netlist and database equal to release 1.1's. No except entry was needed at
+either level. The sign-off equivalence compared the patched netlist with the
+synthesized release 1.2 RTL (make eco-synth), and the rtl check compared it
+with that RTL. make equivalence-line-eco proved the same netlist against the
+RTL in the equivalence checker.
 
 5 Result
 ========
@@ -137,22 +144,91 @@ every level's worst slack at every mode and corner stayed as in release 1.1.
 The patched partition is drawn with its patched nets marked in
 runs/vtsel_line_eco_patch.png.
 
-6 Targets
-=========
+6 Next Change
+=============
 
-make eco runs the whole change after make gds, and make signoff runs both.
+6.1 Settings
+------------
+
+The stage stays in the build for a next metal-only change, and neither make ci
+nor make signoff runs it. A change names the settings below on make's command
+line or in a make file given as ECO_SETTINGS, and every target of the stage
+stops if the first two are not named.
+
+==================  ==========================================  ========================================
+Setting             Contents                                    Release 1.2
+==================  ==========================================  ========================================
+ECO_SUMS            SHA-256 sums of the start's final DEFs      eco/release_1_1.sha256
+ECO_SCRIPT          patch script of the partition               flow/scripts/eco_status_refresh.tcl
+ECO_RTL_PATCHES     RTL patches, applied to a copy of rtl/      eco/rtl/status_refresh.patch
+ECO_PATHS_SCRIPT    slack report of the patched registers       flow/scripts/eco_paths.tcl
+==================  ==========================================  ========================================
+
+Release 1.2 is built from its own commit, where these values are fixed in the
+Makefile and its metal-only stage, so the table records them and the current
+tree does not rebuild that release. make release-1-2 exports e4c0ddc to
+build/release_1_2/src, runs make gds and make eco there at 8 threads, and
+checks the partition's patched final DEF, its abstract and the top's final
+DEF against eco/release_1_2.sha256. A clean checkout of e4c0ddc with make
+signoff signs it off again.
+
+6.2 Start
+---------
+
+The start is the final layouts of the release that the change mends, rebuilt
+from its commit at the thread count that made them. Its sums file lists the
+final DEF of each level, as written by sha256sum in the build folder, and it
+is committed with the change. A change on release 1.3 needs such a file for
+the final DEFs of release 1.3's release build.
+
+6.3 Patch Script
+----------------
+
+The patch script runs in the router on the kept start database and takes its
+inputs from the environment: ECO_START_DB, ECO_OUT_DB, ECO_RECORD,
+ECO_DRC_REPORT, ECO_ROUTE_ARGS, FASTROUTE_SCRIPT, MIN_ROUTING_LAYER and
+MAX_ROUTING_LAYER. It must reconnect pins only, route the touched nets again,
+compare every instance with the start and stop on any difference, printing
+"eco: cell changed" for each, and write the spares that it took as a line
+"cells NAME ..." of its record. It must source ECO_FAULT after its edits where
+that is given, so that make eco-line-fault can plant a moved cell.
+flow/scripts/eco_status_refresh.tcl is the model.
+
+6.4 Sign-off
+------------
+
+The patches are applied by make eco-rtl to build/eco/rtl, with design files
+build/eco/design.json and build/eco/designs/vtsel_line.json that name the
+copy. For the change's release the sign-off configurations name these design
+files, the partition's [files] synth is build/eco/vtsel_line/synth.v, and the
+tests read the copy (LINE_TEST_ROOT, ACTIVITY_ROOT, SRAM_ACTIVITY_ROOT and
+BER_ROOT set to build/eco). [frozen] starts from build/base and keeps the
+base layers as in section 4, with the cell goals at 0. make signoff then runs
+make eco after make gds, with eco-paths, equivalence-line-eco and the stage's
+faults.
+
+6.5 Targets
+-----------
+
+The targets of the stage are listed below. make eco runs the first five in
+order after make gds.
 
 ==========================  ===================================================
 Target                      Action
 ==========================  ===================================================
-eco-base                    checks the release 1.1 DEFs and keeps both levels
-eco-synth                   synthesizes the release 1.2 partition RTL
+eco-base                    checks the start's final DEFs and keeps both levels
+eco-synth                   synthesizes the patched partition RTL (eco-rtl
+                            first)
 eco-line                    patches, routes, reports and draws the partition
-eco-top                     merges the top's GDS again and reports the top
-eco-paths                   setup and hold of the patched register before and
+views-line                  writes the partition's views again
+eco-top                     merges the top's GDS again, reports the top and
+                            runs eco-top-check
+eco-rtl                     the copy of rtl/ with the change's patches
+eco-paths                   setup and hold of the patched registers before and
                             after, each corner and mode
 eco-picture                 the partition with the patched nets marked
-equivalence-line-eco        the release 1.2 netlist against its RTL
+equivalence-line-eco        the patched netlist against its RTL
+eco-top-check-fault         the top check on a copy with one cell moved
 eco-base-fault              the start check on a copy with one cell moved
-eco-line-fault              the patch with one spare moved by a planted script
+eco-line-fault              the patch with one cell moved by a planted script
 ==========================  ===================================================

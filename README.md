@@ -242,28 +242,41 @@ The test command, which CI runs from a clean checkout, is
 It runs the sign-off command's lock, design, bench and mutants checks at both
 levels, the flow of the partition through global placement with its
 constraint, macro and supply checks, the equivalence of both levels'
-synthesized netlists with their RTL (and of the release 1.2 partition
-netlist with its RTL), the early sign-off of both levels, the floorplan
-check, the line-clock, four-state reset, BER and planted-rejection tests,
-the clock gate activity check, the SRAM activity test and the status-refresh
-test on release 1.2 and on release 1.1, where it must fail.
+synthesized netlists with their RTL, the early sign-off of both levels, the
+floorplan check, the line-clock, four-state reset, BER and planted-rejection
+tests, the clock gate activity check, the SRAM activity test and the
+status-refresh test on rtl/ and on rtl/ without the refresh, where it must
+fail.
 
-The RTL in rtl/ is release 1.1's, frozen so that make gds rebuilds the
-layouts that release 1.2 changes in metal. make applies the patches of
-eco/rtl to a copy in build/eco/rtl, and every test and the sign-off of
-release 1.2 read that copy. Releases 1.1 (6a04872) and 1.0 (1b5334b) are
-built from a clean checkout of their commit with make signoff.
+Release 1.3 is an all-layer revision of both levels, built from rtl/, which
+holds the status refresh of release 1.2 (make equivalence-release-1-2 proves
+the partition netlist of release 1.2's RTL equal to it). Every test and the
+sign-off read rtl/. make signoff first rebuilds release 1.2 from its commit,
+since the [frozen] tables of both levels start from its final DEFs and keep
+their ports, pins, pin order and outline, then lays out both levels with make
+gds. make lef-compare checks the partition's abstract against release 1.2's.
+
+Release 1.2 (e4c0ddc) changed the release 1.1 layouts in metal only, and is
+built from its own commit. make release-1-2 exports that commit to
+build/release_1_2/src, runs make gds and make eco there at 8 threads, and
+keeps the partition's final DEF and abstract and the top's final DEF, checked
+against eco/release_1_2.sha256. A clean checkout of e4c0ddc with make signoff
+signs it off again. The metal-only stage stays in tools/metal_eco.mk for a
+next change, outside make ci and make signoff (doc/eco.rst, section 6).
+Releases 1.1 (6a04872) and 1.0 (1b5334b) are built from a clean checkout of
+their commit with make signoff.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make gds` | both levels of release 1.1 to GDS from rtl/, with the partition's abstract and timing views |
-| `make eco` | the release 1.2 metal-only change on the layouts of make gds: start checked, partition patched, views written again, top GDS merged again (doc/eco.rst) |
-| `make signoff` | both levels from a clean build to GDS, the metal-only change, the sign-off command at each level, and the project's own checks |
-| `make status-refresh-test`, `make status-refresh-base`, `make status-refresh-faults` | the status-refresh test on release 1.2, on release 1.1 (must fail), and its planted faults |
-| `make eco-paths`, `make eco-top-check` | the patched register's slack before and after, and the top's layout against release 1.1's |
-| `make equivalence-line-eco` | the release 1.2 partition netlist proved equal to its RTL |
+| `make gds` | both levels to GDS from rtl/, with the partition's abstract and timing views |
+| `make signoff` | release 1.2's layouts from its commit, both levels from a clean build to GDS, the sign-off command at each level, and the project's own checks |
+| `make release-1-2` | release 1.2's final DEFs and partition abstract, rebuilt from commit e4c0ddc and checked against their sums (`make release-1-2-fault` plants a moved cell) |
+| `make lef-compare` | the partition's abstract against release 1.2's: size and every pin's direction, use, layers and shapes (`make lef-compare-fault` plants a moved pin) |
+| `make equivalence-release-1-2` | the partition netlist of release 1.2's RTL proved equal to rtl/, and the two RTL trees compared |
+| `make eco` | a metal-only change on the layouts of make gds, with the change's settings (doc/eco.rst, section 6) |
+| `make status-refresh-test`, `make status-refresh-base`, `make status-refresh-faults` | the status-refresh test on rtl/, on rtl/ without the refresh (must fail), and its planted faults |
 | `make handoff` | the hand-off views in build/handoff: GDS, LEF, Liberty, netlists, SPEF and SDC of both modes |
 | `make bench` | the testbench runs in the simulator |
 | `make line-clock-test` | the line-clock test |
