@@ -66,24 +66,12 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # The tester holds the data inputs through the capture pulse, and scan_en
-# changes at least half a period away from it. Each port counts from the
-# mean arrival of the tree whose registers it meets: sys_clk for chain 0,
-# the status read, the configuration and the port state, rx_clk for the
-# line input and chains 1 to 7. scan_en and rst_n reach both trees and count
-# from sys_clk.
-set sys_inputs  [get_ports {scan_in[0] scan_en rst_n status_addr[*] status_rd pcfg_write pcfg_data[*]}]
-set sys_outputs [get_ports {scan_out[0] status_data[*] port_override port_lost pcfg_busy}]
-set sys_outside [at_mean_arrival scan_clk]
-set_input_delay  {*}$sys_outside -max 10.000 $sys_inputs
-set_input_delay  {*}$sys_outside -min  0.000 $sys_inputs
-set_output_delay {*}$sys_outside -max 10.000 $sys_outputs
-set_output_delay {*}$sys_outside -min  0.000 $sys_outputs
-
-set rx_inputs  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-                           line_data[*] line_frame line_spe line_v1}]
-set rx_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set rx_outside [at_mean_arrival scan_clk_rx]
-set_input_delay  {*}$rx_outside -max 10.000 $rx_inputs
-set_input_delay  {*}$rx_outside -min  0.000 $rx_inputs
-set_output_delay {*}$rx_outside -max 10.000 $rx_outputs
-set_output_delay {*}$rx_outside -min  0.000 $rx_outputs
+# changes at least half a period away from it
+set capture_inputs  [get_ports {scan_in[*] scan_en rst_n line_data[*] line_frame line_spe line_v1
+                                status_addr[*] status_rd pcfg_write pcfg_data[*]}]
+set capture_outputs [get_ports {scan_out[*] status_data[*] port_override port_lost pcfg_busy}]
+set scan_outside    [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_outside -max 10.000 $capture_inputs
+set_input_delay  {*}$scan_outside -min  0.000 $capture_inputs
+set_output_delay {*}$scan_outside -max 10.000 $capture_outputs
+set_output_delay {*}$scan_outside -min  0.000 $capture_outputs
