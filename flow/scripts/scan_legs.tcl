@@ -350,7 +350,19 @@ foreach inst [$block getInsts] {
     lappend leg_cells [$inst getName]
   }
 }
+# Only the new cells are legalized. The rest are locked meanwhile, so that
+# no logic is pushed into the channels, which hold repeaters only.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $leg_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 global_route -start_incremental
 global_route -end_incremental
