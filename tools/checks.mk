@@ -193,6 +193,105 @@ scan-shift-sim:
 	echo "scan-shift-sim: PASS"
 
 # ------------------------------------------------------------------------------
+# Scan capture test
+# ------------------------------------------------------------------------------
+# Each level's final netlist against its pre-scan netlist, zero delay. The
+# partition's pre-scan netlist is named apart, since a metal-only change
+# leaves synth.v behind its final netlist.
+CAPTURE_DIR           = $(CHECK_DIR)/capture
+CAPTURE_LEVELS       ?= line top
+CAPTURE_LINE_SYNTH   ?= $(CHECK_LINE_DIR)/synth.v
+CAPTURE_TOP_SYNTH    ?= $(CHECK_TOP_DIR)/synth.v
+CAPTURE_LINE_FINAL   ?= $(CHECK_LINE_DIR)/final.v
+CAPTURE_TOP_FINAL    ?= $(CHECK_TOP_DIR)/final.v
+CAPTURE_PATTERNS_line ?= 1024
+CAPTURE_PATTERNS_top  ?= 128
+CAPTURE_SEED         ?= 1
+CAPTURE_SIM_OPTIONS   = -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# Both clock pins of the partition take scan_clk; the top's functional
+# clocks are held low and scan_clk reaches every sink through the muxes
+CAPTURE_ARGS_line = --line-synth $(CAPTURE_LINE_SYNTH) --line-chains $(CHECK_LINE_CHAINS) \
+                    --clock rx_clk sys_clk --high rst_n scan_mode
+CAPTURE_ARGS_top  = --line-synth $(CAPTURE_LINE_SYNTH) --line-chains $(CHECK_LINE_CHAINS) \
+                    --top-synth $(CAPTURE_TOP_SYNTH) --top-chains $(CHECK_TOP_CHAINS) --instances $(CHECK_INSTANCES) \
+                    --clock scan_clk --low sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 --high rst_n scan_mode
+
+# One run, which leaves capture.log and the simulator's exit in status:
+# $(1) level, $(2) folder, $(3) partition netlist, $(4) top netlist (top only),
+# $(5) plusargs
+define capture_run
+	  rm -rf $(2) && mkdir -p $(2); start=$$(date +%s); \
+	  $(PYTHON_EXE) checks/capture_reference.py $(CAPTURE_ARGS_$(1)) --line-final $(3) \
+	    $(if $(4),--top-final $(4)) --out $(2) > $(2)/capture.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    { echo +define+FUNCTIONAL; printf '%s\n' $(CHECK_KIT_MODELS) $(abspath $(3) $(4)) \
+	        $(CURDIR)/checks/capture_test_tb.sv $(2)/reference.v; } > $(2)/files.f; \
+	    ( cd $(2) && $(CHECK_SIM) sim -f files.f $(CAPTURE_SIM_OPTIONS) --cache $(2)/cache +incdir+$(2) \
+	        --top capture_test_tb --seed $(CAPTURE_SEED) +seed=$(CAPTURE_SEED) +patterns=$(CAPTURE_PATTERNS_$(1)) $(5) \
+	        >> $(2)/capture.log 2>&1 ); status=$$?; \
+	  fi; \
+	  grep -E '^(capture|SRAM|  (while|before)|failures|CAPTURE TEST)' $(2)/capture.log || tail -20 $(2)/capture.log; \
+	  grep -E '^ERROR' $(2)/capture.log | head -5; \
+	  echo "$(1): simulator exit $$status, $$(( $$(date +%s) - start )) s";
+endef
+
+.PHONY: capture-test capture-test-faults
+
+capture-test:
+	@for file in $(CAPTURE_LINE_SYNTH) $(CAPTURE_LINE_FINAL) $(CHECK_LINE_CHAINS) \
+	    $(if $(filter top,$(CAPTURE_LEVELS)),$(CAPTURE_TOP_SYNTH) $(CAPTURE_TOP_FINAL) $(CHECK_TOP_CHAINS)); do \
+	  test -f $$file || { echo "capture-test: FAIL, no $$file"; exit 1; }; done
+	@echo "capture-test at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
+	  || echo ' with uncommitted changes'), seed $(CAPTURE_SEED)"
+	@failed=""; \
+	$(foreach level,$(CAPTURE_LEVELS),$(call capture_run,$(level),$(CAPTURE_DIR)/$(level),$(CAPTURE_LINE_FINAL),$(if $(filter top,$(level)),$(CAPTURE_TOP_FINAL))) \
+	  if [ $$status -ne 0 ] || ! grep -q '^CAPTURE TEST PASS' $(CAPTURE_DIR)/$(level)/capture.log; then failed="$$failed $(level)"; fi; ) \
+	if [ -n "$$failed" ]; then echo "capture-test: FAIL ($$failed )"; exit 1; fi; echo "capture-test: PASS"
+
+# Faults planted in copies of the final netlists, as name:level:target:pin:value,
+# the target an instance or net=NET for the one cell whose pin the net
+# reaches. A target +NAME runs the unchanged netlists with that plusarg, which
+# leaves the SRAM read registers unknown. The target passes only when the
+# test fails on every fault with its own summary line, so a crash or a
+# missing file is no detection.
+CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
+                  line_test_enable:line:u_config_shadow.u_shadow_clock_gate.u_gate:SCE:1'b1 \
+                  line_data_stuck:line:u_rx_pipeline.overhead_context[5]:D:1'b0 \
+                  line_sram_enable:line:u_status_ram.u_macro:B_MEN:1'b1 \
+                  line_sram_unset:line:+sram_unset \
+                  top_mux_select:top:u_rx_clock_mux2.u_mux:S:1'b0 \
+                  top_test_enable:top:u_config.u_header_clock_gate.u_gate:SCE:1'b1 \
+                  top_data_stuck:top:u_selector.eval_state[31]:D:1'b0
+
+capture_final = $(if $(filter top,$(1)),$(CAPTURE_TOP_FINAL),$(CAPTURE_LINE_FINAL))
+
+# The netlist under test: $(1) name, $(2) level, $(3) target
+capture_fault_netlist = $(if $(filter +%,$(3)),$(call capture_final,$(2)),$(CAPTURE_DIR)/fault/$(1).v)
+
+# $(1) name, $(2) level, $(3) target, $(4) pin, $(5) value
+define capture_fault_run
+	  $(if $(filter +%,$(3)),\
+	  echo "=== $(1): the $(2) netlists run with $(3)"; ,\
+	  echo "=== $(1): $(3) pin $(4) tied to $(5) in the $(2) netlist"; \
+	  $(PYTHON_EXE) checks/capture_fault.py --netlist $(call capture_final,$(2)) \
+	    $(if $(filter net=%,$(3)),--net $(patsubst net=%,%,$(3)),--instance '$(3)') --pin $(4) --value "$(5)" \
+	    --out $(CAPTURE_DIR)/fault/$(1).v; ) \
+	  $(call capture_run,$(2),$(CAPTURE_DIR)/fault/$(1),$(if $(filter top,$(2)),$(CAPTURE_LINE_FINAL),$(call capture_fault_netlist,$(1),$(2),$(3))),$(if $(filter top,$(2)),$(call capture_fault_netlist,$(1),$(2),$(3))),$(filter +%,$(3))) \
+	  if grep -q '^CAPTURE TEST FAIL' $(CAPTURE_DIR)/fault/$(1)/capture.log && [ -f $(call capture_fault_netlist,$(1),$(2),$(3)) ]; then \
+	    echo "$(1): caught"; else echo "$(1): NOT caught"; missed="$$missed $(1)"; fi; \
+
+endef
+
+capture-test-faults:
+	@echo "capture-test-faults at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
+	  || echo ' with uncommitted changes'), seed $(CAPTURE_SEED)"
+	@rm -rf $(CAPTURE_DIR)/fault && mkdir -p $(CAPTURE_DIR)/fault; missed=""; \
+	$(foreach fault,$(CAPTURE_FAULTS),$(call capture_fault_run,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))),$(word 3,$(subst :, ,$(fault))),$(word 4,$(subst :, ,$(fault))),$(word 5,$(subst :, ,$(fault))))) \
+	if [ -n "$$missed" ]; then echo "capture-test-faults: FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "capture-test-faults: PASS, every planted fault fails the test"
+
+# ------------------------------------------------------------------------------
 # Partition views at the top, by timer
 # ------------------------------------------------------------------------------
 # Every endpoint of the top in each mode and corner, timed on the hand-off
