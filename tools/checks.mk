@@ -262,7 +262,8 @@ CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   line_sram_unset:line:+sram_unset \
                   top_mux_select:top:u_rx_clock_mux2.u_mux:S:1'b0 \
                   top_test_enable:top:u_config.u_header_clock_gate.u_gate:SCE:1'b1 \
-                  top_data_stuck:top:u_selector.eval_state[31]:D:1'b0
+                  top_data_stuck:top:u_selector.eval_state[31]:D:1'b0 \
+                  top_sram_unset:top:+sram_unset
 
 capture_final = $(if $(filter top,$(1)),$(CAPTURE_TOP_FINAL),$(CAPTURE_LINE_FINAL))
 
