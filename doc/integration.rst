@@ -653,6 +653,11 @@ arcs (section 1.5), but the top holds both ports in each mode, so no run
 has timed them. The SRAMs' BIST inputs are tied inactive in their wrappers,
 so no memory test reaches them from the pins.
 
+The project's own capture test (Scan Capture Test) loads random states into
+every chain of both final netlists, captures once and compares each flop with
+the pre-scan netlist, without delays. It is no ATPG pattern set and gives no
+fault coverage figure.
+
 6 Power
 =======
 
