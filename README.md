@@ -271,7 +271,7 @@ Other targets:
 | `make ber-seeds` | the BER test's random run over a seed list (BER_SEEDS), with the pooled window means |
 | `make ber-replica` | a replica of the BER test's error injection outside the simulator |
 | `make reject-test` | the planted status parity and REJECT_COUNT test |
-| `make capture-test`, `make capture-test-faults` | one scan capture a pattern on both final netlists against their pre-scan netlists, and its planted faults (doc/capture_test.rst) |
+| `make capture-test`, `make capture-test-faults` | one scan capture a pattern on both final netlists against their pre-scan netlists, and its planted faults (Scan Capture Test document) |
 | `make sram-activity` | enabled and needed cycles of every SRAM port in the workload run, and the partitions' fill writes |
 | `make activity-check` | each clock gate enable's share of cycles in the workload run against its limit |
 | `make equivalence-line`, `make equivalence-top` | each level's synthesized netlist proved equal to its RTL |
