@@ -252,7 +252,8 @@ capture-test:
 # Faults planted in copies of the final netlists, as name:level:target:pin:value,
 # the target an instance or net=NET for the one cell whose pin the net
 # reaches. A target +NAME runs the unchanged netlists with that plusarg, which
-# leaves the SRAM read registers unknown. The target passes only when the
+# leaves the SRAM read registers unknown. A chain list with a flop that the
+# reference lacks is tried last. The target passes only when the
 # test fails on every fault with its own summary line, so a crash or a
 # missing file is no detection.
 CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
@@ -289,6 +290,13 @@ capture-test-faults:
 	  || echo ' with uncommitted changes'), seed $(CAPTURE_SEED)"
 	@rm -rf $(CAPTURE_DIR)/fault && mkdir -p $(CAPTURE_DIR)/fault; missed=""; \
 	$(foreach fault,$(CAPTURE_FAULTS),$(call capture_fault_run,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))),$(word 3,$(subst :, ,$(fault))),$(word 4,$(subst :, ,$(fault))),$(word 5,$(subst :, ,$(fault))))) \
+	echo "=== chain_unmatched: the first partition chain flop renamed in a copy of the chain list"; \
+	sed '0,/^  u_/s/^  u_/  renamed_u_/' $(CHECK_LINE_CHAINS) > $(CAPTURE_DIR)/fault/chains_unmatched.txt; \
+	$(MAKE) --no-print-directory capture-test CAPTURE_LEVELS=line CHECK_DIR=$(CAPTURE_DIR)/fault/chain_unmatched \
+	  CHECK_LINE_CHAINS=$(CAPTURE_DIR)/fault/chains_unmatched.txt > $(CAPTURE_DIR)/fault/chain_unmatched.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'chained flops not matched' $(CAPTURE_DIR)/fault/chain_unmatched.log; then \
+	  grep -A1 'not matched' $(CAPTURE_DIR)/fault/chain_unmatched.log; echo "chain_unmatched: caught"; \
+	else echo "chain_unmatched: NOT caught"; missed="$$missed chain_unmatched"; fi; \
 	if [ -n "$$missed" ]; then echo "capture-test-faults: FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "capture-test-faults: PASS, every planted fault fails the test"
 
