@@ -295,7 +295,7 @@ capture-test-faults:
 	$(MAKE) --no-print-directory capture-test CAPTURE_LEVELS=line CHECK_DIR=$(CAPTURE_DIR)/fault/chain_unmatched \
 	  CHECK_LINE_CHAINS=$(CAPTURE_DIR)/fault/chains_unmatched.txt > $(CAPTURE_DIR)/fault/chain_unmatched.log 2>&1; \
 	if [ $$? -ne 0 ] && grep -q 'chained flops not matched' $(CAPTURE_DIR)/fault/chain_unmatched.log; then \
-	  grep -A1 'not matched' $(CAPTURE_DIR)/fault/chain_unmatched.log; echo "chain_unmatched: caught"; \
+	  grep 'is not a' $(CAPTURE_DIR)/fault/chain_unmatched/capture/line/capture.log; echo "chain_unmatched: caught"; \
 	else echo "chain_unmatched: NOT caught"; missed="$$missed chain_unmatched"; fi; \
 	if [ -n "$$missed" ]; then echo "capture-test-faults: FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "capture-test-faults: PASS, every planted fault fails the test"
