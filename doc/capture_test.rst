@@ -132,8 +132,9 @@ fails, and the make target then reports the level as failed.
 make capture-test runs the partition with 1,024 patterns and the top with
 128 (CAPTURE_PATTERNS_line and CAPTURE_PATTERNS_top), seed 1 (CAPTURE_SEED),
 on the netlists of build/vtsel_line and build/vtsel_top. The runs are listed
-below, all at commit 75ba69b with THREADS=4. R12 stands for a folder that
-holds a copy of the release 1.2 layout files of both levels.
+below, P1 to P4 at commit 75ba69b and P5 at commit d5ad2bd, which changed only
+the fault target, all with THREADS=4. R12 stands for a folder that holds a
+copy of the release 1.2 layout files of both levels.
 
 ====  ================================================  ==============================================
 Run   Netlists                                          Command
@@ -188,10 +189,12 @@ though random patterns reach it in fewer than 5% of the patterns.
 ================
 
 make capture-test-faults plants each fault below in a copy of one final
-netlist (checks/capture_fault.py ties one cell pin) or runs with a plusarg,
-and passes only when the test fails on every fault with its own summary line.
-The fault runs use the patterns and seed of make capture-test. In P5 every
-fault was caught, with the failures listed below, in 3 min 53 s.
+netlist (checks/capture_fault.py ties one cell pin), runs with a plusarg, or
+gives the generator a bad chain list. It passes only when the test fails on
+every fault, a netlist fault with the test's own summary line and the chain
+list with the generator's message. The fault runs use the patterns and seed
+of make capture-test. In P5 every fault was caught, with the failures listed
+below, in 3 min 20 s.
 
 ==================  =====  ===========================================  ====================================
 Fault               Level  Bad input                                    Failures seen
@@ -214,6 +217,9 @@ top_test_enable     top    SCE of u_config.u_header_clock_gate          clock 2,
 top_data_stuck      top    D of u_selector.eval_state[31] tied to 0     mismatch 61
 top_sram_unset      top    SRAM read registers left unknown             unknown 50,848, reference unknown
                            (+sram_unset)                                50,848
+chain_unmatched     line   first flop of a partition chain renamed in   generator stops: the flop is no flop
+                           a copy of the chain list                     of the reference and no scan flop of
+                                                                        the final netlist
 ==================  =====  ===========================================  ====================================
 
 Every check of section 2 failed on at least one fault. The two clock path
