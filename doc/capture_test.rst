@@ -96,9 +96,9 @@ vtsel_top   18     30
 ==========  =====  ==============
 
 With the read registers left unknown (faults line_sram_unset and
-top_sram_unset of section 4), 80 flops of the partition captured an unknown
-in every pattern, and on average 397 flops of the top (50,848 in 128
-patterns). These are the flops that a test without the read data would have
+top_sram_unset of section 4), the flops that captured an unknown numbered 80
+a pattern on average in the partition (81,920 in 1,024 patterns) and 397 at
+the top (50,848 in 128 patterns). These are the flops that a test without the read data would have
 to mask.
 
 2 Checks
@@ -132,8 +132,8 @@ fails, and the make target then reports the level as failed.
 make capture-test runs the partition with 1,024 patterns and the top with
 128 (CAPTURE_PATTERNS_line and CAPTURE_PATTERNS_top), seed 1 (CAPTURE_SEED),
 on the netlists of build/vtsel_line and build/vtsel_top. The runs are listed
-below, P1 to P4 at commit 75ba69b and P5 at commit d5ad2bd, which changed only
-the fault target, all with THREADS=4. R12 stands for a folder that holds a
+below, P1 to P4 at commit 75ba69b and P5 at commit d5ad2bd, whose changes
+since 75ba69b touch only the fault target and documents, all with THREADS=4. R12 stands for a folder that holds a
 copy of the release 1.2 layout files of both levels.
 
 ====  ================================================  ==============================================
@@ -180,10 +180,10 @@ P4    vtsel_line  1,024     428    438,272   385,206        178,884  48        5
 
 P1, P2 and P3 pass. In P4 every failure is a mismatch at
 u_rx_pipeline.status_write_request, which captured 1 where the release 1.1
-logic gives 0, in 48 of the 1,024 patterns. That register's next state holds
-the term of the status refresh that release 1.2 added in metal only (Metal-Only
-Change document), so the test sees the logic change between the two netlists,
-though random patterns reach it in fewer than 5% of the patterns.
+logic gives 0, in 48 of the 1,024 patterns. The status refresh term that
+release 1.2 added in metal only (Metal-Only Change document) enters that
+register's next state, so the test sees the logic change between the two
+netlists, though random patterns reach it in fewer than 5% of the patterns.
 
 4 Planted Faults
 ================
@@ -224,9 +224,8 @@ chain_unmatched     line   first flop of a partition chain renamed in   generato
 
 Every check of section 2 failed on at least one fault. The two clock path
 faults also stop the shift of the flops behind them, so their load check
-fails first. The 46,720
-load failures of top_mux_select are the 365 rx_clk flops of u_line2 in each
-of the 128 patterns. The test enable faults act in the capture cycle alone
+fails first. The 46,720 load failures of top_mux_select are the 365 rx_clk
+flops of u_line2 in each of the 128 patterns. The test enable faults act in the capture cycle alone
 and are caught by the clock check, as the gate passes the pulse where the
 reference's gate is closed.
 
