@@ -76,6 +76,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) release-1-2
 	$(MAKE) gds
+	$(MAKE) scan-legs-picture
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(SIGNOFF_CMD) run signoff/vtsel_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
@@ -88,6 +89,10 @@ signoff:
 	$(MAKE) status-refresh-test
 	$(MAKE) status-refresh-base
 	$(MAKE) status-refresh-faults
+	$(MAKE) capture-test
+	$(MAKE) capture-test-faults
+	$(MAKE) lef-compare
+	$(MAKE) equivalence-release-1-2
 
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
