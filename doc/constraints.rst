@@ -23,9 +23,14 @@ vtsel_top     shift        constraints/vtsel_top.shift.sdc
 vtsel_top     capture      constraints/vtsel_top.capture.sdc
 ============  ===========  ===================================
 
-The flow reads the func file of each level. Because the scan flops of the
-kit check their scan data pin in every mode, the chain paths are timed in
-func as well, so no separate flow variant is kept.
+Synthesis, placement and the clock tree read the func file of each level.
+Because the scan flops of the kit check their scan data pin in every mode,
+the chain paths are timed in func as well, so no separate flow variant is
+kept. The top's scan legs are built with the shift file (Floorplan, section
+2.7). The repair on the routed database runs once for each mode's file,
+func first and then shift and capture, at the slow and fast corners, so the
+hold of the capture paths is repaired in layout like that of func (section
+7).
 
 2 Clocks
 ========
