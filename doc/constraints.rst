@@ -45,9 +45,12 @@ Clock        Mode      Defined on                Period ns  Setup ns    Hold ns
 sys_clk      func      port sys_clk (both)       8.573      0.258       0.050
 rx_clk       func      port rx_clk (partition)   12.859     0.386       0.050
 rx_clk0..3   func      ports rx_clk0..3 (top)    12.859     0.386       0.050
-scan_clk     shift,    ports rx_clk and          20.000     0.600       0.050
-             capture   sys_clk (partition),
+scan_clk     shift     ports rx_clk and          20.000     0.600       0.050
+                       sys_clk (partition),
                        port scan_clk (top)
+scan_clk     capture   port sys_clk (partition)  20.000     0.600       0.050
+                       and port scan_clk (top)
+scan_clk_rx  capture   port rx_clk (partition)   20.000     0.600       0.050
 ===========  ========  ========================  =========  ==========  =========
 
 At the top, each clock reaches its registers and the partition pins through
@@ -57,12 +60,16 @@ so no clock is defined on an inner pin and no clock groups are used.
 In the partition's capture file scan_clk is defined at the sys_clk port and
 scan_clk_rx, with the same period and edges, at the rx_clk port. The second
 name carries the window in which the top delivers scan_clk to a partition's
-rx_clk pin, relative to its sys_clk pin, at every corner: a source latency
-of -0.350 ns early and +0.050 ns late. Sign-off reads a source latency only
-on a clock, not on a port or a generated clock, hence the second name. The
-two clocks are timed together with no group or exception, and the sign-off
-configuration declares them related, so the paths between the two trees
-are paths of scan_clk timed across the whole window.
+rx_clk pin, relative to its sys_clk pin, as a source latency of -0.600 ns
+early and +0.100 ns late. The window must hold at the slow and fast corners
+with the derates of section 4. Its size is derived with the top's scan legs
+(Floorplan, section 2.7), and make check-clock-tree fails where the top's
+delivered difference lies outside it (Integration Notes, section 8.4).
+Sign-off reads a source
+latency only on a clock, not on a port or a generated clock, hence the
+second name. The two clocks are timed together with no group or exception,
+and the sign-off configuration declares them related, so the paths between
+the two trees are paths of scan_clk timed across the whole window.
 
 Every mode file of both levels limits the slew at every pin of a clock path
 to 0.5 ns (set_max_transition 0.500 -clock_path on every clock of the mode).
