@@ -184,19 +184,35 @@ between the partition's east edge and the selector (specification, section
 ---------------------
 
 In shift and capture every data port of both levels, functional ones
-included, counts against scan_clk with 50% of 20 ns outside each way, which
-is 10.000 ns and leaves 9.400 ns inside. The top's registers and the
-partition pins are scan-clocked in both modes, so the functional ports are
-synchronous to scan_clk there as well.
+included, counts against scan_clk with 50% of 20 ns outside. An input
+delay of 10.000 ns is applied as -max and 0 as -min, and outputs likewise,
+which leaves 9.400 ns inside. The top's registers and the partition pins are
+scan-clocked in both modes, so the functional ports are synchronous to
+scan_clk there as well.
+
+In the partition's capture file every port counts from the mean arrival of
+the sys_clk tree (at_mean_arrival on scan_clk). This includes the ports
+whose registers lie wholly or mostly on the rx_clk tree, which are the line
+inputs, scan_in and scan_out of chains 1 to 7, and scan_en. Counting those ports from scan_clk_rx was tried
+and undone. The timer gives an input's reference pin no common-path credit,
+so the whole 0.7 ns of the window of section 2 was charged to the hold of
+each rx port, and the repair added 46 hold buffers on 18 ports. Counted from
+the sys_clk tree, an rx port's hold carries only the window's late side of
+0.100 ns. The top's budgets count from its own registers on the same sys_clk
+side of scan_clk, and make check-flat-timing times the paths across the
+hierarchy in capture with the real trees.
 
 scan_en carries the same budget in both modes, but shift holds it by case
 analysis. In capture it is free, so its change from shift to capture and back
 is timed at the scan enable pin of every scan flop and by the clock gating
-check at the test enable (SCE) of every clock gate. Capture also budgets
-rst_n like the other inputs, since the tester holds it high and scan_mode
-keeps it from every register. The top's functional clock ports carry no
-clock in shift and capture and are left unconstrained, because the clock
-muxes deselect them.
+check at the test enable (SCE) of every clock gate.
+
+Capture also budgets rst_n like the other inputs, so that every port of the
+capture files is constrained. The budget times no path inside either level,
+because scan_mode holds the clear and the output of every reset synchronizer
+inactive and so keeps every reset pin constant. The top's functional clock
+ports carry no clock in shift and capture and are left unconstrained,
+because the clock muxes deselect them.
 
 6 Crossings
 ===========
