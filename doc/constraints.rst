@@ -318,7 +318,9 @@ In shift and capture, paths between the rx and sys trees inside a partition
 are paths of scan_clk and carry no exception, so their hold must be met in
 layout like that of any path within one clock. These are the paths into
 u_toggle_sync, u_init_done_sync, u_ack_sync, u_load_sync and
-u_config_shadow.port_config.
+u_config_shadow.port_config. The repair on the routed database in capture
+(section 1) mends their hold. It took the partition's worst capture hold
+slack from -0.288 ns to +0.088 ns (run R011).
 
 8 Sign-off Configuration
 ========================
@@ -340,6 +342,11 @@ crossings              section 6.1                                          sect
 inserted               scan_in and scan_out, scan_en held at 0              the same
 allow                  pcfg_data[15] unread, a reserved bit                 none
 =====================  ===================================================  ===================================================
+
+The inserted entry lists the ports that only the netlist has. Its hold of
+scan_en at 0 applies to the sign-off's simulation of the netlist and to its
+equivalence check alone, not to timing, so capture times scan_en free
+(section 3).
 
 The rows of tb/pending list each check that cannot pass yet, with its
 reason. While the bench is held, tb/pending is the one list of open items, and
@@ -387,7 +394,8 @@ In capture the top holds scan_mode alone and times the setup and hold arcs
 of scan_en to both clock pins. These arcs exist only in the merged view, so
 no per-mode view can be compared with them. The capture window of section 2
 is not part of the view, because it bears on the partition's inner paths,
-which the partition's own capture sign-off times. make check-view-modes, the last step of make views-line,
+which the partition's own capture sign-off times, and make check-clock-tree
+holds the top's delivery to it. make check-view-modes, the last step of make views-line,
 writes a func and a shift view of each corner on the same parasitics and
 fails where the merged view lacks an arc of either, is more than 1 ps on
 the unsafe side of the worse one, or is more than 20 ps beyond it. The
