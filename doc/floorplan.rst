@@ -332,20 +332,41 @@ against the partitions' internal sinks. The skew it may spend is bounded by
 scan_clk enters on the south edge beside x = 1,184 um. The sys_clk scan mux
 stands beside the east pin, and the four rx_clkN scan muxes stand in the
 west strip, each beside the middle of its partition. After the clock trees
-are built, a layout step takes out the buffers that placement put on the
-scan_clk net and builds the scan legs again. A trunk of buffers runs north
-on the east side of the partitions, at x = 1,152.4 um, with one node at
-each channel that a leg starts from. Each rx_clkN leg runs west along the
-channel nearest its mux, to a buffer in the west strip, and ends in delay
-cells beside the mux. The functional legs of the muxes and their trees are
-not touched.
+are built, a layout step first takes out the buffers that placement put on
+the scan_clk net (four in the layout of run R011) and then builds the scan legs
+again. The functional legs of the muxes and their trees are not touched.
+The cells of the legs are listed below, 20 in all.
 
-The delay cells are chosen one at a time from the measured arrivals at the
-slow corner, until scan_clk reaches each partition's rx_clk pin a set lead
-before the mean arrival at the four sys_clk pins. The partition's rx_clk
-tree is longer than its sys_clk tree, so its sinks lie after those of
-sys_clk when the two pins are reached together. The lead is derived from
-the insertion inside the partition at the slow corner, listed below.
+=====================  ==========================  ========================================
+Place                  Cells                       Use
+=====================  ==========================  ========================================
+scan_clk pin           sg13g2_buf_16               port buffer, drives the trunk
+east of the stack,     4 x sg13g2_buf_16           trunk, one node at each channel that a
+x = 1,152.4 um                                     leg starts from
+trunk node             sg13g2_buf_8, one a leg     head of each of the five legs
+west strip             sg13g2_buf_8, one a leg     end of each rx_clkN leg's run along its
+                                                   channel
+beside each rx mux     1 to 3 of                   delay that sets the lead
+                       sg13g2_dlygate4sd1_1,
+                       sg13g2_dlygate4sd2_1,
+                       sg13g2_dlygate4sd3_1 and
+                       sg13g2_buf_2
+=====================  ==========================  ========================================
+
+Each rx_clkN leg leaves the trunk at the channel nearest its mux and runs
+west along it. The sys_clk leg also leaves the trunk at the channel nearest
+its mux. It gets delay cells only where an rx_clkN leg would arrive late
+with no delay cells of its own, less than the set lead before the sys_clk
+pins. The long legs run on the upper layers, whose resistance is far below
+that of the placement estimate, so the legs are timed and sized on a global
+route.
+
+The delay cells are chosen one at a time, the longest first, until scan_clk
+reaches each partition's rx_clk pin a set lead before the mean arrival at
+the four sys_clk pins, at the slow corner. The partition's rx_clk tree is
+longer than its sys_clk tree, so its sinks lie after those of sys_clk when
+the two pins are reached together. The insertion inside the partition at
+the slow corner is listed below (the partition's final summary, run R011).
 
 ==========  ===================  ===================
 Tree        Insertion, ns        Middle, ns
@@ -354,14 +375,34 @@ rx_clk      0.400 to 0.750       0.575
 sys_clk     0.178 to 0.436       0.307
 ==========  ===================  ===================
 
-A lead of 0.268 ns would place the middles of both trees together. The
-lead is set to 0.150 ns (SCAN_LEGS_LEAD), so that the partition's capture
-window, rx_clk from 0.350 ns before to 0.050 ns after sys_clk, keeps
-0.200 ns of margin on each side at the slow corner and still holds the
-fast corner's lead, which is about a third of it. The sinks of the two trees
-then lie 0.118 ns apart in their middles, well inside the scan_clk skew
-target of 0.8 ns. The insertion figures are those of the layout at commit
-432e130 (make layout-line, final summary at the slow corner).
+A lead of 0.268 ns would place the middles of both trees together. The lead
+is aimed lower, at 0.150 ns (SCAN_LEGS_LEAD), to keep margin on the early
+side of the window at the slow corner, where the derates widen the
+difference most. Routing lengthened the lead beyond the aim. Against each
+partition's own sys_clk pin it came out at 0.233 to 0.328 ns at the slow
+corner and 0.057 to 0.098 ns at the fast one (run R011). At the slow corner
+the middles of the two trees then lie within 0.060 ns of each other.
+
+The window of the partition's capture constraints, rx_clk from 0.600 ns
+before to 0.100 ns after sys_clk, is sized on the difference with the
+derates. make check-clock-tree takes the rx_clk pin's early arrival less
+the sys_clk pin's late one, and the reverse, so the 5% derates alone widen the
+difference by about 0.3 ns at the slow corner. The first window, 0.350 ns
+before to 0.050 ns after, could not hold that spread, and the first layout
+read 0.532 ns early with the derates (Design Review, section 8). The window
+was therefore widened. The measured differences, rx_clk less sys_clk, are
+listed below (run R011).
+
+==========  ===================  =====================  ========================
+Corner      Difference, ns       With the derates, ns   Margin to the window, ns
+==========  ===================  =====================  ========================
+slow        -0.328 to -0.233     -0.488 to -0.049       0.112 early, 0.149 late
+fast        -0.098 to -0.057     -0.164 to +0.016       0.436 early, 0.084 late
+==========  ===================  =====================  ========================
+
+The derated difference stays inside the window with at least 0.112 ns to
+spare on the early side, at the slow corner, and 0.084 ns on the late side,
+at the fast corner.
 
 3 Spare Cells
 =============
