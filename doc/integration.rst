@@ -352,9 +352,10 @@ release 1.2 made in metal is folded into the RTL, and both levels are laid
 out again from it. The release adds the capture mode (section 8), the scan
 legs of the top's clock muxes (section 8.4) and a slew limit of 0.5 ns at
 every clock-path pin in every mode. The partition keeps its pins, pin order
-and outline as release 1.2 has them. Run R011 is to give this document's
-figures for the release 1.3 layouts, and until then every figure is that of
-release 1.1 or 1.2.
+and outline as release 1.2 has them. Sections 8.2 and 8.4 give the capture
+and scan clock figures of the release 1.3 layouts from run R011, the release
+1.3 sign-off run. The other sections still give the figures of release 1.1
+or 1.2.
 
 Every view of both levels changes with the new layouts, as listed below.
 
@@ -601,9 +602,10 @@ kind                            asynchronous, active low, asserted at any time. 
 minimum low time                8 sys_clk cycles (68.6 ns), which covers five rx_clk periods
 route from the pin              8.573 ns to every reset synchronizer, with no removal check
                                 (hand-off SDC of both levels in func, and of the top in shift)
-after shift or capture          A chip reset is required. scan_mode holds every released reset
-                                inactive, so rst_n must be low for the minimum time after
-                                scan_mode has returned to 0.
+after shift or capture          A chip reset is required, since scan_mode holds every released
+                                reset inactive. rst_n goes low before scan_mode returns to 0
+                                and is held low for the minimum time once the functional clocks
+                                run again (section 8.1).
 during reset                    cfg_in_ready and xc_valid are 0, and each partition ignores its
                                 line input.
 after release                   The top initializes its six SRAMs and then posts every pair
@@ -796,27 +798,56 @@ capture (Timing Constraints, sections 2 and 5.4).
 8.1 Procedure
 -------------
 
-The tester applies each pattern in the steps listed below.
+The tester enters scan mode, applies each pattern and leaves scan mode in
+the steps listed below.
 
 ====  =========  ==========================================================================
 Step  Name       Signals
 ====  =========  ==========================================================================
-1     set-up     scan_mode to 1, held through every pattern. rst_n high. The functional
-                 clocks quiet or free, since the clock muxes deselect them.
+1     entry      rst_n low, the functional clocks stopped and scan_clk at 0. Then
+                 scan_mode to 1, and then rst_n high. scan_mode stays at 1 through every
+                 pattern.
 2     load       scan_en at 1 and as many scan_clk pulses as the longest chain holds flops
                  (section 5.1). scan_in[39:0] feed the 40 chains, 8 for each partition
                  through the top's netlist and 8 of the top's own.
 3     inputs     every data input set to the pattern's value, and held with scan_in through
                  step 5
 4     enable     scan_en to 0
-5     capture    one scan_clk pulse, at a period of 20 ns or more
+5     capture    one scan_clk pulse, its rising edge at least one period after that of the
+                 last load pulse, with no pulse between them
 6     enable     scan_en to 1
-7     unload     scan_clk pulses with scan_en at 1. scan_out[39:0] is observed while the
-                 next pattern is loaded.
+7     unload     scan_clk pulses with scan_en at 1, the first rising edge at least one
+                 period after the capture edge. scan_out[39:0] is observed while the next
+                 pattern is loaded.
+8     exit       after the last pattern, with scan_clk at 0 and the functional clocks
+                 stopped, rst_n low, then scan_mode to 0, and then the functional clocks
+                 restarted. rst_n is held low for at least 8 sys_clk cycles (68.6 ns) with
+                 the clocks running, and then released.
 ====  =========  ==========================================================================
 
-After the last pattern scan_mode returns to 0, and a chip reset follows
-(section 4). A change of scan_mode is not timed (section 7).
+scan_clk keeps the shift waveform in every step: off-state 0, a rising
+leading edge, a period of 20 ns and a duty cycle of 50%, so it is high and
+low for 10 ns each. Both capture
+constraint files assume this waveform, and the clock gates
+(sg13g2_slgcp_1) and the half-period port budgets depend on it. Every change
+of scan_en, scan_in and the data inputs lies in the window of section 8.2
+after a scan_clk rising edge at the pin.
+
+Every clock is stopped across a change of scan_mode, because the clock
+muxes (sg13g2_mux2_2) are not glitch-free and a change of scan_mode is not
+timed (section 7). rst_n is low across the change as well. On entry no SRAM
+can then be read or written while scan_mode travels to the muxes and to the
+SRAM enable gates, so the SRAM read data keep the last functional read. On
+exit every domain starts from reset and not from the last pattern's state,
+and no SRAM is written at a loaded address. The low time after exit is the
+minimum of section 4, which covers the two-stage reset synchronizers of every
+domain. The functional clocks may run free only while scan_mode is static,
+since the muxes then deselect them.
+
+The cross-connect must ignore xc_pair, xc_select and xc_valid from scan
+entry until rst_n is released after exit. In shift and capture they follow
+the loaded state, so xc_valid can post a loaded pair and select that no
+selection made.
 
 8.2 Port Budgets and scan_en
 ----------------------------
