@@ -858,21 +858,38 @@ the differences listed below.
 ==============================  ==============================================================
 Pins                            Capture
 ==============================  ==============================================================
-scan_en                         50%, 10.000 ns each way, on scan_clk
-rst_n                           50%, 10.000 ns, held high by the tester and reaching no
-                                register, since scan_mode holds every reset synchronizer
+scan_en                         50%, 10.000 ns as -max and 0 as -min, on scan_clk
+rst_n                           50%, 10.000 ns as -max and 0 as -min. It keeps every port
+                                constrained. scan_mode holds every reset pin constant, so the
+                                budget times no path inside.
 sys_clk, rx_clk0..3 (top)       not used and unconstrained, since the clock muxes deselect them
-rx_clk (partition)              scan_clk, 20.0 ns, within the window of section 8.4
+rx_clk (partition)              scan_clk_rx, 20.0 ns, within the window of section 8.4
 ==============================  ==============================================================
 
-scan_en may change from 0 to 10 ns after a scan_clk rising edge, counted from
-the mean scan_clk arrival at the registers as every budget is (section 2.3).
-It has then settled half a period before the next edge. Both of its changes,
-to capture and back to shift, are timed. The setup and hold of the scan
-enable pin of every scan flop and the clock gating check at the test enable
-(SCE) of every clock gate cover them. In shift scan_en holds every gate
-open, and in capture a gate passes the pulse where its functional enable,
-computed from the loaded state, is 1.
+The budgets count from the mean scan_clk arrival at the top's registers
+(section 2.3), not from the scan_clk pin. That arrival is about 2.42 ns
+after the pin edge at the slow corner and about 0.96 ns at the fast one (run
+R011). The -min budget of 0 therefore lets an input change no earlier than
+about 2.42 ns after the pin edge, taken at the slow corner, and the -max
+budget of 10 ns requires it to be settled about 10.96 ns after the pin
+edge, taken at the fast corner. A tester, which sees only the scan_clk pin,
+uses the window below at the top's pins. It is rounded inward and holds at
+both corners.
+
+==============================  ==================================================
+Inputs of vtsel_top             Change after the scan_clk rising edge at the pin
+==============================  ==================================================
+scan_en, scan_in[39:0] and      2.5 to 10.9 ns
+every data input
+==============================  ==================================================
+
+Both changes of scan_en, to capture and back to shift, are timed. The setup
+and hold of the scan enable pin of every scan flop and the clock gating
+check at the test enable (SCE) of every clock gate cover them, so the
+window holds across the scan_en tree from the pin to every scan flop and
+clock gate. In shift scan_en holds every gate open, and in capture a gate
+passes the pulse where its functional enable, computed from the loaded
+state, is 1.
 
 8.3 SRAMs
 ---------
