@@ -793,7 +793,9 @@ RC corners and noise                       The slow and fast SPEF scale the nomi
 Capture applies one scan_clk pulse with scan_en at 0 between a load and an
 unload in shift, for stuck-at patterns (specification, section 3.2).
 At-speed (transition) capture is not offered. Both levels are constrained in
-capture (Timing Constraints, sections 2 and 5.4).
+capture (Timing Constraints, sections 2 and 5.4). No ATPG rule check,
+pattern count or fault coverage count has been run, because no ATPG tool is
+installed. Section 8.5 lists the faults that capture cannot reach.
 
 8.1 Procedure
 -------------
@@ -896,12 +898,18 @@ state, is 1.
 
 Every SRAM enable (MEN) is gated off while scan_mode is 1, so no SRAM is
 read or written in shift or capture. The read data hold the last functional
-read before scan_mode rose and are captured by the registers beside the
-SRAM outputs at the capture pulse. ATPG must treat the SRAM read data as
-unknown (X sources), unless a procedure before scan entry reads known data.
-The gate-level capture test of the project sets the same known values in
-the SRAM models of the design and of its reference, as such a read would
-(the capture test document).
+read before scan entry and are captured by the registers beside the SRAM
+outputs at the capture pulse. ATPG must treat the SRAM read data as unknown
+(X sources), unless a read before scan entry has set known data. The
+procedure masks the registers that capture them at unload, unless such a
+read has set them. These are u_rx_pipeline.pointer_context,
+u_rx_pipeline.overhead_context and u_status_port.status_data in each
+partition, and the state_read and provision_read registers of u_pair_banks
+at the top.
+
+The capture test runs once with known values in the SRAM models of the
+design and of its reference, as a read before scan entry would leave them,
+and once with the SRAM read data unknown.
 
 8.4 scan_clk Windows
 --------------------
