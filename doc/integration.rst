@@ -915,29 +915,95 @@ and once with the SRAM read data unknown.
 --------------------
 
 In capture the crossings between a partition's sys_clk and rx_clk trees are
-paths of scan_clk and must meet setup and hold with no exception (Timing
-Constraints, section 6.1). The partition's capture constraints state the
-window in which the top delivers scan_clk to its two clock pins. The rx_clk
-pin is reached between 0.350 ns before and 0.050 ns after the sys_clk pin,
-at every corner.
+paths of scan_clk (scan_clk_rx at the rx_clk pin) and must meet setup and
+hold with no exception (Timing Constraints, section 6.1). The partition's
+capture constraints state the window in which the top delivers scan_clk to
+its two clock pins. The rx_clk pin is reached between 0.600 ns before and
+0.100 ns after the sys_clk pin, at the slow and fast corners with the 5%
+derates. make check-clock-tree takes each pin's arrival at its first cells
+inside the partition, which adds the short wire behind the pin, and fails
+where the difference with the derates lies outside the window.
 
 The partition's rx_clk tree is longer than its sys_clk tree, so the top
-balances scan_clk by delay on the scan legs of its five clock muxes. A layout
-script places buffers and delay cells on these legs after the clock trees are
-built, sized from the measured arrivals, so that each partition's rx_clk pin
-leads its sys_clk pin by 0.150 ns at the slow corner. The lead is the centre
-of the window and leaves 0.200 ns on either side. The functional legs of the
-muxes and the trees below them are unchanged.
+balances scan_clk on the scan legs of its clock muxes. A layout step builds
+the legs after the clock trees, sized on a global route at the slow corner,
+so that each partition's rx_clk pin leads the mean of the four sys_clk pins
+by 0.150 ns. Delay cells go on the four rx_clkN legs, and on the sys_clk leg
+only where an rx_clkN leg would otherwise arrive late. The cells, the lead
+and the window are derived in the floorplan (Floorplan, section 2.7). The
+functional legs of the muxes and the trees
+below them are unchanged. The arrivals at the partition pins are listed
+below in ns from the scan_clk pin (run R011).
+
+=======  ==============  ==============  ==================  ==================
+Corner   rx_clk pins     sys_clk pins    rx_clk less         With the derates
+                                         sys_clk
+=======  ==============  ==============  ==================  ==================
+slow     1.615 to 1.699  1.930 to 2.004  -0.328 to -0.233    -0.488 to -0.049
+fast     0.696 to 0.711  0.765 to 0.796  -0.098 to -0.057    -0.164 to +0.016
+=======  ==============  ==============  ==================  ==================
+
+Every copy lies inside the window at both corners, with at least 0.112 ns
+to spare on the early side and 0.084 ns on the late side. After routing the
+lead at the slow corner is 0.233 to 0.328 ns, larger than the aim.
 
 The scan_clk tree with its legs is held to the insertion, skew and slew
-targets of the specification (section 7) in shift and capture.
+targets of the specification (section 7) in shift and capture, at the slow
+corner, and is reported at the fast one. The tree gives the same figures in
+both modes. Over every sink (4,436) they are listed below (run R011), with
+those of the release 1.2 layouts of run R010, which had no scan legs.
+
+=====================  ======  ============  ========  ================
+Layouts                Corner  Insertion ns  Skew ns   Target ns
+=====================  ======  ============  ========  ================
+release 1.3, run R011  slow    2.509         0.544     5.1 and 0.8
+release 1.3, run R011  fast    0.991         0.209     none, reported
+release 1.2, run R010  slow    4.646         1.708     5.1 and 0.8
+=====================  ======  ============  ========  ================
+
+With the derates the skew of release 1.3 at the slow corner is 0.731 ns.
+
+make check-clock-slew times every clock tree pin flat, with the real
+drivers at the partition pins, in each mode at both corners. The worst
+clock-path slew is 0.299 ns at the slow corner and 0.116 ns at the fast
+one, against the limit of 0.500 ns (run R011). Release 1.2 reached
+1.017 ns at u_sys_clock_mux.u_mux/A1 in shift.
+
+The repair on the routed database runs in capture as in the other modes
+(Timing Constraints, section 1). It took the partition's worst capture hold
+slack from -0.288 ns to +0.088 ns. make check-flat-timing times capture
+across the hierarchy, and its worst slacks are listed below (run R011).
+
+===============  ========  ========
+Corner           Setup ns  Hold ns
+===============  ========  ========
+slow_1p08V_125C  +4.584    +0.199
+fast_1p32V_m40C  +7.546    +0.054
+===============  ========  ========
 
 In the release 1.1 layouts, which had no scan legs, scan_clk reached each
 partition's rx_clk pin 0.088 to 1.029 ns after the first cells of its sys_clk
-pin (section 3.3). There the hold slack in shift of the D pins, read as an
-estimate of a capture cycle, was as low as -0.805 ns at the slow corner, on
-the crossings into u_load_sync.stage1 and u_config_shadow.port_config (run
-F2).
+pin (section 3.3). There the shift hold slack of the D pins on the
+crossings, read as an estimate of a capture cycle, was as low as -0.805 ns
+at the slow corner (run F2).
+
+8.5 Faults Not Covered
+----------------------
+
+scan_mode forces every reset inactive in shift and capture, so the fault
+classes listed below cannot be tested by capture. They are not covered by
+the scan test, and no count of them has been made.
+
+=============================================  ==========================================================
+Fault class                                    Reason
+=============================================  ==========================================================
+stuck-inactive asynchronous reset pins of      each synchronizer's output is its second stage OR
+every register                                 scan_mode, held at 1
+synchronizer clears                            each clear is rst_n OR scan_mode, held at 1
+line-loss reset path (rst_n AND NOT lost)      it lies ahead of the rx reset synchronizer's clear, which
+                                               scan_mode holds
+reset_n input of each SRAM enable (MEN) gate   MEN is enable AND reset_n AND NOT scan_mode, held at 0
+=============================================  ==========================================================
 
 9 Use of the Cross-Connect Port
 ===============================
