@@ -230,6 +230,8 @@ rx_clk0..3   12.859        top pins rx_clk0..3, one scan mux     pin rx_clk of p
                            each in the west channel
 scan_clk     20.0          top pin scan_clk                      every register through the scan
                                                                  muxes, shift and capture only
+scan_clk_rx  20.0          scan_clk at a partition's rx_clk pin  the partition's rx_clk tree, in the
+                           in capture                            partition's capture SDC only
 ===========  ============  ====================================  =====================================
 
 sys_clk is 116.64 MHz (six times the 19.44 MHz SONET reference). The line
@@ -248,15 +250,17 @@ Mode     scan_mode  scan_en  Operation
 =======  =========  =======  ==============================================================
 func     0          0        functional clocks, resets from the synchronizers, SRAMs enabled
 shift    1          1        scan_clk on every register, every flop loads its scan input
-capture  1          0        scan_clk on every register, every flop loads its functional
-                             input
+capture  1          0        scan_clk on every register (named scan_clk_rx at a partition's
+                             rx_clk pin), every flop loads its functional input
 =======  =========  =======  ==============================================================
 
 With scan_mode at 1 each of the top's five clock muxes (sys_clk and rx_clk0
 to rx_clk3, each a mux2 that selects scan_clk on scan_mode) passes scan_clk,
 so scan_clk drives every register and both ports of every SRAM. A
-partition's SDC for shift and for capture defines scan_clk on its rx_clk and
-sys_clk pins. scan_clk runs at up to 50 MHz in both scan modes.
+partition's SDC for shift defines scan_clk on its rx_clk and sys_clk pins.
+Its SDC for capture defines scan_clk on the sys_clk pin and scan_clk_rx,
+with the same period and edges, on the rx_clk pin. scan_clk runs at up to
+50 MHz in both scan modes.
 
 Scan chains hold at most 400 flip-flops, never cross from one clock tree to
 another and never end on the first stage of a synchronizer. A partition has 8
@@ -271,8 +275,10 @@ computed from the loaded state, is 1.
 
 In capture the paths between sys_clk and rx_clk inside a partition are paths
 of one clock, and they must meet setup and hold with no exception. The top
-delivers scan_clk to each partition's rx_clk pin between 0.350 ns before and
-0.050 ns after its sys_clk pin, at every corner.
+must deliver scan_clk to each partition's rx_clk pin between 0.600 ns before
+and 0.100 ns after its sys_clk pin, at the slow and fast corners with the 5%
+derates. The window is the source latency of scan_clk_rx, and the
+integration notes (section 8.4) give the delivered figures.
 
 No SRAM is read or written in shift or capture, because MEN is held off
 while scan_mode is 1 (section 2). An SRAM's read data then hold the last
