@@ -267,11 +267,13 @@ another and never end on the first stage of a synchronizer. A partition has 8
 chains and the top 8 of its own, so the top has 40 scan inputs and 40 scan
 outputs.
 
-Capture tests stuck-at faults. A pattern is loaded in shift, one scan_clk
-pulse is applied with scan_en at 0, and the result is unloaded in shift.
-At-speed (transition) capture is not offered. In capture a clock gate
+Capture is meant for stuck-at faults. A pattern is loaded in shift, one
+scan_clk pulse is applied with scan_en at 0, and the result is unloaded in
+shift. At-speed (transition) capture is not offered. In capture a clock gate
 (sections 3.4 and 3.5) passes the pulse only where its functional enable,
-computed from the loaded state, is 1.
+computed from the loaded state, is 1. No ATPG rule check or fault coverage
+count has been run, because no ATPG tool is installed. Faults on the reset
+network cannot be tested in capture (section 3.3).
 
 In capture the paths between sys_clk and rx_clk inside a partition are paths
 of one clock, and they must meet setup and hold with no exception. The top
@@ -282,9 +284,9 @@ integration notes (section 8.4) give the delivered figures.
 
 No SRAM is read or written in shift or capture, because MEN is held off
 while scan_mode is 1 (section 2). An SRAM's read data then hold the last
-functional read before scan_mode rose. Test patterns must treat them as
-unknown unless a read before scan entry has set known data (the capture test
-document).
+functional read before scan entry. Test patterns must treat them as unknown
+unless a read before scan entry has set known data, and the capture test
+runs with known and with unknown read data.
 
 3.3 Resets
 ----------
@@ -320,8 +322,12 @@ rst_n, so they are always reset together.
 Each synchronizer's clear is rst_n OR scan_mode, and its output is its second
 stage OR scan_mode. With scan_mode at 1, in shift and capture, every register
 is therefore out of reset and rst_n has no effect. The tester holds rst_n
-high in both modes, and a chip reset is required after scan_mode returns to
-0.
+low, with every clock stopped, across each change of scan_mode and high in
+between. After scan_mode returns to 0 rst_n stays low for the minimum time
+above with the functional clocks running (integration notes, section 8.1).
+The reset pins, the synchronizer clears, the line-loss path into the rx
+reset and the reset input of each SRAM enable are held constant in capture,
+so scan test does not cover their faults (integration notes, section 8.5).
 
 In capture the activity toggle, its synchronizer and the loss monitor are
 ordinary logic on scan_clk. The monitor takes its next state from the loaded
