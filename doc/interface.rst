@@ -342,11 +342,12 @@ Ports                  func         shift                               capture
 scan_mode              0            1                                   1
 scan_en                0            1                                   0 for the capture pulse, 1 before
                                                                         and after it
-scan_clk               not used     one pulse a shift, up to 50 MHz     one pulse
+scan_clk               not used     one pulse a shift, up to 50 MHz     one pulse, spaced as in the
+                                                                        integration notes (section 8.1)
 scan_in[39:0]          not used     chain data                          held
 scan_out[39:0]         not used     chain data                          last flop of each chain
 rst_n                  chip reset   held at 1, no effect                held at 1, no effect
-sys_clk, rx_clk0..3    clocks       deselected, quiet or free           deselected, quiet or free
+sys_clk, rx_clk0..3    clocks       deselected, stopped or free         deselected, stopped or free
 data inputs            functional   not used                            set after the load, held through
                                                                         the capture pulse
 data outputs           functional   not used                            follow the loaded and captured
@@ -361,15 +362,17 @@ cfg_in_ready, cfg_out_data, cfg_out_valid, xc_pair, xc_select and xc_valid.
 ---------------------
 
 In capture every input and output except the clocks and scan_mode is timed
-on scan_clk with half the period outside, a budget of 10 ns each way. The
-budget counts from the mean scan_clk arrival at the registers, as every port
-budget does (integration notes, section 2.3).
+on scan_clk with half the period outside, 10 ns. The budget counts from the
+mean scan_clk arrival at the registers, as every port budget does
+(integration notes, section 2.3), and not from the scan_clk pin.
 
-scan_en is one of these inputs. It may change from 0 to 10 ns after a
-scan_clk rising edge reaches the registers, so it has settled half a period
-before the next edge. Both of its changes, from shift to capture and back,
-are timed, against the setup and hold of the scan enable pin of every scan
-flop and the clock gating check at the test enable (SCE) of every clock gate.
+At the pins, scan_en, scan_in and every data input may change only between
+2.5 ns and 10.9 ns after a scan_clk rising edge at the scan_clk pin. This
+window holds at the slow and fast corners, and the integration notes
+(section 8.2) derive it. Both changes of scan_en, from shift to capture and
+back, are timed, against the setup and hold of the scan enable pin of every
+scan flop and the clock gating check at the test enable (SCE) of every clock
+gate.
 
 8.3 Tester Conditions
 ---------------------
@@ -377,14 +380,19 @@ flop and the clock gating check at the test enable (SCE) of every clock gate.
 The tester holds the conditions below through shift and capture.
 
 - scan_mode is 1 throughout.
-- rst_n is high. The reset synchronizers ignore it while scan_mode is 1, and a
-  chip reset is required after scan_mode returns to 0.
-- The functional clocks are quiet or free, since the clock muxes deselect
+- rst_n is high. The reset synchronizers ignore it while scan_mode is 1.
+- The functional clocks are stopped or free, since the clock muxes deselect
   them.
 - Every data input and scan_in holds its value through the capture pulse,
-  within the budget of section 8.2.
+  and changes only in the window of section 8.2.
+
+Across each change of scan_mode, rst_n is low and every clock is stopped.
+After scan_mode returns to 0, rst_n stays low for at least 8 sys_clk cycles
+with the functional clocks running, and the cross-connect ignores the xc
+outputs until rst_n is released (integration notes, section 8.1).
 
 No SRAM is read or written in shift or capture. The SRAMs' read data hold
-the last functional read before scan_mode rose, and they are unknown to a
+the last functional read before scan entry, and they are unknown to a
 pattern unless a read before scan entry set them (specification, section
-3.2).
+3.2). The registers that capture them are masked at unload unless such a
+read has set them (integration notes, section 8.3).
