@@ -193,14 +193,15 @@ scan_clk there as well.
 In the partition's capture file every port counts from the mean arrival of
 the sys_clk tree (at_mean_arrival on scan_clk). This includes the ports
 whose registers lie wholly or mostly on the rx_clk tree, which are the line
-inputs, scan_in and scan_out of chains 1 to 7, and scan_en. Counting those ports from scan_clk_rx was tried
-and undone. The timer gives an input's reference pin no common-path credit,
-so the whole 0.7 ns of the window of section 2 was charged to the hold of
-each rx port, and the repair added 46 hold buffers on 18 ports. Counted from
-the sys_clk tree, an rx port's hold carries only the window's late side of
-0.100 ns. The top's budgets count from its own registers on the same sys_clk
-side of scan_clk, and make check-flat-timing times the paths across the
-hierarchy in capture with the real trees.
+inputs, scan_in and scan_out of chains 1 to 7, and scan_en. Counting those
+ports from scan_clk_rx was tried and undone. The timer gives an input's
+reference pin no common-path credit, so the whole 0.7 ns of the window of
+section 2 was charged to the hold of each rx port, and the repair added 46
+hold buffers on 18 ports. Counted from the sys_clk tree, an rx port's hold
+carries only the window's late side of 0.100 ns. The top's budgets count
+from its own registers on the same sys_clk side of scan_clk, and make
+check-flat-timing times the paths across the hierarchy in capture with the
+real trees.
 
 scan_en carries the same budget in both modes, but shift holds it by case
 analysis. In capture it is free, so its change from shift to capture and back
@@ -395,8 +396,9 @@ of scan_en to both clock pins. These arcs exist only in the merged view, so
 no per-mode view can be compared with them. The capture window of section 2
 is not part of the view, because it bears on the partition's inner paths,
 which the partition's own capture sign-off times, and make check-clock-tree
-holds the top's delivery to it. make check-view-modes, the last step of make views-line,
-writes a func and a shift view of each corner on the same parasitics and
+holds the top's delivery to it. make check-view-modes, the last step of make
+views-line, writes a func and a shift view of each corner on the same
+parasitics and
 fails where the merged view lacks an arc of either, is more than 1 ps on
 the unsafe side of the worse one, or is more than 20 ps beyond it. The
 largest excess is on the rst_n recovery arcs: with scan_mode free, the clear

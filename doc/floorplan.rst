@@ -333,9 +333,9 @@ scan_clk enters on the south edge beside x = 1,184 um. The sys_clk scan mux
 stands beside the east pin, and the four rx_clkN scan muxes stand in the
 west strip, each beside the middle of its partition. After the clock trees
 are built, a layout step first takes out the buffers that placement put on
-the scan_clk net (four in the layout of run R011) and then builds the scan legs
-again. The functional legs of the muxes and their trees are not touched.
-The cells of the legs are listed below, 20 in all.
+the scan_clk net (four in the layout of run R011) and then builds the scan
+legs again. The functional legs of the muxes and their trees are not
+touched. The cells of the legs are listed below, 20 in all.
 
 =====================  ==========================  ========================================
 Place                  Cells                       Use
@@ -385,8 +385,8 @@ the middles of the two trees then lie within 0.060 ns of each other.
 
 The window of the partition's capture constraints, rx_clk from 0.600 ns
 before to 0.100 ns after sys_clk, is sized on the difference with the
-derates. make check-clock-tree takes the rx_clk pin's early arrival less
-the sys_clk pin's late one, and the reverse, so the 5% derates alone widen the
+derates. make check-clock-tree takes the rx_clk pin's early arrival less the
+sys_clk pin's late one, and the reverse, so the 5% derates alone widen the
 difference by about 0.3 ns at the slow corner. The first window, 0.350 ns
 before to 0.050 ns after, could not hold that spread, and the first layout
 read 0.532 ns early with the derates (Design Review, section 8). The window

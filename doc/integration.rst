@@ -835,14 +835,14 @@ constraint files assume this waveform, and the clock gates
 of scan_en, scan_in and the data inputs lies in the window of section 8.2
 after a scan_clk rising edge at the pin.
 
-Every clock is stopped across a change of scan_mode, because the clock
-muxes (sg13g2_mux2_2) are not glitch-free and a change of scan_mode is not
-timed (section 7). rst_n is low across the change as well. On entry no SRAM
-can then be read or written while scan_mode travels to the muxes and to the
-SRAM enable gates, so the SRAM read data keep the last functional read. On
-exit every domain starts from reset and not from the last pattern's state,
-and no SRAM is written at a loaded address. The low time after exit is the
-minimum of section 4, which covers the two-stage reset synchronizers of every
+Every clock is stopped across a change of scan_mode, because the clock muxes
+(sg13g2_mux2_2) are not glitch-free and a change of scan_mode is not timed
+(section 7). rst_n is low across the change as well. On entry no SRAM can
+then be read or written while scan_mode travels to the muxes and to the SRAM
+enable gates, so the SRAM read data keep the last functional read. On exit
+every domain starts from reset and not from the last pattern's state, and no
+SRAM is written at a loaded address. The low time after exit is the minimum
+of section 4, which covers the two-stage reset synchronizers of every
 domain. The functional clocks may run free only while scan_mode is static,
 since the muxes then deselect them.
 
