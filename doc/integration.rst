@@ -907,9 +907,11 @@ u_rx_pipeline.overhead_context and u_status_port.status_data in each
 partition, and the state_read and provision_read registers of u_pair_banks
 at the top.
 
-The capture test runs once with known values in the SRAM models of the
-design and of its reference, as a read before scan entry would leave them,
-and once with the SRAM read data unknown.
+The capture test writes the same known read data into the SRAM models of
+the netlist and of its reference, as a read before scan entry would leave
+them, and its planted-fault run repeats it with the read data unknown and
+counts the flops that then capture an unknown (Scan Capture Test, sections
+1.2 and 4).
 
 8.4 scan_clk Windows
 --------------------

@@ -285,8 +285,8 @@ integration notes (section 8.4) give the delivered figures.
 No SRAM is read or written in shift or capture, because MEN is held off
 while scan_mode is 1 (section 2). An SRAM's read data then hold the last
 functional read before scan entry. Test patterns must treat them as unknown
-unless a read before scan entry has set known data, and the capture test
-runs with known and with unknown read data.
+unless a read before scan entry has set known data. The capture test runs
+with known and with unknown read data (Scan Capture Test, section 1.2).
 
 3.3 Resets
 ----------
