@@ -27,8 +27,8 @@ set_clock_uncertainty -setup 0.600 [get_clocks {scan_clk scan_clk_rx}]
 set_clock_uncertainty -hold  0.050 [get_clocks {scan_clk scan_clk_rx}]
 
 # Window of the top's delivery: scan_clk reaches rx_clk between 0.600 ns
-# before and 0.100 ns after it reaches sys_clk, at every corner, with the
-# derates. The top's rx_clk scan legs lead by part of the difference between
+# before and 0.100 ns after it reaches sys_clk, at the slow and fast
+# corners, with the derates. The top's rx_clk scan legs lead by part of the difference between
 # the partition's two trees, so the sinks of both trees lie close together.
 set_clock_latency -source -early -0.600 [get_clocks scan_clk_rx]
 set_clock_latency -source -late   0.100 [get_clocks scan_clk_rx]

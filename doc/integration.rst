@@ -79,7 +79,7 @@ sign-off figures from the R009 reports.
 ---------
 
 Each level's folder holds the files listed below. <level> is vtsel_top or
-vtsel_line, <mode> is func or shift, and <corner> is slow_1p08V_125C,
+vtsel_line, <mode> is func, shift or capture, and <corner> is slow_1p08V_125C,
 typ_1p20V_25C or fast_1p32V_m40C.
 
 =============================  ==============================================  ==============================================
@@ -681,7 +681,8 @@ hand-off netlists and chain descriptions in 465 cycles (run H2).
 
 The hand-off holds no ATPG patterns and no fault coverage figure. scan_en and
 scan_mode carry no arc in the hand-off func and shift views, since both modes
-hold them by case analysis. The flow's view of both modes, which the top's
+hold them by case analysis. The hand-off capture views carry the arcs of
+scan_en, which capture leaves free. The flow's view of both modes, which the top's
 sign-off reads in every mode, carries their setup and hold arcs (section 1.5),
 and the top's capture timing uses those of scan_en. The SRAMs' BIST inputs are
 tied inactive in their wrappers, so no memory test reaches them from the pins.

@@ -233,8 +233,10 @@ from the scan_clk top pin and their difference (rx_clk less sys_clk), and
 with the derates the range from the rx_clk pin's early arrival less the
 sys_clk pin's late one to the rx_clk pin's late arrival less the sys_clk
 pin's early one. A RESULT line gives the minimum and maximum over the
-copies. This is the window that the partition's capture constraints state,
-and it is reported, not judged. A hierarchical pin has no arrival, so the
+copies. This is the window that the partition's capture constraints state:
+the check reads that window from the partition's capture file, as the
+source latency of scan_clk_rx, and fails at either corner where the range
+with the derates leaves it. A hierarchical pin has no arrival, so the
 arrival at a pin is the earliest late arrival at its first cells inside the
 copy, which adds the partition's short wire to them.
 
