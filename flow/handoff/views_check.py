@@ -335,7 +335,9 @@ def check_sdc(results, options, level):
         path = os.path.join(options.handoff, level, f"{level}.{mode}.sdc")
         with open(path) as handle:
             text = handle.read()
-        helper = [word for word in ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff", "source ") if word in text]
+        helper = [word for word in ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff") if word in text]
+        if re.search(r"^\s*source\s", text, re.M):
+            helper.append("source")
         results.check(not helper, f"{level}: {mode} SDC stands alone" + (f", but names {', '.join(helper)}" if helper else ""))
         stamp = re.search(r"^# written by make handoff at commit (.+)$", text, re.M)
         results.check(stamp is not None, f"{level}: {mode} SDC says {stamp.group(0)[2:] if stamp else 'no commit'}")
@@ -448,9 +450,16 @@ def check_boundaries(results, options):
                         figures[source] = [float(value) for value in match.group(5, 6, 7, 8)]
                 if len(figures) < 2:
                     continue
-                worst = max(abs(view - netlist) for netlist, view in zip(figures["netlist"], figures["view"]))
-                results.check(worst <= options.tolerance, f"{level}_{mode}_{corner}: the view's port paths are within "
-                              f"{1000 * worst:.1f} ps of the netlist's (bound {1000 * options.tolerance:.0f} ps)")
+                # A view that reads more slack than its netlist would hide a
+                # miss at the chip, so that side is bounded. Less slack only
+                # makes the chip's timing pessimistic, and is reported.
+                optimism = max(view - netlist for netlist, view in zip(figures["netlist"], figures["view"]))
+                pessimism = max(netlist - view for netlist, view in zip(figures["netlist"], figures["view"]))
+                results.check(optimism <= options.tolerance, f"{level}_{mode}_{corner}: the view's port paths read at most "
+                              f"{1000 * max(optimism, 0.0):.1f} ps more slack than the netlist's "
+                              f"(bound {1000 * options.tolerance:.0f} ps)")
+                results.info(f"{level}_{mode}_{corner}: the view's port paths read at most "
+                             f"{1000 * max(pessimism, 0.0):.1f} ps less slack than the netlist's")
                 table.append((level, mode, corner, figures["netlist"], figures["view"]))
     return table
 
