@@ -91,3 +91,13 @@ lef-compare-fault:
 	@grep '^NOTE obstruction' $(LEF_COMPARE_FAULT_DIR)/obstruction.log \
 	  || { echo "lef-compare-fault: the obstruction change was not reported"; exit 1; }
 	@echo "lef-compare-fault: obstruction change reported, not failed"
+
+# ------------------------------------------------------------------------------
+# Top pins
+# ------------------------------------------------------------------------------
+# The top's pins as release 1.2 placed them, which the top's layout fixes
+.PHONY: top-pin-list
+top-pin-list: release-1-2
+	$(PYTHON_EXE) flow/scripts/pin_list.py $(RELEASE_1_2_DIR)/vtsel_top/final.def \
+	  --source "the release 1.2 top (commit $(RELEASE_1_2), final DEF SHA-256 $$(sha256sum $(RELEASE_1_2_DIR)/vtsel_top/final.def | cut -c1-8))" \
+	  > flow/vtsel_top/pins.txt

@@ -78,3 +78,29 @@ switch $::env(FLOORPLAN_LEVEL) {
   partition { partition_pins }
   top       { top_pins }
 }
+
+# ------------------------------------------------------------------------------
+# Pins kept from an earlier release
+# ------------------------------------------------------------------------------
+# The chip's floorplan holds the pins where an earlier release put them, so
+# each listed pin is fixed at its place before the pin placer runs
+if {[info exists ::env(PIN_LIST_FILE)] && $::env(PIN_LIST_FILE) ne ""} {
+  set handle [open $::env(PIN_LIST_FILE) r]
+  set placed 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      utl::error FLW 912 "pins: line not read in $::env(PIN_LIST_FILE): $line"
+    }
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      utl::error FLW 913 "pins: no port $name"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $handle
+  utl::info FLW 914 "pins: $placed pins fixed from $::env(PIN_LIST_FILE)"
+}

@@ -74,3 +74,9 @@ export SKIP_REPORT_METRICS     = 1
 # scan_clk reaches each partition's rx_clk pin this long (ns, slow corner)
 # before its sys_clk pin, derived in Avesta-VTSEL Floorplan, section 2.7
 export SCAN_LEGS_LEAD          = 0.150
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# The release 1.2 pins, which the chip's floorplan holds (make top-pin-list)
+export PIN_LIST_FILE           = $(REPO_DIR)/flow/vtsel_top/pins.txt
