@@ -351,8 +351,11 @@ Release 1.3 is an all-layer revision of both levels. The status refresh that
 release 1.2 made in metal is folded into the RTL, and both levels are laid
 out again from it. The release adds the capture mode (section 8), the scan
 legs of the top's clock muxes (section 8.4) and a slew limit of 0.5 ns at
-every clock-path pin in every mode. The partition keeps its pins, pin order
-and outline as release 1.2 has them. Sections 8.2 and 8.4 give the capture
+every clock-path pin in every mode. Both levels keep their pins, pin order
+and outline as release 1.2 has them: the partition's pins are placed by
+rule, and the top's are fixed at release 1.2's places from a list written
+from the release 1.2 layout, since the pin placer had moved 36 of them by
+3.84 um. Sections 8.2 and 8.4 give the capture
 and scan clock figures of the release 1.3 layouts from run R011, the release
 1.3 sign-off run. The other sections still give the figures of release 1.1
 or 1.2.
@@ -362,8 +365,8 @@ Every view of both levels changes with the new layouts, as listed below.
 ==============================  ==================================================================
 View                            Release 1.3 against release 1.2
 ==============================  ==================================================================
-vtsel_line.lef                  pins, pin order and outline kept
-vtsel_top.lef                   abstract of the new layout
+vtsel_line.lef                  pins, pin order and outline kept (make lef-compare)
+vtsel_top.lef                   abstract of the new layout; pins, pin order and outline kept
 vtsel_line.gds, vtsel_top.gds   new layouts
 vtsel_line.v                    new netlist, the status refresh synthesized instead of patched
 vtsel_top.v                     new netlist with the scan legs of the five clock muxes
