@@ -379,9 +379,9 @@ A lead of 0.268 ns would place the middles of both trees together. The lead
 is aimed lower, at 0.150 ns (SCAN_LEGS_LEAD), to keep margin on the early
 side of the window at the slow corner, where the derates widen the
 difference most. Routing lengthened the lead beyond the aim. Against each
-partition's own sys_clk pin it came out at 0.233 to 0.328 ns at the slow
-corner and 0.057 to 0.098 ns at the fast one (run R011). At the slow corner
-the middles of the two trees then lie within 0.060 ns of each other.
+partition's own sys_clk pin it came out at 0.264 to 0.341 ns at the slow
+corner and 0.068 to 0.078 ns at the fast one (run R011). At the slow corner
+the middles of the two trees then lie within 0.075 ns of each other.
 
 The window of the partition's capture constraints, rx_clk from 0.600 ns
 before to 0.100 ns after sys_clk, is sized on the difference with the
@@ -396,12 +396,12 @@ listed below (run R011).
 ==========  ===================  =====================  ========================
 Corner      Difference, ns       With the derates, ns   Margin to the window, ns
 ==========  ===================  =====================  ========================
-slow        -0.328 to -0.233     -0.488 to -0.049       0.112 early, 0.149 late
-fast        -0.098 to -0.057     -0.164 to +0.016       0.436 early, 0.084 late
+slow        -0.341 to -0.264     -0.505 to -0.068       0.095 early, 0.168 late
+fast        -0.078 to -0.068     -0.148 to +0.010       0.452 early, 0.090 late
 ==========  ===================  =====================  ========================
 
-The derated difference stays inside the window with at least 0.112 ns to
-spare on the early side, at the slow corner, and 0.084 ns on the late side,
+The derated difference stays inside the window with at least 0.095 ns to
+spare on the early side, at the slow corner, and 0.090 ns on the late side,
 at the fast corner.
 
 3 Spare Cells

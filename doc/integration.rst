@@ -873,11 +873,11 @@ rx_clk (partition)              scan_clk_rx, 20.0 ns, within the window of secti
 ==============================  ==============================================================
 
 The budgets count from the mean scan_clk arrival at the top's registers
-(section 2.3), not from the scan_clk pin. That arrival is about 2.42 ns
-after the pin edge at the slow corner and about 0.96 ns at the fast one (run
+(section 2.3), not from the scan_clk pin. That arrival is about 2.54 ns
+after the pin edge at the slow corner and about 1.01 ns at the fast one (run
 R011). The -min budget of 0 therefore lets an input change no earlier than
-about 2.42 ns after the pin edge, taken at the slow corner, and the -max
-budget of 10 ns requires it to be settled about 10.96 ns after the pin
+about 2.54 ns after the pin edge, taken at the slow corner, and the -max
+budget of 10 ns requires it to be settled about 11.01 ns after the pin
 edge, taken at the fast corner. A tester, which sees only the scan_clk pin,
 uses the window below at the top's pins. It is rounded inward and holds at
 both corners.
@@ -885,7 +885,7 @@ both corners.
 ==============================  ==================================================
 Inputs of vtsel_top             Change after the scan_clk rising edge at the pin
 ==============================  ==================================================
-scan_en, scan_in[39:0] and      2.5 to 10.9 ns
+scan_en, scan_in[39:0] and      2.6 to 11.0 ns
 every data input
 ==============================  ==================================================
 
@@ -945,13 +945,13 @@ below in ns from the scan_clk pin (run R011).
 Corner   rx_clk pins     sys_clk pins    rx_clk less         With the derates
                                          sys_clk
 =======  ==============  ==============  ==================  ==================
-slow     1.615 to 1.699  1.930 to 2.004  -0.328 to -0.233    -0.488 to -0.049
-fast     0.696 to 0.711  0.765 to 0.796  -0.098 to -0.057    -0.164 to +0.016
+slow     1.723 to 1.794  2.058 to 2.077  -0.341 to -0.264    -0.505 to -0.068
+fast     0.737 to 0.750  0.815 to 0.822  -0.078 to -0.068    -0.148 to +0.010
 =======  ==============  ==============  ==================  ==================
 
 Every copy lies inside the window at both corners, with at least 0.112 ns
 to spare on the early side and 0.084 ns on the late side. After routing the
-lead at the slow corner is 0.233 to 0.328 ns, larger than the aim.
+lead at the slow corner is 0.264 to 0.341 ns, larger than the aim.
 
 The scan_clk tree with its legs is held to the insertion, skew and slew
 targets of the specification (section 7) in shift and capture, at the slow
@@ -962,16 +962,16 @@ those of the release 1.2 layouts of run R010, which had no scan legs.
 =====================  ======  ============  ========  ================
 Layouts                Corner  Insertion ns  Skew ns   Target ns
 =====================  ======  ============  ========  ================
-release 1.3, run R011  slow    2.509         0.544     5.1 and 0.8
-release 1.3, run R011  fast    0.991         0.209     none, reported
+release 1.3, run R011  slow    2.652         0.607     5.1 and 0.8
+release 1.3, run R011  fast    1.042         0.234     none, reported
 release 1.2, run R010  slow    4.646         1.708     5.1 and 0.8
 =====================  ======  ============  ========  ================
 
-With the derates the skew of release 1.3 at the slow corner is 0.731 ns.
+With the derates the skew of release 1.3 at the slow corner is 0.802 ns.
 
 make check-clock-slew times every clock tree pin flat, with the real
 drivers at the partition pins, in each mode at both corners. The worst
-clock-path slew is 0.299 ns at the slow corner and 0.116 ns at the fast
+clock-path slew is 0.277 ns at the slow corner and 0.115 ns at the fast
 one, against the limit of 0.500 ns (run R011). Release 1.2 reached
 1.017 ns at u_sys_clock_mux.u_mux/A1 in shift.
 
@@ -983,8 +983,8 @@ across the hierarchy, and its worst slacks are listed below (run R011).
 ===============  ========  ========
 Corner           Setup ns  Hold ns
 ===============  ========  ========
-slow_1p08V_125C  +4.584    +0.199
-fast_1p32V_m40C  +7.546    +0.054
+slow_1p08V_125C  +4.988    +0.331
+fast_1p32V_m40C  +7.753    +0.117
 ===============  ========  ========
 
 In the release 1.1 layouts, which had no scan legs, scan_clk reached each
