@@ -162,7 +162,7 @@ Open:
   capture test sets known values in the SRAM models; with them unknown, 80
   flops a pattern at the partition and 397 on average at the top capture
   unknowns, which patterns must mask (Scan Capture Test document).
-- The top's capture timing view reads the setup of its inputs up to 95 ps
+- The top's capture timing view reads the setup of its inputs up to 102 ps
   below its netlist at the slow corner (pessimistic); the hand-off check
   bounds only the optimistic side (R011 hand-off).
 - The sys_clk tree of the new top reads 0.607 ns of skew against 0.398 ns in
