@@ -321,7 +321,7 @@ layout like that of any path within one clock. These are the paths into
 u_toggle_sync, u_init_done_sync, u_ack_sync, u_load_sync and
 u_config_shadow.port_config. The repair on the routed database in capture
 (section 1) mends their hold. It took the partition's worst capture hold
-slack from -0.288 ns to +0.088 ns (run R011).
+slack from -0.290 ns to +0.090 ns (run R012).
 
 8 Sign-off Configuration
 ========================

@@ -293,7 +293,7 @@ specification, the interface document, the integration notes, the timing
 constraints document and the floorplan, and the two capture constraint
 files. Nothing had been laid out with them at the time of reading, so the
 reader worked from the release 1.1 and 1.2 figures and the kit's Liberty
-tables. The findings and what was done with each are listed below. Run R011
+tables. The findings and what was done with each are listed below. Run R012
 is the release 1.3 sign-off run.
 
 =====  ===========================================  ========  ===============================================  ==============================
@@ -301,41 +301,41 @@ Ref    Finding                                      Severity  Fix or finding    
 =====  ===========================================  ========  ===============================================  ==============================
 H1     The window in which the top delivers         serious   make check-clock-tree reads the window from      make check-clock-tree
        scan_clk to a partition's two clock pins               the partition's capture constraints and fails    (seen to fail on the 0.350 ns
-       is assumed by the partition and checked               where the delivered difference, with the         window, run R011 record),
+       is assumed by the partition and checked               where the delivered difference, with the         window, run R012 record),
        nowhere, so a mis-sized leg passes both                derates, lies outside it at either corner.      make check-flat-timing in
        levels' sign-off                                       The flat check also times capture at both        capture
                                                               corners across the hierarchy
 H2     The derates on the unshared part of the      serious   The delivered difference is judged with the      make check-clock-tree (run
-       legs use up the window's margin                        derates. The first layout read 0.532 ns early    R011)
+       legs use up the window's margin                        derates. The first layout read 0.532 ns early    R012)
                                                               with them, outside the first window (0.350 ns),
                                                               so the window was widened to 0.600 ns before
                                                               and 0.100 ns after sys_clk, and the legs are
                                                               timed on a global route, not on placement
 H3     The fast-corner lead is asserted, not        major     Measured at both corners and stated from the     make check-clock-tree (run
-       measured                                               run; "about a third" removed                     R011)
+       measured                                               run; "about a third" removed                     R012)
 H4     Capture hold on the crossings is never       serious   Not so in the flow: the repair on the routed     Sign-off slack of the
        repaired in layout                                     database runs once for each mode's constraints,  partition in capture; make
                                                               capture included, and mended the partition's     check-flat-timing
                                                               capture hold from -0.288 ns to +0.088 ns.
                                                               The constraints document now says so
 H5     The scan_en budget counts from the           major     The integration notes give the budget at the     Integration notes, section
-       registers' mean clock arrival, which a                 scan_clk pin at both corners, from the mean      8.2 (run R011)
-       tester cannot see                                      arrival of run R011
-H6     The hand-off has no view to time capture     major     make handoff writes the capture constraints      make handoff (run R011)
+       registers' mean clock arrival, which a                 scan_clk pin at both corners, from the mean      8.2 (run R012)
+       tester cannot see                                      arrival of run R012
+H6     The hand-off has no view to time capture     major     make handoff writes the capture constraints      make handoff (run R012)
        with                                                   and capture timing views of both levels
 H7     Scan entry and exit let the design run       major     The procedure holds rst_n low and the            Integration notes, section
        from scan state with SRAM enables live,                functional clocks stopped across every change    8.1
        and the clock muxes can glitch                         of scan_mode
 H8     The 0.5 ns clock-path slew limit is not      major     make check-clock-slew measures every clock       make check-clock-slew in make
        measured, and the partition clock pins                 tree pin, flat, with the real drivers at the     signoff; sign-off electrical
-       are checked against an assumed driver                  partition pins, in each mode at both corners,    check (run R011)
+       are checked against an assumed driver                  partition pins, in each mode at both corners,    check (run R012)
                                                               and fails over the limit or where a mode sets
                                                               none
 H9     The reset network cannot be tested in        major     Open. The reset bypass is in the RTL, which      tb/pending row reset-test;
        capture, since scan_mode holds every                   release 1.3 may change only by the fold of       integration notes, section 8
        reset inactive                                         release 1.2's patch. The untested fault
                                                               classes are listed
-H10    Release 1.3 claims have no run behind        major     Every figure names run R011; no ATPG rule        Run R011; tb/pending row
+H10    Release 1.3 claims have no run behind        major     Every figure names run R012; no ATPG rule        Run R012; tb/pending row
        them; no coverage figure                               check or coverage count is run, since no ATPG    atpg-coverage
                                                               tool is installed, and that is stated
 H11    SRAM read data: the procedure and the        minor     The test runs once with known values, as a      make capture-test and make

@@ -333,7 +333,7 @@ scan_clk enters on the south edge beside x = 1,184 um. The sys_clk scan mux
 stands beside the east pin, and the four rx_clkN scan muxes stand in the
 west strip, each beside the middle of its partition. After the clock trees
 are built, a layout step first takes out the buffers that placement put on
-the scan_clk net (four in the layout of run R011) and then builds the scan
+the scan_clk net (five in the layout of run R012) and then builds the scan
 legs again. The functional legs of the muxes and their trees are not
 touched. The cells of the legs are listed below, 20 in all.
 
@@ -346,7 +346,7 @@ x = 1,152.4 um                                     leg starts from
 trunk node             sg13g2_buf_8, one a leg     head of each of the five legs
 west strip             sg13g2_buf_8, one a leg     end of each rx_clkN leg's run along its
                                                    channel
-beside each rx mux     1 to 3 of                   delay that sets the lead
+beside each rx mux     1 or 2 of                   delay that sets the lead
                        sg13g2_dlygate4sd1_1,
                        sg13g2_dlygate4sd2_1,
                        sg13g2_dlygate4sd3_1 and
@@ -366,22 +366,22 @@ reaches each partition's rx_clk pin a set lead before the mean arrival at
 the four sys_clk pins, at the slow corner. The partition's rx_clk tree is
 longer than its sys_clk tree, so its sinks lie after those of sys_clk when
 the two pins are reached together. The insertion inside the partition at
-the slow corner is listed below (the partition's final summary, run R011).
+the slow corner is listed below (the partition's final summary, run R012).
 
 ==========  ===================  ===================
 Tree        Insertion, ns        Middle, ns
 ==========  ===================  ===================
-rx_clk      0.400 to 0.750       0.575
-sys_clk     0.178 to 0.436       0.307
+rx_clk      0.432 to 0.732       0.582
+sys_clk     0.184 to 0.444       0.314
 ==========  ===================  ===================
 
 A lead of 0.268 ns would place the middles of both trees together. The lead
 is aimed lower, at 0.150 ns (SCAN_LEGS_LEAD), to keep margin on the early
 side of the window at the slow corner, where the derates widen the
 difference most. Routing lengthened the lead beyond the aim. Against each
-partition's own sys_clk pin it came out at 0.264 to 0.341 ns at the slow
-corner and 0.068 to 0.078 ns at the fast one (run R011). At the slow corner
-the middles of the two trees then lie within 0.075 ns of each other.
+partition's own sys_clk pin it came out at 0.116 to 0.217 ns at the slow
+corner and 0.040 to 0.067 ns at the fast one (run R012). At the slow corner
+the middles of the two trees then lie within 0.152 ns of each other.
 
 The window of the partition's capture constraints, rx_clk from 0.600 ns
 before to 0.100 ns after sys_clk, is sized on the difference with the
@@ -391,18 +391,18 @@ difference by about 0.3 ns at the slow corner. The first window, 0.350 ns
 before to 0.050 ns after, could not hold that spread, and the first layout
 read 0.532 ns early with the derates (Design Review, section 8). The window
 was therefore widened. The measured differences, rx_clk less sys_clk, are
-listed below (run R011).
+listed below (run R012).
 
 ==========  ===================  =====================  ========================
 Corner      Difference, ns       With the derates, ns   Margin to the window, ns
 ==========  ===================  =====================  ========================
-slow        -0.341 to -0.264     -0.505 to -0.068       0.095 early, 0.168 late
-fast        -0.078 to -0.068     -0.148 to +0.010       0.452 early, 0.090 late
+slow        -0.217 to -0.116     -0.375 to +0.065       0.225 early, 0.035 late
+fast        -0.067 to -0.040     -0.135 to +0.035       0.465 early, 0.065 late
 ==========  ===================  =====================  ========================
 
-The derated difference stays inside the window with at least 0.095 ns to
-spare on the early side, at the slow corner, and 0.090 ns on the late side,
-at the fast corner.
+The derated difference stays inside the window with at least 0.225 ns to
+spare on the early side and 0.035 ns on the late side, both at the slow
+corner.
 
 3 Spare Cells
 =============

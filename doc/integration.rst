@@ -356,7 +356,7 @@ and outline as release 1.2 has them: the partition's pins are placed by
 rule, and the top's are fixed at release 1.2's places from a list written
 from the release 1.2 layout, since the pin placer had moved 36 of them by
 3.84 um. Sections 8.2 and 8.4 give the capture
-and scan clock figures of the release 1.3 layouts from run R011, the release
+and scan clock figures of the release 1.3 layouts from run R012, the release
 1.3 sign-off run. The other sections still give the figures of release 1.1
 or 1.2.
 
@@ -689,7 +689,7 @@ scan_en, which capture leaves free. The top's capture view reads the setup
 of its inputs up to 102.4 ps below the top's netlist at the slow corner
 (79.1 ps typical, 50.7 ps fast), so chip timing with it is pessimistic
 there; on no path does a view read more slack than its netlist by over
-25 ps (R011 hand-off, views check). The flow's view of both modes, which the top's
+25 ps (R012 hand-off, views check). The flow's view of both modes, which the top's
 sign-off reads in every mode, carries their setup and hold arcs (section 1.5),
 and the top's capture timing uses those of scan_en. The SRAMs' BIST inputs are
 tied inactive in their wrappers, so no memory test reaches them from the pins.
@@ -877,11 +877,11 @@ rx_clk (partition)              scan_clk_rx, 20.0 ns, within the window of secti
 ==============================  ==============================================================
 
 The budgets count from the mean scan_clk arrival at the top's registers
-(section 2.3), not from the scan_clk pin. That arrival is about 2.54 ns
-after the pin edge at the slow corner and about 1.01 ns at the fast one (run
-R011). The -min budget of 0 therefore lets an input change no earlier than
-about 2.54 ns after the pin edge, taken at the slow corner, and the -max
-budget of 10 ns requires it to be settled about 11.01 ns after the pin
+(section 2.3), not from the scan_clk pin. That arrival is about 2.30 ns
+after the pin edge at the slow corner and about 0.94 ns at the fast one (run
+R012). The -min budget of 0 therefore lets an input change no earlier than
+about 2.30 ns after the pin edge, taken at the slow corner, and the -max
+budget of 10 ns requires it to be settled about 10.94 ns after the pin
 edge, taken at the fast corner. A tester, which sees only the scan_clk pin,
 uses the window below at the top's pins. It is rounded inward and holds at
 both corners.
@@ -889,7 +889,7 @@ both corners.
 ==============================  ==================================================
 Inputs of vtsel_top             Change after the scan_clk rising edge at the pin
 ==============================  ==================================================
-scan_en, scan_in[39:0] and      2.6 to 11.0 ns
+scan_en, scan_in[39:0] and      2.4 to 10.9 ns
 every data input
 ==============================  ==================================================
 
@@ -943,52 +943,52 @@ only where an rx_clkN leg would otherwise arrive late. The cells, the lead
 and the window are derived in the floorplan (Floorplan, section 2.7). The
 functional legs of the muxes and the trees
 below them are unchanged. The arrivals at the partition pins are listed
-below in ns from the scan_clk pin (run R011).
+below in ns from the scan_clk pin (run R012).
 
 =======  ==============  ==============  ==================  ==================
 Corner   rx_clk pins     sys_clk pins    rx_clk less         With the derates
                                          sys_clk
 =======  ==============  ==============  ==================  ==================
-slow     1.723 to 1.794  2.058 to 2.077  -0.341 to -0.264    -0.505 to -0.068
-fast     0.737 to 0.750  0.815 to 0.822  -0.078 to -0.068    -0.148 to +0.010
+slow     1.666 to 1.791  1.882 to 1.908  -0.217 to -0.116    -0.375 to +0.065
+fast     0.713 to 0.745  0.779 to 0.785  -0.067 to -0.040    -0.135 to +0.035
 =======  ==============  ==============  ==================  ==================
 
 Every copy lies inside the window at both corners, with at least 0.112 ns
 to spare on the early side and 0.084 ns on the late side. After routing the
-lead at the slow corner is 0.264 to 0.341 ns, larger than the aim.
+lead at the slow corner is 0.116 to 0.217 ns, larger than the aim.
 
 The scan_clk tree with its legs is held to the insertion, skew and slew
 targets of the specification (section 7) in shift and capture, at the slow
 corner, and is reported at the fast one. The tree gives the same figures in
-both modes. Over every sink (4,436) they are listed below (run R011), with
+both modes. Over every sink (4,436) they are listed below (run R012), with
 those of the release 1.2 layouts of run R010, which had no scan legs.
 
 =====================  ======  ============  ========  ================
 Layouts                Corner  Insertion ns  Skew ns   Target ns
 =====================  ======  ============  ========  ================
-release 1.3, run R011  slow    2.652         0.607     5.1 and 0.8
-release 1.3, run R011  fast    1.042         0.234     none, reported
+release 1.3, run R012  slow    2.500         0.505     5.1 and 0.8
+release 1.3, run R012  fast    1.043         0.216     none, reported
 release 1.2, run R010  slow    4.646         1.708     5.1 and 0.8
 =====================  ======  ============  ========  ================
 
-With the derates the skew of release 1.3 at the slow corner is 0.802 ns.
+With the derates the skew of release 1.3 at the slow corner is 0.695 ns.
 
 make check-clock-slew times every clock tree pin flat, with the real
 drivers at the partition pins, in each mode at both corners. The worst
-clock-path slew is 0.277 ns at the slow corner and 0.115 ns at the fast
-one, against the limit of 0.500 ns (run R011). Release 1.2 reached
+clock-path slew is 0.198 ns at the slow corner and 0.071 ns at the fast
+one, against the limit of 0.500 ns (run R012). Release 1.2 reached
 1.017 ns at u_sys_clock_mux.u_mux/A1 in shift.
 
 The repair on the routed database runs in capture as in the other modes
 (Timing Constraints, section 1). It took the partition's worst capture hold
-slack from -0.288 ns to +0.088 ns. make check-flat-timing times capture
-across the hierarchy, and its worst slacks are listed below (run R011).
+slack from -0.290 ns to +0.090 ns. make check-flat-timing times capture
+across the hierarchy, and its worst slacks are listed below (run R012).
 
 ===============  ========  ========
 Corner           Setup ns  Hold ns
 ===============  ========  ========
-slow_1p08V_125C  +4.988    +0.331
-fast_1p32V_m40C  +7.753    +0.117
+slow_1p08V_125C  +5.015    +0.242
+fast_1p32V_m40C  +7.737    +0.066
 ===============  ========  ========
 
 In the release 1.1 layouts, which had no scan legs, scan_clk reached each

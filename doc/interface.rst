@@ -367,7 +367,7 @@ mean scan_clk arrival at the registers, as every port budget does
 (integration notes, section 2.3), and not from the scan_clk pin.
 
 At the pins, scan_en, scan_in and every data input may change only between
-2.6 ns and 11.0 ns after a scan_clk rising edge at the scan_clk pin. This
+2.4 ns and 10.9 ns after a scan_clk rising edge at the scan_clk pin. This
 window holds at the slow and fast corners, and the integration notes
 (section 8.2) derive it. Both changes of scan_en, from shift to capture and
 back, are timed, against the setup and hold of the scan enable pin of every

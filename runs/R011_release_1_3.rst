@@ -2,7 +2,13 @@
 R011 Release 1.3 Sign-off
 =======================================
 
-Release 1.3 was built in a fresh clone of commit e8969e7 with an empty build
+R011 passed, but it was not kept as the release: its top's sys_clk skew
+had grown from 0.398 to 0.607 ns (section 3). The tree builder took the new
+clock-path slew limit of the constraints as its aim. The flow was changed to
+give it the libraries' pace, and the release was run again as R012
+(runs/R012_release_1_3.rst). The figures below are R011's.
+
+Release 1.3 was first built in a fresh clone of commit e8969e7 with an empty build
 folder, by make signoff SIGNOFF_ARGS=--record THREADS=8 and then make handoff
 THREADS=8, from 2026-12-26T08:01Z to 08:44Z (43 minutes). make signoff rebuilt release 1.2 from its
 own commit and found its final DEFs and partition abstract equal to
@@ -151,10 +157,13 @@ Top placed cells                          11,454          11,201
 The sys_clk skew grew from 0.398 to 0.607 ns, inside the 0.8 ns target. The
 leg step does not cause it: the same skew reads before and after the step
 on the clock tree database. The tree builder of the new top reported
-439 ps at -max_skew 0.4, and its gated registers lie up to 0.6 ns after the
-earliest ungated one. In trial layouts, not committed, -max_skew 0.25 and
+439 ps at -max_skew 0.4. In trial layouts, not committed, -max_skew 0.25 and
 0.15 gave 0.479 and 0.477 ns, with the partitions' sinks then the earliest.
-The cause was not settled.
+A trial without the clock-path limit in the top's func constraints gave
+0.396 ns, and the tree builder's log showed the cause: with the limit it aims
+the leaves at 167.2 ps ("set_max_transition -clock_path, within twice the
+libraries' pace"), without it at 83.6 ps. The flow now gives the tree
+builder -max_slew 0.0836 at both levels (commit 1404206, run R012).
 
 4 Capture Test
 ==============

@@ -19,11 +19,11 @@ integration is described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3, commit e8969e7. Signed off.** In a fresh clone of that commit
+**Release 1.3, commit 1404206. Signed off.** In a fresh clone of that commit
 with an empty build folder, make signoff rebuilt release 1.2 from its own
 commit and checked its final DEFs, laid out both levels from rtl/ with all
 layers, and gave SIGNOFF PASS at both levels in func, shift and capture, with
-every own check and test passing (run R011, runs/R011_release_1_3.rst). make
+every own check and test passing (run R012, runs/R012_release_1_3.rst). make
 handoff then wrote and read back every hand-off view, the capture views
 included.
 
@@ -47,7 +47,7 @@ equivalence-release-1-2 proves the netlists equal). Both levels keep
 release 1.2's ports, pins, pin order and outline, and [frozen] passes at
 both levels from release 1.2's final DEFs.
 
-![Top with the scan_clk legs in yellow and their cells in magenta (R011)](runs/vtsel_top_scan_legs.png)
+![Top with the scan_clk legs in yellow and their cells in magenta (R012)](runs/vtsel_top_scan_legs.png)
 
 Release 1.2 is commit e4c0ddc (run R010), release 1.1 is commit 6a04872
 (run R009), and release 1.0 is commit 1b5334b (run R008). The Building
@@ -60,28 +60,28 @@ logic was added to reach the estimate.
 
 ## Targets and results
 
-The table gives each target against its measured figure, all from run R011
-at commit e8969e7. Slacks are the sign-off command's, at every corner and
+The table gives each target against its measured figure, all from run R012
+at commit 1404206. Slacks are the sign-off command's, at every corner and
 mode it times, unless the row names an own check or test.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup, slow corner, 5% OCV, func (sys_clk 8.573 ns, rx_clk 12.859 ns) | >= 0 | partition +1.447 ns, top +1.286 ns |
-| Hold, slow and fast corners, func | >= 0 | partition +0.048 ns, top +0.080 ns |
-| Setup and hold, shift (scan_clk 20 ns) | >= 0 | partition +7.190 / +0.134 ns, top +5.226 / +0.112 ns |
-| Setup and hold, capture (scan_clk 20 ns), recovery and removal included | >= 0 | partition +6.832 / +0.080 ns, top +4.929 / +0.112 ns |
-| Flat timing across the hierarchy (own check), func | >= 0 | setup +1.250 ns, hold +0.055 ns |
-| Flat timing across the hierarchy (own check), shift | >= 0 | setup +5.182 ns, hold +0.117 ns |
-| Flat timing across the hierarchy (own check), capture | >= 0 | setup +4.988 ns, hold +0.117 ns |
-| scan_clk insertion, pin to every sink, shift and capture (own check, slow) | <= 5.1 ns | 2.652 ns over 4,436 sinks (R010 layouts: 4.646 ns) |
-| scan_clk skew, shift and capture (own check, slow) | <= 0.8 ns | 0.607 ns, 0.802 ns with derates (R010 layouts: 1.708 ns) |
-| scan_clk at each partition's rx_clk pin less its sys_clk pin, with derates (own check) | window -0.600 to +0.100 ns | slow -0.505 to -0.068 ns, fast -0.148 to +0.010 ns |
-| Clock-path slew at every clock tree pin, every mode (own check and sign-off electrical) | <= 0.5 ns | 0.277 ns slow, 0.115 ns fast (R010 layouts: 1.017 ns at the sys_clk scan mux) |
+| Setup, slow corner, 5% OCV, func (sys_clk 8.573 ns, rx_clk 12.859 ns) | >= 0 | partition +1.422 ns, top +1.277 ns |
+| Hold, slow and fast corners, func | >= 0 | partition +0.036 ns, top +0.061 ns |
+| Setup and hold, shift (scan_clk 20 ns) | >= 0 | partition +7.309 / +0.127 ns, top +5.136 / +0.068 ns |
+| Setup and hold, capture (scan_clk 20 ns), recovery and removal included | >= 0 | partition +6.955 / +0.086 ns, top +4.936 / +0.068 ns |
+| Flat timing across the hierarchy (own check), func | >= 0 | setup +1.269 ns, hold +0.038 ns |
+| Flat timing across the hierarchy (own check), shift | >= 0 | setup +5.103 ns, hold +0.099 ns |
+| Flat timing across the hierarchy (own check), capture | >= 0 | setup +5.015 ns, hold +0.066 ns |
+| scan_clk insertion, pin to every sink, shift and capture (own check, slow) | <= 5.1 ns | 2.500 ns over 4,436 sinks (R010 layouts: 4.646 ns) |
+| scan_clk skew, shift and capture (own check, slow) | <= 0.8 ns | 0.505 ns, 0.695 ns with derates (R010 layouts: 1.708 ns) |
+| scan_clk at each partition's rx_clk pin less its sys_clk pin, with derates (own check) | window -0.600 to +0.100 ns | slow -0.375 to +0.065 ns, fast -0.135 to +0.035 ns |
+| Clock-path slew at every clock tree pin, every mode (own check and sign-off electrical) | <= 0.5 ns | 0.198 ns slow, 0.071 ns fast (R010 layouts: 1.017 ns at the sys_clk scan mux) |
 | Capture test on both final netlists (own test) | every flop equal to the pre-scan netlist | partition 1,024 patterns x 428 flops, top 128 patterns x 4,406 flops, no difference; 10 planted faults caught |
-| sys_clk insertion, pin to every sink, gated and ungated (own check, slow) | <= 5.1 ns | 2.041 ns over 2,956 sinks |
-| sys_clk skew (own check, slow) | <= 0.8 ns | 0.607 ns (0.744 ns with derates) |
-| rx_clk insertion in the partition (own check, slow) | <= 2.7 ns | 0.663 ns |
-| rx_clk skew (own check, slow) | <= 0.5 ns | 0.297 ns (0.331 ns with derates) |
+| sys_clk insertion, pin to every sink, gated and ungated (own check, slow) | <= 5.1 ns | 1.810 ns over 2,956 sinks (R010 1.886 ns) |
+| sys_clk skew (own check, slow) | <= 0.8 ns | 0.390 ns, 0.525 ns with derates (R010 0.398 ns) |
+| rx_clk insertion in the partition (own check, slow) | <= 2.7 ns | 0.709 ns (R010 0.740 ns) |
+| rx_clk skew (own check, slow) | <= 0.5 ns | 0.255 ns, 0.298 ns with derates (R010 0.273 ns) |
 | Top sequential plus clock power (workload, typical) | <= 9.0 mW | 4.496 mW |
 | Top power, partitions included | <= 87.0 mW | 53.096 mW |
 | Top cell area | <= 284,362 um2 | 253,067 um2 |
@@ -93,7 +93,7 @@ mode it times, unless the row names an own check or test.
 | Configuration budget, north edge | 50% of 8.57 ns each way | constrained, sdc check passes |
 | Cross-connect budget, east edge | 65% of 8.57 ns each way | constrained, sdc check passes |
 | Scan and capture ports | 50% of 20 ns each way | constrained, sdc check passes |
-| Partition utilization and aspect (own check) | 52%, 1.5:1 | 53.81%, 1.504 (check allows 52 +- 2%) |
+| Partition utilization and aspect (own check) | 52%, 1.5:1 | 53.91%, 1.504 (check allows 52 +- 2%) |
 | Die area, partition and top (locked goals) | <= 832,830 and 5,100,470 um2 | 832,828 and 5,100,467 um2 |
 | Plain channels at the top (own check) | <= 25 um | 20.00 to 25.00 um, repeaters only |
 | Static IR drop per rail | 1.5% a level | passes at both levels (fed at every strap: estimates) |
@@ -123,7 +123,7 @@ Closed:
 
 - Release 1.3: the capture mode at both levels, constrained, timed flat and
   signed off; scan_clk balanced by the scan legs of the top's clock muxes,
-  within 2.652 ns of insertion and 0.607 ns of skew; the clock-path slew
+  within 2.500 ns of insertion and 0.505 ns of skew; the clock-path slew
   limit of 0.5 ns in every mode, with make check-clock-slew measuring every
   clock tree pin and failing on the release 1.2 layouts at the sys_clk scan
   mux (1.017 ns, runs/clock_slew_release_1_2.txt); the gate-level capture
@@ -165,10 +165,11 @@ Open:
 - The top's capture timing view reads the setup of its inputs up to 102 ps
   below its netlist at the slow corner (pessimistic); the hand-off check
   bounds only the optimistic side (R011 hand-off).
-- The sys_clk tree of the new top reads 0.607 ns of skew against 0.398 ns in
-  R010, within the 0.8 ns target; the scan-leg step leaves it unchanged
-  (the same skew before and after the step), so the change comes from the
-  new clock tree of the relaid top, which was not investigated further.
+- The clock trees' builder takes the constraints' clock-path slew limit as
+  its aim unless told otherwise. In R011, the first release 1.3 run, it aimed
+  the leaves at 167 ps and the top's sys_clk skew grew from 0.398 to 0.607 ns;
+  the flow now gives it the libraries' pace of 83.6 ps, and R012 reads
+  0.390 ns (runs/R011_release_1_3.rst).
 - The sign-off command's port slacks read the reference pin's late clock
   arrival, up to 72.5 ps (func setup) and 154.7 ps (shift hold) more
   optimistic than the hand-off load check (R009; not measured again).
@@ -182,7 +183,7 @@ Open:
   SD 1E-5 were run at their full window length.
 - The sign-off command's utilisation_pct reads 77.2% for the partition,
   taking the rows' area as the core; the own check reads 53.81% of the core
-  outline (R011; a tool row in tb/pending).
+  outline (R012; a tool row in tb/pending).
 - IR drop and power are estimates (fed at every strap, partitions by their
   views, no glitch power).
 - Surviving mutants stand in doc/verification.rst with their reasons.
