@@ -235,7 +235,7 @@ G2     The bound holds only while the byte          major     Specification 5.4 
        locator passes the VT's V2 byte                        that the refresh resumes at the first V2 byte    the framer's signals while an
                                                               after the framer's signals are in step again     entry is disturbed
 G3     Only the status SRAM is refreshed, and a     major     Specification 5.4 narrows the claim to the       Open: no recovery bound is
-       disturbed context word is written back             status entry, states that an entry overwritten   given for the context words,
+       disturbed context word is written back                 status entry, states that an entry overwritten   given for the context words,
        faithfully; an upset status address writes             through an upset address is refreshed at its     and parity does not cover the
        a good-parity word into another entry                  own V2 byte, and leaves the contexts to the      entry's address (a full-layer
                                                               interpreter's and monitor's own rules            change)
@@ -249,7 +249,7 @@ G5     The bound is not given in cycles             minor     38,880 rx_clk cycl
                                                               justification moves it
 G6     No end-to-end figure for the selector's      minor     Interface section 3 gives it as the rewrite,     Interface document, section 3;
        response                                               the next accepted visit and its post             make status-refresh-test
-G7     A wrong word with good parity can switch a   minor     Interface section 3 says so, with the WTR         Interface document, section 3
+G7     A wrong word with good parity can switch a   minor     Interface section 3 says so, with the WTR        Interface document, section 3
        pair, and in revertive mode the pair                   return in revertive mode
        returns only after WTR
 G8     REJECT_COUNT baseline and unknown reads      minor     A refresh of an unchanged word gives a           Specification 5.7; make
@@ -301,8 +301,8 @@ Ref    Finding                                      Severity  Fix or finding    
 =====  ===========================================  ========  ===============================================  ==============================
 H1     The window in which the top delivers         serious   make check-clock-tree reads the window from      make check-clock-tree
        scan_clk to a partition's two clock pins               the partition's capture constraints and fails    (seen to fail on the 0.350 ns
-       is assumed by the partition and checked               where the delivered difference, with the         window, run R012 record),
-       nowhere, so a mis-sized leg passes both                derates, lies outside it at either corner.      make check-flat-timing in
+       is assumed by the partition and checked                where the delivered difference, with the         window, run R012 record),
+       nowhere, so a mis-sized leg passes both                derates, lies outside it at either corner.       make check-flat-timing in
        levels' sign-off                                       The flat check also times capture at both        capture
                                                               corners across the hierarchy
 H2     The derates on the unshared part of the      serious   The delivered difference is judged with the      make check-clock-tree (run
@@ -338,8 +338,8 @@ H9     The reset network cannot be tested in        major     Open. The reset by
 H10    Release 1.3 claims have no run behind        major     Every figure names run R012; no ATPG rule        Run R012; tb/pending row
        them; no coverage figure                               check or coverage count is run, since no ATPG    atpg-coverage
                                                               tool is installed, and that is stated
-H11    SRAM read data: the procedure and the        minor     The test runs once with known values, as a      make capture-test and make
-       test disagree                                          read before scan entry would leave them, and    capture-test-faults
+H11    SRAM read data: the procedure and the        minor     The test runs once with known values, as a       make capture-test and make
+       test disagree                                          read before scan entry would leave them, and     capture-test-faults
                                                               once with the read registers left unknown,
                                                               which counts the flops that capture SRAM data;
                                                               the procedure masks them
@@ -347,13 +347,13 @@ H12    The capture waveform is not specified        minor     Stated: off-state 
                                                               shift waveform's widths, and at least one        8.1
                                                               period on each side of the capture edge
 H13    The partition counts its rx-side ports       minor     Tried and undone: counted from scan_clk_rx,      Timing constraints, section
-       from the sys_clk tree's mean arrival                   the timer gave each rx port's reference no      5.4
+       from the sys_clk tree's mean arrival                   the timer gave each rx port's reference no       5.4
                                                               common-path credit and charged it the whole
                                                               window, 0.7 ns of hold on 18 ports. The top's
                                                               budgets count from the same register tree, and
                                                               the flat check times these paths
 H14    The documents contradict each other in       minor     Aligned: scan_clk_rx in the tables, the lead     Specification 3.2; timing
-       several places                                         against the mean of the four sys_clk pins,      constraints 2 and 5.4;
+       several places                                         against the mean of the four sys_clk pins,       constraints 2 and 5.4;
                                                               delay on the sys_clk leg only where an rx leg    integration notes 8.2 and 8.4
                                                               is late, rst_n's capture budget explained,
                                                               and "scan_en held at 0" in the sign-off

@@ -686,8 +686,8 @@ The hand-off holds no ATPG patterns and no fault coverage figure. scan_en and
 scan_mode carry no arc in the hand-off func and shift views, since both modes
 hold them by case analysis. The hand-off capture views carry the arcs of
 scan_en, which capture leaves free. The top's capture view reads the setup
-of its inputs up to 102.4 ps below the top's netlist at the slow corner
-(79.1 ps typical, 50.7 ps fast), so chip timing with it is pessimistic
+of its inputs up to 98.8 ps below the top's netlist at the slow corner
+(81.0 ps typical, 54.3 ps fast), so chip timing with it is pessimistic
 there; on no path does a view read more slack than its netlist by over
 25 ps (R012 hand-off, views check). The flow's view of both modes, which the top's
 sign-off reads in every mode, carries their setup and hold arcs (section 1.5),

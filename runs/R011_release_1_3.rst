@@ -135,7 +135,7 @@ passes at both levels from release 1.2's final DEFs). The top's pins are
 fixed from flow/vtsel_top/pins.txt, since in a working layout the pin placer
 had moved 36 north pins by 3.84 um and [frozen] pins failed. make
 lef-compare found the partition's abstract equal to release 1.2's in size
-and in every pin. The figures of the three releases are listed below.
+and in every pin. The figures of releases 1.2 and 1.3 are listed below.
 
 ========================================  ==============  ==============
 Figure                                    R010            R011

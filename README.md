@@ -54,7 +54,7 @@ Release 1.2 is commit e4c0ddc (run R010), release 1.1 is commit 6a04872
 section says how each is built. tb/pending lists each open item on its own
 row with its reason.
 
-The design holds fewer cells than the early estimate (about 22,700 placed
+The design holds fewer cells than the early estimate (about 23,000 placed
 cells against 66,000), because every VT's state lives in the SRAMs, and no
 logic was added to reach the estimate.
 
@@ -82,10 +82,10 @@ mode it times, unless the row names an own check or test.
 | sys_clk skew (own check, slow) | <= 0.8 ns | 0.390 ns, 0.525 ns with derates (R010 0.398 ns) |
 | rx_clk insertion in the partition (own check, slow) | <= 2.7 ns | 0.709 ns (R010 0.740 ns) |
 | rx_clk skew (own check, slow) | <= 0.5 ns | 0.255 ns, 0.298 ns with derates (R010 0.273 ns) |
-| Top sequential plus clock power (workload, typical) | <= 9.0 mW | 4.496 mW |
-| Top power, partitions included | <= 87.0 mW | 53.096 mW |
-| Top cell area | <= 284,362 um2 | 253,067 um2 |
-| Partition power | <= 10.80 mW | 10.630 mW |
+| Top sequential plus clock power (workload, typical) | <= 9.0 mW | 4.919 mW |
+| Top power, partitions included | <= 87.0 mW | 54.195 mW |
+| Top cell area | <= 284,362 um2 | 256,317 um2 |
+| Partition power | <= 10.80 mW | 10.798 mW (2 uW to spare) |
 | Ports, pins, pin order and outline of release 1.2 (sign-off frozen) | unchanged | both levels pass; the partition's LEF equals release 1.2's in size and pins (make lef-compare) |
 | rtl/ against release 1.2's RTL (make equivalence-release-1-2) | equal | equivalent, and equal file for file |
 | Disturbed status entry rewritten (status-refresh test) | <= 38,888 rx_clk cycles | passes (fails on rtl/ without the refresh) |
@@ -100,21 +100,21 @@ mode it times, unless the row names an own check or test.
 | Sweep period at the xc pins | <= 672 cycles | 672 (bench_sweep_cycles) |
 | DRC and LVS | clean | clean at both levels |
 | Mutants caught by the bench | sign-off mutants check | passes at both levels |
-| Cells (early estimate) | about 66,000 | 4 x 2,872 + 11,201 = 22,689 placed |
+| Cells (early estimate) | about 66,000 | 4 x 2,898 + 11,442 = 23,034 placed |
 | SRAMs | 18 | 18 |
 
 The table below compares the releases, all from the sign-off reports of
-R009, R010 and R011 (power on the workload run at the typical corner).
+R009, R010 and R012 (power on the workload run at the typical corner).
 
-| Figure | Release 1.1 (R009) | Release 1.2 (R010) | Release 1.3 (R011) |
+| Figure | Release 1.1 (R009) | Release 1.2 (R010) | Release 1.3 (R012) |
 |---|---|---|---|
-| Top power, partitions included | 53.824 mW | 54.136 mW | 53.096 mW |
-| Top sequential plus clock power | 5.086 mW | 5.087 mW | 4.496 mW |
-| Partition power | 10.655 mW | 10.733 mW | 10.630 mW |
-| Top cell area, placed cells | 257,603 um2, 11,454 | 257,603 um2, 11,454 | 253,067 um2, 11,201 |
-| Partition cell area, placed cells | 49,909 um2, 2,843 | 49,909 um2, 2,843 | 50,018 um2, 2,872 |
-| Setup slack, partition and top | +1.439, +1.334 ns | +1.439, +1.334 ns | +1.447, +1.286 ns |
-| Hold slack, partition and top | +0.068, +0.064 ns | +0.068, +0.064 ns | +0.048, +0.080 ns |
+| Top power, partitions included | 53.824 mW | 54.136 mW | 54.195 mW |
+| Top sequential plus clock power | 5.086 mW | 5.087 mW | 4.919 mW |
+| Partition power | 10.655 mW | 10.733 mW | 10.798 mW |
+| Top cell area, placed cells | 257,603 um2, 11,454 | 257,603 um2, 11,454 | 256,317 um2, 11,442 |
+| Partition cell area, placed cells | 49,909 um2, 2,843 | 49,909 um2, 2,843 | 50,838 um2, 2,898 |
+| Setup slack, partition and top | +1.439, +1.334 ns | +1.439, +1.334 ns | +1.422, +1.277 ns |
+| Hold slack, partition and top | +0.068, +0.064 ns | +0.068, +0.064 ns | +0.036, +0.061 ns |
 | Modes timed | func, shift | func, shift | func, shift, capture |
 
 ## Closed and open
@@ -162,14 +162,17 @@ Open:
   capture test sets known values in the SRAM models; with them unknown, 80
   flops a pattern at the partition and 397 on average at the top capture
   unknowns, which patterns must mask (Scan Capture Test document).
-- The top's capture timing view reads the setup of its inputs up to 102 ps
+- The top's capture timing view reads the setup of its inputs up to 99 ps
   below its netlist at the slow corner (pessimistic); the hand-off check
-  bounds only the optimistic side (R011 hand-off).
+  bounds only the optimistic side (R012 hand-off).
 - The clock trees' builder takes the constraints' clock-path slew limit as
   its aim unless told otherwise. In R011, the first release 1.3 run, it aimed
   the leaves at 167 ps and the top's sys_clk skew grew from 0.398 to 0.607 ns;
   the flow now gives it the libraries' pace of 83.6 ps, and R012 reads
   0.390 ns (runs/R011_release_1_3.rst).
+- The partition's power, 10.798 mW, is 2 uW under its goal of 10.80 mW.
+  The sharper clock trees of R012 (leaves aimed at 83.6 ps, not 167 ps)
+  added 0.168 mW over R011's layout (10.630 mW).
 - The sign-off command's port slacks read the reference pin's late clock
   arrival, up to 72.5 ps (func setup) and 154.7 ps (shift hold) more
   optimistic than the hand-off load check (R009; not measured again).
@@ -181,8 +184,8 @@ Open:
   (specification, section 2.2).
 - Detection times were not checked against GR-253 or G.806; only SF 1E-3 and
   SD 1E-5 were run at their full window length.
-- The sign-off command's utilisation_pct reads 77.2% for the partition,
-  taking the rows' area as the core; the own check reads 53.81% of the core
+- The sign-off command's utilisation_pct reads 77.3% for the partition,
+  taking the rows' area as the core; the own check reads 53.91% of the core
   outline (R012; a tool row in tb/pending).
 - IR drop and power are estimates (fed at every strap, partitions by their
   views, no glitch power).
