@@ -25,7 +25,11 @@ commit and checked its final DEFs, laid out both levels from rtl/ with all
 layers, and gave SIGNOFF PASS at both levels in func, shift and capture, with
 every own check and test passing (run R012, runs/R012_release_1_3.rst). make
 handoff then wrote and read back every hand-off view, the capture views
-included.
+included. An earlier run, R011 at e8969e7, also passed, but its top's
+sys_clk skew had grown to 0.607 ns; the flow was changed and the release run
+again. The commits after 1404206 hold the run's record and documents only.
+make ci passed from a clean clone of a2d6419, which holds the release commit
+and the record, with an empty HOME in 17 minutes.
 
 Release 1.3 adds an ATPG capture mode (scan_mode 1, scan_en 0, every clock
 mux passing scan_clk, one stuck-at capture pulse at up to 50 MHz) and
