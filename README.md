@@ -135,6 +135,11 @@ Closed:
   done for each (design review, section 8). The pending rows capture-mode,
   scan-clk-slew and top-frozen-layout are closed: the top's [frozen] now
   starts from release 1.2's final DEF, which differs from the new layout.
+- Clock trees as sharp as release 1.2's: the tree builder had taken the
+  constraints' clock-path slew limit as its aim (167 ps at the leaves) and
+  the top's sys_clk skew grew from 0.398 to 0.607 ns in R011; with the
+  libraries' pace (83.6 ps) as its aim, R012 reads 0.390 ns
+  (runs/R011_release_1_3.rst).
 - Release 1.2: the status refresh (E1 of the design review), now in rtl/,
   with the status-refresh test failing on rtl/ without it and its 30 planted
   faults caught (doc/status_refresh_test.rst).
@@ -158,22 +163,17 @@ Open:
   synchronizer's clear and output inactive, so stuck-inactive faults on the
   asynchronous reset pins, the line-loss reset and the SRAM enables' reset
   input are not covered. A change needs the RTL (design review, H9; row
-  reset-test).
+  reset-test). The R012 capture test holds rst_n high and cannot see them.
 - No ATPG tool is installed, so there is no pattern set, rule check or
   stuck-at coverage figure; the capture test checks the capture function
   with random patterns only (row atpg-coverage).
 - SRAM read data hold the last functional read in shift and capture. The
   capture test sets known values in the SRAM models; with them unknown, 80
-  flops a pattern at the partition and 397 on average at the top capture
-  unknowns, which patterns must mask (Scan Capture Test document).
+  flops a pattern at the partition and 398 on average at the top capture
+  unknowns, which patterns must mask (R012, make capture-test-faults).
 - The top's capture timing view reads the setup of its inputs up to 99 ps
   below its netlist at the slow corner (pessimistic); the hand-off check
   bounds only the optimistic side (R012 hand-off).
-- The clock trees' builder takes the constraints' clock-path slew limit as
-  its aim unless told otherwise. In R011, the first release 1.3 run, it aimed
-  the leaves at 167 ps and the top's sys_clk skew grew from 0.398 to 0.607 ns;
-  the flow now gives it the libraries' pace of 83.6 ps, and R012 reads
-  0.390 ns (runs/R011_release_1_3.rst).
 - The partition's power, 10.798 mW, is 2 uW under its goal of 10.80 mW.
   The sharper clock trees of R012 (leaves aimed at 83.6 ps, not 167 ps)
   added 0.168 mW over R011's layout (10.630 mW).
@@ -185,18 +185,19 @@ Open:
   document, section 5); not part of make ci or make signoff.
 - The status refresh bounds only the status entry (design review, G2 and G3).
 - The overhead context is still read at payload bytes outside NORM
-  (specification, section 2.2).
+  (specification, section 2.2; make sram-activity in R012).
 - Detection times were not checked against GR-253 or G.806; only SF 1E-3 and
-  SD 1E-5 were run at their full window length.
+  SD 1E-5 were run at their full window length (make ber-test in R012).
 - The sign-off command's utilisation_pct reads 77.3% for the partition,
   taking the rows' area as the core; the own check reads 53.91% of the core
   outline (R012; a tool row in tb/pending).
 - IR drop and power are estimates (fed at every strap, partitions by their
-  views, no glitch power).
-- Surviving mutants stand in doc/verification.rst with their reasons.
-- The partition's check-view-modes passes at 8 threads with 11 ps of its 20
-  ps margin, but a layout made at 4 threads read 21.8 ps on one rst_n
-  recovery arc; release layouts are made at 8 threads.
+  views, no glitch power; R012).
+- Surviving mutants stand in doc/verification.rst with their reasons (the
+  sign-off mutants check passes at both levels in R012).
+- The partition's check-view-modes passes at 8 threads with 10.6 ps against
+  its 20 ps margin (R012), but a working layout made at 4 threads read
+  21.8 ps on one rst_n recovery arc; release layouts are made at 8 threads.
 
 ## Building
 
