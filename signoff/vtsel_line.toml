@@ -42,6 +42,20 @@ modes          = ["capture"]
 period_ns      = 20.0
 uncertainty_ns = [0.05, 0.6]
 
+# The 136.08 MHz grade: sys_clk at 7 x 19.44 MHz with 3% of setup
+# uncertainty, rx_clk as in func
+[[timing.clock]]
+name           = "sys_clk"
+modes          = ["func136"]
+period_ns      = 7.349
+uncertainty_ns = [0.05, 0.221]
+
+[[timing.clock]]
+name           = "rx_clk"
+modes          = ["func136"]
+period_ns      = 12.859
+uncertainty_ns = [0.05, 0.386]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
@@ -73,6 +87,33 @@ name       = "port_*"
 modes      = ["func"]
 output_pct = [0, 60]
 against    = "mean"
+
+# At 136.08 MHz the wire outside keeps its 5.144 ns each way
+[[timing.port]]
+name      = "line_*"
+modes     = ["func136"]
+input_pct = [0, 50]
+against   = "mean"
+
+[[timing.port]]
+name      = "status_*"
+modes     = ["func136"]
+input_ns  = [0, 5.144]
+output_ns = [0, 5.144]
+against   = "mean"
+
+[[timing.port]]
+name      = "pcfg_*"
+modes     = ["func136"]
+input_ns  = [0, 5.144]
+output_ns = [0, 5.144]
+against   = "mean"
+
+[[timing.port]]
+name      = "port_*"
+modes     = ["func136"]
+output_ns = [0, 5.144]
+against   = "mean"
 
 # Shift and capture: every data port at half the scan_clk period
 [[timing.port]]
@@ -174,6 +215,10 @@ max    = 10.80
 [[mode]]
 name = "func"
 sdc  = ["constraints/vtsel_line.func.sdc"]
+
+[[mode]]
+name = "func136"
+sdc  = ["constraints/vtsel_line.func136.sdc"]
 
 [[mode]]
 name = "shift"

@@ -34,6 +34,45 @@ gds  = "build/vtsel_line/final.gds"
 lib  = { slow_1p08V_125C = "build/vtsel_line/vtsel_line_slow_1p08V_125C.lib", typ_1p20V_25C = "build/vtsel_line/vtsel_line_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/vtsel_line/vtsel_line_fast_1p32V_m40C.lib" }
 
 # ------------------------------------------------------------------------------
+# Grade of 136.08 MHz
+# ------------------------------------------------------------------------------
+
+# sys_clk at 7 x 19.44 MHz with 3% of setup uncertainty, rx_clkN as in func
+[[timing.clock]]
+name           = "sys_clk"
+modes          = ["func136"]
+period_ns      = 7.349
+uncertainty_ns = [0.05, 0.221]
+
+[[timing.clock]]
+name           = "rx_clk*"
+modes          = ["func136"]
+period_ns      = 12.859
+uncertainty_ns = [0.05, 0.386]
+
+# The routes outside keep their time: 45% of rx_clk on the line inputs,
+# 4.287 ns on the configuration port and 5.572 ns on the cross-connect port
+[[timing.port]]
+name      = "line*"
+modes     = ["func136"]
+input_pct = [0, 45]
+against   = "mean"
+
+[[timing.port]]
+name       = "cfg_*"
+modes      = ["func136"]
+input_pct  = [0, 58.33]
+output_pct = [0, 58.33]
+against    = "mean"
+
+[[timing.port]]
+name       = "xc_*"
+modes      = ["func136"]
+input_pct  = [0, 75.83]
+output_pct = [0, 75.83]
+against    = "mean"
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 
@@ -131,6 +170,10 @@ reason = "release 1.3 is an all-layer revision of both levels, while the chip's 
 [[mode]]
 name = "func"
 sdc  = ["constraints/vtsel_top.func.sdc"]
+
+[[mode]]
+name = "func136"
+sdc  = ["constraints/vtsel_top.func136.sdc"]
 
 [[mode]]
 name = "shift"
