@@ -11,7 +11,7 @@ CHECK_LINE_DIR  ?= $(BUILD_DIR)/vtsel_line
 CHECK_TOP_DIR   ?= $(BUILD_DIR)/vtsel_top
 CHECK_THREADS   ?= 4
 CHECK_INSTANCES := u_line0 u_line1 u_line2 u_line3
-CHECK_MODES     := func shift capture
+CHECK_MODES     := func func136 shift capture
 CHECK_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
 
 CHECK_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
@@ -166,6 +166,31 @@ check-clock-slew: check-spef
 	@status=0; \
 	$(foreach mode,$(CHECK_MODES),$(call clock_slew_mode,$(mode))) \
 	if [ $$status -ne 0 ]; then echo "check-clock-slew: FAIL"; exit 1; fi; echo "check-clock-slew: PASS"
+
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+# Setup by path class and the settling time of each synchronizer into
+# sys_clk, in both functional modes at both corners
+CHECK_GRADE_MODES ?= func136 func
+CHECK_CLASS_REACH ?= 1.0
+
+# $(1) mode, $(2) corner
+define grade_report_run
+	  $(call check_flat_env,$(1),$(2)) CHECK_CLASS_REACH=$(CHECK_CLASS_REACH) \
+	    $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/grade_report.tcl \
+	    > $(CHECK_DIR)/grade_$(1)_$(2).log 2>&1 || status=1; \
+	  $(call check_log,$(CHECK_DIR)/grade_$(1)_$(2).log); \
+
+endef
+
+.PHONY: grade-report
+grade-report: check-spef
+	@status=0; \
+	$(foreach mode,$(CHECK_GRADE_MODES),$(foreach corner,$(CHECK_CORNERS),$(call grade_report_run,$(mode),$(corner)))) \
+	for file in $(foreach mode,$(CHECK_GRADE_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/grade_$(mode)_$(corner).txt)); do \
+	  test -f $$file && { echo "== $$file"; cat $$file; } || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "grade-report: FAIL"; exit 1; fi; echo "grade-report: PASS"
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation

@@ -35,9 +35,10 @@ rtl_files = $(sort $(wildcard $(addsuffix /*_pkg.sv,$(1)))) \
 vtsel_line_RTL := $(call rtl_files,rtl/common rtl/line)
 vtsel_top_RTL  := $(call rtl_files,rtl/common rtl/line rtl/top)
 
-# Constraints: the flow's own file, else the functional one, else a scratch file
-level_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc constraints/$(1).func.sdc \
-                                   $(BUILD_DIR)/$(1)/scratch.sdc))
+# Constraints: the flow's own file, else the functional mode of the faster
+# grade, whose setup binds, else the functional one, else a scratch file
+level_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc constraints/$(1).func136.sdc \
+                                   constraints/$(1).func.sdc $(BUILD_DIR)/$(1)/scratch.sdc))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -115,8 +116,8 @@ stages_finish := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # The repair on the routed database runs once for each mode whose constraints
 # exist, the functional mode first; a level's own edits come from flow/LEVEL/eco.tcl
-eco_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-                                                              constraints/$(1).capture.sdc))
+eco_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).func.sdc constraints/$(1).func136.sdc \
+                                                              constraints/$(1).shift.sdc constraints/$(1).capture.sdc))
 
 # make layout-line FROM=grt UNTIL=grt restarts at global routing and stops there
 layout_order   := place cts legs grt route eco finish
