@@ -17,6 +17,7 @@ SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SYNTH_NETLIST_FILES    ?= $(LEVEL_DIR)/synth.v
 export SDC_FILE               ?= $(firstword $(wildcard \
                                  $(REPO_DIR)/constraints/$(DESIGN_NAME).flow.sdc \
+                                 $(REPO_DIR)/constraints/$(DESIGN_NAME).func136.sdc \
                                  $(REPO_DIR)/constraints/$(DESIGN_NAME).func.sdc \
                                  $(LEVEL_DIR)/scratch.sdc))
 
