@@ -97,5 +97,8 @@ signoff:
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
 
-# Release 1.2 layouts from their commit, and the abstract check against them
+# Release 1.2 layouts from their commit, which the top's pin list reads
 include flow/release_1_2.mk
+
+# Release 1.3 layouts from their commit, and the abstract check against them
+include flow/release_1_3.mk

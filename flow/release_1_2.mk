@@ -1,9 +1,9 @@
 # ==============================================================================
 # release_1_2.mk
-# Release 1.2 layouts from their commit, and the abstract check
+# Release 1.2 layouts from their commit, and the top's pin list
 # ==============================================================================
 
-.PHONY: release-1-2 release-1-2-check release-1-2-fault lef-compare lef-compare-fault
+.PHONY: release-1-2 release-1-2-check release-1-2-fault
 
 RELEASE_1_2        := e4c0ddc
 RELEASE_1_2_SUMS   := eco/release_1_2.sha256
@@ -56,41 +56,6 @@ release-1-2-fault:
 	@if $(MAKE) --no-print-directory release-1-2-check RELEASE_1_2_DIR=$(BUILD_DIR)/release_1_2_fault; then \
 	  echo "release-1-2-fault: not detected"; exit 1; fi
 	@echo "release-1-2-fault: detected"
-
-# ------------------------------------------------------------------------------
-# Partition abstract against release 1.2's
-# ------------------------------------------------------------------------------
-# The chip keeps the partition's abstract of release 1.2: size, pins and their
-# shapes must be equal, while obstructions and antenna figures are reported
-LEF_COMPARE_REFERENCE ?= $(BUILD_DIR)/release_1_2/vtsel_line/vtsel_line.lef
-LEF_COMPARE_LEF       ?= $(BUILD_DIR)/vtsel_line/vtsel_line.lef
-LEF_COMPARE_FAULT_DIR := $(BUILD_DIR)/checks/fault/lef_compare
-
-lef-compare:
-	@$(PYTHON_EXE) checks/lef_compare.py --reference $(LEF_COMPARE_REFERENCE) --lef $(LEF_COMPARE_LEF) --macro vtsel_line
-
-# A copy of the reference with one pin shape moved by 0.48 um must fail, and
-# a copy with one obstruction shape taken out must pass with a note
-lef-compare-fault:
-	@echo "lef-compare-fault: deliberate fault, the shape of pin line_data[0] moved up by 0.48 um in a copy"
-	@rm -rf $(LEF_COMPARE_FAULT_DIR) && mkdir -p $(LEF_COMPARE_FAULT_DIR)
-	@awk '/^ *PIN line_data\[0\]$$/ { pin = 1 } pin && !done && $$1 == "RECT" { $$3 += 0.48; $$5 += 0.48; done = 1 } { print }' \
-	  $(LEF_COMPARE_REFERENCE) > $(LEF_COMPARE_FAULT_DIR)/pin_moved.lef
-	@awk '/^ *OBS$$/ { obs = 1 } obs && !done && $$1 == "RECT" { done = 1; next } { print }' \
-	  $(LEF_COMPARE_REFERENCE) > $(LEF_COMPARE_FAULT_DIR)/obstruction.lef
-	@if $(MAKE) --no-print-directory lef-compare LEF_COMPARE_LEF=$(LEF_COMPARE_FAULT_DIR)/pin_moved.lef \
-	  > $(LEF_COMPARE_FAULT_DIR)/pin_moved.log 2>&1; then \
-	  cat $(LEF_COMPARE_FAULT_DIR)/pin_moved.log; echo "lef-compare-fault: pin moved, not detected"; exit 1; fi
-	@grep -q '^FAIL pin line_data\[0\]: shapes differ' $(LEF_COMPARE_FAULT_DIR)/pin_moved.log \
-	  || { cat $(LEF_COMPARE_FAULT_DIR)/pin_moved.log; echo "lef-compare-fault: failed without the pin's message"; exit 1; }
-	@grep '^FAIL' $(LEF_COMPARE_FAULT_DIR)/pin_moved.log
-	@echo "lef-compare-fault: pin moved, detected"
-	@$(MAKE) --no-print-directory lef-compare LEF_COMPARE_LEF=$(LEF_COMPARE_FAULT_DIR)/obstruction.lef \
-	  > $(LEF_COMPARE_FAULT_DIR)/obstruction.log 2>&1 \
-	  || { cat $(LEF_COMPARE_FAULT_DIR)/obstruction.log; echo "lef-compare-fault: an obstruction change failed the check"; exit 1; }
-	@grep '^NOTE obstruction' $(LEF_COMPARE_FAULT_DIR)/obstruction.log \
-	  || { echo "lef-compare-fault: the obstruction change was not reported"; exit 1; }
-	@echo "lef-compare-fault: obstruction change reported, not failed"
 
 # ------------------------------------------------------------------------------
 # Top pins
