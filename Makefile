@@ -66,7 +66,7 @@ ci-early: ci-flow
 # ------------------------------------------------------------------------------
 # Sign-off and hand-off
 # ------------------------------------------------------------------------------
-# From an empty build folder: release 1.2's layouts from its commit, which
+# From an empty build folder: release 1.3's layouts from its commit, which
 # the frozen tables start from, both levels to GDS from rtl/, the partition
 # signed off before the top that reads its views, then the project's own checks
 .PHONY: signoff
@@ -74,7 +74,7 @@ ci-early: ci-flow
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) release-1-2
+	$(MAKE) release-1-3
 	$(MAKE) gds
 	$(MAKE) scan-legs-picture
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
