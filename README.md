@@ -159,6 +159,11 @@ Closed:
 
 Open:
 
+- [frozen] at both levels now starts from release 1.3's final DEFs. The
+  sign-off command refuses a start equal to the final layout, so on the
+  release 1.3 layouts both levels end in ERROR ("frozen.start is the final
+  layout itself", signoff run --only frozen), and a level whose layout
+  release 1.4 leaves unchanged will end the same way.
 - The reset network is not tested by capture: scan_mode holds every reset
   synchronizer's clear and output inactive, so stuck-inactive faults on the
   asynchronous reset pins, the line-loss reset and the SRAM enables' reset
@@ -214,32 +219,45 @@ tests, the clock gate activity check, the SRAM activity test and the
 status-refresh test on rtl/ and on rtl/ without the refresh, where it must
 fail.
 
-Release 1.3 is an all-layer revision of both levels, built from rtl/, which
-holds the status refresh of release 1.2 (make equivalence-release-1-2 proves
-the partition netlist of release 1.2's RTL equal to it). Every test and the
-sign-off read rtl/. make signoff first rebuilds release 1.2 from its commit,
-since the [frozen] tables of both levels start from its final DEFs and keep
-their ports, pins, pin order and outline, then lays out both levels with make
-gds. make lef-compare checks the partition's abstract against release 1.2's.
+Every test and the sign-off read rtl/, which holds the status refresh of
+release 1.2 (make equivalence-release-1-2 proves the partition netlist of
+release 1.2's RTL equal to it). make signoff first rebuilds release 1.3 from
+its commit, since the [frozen] tables of both levels start from its final DEFs
+and keep their ports, pins, pin order and outline, then lays out both levels
+with make gds. make lef-compare checks the partition's abstract against
+release 1.3's.
 
-Release 1.2 (e4c0ddc) changed the release 1.1 layouts in metal only, and is
-built from its own commit. make release-1-2 exports that commit to
-build/release_1_2/src, runs make gds and make eco there at 8 threads, and
-keeps the partition's final DEF and abstract and the top's final DEF, checked
-against eco/release_1_2.sha256. A clean checkout of e4c0ddc with make signoff
-signs it off again. The metal-only stage stays in tools/metal_eco.mk for a
-next change, outside make ci and make signoff (doc/eco.rst, section 6).
-Releases 1.1 (6a04872) and 1.0 (1b5334b) are built from a clean checkout of
-their commit with make signoff.
+Each release is built from its own commit, as the table below gives. In a
+fresh clone of the commit with an empty build folder, make signoff THREADS=8
+builds and signs off that release again, as its run did. make release-1-3
+and make release-1-2 rebuild a release's final DEFs and partition abstract in
+this tree: each exports the commit to build/release_1_3/src or
+build/release_1_2/src, runs that commit's own make there at 8 threads, and
+keeps the files, checked against eco/release_1_3.sha256 or
+eco/release_1_2.sha256. A layout repeats exactly only at the thread count
+that made it.
+
+| Release | Commit | Run | Build |
+|---|---|---|---|
+| 1.3 | 1404206 | R012 | `make release-1-3` (make gds of the commit), or `make signoff THREADS=8` in a clone of 1404206 |
+| 1.2 | e4c0ddc | R010 | `make release-1-2` (make gds and make eco of the commit), or `make signoff THREADS=8` in a clone of e4c0ddc |
+| 1.1 | 6a04872 | R009 | `make signoff THREADS=8` in a clone of 6a04872 |
+| 1.0 | 1b5334b | R008 | `make signoff THREADS=8` in a clone of 1b5334b |
+
+Release 1.3 is an all-layer revision of both levels from rtl/. Release 1.2
+changed the release 1.1 layouts in metal only. The metal-only stage stays in
+tools/metal_eco.mk for a next change, outside make ci and make signoff
+(doc/eco.rst, section 6).
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make gds` | both levels to GDS from rtl/, with the partition's abstract and timing views |
-| `make signoff` | release 1.2's layouts from its commit, both levels from a clean build to GDS, the sign-off command at each level, the project's own checks and tests, the capture test and the comparisons with release 1.2 |
+| `make signoff` | release 1.3's layouts from its commit, both levels from a clean build to GDS, the sign-off command at each level, the project's own checks and tests, the capture test, the abstract against release 1.3's and rtl/ against release 1.2's |
+| `make release-1-3` | release 1.3's final DEFs and partition abstract, rebuilt from commit 1404206 and checked against their sums (`make release-1-3-fault` plants a moved cell) |
 | `make release-1-2` | release 1.2's final DEFs and partition abstract, rebuilt from commit e4c0ddc and checked against their sums (`make release-1-2-fault` plants a moved cell) |
-| `make lef-compare` | the partition's abstract against release 1.2's: size and every pin's direction, use, layers and shapes (`make lef-compare-fault` plants a moved pin) |
+| `make lef-compare` | the partition's abstract against release 1.3's: size and every pin's direction, use, layers and shapes (`make lef-compare-fault` plants a moved pin) |
 | `make equivalence-release-1-2` | the partition netlist of release 1.2's RTL proved equal to rtl/, and the two RTL trees compared |
 | `make eco` | a metal-only change on the layouts of make gds, with the change's settings (doc/eco.rst, section 6) |
 | `make status-refresh-test`, `make status-refresh-base`, `make status-refresh-faults` | the status-refresh test on rtl/, on rtl/ without the refresh (must fail), and its planted faults |
