@@ -1302,3 +1302,133 @@ from 17.095 to 10.655 mW. Of the top's fall of 41.6 mW, 25.8 mW come from the
 four partitions, 10.0 mW from the top's flip-flops, most of them the event
 log's entries, 3.3 mW from the top's clock tree less its gates and 2.5 mW
 from the state banks' dropped write-backs.
+
+8 Speed Grade of 136.08 MHz
+===========================
+
+The block is offered in two speed grades, each signed off on the same layout
+of each level. The grade is chosen by the chip's sys_clk source alone, and
+nothing in the block, its configuration or its pins changes with it. The
+grades are listed in the table below. rx_clk0 to rx_clk3 keep 12.859 ns and
+scan_clk 20 ns in both.
+
+==========  ==============  =========  =================  ==============  ========
+Grade       sys_clk         Period ns  Setup uncertainty  Hold            Mode
+==========  ==============  =========  =================  ==============  ========
+116.64 MHz  6 x 19.44 MHz   8.573      0.258 ns (3%)      0.050 ns        func
+136.08 MHz  7 x 19.44 MHz   7.349      0.221 ns (3%)      0.050 ns        func136
+==========  ==============  =========  =================  ==============  ========
+
+Both functional modes carry the 5% derates, are timed at the slow corner for
+setup and at both corners for hold, and hold the scan controls at 0. The
+layout's own repairs read the func136 constraints, whose setup binds, and
+the repair on the routed database runs in func, func136, shift and capture.
+
+8.1 SRAM Reads
+--------------
+
+Every SRAM read on sys_clk completes in one cycle, from the SRAM's clock pin
+to a capture register beside its output pins (section 2). The grade is set
+by these reads, and the next faster multiple of 19.44 MHz (155.52 MHz,
+6.430 ns) is out of reach, since no read of a 512-word SRAM fits in it. The
+table gives the Liberty clock-to-output at the slow corner with the least
+load and slew, that figure with the 5% late derate, and what is left of
+7.349 ns less the setup uncertainty.
+
+====================================  ==========  ==========  ==========
+SRAM and port                         t(CQ) ns    Derated ns  Left ns
+====================================  ==========  ==========  ==========
+1P 512x16, provisioning               6.250       6.563       0.566
+2P 512x16, status read port           6.358       6.676       0.452
+1P 256x32, pair state                 5.126       5.382       1.746
+====================================  ==========  ==========  ==========
+
+What is left pays for the wire, for the setup time of the capture register
+and for the clock difference between the SRAM and that register. The capture
+registers are scan flops (sg13g2_sdfrbpq_1 and _2), whose setup time on D is
+0.32 ns at the slow corner, because D passes the scan multiplexer. The two
+2P 512x32 SRAMs of the partition are written and read on rx_clk, whose
+period does not change.
+
+8.2 Endpoints at 7.349 ns before the Change
+-------------------------------------------
+
+Release 1.3's layouts (run R012) were timed with the grade's constraints
+before any change, by the flat check and by the sign-off timing of each
+level (signoff run --only timing, commit 26360e5). No endpoint misses at
+either corner. The sign-off setup slack at the slow corner is +0.235 ns in
+the partition and +0.090 ns at the top, and the only failing item of the top
+is the minimum period that the partition's timing view gives its sys_clk pin
+(7.487 ns), because that view was written with sys_clk at 8.573 ns.
+
+The flat check's endpoints within 1 ns of a miss are grouped by class in the
+table below (make grade-report, commit 07e5db8, slow corner). A path is put
+in the first class that fits its startpoint and endpoint. Ports come before
+the SRAM reads, so the line inputs count as ports.
+
+=========================================  =========  ======  ============  =====================================
+Class                                      Endpoints  Misses  Worst ns      Worst path
+=========================================  =========  ======  ============  =====================================
+provisioning SRAM reads                    32         0       +0.082        u_prov_bank0 to provision_read[4]
+pair-state SRAM reads                      39         0       +0.199        u_state_bank1 to state_read[62]
+status SRAM reads                          64         0       +0.241        u_status_ram to status_data[3]
+status reads across the partition edge     0          0       over +1.0
+partition configuration writes             0          0       over +1.0
+event log                                  0          0       over +1.0
+configuration block                        2          0       +0.908        read_pointer to response_word1
+cross-connect, configuration, line ports   45         0       +0.639        cfg_in_ready register to its pin
+synchronizers                              0          0       over +1.0
+other top paths                            2          0       +0.846        eval_pair to a state bank address
+=========================================  =========  ======  ============  =====================================
+
+At the fast corner no endpoint comes within 1 ns. The SRAM reads are the
+only class within 0.25 ns, and each of them is a clock-to-output time with
+no logic behind it, so placement, sizing and logic depth cannot move them.
+The clock difference can, which is why the SRAMs' clock arrivals are
+examined in section 8.3.
+
+8.3 Changes for the Grade
+-------------------------
+
+The changes, each from the paths above, are listed in the table below.
+
+==================================  ==============================================================
+Change                              Reason
+==================================  ==============================================================
+layout on the func136 constraints   placement, the clock tree's repair and the routed repair see
+                                    the binding setup, and the routed repair runs in every mode
+partition views at 7.349 ns         the view's minimum period follows the period that it was
+                                    written with, and the top then times at both grades from one
+                                    set of views
+==================================  ==============================================================
+
+No RTL changes, so the cycle bounds of section 5 hold in sys_clk cycles at
+both grades. No sink is clocked early or late on purpose. At the top the
+tree builder clocked the provisioning SRAM 0.19 ns after its capture
+registers in release 1.3, which cost that much of the read, but the read
+still meets the grade with the tree as built, so no offset is introduced
+and the clock trees keep one set of targets at both grades. The partition's
+pin places are frozen, so the status read path across the partition edge
+keeps its length; it has over 1 ns of slack at 7.349 ns. The partition's
+east ports keep 5.144 ns outside at both grades, because the wire to the
+selector does not get faster, which leaves 1.984 ns inside at 7.349 ns less
+the setup uncertainty.
+
+8.4 Synchronizers
+-----------------
+
+Each synchronizer into sys_clk is a pair of flip-flops with no logic between
+the stages, so the first stage has the slack of that path to settle. The
+settling times at the slow corner are listed in the table below (make
+grade-report, commit 07e5db8, on release 1.3's layouts). The four
+partitions give the same figures to within 1 ps.
+
+========================================  ==========  ==========
+Synchronizer                              7.349 ns    8.573 ns
+========================================  ==========  ==========
+top u_sys_reset_sync                      6.383       7.570
+partition u_sys_reset_sync                6.397       7.584
+partition u_toggle_sync (activity)        6.400       7.587
+partition u_init_done_sync                6.323       7.510
+partition u_ack_sync (configuration)      6.418       7.605
+========================================  ==========  ==========
