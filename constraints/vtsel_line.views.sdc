@@ -1,6 +1,6 @@
 # ==============================================================================
 # vtsel_line.views.sdc
-# Line partition constraints for its timing views, both modes
+# Line partition constraints for its timing views, every mode
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -15,9 +15,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# sys_clk
-create_clock -name sys_clk -period 8.573 [get_ports sys_clk]
-set_clock_uncertainty -setup 0.258 [get_clocks sys_clk]
+# sys_clk at the faster grade (136.08 MHz). The period and the uncertainty
+# reach only the minimum_period of the sys_clk pin, never an arc.
+create_clock -name sys_clk -period 7.349 [get_ports sys_clk]
+set_clock_uncertainty -setup 0.221 [get_clocks sys_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks sys_clk]
 
 # rx_clk
@@ -31,8 +32,16 @@ set_clock_uncertainty -hold  0.050 [get_clocks rx_clk]
 # ports arcs from rx_clk.
 create_clock -name scan_clk    -period 20.000 -add [get_ports sys_clk]
 create_clock -name scan_clk_rx -period 20.000 -add [get_ports rx_clk]
-set_clock_uncertainty -setup 0.600 [get_clocks {scan_clk scan_clk_rx}]
 set_clock_uncertainty -hold  0.050 [get_clocks {scan_clk scan_clk_rx}]
+
+# A clock pin of the view holds one minimum_period, the largest of the clocks
+# created on it, and the top compares it with every clock it runs there. The
+# scan clocks therefore take the setup uncertainty of the functional clock on
+# their pin. With their own 0.600 ns the sys_clk pin read 7.487 ns at the
+# slow corner, which failed the top at 7.349 ns. Their paths at 0.600 ns are
+# signed off inside the partition in shift and capture.
+set_clock_uncertainty -setup 0.221 [get_clocks scan_clk]
+set_clock_uncertainty -setup 0.386 [get_clocks scan_clk_rx]
 
 # The top's scan muxes pass either the functional clocks or scan_clk, never
 # both, so no path runs between the two groups
@@ -99,7 +108,7 @@ set_output_delay {*}$scan_outside -min  0.000 -add_delay $shift_outputs
 
 # rst_n is asynchronous and reaches only the reset synchronizers, which
 # release on their own clocks. Bound its route and drop the removal check.
-set_max_delay 8.573 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 7.349 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
@@ -107,14 +116,14 @@ set_false_path -hold -from [get_ports rst_n]
 # ------------------------------------------------------------------------------
 
 # The functional clocks are unrelated. Each crossing gets a length bound of
-# one sys_clk period from the source clock pin, and its hold check is
-# dropped, as in the func constraints. In shift these paths belong to
-# scan_clk and keep their checks.
+# one sys_clk period of the faster grade from the source clock pin, and its
+# hold check is dropped, as in the func136 constraints. In shift these paths
+# belong to scan_clk and keep their checks.
 
 set rx_to_sys {u_toggle_sync.stage1* u_init_done_sync.stage1* u_ack_sync.stage1*}
 set sys_to_rx {u_load_sync.stage1* u_config_shadow.port_config* u_rx_reset_sync.stage*}
 
-set_max_delay 8.573 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells $rx_to_sys]
+set_max_delay 7.349 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells $rx_to_sys]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_cells $rx_to_sys]
-set_max_delay 8.573 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_cells $sys_to_rx]
+set_max_delay 7.349 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_cells $sys_to_rx]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_cells $sys_to_rx]
