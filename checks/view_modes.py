@@ -8,6 +8,11 @@
 # recovery at least the largest, early delays at most the smallest. A value
 # more than the margin beyond the worst mode is reported as pessimism and
 # fails as well. Any Liberty text that is not understood stops the check.
+#
+# A clock pin holds one minimum_period for all the clocks that the top runs
+# on it, so that figure is judged by the verdict it gives. In each mode the
+# merged view must pass or fail the pin's period exactly as the mode's own
+# view does, with the period read from the mode's constraints.
 
 import argparse
 import os
@@ -149,6 +154,25 @@ def arcs(path):
 # ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
+def clock_periods(path):
+    """{port: shortest period of the clocks created on it} of one SDC file"""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    periods = {}
+    for line in text.splitlines():
+        if not re.match(r"\s*create_clock\b", line):
+            continue
+        period = re.search(r"-period\s+([\d.]+)", line)
+        ports = re.search(r"\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]", line)
+        if not period or not ports:
+            sys.exit(f"view_modes: {path}: clock not understood: {line.strip()[:80]!r}")
+        for port in (ports.group(1) or ports.group(2)).split():
+            periods[port] = min(float(period.group(1)), periods.get(port, float("inf")))
+    if not periods:
+        sys.exit(f"view_modes: {path}: no clock on a port")
+    return periods
+
+
 def locate(index, value):
     """Segment and fraction for linear interpolation, extended beyond the ends"""
     if len(index) == 1:
@@ -207,6 +231,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--merged", required=True)
     parser.add_argument("--mode", action="append", required=True, metavar="NAME=LIBERTY")
+    parser.add_argument("--sdc", action="append", default=[], metavar="NAME=SDC",
+                        help="constraints of a mode, for the clock periods at its pins")
     parser.add_argument("--tolerance", type=float, default=0.001, help="ns allowed on the unsafe side")
     parser.add_argument("--margin", type=float, required=True, help="ns allowed beyond the worst mode")
     parser.add_argument("--report", required=True)
@@ -219,6 +245,12 @@ def main():
         if not path:
             sys.exit(f"view_modes: --mode {item}: NAME=LIBERTY expected")
         modes[name] = arcs(path)
+    periods = {}
+    for item in options.sdc:
+        name, _, path = item.partition("=")
+        if name not in modes or not path:
+            sys.exit(f"view_modes: --sdc {item}: NAME=SDC of a given mode expected")
+        periods[name] = clock_periods(path)
 
     lines = []
     failures = 0
@@ -229,6 +261,31 @@ def main():
         if key not in merged:
             lines.append(f"FAIL missing {' '.join(key)} (in {', '.join(owners)})")
             failures += 1
+            continue
+        if key[2] == "minimum_period":
+            for kind, entry in merged[key].items():
+                for point, value in points(entry):
+                    for name in owners:
+                        if kind not in modes[name][key]:
+                            continue
+                        if key[0] not in periods.get(name, {}):
+                            sys.exit(f"view_modes: no clock period of pin {key[0]} in mode {name}; give --sdc {name}=SDC")
+                        period = periods[name][key[0]]
+                        own = lookup(modes[name][key][kind], point)
+                        verdicts = ["passes" if figure <= period else "fails" for figure in (value, own)]
+                        label = f"{' '.join(key)} {kind} in {name}"
+                        if verdicts[0] != verdicts[1]:
+                            lines.append(f"FAIL verdict {label}: merged {value:.4f} {verdicts[0]}, the mode's "
+                                         f"{own:.4f} {verdicts[1]}, against the period {period:.3f}")
+                            failures += 1
+                        else:
+                            lines.append(f"verdict {label}: merged {value:.4f} and the mode's {own:.4f} both "
+                                         f"{verdicts[0][:-2]} against the period {period:.3f}")
+            for name in owners:
+                for kind in modes[name][key]:
+                    if kind not in merged[key]:
+                        lines.append(f"FAIL missing table {kind} of {' '.join(key)} (in {name})")
+                        failures += 1
             continue
         for kind, entry in merged[key].items():
             side = safe_side(key, kind)
@@ -275,6 +332,8 @@ def main():
         handle.write(f"merged {options.merged}\n")
         for item in options.mode:
             handle.write(f"mode   {item}\n")
+        for item in options.sdc:
+            handle.write(f"sdc    {item}\n")
         handle.write("\n".join(lines + [summary]) + "\n")
     for line in lines:
         if line.startswith("FAIL"):
