@@ -252,8 +252,8 @@ layout-top: $(BUILD_DIR)/vtsel_top/synth.v
 # ------------------------------------------------------------------------------
 # Partition views for the top
 # ------------------------------------------------------------------------------
-# The views hold the arcs of both modes, since the top's sign-off reads one
-# view a corner in func and in shift
+# The views hold the arcs of every mode, since the top's sign-off reads one
+# view a corner in func, func136, shift and capture
 VIEW_SDC := constraints/vtsel_line.views.sdc
 
 # $(1) corner, $(2) libraries, $(3) capacitance scale
@@ -293,12 +293,16 @@ define view_mode_run
 
 endef
 
+# The clock pins' minimum_period is judged against each mode's period, read
+# from the mode's constraints
+VIEW_MODES := func func136 shift
+
 # $(1) corner, $(2) libraries
 define view_modes_corner
-	$(call view_mode_run,$(1),$(2),func) \
-	$(call view_mode_run,$(1),$(2),shift) \
+	$(foreach m,$(VIEW_MODES),$(call view_mode_run,$(1),$(2),$(m))) \
 	$(PYTHON_EXE) checks/view_modes.py --merged $(BUILD_DIR)/vtsel_line/vtsel_line_$(1).lib \
-	  --mode func=$(VIEW_MODES_DIR)/vtsel_line_func_$(1).lib --mode shift=$(VIEW_MODES_DIR)/vtsel_line_shift_$(1).lib \
+	  $(foreach m,$(VIEW_MODES),--mode $(m)=$(VIEW_MODES_DIR)/vtsel_line_$(m)_$(1).lib \
+	  --sdc $(m)=constraints/vtsel_line.$(m).sdc) \
 	  --margin $(VIEW_MODES_MARGIN) --report $(VIEW_MODES_DIR)/$(1).txt || status=1; \
 
 endef
