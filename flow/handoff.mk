@@ -7,7 +7,7 @@ HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_CHECK   := $(HANDOFF_DIR)/check
 HANDOFF_LEVELS  := vtsel_line vtsel_top
-HANDOFF_MODES   := func shift capture
+HANDOFF_MODES   := func func136 shift capture
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Largest difference allowed between a view and its netlist on the port paths

@@ -567,19 +567,19 @@ def main():
 
     lines = list(results.lines)
     lines.append("")
-    lines.append(f"{'level':<11} {'mode':<6} {'corner':<16} {'setup':>8} {'hold':>8} {'sign-off':>17} {'difference ps':>15}")
+    lines.append(f"{'level':<11} {'mode':<7} {'corner':<16} {'setup':>8} {'hold':>8} {'sign-off':>17} {'difference ps':>15}")
     for level, mode, corner, setup, hold, setup_ref, hold_ref in table:
         if setup_ref is None or hold_ref is None:
             reference = f"{'-':>17} {'-':>15}"
         else:
             reference = (f"{setup_ref:>+8.4f} {hold_ref:>+8.4f} "
                          f"{1000 * (setup - setup_ref):>+7.1f} {1000 * (hold - hold_ref):>+7.1f}")
-        lines.append(f"{level:<11} {mode:<6} {corner:<16} {setup:>+8.4f} {hold:>+8.4f} {reference}")
+        lines.append(f"{level:<11} {mode:<7} {corner:<16} {setup:>+8.4f} {hold:>+8.4f} {reference}")
     lines.append("")
     kinds = ("input_setup", "input_hold", "output_setup", "output_hold")
-    lines.append(f"{'level':<11} {'mode':<6} {'corner':<16} " + " ".join(f"{kind + ' netlist/view':>26}" for kind in kinds))
+    lines.append(f"{'level':<11} {'mode':<7} {'corner':<16} " + " ".join(f"{kind + ' netlist/view':>26}" for kind in kinds))
     for level, mode, corner, netlist, view in boundaries:
-        lines.append(f"{level:<11} {mode:<6} {corner:<16} "
+        lines.append(f"{level:<11} {mode:<7} {corner:<16} "
                      + " ".join(f"{a:>+11.4f} {b:>+8.4f} {1000 * (b - a):>+5.1f}" for a, b in zip(netlist, view)))
     lines.append("")
     lines.append(f"views check: {'PASS' if not results.failures else 'FAIL'}, {results.failures} failures")
