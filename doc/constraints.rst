@@ -5,9 +5,11 @@ Avesta-VTSEL Timing Constraints
 1 Design
 ========
 
-Both levels are constrained in three modes, func, shift and capture, with one
-SDC file for each level and mode. The partition has one more file, from which
-its timing views are written, that holds func and shift at once (section 9).
+Both levels are constrained in four modes, func, func136, shift and capture,
+with one SDC file for each level and mode. func136 is func at the faster
+speed grade (sys_clk 7.349 ns, 136.08 MHz). The partition has one more file,
+from which its timing views are written, that holds func and shift at once
+(section 9).
 The files are arranged by clock and then by interface, and every exception
 carries its reason on the line above it.
 
@@ -15,10 +17,12 @@ carries its reason on the line above it.
 Level         Mode         File
 ============  ===========  ===================================
 vtsel_line    func         constraints/vtsel_line.func.sdc
+vtsel_line    func136      constraints/vtsel_line.func136.sdc
 vtsel_line    shift        constraints/vtsel_line.shift.sdc
 vtsel_line    capture      constraints/vtsel_line.capture.sdc
 vtsel_line    both, views  constraints/vtsel_line.views.sdc
 vtsel_top     func         constraints/vtsel_top.func.sdc
+vtsel_top     func136      constraints/vtsel_top.func136.sdc
 vtsel_top     shift        constraints/vtsel_top.shift.sdc
 vtsel_top     capture      constraints/vtsel_top.capture.sdc
 ============  ===========  ===================================
@@ -43,6 +47,7 @@ requires. The clock names are those of the sign-off limits.
 Clock        Mode      Defined on                Period ns  Setup ns    Hold ns
 ===========  ========  ========================  =========  ==========  =========
 sys_clk      func      port sys_clk (both)       8.573      0.258       0.050
+sys_clk      func136   port sys_clk (both)       7.349      0.221       0.050
 rx_clk       func      port rx_clk (partition)   12.859     0.386       0.050
 rx_clk0..3   func      ports rx_clk0..3 (top)    12.859     0.386       0.050
 scan_clk     shift     ports rx_clk and          20.000     0.600       0.050
@@ -364,16 +369,39 @@ or scan_en. A view written from either mode file would lack the arcs that its
 case analysis cuts off. The func file cuts the scan_en and scan_mode arcs,
 and the shift file cuts those and the rst_n arcs.
 
-The clocks of the file are listed below. The values are those of section 2.
+The clocks of the file are listed below. sys_clk takes the values of
+func136, the faster grade, and its rst_n and crossing bounds are those of
+the func136 file.
 
 ===========  ===========  =========  ==========  =========
 Clock        Port         Period ns  Setup ns    Hold ns
 ===========  ===========  =========  ==========  =========
-sys_clk      sys_clk      8.573      0.258       0.050
+sys_clk      sys_clk      7.349      0.221       0.050
 rx_clk       rx_clk       12.859     0.386       0.050
-scan_clk     sys_clk      20.000     0.600       0.050
-scan_clk_rx  rx_clk       20.000     0.600       0.050
+scan_clk     sys_clk      20.000     0.221       0.050
+scan_clk_rx  rx_clk       20.000     0.386       0.050
 ===========  ===========  =========  ==========  =========
+
+Periods, setup uncertainties and exception bounds reach no arc of the view,
+but for one pulse-width value that moved by 0.01 ps in rounding. They set
+only the minimum_period of each clock pin, which is the worst path between
+two registers of one clock plus that clock's setup uncertainty, taken as the
+largest over the clocks created on the pin. The top compares that one figure
+with every clock that it runs on the pin. With the scan clocks at their own
+0.600 ns, the sys_clk pin read 7.487 ns at the slow corner, and the top
+failed it at 7.349 ns in func136 by 0.138 ns although sys_clk's own figure
+is 7.108 ns (Integration Notes, section 10.3). The scan clocks therefore
+take the setup uncertainty of the functional clock on their pin. Their paths
+at 0.600 ns are timed by the partition's own sign-off in shift and capture,
+at 20 ns. Written this way the views differ from those of release 1.3 in the
+minimum_period of the two clock pins alone, as listed below in ns.
+
+=========  ==================  ==================  ==================
+Pin        Slow                Typ                 Fast
+=========  ==================  ==================  ==================
+sys_clk    7.487 to 7.108      4.702 to 4.323      3.123 to 2.744
+rx_clk     8.639 to 8.425      5.485 to 5.271      3.694 to 3.480
+=========  ==================  ==================  ==================
 
 scan_clk is created on each clock pin under a name of its own, because the
 view relates every arc of a clock to the first pin that the clock is defined
@@ -397,10 +425,15 @@ no per-mode view can be compared with them. The capture window of section 2
 is not part of the view, because it bears on the partition's inner paths,
 which the partition's own capture sign-off times, and make check-clock-tree
 holds the top's delivery to it. make check-view-modes, the last step of make
-views-line, writes a func and a shift view of each corner on the same
-parasitics and
-fails where the merged view lacks an arc of either, is more than 1 ps on
-the unsafe side of the worse one, or is more than 20 ps beyond it. The
+views-line, writes a func, a func136 and a shift view of each corner on the
+same parasitics and fails where the merged view lacks an arc of any of them,
+is more than 1 ps on the unsafe side of the worst one, or is more than 20 ps
+beyond it. A minimum_period is judged by its verdict instead. In each mode
+the merged view must pass or fail the period of that mode's constraints at
+the pin exactly as the mode's own view does. On the release 1.3 views the
+check fails at the slow corner in func136 (merged 7.487 ns against the
+mode's 7.108 ns and the period of 7.349 ns), and on the views written from
+this file it passes (run V136 of the Integration Notes, section 10.5). The
 largest excess is on the rst_n recovery arcs: with scan_mode free, the clear
 gate of each reset synchronizer (rst_n or scan_mode) takes the slower input
 slew of the two, which adds up to 9.3 ps at the slow corner on the release
