@@ -79,8 +79,8 @@ sign-off figures from the R009 reports.
 ---------
 
 Each level's folder holds the files listed below. <level> is vtsel_top or
-vtsel_line, <mode> is func, shift or capture, and <corner> is slow_1p08V_125C,
-typ_1p20V_25C or fast_1p32V_m40C.
+vtsel_line, <mode> is func, func136, shift or capture (section 10.4), and
+<corner> is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C.
 
 =============================  ==============================================  ==============================================
 File                           Contents                                        Checked in run H2
@@ -1024,7 +1024,196 @@ image must be taken from the posts and not from its own power-up state. The
 xc outputs are driven by registers on the east edge and leave 65% of the
 period to the route across the die.
 
-10 Open Points
+10 Speed Grades
+===============
+
+Avesta-VTSEL runs at two speed grades, listed below. The chip selects the
+grade by the frequency that it drives on the sys_clk pin alone. Nothing in
+the block changes. The layout, netlist, registers and pins are the same, and
+no pin or register tells the design which grade it runs at. The constraints
+of each grade are a mode of their own, func and func136, and both are signed
+off on the same layouts.
+
+=============  ===========  =========  ===========  ===========  ===========
+Grade          Mode         sys_clk    Setup        rx_clk       scan_clk
+                            period ns  uncertainty  period ns    period ns
+                                       ns
+=============  ===========  =========  ===========  ===========  ===========
+116.64 MHz     func         8.573      0.258        12.859       not used
+136.08 MHz     func136      7.349      0.221        12.859       not used
+both           shift,       not used   0.600        not used     20.0
+               capture
+=============  ===========  =========  ===========  ===========  ===========
+
+Every time that the design counts in sys_clk cycles is 14.3% shorter at
+136.08 MHz. rst_n must then be low for at least 58.8 ns (8 cycles), the
+sweep of 672 pairs takes 4.94 us, and a stopped line clock is declared lost
+within 16 cycles (117.6 ns), while its activity toggle changes every 25.7
+ns, 3.5 sys_clk cycles. The testbench and the project's own tests run
+sys_clk at 8.573 ns only (Verification, section 1). No simulation has been
+run at 7.349 ns.
+
+10.1 Budgets at the Top Pins
+----------------------------
+
+The outside budgets of the top stay in ns at both grades, so the wires and
+logic of the chip around vtsel_top keep the time that they have at 116.64
+MHz. The inside time is the period less the outside budget and the setup
+uncertainty, and it is all that the faster grade takes away. The budgets
+are listed below in ns, from the constraints of func and func136.
+
+=================================  ==========  ===================  ===================
+Pins                               Clock       116.64 MHz           136.08 MHz
+                                               outside, inside      outside, inside
+=================================  ==========  ===================  ===================
+lineN_data[7:0], lineN_frame,      rx_clkN     5.787, 6.686         5.787, 6.686
+lineN_spe, lineN_v1 (in)
+cfg_in_data[15:0], cfg_in_valid,   sys_clk     4.287, 4.028         4.287, 2.841
+cfg_out_ready (in)
+cfg_in_ready, cfg_out_data[15:0],  sys_clk     4.287, 4.028         4.287, 2.841
+cfg_out_valid (out)
+xc_frame (in)                      sys_clk     5.573, 2.742         5.573, 1.555
+xc_pair[9:0], xc_select,           sys_clk     5.573, 2.742         5.573, 1.555
+xc_valid (out)
+rst_n (in)                         async       8.573 route bound    7.349 route bound
+=================================  ==========  ===================  ===================
+
+The line inputs keep 45% of rx_clk. The configuration port takes 50% of the
+period at 116.64 MHz and 58.33% at 136.08 MHz, and the cross-connect port
+65% and 75.83%. The scan ports keep the budgets of section 2.1 in both
+grades.
+
+10.2 Budgets at the Partition Pins
+----------------------------------
+
+The partition's budgets are listed below in ns, from the partition's
+constraints of func and func136. Its east ports keep 5.144 ns outside at
+both grades.
+
+=================================  ==========  ===================  ===================
+Pins                               Clock       116.64 MHz           136.08 MHz
+                                               outside, inside      outside, inside
+=================================  ==========  ===================  ===================
+line_data[7:0], line_frame,        rx_clk      6.430, 6.043         6.430, 6.043
+line_spe, line_v1 (in)
+status_addr[8:0], status_rd,       sys_clk     5.144, 3.171         5.144, 1.984
+pcfg_write, pcfg_data[15:0] (in)
+status_data[15:0], port_override,  sys_clk     5.144, 3.171         5.144, 1.984
+port_lost, pcfg_busy (out)
+rst_n (in)                         async       8.573 route bound    7.349 route bound
+=================================  ==========  ===================  ===================
+
+The line inputs keep 50% of rx_clk. The east ports take 60% of the period
+at 116.64 MHz and 70.0% at 136.08 MHz.
+
+10.3 Partition Views
+--------------------
+
+The top's sign-off reads one Liberty view of the partition a corner in every
+mode (section 1.5), so one set of views serves both grades. They are written
+from constraints/vtsel_line.views.sdc with sys_clk at 7.349 ns and 0.221 ns
+of setup uncertainty (Timing Constraints, section 9). The period reaches no
+arc of a view. It bears only on the minimum_period of each clock pin, which
+the top compares with the clock that it runs on the pin. The release 1.3
+views gave the sys_clk pin 7.487 ns at the slow corner. That figure was
+scan_clk's, whose 0.600 ns of setup uncertainty the view added to the
+worst register-to-register path, and the top failed it in func136. The scan
+clocks of the views file now take the setup uncertainty of the functional
+clock on their pin. The views' minimum periods and the top's slack against
+them are listed below in ns (runs V136, T136 and T136R).
+
+===========================  =======================  =======================
+Item                         Release 1.3 views        Views of this section
+                             (T136R)                  (V136, T136)
+===========================  =======================  =======================
+sys_clk pin, slow, typ,      7.487, 4.702, 3.123      7.108, 4.323, 2.744
+fast
+rx_clk pin, slow, typ, fast  8.639, 5.485, 3.694      8.425, 5.271, 3.480
+top min_period slack, func,  +1.086                   +1.465
+slow
+top min_period slack,        -0.138, failed           +0.241
+func136, slow
+===========================  =======================  =======================
+
+Every other line of the three views is as release 1.3 wrote it, but for one
+table value of the sys_clk pulse width at the slow corner, which moved by
+0.01 ps. make check-view-modes compares the views with func, func136 and
+shift views of each corner and passes in run V136.
+
+10.4 Hand-off Files
+-------------------
+
+make handoff writes the files of func136 beside those of the other modes,
+as listed below, and reads every one of them back (run H136).
+
+==================================  ===================================================
+File                                Contents
+==================================  ===================================================
+vtsel_top.func136.sdc,              stand-alone constraints at 136.08 MHz, 186 port
+vtsel_line.func136.sdc              delays at the top and 114 at the partition
+vtsel_line_func136_<corner>.lib     the partition's timing view at the grade, sys_clk
+                                    minimum period 7.107 ns at the slow corner
+vtsel_top_func136_<corner>.lib      the top's timing view at the grade
+==================================  ===================================================
+
+The load check of each func136 view gives the worst slacks listed below in
+ns (run H136). The top's session reads the partition's func136 views.
+
+==========  ===================  ===================  ===================
+Level       Slow setup, hold     Typ setup, hold      Fast setup, hold
+==========  ===================  ===================  ===================
+vtsel_line  +0.2350, +0.1842     +1.1467, +0.0833     +1.4409, +0.0355
+vtsel_top   +0.0904, +0.2621     +1.0060, +0.1375     +1.2004, +0.0617
+==========  ===================  ===================  ===================
+
+On the port paths the func136 views read at most 5.9 ps more slack than
+their netlists at the partition and 4.7 ps more at the top, against the
+bound of 25 ps, and at most 7.4 ps and 5.9 ps less. The bound applies to
+the optimistic side only. A chip flow must time func136 with the func136
+views. The hand-off's shift and capture views of the partition carry
+scan_clk's minimum period on the sys_clk pin (7.486 ns at the slow corner),
+which fails at 7.349 ns, and neither the views check nor the load check
+judges a minimum period.
+
+10.5 Sign-off Timing of the Top
+-------------------------------
+
+Run T136 timed the top in every mode with the views of section 10.3, and
+every check of the timing group passed. The worst slacks are listed below
+in ns.
+
+=======  ===================  ===================  ===================  ===================
+Mode     Slow setup, hold     Typ setup, hold      Fast setup, hold     min_period, slow
+=======  ===================  ===================  ===================  ===================
+func     +1.277, +0.262       +2.191, +0.137       +2.387, +0.061       +1.465 (sys_clk)
+func136  +0.090, +0.262       +1.004, +0.137       +1.200, +0.061       +0.241 (sys_clk)
+shift    +5.136, +0.241       +6.827, +0.132       +7.707, +0.068       +11.575 (rx_clk)
+capture  +4.936, +0.241       +6.686, +0.132       +7.676, +0.068       +11.575 (rx_clk)
+=======  ===================  ===================  ===================  ===================
+
+Run T136R gave the same setup and hold slacks in every mode and corner, and
+failed only min_period in func136 at the slow corner. The runs are listed
+below.
+
+=====  ==============================================  =====================================
+Run    Command and commit                              Output
+=====  ==============================================  =====================================
+V136   make views-line THREADS=4, cdec26c,             build/vtsel_line/vtsel_line_<corner>.lib,
+       2026-12-26T10:28Z                               and the reports in view_modes
+H136   make handoff THREADS=4 -j 4, cdec26c,           build/handoff, summary in
+       2026-12-26T10:28:46Z                            build/handoff/check/views.txt
+T136   signoff run signoff/vtsel_top.toml --only       build/so_top_timing/report.json
+       timing --out build/so_top_timing, cdec26c,
+       2026-12-26T10:29Z
+T136R  as T136, with the release 1.3 views in          build/so_top_timing_release13
+       build/vtsel_line, 6364d12                       /report.json
+=====  ==============================================  =====================================
+
+The layouts are those of release 1.3 (commit 1404206). Power at 136.08 MHz
+has not been run. Its figures will be given in the specification, section
+7.3, beside those at 116.64 MHz.
+
+11 Open Points
 ==============
 
 The points below are open.
@@ -1043,3 +1232,8 @@ The points below are open.
 - The endpoint-by-endpoint comparison of the top's sign-off with the view
   of both modes against the func view (section 1.5) was made on the release
   1.0 layouts and has not been repeated on the release 1.1 layouts.
+- The hand-off checks judge no minimum period (section 10.4). The
+  partition's shift and capture views carry 7.486 ns on the sys_clk pin at
+  the slow corner, which a chip flow that times func136 with them would
+  fail.
+- No simulation has run sys_clk at the 136.08 MHz grade (section 10).
