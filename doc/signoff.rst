@@ -60,7 +60,8 @@ sram-activity         enabled, written and needed cycles of every     no needed 
 spare check           every spare cell of a finished level against    present, placed, tied, open   make layout-line,
                       its list                                        (section 8.5)                 make layout-top
 check-view-modes      the partition's timing view of both modes       every arc, 1 ps on the        make views-line
-                      against a func and a shift view, each corner    unsafe side, 20 ps beyond
+                      against a func, a func136 and a shift view,     unsafe side, 20 ps beyond,
+                      each corner                                     minimum period by verdict
 equivalence-line,     each level's synthesized netlist against its    proved equal, each clock      make ci
 equivalence-top       RTL                                             gate taken as an enable
 floorplan-check       floorplan, scan flops and chains of a level,    each chain on one clock       make ci (partition)
@@ -533,12 +534,17 @@ nothing.
 8.6 Partition View Modes
 ------------------------
 
-make check-view-modes, the last step of make views-line, writes a func and
-a shift view of each corner on the parasitics that the merged view read,
-and compares them arc by arc with the merged view (Timing Constraints,
-section 9). It fails where the merged view lacks an arc of either mode, is
-more than 1 ps on the unsafe side of the worse mode, or more than 20 ps
-beyond it, and on any Liberty text that it does not understand.
+make check-view-modes, the last step of make views-line, writes a func, a
+func136 and a shift view of each corner on the parasitics that the merged
+view read, and compares them arc by arc with the merged view (Timing
+Constraints, section 9). It fails where the merged view lacks an arc of any
+mode, is more than 1 ps on the unsafe side of the worst mode, or more than
+20 ps beyond it, and on any Liberty text that it does not understand. A
+clock pin's minimum period is judged against the period that each mode's
+constraints give the pin, and fails where the merged view and the mode's own
+view disagree on pass or fail. On release 1.3's views it failed at the slow
+corner in func136, where the merged view read 7.487 ns, the func136 view
+7.108 ns and the period is 7.349 ns (Integration Notes, section 10.3).
 
 9 Results
 =========
