@@ -62,6 +62,23 @@ foreach line [split $annotation "\n"] {
 }
 
 # ------------------------------------------------------------------------------
+# Minimum period
+# ------------------------------------------------------------------------------
+# A block's view gives each clock pin one minimum period, which the slack of
+# the paths leaves out
+sta::redirect_string_begin
+report_check_types -min_period -digits 4
+set periods [sta::redirect_string_end]
+set min_period "min_period none"
+foreach line [split $periods "\n"] {
+  if {[regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)} $line -> pin period minimum slack]} {
+    set min_period [format "min_period %+.4f ns at %s, period %.4f against %.4f" $slack $pin $period $minimum]
+  } elseif {[regexp {\d} $line] && ![regexp {^\s*(Pin|Min|-+)} $line]} {
+    error "load check: minimum period line not understood: $line"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
 set setup [sta::worst_slack -max]
@@ -71,6 +88,7 @@ set endpoints [llength [sta::endpoints]]
 set handle [open $report w]
 puts $handle [format "%s %s %s setup %+.4f hold %+.4f ns, %d endpoints, %d loaded drivers without parasitics" \
   $level $mode $corner $setup $hold $endpoints [llength $loaded]]
+puts $handle $min_period
 puts $handle "lef     $::env(HANDOFF_LEFS)"
 puts $handle "liberty $::env(HANDOFF_LIBS)"
 puts $handle "netlist $::env(HANDOFF_NETLIST)"

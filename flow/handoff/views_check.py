@@ -410,10 +410,19 @@ def check_loads(results, options):
                     continue
                 with open(path) as handle:
                     first = handle.readline()
+                    second = handle.readline()
                 match = re.fullmatch(rf"{level} {mode} {corner} setup ([-+][\d.]+) hold ([-+][\d.]+) ns, (\d+) endpoints, "
                                      r"(\d+) loaded drivers without parasitics\n", first)
                 if not results.check(match is not None, f"{name}: load check report read"):
                     continue
+                period = re.fullmatch(r"min_period (none|([-+][\d.]+) ns at (\S+), period ([\d.]+) against ([\d.]+))\n", second)
+                if results.check(period is not None, f"{name}: minimum period line read"):
+                    if period.group(2) is None:
+                        results.info(f"{name}: no minimum period check in the session")
+                    else:
+                        results.check(float(period.group(2)) >= 0,
+                                      f"{name}: minimum period slack {period.group(2)} ns at {period.group(3)} "
+                                      f"(period {period.group(4)} against {period.group(5)} ns)")
                 setup, hold = float(match.group(1)), float(match.group(2))
                 results.check(int(match.group(4)) == 0, f"{name}: every loaded driver has parasitics")
                 results.check(os.path.isfile(log), f"{name}: session log {os.path.basename(log)} kept")
