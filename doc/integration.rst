@@ -1169,11 +1169,15 @@ vtsel_top   +0.0904, +0.2621     +1.0060, +0.1375     +1.2004, +0.0617
 On the port paths the func136 views read at most 5.9 ps more slack than
 their netlists at the partition and 4.7 ps more at the top, against the
 bound of 25 ps, and at most 7.4 ps and 5.9 ps less. The bound applies to
-the optimistic side only. A chip flow must time func136 with the func136
-views. The hand-off's shift and capture views of the partition carry
-scan_clk's minimum period on the sys_clk pin (7.486 ns at the slow corner),
-which fails at 7.349 ns, and neither the views check nor the load check
-judges a minimum period.
+the optimistic side only, so a pessimistic view passes it. The load check
+therefore also reports the minimum period slack of each session, and the
+views check fails a negative one. At the top in func136 it is +0.242 ns at
+u_line0/sys_clk at the slow corner (period 7.349 ns against 7.107 ns). A
+chip flow must time func136 with the func136 views. The hand-off's shift
+and capture views of the partition carry scan_clk's minimum period on the
+sys_clk pin (7.486 ns at the slow corner). The top's func136 session read
+with the partition's shift view gives -0.137 ns, and the views check fails
+it (run H136F).
 
 10.5 Sign-off Timing of the Top
 -------------------------------
@@ -1200,13 +1204,16 @@ Run    Command and commit                              Output
 =====  ==============================================  =====================================
 V136   make views-line THREADS=4, cdec26c,             build/vtsel_line/vtsel_line_<corner>.lib,
        2026-12-26T10:28Z                               and the reports in view_modes
-H136   make handoff THREADS=4 -j 4, cdec26c,           build/handoff, summary in
-       2026-12-26T10:28:46Z                            build/handoff/check/views.txt
+H136   make handoff THREADS=4 -j 4, a9d5350,           build/handoff, summary in
+       2026-12-26T10:32:33Z                            build/handoff/check/views.txt
 T136   signoff run signoff/vtsel_top.toml --only       build/so_top_timing/report.json
        timing --out build/so_top_timing, cdec26c,
        2026-12-26T10:29Z
 T136R  as T136, with the release 1.3 views in          build/so_top_timing_release13
        build/vtsel_line, 6364d12                       /report.json
+H136F  the views check of H136 on a copy of its        FAIL, 1 failure, the minimum period
+       folder whose top func136 slow load check was    slack of that session
+       read with the partition's shift view, a9d5350
 =====  ==============================================  =====================================
 
 The layouts are those of release 1.3 (commit 1404206). Power at 136.08 MHz
@@ -1232,8 +1239,7 @@ The points below are open.
 - The endpoint-by-endpoint comparison of the top's sign-off with the view
   of both modes against the func view (section 1.5) was made on the release
   1.0 layouts and has not been repeated on the release 1.1 layouts.
-- The hand-off checks judge no minimum period (section 10.4). The
-  partition's shift and capture views carry 7.486 ns on the sys_clk pin at
-  the slow corner, which a chip flow that times func136 with them would
-  fail.
+- The partition's hand-off shift and capture views carry 7.486 ns on the
+  sys_clk pin at the slow corner, which a chip flow that times func136 with
+  them fails (section 10.4).
 - No simulation has run sys_clk at the 136.08 MHz grade (section 10).
