@@ -410,10 +410,19 @@ def check_loads(results, options):
                     continue
                 with open(path) as handle:
                     first = handle.readline()
+                    second = handle.readline()
                 match = re.fullmatch(rf"{level} {mode} {corner} setup ([-+][\d.]+) hold ([-+][\d.]+) ns, (\d+) endpoints, "
                                      r"(\d+) loaded drivers without parasitics\n", first)
                 if not results.check(match is not None, f"{name}: load check report read"):
                     continue
+                period = re.fullmatch(r"min_period (none|([-+][\d.]+) ns at (\S+), period ([\d.]+) against ([\d.]+))\n", second)
+                if results.check(period is not None, f"{name}: minimum period line read"):
+                    if period.group(2) is None:
+                        results.info(f"{name}: no minimum period check in the session")
+                    else:
+                        results.check(float(period.group(2)) >= 0,
+                                      f"{name}: minimum period slack {period.group(2)} ns at {period.group(3)} "
+                                      f"(period {period.group(4)} against {period.group(5)} ns)")
                 setup, hold = float(match.group(1)), float(match.group(2))
                 results.check(int(match.group(4)) == 0, f"{name}: every loaded driver has parasitics")
                 results.check(os.path.isfile(log), f"{name}: session log {os.path.basename(log)} kept")
@@ -567,19 +576,19 @@ def main():
 
     lines = list(results.lines)
     lines.append("")
-    lines.append(f"{'level':<11} {'mode':<6} {'corner':<16} {'setup':>8} {'hold':>8} {'sign-off':>17} {'difference ps':>15}")
+    lines.append(f"{'level':<11} {'mode':<7} {'corner':<16} {'setup':>8} {'hold':>8} {'sign-off':>17} {'difference ps':>15}")
     for level, mode, corner, setup, hold, setup_ref, hold_ref in table:
         if setup_ref is None or hold_ref is None:
             reference = f"{'-':>17} {'-':>15}"
         else:
             reference = (f"{setup_ref:>+8.4f} {hold_ref:>+8.4f} "
                          f"{1000 * (setup - setup_ref):>+7.1f} {1000 * (hold - hold_ref):>+7.1f}")
-        lines.append(f"{level:<11} {mode:<6} {corner:<16} {setup:>+8.4f} {hold:>+8.4f} {reference}")
+        lines.append(f"{level:<11} {mode:<7} {corner:<16} {setup:>+8.4f} {hold:>+8.4f} {reference}")
     lines.append("")
     kinds = ("input_setup", "input_hold", "output_setup", "output_hold")
-    lines.append(f"{'level':<11} {'mode':<6} {'corner':<16} " + " ".join(f"{kind + ' netlist/view':>26}" for kind in kinds))
+    lines.append(f"{'level':<11} {'mode':<7} {'corner':<16} " + " ".join(f"{kind + ' netlist/view':>26}" for kind in kinds))
     for level, mode, corner, netlist, view in boundaries:
-        lines.append(f"{level:<11} {mode:<6} {corner:<16} "
+        lines.append(f"{level:<11} {mode:<7} {corner:<16} "
                      + " ".join(f"{a:>+11.4f} {b:>+8.4f} {1000 * (b - a):>+5.1f}" for a, b in zip(netlist, view)))
     lines.append("")
     lines.append(f"views check: {'PASS' if not results.failures else 'FAIL'}, {results.failures} failures")
