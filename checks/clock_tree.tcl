@@ -176,8 +176,11 @@ proc earliest {pins kind} {
 # ------------------------------------------------------------------------------
 # scan_clk from the top pin, shift and capture
 # ------------------------------------------------------------------------------
-# Every sink of both levels must be a scan_clk sink, with sinks in each copy
-if {$mode ne "func"} {
+# Every sink of both levels must be a scan_clk sink, with sinks in each copy.
+# The functional modes of both grades, func and func136, run the functional
+# clocks.
+set scan_mode [expr {$mode in {shift capture}}]
+if {$scan_mode} {
   foreach clock [dict keys $sinks] {
     if {$clock ne "scan_clk"} {
       puts "FAIL $clock reaches [llength [dict get $sinks $clock]] sinks in $mode"
