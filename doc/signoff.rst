@@ -110,6 +110,16 @@ such folders side by side. Neither is part of make own-checks. Both fail on
 a missing file, a line that cannot be parsed, or sums of the instances'
 power that differ from the sign-off figures by more than 1 nW.
 
+python3 checks/signoff_tables.py --build BUILD_DIR prints the tables of
+section 9 from the build folder of a make signoff run, in the order in
+which section 9 gives them. It reads both levels' sign-off reports, the own
+checks' logs and worst-path reports, the SRAM activity, spare, view-mode and
+hand-off results, and the final layouts. A mode that the run's sign-off
+configuration holds at neither level is left out with a note. It fails on a
+missing file, a line that cannot be parsed, a mode that the sign-off holds
+at one level only, or a mode of the sign-off that a check's log lacks. It is
+not a check and not part of make own-checks.
+
 2 Flat Timing
 =============
 
@@ -131,7 +141,9 @@ and their Liberty pin capacitance as plain nodes. On the layouts of commit
 400caaf the joined wires moved the arrival at u_line0's clock roots by under
 1 ps, against separate reads. That comparison has not been repeated since.
 
-One session is run for each mode (func, shift and capture) and corner. A
+One session is run for each mode (func, func136, shift and capture) and
+corner. func136, the mode of the 136.08 MHz grade (specification, section
+8), was added after R012, so the results of section 9 hold none of it. A
 mode whose constraint file is missing at either level fails before any read.
 The session reads the cell and SRAM Liberty of the corner (the SRAMs' fast
 view is at m55C), both final netlists, links vtsel_top and reads the merged
@@ -163,17 +175,25 @@ where the case analysis holds every scan flop's SCE at 1 and the flop loads
 SCD, the checks on D are still reported. They are counted apart and not
 judged, and this is done only where the timer's own logic simulation shows
 SCE at 1 on that flop, so no D pin is left out in func or capture mode,
-where scan_en is an input timed on scan_clk. make integration-figures gives
-the hold slack of the shift D pins as an estimate of a capture cycle
-(section 9).
+where scan_en is an input timed on scan_clk. A capture cycle is therefore
+judged at these D pins in capture mode.
 
-The repository holds no capture constraints yet, so check-flat-timing fails
-in capture (make check-flat-timing at commit 5f5f992). As a trial, scratch
-copies of the shift files without the case analysis on scan_en were timed on
-the release 1.2 layouts at the same commit. Capture then missed hold by
-0.805 ns at the slow corner and 0.196 ns at the fast one, both at
-u_line3/u_load_sync.stage1, with setup slack of 4.585 ns and 7.725 ns. These
-figures are not those of the project's capture constraints.
+Since release 1.3 capture is timed from its own constraints at both levels,
+vtsel_top.capture.sdc and vtsel_line.capture.sdc. There every clock mux
+passes scan_clk, and the crossings between each partition's sys_clk and
+rx_clk trees are timed as paths of scan_clk with no exception. In R012 the
+flat check read +5.015 ns of setup and +0.242 ns of hold at the slow corner
+and +7.737 ns and +0.066 ns at the fast one (section 9).
+
+Before the change the repository held no capture constraints, and
+check-flat-timing failed in capture (make check-flat-timing at commit
+5f5f992). As a trial, scratch copies of the shift files without the case
+analysis on scan_en were timed on the release 1.2 layouts at that commit.
+Capture then missed hold by 0.805 ns at the slow corner and 0.196 ns at the
+fast one, both at u_line3/u_load_sync.stage1, a crossing from the
+partition's sys_clk tree into its rx_clk tree. scan_clk reached the rx_clk
+pins of u_line2 and u_line3 about 1 ns after their sys_clk pins (section
+3.1). These figures are not those of the project's capture constraints.
 
 3 Clock Trees
 =============
@@ -240,11 +260,12 @@ with the derates leaves it. A hierarchical pin has no arrival, so the
 arrival at a pin is the earliest late arrival at its first cells inside the
 copy, which adds the partition's short wire to them.
 
-The figures of the release 1.2 layouts, from make check-clock-tree at
-commit 5f5f992 (2026-12-26), are given below. Shift was run with the
-committed constraints. Capture, whose constraints the repository does not
-hold, was run with the scratch copies of section 2 and gave the same tree
-figures as shift. The check fails on the skew at the slow corner.
+The figures of the release 1.2 layouts are given below as the figures
+before the change, from make check-clock-tree at commit 5f5f992
+(2026-12-26). Shift was run with the constraints of that commit. Capture,
+whose constraints the repository did not hold then, was run with the
+scratch copies of section 2 and gave the same tree figures as shift. The
+check failed on the skew at the slow corner.
 
 =======  ===============  =====  =========  ========  ==========  ========
 Mode     Corner           Sinks  Insertion  Skew      Derated     Result
@@ -280,6 +301,14 @@ u_line3  fast_1p32V_m40C  1.313   1.051    0.263       0.137 to 0.363
 Over the copies the difference runs from 0.087 to 1.030 ns at the slow
 corner (-0.194 to 1.303 ns with the derates) and from -0.058 to 0.263 ns at
 the fast one (-0.152 to 0.363 ns).
+
+Release 1.3 balances scan_clk by delay on the scan legs of the top's clock
+muxes (Floorplan, section 2.7), and the partition's capture constraints
+state a window of -0.600 to +0.100 ns for the difference. In R012 scan_clk
+reads 2.500 ns of insertion and 0.505 ns of skew (0.695 ns with the
+derates) at the slow corner in shift and capture, and the difference with
+the derates runs from -0.375 to +0.065 ns at the slow corner and from
+-0.135 to +0.035 ns at the fast one, inside the window (section 9).
 
 4 Utilization and Channels
 ==========================
@@ -328,10 +357,10 @@ lines 4 um apart.
 6 Clock Slew
 ============
 
-Each mode (func, shift and capture) is judged against the clock path limits
-of its own constraint files, vtsel_top.MODE.sdc and vtsel_line.MODE.sdc.
-Each file is read, with the files that it sources, for set_max_transition
-with -clock_path. A missing file, a command whose value or clocks cannot be
+Each mode (func, func136, shift and capture) is judged against the clock
+path limits of its own constraint files, vtsel_top.MODE.sdc and
+vtsel_line.MODE.sdc. Each file is read, with the files that it sources, for
+set_max_transition with -clock_path. A missing file, a command whose value or clocks cannot be
 read, a source that cannot be followed, or a set_max_transition in a form
 not understood fails the mode, which is then not measured.
 
@@ -352,14 +381,15 @@ the check reports the worst pin of each clock and overall (the RESULT line),
 and lists the pins over, the 20 worst in the log and every one in
 clock_slew_MODE_CORNER.txt.
 
-No committed constraint file sets a clock path limit yet and the capture
-files are missing, so the check fails in every mode on the release 1.2
-layouts (make check-clock-slew at commit 5f5f992). A limit of 0.5 ns on
-every clock is planned for every mode at both levels. It was tried on
-scratch copies of the constraints, with capture made from shift as in
-section 2, in the run Clock Slew Check on Release 1.2 at 0.5 ns (make
-check-clock-slew at commit 5f5f992, 2026-12-26). The results are given
-below.
+Since release 1.3 the constraints of every mode at both levels, capture
+included, set a clock path limit of 0.5 ns on every clock. Before the
+change no committed constraint file set a clock path limit and the capture
+files were missing, so the check failed in every mode on the release 1.2
+layouts (make check-clock-slew at commit 5f5f992). The 0.5 ns limit was
+then tried on scratch copies of the constraints, with capture made from
+shift as in section 2, in the run Clock Slew Check on Release 1.2 at 0.5 ns
+(make check-clock-slew at commit 5f5f992, 2026-12-26). Its results, the
+figures before the change, are given below.
 
 =======  ===============  ===========  ====  ========  ================================
 Mode     Corner           Clock pins   Over  Worst ns  Worst pin
@@ -380,6 +410,11 @@ pin drives an sg13g2_buf_1, which drives an sg13g2_buf_2 (load_slew3980), and
 the top's other clock pins get an sg13g2_buf_8 before the tree. In func the
 worst pins, 0.180 ns at the slow corner, are the same rx_clk tree pin in
 each copy, and the worst sys_clk pin reads 0.168 ns.
+
+Release 1.3 replaced those cells by the scan legs (Floorplan, section 2.7).
+In R012 no pin is over its limit in any mode, and the worst pin reads
+0.198 ns at the slow corner and 0.071 ns at the fast one in func, shift and
+capture alike (section 9).
 
 7 Scan Shift Simulation
 =======================
@@ -543,190 +578,266 @@ beyond it, and on any Liberty text that it does not understand.
 9 Results
 =========
 
-The results below come from R009, the release 1.1 sign-off run. make
-signoff was run in a fresh clone of commit 6a04872 with an empty build
-folder, and make handoff after it. It laid out both levels, ran the
-sign-off command on each, which gave SIGNOFF PASS at both, and then ran make
-own-checks, which passed all six checks, and the tests. The layouts' files
-are listed below. The hashes are the first 16 hexadecimal digits of each
-file's SHA-256.
+The results below come from R012, the release 1.3 sign-off run. make signoff
+SIGNOFF_ARGS=--record THREADS=8 was run in a fresh clone of commit 1404206
+with an empty build folder, and make handoff THREADS=8 after it. It rebuilt
+release 1.2 from its own commit, laid out both levels, ran the sign-off
+command on each, which gave SIGNOFF PASS at both in func, shift and capture,
+and then ran make own-checks, which passed all six checks, and the tests.
+Every table of this section was printed by python3 checks/signoff_tables.py
+--build BUILD_DIR on R012's build folder. The sign-off configuration of
+release 1.3 holds no func136 mode at either level, so the script left that
+mode out of every table. The layouts' files are listed below. The hashes are
+the first 16 hexadecimal digits of each file's SHA-256.
 
-==============  ===========================  ======================================
-Level           File                         SHA-256 (first 16)
-==============  ===========================  ======================================
-vtsel_line      final.def                    e0efc9ac259243b5
-vtsel_line      final.gds                    cf2cbce144f06328
-vtsel_line      final.v                      9ff6ca04905033d2
-vtsel_top       final.def                    eff0222e1cece2b1
-vtsel_top       final.gds                    d433aeb7db230163
-vtsel_top       final.v                      61bc12cf11f2f29e
-==============  ===========================  ======================================
+==========  =========  ==================
+Level       File       SHA-256 (first 16)
+==========  =========  ==================
+vtsel_line  final.def  7e1f1a32aaa28b06
+vtsel_line  final.gds  4762798ae455ea74
+vtsel_line  final.v    b4a10f59e0117780
+vtsel_top   final.def  79f1febe22a51ee6
+vtsel_top   final.gds  c921434400dc56c7
+vtsel_top   final.v    5e6c2c359b10c6d9
+==========  =========  ==================
 
-The outcome of each own check in R009 is given below.
+The outcome of each own check in R012 is given below.
 
-======================  ========  ==================================================================
-Target                  Result    Figures
-======================  ========  ==================================================================
-check-flat-timing       pass      func setup +1.340 ns and hold +0.069 ns, shift setup +4.585 ns
-                                  and hold +0.114 ns, the worst of both corners
-check-clock-tree        pass      sys_clk 1.886 ns and 0.398 ns over 2,956 sinks, rx_clk at most
-                                  0.741 ns and 0.273 ns over 370 sinks each, at the slow corner,
-                                  108 clock gates listed
-check-utilization       pass      53.80%, aspect 1.504, channels 20.00 to 25.00 um
-check-tm2-spacing       pass      114 TopMetal2 shapes, all 6 um wide, no pair closer than 5 um
-                                  over a run of more than 50 um
-check-clock-slew        pass      no constraint file sets a clock path limit
-scan-shift-sim          pass      40 chains as listed (63, 53 and six of 52 flops in each
-                                  partition, two of 336 and six of 337 at the top), 465 cycles
-======================  ========  ==================================================================
+=================  ======  ==================================================================
+Target             Result  Figures
+=================  ======  ==================================================================
+check-flat-timing  pass    func setup +1.269 ns and hold +0.038 ns, shift setup +5.103 ns and
+                           hold +0.099 ns, capture setup +5.015 ns and hold +0.066 ns, the
+                           worst of both corners
+check-clock-tree   pass    func sys_clk 1.810 ns and 0.390 ns over 2,956 sinks, func rx_clk
+                           at most 0.710 ns and 0.255 ns over 370 sinks each, shift scan_clk
+                           2.500 ns and 0.505 ns over 4,436 sinks, capture scan_clk 2.500 ns
+                           and 0.505 ns over 4,436 sinks, at the slow corner, 108 clock gates
+                           listed
+check-utilization  pass    53.91%, aspect 1.504, channels 20.00 to 25.00 um
+check-tm2-spacing  pass    114 TopMetal2 shapes, widths 6.0 um, 0 pairs closer than 5 um over
+                           a run of more than 50 um
+check-clock-slew   pass    worst 0.198 ns against 0.500 ns (slow), 0 pins over; worst
+                           0.071 ns against 0.500 ns (fast), 0 pins over, in func, shift and
+                           capture
+scan-shift-sim     pass    40 chains as listed (52 to 63 flops in the partitions, 336 to 337
+                           at the top), 465 cycles
+=================  ======  ==================================================================
 
-In every flat session of R009 each loaded driver carried parasitics, at the
-top and on the flat design. 100 drivers without load were left out in the
-top's session and 540 in the flat one, where R008 left out 320. The 220
-more are as many as the spare gates (30 in each partition and 100 at the
-top), whose outputs are open. The merge joined 312 nets at the partitions'
-pins. The 98 port delays of sys_clk and the 348 of scan_clk each count from
-one top register (u_selector.eval_state[31] at the slow corner and
-u_event_log.entries[1274] at the fast one), whose clock arrival lies within
-0.5 ps of the mean over the top's own sinks (Integration Notes, section 7).
-The 22 port delays of each rx_clk count from the clock edge at its pin. The
-partition's func constraints gave 16 exceptions, applied to each of the
-four copies (64 in all), and its shift constraints hold none.
+In every flat session of R012 each loaded driver carried parasitics, at the
+top and on the flat design. 101 drivers without load were left out in the
+top's session and 541 in the flat one, against 100 and 540 in R009. The
+merge joined 312 nets at the partitions' pins. The 98 port delays of sys_clk,
+the 348 of scan_clk in shift and the 350 in capture count from one top
+register (u_event_log.entries[1077] at the slow corner and
+u_event_log.entries[1333] at the fast one). The 22 port delays of
+each rx_clk count from the clock edge at its pin. The partition's func
+constraints gave 16 exceptions, applied to each of the four copies (64 in
+all), and its shift and capture constraints hold none.
 
-The worst slack of each mode, corner and check in R009 is listed below. The
-timer counts 14,498 endpoints in func and 10,141 in shift.
+The sign-off command's worst slack of each level, mode and corner in R012 is
+listed below, as its report gives it (the setup and hold slack figures of
+each mode and corner).
 
-=====  ================  =====  ========  ================================================
-Mode   Corner            Check  Slack ns  Worst endpoint
-=====  ================  =====  ========  ================================================
-func   slow_1p08V_125C   setup  +1.340    u_pair_banks.provision_read[18] D
-func   slow_1p08V_125C   hold   +0.174    u_line0/u_overhead_ram.u_macro A_DIN[8]
-func   fast_1p32V_m40C   setup  +2.199    u_xc_port.frame_pulse D
-func   fast_1p32V_m40C   hold   +0.069    u_line0/u_overhead_ram.u_macro A_DIN[8]
-shift  slow_1p08V_125C   setup  +4.585    scan_out[26]
-shift  slow_1p08V_125C   hold   +0.298    u_line0/u_rx_pipeline.overhead_context[18] SCD
-shift  fast_1p32V_m40C   setup  +7.784    scan_out[26]
-shift  fast_1p32V_m40C   hold   +0.114    u_line0/u_config_shadow.shadow[0] SCD
-=====  ================  =====  ========  ================================================
+==========  =======  ===============  ========  =======
+Level       Mode     Corner           Setup ns  Hold ns
+==========  =======  ===============  ========  =======
+vtsel_line  func     slow_1p08V_125C    +1.422   +0.184
+vtsel_line  func     typ_1p20V_25C      +2.334   +0.083
+vtsel_line  func     fast_1p32V_m40C    +2.628   +0.036
+vtsel_line  shift    slow_1p08V_125C    +7.309   +0.417
+vtsel_line  shift    typ_1p20V_25C      +8.130   +0.233
+vtsel_line  shift    fast_1p32V_m40C    +8.596   +0.127
+vtsel_line  capture  slow_1p08V_125C    +6.955   +0.308
+vtsel_line  capture  typ_1p20V_25C      +7.862   +0.171
+vtsel_line  capture  fast_1p32V_m40C    +8.251   +0.086
+vtsel_top   func     slow_1p08V_125C    +1.277   +0.262
+vtsel_top   func     typ_1p20V_25C      +2.191   +0.137
+vtsel_top   func     fast_1p32V_m40C    +2.387   +0.061
+vtsel_top   shift    slow_1p08V_125C    +5.136   +0.241
+vtsel_top   shift    typ_1p20V_25C      +6.827   +0.132
+vtsel_top   shift    fast_1p32V_m40C    +7.707   +0.068
+vtsel_top   capture  slow_1p08V_125C    +4.936   +0.241
+vtsel_top   capture  typ_1p20V_25C      +6.686   +0.132
+vtsel_top   capture  fast_1p32V_m40C    +7.676   +0.068
+==========  =======  ===============  ========  =======
 
-The worst func setup path starts at u_prov_bank1, and it is the path that
-the sign-off command reports worst at the top, at +1.334 ns. The two func
-hold paths are the partition's write into its overhead SRAM. The
-partition's sign-off reports its worst hold on SRAM inputs too, +0.169 ns at
-u_overhead_ram (slow) and +0.068 ns at u_status_ram (fast). The shift setup
-path runs from a register in u_line3 to scan_out[26], where the sign-off
-command reports +4.818 ns, 0.233 ns more than the flat check. xc_pair[9],
-which missed hold in shift by 0.266 ns in R006 while the flat check's
-reference pin lay inside u_line0, meets it by +0.460 ns at the slow corner
-and +0.162 ns at the fast one. These are the slacks of the xc_pair_hold
-fault run of R009 (section 10) plus the 1 ns that the fault adds.
+The flat check's worst slack of each mode, corner and check in R012 is
+listed below, with the endpoints that the timer counts.
 
-In shift mode 4,393 D pins were not judged at each corner (section 2). Their
-worst setup was +6.998 ns (slow) and +8.459 ns (fast), and their worst hold
--0.805 ns and -0.196 ns. make integration-figures (run F2 of the
-Integration Notes, on layouts equal to R009's) gives the hold slack of each
-as an estimate of a capture cycle (scan_en at 0 with scan_clk running), a
-mode that the project does not define. Every one of these D pins has a timed
-hold check. Those with a negative slack are listed below. Each worst path
-starts at a flop behind the partition's sys_clk pin and ends at one behind
-its rx_clk pin, because in shift scan_clk reaches each partition's rx_clk
-pin 0.088 to 1.029 ns after its sys_clk pin at the slow corner (Integration
-Notes, section 8).
+=======  ===============  =====  ========  =========  ======================================================
+Mode     Corner           Check  Slack ns  Endpoints  Worst endpoint
+=======  ===============  =====  ========  =========  ======================================================
+func     slow_1p08V_125C  setup    +1.269     14,499  u_pair_banks.provision_read[4] D
+func     slow_1p08V_125C  hold     +0.195     14,499  u_line2/u_pointer_ram.u_macro A_ADDR[0]
+func     fast_1p32V_m40C  setup    +2.391     14,499  u_xc_port.frame_pulse D
+func     fast_1p32V_m40C  hold     +0.038     14,499  u_line0/u_pointer_ram.u_macro A_ADDR[0]
+shift    slow_1p08V_125C  setup    +5.103     10,141  scan_out[30]
+shift    slow_1p08V_125C  hold     +0.318     10,141  u_event_log.read_pointer[5] SCD
+shift    fast_1p32V_m40C  setup    +7.770     10,141  scan_out[30]
+shift    fast_1p32V_m40C  hold     +0.099     10,141  u_pair_banks.state_read[127] SCD
+capture  slow_1p08V_125C  setup    +5.015     14,633  u_line0/u_config_shadow.u_shadow_clock_gate.u_gate SCE
+capture  slow_1p08V_125C  hold     +0.242     14,633  u_config.in_valid D
+capture  fast_1p32V_m40C  setup    +7.737     14,633  u_line0/u_config_shadow.u_shadow_clock_gate.u_gate SCE
+capture  fast_1p32V_m40C  hold     +0.066     14,633  u_config.in_valid D
+=======  ===============  =====  ========  =========  ======================================================
 
-======================================  ==========  ==========  ================
-D pins (every copy u_lineN)             Slow count  Fast count  Worst hold ns,
-                                                                slow and fast
-======================================  ==========  ==========  ================
-u_config_shadow.port_config             32          32          -0.785, -0.190
-u_load_sync.stage1                      2           2           -0.805, -0.196
-======================================  ==========  ==========  ================
+The worst func setup path starts at u_prov_bank0, and it is the path that
+the sign-off command reports worst at the top, at +1.277 ns. The func hold
+paths are the partition's write address into its pointer SRAM, where the
+partition's sign-off reports its worst hold too (+0.184 ns slow, +0.036 ns
+fast). The shift setup path runs from a register in u_line3 to
+scan_out[30], where the sign-off command reports +5.136 ns, 0.033 ns more
+than the flat check. In capture the worst setup path is scan_en into the
+test enable of u_line0's shadow clock gate, and the worst hold path is the
+input cfg_in_valid, both timed on scan_clk. Before the change, in R010, the
+flat check read func setup +1.340 ns and hold +0.069 ns and shift setup
++4.585 ns and hold +0.114 ns, and capture had no constraints.
 
-The clock trees at the slow corner in R009 are listed below, in ns.
+In shift mode the D pins below were not judged (section 2).
 
-=========  =====  =========  =========  ======  ========
-Clock      Sinks  Insertion  Earliest   Skew    Derated
-=========  =====  =========  =========  ======  ========
-sys_clk    2,956  1.886      1.488      0.398   0.540
-rx_clk0    370    0.740      0.467      0.273   0.317
-rx_clk1    370    0.740      0.468      0.273   0.317
-rx_clk2    370    0.741      0.468      0.273   0.318
-rx_clk3    370    0.740      0.467      0.273   0.317
-=========  =====  =========  =========  ======  ========
+=====  ===============  ======  ==============  =============
+Mode   Corner           D pins  Worst setup ns  Worst hold ns
+=====  ===============  ======  ==============  =============
+shift  slow_1p08V_125C   4,393          +7.228         +0.242
+shift  fast_1p32V_m40C   4,393          +8.509         +0.066
+=====  ===============  ======  ==============  =============
 
-At the fast corner sys_clk reads 0.735 ns and 0.146 ns (0.203 ns with the
-derates) and each rx_clk 0.308 ns and 0.116 ns (0.134 ns). Each partition
-holds 64 sys_clk sinks, its status SRAM's read clock among them, and 22
-spare flops with a tied clock pin were counted apart. The check's sys_clk
-latency rows equal those of the specification's table (section 7.1), which
-make integration-figures gave on layouts equal to R009's.
+Capture times the same D pins with scan_en at 0, and none misses. Before the
+change, make integration-figures estimated a capture cycle from shift (run
+F2 of the Integration Notes, on layouts equal to R009's), and 34 D pins at
+each corner missed hold, by up to 0.805 ns, all on crossings from a
+partition's sys_clk tree into its rx_clk tree.
 
-The check found 108 clock gates in R009: 84 at the top, all on sys_clk, and
+The clock trees in R012 are listed below by mode and corner.
+
+=======  ===============  ========  =====  ============  ===========  =======  ==========
+Mode     Corner           Clock     Sinks  Insertion ns  Earliest ns  Skew ns  Derated ns
+=======  ===============  ========  =====  ============  ===========  =======  ==========
+func     slow_1p08V_125C  sys_clk   2,956         1.810        1.420    0.390       0.525
+func     slow_1p08V_125C  rx_clk0     370         0.709        0.455    0.255       0.298
+func     slow_1p08V_125C  rx_clk1     370         0.710        0.455    0.255       0.298
+func     slow_1p08V_125C  rx_clk2     370         0.710        0.455    0.255       0.298
+func     slow_1p08V_125C  rx_clk3     370         0.709        0.455    0.255       0.298
+func     fast_1p32V_m40C  sys_clk   2,956         0.713        0.573    0.140       0.194
+func     fast_1p32V_m40C  rx_clk0     370         0.298        0.189    0.109       0.127
+func     fast_1p32V_m40C  rx_clk1     370         0.298        0.189    0.109       0.127
+func     fast_1p32V_m40C  rx_clk2     370         0.298        0.189    0.109       0.127
+func     fast_1p32V_m40C  rx_clk3     370         0.298        0.189    0.109       0.127
+shift    slow_1p08V_125C  scan_clk  4,436         2.500        1.996    0.505       0.695
+shift    fast_1p32V_m40C  scan_clk  4,436         1.043        0.827    0.216       0.295
+capture  slow_1p08V_125C  scan_clk  4,436         2.500        1.996    0.505       0.695
+capture  fast_1p32V_m40C  scan_clk  4,436         1.043        0.827    0.216       0.295
+=======  ===============  ========  =====  ============  ===========  =======  ==========
+
+Each partition holds 64 sys_clk sinks, its status SRAM's read clock among
+them, and 22 spare flops with a tied clock pin were counted apart. In shift
+and capture scan_clk reaches 2,700 sinks at the top and 434 in each copy.
+Before the change, release 1.2's sys_clk read 1.886 ns and 0.398 ns and its
+rx_clk 0.740 ns and 0.273 ns at the slow corner (R010), and its scan_clk
+4.646 ns and 1.708 ns (section 3.1).
+
+The arrival of scan_clk at each copy's rx_clk and sys_clk pins in capture is
+listed below, from the scan_clk top pin, with the window that the
+partition's capture constraints state.
+
+=======  ===============  =========  ==========  =============  ================  ================
+Copy     Corner           rx_clk ns  sys_clk ns  Difference ns  With derates ns   Window ns
+=======  ===============  =========  ==========  =============  ================  ================
+u_line0  slow_1p08V_125C      1.791       1.908         -0.116  -0.287 to +0.065  -0.600 to +0.100
+u_line1  slow_1p08V_125C      1.726       1.898         -0.173  -0.337 to +0.008  -0.600 to +0.100
+u_line2  slow_1p08V_125C      1.719       1.901         -0.182  -0.346 to -0.001  -0.600 to +0.100
+u_line3  slow_1p08V_125C      1.666       1.882         -0.217  -0.375 to -0.037  -0.600 to +0.100
+u_line0  fast_1p32V_m40C      0.745       0.785         -0.040  -0.111 to +0.035  -0.600 to +0.100
+u_line1  fast_1p32V_m40C      0.727       0.779         -0.052  -0.121 to +0.022  -0.600 to +0.100
+u_line2  fast_1p32V_m40C      0.724       0.784         -0.060  -0.129 to +0.014  -0.600 to +0.100
+u_line3  fast_1p32V_m40C      0.713       0.780         -0.067  -0.135 to +0.007  -0.600 to +0.100
+=======  ===============  =========  ==========  =============  ================  ================
+
+Every copy is reached at its rx_clk pin before its sys_clk pin, by 0.116 to
+0.217 ns at the slow corner, where release 1.2 reached the rx_clk pins up to
+1.030 ns after (section 3.1).
+
+The check found 108 clock gates in R012: 84 at the top, all on sys_clk, and
 six in each partition, one on sys_clk and five on its rx_clk. Every gate
-drives sinks, 2,830 in all. The gates are summarized below at the slow
-corner, with the arrival at the gates' clock pins and at the sinks behind
-them, from the clock's source, in ns.
+drives sinks. The gates are summarized below, with the arrival at the gates'
+clock pins and at the sinks behind them, from the clock's source.
 
-=================================  =====  =====  ==============  ==============
-Gates                              Gates  Sinks  Gate clock pin  Sinks behind
-=================================  =====  =====  ==============  ==============
-sys_clk, top and partitions        88     2,402  0.960 to 1.445  1.709 to 1.886
-rx_clkN, in partition N (each)     5      107    0.685 to 0.744  1.101 to 1.161
-=================================  =====  =====  ==============  ==============
+=======  ===============  =====  =====  =================  ===============
+Clock    Corner           Gates  Sinks  Gate clock pin ns  Sinks behind ns
+=======  ===============  =====  =====  =================  ===============
+sys_clk  slow_1p08V_125C     88  2,402  0.999 to 1.333     1.641 to 1.810
+rx_clk0  slow_1p08V_125C      5    107  0.601 to 0.752     1.077 to 1.127
+rx_clk1  slow_1p08V_125C      5    107  0.602 to 0.753     1.078 to 1.128
+rx_clk2  slow_1p08V_125C      5    107  0.603 to 0.754     1.079 to 1.129
+rx_clk3  slow_1p08V_125C      5    107  0.600 to 0.751     1.076 to 1.126
+sys_clk  fast_1p32V_m40C     88  2,402  0.394 to 0.532     0.653 to 0.713
+rx_clk0  fast_1p32V_m40C      5    107  0.255 to 0.316     0.451 to 0.473
+rx_clk1  fast_1p32V_m40C      5    107  0.256 to 0.316     0.451 to 0.473
+rx_clk2  fast_1p32V_m40C      5    107  0.256 to 0.317     0.451 to 0.473
+rx_clk3  fast_1p32V_m40C      5    107  0.255 to 0.316     0.450 to 0.472
+=======  ===============  =====  =====  =================  ===============
 
 The sys_clk latency of the two groups of sinks is listed below, from the top
-pin, as minimum, mean and maximum in ns.
+pin, as minimum, mean and maximum.
 
-================  =====  ===================  ===================
-Group             Sinks  Slow                 Fast
-================  =====  ===================  ===================
-sys_clk gated     2,402  1.709, 1.802, 1.886  0.675, 0.708, 0.735
-sys_clk ungated   554    1.488, 1.765, 1.829  0.589, 0.694, 0.722
-================  =====  ===================  ===================
+===============  =====  ===================  ===================
+Group            Sinks  Slow ns              Fast ns
+===============  =====  ===================  ===================
+sys_clk gated    2,402  1.641, 1.730, 1.810  0.653, 0.685, 0.713
+sys_clk ungated    554  1.420, 1.673, 1.781  0.573, 0.660, 0.696
+===============  =====  ===================  ===================
 
-The latest sys_clk sink, u_event_log.entries[1189], lies behind a gate, so
+The latest sys_clk sink, u_event_log.entries[1637], lies behind a gate, so
 the gates set the insertion of the whole tree. The earliest lies behind
 none.
 
-The checks of release 1.1 gave the results below. The first four ran in R009
-itself. The equivalence and floorplan checks are not part of make signoff,
-so they were run afterwards on a copy of the R009 build, at commit 362b64e,
-whose build inputs equal those of 6a04872. The proof read R009's
-synthesized netlists, which make was told not to rebuild.
+The clock slew of each mode and corner in R012 is listed below, against the
+limit of the mode's constraints (section 6).
 
-======================  ========  ==================================================================
-Check                   Result    Figures
-======================  ========  ==================================================================
-activity-check          pass      28 probes, none over its limit or unknown, over 423,817 cycles.
-                                  State reads 24.88% (limit 25%), provisioning reads 49.75%
-                                  (51%), state bank writes 0.33% to 0.44% (1%), the other gate
-                                  enables 0.0002% to 1.07% (2%)
-sram-activity           pass      30 ports and the 4 overhead NORM counts, no needed access
-                                  without its enable; 9 fills on every partition write port, no
-                                  fill error
-spare check             pass      partition 30 gates and 9 tie cells in 3 groups, top 100 gates
-                                  and 30 tie cells in 10 groups
-check-view-modes        pass      156 arcs a corner, 8 only in the merged view, largest excess
-                                  11.0 ps (slow), 9.8 ps (typical), 8.5 ps (fast), no shortfall
-hand-off chain trace    pass      8 chains of 428 flops in the partition, 40 chains of 4,406
-                                  flops at the top (2,694 its own)
-equivalence-line        pass      equivalent, 3 SRAMs compared at their pins, clock gates as
-                                  enables (after R009)
-equivalence-top         pass      equivalent, 6 SRAMs and 4 partitions compared at their pins,
-                                  clock gates as enables (after R009)
-floorplan-check         pass      partition 15 items, 8 chains of 428 flops, the longest 63; top
-                                  19 items, 8 chains of 2,694 flops, the longest 337; each chain on
-                                  one clock tree (after R009)
-======================  ========  ==================================================================
+=======  ===============  ==========  ====  ========  ========  ===================================
+Mode     Corner           Clock pins  Over  Worst ns  Limit ns  Worst pin
+=======  ===============  ==========  ====  ========  ========  ===================================
+func     slow_1p08V_125C       7,865     0     0.198     0.500  clkbuf_leaf_92__00255_/A (sys_clk)
+func     fast_1p32V_m40C       7,865     0     0.071     0.500  clkbuf_leaf_0__00271_/A (sys_clk)
+shift    slow_1p08V_125C       7,891     0     0.198     0.500  clkbuf_leaf_92__00255_/A (scan_clk)
+shift    fast_1p32V_m40C       7,891     0     0.071     0.500  clkbuf_leaf_0__00271_/A (scan_clk)
+capture  slow_1p08V_125C       7,891     0     0.198     0.500  clkbuf_leaf_92__00255_/A (scan_clk)
+capture  fast_1p32V_m40C       7,891     0     0.071     0.500  clkbuf_leaf_0__00271_/A (scan_clk)
+=======  ===============  ==========  ====  ========  ========  ===================================
 
-make ci passed from a clean clone of commit 09e5967, which ran the
-equivalence of both levels and the partition's floorplan check on its own
-build with the same outcome.
+Before the change the worst pin read 1.017 ns at the top's sys_clk scan mux
+in shift and capture at the slow corner (section 6).
 
-After the own checks, make signoff ran the line-clock test (32,523 cycles,
-no error), the four-state reset test (5,460 cycles with the line clocks
-stopped and again running, no unknown control output), the BER test, the
-planted-rejection test, the gate activity check and the SRAM activity test,
-and each passed in R009.
+The checks of release 1.1 that make signoff and make handoff run gave the
+results below in R012.
+
+====================  ======  =================================================================
+Check                 Result  Figures
+====================  ======  =================================================================
+sram-activity         pass    30 ports and 4 overhead NORM counts; at least 9 fills on each of
+                              12 partition write ports, 0 fill errors
+spare check           pass    partition 30 gates and 9 tie cells in 3 groups, top 100 gates and
+                              30 tie cells in 10 groups
+check-view-modes      pass    156 arcs a corner against func and shift, 8 only in the merged
+                              view, largest excess 10.6 ps (slow), 9.5 ps (typ), 8.3 ps (fast),
+                              largest shortfall 0.0 ps
+hand-off chain trace  pass    8 chains of 428 flops in the partition, 40 chains of 4,406 flops
+                              at the top
+====================  ======  =================================================================
+
+
+make signoff also ran the gate activity check, which passed, and whose
+verdict is kept in the run's log rather than in its build folder, so the
+script does not print it. The equivalence of both levels and the floorplan
+check are not part of make signoff. make ci ran them from a clean clone of
+commit a2d6419, which holds the release commit and R012's record, and
+passed.
+
+After the own checks, make signoff ran the line-clock test, the four-state
+reset test, the BER test, the planted-rejection test, the status-refresh
+test with its base and faults, and the capture test with its planted
+faults, and each passed in R012 (R012 Release 1.3 Sign-off).
 
 10 Checks Seen to Fail
 ======================
@@ -739,7 +850,7 @@ of the checkout, runs the command, and passes only when the command passes
 on a clean copy and fails on the planted one with the message given in
 quotes. In R009 (commit
 6a04872) it passed 5 of 5, on the release 1.1 layouts, and the figures below
-are taken from its logs.
+are taken from its logs. In R012 it passed 7 of 7.
 
 =================  ======================  ========================================  ==================================
 Fault              Command                 Planted                                   Outcome in R009
@@ -777,13 +888,13 @@ three pins on the scan_clk path into the top's sys_clk scan mux read over
 u_sys_clock_mux.u_mux/A1 1.017 ns. Every other pin of both modes and
 corners stayed under 0.8 ns, the worst in func 0.180 ns (slow). No
 constraint set a clock path limit, so the check of that time passed on the
-release (section 11).
+release (section 6).
 
 Since commit c9b74c9 the clock slew check reads only each mode's own
 constraints, so the fault's patch appends its 0.8 ns limit to the top's func
 file. The fault is judged in func alone (make check-clock-slew
 CHECK_MODES=func in the [[fault]] entry and in make check-clock-slew-fault),
-because the release misses any limit under 1.02 ns in shift and capture. A
+because release 1.2 missed any limit under 1.02 ns in shift and capture. A
 seventh entry, clock_slew_unlimited, removes every clock path limit from the
 func files of both levels (tests/faults/drop_clock_slew_limit.py, also make
 check-clock-slew-unlimited-fault) and expects "sets no clock path limit".
@@ -962,18 +1073,11 @@ The target's message names the gate, as below.
 
 The following was not run or is not covered.
 
-- The shift-mode D pins are not judged (section 2). Capture is timed from
-  its own constraints, which the repository does not hold yet, so the flat
-  timing, clock tree and clock slew checks fail in capture. By the estimate
-  of section 9, 34 D pins at each corner would miss hold in a capture cycle,
-  all on crossings from a partition's sys_clk tree into its rx_clk tree (run
-  F2 of the Integration Notes, on layouts equal to R009's). The scratch
-  capture trial of section 2 also missed hold, by 0.805 ns at the slow
-  corner.
-- scan_clk misses the 0.8 ns skew target in shift and capture at the slow
-  corner on the release 1.2 layouts, with 1.708 ns, because it reaches the
-  rx_clk pins of u_line2 and u_line3 about 1 ns after their sys_clk pins
-  (section 3.1).
+- The shift-mode D pins are not judged (section 2). Capture judges them
+  with scan_en at 0, from the capture constraints of both levels.
+- func136 is not in R012's sign-off configuration, so section 9 holds no
+  func136 figures. The flat check timed release 1.3's layouts in func136
+  for the grade (specification, section 8.2), outside make signoff.
 - The top holds no rx_clk register, so the line inputs' port delays count
   from the rx_clk edge at the top pin, as the constraints document sets
   them for the top. The partition's registers are reached about 1.1 ns
@@ -982,11 +1086,12 @@ The following was not run or is not covered.
   section 3.2), so the top's line budget is looser in setup and tighter in
   hold than the partition's own, which counts from its registers.
 - The bad inputs of the six own checks (section 10) were not repeated on
-  the layouts of R008 or R009, and the merged SPEF was last compared with
+  the layouts of R008 to R012, and the merged SPEF was last compared with
   separate reads (section 2) on the layouts of commit 400caaf.
-- At scan_out[26] in shift the flat check finds 0.233 ns less setup slack
-  than the sign-off command (R009), where R008 found 0.149 ns at
-  scan_out[25]. The difference has not been traced.
+- At scan_out[30] in shift the flat check finds 0.033 ns less setup slack
+  than the sign-off command (R012), where R009 found 0.233 ns at
+  scan_out[26] and R008 0.149 ns at scan_out[25]. The difference has not
+  been traced.
 - Flat timing uses the capacitance scale of section 2 for the corners, not
   a minimum and maximum rule set of the kit, which has none.
 - Flat timing grounds every coupling capacitance. No crosstalk or noise
@@ -1000,19 +1105,11 @@ The following was not run or is not covered.
   (about 0.04 nW) goes unseen. The grouping of register banks by generate
   index was tried on made-up names only, since neither level has such a
   register.
-- scan_clk reaches the top's sys_clk scan mux with a slew of 1.017 ns in
-  shift and capture at the slow corner on the release 1.2 layouts, whose top
-  is release 1.1's, against 0.488 ns worst on any clock pin of R008's
-  (section 10). The scan_clk pin drives an sg13g2_buf_1 and an sg13g2_buf_2
-  where the other clock pins get an sg13g2_buf_8 (section 6). It fails the
-  planned 0.5 ns limit. The committed constraints set no clock path limit,
-  so check-clock-slew fails every mode on the missing limit instead.
-- The sign-off faults weak_clock_buffer and clock_slew_unlimited need make
-  check-clock-slew CHECK_MODES=func to pass on a clean copy, which needs a
-  clock path limit in the func constraints of both levels. Until they carry
-  one, the sign-off faults check fails on both entries. The first fault's
-  patch appends to the end of the top's func constraints and stops applying
-  if their last lines change.
+- The sign-off faults weak_clock_buffer and clock_slew_unlimited are judged
+  in func alone (section 10), although the release meets the 0.5 ns limit in
+  shift and capture too (R012). The first fault's patch appends to the end
+  of the top's func constraints and stops applying if their last lines
+  change.
 - The arrival at a partition pin is taken at its first cells inside the
   copy (section 3.1), so it includes the partition's wire to them.
 - The activity limits are upper bounds only. A gate that opens less often
@@ -1036,7 +1133,8 @@ The following was not run or is not covered.
   inverters from its output. A gate behind another gate would be counted as
   a sink of the first. No level holds such a pair, and the case was not
   run.
-- The equivalence and floorplan checks of section 9, the fault targets
-  and bad inputs of the release 1.1 checks and make power-tables-fault
-  (section 10) were run after R009 on a copy of its build, not by R009
-  itself.
+- The equivalence and floorplan checks are not part of make signoff. In
+  R012 they ran in make ci from a clean clone of commit a2d6419 (section
+  9). The fault targets and bad inputs of the release 1.1 checks and make
+  power-tables-fault (section 10) were run after R009 on a copy of its
+  build, not by R009 itself.
