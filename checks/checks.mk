@@ -9,7 +9,7 @@ CHECK_TOP_DIR  ?= $(BUILD_DIR)/vtsel_top
 CHECK_PYTHON   ?= $(PYTHON_EXE)
 
 .PHONY: check-utilization check-tm2-spacing own-checks check-flat-timing-fault check-clock-slew-fault \
-        check-clock-slew-unlimited-fault
+        check-clock-slew-unlimited-fault check-grade-parity check-grade-parity-fault
 
 # ------------------------------------------------------------------------------
 # Flat design inputs
@@ -66,6 +66,18 @@ check-tm2-spacing:
 	  && echo "check-tm2-spacing: PASS" || { echo "check-tm2-spacing: FAIL, places in $(CHECK_DIR)/tm2_spacing.txt"; exit 1; }
 
 # ------------------------------------------------------------------------------
+# Speed grade parity
+# ------------------------------------------------------------------------------
+# func136 against func at both levels, the partition's view constraints, the
+# sign-off entries and the hand-off modes
+GRADE_PARITY_ARGS = --levels vtsel_line vtsel_top --views constraints/vtsel_line.views.sdc \
+                    --signoff signoff/vtsel_line.toml signoff/vtsel_top.toml --handoff flow/handoff.mk
+
+check-grade-parity:
+	@$(CHECK_PYTHON) checks/grade_parity.py $(GRADE_PARITY_ARGS) \
+	  && echo "check-grade-parity: PASS" || { echo "check-grade-parity: FAIL"; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Deliberate faults
 # ------------------------------------------------------------------------------
 # Each target plants a fault of tests/faults in a scratch copy and runs one
@@ -79,6 +91,20 @@ check-flat-timing-fault:
 	@patch -s -p1 -d $(CHECK_FAULT_DIR)/hold < tests/faults/xc_pair_hold.patch
 	@$(MAKE) --no-print-directory check-flat-timing CHECK_DIR=$(CHECK_FAULT_DIR)/hold/checks \
 	  CHECK_SDC_DIR=$(CHECK_FAULT_DIR)/hold/constraints
+
+# The cross-connect outputs given 65% of 7.349 ns outside, and the activity
+# toggle's crossing left at the func bound
+check-grade-parity-fault:
+	@echo "check-grade-parity-fault: deliberate fault, func136 xc output delay scaled with the period, a crossing bound of 8.573 ns"
+	@rm -rf $(CHECK_FAULT_DIR)/grade && mkdir -p $(CHECK_FAULT_DIR)/grade/flow
+	@cp -r constraints signoff $(CHECK_FAULT_DIR)/grade/ && cp flow/handoff.mk $(CHECK_FAULT_DIR)/grade/flow/
+	@sed -i 's/-max 5.573 \$$xc_outputs/-max 4.777 $$xc_outputs/' $(CHECK_FAULT_DIR)/grade/constraints/vtsel_top.func136.sdc
+	@sed -i 's/set_max_delay 7.349 \(.*u_toggle_sync\)/set_max_delay 8.573 \1/' $(CHECK_FAULT_DIR)/grade/constraints/vtsel_line.func136.sdc
+	@grep -q -- '-max 4.777 \$$xc_outputs' $(CHECK_FAULT_DIR)/grade/constraints/vtsel_top.func136.sdc \
+	  && grep -q 'set_max_delay 8.573 .*u_toggle_sync' $(CHECK_FAULT_DIR)/grade/constraints/vtsel_line.func136.sdc \
+	  || { echo "check-grade-parity-fault: the fault was not planted"; exit 2; }
+	@$(CHECK_PYTHON) checks/grade_parity.py --root $(CHECK_FAULT_DIR)/grade $(GRADE_PARITY_ARGS) \
+	  && echo "check-grade-parity: PASS" || { echo "check-grade-parity: FAIL"; exit 1; }
 
 # Both clock slew faults are judged in func, the one mode that the release
 # meets. For the first, the netlist is copied and the database linked, since
