@@ -360,3 +360,172 @@ H14    The documents contradict each other in       minor     Aligned: scan_clk_
                                                               configuration limited to the equivalence and
                                                               bench
 =====  ===========================================  ========  ===============================================  ==============================
+
+9 Speed Grade of 136.08 MHz
+===========================
+
+The grade of 136.08 MHz (sys_clk 7.349 ns, mode func136) beside that of
+116.64 MHz on one layout per level was reviewed by a reader who had no part
+in it. The reader had the requirements, sections 2, 4, 6.3, 7 and 8 of the
+specification, the constraints of every mode, the timing constraints
+document, the floorplan, the sign-off configurations, the layout settings
+and the kit's SRAM Liberty and datasheets at the slow and fast corners.
+
+The reader also timed the working layouts of both levels, which were laid
+out on the func136 constraints and carry partition views written from the
+view constraints. The runs were make check-flat-timing and make
+grade-report (both levels flat, every mode and both corners), signoff run
+--only timing and --only crossings at both levels, make bench at 7.349 ns,
+and a copy of the line-clock test with the sys_clk period set to 7,349 ps.
+The clock arrivals at each SRAM and its capture registers were read from the
+flat design with the timer. Figures without a run named come from these runs
+on these layouts, not from a release run.
+
+The findings and the fix proposed for each are listed below. Refs K1 to K13
+follow on from H14.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Finding                                      Severity  Fix or finding                                   Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+K1     The top's sign-off fails in func136 on the   serious   Write the views with sys_clk at 7.349 ns, which  signoff run
+       minimum period that the partition's timing             serves both grades, then write them again (make  signoff/vtsel_top.toml --only
+       view gives its sys_clk pin: 7.487 ns                   views-line) and time the top in both functional  timing (fails now, minimum
+       against 7.349 ns, a slack of -0.138 ns at              modes                                            period in func136 at the slow
+       all four copies at the slow corner. The                                                                 corner), make
+       change "partition views at 7.349 ns" of                                                                 check-grade-parity (fails now)
+       section 8.3 of the specification is not in
+       the repository, since the views are still
+       written from the view constraints with
+       sys_clk at 8.573 ns
+K2     The crossing check fails in func136 at both  serious   Add func136 to the modes of these five entries,  signoff run
+       levels. The [[crossing]] entries of rst_n              so that each functional mode carries the same    signoff/vtsel_line.toml --only
+       and of the line loss into u_rx_reset_sync              crossings                                        crossings and the same for
+       in the partition, and of rst_n and scan_in                                                              vtsel_top (both fail now on
+       at the top, name mode func alone, so in                                                                 crossings unlisted in
+       func136 the partition has 8 crossings and                                                               func136), make
+       the top 38 with no entry                                                                                check-grade-parity (fails now)
+K3     The function at the new ratio of sys_clk to  serious   Give both benches the period as a run argument,  make bench BENCH_PERIOD=7.349
+       rx_clk is run nowhere. The sign-off bench              make the workload's probes follow it, and run    (fails now). Open: the
+       and make bench run at 8.573 ns, and the                the bench, the line-clock test and the           line-clock test at 7.349 ns
+       line-clock test has the sys_clk period                 four-state reset test at both periods in make    needs the period as an
+       fixed at 8,573 ps in its package. At 7.349             signoff                                          argument
+       ns the loss monitor sees the activity
+       toggle every 3.5 sys_clk cycles in place of
+       3, and the bench's windows counted in
+       sys_clk cycles move against the line
+       clocks. make bench at 7.349 ns fails the
+       workload run on its own count ("too few
+       release or busy probes were judged", 6
+       release probes judged against 7), and the
+       other seven runs pass. A copy of the
+       line-clock test set to 7,349 ps passes
+       (33,195 cycles, loss declared within 689
+       cycles, no error)
+K4     The hand-off writes func, shift and capture  minor     Add func136 to the hand-off modes once K1 is     make check-grade-parity (fails
+       only, so an integrator of the 136.08 MHz               mended                                           now), make handoff
+       grade gets neither its constraints nor
+       views that time it. The partition views it
+       hands over carry the minimum period of
+       7.487 ns of K1
+K5     The read budget of section 8.1 takes t(CQ)   minor     Give one set of t(CQ) figures in sections 2 and  make grade-report
+       at the Liberty table's least clock slew and            8.1, taken at the built tree's clock slew and    (provisioning SRAM reads),
+       load, 6.250 ns for the provisioning SRAM,              the capture pin's load                           sign-off setup of the top in
+       while section 2 gives the datasheet's 6.31                                                              func136
+       ns. The routed read of u_prov_bank0 takes
+       6.601 ns with the derate (0.076 ns clock
+       slew, 5 fF), 38 ps more than the table's
+       6.563 ns, so 0.527 ns is left in place of
+       0.566 ns. After the capture flop's setup
+       (0.318 ns) and the clock difference the
+       flat check reads +0.151 ns, and sign-off
+       +0.127 ns
+K6     No sink is clocked apart by constraint, but  minor     Hold the tree builder to no skew on purpose in   Sign-off hold in shift and
+       the tree builder may spend skew on purpose             the layout settings, and report the clock        capture at the fast corner.
+       within its 0.4 ns bound and now builds on              difference between each SRAM and its capture     Open: no check reports the
+       the func136 setup. Its log says that it                registers in the grade report                    SRAM-to-capture clock
+       found nothing to gain within 291 ps in this                                                             difference
+       layout, a choice made afresh at each run.
+       The capture registers of u_prov_bank1 are
+       clocked 0.218 to 0.260 ns after their SRAM,
+       those of the status SRAMs 0.17 ns after.
+       The top's worst hold in shift and capture
+       at the fast corner is +0.049 ns, from
+       scan_in[34] into
+       u_pair_banks.state_read[101], a pair-state
+       capture register at the head of chain 34
+       (R012: +0.068 ns). A capture register
+       clocked later to help a read loses that
+       hold first
+K7     The documents do not carry the grade. The    minor     Add func136 to these sections with its budgets,  Documents only
+       timing constraints document lists three                bounds and settings
+       modes, says that placement and the clock
+       tree read func and that the routed repair
+       runs in func, shift and capture, gives the
+       port budgets of func only and a crossing
+       bound of 8.573 ns. The inside budgets at
+       7.349 ns are 2.841 ns for the configuration
+       port and 1.555 ns for the cross-connect,
+       against about 2.7 ns that the requirements
+       expect for the latter. Specification 3.2
+       lists no func136 and 6.3 gives 60% outside
+       for the east ports, which is 70.0% of 7.349
+       ns. The integration notes bound the route
+       of rst_n at 8.573 ns
+K8     rst_n must be low for 8 sys_clk cycles,      minor     State the minimum in ns (68.6 ns, which is 10    make bench BENCH_PERIOD=7.349
+       given as 68.6 ns and said to cover five                cycles at 7.349 ns), or derive the cycle count   (reset_traffic passes). Open:
+       rx_clk periods (64.3 ns). At 7.349 ns the 8            from what the reset must clear                   a reset of 58.8 ns across a
+       cycles are 58.8 ns and cover no five rx_clk                                                             line-clock stop
+       periods. No fault was seen, since the
+       bench's reset_traffic run (rst_n of 8 and 9
+       cycles) passes at 7.349 ns
+K9     The loss timing of section 5.5 and the       note      No change but the documents                      A copy of the line-clock test
+       crossing argument of the constraints                                                                    at 7,349 ps (689 cycles
+       document were derived at 8.573 ns. At 7.349                                                             against 1,500), see K3
+       ns a bound of one period lets two seen
+       toggles lie 25.72 + 7.349 = 33.07 ns apart,
+       at most 5 cycles, and 6 with sampling,
+       below the timeout of 8. A loss is declared
+       within 17 cycles in place of 16
+K10    The port delays agree with the sign-off      note      Give the top's func136 budgets in ns, as the     Sign-off sdc check, make
+       entries: configuration 4.287 ns against                partition's are, so the entries state the        check-grade-parity (port
+       58.33% of 7.349 ns (4.2867 ns),                        outside time that the plan keeps                 delays equal in ns to func)
+       cross-connect 5.573 ns against 75.83%
+       (5.5727 ns). The percentages were rounded
+       up, so the SDC passes with 0.3 ps or less
+       to spare. Every budget is met at the slow
+       corner in func136: cross-connect outputs
+       +0.755 ns, xc_frame +0.594 ns,
+       configuration outputs +0.348 ns and inputs
+       +0.510 ns (flat), partition east outputs
+       +0.795 ns (sign-off)
+K11    The synchronizers into sys_clk settle for    note      Give the MTBF at both grades from the flop's     make grade-report (settling).
+       6.40 to 6.43 ns at 7.349 ns against 7.59 to            resolution constant at the slow corner, or       Open: MTBF
+       7.62 ns at 8.573 ns. The specification                 state the assumption
+       gives no MTBF and no resolution constant of
+       the flop, so the figures show less settling
+       time but not that it suffices
+K12    The two reads of a visit lie 7.349 ns apart  note      State the assumption with the grade's spacing    Open: the SRAM models have no
+       in place of 8.573 ns, while a read takes                                                                collision window
+       6.36 ns to its output at the slow corner.
+       Section 5.7 assumes that one write disturbs
+       at most one read, which rests on a
+       collision window that the kit's views do
+       not give. No failing case was found
+K13    The SRAM Liberty has no minimum period,      note      None needed                                      Sign-off slack (pulse width,
+       only a minimum pulse width of 0.4 ns, met                                                               hold) of both levels in
+       with 3.256 ns to spare at the status SRAM                                                               func136
+       at 7.349 ns. At the fast corner t(CQ) is
+       1.88 to 2.39 ns, and the hold at every SRAM
+       capture register in func136 is at least
+       +0.148 ns
+=====  ===========================================  ========  ===============================================  ==============================
+
+make check-grade-parity compares func136 with func at both levels and
+fails where a line differs in anything but the sys_clk period, its setup
+uncertainty of 3% and the bounds of one period, where the view constraints
+set sys_clk slower than the grade, where a sign-off entry covers func with no
+func136 counterpart, or where the hand-off leaves out func136. On the
+repository as reviewed it fails with seven faults, those of K1, K2 and K4.
+On a copy with these three mended it passes. make check-grade-parity-fault
+plants a cross-connect output delay scaled with the period and a crossing
+bound left at 8.573 ns, and the check reports both.
