@@ -202,7 +202,7 @@ power-tables-fault:
 # Every own check
 # ------------------------------------------------------------------------------
 # Each runs even when one before it failed; the target fails if any did
-OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-tm2-spacing \
+OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-tm2-spacing check-grade-parity \
               check-clock-slew scan-shift-sim
 
 own-checks:

@@ -162,13 +162,13 @@ reason   = "the shadow is held from the load toggle until the acknowledge return
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
+modes  = ["func", "func136"]
 reason = "chip reset, asserted asynchronously and released by the reset synchronizer of each domain"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_loss_monitor.lost*"]
-modes  = ["func"]
+modes  = ["func", "func136"]
 reason = "line loss asserts the rx reset asynchronously, and u_rx_reset_sync releases it on rx_clk"
 
 # ------------------------------------------------------------------------------

@@ -97,14 +97,14 @@ load_ff = 20
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_sys_reset_sync.stage*"]
-modes  = ["func"]
+modes  = ["func", "func136"]
 reason = "chip reset, asserted asynchronously and released on sys_clk by the top's reset synchronizer"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_line*.rst_n"]
-modes  = ["func"]
+modes  = ["func", "func136"]
 reason = "inside each partition rst_n reaches only reset synchronizers, which the partition's own crossing check verifies"
 
 [[crossing]]
@@ -123,7 +123,7 @@ reason = "scan_mode holds the clear of every reset synchronizer inactive in capt
 scheme = "other"
 from   = ["scan_in"]
 to     = ["u_line*.scan_in"]
-modes  = ["func"]
+modes  = ["func", "func136"]
 reason = "the partition chains load scan_in only in shift, and the scan enable held at 0 deselects it in func"
 
 # ------------------------------------------------------------------------------
