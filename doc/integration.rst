@@ -602,9 +602,11 @@ Item                            Requirement
 ==============================  ==================================================================
 kind                            asynchronous, active low, asserted at any time. Each domain's
                                 synchronizer releases it after two edges of the domain's own clock.
-minimum low time                8 sys_clk cycles (68.6 ns), which covers five rx_clk periods
-route from the pin              8.573 ns to every reset synchronizer, with no removal check
-                                (hand-off SDC of both levels in func, and of the top in shift)
+minimum low time                68.6 ns, which covers five rx_clk periods: 8 sys_clk cycles at
+                                116.64 MHz, 10 at 136.08 MHz
+route from the pin              one sys_clk period (8.573 or 7.349 ns) to every reset
+                                synchronizer, with no removal check (hand-off SDC of both
+                                levels in func and func136, and of the top in shift)
 after shift or capture          A chip reset is required, since scan_mode holds every released
                                 reset inactive. rst_n goes low before scan_mode returns to 0
                                 and is held low for the minimum time once the functional clocks
@@ -831,7 +833,7 @@ Step  Name       Signals
                  pattern is loaded.
 8     exit       after the last pattern, with scan_clk at 0 and the functional clocks
                  stopped, rst_n low, then scan_mode to 0, and then the functional clocks
-                 restarted. rst_n is held low for at least 8 sys_clk cycles (68.6 ns) with
+                 restarted. rst_n is held low for at least 68.6 ns (section 4) with
                  the clocks running, and then released.
 ====  =========  ==========================================================================
 

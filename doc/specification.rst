@@ -309,8 +309,10 @@ partition rx        rst_n only                activity toggle and its divider
 (activity)
 ==================  ========================  ==============================================
 
-rst_n must be held low for at least 8 sys_clk cycles (68.6 ns), which covers
-five rx_clk periods and the two-stage synchronizers of every domain. No port
+rst_n must be held low for at least 68.6 ns, which covers five rx_clk periods
+and the two-stage synchronizers of every domain. That is 8 sys_clk cycles at
+116.64 MHz and 10 at 136.08 MHz (section 8), since the rx_clk periods do not
+shrink with sys_clk. No port
 accepts a transfer while the logic behind it is in reset: cfg_in_ready and
 xc_valid are 0, and a partition ignores its line input while its rx domain is
 in reset.
