@@ -17,6 +17,16 @@ module vtsel_line_clock_tb;
   // keeps no error count, so the BIP-2 check needs both enabled.
   localparam logic [15:0] PORT_SETTING = {1'b0, 6'd3, 6'd5, 3'd0};
 
+  // sys_clk period from +period_ns, as the sign-off bench takes it. It is
+  // read in the initializer so that the clock starts with it at time 0.
+  function automatic int sys_period_from_plusargs();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      return int'(period_ns * 1000.0);
+    return SYS_PERIOD_PS;
+  endfunction
+
+  int          sys_period_ps = sys_period_from_plusargs();
   int unsigned seed;
   int unsigned random_state;
   string       fault;
@@ -60,7 +70,7 @@ module vtsel_line_clock_tb;
         vt_label[k][v]   = 3'(random_range(1, 7));
       end
     end
-    $display("line-clock test: seed %0d fault '%s'", seed, fault);
+    $display("line-clock test: seed %0d fault '%s' sys_clk %0d ps", seed, fault, sys_period_ps);
   end
 
   function automatic int random_range(input int low, input int high);
@@ -115,8 +125,8 @@ module vtsel_line_clock_tb;
   initial begin
     sys_clk = 1'b0;
     forever begin
-      #(SYS_PERIOD_PS / 2 + 1) sys_clk = 1'b1;
-      #(SYS_PERIOD_PS / 2)     sys_clk = 1'b0;
+      #(sys_period_ps / 2 + 1) sys_clk = 1'b1;
+      #(sys_period_ps / 2)     sys_clk = 1'b0;
     end
   end
 
@@ -413,7 +423,7 @@ module vtsel_line_clock_tb;
   end
 
   function automatic real cycles_since(input realtime start, input int edge_cycle);
-    return (edge_time[edge_cycle % 128] - start) / real'(SYS_PERIOD_PS);
+    return (edge_time[edge_cycle % 128] - start) / real'(sys_period_ps);
   endfunction
 
   task automatic check_filled_port(input int port);
@@ -769,7 +779,7 @@ module vtsel_line_clock_tb;
     join_none
 
     // Restart at a random phase
-    while ($realtime < stop_time[port] + stopped_cycles * SYS_PERIOD_PS)
+    while ($realtime < stop_time[port] + stopped_cycles * sys_period_ps)
       @(negedge sys_clk);
     rx_restart_delay[port]   = random_range(0, RX_PERIOD_PS);
     rx_restart_request[port] = 1'b1;
@@ -778,7 +788,7 @@ module vtsel_line_clock_tb;
     phase[port]        = PHASE_RESTARTED;
 
     // Every pair of the port declared failed at the pins
-    while ($realtime < stop_time[port] + (loss_bound + 20) * SYS_PERIOD_PS)
+    while ($realtime < stop_time[port] + (loss_bound + 20) * sys_period_ps)
       @(negedge sys_clk);
     if (episode_posts != VTS)
       fail($sformatf("port %0d: %0d of %0d pairs posted within %0d cycles of the last rx_clk edge",
