@@ -90,16 +90,30 @@ line_test_faults = for item in $(4); do \
 # ------------------------------------------------------------------------------
 # Line clocks stopped and restarted
 # ------------------------------------------------------------------------------
+# Both sys_clk grades, each at its own period, with the bounds of the bench
+LINE_CLOCK_PERIODS ?= 8.573 7.349
+
 line-clock-test:
 	@mkdir -p $(LINE_TEST_DIR)
-	@$(call line_test_run,vtsel_line_clock_tb,tests/line_clock/vtsel_line_clock_tb.sv,line_clock) || \
-	  { tail -n 40 $(LINE_TEST_DIR)/line_clock.log; echo "line-clock test: FAIL"; exit 1; }
-	@grep -E "^FIGURE|line-clock test:" $(LINE_TEST_DIR)/line_clock.log
-	@grep -q "^FIGURE loss_cycles" $(LINE_TEST_DIR)/line_clock.log
+	@for period in $(LINE_CLOCK_PERIODS); do \
+	  log=$(LINE_TEST_DIR)/line_clock_$$period.log; \
+	  start=$$(date +%s); \
+	  $(call line_test_run,vtsel_line_clock_tb,tests/line_clock/vtsel_line_clock_tb.sv,line_clock_$$period,+period_ns=$$period) || \
+	    { tail -n 40 $$log; echo "line-clock test ($$period ns): FAIL"; exit 1; }; \
+	  picoseconds=$$(printf '%.0f' $$(echo "$$period * 1000" | bc)); \
+	  grep -q "^line-clock test: seed .* sys_clk $$picoseconds ps" $$log || \
+	    { echo "line-clock test ($$period ns): sys_clk not at $$picoseconds ps"; exit 1; }; \
+	  grep -q "^FIGURE loss_cycles" $$log || { echo "line-clock test ($$period ns): no loss figure"; exit 1; }; \
+	  grep -E "^FIGURE|^worst|line-clock test: [0-9]" $$log | sed "s/^/$$period ns: /"; \
+	  echo "$$period ns: FIGURE line_clock_run_seconds $$(( $$(date +%s) - start ))"; \
+	done
 
 line-clock-faults:
 	@mkdir -p $(LINE_TEST_DIR)
-	@$(call line_test_faults,vtsel_line_clock_tb,tests/line_clock/vtsel_line_clock_tb.sv,,$(LINE_CLOCK_FAULTS),line_clock)
+	@for period in $(LINE_CLOCK_PERIODS); do \
+	  echo "sys_clk $$period ns"; \
+	  $(call line_test_faults,vtsel_line_clock_tb,tests/line_clock/vtsel_line_clock_tb.sv,+period_ns=$$period,$(LINE_CLOCK_FAULTS),line_clock_$$period); \
+	done
 
 # The same bench in two states, as the sign-off bench runs
 line-clock-two-state:
