@@ -79,3 +79,95 @@ bench-poppy: $(BENCH_DIR)/files.f
 	    +test=$${run%%:*} +seed=$${run##*:} +period_ns=$(BENCH_PERIOD) > poppy_$${run%%:*}.log 2>&1; \
 	  status=$$?; tail -3 poppy_$${run%%:*}.log; \
 	  grep -q '^BENCH PASS' poppy_$${run%%:*}.log && [ $$status -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Grade of 136.08 MHz
+# ----------------------------------------------------------------------------
+# The runs of design.json with sys_clk at 7.349 ns, on rtl/ in Verilator and
+# on both levels' final netlists in Poppy, four-state from unknown with the
+# kit's cell and SRAM models and no delays
+
+.PHONY: bench-136 bench-136-faults
+
+BENCH_136_PERIOD   ?= 7.349
+BENCH_136_DIR      ?= build/bench_136
+BENCH_136_LEVELS   ?= rtl gate
+BENCH_136_NETLISTS ?= build/vtsel_line/final.v build/vtsel_top/final.v
+BENCH_136_THREADS  ?= 4
+BENCH_136_ONLY     ?=
+BENCH_136_EXTRA    ?=
+
+# Each plusargs entry of design.json as one word, its spaces as commas
+BENCH_136_RUNS := $(shell python3 -c 'import json; \
+  print(" ".join(e.replace(" ", ",") for e in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+bench_136_runs  = $(if $(BENCH_136_ONLY),$(filter $(BENCH_136_ONLY),$(BENCH_136_RUNS)),$(BENCH_136_RUNS))
+
+# A run passes on a zero exit, the period in its first line, BENCH PASS as
+# its last BENCH line and no BENCH FAIL, as the sign-off judges a run
+bench-136: $(if $(filter rtl,$(BENCH_136_LEVELS)),$(BENCH_BINARY))
+	@test -n "$(bench_136_runs)" || { echo "bench-136: FAIL, no runs read from design.json"; exit 1; }
+	@$(if $(filter gate,$(BENCH_136_LEVELS)),for file in $(BENCH_136_NETLISTS); do \
+	  test -f $$file || { echo "bench-136: FAIL: no netlist $$file"; exit 1; }; done)
+	@mkdir -p $(BENCH_136_DIR)/rtl $(BENCH_136_DIR)/gate
+	@{ echo +define+FUNCTIONAL; printf '%s\n' $(BENCH_KIT) $(abspath $(BENCH_136_NETLISTS)) \
+	    $(addprefix $(CURDIR)/,$(BENCH_SOURCES)); } > $(BENCH_136_DIR)/gate/files.f
+	@echo "bench-136 at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
+	  || echo ' with uncommitted changes'), sys_clk $(BENCH_136_PERIOD) ns"
+	@period=$$(printf '%.3f' $(BENCH_136_PERIOD)); failed=""; total=0; \
+	for level in $(BENCH_136_LEVELS); do \
+	  for run in $(bench_136_runs); do \
+	    plusargs=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+'); \
+	    seed=$$(echo $$run | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	    log=$(CURDIR)/$(BENCH_136_DIR)/$$level/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    if [ $$level = rtl ]; then \
+	      $(BENCH_BINARY) $(BENCH_136_EXTRA) $$plusargs +period_ns=$(BENCH_136_PERIOD) > $$log 2>&1; \
+	    else \
+	      ( cd $(BENCH_136_DIR)/gate && poppy sim -f files.f -nospecify --timescale 1ns/1ps \
+	          --threads $(BENCH_136_THREADS) --build-threads $(BENCH_136_THREADS) --cache $(CURDIR)/$(BENCH_136_DIR)/gate/cache \
+	          --top vtsel_tb --seed $${seed:-1} $(BENCH_136_EXTRA) $$plusargs +period_ns=$(BENCH_136_PERIOD) ) > $$log 2>&1; \
+	    fi; \
+	    status=$$?; end=$$(date +%s.%N); total=$$((total + 1)); \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    cycles=$$(sed -n 's/^FIGURE cycles //p' $$log | tail -1); \
+	    applied=$$(sed -n 's/^BENCH test .* sys_clk \([0-9.]*\) ns.*/\1/p' $$log | head -1); \
+	    printf "%-4s %-28s %7.1f s  %8s cycles  %s\n" $$level $$name $$(echo "$$end - $$start" | bc) "$${cycles:-no}" "$${last:-no BENCH line}"; \
+	    if [ "$$applied" != "$$period" ]; then \
+	      echo "     sys_clk $${applied:-not printed} ns, expected $$period ns"; failed="$$failed $$level/$$name"; \
+	    elif [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	      grep -m 3 '^BENCH FAIL' $$log | sed 's/^/     /'; failed="$$failed $$level/$$name"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-136: FAIL, $$(echo $$failed | wc -w) of $$total runs:$$failed"; exit 1; fi; \
+	echo "bench-136: PASS, $$total runs"
+
+# Each fault must fail the target with its message: a latency window that
+# the review run fails (rtl), a run given 8.573 ns ahead of the grade's
+# period (rtl), and the top's selection register stuck at working (gate)
+BENCH_136_FAULT_DIR := $(BENCH_136_DIR)/fault
+BENCH_136_FAULTS    := latency_window period select_stuck
+
+bench_136_fault_args_latency_window = BENCH_136_LEVELS=rtl BENCH_136_ONLY=+test=review,+seed=7 \
+                                      BENCH_136_EXTRA="+latency_min_ns=0 +latency_max_ns=80"
+bench_136_fault_args_period         = BENCH_136_LEVELS=rtl BENCH_136_ONLY=+test=reset_traffic,+seed=2 \
+                                      BENCH_136_EXTRA=+period_ns=8.573
+bench_136_fault_args_select_stuck   = BENCH_136_LEVELS=gate BENCH_136_ONLY=+test=line_restart,+seed=3 \
+                                      BENCH_136_NETLISTS="$(firstword $(BENCH_136_NETLISTS)) $(BENCH_136_FAULT_DIR)/vtsel_top_select_stuck.v"
+bench_136_fault_says_latency_window = BENCH FAIL review
+bench_136_fault_says_period         = sys_clk 8.573 ns, expected 7.349 ns
+bench_136_fault_says_select_stuck   = BENCH FAIL line_restart
+
+bench-136-faults:
+	@rm -rf $(BENCH_136_FAULT_DIR) && mkdir -p $(BENCH_136_FAULT_DIR)
+	@$(PYTHON_EXE) checks/capture_fault.py --netlist $(lastword $(BENCH_136_NETLISTS)) \
+	  --instance u_xc_port.xc_select --pin D --value "1'b0" --out $(BENCH_136_FAULT_DIR)/vtsel_top_select_stuck.v
+	@missed=""; \
+	$(foreach fault,$(BENCH_136_FAULTS), \
+	  $(MAKE) --no-print-directory bench-136 BENCH_136_DIR=$(BENCH_136_FAULT_DIR)/$(fault) $(bench_136_fault_args_$(fault)) \
+	    > $(BENCH_136_FAULT_DIR)/$(fault).log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$(bench_136_fault_says_$(fault))" $(BENCH_136_FAULT_DIR)/$(fault).log; then \
+	    echo "fault $(fault): detected: $$(grep -m 1 "$(bench_136_fault_says_$(fault))" $(BENCH_136_FAULT_DIR)/$(fault).log | sed 's/^ *//' | cut -c 1-110)"; \
+	  else echo "fault $(fault): not detected"; missed="$$missed $(fault)"; fi; ) \
+	if [ -n "$$missed" ]; then echo "bench-136-faults: FAIL, not detected:$$missed"; exit 1; fi; \
+	echo "bench-136-faults: PASS, every fault fails the target"
