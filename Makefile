@@ -41,7 +41,12 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test reset-x-test ber-test reject-test \
-    activity-check sram-activity status-refresh-test status-refresh-base
+    activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl
+
+# The 136.08 MHz runs on rtl/ alone, since ci lays out no top
+.PHONY: bench-136-rtl
+bench-136-rtl:
+	$(MAKE) bench-136 BENCH_136_LEVELS=rtl
 
 # Mutants joined with the first passing bench, coverage at RTL freeze
 ci-signoff:
@@ -93,6 +98,8 @@ signoff:
 	$(MAKE) capture-test-faults
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-2
+	$(MAKE) bench-136-faults
+	$(MAKE) bench-136
 
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
