@@ -20,7 +20,7 @@ The stimulus is listed in the table below.
 ================  ==============================================================
 Input             Stimulus
 ================  ==============================================================
-sys_clk           8.573 ns
+sys_clk           8.573 ns, or 7.349 ns for the 136.08 MHz grade (+period_ns)
 rx_clk0..3        12.858 to 12.860 ns, random start phase per port
 line data         STS-12 frames with every SPE aligned to the transport frame,
                   line_spe on SPE columns, line_v1 on the first frame of each
@@ -316,3 +316,40 @@ port_override pin and not from init done itself. The sweep start reads VT 0 of
 ring 1 three times, and the bench takes the last two as the visit. Stops are
 never shorter than 30 cycles, so stops near the 8-cycle timeout are not
 covered here.
+
+8 Grade of 136.08 MHz
+=====================
+
+The test takes the sys_clk period from +period_ns, with 8.573 ns as the
+default. make line-clock-test runs seed TEST_SEED at 8.573 ns and then at
+7.349 ns, the period of the 136.08 MHz grade, and fails if either run fails
+or did not apply its period. At 7.349 ns sys_clk runs 1.75 times as fast as
+rx_clk instead of 1.5 times, so a line clock's activity toggle changes every
+3.5 sys_clk cycles instead of every 3, and the fill and the restart take more
+sys_clk cycles. The bounds of section 3 are the same at both periods, in
+sys_clk cycles: 1,500 from the last rising edge of a line clock until every
+pair of its port is declared failed at the pins, 17 to the first overridden
+read, a read-to-pin latency of 6 and never over 7, and 50,000 for the run.
+
+make line-clock-test at commit a8dfb83 with seed 1 gave the figures below,
+with no error at either period.
+
+=========================  ==========  ==========  ===============================
+Figure                     8.573 ns    7.349 ns    Note
+=========================  ==========  ==========  ===============================
+run length                 32,523      33,195      sys_clk cycles, limit 50,000
+loss_cycles                689         689         limit 1,500
+first overridden read      12.0        11.8        cycles after the last rising
+                                                   edge, limit 17
+read-to-pin latency        6           6           cycles, on every post
+posts checked              2,688       2,688       eight stops of 336 pairs
+visits checked             31,480      32,152
+rejected visits            11          10          matched by REJECT_COUNT
+contexts checked after V5  1,023       870
+run time                   2 s         1 s         wall time, build included
+=========================  ==========  ==========  ===============================
+
+make line-clock-faults runs its 28 entries at both periods. All 56 were
+detected, the loss bound of 100 cycles with "249 of 336 pairs posted within
+100 cycles of the last rx_clk edge" at both periods, in 67 seconds in all.
+

@@ -692,3 +692,91 @@ refresh, a word that a wrong held word leaves unwritten at a payload byte is
 written at the VT's next V2 byte, and a pointer state changes only at V1 and
 V2. Each fault was applied to a scratch copy of the release 1.2 RTL, the
 bench passed it, and the activity check failed it.
+
+7 Grade of 136.08 MHz
+=====================
+
+The second speed grade runs sys_clk at 7.349 ns (136.08 MHz) with the line
+clocks unchanged, so sys_clk runs 1.75 times as fast as rx_clk instead of 1.5
+times. make bench-136 runs the eight plusargs entries of design.json with
++period_ns=7.349 added last, as the sign-off bench adds its period. Each entry
+runs on rtl/ in Verilator, as make bench does, and on the final netlists of
+both levels (the top with the partition's netlist) in the four-state
+simulator, with the kit's cell and SRAM models, no delays, and every register
+and SRAM word unknown at the start. A run passes on a zero exit, sys_clk 7.349
+ns in its first line, BENCH PASS as its last BENCH line and no BENCH FAIL. The
+target runs all sixteen and fails if any fails. make signoff runs it after
+the other tests, and make ci runs the eight on rtl/ alone (make bench-136-rtl),
+since ci lays out no top.
+
+make bench-136 at commit a8dfb83, on the release 1.3 layouts, gave the
+results below. Seconds are wall time, the netlist runs at four threads, and
+the first netlist run includes its build.
+
+===============  =====  =========  =======  ======  =========  =======  ======
+Run              Seed   RTL        RTL      RTL     Netlist    Netlist  Netlist
+                        cycles     seconds  result  cycles     seconds  result
+===============  =====  =========  =======  ======  =========  =======  ======
+workload         1      488,108    21.5     FAIL    488,834    51.4     FAIL
+reset_traffic    2      23,751     1.0      PASS    22,693     3.8      PASS
+line_restart     3      88,642     3.9      PASS    88,769     14.9     PASS
+reset_cross      4      45,984     2.3      PASS    45,949     6.7      PASS
+config           5      44,698     1.9      PASS    45,371     5.9      PASS
+sncp             6      96,764     4.3      PASS    96,765     15.3     PASS
+review           7      94,166     4.5      PASS    93,438     17.2     PASS
+windows          8      235,149    10.1     PASS    235,485    35.7     PASS
+===============  =====  =========  =======  ======  =========  =======  ======
+
+The target took 3 minutes 21 seconds with the Verilator build of rtl/ already
+made. make bench-136-rtl from an empty build/tb took 1 minute 41 seconds,
+build included, which is what it adds to make ci.
+
+Fourteen of the sixteen runs pass. The workload run fails on both, each with
+the one error "too few release or busy probes were judged", and no check of
+the design fails in it. The bench requires seven judged release probes and
+four judged busy probes (section 4, release of the override and WRITE_PORT
+at init done). The shortfall was traced with a copy of the bench that prints
+the cycles of each probe, which is not kept.
+
+On rtl/ in Verilator two of the eight release probes were skipped. After the
+third and the fourth chip reset the four ports released their override
+within one cycle of each other (cycles 6,785 and 6,786, then 8,040 and
+8,041), so for every port the other member of its pairs released in the
+cycle after the probe's status read, which the probe avoids. Six were
+judged.
+
+On the netlists the four-state simulator judged all eight release probes,
+but the WRITE_PORT of the busy probe on port 3 was taken in the cycle of the
+release instead of one or two cycles before it, so three busy probes were
+judged. The same simulator gave the same result on rtl/, in the same cycle.
+
+At 8.573 ns the workload passes on rtl/ in Verilator (make bench-136
+BENCH_136_PERIOD=8.573 BENCH_136_LEVELS=rtl, 423,816 cycles), but fails on
+the netlists in the four-state simulator with one busy probe judged, while
+the other seven runs pass there (make bench-136 BENCH_136_PERIOD=8.573).
+Where the probes land therefore follows the period and the simulator, not
+the design. The bench is held for this change, so the workload run stays a
+listed failure of the grade (tb/pending, row bench-136-workload), and make
+bench-136, make ci and make signoff fail on it until the bench places its
+probes for both periods.
+
+make bench-136-faults runs the target on the faults listed below and passes
+only where each fails it with the fault's message. All three were detected
+at commit a8dfb83.
+
+===============  ============================================  ===========================================
+Fault            Bad input                                     Result
+===============  ============================================  ===========================================
+latency_window   review on rtl/ with a status write window     BENCH FAIL review, 2 errors
+                 of 0 to 80 ns (+latency_min_ns,
+                 +latency_max_ns)
+period           reset_traffic on rtl/ with +period_ns=8.573   sys_clk 8.573 ns, expected 7.349 ns
+                 ahead of the grade's period
+select_stuck     line_restart on the netlists with D of the    BENCH FAIL line_restart, ended by the
+                 top's xc_select register tied to 0            watchdog at 400,000 cycles
+===============  ============================================  ===========================================
+
+The line-clock test runs at both periods with the loss bound of 1,500 cycles
+and the read-to-pin latency of 6 cycles (never over 7), and both hold at
+7.349 ns (Line-Clock Test, section 8).
+
