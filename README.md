@@ -180,6 +180,12 @@ Open:
 - The sign-off command's port slacks read the reference pin's late clock
   arrival, up to 72.5 ps (func setup) and 154.7 ps (shift hold) more
   optimistic than the hand-off load check (R009; not measured again).
+- The workload run of the bench fails at sys_clk 7.349 ns, on rtl/ and on
+  the final netlists, with too few release or busy probes judged; the other
+  seven runs pass at both levels, and no check of the design fails
+  (verification document, section 7). make bench-136, and with it make ci
+  and make signoff, fail on it until the bench places its probes for both
+  periods (row bench-136-workload).
 - make line-clock-two-state fails with seed 1 at its second stop, a fault of
   the two-state simulation's reset, not of the design (line-clock test
   document, section 5); not part of make ci or make signoff.
@@ -212,7 +218,7 @@ synthesized netlists with their RTL, the early sign-off of both levels, the
 floorplan check, the line-clock, four-state reset, BER and planted-rejection
 tests, the clock gate activity check, the SRAM activity test and the
 status-refresh test on rtl/ and on rtl/ without the refresh, where it must
-fail.
+fail, and the eight testbench runs on rtl/ at sys_clk 7.349 ns.
 
 Release 1.3 is an all-layer revision of both levels, built from rtl/, which
 holds the status refresh of release 1.2 (make equivalence-release-1-2 proves
@@ -245,7 +251,8 @@ Other targets:
 | `make status-refresh-test`, `make status-refresh-base`, `make status-refresh-faults` | the status-refresh test on rtl/, on rtl/ without the refresh (must fail), and its planted faults |
 | `make handoff` | the hand-off views in build/handoff: GDS, LEF, Liberty, netlists, SPEF and SDC of func, shift and capture |
 | `make bench` | the testbench runs in the simulator |
-| `make line-clock-test` | the line-clock test |
+| `make line-clock-test` | the line-clock test at sys_clk 8.573 and 7.349 ns |
+| `make bench-136`, `make bench-136-faults` | the eight testbench runs at sys_clk 7.349 ns on rtl/ and on both final netlists, and its faults (verification document, section 7) |
 | `make ber-test` | the BER test of the partition's SD-V and SF-V detectors |
 | `make ber-seeds` | the BER test's random run over a seed list (BER_SEEDS), with the pooled window means |
 | `make ber-replica` | a replica of the BER test's error injection outside the simulator |
