@@ -1434,3 +1434,28 @@ partition u_toggle_sync (activity)        6.400       7.587
 partition u_init_done_sync                6.323       7.510
 partition u_ack_sync (configuration)      6.418       7.605
 ========================================  ==========  ==========
+
+8.5 Cycle Bounds
+----------------
+
+The RTL is the same at both grades, so every bound that is counted in sys_clk
+cycles holds in cycles, and the time it stands for shrinks by 14.3% at
+136.08 MHz. The bounds that involve rx_clk were measured by the line-clock
+test at both periods (line-clock test document, section 8), as listed in the
+table below.
+
+==============================================  ========  ========  ========
+Bound, sys_clk cycles                           8.573 ns  7.349 ns  Limit
+==============================================  ========  ========  ========
+status read to selection at the xc pins         6         6         7
+last line-clock edge to every pair failed       689       689       1,500
+run length of the line-clock test               32,523    33,195    50,000
+sweep period at the xc pins                     672       672       672
+==============================================  ========  ========  ========
+
+The held testbench's eight runs at 7.349 ns are run on the RTL and on the
+final netlists by make bench-136. Seven pass on both. The workload run fails
+on both at the bench's own count of timing probes, since after two chip
+resets the four ports release within one sys_clk cycle of each other and the
+release probe finds no port to read (verification document, section 7). No
+check of the design fails in that run. It is listed as a miss.
