@@ -93,6 +93,33 @@ signoff:
 	$(MAKE) capture-test-faults
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-2
+	$(MAKE) grade-power
+
+# ------------------------------------------------------------------------------
+# 136.08 MHz grade
+# ------------------------------------------------------------------------------
+# Power and IR drop of both levels with sys_clk at 7.349 ns, on the layouts
+# that the main sign-off judged. The top counts each partition with the
+# partition's grade power, which it reads from GRADE_LINE_POWER. Earlier
+# output is removed first, so that no stale report or power can pass.
+GRADE_OUT        := $(BUILD_DIR)/signoff
+GRADE_LINE_POWER := $(GRADE_OUT)/vtsel_line_grade136.power.toml
+
+.PHONY: grade-power
+grade-power:
+	python3 designs/grade136.py --check
+	rm -rf $(GRADE_OUT)/vtsel_line_grade136 $(GRADE_OUT)/vtsel_top_grade136 $(GRADE_LINE_POWER)
+	@status=0; \
+	$(SIGNOFF_CMD) run signoff/vtsel_line.grade136.toml --only power,ir -j $(THREADS) \
+	  --out $(GRADE_OUT)/vtsel_line_grade136 || status=1; \
+	if python3 checks/grade_power.py $(GRADE_OUT)/vtsel_line_grade136 --macro vtsel_line --write $(GRADE_LINE_POWER); then \
+	  $(SIGNOFF_CMD) run signoff/vtsel_top.grade136.toml --only power,ir -j $(THREADS) \
+	    --out $(GRADE_OUT)/vtsel_top_grade136 || status=1; \
+	else \
+	  echo "grade-power: vtsel_top not run, the partition has no power at the grade"; status=1; \
+	fi; \
+	python3 checks/grade_power.py $(GRADE_OUT)/vtsel_line_grade136 $(GRADE_OUT)/vtsel_top_grade136 || status=1; \
+	if [ $$status -ne 0 ]; then echo "grade-power: FAIL"; exit 1; fi; echo "grade-power: PASS"
 
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
