@@ -191,6 +191,10 @@ Open:
 - The sign-off command's utilisation_pct reads 77.3% for the partition,
   taking the rows' area as the core; the own check reads 53.91% of the core
   outline (R012; a tool row in tb/pending).
+- Power and IR drop at the 136.08 MHz grade are not computed: the workload
+  run fails its own probe count with sys_clk at 7.349 ns (6 release probes
+  judged, 7 needed), so make grade-power, and with it make signoff, fails at
+  both levels (specification, section 7.3.3; row grade-power).
 - IR drop and power are estimates (fed at every strap, partitions by their
   views, no glitch power; R012).
 - Surviving mutants stand in doc/verification.rst with their reasons (the
@@ -238,6 +242,7 @@ Other targets:
 |---|---|
 | `make gds` | both levels to GDS from rtl/, with the partition's abstract and timing views |
 | `make signoff` | release 1.2's layouts from its commit, both levels from a clean build to GDS, the sign-off command at each level, the project's own checks and tests, the capture test and the comparisons with release 1.2 |
+| `make grade-power` | power and static IR drop of both levels at the 136.08 MHz grade (sys_clk 7.349 ns, mode func136), from the grade's sign-off configurations; part of make signoff, after everything else |
 | `make release-1-2` | release 1.2's final DEFs and partition abstract, rebuilt from commit e4c0ddc and checked against their sums (`make release-1-2-fault` plants a moved cell) |
 | `make lef-compare` | the partition's abstract against release 1.2's: size and every pin's direction, use, layers and shapes (`make lef-compare-fault` plants a moved pin) |
 | `make equivalence-release-1-2` | the partition netlist of release 1.2's RTL proved equal to rtl/, and the two RTL trees compared |
