@@ -56,21 +56,18 @@ uncertainty_ns = [0.05, 0.386]
 name      = "line*"
 modes     = ["func136"]
 input_pct = [0, 45]
-against   = "mean"
 
 [[timing.port]]
 name       = "cfg_*"
 modes      = ["func136"]
 input_pct  = [0, 58.33]
 output_pct = [0, 58.33]
-against    = "mean"
 
 [[timing.port]]
 name       = "xc_*"
 modes      = ["func136"]
 input_pct  = [0, 75.83]
 output_pct = [0, 75.83]
-against    = "mean"
 
 # ------------------------------------------------------------------------------
 # Port budgets
