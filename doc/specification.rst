@@ -242,13 +242,14 @@ the period (0.258 ns, 0.386 ns and 0.6 ns) and hold uncertainty is 0.05 ns.
 3.2 Modes
 ---------
 
-The design has a functional mode and two scan modes, set by scan_mode and
-scan_en as listed below.
+The design has a functional mode at each of two speed grades and two scan
+modes, set by scan_mode and scan_en as listed below.
 
 =======  =========  =======  ==============================================================
 Mode     scan_mode  scan_en  Operation
 =======  =========  =======  ==============================================================
 func     0          0        functional clocks, resets from the synchronizers, SRAMs enabled
+func136  0          0        as func, with sys_clk at 7.349 ns (section 8)
 shift    1          1        scan_clk on every register, every flop loads its scan input
 capture  1          0        scan_clk on every register (named scan_clk_rx at a partition's
                              rx_clk pin), every flop loads its functional input
@@ -917,7 +918,9 @@ registers drive status_addr and pcfg, and the top captures status_data and
 port_override in the selector. With up to about 1.9 mm of wire between the
 partition's east edge and the selector, the partition keeps 60% of the sys_clk
 period as the external share of its east ports each way, and the partition's
-internal paths to and from these pins take the rest.
+internal paths to and from these pins take the rest. The wire does not get
+faster at 136.08 MHz, so the external share stays at 5.144 ns there (70.0% of
+7.349 ns), which leaves 1.984 ns inside less the setup uncertainty.
 
 7 Clock Trees and Power
 =======================
@@ -1346,7 +1349,10 @@ SRAM and port                         t(CQ) ns    Derated ns  Left ns
 What is left pays for the wire, for the setup time of the capture register
 and for the clock difference between the SRAM and that register. The capture
 registers are scan flops (sg13g2_sdfrbpq_1 and _2), whose setup time on D is
-0.32 ns at the slow corner, because D passes the scan multiplexer. The two
+0.32 ns at the slow corner, because D passes the scan multiplexer. On the
+routed layouts the SRAMs' output loads and clock slews are larger than the
+table's, and the provisioning read's clock-to-output comes to 6.601 ns with
+the derate, 38 ps over the table (design review, K5). The two
 2P 512x32 SRAMs of the partition are written and read on rx_clk, whose
 period does not change.
 
