@@ -103,29 +103,41 @@ signoff:
 	$(MAKE) grade-power
 
 # ------------------------------------------------------------------------------
-# 136.08 MHz grade
+# Power at both grades
 # ------------------------------------------------------------------------------
-# Power and IR drop of both levels with sys_clk at 7.349 ns, on the layouts
-# that the main sign-off judged. The top counts each partition with the
-# partition's grade power, which it reads from GRADE_LINE_POWER. Earlier
-# output is removed first, so that no stale report or power can pass.
-GRADE_OUT        := $(BUILD_DIR)/signoff
-GRADE_LINE_POWER := $(GRADE_OUT)/vtsel_line_grade136.power.toml
+# Power and IR drop of both levels at 136.08 and 116.64 MHz on the layouts
+# that the main sign-off judged, both on the workload of seed 2, since that
+# of seed 1 is a listed miss at 7.349 ns. The top counts each partition with
+# the partition's power at the same grade, written by checks/grade_power.py.
+# Earlier output is removed first, so that no stale report or power can pass.
+GRADE_OUT := $(BUILD_DIR)/signoff
+
+grade_vars_136 :=
+grade_vars_116 := -D power_mode=func
+
+# $(1) grade
+define grade_power_run
+	rm -rf $(GRADE_OUT)/vtsel_line_grade$(1) $(GRADE_OUT)/vtsel_top_grade$(1) $(GRADE_OUT)/vtsel_line_grade$(1).power.toml; \
+	$(SIGNOFF_CMD) run signoff/vtsel_line.grade.toml --only power,ir -j $(THREADS) $(grade_vars_$(1)) \
+	  $(if $(filter 116,$(1)),-D design_file=designs/vtsel_line.json) --out $(GRADE_OUT)/vtsel_line_grade$(1) || status=1; \
+	if python3 checks/grade_power.py $(GRADE_OUT)/vtsel_line_grade$(1) --macro vtsel_line \
+	    --write $(GRADE_OUT)/vtsel_line_grade$(1).power.toml; then \
+	  $(SIGNOFF_CMD) run signoff/vtsel_top.grade.toml --only power,ir -j $(THREADS) $(grade_vars_$(1)) \
+	    $(if $(filter 116,$(1)),-D design_file=design.json) -D line_power=$(GRADE_OUT)/vtsel_line_grade$(1).power.toml \
+	    --out $(GRADE_OUT)/vtsel_top_grade$(1) || status=1; \
+	else \
+	  echo "grade-power: vtsel_top not run at $(1), the partition has no power there"; status=1; \
+	fi; \
+	python3 checks/grade_power.py $(GRADE_OUT)/vtsel_line_grade$(1) $(GRADE_OUT)/vtsel_top_grade$(1) || status=1; \
+
+endef
 
 .PHONY: grade-power
 grade-power:
 	python3 designs/grade136.py --check
-	rm -rf $(GRADE_OUT)/vtsel_line_grade136 $(GRADE_OUT)/vtsel_top_grade136 $(GRADE_LINE_POWER)
 	@status=0; \
-	$(SIGNOFF_CMD) run signoff/vtsel_line.grade136.toml --only power,ir -j $(THREADS) \
-	  --out $(GRADE_OUT)/vtsel_line_grade136 || status=1; \
-	if python3 checks/grade_power.py $(GRADE_OUT)/vtsel_line_grade136 --macro vtsel_line --write $(GRADE_LINE_POWER); then \
-	  $(SIGNOFF_CMD) run signoff/vtsel_top.grade136.toml --only power,ir -j $(THREADS) \
-	    --out $(GRADE_OUT)/vtsel_top_grade136 || status=1; \
-	else \
-	  echo "grade-power: vtsel_top not run, the partition has no power at the grade"; status=1; \
-	fi; \
-	python3 checks/grade_power.py $(GRADE_OUT)/vtsel_line_grade136 $(GRADE_OUT)/vtsel_top_grade136 || status=1; \
+	$(call grade_power_run,136) \
+	$(call grade_power_run,116) \
 	if [ $$status -ne 0 ]; then echo "grade-power: FAIL"; exit 1; fi; echo "grade-power: PASS"
 
 # Views of both levels for integration, from the layouts of make gds

@@ -1,15 +1,18 @@
 # ==============================================================================
-# vtsel_line.grade136.toml
-# Power and IR drop of the partition at 136.08 MHz
+# vtsel_line.grade.toml
+# Power and IR drop of the partition at either grade
 # ==============================================================================
 
-# Run with --only power,ir. The release's own configuration keeps func first,
-# so its power and IR drop stay at 8.573 ns, as do its power goals.
+# Run with --only power,ir, at 136.08 MHz as it stands and at 116.64 MHz with
+# -D power_mode=func -D design_file=designs/vtsel_line.json. The release's own
+# configuration keeps func first, so its power and IR drop stay at 8.573 ns on
+# the seed 1 workload, as do its power goals.
 include = "signoff/vtsel_line.limits.toml"
 
-# Written by designs/grade136.py: designs/vtsel_line.json with sys_clk at
-# 7.349 ns, which the workload run takes as its period
-design = "designs/vtsel_line_136.json"
+# designs/vtsel_line_136.json is written by designs/grade136.py: the level's
+# design file with sys_clk at 7.349 ns, which the workload run takes as its
+# period
+design = "$design_file"
 
 # ------------------------------------------------------------------------------
 # Implementation
@@ -52,9 +55,20 @@ uncertainty_ns = [0.05, 0.386]
 # Power
 # ------------------------------------------------------------------------------
 
+# The workload of seed 1 fails its own probe count at 7.349 ns (a listed miss
+# of the testbench), so both grades are compared on the workload of seed 2
 [power]
-mode = "func136"
+mode     = "$power_mode"
+workload = "+test=workload +seed=2"
 
 [[mode]]
 name = "func136"
 sdc  = ["constraints/vtsel_line.func136.sdc"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vtsel_line.func.sdc"]
+
+[vars]
+power_mode  = "func136"
+design_file = "designs/vtsel_line_136.json"

@@ -1,20 +1,22 @@
 # ==============================================================================
-# vtsel_top.grade136.toml
-# Power and IR drop of the top at 136.08 MHz
+# vtsel_top.grade.toml
+# Power and IR drop of the top at either grade
 # ==============================================================================
 
-# Run with --only power,ir, after the partition's grade run. The release's own
-# configuration keeps func first, so its power and IR drop stay at 8.573 ns,
-# as do its power goals.
+# Run with --only power,ir, after the partition's run at the same grade, at
+# 136.08 MHz as it stands and at 116.64 MHz with -D power_mode=func
+# -D design_file=design.json -D line_power=<the partition's 116.64 MHz file>.
+# The release's own configuration keeps func first, so its power and IR drop
+# stay at 8.573 ns on the seed 1 workload, as do its power goals.
 #
 # Each partition counts with the power of its own grade run. The sign-off
 # command does not take a block's power from a run made with --only, so make
 # grade-power writes it into the second file as [power] macro_mw.vtsel_line.
-include = ["signoff/vtsel_top.limits.toml", "build/signoff/vtsel_line_grade136.power.toml"]
+include = ["signoff/vtsel_top.limits.toml", "$line_power"]
 
-# Written by designs/grade136.py: design.json with sys_clk at 7.349 ns, which
-# the workload run takes as its period
-design = "designs/vtsel_top_136.json"
+# designs/vtsel_top_136.json is written by designs/grade136.py: design.json
+# with sys_clk at 7.349 ns, which the workload run takes as its period
+design = "$design_file"
 
 # ------------------------------------------------------------------------------
 # Implementation
@@ -63,9 +65,21 @@ uncertainty_ns = [0.05, 0.386]
 # Power
 # ------------------------------------------------------------------------------
 
+# The workload of seed 1 fails its own probe count at 7.349 ns (a listed miss
+# of the testbench), so both grades are compared on the workload of seed 2
 [power]
-mode = "func136"
+mode     = "$power_mode"
+workload = "+test=workload +seed=2"
 
 [[mode]]
 name = "func136"
 sdc  = ["constraints/vtsel_top.func136.sdc"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vtsel_top.func.sdc"]
+
+[vars]
+power_mode  = "func136"
+design_file = "designs/vtsel_top_136.json"
+line_power  = "build/signoff/vtsel_line_grade136.power.toml"
