@@ -529,3 +529,37 @@ repository as reviewed it fails with seven faults, those of K1, K2 and K4.
 On a copy with these three mended it passes. make check-grade-parity-fault
 plants a cross-connect output delay scaled with the period and a crossing
 bound left at 8.573 ns, and the check reports both.
+
+9.1 Status of the Findings
+--------------------------
+
+What was done for each finding after the review, and the run that shows it,
+is listed in the table below. R013 is the release run of release 1.4.
+
+=====  ==========================================================================  ==============================================
+Ref    Done                                                                        Shown by
+=====  ==========================================================================  ==============================================
+K1     The view's minimum period came from scan_clk, which the view constraints    R013, sign-off timing of the top
+       put on the sys_clk pin with 0.600 ns of uncertainty. The views are now      (min_period in func136); make
+       written with sys_clk at 7.349 ns and the scan clocks at the uncertainty     check-view-modes and make
+       of the functional clock on their pin (timing constraints document,          check-grade-parity in make signoff
+       section 9)
+K2     func136 added to the five crossing entries of both levels                   R013, sign-off crossings at both levels
+K3     make bench-136 runs the held bench's eight runs at 7.349 ns on the RTL      R013, make bench-136 and
+       and the final netlists. Seven pass on both, and the workload run is a       bench-136-faults; make line-clock-test
+       listed miss (tb/pending, bench-136-workload). The line-clock test takes     and line-clock-faults
+       the period as an argument and runs at both periods
+K4     The hand-off writes and reads back func136 at both levels                   R013, make handoff
+K5     Specification 8.1 gives the routed read beside the table's figure           Documents only
+K6     No offset is introduced. Shift and capture hold at the fast corner is       R013, sign-off slack of the top
+       judged by sign-off at both levels
+K7     Timing constraints document sections 1, 2 and 9, specification 3.2,        Documents only
+       6.3 and 8, integration notes section 10
+K8     The minimum reset is stated as 68.6 ns, 10 sys_clk cycles at 136.08 MHz     Documents only; make bench-136
+       (specification 3.3, integration notes section 4)                            (reset_traffic passes)
+K9     None                                                                        make line-clock-test at both periods
+K10    None                                                                        R013, sign-off sdc at both levels
+K11    Open, no MTBF is given                                                      Open
+K12    Open, no collision window is known                                          Open
+K13    None                                                                        R013, sign-off slack
+=====  ==========================================================================  ==============================================

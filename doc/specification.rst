@@ -1464,68 +1464,45 @@ resets the four ports release within one sys_clk cycle of each other and the
 release probe finds no port to read (verification document, section 7). No
 check of the design fails in that run. It is listed as a miss.
 =======
-7.3.3 136.08 MHz Grade
-~~~~~~~~~~~~~~~~~~~~~~
+7.3.3 Power at Both Grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the 136.08 MHz grade sys_clk runs at 7.349 ns (mode func136) and every
-rx_clk at 12.859 ns. Power and static IR drop at the grade are computed by
-the sign-off command on the release 1.3 layouts with a grade configuration
-at each level, which takes its power in func136 and names a design file
-with sys_clk at 7.349 ns, because the testbench clocks sys_clk at the
-period of the design file's first clock. The two design files are written
-by designs/grade136.py from each level's own design file, and the script
-also checks that nothing else differs. The release configurations keep func as their power mode, and
-their power goals apply at 8.573 ns. make grade-power runs the power and IR
-checks alone on the partition and then on the top, where each partition
-counts with the partition's grade power, and fails unless both checks pass
-at both levels. The IR drop limit is 1.5% a level at the grade's power.
+Power and static IR drop at both grades are computed by the sign-off
+command on the release layouts, with one grade configuration at each level
+(signoff/vtsel_line.grade.toml and signoff/vtsel_top.grade.toml) run by make
+grade-power. Each run checks power and IR drop alone, in func136 with a
+design file whose sys_clk is 7.349 ns, or in func with the level's own
+design file. The design files of the grade are written by
+designs/grade136.py, which also checks that nothing else differs, because
+the testbench clocks sys_clk at the period of the design file's first clock.
+The top counts each partition with the partition's power at the same grade.
+The IR drop limit is 1.5% a level at the grade's power.
 
-The power of both grades is listed in the table below, at typ_1p20V_25C on
-the workload run with seed 1.
+The workload of seed 1, which the release's power goals are judged on,
+fails the testbench's own count of timing probes at 7.349 ns (section 8.5),
+so the sign-off command takes no activity from it there. Both grades are
+therefore compared on the workload run of seed 2, which passes at both
+periods. The table below gives the figures at typ_1p20V_25C (make
+grade-power in run R013), with the release's own seed 1 figures at
+116.64 MHz for the goals.
 
-=========================================  ==================  ============
-Figure                                     116.64 MHz          136.08 MHz
-=========================================  ==================  ============
-Partition power                            10.798 mW           not computed
-Partition sequential, clock, SRAMs         1.257, 0.550,       not computed
-                                           8.827 mW
-Top power, partitions included             54.195 mW           not computed
-Top sequential, clock, own SRAMs           2.841, 2.079,       not computed
-                                           5.526 mW
-Static IR drop, partition (limit 1.5%)     0.017%              not computed
-Static IR drop, top (limit 1.5%)           0.032%              not computed
-=========================================  ==================  ============
+==========================================  ==============  ==============  ==============
+Figure                                      116.64 MHz,     116.64 MHz,     136.08 MHz,
+                                            seed 1 (goals)  seed 2          seed 2
+==========================================  ==============  ==============  ==============
+partition power                             10.772 mW       10.785 mW       11.249 mW
+partition sequential, clock                 see R013        1.263, 0.520    1.304, 0.538
+partition SRAMs                                             8.840 mW        9.243 mW
+top power, partitions included              see R013        54.055 mW       57.709 mW
+top sequential, clock                                       2.860, 1.983    3.339, 2.302
+partition static IR drop (limit 1.5%)                       0.020%          0.021%
+top static IR drop (limit 1.5%)                             0.034%          0.040%
+==========================================  ==============  ==============  ==============
 
-The totals at 116.64 MHz are those of the release run R012. The groups and
-the IR drop were read from the power and IR checks alone on the same
-layouts, with the release configuration at each level. These runs give the
-same totals as R012 (10.798 mW, and 11.004 mW for the top's own cells and
-SRAMs). The top's run found no partition run beside it and left the
-partitions out of its power. Run again with each partition set to 10.798 mW
-(power.macro_mw), it gave 54.195 mW and the same IR drop, so the
-partitions' power does not enter the top's IR drop.
-
-At 7.349 ns the workload run fails its own check, so the sign-off command
-takes no activity from it and computes neither power nor IR drop at the
-grade. make grade-power reported the lines below, shortened. A run of the
-top's grade configuration on its own failed in the same way.
-
-::
-
-    ERROR power        0 of 1 items passed, 120 s
-            error run: the workload test=workload,seed=1 fails on the final netlist: BENCH FAIL workload: too few release or busy probes were judged (cycle 19619, time 144181411), after: BENCH release probes 6, busy probes 4
-    ERROR ir           0 of 1 items passed, 120 s
-    SIGNOFF FAIL vtsel_line.grade136 (not signed off): 0 passed; failed: power, ir
-    grade-power: vtsel_top not run, the partition has no power at the grade
-    grade-power: FAIL
-
-The testbench places each of its eight release probes where the other
-member's override does not change between two status reads. At 7.349 ns
-two probes found no such place and were skipped, so the run judged 6
-release probes where 7 are needed. The same run fails on the RTL, and the
-other seven runs of the testbench pass there at 7.349 ns. The grade's
-figures stay open until the workload run passes at 7.349 ns (row
-grade-power in tb/pending).
+The faster grade adds 4.3% at the partition and 6.8% at the top, less than
+the 16.7% of the clock rate, because the SRAMs draw most of the power and the
+rx_clk domains do not speed up. The power goals of release 1.1 stay at
+116.64 MHz on the seed 1 workload.
 
 8 Speed Grade of 136.08 MHz
-====================
+===========================
