@@ -553,7 +553,7 @@ K4     The hand-off writes and reads back func136 at both levels                
 K5     Specification 8.1 gives the routed read beside the table's figure           Documents only
 K6     No offset is introduced. Shift and capture hold at the fast corner is       R013, sign-off slack of the top
        judged by sign-off at both levels
-K7     Timing constraints document sections 1, 2 and 9, specification 3.2,        Documents only
+K7     Timing constraints document sections 1, 2 and 9, specification 3.2,         Documents only
        6.3 and 8, integration notes section 10
 K8     The minimum reset is stated as 68.6 ns, 10 sys_clk cycles at 136.08 MHz     Documents only; make bench-136
        (specification 3.3, integration notes section 4)                            (reset_traffic passes)
