@@ -1048,12 +1048,13 @@ both           shift,       not used   0.600        not used     20.0
 =============  ===========  =========  ===========  ===========  ===========
 
 Every time that the design counts in sys_clk cycles is 14.3% shorter at
-136.08 MHz. rst_n must then be low for at least 58.8 ns (8 cycles), the
-sweep of 672 pairs takes 4.94 us, and a stopped line clock is declared lost
-within 16 cycles (117.6 ns), while its activity toggle changes every 25.7
-ns, 3.5 sys_clk cycles. The testbench and the project's own tests run
-sys_clk at 8.573 ns only (Verification, section 1). No simulation has been
-run at 7.349 ns.
+136.08 MHz. The sweep of 672 pairs takes 4.94 us, and a stopped line clock
+is declared lost within 16 cycles (117.6 ns), while its activity toggle
+changes every 25.7 ns, 3.5 sys_clk cycles. rst_n must still be low for at
+least 68.6 ns, which is 10 cycles at 136.08 MHz (section 4), since the
+rx_clk periods do not shrink. The testbench's eight runs and the line-clock
+test run at both periods (Verification, section 7; line-clock test
+document, section 8).
 
 10.1 Budgets at the Top Pins
 ----------------------------
@@ -1244,4 +1245,7 @@ The points below are open.
 - The partition's hand-off shift and capture views carry 7.486 ns on the
   sys_clk pin at the slow corner, which a chip flow that times func136 with
   them fails (section 10.4).
-- No simulation has run sys_clk at the 136.08 MHz grade (section 10).
+- The testbench's workload run fails its own count of timing probes with
+  sys_clk at 7.349 ns, on the RTL and on the final netlists, while its
+  other seven runs pass there (section 10; Verification, section 7). No
+  check of the design fails in it.
