@@ -1365,7 +1365,9 @@ level (signoff run --only timing, commit 26360e5). No endpoint misses at
 either corner. The sign-off setup slack at the slow corner is +0.235 ns in
 the partition and +0.090 ns at the top, and the only failing item of the top
 is the minimum period that the partition's timing view gives its sys_clk pin
-(7.487 ns), because that view was written with sys_clk at 8.573 ns.
+(7.487 ns). The view takes the largest figure of the clocks on a pin, and
+that was scan_clk's, whose 0.600 ns of setup uncertainty the view's
+constraints put on the sys_clk pin as well.
 
 The flat check's endpoints within 1 ns of a miss are grouped by class in the
 table below (make grade-report, commit 07e5db8, slow corner). A path is put
@@ -1403,9 +1405,10 @@ Change                              Reason
 ==================================  ==============================================================
 layout on the func136 constraints   placement, the clock tree's repair and the routed repair see
                                     the binding setup, and the routed repair runs in every mode
-partition views at 7.349 ns         the view's minimum period follows the period that it was
-                                    written with, and the top then times at both grades from one
-                                    set of views
+partition views at 7.349 ns         the view's constraints give sys_clk 7.349 ns and the scan
+                                    clocks the uncertainty of the functional clock on their pin,
+                                    so that the sys_clk pin's minimum period is 7.108 ns and the
+                                    top times at both grades from one set of views
 ==================================  ==============================================================
 
 No RTL changes, so the cycle bounds of section 5 hold in sys_clk cycles at
@@ -1506,3 +1509,41 @@ rx_clk domains do not speed up. The power goals of release 1.1 stay at
 
 8 Speed Grade of 136.08 MHz
 ===========================
+8.6 Results of Release 1.4
+--------------------------
+
+Release 1.4 (run R013, commit 67abf2c) signs off both levels in func,
+func136, shift and capture on one layout a level. The endpoints of the flat
+check within 1 ns of a miss at 7.349 ns are grouped by class in the table
+below, beside those of release 1.3's layouts from section 8.2 (make
+grade-report on R013's layouts, whose final DEFs are those of the run,
+slow corner).
+
+=========================================  ================  ================
+Class, endpoints within 1 ns, worst ns     Release 1.3       Release 1.4
+=========================================  ================  ================
+provisioning SRAM reads                    32, +0.082        32, +0.151
+pair-state SRAM reads                      39, +0.199        6, +0.525
+status SRAM reads                          64, +0.241        64, +0.241
+status reads across the partition edge     none              none
+partition configuration writes             none              none
+event log                                  none              none
+configuration block                        2, +0.908         1, +0.805
+cross-connect, configuration, line ports   45, +0.639        44, +0.348
+synchronizers                              none              none
+other top paths                            2, +0.846         2, +0.938
+=========================================  ================  ================
+
+No endpoint misses at either corner, and none at the fast corner comes
+within 1 ns. The configuration outputs read +0.348 ns, 0.29 ns less than on
+release 1.3's layouts, and the pair-state reads gained 0.33 ns. The sign-off setup
+slack at the slow corner in func136 is +0.234 ns in the partition (a status
+SRAM read) and +0.127 ns at the top (a provisioning read), and the worst
+paths are kept in runs/R013_func136_worst_paths.txt. Both are an SRAM's
+clock-to-output and the capture flop's setup time with no logic between.
+The tree builder clocks the partition's capture register 0.14 ns after its
+SRAM and the top's 0.16 ns before its SRAM, and no offset is set on
+purpose (section 8.3).
+
+The synchronizers' settling times at the slow corner in R013's layouts are
+6.40 to 6.43 ns at 7.349 ns and 7.59 to 7.62 ns at 8.573 ns.
