@@ -584,129 +584,145 @@ corner in func136, where the merged view read 7.487 ns, the func136 view
 9 Results
 =========
 
-The results below come from R012, the release 1.3 sign-off run. make signoff
-SIGNOFF_ARGS=--record THREADS=8 was run in a fresh clone of commit 1404206
+The results below come from R013, the release 1.4 sign-off run. make signoff
+SIGNOFF_ARGS=--record THREADS=8 was run in a fresh clone of commit 67abf2c
 with an empty build folder, and make handoff THREADS=8 after it. It rebuilt
-release 1.2 from its own commit, laid out both levels, ran the sign-off
-command on each, which gave SIGNOFF PASS at both in func, shift and capture,
-and then ran make own-checks, which passed all six checks, and the tests.
-Every table of this section was printed by python3 checks/signoff_tables.py
---build BUILD_DIR on R012's build folder. The sign-off configuration of
-release 1.3 holds no func136 mode at either level, so the script left that
-mode out of every table. The layouts' files are listed below. The hashes are
-the first 16 hexadecimal digits of each file's SHA-256.
+release 1.3 from its own commit, laid out both levels, ran the sign-off
+command on each, which gave SIGNOFF PASS at both in func, func136, shift and
+capture, and then ran make own-checks, which passed all seven checks (the
+grade parity check among them, which the table below leaves out), and the
+tests. Every table of this section was printed by python3
+checks/signoff_tables.py --build BUILD_DIR on R013's build folder. The
+figures of release 1.3 (R012) and release 1.2 (R010) are given in the text
+where they are compared, as the figures before the change. The layouts'
+files are listed below. The hashes are the first 16 hexadecimal digits of
+each file's SHA-256.
 
 ==========  =========  ==================
 Level       File       SHA-256 (first 16)
 ==========  =========  ==================
-vtsel_line  final.def  7e1f1a32aaa28b06
-vtsel_line  final.gds  4762798ae455ea74
-vtsel_line  final.v    b4a10f59e0117780
-vtsel_top   final.def  79f1febe22a51ee6
-vtsel_top   final.gds  c921434400dc56c7
-vtsel_top   final.v    5e6c2c359b10c6d9
+vtsel_line  final.def  2077088ae4f6107a
+vtsel_line  final.gds  86aa7761019b278d
+vtsel_line  final.v    910ff5b8f74abc6c
+vtsel_top   final.def  55700c016c5964d1
+vtsel_top   final.gds  66aafe3ec2c80a9b
+vtsel_top   final.v    6abe83c6ee4bcc11
 ==========  =========  ==================
 
-The outcome of each own check in R012 is given below.
+The outcome of each own check in R013 is given below.
 
 =================  ======  ==================================================================
 Target             Result  Figures
 =================  ======  ==================================================================
-check-flat-timing  pass    func setup +1.269 ns and hold +0.038 ns, shift setup +5.103 ns and
-                           hold +0.099 ns, capture setup +5.015 ns and hold +0.066 ns, the
-                           worst of both corners
-check-clock-tree   pass    func sys_clk 1.810 ns and 0.390 ns over 2,956 sinks, func rx_clk
-                           at most 0.710 ns and 0.255 ns over 370 sinks each, shift scan_clk
-                           2.500 ns and 0.505 ns over 4,436 sinks, capture scan_clk 2.500 ns
-                           and 0.505 ns over 4,436 sinks, at the slow corner, 108 clock gates
+check-flat-timing  pass    func setup +1.338 ns and hold +0.071 ns, func136 setup +0.151 ns
+                           and hold +0.071 ns, shift setup +5.591 ns and hold +0.065 ns,
+                           capture setup +5.057 ns and hold +0.065 ns, the worst of both
+                           corners
+check-clock-tree   pass    func sys_clk 1.768 ns and 0.374 ns over 2,956 sinks, func rx_clk
+                           at most 0.770 ns and 0.271 ns over 370 sinks each, func136 sys_clk
+                           1.768 ns and 0.374 ns over 2,956 sinks, func136 rx_clk at most
+                           0.770 ns and 0.271 ns over 370 sinks each, shift scan_clk 2.530 ns
+                           and 0.527 ns over 4,436 sinks, capture scan_clk 2.530 ns and
+                           0.527 ns over 4,436 sinks, at the slow corner, 108 clock gates
                            listed
-check-utilization  pass    53.91%, aspect 1.504, channels 20.00 to 25.00 um
+check-utilization  pass    53.92%, aspect 1.504, channels 20.00 to 25.00 um
 check-tm2-spacing  pass    114 TopMetal2 shapes, widths 6.0 um, 0 pairs closer than 5 um over
                            a run of more than 50 um
-check-clock-slew   pass    worst 0.198 ns against 0.500 ns (slow), 0 pins over; worst
-                           0.071 ns against 0.500 ns (fast), 0 pins over, in func, shift and
-                           capture
+check-clock-slew   pass    worst 0.173 ns against 0.500 ns (slow), 0 pins over; worst
+                           0.075 ns against 0.500 ns (fast), 0 pins over, in func, func136,
+                           shift and capture
 scan-shift-sim     pass    40 chains as listed (52 to 63 flops in the partitions, 336 to 337
                            at the top), 465 cycles
 =================  ======  ==================================================================
 
-In every flat session of R012 each loaded driver carried parasitics, at the
-top and on the flat design. 101 drivers without load were left out in the
-top's session and 541 in the flat one, against 100 and 540 in R009. The
-merge joined 312 nets at the partitions' pins. The 98 port delays of sys_clk,
-the 348 of scan_clk in shift and the 350 in capture count from one top
-register (u_event_log.entries[1077] at the slow corner and
-u_event_log.entries[1333] at the fast one). The 22 port delays of
+In every flat session of R013 each loaded driver carried parasitics, at the
+top and on the flat design. 100 drivers without load were left out in the
+top's session and 540 in the flat one, against 101 and 541 in R012. The
+merge joined 312 nets at the partitions' pins. The 98 port delays of sys_clk
+(func and func136), the 348 of scan_clk in shift and the 350 in capture
+count from one top register (u_event_log.entries[1538] at the slow corner
+and u_event_log.entries[374] at the fast one). The 22 port delays of
 each rx_clk count from the clock edge at its pin. The partition's func
 constraints gave 16 exceptions, applied to each of the four copies (64 in
 all), and its shift and capture constraints hold none.
 
-The sign-off command's worst slack of each level, mode and corner in R012 is
+The sign-off command's worst slack of each level, mode and corner in R013 is
 listed below, as its report gives it (the setup and hold slack figures of
 each mode and corner).
 
 ==========  =======  ===============  ========  =======
 Level       Mode     Corner           Setup ns  Hold ns
 ==========  =======  ===============  ========  =======
-vtsel_line  func     slow_1p08V_125C    +1.422   +0.184
-vtsel_line  func     typ_1p20V_25C      +2.334   +0.083
-vtsel_line  func     fast_1p32V_m40C    +2.628   +0.036
-vtsel_line  shift    slow_1p08V_125C    +7.309   +0.417
-vtsel_line  shift    typ_1p20V_25C      +8.130   +0.233
-vtsel_line  shift    fast_1p32V_m40C    +8.596   +0.127
-vtsel_line  capture  slow_1p08V_125C    +6.955   +0.308
-vtsel_line  capture  typ_1p20V_25C      +7.862   +0.171
-vtsel_line  capture  fast_1p32V_m40C    +8.251   +0.086
-vtsel_top   func     slow_1p08V_125C    +1.277   +0.262
-vtsel_top   func     typ_1p20V_25C      +2.191   +0.137
-vtsel_top   func     fast_1p32V_m40C    +2.387   +0.061
-vtsel_top   shift    slow_1p08V_125C    +5.136   +0.241
-vtsel_top   shift    typ_1p20V_25C      +6.827   +0.132
-vtsel_top   shift    fast_1p32V_m40C    +7.707   +0.068
-vtsel_top   capture  slow_1p08V_125C    +4.936   +0.241
-vtsel_top   capture  typ_1p20V_25C      +6.686   +0.132
-vtsel_top   capture  fast_1p32V_m40C    +7.676   +0.068
+vtsel_line  func     slow_1p08V_125C    +1.421   +0.181
+vtsel_line  func     typ_1p20V_25C      +2.343   +0.111
+vtsel_line  func     fast_1p32V_m40C    +2.632   +0.070
+vtsel_line  func136  slow_1p08V_125C    +0.234   +0.181
+vtsel_line  func136  typ_1p20V_25C      +1.156   +0.111
+vtsel_line  func136  fast_1p32V_m40C    +1.445   +0.070
+vtsel_line  shift    slow_1p08V_125C    +7.258   +0.423
+vtsel_line  shift    typ_1p20V_25C      +8.113   +0.246
+vtsel_line  shift    fast_1p32V_m40C    +8.590   +0.140
+vtsel_line  capture  slow_1p08V_125C    +6.842   +0.319
+vtsel_line  capture  typ_1p20V_25C      +7.809   +0.178
+vtsel_line  capture  fast_1p32V_m40C    +8.259   +0.064
+vtsel_top   func     slow_1p08V_125C    +1.314   +0.361
+vtsel_top   func     typ_1p20V_25C      +2.148   +0.211
+vtsel_top   func     fast_1p32V_m40C    +2.358   +0.105
+vtsel_top   func136  slow_1p08V_125C    +0.127   +0.361
+vtsel_top   func136  typ_1p20V_25C      +0.961   +0.211
+vtsel_top   func136  fast_1p32V_m40C    +1.171   +0.105
+vtsel_top   shift    slow_1p08V_125C    +5.638   +0.278
+vtsel_top   shift    typ_1p20V_25C      +7.118   +0.130
+vtsel_top   shift    fast_1p32V_m40C    +7.699   +0.049
+vtsel_top   capture  slow_1p08V_125C    +5.013   +0.278
+vtsel_top   capture  typ_1p20V_25C      +6.731   +0.130
+vtsel_top   capture  fast_1p32V_m40C    +7.706   +0.049
 ==========  =======  ===============  ========  =======
 
-The flat check's worst slack of each mode, corner and check in R012 is
+The flat check's worst slack of each mode, corner and check in R013 is
 listed below, with the endpoints that the timer counts.
 
 =======  ===============  =====  ========  =========  ======================================================
 Mode     Corner           Check  Slack ns  Endpoints  Worst endpoint
 =======  ===============  =====  ========  =========  ======================================================
-func     slow_1p08V_125C  setup    +1.269     14,499  u_pair_banks.provision_read[4] D
-func     slow_1p08V_125C  hold     +0.195     14,499  u_line2/u_pointer_ram.u_macro A_ADDR[0]
-func     fast_1p32V_m40C  setup    +2.391     14,499  u_xc_port.frame_pulse D
-func     fast_1p32V_m40C  hold     +0.038     14,499  u_line0/u_pointer_ram.u_macro A_ADDR[0]
-shift    slow_1p08V_125C  setup    +5.103     10,141  scan_out[30]
-shift    slow_1p08V_125C  hold     +0.318     10,141  u_event_log.read_pointer[5] SCD
-shift    fast_1p32V_m40C  setup    +7.770     10,141  scan_out[30]
-shift    fast_1p32V_m40C  hold     +0.099     10,141  u_pair_banks.state_read[127] SCD
-capture  slow_1p08V_125C  setup    +5.015     14,633  u_line0/u_config_shadow.u_shadow_clock_gate.u_gate SCE
-capture  slow_1p08V_125C  hold     +0.242     14,633  u_config.in_valid D
-capture  fast_1p32V_m40C  setup    +7.737     14,633  u_line0/u_config_shadow.u_shadow_clock_gate.u_gate SCE
-capture  fast_1p32V_m40C  hold     +0.066     14,633  u_config.in_valid D
+func     slow_1p08V_125C  setup    +1.338     14,498  u_pair_banks.provision_read[1] D
+func     slow_1p08V_125C  hold     +0.201     14,498  u_line1/u_pointer_ram.u_macro A_DIN[4]
+func     fast_1p32V_m40C  setup    +2.357     14,498  u_xc_port.frame_pulse D
+func     fast_1p32V_m40C  hold     +0.071     14,498  u_line0/u_pointer_ram.u_macro B_MEN
+func136  slow_1p08V_125C  setup    +0.151     14,498  u_pair_banks.provision_read[1] D
+func136  slow_1p08V_125C  hold     +0.201     14,498  u_line1/u_pointer_ram.u_macro A_DIN[4]
+func136  fast_1p32V_m40C  setup    +1.170     14,498  u_xc_port.frame_pulse D
+func136  fast_1p32V_m40C  hold     +0.071     14,498  u_line0/u_pointer_ram.u_macro B_MEN
+shift    slow_1p08V_125C  setup    +5.591     10,141  scan_out[27]
+shift    slow_1p08V_125C  hold     +0.299     10,141  u_pair_banks.state_read[101] SCD
+shift    fast_1p32V_m40C  setup    +7.795     10,141  u_line3/_2067_ B
+shift    fast_1p32V_m40C  hold     +0.065     10,141  u_pair_banks.state_read[101] SCD
+capture  slow_1p08V_125C  setup    +5.057     14,633  u_line1/u_config_shadow.u_shadow_clock_gate.u_gate SCE
+capture  slow_1p08V_125C  hold     +0.299     14,633  u_pair_banks.state_read[101] SCD
+capture  fast_1p32V_m40C  setup    +7.758     14,633  u_line1/u_config_shadow.u_shadow_clock_gate.u_gate SCE
+capture  fast_1p32V_m40C  hold     +0.065     14,633  u_pair_banks.state_read[101] SCD
 =======  ===============  =====  ========  =========  ======================================================
 
-The worst func setup path starts at u_prov_bank0, and it is the path that
-the sign-off command reports worst at the top, at +1.277 ns. The func hold
-paths are the partition's write address into its pointer SRAM, where the
-partition's sign-off reports its worst hold too (+0.184 ns slow, +0.036 ns
-fast). The shift setup path runs from a register in u_line3 to
-scan_out[30], where the sign-off command reports +5.136 ns, 0.033 ns more
+The worst func and func136 setup path is a read of u_prov_bank0 into
+u_pair_banks.provision_read[1], which the sign-off command also reports
+worst at the top (+1.314 ns in func, +0.127 ns in func136). The func hold
+paths end at the partition's pointer SRAM pins. The shift setup path ends at
+scan_out[27], where the sign-off command reports +5.638 ns, 0.047 ns more
 than the flat check. In capture the worst setup path is scan_en into the
-test enable of u_line0's shadow clock gate, and the worst hold path is the
-input cfg_in_valid, both timed on scan_clk. Before the change, in R010, the
-flat check read func setup +1.340 ns and hold +0.069 ns and shift setup
-+4.585 ns and hold +0.114 ns, and capture had no constraints.
+test enable of u_line1's shadow clock gate, and the worst hold path in shift
+and capture ends at the scan input of u_pair_banks.state_read[101], both
+timed on scan_clk. Before the change, in R012, the flat check read func
+setup +1.269 ns and hold +0.038 ns, shift setup +5.103 ns and hold +0.099
+ns, and capture setup +5.015 ns and hold +0.066 ns. In R010 capture had no
+constraints.
 
 In shift mode the D pins below were not judged (section 2).
 
 =====  ===============  ======  ==============  =============
 Mode   Corner           D pins  Worst setup ns  Worst hold ns
 =====  ===============  ======  ==============  =============
-shift  slow_1p08V_125C   4,393          +7.228         +0.242
-shift  fast_1p32V_m40C   4,393          +8.509         +0.066
+shift  slow_1p08V_125C   4,393          +7.011         +0.372
+shift  fast_1p32V_m40C   4,393          +8.448         +0.108
 =====  ===============  ======  ==============  =============
 
 Capture times the same D pins with scan_en at 0, and none misses. Before the
@@ -715,33 +731,44 @@ F2 of the Integration Notes, on layouts equal to R009's), and 34 D pins at
 each corner missed hold, by up to 0.805 ns, all on crossings from a
 partition's sys_clk tree into its rx_clk tree.
 
-The clock trees in R012 are listed below by mode and corner.
+The clock trees in R013 are listed below by mode and corner. func and func136 read the same trees.
 
 =======  ===============  ========  =====  ============  ===========  =======  ==========
 Mode     Corner           Clock     Sinks  Insertion ns  Earliest ns  Skew ns  Derated ns
 =======  ===============  ========  =====  ============  ===========  =======  ==========
-func     slow_1p08V_125C  sys_clk   2,956         1.810        1.420    0.390       0.525
-func     slow_1p08V_125C  rx_clk0     370         0.709        0.455    0.255       0.298
-func     slow_1p08V_125C  rx_clk1     370         0.710        0.455    0.255       0.298
-func     slow_1p08V_125C  rx_clk2     370         0.710        0.455    0.255       0.298
-func     slow_1p08V_125C  rx_clk3     370         0.709        0.455    0.255       0.298
-func     fast_1p32V_m40C  sys_clk   2,956         0.713        0.573    0.140       0.194
-func     fast_1p32V_m40C  rx_clk0     370         0.298        0.189    0.109       0.127
-func     fast_1p32V_m40C  rx_clk1     370         0.298        0.189    0.109       0.127
-func     fast_1p32V_m40C  rx_clk2     370         0.298        0.189    0.109       0.127
-func     fast_1p32V_m40C  rx_clk3     370         0.298        0.189    0.109       0.127
-shift    slow_1p08V_125C  scan_clk  4,436         2.500        1.996    0.505       0.695
-shift    fast_1p32V_m40C  scan_clk  4,436         1.043        0.827    0.216       0.295
-capture  slow_1p08V_125C  scan_clk  4,436         2.500        1.996    0.505       0.695
-capture  fast_1p32V_m40C  scan_clk  4,436         1.043        0.827    0.216       0.295
+func     slow_1p08V_125C  sys_clk   2,956         1.768        1.394    0.374       0.507
+func     slow_1p08V_125C  rx_clk0     370         0.770        0.498    0.271       0.319
+func     slow_1p08V_125C  rx_clk1     370         0.770        0.498    0.271       0.319
+func     slow_1p08V_125C  rx_clk2     370         0.770        0.498    0.271       0.319
+func     slow_1p08V_125C  rx_clk3     370         0.769        0.498    0.271       0.319
+func     fast_1p32V_m40C  sys_clk   2,956         0.697        0.542    0.154       0.206
+func     fast_1p32V_m40C  rx_clk0     370         0.312        0.200    0.112       0.131
+func     fast_1p32V_m40C  rx_clk1     370         0.312        0.200    0.112       0.131
+func     fast_1p32V_m40C  rx_clk2     370         0.312        0.200    0.112       0.131
+func     fast_1p32V_m40C  rx_clk3     370         0.312        0.200    0.112       0.131
+func136  slow_1p08V_125C  sys_clk   2,956         1.768        1.394    0.374       0.507
+func136  slow_1p08V_125C  rx_clk0     370         0.770        0.498    0.271       0.319
+func136  slow_1p08V_125C  rx_clk1     370         0.770        0.498    0.271       0.319
+func136  slow_1p08V_125C  rx_clk2     370         0.770        0.498    0.271       0.319
+func136  slow_1p08V_125C  rx_clk3     370         0.769        0.498    0.271       0.319
+func136  fast_1p32V_m40C  sys_clk   2,956         0.697        0.542    0.154       0.206
+func136  fast_1p32V_m40C  rx_clk0     370         0.312        0.200    0.112       0.131
+func136  fast_1p32V_m40C  rx_clk1     370         0.312        0.200    0.112       0.131
+func136  fast_1p32V_m40C  rx_clk2     370         0.312        0.200    0.112       0.131
+func136  fast_1p32V_m40C  rx_clk3     370         0.312        0.200    0.112       0.131
+shift    slow_1p08V_125C  scan_clk  4,436         2.530        2.003    0.527       0.718
+shift    fast_1p32V_m40C  scan_clk  4,436         1.049        0.803    0.246       0.323
+capture  slow_1p08V_125C  scan_clk  4,436         2.530        2.003    0.527       0.718
+capture  fast_1p32V_m40C  scan_clk  4,436         1.049        0.803    0.246       0.323
 =======  ===============  ========  =====  ============  ===========  =======  ==========
 
 Each partition holds 64 sys_clk sinks, its status SRAM's read clock among
 them, and 22 spare flops with a tied clock pin were counted apart. In shift
 and capture scan_clk reaches 2,700 sinks at the top and 434 in each copy.
-Before the change, release 1.2's sys_clk read 1.886 ns and 0.398 ns and its
-rx_clk 0.740 ns and 0.273 ns at the slow corner (R010), and its scan_clk
-4.646 ns and 1.708 ns (section 3.1).
+Before the change, release 1.3's sys_clk read 1.810 ns and 0.390 ns, its
+rx_clk 0.709 ns and 0.255 ns and its scan_clk 2.500 ns and 0.505 ns at the
+slow corner (R012). Release 1.2's scan_clk read 4.646 ns and 1.708 ns
+(section 3.1).
 
 The arrival of scan_clk at each copy's rx_clk and sys_clk pins in capture is
 listed below, from the scan_clk top pin, with the window that the
@@ -750,21 +777,21 @@ partition's capture constraints state.
 =======  ===============  =========  ==========  =============  ================  ================
 Copy     Corner           rx_clk ns  sys_clk ns  Difference ns  With derates ns   Window ns
 =======  ===============  =========  ==========  =============  ================  ================
-u_line0  slow_1p08V_125C      1.791       1.908         -0.116  -0.287 to +0.065  -0.600 to +0.100
-u_line1  slow_1p08V_125C      1.726       1.898         -0.173  -0.337 to +0.008  -0.600 to +0.100
-u_line2  slow_1p08V_125C      1.719       1.901         -0.182  -0.346 to -0.001  -0.600 to +0.100
-u_line3  slow_1p08V_125C      1.666       1.882         -0.217  -0.375 to -0.037  -0.600 to +0.100
-u_line0  fast_1p32V_m40C      0.745       0.785         -0.040  -0.111 to +0.035  -0.600 to +0.100
-u_line1  fast_1p32V_m40C      0.727       0.779         -0.052  -0.121 to +0.022  -0.600 to +0.100
-u_line2  fast_1p32V_m40C      0.724       0.784         -0.060  -0.129 to +0.014  -0.600 to +0.100
-u_line3  fast_1p32V_m40C      0.713       0.780         -0.067  -0.135 to +0.007  -0.600 to +0.100
+u_line0  slow_1p08V_125C      1.761       1.896         -0.135  -0.303 to +0.045  -0.600 to +0.100
+u_line1  slow_1p08V_125C      1.715       1.882         -0.167  -0.330 to +0.013  -0.600 to +0.100
+u_line2  slow_1p08V_125C      1.648       1.886         -0.238  -0.395 to -0.059  -0.600 to +0.100
+u_line3  slow_1p08V_125C      1.694       1.928         -0.234  -0.396 to -0.051  -0.600 to +0.100
+u_line0  fast_1p32V_m40C      0.738       0.774         -0.036  -0.106 to +0.038  -0.600 to +0.100
+u_line1  fast_1p32V_m40C      0.721       0.768         -0.048  -0.116 to +0.026  -0.600 to +0.100
+u_line2  fast_1p32V_m40C      0.689       0.755         -0.066  -0.132 to +0.006  -0.600 to +0.100
+u_line3  fast_1p32V_m40C      0.728       0.774         -0.047  -0.116 to +0.027  -0.600 to +0.100
 =======  ===============  =========  ==========  =============  ================  ================
 
-Every copy is reached at its rx_clk pin before its sys_clk pin, by 0.116 to
-0.217 ns at the slow corner, where release 1.2 reached the rx_clk pins up to
-1.030 ns after (section 3.1).
+Every copy is reached at its rx_clk pin before its sys_clk pin, by 0.135 to
+0.238 ns at the slow corner (0.116 to 0.217 ns in R012), where release 1.2
+reached the rx_clk pins up to 1.030 ns after (section 3.1).
 
-The check found 108 clock gates in R012: 84 at the top, all on sys_clk, and
+The check found 108 clock gates in R013: 84 at the top, all on sys_clk, and
 six in each partition, one on sys_clk and five on its rx_clk. Every gate
 drives sinks. The gates are summarized below, with the arrival at the gates'
 clock pins and at the sinks behind them, from the clock's source.
@@ -772,16 +799,16 @@ clock pins and at the sinks behind them, from the clock's source.
 =======  ===============  =====  =====  =================  ===============
 Clock    Corner           Gates  Sinks  Gate clock pin ns  Sinks behind ns
 =======  ===============  =====  =====  =================  ===============
-sys_clk  slow_1p08V_125C     88  2,402  0.999 to 1.333     1.641 to 1.810
-rx_clk0  slow_1p08V_125C      5    107  0.601 to 0.752     1.077 to 1.127
-rx_clk1  slow_1p08V_125C      5    107  0.602 to 0.753     1.078 to 1.128
-rx_clk2  slow_1p08V_125C      5    107  0.603 to 0.754     1.079 to 1.129
-rx_clk3  slow_1p08V_125C      5    107  0.600 to 0.751     1.076 to 1.126
-sys_clk  fast_1p32V_m40C     88  2,402  0.394 to 0.532     0.653 to 0.713
-rx_clk0  fast_1p32V_m40C      5    107  0.255 to 0.316     0.451 to 0.473
-rx_clk1  fast_1p32V_m40C      5    107  0.256 to 0.316     0.451 to 0.473
-rx_clk2  fast_1p32V_m40C      5    107  0.256 to 0.317     0.451 to 0.473
-rx_clk3  fast_1p32V_m40C      5    107  0.255 to 0.316     0.450 to 0.472
+sys_clk  slow_1p08V_125C     88  2,402  0.996 to 1.320     1.611 to 1.768
+rx_clk0  slow_1p08V_125C      5    107  0.632 to 0.799     1.142 to 1.187
+rx_clk1  slow_1p08V_125C      5    107  0.633 to 0.801     1.143 to 1.188
+rx_clk2  slow_1p08V_125C      5    107  0.635 to 0.803     1.145 to 1.190
+rx_clk3  slow_1p08V_125C      5    107  0.630 to 0.798     1.140 to 1.186
+sys_clk  fast_1p32V_m40C     88  2,402  0.393 to 0.514     0.635 to 0.697
+rx_clk0  fast_1p32V_m40C      5    107  0.262 to 0.327     0.463 to 0.487
+rx_clk1  fast_1p32V_m40C      5    107  0.262 to 0.328     0.464 to 0.487
+rx_clk2  fast_1p32V_m40C      5    107  0.263 to 0.328     0.464 to 0.487
+rx_clk3  fast_1p32V_m40C      5    107  0.261 to 0.327     0.463 to 0.486
 =======  ===============  =====  =====  =================  ===============
 
 The sys_clk latency of the two groups of sinks is listed below, from the top
@@ -790,33 +817,36 @@ pin, as minimum, mean and maximum.
 ===============  =====  ===================  ===================
 Group            Sinks  Slow ns              Fast ns
 ===============  =====  ===================  ===================
-sys_clk gated    2,402  1.641, 1.730, 1.810  0.653, 0.685, 0.713
-sys_clk ungated    554  1.420, 1.673, 1.781  0.573, 0.660, 0.696
+sys_clk gated    2,402  1.611, 1.689, 1.768  0.635, 0.669, 0.697
+sys_clk ungated    554  1.394, 1.636, 1.723  0.542, 0.646, 0.677
 ===============  =====  ===================  ===================
 
-The latest sys_clk sink, u_event_log.entries[1637], lies behind a gate, so
+The latest sys_clk sink, u_event_log.entries[460], lies behind a gate, so
 the gates set the insertion of the whole tree. The earliest lies behind
 none.
 
-The clock slew of each mode and corner in R012 is listed below, against the
+The clock slew of each mode and corner in R013 is listed below, against the
 limit of the mode's constraints (section 6).
 
-=======  ===============  ==========  ====  ========  ========  ===================================
+=======  ===============  ==========  ====  ========  ========  =========================================
 Mode     Corner           Clock pins  Over  Worst ns  Limit ns  Worst pin
-=======  ===============  ==========  ====  ========  ========  ===================================
-func     slow_1p08V_125C       7,865     0     0.198     0.500  clkbuf_leaf_92__00255_/A (sys_clk)
-func     fast_1p32V_m40C       7,865     0     0.071     0.500  clkbuf_leaf_0__00271_/A (sys_clk)
-shift    slow_1p08V_125C       7,891     0     0.198     0.500  clkbuf_leaf_92__00255_/A (scan_clk)
-shift    fast_1p32V_m40C       7,891     0     0.071     0.500  clkbuf_leaf_0__00271_/A (scan_clk)
-capture  slow_1p08V_125C       7,891     0     0.198     0.500  clkbuf_leaf_92__00255_/A (scan_clk)
-capture  fast_1p32V_m40C       7,891     0     0.071     0.500  clkbuf_leaf_0__00271_/A (scan_clk)
-=======  ===============  ==========  ====  ========  ========  ===================================
+=======  ===============  ==========  ====  ========  ========  =========================================
+func     slow_1p08V_125C       8,061     0     0.173     0.500  u_line0/clkbuf_leaf_6__0168_/A (rx_clk0)
+func     fast_1p32V_m40C       8,061     0     0.075     0.500  u_line0/clkbuf_leaf_6__0168_/A (rx_clk0)
+func136  slow_1p08V_125C       8,061     0     0.173     0.500  u_line0/clkbuf_leaf_6__0168_/A (rx_clk0)
+func136  fast_1p32V_m40C       8,061     0     0.075     0.500  u_line0/clkbuf_leaf_6__0168_/A (rx_clk0)
+shift    slow_1p08V_125C       8,091     0     0.173     0.500  u_line0/clkbuf_leaf_6__0168_/A (scan_clk)
+shift    fast_1p32V_m40C       8,091     0     0.075     0.500  u_line0/clkbuf_leaf_6__0168_/A (scan_clk)
+capture  slow_1p08V_125C       8,091     0     0.173     0.500  u_line0/clkbuf_leaf_6__0168_/A (scan_clk)
+capture  fast_1p32V_m40C       8,091     0     0.075     0.500  u_line0/clkbuf_leaf_6__0168_/A (scan_clk)
+=======  ===============  ==========  ====  ========  ========  =========================================
 
-Before the change the worst pin read 1.017 ns at the top's sys_clk scan mux
-in shift and capture at the slow corner (section 6).
+Before the change the worst pin read 0.198 ns in R012, and 1.017 ns at the
+top's sys_clk scan mux in shift and capture on release 1.2's layouts
+(section 6).
 
 The checks of release 1.1 that make signoff and make handoff run gave the
-results below in R012.
+results below in R013.
 
 ====================  ======  =================================================================
 Check                 Result  Figures
@@ -825,9 +855,9 @@ sram-activity         pass    30 ports and 4 overhead NORM counts; at least 9 fi
                               12 partition write ports, 0 fill errors
 spare check           pass    partition 30 gates and 9 tie cells in 3 groups, top 100 gates and
                               30 tie cells in 10 groups
-check-view-modes      pass    156 arcs a corner against func and shift, 8 only in the merged
-                              view, largest excess 10.6 ps (slow), 9.5 ps (typ), 8.3 ps (fast),
-                              largest shortfall 0.0 ps
+check-view-modes      pass    156 arcs a corner against func, func136 and shift, 8 only in the
+                              merged view, largest excess 10.9 ps (slow), 9.8 ps (typ), 8.4 ps
+                              (fast), largest shortfall 0.0 ps
 hand-off chain trace  pass    8 chains of 428 flops in the partition, 40 chains of 4,406 flops
                               at the top
 ====================  ======  =================================================================
@@ -837,13 +867,14 @@ make signoff also ran the gate activity check, which passed, and whose
 verdict is kept in the run's log rather than in its build folder, so the
 script does not print it. The equivalence of both levels and the floorplan
 check are not part of make signoff. make ci ran them from a clean clone of
-commit a2d6419, which holds the release commit and R012's record, and
-passed.
+commit 67abf2c, the release commit, and passed.
 
-After the own checks, make signoff ran the line-clock test, the four-state
-reset test, the BER test, the planted-rejection test, the status-refresh
-test with its base and faults, and the capture test with its planted
-faults, and each passed in R012 (R012 Release 1.3 Sign-off).
+After the own checks, make signoff ran the line-clock test at both periods,
+the four-state reset test, the BER test, the planted-rejection test, the
+status-refresh test with its base and faults, the capture test with its
+planted faults, the testbench at 7.349 ns with its faults, where the
+workload run is a listed miss, and the power runs of both grades, and each
+passed in R013 (R013 Release 1.4 Sign-off).
 
 10 Checks Seen to Fail
 ======================
