@@ -1185,20 +1185,23 @@ it (run H136F).
 10.5 Sign-off Timing of the Top
 -------------------------------
 
-Run T136 timed the top in every mode with the views of section 10.3, and
-every check of the timing group passed. The worst slacks are listed below
-in ns.
+The release run R013 timed the top in every mode with the views of section
+10.3, and every check of the timing group passed. The worst slacks are
+listed below in ns.
 
 =======  ===================  ===================  ===================  ===================
 Mode     Slow setup, hold     Typ setup, hold      Fast setup, hold     min_period, slow
 =======  ===================  ===================  ===================  ===================
-func     +1.277, +0.262       +2.191, +0.137       +2.387, +0.061       +1.465 (sys_clk)
-func136  +0.090, +0.262       +1.004, +0.137       +1.200, +0.061       +0.241 (sys_clk)
-shift    +5.136, +0.241       +6.827, +0.132       +7.707, +0.068       +11.575 (rx_clk)
-capture  +4.936, +0.241       +6.686, +0.132       +7.676, +0.068       +11.575 (rx_clk)
+func     +1.314, +0.361       +2.148, +0.211       +2.358, +0.105       +1.465 (sys_clk)
+func136  +0.127, +0.361       +0.961, +0.211       +1.171, +0.105       +0.241 (sys_clk)
+shift    +5.638, +0.278       +7.118, +0.130       +7.699, +0.049       +12.317 (rx_clk)
+capture  +5.013, +0.278       +6.731, +0.130       +7.706, +0.049       +12.317 (rx_clk)
 =======  ===================  ===================  ===================  ===================
 
-Run T136R gave the same setup and hold slacks in every mode and corner, and
+Before the change, run T136 timed release 1.3's layouts (commit 1404206)
+with the new views. It gave func136 setup +0.090 ns at the slow corner and
+the same minimum period slack. Run T136R, with release 1.3's own views,
+gave the same setup and hold slacks as T136 in every mode and corner, and
 failed only min_period in func136 at the slow corner. The runs are listed
 below.
 
@@ -1219,9 +1222,11 @@ H136F  the views check of H136 on a copy of its        FAIL, 1 failure, the mini
        read with the partition's shift view, a9d5350
 =====  ==============================================  =====================================
 
-The layouts are those of release 1.3 (commit 1404206). Power at 136.08 MHz
-has not been run. Its figures will be given in the specification, section
-7.3, beside those at 116.64 MHz.
+Runs V136 to H136F were made on release 1.3's layouts (commit 1404206).
+Power at both grades is given in the specification, section 7.3.3: on the
+workload run of seed 2 the partition draws 10.785 mW at 116.64 MHz and
+11.249 mW at 136.08 MHz, and the top, partitions included, 54.055 and
+57.709 mW (R013, make grade-power).
 
 11 Open Points
 ==============

@@ -27,3 +27,5 @@ R011,e8969e7,vtsel_line,signoff,1.447,0.000,0.048,0,0,50018,2872
 R011,e8969e7,vtsel_top,signoff,1.286,0.000,0.080,0,0,253067,11201
 R012,1404206,vtsel_line,signoff,1.422,0.000,0.036,0,0,50838,2898
 R012,1404206,vtsel_top,signoff,1.277,0.000,0.061,0,0,256317,11442
+R013,67abf2c,vtsel_line,signoff,0.234,0.000,0.064,0,0,50872,2919
+R013,67abf2c,vtsel_top,signoff,0.127,0.000,0.049,0,0,255838,11290
