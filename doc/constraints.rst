@@ -27,12 +27,14 @@ vtsel_top     shift        constraints/vtsel_top.shift.sdc
 vtsel_top     capture      constraints/vtsel_top.capture.sdc
 ============  ===========  ===================================
 
-Synthesis, placement and the clock tree read the func file of each level.
-Because the scan flops of the kit check their scan data pin in every mode,
-the chain paths are timed in func as well, so no separate flow variant is
-kept. The top's scan legs are built with the shift file (Floorplan, section
-2.7). The repair on the routed database runs once for each mode's file,
-func first and then shift and capture, at the slow and fast corners, so the
+Synthesis, placement and the clock tree read the func136 file of each
+level, whose setup binds, since it differs from func only in a shorter
+sys_clk period and the bounds of one period. Because the scan flops of the
+kit check their scan data pin in every mode, the chain paths are timed in
+func136 as well, so no separate flow variant is kept. The top's scan legs
+are built with the shift file (Floorplan, section 2.7). The repair on the
+routed database runs once for each mode's file, func, func136, shift and
+capture in turn, at the slow and fast corners, so the
 hold of the capture paths is repaired in layout like that of func (section
 7).
 
