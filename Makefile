@@ -143,8 +143,6 @@ grade-power:
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
 
-# Release 1.2 layouts from their commit, which the top's pin list reads
-include flow/release_1_2.mk
-
-# Release 1.3 layouts from their commit, and the abstract check against them
-include flow/release_1_3.mk
+# Releases 1.2 and 1.3 from their commits, the top's pin list and the
+# abstract check against release 1.3
+include flow/releases.mk
