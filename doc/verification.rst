@@ -705,9 +705,10 @@ both levels (the top with the partition's netlist) in the four-state
 simulator, with the kit's cell and SRAM models, no delays, and every register
 and SRAM word unknown at the start. A run passes on a zero exit, sys_clk 7.349
 ns in its first line, BENCH PASS as its last BENCH line and no BENCH FAIL. The
-target runs all sixteen and fails if any fails. make signoff runs it after
-the other tests, and make ci runs the eight on rtl/ alone (make bench-136-rtl),
-since ci lays out no top.
+target runs all sixteen and fails if any fails, except the workload run,
+which is a listed miss (below). make signoff runs it after the other tests,
+and make ci runs the eight on rtl/ alone (make bench-136-rtl), since ci lays
+out no top.
 
 make bench-136 at commit a8dfb83, on the release 1.3 layouts, gave the
 results below. Seconds are wall time, the netlist runs at four threads, and
@@ -756,13 +757,17 @@ the netlists in the four-state simulator with one busy probe judged, while
 the other seven runs pass there (make bench-136 BENCH_136_PERIOD=8.573).
 Where the probes land therefore follows the period and the simulator, not
 the design. The bench is held for this change, so the workload run stays a
-listed failure of the grade (tb/pending, row bench-136-workload), and make
-bench-136, make ci and make signoff fail on it until the bench places its
-probes for both periods.
+listed miss of the grade (tb/pending, row bench-136-workload). make bench-136
+reports it as a miss and still passes only while the probe count is the
+run's one error: any other BENCH FAIL line in it, or a pass of a listed
+run, fails the target, so that the list is kept true. In the release run
+R013 (commit 67abf2c, the release 1.4 layouts) the target gave the same
+cycles and results as above on both levels, with "bench-136: PASS, 14 of 16
+runs, the rest listed misses".
 
 make bench-136-faults runs the target on the faults listed below and passes
-only where each fails it with the fault's message. All three were detected
-at commit a8dfb83.
+only where each fails it with the fault's message. The first three were
+detected at commit a8dfb83, and all four in R013.
 
 ===============  ============================================  ===========================================
 Fault            Bad input                                     Result
@@ -774,6 +779,8 @@ period           reset_traffic on rtl/ with +period_ns=8.573   sys_clk 8.573 ns,
                  ahead of the grade's period
 select_stuck     line_restart on the netlists with D of the    BENCH FAIL line_restart, ended by the
                  top's xc_select register tied to 0            watchdog at 400,000 cycles
+listed_other     the listed workload run on rtl/ with the      BENCH FAIL workload, 26 errors
+                 status write window of latency_window
 ===============  ============================================  ===========================================
 
 The line-clock test runs at both periods with the loss bound of 1,500 cycles

@@ -27,8 +27,12 @@ func (116.64 MHz), func136 (136.08 MHz), shift and capture, with every own
 check and test passing and one listed miss of the held testbench (run R013,
 runs/R013_release_1_4.rst). make handoff then wrote and read back every
 hand-off view of the four modes. The commits after 67abf2c hold the run's
-record and documents only. make ci passed from a clean clone of 67abf2c with
-an empty HOME in 32 minutes at 4 threads, beside the release run.
+record and documents, and one change to the build scripts: the rules that
+rebuild releases 1.2 and 1.3 were merged into flow/releases.mk, after which
+make release-1-3 and make release-1-2 rebuilt both from an empty folder to
+their sums and both fault targets were detected. make ci passed from a clean
+clone of 67abf2c with an empty HOME in 32 minutes at 4 threads, beside the
+release run.
 
 Release 1.4 adds a speed grade of 136.08 MHz (7 x 19.44 MHz, sys_clk
 7.349 ns) on the same layout of each level, in the same outline with the
