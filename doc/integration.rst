@@ -1056,6 +1056,10 @@ rx_clk periods do not shrink. The testbench's eight runs and the line-clock
 test run at both periods (Verification, section 7; line-clock test
 document, section 8).
 
+No sink of either level is clocked early or late on purpose at either
+grade, so the chip's timing needs no clock offset. The partition's timing
+views carry its clock tree as built, the same at both grades.
+
 10.1 Budgets at the Top Pins
 ----------------------------
 
