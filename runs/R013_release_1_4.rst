@@ -19,6 +19,10 @@ uncommitted changes. The final DEFs are those of the working layouts from
 which the documents' figures were read (SHA-256 2077088a... for the
 partition and 55700c01... for the top). make ci passed from a clean clone
 of 67abf2c with an empty HOME in 32 minutes at 4 threads, beside this run.
+After the record, the rules that rebuild releases 1.2 and 1.3 were merged
+into one file, and make signoff THREADS=8 was run again in a fresh clone of
+8b0ba00. It passed in 66 minutes with the same final DEFs, and both levels'
+record checks passed against this run's figures.
 
 The release adds the speed grade of 136.08 MHz, sys_clk 7.349 ns, on the
 layouts that sign off at 116.64 MHz (specification, section 8). The lines

@@ -30,9 +30,12 @@ hand-off view of the four modes. The commits after 67abf2c hold the run's
 record and documents, and one change to the build scripts: the rules that
 rebuild releases 1.2 and 1.3 were merged into flow/releases.mk, after which
 make release-1-3 and make release-1-2 rebuilt both from an empty folder to
-their sums and both fault targets were detected. make ci passed from a clean
-clone of 67abf2c with an empty HOME in 32 minutes at 4 threads, beside the
-release run.
+their sums and both fault targets were detected. make signoff THREADS=8 was
+then run again in a fresh clone of 8b0ba00, which holds that change, and
+passed in 66 minutes with the same final DEFs, SIGNOFF PASS at both levels
+and the record check passing against R013's figures. make ci passed from
+clean clones of 67abf2c (32 minutes) and 8b0ba00 (35 minutes) with an empty
+HOME at 4 threads, beside those runs.
 
 Release 1.4 adds a speed grade of 136.08 MHz (7 x 19.44 MHz, sys_clk
 7.349 ns) on the same layout of each level, in the same outline with the
