@@ -1485,21 +1485,21 @@ The workload of seed 1, which the release's power goals are judged on,
 fails the testbench's own count of timing probes at 7.349 ns (section 8.5),
 so the sign-off command takes no activity from it there. Both grades are
 therefore compared on the workload run of seed 2, which passes at both
-periods. The table below gives the figures at typ_1p20V_25C (make
-grade-power in run R013), with the release's own seed 1 figures at
-116.64 MHz for the goals.
+periods. The table below gives the figures at typ_1p20V_25C, those of seed
+2 from make grade-power and those of seed 1 from the release's own sign-off,
+both in run R013.
 
 ==========================================  ==============  ==============  ==============
 Figure                                      116.64 MHz,     116.64 MHz,     136.08 MHz,
                                             seed 1 (goals)  seed 2          seed 2
 ==========================================  ==============  ==============  ==============
 partition power                             10.772 mW       10.785 mW       11.249 mW
-partition sequential, clock                 see R013        1.263, 0.520    1.304, 0.538
-partition SRAMs                                             8.840 mW        9.243 mW
-top power, partitions included              see R013        54.055 mW       57.709 mW
-top sequential, clock                                       2.860, 1.983    3.339, 2.302
-partition static IR drop (limit 1.5%)                       0.020%          0.021%
-top static IR drop (limit 1.5%)                             0.034%          0.040%
+partition sequential, clock                 1.263, 0.520    1.263, 0.520    1.304, 0.538
+partition SRAMs                             8.827 mW        8.840 mW        9.243 mW
+top power, partitions included              54.002 mW       54.055 mW       57.709 mW
+top sequential, clock                       2.859, 1.983    2.860, 1.983    3.339, 2.302
+partition static IR drop (limit 1.5%)       0.020%          0.020%          0.021%
+top static IR drop (limit 1.5%)             0.034%          0.034%          0.040%
 ==========================================  ==============  ==============  ==============
 
 The faster grade adds 4.3% at the partition and 6.8% at the top, less than
