@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/vtsel_sync.sv",
     "rtl/common/vtsel_reset_sync.sv",
+    "rtl/common/vtsel_enable_observe.sv",
     "rtl/common/vtsel_clock_mux.sv",
     "rtl/common/vtsel_clock_gate.sv",
     "rtl/common/vtsel_sram_2p_512x32.sv",

@@ -14,8 +14,7 @@ module vtsel_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Shift mode holds the reset inactive, so scan owns every register
-  assign clear_n = async_reset_n | scan_mode;
+  assign clear_n = async_reset_n;
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
@@ -27,6 +26,8 @@ module vtsel_reset_sync (
     end
   end
 
-  assign reset_n = stage2 | scan_mode;
+  // In scan mode the pin drives the domain's reset directly, so a capture
+  // pattern can assert and release it. The tester holds it high in shift.
+  assign reset_n = (stage2 & ~scan_mode) | (async_reset_n & scan_mode);
 
 endmodule

@@ -11,13 +11,17 @@ module vtsel_sram_1p_512x16 (
   input  logic [8:0]  addr,
   input  logic [15:0] write_data,
   output logic [15:0] read_data,
-  input  logic        scan_mode
+  input  logic        scan_mode,
+  output logic        observe
 );
 
   logic men;
 
-  // MEN off in shift and reset, so scan-loaded values never reach the array
-  assign men = enable & reset_n & ~scan_mode;
+  // Enable gate ahead of the scan term, observed by a register in scan mode
+  assign observe = enable & reset_n;
+
+  // MEN off in reset, shift and capture, so scan-loaded values never reach the array
+  assign men = observe & ~scan_mode;
 
   RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clk),

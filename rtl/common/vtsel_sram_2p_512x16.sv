@@ -14,15 +14,21 @@ module vtsel_sram_2p_512x16 (
   input  logic        read_enable,
   input  logic [8:0]  read_addr,
   output logic [15:0] read_data,
-  input  logic        scan_mode
+  input  logic        scan_mode,
+  output logic        write_observe,
+  output logic        read_observe
 );
 
   logic write_men;
   logic read_men;
 
-  // MEN off in shift and reset, so scan-loaded values never reach the array
-  assign write_men = write_enable & write_reset_n & ~scan_mode;
-  assign read_men  = read_enable & read_reset_n & ~scan_mode;
+  // Enable gates ahead of the scan term, observed by a register in scan mode
+  assign write_observe = write_enable & write_reset_n;
+  assign read_observe  = read_enable & read_reset_n;
+
+  // MEN off in reset, shift and capture, so scan-loaded values never reach the array
+  assign write_men = write_observe & ~scan_mode;
+  assign read_men  = read_observe & ~scan_mode;
 
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK       (write_clk),

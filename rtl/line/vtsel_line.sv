@@ -47,8 +47,9 @@ module vtsel_line (
     .reset_n       (sys_reset_n)
   );
 
-  // Line loss resets the rx domain asynchronously
-  assign rx_reset_source_n = rst_n & ~lost;
+  // Line loss resets the rx domain asynchronously. The loss term drops out in
+  // scan mode, so the rx reset follows the pin there.
+  assign rx_reset_source_n = rst_n & (~lost | scan_mode);
 
   vtsel_reset_sync u_rx_reset_sync (
     .clk           (rx_clk),
@@ -111,6 +112,8 @@ module vtsel_line (
   logic [8:0]  status_write_addr;
   logic [15:0] status_write_data;
   logic [15:0] port_config;
+  logic [4:0]  rx_enable_observe;
+  logic        sys_enable_observe;
 
   vtsel_sram_2p_512x32 u_pointer_ram (
     .write_clk     (rx_clk),
@@ -123,7 +126,9 @@ module vtsel_line (
     .read_enable   (pointer_read_enable),
     .read_addr     (read_addr),
     .read_data     (pointer_read_data),
-    .scan_mode     (scan_mode)
+    .scan_mode     (scan_mode),
+    .write_observe (rx_enable_observe[0]),
+    .read_observe  (rx_enable_observe[1])
   );
 
   vtsel_sram_2p_512x32 u_overhead_ram (
@@ -137,7 +142,9 @@ module vtsel_line (
     .read_enable   (overhead_read_enable),
     .read_addr     (read_addr),
     .read_data     (overhead_read_data),
-    .scan_mode     (scan_mode)
+    .scan_mode     (scan_mode),
+    .write_observe (rx_enable_observe[2]),
+    .read_observe  (rx_enable_observe[3])
   );
 
   vtsel_line_rx_pipeline u_rx_pipeline (
@@ -187,7 +194,26 @@ module vtsel_line (
     .read_enable   (status_read_enable),
     .read_addr     (status_read_addr),
     .read_data     (status_read_data),
-    .scan_mode     (scan_mode)
+    .scan_mode     (scan_mode),
+    .write_observe (rx_enable_observe[4]),
+    .read_observe  (sys_enable_observe)
+  );
+
+  // Scan observation of the SRAM enable gates, one register a domain
+  vtsel_enable_observe #(
+    .WIDTH (5)
+  ) u_rx_enable_observe (
+    .clk       (rx_clk),
+    .scan_mode (scan_mode),
+    .enables   (rx_enable_observe)
+  );
+
+  vtsel_enable_observe #(
+    .WIDTH (1)
+  ) u_sys_enable_observe (
+    .clk       (sys_clk),
+    .scan_mode (scan_mode),
+    .enables   (sys_enable_observe)
   );
 
   vtsel_sync u_init_done_sync (

@@ -344,6 +344,8 @@ module vtsel_top #(
     .provision_bank_read_data  (provision_bank_read_data)
   );
 
+  logic [5:0] bank_enable_observe;
+
   vtsel_sram_1p_256x32 u_state_bank0 (
     .clk        (clk),
     .reset_n    (reset_n),
@@ -352,7 +354,8 @@ module vtsel_top #(
     .addr       (state_bank_address[0]),
     .write_data (state_bank_write_data),
     .read_data  (state_bank_read_data[0]),
-    .scan_mode  (scan_mode)
+    .scan_mode  (scan_mode),
+    .observe    (bank_enable_observe[0])
   );
 
   vtsel_sram_1p_256x32 u_state_bank1 (
@@ -363,7 +366,8 @@ module vtsel_top #(
     .addr       (state_bank_address[1]),
     .write_data (state_bank_write_data),
     .read_data  (state_bank_read_data[1]),
-    .scan_mode  (scan_mode)
+    .scan_mode  (scan_mode),
+    .observe    (bank_enable_observe[1])
   );
 
   vtsel_sram_1p_256x32 u_state_bank2 (
@@ -374,7 +378,8 @@ module vtsel_top #(
     .addr       (state_bank_address[2]),
     .write_data (state_bank_write_data),
     .read_data  (state_bank_read_data[2]),
-    .scan_mode  (scan_mode)
+    .scan_mode  (scan_mode),
+    .observe    (bank_enable_observe[2])
   );
 
   vtsel_sram_1p_256x32 u_state_bank3 (
@@ -385,7 +390,8 @@ module vtsel_top #(
     .addr       (state_bank_address[3]),
     .write_data (state_bank_write_data),
     .read_data  (state_bank_read_data[3]),
-    .scan_mode  (scan_mode)
+    .scan_mode  (scan_mode),
+    .observe    (bank_enable_observe[3])
   );
 
   vtsel_sram_1p_512x16 u_prov_bank0 (
@@ -396,7 +402,8 @@ module vtsel_top #(
     .addr       (provision_bank_address[0]),
     .write_data (provision_bank_write_data),
     .read_data  (provision_bank_read_data[0]),
-    .scan_mode  (scan_mode)
+    .scan_mode  (scan_mode),
+    .observe    (bank_enable_observe[4])
   );
 
   vtsel_sram_1p_512x16 u_prov_bank1 (
@@ -407,7 +414,17 @@ module vtsel_top #(
     .addr       (provision_bank_address[1]),
     .write_data (provision_bank_write_data),
     .read_data  (provision_bank_read_data[1]),
-    .scan_mode  (scan_mode)
+    .scan_mode  (scan_mode),
+    .observe    (bank_enable_observe[5])
+  );
+
+  // Scan observation of the bank enable gates
+  vtsel_enable_observe #(
+    .WIDTH (6)
+  ) u_bank_enable_observe (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .enables   (bank_enable_observe)
   );
 
   // ----------------------------------------------------------------------------
