@@ -7,9 +7,10 @@
 # Mode
 # ------------------------------------------------------------------------------
 
-# Capture holds scan_mode at 1. The reset bypasses then keep every register
-# out of reset and the SRAM enables are off. scan_en is left free: it is an
-# input on scan_clk, low for the capture pulse and high around it.
+# Capture holds scan_mode at 1. rst_n then drives every reset pin directly,
+# as an input on scan_clk whose recovery and removal are timed at each reset
+# pin, and the SRAM enables are off. scan_en is left free: it is an input on
+# scan_clk, low for the capture pulse and high around it.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ------------------------------------------------------------------------------

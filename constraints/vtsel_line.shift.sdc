@@ -7,10 +7,12 @@
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode holds scan_mode and scan_en at 1. The released resets are
-# then inactive, the SRAM enables are off and every flop loads its scan input.
+# Shift mode holds scan_mode and scan_en at 1, and the tester holds rst_n
+# high. In scan mode every reset follows rst_n, so the resets are then
+# inactive, the SRAM enables are off and every flop loads its scan input.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -106,10 +106,10 @@ set_output_delay {*}$scan_outside -min  0.000 -add_delay $shift_outputs
 # Reset
 # ------------------------------------------------------------------------------
 
-# rst_n is asynchronous and reaches only the reset synchronizers, which
-# release on their own clocks. Bound its route and drop the removal check.
-set_max_delay 7.349 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n keeps its recovery and removal arcs to both clock pins. In capture
+# it drives every reset pin and the top times it on scan_clk. In the
+# functional modes the top's own bound and removal exception on its rst_n
+# port cover the route to the reset synchronizers.
 
 # ------------------------------------------------------------------------------
 # Crossings between rx_clk and sys_clk

@@ -7,10 +7,11 @@
 # Mode
 # ------------------------------------------------------------------------------
 
-# Capture holds scan_mode at 1. Every clock mux then passes scan_clk, the
-# reset bypasses keep every register out of reset and the SRAM enables are
-# off. scan_en is left free: it is an input on scan_clk, low for the capture
-# pulse and high around it.
+# Capture holds scan_mode at 1. Every clock mux then passes scan_clk, rst_n
+# drives every reset pin of both levels directly, as an input on scan_clk
+# whose recovery and removal are timed at each reset pin, and the SRAM
+# enables are off. scan_en is left free: it is an input on scan_clk, low for
+# the capture pulse and high around it.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ------------------------------------------------------------------------------

@@ -70,8 +70,6 @@ set_output_delay {*}$scan_outside -min  0.000 $shift_outputs
 # Reset
 # ------------------------------------------------------------------------------
 
-# rst_n stays asynchronous in shift. scan_mode holds every synchronizer
-# clear inactive, but the partition views still check their rst_n pins
-# against the partition clocks, so the route gets the functional bound.
-set_max_delay 8.573 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds rst_n high through shift. In scan mode every reset of
+# both levels follows rst_n, so every reset pin is then inactive.
+set_case_analysis 1 [get_ports rst_n]
