@@ -277,12 +277,13 @@ views-line:
 
 # Each merged view against a view of each mode, written by the hand-off's
 # view script on the parasitics that the merged view read. With scan_mode
-# free, the clear gate of each reset synchronizer takes the slower input slew
-# of rst_n and scan_mode, which puts 8 to 11 ps on the rst_n recovery arcs
-# of the layouts so far (the worst of these slacks at the top is over 6 ns),
-# so the margin allows 20 ps.
+# free, the reset gate of each synchronizer, which drives the domain's reset
+# tree, takes the slower input slew of rst_n and scan_mode. That puts up to
+# 80 ps on the rst_n recovery arc to rx_clk over the capture view's (release
+# 1.5 layout), so the margin allows 100 ps. The excess is pessimism at the
+# top, never optimism, which the check holds to 1 ps.
 VIEW_MODES_DIR    := $(BUILD_DIR)/vtsel_line/view_modes
-VIEW_MODES_MARGIN ?= 0.020
+VIEW_MODES_MARGIN ?= 0.100
 
 # $(1) corner, $(2) libraries, $(3) mode
 define view_mode_run
@@ -295,8 +296,9 @@ define view_mode_run
 endef
 
 # The clock pins' minimum_period is judged against each mode's period, read
-# from the mode's constraints
-VIEW_MODES := func func136 shift
+# from the mode's constraints. Capture is compared too, since rst_n's
+# recovery and removal arcs to every reset pin come from it.
+VIEW_MODES := func func136 shift capture
 
 # $(1) corner, $(2) libraries
 define view_modes_corner
