@@ -5,11 +5,12 @@
 
 # Each release commit's own Makefile runs in a clean export of that commit,
 # with its own build folder inside, and the final DEFs and the partition's
-# abstract are kept and checked against the release's sums. Both releases
-# were made at 8 threads, and a layout repeats exactly only at the thread
+# abstract are kept and checked against the release's sums. Every release
+# was made at 8 threads, and a layout repeats exactly only at the thread
 # count that made it. The outer make's flags and variables are kept out.
 # Release 1.2 changed release 1.1's layouts in metal, so its commit's make
-# eco follows make gds. Release 1.3 was laid out from rtl/ with all layers.
+# eco follows make gds. Releases 1.3 and 1.4 were laid out from rtl/ with
+# all layers.
 
 RELEASE_1_2       := e4c0ddc
 RELEASE_1_2_STEPS := gds eco
@@ -17,6 +18,9 @@ RELEASE_1_2_DIR   ?= $(BUILD_DIR)/release_1_2
 RELEASE_1_3       := 1404206
 RELEASE_1_3_STEPS := gds
 RELEASE_1_3_DIR   ?= $(BUILD_DIR)/release_1_3
+RELEASE_1_4       := 67abf2c
+RELEASE_1_4_STEPS := gds
+RELEASE_1_4_DIR   ?= $(BUILD_DIR)/release_1_4
 
 # ------------------------------------------------------------------------------
 # Build, check and fault
@@ -65,6 +69,7 @@ endef
 
 $(eval $(call release_rules,1_2,1-2,1.2))
 $(eval $(call release_rules,1_3,1-3,1.3))
+$(eval $(call release_rules,1_4,1-4,1.4))
 
 # ------------------------------------------------------------------------------
 # Top pins
@@ -77,11 +82,11 @@ top-pin-list: release-1-2
 	  > flow/vtsel_top/pins.txt
 
 # ------------------------------------------------------------------------------
-# Partition abstract against release 1.3's
+# Partition abstract against release 1.4's
 # ------------------------------------------------------------------------------
-# The chip keeps the partition's abstract of release 1.3: size, pins and their
+# The chip keeps the partition's abstract of release 1.4: size, pins and their
 # shapes must be equal, while obstructions and antenna figures are reported
-LEF_COMPARE_REFERENCE ?= $(BUILD_DIR)/release_1_3/vtsel_line/vtsel_line.lef
+LEF_COMPARE_REFERENCE ?= $(BUILD_DIR)/release_1_4/vtsel_line/vtsel_line.lef
 LEF_COMPARE_LEF       ?= $(BUILD_DIR)/vtsel_line/vtsel_line.lef
 LEF_COMPARE_FAULT_DIR := $(BUILD_DIR)/checks/fault/lef_compare
 
