@@ -35,6 +35,7 @@ export CORNERS                 = slow fast
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL      = $(SCRIPT_DIR)/floorplan_pre.tcl
 export MACRO_PLACEMENT_TCL     = $(SCRIPT_DIR)/floorplan.tcl
 export PRE_IO_PLACEMENT_TCL    = $(SCRIPT_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL      = $(SCRIPT_DIR)/scan_swap.tcl

@@ -81,6 +81,15 @@ top-pin-list: release-1-2
 	  --source "the release 1.2 top (commit $(RELEASE_1_2), final DEF SHA-256 $$(sha256sum $(RELEASE_1_2_DIR)/vtsel_top/final.def | cut -c1-8))" \
 	  > flow/vtsel_top/pins.txt
 
+# The partition's pins as release 1.4 placed them, which the partition's
+# layout fixes, since the pin placer moves a group within its edge range when
+# the logic behind it changes
+.PHONY: line-pin-list
+line-pin-list: release-1-4
+	$(PYTHON_EXE) flow/scripts/pin_list.py $(RELEASE_1_4_DIR)/vtsel_line/final.def \
+	  --source "the release 1.4 partition (commit $(RELEASE_1_4), final DEF SHA-256 $$(sha256sum $(RELEASE_1_4_DIR)/vtsel_line/final.def | cut -c1-8))" \
+	  > flow/vtsel_line/pins.txt
+
 # ------------------------------------------------------------------------------
 # Partition abstract against release 1.4's
 # ------------------------------------------------------------------------------

@@ -41,3 +41,9 @@ export SCAN_FIRST_PORT         = 0
 # Clock tree
 # ------------------------------------------------------------------------------
 export CTS_ARGS               += -max_skew 0.25
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# The release 1.4 pins, which the chip's floorplan holds (make line-pin-list)
+export PIN_LIST_FILE           = $(REPO_DIR)/flow/vtsel_line/pins.txt
