@@ -20,6 +20,10 @@ if {$enable_bterm eq "NULL"} {
 }
 set enable_net [$enable_bterm getNet]
 
+# The observation registers were held only through the dead-logic pass; the
+# swap replaces them, and their looped scan input then reads them
+unset_dont_touch [get_cells -hierarchical *enable_observe.observed*]
+
 # ------------------------------------------------------------------------------
 # Swap
 # ------------------------------------------------------------------------------
