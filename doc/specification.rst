@@ -46,7 +46,9 @@ RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist and
 RM_IHPSG13_1P_512x16_c2_bm_bist. Each sits behind a wrapper that ties A_DLY
 and B_DLY to 1, holds the BIST inputs inactive, writes all bits (mask all
 ones) and gates MEN off while scan_mode is 1 (shift and capture) and while the
-domain's released reset is asserted. Read data leaves the macro after the
+domain's released reset is asserted. The enable gated by the reset alone,
+ahead of the scan term, is also brought out to a scan observation register
+(section 3.6). Read data leaves the macro after the
 clock edge at which the address was sampled, and it is captured by a register
 beside the macro's output pins with no logic in between, because the
 slow-corner clock-to-output times below leave little of the period.
@@ -250,9 +252,11 @@ Mode     scan_mode  scan_en  Operation
 =======  =========  =======  ==============================================================
 func     0          0        functional clocks, resets from the synchronizers, SRAMs enabled
 func136  0          0        as func, with sys_clk at 7.349 ns (section 8)
-shift    1          1        scan_clk on every register, every flop loads its scan input
+shift    1          1        scan_clk on every register, every reset follows rst_n, which is
+                             held high, every flop loads its scan input
 capture  1          0        scan_clk on every register (named scan_clk_rx at a partition's
-                             rx_clk pin), every flop loads its functional input
+                             rx_clk pin), every reset follows rst_n, every flop loads its
+                             functional input
 =======  =========  =======  ==============================================================
 
 With scan_mode at 1 each of the top's five clock muxes (sys_clk and rx_clk0
@@ -273,8 +277,9 @@ scan_clk pulse is applied with scan_en at 0, and the result is unloaded in
 shift. At-speed (transition) capture is not offered. In capture a clock gate
 (sections 3.4 and 3.5) passes the pulse only where its functional enable,
 computed from the loaded state, is 1. No ATPG rule check or fault coverage
-count has been run, because no ATPG tool is installed. Faults on the reset
-network cannot be tested in capture (section 3.3).
+count has been run, because no ATPG tool is installed. Every asynchronous
+reset of both levels follows rst_n in scan mode, so a capture pattern can
+assert and release the resets (section 3.3).
 
 In capture the paths between sys_clk and rx_clk inside a partition are paths
 of one clock, and they must meet setup and hold with no exception. The top
@@ -284,10 +289,11 @@ derates. The window is the source latency of scan_clk_rx, and the
 integration notes (section 8.4) give the delivered figures.
 
 No SRAM is read or written in shift or capture, because MEN is held off
-while scan_mode is 1 (section 2). An SRAM's read data then hold the last
-functional read before scan entry. Test patterns must treat them as unknown
-unless a read before scan entry has set known data. The capture test runs
-with known and with unknown read data (Scan Capture Test, section 1.2).
+while scan_mode is 1 (section 2). The enable gates ahead of that term are
+sampled by observation registers (section 3.6). An SRAM's read data hold the
+last functional read before scan entry. Test patterns must treat them as
+unknown unless a read before scan entry has set known data. The capture test
+runs with known and with unknown read data (Scan Capture Test, section 1.2).
 
 3.3 Resets
 ----------
@@ -322,23 +328,51 @@ A reset of a partition's rx domain alone happens only through line loss
 (section 5.2). The top's sys domain and the partitions' sys domains share
 rst_n, so they are always reset together.
 
-Each synchronizer's clear is rst_n OR scan_mode, and its output is its second
-stage OR scan_mode. With scan_mode at 1, in shift and capture, every register
-is therefore out of reset and rst_n has no effect. The tester holds rst_n
-low, with every clock stopped, across each change of scan_mode and high in
-between. After scan_mode returns to 0 rst_n stays low for the minimum time
-above with the functional clocks running (integration notes, section 8.1).
-The reset pins, the synchronizer clears, the line-loss path into the rx
-reset and the reset input of each SRAM enable are held constant in capture,
-so scan test does not cover their faults (integration notes, section 8.5).
+Each synchronizer's two stages are cleared by its reset source in every
+mode. With scan_mode at 0 the domain's reset is the second stage. With
+scan_mode at 1 it is the reset source itself, and the
+line-loss term drops out of the partition's rx reset source, so every
+asynchronous reset of both levels follows rst_n in shift and capture. The
+synchronizers are listed below.
+
+=================================  =======  ============================  =========================
+Synchronizer                       Clock    Clear and reset source        Domain reset, scan_mode
+                                                                          at 0 and at 1
+=================================  =======  ============================  =========================
+top u_sys_reset_sync               sys_clk  rst_n                         second stage, rst_n
+partition u_sys_reset_sync         sys_clk  rst_n                         second stage, rst_n
+partition u_rx_reset_sync          rx_clk   rst_n AND (NOT lost OR        second stage, rst_n
+                                            scan_mode)
+partition u_rx_chip_reset_sync     rx_clk   rst_n                         second stage, rst_n
+=================================  =======  ============================  =========================
+
+Each SRAM port's enable gate takes the reset of the port's domain (section
+3.6), so in scan mode the reset input of every enable gate follows rst_n as
+well. Release 1.5 adds no port for this and moves none, and with scan_mode
+at 0 its reset and enable logic is that of release 1.4.
+
+The tester holds rst_n high through shift. In capture a pattern may assert
+rst_n after the load and release it after the capture pulse, each change in
+the input window of the integration notes (section 8.2), and the recovery
+and removal of rst_n at every reset pin are timed against scan_clk. The
+faults that capture still cannot reach are listed in the integration notes
+(section 8.5).
+
+rst_n is low, with every clock stopped, across each change of scan_mode.
+Both inputs of every synchronizer's reset select are then 0, so no domain
+leaves reset while scan_mode changes, whatever gates synthesis chose for
+the select. After scan_mode returns to 0 rst_n stays low for the minimum
+time above with the functional clocks running (integration notes, section
+8.1).
 
 In capture the activity toggle, its synchronizer and the loss monitor are
-ordinary logic on scan_clk. The monitor takes its next state from the loaded
-one as in func. It counts a quiet cycle or restarts the count on a change of
-the synchronized toggle, and it sets or clears the loss flag where the loaded
-counts call for it (section 5.5). The loss flag reaches port_lost, the status
-override and the configuration shadow as in func, but the rx reset that it
-asserts in func is held off by scan_mode.
+ordinary logic on scan_clk and stay in the chains. The monitor takes its
+next state from the loaded one as in func. It counts a quiet cycle or
+restarts the count on a change of the synchronized toggle, and it sets or
+clears the loss flag where the loaded counts call for it (section 5.5). The
+loss flag reaches port_lost, the status override and the configuration
+shadow as in func, but not the rx reset, which follows rst_n while
+scan_mode is 1.
 
 3.4 Clock Gating
 ----------------
@@ -434,6 +468,33 @@ last two drive only SRAM inputs, which the SRAM ignores while its MEN is 0,
 so they load only with a write. Bits 1:0 of the pointer write data feed the
 status word at every byte and stay ungated. The gates therefore change no
 output of the partition.
+
+3.6 SRAM Enable Observation
+---------------------------
+
+Each SRAM port's enable gate is the port's enable AND its domain's reset.
+MEN is that gate AND NOT scan_mode, so MEN stays 0 in shift and capture and
+the gate's own faults would reach nothing. One observation register for
+each clock domain that holds SRAMs therefore samples the parity of the
+domain's enable gates, ahead of their scan term, as listed below.
+
+==============================  =======  ==================================================
+Register                        Clock    Enable gates, reset
+==============================  =======  ==================================================
+partition u_rx_enable_observe   rx_clk   pointer context write and read, overhead context
+                                         write and read, status write (5), rx reset
+partition u_sys_enable_observe  sys_clk  status read (1), partition sys reset
+top u_bank_enable_observe       sys_clk  u_state_bank0..3 and u_prov_bank0..1 (6), top
+                                         sys reset
+==============================  =======  ==================================================
+
+Each register's D input is scan_mode AND the XOR of its gates. It has no
+reset, so a capture with rst_n low still samples the gates, and nothing in
+the design reads it. It must be kept by synthesis and layout and stitched
+into a chain of its own clock tree, because only the scan chain observes
+it. With scan_mode at 0 it loads 0 at every clock edge, and it is unknown
+only before the first edge after power-up. In the netlists it is named
+observed within each instance (u_rx_enable_observe.observed).
 
 4 Ports and Budgets
 ===================
@@ -666,9 +727,9 @@ stopped port can be seen to restart. The partition's sys logic synchronizes
 the toggle, which changes every 3 sys_clk cycles, and declares the line lost
 after 8 sys_clk cycles without a change. From the next status read the
 partition flags its words as failed (port_override), and the loss asserts the
-rx domain's reset asynchronously. Any stop longer than about 5 rx_clk periods
-is therefore declared. The worst case for the 1,500-cycle bound is derived in
-the table.
+rx domain's reset asynchronously, in functional mode only (section 3.3). Any
+stop longer than about 5 rx_clk periods is therefore declared. The worst
+case for the 1,500-cycle bound is derived in the table.
 
 =======================================================  ==========================
 Step                                                     sys_clk cycles after the
