@@ -28,7 +28,8 @@ xc_select          out   1      sys_clk     selected port: 0 for port 2r, 1 for 
 xc_valid           out   1      sys_clk     one cycle a post
 xc_frame           in    1      sys_clk     cross-connect 8 kHz frame strobe, one cycle wide
 sys_clk            in    1                  system clock, 116.64 MHz
-rst_n              in    1      async       chip reset, active low
+rst_n              in    1      async       chip reset, active low, on every reset pin directly
+                                            while scan_mode is 1 (section 8)
 scan_clk           in    1                  scan clock, up to 50 MHz (section 8)
 scan_mode          in    1      static      1 in shift and capture
 scan_en            in    1      scan_clk    1 in shift, 0 for the capture pulse
@@ -63,7 +64,8 @@ pcfg_write         in    1      sys_clk     load pcfg_data into the port configu
 pcfg_data          in    16     sys_clk     port configuration word
 pcfg_busy          out   1      sys_clk     a load is outstanding, a write must wait
 sys_clk            in    1                  system clock
-rst_n              in    1      async       chip reset, active low
+rst_n              in    1      async       chip reset, active low, on every reset pin directly
+                                            while scan_mode is 1
 scan_mode          in    1      static      1 in shift and capture
 scan_en            in    1      scan_clk    1 in shift, 0 for the capture pulse
 scan_in            in    8      scan_clk    chain inputs
@@ -346,7 +348,8 @@ scan_clk               not used     one pulse a shift, up to 50 MHz     one puls
                                                                         integration notes (section 8.1)
 scan_in[39:0]          not used     chain data                          held
 scan_out[39:0]         not used     chain data                          last flop of each chain
-rst_n                  chip reset   held at 1, no effect                held at 1, no effect
+rst_n                  chip reset   held at 1                           1, or low from after the load to
+                                                                        after the capture pulse
 sys_clk, rx_clk0..3    clocks       deselected, stopped or free         deselected, stopped or free
 data inputs            functional   not used                            set after the load, held through
                                                                         the capture pulse
@@ -366,13 +369,14 @@ on scan_clk with half the period outside, 10 ns. The budget counts from the
 mean scan_clk arrival at the registers, as every port budget does
 (integration notes, section 2.3), and not from the scan_clk pin.
 
-At the pins, scan_en, scan_in and every data input may change only between
-2.4 ns and 10.9 ns after a scan_clk rising edge at the scan_clk pin. This
-window holds at the slow and fast corners, and the integration notes
-(section 8.2) derive it. Both changes of scan_en, from shift to capture and
-back, are timed, against the setup and hold of the scan enable pin of every
-scan flop and the clock gating check at the test enable (SCE) of every clock
-gate.
+At the pins, scan_en, scan_in, rst_n and every data input may change only
+between 2.4 ns and 10.9 ns after a scan_clk rising edge at the scan_clk
+pin. This window holds at the slow and fast corners, and the integration
+notes (section 8.2) derive it. Both changes of scan_en, from shift to
+capture and back, are timed, against the setup and hold of the scan enable
+pin of every scan flop and the clock gating check at the test enable (SCE)
+of every clock gate. Both changes of rst_n in capture are timed as removal
+and recovery at every reset pin of both levels.
 
 8.3 Tester Conditions
 ---------------------
@@ -380,19 +384,37 @@ gate.
 The tester holds the conditions below through shift and capture.
 
 - scan_mode is 1 throughout.
-- rst_n is high. The reset synchronizers ignore it while scan_mode is 1.
+- rst_n is high through shift. While scan_mode is 1 it drives every reset
+  of both levels directly, so a capture pattern may take it low after the
+  load and high again after the capture pulse, each change in the window
+  of section 8.2.
 - The functional clocks are stopped or free, since the clock muxes deselect
   them.
 - Every data input and scan_in holds its value through the capture pulse,
   and changes only in the window of section 8.2.
 
 Across each change of scan_mode, rst_n is low and every clock is stopped.
-After scan_mode returns to 0, rst_n stays low for at least 8 sys_clk cycles
-with the functional clocks running, and the cross-connect ignores the xc
-outputs until rst_n is released (integration notes, section 8.1).
+After scan_mode returns to 0, rst_n stays low for at least 68.6 ns with the
+functional clocks running, and the cross-connect ignores the xc outputs
+until rst_n is released (integration notes, section 8.1).
 
 No SRAM is read or written in shift or capture. The SRAMs' read data hold
 the last functional read before scan entry, and they are unknown to a
 pattern unless a read before scan entry set them (specification, section
 3.2). The registers that capture them are masked at unload unless such a
 read has set them (integration notes, section 8.3).
+
+The registers listed below sample the SRAM enable gates in capture and are
+read only through the chains (specification, section 3.6). Software cannot
+reach them. Each loads scan_mode AND the parity of its gates and has no
+reset, so it captures the gates with rst_n low as well, and in functional
+mode it holds 0 from the first clock edge.
+
+==================================  =======  ===================================
+Register                            Clock    Gates
+==================================  =======  ===================================
+u_lineN.u_rx_enable_observe         rx_clkN  the five rx_clk ports of the
+                                             partition's SRAMs
+u_lineN.u_sys_enable_observe        sys_clk  the status SRAM's read port
+u_bank_enable_observe               sys_clk  the six top SRAMs
+==================================  =======  ===================================
