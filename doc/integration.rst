@@ -202,6 +202,12 @@ modes against one with the func view was made on the release 1.0 layouts
 only. There, only the four partitions' rst_n recovery slacks moved, by at
 most 9.2 ps. It was not repeated on the release 1.1 layouts.
 
+From release 1.5 the synchronizer's clear is rst_n alone, and the gate that
+takes the slower slew of rst_n and the free scan_mode is the reset select at
+its output, which drives the domain's reset tree. The view keeps rst_n's
+recovery and removal arcs, and make check-view-modes compares it with the
+capture views as well (Timing Constraints, section 9).
+
 1.6 Shift Difference
 --------------------
 
@@ -407,8 +413,8 @@ cfg_out_valid
 xc_frame                           in     east    y 1,535.94                sys_clk       65%, 5.573 ns         50%, 10.000 ns
 xc_pair[9:0], xc_select,           out    east    y 1,536.78 to 1,546.02    sys_clk       65%, 5.573 ns         50%, 10.000 ns
 xc_valid
-rst_n                              in     east    y 1,570.38                async         8.573 ns route        8.573 ns route
-                                                                                          bound, no hold check  bound, no hold check
+rst_n                              in     east    y 1,570.38                async         8.573 ns route        held at 1
+                                                                                          bound, no hold check
 sys_clk                            in     east    y 1,571.22                sys_clk       8.573 ns period       not used
 scan_clk                           in     south   x 1,184.16                scan_clk      not used              20.0 ns period
 scan_en                            in     south   x 1,185.12                scan_clk      held at 0             held at 1
@@ -455,8 +461,8 @@ scan_out[7:0]                      out    east    y 363.30 to 369.18        scan
 pcfg_busy                          out    east    y 467.46                  sys_clk       60%, 5.144 ns         50%, 10.000 ns
 pcfg_data[15:0], pcfg_write        in     east    y 468.30 to 481.74        sys_clk       60%, 5.144 ns         50%, 10.000 ns
 port_lost, port_override           out    east    y 482.58 and 483.42       sys_clk       60%, 5.144 ns         50%, 10.000 ns
-rst_n                              in     east    y 484.26                  async         8.573 ns route        none, clears held
-                                                                                          bound, no hold check  by scan_mode
+rst_n                              in     east    y 484.26                  async         8.573 ns route        held at 1
+                                                                                          bound, no hold check
 status_addr[8:0]                   in     east    y 485.10 to 491.82        sys_clk       60%, 5.144 ns         50%, 10.000 ns
 status_data[15:0]                  out    east    y 492.66 to 505.26        sys_clk       60%, 5.144 ns         50%, 10.000 ns
 status_rd                          in     east    y 506.10                  sys_clk       60%, 5.144 ns         50%, 10.000 ns
@@ -606,11 +612,14 @@ minimum low time                68.6 ns, which covers five rx_clk periods: 8 sys
                                 116.64 MHz, 10 at 136.08 MHz
 route from the pin              one sys_clk period (8.573 or 7.349 ns) to every reset
                                 synchronizer, with no removal check (hand-off SDC of both
-                                levels in func and func136, and of the top in shift)
-after shift or capture          A chip reset is required, since scan_mode holds every released
-                                reset inactive. rst_n goes low before scan_mode returns to 0
-                                and is held low for the minimum time once the functional clocks
-                                run again (section 8.1).
+                                levels in func and func136). In shift rst_n is held at 1. In
+                                capture it drives every reset pin of both levels, and its
+                                recovery and removal are timed there on scan_clk (section 8.2).
+after shift or capture          A chip reset is required, since every register holds the last
+                                pattern's state, the synchronizers' stages included. rst_n goes
+                                low before scan_mode returns to 0 and is held low for the
+                                minimum time once the functional clocks run again (section
+                                8.1).
 during reset                    cfg_in_ready and xc_valid are 0, and each partition ignores its
                                 line input.
 after release                   The top initializes its six SRAMs and then posts every pair
@@ -665,14 +674,16 @@ Shift mode is set up as listed below.
 ===============================  ==================================================================
 Signal                           Shift mode
 ===============================  ==================================================================
-scan_mode                        1 and static. Every clock mux passes scan_clk, every released
-                                 reset is held inactive and every SRAM is disabled.
+scan_mode                        1 and static. Every clock mux passes scan_clk, every reset
+                                 follows rst_n and every SRAM is disabled.
+rst_n                            1, so every reset is inactive. The shift constraints of both
+                                 levels hold it at 1 by case analysis.
 scan_en                          1, so every flop loads its scan input and every clock gate is
                                  open
 scan_clk                         at most 50 MHz (20.0 ns, setup uncertainty 0.6 ns)
 scan_in, scan_out                10.000 ns outside each way, from the reference pin of section 2.3
-functional clocks, rst_n and     not used. The shift simulation holds the clocks and data at 0
-data inputs                      and rst_n at 1.
+functional clocks and data       not used. The shift simulation holds the clocks and data at 0
+inputs                           and rst_n at 1.
 ===============================  ==================================================================
 
 In run H2 the top's shift views meet setup with 4.624 ns and hold with
@@ -687,7 +698,9 @@ hand-off netlists and chain descriptions in 465 cycles (run H2).
 The hand-off holds no ATPG patterns and no fault coverage figure. scan_en and
 scan_mode carry no arc in the hand-off func and shift views, since both modes
 hold them by case analysis. The hand-off capture views carry the arcs of
-scan_en, which capture leaves free. The top's capture view reads the setup
+scan_en, which capture leaves free, and from release 1.5 rst_n's recovery
+and removal arcs to both clock pins of the partition, which the model writer
+gives as setup and hold arcs. The top's capture view reads the setup
 of its inputs up to 98.8 ps below the top's netlist at the slow corner
 (81.0 ps typical, 54.3 ps fast), so chip timing with it is pessimistic
 there; on no path does a view read more slack than its netlist by over
@@ -803,8 +816,11 @@ RC corners and noise                       The slow and fast SPEF scale the nomi
 Capture applies one scan_clk pulse with scan_en at 0 between a load and an
 unload in shift, for stuck-at patterns (specification, section 3.2).
 At-speed (transition) capture is not offered. Both levels are constrained in
-capture (Timing Constraints, sections 2 and 5.4). No ATPG rule check,
-pattern count or fault coverage count has been run, because no ATPG tool is
+capture (Timing Constraints, sections 2 and 5.4). While scan_mode is 1
+every asynchronous reset of both levels follows rst_n, so a pattern can
+also assert and release the resets, and a register in each clock domain
+observes the SRAM enable gates (section 8.3). No ATPG rule check, pattern
+count or fault coverage count has been run, because no ATPG tool is
 installed. Section 8.5 lists the faults that capture cannot reach.
 
 8.1 Procedure
@@ -823,11 +839,11 @@ Step  Name       Signals
                  (section 5.1). scan_in[39:0] feed the 40 chains, 8 for each partition
                  through the top's netlist and 8 of the top's own.
 3     inputs     every data input set to the pattern's value, and held with scan_in through
-                 step 5
+                 step 5. A pattern that tests the resets takes rst_n low here.
 4     enable     scan_en to 0
 5     capture    one scan_clk pulse, its rising edge at least one period after that of the
                  last load pulse, with no pulse between them
-6     enable     scan_en to 1
+6     enable     scan_en to 1, and rst_n high again where step 3 took it low
 7     unload     scan_clk pulses with scan_en at 1, the first rising edge at least one
                  period after the capture edge. scan_out[39:0] is observed while the next
                  pattern is loaded.
@@ -845,16 +861,27 @@ constraint files assume this waveform, and the clock gates
 of scan_en, scan_in and the data inputs lies in the window of section 8.2
 after a scan_clk rising edge at the pin.
 
+rst_n is held high through every load and unload. In capture it drives
+every reset pin of both levels directly, so a pattern may take it low in
+step 3 and high again in step 6, each change in the window of section 8.2.
+While it is low every register but the enable observation registers is held
+in reset at the capture pulse, and the release must come before the first
+unload edge. Both changes are timed as removal and recovery at every reset
+pin. A pattern that leaves rst_n high captures as before.
+
 Every clock is stopped across a change of scan_mode, because the clock muxes
 (sg13g2_mux2_2) are not glitch-free and a change of scan_mode is not timed
-(section 7). rst_n is low across the change as well. On entry no SRAM can
-then be read or written while scan_mode travels to the muxes and to the SRAM
-enable gates, so the SRAM read data keep the last functional read. On exit
-every domain starts from reset and not from the last pattern's state, and no
-SRAM is written at a loaded address. The low time after exit is the minimum
-of section 4, which covers the two-stage reset synchronizers of every
-domain. The functional clocks may run free only while scan_mode is static,
-since the muxes then deselect them.
+(section 7). rst_n is low across the change as well. Both inputs of every
+synchronizer's reset select are then 0, the pin and the cleared second
+stage, so every domain stays in reset while scan_mode travels to the
+selects, the muxes and the SRAM enable gates. The order is still required,
+since a change of the select with rst_n high could pulse a domain's reset.
+On entry no SRAM can then be read or written, so the SRAM read data keep the
+last functional read. On exit every domain starts from reset and not from
+the last pattern's state, and no SRAM is written at a loaded address. The
+low time after exit is the minimum of section 4, which covers the two-stage
+reset synchronizers of every domain. The functional clocks may run free only
+while scan_mode is static, since the muxes then deselect them.
 
 The cross-connect must ignore xc_pair, xc_select and xc_valid from scan
 entry until rst_n is released after exit. In shift and capture they follow
@@ -871,9 +898,10 @@ the differences listed below.
 Pins                            Capture
 ==============================  ==============================================================
 scan_en                         50%, 10.000 ns as -max and 0 as -min, on scan_clk
-rst_n                           50%, 10.000 ns as -max and 0 as -min. It keeps every port
-                                constrained. scan_mode holds every reset pin constant, so the
-                                budget times no path inside.
+rst_n                           50%, 10.000 ns as -max and 0 as -min, on scan_clk. rst_n
+                                drives every reset pin of both levels, so the budget times
+                                recovery and removal at each of them. In shift it is held at 1
+                                by case analysis.
 sys_clk, rx_clk0..3 (top)       not used and unconstrained, since the clock muxes deselect them
 rx_clk (partition)              scan_clk_rx, 20.0 ns, within the window of section 8.4
 ==============================  ==============================================================
@@ -891,8 +919,8 @@ both corners.
 ==============================  ==================================================
 Inputs of vtsel_top             Change after the scan_clk rising edge at the pin
 ==============================  ==================================================
-scan_en, scan_in[39:0] and      2.4 to 10.9 ns
-every data input
+scan_en, scan_in[39:0], rst_n   2.4 to 10.9 ns
+and every data input
 ==============================  ==================================================
 
 Both changes of scan_en, to capture and back to shift, are timed. The setup
@@ -916,6 +944,17 @@ read has set them. These are u_rx_pipeline.pointer_context,
 u_rx_pipeline.overhead_context and u_status_port.status_data in each
 partition, and the state_read and provision_read registers of u_pair_banks
 at the top.
+
+The enable gate of each SRAM port ahead of its scan term (the port's enable
+AND its domain's reset) is observed by one register for each clock domain
+(specification, section 3.6). Each partition has u_rx_enable_observe on
+rx_clk, for its five rx_clk ports, and u_sys_enable_observe on sys_clk, for
+the status read port, and the top has u_bank_enable_observe on sys_clk for
+its six banks. Each register loads scan_mode AND the parity of its gates at
+the capture pulse and is unloaded with its chain. It has no reset, so it
+also loads with rst_n low, when every gate is 0. In functional mode it holds
+0 and nothing reads it. Its chain and position are not given here, because
+no hand-off of release 1.5 has been written yet.
 
 The capture test writes the same known read data into the SRAM models of
 the netlist and of its reference, as a read before scan entry would leave
@@ -1002,20 +1041,38 @@ at the slow corner (run F2).
 8.5 Faults Not Covered
 ----------------------
 
-scan_mode forces every reset inactive in shift and capture, so the fault
-classes listed below cannot be tested by capture. They are not covered by
-the scan test, and no count of them has been made.
+While scan_mode is 1 every asynchronous reset of both levels follows rst_n,
+so a capture pattern can test the reset pins of every register, the
+synchronizer clears and the rst_n leg of each synchronizer's reset select,
+and the observation registers of section 8.3 see the enable and reset inputs
+of every SRAM enable gate. The fault classes listed below still cannot be
+tested by capture. They are not covered by the scan test, and no count of
+them has been made.
 
-=============================================  ==========================================================
-Fault class                                    Reason
-=============================================  ==========================================================
-stuck-inactive asynchronous reset pins of      each synchronizer's output is its second stage OR
-every register                                 scan_mode, held at 1
-synchronizer clears                            each clear is rst_n OR scan_mode, held at 1
-line-loss reset path (rst_n AND NOT lost)      it lies ahead of the rx reset synchronizer's clear, which
-                                               scan_mode holds
-reset_n input of each SRAM enable (MEN) gate   MEN is enable AND reset_n AND NOT scan_mode, held at 0
-=============================================  ==========================================================
+================================================  ==========================================================
+Fault class                                       Reason
+================================================  ==========================================================
+scan_mode stuck at 1, at every gate it reaches    scan_mode is 1 through every pattern
+functional leg of each scan clock mux (sys_clk,   the muxes pass scan_clk while scan_mode is 1
+rx_clk0..3 to the mux)
+second stage of each reset synchronizer into its  the select takes the reset source while scan_mode is 1.
+reset select                                      The stages themselves are in the chains and cleared from
+                                                  rst_n, so only this leg is left.
+line-loss term of the partition's rx reset        scan_mode holds the OR at 1. The loss monitor stays in
+source (NOT lost into the OR with scan_mode)      the chains and its flag reaches port_lost, the status
+                                                  override and the configuration shadow, so only the
+                                                  term's own input is left.
+scan term of each SRAM enable and the macro's     MEN is 0 while scan_mode is 1, and no SRAM is read or
+MEN pin (enable gate AND NOT scan_mode)           written, so a fault there reaches no captured register
+the SRAM macros, the branches of their input      no SRAM is read or written in scan mode, and the
+nets at the macro pins, and their read data       registers that capture the read data are masked
+                                                  (section 8.3)
+reset input of each SRAM enable gate, stuck       expected to be redundant. Each enable is driven by
+inactive (stuck at 1)                             registers of its own domain that the same reset clears,
+                                                  so while the reset is asserted the enable is already 0
+                                                  and the fault changes no gate output. The run that
+                                                  checks this is pending.
+================================================  ==========================================================
 
 9 Use of the Cross-Connect Port
 ===============================
