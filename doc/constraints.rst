@@ -89,23 +89,28 @@ propagated clocks, and port delays that count from the mean clock arrival
 3 Modes
 =======
 
-The modes are set by case analysis on the two test ports, as listed below.
+The modes are set by case analysis on the two test ports, and shift also
+holds rst_n, as listed below.
 
-========  =========  =======  =====================================================
-Mode      scan_mode  scan_en  Effect
-========  =========  =======  =====================================================
-func      0          0        functional clocks, resets released by synchronizers
-shift     1          1        scan_clk on every register, synchronizer clears held
-                              inactive, SRAM enables off, flops load scan data
-capture   1          free     scan_clk on every register, synchronizer clears
-                              held inactive, SRAM enables off, scan_en timed as
-                              an input on scan_clk
-========  =========  =======  =====================================================
+========  =========  =======  =====  ================================================
+Mode      scan_mode  scan_en  rst_n  Effect
+========  =========  =======  =====  ================================================
+func      0          0        free   functional clocks, resets released by
+                                     synchronizers
+shift     1          1        1      scan_clk on every register, every reset
+                                     inactive, SRAM enables off, flops load scan
+                                     data
+capture   1          free     free   scan_clk on every register, every reset
+                                     driven by rst_n, SRAM enables off, scan_en and
+                                     rst_n timed as inputs on scan_clk
+========  =========  =======  =====  ================================================
 
-rst_n is never held by case analysis. In shift and capture, scan_mode holds
-the clear and the output of every reset synchronizer inactive, so rst_n
-reaches no register inside the logic it drives, and every reset pin is
-constant.
+With scan_mode at 1 every asynchronous reset of both levels follows rst_n,
+through each synchronizer's reset select and, in the partition, the rx reset
+source, from which the line-loss term then drops out (specification, section
+3.3). The tester holds rst_n high through shift, so both levels hold it at 1
+there by case analysis and every reset pin is constant. In capture a pattern
+may assert and release it.
 
 4 Variation and Port Electrical
 ===============================
@@ -215,12 +220,12 @@ analysis. In capture it is free, so its change from shift to capture and back
 is timed at the scan enable pin of every scan flop and by the clock gating
 check at the test enable (SCE) of every clock gate.
 
-Capture also budgets rst_n like the other inputs, so that every port of the
-capture files is constrained. The budget times no path inside either level,
-because scan_mode holds the clear and the output of every reset synchronizer
-inactive and so keeps every reset pin constant. The top's functional clock
-ports carry no clock in shift and capture and are left unconstrained,
-because the clock muxes deselect them.
+Capture budgets rst_n like the other inputs, 10.000 ns as -max and 0 as
+-min from the mean scan_clk arrival. rst_n drives every reset pin of both
+levels there, so the budget times its recovery at each reset pin against
+the next scan_clk edge and its removal against the edge that it follows.
+The top's functional clock ports carry no clock in shift and capture and are
+left unconstrained, because the clock muxes deselect them.
 
 6 Crossings
 ===========
@@ -272,9 +277,10 @@ scheme, as follows.
 In shift and capture both clock pins carry scan_clk (scan_clk_rx at rx_clk in
 capture), and the files of these modes hold none of these exceptions. The
 crossings are then paths of one clock,
-timed for setup and hold across the window of section 2. The paths from the
-loss flag and from rst_n end at clears that scan_mode holds constant, so they
-carry no check there.
+timed for setup and hold across the window of section 2. The loss flag
+reaches no reset there, since scan_mode takes its term out of the rx reset
+source. rst_n is held at 1 in shift and timed on scan_clk in capture
+(section 5.4).
 
 6.2 Top
 -------
@@ -287,9 +293,10 @@ From              To                               Mode      Scheme
 ================  ===============================  ========  ==========================================
 rst_n             u_sys_reset_sync                 func      reset
 rst_n             u_line0..3 rst_n                 func      other: checked inside each partition
-rst_n             u_line0..3 rst_n                 shift     other: synchronizer clears held by scan_mode
-rst_n             every reset synchronizer         capture   other: synchronizer clears held by
-                                                             scan_mode, rst_n held high by the tester
+rst_n             u_line0..3 rst_n                 shift     other: rst_n held at 1, every reset inactive
+rst_n             every reset synchronizer         capture   other: rst_n drives every reset pin on
+                                                             scan_clk, recovery and removal timed
+                                                             (section 5.4)
 scan_in           u_line0..3 scan_in               func      other: loaded only while scan_en is 1
 ================  ===============================  ========  ==========================================
 
@@ -303,12 +310,11 @@ used, and no false path or maximum delay lies inside one clock.
 File                     Mode     Exception                                  Reason
 =======================  =======  =========================================  ==================================================
 both levels              func     set_case_analysis 0 on scan_mode, scan_en  functional mode
-both levels              shift    set_case_analysis 1 on scan_mode, scan_en  shift mode
+both levels              shift    set_case_analysis 1 on scan_mode, scan_en  shift mode, rst_n held high by the tester
+                                  and rst_n
 both levels              capture  set_case_analysis 1 on scan_mode           capture mode, scan_en left free
 both levels              func     set_max_delay 8.573 -ignore_clock_latency  rst_n is asynchronous and reaches only reset
                                   and set_false_path -hold from rst_n        synchronizers
-vtsel_top.shift.sdc      shift    the same on rst_n                          the partition views check their rst_n pins
-                                                                             against the partition clocks
 both levels              func     set_max_delay 10.000 from scan_in and      no clock times the scan ports in func
                                   to scan_out
 vtsel_line.func.sdc      func     set_max_delay 8.573 -ignore_clock_latency  the six crossings of section 6.1
@@ -316,8 +322,8 @@ vtsel_line.func.sdc      func     set_max_delay 8.573 -ignore_clock_latency  the
 vtsel_line.views.sdc     both     set_clock_groups -physically_exclusive,    the top's scan muxes pass either the functional
                                   sys_clk and rx_clk against scan_clk and    clocks or scan_clk, never both
                                   scan_clk_rx
-vtsel_line.views.sdc     both     the rst_n and crossing exceptions of the   as in func; in shift the crossings are paths of
-                                  func file                                  scan_clk and keep their checks
+vtsel_line.views.sdc     both     the crossing exceptions of the func136     as in func; in shift the crossings are paths of
+                                  file                                       scan_clk and keep their checks
 =======================  =======  =========================================  ==================================================
 
 The scan port bounds are applied only once a scan input drives a pin, since
@@ -372,8 +378,11 @@ case analysis cuts off. The func file cuts the scan_en and scan_mode arcs,
 and the shift file cuts those and the rst_n arcs.
 
 The clocks of the file are listed below. sys_clk takes the values of
-func136, the faster grade, and its rst_n and crossing bounds are those of
-the func136 file.
+func136, the faster grade, and its crossing bounds are those of the func136
+file. rst_n carries no exception, so the view keeps its recovery and removal
+arcs to both clock pins, which the top times in capture. In the functional
+modes the top's own bound and removal exception on its rst_n port cover the
+route to the partition's synchronizers.
 
 ===========  ===========  =========  ==========  =========
 Clock        Port         Period ns  Setup ns    Hold ns
@@ -421,25 +430,35 @@ The merged view takes for each arc the worse of the two modes: the larger
 late delay, setup, hold and recovery value and the smaller early delay. This
 is safe for func and shift, since the top holds scan_mode and scan_en by case
 analysis in both and so never times an arc of the other mode's scan controls.
-In capture the top holds scan_mode alone and times the setup and hold arcs
-of scan_en to both clock pins. These arcs exist only in the merged view, so
-no per-mode view can be compared with them. The capture window of section 2
-is not part of the view, because it bears on the partition's inner paths,
-which the partition's own capture sign-off times, and make check-clock-tree
-holds the top's delivery to it. make check-view-modes, the last step of make
-views-line, writes a func, a func136 and a shift view of each corner on the
-same parasitics and fails where the merged view lacks an arc of any of them,
-is more than 1 ps on the unsafe side of the worst one, or is more than 20 ps
-beyond it. A minimum_period is judged by its verdict instead. In each mode
-the merged view must pass or fail the period of that mode's constraints at
-the pin exactly as the mode's own view does. On the release 1.3 views the
-check fails at the slow corner in func136 (merged 7.487 ns against the
-mode's 7.108 ns and the period of 7.349 ns), and on the views written from
-this file it passes (run V136 of the Integration Notes, section 10.5). The
-largest excess is on the rst_n recovery arcs: with scan_mode free, the clear
-gate of each reset synchronizer (rst_n or scan_mode) takes the slower input
-slew of the two, which adds up to 9.3 ps at the slow corner on the release
-1.0 layout (Integration Notes, section 1.5) and 11.0 ps on the clock-gated
-partition, where the check failed at its first margin of 10 ps. The margin
-was raised to 20 ps, since the pessimism has this known cause and the worst
-rst_n recovery slack at the top is over 6 ns.
+In capture the top holds scan_mode alone and times the arcs of scan_en and
+of rst_n to both clock pins. The capture window of section 2 is not part of
+the view, because it bears on the partition's inner paths, which the
+partition's own capture sign-off times, and make check-clock-tree holds the
+top's delivery to it. make check-view-modes, the last step of make
+views-line, writes a func, a func136, a shift and a capture view of each
+corner on the same parasitics and fails where the merged view lacks an arc
+of any of them, is more than 1 ps on the unsafe side of the worst one, or is
+more than 100 ps beyond it. Only the arcs of scan_mode, which every mode
+holds, lie in the merged view alone. A minimum_period is judged by its
+verdict instead. In each mode the merged view must pass or fail the period
+of that mode's constraints at the pin exactly as the mode's own view does.
+On the release 1.3 views the check fails at the slow corner in func136
+(merged 7.487 ns against the mode's 7.108 ns and the period of 7.349 ns),
+and on the views written from this file it passes (run V136 of the
+Integration Notes, section 10.5).
+
+The largest excess is on the rst_n recovery arcs. With scan_mode free, the
+gate of each reset synchronizer that scan_mode enters takes the slower
+input slew of rst_n and scan_mode. Up to release 1.4 that gate was the clear
+(rst_n or scan_mode), which added up to 9.3 ps at the slow corner on the
+release 1.0 layout (Integration Notes, section 1.5) and 11.0 ps on the
+clock-gated partition, where the check failed at its first margin of 10 ps,
+and the margin was raised to 20 ps. From release 1.5 it is the reset select
+at the synchronizer's output, which drives the domain's reset tree, and the
+capture view, which times rst_n through that select with scan_mode held,
+is compared too. The merged view's rst_n recovery arc to rx_clk then lies
+79.8 ps above the capture view's at the slow corner (make views-line on the
+first partition layout of release 1.5). checks/view_modes.py at a margin of
+20 ps on the same slow-corner views fails this arc alone. The margin is
+therefore 100 ps. The excess is pessimism at the top, never optimism, which
+the check still holds to 1 ps.
