@@ -563,3 +563,14 @@ K11    Open, no MTBF is given                                                   
 K12    Open, no collision window is known                                          Open
 K13    None                                                                        R013, sign-off slack
 =====  ==========================================================================  ==============================================
+
+10 Release 1.5 Review
+=====================
+
+The findings of the review of release 1.5, the reset under test control,
+will be listed in the table below.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Finding                                      Severity  Fix or finding                                   Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+=====  ===========================================  ========  ===============================================  ==============================
