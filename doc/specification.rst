@@ -1369,6 +1369,48 @@ four partitions, 10.0 mW from the top's flip-flops, most of them the event
 log's entries, 3.3 mW from the top's clock tree less its gates and 2.5 mW
 from the state banks' dropped write-backs.
 
+7.3.3 Power at Both Grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power and static IR drop at both grades are computed by the sign-off
+command on the release layouts, with one grade configuration at each level
+(signoff/vtsel_line.grade.toml and signoff/vtsel_top.grade.toml) run by make
+grade-power. Each run checks power and IR drop alone, in func136 with a
+design file whose sys_clk is 7.349 ns, or in func with the level's own
+design file. The design files of the grade are written by
+designs/grade136.py, which also checks that nothing else differs, because
+the testbench clocks sys_clk at the period of the design file's first clock.
+The top counts each partition with the partition's power at the same grade.
+The IR drop limit is 1.5% a level at the grade's power.
+
+The workload of seed 1, which the release's power goals are judged on,
+fails the testbench's own count of timing probes at 7.349 ns (section 8.5),
+so the sign-off command takes no activity from it there. Both grades are
+therefore compared on the workload run of seed 2, which passes at both
+periods. The table below gives the figures at typ_1p20V_25C, those of seed
+2 from make grade-power and those of seed 1 from the release's own sign-off,
+both in run R013.
+
+==========================================  ==============  ==============  ==============
+Figure                                      116.64 MHz,     116.64 MHz,     136.08 MHz,
+                                            seed 1 (goals)  seed 2          seed 2
+==========================================  ==============  ==============  ==============
+partition power                             10.772 mW       10.785 mW       11.249 mW
+partition sequential, clock                 1.263, 0.520    1.263, 0.520    1.304, 0.538
+partition SRAMs                             8.827 mW        8.840 mW        9.243 mW
+top power, partitions included              54.002 mW       54.055 mW       57.709 mW
+top sequential, clock                       2.859, 1.983    2.860, 1.983    3.339, 2.302
+partition static IR drop (limit 1.5%)       0.020%          0.020%          0.021%
+top static IR drop (limit 1.5%)             0.034%          0.034%          0.040%
+==========================================  ==============  ==============  ==============
+
+The faster grade adds 4.3% at the partition and 6.8% at the top, less than
+the 16.7% of the clock rate, because the SRAMs draw most of the power and the
+rx_clk domains do not speed up. The power goals of release 1.1 stay at
+116.64 MHz on the seed 1 workload.
+
+8 Speed Grade of 136.08 MHz
+===========================
 
 The block is offered in two speed grades, each signed off on the same layout
 of each level. The grade is chosen by the chip's sys_clk source alone, and
@@ -1527,49 +1569,7 @@ on both at the bench's own count of timing probes, since after two chip
 resets the four ports release within one sys_clk cycle of each other and the
 release probe finds no port to read (verification document, section 7). No
 check of the design fails in that run. It is listed as a miss.
-=======
-7.3.3 Power at Both Grades
-~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power and static IR drop at both grades are computed by the sign-off
-command on the release layouts, with one grade configuration at each level
-(signoff/vtsel_line.grade.toml and signoff/vtsel_top.grade.toml) run by make
-grade-power. Each run checks power and IR drop alone, in func136 with a
-design file whose sys_clk is 7.349 ns, or in func with the level's own
-design file. The design files of the grade are written by
-designs/grade136.py, which also checks that nothing else differs, because
-the testbench clocks sys_clk at the period of the design file's first clock.
-The top counts each partition with the partition's power at the same grade.
-The IR drop limit is 1.5% a level at the grade's power.
-
-The workload of seed 1, which the release's power goals are judged on,
-fails the testbench's own count of timing probes at 7.349 ns (section 8.5),
-so the sign-off command takes no activity from it there. Both grades are
-therefore compared on the workload run of seed 2, which passes at both
-periods. The table below gives the figures at typ_1p20V_25C, those of seed
-2 from make grade-power and those of seed 1 from the release's own sign-off,
-both in run R013.
-
-==========================================  ==============  ==============  ==============
-Figure                                      116.64 MHz,     116.64 MHz,     136.08 MHz,
-                                            seed 1 (goals)  seed 2          seed 2
-==========================================  ==============  ==============  ==============
-partition power                             10.772 mW       10.785 mW       11.249 mW
-partition sequential, clock                 1.263, 0.520    1.263, 0.520    1.304, 0.538
-partition SRAMs                             8.827 mW        8.840 mW        9.243 mW
-top power, partitions included              54.002 mW       54.055 mW       57.709 mW
-top sequential, clock                       2.859, 1.983    2.860, 1.983    3.339, 2.302
-partition static IR drop (limit 1.5%)       0.020%          0.020%          0.021%
-top static IR drop (limit 1.5%)             0.034%          0.034%          0.040%
-==========================================  ==============  ==============  ==============
-
-The faster grade adds 4.3% at the partition and 6.8% at the top, less than
-the 16.7% of the clock rate, because the SRAMs draw most of the power and the
-rx_clk domains do not speed up. The power goals of release 1.1 stay at
-116.64 MHz on the seed 1 workload.
-
-8 Speed Grade of 136.08 MHz
-===========================
 8.6 Results of Release 1.4
 --------------------------
 
