@@ -858,8 +858,8 @@ leading edge, a period of 20 ns and a duty cycle of 50%, so it is high and
 low for 10 ns each. Both capture
 constraint files assume this waveform, and the clock gates
 (sg13g2_slgcp_1) and the half-period port budgets depend on it. Every change
-of scan_en, scan_in and the data inputs lies in the window of section 8.2
-after a scan_clk rising edge at the pin.
+of scan_en, scan_in, rst_n and the data inputs lies in the window of section
+8.2 after a scan_clk rising edge at the pin.
 
 rst_n is held high through every load and unload. In capture it drives
 every reset pin of both levels directly, so a pattern may take it low in
@@ -867,7 +867,7 @@ step 3 and high again in step 6, each change in the window of section 8.2.
 While it is low every register but the enable observation registers is held
 in reset at the capture pulse, and the release must come before the first
 unload edge. Both changes are timed as removal and recovery at every reset
-pin. A pattern that leaves rst_n high captures as before.
+pin. A pattern may also leave rst_n high through the capture.
 
 Every clock is stopped across a change of scan_mode, because the clock muxes
 (sg13g2_mux2_2) are not glitch-free and a change of scan_mode is not timed
