@@ -410,7 +410,7 @@ equivalence-$(2): $(BUILD_DIR)/$(1)/synth.v
 	  --findings $$(call eq_dir,$(1))/in/findings.txt -o $$(call eq_dir,$(1))/in/ref.v $$(abspath $$($(1)_RTL)) \
 	  > $$(call eq_dir,$(1))/ref.log 2>&1 || { tail -20 $$(call eq_dir,$(1))/ref.log; exit 1; }
 	sed -e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(foreach l,$$(call eq_libs,$(1)),'$$(l)'))|" \
-	  tools/eqcheck/$(1).yaml.in > $$(call eq_dir,$(1))/job.yaml
+	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/$(1).yaml.in > $$(call eq_dir,$(1))/job.yaml
 	cd $$(call eq_dir,$(1)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$$$?; tail -5 eqcheck.log; \
 	  test $$$$status -eq 0 || { echo "equivalence $(1): exit $$$$status, not a pass"; exit 1; }
