@@ -54,16 +54,19 @@ endef
 # ------------------------------------------------------------------------------
 # Proofs
 # ------------------------------------------------------------------------------
-# Each tree's reference against the other tree's netlist, scan_mode held at
-# 0. Both jobs run before the verdict, so a fault shows in each direction.
-# $(1) proof, $(2) job, $(3) folder of the reference, $(4) folder of the netlist
+# Each tree's reference against the other tree's netlist with scan_mode held
+# at 0, and each netlist against its own tree's reference as the level's
+# check runs it. Every job runs before the verdict, so a fault shows in each
+# direction.
+# $(1) proof, $(2) job, $(3) folder of the reference, $(4) folder of the
+# netlist, $(5) job file
 define eq_1_4_job
 	rm -rf $(EQ_1_4_DIR)/$(1)/$(2) && mkdir -p $(EQ_1_4_DIR)/$(1)/$(2)/in
 	cp $(3)/ref.v $(3)/ref.v.boxes $(EQ_1_4_DIR)/$(1)/$(2)/in/
 	cp $(4)/synth/synth.v $(EQ_1_4_DIR)/$(1)/$(2)/in/net.v
 	cp -r $(4)/synth/synth_stages $(EQ_1_4_DIR)/$(1)/$(2)/in/stages
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(call eq_1_4_libs,$(1)),'$(l)'))|" \
-	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/$(eq_1_4_level_$(1)).scan_off.yaml.in > $(EQ_1_4_DIR)/$(1)/$(2)/job.yaml
+	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/$(5).yaml.in > $(EQ_1_4_DIR)/$(1)/$(2)/job.yaml
 	cd $(EQ_1_4_DIR)/$(1)/$(2) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  echo $$? > status; grep 'Verdict' eqcheck.log | sed 's/^.*Verdict/equivalence release 1.4 $(1) $(2): Verdict/'; \
 	  test -s status
@@ -75,9 +78,11 @@ equivalence-release-1-4-$(1): release-1-4-eq-rtl
 	rm -rf $$(EQ_1_4_DIR)/$(1) && mkdir -p $$(EQ_1_4_DIR)/$(1)
 	$$(call eq_1_4_build,$(1),$$(EQ_1_4_DIR)/$(1)/rtl,$$(EQ_1_4_ROOT))
 	$$(call eq_1_4_build,$(1),$$(EQ_1_4_DIR)/$(1)/release,$$(EQ_1_4_RTL))
-	$$(call eq_1_4_job,$(1),rtl_ref,$$(EQ_1_4_DIR)/$(1)/rtl,$$(EQ_1_4_DIR)/$(1)/release)
-	$$(call eq_1_4_job,$(1),release_ref,$$(EQ_1_4_DIR)/$(1)/release,$$(EQ_1_4_DIR)/$(1)/rtl)
-	@for job in rtl_ref release_ref; do \
+	$$(call eq_1_4_job,$(1),rtl_ref,$$(EQ_1_4_DIR)/$(1)/rtl,$$(EQ_1_4_DIR)/$(1)/release,$(eq_1_4_level_$(1)).scan_off)
+	$$(call eq_1_4_job,$(1),release_ref,$$(EQ_1_4_DIR)/$(1)/release,$$(EQ_1_4_DIR)/$(1)/rtl,$(eq_1_4_level_$(1)).scan_off)
+	$$(call eq_1_4_job,$(1),rtl_own,$$(EQ_1_4_DIR)/$(1)/rtl,$$(EQ_1_4_DIR)/$(1)/rtl,$(eq_1_4_level_$(1)))
+	$$(call eq_1_4_job,$(1),release_own,$$(EQ_1_4_DIR)/$(1)/release,$$(EQ_1_4_DIR)/$(1)/release,$(eq_1_4_level_$(1)))
+	@for job in rtl_ref release_ref rtl_own release_own; do \
 	  status=$$$$(cat $$(EQ_1_4_DIR)/$(1)/$$$$job/status); \
 	  test "$$$$status" = 0 || { echo "equivalence release 1.4 $(1): $$$$job exit $$$$status, not a pass"; exit 1; }; \
 	done
@@ -94,23 +99,26 @@ equivalence-release-1-4:
 # ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
-# Each patch on a copy of rtl/ must give NOT-EQUIVALENT in both jobs of each
-# proof named. The line-loss fault sits inside the partition, which is a box
-# in the top's own proof, so that proof is not given it.
+# Each patch on a copy of rtl/ must give NOT-EQUIVALENT in both jobs that
+# compare the two trees, in each proof named. The line-loss fault sits inside
+# the partition, which is a box in the top's own proof, so that proof is not
+# given it.
 EQ_1_4_FAULTS := line_loss_inverted:line line_loss_inverted:flat reset_sync_one_stage:line \
                  reset_sync_one_stage:top reset_sync_one_stage:flat
 
 equivalence-release-1-4-fault:
 	@for item in $(EQ_1_4_FAULTS); do \
 	  fault=$${item%%:*}; level=$${item#*:}; scratch=$(REAL_BUILD)/equivalence_1_4_fault/$$fault-$$level; \
-	  echo "equivalence-release-1-4-fault: deliberate fault, tests/faults/$$fault.patch on a copy of rtl/, level $$level"; \
+	  echo "equivalence-release-1-4-fault: deliberate fault, tests/faults/$$fault.patch on a copy of rtl/, proof $$level"; \
 	  rm -rf $$scratch && mkdir -p $$scratch/root && cp -r rtl $$scratch/root/rtl; \
 	  patch -s -p1 -d $$scratch/root < tests/faults/$$fault.patch || { echo "fault $$fault: patch does not apply"; exit 1; }; \
 	  if $(MAKE) --no-print-directory equivalence-release-1-4-$$level EQ_1_4_ROOT=$$scratch/root \
 	    EQ_1_4_DIR=$$scratch/equivalence > $$scratch/make.log 2>&1; then \
 	    tail -8 $$scratch/make.log; echo "equivalence-release-1-4-fault: $$fault at $$level not detected"; exit 1; fi; \
-	  grep -E '^equivalence release 1.4 .*Verdict' $$scratch/make.log; \
-	  test $$(grep -c '^equivalence release 1.4 .*Verdict: NOT-EQUIVALENT' $$scratch/make.log) -eq 2 \
-	    || { echo "equivalence-release-1-4-fault: $$fault at $$level without NOT-EQUIVALENT in both jobs"; exit 1; }; \
+	  grep -E '^equivalence release 1.4 .*Verdict' $$scratch/make.log | cut -c 1-100; \
+	  for job in rtl_ref release_ref; do \
+	    grep -q "^equivalence release 1.4 $$level $$job: Verdict: NOT-EQUIVALENT" $$scratch/make.log \
+	      || { echo "equivalence-release-1-4-fault: $$fault at $$level without NOT-EQUIVALENT in $$job"; exit 1; }; \
+	  done; \
 	  echo "equivalence-release-1-4-fault: $$fault at $$level detected"; \
 	done
