@@ -1,0 +1,198 @@
+=========================================
+Avesta-VTSEL Equivalence with Release 1.4
+=========================================
+
+1 Design Change
+===============
+
+Release 1.5 puts the reset network under test control. In scan mode every
+reset synchronizer passes rst_n straight to its domain, the line-loss term
+drops out of the partition's rx reset, and each SRAM enable gate is observed
+by a register ahead of its scan term. With scan_mode at 0 each synchronizer,
+the rx reset source and every MEN pin reduce to release 1.4's logic. The
+observation registers are the only added state. They have no reset, load
+scan_mode and the parity of their gates, so they hold 0 in functional
+operation, and nothing but the scan chain reads them. The ports of both
+levels are unchanged.
+
+The added registers are listed below.
+
+===============================  ==========  ================  ==================================
+Register                         Level       Clock             Gates observed
+===============================  ==========  ================  ==================================
+u_rx_enable_observe.observed     vtsel_line  rx_clk            pointer write and read, overhead
+                                                               write and read, status write
+u_sys_enable_observe.observed    vtsel_line  sys_clk           status read
+u_bank_enable_observe.observed   vtsel_top   sys_clk (mux)     four state banks, two provisioning
+                                                               banks
+===============================  ==========  ================  ==================================
+
+2 Proofs
+========
+
+2.1 Method
+----------
+
+Each proof synthesizes rtl/ and release 1.4's rtl/ (commit 67abf2c) with the
+synthesis settings of the level and writes a reference of each RTL tree.
+Four jobs then run, as listed below, and the target passes only when all
+four pass. The two jobs that compare the trees hold scan_mode at 0. The two
+that prove each netlist against its own tree leave it free, as the level's
+own check does, so the comparison of the trees rests on no synthesis result
+that is not proved in the same run.
+
+===========  ==========================  ==========================  ==========
+Job          Reference                   Netlist                     scan_mode
+===========  ==========================  ==========================  ==========
+rtl_ref      rtl/                        release 1.4                 0
+release_ref  release 1.4                 rtl/                        0
+rtl_own      rtl/                        rtl/                        free
+release_own  release 1.4                 release 1.4                 free
+===========  ==========================  ==========================  ==========
+
+The partition's netlist of rtl/ is byte for byte the one that
+equivalence-line proves (section 3.3), and that of release 1.4 equals the
+synthesis netlist of the release 1.4 rebuild.
+
+The three proofs are listed below.
+
+=====  =============================  =============================  =============================
+Proof  Target                         Design                         Boxes, compared at their pins
+=====  =============================  =============================  =============================
+line   equivalence-release-1-4-line   vtsel_line                     3 SRAMs
+top    equivalence-release-1-4-top    vtsel_top, each partition a    4 partitions, 6 SRAMs
+                                      box
+flat   equivalence-release-1-4-flat   vtsel_top with its four        18 SRAMs
+                                      partitions
+=====  =============================  =============================  =============================
+
+make equivalence-release-1-4 runs all three. The boxed top reads no
+partition view, because the check sees a box at its pins alone, so none of
+the three needs a layout.
+
+2.2 What Is Proved
+------------------
+
+For every sequence of inputs with scan_mode at 0, each start state of the
+netlist is matched by a start state of the reference, and from then on the
+two give equal values at every output and at every input pin of every box in
+every cycle. The table below gives the terms of the claim.
+
+===============================  ==========================================================
+Item                             Treatment
+===============================  ==========================================================
+scan_mode                        held at 0, at the top and at every partition
+Outputs                          every output port compared, scan_out included
+SRAM macros                      boxes with every input pin compared, MEN and address
+                                 among them, and read data taken as equal in both designs
+Partitions in the top proof      boxes with every pin compared, and inside the flat proof
+Registers                        matched by behaviour, not one to one by name, so the
+                                 observation registers need no partner
+Reset                            none assumed, since rst_n is a free input and no reset
+                                 sequence precedes the comparison
+Start state                      each start state of the netlist against one of the
+                                 reference's that it chooses
+scan_en, scan_in, scan_clk       free inputs, never held (with scan_mode at 0 the clock
+                                 muxes select the functional clocks)
+Scan chains                      not present, since layout inserts them, and scan_out is
+                                 0 in both RTL trees
+Clock gates                      proved as the enables they apply
+===============================  ==========================================================
+
+2.3 What Is Left Out
+--------------------
+
+The proofs leave out the items below.
+
+===============================  ==========================================================
+Item                             Reason
+===============================  ==========================================================
+scan_mode at 1                   release 1.5 changes shift and capture on purpose, and the
+                                 designs differ there
+Inserted scan                    scan flops and chains are made in layout, after the
+                                 netlists compared here
+Final netlists                   the routed netlists are not compared with release 1.4
+Timing                           not judged, including recovery and removal of rst_n
+Glitches on clocks and resets    not looked for, as in the level's own check
+===============================  ==========================================================
+
+The reference of rtl/ carries a warning that release 1.4's lacks. A change
+of scan_mode reaches the clear of each register that a synchronizer resets
+by two paths of opposite sense, which the new select between stage2 and
+rst_n makes (72 registers are named in the partition). With stage2 and
+rst_n both high, a scan_mode edge may then pulse the domain's reset low.
+The proofs hold scan_mode constant and cannot see this. It concerns scan
+entry and exit and is open.
+
+3 Results
+=========
+
+3.1 Runs
+--------
+
+Every figure of this section comes from one run at commit 4022281, in an
+empty build folder with 2 threads, on a machine that other jobs shared. The
+top's synthesis for equivalence-top read the partition's views of the
+release 1.5 layout, copied into the build folder. The times are those of
+make, synthesis included.
+
+=============================  ============  ===========  =========  =========================
+Proof                          Registers,    Outputs      Box pins   Result, time
+                               rtl/ and 1.4  compared     compared
+=============================  ============  ===========  =========  =========================
+line                           430, 428      27           808        all four pass, 4.5 s
+top                            2,695, 2,694  70           1,004      all four pass, 13.9 s
+flat                           4,415, 4,406  70           4,032      all four pass, 25.7 s
+=============================  ============  ===========  =========  =========================
+
+The differences in register count are the observation registers, two in
+each partition and one in the top. make equivalence-release-1-4 took 46.2 s
+for all three. The job rtl_ref of the partition and of the boxed top was
+also run by hand with scan_mode left free, and each found a difference
+(status_data[10] and cfg_out_data[13]), so the constant is what makes the
+two trees equal.
+
+3.2 Planted Faults
+------------------
+
+make equivalence-release-1-4-fault applies each fault below to a copy of
+rtl/ and must see a difference in rtl_ref and release_ref of each proof
+named. line_loss_inverted.patch inverts the line-loss term of the rx reset,
+so the rx domain is held in reset while the line is up.
+reset_sync_one_stage.patch takes every synchronizer's output from its first
+stage with scan_mode at 0, so each reset is released one clock early. Both
+patches lie in tests/faults. Every case was detected in both jobs, the jobs
+rtl_own and release_own still passed, and the target took 138.3 s. The
+table gives the first difference that each job reported.
+
+==========================  =====  ==========================================
+Patch                       Proof  First difference, both jobs unless named
+==========================  =====  ==========================================
+line_loss_inverted.patch    line   A_MEN of u_pointer_ram
+line_loss_inverted.patch    flat   A_MEN of u_line1.u_pointer_ram
+reset_sync_one_stage.patch  line   status_data[0]
+reset_sync_one_stage.patch  top    pin pcfg_data[15] of the box u_line0
+                                   (rtl_ref), A_ADDR[0] of u_state_bank0
+                                   (release_ref)
+reset_sync_one_stage.patch  flat   A_ADDR[0] of u_state_bank0
+==========================  =====  ==========================================
+
+The line-loss fault lies inside the partition, which is a box in the top
+proof, so that proof is not given it.
+
+3.3 Each Level Against Its RTL
+------------------------------
+
+The level checks were run on netlists synthesized from rtl/ of release 1.5,
+with the observation registers present in both netlists. They passed with
+their job settings unchanged, so the added registers and the scan_mode
+logic needed no new setting. Both netlists are byte for byte equal to the
+synthesis netlists that the release 1.5 layouts started from. The table
+gives the results, each time with synthesis included.
+
+=================  ===========================  ============  =========  ======
+Target             Registers and clock gates    Outputs       Box pins   Time
+=================  ===========================  ============  =========  ======
+equivalence-line   430 and 6                    27            808        1.1 s
+equivalence-top    2,695 and 84                 70            1,004      3.9 s
+=================  ===========================  ============  =========  ======
