@@ -98,6 +98,8 @@ signoff:
 	$(MAKE) capture-test-faults
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-2
+	$(MAKE) equivalence-release-1-4
+	$(MAKE) equivalence-release-1-4-fault
 	$(MAKE) bench-136-faults
 	$(MAKE) bench-136
 	$(MAKE) grade-power
