@@ -235,6 +235,8 @@ def main():
                         help="constraints of a mode, for the clock periods at its pins")
     parser.add_argument("--tolerance", type=float, default=0.001, help="ns allowed on the unsafe side")
     parser.add_argument("--margin", type=float, required=True, help="ns allowed beyond the worst mode")
+    parser.add_argument("--pin-margin", action="append", default=[], metavar="PIN=NS",
+                        help="a larger margin for the arcs of one pin")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
 
@@ -245,6 +247,13 @@ def main():
         if not path:
             sys.exit(f"view_modes: --mode {item}: NAME=LIBERTY expected")
         modes[name] = arcs(path)
+    pin_margins = {}
+    for item in options.pin_margin:
+        pin, _, figure = item.partition("=")
+        try:
+            pin_margins[pin] = float(figure)
+        except ValueError:
+            sys.exit(f"view_modes: --pin-margin {item}: PIN=NS expected")
     periods = {}
     for item in options.sdc:
         name, _, path = item.partition("=")
@@ -300,7 +309,7 @@ def main():
                 if short > worst_short.get(label, (float("-inf"),))[0]:
                     worst_short[label] = (short, point, value, worst)
                 if over > worst_over.get(label, (float("-inf"),))[0]:
-                    worst_over[label] = (over, point, value, worst)
+                    worst_over[label] = (over, point, value, worst, pin_margins.get(key[0], options.margin))
         for name in owners:
             for kind in modes[name][key]:
                 if kind not in merged[key]:
@@ -311,8 +320,8 @@ def main():
         if short > options.tolerance:
             lines.append(f"FAIL optimistic {label}: {value:.4f} against {worst:.4f} at {point}")
             failures += 1
-    for label, (over, point, value, worst) in sorted(worst_over.items()):
-        if over > options.margin:
+    for label, (over, point, value, worst, margin) in sorted(worst_over.items()):
+        if over > margin:
             lines.append(f"FAIL pessimistic {label}: {value:.4f} against {worst:.4f} at {point}")
             failures += 1
 
@@ -321,13 +330,18 @@ def main():
         lines.append(f"only in the merged view: {' '.join(key)}")
 
     largest_short = max(worst_short.values(), default=(0.0,))[0]
-    largest_over = max(worst_over.values(), default=(0.0,))[0]
+    largest_over = max((entry for label, entry in worst_over.items()
+                        if not any(label.startswith(pin + " ") for pin in pin_margins)), default=(0.0,))[0]
+    largest_pin = {pin: max((entry[0] for label, entry in worst_over.items() if label.startswith(pin + " ")),
+                            default=0.0) for pin in pin_margins}
     compared = sum(1 for key in merged if any(key in arcs_of for arcs_of in modes.values()))
     summary = (f"view modes {'PASS' if not failures else 'FAIL'} {os.path.basename(options.merged)}: "
                f"{compared} arcs compared with "
                f"{', '.join(modes)}, {len(extra)} only in the merged view, {failures} failures; "
                f"largest shortfall {largest_short * 1000:.1f} ps (tolerance {options.tolerance * 1000:.1f}), "
-               f"largest excess {largest_over * 1000:.1f} ps (margin {options.margin * 1000:.1f})")
+               f"largest excess {largest_over * 1000:.1f} ps (margin {options.margin * 1000:.1f})"
+               + "".join(f", {pin} {largest_pin[pin] * 1000:.1f} ps (margin {pin_margins[pin] * 1000:.1f})"
+                         for pin in sorted(pin_margins)))
     with open(options.report, "w") as handle:
         handle.write(f"merged {options.merged}\n")
         for item in options.mode:
