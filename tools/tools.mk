@@ -277,13 +277,23 @@ views-line:
 
 # Each merged view against a view of each mode, written by the hand-off's
 # view script on the parasitics that the merged view read. With scan_mode
-# free, the reset gate of each synchronizer, which drives the domain's reset
-# tree, takes the slower input slew of rst_n and scan_mode. That puts up to
-# 80 ps on the rst_n recovery arc to rx_clk over the capture view's (release
-# 1.5 layout), so the margin allows 100 ps. The excess is pessimism at the
-# top, never optimism, which the check holds to 1 ps.
+# free, the clear gate of each reset synchronizer takes the slower input slew
+# of rst_n and scan_mode, which puts 8 to 11 ps on the rst_n recovery arcs
+# of the layouts so far (the worst of these slacks at the top is over 6 ns),
+# so the margin allows 20 ps.
+#
+# With scan_mode free, rst_n also reaches the SRAM enables (MEN): through a
+# reset select's scan leg, which passes with scan_mode at 1, and the enable
+# gate's scan term, which passes with scan_mode at 0. No mode has these
+# paths, but the SRAMs' MEN setup and hold then set the merged view's rst_n
+# tables, up to 647 ps above the capture view's (hold to rx_clk, slow
+# corner, release 1.5 partition). The model writer leaves out exceptions
+# with -to, so they can't be cut there. The excess is pessimism at the top,
+# never optimism, which the check still holds to 1 ps, so rst_n alone is
+# allowed 700 ps.
 VIEW_MODES_DIR    := $(BUILD_DIR)/vtsel_line/view_modes
-VIEW_MODES_MARGIN ?= 0.100
+VIEW_MODES_MARGIN ?= 0.020
+VIEW_MODES_RST_MARGIN ?= 0.700
 
 # $(1) corner, $(2) libraries, $(3) mode
 define view_mode_run
@@ -306,7 +316,8 @@ define view_modes_corner
 	$(PYTHON_EXE) checks/view_modes.py --merged $(BUILD_DIR)/vtsel_line/vtsel_line_$(1).lib \
 	  $(foreach m,$(VIEW_MODES),--mode $(m)=$(VIEW_MODES_DIR)/vtsel_line_$(m)_$(1).lib \
 	  --sdc $(m)=constraints/vtsel_line.$(m).sdc) \
-	  --margin $(VIEW_MODES_MARGIN) --report $(VIEW_MODES_DIR)/$(1).txt || status=1; \
+	  --margin $(VIEW_MODES_MARGIN) --pin-margin rst_n=$(VIEW_MODES_RST_MARGIN) \
+	  --report $(VIEW_MODES_DIR)/$(1).txt || status=1; \
 
 endef
 
