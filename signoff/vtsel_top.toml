@@ -108,13 +108,13 @@ reason = "inside each partition rst_n reaches only reset synchronizers, which th
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "scan_mode holds the clear of every reset synchronizer inactive in shift, so rst_n reaches no register there"
+reason = "the tester holds rst_n high through shift, which the shift constraints state by case analysis, so no reset pin changes there"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["capture"]
-reason = "scan_mode holds the clear of every reset synchronizer inactive in capture, so rst_n reaches no register there; the tester holds it high"
+reason = "in capture rst_n drives every reset pin of both levels directly, as an input on scan_clk whose recovery and removal are timed, and the tester changes it only within the input window of the scan procedure"
 
 [[crossing]]
 scheme = "other"
