@@ -171,7 +171,7 @@ check-clock-slew: check-spef
 # Speed grades
 # ------------------------------------------------------------------------------
 # Setup by path class and the settling time of each synchronizer into
-# sys_clk, in both functional modes at both corners
+# sys_clk, in both functional modes at both corners, after the margin report
 CHECK_GRADE_MODES ?= func136 func
 CHECK_CLASS_REACH ?= 1.0
 
@@ -185,12 +185,32 @@ define grade_report_run
 endef
 
 .PHONY: grade-report
-grade-report: check-spef
+grade-report: check-spef margin-report
 	@status=0; \
 	$(foreach mode,$(CHECK_GRADE_MODES),$(foreach corner,$(CHECK_CORNERS),$(call grade_report_run,$(mode),$(corner)))) \
 	for file in $(foreach mode,$(CHECK_GRADE_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/grade_$(mode)_$(corner).txt)); do \
 	  test -f $$file && { echo "== $$file"; cat $$file; } || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "grade-report: FAIL"; exit 1; fi; echo "grade-report: PASS"
+
+# Setup and hold by path class in every mode at both corners, read back
+# whole by the table script
+CHECK_MARGIN_MODES ?= $(CHECK_MODES)
+
+# $(1) mode, $(2) corner
+define margin_report_run
+	  rm -f $(CHECK_DIR)/margin_$(1)_$(2).txt; \
+	  $(call check_flat_env,$(1),$(2)) $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/margin_report.tcl \
+	    > $(CHECK_DIR)/margin_$(1)_$(2).log 2>&1 || status=1; \
+	  $(call check_log,$(CHECK_DIR)/margin_$(1)_$(2).log); \
+
+endef
+
+.PHONY: margin-report
+margin-report: check-spef
+	@status=0; \
+	$(foreach mode,$(CHECK_MARGIN_MODES),$(foreach corner,$(CHECK_CORNERS),$(call margin_report_run,$(mode),$(corner)))) \
+	$(PYTHON_EXE) checks/margin_table.py $(CHECK_DIR) --modes $(CHECK_MARGIN_MODES) || status=1; \
+	if [ $$status -ne 0 ]; then echo "margin-report: FAIL"; exit 1; fi; echo "margin-report: PASS"
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
