@@ -130,6 +130,58 @@ check-clock-slew-unlimited-fault:
 	  CHECK_SDC_DIR=$(CHECK_FAULT_DIR)/unlimited/constraints
 
 # ------------------------------------------------------------------------------
+# Margins by path class
+# ------------------------------------------------------------------------------
+# Two check folders written by margin-report, such as two releases' layouts,
+# compared class by class
+MARGIN_BEFORE_DIR ?=
+MARGIN_AFTER_DIR  ?=
+MARGIN_LABELS     ?= before after
+MARGIN_LOSS       ?= 0.05
+
+.PHONY: margin-compare margin-report-fault
+
+margin-compare:
+	@test -n "$(MARGIN_BEFORE_DIR)" -a -n "$(MARGIN_AFTER_DIR)" \
+	  || { echo "margin-compare: FAIL, MARGIN_BEFORE_DIR and MARGIN_AFTER_DIR are needed"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_PYTHON) checks/margin_table.py $(MARGIN_BEFORE_DIR) $(MARGIN_AFTER_DIR) --labels $(MARGIN_LABELS) \
+	  --threshold $(MARGIN_LOSS) > $(CHECK_DIR)/margin_compare.txt \
+	  && cat $(CHECK_DIR)/margin_compare.txt || { echo "margin-compare: FAIL"; exit 1; }
+
+# Copies of a finished margin report, one left clean, which must pass: a
+# report file gone, a hold section cut before its end, a class row whose
+# slack is not a number, and a setup section's heading for another mode
+MARGIN_FAULT_DIR ?= $(CHECK_FAULT_DIR)/margin
+MARGIN_FAULTS    := missing cut unparsed heading
+MARGIN_FAULT_FILE = margin_capture_fast_1p32V_m40C.txt
+
+margin-report-fault:
+	@rm -rf $(MARGIN_FAULT_DIR)
+	@for case in clean $(MARGIN_FAULTS); do \
+	  mkdir -p $(MARGIN_FAULT_DIR)/$$case; \
+	  cp $(CHECK_DIR)/margin_*_*.txt $(MARGIN_FAULT_DIR)/$$case/ || exit 1; \
+	done
+	@rm $(MARGIN_FAULT_DIR)/missing/$(MARGIN_FAULT_FILE)
+	@sed -i '/^# hold at/,$$d' $(MARGIN_FAULT_DIR)/cut/$(MARGIN_FAULT_FILE)
+	@sed -i '0,/^reset_pins /s/^\(reset_pins \+[0-9]\+ \+[0-9]\+ \+\)[-0-9.]\+/\1n\/a/' \
+	  $(MARGIN_FAULT_DIR)/unparsed/$(MARGIN_FAULT_FILE)
+	@sed -i '0,/^# setup at capture /s/^# setup at capture /# setup at shift /' $(MARGIN_FAULT_DIR)/heading/$(MARGIN_FAULT_FILE)
+	@for case in $(MARGIN_FAULTS); do \
+	  if cmp -s $(CHECK_DIR)/$(MARGIN_FAULT_FILE) $(MARGIN_FAULT_DIR)/$$case/$(MARGIN_FAULT_FILE); then \
+	    echo "margin-report-fault: the $$case fault was not planted"; exit 2; fi; \
+	done
+	@status=0; \
+	if $(CHECK_PYTHON) checks/margin_table.py $(MARGIN_FAULT_DIR)/clean > /dev/null; then \
+	  echo "clean: passes"; else echo "clean: fails"; status=1; fi; \
+	for case in $(MARGIN_FAULTS); do \
+	  if $(CHECK_PYTHON) checks/margin_table.py $(MARGIN_FAULT_DIR)/$$case > /dev/null 2> $(MARGIN_FAULT_DIR)/$$case.txt; \
+	  then echo "$$case: not caught"; status=1; \
+	  else echo "$$case: caught, `cat $(MARGIN_FAULT_DIR)/$$case.txt`"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "margin-report-fault: FAIL"; exit 1; fi; echo "margin-report-fault: PASS"
+
+# ------------------------------------------------------------------------------
 # Power tables
 # ------------------------------------------------------------------------------
 # Tables of the specification's power section from a sign-off output folder
