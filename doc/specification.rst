@@ -1608,3 +1608,288 @@ purpose (section 8.3).
 
 The synchronizers' settling times at the slow corner in R013's layouts are
 6.40 to 6.43 ns at 7.349 ns and 7.59 to 7.62 ns at 8.573 ns.
+
+
+9 Margins of Release 1.5
+========================
+
+Release 1.5 changes the reset network and the SRAM enables (sections 3.3 and
+3.6), and both levels were laid out again from the changed netlists, so every
+margin of release 1.4 is compared with the new layouts here. The comparison
+covers setup at 7.349 ns (func136) and hold in func, func136, shift and
+capture, at the slow and the fast corner, path class by path class.
+
+The margin report (make margin-report, also run by make grade-report) times
+the flat design as the flat check does, takes the worst path of every
+endpoint, and gives each class its worst slack. A path falls into the first
+class that fits it. The classes of section 8.2 are preceded by two more: reset
+pins, which takes every recovery and removal check whatever the path's start,
+and scan chain, which takes every path that ends at an SCD pin. A class
+without any path is printed as such, never as a slack. D pins whose SCE is
+held at 1 in shift are counted apart and not judged, as in the flat check. The
+report's reader fails on a missing file or section and on any line it cannot
+parse, and make margin-report-fault plants each of these faults and sees the
+read fail.
+
+The report names the classes as listed in the table below.
+
+=============  ============================================
+Name           Class
+=============  ============================================
+reset_pins     reset pins, recovery and removal
+scan_chain     scan chain, paths that end at SCD
+ports          cross-connect, configuration and line ports
+synchronizers  synchronizers
+provisioning   provisioning SRAM reads
+pair_state     pair-state SRAM reads
+status_sram    status SRAM reads
+status_cross   status reads across the partition edge
+pcfg           partition configuration writes
+event_log      event log
+config         configuration block
+partition      other partition paths
+top            other top paths
+=============  ============================================
+
+The figures of release 1.4 are from run R013's layouts (commit 67abf2c, final
+DEFs 2077088a... for the partition and 55700c01... for the top), timed with
+that commit's constraints. The figures of release 1.5 are from the layouts of
+the release 1.5 netlists, final DEFs 3564dd8c... (partition) and 8442d4fd...
+(top), timed with the constraints of commit 4899ddc. Both are extracted as
+make check-spef does, and the report is that of commit 07a1c8b. These are the
+own check's figures, not the sign-off command's. The setup figures of release
+1.4 repeat those of section 8.6.
+
+The worst slack of each class in both releases is given in the table below, as
+written by make margin-compare. Hold is the same in func and func136, because
+the layout and its clock trees are the same at both grades.
+
+=============  ==============  ======  ================  ================  ===========
+Class          Check and mode  Corner  Release 1.4 (ns)  Release 1.5 (ns)  Change (ns)
+=============  ==============  ======  ================  ================  ===========
+reset_pins     setup func136   slow    +2.266            +1.594            -0.672
+reset_pins     setup func136   fast    +5.242            +4.967            -0.275
+scan_chain     setup func136   slow    +4.857            +5.079            +0.222
+scan_chain     setup func136   fast    +6.353            +6.418            +0.065
+ports          setup func136   slow    +0.348            +0.252            -0.096
+ports          setup func136   fast    +1.170            +1.042            -0.128
+synchronizers  setup func136   slow    +5.291            +5.314            +0.023
+synchronizers  setup func136   fast    +6.507            +6.515            +0.008
+provisioning   setup func136   slow    +0.151            +0.160            +0.009
+provisioning   setup func136   fast    +4.556            +4.566            +0.010
+pair_state     setup func136   slow    +0.525            +0.439            -0.086
+pair_state     setup func136   fast    +4.758            +4.729            -0.029
+status_sram    setup func136   slow    +0.241            +0.238            -0.003
+status_sram    setup func136   fast    +4.606            +4.604            -0.002
+status_cross   setup func136   slow    +3.846            +3.935            +0.089
+status_cross   setup func136   fast    +6.007            +6.006            -0.001
+pcfg           setup func136   slow    +3.405            +3.774            +0.369
+pcfg           setup func136   fast    +5.843            +5.906            +0.063
+event_log      setup func136   slow    +1.472            +0.834            -0.638
+event_log      setup func136   fast    +5.020            +4.798            -0.222
+config         setup func136   slow    +0.805            +0.655            -0.150
+config         setup func136   fast    +4.881            +4.732            -0.149
+partition      setup func136   slow    +5.180            +5.071            -0.109
+partition      setup func136   fast    +6.479            +6.281            -0.198
+top            setup func136   slow    +0.938            +0.979            +0.041
+top            setup func136   fast    +4.797            +4.748            -0.049
+reset_pins     hold func       slow    +0.636            +0.656            +0.020
+reset_pins     hold func       fast    +0.221            +0.232            +0.011
+scan_chain     hold func       slow    +0.357            +0.358            +0.001
+scan_chain     hold func       fast    +0.126            +0.127            +0.001
+ports          hold func       slow    +0.414            +0.317            -0.097
+ports          hold func       fast    +0.127            +0.110            -0.017
+synchronizers  hold func       slow    +0.498            +0.479            -0.019
+synchronizers  hold func       fast    +0.173            +0.167            -0.006
+provisioning   hold func       slow    +5.722            +5.790            +0.068
+provisioning   hold func       fast    +2.070            +2.090            +0.020
+pair_state     hold func       slow    +4.768            +4.665            -0.103
+pair_state     hold func       fast    +1.708            +1.673            -0.035
+status_sram    hold func       slow    +5.940            +5.937            -0.003
+status_sram    hold func       fast    +2.148            +2.147            -0.001
+status_cross   hold func       slow    +0.961            +0.908            -0.053
+status_cross   hold func       fast    +0.327            +0.316            -0.011
+pcfg           hold func       slow    +0.483            +0.437            -0.046
+pcfg           hold func       fast    +0.161            +0.149            -0.012
+event_log      hold func       slow    +0.503            +0.407            -0.096
+event_log      hold func       fast    +0.176            +0.141            -0.035
+config         hold func       slow    +0.568            +0.598            +0.030
+config         hold func       fast    +0.171            +0.211            +0.040
+partition      hold func       slow    +0.201            +0.189            -0.012
+partition      hold func       fast    +0.071            +0.074            +0.003
+top            hold func       slow    +0.391            +0.309            -0.082
+top            hold func       fast    +0.112            +0.067            -0.045
+reset_pins     hold func136    slow    +0.636            +0.656            +0.020
+reset_pins     hold func136    fast    +0.221            +0.232            +0.011
+scan_chain     hold func136    slow    +0.357            +0.358            +0.001
+scan_chain     hold func136    fast    +0.126            +0.127            +0.001
+ports          hold func136    slow    +0.414            +0.317            -0.097
+ports          hold func136    fast    +0.127            +0.110            -0.017
+synchronizers  hold func136    slow    +0.498            +0.479            -0.019
+synchronizers  hold func136    fast    +0.173            +0.167            -0.006
+provisioning   hold func136    slow    +5.722            +5.790            +0.068
+provisioning   hold func136    fast    +2.070            +2.090            +0.020
+pair_state     hold func136    slow    +4.768            +4.665            -0.103
+pair_state     hold func136    fast    +1.708            +1.673            -0.035
+status_sram    hold func136    slow    +5.940            +5.937            -0.003
+status_sram    hold func136    fast    +2.148            +2.147            -0.001
+status_cross   hold func136    slow    +0.961            +0.908            -0.053
+status_cross   hold func136    fast    +0.327            +0.316            -0.011
+pcfg           hold func136    slow    +0.483            +0.437            -0.046
+pcfg           hold func136    fast    +0.161            +0.149            -0.012
+event_log      hold func136    slow    +0.503            +0.407            -0.096
+event_log      hold func136    fast    +0.176            +0.141            -0.035
+config         hold func136    slow    +0.568            +0.598            +0.030
+config         hold func136    fast    +0.171            +0.211            +0.040
+partition      hold func136    slow    +0.201            +0.189            -0.012
+partition      hold func136    fast    +0.071            +0.074            +0.003
+top            hold func136    slow    +0.391            +0.309            -0.082
+top            hold func136    fast    +0.112            +0.067            -0.045
+reset_pins     hold shift      both    no path           no path
+scan_chain     hold shift      slow    +0.299            +0.358            +0.059
+scan_chain     hold shift      fast    +0.065            +0.126            +0.061
+ports          hold shift      slow    +0.414            +0.404            -0.010
+ports          hold shift      fast    +0.127            +0.127            +0.000
+synchronizers  hold shift      both    no path           no path
+provisioning   hold shift      both    no path           no path
+pair_state     hold shift      both    no path           no path
+status_sram    hold shift      both    no path           no path
+status_cross   hold shift      both    no path           no path
+pcfg           hold shift      slow    +0.858            +0.837            -0.021
+pcfg           hold shift      fast    +0.309            +0.303            -0.006
+event_log      hold shift      slow    +1.089            +1.056            -0.033
+event_log      hold shift      fast    +0.394            +0.392            -0.002
+config         hold shift      slow    +1.059            +1.057            -0.002
+config         hold shift      fast    +0.370            +0.374            +0.004
+partition      hold shift      slow    +0.750            +0.808            +0.058
+partition      hold shift      fast    +0.264            +0.280            +0.016
+top            hold shift      slow    +0.870            +0.950            +0.080
+top            hold shift      fast    +0.305            +0.324            +0.019
+reset_pins     hold capture    slow    no path           +0.430            new
+reset_pins     hold capture    fast    no path           +0.147            new
+scan_chain     hold capture    slow    +0.299            +0.358            +0.059
+scan_chain     hold capture    fast    +0.065            +0.126            +0.061
+ports          hold capture    slow    +0.372            +0.404            +0.032
+ports          hold capture    fast    +0.108            +0.127            +0.019
+synchronizers  hold capture    slow    +0.498            +0.479            -0.019
+synchronizers  hold capture    fast    +0.173            +0.167            -0.006
+provisioning   hold capture    slow    +5.722            +5.790            +0.068
+provisioning   hold capture    fast    +2.070            +2.090            +0.020
+pair_state     hold capture    slow    +4.768            +4.665            -0.103
+pair_state     hold capture    fast    +1.708            +1.673            -0.035
+status_sram    hold capture    slow    +5.940            +5.937            -0.003
+status_sram    hold capture    fast    +2.148            +2.147            -0.001
+status_cross   hold capture    slow    +0.961            +0.908            -0.053
+status_cross   hold capture    fast    +0.327            +0.316            -0.011
+pcfg           hold capture    slow    +0.483            +0.437            -0.046
+pcfg           hold capture    fast    +0.161            +0.149            -0.012
+event_log      hold capture    slow    +0.503            +0.407            -0.096
+event_log      hold capture    fast    +0.176            +0.141            -0.035
+config         hold capture    slow    +0.568            +0.598            +0.030
+config         hold capture    fast    +0.171            +0.211            +0.040
+partition      hold capture    slow    +0.436            +0.444            +0.008
+partition      hold capture    fast    +0.152            +0.154            +0.002
+top            hold capture    slow    +0.391            +0.388            -0.003
+top            hold capture    fast    +0.130            +0.147            +0.017
+reset_pins     setup capture   slow    no path           +3.913            new
+reset_pins     setup capture   fast    no path           +7.256            new
+=============  ==============  ======  ================  ================  ===========
+
+No class misses in either release. The reset pin class has no path in shift,
+where rst_n is held at 1, and it is new in capture, where rst_n is now timed
+on scan_clk. Its worst removal there is +0.147 ns at the fast corner (rst_n
+to the top's u_sys_reset_sync.stage2) and its worst recovery +3.913 ns at the
+slow corner. The tightest hold of the flat design is +0.067 ns in release
+1.5 (other top paths, fast corner, func and func136). In release 1.4 it was
++0.065 ns (scan chain, fast corner, shift and capture), and that class now
+holds +0.126 ns.
+
+9.1 Classes that Lost Margin
+----------------------------
+
+Each class that lost more than 0.05 ns is explained below from its worst path
+in both releases. Hold lost more than 0.05 ns only at the slow corner. At the
+fast corner, where the hold slacks are smallest, no class lost more than 0.045
+ns.
+
+Reset pins, setup (recovery) at 7.349 ns, -0.672 ns slow and -0.275 ns fast.
+The worst path runs from the top's u_sys_reset_sync.stage2 to the reset pin
+of u_pair_banks.state_read[106] (+1.594 ns), which had +3.264 ns in release
+1.4, where the worst was u_event_log.entries[132] (+2.266 ns). The
+synchronizer's output now passes the new scan_mode select (a mux2, 0.19 ns,
+in place of the OR gate of 0.16 ns), and the repair buffered the reset net
+again. On the way to state_read[106] it passes 21 buffers instead of 16, and
+the reset arrives at 6.85 ns instead of 5.16 ns. The launch clock is also
+0.09 ns later. The class keeps 1.59 ns at 7.349 ns.
+
+Ports, setup at 7.349 ns, -0.096 ns slow and -0.128 ns fast. At the slow
+corner the worst path is now cfg_out_ready to u_config.parser_state[0]
+(+0.252 ns, +0.510 ns in release 1.4), in place of the configuration output
+cfg_out_data[13] (+0.348 ns). The path from the pin is 0.22 ns slower. The
+input now passes an input buffer and two inverters of size 4 where release
+1.4 had two of size 8, and synthesis built the parser's next-state logic
+behind them from seven cells, mostly of size 1, against nine of sizes 1 to 4.
+The clock that the input budget counts from is also 0.07 ns later, and the
+capture register's 0.06 ns later. At the fast
+corner the worst path is xc_frame to u_xc_port.frame_pulse in both releases.
+The hold repair put a slower delay cell on it
+(sg13g2_dlygate4sd3_1 of 0.268 ns in place of sg13g2_dlygate4sd2_1 of
+0.144 ns). The routed path now holds with +0.239 ns in capture and shift and
++0.264 ns in func, against +0.124 ns and +0.149 ns in release 1.4, so the
+added delay buys hold margin that the path does not need.
+
+Pair-state SRAM reads, setup at 7.349 ns, -0.086 ns slow. The worst path is
+still a read of u_state_bank1 into u_pair_banks.state_read (bit 48, +0.439 ns,
+against bit 51, +0.525 ns). The sys_clk tree was built again, and it reaches
+the bank's clock pin 0.086 ns later (1.756 ns against 1.670 ns) but the
+capture register only 0.048 ns later. The buffer on the read data is also
+0.05 ns slower.
+
+Event log, setup at 7.349 ns, -0.638 ns slow and -0.222 ns fast. The worst
+path runs from u_config.parser_state[3] to the enable of an entry's clock gate
+(g_entry[31], +0.834 ns), which had +1.582 ns in release 1.4. Neither block's
+RTL changed, but synthesis built the entry write decode in 14 cells where
+release 1.4 had 10 (12 to the same gate), and the data arrives 0.68 ns later.
+
+Configuration block, setup at 7.349 ns, -0.150 ns at both corners. The worst
+path is now u_event_log.level[1] to u_config.response_word2[0] (+0.655 ns) in
+place of u_event_log.read_pointer[0] to response_word2[6] (+0.805 ns), which
+keeps +0.784 ns. Synthesis built the log's read-out into the response word
+differently, and the path passes 20 cells, four of them buffers in a row,
+against 13.
+
+Other partition paths, setup at 7.349 ns, -0.109 ns slow and -0.198 ns fast.
+The worst path is new. It runs from the partition's u_sys_reset_sync.stage2
+through the scan_mode select, a buffer and the two AND gates of the status
+read enable (enable AND reset, then AND NOT scan_mode) to B_MEN of
+u_status_ram (+5.071 ns slow, +6.281 ns fast). In release 1.4 the worst were
+an rx_clk pointer read at the slow corner (+5.180 ns) and the status read
+enable register to B_MEN at the fast corner (+6.479 ns). The class keeps more
+than 5 ns.
+
+Hold at the slow corner lost up to 0.103 ns in the ports, pair-state,
+status-crossing, event log and other top classes. In the pair-state,
+status-crossing and event log classes the capture register's clock moved
+later than the launch, by 0.083 ns (u_state_bank2 to state_read[90]),
+0.037 ns (status_data into u_status_capture) and 0.075 ns (u_timer to the log
+entries), with the rebuilt sys_clk tree. In the ports class the delay chain
+on line1_data[0] holds three cells fewer (+0.317 ns against +0.496 ns), and
+in the other top paths the
+worst is now a u_prov_bank1 address fed from u_sweep.init_address through two
+gates without a hold buffer (+0.309 ns against +0.524 ns on that pin). At
+the fast corner these classes moved by 0.045 ns or less.
+
+9.2 Top Setup at 8.573 ns
+-------------------------
+
+The sign-off setup slack of the top at 8.573 ns in release 1.4 is +1.314 ns
+(run R013). The figure of +1.031 ns that the layout's own report gives for
+release 1.5's top is its worst setup slack at the fast corner in func136
+(+1.150 ns on release 1.4's layout), not the func setup at the slow corner. It
+belongs to the ports class, on the path from xc_frame to
+u_xc_port.frame_pulse, and its loss of 0.119 ns comes from the slower hold
+delay cell described in section 9.1 (0.124 ns). At 8.573 ns and the slow
+corner the flat design's worst setup is a provisioning SRAM read in both
+releases, +1.338 ns in release 1.4 and +1.347 ns in release 1.5, so func setup
+did not fall. The sign-off figure for release 1.5 was not available for this
+comparison.
