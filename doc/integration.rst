@@ -608,8 +608,9 @@ Item                            Requirement
 ==============================  ==================================================================
 kind                            asynchronous, active low, asserted at any time. Each domain's
                                 synchronizer releases it after two edges of the domain's own clock.
-minimum low time                68.6 ns, which covers five rx_clk periods: 8 sys_clk cycles at
-                                116.64 MHz, 10 at 136.08 MHz
+minimum low time                68.6 ns with scan_mode at 0 (functional reset), which covers five
+                                rx_clk periods: 8 sys_clk cycles at 116.64 MHz, 10 at 136.08 MHz.
+                                In capture the window rule of section 8.1 applies instead.
 route from the pin              one sys_clk period (8.573 or 7.349 ns) to every reset
                                 synchronizer, with no removal check (hand-off SDC of both
                                 levels in func and func136). In shift rst_n is held at 1. In
@@ -863,11 +864,23 @@ of scan_en, scan_in, rst_n and the data inputs lies in the window of section
 
 rst_n is held high through every load and unload. In capture it drives
 every reset pin of both levels directly, so a pattern may take it low in
-step 3 and high again in step 6, each change in the window of section 8.2.
-While it is low every register but the enable observation registers is held
-in reset at the capture pulse, and the release must come before the first
-unload edge. Both changes are timed as removal and recovery at every reset
-pin. A pattern may also leave rst_n high through the capture.
+step 3 and high again in step 6. While it is low every register but the
+enable observation registers is held in reset at the capture pulse. A
+pattern may also leave rst_n high through the capture.
+
+The minimum low time of section 4 applies with scan_mode at 0 only. In
+capture rst_n may fall and rise only within the input window after a
+scan_clk rising edge at the pin (2.4 to 10.9 ns, section 8.2), so a low
+pulse lasts at least the time between two such changes. The fall follows
+the last load edge and the rise the capture edge at least one period later,
+which leaves rst_n low for at least 20 - 10.9 + 2.4 = 11.5 ns at the pin.
+The release is timed on scan_clk at every reset pin, as recovery against
+the first unload edge and, for the low level at the capture edge, as
+removal. The assertion is asynchronous and is not a timed check. The kit's
+slow-corner Liberty (1.08 V, 125 C) gives the reset pin RESET_B of the scan
+flop sg13g2_sdfrbpq_1 a minimum low pulse width of 0.176 ns at an input
+slew of 0.019 ns, rising to 4.138 ns at the pin's largest slew of 2.507 ns.
+Each of these is below the 11.5 ns that the procedure allows.
 
 Every clock is stopped across a change of scan_mode, because the clock muxes
 (sg13g2_mux2_2) are not glitch-free and a change of scan_mode is not timed

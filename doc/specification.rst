@@ -316,8 +316,8 @@ partition rx        rst_n only                activity toggle and its divider
 (activity)
 ==================  ========================  ==============================================
 
-rst_n must be held low for at least 68.6 ns, which covers five rx_clk periods
-and the two-stage synchronizers of every domain. That is 8 sys_clk cycles at
+With scan_mode at 0, rst_n must be held low for at least 68.6 ns, which
+covers five rx_clk periods and the two-stage synchronizers of every domain. That is 8 sys_clk cycles at
 116.64 MHz and 10 at 136.08 MHz (section 8), since the rx_clk periods do not
 shrink with sys_clk. No port
 accepts a transfer while the logic behind it is in reset: cfg_in_ready and
@@ -353,8 +353,11 @@ at 0 its reset and enable logic is that of release 1.4.
 
 The tester holds rst_n high through shift. In capture a pattern may assert
 rst_n after the load and release it after the capture pulse, each change in
-the input window of the integration notes (section 8.2), and the recovery
-and removal of rst_n at every reset pin are timed against scan_clk. The
+the input window of the integration notes (section 8.2). The 68.6 ns minimum
+does not apply there, and the low time follows from the window (integration
+notes, section 8.1). The release is timed against scan_clk at every reset
+pin as recovery and removal, and the assertion, which is asynchronous, is
+not timed. The
 faults that capture still cannot reach are listed in the integration notes
 (section 8.5).
 
