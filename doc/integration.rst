@@ -834,8 +834,9 @@ the steps listed below.
 Step  Name       Signals
 ====  =========  ==========================================================================
 1     entry      rst_n low, the functional clocks stopped and scan_clk at 0. Then
-                 scan_mode to 1, and then rst_n high. scan_mode stays at 1 through every
-                 pattern.
+                 scan_mode to 1, and then rst_n and scan_en high, at least one scan_clk
+                 period (20 ns) before the first load edge. scan_mode stays at 1 through
+                 every pattern.
 2     load       scan_en at 1 and as many scan_clk pulses as the longest chain holds flops
                  (section 5.1). scan_in[39:0] feed the 40 chains, 8 for each partition
                  through the top's netlist and 8 of the top's own.
@@ -867,6 +868,11 @@ every reset pin of both levels directly, so a pattern may take it low in
 step 3 and high again in step 6. While it is low every register but the
 enable observation registers is held in reset at the capture pulse. A
 pattern may also leave rst_n high through the capture.
+
+The release of rst_n at entry follows no scan_clk edge, and the shift
+constraints hold rst_n and scan_en at 1, so no timed check covers their
+rise in step 1. The 20 ns between that rise and the first load edge is what
+makes the first edge safe.
 
 The minimum low time of section 4 applies with scan_mode at 0 only. In
 capture rst_n may fall and rise only within the input window after a
