@@ -202,11 +202,15 @@ modes against one with the func view was made on the release 1.0 layouts
 only. There, only the four partitions' rst_n recovery slacks moved, by at
 most 9.2 ps. It was not repeated on the release 1.1 layouts.
 
-From release 1.5 the synchronizer's clear is rst_n alone, and the gate that
-takes the slower slew of rst_n and the free scan_mode is the reset select at
-its output, which drives the domain's reset tree. The view keeps rst_n's
-recovery and removal arcs, and make check-view-modes compares it with the
-capture views as well (Timing Constraints, section 9).
+From release 1.5 each synchronizer's two stages are cleared by its reset
+source alone (specification, section 3.3). The source is rst_n for
+u_sys_reset_sync of both levels and for u_rx_chip_reset_sync, and rst_n AND
+(NOT lost OR scan_mode) for u_rx_reset_sync. In every synchronizer the gate
+that takes the slower slew of rst_n and the free scan_mode is the reset
+select at its output, an AND-OR of the second stage and the reset source,
+which drives the domain's reset tree. Ahead of u_rx_reset_sync the loss
+gate, which forms its reset source from rst_n, lost and scan_mode, takes
+them as well.
 
 1.6 Shift Difference
 --------------------
