@@ -163,14 +163,28 @@ is lower at every corner, by up to 194.2 ps. Section 1.6 gives the cause.
 1.5 Partition Views at the Top
 ------------------------------
 
-The top's sign-off reads one Liberty view of the partition a corner, in func
-and in shift alike. The flow writes it from the constraints of both modes
-with no case analysis on either (Timing Constraints, section 9), so the view
-holds every arc of the func view and of the shift view. R009 is the first
-release whose top was signed off with it, and the flow at 6a04872 gives the
-same view to the top's synthesis and layout. The arcs that the view gains
-over the func view, or changes, are listed below (slow corner, from the
-per-mode views that the release 1.1 build wrote for its view mode check).
+The top's sign-off reads one Liberty view of the partition a corner in every
+mode. The flow writes it from the partition's view constraints
+(constraints/vtsel_line.views.sdc), which hold the clocks and budgets of
+func, at the func136 period, and of shift, and put no case analysis on
+scan_mode or scan_en (Timing Constraints, section 9). With scan_mode free
+the view also keeps rst_n's recovery and removal arcs to both clock pins,
+which the top times in capture. make check-view-modes writes a func, a
+func136, a shift and a capture view of each corner on the same parasitics
+and fails where the merged view lacks an arc of any of them, lies more than
+1 ps on the unsafe side of the worst one, or exceeds it by more than 20 ps.
+The arcs of rst_n are allowed 700 ps beyond it. With scan_mode free rst_n
+also reaches the SRAM enables (MEN), through a reset select's scan leg and
+an enable gate's scan term, and the MEN setup and hold of these paths,
+which no mode has, then set the view's rst_n tables. The excess is
+pessimism at the top.
+
+R009 is the first release whose top was signed off with such a view, then
+written from func and shift alone, and the flow at 6a04872 gives the same
+view to the top's synthesis and layout. The arcs that the release 1.1 view
+gained over the func view, or changed, are listed below (slow corner, from
+the per-mode views that the release 1.1 build wrote for its view mode
+check).
 
 ================================  ===============================  ==========================================
 Arcs                              Func view, shift view            View of both modes
@@ -709,9 +723,11 @@ gives as setup and hold arcs. The top's capture view reads the setup
 of its inputs up to 98.8 ps below the top's netlist at the slow corner
 (81.0 ps typical, 54.3 ps fast), so chip timing with it is pessimistic
 there; on no path does a view read more slack than its netlist by over
-25 ps (R012 hand-off, views check). The flow's view of both modes, which the top's
-sign-off reads in every mode, carries their setup and hold arcs (section 1.5),
-and the top's capture timing uses those of scan_en. The SRAMs' BIST inputs are
+25 ps (R012 hand-off, views check). The flow's partition view, which the
+top's sign-off reads in every mode, is written with scan_mode free. It
+carries the setup and hold arcs of scan_en and scan_mode and rst_n's
+recovery and removal arcs of capture (section 1.5), and the top's capture
+timing uses those of scan_en and rst_n. The SRAMs' BIST inputs are
 tied inactive in their wrappers, so no memory test reaches them from the pins.
 
 The project's own capture test (Scan Capture Test) loads random states into
