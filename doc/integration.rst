@@ -1033,9 +1033,14 @@ slow     1.666 to 1.791  1.882 to 1.908  -0.217 to -0.116    -0.375 to +0.065
 fast     0.713 to 0.745  0.779 to 0.785  -0.067 to -0.040    -0.135 to +0.035
 =======  ==============  ==============  ==================  ==================
 
-Every copy lies inside the window at both corners, with at least 0.112 ns
-to spare on the early side and 0.084 ns on the late side. After routing the
-lead at the slow corner is 0.116 to 0.217 ns, larger than the aim.
+Every copy lies inside the window of -0.600 to +0.100 ns at both corners.
+At the slow corner 0.225 ns remain on the early side (-0.375 against
+-0.600 ns) and 0.035 ns on the late side (+0.065 against +0.100 ns), and at
+the fast corner 0.465 and 0.065 ns, so the slow corner sets both. After routing the
+lead at the slow corner is 0.116 to 0.217 ns, so the copies span the aim of
+0.150 ns, from 0.034 ns short of it to 0.067 ns beyond. These figures are
+those of run R012 and are renewed from the release 1.5 run (make
+integration-figures).
 
 The scan_clk tree with its legs is held to the insertion, skew and slew
 targets of the specification (section 7) in shift and capture, at the slow
