@@ -532,11 +532,16 @@ them.
 -----------
 
 sys_clk enters on the east edge and reaches the top's registers and SRAMs
-and the four partitions' sys_clk pins through u_sys_clock_mux. Each
-partition holds 64 sys_clk sinks, among them its status SRAM's read clock,
-and its sys_clk pin drives five cells: four buffers of the partition's tree
-and the clock gate of its configuration shadow. The insertion is listed
-below.
+and the four partitions' sys_clk pins through u_sys_clock_mux. In release
+1.5 each partition holds 65 sys_clk sinks, among them its status SRAM's
+read clock and u_sys_enable_observe, and the top 2,701, its six SRAMs
+included. These counts come from the netlist of the release 1.5 working
+layouts (final DEF SHA-256 3564dd8c and 8442d4fd) and are to be confirmed
+by the release run. The partition's sys_clk pin drives five cells: four
+buffers of the partition's tree and the clock gate of its configuration
+shadow. The insertion is listed below from run F2 on the release 1.1
+layouts, which had 64 sinks a partition and 2,700 at the top, and is
+renewed from the release 1.5 run.
 
 ======================  =====  =======================  =======================
 Group                   Sinks  Slow                     Fast
@@ -652,25 +657,36 @@ after release                   The top initializes its six SRAMs and then posts
 ----------
 
 The top has 40 chains. Chain k runs from scan_in[k] to scan_out[k], with a
-buffer beside each pin. The 4,406 flops are those of the four partitions
-(428 each) and the top's own 2,694, and the longest chain holds 337, below
-the limit of 400 (specification, section 3.2). The chains are listed below
-by the top's ports, from the hand-off chain descriptions of run H2. The
-trace takes a gated flop's clock from the tree above its clock gate, since
-scan_en holds every gate open in shift, so every chain runs on one tree.
+buffer beside each pin. The 4,415 flops are those of the four partitions
+(430 each) and the top's own 2,695, the three enable observation registers
+included, and the longest chain holds 337, below the limit of 400
+(specification, section 3.2). The chains are listed below by the top's
+ports. The counts come from the netlists and chain descriptions of the
+release 1.5 working layouts (final DEF SHA-256 3564dd8c for the partition
+and 8442d4fd for the top, spare flops left out) and are to be confirmed by
+the release run. The hand-off's trace takes a gated flop's clock from the
+tree above its clock gate, since scan_en holds every gate open in shift, so
+every chain runs on one tree.
 
-============  ==========================  ===============================  ==========
-Top ports     Chains                      Clock tree at the top            Flops
-============  ==========================  ===============================  ==========
-8N            partition N, chain 0        sys_clk (u_sys_clock_mux)        63
-8N+1 to 8N+6  partition N, chains 1 to 6  rx_clkN (u_rx_clock_muxN)        52
-8N+7          partition N, chain 7        rx_clkN (u_rx_clock_muxN)        53
-32 to 39      the top's own               sys_clk (u_sys_clock_mux)        336 or 337
-============  ==========================  ===============================  ==========
+==============  ================================  ===============================  ==========
+Top ports       Chains                            Clock tree at the top            Flops
+==============  ================================  ===============================  ==========
+8N              partition N, chain 0              sys_clk (u_sys_clock_mux)        64
+8N+1 to 8N+6    partition N, chains 1 to 6        rx_clkN (u_rx_clock_muxN)        52, and 53
+                                                                                   in one
+8N+7            partition N, chain 7              rx_clkN (u_rx_clock_muxN)        53
+32 to 39        the top's own                     sys_clk (u_sys_clock_mux)        336 or 337
+==============  ================================  ===============================  ==========
+
+Against release 1.4, chain 0 of each partition and one of its chains 1 to 6
+(chain 4 in the working layout) gain a flop, and one more of the top's own
+chains holds 337 (one of 336 and seven of 337).
 
 The first and last flop of each partition chain are listed below, without
-the cell suffix of the instance name. The chain descriptions hold the full
-order of every chain.
+the cell suffix of the instance name, from the hand-off chain descriptions
+of run H2 on the release 1.1 layouts. The working layout of release 1.5
+orders the chains differently, so the table is renewed from the release
+run. The chain descriptions hold the full order of every chain.
 
 =====  ========================================  ========================================
 Chain  First flop                                Last flop

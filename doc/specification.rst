@@ -431,8 +431,10 @@ u_pair_banks  provision_read[b], b = 0, 1   g_provision_read[b].          bank b
                                             u_provision_read_clock_gate   before
 ============  ============================  ============================  ==========================  =======  =========
 
-The 84 gates clock 2,338 of the top's 2,694 flip-flops. The other 356 stay on
-sys_clk. The port registers (the configuration input and output registers
+The 84 gates clock 2,338 of the top's 2,695 flip-flops. The other 357,
+u_bank_enable_observe among them, stay on sys_clk. These counts come from
+the release 1.5 working layout (final DEF SHA-256 8442d4fd) and are to be
+confirmed by the release run. The port registers (the configuration input and output registers
 and the cross-connect registers) stay there because the port budgets count
 from the clock at these registers. The visit tags of the sweep, the status
 capture and the selector's evaluation registers are loaded in every cycle
@@ -464,7 +466,8 @@ u_rx_pipeline.u_status_data_clock_gate,    rx_clk   fill or status write        
 status write address and word
 =========================================  =======  =====================================  ==========
 
-The gates hold 123 of the partition's 428 flip-flops. The first four banks
+The gates hold 123 of the partition's 430 flip-flops (release 1.5 working
+layout, final DEF SHA-256 3564dd8c, to be confirmed by the release run). The first four banks
 take a new value in exactly the cycles in which their ungated form did, since
 a load that the gate skips would have stored the value already held. The
 last two drive only SRAM inputs, which the SRAM ignores while its MEN is 0,
