@@ -498,17 +498,27 @@ the top's reference less that at its clock pin (run F2). A chip flow that
 times vtsel_top with an ideal clock at its pin must add that insertion to
 the budgets, or use the hand-off SDC with propagated clocks as written.
 
-==========  =====  ========  ====================================================  =============
-Level       Mode   Clock     Reference pin                                         Insertion ns,
-                                                                                   slow and fast
-==========  =====  ========  ====================================================  =============
-vtsel_top   func   sys_clk   u_event_log.entries[698]$_DFF_PP0_/CLK                1.798, 0.710
-vtsel_top   func   rx_clkN   none, the clock edge at the pin                       0, 0
-vtsel_top   shift  scan_clk  u_event_log.entries[698]$_DFF_PP0_/CLK                3.248, 1.203
-vtsel_line  func   sys_clk   u_status_port.status_data[7]$_DFF_PP0_/CLK
-vtsel_line  func   rx_clk    u_rx_pipeline.overhead_write_data[20]$_DFF_PP0_/CLK
-vtsel_line  shift  scan_clk  u_rx_pipeline.pointer_context[21]$_DFF_PP0_/CLK
-==========  =====  ========  ====================================================  =============
+==========  =======  ========  ====================================================  =============
+Level       Mode     Clock     Reference pin                                         Insertion ns,
+                                                                                     slow and fast
+==========  =======  ========  ====================================================  =============
+vtsel_top   func     sys_clk   u_event_log.entries[698]$_DFF_PP0_/CLK                1.798, 0.710
+vtsel_top   func     rx_clkN   none, the clock edge at the pin                       0, 0
+vtsel_top   shift    scan_clk  u_event_log.entries[698]$_DFF_PP0_/CLK                3.248, 1.203
+vtsel_top   capture  scan_clk  as in shift                                           as in shift
+vtsel_line  func     sys_clk   u_status_port.status_data[7]$_DFF_PP0_/CLK
+vtsel_line  func     rx_clk    u_rx_pipeline.overhead_write_data[20]$_DFF_PP0_/CLK
+vtsel_line  shift    scan_clk  u_rx_pipeline.pointer_context[21]$_DFF_PP0_/CLK
+vtsel_line  capture  scan_clk  as in shift
+==========  =======  ========  ====================================================  =============
+
+The capture constraints of both levels count their budgets from the mean
+scan_clk arrival, as the shift constraints do, so capture has the reference
+of shift. The pins and insertions of the table are those of the release 1.1
+layouts (runs H2 and F2) and are renewed from the release run. Release 1.3
+balanced the scan_clk tree, and in run R012 the mean scan_clk arrival at
+the top's registers lay about 2.30 ns after the pin at the slow corner and
+about 0.94 ns at the fast one (section 8.2).
 
 3 Clock Insertion
 =================
