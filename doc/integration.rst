@@ -682,8 +682,7 @@ every chain runs on one tree.
 Top ports       Chains                            Clock tree at the top            Flops
 ==============  ================================  ===============================  ==========
 8N              partition N, chain 0              sys_clk (u_sys_clock_mux)        64
-8N+1 to 8N+6    partition N, chains 1 to 6        rx_clkN (u_rx_clock_muxN)        52, and 53
-                                                                                   in one
+8N+1 to 8N+6    partition N, chains 1 to 6        rx_clkN (u_rx_clock_muxN)        52, one 53
 8N+7            partition N, chain 7              rx_clkN (u_rx_clock_muxN)        53
 32 to 39        the top's own                     sys_clk (u_sys_clock_mux)        336 or 337
 ==============  ================================  ===============================  ==========
