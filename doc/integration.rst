@@ -668,8 +668,9 @@ after release                   The top initializes its six SRAMs and then posts
 
 The top has 40 chains. Chain k runs from scan_in[k] to scan_out[k], with a
 buffer beside each pin. The 4,415 flops are those of the four partitions
-(430 each) and the top's own 2,695, the three enable observation registers
-included, and the longest chain holds 337, below the limit of 400
+(430 each) and the top's own 2,695, the enable observation registers
+included (two in each partition and one at the top), and the longest chain
+holds 337, below the limit of 400
 (specification, section 3.2). The chains are listed below by the top's
 ports. The counts come from the netlists and chain descriptions of the
 release 1.5 working layouts (final DEF SHA-256 3564dd8c for the partition
