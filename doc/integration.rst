@@ -166,8 +166,8 @@ is lower at every corner, by up to 194.2 ps. Section 1.6 gives the cause.
 The top's sign-off reads one Liberty view of the partition a corner in every
 mode. The flow writes it from the partition's view constraints
 (constraints/vtsel_line.views.sdc), which hold the clocks and budgets of
-func, at the func136 period, and of shift, and put no case analysis on
-scan_mode or scan_en (Timing Constraints, section 9). With scan_mode free
+func and shift, with sys_clk at the func136 period, and put no case
+analysis on scan_mode or scan_en (Timing Constraints, section 9). With scan_mode free
 the view also keeps rst_n's recovery and removal arcs to both clock pins,
 which the top times in capture. make check-view-modes writes a func, a
 func136, a shift and a capture view of each corner on the same parasitics
