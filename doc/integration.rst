@@ -166,8 +166,8 @@ is lower at every corner, by up to 194.2 ps. Section 1.6 gives the cause.
 The top's sign-off reads one Liberty view of the partition a corner in every
 mode. The flow writes it from the partition's view constraints
 (constraints/vtsel_line.views.sdc), which hold the clocks and budgets of
-func and shift, with sys_clk at the func136 period, and put no case
-analysis on scan_mode or scan_en (Timing Constraints, section 9). With scan_mode free
+func and shift, with sys_clk at the func136 period, and put no case analysis
+on scan_mode or scan_en (Timing Constraints, section 9). With scan_mode free
 the view also keeps rst_n's recovery and removal arcs to both clock pins,
 which the top times in capture. make check-view-modes writes a func, a
 func136, a shift and a capture view of each corner on the same parasitics
@@ -175,9 +175,9 @@ and fails where the merged view lacks an arc of any of them, lies more than
 1 ps on the unsafe side of the worst one, or exceeds it by more than 20 ps.
 The arcs of rst_n are allowed 700 ps beyond it. With scan_mode free rst_n
 also reaches the SRAM enables (MEN), through a reset select's scan leg and
-an enable gate's scan term, and the MEN setup and hold of these paths,
-which no mode has, then set the view's rst_n tables. The excess is
-pessimism at the top.
+an enable gate's scan term, and the MEN setup and hold of these paths, which
+no mode has, then set the view's rst_n tables. The excess is pessimism at
+the top.
 
 R009 is the first release whose top was signed off with such a view, then
 written from func and shift alone, and the flow at 6a04872 gives the same
@@ -670,14 +670,13 @@ The top has 40 chains. Chain k runs from scan_in[k] to scan_out[k], with a
 buffer beside each pin. The 4,415 flops are those of the four partitions
 (430 each) and the top's own 2,695, the enable observation registers
 included (two in each partition and one at the top), and the longest chain
-holds 337, below the limit of 400
-(specification, section 3.2). The chains are listed below by the top's
-ports. The counts come from the netlists and chain descriptions of the
-release 1.5 working layouts (final DEF SHA-256 3564dd8c for the partition
-and 8442d4fd for the top, spare flops left out) and are to be confirmed by
-the release run. The hand-off's trace takes a gated flop's clock from the
-tree above its clock gate, since scan_en holds every gate open in shift, so
-every chain runs on one tree.
+holds 337, below the limit of 400 (specification, section 3.2). The chains
+are listed below by the top's ports. The counts come from the netlists and
+chain descriptions of the release 1.5 working layouts (final DEF SHA-256
+3564dd8c for the partition and 8442d4fd for the top, spare flops left out)
+and are to be confirmed by the release run. The hand-off's trace takes a
+gated flop's clock from the tree above its clock gate, since scan_en holds
+every gate open in shift, so every chain runs on one tree.
 
 ==============  ================================  ===============================  ==========
 Top ports       Chains                            Clock tree at the top            Flops
@@ -1059,10 +1058,10 @@ slow     1.666 to 1.791  1.882 to 1.908  -0.217 to -0.116    -0.375 to +0.065
 fast     0.713 to 0.745  0.779 to 0.785  -0.067 to -0.040    -0.135 to +0.035
 =======  ==============  ==============  ==================  ==================
 
-Every copy lies inside the window of -0.600 to +0.100 ns at both corners.
-At the slow corner 0.225 ns remain on the early side (-0.375 against
--0.600 ns) and 0.035 ns on the late side (+0.065 against +0.100 ns), and at
-the fast corner 0.465 and 0.065 ns, so the slow corner sets both. After routing the
+Every copy lies inside the window of -0.600 to +0.100 ns at both corners. At
+the slow corner 0.225 ns remain on the early side (-0.375 against -0.600 ns)
+and 0.035 ns on the late side (+0.065 against +0.100 ns), and at the fast
+corner 0.465 and 0.065 ns, so the slow corner sets both. After routing the
 lead at the slow corner is 0.116 to 0.217 ns, so the copies span the aim of
 0.150 ns, from 0.034 ns short of it to 0.067 ns beyond. These figures are
 those of run R012 and are renewed from the release 1.5 run (make

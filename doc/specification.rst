@@ -317,12 +317,12 @@ partition rx        rst_n only                activity toggle and its divider
 ==================  ========================  ==============================================
 
 With scan_mode at 0, rst_n must be held low for at least 68.6 ns, which
-covers five rx_clk periods and the two-stage synchronizers of every domain. That is 8 sys_clk cycles at
-116.64 MHz and 10 at 136.08 MHz (section 8), since the rx_clk periods do not
-shrink with sys_clk. No port
-accepts a transfer while the logic behind it is in reset: cfg_in_ready and
-xc_valid are 0, and a partition ignores its line input while its rx domain is
-in reset.
+covers five rx_clk periods and the two-stage synchronizers of every domain.
+That is 8 sys_clk cycles at 116.64 MHz and 10 at 136.08 MHz (section 8),
+since the rx_clk periods do not shrink with sys_clk. No port accepts a
+transfer while the logic behind it is in reset: cfg_in_ready and xc_valid
+are 0, and a partition ignores its line input while its rx domain is in
+reset.
 
 A reset of a partition's rx domain alone happens only through line loss
 (section 5.2). The top's sys domain and the partitions' sys domains share
@@ -357,9 +357,8 @@ the input window of the integration notes (section 8.2). The 68.6 ns minimum
 does not apply there, and the low time follows from the window (integration
 notes, section 8.1). The release is timed against scan_clk at every reset
 pin as recovery and removal, and the assertion, which is asynchronous, is
-not timed. The
-faults that capture still cannot reach are listed in the integration notes
-(section 8.5).
+not timed. The faults that capture still cannot reach are listed in the
+integration notes (section 8.5).
 
 rst_n is low, with every clock stopped, across each change of scan_mode.
 Both inputs of every synchronizer's reset select are then 0, so no domain
@@ -434,12 +433,13 @@ u_pair_banks  provision_read[b], b = 0, 1   g_provision_read[b].          bank b
 The 84 gates clock 2,338 of the top's 2,695 flip-flops. The other 357,
 u_bank_enable_observe among them, stay on sys_clk. These counts come from
 the release 1.5 working layout (final DEF SHA-256 8442d4fd) and are to be
-confirmed by the release run. The port registers (the configuration input and output registers
-and the cross-connect registers) stay there because the port budgets count
-from the clock at these registers. The visit tags of the sweep, the status
-capture and the selector's evaluation registers are loaded in every cycle
-while the sweep runs. The two status address registers are each loaded in
-half of the cycles, and the remaining banks hold fewer than 8 flip-flops.
+confirmed by the release run. The port registers (the configuration input
+and output registers and the cross-connect registers) stay there because the
+port budgets count from the clock at these registers. The visit tags of the
+sweep, the status capture and the selector's evaluation registers are loaded
+in every cycle while the sweep runs. The two status address registers are
+each loaded in half of the cycles, and the remaining banks hold fewer than 8
+flip-flops.
 
 3.5 Partition Clock Gates
 -------------------------
@@ -467,13 +467,13 @@ status write address and word
 =========================================  =======  =====================================  ==========
 
 The gates hold 123 of the partition's 430 flip-flops (release 1.5 working
-layout, final DEF SHA-256 3564dd8c, to be confirmed by the release run). The first four banks
-take a new value in exactly the cycles in which their ungated form did, since
-a load that the gate skips would have stored the value already held. The
-last two drive only SRAM inputs, which the SRAM ignores while its MEN is 0,
-so they load only with a write. Bits 1:0 of the pointer write data feed the
-status word at every byte and stay ungated. The gates therefore change no
-output of the partition.
+layout, final DEF SHA-256 3564dd8c, to be confirmed by the release run). The
+first four banks take a new value in exactly the cycles in which their
+ungated form did, since a load that the gate skips would have stored the
+value already held. The last two drive only SRAM inputs, which the SRAM
+ignores while its MEN is 0, so they load only with a write. Bits 1:0 of the
+pointer write data feed the status word at every byte and stay ungated. The
+gates therefore change no output of the partition.
 
 3.6 SRAM Enable Observation
 ---------------------------
