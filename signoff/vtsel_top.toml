@@ -107,12 +107,6 @@ reason = "inside each partition rst_n reaches only reset synchronizers, which th
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["shift"]
-reason = "the tester holds rst_n high through shift, which the shift constraints state by case analysis, so no reset pin changes there"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
 modes  = ["capture"]
 reason = "in capture rst_n drives every reset pin of both levels directly, as an input on scan_clk whose recovery and removal are timed, and the tester changes it only within the input window of the scan procedure"
 
