@@ -567,10 +567,53 @@ K13    None                                                                     
 10 Release 1.5 Review
 =====================
 
-The findings of the review of release 1.5, the reset under test control,
-will be listed in the table below.
+Release 1.5 puts every asynchronous reset under test control in scan mode
+and adds the SRAM enable observation registers. It was reviewed by a reader
+who had no part in it. The reader had the requirements, section 3 of the
+specification (clocks, resets, modes and the enable observation) and the
+integration notes, and ran nothing. Each finding below was worked through a
+concrete sequence. Refs L1 to L9 follow on from K13.
 
 =====  ===========================================  ========  ===============================================  ==============================
 Ref    Finding                                      Severity  Fix or finding                                   Covered by
 =====  ===========================================  ========  ===============================================  ==============================
+L1     A capture pulse cannot show a reset pin      serious   A reset pattern that pulses rst_n low after the  make capture-test and
+       stuck inactive where the register's next               capture edge and releases it before the unload,  capture-test-faults (the
+       value equals its reset value. With stage 2             so that every register shows its reset value     second stage's clear)
+       of a synchronizer loaded with 1 and its                whatever it captured, and the procedure allows
+       clear stuck, rst_n low clears stage 1, the             that pulse (integration notes 8.1)
+       capture edge loads stage 1's 0 into stage
+       2 in the good and the faulty circuit alike,
+       and the unload cannot tell them apart
+L2     A line-clock stop of one or two rx_clk       serious   None in this release. The loss monitor's         Open (tb/pending,
+       periods stretches one activity interval to             timeout is a functional change outside a test    short-stop-status)
+       4.5 to 6 sys_clk cycles, below the loss                logic release. The disturbed status entry is
+       timeout, so no rx reset and no LOP-V fill              rewritten within one VT multiframe (release
+       follow, and the disturbed entry reads                  1.2's refresh), which the requirements do not
+       neither LOP-V nor the right status for up              allow. It predates release 1.5
+       to one multiframe
+L3     In capture rst_n is low for far less than    minor     The 68.6 ns minimum applies with scan_mode at    Documents only
+       the specification's 68.6 ns minimum, and               0. In capture rst_n changes only in the input
+       integration notes 8.1 said both changes of             window, so it is low at least 11.5 ns at the
+       rst_n are timed, though the assertion is               pin, against the flop's reset pulse width of
+       asynchronous                                           0.176 to 4.138 ns (slow Liberty); only the
+                                                              release is timed (recovery), and the level at
+                                                              the capture edge (removal)
+L4     At scan entry rst_n rises with scan_clk at   minor     rst_n and scan_en are high at least one          make scan-entry-exit-test
+       0, tied to no edge, so a first load pulse              scan_clk period before the first load edge
+       soon after can miss the first flop of each             (integration notes 8.1)
+       chain
+L5     The specification and integration notes    minor     The notes follow the RTL and the specification   Documents only
+       1.5 disagree on u_rx_reset_sync's clear                (rst_n and not lost, or scan_mode)
+L6     The top's capture sign-off reads a           minor     The views keep rst_n's recovery and removal      make views-line
+       partition view whose rst_n arcs had no                 arcs, and make check-view-modes compares them    (check-view-modes), sign-off
+       documented source in capture                           with the capture view too                        timing of the top in capture
+L7     The scan_clk window figures of            minor     Recomputed from the table (slow corner: 0.225    Documents only; make
+       integration notes 8.4 contradicted their               ns early and 0.035 ns late to spare)             integration-figures
+       own table
+L8     Flop, sink and chain counts left out the     minor     Counts renewed from the release 1.5 layouts      make scan-shift-sim, make
+       observation registers                                  (430 a partition, 2,695 at the top, 4,415 in     floorplan-check
+                                                              all)
+L9     The capture budgets' reference had no row    minor     A capture row, with the reference of shift       Documents only
+       in integration notes 2.3                               (the mean scan_clk arrival)
 =====  ===========================================  ========  ===============================================  ==============================
