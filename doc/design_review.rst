@@ -603,14 +603,13 @@ L4     At scan entry rst_n rises with scan_clk at   minor     rst_n and scan_en 
        0, tied to no edge, so a first load pulse              scan_clk period before the first load edge
        soon after can miss the first flop of each             (integration notes 8.1)
        chain
-L5     The specification and integration notes    minor     The notes follow the RTL and the specification   Documents only
-       1.5 disagree on u_rx_reset_sync's clear                (rst_n and not lost, or scan_mode)
+L5     The specification and integration notes      minor     The notes follow the RTL and the specification   Documents only
+       1.5 disagreed on u_rx_reset_sync's clear               (rst_n and not lost, or scan_mode)
 L6     The top's capture sign-off reads a           minor     The views keep rst_n's recovery and removal      make views-line
        partition view whose rst_n arcs had no                 arcs, and make check-view-modes compares them    (check-view-modes), sign-off
        documented source in capture                           with the capture view too                        timing of the top in capture
-L7     The scan_clk window figures of            minor     Recomputed from the table (slow corner: 0.225    Documents only; make
-       integration notes 8.4 contradicted their               ns early and 0.035 ns late to spare)             integration-figures
-       own table
+L7     The scan_clk window figures of integration   minor     Recomputed from the table (slow corner: 0.225    Documents only; make
+       notes 8.4 contradicted their own table                 ns early and 0.035 ns late to spare)             integration-figures
 L8     Flop, sink and chain counts left out the     minor     Counts renewed from the release 1.5 layouts      make scan-shift-sim, make
        observation registers                                  (430 a partition, 2,695 at the top, 4,415 in     floorplan-check
                                                               all)
