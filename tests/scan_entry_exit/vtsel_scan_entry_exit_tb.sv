@@ -1,0 +1,1681 @@
+// ============================================================================
+// vtsel_scan_entry_exit_tb.sv
+// Tester's scan entry and exit on the final netlists
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// ============================================================================
+// Reference flop state
+// ============================================================================
+
+package scan_reference_state;
+  logic loaded   [];
+  logic captured [];
+  int   edges    [];
+  event load;
+  event sample;
+endpackage
+
+// Stands in for each flop of the pre-scan netlist, so that the testbench can
+// set and read it by index
+module capture_flop #(parameter int INDEX = 0) (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESET_B,
+  output logic Q
+);
+
+  logic state;
+
+  assign Q = state;
+
+  always @(scan_reference_state::load)
+    state = scan_reference_state::loaded[INDEX];
+
+  always @(scan_reference_state::sample)
+    scan_reference_state::captured[INDEX] = state;
+
+  always @(posedge CLK)
+    scan_reference_state::edges[INDEX]++;
+
+  always @(posedge CLK or negedge RESET_B)
+    if (RESET_B === 1'b0)
+      state <= 1'b0;
+    else if (RESET_B !== 1'b1)
+      state <= 1'bx;
+    else
+      state <= D;
+
+endmodule
+
+// ============================================================================
+// Testbench
+// ============================================================================
+
+module vtsel_scan_entry_exit_tb;
+
+  import vtsel_ber_model_pkg::*;
+  import vtsel_line_model_pkg::*;
+  import vtsel_selector_model_pkg::*;
+  import vtsel_stimulus_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real RX_PERIOD_NS    = 12.859;
+  localparam real SCAN_PERIOD_NS  = 20.0;
+  localparam int  INIT_CYCLES     = 336;
+  localparam int  SWEEP_CYCLES    = 672;
+  localparam int  LOSS_BOUND      = 1500;
+
+  string       test_name;
+  int          seed = 1;
+  real         sys_period = 8.573;
+  real         rx_period [PORT_COUNT] = '{default: 0.0};
+  bit          compact_stream = 1'b0;
+  longint      watchdog_cycles = 2_000_000;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic                   sys_clk;
+  logic [PORT_COUNT-1:0]  rx_clk;
+  logic                   scan_clk;
+  bit                     sys_hold = 1'b0;
+  bit                     sys_running = 1'b0;
+  bit                     rx_hold    [PORT_COUNT] = '{default: 1'b0};
+  bit                     rx_stop_high [PORT_COUNT] = '{default: 1'b0};
+  bit                     rx_running [PORT_COUNT] = '{default: 1'b0};
+  realtime                rx_last_edge  [PORT_COUNT] = '{default: 0.0};
+  realtime                rx_first_edge [PORT_COUNT] = '{default: 0.0};
+  int                     rx_edges   [PORT_COUNT] = '{default: 0};
+
+  initial begin
+    sys_clk  = 1'b0;
+    rx_clk   = '0;
+    scan_clk = 1'b0;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                   rst_n;
+  logic [7:0]             line_data  [PORT_COUNT];
+  logic [PORT_COUNT-1:0]  line_frame;
+  logic [PORT_COUNT-1:0]  line_spe;
+  logic [PORT_COUNT-1:0]  line_v1;
+  logic [15:0]            cfg_in_data;
+  logic                   cfg_in_valid;
+  logic                   cfg_in_ready;
+  logic [15:0]            cfg_out_data;
+  logic                   cfg_out_valid;
+  logic                   cfg_out_ready;
+  logic [9:0]             xc_pair;
+  logic                   xc_select;
+  logic                   xc_valid;
+  logic                   xc_frame;
+  logic                   scan_mode;
+  logic                   scan_en;
+  logic [39:0]            scan_in;
+  logic [39:0]            scan_out;
+
+  vtsel_top dut (
+    .line0_data    (line_data[0]),
+    .line0_frame   (line_frame[0]),
+    .line0_spe     (line_spe[0]),
+    .line0_v1      (line_v1[0]),
+    .rx_clk0       (rx_clk[0]),
+    .line1_data    (line_data[1]),
+    .line1_frame   (line_frame[1]),
+    .line1_spe     (line_spe[1]),
+    .line1_v1      (line_v1[1]),
+    .rx_clk1       (rx_clk[1]),
+    .line2_data    (line_data[2]),
+    .line2_frame   (line_frame[2]),
+    .line2_spe     (line_spe[2]),
+    .line2_v1      (line_v1[2]),
+    .rx_clk2       (rx_clk[2]),
+    .line3_data    (line_data[3]),
+    .line3_frame   (line_frame[3]),
+    .line3_spe     (line_spe[3]),
+    .line3_v1      (line_v1[3]),
+    .rx_clk3       (rx_clk[3]),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .xc_pair       (xc_pair),
+    .xc_select     (xc_select),
+    .xc_valid      (xc_valid),
+    .xc_frame      (xc_frame),
+    .sys_clk       (sys_clk),
+    .rst_n         (rst_n),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Pre-scan netlist, clocked only by the capture pulse and held in scan mode
+  logic reference_clk = 1'b0;
+
+  capture_reference_vtsel_top reference (
+    .line0_data    (line_data[0]),
+    .line0_frame   (line_frame[0]),
+    .line0_spe     (line_spe[0]),
+    .line0_v1      (line_v1[0]),
+    .rx_clk0       (1'b0),
+    .line1_data    (line_data[1]),
+    .line1_frame   (line_frame[1]),
+    .line1_spe     (line_spe[1]),
+    .line1_v1      (line_v1[1]),
+    .rx_clk1       (1'b0),
+    .line2_data    (line_data[2]),
+    .line2_frame   (line_frame[2]),
+    .line2_spe     (line_spe[2]),
+    .line2_v1      (line_v1[2]),
+    .rx_clk2       (1'b0),
+    .line3_data    (line_data[3]),
+    .line3_frame   (line_frame[3]),
+    .line3_spe     (line_spe[3]),
+    .line3_v1      (line_v1[3]),
+    .rx_clk3       (1'b0),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (),
+    .cfg_out_data  (),
+    .cfg_out_valid (),
+    .cfg_out_ready (cfg_out_ready),
+    .xc_pair       (),
+    .xc_select     (),
+    .xc_valid      (),
+    .xc_frame      (xc_frame),
+    .sys_clk       (1'b0),
+    .rst_n         (rst_n),
+    .scan_clk      (reference_clk),
+    .scan_mode     (1'b1),
+    .scan_en       (scan_en),
+    .scan_in       ('0),
+    .scan_out      ()
+  );
+
+  // ==========================================================================
+  // Bench state shared by the monitors and the runs
+  // ==========================================================================
+
+  int      cycle = 0;
+  realtime edge_time [4096];
+  int      reset_assert_cycle = 0;
+  bit      reset_abort = 1'b0;
+  event    response_timeout;
+  event    multiframe_seen;
+  int      loss_pending [PAIR_COUNT] = '{default: 0};
+
+  // ==========================================================================
+  // Models and generators
+  // ==========================================================================
+
+  vtsel_selector_model  model;
+  vtsel_line_generator  generator [PORT_COUNT];
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int bench_errors = 0;
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, message, cycle, $realtime);
+  endfunction
+
+  // ==========================================================================
+  // sys_clk, cycle count and edge times
+  // ==========================================================================
+
+
+  initial begin : sys_clock
+    realtime next_edge;
+    #(1.0 + ($urandom % 1000) / 1000.0 * 4.0);
+    next_edge = $realtime;
+    forever begin
+      if (sys_hold) begin
+        sys_running = 1'b0;
+        wait (!sys_hold);
+        next_edge = $realtime;
+      end
+      sys_running = 1'b1;
+      sys_clk = 1'b1;
+      next_edge += sys_period / 2.0;
+      #(next_edge - $realtime);
+      sys_clk = 1'b0;
+      next_edge += sys_period / 2.0;
+      #(next_edge - $realtime);
+    end
+  end
+
+  function automatic realtime time_of(int at_cycle);
+    return edge_time[at_cycle & 4095];
+  endfunction
+
+  // ==========================================================================
+  // Line clocks and line stimulus
+  // ==========================================================================
+
+  for (genvar port = 0; port < PORT_COUNT; port++) begin : line_port
+
+    initial begin : rx_clock
+      realtime next_edge;
+      rx_running[port] = 1'b0;
+      wait (rx_period[port] > 1.0);
+      #(($urandom % 10000) / 10000.0 * rx_period[port]);
+      forever begin
+        if (rx_hold[port]) begin
+          rx_running[port] = 1'b0;
+          wait (!rx_hold[port]);
+          // a new random phase after each stop
+          #(($urandom % 1000) / 1000.0 * rx_period[port]);
+        end
+        rx_running[port] = 1'b1;
+        next_edge = $realtime;
+        forever begin
+          if (rx_hold[port] && !rx_stop_high[port])
+            break;
+          rx_clk[port] = 1'b1;
+          next_edge += rx_period[port] / 2.0;
+          #(next_edge - $realtime);
+          if (rx_hold[port] && rx_stop_high[port])
+            break;
+          rx_clk[port] = 1'b0;
+          next_edge += rx_period[port] / 2.0;
+          #(next_edge - $realtime);
+        end
+      end
+    end
+
+    // Fourth toggle change after the first edge of a release, the loss flag
+    // three sys_clk edges later, the rx reset two rx_clk edges after that,
+    // the fill, and the init done synchronizer ahead of the read register
+    initial begin : release_timing
+      int      serial;
+      int      change_edge;
+      realtime change_time;
+      realtime lost_clear;
+      realtime rx_released;
+      realtime init_done;
+      realtime clear_time;
+      bit      unsure;
+      int      last;
+      serial = 0;
+      forever begin
+        wait (release_serial[port] != serial);
+        serial = release_serial[port];
+        if (toggle_base[port] < 0 || release_first[port] < 0)
+          continue;
+        change_edge = release_first[port];
+        if (change_edge < toggle_base[port] + 4)
+          change_edge = toggle_base[port] + 4;
+        if ((change_edge - toggle_base[port]) % 2 != 0)
+          change_edge++;
+        change_edge += 6;
+        wait (rx_edges[port] >= change_edge || serial != release_serial[port] || rx_hold[port]);
+        if (serial != release_serial[port] || rx_hold[port] || rx_edges[port] != change_edge)
+          continue;
+        change_time = rx_last_edge[port];
+        unsure      = 1'b0;
+        lost_clear  = sys_edge_after(change_time, unsure) + 2.0 * sys_period;
+        rx_released = rx_edge_after(port, change_time, lost_clear, unsure) + rx_period[port];
+        init_done   = rx_released + real'(FILL_EDGES) * rx_period[port];
+        clear_time  = sys_edge_after(init_done, unsure) + 2.0 * sys_period;
+        if (unsure)
+          continue;
+        last = model.override_history.count[port] - 1;
+        if (model.override_history.word[port][last] != 16'd0 ||
+            clear_time < model.override_history.early[port][last] ||
+            clear_time > model.override_history.late[port][last] + sys_period) begin
+          bench_fail($sformatf("exact override release of port %0d at %0t lies outside its window",
+                               port, clear_time));
+          continue;
+        end
+        model.override_history.early[port][last] = clear_time - 0.5 * sys_period;
+        model.override_history.late[port][last]  = clear_time - 0.5 * sys_period;
+        exact_cycle[port] = sys_last_cycle +
+                            int'($floor((clear_time - sys_last_edge) / sys_period + 0.5));
+        exact_checks++;
+      end
+    end
+
+    always @(posedge rx_clk[port]) begin : line_drive
+      logic [7:0] data;
+      logic       frame;
+      logic       spe;
+      logic       v1;
+      rx_edges[port]++;
+      rx_last_edge[port] = $realtime;
+      model.line[port].step(line_data[port], line_frame[port], line_spe[port], line_v1[port],
+                            $realtime);
+      generator[port].next_byte(data, frame, spe, v1);
+      if (v1 && !generator[port].burst_frame) begin
+        multiframe_start(port);
+        -> multiframe_seen;
+      end
+      line_data[port]  <= data;
+      line_frame[port] <= frame;
+      line_spe[port]   <= spe;
+      line_v1[port]    <= v1;
+    end
+
+  end
+
+  // ==========================================================================
+  // VT schedule, applied at each multiframe start of a port
+  // ==========================================================================
+
+  typedef struct {
+    int port;
+    int multiframe;
+    int vt;
+    int kind;
+    int value;
+  } schedule_t;
+
+  schedule_t schedule [$];
+
+  int        traffic_multiframe [PORT_COUNT] = '{default: 0};
+
+  localparam int ACTION_PLAN       = 0;
+  localparam int ACTION_LABEL      = 1;
+  localparam int ACTION_RDI_TOGGLE = 2;
+  localparam int ACTION_ERRORS     = 3;
+  localparam int ACTION_COMPACT    = 4;
+  localparam int ACTION_SKIP_FRAME = 5;
+  localparam int ACTION_WINDOW_END = 6;
+  localparam int ACTION_ERROR_COUNT = 7;
+
+  function automatic void plan_at(int port, int multiframe, int vt, int kind, int value);
+    schedule_t item;
+    item.port       = port;
+    item.multiframe = multiframe;
+    item.vt         = vt;
+    item.kind       = kind;
+    item.value      = value;
+    schedule.push_back(item);
+  endfunction
+
+  function automatic void multiframe_start(int port);
+    vtsel_line_generator stream;
+    stream = generator[port];
+    if (!stream.spe_on)
+      return;
+    // the partition counts this multiframe at its next rx_clk edge
+    if (stream.spe_started) begin
+      traffic_multiframe[port] = 0;
+      stream.counter_offset    = stream.multiframe - int'(model.line[port].multiframe_count) - 1;
+    end else
+      traffic_multiframe[port]++;
+    foreach (schedule[index])
+      if (schedule[index].port == port && schedule[index].multiframe == traffic_multiframe[port])
+        case (schedule[index].kind)
+          ACTION_LABEL:
+            stream.label[schedule[index].vt] = 3'(schedule[index].value);
+          ACTION_RDI_TOGGLE:
+            stream.rdi_toggle[schedule[index].vt] = schedule[index].value[0];
+          ACTION_COMPACT:
+            stream.use_compact();
+          ACTION_SKIP_FRAME:
+            stream.frame_skip_phase = schedule[index].value;
+          ACTION_WINDOW_END:
+            stream.burst_to_window(schedule[index].value);
+          ACTION_ERROR_COUNT:
+            stream.error_budget[schedule[index].vt] = schedule[index].value;
+          ACTION_ERRORS: begin
+            stream.error_bits[schedule[index].vt]  = 2'(schedule[index].value);
+            stream.error_first[schedule[index].vt] = stream.multiframe;
+            stream.error_last[schedule[index].vt]  = stream.multiframe + (schedule[index].value >> 4);
+          end
+          default:
+            stream.set_plan(schedule[index].vt, schedule[index].value & 15,
+                            schedule[index].value >> 4);
+        endcase
+  endfunction
+
+  // ==========================================================================
+  // Port loss, restart and reset windows for the model
+  // ==========================================================================
+
+  bit      port_down [PORT_COUNT] = '{default: 1'b0};
+  bit      port_fill_due [PORT_COUNT] = '{default: 1'b0};
+  realtime override_due [PORT_COUNT] = '{default: 0.0};
+  int      stop_count [PORT_COUNT] = '{default: 0};
+
+  // Windows from the restart of a line clock, or from the release of rst_n
+  // with the clock running. After rst_n the activity toggle starts from its
+  // reset: the rx reset releases at the second edge and the toggle changes at
+  // edges 4, 6, 8 and 10. After a stop it changes at edge 1 or 2 at the
+  // earliest. Four changes, the two-stage synchronizer and the loss flag
+  // clear lost; the rx reset releases two edges later; the fill takes 514
+  // edges to init done; its synchronizer and the read register follow.
+  function automatic void port_released(int port, realtime at_time, bit from_reset);
+    realtime rx;
+    realtime lost_early;
+    realtime lost_late;
+    realtime override_early;
+    realtime override_late;
+    rx             = rx_period[port];
+    lost_early     = at_time + (from_reset ? 9.0 : 6.0) * rx + 2.0 * sys_period;
+    lost_late      = at_time + 11.0 * rx + 5.0 * sys_period;
+    override_early = at_time + (from_reset ? 524.0 : 521.0) * rx + 4.0 * sys_period;
+    override_late  = at_time + 527.0 * rx + 8.0 * sys_period;
+    model.port_lost_only(port, 1'b0, lost_early, lost_late);
+    model.port_override_only(port, 1'b0, override_early, override_late);
+    model.line[port].fill(at_time, override_early);
+    model.line[port].hold_counter(lost_early + 0.5 * rx, lost_late + 3.0 * rx);
+    release_first[port] = rx_edges[port] + (from_reset ? 1 : 0);
+    exact_cycle[port]   = -1;
+    release_serial[port]++;
+    override_due[port] = override_early;
+    generator[port].start_traffic(override_late + 200.0 * rx);
+    port_fill_due[port] = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Exact release of the override
+  // ==========================================================================
+
+  // The activity toggle changes at every second rx_clk edge counted from the
+  // release of its reset, which is the second edge after rst_n rises or
+  // after the clock first runs. Every later step of a release is taken at
+  // its own edge, so that the override clears at one exact cycle and a
+  // toggle one edge early shows at a status read.
+  localparam int FILL_EDGES = 514;
+
+  int      toggle_base    [PORT_COUNT] = '{default: -1};
+  bit      toggle_pending [PORT_COUNT] = '{default: 1'b1};
+  int      release_serial [PORT_COUNT] = '{default: 0};
+  int      release_first  [PORT_COUNT] = '{default: 0};
+  int      exact_cycle    [PORT_COUNT] = '{default: -1};
+  int      exact_checks = 0;
+  int      release_probes = 0;
+  int      busy_probes = 0;
+  int      idle_write_latency = 0;
+  realtime sys_last_edge = 0.0;
+  int      sys_last_cycle = 0;
+
+  // First sys_clk edge after a time; unsure when the two edges nearly meet
+  function automatic realtime sys_edge_after(realtime at_time, ref bit unsure);
+    real steps;
+    steps = (at_time - sys_last_edge) / sys_period;
+    if (steps - $floor(steps) < 0.001 || $ceil(steps) - steps < 0.001)
+      unsure = 1'b1;
+    return sys_last_edge + ($floor(steps) + 1.0) * sys_period;
+  endfunction
+
+  function automatic realtime rx_edge_after(int port, realtime origin, realtime at_time,
+                                            ref bit unsure);
+    real steps;
+    steps = (at_time - origin) / rx_period[port];
+    if (steps - $floor(steps) < 0.001 || $ceil(steps) - steps < 0.001)
+      unsure = 1'b1;
+    return origin + ($floor(steps) + 1.0) * rx_period[port];
+  endfunction
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  bit      in_reset = 1'b0;
+  int      reset_release_cycle = 0;
+  bit      sweep_known = 1'b0;
+  int      first_post_cycle = 0;
+  int      ready_rise_cycle = -1;
+  bit      judge_outputs = 1'b0;
+  bit      figure_printed = 1'b0;
+
+  task automatic chip_reset(int length_cycles, bit random_phase);
+    if (random_phase)
+      #(($urandom % 1000) / 1000.0 * sys_period);
+    rst_n = 1'b0;
+    reset_asserted();
+    #(length_cycles * sys_period);
+    rst_n = 1'b1;
+    reset_released();
+  endtask
+
+  function automatic void reset_asserted();
+    realtime now;
+    now = $realtime;
+    in_reset           = 1'b1;
+    reset_assert_cycle = cycle;
+    sweep_known        = 1'b0;
+    judge_outputs = 1'b0;
+    model.chip_reset(now, cycle);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      model.port_flags(port, 1'b1, 1'b1, now, now + 3.0 * sys_period);
+      model.line[port].hold_counter(1.0e18, 1.0e18);
+      toggle_pending[port] = 1'b1;
+      release_first[port]  = -1;
+      exact_cycle[port]    = -1;
+      release_serial[port]++;
+      generator[port].stop_traffic();
+      port_fill_due[port] = 1'b1;
+    end
+    reset_abort = 1'b1;
+  endfunction
+
+  function automatic void reset_released();
+    in_reset            = 1'b0;
+    reset_release_cycle = cycle;
+    ready_rise_cycle    = -1;
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (rx_running[port] && !rx_hold[port]) begin
+        toggle_base[port]    = rx_edges[port];
+        toggle_pending[port] = 1'b0;
+      end
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (!port_down[port] && !rx_hold[port])
+        port_released(port, $realtime, 1'b1);
+  endfunction
+
+  // ==========================================================================
+  // Line stops
+  // ==========================================================================
+
+  // Stops of 3 or 4 rx_clk periods may or may not be declared, so the
+  // bench uses only stops well under or well over the timeout. Aligned
+  // stops of a port alternate between edge counts 0 and 2 modulo 4, so
+  // that consecutive stops leave the activity toggle at both values.
+  task automatic stop_line(int port, int periods, bit aligned = 1'b1);
+    bit declared;
+    int edge_phase;
+    declared = (periods >= 6);
+    if (periods >= 3 && periods <= 5)
+      $fatal(1, "stop of %0d periods is too near the timeout", periods);
+    edge_phase = 2 * (stop_count[port] % 2);
+    stop_count[port]++;
+    @(negedge rx_clk[port]);
+    while (aligned && rx_edges[port] % 4 != edge_phase)
+      @(negedge rx_clk[port]);
+    rx_hold[port] = 1'b1;
+    wait (!rx_running[port]);
+    if (declared) begin
+      port_down[port] = 1'b1;
+      model.port_flags(port, 1'b1, 1'b1, rx_last_edge[port] + 4.0 * sys_period,
+                       rx_last_edge[port] + 22.0 * sys_period);
+      generator[port].stop_traffic();
+      start_loss_bound(port);
+    end
+    #(periods * rx_period[port]);
+  endtask
+
+  task automatic start_line(int port);
+    int edges_before;
+    edges_before = rx_edges[port];
+    rx_hold[port] = 1'b0;
+    wait (rx_edges[port] != edges_before);
+    rx_first_edge[port] = rx_last_edge[port];
+    if (toggle_pending[port] && !in_reset) begin
+      toggle_base[port]    = edges_before;
+      toggle_pending[port] = 1'b0;
+    end
+    if (port_down[port]) begin
+      port_down[port] = 1'b0;
+      if (!in_reset)
+        port_released(port, rx_first_edge[port], 1'b0);
+    end else if (port_fill_due[port] && !in_reset)
+      port_released(port, rx_first_edge[port], 1'b0);
+  endtask
+
+
+  // The bound runs from the sys_clk cycle of the last rx_clk edge
+  function automatic void start_loss_bound(int port);
+    int stop_cycle;
+    stop_cycle = cycle - int'(($realtime - rx_last_edge[port]) / sys_period);
+    foreach (loss_pending[pair])
+      if (loss_pending[pair] < 0)
+        loss_pending[pair] = stop_cycle;
+  endfunction
+
+  // ==========================================================================
+  // Cross-connect monitor and visits
+  // ==========================================================================
+
+  int  sweep_posts = 0;
+  int  loss_worst = 0;
+
+  // Every monitor sees the same count at a rising edge
+  always @(negedge sys_clk)
+    cycle++;
+
+  always @(posedge sys_clk) begin : xc_monitor
+    int phase;
+    int sweep;
+    int read_cycle;
+    edge_time[cycle & 4095] = $realtime;
+    sys_last_edge  = $realtime;
+    sys_last_cycle = cycle;
+
+    if (rst_n !== 1'b1 && cycle > 2)
+      judge_outputs = 1'b1;
+
+    if (judge_outputs) begin
+      if ($isunknown({cfg_in_ready, cfg_out_valid, xc_valid}))
+        bench_fail($sformatf("unknown control output ready %b out_valid %b xc_valid %b",
+                             cfg_in_ready, cfg_out_valid, xc_valid));
+      if (xc_valid === 1'b1 && $isunknown({xc_pair, xc_select}))
+        bench_fail("unknown xc_pair or xc_select with xc_valid");
+      if (!in_reset && reset_release_cycle > 0 && $isunknown({xc_pair, xc_select}))
+        bench_fail("unknown xc_pair or xc_select after reset");
+    end
+
+    if (in_reset) begin
+      if (cycle > reset_assert_cycle + 2 && (xc_valid !== 1'b0 || cfg_in_ready !== 1'b0))
+        bench_fail($sformatf("xc_valid %b cfg_in_ready %b while rst_n is low since cycle %0d",
+                             xc_valid, cfg_in_ready, reset_assert_cycle));
+    end else if (judge_outputs && !sweep_known) begin
+      // initialization sweep
+      if (cfg_in_ready === 1'b1 && ready_rise_cycle < 0) begin
+        ready_rise_cycle = cycle;
+        if (cycle - reset_release_cycle < INIT_CYCLES)
+          bench_fail($sformatf("cfg_in_ready %0d cycles after the reset, before the initialization sweep ends",
+                               cycle - reset_release_cycle));
+      end
+      if (xc_valid === 1'b1) begin
+        if (xc_pair !== 10'd0)
+          bench_fail($sformatf("first post after reset is pair %0d", xc_pair));
+        if (cycle - reset_release_cycle < INIT_CYCLES + 6 ||
+            cycle - reset_release_cycle > INIT_CYCLES + 40)
+          bench_fail($sformatf("first post %0d cycles after the reset", cycle - reset_release_cycle));
+        if (ready_rise_cycle < 0 || cycle - ready_rise_cycle > 40)
+          bench_fail("cfg_in_ready did not rise with the end of the initialization sweep");
+        sweep_known      = 1'b1;
+        first_post_cycle = cycle;
+        sweep_posts      = 0;
+      end else if (cycle - reset_release_cycle > INIT_CYCLES + 40)
+        bench_fail("no post-all sweep after the reset");
+    end
+
+    if (!in_reset && sweep_known) begin
+      phase      = (cycle - first_post_cycle) % SWEEP_CYCLES;
+      sweep      = (cycle - first_post_cycle) / SWEEP_CYCLES;
+      read_cycle = cycle - 7;
+      if (xc_valid === 1'b1 && xc_pair !== 10'(phase))
+        bench_fail($sformatf("post of pair %0d in the slot of pair %0d", xc_pair, phase));
+      model.visit(phase, read_cycle, time_of(read_cycle), time_of(read_cycle + 1),
+                  time_of(read_cycle + 2), phase == 0, sweep == 0, xc_valid === 1'b1,
+                  xc_select === 1'b1);
+      if (xc_valid === 1'b1) begin
+        if (loss_pending[phase] > 0) begin
+          if (cycle - loss_pending[phase] > loss_worst)
+            loss_worst = cycle - loss_pending[phase];
+          if (cycle - loss_pending[phase] > LOSS_BOUND)
+            bench_fail($sformatf("pair %0d failed at the pins %0d cycles after the stop", phase,
+                                 cycle - loss_pending[phase]));
+          loss_pending[phase] = 0;
+        end
+      end
+      if (sweep == 0 && xc_valid === 1'b1)
+        sweep_posts++;
+      if (sweep == 0 && phase == SWEEP_CYCLES - 1) begin
+        if (sweep_posts != SWEEP_CYCLES)
+          bench_fail($sformatf("post-all sweep posted %0d pairs", sweep_posts));
+        if (!figure_printed) begin
+          $display("FIGURE sweep_cycles %0d", cycle - first_post_cycle + 1);
+          figure_printed = 1'b1;
+        end
+      end
+      model.settle(read_cycle);
+      if (model.errors > 0 && bench_errors == 0)
+        bench_errors = model.errors;
+    end
+  end
+
+
+  always @(posedge sys_clk)
+    if (cycle % 1024 == 0)
+      -> response_timeout;
+
+  // ==========================================================================
+  // xc_frame strobe, kept away from the start of every sweep
+  // ==========================================================================
+
+  int  frame_interval = 14580;
+  int  frame_countdown = 0;
+  bit  frames_enabled = 1'b0;
+  int  frames_sent = 0;
+
+  always @(posedge sys_clk) begin : frame_strobe
+    int issue_phase;
+    xc_frame <= 1'b0;
+    if (frames_enabled && sweep_known && !in_reset) begin
+      if (frame_countdown > 0)
+        frame_countdown--;
+      else begin
+        // the DUT samples the strobe at the next edge, cycle + 1
+        issue_phase = (cycle + 1 - (first_post_cycle - 9)) % SWEEP_CYCLES;
+        if (issue_phase >= 24 && issue_phase <= SWEEP_CYCLES - 40) begin
+          xc_frame <= 1'b1;
+          model.frame_pulse(cycle + 1);
+          frames_sent++;
+          frame_countdown = frame_interval - 1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Configuration port
+  // ==========================================================================
+
+  logic [15:0] response_words [$];
+  int          response_first_cycle = 0;
+  bit          response_done = 1'b0;
+  bit          awaiting_response = 1'b0;
+  int          backpressure_percent = 0;
+  bit          held_valid = 1'b0;
+  logic [15:0] held_data = 16'h0;
+  int          request_gap = 2;
+  bit          trace_cfg = 1'b0;
+  int          words_taken = 0;
+  int          last_take_cycle = 0;
+  int          first_take_cycle = 0;
+
+  always @(posedge sys_clk) begin : cfg_monitor
+    // response words
+    if (!in_reset && judge_outputs) begin
+      if (held_valid && (cfg_out_valid !== 1'b1 || cfg_out_data !== held_data))
+        bench_fail($sformatf("cfg_out word %04h changed before it was taken", held_data));
+      held_valid = (cfg_out_valid === 1'b1) && (cfg_out_ready === 1'b0);
+      held_data  = cfg_out_data;
+      if (cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1) begin
+        last_take_cycle = cycle;
+        words_taken++;
+      end
+      if (trace_cfg && cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1)
+        $display("TRACE cycle %0d take %04h", cycle, cfg_in_data);
+      if (trace_cfg && cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1)
+        $display("TRACE cycle %0d response %04h", cycle, cfg_out_data);
+      if (cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1) begin
+        if (!awaiting_response)
+          bench_fail($sformatf("response word %04h with no request", cfg_out_data));
+        if (response_words.size() == 0)
+          response_first_cycle = cycle;
+        response_words.push_back(cfg_out_data);
+        if (response_words.size() == int'(response_words[0][11:8]) + 1)
+          response_done = 1'b1;
+      end
+      if (awaiting_response && !response_done && cfg_in_ready === 1'b1)
+        bench_fail("cfg_in_ready before the response was sent");
+    end else
+      held_valid = 1'b0;
+    cfg_out_ready <= ($urandom % 100) >= backpressure_percent;
+  end
+
+  // One request, its response, and the model's check
+  task automatic request(input logic [15:0] words [$], output logic [15:0] response [$],
+                         input bit gaps = 1'b0);
+    int      take_cycle;
+    realtime take_time;
+    int      waited;
+    int      taken_before;
+    reset_abort = 1'b0;
+    response.delete();
+    // a previous pending request is checked before the next is taken
+    while (model.pending_active && !reset_abort)
+      wait_cycles(8);
+    repeat (request_gap) @(posedge sys_clk);
+    foreach (words[index]) begin
+      if (gaps && ($urandom % 4) == 0) begin
+        cfg_in_valid <= 1'b0;
+        repeat (1 + $urandom % 3) @(posedge sys_clk);
+      end
+      cfg_in_valid <= 1'b1;
+      cfg_in_data  <= words[index];
+      taken_before = words_taken;
+      while (words_taken == taken_before && !reset_abort)
+        @(words_taken or reset_abort);
+      if (reset_abort) begin
+        cfg_in_valid <= 1'b0;
+        return;
+      end
+      if (index == 0)
+        first_take_cycle = last_take_cycle;
+    end
+    take_cycle = last_take_cycle;
+    take_time  = time_of(last_take_cycle);
+    response_words.delete();
+    response_done     = 1'b0;
+    awaiting_response = 1'b1;
+    model.take_request(words, take_cycle, take_time);
+    cfg_in_valid <= 1'b0;
+    cfg_in_data  <= 16'h0;
+    waited = 0;
+    while (!response_done && !reset_abort) begin
+      @(response_done or reset_abort or response_timeout);
+      waited++;
+      if (cycle - take_cycle > 12 * SWEEP_CYCLES) begin
+        bench_fail($sformatf("no response to %04h", words[0]));
+        break;
+      end
+    end
+    awaiting_response = 1'b0;
+    if (reset_abort)
+      return;
+    response = response_words;
+    void'(model.take_response(response, words, take_cycle, take_time, response_first_cycle));
+  endtask
+
+  logic [7:0] tag_count = 8'h0;
+
+  function automatic logic [15:0] header(int opcode, int count);
+    tag_count++;
+    return {4'(opcode), 4'(count), tag_count};
+  endfunction
+
+  task automatic write_prov(int pair, logic [15:0] value);
+    logic [15:0] response [$];
+    request('{header(OP_WRITE_PROV, 2), 16'(pair), value}, response);
+  endtask
+
+  task automatic read_prov(int pair);
+    logic [15:0] response [$];
+    request('{header(OP_READ_PROV, 1), 16'(pair)}, response);
+  endtask
+
+  task automatic write_port(int port, logic [2:0] label, int sd, int sf, bit test = 1'b0);
+    logic [15:0] response [$];
+    request('{header(OP_WRITE_PORT, 2), 16'(port), {test, 6'(sf), 6'(sd), label}}, response);
+  endtask
+
+  task automatic write_setting(int port, logic [15:0] setting);
+    logic [15:0] response [$];
+    request('{header(OP_WRITE_PORT, 2), 16'(port), setting}, response);
+  endtask
+
+  task automatic command(int pair, int code);
+    logic [15:0] response [$];
+    request('{header(OP_COMMAND, 2), 16'(pair), 16'(code)}, response);
+  endtask
+
+  task automatic read_state(int pair);
+    logic [15:0] response [$];
+    request('{header(OP_READ_STATE, 1), 16'(pair)}, response);
+  endtask
+
+  task automatic read_status(int port, int vt, output logic [15:0] word);
+    logic [15:0] response [$];
+    request('{header(OP_READ_STATUS, 1), {5'b0, 2'(port), 9'(vt)}}, response);
+    word = (response.size() > 1) ? response[1] : 16'hxxxx;
+  endtask
+
+  task automatic drain_log(output logic [15:0] first);
+    logic [15:0] response [$];
+    request('{header(OP_DRAIN_LOG, 0)}, response);
+    first = (response.size() > 1) ? response[1] : 16'h0;
+  endtask
+
+  task automatic write_register(int index, int value);
+    logic [15:0] response [$];
+    request('{header(OP_WRITE_REG, 2), 16'(index), 16'(value)}, response);
+  endtask
+
+  task automatic read_register(int index, output logic [15:0] value);
+    logic [15:0] response [$];
+    request('{header(OP_READ_REG, 1), 16'(index)}, response);
+    value = (response.size() > 1) ? response[1] : 16'hxxxx;
+  endtask
+
+  // The drop count after each drain fixes the order of the drain against
+  // an event posted in the same cycles
+  task automatic drain_all();
+    logic [15:0] first;
+    logic [15:0] drops;
+    int          count;
+    count = 0;
+    do begin
+      drain_log(first);
+      read_register(REGISTER_DROP_COUNT, drops);
+      count++;
+    end while (first[15] && count < 80);
+  endtask
+
+  task automatic read_all_registers();
+    logic [15:0] value;
+    for (int index = 0; index < 6; index++)
+      read_register(index, value);
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  // Long waits sleep first, so that no thread wakes in every cycle
+  task automatic wait_cycles(int count);
+    int target;
+    target = cycle + count;
+    if (count > 12)
+      #((count - 6) * sys_period);
+    while (cycle < target)
+      @(posedge sys_clk);
+  endtask
+
+  task automatic wait_sweep_known();
+    int waited;
+    waited = 0;
+    while (!sweep_known) begin
+      @(posedge sys_clk);
+      waited++;
+      if (waited > 4 * SWEEP_CYCLES) begin
+        bench_fail("no sweep after the reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_post_all();
+    wait_sweep_known();
+    wait_cycles(SWEEP_CYCLES + 16);
+  endtask
+
+  task automatic wait_multiframes(int port, int count);
+    int target;
+    target = traffic_multiframe[port] + count;
+    while (traffic_multiframe[port] < target || !generator[port].spe_on)
+      @(multiframe_seen);
+  endtask
+
+  task automatic wait_traffic(int port);
+    while (!generator[port].spe_on)
+      @(multiframe_seen);
+  endtask
+
+  // Wait until the pair's visit lies a number of cycles ahead
+  task automatic wait_visit(int pair, int ahead);
+    int target;
+    wait_sweep_known();
+    target = (first_post_cycle - 7 + pair - ahead) % SWEEP_CYCLES;
+    if (target < 0)
+      target += SWEEP_CYCLES;
+    @(posedge sys_clk);
+    wait_cycles((target - cycle % SWEEP_CYCLES + SWEEP_CYCLES) % SWEEP_CYCLES);
+  endtask
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+
+  // Every VT of a port sends the port's expected label
+  function automatic void set_port_label(int port, logic [2:0] label);
+    for (int vt = 0; vt < VT_COUNT; vt++)
+      generator[port].label[vt] = label;
+  endfunction
+
+  // Pairs whose selected member is on a port and whose other member is good
+  function automatic void arm_loss_check(int port);
+    int          pair;
+    logic [31:0] state;
+    logic [15:0] other;
+    logic [15:0] prov;
+    loss_worst = 0;
+    for (int vt = 0; vt < VT_COUNT; vt++) begin
+      pair  = 2 * vt + port / 2;
+      state = model.pair_state(pair);
+      prov  = model.provisioning.newest(pair);
+      other = model.line[port ^ 1].status[vt];
+      if (model.pair_settled(pair) && model.posted_image[pair] == port[0] && grade(other, prov[4:2]) == 0 &&
+          grade(model.line[port].status[vt], prov[4:2]) == 0 &&
+          prov[11:5] == 7'd0 && (state[7:5] == 3'd0 || state[7:5] >= 3'd4))
+        loss_pending[pair] = -1;
+    end
+  endfunction
+
+  function automatic int loss_armed();
+    int count;
+    count = 0;
+    foreach (loss_pending[pair])
+      if (loss_pending[pair] != 0)
+        count++;
+    return count;
+  endfunction
+
+  task automatic check_loss_done(int port);
+    int count;
+    count = loss_armed();
+    if (count > 0)
+      bench_fail($sformatf("%0d pairs of port %0d not failed at the pins", count, port));
+    $display("BENCH loss of port %0d: worst %0d cycles from the last rx_clk edge to the pins",
+             port, loss_worst);
+  endtask
+
+  // Some reads whose answers the model checks
+  task automatic spot_checks(int count);
+    logic [15:0] value;
+    for (int index = 0; index < count; index++) begin
+      read_state($urandom % PAIR_COUNT);
+      read_status($urandom % PORT_COUNT, $urandom % VT_COUNT, value);
+    end
+    read_register(REGISTER_REJECT_COUNT, value);
+    read_register(REGISTER_PORT_STATE, value);
+    read_register(REGISTER_LOG_LEVEL, value);
+    read_register(REGISTER_DROP_COUNT, value);
+  endtask
+
+  task automatic drain_some();
+    logic [15:0] first;
+    logic [15:0] drops;
+    int          count;
+    count = 0;
+    do begin
+      drain_log(first);
+      read_register(REGISTER_DROP_COUNT, drops);
+      count++;
+    end while (first[15] && count < 8);
+  endtask
+
+  task automatic start_run(int reset_cycles);
+    chip_reset(reset_cycles, 1'b1);
+    wait_sweep_known();
+  endtask
+
+  // ==========================================================================
+  // workload: full traffic, acquisition, defects and switches
+  // ==========================================================================
+
+  task automatic wait_multiframes_checked(int port, int count, bit drain = 1'b1);
+    for (int index = 0; index < count; index++) begin
+      wait_multiframes(port, 1);
+      if (drain)
+        drain_some();
+      spot_checks(1);
+    end
+  endtask
+  // ==========================================================================
+  // Scan checks
+  // ==========================================================================
+
+  localparam int  REPORT_LIMIT = 10;
+  localparam real SCAN_PERIOD  = 20.0;
+
+  // Pin changes 3 ns after a scan_clk rising edge, inside the tester's
+  // window of 2.4 to 10.9 ns
+  localparam real SETTLE = 3.0;
+
+  typedef enum int {
+    LOADED, CLOCK, UNKNOWN, REFERENCE_UNKNOWN, MISMATCH, SRAM_READ, SRAM_ENABLE, SRAM_WRITE,
+    OUT_OF_RESET, CLOCK_PULSE, OUTPUT_UNKNOWN, KINDS
+  } kind_t;
+
+  string kind_name [KINDS] = '{"load", "clock", "unknown", "reference unknown", "mismatch",
+                               "SRAM read data", "SRAM enable", "SRAM array", "out of reset",
+                               "clock pulse", "control output unknown"};
+  int    scan_failures [KINDS] = '{default: 0};
+
+  function automatic void scan_fail(kind_t kind, string message);
+    if (scan_failures[kind] < REPORT_LIMIT)
+      $display("SCAN FAIL %s: %s (time %0t)", kind_name[kind], message, $realtime);
+    scan_failures[kind]++;
+  endfunction
+
+  // SRAM enables are judged from the rst_n fall at entry to the release
+  // after exit, flop resets from the last unload to that release
+  bit scan_session = 1'b0;
+  bit exit_window  = 1'b0;
+  int exit_edges   = 0;
+
+  // Flops that rst_n clears in functional mode, found in the first reset
+  bit reset_flop   [];
+  int design_edges [];
+
+  function automatic void flop_clocked(int flop);
+    design_edges[flop]++;
+    if (exit_window) begin
+      exit_edges++;
+      if (reset_flop[flop] && design_reset[flop] === 1'b1)
+        scan_fail(OUT_OF_RESET, $sformatf("%s clocked with its reset released before the chip reset ends",
+                                          flop_name[flop]));
+    end
+  endfunction
+
+  function automatic void sram_clocked(int port, logic enable);
+    if (scan_session && enable !== 1'b0)
+      scan_fail(SRAM_ENABLE, $sformatf("%s clocked with MEN %b between scan entry and the end of the chip reset",
+                                       sram_name[port], enable));
+  endfunction
+
+  `include "scan_setup.svh"
+
+  // Every phase at the five clock mux outputs lasts at least half a sys_clk
+  // period, the shortest of any clock they pass
+  bit      pulses_watched = 1'b0;
+  realtime mux_change [5] = '{default: 0.0};
+  int      mux_edges  [5] = '{default: 0};
+
+  for (genvar mux = 0; mux < 5; mux++) begin : mux_monitor
+    always @(mux_clock[mux]) begin
+      if (pulses_watched && $realtime - mux_change[mux] < sys_period / 2.0 - 0.01)
+        scan_fail(CLOCK_PULSE, $sformatf("%s output %b after a phase of %0.3f ns", mux_name[mux],
+                                         mux_clock[mux], $realtime - mux_change[mux]));
+      mux_change[mux] = $realtime;
+      if (mux_clock[mux] === 1'b1)
+        mux_edges[mux]++;
+    end
+  end
+
+  // Control outputs from the first fall of rst_n on, at every change
+  bit outputs_watched = 1'b0;
+  int output_checks   = 0;
+
+  always @(cfg_in_ready, cfg_out_valid, xc_valid, xc_pair, xc_select, outputs_watched) begin
+    #0.2;
+    if (outputs_watched) begin
+      output_checks++;
+      if ($isunknown({cfg_in_ready, cfg_out_valid, xc_valid, xc_pair, xc_select}))
+        scan_fail(OUTPUT_UNKNOWN, $sformatf("cfg_in_ready %b cfg_out_valid %b xc_valid %b xc_pair %b xc_select %b",
+                                            cfg_in_ready, cfg_out_valid, xc_valid, xc_pair, xc_select));
+    end
+  end
+
+  // ==========================================================================
+  // Scan steps
+  // ==========================================================================
+
+  string       order;
+  int          patterns;
+  logic        load_bits   [FLOPS];
+  logic        loaded_bits [FLOPS];
+  logic        expected    [FLOPS];
+  logic        unloaded    [FLOPS];
+  logic [63:0] sram_words  [SRAM_PORTS];
+  logic [63:0] sram_arrays [SRAM_PORTS][SRAM_DEPTH];
+  int          sram_unknown;
+  int          reset_flops;
+  int          changed_bits;
+  int          clocked_flops;
+  int          compared_bits;
+  int          scan_cycles;
+  realtime     session_start;
+  realtime     session_end;
+
+  string capture_kind [4] = '{"rst_n high", "rst_n low across the capture edge",
+                              "rst_n pulse before the capture edge", "rst_n pulse after the capture edge"};
+
+  task automatic stop_clocks();
+    sys_hold = 1'b1;
+    wait (!sys_running);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      rx_stop_high[port] = port % 3 != 0;
+      rx_hold[port]      = 1'b1;
+    end
+    for (int port = 0; port < PORT_COUNT; port++)
+      wait (!rx_running[port]);
+    $display("SCAN clocks stopped at %0t: sys_clk %b, rx_clk %b", $realtime, sys_clk, rx_clk);
+  endtask
+
+  task automatic restart_clocks();
+    sys_hold = 1'b0;
+    for (int port = 0; port < PORT_COUNT; port++)
+      rx_hold[port] = 1'b0;
+  endtask
+
+  function automatic int sram_changes();
+    logic [63:0] words  [SRAM_PORTS];
+    logic [63:0] arrays [SRAM_PORTS][SRAM_DEPTH];
+    int          count;
+    read_sram_outputs(words);
+    read_sram_arrays(arrays);
+    count = 0;
+    foreach (words[port])
+      if (words[port] !== sram_words[port]) begin
+        count++;
+        scan_fail(SRAM_READ, $sformatf("%s read data %h, %h before scan entry", sram_name[port],
+                                       words[port], sram_words[port]));
+      end
+    foreach (arrays[port, entry])
+      if (arrays[port][entry] !== sram_arrays[port][entry]) begin
+        count++;
+        scan_fail(SRAM_WRITE, $sformatf("%s entry %0d holds %h, %h before scan entry", sram_name[port],
+                                        entry, arrays[port][entry], sram_arrays[port][entry]));
+      end
+    return count;
+  endfunction
+
+  // Before edge t each scan_out shows the flop t places from its chain's end.
+  // Returns with scan_clk high, SETTLE after the last rising edge.
+  task automatic drive_scan_in(int step);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int position = LONGEST - 1 - step;
+      scan_in[chain_port[chain]] = position < chain_length[chain] ? load_bits[chain_first[chain] + position]
+                                                                  : 1'($urandom);
+    end
+  endtask
+
+  task automatic shift(bit unload);
+    for (int step = 0; step < LONGEST; step++) begin
+      if (step > 0) begin
+        #(SCAN_PERIOD / 2.0 - SETTLE);
+        scan_clk = 1'b0;
+        #(SCAN_PERIOD / 2.0);
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int position = chain_length[chain] - 1 - step;
+        if (unload && position >= 0)
+          unloaded[chain_first[chain] + position] = scan_out[chain_port[chain]];
+      end
+      scan_clk = 1'b1;
+      scan_cycles++;
+      #(SETTLE);
+      if (step < LONGEST - 1)
+        drive_scan_in(step + 1);
+    end
+  endtask
+
+  task automatic random_inputs();
+    for (int port = 0; port < PORT_COUNT; port++)
+      line_data[port] = 8'($urandom);
+    line_frame    = 4'($urandom);
+    line_spe      = 4'($urandom);
+    line_v1       = 4'($urandom);
+    cfg_in_data   = 16'($urandom);
+    cfg_in_valid  = 1'($urandom);
+    cfg_out_ready = 1'($urandom);
+    xc_frame      = 1'($urandom);
+  endtask
+
+  // Starts SETTLE after the last load edge and ends SETTLE after the capture
+  // edge with the next load's first bits on scan_in; the reference is read
+  // just before the first unload edge
+  task automatic capture(int pattern, int kind);
+    foreach (load_bits[flop])
+      if (design_state[flop] !== load_bits[flop])
+        scan_fail(LOADED, $sformatf("pattern %0d, %s holds %b after the load, %b was shifted in",
+                                    pattern, flop_name[flop], design_state[flop], load_bits[flop]));
+    loaded_bits = load_bits;
+
+    if (order == "shift_reset_low" && pattern == 0)
+      rst_n = 1'b1;
+    scan_en = 1'b0;
+    random_inputs();
+    foreach (scan_reference_state::loaded[index])
+      scan_reference_state::loaded[index] = 1'bx;
+    foreach (loaded_bits[flop])
+      scan_reference_state::loaded[flop_reference[flop]] = loaded_bits[flop];
+    -> scan_reference_state::load;
+    foreach (load_bits[flop])
+      load_bits[flop] = 1'($urandom);
+    set_reference_sram_outputs(sram_words);
+    foreach (scan_reference_state::edges[index])
+      scan_reference_state::edges[index] = 0;
+    foreach (design_edges[flop])
+      design_edges[flop] = 0;
+
+    #1.0;
+    if (kind == 1 || kind == 2)
+      rst_n = 1'b0;
+    #(5.0);
+    if (kind == 2)
+      rst_n = 1'b1;
+    #(SCAN_PERIOD / 2.0 - SETTLE - 6.0);
+    scan_clk = 1'b0;
+    #(SCAN_PERIOD / 2.0);
+
+    scan_clk      = 1'b1;
+    reference_clk = 1'b1;
+    scan_cycles++;
+    #(SETTLE);
+    scan_en = 1'b1;
+    drive_scan_in(0);
+    #1.0;
+    if (kind == 1)
+      rst_n = 1'b1;
+    if (kind == 3)
+      rst_n = 1'b0;
+    #(5.0);
+    if (kind == 3)
+      rst_n = 1'b1;
+    #(SCAN_PERIOD / 2.0 - SETTLE - 6.0);
+    scan_clk      = 1'b0;
+    reference_clk = 1'b0;
+    #(SCAN_PERIOD / 2.0 - 1.0);
+
+    -> scan_reference_state::sample;
+    #0.5;
+    foreach (expected[flop]) begin
+      int reference_edges;
+      expected[flop]  = scan_reference_state::captured[flop_reference[flop]];
+      reference_edges = scan_reference_state::edges[flop_reference[flop]];
+      changed_bits  += expected[flop] !== loaded_bits[flop];
+      clocked_flops += reference_edges > 0;
+      if (design_edges[flop] != reference_edges)
+        scan_fail(CLOCK, $sformatf("pattern %0d, %s saw %0d clock edges, the reference %0d",
+                                   pattern, flop_name[flop], design_edges[flop], reference_edges));
+      if ($isunknown(expected[flop]))
+        scan_fail(REFERENCE_UNKNOWN, $sformatf("pattern %0d, %s captures %b in the reference",
+                                               pattern, flop_name[flop], expected[flop]));
+    end
+    void'(sram_changes());
+    #0.5;
+  endtask
+
+  function automatic void compare(int pattern);
+    foreach (unloaded[flop]) begin
+      compared_bits++;
+      if ($isunknown(unloaded[flop]))
+        scan_fail(UNKNOWN, $sformatf("pattern %0d, %s unloads %b", pattern, flop_name[flop], unloaded[flop]));
+      else if (unloaded[flop] !== expected[flop])
+        scan_fail(MISMATCH, $sformatf("pattern %0d, %s unloads %b, the reference captured %b",
+                                      pattern, flop_name[flop], unloaded[flop], expected[flop]));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Entry, patterns and exit
+  // ==========================================================================
+
+  task automatic enter_scan();
+    if (order != "clock_entry")
+      stop_clocks();
+    read_sram_outputs(sram_words);
+    read_sram_arrays(sram_arrays);
+    sram_unknown = 0;
+    foreach (sram_words[port])
+      sram_unknown += $isunknown(sram_words[port]);
+    session_start = $realtime;
+
+    if (order != "entry_reset_high")
+      rst_n = 1'b0;
+    reset_asserted();
+    scan_session = 1'b1;
+    #(SCAN_PERIOD);
+    if (order == "clock_entry") begin
+      @(posedge sys_clk);
+      #1.0;
+    end
+    scan_mode = 1'b1;
+    if (order == "clock_entry") begin
+      #(SCAN_PERIOD);
+      stop_clocks();
+    end
+    #(SCAN_PERIOD);
+    if (order != "shift_reset_low")
+      rst_n = 1'b1;
+    #(SCAN_PERIOD);
+    scan_en = 1'b1;
+    #(SCAN_PERIOD);
+    void'(sram_changes());
+    $display("SCAN entry done at %0t: rst_n %b scan_mode %b scan_en %b", $realtime, rst_n, scan_mode, scan_en);
+  endtask
+
+  task automatic run_patterns();
+    foreach (load_bits[flop])
+      load_bits[flop] = 1'($urandom);
+    drive_scan_in(0);
+    #(SCAN_PERIOD / 2.0);
+    for (int pattern = 0; pattern <= patterns; pattern++) begin
+      shift(pattern > 0);
+      if (pattern > 0)
+        compare(pattern - 1);
+      if (pattern < patterns) begin
+        $display("SCAN pattern %0d: %s", pattern, capture_kind[pattern % 4]);
+        capture(pattern, pattern % 4);
+      end
+    end
+  endtask
+
+  // Starts SETTLE after the last unload edge
+  task automatic exit_scan();
+    if (order != "scan_en_left")
+      scan_en = 1'b0;
+    #(SCAN_PERIOD / 2.0 - SETTLE);
+    scan_clk = 1'b0;
+    exit_window = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+
+    if (order == "exit_reset_high") begin
+      scan_mode = 1'b0;
+      #(SCAN_PERIOD);
+    end
+    if (order != "no_exit_reset")
+      rst_n = 1'b0;
+    reset_asserted();
+    random_inputs();
+    cfg_in_valid  = 1'b0;
+    cfg_in_data   = 16'h0;
+    cfg_out_ready = 1'b1;
+    xc_frame      = 1'b0;
+    #(SCAN_PERIOD);
+    if (order == "clock_exit") begin
+      restart_clocks();
+      @(posedge sys_clk);
+      #1.0;
+    end
+    scan_mode = 1'b0;
+    #(SCAN_PERIOD);
+    if (order == "exit_release_early") begin
+      #(10.0 * sys_period);
+      rst_n = 1'b1;
+      #(SCAN_PERIOD);
+    end
+    restart_clocks();
+    @(posedge sys_clk);
+
+    // 68.6 ns at least with the clocks running
+    #(10.0 * sys_period);
+    if (sram_changes() == 0)
+      $display("SCAN SRAM read data and arrays unchanged from before scan entry to the end of the chip reset");
+    scan_session = 1'b0;
+    exit_window  = 1'b0;
+    session_end  = $realtime;
+    rst_n = 1'b1;
+    reset_released();
+    $display("SCAN exit done at %0t: %0d flop clock edges between the last unload and the release of rst_n",
+             $realtime, exit_edges);
+  endtask
+
+  // ==========================================================================
+  // scan_entry_exit: traffic, the tester's scan procedure, traffic again
+  // ==========================================================================
+
+  task automatic traffic(string label);
+    logic [15:0] value;
+    write_register(REGISTER_TICK_FRAMES, 1);
+    write_register(REGISTER_WTR_TICKS, 2);
+    for (int port = 0; port < PORT_COUNT; port++)
+      write_port(port, 3'd2, 0, 0);
+    write_prov(10, 16'h0003);
+    command(21, COMMAND_FS_P);
+    frame_interval = 900;
+    frames_enabled = 1'b1;
+    for (int port = 0; port < PORT_COUNT; port++)
+      wait_traffic(port);
+    for (int port = 0; port < PORT_COUNT; port++)
+      wait_multiframes_checked(port, 2);
+    read_prov(10);
+    read_state(21);
+    read_register(REGISTER_PORT_STATE, value);
+    drain_all();
+    $display("SCAN traffic %s done at cycle %0d, bench errors %0d", label, cycle, bench_errors);
+  endtask
+
+  task automatic test_scan_entry_exit();
+    int kinds_failed;
+
+    // First reset, which also finds the flops that rst_n clears
+    fork
+      start_run(8);
+      begin
+        wait (rst_n === 1'b0);
+        #1.0;
+        outputs_watched = 1'b1;
+        #(4.0 * sys_period);
+        reset_flops = 0;
+        foreach (reset_flop[flop]) begin
+          reset_flop[flop] = design_reset[flop] === 1'b0;
+          reset_flops += reset_flop[flop];
+        end
+      end
+    join
+    pulses_watched = 1'b1;
+    traffic("before scan entry");
+
+    enter_scan();
+    run_patterns();
+    exit_scan();
+
+    wait_sweep_known();
+    traffic("after scan exit");
+    spot_checks(2);
+    read_all_registers();
+
+    $display("SCAN order '%s', %0d patterns, %0d chains, %0d flops, %0d scan_clk cycles, session %0.1f us",
+             order == "" ? "as the integration notes give it" : order, patterns, CHAINS, FLOPS, scan_cycles,
+             (session_end - session_start) / 1000.0);
+    $display("SCAN %0d of %0d chained flops cleared by rst_n, %0d SRAM read registers unknown at entry",
+             reset_flops, FLOPS, sram_unknown);
+    $display("SCAN captures: %0d flop clocks in the reference, %0d captured bits differ from the loaded ones, %0d bits compared",
+             clocked_flops, changed_bits, compared_bits);
+    $display("SCAN control output checks %0d, clock mux rising edges %0d %0d %0d %0d %0d", output_checks,
+             mux_edges[0], mux_edges[1], mux_edges[2], mux_edges[3], mux_edges[4]);
+    kinds_failed = 0;
+    foreach (scan_failures[kind]) begin
+      $display("SCAN failures, %s: %0d", kind_name[kind], scan_failures[kind]);
+      kinds_failed += scan_failures[kind] != 0;
+    end
+    if (kinds_failed != 0)
+      bench_fail($sformatf("%0d kinds of scan check failed", kinds_failed));
+  endtask
+
+  bit test_go = 1'b0;
+
+  initial begin : scan_entry_exit_run
+    wait (test_go);
+    test_scan_entry_exit();
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Start, watchdog and end of run
+  // ==========================================================================
+
+  initial begin : main
+    int seed_value;
+    int offset_ppm;
+    real latency_min;
+    real latency_max;
+    test_name = "scan_entry_exit";
+    if (!$value$plusargs("order=%s", order))
+      order = "";
+    if (!$value$plusargs("patterns=%d", patterns))
+      patterns = 8;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", sys_period))
+      sys_period = 8.573;
+    seed_value = $urandom(seed);
+    compact_stream  = 1'b1;
+    watchdog_cycles = 400_000;
+    trace_cfg = $test$plusargs("trace_cfg");
+
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      // within 20 ppm of nominal, each with its own offset
+      offset_ppm      = int'($urandom % 41) - 20;
+      rx_period[port] = RX_PERIOD_NS * (1.0 + real'(offset_ppm) * 1.0e-6);
+      generator[port] = new(port, compact_stream, $urandom);
+      line_data[port] = '0;
+    end
+    model = new();
+    model.sys_period = sys_period;
+    // Status write latency from the line byte. The specification leaves it
+    // open; the RTL writes 7 rx_clk cycles after the byte, and the window
+    // allows two cycles either way.
+    if (!$value$plusargs("latency_min_ns=%f", latency_min))
+      latency_min = 5.0 * RX_PERIOD_NS;
+    if (!$value$plusargs("latency_max_ns=%f", latency_max))
+      latency_max = 9.0 * RX_PERIOD_NS;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      model.line[port].latency_min = latency_min;
+      model.line[port].latency_max = latency_max;
+    end
+    line_frame    = '0;
+    line_spe      = '0;
+    line_v1       = '0;
+    cfg_in_data   = '0;
+    cfg_in_valid  = 1'b0;
+    cfg_out_ready = 1'b1;
+    xc_frame      = 1'b0;
+    scan_mode     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    request_gap   = 2;
+    frame_interval = 14580;
+    rst_n         = 1'b1;
+
+    $display("BENCH test %s seed %0d sys_clk %0.3f ns rx_clk %0.6f %0.6f %0.6f %0.6f ns",
+             test_name, seed, sys_period, rx_period[0], rx_period[1], rx_period[2], rx_period[3]);
+    reset_flop   = new[FLOPS];
+    design_edges = new[FLOPS];
+    scan_reference_state::loaded   = new[REFERENCE_FLOPS];
+    scan_reference_state::captured = new[REFERENCE_FLOPS];
+    scan_reference_state::edges    = new[REFERENCE_FLOPS];
+    for (int index = 0; index < UNCHAINED; index++)
+      $display("SCAN reference flop %s is on no chain", unchained_name[index]);
+    test_go = 1'b1;
+  end
+
+  initial begin : watchdog
+    wait (cycle > 0);
+    #(real'(watchdog_cycles) * sys_period);
+    bench_fail($sformatf("watchdog after %0d cycles", cycle));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int line_errors;
+    line_errors = 0;
+    for (int port = 0; port < PORT_COUNT; port++)
+      line_errors += model.line[port].errors;
+    if (model.errors + line_errors > bench_errors)
+      bench_errors = model.errors + line_errors;
+    $display("BENCH summary visits %0d ambiguous %0d posts %0d events %0d responses %0d",
+             model.visits, model.ambiguous_visits, model.posts, model.events,
+             model.checked_responses);
+    $display("BENCH summary v5 %0d %0d %0d %0d bip errors %0d status changes %0d frames %0d",
+             model.line[0].v5_count, model.line[1].v5_count, model.line[2].v5_count,
+             model.line[3].v5_count,
+             model.line[0].bip_error_count + model.line[1].bip_error_count +
+             model.line[2].bip_error_count + model.line[3].bip_error_count,
+             model.line[0].status_change_count + model.line[1].status_change_count +
+             model.line[2].status_change_count + model.line[3].status_change_count,
+             frames_sent);
+    $display("BENCH summary exact override releases %0d", exact_checks);
+    $display("BENCH summary errors on V5s not judged %0d",
+             model.line[0].unjudged_errors + model.line[1].unjudged_errors +
+             model.line[2].unjudged_errors + model.line[3].unjudged_errors);
+    $display("BENCH summary windows with SD %0d SF %0d, rejected visits %0d",
+             model.line[0].sd_count + model.line[1].sd_count + model.line[2].sd_count +
+             model.line[3].sd_count,
+             model.line[0].sf_count + model.line[1].sf_count + model.line[2].sf_count +
+             model.line[3].sf_count, model.reject_cycle.size());
+    $display("BENCH summary traffic multiframes %0d %0d %0d %0d, multiframe counts %0d %0d %0d %0d",
+             traffic_multiframe[0], traffic_multiframe[1], traffic_multiframe[2],
+             traffic_multiframe[3], model.line[0].multiframe_count,
+             model.line[1].multiframe_count, model.line[2].multiframe_count,
+             model.line[3].multiframe_count);
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE scan_cycles %0d", scan_cycles);
+    if (bench_errors == 0) begin
+      $display("BENCH PASS");
+      $display("SCAN ENTRY EXIT PASS: %0d patterns, %0d bits compared, %0d cycles", patterns, compared_bits, cycle);
+      $finish;
+    end
+    $display("BENCH FAIL %s: %0d errors", test_name, bench_errors);
+    $display("SCAN ENTRY EXIT FAIL: order '%s', %0d errors", order, bench_errors);
+    $fatal(1, "scan entry and exit test failed");
+  endtask
+
+endmodule
