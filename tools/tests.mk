@@ -401,3 +401,54 @@ status-refresh-faults:
 	  fi; \
 	  $(call status_refresh_expect,fault $$name (case $$number),$$log,$$pattern); \
 	done
+
+# ------------------------------------------------------------------------------
+# Tester's scan entry and exit on both final netlists
+# ------------------------------------------------------------------------------
+.PHONY: scan-entry-exit-test scan-entry-exit-faults scan-entry-exit-setup
+
+SCAN_EXIT_DIR      ?= $(CURDIR)/build/scan_entry_exit
+SCAN_EXIT_LINE_DIR ?= $(CURDIR)/build/vtsel_line
+SCAN_EXIT_TOP_DIR  ?= $(CURDIR)/build/vtsel_top
+SCAN_EXIT_SEED     ?= 1
+SCAN_EXIT_THREADS  ?= 2
+SCAN_EXIT_INPUTS    = $(addprefix $(SCAN_EXIT_LINE_DIR)/,synth.v final.v scan_chains.txt) \
+                      $(addprefix $(SCAN_EXIT_TOP_DIR)/,synth.v final.v scan_chains.txt)
+SCAN_EXIT_BENCH    := model/vtsel_ber_model_pkg.sv model/vtsel_line_model_pkg.sv \
+                      model/vtsel_selector_model_pkg.sv tb/vtsel_stimulus_pkg.sv \
+                      tests/scan_entry_exit/vtsel_scan_entry_exit_tb.sv
+SCAN_EXIT_SETUP     = $(SCAN_EXIT_DIR)/setup
+
+# Reference netlist, probes and file list, made afresh for every target
+scan-entry-exit-setup:
+	@for file in $(SCAN_EXIT_INPUTS); do test -f $$file || { echo "scan-entry-exit: FAIL, no $$file"; exit 1; }; done
+	@rm -rf $(SCAN_EXIT_SETUP) && mkdir -p $(SCAN_EXIT_SETUP)
+	@$(PYTHON_EXE) tests/scan_entry_exit/scan_setup.py \
+	  --line-synth $(SCAN_EXIT_LINE_DIR)/synth.v --line-final $(SCAN_EXIT_LINE_DIR)/final.v \
+	  --line-chains $(SCAN_EXIT_LINE_DIR)/scan_chains.txt \
+	  --top-synth $(SCAN_EXIT_TOP_DIR)/synth.v --top-final $(SCAN_EXIT_TOP_DIR)/final.v \
+	  --top-chains $(SCAN_EXIT_TOP_DIR)/scan_chains.txt \
+	  --instances u_line0 u_line1 u_line2 u_line3 --out $(SCAN_EXIT_SETUP) > $(SCAN_EXIT_SETUP)/setup.log 2>&1 || \
+	  { cat $(SCAN_EXIT_SETUP)/setup.log; echo "scan-entry-exit: FAIL, no reference"; exit 1; }
+	@cat $(SCAN_EXIT_SETUP)/setup.log
+	@{ echo +define+FUNCTIONAL; printf '%s\n' $(LINE_TEST_KIT) \
+	    $(abspath $(SCAN_EXIT_LINE_DIR)/final.v $(SCAN_EXIT_TOP_DIR)/final.v) $(SCAN_EXIT_SETUP)/reference.v \
+	    $(addprefix $(CURDIR)/,$(SCAN_EXIT_BENCH)); } > $(SCAN_EXIT_SETUP)/files.f
+	@echo "netlists: $$(sha256sum $(SCAN_EXIT_LINE_DIR)/final.v $(SCAN_EXIT_TOP_DIR)/final.v | cut -c 1-16 | tr '\n' ' ')"
+
+# One run: $(1) log name, $(2) plusargs
+scan_exit_run = cd $(SCAN_EXIT_SETUP) && $(LINE_TEST_SIM) sim -f files.f -nospecify --timescale 1ns/1ps \
+                --threads $(SCAN_EXIT_THREADS) --build-threads $(SCAN_EXIT_THREADS) --cache $(SCAN_EXIT_DIR)/cache \
+                +incdir+$(SCAN_EXIT_SETUP) --top vtsel_scan_entry_exit_tb --seed $(SCAN_EXIT_SEED) \
+                +seed=$(SCAN_EXIT_SEED) $(2) > $(SCAN_EXIT_DIR)/$(1).log 2>&1
+
+scan-entry-exit-test: scan-entry-exit-setup
+	@echo "scan-entry-exit at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
+	  || echo ' with uncommitted changes'), seed $(SCAN_EXIT_SEED)"
+	@start=$$(date +%s); $(call scan_exit_run,scan_entry_exit,); status=$$?; \
+	log=$(SCAN_EXIT_DIR)/scan_entry_exit.log; \
+	grep -E '^(SCAN|FIGURE|BENCH (PASS|FAIL))' $$log | grep -v '^SCAN FAIL' ; grep -m 20 '^SCAN FAIL' $$log; \
+	echo "FIGURE scan_entry_exit_seconds $$(( $$(date +%s) - start ))"; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN ENTRY EXIT PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+	  tail -n 5 $$log; echo "scan-entry-exit: FAIL (simulator exit $$status)"; exit 1; fi; \
+	echo "scan-entry-exit: PASS"
