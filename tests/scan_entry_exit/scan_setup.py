@@ -167,6 +167,11 @@ def main():
         out.append(f"  words[{number}] = 64'(dut.{path}.{read_register});")
     out.append("endtask")
     out.append("")
+    out.append("task automatic set_design_sram_outputs(input logic [63:0] words [SRAM_PORTS]);")
+    for number, (path, read_register, _, _, _, width, _) in enumerate(srams):
+        out.append(f"  dut.{path}.{read_register} = words[{number}][{width - 1}:0];")
+    out.append("endtask")
+    out.append("")
     out.append("task automatic set_reference_sram_outputs(input logic [63:0] words [SRAM_PORTS]);")
     for number, (path, read_register, _, _, _, width, _) in enumerate(srams):
         out.append(f"  reference.{path}.{read_register} = words[{number}][{width - 1}:0];")

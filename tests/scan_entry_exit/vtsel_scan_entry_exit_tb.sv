@@ -88,6 +88,7 @@ module vtsel_scan_entry_exit_tb;
   bit                     sys_running = 1'b0;
   bit                     rx_hold    [PORT_COUNT] = '{default: 1'b0};
   bit                     rx_stop_high [PORT_COUNT] = '{default: 1'b0};
+  bit                     rx_restart_now [PORT_COUNT] = '{default: 1'b0};
   bit                     rx_running [PORT_COUNT] = '{default: 1'b0};
   realtime                rx_last_edge  [PORT_COUNT] = '{default: 0.0};
   realtime                rx_first_edge [PORT_COUNT] = '{default: 0.0};
@@ -281,7 +282,10 @@ module vtsel_scan_entry_exit_tb;
           rx_running[port] = 1'b0;
           wait (!rx_hold[port]);
           // a new random phase after each stop
-          #(($urandom % 1000) / 1000.0 * rx_period[port]);
+          if (rx_restart_now[port])
+            rx_restart_now[port] = 1'b0;
+          else
+            #(($urandom % 1000) / 1000.0 * rx_period[port]);
         end
         rx_running[port] = 1'b1;
         next_edge = $realtime;
@@ -1217,10 +1221,24 @@ module vtsel_scan_entry_exit_tb;
     $display("SCAN clocks stopped at %0t: sys_clk %b, rx_clk %b", $realtime, sys_clk, rx_clk);
   endtask
 
-  task automatic restart_clocks();
+  task automatic restart_clocks(bit at_once = 1'b0);
     sys_hold = 1'b0;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      rx_restart_now[port] = at_once;
+      rx_hold[port]        = 1'b0;
+    end
+  endtask
+
+  task automatic idle_inputs();
     for (int port = 0; port < PORT_COUNT; port++)
-      rx_hold[port] = 1'b0;
+      line_data[port] = 8'h0;
+    line_frame    = '0;
+    line_spe      = '0;
+    line_v1       = '0;
+    cfg_in_valid  = 1'b0;
+    cfg_in_data   = 16'h0;
+    cfg_out_ready = 1'b1;
+    xc_frame      = 1'b0;
   endtask
 
   function automatic int sram_changes();
@@ -1381,6 +1399,12 @@ module vtsel_scan_entry_exit_tb;
     if (order != "clock_entry")
       stop_clocks();
     read_sram_outputs(sram_words);
+    if ($test$plusargs("fault=sram_unknown")) begin
+      foreach (sram_words[port])
+        sram_words[port] = 'x;
+      set_design_sram_outputs(sram_words);
+      read_sram_outputs(sram_words);
+    end
     read_sram_arrays(sram_arrays);
     sram_unknown = 0;
     foreach (sram_words[port])
@@ -1427,6 +1451,16 @@ module vtsel_scan_entry_exit_tb;
     end
   endtask
 
+  // The end of the session, where rst_n is released
+  task automatic release_reset();
+    if (sram_changes() == 0)
+      $display("SCAN SRAM read data and arrays unchanged from before scan entry to the end of the chip reset");
+    scan_session = 1'b0;
+    exit_window  = 1'b0;
+    session_end  = $realtime;
+    rst_n = 1'b1;
+  endtask
+
   // Starts SETTLE after the last unload edge
   task automatic exit_scan();
     if (order != "scan_en_left")
@@ -1443,11 +1477,7 @@ module vtsel_scan_entry_exit_tb;
     if (order != "no_exit_reset")
       rst_n = 1'b0;
     reset_asserted();
-    random_inputs();
-    cfg_in_valid  = 1'b0;
-    cfg_in_data   = 16'h0;
-    cfg_out_ready = 1'b1;
-    xc_frame      = 1'b0;
+    idle_inputs();
     #(SCAN_PERIOD);
     if (order == "clock_exit") begin
       restart_clocks();
@@ -1456,22 +1486,25 @@ module vtsel_scan_entry_exit_tb;
     end
     scan_mode = 1'b0;
     #(SCAN_PERIOD);
-    if (order == "exit_release_early") begin
-      #(10.0 * sys_period);
-      rst_n = 1'b1;
-      #(SCAN_PERIOD);
-    end
-    restart_clocks();
-    @(posedge sys_clk);
 
-    // 68.6 ns at least with the clocks running
-    #(10.0 * sys_period);
-    if (sram_changes() == 0)
-      $display("SCAN SRAM read data and arrays unchanged from before scan entry to the end of the chip reset");
-    scan_session = 1'b0;
-    exit_window  = 1'b0;
-    session_end  = $realtime;
-    rst_n = 1'b1;
+    // The low time with the clocks stopped, and the clocks restarted with
+    // the release, where the synchronizers see it
+    if (order == "exit_reset_clocks_stopped") begin
+      #(10.0 * sys_period);
+      release_reset();
+      #(SCAN_PERIOD);
+      restart_clocks(1'b1);
+      wait (sys_running);
+      for (int port = 0; port < PORT_COUNT; port++)
+        wait (rx_running[port]);
+      judge_outputs = 1'b1;
+    end else begin
+      restart_clocks();
+      @(posedge sys_clk);
+      // 68.6 ns at least with the clocks running
+      #(10.0 * sys_period);
+      release_reset();
+    end
     reset_released();
     $display("SCAN exit done at %0t: %0d flop clock edges between the last unload and the release of rst_n",
              $realtime, exit_edges);
@@ -1503,8 +1536,6 @@ module vtsel_scan_entry_exit_tb;
   endtask
 
   task automatic test_scan_entry_exit();
-    int kinds_failed;
-
     // First reset, which also finds the flops that rst_n clears
     fork
       start_run(8);
@@ -1532,22 +1563,6 @@ module vtsel_scan_entry_exit_tb;
     spot_checks(2);
     read_all_registers();
 
-    $display("SCAN order '%s', %0d patterns, %0d chains, %0d flops, %0d scan_clk cycles, session %0.1f us",
-             order == "" ? "as the integration notes give it" : order, patterns, CHAINS, FLOPS, scan_cycles,
-             (session_end - session_start) / 1000.0);
-    $display("SCAN %0d of %0d chained flops cleared by rst_n, %0d SRAM read registers unknown at entry",
-             reset_flops, FLOPS, sram_unknown);
-    $display("SCAN captures: %0d flop clocks in the reference, %0d captured bits differ from the loaded ones, %0d bits compared",
-             clocked_flops, changed_bits, compared_bits);
-    $display("SCAN control output checks %0d, clock mux rising edges %0d %0d %0d %0d %0d", output_checks,
-             mux_edges[0], mux_edges[1], mux_edges[2], mux_edges[3], mux_edges[4]);
-    kinds_failed = 0;
-    foreach (scan_failures[kind]) begin
-      $display("SCAN failures, %s: %0d", kind_name[kind], scan_failures[kind]);
-      kinds_failed += scan_failures[kind] != 0;
-    end
-    if (kinds_failed != 0)
-      bench_fail($sformatf("%0d kinds of scan check failed", kinds_failed));
   endtask
 
   bit test_go = 1'b0;
@@ -1578,7 +1593,7 @@ module vtsel_scan_entry_exit_tb;
       sys_period = 8.573;
     seed_value = $urandom(seed);
     compact_stream  = 1'b1;
-    watchdog_cycles = 400_000;
+    watchdog_cycles = 90_000;
     trace_cfg = $test$plusargs("trace_cfg");
 
     for (int port = 0; port < PORT_COUNT; port++) begin
@@ -1634,8 +1649,29 @@ module vtsel_scan_entry_exit_tb;
     finish_run();
   end
 
+  function automatic void scan_summary();
+    int kinds_failed;
+    $display("SCAN order '%s', %0d patterns, %0d chains, %0d flops, %0d scan_clk cycles, session %0.1f us",
+             order == "" ? "as the integration notes give it" : order, patterns, CHAINS, FLOPS, scan_cycles,
+             (session_end - session_start) / 1000.0);
+    $display("SCAN %0d of %0d chained flops cleared by rst_n, %0d SRAM read registers unknown at entry",
+             reset_flops, FLOPS, sram_unknown);
+    $display("SCAN captures: %0d flop clocks in the reference, %0d captured bits differ from the loaded ones, %0d bits compared",
+             clocked_flops, changed_bits, compared_bits);
+    $display("SCAN control output checks %0d, clock mux rising edges %0d %0d %0d %0d %0d", output_checks,
+             mux_edges[0], mux_edges[1], mux_edges[2], mux_edges[3], mux_edges[4]);
+    kinds_failed = 0;
+    foreach (scan_failures[kind]) begin
+      $display("SCAN failures, %s: %0d", kind_name[kind], scan_failures[kind]);
+      kinds_failed += scan_failures[kind] != 0;
+    end
+    if (kinds_failed != 0)
+      bench_fail($sformatf("%0d kinds of scan check failed", kinds_failed));
+  endfunction
+
   task automatic finish_run();
     int line_errors;
+    scan_summary();
     line_errors = 0;
     for (int port = 0; port < PORT_COUNT; port++)
       line_errors += model.line[port].errors;
