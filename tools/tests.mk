@@ -452,3 +452,44 @@ scan-entry-exit-test: scan-entry-exit-setup
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN ENTRY EXIT PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
 	  tail -n 5 $$log; echo "scan-entry-exit: FAIL (simulator exit $$status)"; exit 1; fi; \
 	echo "scan-entry-exit: PASS"
+
+# Wrong orders of the tester's procedure (+order) and bench faults (+fault),
+# as name:patterns; each run must fail and print every comma-separated pattern
+SCAN_EXIT_ORDERS := clock_entry:clock.pulse \
+                    clock_exit:clock.pulse \
+                    exit_reset_high:out.of.reset,SRAM.enable,SRAM.array \
+                    no_exit_reset:out.of.reset,while.rst_n.is.low \
+                    shift_reset_low:holds.[01].after.the.load,mismatch \
+                    scan_en_left:no.post-all.sweep.after.the.reset
+SCAN_EXIT_FAULTS := sram_unknown:unloads.x,captures.x.in.the.reference
+
+# Orders that the integration notes require but that this test does not see
+# to matter. Each must pass, so that a change which makes one matter is seen.
+SCAN_EXIT_UNSEEN := entry_reset_high exit_reset_clocks_stopped
+
+scan_exit_expect = grep -q '^SCAN ENTRY EXIT PASS' $(2) && { echo "$(1): not detected"; exit 1; }; \
+	echo "$(3)" | tr ',' '\n' | while read -r message; do \
+	  grep -q -- "$$message" $(2) || { echo "$(1): failed without the message '$$message'"; exit 1; }; \
+	  echo "$(1): detected: $$(grep -m 1 -- "$$message" $(2) | sed 's/ (time.*//' | cut -c 1-140)"; \
+	done || exit 1; \
+	grep -E '^SCAN failures, .*: [1-9]' $(2) | sed 's/^SCAN failures, /    /'; \
+	echo "    bench errors: $$(grep -c '^BENCH FAIL' $(2))"
+
+scan-entry-exit-faults: scan-entry-exit-setup
+	@for item in $(SCAN_EXIT_ORDERS); do \
+	  name=$${item%%:*}; pattern=$${item#*:}; \
+	  $(call scan_exit_run,order_$$name,+order=$$name); \
+	  $(call scan_exit_expect,order $$name,$(SCAN_EXIT_DIR)/order_$$name.log,$$pattern); \
+	done
+	@for item in $(SCAN_EXIT_FAULTS); do \
+	  name=$${item%%:*}; pattern=$${item#*:}; \
+	  $(call scan_exit_run,fault_$$name,+fault=$$name); \
+	  $(call scan_exit_expect,fault $$name,$(SCAN_EXIT_DIR)/fault_$$name.log,$$pattern); \
+	done
+	@for name in $(SCAN_EXIT_UNSEEN); do \
+	  $(call scan_exit_run,order_$$name,+order=$$name); status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN ENTRY EXIT PASS' $(SCAN_EXIT_DIR)/order_$$name.log; then \
+	    echo "order $$name: fails now; take it off SCAN_EXIT_UNSEEN"; exit 1; fi; \
+	  echo "order $$name: passes, listed as not shown to matter"; \
+	done
+	@echo "scan-entry-exit-faults: PASS, every wrong order and fault of the lists is detected"
