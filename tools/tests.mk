@@ -1,6 +1,6 @@
 # ==============================================================================
 # tests.mk
-# Line-clock, reset, rejection, refresh and SRAM activity simulations
+# Line-clock, reset, rejection, refresh, SRAM activity and scan exit simulations
 # ==============================================================================
 
 .PHONY: line-clock-test line-clock-faults line-clock-two-state reset-x-test reset-x-faults
@@ -412,6 +412,7 @@ SCAN_EXIT_LINE_DIR ?= $(CURDIR)/build/vtsel_line
 SCAN_EXIT_TOP_DIR  ?= $(CURDIR)/build/vtsel_top
 SCAN_EXIT_SEED     ?= 1
 SCAN_EXIT_THREADS  ?= 2
+SCAN_EXIT_ARGS     ?=
 SCAN_EXIT_INPUTS    = $(addprefix $(SCAN_EXIT_LINE_DIR)/,synth.v final.v scan_chains.txt) \
                       $(addprefix $(SCAN_EXIT_TOP_DIR)/,synth.v final.v scan_chains.txt)
 SCAN_EXIT_BENCH    := model/vtsel_ber_model_pkg.sv model/vtsel_line_model_pkg.sv \
@@ -440,7 +441,7 @@ scan-entry-exit-setup:
 scan_exit_run = cd $(SCAN_EXIT_SETUP) && $(LINE_TEST_SIM) sim -f files.f -nospecify --timescale 1ns/1ps \
                 --threads $(SCAN_EXIT_THREADS) --build-threads $(SCAN_EXIT_THREADS) --cache $(SCAN_EXIT_DIR)/cache \
                 +incdir+$(SCAN_EXIT_SETUP) --top vtsel_scan_entry_exit_tb --seed $(SCAN_EXIT_SEED) \
-                +seed=$(SCAN_EXIT_SEED) $(2) > $(SCAN_EXIT_DIR)/$(1).log 2>&1
+                +seed=$(SCAN_EXIT_SEED) $(SCAN_EXIT_ARGS) $(2) > $(SCAN_EXIT_DIR)/$(1).log 2>&1
 
 scan-entry-exit-test: scan-entry-exit-setup
 	@echo "scan-entry-exit at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
