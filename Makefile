@@ -96,6 +96,8 @@ signoff:
 	$(MAKE) status-refresh-faults
 	$(MAKE) capture-test
 	$(MAKE) capture-test-faults
+	$(MAKE) scan-entry-exit-test
+	$(MAKE) scan-entry-exit-faults
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-2
 	$(MAKE) bench-136-faults
