@@ -1408,7 +1408,10 @@ module vtsel_scan_entry_exit_tb;
     read_sram_arrays(sram_arrays);
     sram_unknown = 0;
     foreach (sram_words[port])
-      sram_unknown += $isunknown(sram_words[port]);
+      if ($isunknown(sram_words[port])) begin
+        sram_unknown++;
+        $display("SCAN %s read data unknown at entry", sram_name[port]);
+      end
     session_start = $realtime;
 
     if (order != "entry_reset_high")
