@@ -459,7 +459,7 @@ scan-entry-exit-test: scan-entry-exit-setup
 SCAN_EXIT_ORDERS := clock_entry:clock.pulse \
                     clock_exit:clock.pulse \
                     exit_reset_high:out.of.reset,SRAM.enable,SRAM.array \
-                    no_exit_reset:out.of.reset,while.rst_n.is.low \
+                    no_exit_reset:out.of.reset,no.sweep.after.the.reset \
                     shift_reset_low:holds.[01].after.the.load,mismatch \
                     scan_en_left:no.post-all.sweep.after.the.reset
 SCAN_EXIT_FAULTS := sram_unknown:unloads.x,captures.x.in.the.reference
