@@ -162,27 +162,27 @@ def main():
     for number, (path, _, clock, enable, _, _, _) in enumerate(srams):
         out.append(f"always @(posedge dut.{path}.{clock}) sram_clocked({number}, dut.{path}.{enable});")
     out.append("")
-    out.append("task automatic read_sram_outputs(output logic [63:0] words [SRAM_PORTS]);")
+    out.append("function automatic void read_sram_outputs(output logic [63:0] words [SRAM_PORTS]);")
     for number, (path, read_register, *_rest) in enumerate(srams):
         out.append(f"  words[{number}] = 64'(dut.{path}.{read_register});")
-    out.append("endtask")
+    out.append("endfunction")
     out.append("")
-    out.append("task automatic set_design_sram_outputs(input logic [63:0] words [SRAM_PORTS]);")
+    out.append("function automatic void set_design_sram_outputs(input logic [63:0] words [SRAM_PORTS]);")
     for number, (path, read_register, _, _, _, width, _) in enumerate(srams):
         out.append(f"  dut.{path}.{read_register} = words[{number}][{width - 1}:0];")
-    out.append("endtask")
+    out.append("endfunction")
     out.append("")
-    out.append("task automatic set_reference_sram_outputs(input logic [63:0] words [SRAM_PORTS]);")
+    out.append("function automatic void set_reference_sram_outputs(input logic [63:0] words [SRAM_PORTS]);")
     for number, (path, read_register, _, _, _, width, _) in enumerate(srams):
         out.append(f"  reference.{path}.{read_register} = words[{number}][{width - 1}:0];")
-    out.append("endtask")
+    out.append("endfunction")
     out.append("")
-    out.append("task automatic read_sram_arrays(output logic [63:0] words [SRAM_PORTS][SRAM_DEPTH]);")
+    out.append("function automatic void read_sram_arrays(output logic [63:0] words [SRAM_PORTS][SRAM_DEPTH]);")
     for number, (path, _, _, _, array, _, _) in enumerate(srams):
         if array:
             out.append(f"  for (int entry = 0; entry < {array[1]}; entry++)")
             out.append(f"    words[{number}][entry] = 64'(dut.{path}.{array[0]}[entry]);")
-    out.append("endtask")
+    out.append("endfunction")
     out.append("")
 
     # Clock mux outputs at the top

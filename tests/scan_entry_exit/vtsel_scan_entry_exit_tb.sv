@@ -65,7 +65,6 @@ module vtsel_scan_entry_exit_tb;
   // ==========================================================================
 
   localparam real RX_PERIOD_NS    = 12.859;
-  localparam real SCAN_PERIOD_NS  = 20.0;
   localparam int  INIT_CYCLES     = 336;
   localparam int  SWEEP_CYCLES    = 672;
   localparam int  LOSS_BOUND      = 1500;
@@ -403,16 +402,6 @@ module vtsel_scan_entry_exit_tb;
   localparam int ACTION_WINDOW_END = 6;
   localparam int ACTION_ERROR_COUNT = 7;
 
-  function automatic void plan_at(int port, int multiframe, int vt, int kind, int value);
-    schedule_t item;
-    item.port       = port;
-    item.multiframe = multiframe;
-    item.vt         = vt;
-    item.kind       = kind;
-    item.value      = value;
-    schedule.push_back(item);
-  endfunction
-
   function automatic void multiframe_start(int port);
     vtsel_line_generator stream;
     stream = generator[port];
@@ -457,7 +446,6 @@ module vtsel_scan_entry_exit_tb;
   bit      port_down [PORT_COUNT] = '{default: 1'b0};
   bit      port_fill_due [PORT_COUNT] = '{default: 1'b0};
   realtime override_due [PORT_COUNT] = '{default: 0.0};
-  int      stop_count [PORT_COUNT] = '{default: 0};
 
   // Windows from the restart of a line clock, or from the release of rst_n
   // with the clock running. After rst_n the activity toggle starts from its
@@ -506,9 +494,6 @@ module vtsel_scan_entry_exit_tb;
   int      release_first  [PORT_COUNT] = '{default: 0};
   int      exact_cycle    [PORT_COUNT] = '{default: -1};
   int      exact_checks = 0;
-  int      release_probes = 0;
-  int      busy_probes = 0;
-  int      idle_write_latency = 0;
   realtime sys_last_edge = 0.0;
   int      sys_last_cycle = 0;
 
@@ -585,65 +570,6 @@ module vtsel_scan_entry_exit_tb;
     for (int port = 0; port < PORT_COUNT; port++)
       if (!port_down[port] && !rx_hold[port])
         port_released(port, $realtime, 1'b1);
-  endfunction
-
-  // ==========================================================================
-  // Line stops
-  // ==========================================================================
-
-  // Stops of 3 or 4 rx_clk periods may or may not be declared, so the
-  // bench uses only stops well under or well over the timeout. Aligned
-  // stops of a port alternate between edge counts 0 and 2 modulo 4, so
-  // that consecutive stops leave the activity toggle at both values.
-  task automatic stop_line(int port, int periods, bit aligned = 1'b1);
-    bit declared;
-    int edge_phase;
-    declared = (periods >= 6);
-    if (periods >= 3 && periods <= 5)
-      $fatal(1, "stop of %0d periods is too near the timeout", periods);
-    edge_phase = 2 * (stop_count[port] % 2);
-    stop_count[port]++;
-    @(negedge rx_clk[port]);
-    while (aligned && rx_edges[port] % 4 != edge_phase)
-      @(negedge rx_clk[port]);
-    rx_hold[port] = 1'b1;
-    wait (!rx_running[port]);
-    if (declared) begin
-      port_down[port] = 1'b1;
-      model.port_flags(port, 1'b1, 1'b1, rx_last_edge[port] + 4.0 * sys_period,
-                       rx_last_edge[port] + 22.0 * sys_period);
-      generator[port].stop_traffic();
-      start_loss_bound(port);
-    end
-    #(periods * rx_period[port]);
-  endtask
-
-  task automatic start_line(int port);
-    int edges_before;
-    edges_before = rx_edges[port];
-    rx_hold[port] = 1'b0;
-    wait (rx_edges[port] != edges_before);
-    rx_first_edge[port] = rx_last_edge[port];
-    if (toggle_pending[port] && !in_reset) begin
-      toggle_base[port]    = edges_before;
-      toggle_pending[port] = 1'b0;
-    end
-    if (port_down[port]) begin
-      port_down[port] = 1'b0;
-      if (!in_reset)
-        port_released(port, rx_first_edge[port], 1'b0);
-    end else if (port_fill_due[port] && !in_reset)
-      port_released(port, rx_first_edge[port], 1'b0);
-  endtask
-
-
-  // The bound runs from the sys_clk cycle of the last rx_clk edge
-  function automatic void start_loss_bound(int port);
-    int stop_cycle;
-    stop_cycle = cycle - int'(($realtime - rx_last_edge[port]) / sys_period);
-    foreach (loss_pending[pair])
-      if (loss_pending[pair] < 0)
-        loss_pending[pair] = stop_cycle;
   endfunction
 
   // ==========================================================================
@@ -982,11 +908,6 @@ module vtsel_scan_entry_exit_tb;
     end
   endtask
 
-  task automatic wait_post_all();
-    wait_sweep_known();
-    wait_cycles(SWEEP_CYCLES + 16);
-  endtask
-
   task automatic wait_multiframes(int port, int count);
     int target;
     target = traffic_multiframe[port] + count;
@@ -999,63 +920,9 @@ module vtsel_scan_entry_exit_tb;
       @(multiframe_seen);
   endtask
 
-  // Wait until the pair's visit lies a number of cycles ahead
-  task automatic wait_visit(int pair, int ahead);
-    int target;
-    wait_sweep_known();
-    target = (first_post_cycle - 7 + pair - ahead) % SWEEP_CYCLES;
-    if (target < 0)
-      target += SWEEP_CYCLES;
-    @(posedge sys_clk);
-    wait_cycles((target - cycle % SWEEP_CYCLES + SWEEP_CYCLES) % SWEEP_CYCLES);
-  endtask
-
   // ==========================================================================
   // Shared steps
   // ==========================================================================
-
-  // Every VT of a port sends the port's expected label
-  function automatic void set_port_label(int port, logic [2:0] label);
-    for (int vt = 0; vt < VT_COUNT; vt++)
-      generator[port].label[vt] = label;
-  endfunction
-
-  // Pairs whose selected member is on a port and whose other member is good
-  function automatic void arm_loss_check(int port);
-    int          pair;
-    logic [31:0] state;
-    logic [15:0] other;
-    logic [15:0] prov;
-    loss_worst = 0;
-    for (int vt = 0; vt < VT_COUNT; vt++) begin
-      pair  = 2 * vt + port / 2;
-      state = model.pair_state(pair);
-      prov  = model.provisioning.newest(pair);
-      other = model.line[port ^ 1].status[vt];
-      if (model.pair_settled(pair) && model.posted_image[pair] == port[0] && grade(other, prov[4:2]) == 0 &&
-          grade(model.line[port].status[vt], prov[4:2]) == 0 &&
-          prov[11:5] == 7'd0 && (state[7:5] == 3'd0 || state[7:5] >= 3'd4))
-        loss_pending[pair] = -1;
-    end
-  endfunction
-
-  function automatic int loss_armed();
-    int count;
-    count = 0;
-    foreach (loss_pending[pair])
-      if (loss_pending[pair] != 0)
-        count++;
-    return count;
-  endfunction
-
-  task automatic check_loss_done(int port);
-    int count;
-    count = loss_armed();
-    if (count > 0)
-      bench_fail($sformatf("%0d pairs of port %0d not failed at the pins", count, port));
-    $display("BENCH loss of port %0d: worst %0d cycles from the last rx_clk edge to the pins",
-             port, loss_worst);
-  endtask
 
   // Some reads whose answers the model checks
   task automatic spot_checks(int count);
