@@ -1130,8 +1130,7 @@ module vtsel_scan_entry_exit_tb;
     return count;
   endfunction
 
-  // Before edge t each scan_out shows the flop t places from its chain's end.
-  // Returns with scan_clk high, SETTLE after the last rising edge.
+  // The bit for edge t ends LONGEST - 1 - t places from scan_in
   task automatic drive_scan_in(int step);
     for (int chain = 0; chain < CHAINS; chain++) begin
       int position = LONGEST - 1 - step;
@@ -1140,6 +1139,8 @@ module vtsel_scan_entry_exit_tb;
     end
   endtask
 
+  // Before edge t each scan_out shows the flop t places from its chain's end.
+  // Returns with scan_clk high, SETTLE after the last rising edge.
   task automatic shift(bit unload);
     for (int step = 0; step < LONGEST; step++) begin
       if (step > 0) begin
