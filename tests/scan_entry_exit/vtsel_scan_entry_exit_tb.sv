@@ -1263,6 +1263,19 @@ module vtsel_scan_entry_exit_tb;
   // Entry, patterns and exit
   // ==========================================================================
 
+  // scan_clk is held high across the change in the wrong order scan_clk_high
+  task automatic change_scan_mode(logic value);
+    if (order == "scan_clk_high") begin
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+    end
+    scan_mode = value;
+    if (order == "scan_clk_high") begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+    end
+  endtask
+
   task automatic enter_scan();
     if (order != "clock_entry")
       stop_clocks();
@@ -1291,7 +1304,7 @@ module vtsel_scan_entry_exit_tb;
       @(posedge sys_clk);
       #1.0;
     end
-    scan_mode = 1'b1;
+    change_scan_mode(1'b1);
     if (order == "clock_entry") begin
       #(SCAN_PERIOD);
       stop_clocks();
@@ -1342,7 +1355,7 @@ module vtsel_scan_entry_exit_tb;
     #(SCAN_PERIOD / 2.0);
 
     if (order == "exit_reset_high") begin
-      scan_mode = 1'b0;
+      change_scan_mode(1'b0);
       #(SCAN_PERIOD);
     end
     if (order != "no_exit_reset")
@@ -1355,7 +1368,7 @@ module vtsel_scan_entry_exit_tb;
       @(posedge sys_clk);
       #1.0;
     end
-    scan_mode = 1'b0;
+    change_scan_mode(1'b0);
     #(SCAN_PERIOD);
 
     // The low time with the clocks stopped, and the clocks restarted with
