@@ -466,7 +466,7 @@ SCAN_EXIT_FAULTS := sram_unknown:unloads.x,captures.x.in.the.reference
 
 # Orders that the integration notes require but that this test does not see
 # to matter. Each must pass, so that a change which makes one matter is seen.
-SCAN_EXIT_UNSEEN := entry_reset_high exit_reset_clocks_stopped
+SCAN_EXIT_UNSEEN := entry_reset_high exit_reset_clocks_stopped scan_clk_high
 
 scan_exit_expect = grep -q '^SCAN ENTRY EXIT PASS' $(2) && { echo "$(1): not detected"; exit 1; }; \
 	echo "$(3)" | tr ',' '\n' | while read -r message; do \
