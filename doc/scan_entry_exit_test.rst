@@ -141,8 +141,7 @@ Pattern  rst_n                                     Low
 =========
 
 make scan-entry-exit-test and make scan-entry-exit-faults were run at commit
-5602945, with this document not yet committed, at 2 threads
-(SCAN_EXIT_THREADS) and seed 1. They read the final netlists of both levels
+a561fb5, at 2 threads (SCAN_EXIT_THREADS) and seed 1. They read the final netlists of both levels
 laid out from the RTL of release 1.5, whose SHA-256 sums (first 16 digits) are
 listed below with their chains.
 
@@ -153,7 +152,9 @@ vtsel_line  4a89452d218dd80b    8       431
 vtsel_top   b97de929d0d1f5d9    40      4,415 with the four partitions
 ==========  ==================  ======  ===================================
 
-The figures of the run are listed below. A reference flop clock is one flop
+The figures of the run are listed below. The wall time includes the
+generator and the simulator's build, with the simulator's cache folder kept
+from earlier runs. A reference flop clock is one flop
 pulsed in one capture, and a changed bit is a capture that differs from the bit
 loaded.
 
@@ -174,7 +175,7 @@ of rst_n, all with the flop in reset
 control output checks                                   49,081
 SRAM read registers unknown at entry                    12 of 30
 failures of any check                                   0
-wall time of make scan-entry-exit-test, build included  56 s
+wall time of make scan-entry-exit-test                  37 s
 ======================================================  ================
 
 Every check of section 1.2 passed, and the bench's own checks passed before
@@ -189,7 +190,7 @@ netlist holds sg13g2_mux2_2.
 
 A run at the 136.08 MHz grade, make scan-entry-exit-test
 SCAN_EXIT_ARGS=+period_ns=7.349 SCAN_EXIT_DIR=$PWD/build/scan_entry_exit_136,
-passed with the same checks in 70,675 cycles and 62 s, with
+passed with the same checks in 70,675 cycles and 48 s, with
 35,320 bits compared and 15,101 captured bits that differ from the bit loaded.
 
 Both targets passed as well with the files of commit 15ce74b on an earlier
@@ -207,10 +208,10 @@ so make signoff runs them, after the capture test.
 
 make scan-entry-exit-faults runs the bench once for each wrong order of the
 tester's procedure (+order) and each bench fault (+fault), and each must fail
-with the messages that the target lists. Two orders that the integration
+with the messages that the target lists. Three orders that the integration
 notes require are not seen to matter (section 5), and the target requires
 them to pass, so that a change which makes one matter is seen. The target took
-7 min 27 s on 2 threads, and every item behaved as listed below.
+7 min 0 s on 2 threads, and every item behaved as listed below.
 
 ===========================  ============================================  ==========================================
 Run                          Change                                        Result
@@ -238,6 +239,8 @@ entry_reset_high             rst_n kept high at entry                      passe
 exit_reset_clocks_stopped    the exit reset held for 10 sys_clk periods    passes, listed
                              with the clocks stopped, and released 20 ns
                              before they restart
+scan_clk_high                scan_clk high from 10 ns before to 10 ns      passes, listed
+                             after each change of scan_mode
 ===========================  ============================================  ==========================================
 
 In clock_entry and clock_exit the clock pulse check is the only one that
@@ -282,6 +285,12 @@ step 8, scan_en                                    Step 8 never returns scan_en 
 scan_mode, because the clock muxes                 (clock_entry, clock_exit). rst_n low across the change
 (sg13g2_mux2_2) are not glitch-free"               keeps every state in the simulation. The top's final
                                                    netlist holds u_sys_clock_mux.u_mux as sg13g2_mux2_1.
+steps 1 and 8: "scan_clk at 0"                     Not seen to matter (scan_clk_high). The change of scan_mode
+                                                   with scan_clk high is a rising edge at every flop on entry,
+                                                   and scan_clk's own edges come while rst_n is low, which
+                                                   holds every flop with a reset in reset and every SRAM
+                                                   enable at 0. The phases stay 10 ns long, so no runt is
+                                                   seen either.
 section 4, after shift or capture: "A chip         The chip reset is still required (no_exit_reset), but
 reset is required, since scan_mode holds every     because every domain holds the last loaded state, since
 released reset inactive."                          scan_mode no longer holds the resets inactive.
