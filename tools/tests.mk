@@ -1,6 +1,6 @@
 # ==============================================================================
 # tests.mk
-# Line-clock, reset, rejection, refresh and SRAM activity simulations
+# Line-clock, reset, rejection, refresh, SRAM activity and scan exit simulations
 # ==============================================================================
 
 .PHONY: line-clock-test line-clock-faults line-clock-two-state reset-x-test reset-x-faults
@@ -401,3 +401,96 @@ status-refresh-faults:
 	  fi; \
 	  $(call status_refresh_expect,fault $$name (case $$number),$$log,$$pattern); \
 	done
+
+# ------------------------------------------------------------------------------
+# Tester's scan entry and exit on both final netlists
+# ------------------------------------------------------------------------------
+.PHONY: scan-entry-exit-test scan-entry-exit-faults scan-entry-exit-setup
+
+SCAN_EXIT_DIR      ?= $(CURDIR)/build/scan_entry_exit
+SCAN_EXIT_LINE_DIR ?= $(CURDIR)/build/vtsel_line
+SCAN_EXIT_TOP_DIR  ?= $(CURDIR)/build/vtsel_top
+SCAN_EXIT_SEED     ?= 1
+SCAN_EXIT_THREADS  ?= 2
+SCAN_EXIT_ARGS     ?=
+SCAN_EXIT_INPUTS    = $(addprefix $(SCAN_EXIT_LINE_DIR)/,synth.v final.v scan_chains.txt) \
+                      $(addprefix $(SCAN_EXIT_TOP_DIR)/,synth.v final.v scan_chains.txt)
+SCAN_EXIT_BENCH    := model/vtsel_ber_model_pkg.sv model/vtsel_line_model_pkg.sv \
+                      model/vtsel_selector_model_pkg.sv tb/vtsel_stimulus_pkg.sv \
+                      tests/scan_entry_exit/vtsel_scan_entry_exit_tb.sv
+SCAN_EXIT_SETUP     = $(SCAN_EXIT_DIR)/setup
+
+# Reference netlist, probes and file list, made afresh for every target
+scan-entry-exit-setup:
+	@for file in $(SCAN_EXIT_INPUTS); do test -f $$file || { echo "scan-entry-exit: FAIL, no $$file"; exit 1; }; done
+	@rm -rf $(SCAN_EXIT_SETUP) && mkdir -p $(SCAN_EXIT_SETUP)
+	@$(PYTHON_EXE) tests/scan_entry_exit/scan_setup.py \
+	  --line-synth $(SCAN_EXIT_LINE_DIR)/synth.v --line-final $(SCAN_EXIT_LINE_DIR)/final.v \
+	  --line-chains $(SCAN_EXIT_LINE_DIR)/scan_chains.txt \
+	  --top-synth $(SCAN_EXIT_TOP_DIR)/synth.v --top-final $(SCAN_EXIT_TOP_DIR)/final.v \
+	  --top-chains $(SCAN_EXIT_TOP_DIR)/scan_chains.txt \
+	  --instances u_line0 u_line1 u_line2 u_line3 --out $(SCAN_EXIT_SETUP) > $(SCAN_EXIT_SETUP)/setup.log 2>&1 || \
+	  { cat $(SCAN_EXIT_SETUP)/setup.log; echo "scan-entry-exit: FAIL, no reference"; exit 1; }
+	@cat $(SCAN_EXIT_SETUP)/setup.log
+	@{ echo +define+FUNCTIONAL; printf '%s\n' $(LINE_TEST_KIT) \
+	    $(abspath $(SCAN_EXIT_LINE_DIR)/final.v $(SCAN_EXIT_TOP_DIR)/final.v) $(SCAN_EXIT_SETUP)/reference.v \
+	    $(addprefix $(CURDIR)/,$(SCAN_EXIT_BENCH)); } > $(SCAN_EXIT_SETUP)/files.f
+	@echo "netlists: $$(sha256sum $(SCAN_EXIT_LINE_DIR)/final.v $(SCAN_EXIT_TOP_DIR)/final.v | cut -c 1-16 | tr '\n' ' ')"
+
+# One run: $(1) log name, $(2) plusargs
+scan_exit_run = cd $(SCAN_EXIT_SETUP) && $(LINE_TEST_SIM) sim -f files.f -nospecify --timescale 1ns/1ps \
+                --threads $(SCAN_EXIT_THREADS) --build-threads $(SCAN_EXIT_THREADS) --cache $(SCAN_EXIT_DIR)/cache \
+                +incdir+$(SCAN_EXIT_SETUP) --top vtsel_scan_entry_exit_tb --seed $(SCAN_EXIT_SEED) \
+                +seed=$(SCAN_EXIT_SEED) $(SCAN_EXIT_ARGS) $(2) > $(SCAN_EXIT_DIR)/$(1).log 2>&1
+
+scan-entry-exit-test: scan-entry-exit-setup
+	@echo "scan-entry-exit at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
+	  || echo ' with uncommitted changes'), seed $(SCAN_EXIT_SEED)"
+	@start=$$(date +%s); $(call scan_exit_run,scan_entry_exit,); status=$$?; \
+	log=$(SCAN_EXIT_DIR)/scan_entry_exit.log; \
+	grep -E '^(SCAN|FIGURE|BENCH (PASS|FAIL))' $$log | grep -v '^SCAN FAIL' ; grep -m 20 '^SCAN FAIL' $$log; \
+	echo "FIGURE scan_entry_exit_seconds $$(( $$(date +%s) - start ))"; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN ENTRY EXIT PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+	  tail -n 5 $$log; echo "scan-entry-exit: FAIL (simulator exit $$status)"; exit 1; fi; \
+	echo "scan-entry-exit: PASS"
+
+# Wrong orders of the tester's procedure (+order) and bench faults (+fault),
+# as name:patterns; each run must fail and print every comma-separated pattern
+SCAN_EXIT_ORDERS := clock_entry:clock.pulse \
+                    clock_exit:clock.pulse \
+                    exit_reset_high:out.of.reset,SRAM.enable,SRAM.array \
+                    no_exit_reset:out.of.reset,no.sweep.after.the.reset \
+                    shift_reset_low:holds.[01].after.the.load,mismatch \
+                    scan_en_left:no.post-all.sweep.after.the.reset
+SCAN_EXIT_FAULTS := sram_unknown:unloads.x,captures.x.in.the.reference
+
+# Orders that the integration notes require but that this test does not see
+# to matter. Each must pass, so that a change which makes one matter is seen.
+SCAN_EXIT_UNSEEN := entry_reset_high exit_reset_clocks_stopped scan_clk_high
+
+scan_exit_expect = grep -q '^SCAN ENTRY EXIT PASS' $(2) && { echo "$(1): not detected"; exit 1; }; \
+	echo "$(3)" | tr ',' '\n' | while read -r message; do \
+	  grep -q -- "$$message" $(2) || { echo "$(1): failed without the message '$$message'"; exit 1; }; \
+	  echo "$(1): detected: $$(grep -m 1 -- "$$message" $(2) | sed 's/ (time.*//' | cut -c 1-140)"; \
+	done || exit 1; \
+	grep -E '^SCAN failures, .*: [1-9]' $(2) | sed 's/^SCAN failures, /    /'; \
+	echo "    bench errors: $$(grep -c '^BENCH FAIL' $(2))"
+
+scan-entry-exit-faults: scan-entry-exit-setup
+	@for item in $(SCAN_EXIT_ORDERS); do \
+	  name=$${item%%:*}; pattern=$${item#*:}; \
+	  $(call scan_exit_run,order_$$name,+order=$$name); \
+	  $(call scan_exit_expect,order $$name,$(SCAN_EXIT_DIR)/order_$$name.log,$$pattern); \
+	done
+	@for item in $(SCAN_EXIT_FAULTS); do \
+	  name=$${item%%:*}; pattern=$${item#*:}; \
+	  $(call scan_exit_run,fault_$$name,+fault=$$name); \
+	  $(call scan_exit_expect,fault $$name,$(SCAN_EXIT_DIR)/fault_$$name.log,$$pattern); \
+	done
+	@for name in $(SCAN_EXIT_UNSEEN); do \
+	  $(call scan_exit_run,order_$$name,+order=$$name); status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN ENTRY EXIT PASS' $(SCAN_EXIT_DIR)/order_$$name.log; then \
+	    echo "order $$name: fails now; take it off SCAN_EXIT_UNSEEN"; exit 1; fi; \
+	  echo "order $$name: passes, listed as not shown to matter"; \
+	done
+	@echo "scan-entry-exit-faults: PASS, every wrong order and fault of the lists is detected"
