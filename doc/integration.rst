@@ -652,8 +652,8 @@ route from the pin              one sys_clk period (8.573 or 7.349 ns) to every 
 after shift or capture          A chip reset is required, since every register holds the last
                                 pattern's state, the synchronizers' stages included. rst_n goes
                                 low before scan_mode returns to 0 and is held low for the
-                                minimum time once the functional clocks run again (section
-                                8.1).
+                                minimum time, with the functional clocks stopped or running
+                                (section 8.1).
 during reset                    cfg_in_ready and xc_valid are 0, and each partition ignores its
                                 line input.
 after release                   The top initializes its six SRAMs and then posts every pair
@@ -878,10 +878,10 @@ the steps listed below.
 ====  =========  ==========================================================================
 Step  Name       Signals
 ====  =========  ==========================================================================
-1     entry      rst_n low, the functional clocks stopped and scan_clk at 0. Then
-                 scan_mode to 1, and then rst_n and scan_en high, at least one scan_clk
-                 period (20 ns) before the first load edge. scan_mode stays at 1 through
-                 every pattern.
+1     entry      the functional clocks stopped, then scan_mode to 1, and then rst_n and
+                 scan_en high at least one scan_clk period (20 ns) before the first load
+                 edge. rst_n low and scan_clk at 0 across the change of scan_mode are
+                 recommended. scan_mode stays at 1 through every pattern.
 2     load       scan_en at 1 and as many scan_clk pulses as the longest chain holds flops
                  (section 5.1). scan_in[39:0] feed the 40 chains, 8 for each partition
                  through the top's netlist and 8 of the top's own.
@@ -894,10 +894,11 @@ Step  Name       Signals
 7     unload     scan_clk pulses with scan_en at 1, the first rising edge at least one
                  period after the capture edge. scan_out[39:0] is observed while the next
                  pattern is loaded.
-8     exit       after the last pattern, with scan_clk at 0 and the functional clocks
-                 stopped, rst_n low, then scan_mode to 0, and then the functional clocks
-                 restarted. rst_n is held low for at least 68.6 ns (section 4) with
-                 the clocks running, and then released.
+8     exit       scan_en to 0 in the window after the last unload edge. Then rst_n low
+                 with the functional clocks stopped, then scan_mode to 0, and then the
+                 functional clocks restarted. rst_n is held low for at least 68.6 ns
+                 (section 4), with the clocks stopped or running, and then released.
+                 scan_clk at 0 across the change of scan_mode is recommended.
 ====  =========  ==========================================================================
 
 scan_clk keeps the shift waveform in every step: off-state 0, a rising
@@ -914,11 +915,6 @@ step 3 and high again in step 6. While it is low every register but the
 enable observation registers is held in reset at the capture pulse. A
 pattern may also leave rst_n high through the capture.
 
-The release of rst_n at entry follows no scan_clk edge, and the shift
-constraints hold rst_n and scan_en at 1, so no timed check covers their
-rise in step 1. The 20 ns between that rise and the first load edge is what
-makes the first edge safe.
-
 The minimum low time of section 4 applies with scan_mode at 0 only. In
 capture rst_n may fall and rise only within the input window after a
 scan_clk rising edge at the pin (2.4 to 10.9 ns, section 8.2), so a low
@@ -933,19 +929,78 @@ flop sg13g2_sdfrbpq_1 a minimum low pulse width of 0.176 ns at an input
 slew of 0.019 ns, rising to 4.138 ns at the pin's largest slew of 2.507 ns.
 Each of these is below the 11.5 ns that the procedure allows.
 
-Every clock is stopped across a change of scan_mode, because the clock muxes
-(sg13g2_mux2_2) are not glitch-free and a change of scan_mode is not timed
-(section 7). rst_n is low across the change as well. Both inputs of every
-synchronizer's reset select are then 0, the pin and the cleared second
-stage, so every domain stays in reset while scan_mode travels to the
-selects, the muxes and the SRAM enable gates. The order is still required,
-since a change of the select with rst_n high could pulse a domain's reset.
-On entry no SRAM can then be read or written, so the SRAM read data keep the
-last functional read. On exit every domain starts from reset and not from
-the last pattern's state, and no SRAM is written at a loaded address. The
-low time after exit is the minimum of section 4, which covers the two-stage
-reset synchronizers of every domain. The functional clocks may run free only
-while scan_mode is static, since the muxes then deselect them.
+The orders of scan entry, shift and scan exit are listed below. An order
+is required where the scan entry and exit test sees it matter, and the
+reason given is the one that the test shows (Scan Entry and Exit Test,
+sections 4 and 5). The test runs the procedure on the final netlists of
+both levels without delays, with sys_clk, rx_clk0 and rx_clk3 stopped low
+and rx_clk1 and rx_clk2 stopped high, and each of its wrong orders, named
+in the table, changes one step. One required order rests on timing alone
+and is marked so. An order that the test does not see to matter is either
+recommended, with its reason, or not required.
+
+=======================================  ============  ==================================================================
+Order                                    Status        Reason
+=======================================  ============  ==================================================================
+functional clocks stopped across each    required      The clock muxes are not glitch-free and a change of scan_mode is
+change of scan_mode                                    not timed (section 7). A clock that runs across the change leaves
+                                                       a short phase at the mux output. At u_sys_clock_mux.u_mux it was
+                                                       a high phase of 1.000 ns at entry and of 3.286 ns at exit, below
+                                                       half the sys_clk period (clock_entry, clock_exit). No state
+                                                       changed, since rst_n was low. The effect of such a pulse at a
+                                                       flop, a clock gate or an SRAM clock pin is not simulated.
+rst_n high through every load and        required      With rst_n low through the first load the loaded flops stay in
+unload                                                 reset, and 2,174 loaded bits were wrong (shift_reset_low).
+scan_en at 0 after the last unload,      required      With scan_en left at 1 the chip fails after exit, and no post-all
+before scan_mode falls                                 sweep follows the chip reset (scan_en_left). The change lies in
+                                                       the window after the last unload edge, while scan_mode is 1,
+                                                       because the functional constraints hold scan_en at 0 and only the
+                                                       capture constraints time its change. That placing is a timing
+                                                       rule and is not simulated as a wrong order.
+rst_n low when scan_mode falls           required      A clock stopped high makes the fall of scan_mode a rising edge at
+                                                       its domain's flops and SRAM clock pins, and with rst_n high each
+                                                       domain's reset follows the loaded second stage of its
+                                                       synchronizer. With rx_clk1 and rx_clk2 stopped high, 611 flops
+                                                       were clocked out of reset, SRAM enables were on and SRAM entries
+                                                       were written at loaded addresses (exit_reset_high). With every
+                                                       clock stopped low the test would not see the order, and that
+                                                       case was not run.
+chip reset after exit                    required      Every register holds the last pattern's state, the synchronizers'
+                                                       stages included. Without the reset, flops were clocked out of
+                                                       reset 5,740 times and no post-all sweep followed
+                                                       (no_exit_reset).
+rst_n and scan_en high at least one      required,     The rise of both in step 1 follows no scan_clk edge, and the
+scan_clk period before the first load    timing        shift constraints hold both at 1, so no timed check covers it.
+edge                                                   The rule was added after the release 1.5 review (Design Review,
+                                                       section 10, L4). It is not a simulated order, since the test
+                                                       runs without delays, keeps to it and has no wrong order for it.
+rst_n low when scan_mode rises           recommended   Not seen to matter (entry_reset_high). With the clocks stopped
+                                                       and scan_clk at 0 the change clocks nothing, and the first load
+                                                       replaces every chained flop. It is recommended because rst_n low
+                                                       holds every flop with a reset in reset and every SRAM enable at
+                                                       0, which kept the edges of scan_clk_high and clock_entry from
+                                                       changing any state.
+scan_clk at 0 across each change of      recommended   Not seen to matter with rst_n low (scan_clk_high). With scan_clk
+scan_mode                                              high the change at entry is a rising edge at every flop whose
+                                                       functional clock is stopped low, which rst_n low makes harmless.
+                                                       scan_clk at 0 avoids that edge, and scan_clk high with rst_n high
+                                                       at entry was not run.
+functional clocks running in the         not required  The reset held for 10 sys_clk periods with the clocks stopped,
+exit reset                                             and released 20 ns before they restart, passes
+                                                       (exit_reset_clocks_stopped). Every synchronizer's clear follows
+                                                       rst_n in every mode, so each domain is reset with its clock
+                                                       stopped and releases at the first two edges of its clock after
+                                                       the restart.
+=======================================  ============  ==================================================================
+
+The top's clock muxes are sg13g2_mux2_2 for rx_clk0 to rx_clk3 and
+sg13g2_mux2_1 for sys_clk (u_sys_clock_mux.u_mux, resized in layout) in the
+final netlist. The test tries no reset shorter than 85.7 ns after exit, so
+the 68.6 ns of step 8 stands as the specification's minimum for a
+functional reset. With the clocks stopped at entry no SRAM is clocked, and
+the SRAM read data keep the last functional read. Between the two changes
+of scan_mode the muxes deselect the functional clocks, so they may run,
+although the test keeps them stopped through the session.
 
 The cross-connect must ignore xc_pair, xc_select and xc_valid from scan
 entry until rst_n is released after exit. In shift and capture they follow
