@@ -946,9 +946,10 @@ functional clocks stopped across each    required      The clock muxes are not g
 change of scan_mode                                    not timed (section 7). A clock that runs across the change leaves
                                                        a short phase at the mux output. At u_sys_clock_mux.u_mux it was
                                                        a high phase of 1.000 ns at entry and of 3.286 ns at exit, below
-                                                       half the sys_clk period (clock_entry, clock_exit). No state
-                                                       changed, since rst_n was low. The effect of such a pulse at a
-                                                       flop, a clock gate or an SRAM clock pin is not simulated.
+                                                       half the sys_clk period (clock_entry, clock_exit). No state that
+                                                       the test checks changed, since rst_n was low. The effect of such
+                                                       a pulse at a flop, a clock gate or an SRAM clock pin is not
+                                                       simulated.
 rst_n high through every load and        required      With rst_n low through the first load the loaded flops stay in
 unload                                                 reset, and 2,174 loaded bits were wrong (shift_reset_low).
 scan_en at 0 after the last unload,      required      With scan_en left at 1 the chip fails after exit, and no post-all
@@ -978,13 +979,13 @@ rst_n low when scan_mode rises           recommended   Not seen to matter (entry
                                                        and scan_clk at 0 the change clocks nothing, and the first load
                                                        replaces every chained flop. It is recommended because rst_n low
                                                        holds every flop with a reset in reset and every SRAM enable at
-                                                       0, which kept the edges of scan_clk_high and clock_entry from
-                                                       changing any state.
+                                                       0, which kept the rising edge that scan_clk_high makes at entry
+                                                       from changing any state that the test checks.
 scan_clk at 0 across each change of      recommended   Not seen to matter with rst_n low (scan_clk_high). With scan_clk
 scan_mode                                              high the change at entry is a rising edge at every flop whose
-                                                       functional clock is stopped low, which rst_n low makes harmless.
-                                                       scan_clk at 0 avoids that edge, and scan_clk high with rst_n high
-                                                       at entry was not run.
+                                                       functional clock is stopped low, which rst_n low made harmless
+                                                       in the test. scan_clk at 0 avoids that edge, and scan_clk high
+                                                       with rst_n high at entry was not run.
 functional clocks running in the         not required  The reset held for 10 sys_clk periods with the clocks stopped,
 exit reset                                             and released 20 ns before they restart, passes
                                                        (exit_reset_clocks_stopped). Every synchronizer's clear follows
