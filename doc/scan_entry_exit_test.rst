@@ -209,8 +209,9 @@ so make signoff runs them, after the capture test.
 make scan-entry-exit-faults runs the bench once for each wrong order of the
 tester's procedure (+order) and each bench fault (+fault), and each must fail
 with the messages that the target lists. Three orders that the integration
-notes require are not seen to matter (section 5), and the target requires
-them to pass, so that a change which makes one matter is seen. The target took
+notes required are not seen to matter (section 5). The notes now recommend
+two of them and no longer require the third, and the target requires all
+three to pass, so that a change which makes one matter is seen. The target took
 7 min 0 s on 2 threads, and every item behaved as listed below.
 
 ===========================  ============================================  ==========================================
@@ -259,48 +260,57 @@ not be seen. That case was not run.
 ====================================
 
 The runs of section 4 bear on the procedure of the integration notes
-(section 8.1) as listed below. The notes are not changed here.
+(Integration Notes, sections 4 and 8.1) as listed below. The notes now carry
+each correction of the last column, and their table of orders in section 8.1
+names the run behind each required or recommended order.
 
-=================================================  =================================================================
-Sentence                                           Finding
-=================================================  =================================================================
-step 1: "rst_n low, the functional clocks          Not seen to matter (entry_reset_high). With the functional
-stopped and scan_clk at 0. Then scan_mode to 1,    clocks stopped and scan_clk at 0, the change of scan_mode
-and then rst_n high."                              raises no mux output, so nothing is clocked, and the load
-                                                   replaces every chained flop. rst_n low at entry could be
-                                                   made optional, or given a reason that the simulation
-                                                   cannot show.
-step 8: "rst_n is held low for at least 68.6 ns    "with the clocks running" is not seen to matter
-(section 4) with the clocks running, and then      (exit_reset_clocks_stopped). Every synchronizer's clear
-released."                                         follows rst_n in every mode since release 1.5, so the reset
-                                                   completes with the clocks stopped, and each domain releases
-                                                   at its first two edges after the restart. The paragraph
-                                                   below the table ("The low time after exit ... covers the
-                                                   two-stage reset synchronizers of every domain") gives the
-                                                   reason of release 1.4.
-step 8, scan_en                                    Step 8 never returns scan_en to 0. With scan_en left at 1
-                                                   the chip fails after exit (scan_en_left: no post-all sweep).
-                                                   Step 8 should set scan_en to 0 before scan_mode returns to 0.
-"Every clock is stopped across a change of         Seen only as runt pulses at the clock mux outputs
-scan_mode, because the clock muxes                 (clock_entry, clock_exit). rst_n low across the change
-(sg13g2_mux2_2) are not glitch-free"               keeps every state in the simulation. The top's final
-                                                   netlist holds u_sys_clock_mux.u_mux as sg13g2_mux2_1.
-steps 1 and 8: "scan_clk at 0"                     Not seen to matter (scan_clk_high). The change of scan_mode
-                                                   with scan_clk high is a rising edge at every flop on entry,
-                                                   and scan_clk's own edges come while rst_n is low, which
-                                                   holds every flop with a reset in reset and every SRAM
-                                                   enable at 0. The phases stay 10 ns long, so no runt is
-                                                   seen either.
-section 4, after shift or capture: "A chip         The chip reset is still required (no_exit_reset), but
-reset is required, since scan_mode holds every     because every domain holds the last loaded state, since
-released reset inactive."                          scan_mode no longer holds the resets inactive.
-=================================================  =================================================================
+==================================  ===================================================  ============================================
+Order in the notes before           Finding                                              Integration notes now
+==================================  ===================================================  ============================================
+step 1: rst_n low when scan_mode    Not seen to matter (entry_reset_high). With the      Recommended, because rst_n low holds every
+rises                               functional clocks stopped and scan_clk at 0 the      flop with a reset in reset and every SRAM
+                                    change of scan_mode raises no mux output, so         enable at 0 while the change makes an edge
+                                    nothing is clocked, and the load replaces every      (scan_clk_high).
+                                    chained flop.
+steps 1 and 8: scan_clk at 0        Not seen to matter with rst_n low (scan_clk_high).   Recommended, since scan_clk high makes the
+                                    The change of scan_mode with scan_clk high is a      change at entry a rising edge at the flops
+                                    rising edge at the flops whose clock is stopped      whose clock is stopped low. The case with
+                                    low, and scan_clk's own edges come while rst_n is    rst_n also high at entry is named as not
+                                    low, which holds every flop with a reset in reset    run.
+                                    and every SRAM enable at 0. The phases stay 10 ns
+                                    long, so no runt is seen either.
+step 8: rst_n low "with the clocks  Not seen to matter (exit_reset_clocks_stopped).      Not required. The exit reset may be held
+running", and the reason "covers    Every synchronizer's clear follows rst_n in every    with the clocks stopped or running, and
+the two-stage reset synchronizers   mode since release 1.5, so the reset completes       release 1.4's reason is gone. The 68.6 ns
+of every domain"                    with the clocks stopped, and each domain releases    stays as the specification's minimum for a
+                                    at its first two edges after the restart. The        functional reset, which this test does not
+                                    reason is release 1.4's.                             try to shorten.
+step 8: no return of scan_en to 0   With scan_en left at 1 the chip fails after exit     Required. Step 8 sets scan_en to 0 in the
+                                    (scan_en_left: no post-all sweep).                   window after the last unload edge, before
+                                                                                         scan_mode falls. That placing is given as a
+                                                                                         timing rule, since only the capture
+                                                                                         constraints time a change of scan_en, and
+                                                                                         is not simulated.
+every clock stopped across a        Seen only as runt pulses at the clock mux outputs    Required, with the runt pulse as the shown
+change of scan_mode, "because the   (clock_entry, clock_exit). rst_n low across the      reason and its effect at flops, clock gates
+clock muxes (sg13g2_mux2_2) are     change keeps every state in the simulation. The      and SRAM clock pins named as not simulated.
+not glitch-free"                    top's final netlist holds u_sys_clock_mux.u_mux as   The sys_clk mux is named as sg13g2_mux2_1.
+                                    sg13g2_mux2_1.
+step 8: rst_n low when scan_mode    Seen to matter with a line clock stopped high        Required, with the clock stopped high as
+falls                               (exit_reset_high), a reason the notes did not        its reason, and the case with every clock
+                                    give.                                                stopped low named as not run.
+section 4, after shift or capture:  Still required (no_exit_reset), because every        Section 4 gives that reason, and section
+the chip reset                      domain holds the last loaded state, since scan_mode  8.1 names the run.
+                                    no longer holds the resets inactive.
+step 1: rst_n and scan_en high one  Not a simulated order. The test keeps to it and      Required and marked as a timing rule: the
+scan_clk period before the first    has no wrong order for it, and without delays it     shift constraints hold both at 1, so no
+load edge                           could not show it.                                   timed check covers their rise.
+==================================  ===================================================  ============================================
 
-The requirement that rst_n be low when scan_mode falls at exit is seen to
-matter with a line clock stopped high (exit_reset_high), which the notes do
-not name as its reason. Section 8.2 (the rst_n row) and section 8.5 still
-describe the resets as held inactive in scan mode. They were read, not tested
-here.
+Section 8.2 (the rst_n row) and section 8.5 of the notes were read, not
+tested. Both describe rst_n as driving every reset pin in scan mode and as
+held at 1 in shift, and neither says that scan_mode holds the resets
+inactive, so they were left as they are.
 
 6 Not Covered
 =============
