@@ -302,9 +302,9 @@ falls                               (exit_reset_high), a reason the notes did no
 section 4, after shift or capture:  Still required (no_exit_reset), because every        Section 4 gives that reason, and section
 the chip reset                      domain holds the last loaded state, since scan_mode  8.1 names the run.
                                     no longer holds the resets inactive.
-step 1: rst_n and scan_en high one  Not a simulated order. The test keeps to it and      Required and marked as a timing rule: the
-scan_clk period before the first    has no wrong order for it, and without delays it     shift constraints hold both at 1, so no
-load edge                           could not show it.                                   timed check covers their rise.
+step 1: rst_n and scan_en high one  Not a simulated order. The test keeps to it and      Required and marked as a timing rule, since
+scan_clk period before the first    has no wrong order for it, and without delays it     the shift constraints hold both at 1 and
+load edge                           could not show it.                                   no timed check covers their rise.
 ==================================  ===================================================  ============================================
 
 Section 8.2 (the rst_n row) and section 8.5 of the notes were read, not
