@@ -464,8 +464,9 @@ SCAN_EXIT_ORDERS := clock_entry:clock.pulse \
                     scan_en_left:no.post-all.sweep.after.the.reset
 SCAN_EXIT_FAULTS := sram_unknown:unloads.x,captures.x.in.the.reference
 
-# Orders that the integration notes require but that this test does not see
-# to matter. Each must pass, so that a change which makes one matter is seen.
+# Orders that the integration notes only recommend or no longer require, and
+# that this test does not see to matter. Each must pass, so that a change
+# which makes one matter is seen.
 SCAN_EXIT_UNSEEN := entry_reset_high exit_reset_clocks_stopped scan_clk_high
 
 scan_exit_expect = grep -q '^SCAN ENTRY EXIT PASS' $(2) && { echo "$(1): not detected"; exit 1; }; \
