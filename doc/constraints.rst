@@ -61,7 +61,8 @@ scan_clk_rx  capture   port rx_clk (partition)   20.000     0.600       0.050
 ===========  ========  ========================  =========  ==========  =========
 
 At the top, each clock reaches its registers and the partition pins through
-a scan clock mux (sg13g2_mux2_2). Case analysis on scan_mode fixes every mux,
+a scan clock mux (sg13g2_mux2_2, which the layout's repair resized to
+sg13g2_mux2_1 on sys_clk in release 1.5). Case analysis on scan_mode fixes every mux,
 so no clock is defined on an inner pin and no clock groups are used.
 
 In the partition's capture file scan_clk is defined at the sys_clk port and

@@ -599,10 +599,11 @@ L3     In capture rst_n is low for far less than    minor     The 68.6 ns minimu
        asynchronous                                           0.176 to 4.138 ns (slow Liberty); only the
                                                               release is timed (recovery), and the level at
                                                               the capture edge (removal)
-L4     At scan entry rst_n rises with scan_clk at   minor     rst_n and scan_en are high at least one          make scan-entry-exit-test
+L4     At scan entry rst_n rises with scan_clk at   minor     rst_n and scan_en are high at least one          Documents only (a timing rule,
        0, tied to no edge, so a first load pulse              scan_clk period before the first load edge
-       soon after can miss the first flop of each             (integration notes 8.1)
-       chain
+       soon after can miss the first flop of each             (integration notes 8.1)                          which make
+       chain                                                                                                   scan-entry-exit-test follows
+                                                                                                               but never breaks)
 L5     The specification and integration notes      minor     The notes follow the RTL and the specification   Documents only
        1.5 disagreed on u_rx_reset_sync's clear               (rst_n and not lost, or scan_mode)
 L6     The top's capture sign-off reads a           minor     The views keep rst_n's recovery and removal      make views-line

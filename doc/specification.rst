@@ -360,12 +360,14 @@ pin as recovery and removal, and the assertion, which is asynchronous, is
 not timed. The faults that capture still cannot reach are listed in the
 integration notes (section 8.5).
 
-rst_n is low, with every clock stopped, across each change of scan_mode.
-Both inputs of every synchronizer's reset select are then 0, so no domain
-leaves reset while scan_mode changes, whatever gates synthesis chose for
-the select. After scan_mode returns to 0 rst_n stays low for the minimum
-time above with the functional clocks running (integration notes, section
-8.1).
+Every functional clock is stopped across each change of scan_mode, since
+the clock muxes are not glitch-free. rst_n is low when scan_mode returns to
+0. Both inputs of every synchronizer's reset select are then 0, so no
+domain leaves reset while scan_mode changes, whatever gates synthesis chose
+for the select. After scan_mode returns to 0 rst_n stays low for the
+minimum time above, with the functional clocks stopped or running, since
+every synchronizer's clear follows rst_n directly. rst_n low at scan entry
+is recommended, not required (integration notes, section 8.1).
 
 In capture the activity toggle, its synchronizer and the loss monitor are
 ordinary logic on scan_clk and stay in the chains. The monitor takes its
