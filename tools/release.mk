@@ -40,6 +40,8 @@ release-1-2-synth: release-1-2-rtl
 # The release's netlist against a reference of rtl/ (RELEASE_EQ_ROOT holds
 # another rtl/), as equivalence-line proves a level against its own RTL. The
 # two RTL trees are compared file by file as well, which is reported only.
+# From release 1.5 the resets follow rst_n in scan mode, so the proof holds
+# scan_mode at 0, the functional operation that release 1.2 defined.
 equivalence-release-1-2: release-1-2-synth
 	rm -rf $(RELEASE_EQ_DIR) && mkdir -p $(RELEASE_EQ_DIR)/in
 	cp $(RELEASE_1_2_SYNTH)/synth.v $(RELEASE_EQ_DIR)/in/net.v
@@ -49,7 +51,7 @@ equivalence-release-1-2: release-1-2-synth
 	  $(call rtl_files,$(RELEASE_EQ_ROOT)/rtl/common $(RELEASE_EQ_ROOT)/rtl/line) \
 	  > $(RELEASE_EQ_DIR)/ref.log 2>&1 || { tail -20 $(RELEASE_EQ_DIR)/ref.log; exit 1; }
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(call eq_libs,vtsel_line),'$(l)'))|" \
-	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/vtsel_line.yaml.in > $(RELEASE_EQ_DIR)/job.yaml
+	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/vtsel_line.scan_off.yaml.in > $(RELEASE_EQ_DIR)/job.yaml
 	@cd $(RELEASE_EQ_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; \
 	  if diff -r $(RELEASE_1_2_RTL)/rtl $(RELEASE_EQ_ROOT)/rtl > $(RELEASE_EQ_DIR)/rtl.diff; then \
