@@ -20,6 +20,8 @@ def main():
     target.add_argument("--net", help="the one cell whose pin --pin the net reaches")
     parser.add_argument("--pin", required=True)
     parser.add_argument("--value", required=True, help="what the pin is tied to, such as 1'b0")
+    parser.add_argument("--drive", action="store_true",
+                        help="the pin is an output: leave it open and tie its net, every branch")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -37,6 +39,10 @@ def main():
             block = text[match.end():text.find(");", match.end())]
             if re.search(r"\.\s*" + re.escape(args.pin) + r"\s*\(\s*" + re.escape(args.net) + r"\s*\)", block):
                 starts.append(match)
+    # A tie cell named after the flop it serves shares the name
+    if len(starts) > 1:
+        starts = [start for start in starts
+                  if re.search(r"\.\s*" + re.escape(args.pin) + r"\s*\(", text[start.end():text.find(");", start.end())])]
     if len(starts) != 1:
         fail(f"{args.instance or 'pin ' + args.pin + ' on net ' + args.net} found {len(starts)} times in {args.netlist}")
     start = starts[0]
@@ -56,11 +62,23 @@ def main():
     old = block[pins[0].end():position - 1].strip()
     if old == args.value:
         fail(f"{args.instance}/{args.pin} is already {args.value}")
-    block = block[:pins[0].end()] + args.value + block[position - 1:]
+    if not args.drive:
+        block = block[:pins[0].end()] + args.value + block[position - 1:]
+        text = text[:start.end()] + block + text[end:]
+        print(f"capture_fault: {args.instance} ({start.group(1)}) pin {args.pin} tied to {args.value}, was {old}")
+    else:
+        if not re.fullmatch(r"\\\S+|[A-Za-z_]\w*", old):
+            fail(f"{args.instance}/{args.pin} drives {old}, not one net")
+        block = block[:pins[0].end()] + block[position - 1:]
+        text = text[:start.end()] + block + text[end:]
+        text, count = re.subn(r"^endmodule", f"  assign {old} = {args.value};\nendmodule", text, count=1, flags=re.M)
+        if count != 1:
+            fail(f"{args.netlist}: no endmodule")
+        print(f"capture_fault: {args.instance} ({start.group(1)}) pin {args.pin} left open, its net {old} tied "
+              f"to {args.value}")
 
     with open(args.out, "w") as handle:
-        handle.write(text[:start.end()] + block + text[end:])
-    print(f"capture_fault: {args.instance} ({start.group(1)}) pin {args.pin} tied to {args.value}, was {old}")
+        handle.write(text)
 
 
 if __name__ == "__main__":

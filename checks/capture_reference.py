@@ -131,6 +131,8 @@ def connections(ports, role, design):
             signal = "scan_clk" if design else "reference_clk"
         elif kind == "scan_in":
             signal = "scan_in" if design else "'0"
+        elif kind == "reset":
+            signal = "reset_n"
         elif kind in ("low", "high"):
             signal = f"{width}'b{'1' * width if kind == 'high' else '0' * width}"
         elif kind == "scan_en":
@@ -153,6 +155,9 @@ def main():
     parser.add_argument("--clock", nargs="+", required=True, help="pins that take the scan clock")
     parser.add_argument("--low", nargs="*", default=[], help="pins held at 0")
     parser.add_argument("--high", nargs="*", default=[], help="pins held at 1")
+    parser.add_argument("--reset", help="pin that the testbench drives as rst_n in both netlists")
+    parser.add_argument("--watch", nargs="*", default=[],
+                        help="cells whose output is compared with the reference's at each capture edge")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -189,6 +194,8 @@ def main():
     role.update({name: "low" for name in args.low})
     role.update({name: "high" for name in args.high})
     role.update({"scan_in": "scan_in", "scan_out": "scan_out", args.scan_enable: "scan_en"})
+    if args.reset:
+        role[args.reset] = "reset"
     for name in role:
         if name not in design.ports:
             fail(f"{design.path} has no port {name}")
@@ -238,6 +245,18 @@ def main():
             for output in SRAM_OUTPUTS[kind]:
                 srams.append((f"{prefix}{escaped(name)}.{output}", width, f"{prefix}{name}"))
 
+    # Watched cells, the same instance at both sides
+    watches = []
+    for name in args.watch:
+        if design.cells.get(name) is None or reference.cells.get(name) is None:
+            fail(f"watched cell {name} is not in both {design.path} and {reference.path}")
+        outputs = [pin for pin in ("X", "Y") if re.search(rf"^\s*{re.escape(design.cells[name])}\s+"
+                                                         rf"\\?{re.escape(name)}\s*\([^;]*\.{pin}\s*\(",
+                                                         design.text, re.M | re.S)]
+        if len(outputs) != 1:
+            fail(f"watched cell {name} ({design.cells[name]}) has no single output X or Y")
+        watches.append((name, outputs[0]))
+
     # Reference netlist
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "reference.v"), "w") as handle:
@@ -268,6 +287,7 @@ def main():
     out.append("logic                  scan_clk;")
     out.append("logic                  reference_clk;")
     out.append("logic                  scan_en;")
+    out.append("logic                  reset_n;")
     out.append("logic [SCAN_PORTS-1:0] scan_in;")
     out.append("wire  [SCAN_PORTS-1:0] scan_out;")
     for name, (direction, width) in sorted(design.ports.items()):
@@ -300,6 +320,19 @@ def main():
         out.append(f"  changed += dut.{path} !== sram_words[{number}][{width - 1}:0] ||")
         out.append(f"             reference.{path} !== sram_words[{number}][{width - 1}:0];")
     out.append("  return changed;")
+    out.append("endfunction")
+    out.append("")
+    out.append(f"int watch_differs [{max(len(watches), 1)}];")
+    out.append("")
+    out.append("function automatic void sample_watches();")
+    for number, (name, pin) in enumerate(watches):
+        out.append(f"  watch_differs[{number}] += dut.{escaped(name)}.{pin} !== reference.{escaped(name)}.{pin};")
+    out.append("endfunction")
+    out.append("")
+    out.append("function automatic void report_watches(int edges);")
+    for number, (name, pin) in enumerate(watches):
+        out.append(f"  $display(\"watch {name}/{pin}: differs from the reference at %0d of %0d capture edges\", "
+                   f"watch_differs[{number}], edges);")
     out.append("endfunction")
     out.append("")
     out.append("int chain_port   [CHAINS] = '{" + ", ".join(str(port) for port, _ in chains) + "};")

@@ -13,8 +13,10 @@ package capture_state;
   logic loaded   [];
   logic captured [];
   int   edges    [];
+  bit   in_reset [];
   event load;
   event sample;
+  event capture_edge;
 endpackage
 
 // Stands in for each flop of the pre-scan netlist, so that the testbench can
@@ -35,6 +37,9 @@ module capture_flop #(parameter int INDEX = 0) (
 
   always @(capture_state::sample)
     capture_state::captured[INDEX] = state;
+
+  always @(capture_state::capture_edge)
+    capture_state::in_reset[INDEX] = RESET_B === 1'b0;
 
   always @(posedge CLK)
     capture_state::edges[INDEX]++;
@@ -60,19 +65,31 @@ module capture_test_tb;
 
   `include "capture_setup.svh"
 
-  typedef enum int {LOADED, CLOCK, UNKNOWN, REFERENCE_UNKNOWN, MISMATCH, SRAM_HELD, KINDS} kind_t;
+  typedef enum int {LOADED, CLOCK, UNKNOWN, REFERENCE_UNKNOWN, MISMATCH, SRAM_HELD, RESET_REACH, KINDS} kind_t;
 
-  string kind_name [KINDS] = '{"load", "clock", "unknown", "reference unknown", "mismatch", "SRAM hold"};
+  string kind_name [KINDS] = '{"load", "clock", "unknown", "reference unknown", "mismatch", "SRAM hold",
+                               "reset reach"};
+
+  // rst_n in the capture cycle: held high, low across the capture edge, or
+  // pulsed low and released ahead of it
+  typedef enum int {NO_RESET, RESET_THROUGH, RESET_BEFORE, STYLES} style_t;
+
+  string style_name [STYLES] = '{"without reset", "with rst_n low through the capture edge",
+                                 "with rst_n pulsed low before the capture edge"};
 
   int   patterns;
+  int   reset_patterns;
   int   seed;
   bit   sram_unset;
   logic load_bits [FLOPS];
   logic expected  [FLOPS];
   logic unloaded  [FLOPS];
   int   failures  [KINDS];
-  int   changed;
-  int   clocked;
+  int   runs      [STYLES];
+  int   changed   [STYLES];
+  int   clocked   [STYLES];
+  int   held_least;
+  int   held_most;
 
   function automatic void failure(kind_t kind, string message);
     if (failures[kind] < REPORT_LIMIT)
@@ -109,7 +126,9 @@ module capture_test_tb;
   // Capture
   // ==========================================================================
 
-  task automatic capture(int pattern);
+  task automatic capture(int pattern, style_t style);
+    int held;
+
     foreach (load_bits[flop])
       if (design_state[flop] !== load_bits[flop])
         failure(LOADED, $sformatf("pattern %0d, %s holds %b after the load, %b was shifted in",
@@ -126,26 +145,43 @@ module capture_test_tb;
     #1;
 
     scan_en = 1'b0;
+    if (style != NO_RESET)
+      reset_n = 1'b0;
     foreach (capture_state::edges[index])
       capture_state::edges[index] = 0;
     foreach (design_edges[flop])
       design_edges[flop] = 0;
-    #(PERIOD_NS / 2 - 1);
+    if (style == RESET_BEFORE) begin
+      #4;
+      reset_n = 1'b1;
+      #(PERIOD_NS / 2 - 5);
+    end else
+      #(PERIOD_NS / 2 - 1);
 
+    -> capture_state::capture_edge;
+    sample_watches();
     scan_clk      = 1'b1;
     reference_clk = 1'b1;
-    #(PERIOD_NS / 2);
+    if (style == RESET_THROUGH) begin
+      #5;
+      reset_n = 1'b1;
+      #(PERIOD_NS / 2 - 5);
+    end else
+      #(PERIOD_NS / 2);
     scan_clk      = 1'b0;
     reference_clk = 1'b0;
     -> capture_state::sample;
     #1;
 
+    held = 0;
+    runs[style]++;
     foreach (expected[flop]) begin
       int reference_edges;
       expected[flop]  = capture_state::captured[flop_reference[flop]];
       reference_edges = capture_state::edges[flop_reference[flop]];
-      changed += expected[flop] !== load_bits[flop];
-      clocked += reference_edges > 0;
+      held           += capture_state::in_reset[flop_reference[flop]];
+      changed[style] += expected[flop] !== load_bits[flop];
+      clocked[style] += reference_edges > 0;
       if (design_edges[flop] != reference_edges)
         failure(CLOCK, $sformatf("pattern %0d, %s saw %0d clock edges, the reference %0d",
                                  pattern, flop_name[flop], design_edges[flop], reference_edges));
@@ -153,6 +189,13 @@ module capture_test_tb;
         failure(REFERENCE_UNKNOWN, $sformatf("pattern %0d, %s captures %b in the reference",
                                              pattern, flop_name[flop], expected[flop]));
     end
+    if (style == RESET_THROUGH) begin
+      held_least = held < held_least ? held : held_least;
+      held_most  = held > held_most  ? held : held_most;
+    end
+    if ((style == RESET_THROUGH) != (held > 0))
+      failure(RESET_REACH, $sformatf("pattern %0d, %s, %0d chained flops of the reference in reset at the capture edge",
+                                     pattern, style_name[style], held));
     if (sram_outputs_changed() != 0)
       failure(SRAM_HELD, $sformatf("pattern %0d, %0d SRAM read registers changed in the capture",
                                    pattern, sram_outputs_changed()));
@@ -183,26 +226,37 @@ module capture_test_tb;
 
     if (!$value$plusargs("patterns=%d", patterns))
       patterns = 16;
+    if (!$value$plusargs("reset_patterns=%d", reset_patterns))
+      reset_patterns = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
     sram_unset = $test$plusargs("sram_unset");
     foreach (failures[kind])
       failures[kind] = 0;
-    changed = 0;
-    clocked = 0;
+    foreach (runs[style]) begin
+      runs[style]    = 0;
+      changed[style] = 0;
+      clocked[style] = 0;
+    end
+    held_least = FLOPS;
+    held_most  = 0;
     capture_state::loaded   = new[REFERENCE_FLOPS];
     capture_state::captured = new[REFERENCE_FLOPS];
     capture_state::edges    = new[REFERENCE_FLOPS];
+    capture_state::in_reset = new[REFERENCE_FLOPS];
 
     scan_clk      = 1'b0;
     reference_clk = 1'b0;
     scan_en       = 1'b1;
     scan_in       = '0;
+    reset_n       = 1'b1;
     drive_inputs();
 
     $display("capture test: %s, %0d chains, %0d chained flops, %0d reference flops, %0d patterns, seed %0d",
-             LEVEL, CHAINS, FLOPS, REFERENCE_FLOPS, patterns, seed);
+             LEVEL, CHAINS, FLOPS, REFERENCE_FLOPS, patterns + 2 * reset_patterns, seed);
+    $display("capture styles: %0d patterns %s, %0d %s, %0d %s", patterns, style_name[NO_RESET],
+             reset_patterns, style_name[RESET_THROUGH], reset_patterns, style_name[RESET_BEFORE]);
     $display("SRAM read data: %0d SRAMs, whose models hold their read data in registers (dr_r, dr_a_r, dr_b_r)",
              SRAMS);
     $display("  while MEN is low; all %0d are set to the same random words in the netlist and the reference",
@@ -211,18 +265,28 @@ module capture_test_tb;
     if (sram_unset)
       $display("SRAM read data: left unknown in this run (+sram_unset)");
 
-    for (int pattern = 0; pattern <= patterns; pattern++) begin
+    // Reset patterns come last, so the others draw the same bits as in a run
+    // without them
+    for (int pattern = 0; pattern <= patterns + 2 * reset_patterns; pattern++) begin
+      bit last = pattern == patterns + 2 * reset_patterns;
       foreach (load_bits[flop])
         load_bits[flop] = 1'($urandom);
-      shift(pattern < patterns, pattern > 0);
+      shift(!last, pattern > 0);
       if (pattern > 0)
         compare(pattern - 1);
-      if (pattern < patterns)
-        capture(pattern);
+      if (!last)
+        capture(pattern, pattern < patterns ? NO_RESET :
+                         pattern < patterns + reset_patterns ? RESET_THROUGH : RESET_BEFORE);
     end
 
-    $display("captures: %0d of %0d flop clocks pulsed in the reference, %0d captured bits differ from the loaded ones",
-             clocked, patterns * FLOPS, changed);
+    foreach (runs[style])
+      if (runs[style] > 0)
+        $display("captures %s: %0d patterns, %0d of %0d flop clocks pulsed in the reference, %0d captured bits differ from the loaded ones",
+                 style_name[style], runs[style], clocked[style], runs[style] * FLOPS, changed[style]);
+    if (runs[RESET_THROUGH] > 0)
+      $display("captures with rst_n low through the capture edge: %0d to %0d of %0d chained flops held in reset in the reference",
+               held_least, held_most, FLOPS);
+    report_watches(runs[NO_RESET] + runs[RESET_THROUGH] + runs[RESET_BEFORE]);
     total = 0;
     foreach (failures[kind]) begin
       total += failures[kind];
@@ -230,9 +294,9 @@ module capture_test_tb;
     end
     if (total == 0 && patterns > 0 && FLOPS > 0)
       $display("CAPTURE TEST PASS: %s, %0d patterns, %0d flops compared in each, %0d bits",
-               LEVEL, patterns, FLOPS, patterns * FLOPS);
+               LEVEL, patterns + 2 * reset_patterns, FLOPS, (patterns + 2 * reset_patterns) * FLOPS);
     else begin
-      $display("CAPTURE TEST FAIL: %s, %0d patterns, %0d failures", LEVEL, patterns, total);
+      $display("CAPTURE TEST FAIL: %s, %0d patterns, %0d failures", LEVEL, patterns + 2 * reset_patterns, total);
       $error("capture test failed");
     end
     $finish;

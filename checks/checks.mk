@@ -220,3 +220,36 @@ own-checks:
 	test -z "$$failed"
 
 include checks/integration.mk
+
+# ------------------------------------------------------------------------------
+# Reset inputs of the SRAM enable gates
+# ------------------------------------------------------------------------------
+# Each level's final netlist, read with the cells' functions. The verdict
+# lines are kept as they are, and only a run without one fails.
+SRAM_GATE_LIBERTY ?= $(CELL_TYP)
+
+.PHONY: sram-gate-reset sram-gate-reset-fault
+
+sram-gate-reset:
+	@mkdir -p $(CHECK_DIR)/sram_gate_reset; failed=""; \
+	for level in line top; do \
+	  netlist=$$(test $$level = top && echo $(CAPTURE_TOP_FINAL) || echo $(CAPTURE_LINE_FINAL)); \
+	  $(CHECK_PYTHON) checks/sram_gate_reset.py --netlist $$netlist --liberty $(SRAM_GATE_LIBERTY) \
+	    > $(CHECK_DIR)/sram_gate_reset/$$level.log 2>&1; status=$$?; \
+	  cat $(CHECK_DIR)/sram_gate_reset/$$level.log; echo "$$level: exit $$status"; \
+	  grep -q '^SRAM GATE RESET' $(CHECK_DIR)/sram_gate_reset/$$level.log || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "sram-gate-reset: FAIL, no verdict for$$failed"; exit 1; fi
+
+# The status write enable register left without its reset in a copy of the
+# partition: its gate's reset input must then be reported as able to act
+sram-gate-reset-fault:
+	@mkdir -p $(CHECK_DIR)/sram_gate_reset
+	@$(CHECK_PYTHON) checks/capture_fault.py --netlist $(CAPTURE_LINE_FINAL) \
+	  --instance 'u_rx_pipeline.status_write_enable' --pin RESET_B --value "1'b1" \
+	  --out $(CHECK_DIR)/sram_gate_reset/line_fault.v
+	@$(CHECK_PYTHON) checks/sram_gate_reset.py --netlist $(CHECK_DIR)/sram_gate_reset/line_fault.v \
+	  --liberty $(SRAM_GATE_LIBERTY) > $(CHECK_DIR)/sram_gate_reset/line_fault.log 2>&1; \
+	status=$$?; grep -A4 'u_status_ram.u_macro/A_MEN' $(CHECK_DIR)/sram_gate_reset/line_fault.log; \
+	tail -1 $(CHECK_DIR)/sram_gate_reset/line_fault.log; \
+	if [ $$status -eq 1 ] && grep -q '^SRAM GATE RESET: 1 of 6' $(CHECK_DIR)/sram_gate_reset/line_fault.log; then \
+	  echo "sram-gate-reset-fault: caught"; else echo "sram-gate-reset-fault: NOT caught"; exit 1; fi
