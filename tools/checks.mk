@@ -239,32 +239,35 @@ CAPTURE_LINE_FINAL   ?= $(CHECK_LINE_DIR)/final.v
 CAPTURE_TOP_FINAL    ?= $(CHECK_TOP_DIR)/final.v
 CAPTURE_PATTERNS_line ?= 1024
 CAPTURE_PATTERNS_top  ?= 128
+CAPTURE_RESET_PATTERNS_line ?= 256
+CAPTURE_RESET_PATTERNS_top  ?= 32
 CAPTURE_SEED         ?= 1
 CAPTURE_SIM_OPTIONS   = -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
 # Both clock pins of the partition take scan_clk; the top's functional
 # clocks are held low and scan_clk reaches every sink through the muxes
 CAPTURE_ARGS_line = --line-synth $(CAPTURE_LINE_SYNTH) --line-chains $(CHECK_LINE_CHAINS) \
-                    --clock rx_clk sys_clk --high rst_n scan_mode
+                    --clock rx_clk sys_clk --high scan_mode --reset rst_n
 CAPTURE_ARGS_top  = --line-synth $(CAPTURE_LINE_SYNTH) --line-chains $(CHECK_LINE_CHAINS) \
                     --top-synth $(CAPTURE_TOP_SYNTH) --top-chains $(CHECK_TOP_CHAINS) --instances $(CHECK_INSTANCES) \
-                    --clock scan_clk --low sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 --high rst_n scan_mode
+                    --clock scan_clk --low sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 --high scan_mode --reset rst_n
 
 # One run, which leaves capture.log and the simulator's exit in status:
 # $(1) level, $(2) folder, $(3) partition netlist, $(4) top netlist (top only),
-# $(5) plusargs
+# $(5) plusargs, $(6) cell whose output is compared at each capture edge
 define capture_run
 	  rm -rf $(2) && mkdir -p $(2); start=$$(date +%s); \
 	  $(PYTHON_EXE) checks/capture_reference.py $(CAPTURE_ARGS_$(1)) --line-final $(3) \
-	    $(if $(4),--top-final $(4)) --out $(2) > $(2)/capture.log 2>&1; status=$$?; \
+	    $(if $(4),--top-final $(4)) $(if $(6),--watch '$(6)') --out $(2) > $(2)/capture.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then \
 	    { echo +define+FUNCTIONAL; printf '%s\n' $(CHECK_KIT_MODELS) $(abspath $(3) $(4)) \
 	        $(CURDIR)/checks/capture_test_tb.sv $(2)/reference.v; } > $(2)/files.f; \
 	    ( cd $(2) && $(CHECK_SIM) sim -f files.f $(CAPTURE_SIM_OPTIONS) --cache $(2)/cache +incdir+$(2) \
-	        --top capture_test_tb --seed $(CAPTURE_SEED) +seed=$(CAPTURE_SEED) +patterns=$(CAPTURE_PATTERNS_$(1)) $(5) \
+	        --top capture_test_tb --seed $(CAPTURE_SEED) +seed=$(CAPTURE_SEED) +patterns=$(CAPTURE_PATTERNS_$(1)) \
+	        +reset_patterns=$(CAPTURE_RESET_PATTERNS_$(1)) $(5) \
 	        >> $(2)/capture.log 2>&1 ); status=$$?; \
 	  fi; \
-	  grep -E '^(capture|SRAM|  (while|before)|failures|CAPTURE TEST)' $(2)/capture.log || tail -20 $(2)/capture.log; \
+	  grep -E '^(capture|SRAM|  (while|before)|failures|watch|CAPTURE TEST)' $(2)/capture.log || tail -20 $(2)/capture.log; \
 	  grep -E '^ERROR' $(2)/capture.log | head -5; \
 	  echo "$(1): simulator exit $$status, $$(( $$(date +%s) - start )) s";
 endef
@@ -282,47 +285,102 @@ capture-test:
 	  if [ $$status -ne 0 ] || ! grep -q '^CAPTURE TEST PASS' $(CAPTURE_DIR)/$(level)/capture.log; then failed="$$failed $(level)"; fi; ) \
 	if [ -n "$$failed" ]; then echo "capture-test: FAIL ($$failed )"; exit 1; fi; echo "capture-test: PASS"
 
-# Faults planted in copies of the final netlists, as name:level:target:pin:value,
-# the target an instance or net=NET for the one cell whose pin the net
-# reaches. A target +NAME runs the unchanged netlists with that plusarg, which
-# leaves the SRAM read registers unknown. A chain list with a flop that the
-# reference lacks is tried last. The target passes only when the
-# test fails on every fault with its own summary line, so a crash or a
-# missing file is no detection.
+# Faults planted in copies of the final netlists, as
+# name:level:target:pin:value[:drive], the target an instance or net=NET for
+# the one cell whose pin the net reaches. With drive the pin is an output,
+# left open, and its whole net is tied. A target +NAME runs the unchanged
+# netlists with that plusarg, which leaves the SRAM read registers unknown. A
+# chain list with a flop that the reference lacks is tried last. The target
+# passes only when the test fails on every fault with its own summary line, so
+# a crash or a missing file is no detection.
 CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   line_test_enable:line:u_config_shadow.u_shadow_clock_gate.u_gate:SCE:1'b1 \
                   line_data_stuck:line:u_rx_pipeline.overhead_context[5]:D:1'b0 \
                   line_sram_enable:line:u_status_ram.u_macro:B_MEN:1'b1 \
                   line_sram_unset:line:+sram_unset \
+                  line_sys_sync_output:line:_1158_:X:1'b1:drive \
+                  line_rx_sync_output:line:_1475_:X:1'b1:drive \
+                  line_rx_chip_sync_output:line:_2117_:X:1'b1:drive \
+                  line_sys_sync_clear1:line:u_sys_reset_sync.stage1:RESET_B:1'b1 \
+                  line_sys_sync_clear2:line:u_sys_reset_sync.stage2:RESET_B:1'b1 \
+                  line_rx_sync_clear1:line:u_rx_reset_sync.stage1:RESET_B:1'b1 \
+                  line_rx_sync_clear2:line:u_rx_reset_sync.stage2:RESET_B:1'b1 \
+                  line_rx_chip_sync_clear1:line:u_rx_chip_reset_sync.stage1:RESET_B:1'b1 \
+                  line_rx_chip_sync_clear2:line:u_rx_chip_reset_sync.stage2:RESET_B:1'b1 \
+                  line_loss_reset:line:_1474_:Y:1'b1:drive \
                   top_mux_select:top:u_rx_clock_mux2.u_mux:S:1'b0 \
                   top_test_enable:top:u_config.u_header_clock_gate.u_gate:SCE:1'b1 \
                   top_data_stuck:top:u_selector.eval_state[31]:D:1'b0 \
-                  top_sram_unset:top:+sram_unset
+                  top_sram_unset:top:+sram_unset \
+                  top_sys_sync_output:top:_04624_:X:1'b1:drive \
+                  top_sys_sync_clear1:top:u_sys_reset_sync.stage1:RESET_B:1'b1 \
+                  top_sys_sync_clear2:top:u_sys_reset_sync.stage2:RESET_B:1'b1
+
+# Listed misses: the reset input of each SRAM enable gate held inactive, as
+# name:level:gate:pin:value:outcome. The gate's output is compared with the
+# reference's at every capture edge. The outcome unexcited expects a pass with
+# no difference, unobserved a pass with a difference at every edge with rst_n
+# low. Any other outcome fails the target (scan capture test document,
+# section 4).
+CAPTURE_FAULT_MISSES := line_status_write_gate:line:_1156_:A:1'b0:unexcited \
+                        line_status_read_gate:line:_1159_:A:1'b1:unexcited \
+                        line_overhead_write_gate:line:_1161_:A:1'b0:unexcited \
+                        line_overhead_read_gate:line:_1166_:A:1'b0:unexcited \
+                        line_pointer_write_gate:line:_1169_:A:1'b0:unexcited \
+                        line_pointer_read_gate:line:_1171_:B:1'b1:unexcited \
+                        top_provision_gates:top:_04363_:A:1'b1:unexcited \
+                        top_state0_gate:top:_04626_:A:1'b1:unobserved \
+                        top_state1_gate:top:_04684_:C:1'b1:unobserved \
+                        top_state2_gate:top:_04711_:A:1'b0:unobserved \
+                        top_state3_gate:top:_04734_:C:1'b1:unobserved
 
 capture_final = $(if $(filter top,$(1)),$(CAPTURE_TOP_FINAL),$(CAPTURE_LINE_FINAL))
 
 # The netlist under test: $(1) name, $(2) level, $(3) target
 capture_fault_netlist = $(if $(filter +%,$(3)),$(call capture_final,$(2)),$(CAPTURE_DIR)/fault/$(1).v)
 
-# $(1) name, $(2) level, $(3) target, $(4) pin, $(5) value
-define capture_fault_run
+# $(1) name, $(2) level, $(3) target, $(4) pin, $(5) value, $(6) drive or empty,
+# $(7) watched cell
+define capture_fault_plant
 	  $(if $(filter +%,$(3)),\
 	  echo "=== $(1): the $(2) netlists run with $(3)"; ,\
-	  echo "=== $(1): $(3) pin $(4) tied to $(5) in the $(2) netlist"; \
-	  $(PYTHON_EXE) checks/capture_fault.py --netlist $(call capture_final,$(2)) \
+	  echo "=== $(1): $(3) pin $(4)$(if $(6), left open and its net,) tied to $(5) in the $(2) netlist"; \
+	  $(PYTHON_EXE) checks/capture_fault.py --netlist $(call capture_final,$(2)) $(if $(6),--drive) \
 	    $(if $(filter net=%,$(3)),--net $(patsubst net=%,%,$(3)),--instance '$(3)') --pin $(4) --value "$(5)" \
 	    --out $(CAPTURE_DIR)/fault/$(1).v; ) \
-	  $(call capture_run,$(2),$(CAPTURE_DIR)/fault/$(1),$(if $(filter top,$(2)),$(CAPTURE_LINE_FINAL),$(call capture_fault_netlist,$(1),$(2),$(3))),$(if $(filter top,$(2)),$(call capture_fault_netlist,$(1),$(2),$(3))),$(filter +%,$(3))) \
+	  $(call capture_run,$(2),$(CAPTURE_DIR)/fault/$(1),$(if $(filter top,$(2)),$(CAPTURE_LINE_FINAL),$(call capture_fault_netlist,$(1),$(2),$(3))),$(if $(filter top,$(2)),$(call capture_fault_netlist,$(1),$(2),$(3))),$(filter +%,$(3)),$(7))
+endef
+
+define capture_fault_run
+	$(call capture_fault_plant,$(1),$(2),$(3),$(4),$(5),$(6)) \
 	  if grep -q '^CAPTURE TEST FAIL' $(CAPTURE_DIR)/fault/$(1)/capture.log && [ -f $(call capture_fault_netlist,$(1),$(2),$(3)) ]; then \
 	    echo "$(1): caught"; else echo "$(1): NOT caught"; missed="$$missed $(1)"; fi; \
+
+endef
+
+# $(1) name, $(2) level, $(3) gate, $(4) pin, $(5) value, $(6) outcome
+define capture_fault_miss
+	$(call capture_fault_plant,$(1),$(2),$(3),$(4),$(5),,$(3)) \
+	  log=$(CAPTURE_DIR)/fault/$(1)/capture.log; \
+	  edges=$$(sed -n 's/^captures with rst_n low through the capture edge: \([0-9]*\) patterns.*/\1/p' $$log); \
+	  differs=$$(sed -n 's|^watch $(3)/[XY]: differs from the reference at \([0-9]*\) of .*|\1|p' $$log); \
+	  if ! grep -q '^CAPTURE TEST PASS' $$log || [ -z "$$edges" ] || [ -z "$$differs" ]; then \
+	    echo "$(1): expected a listed miss ($(6)), the run did not pass"; missed="$$missed $(1)"; \
+	  elif [ $(6) = unexcited ] && [ $$differs -eq 0 ]; then \
+	    echo "$(1): not caught, listed miss: unexcited, the gate's output equals the reference's at every capture edge"; \
+	  elif [ $(6) = unobserved ] && [ $$differs -eq $$edges ] && [ $$edges -gt 0 ]; then \
+	    echo "$(1): not caught, listed miss: the gate's output differs at the $$edges capture edges with rst_n low, and no flop observes it"; \
+	  else echo "$(1): outcome changed from the listed miss ($(6)), the gate's output differs at $$differs edges"; \
+	    missed="$$missed $(1)"; fi; \
 
 endef
 
 capture-test-faults:
 	@echo "capture-test-faults at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
 	  || echo ' with uncommitted changes'), seed $(CAPTURE_SEED)"
-	@rm -rf $(CAPTURE_DIR)/fault && mkdir -p $(CAPTURE_DIR)/fault; missed=""; \
-	$(foreach fault,$(CAPTURE_FAULTS),$(call capture_fault_run,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))),$(word 3,$(subst :, ,$(fault))),$(word 4,$(subst :, ,$(fault))),$(word 5,$(subst :, ,$(fault))))) \
+	@rm -rf $(CAPTURE_DIR)/fault && mkdir -p $(CAPTURE_DIR)/fault; missed=""; start_all=$$(date +%s); \
+	$(foreach fault,$(CAPTURE_FAULTS),$(call capture_fault_run,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))),$(word 3,$(subst :, ,$(fault))),$(word 4,$(subst :, ,$(fault))),$(word 5,$(subst :, ,$(fault))),$(word 6,$(subst :, ,$(fault))))) \
+	$(foreach fault,$(CAPTURE_FAULT_MISSES),$(call capture_fault_miss,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))),$(word 3,$(subst :, ,$(fault))),$(word 4,$(subst :, ,$(fault))),$(word 5,$(subst :, ,$(fault))),$(word 6,$(subst :, ,$(fault))))) \
 	echo "=== chain_unmatched: the first partition chain flop renamed in a copy of the chain list"; \
 	sed '0,/^  u_/s/^  u_/  renamed_u_/' $(CHECK_LINE_CHAINS) > $(CAPTURE_DIR)/fault/chains_unmatched.txt; \
 	$(MAKE) --no-print-directory capture-test CAPTURE_LEVELS=line CHECK_DIR=$(CAPTURE_DIR)/fault/chain_unmatched \
@@ -330,8 +388,9 @@ capture-test-faults:
 	if [ $$? -ne 0 ] && grep -q 'chained flops not matched' $(CAPTURE_DIR)/fault/chain_unmatched.log; then \
 	  grep 'is not a' $(CAPTURE_DIR)/fault/chain_unmatched/capture/line/capture.log; echo "chain_unmatched: caught"; \
 	else echo "chain_unmatched: NOT caught"; missed="$$missed chain_unmatched"; fi; \
-	if [ -n "$$missed" ]; then echo "capture-test-faults: FAIL, not caught:$$missed"; exit 1; fi; \
-	echo "capture-test-faults: PASS, every planted fault fails the test"
+	echo "capture-test-faults: $$(( $$(date +%s) - start_all )) s"; \
+	if [ -n "$$missed" ]; then echo "capture-test-faults: FAIL, not as listed:$$missed"; exit 1; fi; \
+	echo "capture-test-faults: PASS, every planted fault fails the test and every listed miss ends as listed"
 
 # ------------------------------------------------------------------------------
 # Partition views at the top, by timer
