@@ -16,7 +16,7 @@ package capture_state;
   bit   in_reset [];
   event load;
   event sample;
-  event capture_edge;
+  event reset_low;
 endpackage
 
 // Stands in for each flop of the pre-scan netlist, so that the testbench can
@@ -38,7 +38,7 @@ module capture_flop #(parameter int INDEX = 0) (
   always @(capture_state::sample)
     capture_state::captured[INDEX] = state;
 
-  always @(capture_state::capture_edge)
+  always @(capture_state::reset_low)
     capture_state::in_reset[INDEX] = RESET_B === 1'b0;
 
   always @(posedge CLK)
@@ -71,11 +71,14 @@ module capture_test_tb;
                                "reset reach"};
 
   // rst_n in the capture cycle: held high, low across the capture edge, or
-  // pulsed low and released ahead of it
-  typedef enum int {NO_RESET, RESET_THROUGH, RESET_BEFORE, STYLES} style_t;
+  // pulsed low before or after it
+  typedef enum int {NO_RESET, RESET_THROUGH, RESET_BEFORE, RESET_AFTER, STYLES} style_t;
 
   string style_name [STYLES] = '{"without reset", "with rst_n low through the capture edge",
-                                 "with rst_n pulsed low before the capture edge"};
+                                 "with rst_n pulsed low before the capture edge",
+                                 "with rst_n pulsed low after the capture edge"};
+
+  localparam int RESET_STYLES = STYLES - 1;
 
   int   patterns;
   int   reset_patterns;
@@ -88,8 +91,8 @@ module capture_test_tb;
   int   runs      [STYLES];
   int   changed   [STYLES];
   int   clocked   [STYLES];
-  int   held_least;
-  int   held_most;
+  int   held_least [STYLES];
+  int   held_most  [STYLES];
 
   function automatic void failure(kind_t kind, string message);
     if (failures[kind] < REPORT_LIMIT)
@@ -145,29 +148,44 @@ module capture_test_tb;
     #1;
 
     scan_en = 1'b0;
-    if (style != NO_RESET)
+    if (style == RESET_THROUGH || style == RESET_BEFORE)
       reset_n = 1'b0;
     foreach (capture_state::edges[index])
       capture_state::edges[index] = 0;
     foreach (design_edges[flop])
       design_edges[flop] = 0;
     if (style == RESET_BEFORE) begin
-      #4;
+      #2;
+      -> capture_state::reset_low;
+      #2;
       reset_n = 1'b1;
       #(PERIOD_NS / 2 - 5);
     end else
       #(PERIOD_NS / 2 - 1);
 
-    -> capture_state::capture_edge;
+    if (style == RESET_THROUGH)
+      -> capture_state::reset_low;
     sample_watches();
     scan_clk      = 1'b1;
     reference_clk = 1'b1;
-    if (style == RESET_THROUGH) begin
-      #5;
-      reset_n = 1'b1;
-      #(PERIOD_NS / 2 - 5);
-    end else
-      #(PERIOD_NS / 2);
+    case (style)
+      RESET_THROUGH: begin
+        #5;
+        reset_n = 1'b1;
+        #(PERIOD_NS / 2 - 5);
+      end
+      RESET_AFTER: begin
+        #3;
+        reset_n = 1'b0;
+        #2;
+        -> capture_state::reset_low;
+        #2;
+        reset_n = 1'b1;
+        #(PERIOD_NS / 2 - 7);
+      end
+      default:
+        #(PERIOD_NS / 2);
+    endcase
     scan_clk      = 1'b0;
     reference_clk = 1'b0;
     -> capture_state::sample;
@@ -175,6 +193,9 @@ module capture_test_tb;
 
     held = 0;
     runs[style]++;
+    if (style == NO_RESET)
+      foreach (capture_state::in_reset[index])
+        capture_state::in_reset[index] = 1'b0;
     foreach (expected[flop]) begin
       int reference_edges;
       expected[flop]  = capture_state::captured[flop_reference[flop]];
@@ -189,12 +210,10 @@ module capture_test_tb;
         failure(REFERENCE_UNKNOWN, $sformatf("pattern %0d, %s captures %b in the reference",
                                              pattern, flop_name[flop], expected[flop]));
     end
-    if (style == RESET_THROUGH) begin
-      held_least = held < held_least ? held : held_least;
-      held_most  = held > held_most  ? held : held_most;
-    end
-    if ((style == RESET_THROUGH) != (held > 0))
-      failure(RESET_REACH, $sformatf("pattern %0d, %s, %0d chained flops of the reference in reset at the capture edge",
+    held_least[style] = held < held_least[style] ? held : held_least[style];
+    held_most[style]  = held > held_most[style]  ? held : held_most[style];
+    if ((style != NO_RESET) != (held > 0))
+      failure(RESET_REACH, $sformatf("pattern %0d, %s, %0d chained flops of the reference in reset while rst_n is low",
                                      pattern, style_name[style], held));
     if (sram_outputs_changed() != 0)
       failure(SRAM_HELD, $sformatf("pattern %0d, %0d SRAM read registers changed in the capture",
@@ -239,8 +258,10 @@ module capture_test_tb;
       changed[style] = 0;
       clocked[style] = 0;
     end
-    held_least = FLOPS;
-    held_most  = 0;
+    foreach (held_least[style]) begin
+      held_least[style] = FLOPS;
+      held_most[style]  = 0;
+    end
     capture_state::loaded   = new[REFERENCE_FLOPS];
     capture_state::captured = new[REFERENCE_FLOPS];
     capture_state::edges    = new[REFERENCE_FLOPS];
@@ -254,9 +275,9 @@ module capture_test_tb;
     drive_inputs();
 
     $display("capture test: %s, %0d chains, %0d chained flops, %0d reference flops, %0d patterns, seed %0d",
-             LEVEL, CHAINS, FLOPS, REFERENCE_FLOPS, patterns + 2 * reset_patterns, seed);
-    $display("capture styles: %0d patterns %s, %0d %s, %0d %s", patterns, style_name[NO_RESET],
-             reset_patterns, style_name[RESET_THROUGH], reset_patterns, style_name[RESET_BEFORE]);
+             LEVEL, CHAINS, FLOPS, REFERENCE_FLOPS, patterns + RESET_STYLES * reset_patterns, seed);
+    $display("capture styles: %0d patterns %s, and %0d each %s, %s and %s", patterns, style_name[NO_RESET],
+             reset_patterns, style_name[RESET_THROUGH], style_name[RESET_BEFORE], style_name[RESET_AFTER]);
     $display("SRAM read data: %0d SRAMs, whose models hold their read data in registers (dr_r, dr_a_r, dr_b_r)",
              SRAMS);
     $display("  while MEN is low; all %0d are set to the same random words in the netlist and the reference",
@@ -267,26 +288,26 @@ module capture_test_tb;
 
     // Reset patterns come last, so the others draw the same bits as in a run
     // without them
-    for (int pattern = 0; pattern <= patterns + 2 * reset_patterns; pattern++) begin
-      bit last = pattern == patterns + 2 * reset_patterns;
+    for (int pattern = 0; pattern <= patterns + RESET_STYLES * reset_patterns; pattern++) begin
+      bit last = pattern == patterns + RESET_STYLES * reset_patterns;
       foreach (load_bits[flop])
         load_bits[flop] = 1'($urandom);
       shift(!last, pattern > 0);
       if (pattern > 0)
         compare(pattern - 1);
       if (!last)
-        capture(pattern, pattern < patterns ? NO_RESET :
-                         pattern < patterns + reset_patterns ? RESET_THROUGH : RESET_BEFORE);
+        capture(pattern, pattern < patterns ? NO_RESET : style_t'(1 + (pattern - patterns) / reset_patterns));
     end
 
     foreach (runs[style])
       if (runs[style] > 0)
         $display("captures %s: %0d patterns, %0d of %0d flop clocks pulsed in the reference, %0d captured bits differ from the loaded ones",
                  style_name[style], runs[style], clocked[style], runs[style] * FLOPS, changed[style]);
-    if (runs[RESET_THROUGH] > 0)
-      $display("captures with rst_n low through the capture edge: %0d to %0d of %0d chained flops held in reset in the reference",
-               held_least, held_most, FLOPS);
-    report_watches(runs[NO_RESET] + runs[RESET_THROUGH] + runs[RESET_BEFORE]);
+    foreach (runs[style])
+      if (runs[style] > 0 && style != NO_RESET)
+        $display("captures %s: %0d to %0d of %0d chained flops in reset in the reference while rst_n is low",
+                 style_name[style], held_least[style], held_most[style], FLOPS);
+    report_watches(runs.sum());
     total = 0;
     foreach (failures[kind]) begin
       total += failures[kind];
@@ -294,9 +315,9 @@ module capture_test_tb;
     end
     if (total == 0 && patterns > 0 && FLOPS > 0)
       $display("CAPTURE TEST PASS: %s, %0d patterns, %0d flops compared in each, %0d bits",
-               LEVEL, patterns + 2 * reset_patterns, FLOPS, (patterns + 2 * reset_patterns) * FLOPS);
+               LEVEL, runs.sum(), FLOPS, runs.sum() * FLOPS);
     else begin
-      $display("CAPTURE TEST FAIL: %s, %0d patterns, %0d failures", LEVEL, patterns + 2 * reset_patterns, total);
+      $display("CAPTURE TEST FAIL: %s, %0d patterns, %0d failures", LEVEL, runs.sum(), total);
       $error("capture test failed");
     end
     $finish;
