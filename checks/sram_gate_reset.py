@@ -380,6 +380,8 @@ def main():
                 print(f"{macro}/{macro_pin}: enable gate {gate} ({gate_cell}), reset input {gate_pin}")
                 print(f"  enable side: {len(flops)} registers, {len(held)} of them in reset at 0 with "
                       f"{args.reset} low; other sources: {', '.join(others) if others else 'none'}")
+                if len(flops) <= 8:
+                    print(f"  enable registers: {', '.join(sorted(flops))}")
                 for flop in sorted(flops - set(held)):
                     print(f"  enable register not in reset: {flop}")
                 for name, pin, net in reset_sites(gate, gate_pin, gate_pins[gate_pin]):
