@@ -283,6 +283,8 @@ def main():
     parser.add_argument("--scan-mode", default="scan_mode")
     parser.add_argument("--synchronizer", default=r"reset_sync\.stage\d",
                         help="flops whose output counts as part of the reset network")
+    parser.add_argument("--observer", default=r"enable_observe\.observed",
+                        help="flops whose D input observes the enable gates")
     args = parser.parse_args()
 
     library = Library(args.liberty)
@@ -347,67 +349,75 @@ def main():
                 sites += reset_sites(name, input_pin, input_net)
         return sites
 
+    # Each MEN pin, and the D pin of each observation register
+    roots = []
+    for name, (cell, pins) in sorted(netlist.cells.items()):
+        if MACRO.match(cell):
+            roots += [(name, pin, net) for pin, net in sorted(pins.items()) if ENABLE.match(pin)]
+        elif netlist.flop(name) and re.search(args.observer, name):
+            roots.append((name, "D", pins.get("D")))
+
     excitable = 0
     sites_seen = 0
-    for macro, (cell, pins) in sorted(netlist.cells.items()):
-        if not MACRO.match(cell):
-            continue
-        for macro_pin, enable_net in sorted(pins.items()):
-            if not ENABLE.match(macro_pin):
+    gates_seen = set()
+    for macro, macro_pin, enable_net in roots:
+        entries = []
+        for name in sorted(cone(netlist, enable_net)):
+            gate_cell, gate_pins = netlist.cells[name]
+            if netlist.flop(name):
                 continue
-            entries = []
-            for name in sorted(cone(netlist, enable_net)):
-                gate_cell, gate_pins = netlist.cells[name]
-                if netlist.flop(name):
-                    continue
-                output_nets = [net for pin, net in gate_pins.items() if pin in library.outputs[gate_cell]]
-                if all(reset_only(net) for net in output_nets):
-                    continue
-                for pin, net in sorted(gate_pins.items()):
-                    if pin not in library.outputs[gate_cell] and net not in reset_nets and carries_reset(net):
-                        entries.append((name, pin, net))
-            if not entries:
-                fail(f"{macro}/{macro_pin}: no gate input found on the reset network")
-            for gate, gate_pin, _ in entries:
-                gate_cell, gate_pins = netlist.cells[gate]
-                registers = set()
-                for other_pin, other_net in gate_pins.items():
-                    if other_pin != gate_pin and other_pin not in library.outputs[gate_cell]:
-                        registers |= leaves(netlist, other_net)
-                flops = {leaf for leaf in registers if leaf in netlist.cells and netlist.flop(leaf)}
-                others = sorted(registers - flops - reset_nets)
-                held = sorted(flop for flop in flops if flop in scan[0].in_reset)
-                print(f"{macro}/{macro_pin}: enable gate {gate} ({gate_cell}), reset input {gate_pin}")
-                print(f"  enable side: {len(flops)} registers, {len(held)} of them in reset at 0 with "
-                      f"{args.reset} low; other sources: {', '.join(others) if others else 'none'}")
-                if len(flops) <= 8:
-                    print(f"  enable registers: {', '.join(sorted(flops))}")
-                for flop in sorted(flops - set(held)):
-                    print(f"  enable register not in reset: {flop}")
-                for name, pin, net in reset_sites(gate, gate_pin, gate_pins[gate_pin]):
-                    sites_seen += 1
-                    stuck = released.net(net)
-                    if stuck is None:
-                        fail(f"{name}/{pin}: inactive level unknown")
-                    same_everywhere = True
-                    for level in (0, 1):
-                        value = scan[level].net(net)
-                        normal = gate_output(scan[level], gate, None, None)
-                        faulty = gate_output(scan[level], gate, (name, pin), stuck)
-                        same = value == stuck or (None not in normal and normal == faulty)
-                        same_everywhere &= same
-                        shown = "X" if value is None else value
-                        outputs = ", ".join("X" if item is None else str(item) for item in normal)
-                        if same:
-                            verdict = "unchanged"
-                        elif None not in normal + faulty:
-                            verdict = "CHANGED to " + ", ".join(str(item) for item in faulty)
-                        else:
-                            verdict = "NOT proved unchanged"
-                        print(f"  {name}/{pin} stuck at {stuck}, {args.reset} {level} in scan mode: pin at {shown}, "
-                              f"gate output {outputs}, {verdict}")
-                    if not same_everywhere:
-                        excitable += 1
+            output_nets = [net for pin, net in gate_pins.items() if pin in library.outputs[gate_cell]]
+            if all(reset_only(net) for net in output_nets):
+                continue
+            for pin, net in sorted(gate_pins.items()):
+                if pin not in library.outputs[gate_cell] and net not in reset_nets and carries_reset(net):
+                    entries.append((name, pin, net))
+        if not entries:
+            fail(f"{macro}/{macro_pin}: no gate input found on the reset network")
+        for gate, gate_pin, _ in entries:
+            if (gate, gate_pin) in gates_seen:
+                print(f"{macro}/{macro_pin}: enable gate {gate}, reset input {gate_pin}, as above")
+                continue
+            gates_seen.add((gate, gate_pin))
+            gate_cell, gate_pins = netlist.cells[gate]
+            registers = set()
+            for other_pin, other_net in gate_pins.items():
+                if other_pin != gate_pin and other_pin not in library.outputs[gate_cell]:
+                    registers |= leaves(netlist, other_net)
+            flops = {leaf for leaf in registers if leaf in netlist.cells and netlist.flop(leaf)}
+            others = sorted(registers - flops - reset_nets)
+            held = sorted(flop for flop in flops if flop in scan[0].in_reset)
+            print(f"{macro}/{macro_pin}: enable gate {gate} ({gate_cell}), reset input {gate_pin}")
+            print(f"  enable side: {len(flops)} registers, {len(held)} of them in reset at 0 with "
+                  f"{args.reset} low; other sources: {', '.join(others) if others else 'none'}")
+            if len(flops) <= 8:
+                print(f"  enable registers: {', '.join(sorted(flops))}")
+            for flop in sorted(flops - set(held)):
+                print(f"  enable register not in reset: {flop}")
+            for name, pin, net in reset_sites(gate, gate_pin, gate_pins[gate_pin]):
+                sites_seen += 1
+                stuck = released.net(net)
+                if stuck is None:
+                    fail(f"{name}/{pin}: inactive level unknown")
+                same_everywhere = True
+                for level in (0, 1):
+                    value = scan[level].net(net)
+                    normal = gate_output(scan[level], gate, None, None)
+                    faulty = gate_output(scan[level], gate, (name, pin), stuck)
+                    same = value == stuck or (None not in normal and normal == faulty)
+                    same_everywhere &= same
+                    shown = "X" if value is None else value
+                    outputs = ", ".join("X" if item is None else str(item) for item in normal)
+                    if same:
+                        verdict = "unchanged"
+                    elif None not in normal + faulty:
+                        verdict = "CHANGED to " + ", ".join(str(item) for item in faulty)
+                    else:
+                        verdict = "NOT proved unchanged"
+                    print(f"  {name}/{pin} stuck at {stuck}, {args.reset} {level} in scan mode: pin at {shown}, "
+                          f"gate output {outputs}, {verdict}")
+                if not same_everywhere:
+                    excitable += 1
     if excitable:
         print(f"SRAM GATE RESET: {excitable} of {sites_seen} reset inputs can change their gate's output in scan mode")
         sys.exit(1)
