@@ -314,7 +314,11 @@ CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   top_sram_unset:top:+sram_unset \
                   top_sys_sync_output:top:_04624_:X:1'b1:drive \
                   top_sys_sync_clear1:top:u_sys_reset_sync.stage1:RESET_B:1'b1 \
-                  top_sys_sync_clear2:top:u_sys_reset_sync.stage2:RESET_B:1'b1
+                  top_sys_sync_clear2:top:u_sys_reset_sync.stage2:RESET_B:1'b1 \
+                  top_state0_gate:top:_04626_:A:1'b1 \
+                  top_state1_gate:top:_04684_:C:1'b1 \
+                  top_state2_gate:top:_04711_:A:1'b0 \
+                  top_state3_gate:top:_04734_:C:1'b1
 
 # Listed misses: the reset input of each SRAM enable gate held inactive, as
 # name:level:gate:pin:value:outcome. The gate's output is compared with the
@@ -329,10 +333,7 @@ CAPTURE_FAULT_MISSES := line_status_write_gate:line:_1156_:A:1'b0:unexcited \
                         line_pointer_write_gate:line:_1169_:A:1'b0:unexcited \
                         line_pointer_read_gate:line:_1171_:B:1'b1:unexcited \
                         top_provision_gates:top:_04363_:A:1'b1:unexcited \
-                        top_state0_gate:top:_04626_:A:1'b1:unobserved \
-                        top_state1_gate:top:_04684_:C:1'b1:unobserved \
-                        top_state2_gate:top:_04711_:A:1'b0:unobserved \
-                        top_state3_gate:top:_04734_:C:1'b1:unobserved
+                        top_provision_observe_gate:top:_08173_:B1:1'b0:unobserved
 
 capture_final = $(if $(filter top,$(1)),$(CAPTURE_TOP_FINAL),$(CAPTURE_LINE_FINAL))
 
@@ -369,7 +370,7 @@ define capture_fault_miss
 	  elif [ $(6) = unexcited ] && [ $$differs -eq 0 ]; then \
 	    echo "$(1): not caught, listed miss: unexcited, the gate's output equals the reference's at every capture edge"; \
 	  elif [ $(6) = unobserved ] && [ $$differs -eq $$edges ] && [ $$edges -gt 0 ]; then \
-	    echo "$(1): not caught, listed miss: the gate's output differs at the $$edges capture edges with rst_n low, and no flop observes it"; \
+	    echo "$(1): not caught, listed miss: the gate's output differs at the $$edges capture edges with rst_n low, and no unloaded bit does"; \
 	  else echo "$(1): outcome changed from the listed miss ($(6)), the gate's output differs at $$differs edges"; \
 	    missed="$$missed $(1)"; fi; \
 
