@@ -154,7 +154,6 @@ class Netlist:
         self.library = library
         self.cells = {}
         self.driver = {}
-        self.readers = {}
         for match in INSTANCE.finditer(text):
             cell, name = match.group(1), match.group(2).strip().lstrip("\\")
             if cell == "module":
@@ -167,8 +166,6 @@ class Netlist:
                     if net in self.driver:
                         fail(f"{path}: net {net} has two drivers")
                     self.driver[net] = (name, pin)
-                elif net:
-                    self.readers.setdefault(net, []).append((name, pin))
 
     def flop(self, name):
         return self.cells[name][0] in self.library.clears
@@ -225,14 +222,6 @@ class Scenario:
                 value = None
         self.values[net] = value
         return value
-
-    def output(self, name, pin_values):
-        cell, pins = self.netlist.cells[name]
-        results = []
-        for pin, function in self.netlist.library.outputs[cell].items():
-            if callable(function):
-                results.append(function(lambda input_pin: pin_values.get(input_pin, self.net(pins.get(input_pin)))))
-        return results
 
 
 # ------------------------------------------------------------------------------
