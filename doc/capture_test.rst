@@ -198,7 +198,7 @@ C4    release 1.4 layouts (commit 67abf2c)              make capture-test THREAD
                                                         CHECK_DIR=$PWD/build/checks_r14
 ====  ================================================  ==============================================
 
-C1 to C4 ran at commit d6ac491. R14 stands for the folder of the release 1.4
+C1 to C4 ran at commit b6bb03c. R14 stands for the folder of the release 1.4
 rebuild (make release-1-4). The layouts of C1 are those of release 1.5's
 rtl/ and constraints (commits 4f8ecfd and 1e7db09), laid out with the flow
 that keeps the enable observation registers through the floorplan (commit
@@ -209,21 +209,21 @@ descriptions.
 The figures of each run are listed below. A flop clock is one flop in one
 pattern, and a changed bit is a capture that differs from the bit loaded.
 The time is the make target's own for the level, generation, compilation and
-simulation on two threads together.
+simulation on two threads together, given once for all kinds of a level.
 
 ====  ==========  ========  ========  =====  ========  =============  =======  ========  ======
 Run   Level       Reset     Patterns  Flops  Bits      Clocks pulsed  Changed  Failures  Time s
 ====  ==========  ========  ========  =====  ========  =============  =======  ========  ======
-C1    vtsel_line  none      1,024     430    440,320   387,990        180,509  0         8
+C1    vtsel_line  none      1,024     430    440,320   387,990        180,509  0         11
 C1    vtsel_line  through   256       430    110,080   88,160         54,794   0
 C1    vtsel_line  before    256       430    110,080   88,464         54,801   0
 C1    vtsel_line  after     256       430    110,080   96,737         54,806   0
-C1    vtsel_top   none      128       4,415  565,120   257,455        116,118  0         56
+C1    vtsel_top   none      128       4,415  565,120   257,455        116,118  0         75
 C1    vtsel_top   through   32        4,415  141,280   54,880         70,470   0
 C1    vtsel_top   before    32        4,415  141,280   54,880         70,610   0
 C1    vtsel_top   after     32        4,415  141,280   64,344         70,579   0
-C4    vtsel_line  all       1,792     428    766,976   674,551        313,525  768       8
-C4    vtsel_top   all       224       4,406  986,944   448,383        201,787  96        65
+C4    vtsel_line  all       1,792     428    766,976   674,551        313,525  768       13
+C4    vtsel_top   all       224       4,406  986,944   448,383        201,787  96        84
 ====  ==========  ========  ========  =====  ========  =============  =======  ========  ======
 
 C1 passes at both levels. In every reset pattern of C1 the reference held
@@ -320,8 +320,8 @@ second-stage clear faults of the partition passed the test. Each state bank
 gate fault fails once in each pattern with rst_n low through the capture
 edge, at the bank enable observation register.
 
-The whole target took 1,095 s in C2, of which each partition run took 5 to
-11 s and each top run 58 to 80 s.
+The whole target took 1,146 s in C2, of which each partition run took 6 to
+13 s and each top run 58 to 88 s.
 
 4.1 SRAM Enable Gates
 ---------------------
