@@ -886,11 +886,14 @@ Step  Name       Signals
                  (section 5.1). scan_in[39:0] feed the 40 chains, 8 for each partition
                  through the top's netlist and 8 of the top's own.
 3     inputs     every data input set to the pattern's value, and held with scan_in through
-                 step 5. A pattern that tests the resets takes rst_n low here.
+                 step 5. A pattern that tests the resets takes rst_n low here, in the
+                 window after the last load edge, or after the capture edge (step 6).
 4     enable     scan_en to 0
 5     capture    one scan_clk pulse, its rising edge at least one period after that of the
                  last load pulse, with no pulse between them
-6     enable     scan_en to 1, and rst_n high again where step 3 took it low
+6     enable     scan_en to 1, and rst_n high again where step 3 took it low. rst_n may
+                 also go low and high again between the capture edge and the first
+                 unload edge, each change in the window after a scan_clk rising edge.
 7     unload     scan_clk pulses with scan_en at 1, the first rising edge at least one
                  period after the capture edge. scan_out[39:0] is observed while the next
                  pattern is loaded.
@@ -900,6 +903,13 @@ Step  Name       Signals
                  (section 4), with the clocks stopped or running, and then released.
                  scan_clk at 0 across the change of scan_mode is recommended.
 ====  =========  ==========================================================================
+
+A reset pattern takes rst_n low in one of three ways: through the capture
+edge, low and high again before it, or low and high again after it and
+before the first unload edge. The last way is the only one that shows a
+stuck-inactive clear of a synchronizer's second stage, since the capture
+pulse otherwise reloads that stage from the first, which the same clear
+holds at 0 (Scan Capture Test, section 1.3).
 
 scan_clk keeps the shift waveform in every step: off-state 0, a rising
 leading edge, a period of 20 ns and a duty cycle of 50%, so it is high and
@@ -1169,9 +1179,9 @@ at the slow corner (run F2).
 While scan_mode is 1 every asynchronous reset of both levels follows rst_n,
 so a capture pattern can test the reset pins of every register, the
 synchronizer clears and the rst_n leg of each synchronizer's reset select,
-and the observation registers of section 8.3 see the enable and reset inputs
-of every SRAM enable gate. The fault classes listed below still cannot be
-tested by capture. They are not covered by the scan test, and no count of
+and the observation registers of section 8.3 see the enable gates of every
+SRAM but for the cases listed below. The fault classes listed below still
+cannot be tested by capture. They are not covered by the scan test, and no count of
 them has been made.
 
 ================================================  ==========================================================
@@ -1192,11 +1202,17 @@ MEN pin (enable gate AND NOT scan_mode)           written, so a fault there reac
 the SRAM macros, the branches of their input      no SRAM is read or written in scan mode, and the
 nets at the macro pins, and their read data       registers that capture the read data are masked
                                                   (section 8.3)
-reset input of each SRAM enable gate, stuck       expected to be redundant. Each enable is driven by
-inactive (stuck at 1)                             registers of its own domain that the same reset clears,
+reset input of each partition SRAM enable gate,  redundant in scan mode. Each enable is driven by
+stuck inactive (stuck at 1), six gates            registers of its own domain that the same reset clears,
                                                   so while the reset is asserted the enable is already 0
-                                                  and the fault changes no gate output. The run that
-                                                  checks this is pending.
+                                                  and the fault changes no gate output at any of the
+                                                  capture test's 1,792 capture edges (Scan Capture Test,
+                                                  section 4.1)
+reset term of the two provisioning bank enable    synthesis gave both banks one reset term, and the
+gates at the top, stuck inactive                  initialization sweep enables both while the reset is
+                                                  asserted, so the fault flips both inputs of the parity
+                                                  that u_bank_enable_observe samples and leaves it
+                                                  unchanged. The four state banks' gates are covered.
 ================================================  ==========================================================
 
 9 Use of the Cross-Connect Port
