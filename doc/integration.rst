@@ -1202,8 +1202,8 @@ MEN pin (enable gate AND NOT scan_mode)           written, so a fault there reac
 the SRAM macros, the branches of their input      no SRAM is read or written in scan mode, and the
 nets at the macro pins, and their read data       registers that capture the read data are masked
                                                   (section 8.3)
-reset input of each partition SRAM enable gate   redundant in scan mode. Each enable is driven by
-(six gates), stuck inactive (stuck at 1)          registers of its own domain that the same reset clears,
+reset input of each partition SRAM enable         redundant in scan mode. Each enable is driven by
+gate (six gates), stuck inactive                  registers of its own domain that the same reset clears,
                                                   so while the reset is asserted the enable is already 0
                                                   and the fault changes no gate output at any of the
                                                   capture test's 1,792 capture edges (Scan Capture Test,
