@@ -22,7 +22,9 @@ BENCH_KIT      := $(BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                   $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(BENCH_CELLS)/sg13g2_stdcell.v \
                   $(BENCH_CELLS)/sg13g2_udp.v
-BENCH_RTL      := $(wildcard rtl/common/*.sv) $(wildcard rtl/line/*.sv) $(wildcard rtl/top/*.sv)
+# BENCH_RTL_ROOT takes rtl/ from another folder, such as a faulty copy
+BENCH_RTL_ROOT ?= .
+BENCH_RTL      := $(wildcard $(addprefix $(BENCH_RTL_ROOT)/,rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv))
 BENCH_SOURCES  := model/vtsel_ber_model_pkg.sv \
                   model/vtsel_line_model_pkg.sv \
                   model/vtsel_selector_model_pkg.sv \
@@ -45,7 +47,8 @@ $(BENCH_DIR)/files.f: $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
 	@echo "+define+FUNCTIONAL" > $@
 	@for file in $(BENCH_KIT); do echo $$file >> $@; done
-	@for file in $(BENCH_RTL) $(BENCH_SOURCES); do echo $(CURDIR)/$$file >> $@; done
+	@test -n "$(BENCH_RTL)" || { echo "bench: no RTL under $(BENCH_RTL_ROOT)"; exit 1; }
+	@for file in $(abspath $(BENCH_RTL) $(BENCH_SOURCES)); do echo $$file >> $@; done
 
 $(BENCH_BINARY): $(BENCH_DIR)/files.f
 	@cd $(BENCH_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
@@ -103,14 +106,7 @@ BENCH_136_RUNS := $(shell python3 -c 'import json; \
 bench_136_runs  = $(if $(BENCH_136_ONLY),$(filter $(BENCH_136_ONLY),$(BENCH_136_RUNS)),$(BENCH_136_RUNS))
 
 # A run passes on a zero exit, the period in its first line, BENCH PASS as
-# its last BENCH line and no BENCH FAIL, as the sign-off judges a run.
-# The workload run is a listed miss at 7.349 ns (tb/pending, bench-136-workload):
-# the held bench's probe count fails there on both levels. It is reported as a
-# miss and passes the target only while the probe count is its one error; any
-# other error fails, and so does a listed run that passes, so that the list
-# is kept true.
-BENCH_136_LISTED      ?= rtl/test=workload,seed=1 gate/test=workload,seed=1
-BENCH_136_LISTED_SAYS := too few release or busy probes were judged
+# its last BENCH line and no BENCH FAIL, as the sign-off judges a run
 bench-136: $(if $(filter rtl,$(BENCH_136_LEVELS)),$(BENCH_BINARY))
 	@test -n "$(bench_136_runs)" || { echo "bench-136: FAIL, no runs read from design.json"; exit 1; }
 	@$(if $(filter gate,$(BENCH_136_LEVELS)),for file in $(BENCH_136_NETLISTS); do \
@@ -120,7 +116,7 @@ bench-136: $(if $(filter rtl,$(BENCH_136_LEVELS)),$(BENCH_BINARY))
 	    $(addprefix $(CURDIR)/,$(BENCH_SOURCES)); } > $(BENCH_136_DIR)/gate/files.f
 	@echo "bench-136 at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
 	  || echo ' with uncommitted changes'), sys_clk $(BENCH_136_PERIOD) ns"
-	@period=$$(printf '%.3f' $(BENCH_136_PERIOD)); failed=""; misses=""; total=0; \
+	@period=$$(printf '%.3f' $(BENCH_136_PERIOD)); failed=""; total=0; \
 	for level in $(BENCH_136_LEVELS); do \
 	  for run in $(bench_136_runs); do \
 	    plusargs=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+'); \
@@ -139,30 +135,29 @@ bench-136: $(if $(filter rtl,$(BENCH_136_LEVELS)),$(BENCH_BINARY))
 	    cycles=$$(sed -n 's/^FIGURE cycles //p' $$log | tail -1); \
 	    applied=$$(sed -n 's/^BENCH test .* sys_clk \([0-9.]*\) ns.*/\1/p' $$log | head -1); \
 	    printf "%-4s %-28s %7.1f s  %8s cycles  %s\n" $$level $$name $$(echo "$$end - $$start" | bc) "$${cycles:-no}" "$${last:-no BENCH line}"; \
-	    listed=no; case " $(BENCH_136_LISTED) " in *" $$level/$$name "*) listed=yes ;; esac; \
-	    others=$$(grep '^BENCH FAIL' $$log | grep -v "$(BENCH_136_LISTED_SAYS)" | grep -vx 'BENCH FAIL [a-z_]*: 1 errors'); \
+	    grep -m 1 '^BENCH release probes' $$log | sed 's/^BENCH /     /'; \
 	    if [ "$$applied" != "$$period" ]; then \
 	      echo "     sys_clk $${applied:-not printed} ns, expected $$period ns"; failed="$$failed $$level/$$name"; \
-	    elif [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
-	      if [ $$listed = yes ]; then echo "     listed miss passes: take it off BENCH_136_LISTED and tb/pending"; \
-	        failed="$$failed $$level/$$name"; fi; \
-	    elif [ $$listed = yes ] && grep -q "^BENCH FAIL .*$(BENCH_136_LISTED_SAYS)" $$log && [ -z "$$others" ]; then \
-	      grep -m 1 '^BENCH release probes' $$log | sed 's/^/     listed miss: /'; misses="$$misses $$level/$$name"; \
-	    else \
+	    elif [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
 	      grep -m 3 '^BENCH FAIL' $$log | sed 's/^/     /'; failed="$$failed $$level/$$name"; \
 	    fi; \
 	  done; \
 	done; \
-	test -z "$$misses" || echo "bench-136: listed misses (tb/pending, bench-136-workload):$$misses"; \
 	if [ -n "$$failed" ]; then echo "bench-136: FAIL, $$(echo $$failed | wc -w) of $$total runs:$$failed"; exit 1; fi; \
-	echo "bench-136: PASS, $$(( total - $$(echo $$misses | wc -w) )) of $$total runs, the rest listed misses"
+	echo "bench-136: PASS, $$total of $$total runs"
 
 # Each fault must fail the target with its message: a latency window that
 # the review run fails (rtl), a run given 8.573 ns ahead of the grade's
 # period (rtl), the top's selection register stuck at working (gate), and
-# the same latency window in the listed workload run (rtl)
-BENCH_136_FAULT_DIR := $(BENCH_136_DIR)/fault
-BENCH_136_FAULTS    := latency_window period select_stuck listed_other
+# two faulty copies of rtl/ in the workload run at both periods. In
+# release_early the status override clears one cycle early, so a port's
+# words pass before its reset is through, and the release probe reads one.
+# In init_load_missed no load is sent at the rise of init done, so the busy
+# probe's WRITE_PORT is answered as for an idle port.
+BENCH_136_FAULT_DIR  := $(BENCH_136_DIR)/fault
+BENCH_136_RTL_FAULTS := release_early init_load_missed
+BENCH_136_FAULTS     := latency_window period select_stuck \
+                        $(foreach fault,$(BENCH_136_RTL_FAULTS),$(fault) $(fault)_8573)
 
 bench_136_fault_args_latency_window = BENCH_136_LEVELS=rtl BENCH_136_ONLY=+test=review,+seed=7 \
                                       BENCH_136_EXTRA="+latency_min_ns=0 +latency_max_ns=80"
@@ -170,18 +165,31 @@ bench_136_fault_args_period         = BENCH_136_LEVELS=rtl BENCH_136_ONLY=+test=
                                       BENCH_136_EXTRA=+period_ns=8.573
 bench_136_fault_args_select_stuck   = BENCH_136_LEVELS=gate BENCH_136_ONLY=+test=line_restart,+seed=3 \
                                       BENCH_136_NETLISTS="$(firstword $(BENCH_136_NETLISTS)) $(BENCH_136_FAULT_DIR)/vtsel_top_select_stuck.v"
-# The listed workload run with a second error must fail the target
-bench_136_fault_args_listed_other   = BENCH_136_LEVELS=rtl BENCH_136_ONLY=+test=workload,+seed=1 \
-                                      BENCH_136_EXTRA="+latency_min_ns=0 +latency_max_ns=80"
 bench_136_fault_says_latency_window = BENCH FAIL review
-bench_136_fault_says_listed_other   = BENCH FAIL workload
 bench_136_fault_says_period         = sys_clk 8.573 ns, expected 7.349 ns
 bench_136_fault_says_select_stuck   = BENCH FAIL line_restart
+
+# $(1) fault, $(2) period; one build of each faulty copy serves both periods
+define bench_136_rtl_fault
+bench_136_fault_args_$(1) = BENCH_136_LEVELS=rtl BENCH_136_ONLY=+test=workload,+seed=1 BENCH_136_PERIOD=$(2) \
+                            BENCH_RTL_ROOT=$(BENCH_136_FAULT_DIR)/$(1:_8573=) BENCH_DIR=$(BENCH_136_FAULT_DIR)/$(1:_8573=)/tb
+endef
+$(foreach fault,$(BENCH_136_RTL_FAULTS),$(eval $(call bench_136_rtl_fault,$(fault),$(BENCH_136_PERIOD))) \
+  $(eval $(call bench_136_rtl_fault,$(fault)_8573,8.573)))
+bench_136_fault_says_release_early         = to opcode 6 for pair
+bench_136_fault_says_release_early_8573    = to opcode 6 for pair
+bench_136_fault_says_init_load_missed      = as for an idle port
+bench_136_fault_says_init_load_missed_8573 = as for an idle port
 
 bench-136-faults:
 	@rm -rf $(BENCH_136_FAULT_DIR) && mkdir -p $(BENCH_136_FAULT_DIR)
 	@$(PYTHON_EXE) checks/capture_fault.py --netlist $(lastword $(BENCH_136_NETLISTS)) \
 	  --instance u_xc_port.xc_select --pin D --value "1'b0" --out $(BENCH_136_FAULT_DIR)/vtsel_top_select_stuck.v
+	@for fault in $(BENCH_136_RTL_FAULTS); do \
+	  mkdir -p $(BENCH_136_FAULT_DIR)/$$fault && cp -r rtl $(BENCH_136_FAULT_DIR)/$$fault/rtl && \
+	  patch -s -p1 -d $(BENCH_136_FAULT_DIR)/$$fault < tests/faults/$$fault.patch || \
+	    { echo "fault $$fault: patch does not apply"; exit 1; }; \
+	done
 	@missed=""; \
 	$(foreach fault,$(BENCH_136_FAULTS), \
 	  $(MAKE) --no-print-directory bench-136 BENCH_136_DIR=$(BENCH_136_FAULT_DIR)/$(fault) $(bench_136_fault_args_$(fault)) \
