@@ -239,6 +239,10 @@ module vtsel_line_clock_tb;
 
   int enable_cycle = 1000000000;
 
+  // The design runs from its start state until rst_n first falls, and
+  // nothing it does then is judged
+  bit reset_applied = 1'b0;
+
   vtsel_selector_reference u_reference (
     .sys_clk       (sys_clk),
     .cycle         (cycle),
@@ -247,7 +251,7 @@ module vtsel_line_clock_tb;
     .read_addr     (probe_read_addr),
     .status_data   (probe_status),
     .port_override (probe_override),
-    .xc_valid      (xc_valid),
+    .xc_valid      (reset_applied ? xc_valid : 1'b0),
     .xc_pair       (xc_pair),
     .xc_select     (xc_select)
   );
@@ -528,7 +532,7 @@ module vtsel_line_clock_tb;
 
   always @(negedge sys_clk) begin
     for (int k = 0; k < PORTS; k++) begin
-      if (monitor_valid_d2[k] === 1'b1 && rst_n === 1'b1)
+      if (monitor_valid_d2[k] === 1'b1 && rst_n === 1'b1 && reset_applied)
         monitor_read(k, cycle - 1, int'(monitor_addr_d2[k]), probe_status[k], probe_override[k]);
       monitor_valid_d2[k] = monitor_valid_d1[k];
       monitor_addr_d2[k]  = monitor_addr_d1[k];
@@ -563,7 +567,7 @@ module vtsel_line_clock_tb;
 
   always @(negedge sys_clk) begin
     real elapsed;
-    if (xc_valid === 1'b1 && rst_n === 1'b1) begin
+    if (xc_valid === 1'b1 && rst_n === 1'b1 && reset_applied) begin
       if (xc_pair >= PAIRS) begin
         fail($sformatf("cycle %0d: post of pair %0d", cycle, xc_pair));
       end else if (enable_cycle > cycle) begin
@@ -852,8 +856,15 @@ module vtsel_line_clock_tb;
 
     enable_cycle = 1000000000;
 
-    // Chip reset, outputs checked from the first falling edge after time 0
-    rst_n = 1'b0;
+    // Chip reset. rst_n starts high for six cycles, over two rx_clk edges of
+    // every port, so that every reset synchronizer rises and then falls with
+    // rst_n. Where the simulator starts every variable at 0, a register on a
+    // gated clock otherwise never takes its reset value. Outputs are checked
+    // from the first rising edge in reset.
+    rst_n = 1'b1;
+    wait_cycles(6);
+    rst_n         = 1'b0;
+    reset_applied = 1'b1;
     @(posedge sys_clk);
     x_check = 1'b1;
     wait_cycles(20);
