@@ -115,16 +115,27 @@ line-clock-faults:
 	  $(call line_test_faults,vtsel_line_clock_tb,tests/line_clock/vtsel_line_clock_tb.sv,+period_ns=$$period,$(LINE_CLOCK_FAULTS),line_clock_$$period); \
 	done
 
-# The same bench in two states, as the sign-off bench runs
+# The same bench in two states, as the sign-off bench runs, with every
+# variable starting at 0 and at 1, at both periods
+LINE_TWO_STATE_STARTS ?= 0 1
+
 line-clock-two-state:
 	@mkdir -p $(LINE_TEST_DIR)/two_state
 	@cd $(LINE_TEST_DIR)/two_state && $(LINE_TEST_SIM) verilate --binary --timing -j 4 +define+FUNCTIONAL \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vtsel_line_clock_tb \
 	  $(addprefix $(LINE_TEST_ROOT)/,$(LINE_TEST_RTL)) $(addprefix $(CURDIR)/,$(LINE_TEST_BENCH) tests/line_clock/vtsel_line_clock_tb.sv) $(LINE_TEST_KIT) \
 	  --Mdir obj > build.log 2>&1 || { tail -n 20 build.log; exit 1; }
-	@$(LINE_TEST_DIR)/two_state/obj/Vvtsel_line_clock_tb +seed=$(TEST_SEED) $(TEST_ARGS) > $(LINE_TEST_DIR)/line_clock_two_state.log 2>&1 || \
-	  { tail -n 40 $(LINE_TEST_DIR)/line_clock_two_state.log; echo "line-clock test: FAIL"; exit 1; }
-	@grep -E "^FIGURE|line-clock test:" $(LINE_TEST_DIR)/line_clock_two_state.log
+	@for start in $(LINE_TWO_STATE_STARTS); do \
+	  for period in $(LINE_CLOCK_PERIODS); do \
+	    log=$(LINE_TEST_DIR)/line_clock_two_state_$${start}_$$period.log; \
+	    $(LINE_TEST_DIR)/two_state/obj/Vvtsel_line_clock_tb +seed=$(TEST_SEED) +period_ns=$$period \
+	      +verilator+rand+reset+$$start $(TEST_ARGS) > $$log 2>&1 || \
+	      { tail -n 40 $$log; echo "line-clock test, two states from $$start ($$period ns): FAIL"; exit 1; }; \
+	    grep -q "^line-clock test: [0-9]* cycles, 0 errors" $$log || \
+	      { echo "line-clock test, two states from $$start ($$period ns): no result line"; exit 1; }; \
+	    grep -E "^FIGURE|^line-clock test: [0-9]" $$log | sed "s/^/from $$start, $$period ns: /"; \
+	  done; \
+	done
 
 # ------------------------------------------------------------------------------
 # Four-state outputs after reset
