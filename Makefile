@@ -40,7 +40,7 @@ SIGNOFF_CMD ?= signoff
 CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
-ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test reset-x-test ber-test reject-test \
+ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test line-clock-two-state reset-x-test ber-test reject-test \
     activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl
 
 # The 136.08 MHz runs on rtl/ alone, since ci lays out no top
