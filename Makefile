@@ -106,8 +106,8 @@ signoff:
 # Power at both grades
 # ------------------------------------------------------------------------------
 # Power and IR drop of both levels at 136.08 and 116.64 MHz on the layouts
-# that the main sign-off judged, both on the workload of seed 2, since that
-# of seed 1 is a listed miss at 7.349 ns. The top counts each partition with
+# that the main sign-off judged, both on the workload of seed 1, as the main
+# sign-off's own power. The top counts each partition with
 # the partition's power at the same grade, written by checks/grade_power.py.
 # Earlier output is removed first, so that no stale report or power can pass.
 GRADE_OUT := $(BUILD_DIR)/signoff

@@ -65,11 +65,10 @@ uncertainty_ns = [0.05, 0.386]
 # Power
 # ------------------------------------------------------------------------------
 
-# The workload of seed 1 fails its own probe count at 7.349 ns (a listed miss
-# of the testbench), so both grades are compared on the workload of seed 2
+# Both grades run the workload of seed 1, as the release's own power does
 [power]
 mode     = "$power_mode"
-workload = "+test=workload +seed=2"
+workload = "+test=workload +seed=1"
 
 [[mode]]
 name = "func136"
