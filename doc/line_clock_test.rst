@@ -81,7 +81,8 @@ The steps of a run are listed in the table below.
 =====  ==================================================================
 Step   Action
 =====  ==================================================================
-1      chip reset for 20 cycles, with the line sources idle
+1      rst_n high for 6 cycles, then a chip reset of 20 cycles, with the
+       line sources idle
 2      initialization sweep, port configuration written, post-all sweep
        and the fill of every port
 3      bare multiframe starts, acquired state written, line sources started
@@ -204,30 +205,59 @@ contexts checked after V2  0 to 810          672 with seed 1
 contexts checked after V5  839 to 1,151
 =========================  ================  ========================================
 
-A run of seed 1 took under two seconds, build included. make
-line-clock-two-state fails with seed 1, at cycle 6,050 with "unexpected post
-of pair 308 select 0", during the second stop. It fails in the same way at
-commit 2586b2a, so the failure does not come from the port configuration. It
-passed at release 1.0 (1b5334b). Bisection on the RTL puts the change at
+A run of seed 1 took under two seconds, build included.
+
+make line-clock-two-state failed with seed 1, at cycle 6,050 with "unexpected
+post of pair 308 select 0", during the second stop. It failed in the same way
+at commit 2586b2a, so the failure did not come from the port configuration.
+It passed at release 1.0 (1b5334b). Bisection on the RTL put the change at
 commit 62d8c24, the clock gates of the top's register banks, and with the
 configuration block alone taken back to its form before that commit the run
-passes. A model of sg13g2_slgcp_1 whose latch follows its enable only while
-the clock is low, in place of the kit's, fails in the same way. Within the
-configuration block the gate of WTR_TICKS alone makes the difference: with
-that register back on the free clock under its load enable, the run passes.
-The cause is the simulation of the reset. The two-state simulator starts
-every variable at 0, so the synchronized reset is low from time 0 and never
-falls, and a register's "negedge reset_n" never fires. A register on the free
-clock still takes its reset value at the first clock edge in reset, but a
-gated register sees no edge while its gate is closed, so WTR_TICKS keeps 0
-instead of its reset value, and the protection reverts at once. The four-state
-run sees the reset fall from X to 0. Started from all ones
-(+verilator+rand+reset+1, through TEST_ARGS), the two-state run passes with
-the same figures, loss_cycles 689 in 32,523 cycles. The flip-flops' reset is
-level-sensitive in the kit's cells, so the layout takes its reset values, and
-the sign-off's gate-level simulation from random starts and from all ones
-passes. The run from zeros stays a listed failure of the two-state run, not
-of the design.
+passed. A model of sg13g2_slgcp_1 whose latch follows its enable only while
+the clock is low, in place of the kit's, failed in the same way. Within the
+configuration block the gate of WTR_TICKS alone made the difference: with
+that register back on the free clock under its load enable, the run passed.
+The cause was the simulation of the reset, not the design. The two-state
+simulator starts every variable at 0, and the bench drove rst_n low from time
+0, so the synchronized reset was low from the start and never fell, and a
+register's "negedge reset_n" never fired. A register on the free clock still
+took its reset value at the first clock edge in reset, but a gated register
+saw no edge while its gate was closed, so WTR_TICKS kept 0 instead of its
+reset value, and the protection reverted at once. The four-state run sees the
+reset fall from X to 0, and from all ones (+verilator+rand+reset+1) the
+two-state run passed. The flip-flops' reset is level-sensitive in the kit's
+cells, so the layout takes its reset values.
+
+The bench now drives rst_n high for the first six sys_clk cycles, which cover
+two rx_clk edges of every port, and then starts the chip reset of 20 cycles.
+Every reset synchronizer leaves reset in those cycles and falls with rst_n,
+so every asynchronous reset sees a falling edge from any start. Nothing that
+the design does before rst_n first falls is judged, and the unknown-output
+check starts at the first rising edge in reset, as before. make
+line-clock-two-state runs the bench from every variable at 0 and at 1
+(+verilator+rand+reset+0 and +1) at both periods, and make ci runs it. The
+bench of commit badb485, before the change, still fails from zeros with seed
+1 at cycle 6,050 with the message above, so the target is seen to fail on it.
+
+At commit a33dcc0 the four two-state runs passed, and make line-clock-test
+passed at both periods with the same figures, which are listed below. The
+six cycles before the reset make every run six cycles longer than in section
+8, and at 7.349 ns the first overridden read moved from 11.8 to 11.9 cycles
+and the rejected visits from 10 to 9. make line-clock-faults detected all 56
+of its faults with the same bench.
+
+=========================  ==========  ==========  ===============================
+Figure                     8.573 ns    7.349 ns    Note
+=========================  ==========  ==========  ===============================
+run length                 32,529      33,201      sys_clk cycles, limit 50,000
+loss_cycles                689         689         limit 1,500
+first overridden read      12.0        11.9        cycles after the last rising
+                                                   edge, limit 17
+read-to-pin latency        6           6           cycles, on every post
+visits checked             31,480      32,152
+rejected visits            11          9           matched by REJECT_COUNT
+contexts checked after V5  1,023       870
+=========================  ==========  ==========  ===============================
 
 The reset test passed in both runs with no unknown control output. Port 0's
 status data was unknown under the override on 3,280 cycles with the clocks

@@ -345,17 +345,20 @@ windows          8      short compact frames, SD-V and SF-V of all eight setting
                         pairs exchanged
 ===============  =====  ===============================================================  =========  =======
 
-The four-state simulator ran the seven runs of the previous version of the
-bench, and all passed. This version was not run there.
+The probe changes of section 7 lengthened the workload run to 425,461 cycles
+(make bench at commit a33dcc0), and the other seven runs kept their cycles.
+The four-state simulator ran all eight runs of this version on the release
+1.4 netlists at 8.573 ns (section 7), and all passed.
 
 The worst time from the last rx_clk edge of a stopped port to the post of
 its last pair was 688 to 690 cycles in the workload and line_restart runs,
 against the bound of 1,500 cycles.
 
-In the eight runs 215 releases of the override were timed exactly, and each
-cleared at its exact cycle. The workload judged seven status reads just
-before a release and four WRITE_PORTs that met the load at init done, which
-were answered after 10 or 11 cycles against 6 for a write to an idle port.
+In the eight runs at commit a33dcc0, 219 releases of the override were
+timed exactly, and each cleared at its exact cycle. The workload judged eight
+status reads just before a release and four WRITE_PORTs that met the load at
+init done, which were answered after 10 or 11 cycles against 6 for a write
+to an idle port.
 
 Deliberate errors in copies of the model and the bench were each seen to fail
 a run. T of 1E-5 one higher, a resynchronization of two or of four multiframe
@@ -705,10 +708,12 @@ both levels (the top with the partition's netlist) in the four-state
 simulator, with the kit's cell and SRAM models, no delays, and every register
 and SRAM word unknown at the start. A run passes on a zero exit, sys_clk 7.349
 ns in its first line, BENCH PASS as its last BENCH line and no BENCH FAIL. The
-target runs all sixteen and fails if any fails, except the workload run,
-which is a listed miss (below). make signoff runs it after the other tests,
-and make ci runs the eight on rtl/ alone (make bench-136-rtl), since ci lays
-out no top.
+target runs all sixteen and fails if any fails. make signoff runs it after
+the other tests, and make ci runs the eight on rtl/ alone (make
+bench-136-rtl), since ci lays out no top.
+
+7.1 First Runs
+--------------
 
 make bench-136 at commit a8dfb83, on the release 1.3 layouts, gave the
 results below. Seconds are wall time, the netlist runs at four threads, and
@@ -732,56 +737,143 @@ The target took 3 minutes 21 seconds with the Verilator build of rtl/ already
 made. make bench-136-rtl from an empty build/tb took 1 minute 41 seconds,
 build included, which is what it adds to make ci.
 
-Fourteen of the sixteen runs pass. The workload run fails on both, each with
-the one error "too few release or busy probes were judged", and no check of
-the design fails in it. The bench requires seven judged release probes and
-four judged busy probes (section 4, release of the override and WRITE_PORT
-at init done). The shortfall was traced with a copy of the bench that prints
-the cycles of each probe, which is not kept.
+Fourteen of the sixteen runs passed. The workload run failed on both, each
+with the one error "too few release or busy probes were judged", and no check
+of the design failed in it. The bench requires seven judged release probes
+and four judged busy probes (section 4, release of the override and
+WRITE_PORT at init done).
 
 On rtl/ in Verilator two of the eight release probes were skipped. After the
 third and the fourth chip reset the four ports released their override
 within one cycle of each other (cycles 6,785 and 6,786, then 8,040 and
 8,041), so for every port the other member of its pairs released in the
-cycle after the probe's status read, which the probe avoids. Six were
-judged.
+cycle between the two reads of the probe's visit, which the probe avoids. Six
+were judged. On the netlists the four-state simulator judged all eight
+release probes, but the WRITE_PORT of the busy probe on port 3 was taken in
+the cycle of the release instead of one or two cycles before it, so three
+busy probes were judged. The same simulator gave the same result on rtl/. At
+8.573 ns the workload passed on rtl/ in Verilator (423,816 cycles) but
+judged one busy probe on the netlists in the four-state simulator. The
+workload run was therefore kept as a listed miss of the grade, and power at
+both grades was compared on the workload of seed 2. In the release run R013
+(commit 67abf2c, the release 1.4 layouts) the target gave the same cycles
+and results on both levels.
 
-On the netlists the four-state simulator judged all eight release probes,
-but the WRITE_PORT of the busy probe on port 3 was taken in the cycle of the
-release instead of one or two cycles before it, so three busy probes were
-judged. The same simulator gave the same result on rtl/, in the same cycle.
+7.2 Causes
+----------
 
-At 8.573 ns the workload passes on rtl/ in Verilator (make bench-136
-BENCH_136_PERIOD=8.573 BENCH_136_LEVELS=rtl, 423,816 cycles), but fails on
-the netlists in the four-state simulator with one busy probe judged, while
-the other seven runs pass there (make bench-136 BENCH_136_PERIOD=8.573).
-Where the probes land therefore follows the period and the simulator, not
-the design. The bench is held for this change, so the workload run stays a
-listed miss of the grade (tb/pending, row bench-136-workload). make bench-136
-reports it as a miss and still passes only while the probe count is the
-run's one error: any other BENCH FAIL line in it, or a pass of a listed
-run, fails the target, so that the list is kept true. In the release run
-R013 (commit 67abf2c, the release 1.4 layouts) the target gave the same
-cycles and results as above on both levels, with "bench-136: PASS, 14 of 16
-runs, the rest listed misses".
+Both shortfalls lie in the probes of the bench, not in the design. At commit
+badb485 the workload at 7.349 ns on rtl/ printed the lines below, with busy
+probes of ports 1 and 3 like that of port 0, and no other error.
 
-make bench-136-faults runs the target on the faults listed below and passes
-only where each fails it with the fault's message. The first three were
-detected at commit a8dfb83, and all four in R013.
+.. code-block:: text
 
-===============  ============================================  ===========================================
-Fault            Bad input                                     Result
-===============  ============================================  ===========================================
-latency_window   review on rtl/ with a status write window     BENCH FAIL review, 2 errors
-                 of 0 to 80 ns (+latency_min_ns,
-                 +latency_max_ns)
-period           reset_traffic on rtl/ with +period_ns=8.573   sys_clk 8.573 ns, expected 7.349 ns
-                 ahead of the grade's period
-select_stuck     line_restart on the netlists with D of the    BENCH FAIL line_restart, ended by the
-                 top's xc_select register tied to 0            watchdog at 400,000 cycles
-listed_other     the listed workload run on rtl/ with the      BENCH FAIL workload, 26 errors
-                 status write window of latency_window
-===============  ============================================  ===========================================
+   BENCH release probe skipped: the other member's override changes at every choice
+   BENCH release probe skipped: the other member's override changes at every choice
+   BENCH busy probe of port 0: taken -2 cycles from the release, answered after 12 cycles, idle 6
+   BENCH busy probe of port 2: taken -1 cycles from the release, answered after 11 cycles, idle 6
+   BENCH release probes 6, busy probes 4
+
+The release probe reads a status word in the visit whose reads fall in the
+cycle before the release, and it skips a port whose other member releases
+between that visit's two reads, because the visit is then rejected whatever
+the probed port returns. After a chip reset with every line running, the
+four ports release within about one rx_clk period of each other, since their
+clocks differ by at most 40 ppm and keep their phases from one reset to the
+next. Whether both members of each ring release in one cycle, and whether the
+visit's reads straddle that cycle, follows from the phase of rst_n against
+the line clocks, and the probe skipped the round instead of taking another
+reset. The ratio of the clocks only changes which rounds are lost.
+
+The busy probe sent its three words from five cycles before the release and
+counted on the last word being taken two cycles before it. While the top
+waits for a request word, cfg_in_ready is 1 in every second cycle, so each
+word can wait one cycle more, and a trace of the configuration port showed
+the header of port 2 waiting one cycle ("take 3208" at cycle 14,453, the
+last word at 14,456, one cycle before the release). The two simulators also
+differ where the bench changes an input in a process woken at a rising edge
+of sys_clk. In these runs Verilator let the design take the new value at
+that edge, and the four-state simulator at the next, as the standard's order
+of events gives.
+Verilator's takes therefore fell at -2 or -1 and the four-state simulator's
+at -1 or 0, and a take at 0 is not judged. The random stimulus differs
+between the simulators as well (rx_clk periods of 12.858949 to 12.859180 ns
+in Verilator against 12.858794 to 12.859090 ns in the four-state simulator at
+seed 1), so their chip resets fall at other phases.
+
+7.3 Mended Probes
+-----------------
+
+The bench of commit feeac43 changes the two probes and keeps their counts.
+After a chip reset, the release probe repeats the reset at a new random phase
+until some port has a visit that reads just before its release without the
+other member releasing between the reads, at most eight times, and a restart
+whose release cannot be timed to the cycle is repeated in the same way. The
+busy probe sends the header and port words early and holds the last word back
+until the cycle two before the release, driving it a quarter period after the
+rising edge, so that both simulators take it in that cycle or the next. The
+faults below show that both probes still fail a design that lets a port's
+status words through one cycle before its reset is through (release_early)
+or that misses the configuration load at the end of a restart
+(init_load_missed).
+
+make bench-136 at commit 62c5526 and make bench-136 BENCH_136_PERIOD=8.573 at
+commit a33dcc0, both with the release 1.4 final netlists of both levels
+(BENCH_136_NETLISTS), passed all sixteen runs, with the cycles below. The
+bench is the same at both commits. In all four workload runs eight release
+probes and four busy probes were judged, the busy WRITE_PORTs were taken one
+or two cycles before the release and answered after 10 to 12 cycles against
+6 for an idle port, and one chip reset was repeated on rtl/ at each period
+and none on the netlists. The eight netlist runs took 236 seconds at 7.349 ns
+and 238 seconds at 8.573 ns, at three threads with builds included, while
+other work kept the machine's load average near 20.
+
+===============  =====  =========  =========  =========  =========  ======
+Run              Seed   7.349 ns   7.349 ns   8.573 ns   8.573 ns   Result
+                        RTL        netlist    RTL        netlist
+===============  =====  =========  =========  =========  =========  ======
+workload         1      488,053    488,834    425,461    424,120    PASS
+reset_traffic    2      23,751     22,693     23,751     22,693     PASS
+line_restart     3      88,642     88,769     82,845     80,033     PASS
+reset_cross      4      45,984     45,949     45,915     45,823     PASS
+config           5      44,698     45,371     44,698     45,371     PASS
+sncp             6      96,764     96,765     88,548     87,877     PASS
+review           7      94,166     93,438     84,014     84,030     PASS
+windows          8      235,149    235,485    203,216    202,386    PASS
+===============  =====  =========  =========  =========  =========  ======
+
+The workload also ran in the four-state simulator on rtl/ at both periods
+(488,834 and 424,120 cycles) and in Verilator on rtl/ at ten periods from 7.0
+to 9.0 ns and with seeds 2 to 6 at 7.349 and 8.573 ns, with the bench of
+commit feeac43. All passed with eight release and four busy probes judged,
+and no run repeated more than three chip resets.
+
+The workload run is no longer a listed miss. make bench-136 requires all
+sixteen runs to pass, and bench-136-faults runs the target on the faults
+listed below and passes only where each fails it with the fault's message.
+The two new faults are patches under tests/faults, applied to a copy of
+rtl/ and run in the workload at both periods. The fault listed_other, a
+second error in the listed run, went with the list. make bench-136-faults at
+commit a33dcc0, with the release 1.4 netlists, detected every fault.
+
+=====================  ============================================  ===========================================
+Fault                  Bad input                                     Result
+=====================  ============================================  ===========================================
+latency_window         review on rtl/ with a status write window     BENCH FAIL review, 2 errors
+                       of 0 to 80 ns (+latency_min_ns,
+                       +latency_max_ns)
+period                 reset_traffic on rtl/ with +period_ns=8.573   sys_clk 8.573 ns, expected 7.349 ns
+                       ahead of the grade's period
+select_stuck           line_restart on the netlists with D of the    BENCH FAIL line_restart, ended by the
+                       top's xc_select register tied to 0            watchdog at 400,000 cycles
+release_early          workload at 7.349 ns on rtl/ whose status     READ_STATUS of the release probe answered
+                       override clears one cycle early               0002 where the failed word 0422 is due
+release_early_8573     the same at 8.573 ns                          the same
+init_load_missed       workload at 7.349 ns on rtl/ that sends no    WRITE_PORT taken one or two cycles before
+                       configuration load at the rise of init done   the release answered after 6 cycles, as
+                                                                     for an idle port
+init_load_missed_8573  the same at 8.573 ns                          the same
+=====================  ============================================  ===========================================
 
 The line-clock test runs at both periods with the loss bound of 1,500 cycles
 and the read-to-pin latency of 6 cycles (never over 7), and both hold at
