@@ -848,6 +848,28 @@ to 9.0 ns and with seeds 2 to 6 at 7.349 and 8.573 ns, with the bench of
 commit feeac43. All passed with eight release and four busy probes judged,
 and no run repeated more than three chip resets.
 
+The sign-off checks at 8.573 ns passed with the mended bench, as listed
+below. Each ran once with -j 4, with the release 1.4 layouts in the build
+folder for gatesim, at commits a33dcc0 to a18e26b, whose benches differ in a
+comment only. The survivors of the mutants check are those of section 6,
+but for one of the top's, scan_mode held at 0 at the select of
+u_sys_clock_mux, which changes nothing in func, where scan_mode is 0.
+
+==========  ===================  ==========================================
+Level       Check                Result
+==========  ===================  ==========================================
+vtsel_line  design, bench        pass, 14 of 14 and 6 of 6 items
+vtsel_line  gatesim              pass, workload and windows on both
+                                 netlists from three random starts and ones
+vtsel_line  mutants              29 of 30 (bar 85%), control 16 of 20
+                                 (bar 70%)
+vtsel_top   design, bench        pass, 16 of 16 bench items, the runs 41 s
+                                 in all
+vtsel_top   gatesim              pass, all eight runs on both netlists from
+                                 three random starts and ones
+vtsel_top   mutants              27 of 30, control 16 of 20
+==========  ===================  ==========================================
+
 The workload run is no longer a listed miss. make bench-136 requires all
 sixteen runs to pass, and bench-136-faults runs the target on the faults
 listed below and passes only where each fails it with the fault's message.
