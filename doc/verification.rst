@@ -794,12 +794,11 @@ last word at 14,456, one cycle before the release). The two simulators also
 differ where the bench changes an input in a process woken at a rising edge
 of sys_clk. In these runs Verilator let the design take the new value at
 that edge, and the four-state simulator at the next, as the standard's order
-of events gives.
-Verilator's takes therefore fell at -2 or -1 and the four-state simulator's
-at -1 or 0, and a take at 0 is not judged. The random stimulus differs
-between the simulators as well (rx_clk periods of 12.858949 to 12.859180 ns
-in Verilator against 12.858794 to 12.859090 ns in the four-state simulator at
-seed 1), so their chip resets fall at other phases.
+of events gives. Verilator's takes therefore fell at -2 or -1 and the
+four-state simulator's at -1 or 0, and a take at 0 is not judged. The random
+stimulus differs between the simulators as well (rx_clk periods of 12.858949
+to 12.859180 ns in Verilator against 12.858794 to 12.859090 ns in the
+four-state simulator at seed 1), so their chip resets fall at other phases.
 
 7.3 Mended Probes
 -----------------
