@@ -199,6 +199,98 @@ power-tables-fault:
 	if [ $$status -ne 0 ]; then echo "power-tables-fault: FAIL"; exit 1; fi; echo "power-tables-fault: PASS"
 
 # ------------------------------------------------------------------------------
+# Stuck-at coverage
+# ------------------------------------------------------------------------------
+# Each level's final netlist, the partition alone and the top with its four
+# partition copies flattened in. The SAT solver comes from a venv of its own.
+ATPG_DIR            ?= $(CHECK_DIR)/atpg
+ATPG_TOOL_DIR       ?= $(BUILD_DIR)/atpg
+ATPG_VENV            = $(ATPG_TOOL_DIR)/venv
+ATPG_PYTHON          = $(ATPG_VENV)/bin/python
+ATPG_SIMULATOR       = $(ATPG_TOOL_DIR)/faultsim
+ATPG_LIBERTY        ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ATPG_LEVELS         ?= line top
+ATPG_THREADS        ?= 4
+ATPG_SEED           ?= 1
+ATPG_TARGET         ?= 95.0
+ATPG_LINE_NETLIST   ?= $(CHECK_LINE_DIR)/final.v
+ATPG_TOP_NETLIST    ?= $(CHECK_TOP_DIR)/final.v
+ATPG_LINE_CHAINS    ?= $(CHECK_LINE_DIR)/scan_chains.txt
+ATPG_TOP_CHAINS     ?= $(CHECK_TOP_DIR)/scan_chains.txt
+
+# Every eighth random block asserts rst_n in the capture cycle, which the
+# tester procedure allows once scan_mode no longer holds the resets; 0 leaves
+# rst_n high, as release 1.4's procedure requires
+ATPG_RESET_PATTERNS ?= 8
+
+# Registers that capture SRAM read data, masked at unload
+ATPG_LINE_MASK := 'u_rx_pipeline\.pointer_context\[' 'u_rx_pipeline\.overhead_context\[' 'u_status_port\.status_data\['
+ATPG_TOP_MASK  := $(ATPG_LINE_MASK) 'u_pair_banks\.state_read\[' 'u_pair_banks\.provision_read\['
+
+# The partition's outputs feed the top's logic, so they count as observed;
+# the top's are not strobed by the tester
+ATPG_ARGS_line = --netlist $(ATPG_LINE_NETLIST) --top vtsel_line --chains $(ATPG_LINE_CHAINS) \
+                 --mask $(ATPG_LINE_MASK) --pulse rx_clk sys_clk --observe-outputs
+ATPG_ARGS_top  = --netlist $(ATPG_TOP_NETLIST) $(ATPG_LINE_NETLIST) --top vtsel_top \
+                 --chains $(ATPG_LINE_CHAINS) $(addsuffix /,$(CHECK_INSTANCES)) --chains $(ATPG_TOP_CHAINS) - \
+                 --mask $(ATPG_TOP_MASK) --pulse scan_clk --held sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+
+.PHONY: atpg-coverage atpg-fault atpg-tools
+
+$(ATPG_PYTHON):
+	@mkdir -p $(ATPG_TOOL_DIR)
+	python3 -m venv $(ATPG_VENV)
+	$(ATPG_VENV)/bin/pip install --quiet python-sat==1.9.dev27
+
+$(ATPG_SIMULATOR): checks/atpg/faultsim.cpp
+	@mkdir -p $(ATPG_TOOL_DIR)
+	g++ -O2 -std=c++17 -pthread -o $@ $<
+
+atpg-tools: $(ATPG_PYTHON) $(ATPG_SIMULATOR)
+
+# One level: $(1) level, $(2) output folder, $(3) extra arguments
+atpg_run = $(ATPG_PYTHON) checks/atpg/atpg.py $(ATPG_ARGS_$(1)) --liberty $(ATPG_LIBERTY) \
+           --reset-patterns $(ATPG_RESET_PATTERNS) --seed $(ATPG_SEED) --threads $(ATPG_THREADS) \
+           --faultsim $(ATPG_SIMULATOR) --random-blocks 512 --stall 16 --out $(2) $(3) > $(2).log 2>&1
+
+atpg-coverage: atpg-tools
+	@echo "atpg-coverage at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
+	  || echo ' with uncommitted changes'), seed $(ATPG_SEED), reset patterns $(ATPG_RESET_PATTERNS)"
+	@mkdir -p $(ATPG_DIR); failed=""; below=""; \
+	for level in $(ATPG_LEVELS); do \
+	  case $$level in line) ;; top) ;; *) echo "atpg-coverage: no level $$level"; exit 1 ;; esac; \
+	done; \
+	$(foreach level,$(ATPG_LEVELS), \
+	  start=$$(date +%s); \
+	  if $(call atpg_run,$(level),$(ATPG_DIR)/$(level)); then \
+	    sed -n '/^level/,$$p' $(ATPG_DIR)/$(level).log; \
+	    coverage=$$(sed -n 's/^FIGURE test_coverage //p' $(ATPG_DIR)/$(level).log); \
+	    echo "$(level): $$(( $$(date +%s) - start )) s"; \
+	    if [ -z "$$coverage" ]; then failed="$$failed $(level)"; \
+	    elif ! awk "BEGIN { exit !($$coverage >= $(ATPG_TARGET)) }"; then below="$$below $(level)"; fi; \
+	  else tail -20 $(ATPG_DIR)/$(level).log; failed="$$failed $(level)"; fi; ) \
+	if [ -n "$$failed" ]; then echo "atpg-coverage: FAIL, no figure for$$failed"; exit 1; fi; \
+	if [ -n "$$below" ]; then echo "atpg-coverage: FAIL, test coverage below $(ATPG_TARGET)% at$$below"; exit 1; fi; \
+	echo "atpg-coverage: PASS, test coverage at least $(ATPG_TARGET)% at every level"
+
+# A redundant OR input planted in front of one D pin of a partition copy must
+# come out as redundant, its other faults as detected
+ATPG_FAULT_FLOP ?= u_config_shadow.shadow[3]$$_DFF_PP0_
+
+atpg-fault: atpg-tools
+	@rm -rf $(ATPG_DIR)/fault && mkdir -p $(ATPG_DIR)/fault
+	@$(ATPG_PYTHON) checks/atpg/plant.py --netlist $(ATPG_LINE_NETLIST) --instance '$(ATPG_FAULT_FLOP)' --pin D \
+	  --redundant --out $(ATPG_DIR)/fault/final.v
+	@$(call atpg_run,line,$(ATPG_DIR)/fault/line,--netlist $(ATPG_DIR)/fault/final.v) \
+	  || { tail -20 $(ATPG_DIR)/fault/line.log; echo "atpg-fault: FAIL, the run stopped"; exit 1; }
+	@grep '^atpg_planted' $(ATPG_DIR)/fault/line/faults.txt
+	@grep -q '^atpg_planted_or B 0 UR ' $(ATPG_DIR)/fault/line/faults.txt && \
+	 grep -q '^atpg_planted_and X 0 UR ' $(ATPG_DIR)/fault/line/faults.txt && \
+	 grep -q '^atpg_planted_or B 1 D[TR] ' $(ATPG_DIR)/fault/line/faults.txt && \
+	 echo "atpg-fault: PASS, the planted redundant faults are reported undetected and redundant" || \
+	 { echo "atpg-fault: FAIL, the planted faults were not classed as expected"; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Every own check
 # ------------------------------------------------------------------------------
 # Each runs even when one before it failed; the target fails if any did
