@@ -820,16 +820,36 @@ def main():
     coverage = 100.0 * detected / testable if testable else 0.0
     patterns = random_count + total_kept
 
-    # Reasons for the untestable faults: no path to an observe point of the
-    # test, or blocked by the held pins
+    # Reasons for the untestable faults, by where their effect can go and
+    # which held pin stops it
+    sram_reach = reaches(model, set(model.sram_inputs))
+    masked_next = {model.flop_next[f] for f in model.masked}
+    masked_reach = reaches(model, masked_next)
+    outputs = {model.net_id[p] for p, d in model.ports.items() if d == "output"}
+    output_reach = reaches(model, outputs)
+    reset_pins = {model.driver[model.flop_next[f]][2][5] for f in model.flop_next}
+    reset_network = reaches(model, reset_pins) - set(model.flop_q.values())
     reasons = {}
     for number, item in enumerate(classes):
         if item != "AU":
             continue
         name, pin, value, stem, gate_net, position, site = model.faults[number]
         start = stem if stem >= 0 else gate_net
-        reason = "blocked by scan_mode, scan_en, rst_n or a held clock" if start in observable else \
-                 "observable only at SRAM inputs, masked registers or unobserved outputs"
+        if gate_net in masked_next and position == 1:
+            reason = "D pins of the masked registers (SRAM read data)"
+        elif start not in observable:
+            if start in masked_reach:
+                reason = "observable only at masked registers or SRAM inputs"
+            elif start in output_reach and start not in sram_reach:
+                reason = "observable only at outputs that the tester does not strobe"
+            else:
+                reason = "observable only at SRAM inputs"
+        elif site in reset_network or (gate_net in set(model.flop_next.values()) and position == 5):
+            reason = "reset network, held inactive in capture"
+        elif site in model.clock_nets:
+            reason = "clock network, functional clock legs deselected"
+        else:
+            reason = "blocked by scan_mode or scan_en"
         reasons[reason] = reasons.get(reason, 0) + 1
 
     # Fault list and patterns
