@@ -829,6 +829,7 @@ def main():
     output_reach = reaches(model, outputs)
     reset_pins = {model.driver[model.flop_next[f]][2][5] for f in model.flop_next}
     reset_network = reaches(model, reset_pins) - set(model.flop_q.values())
+    kinds = {cell.name: cell.kind for cell in model.cells}
     reasons = {}
     for number, item in enumerate(classes):
         if item != "AU":
@@ -842,12 +843,14 @@ def main():
                 reason = "observable only at masked registers or SRAM inputs"
             elif start in output_reach and start not in sram_reach:
                 reason = "observable only at outputs that the tester does not strobe"
+            elif kinds[name] in ("sg13g2_tielo", "sg13g2_tiehi"):
+                reason = "observable only at SRAM inputs, tie cells"
             else:
-                reason = "observable only at SRAM inputs"
+                reason = "observable only at SRAM inputs, logic"
         elif site in reset_network or (gate_net in set(model.flop_next.values()) and position == 5):
-            reason = "reset network, held inactive in capture"
+            reason = "reset network"
         elif site in model.clock_nets:
-            reason = "clock network, functional clock legs deselected"
+            reason = "clock network"
         else:
             reason = "blocked by scan_mode or scan_en"
         reasons[reason] = reasons.get(reason, 0) + 1
