@@ -5,7 +5,6 @@
 
 import argparse
 import json
-import math
 import os
 import random
 import re
@@ -330,7 +329,6 @@ class Model:
         self.clock_inverters = len(inverters)
 
     def write(self, path):
-        index_of = {}
         with open(path, "w") as out:
             out.write(f"nets {len(self.net_name)}\n")
             for index, steps in enumerate(self.type_steps):
@@ -347,7 +345,6 @@ class Model:
             for number, (name, pin, value, stem, gate_net, position, site) in enumerate(self.faults):
                 effective = 0 if site in self.clock_nets else value
                 out.write(f"fault {stem} {gate_net} {position} {effective}\n")
-                index_of[number] = effective
         self.random_sources = [net for net, d in enumerate(self.driver) if d[0] == "source" and d[1] == RANDOM]
 
 
@@ -599,16 +596,6 @@ class Simulator:
         self.process.stdin.close()
         if self.process.wait() != 0:
             fail("fault simulator failed")
-
-
-def wilson(hits, total):
-    if total == 0:
-        return 0.0, 0.0
-    z = 1.96
-    p = hits / total
-    centre = (p + z * z / (2 * total)) / (1 + z * z / total)
-    half = z * math.sqrt(p * (1 - p) / total + z * z / (4 * total * total)) / (1 + z * z / total)
-    return centre - half, centre + half
 
 
 def main():

@@ -120,7 +120,7 @@ def scan_port(model, flop):
     fail(f"no scan_out port behind {flop}")
 
 
-def setup(args, model, sources, patterns, folder, names):
+def setup(args, model, sources, patterns, folder):
     chains = []
     for path, prefixes in args.chains:
         for number, chain in atpg.read_chains(path).items():
@@ -227,7 +227,7 @@ def prepare(options):
     os.makedirs(options.out, exist_ok=True)
     good = os.path.join(options.out, "good")
     os.makedirs(good, exist_ok=True)
-    setup(args, model, sources, patterns, good, None)
+    setup(args, model, sources, patterns, good)
     netlist = args.netlist[0]
     runs = [("good", netlist)]
     for number in sample:
@@ -243,7 +243,7 @@ def prepare(options):
         # A detected fault runs the pattern that detects it, an undetected one
         # every pattern
         chosen = [patterns[pattern]] if kind in DETECTED else patterns
-        setup(args, model, sources, chosen, folder, None)
+        setup(args, model, sources, chosen, folder)
         json.dump({"fault": number, "name": name, "pin": pin, "value": value, "class": kind, "pattern": pattern},
                   open(os.path.join(folder, "fault.json"), "w"))
         runs.append((f"fault{number}", os.path.join(folder, "netlist.v")))
@@ -283,7 +283,7 @@ def compare(options):
     args, model = load(options.run)
     sources, patterns = read_patterns(options.run)
     good_folder = os.path.join(options.out, "good")
-    flops, outputs = setup(args, model, sources, patterns, good_folder, None)
+    flops, outputs = setup(args, model, sources, patterns, good_folder)
     observed_flops = [i for i, f in enumerate(flops) if f not in model.masked]
     status = 0
 

@@ -410,7 +410,8 @@ std::vector<Block> read_block(std::ifstream &in, std::string &kind, int &count) 
 // chain BLOCKS SEED                 chain test frames
 // random BLOCKS SEED STALL RESETS OUT   capture frames until STALL blocks find
 //                                   nothing; every RESETS-th block applies rst_n
-// patterns FILE OUT                 given patterns, written to OUT where used
+// patterns FILE BASE OUT            given patterns, those used written to OUT,
+//                                   numbered from BASE
 // status FILE                       state and pattern of every fault
 int main(int argc, char **argv) {
     if (argc < 2) fail("usage: faultsim MODEL [THREADS]");
