@@ -243,9 +243,10 @@ class Model:
             if flop not in self.masked:
                 self.observed[CAPTURE].add(self.flop_next[flop])
                 self.observed[RESET].add(self.flop_next[flop])
+        # A reset pattern's outputs follow the flops as they clear, which the
+        # frame does not model, so only its unloaded flops are observed
         if args.observe_outputs:
             self.observed[CAPTURE].update(outputs)
-            self.observed[RESET].update(outputs)
         # Every flop, masked or off a chain, every output and SRAM input: the
         # points at which a fault is observable at all
         self.extended = set(self.flop_next.values()) | set(outputs) | set(self.sram_inputs)

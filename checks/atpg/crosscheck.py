@@ -274,7 +274,8 @@ def expected(model, flops, outputs, patterns, fault):
         indices = [i for i, (k, _) in enumerate(patterns) if k == kind]
         for bit, index in enumerate(indices):
             flop_bits = "".join(str((value[model.flop_next[f]] >> bit) & 1) for f in flops)
-            output_bits = "".join(str((value[model.net_id[p]] >> bit) & 1) for p in outputs)
+            output_bits = "" if kind == "reset" else \
+                "".join(str((value[model.net_id[p]] >> bit) & 1) for p in outputs)
             result[index] = (flop_bits, output_bits)
     return result
 
@@ -287,10 +288,11 @@ def compare(options):
     observed_flops = [i for i, f in enumerate(flops) if f not in model.masked]
     status = 0
 
-    def differs(a, b):
+    # Outputs are compared in capture patterns only
+    def differs(a, b, kind):
         flop_a, output_a = a
         flop_b, output_b = b
-        return any(flop_a[i] != flop_b[i] for i in observed_flops) or output_a != output_b
+        return any(flop_a[i] != flop_b[i] for i in observed_flops) or (kind != "reset" and output_a != output_b)
 
     def mismatches(simulated, predicted):
         count = 0
@@ -323,7 +325,7 @@ def compare(options):
         simulated = responses(os.path.join(options.out, folder, "results.txt"), len(chosen))
         predicted = expected(model, flops, outputs, chosen, model.faults[number])
         off = mismatches(simulated, predicted)
-        seen = sum(1 for index in simulated if differs(simulated[index], reference[index]))
+        seen = sum(1 for index in simulated if differs(simulated[index], reference[index], chosen[index][0]))
         agrees = (seen > 0) == (info["class"] in DETECTED) and off == 0
         rows.append(f"{info['name']}/{info['pin']} stuck-at {info['value']}: class {info['class']}, "
                     f"simulation detects in {seen} of {len(chosen)} patterns, {off} bits differ from the model: "
