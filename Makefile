@@ -98,6 +98,8 @@ signoff:
 	$(MAKE) capture-test-faults
 	$(MAKE) scan-entry-exit-test
 	$(MAKE) scan-entry-exit-faults
+	$(MAKE) atpg-coverage-listed
+	$(MAKE) atpg-fault
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-2
 	$(MAKE) equivalence-release-1-4

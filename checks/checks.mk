@@ -287,7 +287,7 @@ ATPG_ARGS_top  = --netlist $(ATPG_TOP_NETLIST) $(ATPG_LINE_NETLIST) --top vtsel_
                  --chains $(ATPG_LINE_CHAINS) $(addsuffix /,$(CHECK_INSTANCES)) --chains $(ATPG_TOP_CHAINS) - \
                  --mask $(ATPG_TOP_MASK) --pulse scan_clk --held sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 
-.PHONY: atpg-coverage atpg-fault atpg-tools
+.PHONY: atpg-coverage atpg-coverage-listed atpg-fault atpg-tools
 
 $(ATPG_PYTHON):
 	@mkdir -p $(ATPG_TOOL_DIR)
@@ -324,6 +324,20 @@ atpg-coverage: atpg-tools
 	if [ -n "$$failed" ]; then echo "atpg-coverage: FAIL, no figure for$$failed"; exit 1; fi; \
 	if [ -n "$$below" ]; then echo "atpg-coverage: FAIL, test coverage below $(ATPG_TARGET)% at$$below"; exit 1; fi; \
 	echo "atpg-coverage: PASS, test coverage at least $(ATPG_TARGET)% at every level"
+
+# make signoff runs the coverage as a listed miss while tb/pending holds the
+# row atpg-coverage: it must fail on the 95% target alone, and it fails the
+# target if it passes (the row is then taken out) or stops for any other cause
+atpg-coverage-listed:
+	@rm -f $(ATPG_DIR)/listed.log; mkdir -p $(ATPG_DIR)
+	@if $(MAKE) --no-print-directory atpg-coverage > $(ATPG_DIR)/listed.log 2>&1; then \
+	  cat $(ATPG_DIR)/listed.log; echo "atpg-coverage-listed: FAIL, the target is met, take the row atpg-coverage out of tb/pending"; exit 1; fi
+	@cat $(ATPG_DIR)/listed.log
+	@grep -q '^atpg-coverage          ' tb/pending \
+	  || { echo "atpg-coverage-listed: FAIL, coverage below the target with no row atpg-coverage in tb/pending"; exit 1; }
+	@grep -q '^atpg-coverage: FAIL, test coverage below' $(ATPG_DIR)/listed.log \
+	  || { echo "atpg-coverage-listed: FAIL, the coverage run stopped for another cause"; exit 1; }
+	@echo "atpg-coverage-listed: PASS, below the target as tb/pending lists it (row atpg-coverage)"
 
 # A redundant OR input planted in front of one D pin of a partition copy must
 # come out as redundant, its other faults as detected
