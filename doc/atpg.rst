@@ -217,6 +217,30 @@ class fell from 6,093 to 656 faults at the top. What is left there is
 mostly the reset pins of the masked registers and the reset input of each
 SRAM enable gate, which no observed register follows while rst_n is low.
 
+Three attempts at the target were made, each of a different kind, and the
+row stays open with the figures of A2. The table below lists them.
+
+=======  ==============================================  ===============================================
+Attempt  Kind                                            Result
+=======  ==============================================  ===============================================
+1        the open DFT toolchain's ATPG on the partition  no result at this size (section 5)
+2        random patterns with a SAT top-up on every      every testable fault detected (0 left by the
+         fault left, in the tester's procedure           solver), so no pattern can raise the figure
+3        test logic: every reset under rst_n in scan     partition 83.32% to 86.96%, top 87.06% to
+         mode and the SRAM enable gates observed         91.33% (A1 against A2)
+         (release 1.5)
+=======  ==============================================  ===============================================
+
+A fourth kind, an observation register over the SRAM inputs, does not fit
+the partition as it stands. Its parity over the 116 distinct SRAM input
+nets of the partition takes about 115 two-input XOR gates of 14.5 um2
+each, about 1,670 um2, which would raise the partition's utilization from
+53.92% to about 54.2%, above the 52% +- 2 of the floorplan check, in an
+outline that the chip's floorplan holds. At the top, whose cell area is
+within its goal, it would fit, and would give about 98% (95.82% with the
+tie cells left out), at the cost of a layout and sign-off of both levels
+again.
+
 4 Checks of the Tool
 ====================
 
