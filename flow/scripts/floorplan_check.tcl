@@ -399,7 +399,8 @@ if {$plain > 0} {
   pass scan "[llength $scan_flops] scan flops, none plain"
 }
 
-# Scan enable reaches every flop, through buffers at most
+# Scan enable reaches every flop, through buffers at most. Hold repair may
+# put a delay cell at the root, which counts as a buffer.
 proc traced_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -417,7 +418,7 @@ proc traced_source {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }
     set input [$inst findITerm A]
