@@ -548,7 +548,10 @@ K2     func136 added to the five crossing entries of both levels                
 K3     make bench-136 runs the held bench's eight runs at 7.349 ns on the RTL      R013, make bench-136 and
        and the final netlists. Seven pass on both, and the workload run is a       bench-136-faults; make line-clock-test
        listed miss (tb/pending, bench-136-workload). The line-clock test takes     and line-clock-faults
-       the period as an argument and runs at both periods
+       the period as an argument and runs at both periods. In release 1.5 the
+       workload run's probes were mended at their cause, and all eight runs
+       pass at both periods on rtl/ and the final netlists (verification
+       document, section 7)
 K4     The hand-off writes and reads back func136 at both levels                   R013, make handoff
 K5     Specification 8.1 gives the routed read beside the table's figure           Documents only
 K6     No offset is introduced. Shift and capture hold at the fast corner is       R013, sign-off slack of the top
