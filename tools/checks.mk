@@ -329,6 +329,7 @@ CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   line_rx_chip_sync_clear2:line:u_rx_chip_reset_sync.stage2:RESET_B:1'b1 \
                   line_loss_reset:line:_1474_:Y:1'b1:drive \
                   top_mux_select:top:u_rx_clock_mux2.u_mux:S:1'b0 \
+                  top_sys_mux_select:top:u_sys_clock_mux.u_mux:S:1'b0 \
                   top_test_enable:top:u_config.u_header_clock_gate.u_gate:SCE:1'b1 \
                   top_data_stuck:top:u_selector.eval_state[31]:D:1'b0 \
                   top_sram_unset:top:+sram_unset \
