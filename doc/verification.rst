@@ -696,6 +696,84 @@ written at the VT's next V2 byte, and a pointer state changes only at V1 and
 V2. Each fault was applied to a scratch copy of the release 1.2 RTL, the
 bench passed it, and the activity check failed it.
 
+6.6 Release 1.5
+---------------
+
+Release 1.5 put every reset under the control of rst_n in scan mode and
+added the observation registers of the SRAM enable gates (specification,
+sections 3.3 and 3.6), which moved the draw of the mutants check. The check
+ran at commit 30a99a1 with its default seed and four cores (signoff run
+signoff/vtsel_line.toml --only mutants -j 4, and the same for
+signoff/vtsel_top.toml). Both levels meet the bars, with the scores listed
+below.
+
+==========  ==================  ==================  ==============================
+Level       All (bar 85%)       Control (bar 70%)   Redrawn
+==========  ==================  ==================  ==============================
+vtsel_top   27 of 30 (90.0%)    16 of 20 (80.0%)    4 proved equivalent, 1 set
+                                                    aside by rule
+vtsel_line  28 of 30 (93.3%)    17 of 20 (85.0%)    3 proved equivalent
+==========  ==================  ==================  ==============================
+
+The top's run left seven survivors and the partition's five. Nine of them
+were drawn before and keep the test or reason given above: at the top the
+DROP_COUNT saturation and post_now (section 6.3), and the u_line2 multiframe
+start register, u_line0 load_waiting_next and the parity check of the odd
+member (section 6), and in the partition the status write request and pointer
+write enable without reset (section 6.4), the held LOP-V and the V2 term of
+the status write (section 6.5). The three others are listed below with the
+test that catches each.
+
+=================================================  ==============================================
+Survivor                                           Test that catches it
+=================================================  ==============================================
+top: u_prov_bank1.observe stuck at 1               make activity-check: the bank's MEN is active
+(sram_1p_512x16 'enable & reset_n', listed as      in every sys_clk cycle against a limit of 51%.
+enable forced on in section 6)                     The workload run of seed 1 enables each bank
+                                                   in 50.28% of cycles. Fault
+                                                   provision_enable_always of make
+                                                   activity-faults holds the gate on in both
+                                                   banks, passes the bench and fails both probes
+                                                   at 100%.
+top: scan_mode stuck at 0 at pin S of              make capture-test-faults, fault
+u_sys_clock_mux.u_mux                              top_sys_mux_select: with the select tied to 0
+                                                   in the top's final netlist no sys_clk flop
+                                                   takes scan_clk, and the capture test fails
+                                                   with 1,054,968 failures (load, clock and
+                                                   unknown)
+line: u_sys_reset_sync.stage1 never reset          make capture-test-faults, fault
+                                                   line_sys_sync_clear1: with the stage's
+                                                   RESET_B tied to 1 in the partition's final
+                                                   netlist, stage1 unloads 1 where the reference
+                                                   captured 0 in patterns with rst_n low, 650
+                                                   failures
+=================================================  ==============================================
+
+The first two change nothing in functional mode at a port. A provisioning
+bank enabled in every cycle reads words that nothing uses, and its writes in
+reset go to address 0, which the initialization sweep rewrites. The select of
+the sys_clk mux matters only while scan_mode is 1, which the RTL bench sets
+only for the shift from power-up in the reset_cross run, ahead of the chip
+reset that starts the run.
+
+The third releases the partition's sys domain one sys_clk cycle early after
+every reset but the first, and the RTL bench cannot see it. After rst_n rises
+the loss flag stays set until the fourth change of the activity toggle, whose
+first change comes at the fourth rx_clk edge (51.4 ns), while the sys domain
+leaves reset at the second sys_clk edge (17.1 ns at 8.573 ns), or the first
+with the mutant. Before the first change the restart count is already 0, so
+a quiet timeout one cycle earlier changes nothing. The status port and the
+configuration shadow act only on requests of the top, whose own synchronizer
+is intact and whose initialization sweep takes 336 cycles. A port could only
+see the fault with a line clock more than twice as fast as sys_clk. The
+check's own proof, with free inputs, found the mutant not equivalent, and no
+proof under the specification's clocks was run.
+
+The two capture faults ran on the release 1.5 final netlists of both levels,
+with the fault list of commit c3eb07e limited to these two, and make
+capture-test passed on the same netlists. The activity figures are from make
+activity-check at commit 7a69ed6.
+
 7 Grade of 136.08 MHz
 =====================
 
