@@ -249,7 +249,8 @@ fault with the test's own summary line and the chain list with the
 generator's message, and when every listed miss of section 4.1 ends as
 listed. The fault runs use the patterns and seed of make capture-test. A
 reset fault holds its pin or net at the inactive level, 1 on an active-low
-reset. In run C2 every fault below was caught, with the failures listed.
+reset. In run C2 every fault below was caught, with the failures listed,
+but for top_sys_mux_select, which was added later.
 
 ==========================  =====  ===========================================  ==========================
 Fault                       Level  Bad input                                    Failures seen
@@ -286,6 +287,9 @@ line_loss_reset             line   the rx reset source (rst_n AND (NOT lost OR  
 top_mux_select              top    S of u_rx_clock_mux2.u_mux tied to 0         load 64,642, clock
                                                                                 70,475, unknown 47,232,
                                                                                 mismatch 1,777
+top_sys_mux_select          top    S of u_sys_clock_mux.u_mux tied to 0         load 521,079, clock
+                                                                                149,693, unknown
+                                                                                382,256, mismatch 1,940
 top_test_enable             top    SCE of u_config.u_header_clock_gate tied     clock 3,504, mismatch 977
                                    to 1
 top_data_stuck              top    D of u_selector.eval_state[31] tied to 0     mismatch 63
@@ -319,6 +323,11 @@ run at commit 28a50ee, with the first two reset kinds alone, the three
 second-stage clear faults of the partition passed the test. Each state bank
 gate fault fails once in each pattern with rst_n low through the capture
 edge, at the bank enable observation register.
+
+The fault top_sys_mux_select joined the list after the release 1.5 mutants
+draw (Verification, section 6.6). Its result is from a run of the target
+limited to it and line_sys_sync_clear1, on the release 1.5 final netlists,
+where line_sys_sync_clear1 again gave 650 mismatches.
 
 The whole target took 1,146 s in C2, of which each partition run took 6 to
 13 s and each top run 58 to 88 s.

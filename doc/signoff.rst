@@ -442,7 +442,8 @@ no such delay, and a bit lost in a chain shows as one of these.
 A clock gate whose enable is held at 1 changes no port, so the bench cannot
 see it (Verification, section 6.3). make activity-check runs the bench's
 workload run (test workload, seed 1) with probes on the enables of the clock
-gates of both levels and on the writes of the four state banks, and counts
+gates of both levels, on the writes of the four state banks and on the MEN
+of both provisioning banks, and counts
 the cycles of each probe's clock in which the probe is 1. The run reads the
 release 1.2 RTL, the copy of rtl/ with the patches of eco/rtl that make
 writes to build/eco. The event log's entry gates are probed as the log's
@@ -458,6 +459,8 @@ Probes                                    Limit  Reason
 state_read0 to state_read3                25%    a state bank is read in one cycle of four
 provision_read0, provision_read1          51%    the sweep reads a provisioning bank in one
                                                  cycle of two, plus configuration reads
+provision_bank0_enable,                   51%    MEN of each provisioning bank, for the same
+provision_bank1_enable                           reads and the initialization writes
 state_bank0_write to state_bank3_write    1%     written after reset and where a visit
                                                  changes the pair's state
 16 other probes                           2%     banks loaded on events of the workload
