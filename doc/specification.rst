@@ -1391,31 +1391,33 @@ the testbench clocks sys_clk at the period of the design file's first clock.
 The top counts each partition with the partition's power at the same grade.
 The IR drop limit is 1.5% a level at the grade's power.
 
-The workload of seed 1, which the release's power goals are judged on,
-fails the testbench's own count of timing probes at 7.349 ns (section 8.5),
-so the sign-off command takes no activity from it there. Both grades are
-therefore compared on the workload run of seed 2, which passes at both
-periods. The table below gives the figures at typ_1p20V_25C, those of seed
-2 from make grade-power and those of seed 1 from the release's own sign-off,
-both in run R013.
+Both grades run the workload of seed 1, on which the release's power goals
+are judged. In release 1.4 that run failed the testbench's own count of
+timing probes at 7.349 ns, so the grades were compared on seed 2 (R013).
+Release 1.5 mends the probes, and the workload of seed 1 passes at both
+periods (section 8.5). The table below gives the figures at typ_1p20V_25C
+from make grade-power in run R014 (commit 2fb83e6), beside the goals, which
+the release's own sign-off judges at 116.64 MHz, and the IR drop limit,
+which holds at both grades. At 116.64 MHz make grade-power gives the same
+power as the release's own sign-off in R014.
 
-==========================================  ==============  ==============  ==============
-Figure                                      116.64 MHz,     116.64 MHz,     136.08 MHz,
-                                            seed 1 (goals)  seed 2          seed 2
-==========================================  ==============  ==============  ==============
-partition power                             10.772 mW       10.785 mW       11.249 mW
-partition sequential, clock                 1.263, 0.520    1.263, 0.520    1.304, 0.538
-partition SRAMs                             8.827 mW        8.840 mW        9.243 mW
-top power, partitions included              54.002 mW       54.055 mW       57.709 mW
-top sequential, clock                       2.859, 1.983    2.860, 1.983    3.339, 2.302
-partition static IR drop (limit 1.5%)       0.020%          0.020%          0.021%
-top static IR drop (limit 1.5%)             0.034%          0.034%          0.040%
-==========================================  ==============  ==============  ==============
+==========================================  ==================  ==============  ==============
+Figure                                      Goal or limit       116.64 MHz      136.08 MHz
+==========================================  ==================  ==============  ==============
+partition power                             at most 10.80 mW    10.748 mW       11.207 mW
+partition sequential, clock                                     1.275, 0.493    1.317, 0.510
+partition SRAMs                                                 8.817 mW        9.215 mW
+top power, partitions included              at most 87.0 mW     53.976 mW       57.614 mW
+top sequential, clock                       sum at most 9.0 mW  2.866, 2.040    3.342, 2.368
+partition static IR drop                    at most 1.5%        0.02175%        0.02517%
+top static IR drop                          at most 1.5%        0.02700%        0.03150%
+==========================================  ==================  ==============  ==============
 
-The faster grade adds 4.3% at the partition and 6.8% at the top, less than
+The faster grade adds 4.3% at the partition and 6.7% at the top, less than
 the 16.7% of the clock rate, because the SRAMs draw most of the power and the
-rx_clk domains do not speed up. The power goals of release 1.1 stay at
-116.64 MHz on the seed 1 workload.
+rx_clk domains do not speed up. The power goals stay at 116.64 MHz on the
+seed 1 workload, and the partition's 11.207 mW at 136.08 MHz is not judged
+against its goal of 10.80 mW.
 
 8 Speed Grade of 136.08 MHz
 ===========================
@@ -1572,11 +1574,14 @@ sweep period at the xc pins                     672       672       672
 ==============================================  ========  ========  ========
 
 The held testbench's eight runs at 7.349 ns are run on the RTL and on the
-final netlists by make bench-136. Seven pass on both. The workload run fails
-on both at the bench's own count of timing probes, since after two chip
-resets the four ports release within one sys_clk cycle of each other and the
-release probe finds no port to read (verification document, section 7). No
-check of the design fails in that run. It is listed as a miss.
+final netlists by make bench-136. In release 1.4 the workload run failed
+there at the bench's own count of timing probes and was listed as a miss
+(R013), with no check of the design failing in it. Release 1.5 mends the
+probes (verification document, section 7.3). In run R014 (commit 2fb83e6)
+make bench-136 passed all sixteen runs, the workload with eight release
+probes and four busy probes judged on both, and the sign-off command's
+bench and gate-level simulation passed the same eight at 8.573 ns. The eight
+runs therefore pass at both periods.
 
 8.6 Results of Release 1.4
 --------------------------
