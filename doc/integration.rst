@@ -1426,9 +1426,9 @@ H136F  the views check of H136 on a copy of its        FAIL, 1 failure, the mini
 
 Runs V136 to H136F were made on release 1.3's layouts (commit 1404206).
 Power at both grades is given in the specification, section 7.3.3: on the
-workload run of seed 2 the partition draws 10.785 mW at 116.64 MHz and
-11.249 mW at 136.08 MHz, and the top, partitions included, 54.055 and
-57.709 mW (R013, make grade-power).
+workload run of seed 1 the partition draws 10.748 mW at 116.64 MHz and
+11.207 mW at 136.08 MHz, and the top, partitions included, 53.976 and
+57.614 mW (R014, make grade-power).
 
 11 Open Points
 ==============
@@ -1452,7 +1452,3 @@ The points below are open.
 - The partition's hand-off shift and capture views carry 7.486 ns on the
   sys_clk pin at the slow corner, which a chip flow that times func136 with
   them fails (section 10.4).
-- The testbench's workload run fails its own count of timing probes with
-  sys_clk at 7.349 ns, on the RTL and on the final netlists, while its
-  other seven runs pass there (section 10; Verification, section 7). No
-  check of the design fails in it.
