@@ -605,9 +605,9 @@ can be read), so it must be mended before it can renew this section again.
 
 The figures of release 1.4 (R013) are given in the text where they are
 compared, as the figures before the change. The layouts' files are listed
-below. The hashes are the first 16 hexadecimal digits of
-each file's SHA-256. The final DEFs are those whose margins the
-specification compares in section 9.
+below. The hashes are the first 16 hexadecimal digits of each file's
+SHA-256. The final DEFs are those whose margins the specification compares
+in section 9.
 
 ==========  =========  ==================
 Level       File       SHA-256 (first 16)
@@ -869,20 +869,22 @@ release 1.2's layouts (section 6).
 The checks of release 1.1 that make signoff and make handoff run gave the
 results below in R014.
 
-================  ======  ==================================================================
-Check             Result  Figures
-================  ======  ==================================================================
-sram-activity     pass    30 ports and 4 overhead NORM counts; at least 9 fills on each of
-                          12 partition write ports, 0 fill errors
-spare check       pass    partition 30 gates and 9 tie cells in 3 groups, top 100 gates and
-                          30 tie cells in 10 groups
-check-view-modes  pass    162 arcs a corner against func, func136, shift and capture, 4 only
-                          in the merged view, largest excess 0.0 ps (slow), 0.0 ps (typ),
-                          0.0 ps (fast), largest shortfall 0.0 ps
-================  ======  ==================================================================
+====================  ======  ==================================================================
+Check                 Result  Figures
+====================  ======  ==================================================================
+sram-activity         pass    30 ports and 4 overhead NORM counts; at least 9 fills on each of
+                              12 partition write ports, 0 fill errors
+spare check           pass    partition 30 gates and 9 tie cells in 3 groups, top 100 gates and
+                              30 tie cells in 10 groups
+check-view-modes      pass    162 arcs a corner against func, func136, shift and capture, 4 only
+                              in the merged view, largest excess 0.0 ps (slow), 0.0 ps (typ),
+                              0.0 ps (fast), largest shortfall 0.0 ps
+hand-off chain trace  pass    8 chains of 430 flops in the partition, 40 chains of 4,415 flops
+                              at the top
+====================  ======  ==================================================================
 
-make handoff had not ended when this section was written, so its chain
-trace is not given for R014.
+make handoff then wrote and read back the views of both levels in func,
+func136, shift and capture (views check: PASS, 0 failures).
 
 The view modes check holds the arcs of rst_n to a margin of their own, 700.0
 ps, and their largest excess in R014 was 646.9 ps (slow), 413.7 ps (typ) and
