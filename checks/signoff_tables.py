@@ -442,7 +442,8 @@ def read_other_checks(build):
         path = os.path.join(build, "vtsel_line", "view_modes", f"{corner}.txt")
         form = re.compile(r"^view modes (PASS|FAIL) \S+: (\d+) arcs compared with (.+?), (\d+) only in the merged "
                           rf"view, (\d+) failures; largest shortfall ({NUMBER}) ps \(tolerance {NUMBER}\), "
-                          rf"largest excess ({NUMBER}) ps \(margin {NUMBER}\)$")
+                          rf"largest excess ({NUMBER}) ps \(margin {NUMBER}\)"
+                          rf"(?:, [\w\[\]]+ {NUMBER} ps \(margin {NUMBER}\))*$")
         matches = [form.match(line) for line in read_lines(path) if line.startswith("view modes ")]
         if len(matches) != 1 or not matches[0]:
             raise InputError(f"{path}: no view modes line that can be read")

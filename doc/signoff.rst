@@ -598,10 +598,9 @@ tests. The sign-off command's lock check was not applicable in R014 at
 either level, because the clone had no lock folder beside it. In the
 project's working tree signoff lock passes (LOCK PASS at commit 0a25cb4).
 Every table of this section was printed by checks/signoff_tables.py on
-R014's build folder, from a copy whose pattern for the view modes line also
-takes the margin of rst_n that the view modes check prints in release 1.5.
-The script as committed stops on that line (FAIL, no view modes line that
-can be read), so it must be mended before it can renew this section again.
+R014's build folder. The script first stopped on the view modes line, which
+in release 1.5 ends with rst_n's own margin; its pattern now takes that
+clause, and it printed the same tables again.
 
 The figures of release 1.4 (R013) are given in the text where they are
 compared, as the figures before the change. The layouts' files are listed
