@@ -29,3 +29,5 @@ R012,1404206,vtsel_line,signoff,1.422,0.000,0.036,0,0,50838,2898
 R012,1404206,vtsel_top,signoff,1.277,0.000,0.061,0,0,256317,11442
 R013,67abf2c,vtsel_line,signoff,0.234,0.000,0.064,0,0,50872,2919
 R013,67abf2c,vtsel_top,signoff,0.127,0.000,0.049,0,0,255838,11290
+R014,2fb83e6,vtsel_line,signoff,0.231,0.000,0.074,0,0,50883,2909
+R014,2fb83e6,vtsel_top,signoff,0.158,0.000,0.048,0,0,255404,11328
