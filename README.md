@@ -28,7 +28,12 @@ capture, with every own check and test passing (run R014,
 runs/R014_release_1_5.rst). make handoff then wrote and read back every
 hand-off view of the four modes. The clone stood where no lock folder lies
 beside it, so the sign-off command's lock check had nothing to compare there
-(N/A); signoff lock passes in the working tree and in make ci.
+(N/A); signoff lock passes in the working tree and in make ci. The commits
+after 2fb83e6 hold the run's record and documents, the floorplan check's
+acceptance of a delay cell at the scan enable root, two own-test additions
+for mutants that had survived, and a parser fix of the own tables; the
+changed checks were run again on R014's layouts and passed, and make ci
+passed from a clean clone of 5d3d607 with an empty HOME in 25 minutes.
 
 Release 1.5 puts the reset network under test control. In scan mode every
 asynchronous reset of both levels follows the rst_n pin: each reset
