@@ -102,25 +102,38 @@ Bits      Field       Meaning
 9         RDI-V       V5 bit 8 of the last V5
 10        lost        line lost, only in the failed word
 14:11     reserved    0
-15        parity      the word holds an odd number of ones
+15        parity      the word and the entry's 9-bit address hold an odd number of ones
 ========  ==========  ===================================================================
 
-The LOP-V fill word is 16'h0002 (LOP-V set, parity 0). The failed word is
-16'h0422 (LOP-V, SF-V and lost, parity 0). Outside the failed word, bits 2 to
-5 and 9 are 0 whenever bit 0 or bit 1 is 1.
+The LOP-V fill word of entry n is 16'h0002 with bit 15 equal to the parity
+of n (LOP-V set, and the word with the address odd). The failed word is
+16'h0422 (LOP-V, SF-V and lost). It is made at the top in place of a lost or
+uninitialized port's word and is not checked for parity. Outside the failed
+word, bits 2 to 5 and 9 are 0 whenever bit 0 or bit 1 is 1.
 
 An entry is written where its word changes and again at the VT's V2 byte in
-every multiframe (specification, section 5.4). An entry that a line-clock
-stop too short to be declared a loss, or an upset, has disturbed can read
-wrong until that write: at most one VT multiframe (500 us) after its line
-clock runs again with the framer in step, plus eight rx_clk cycles. While
-it fails parity, the selector rejects every visit of the pair, REJECT_COUNT
-counts one a sweep, and the pair keeps its state, so a failure of the other
-member is acted on only after the rewrite, at the next accepted visit and
-its post (specification, sections 5.5 and 5.8). With good parity the wrong
-word is taken as the VT's status for that time. It can then raise a request,
-and with a hold-off of 0 switch the pair, which in revertive mode returns
-after the WTR time.
+every multiframe (specification, section 5.4). Every line-clock stop, from
+one missing rx_clk edge upward, is declared a loss: the port's words read as
+the failed word from the loss until init done and LOP-V from the fill until
+each VT's pointer is acquired again (specification, section 5.5).
+
+An entry upset in the array reads wrong until that write: at most one VT
+multiframe (500 us) after the upset, plus nine rx_clk cycles. While it fails
+parity, the selector rejects every visit of the pair, REJECT_COUNT counts
+one a sweep, and the pair keeps its state, so a failure of the other member
+is acted on only after the rewrite, at the next accepted visit and its post
+(specification, sections 5.5 and 5.8). With good parity the wrong word is
+taken as the VT's status for that time. It can then raise a request, and
+with a hold-off of 0 switch the pair, which in revertive mode returns after
+the WTR time.
+
+A status write whose address has one flipped bit lands in another VT's
+entry with the parity of its own address, so that entry fails parity. The
+pair that reads it is rejected at every visit, with nothing posted to the
+cross-connect beyond the post-all sweep's post of the kept state and nothing
+written to the event log, until the entry's own VT rewrites it at its next
+V2 byte. The entry that the write missed keeps its previous word until its
+own next write. Two flipped address bits are not detected.
 
 4 Selector Words
 ================

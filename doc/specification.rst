@@ -122,12 +122,13 @@ Port                       Clock    Enabled in
 pointer context, read      rx_clk   V1, V2 and payload bytes
 pointer context, write     rx_clk   the fill, and V1 and V2 bytes whose new word differs from the
                                     word read
-overhead context, read     rx_clk   V2 and payload bytes
+overhead context, read     rx_clk   V2 bytes, and payload bytes of a VT whose stored pointer state
+                                    is NORM, one cycle after the pointer context read
 overhead context, write    rx_clk   the fill, V2 bytes and payload bytes of a VT in NORM, where the
                                     new word differs from the word read
-status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload bytes whose
-                                    status word differs from the held word (the word formed from
-                                    the two contexts read for the byte)
+status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload bytes of a
+                                    VT in NORM whose status word differs from the held word (the
+                                    word formed from the two contexts read for the byte)
 status, read               sys_clk  each cycle after one with status_rd at 1 (section 5.7)
 =========================  =======  ===============================================================
 
@@ -135,27 +136,35 @@ V3 and V4 bytes change neither context, and V1 changes only the pointer
 context, so these bytes read nothing. The pointer context changes only at V1
 and V2. Outside NORM a payload byte changes only the BIP-2 sum, which the
 first V5 after the return to NORM restarts without judging it (section 5.3),
-so that write is left out.
+and the status word, which then follows the pointer state and the label
+alone, cannot change between two V bytes. Such a byte therefore neither
+reads nor writes the overhead context and writes no status.
 
-Each write is decided by comparing the word computed for the byte with the
-word read for it, which is the stored word. A write follows its read by three
-rx_clk cycles, and the next byte of the same VT is read at least 48 cycles
-later, since a frame start is followed by four overhead columns of 12 STS-1s.
-In a regular frame the distance is 348 cycles.
+The overhead context is read one rx_clk cycle after the pointer context of
+the same byte, with its enable formed from the pointer state at the pointer
+SRAM's output pins (NORM is 01). The pointer word is held one cycle in a
+register stage, so both words reach the compute stage together, and every
+write of a byte follows the byte's pointer read by four rx_clk cycles and its
+overhead read by three. The next byte of the same VT is read at least 48
+cycles later, since a frame start is followed by four overhead columns of 12
+STS-1s, so the captured contexts are the stored words. In a regular frame the
+distance is 348 cycles.
 
 The status word depends on the expected label only through PLM-V. Bit 31 of
 the overhead context holds the PLM-V last written to the VT's status entry
 (interface document, section 5), so the held word is formed from the two
 contexts without a read of the status SRAM. A change of the expected label
-therefore rewrites every entry whose PLM-V changes at the VT's next byte, as
-any other change of the word does. The PLM-V of a new word is formed with the
-expected label of the compute stage, one rx_clk cycle before the status stage.
+therefore rewrites every entry whose PLM-V changes at the VT's next byte in
+NORM or V2 byte. The PLM-V of a new word is formed with the expected label of
+the compute stage, one rx_clk cycle before the status stage.
 
 An access is needed by the rules below, which the SRAM activity test (make
 sram-activity) applies to every SRAM port of both levels in the testbench's
 workload run (test workload, seed 1).
 
-- A context read is needed at the bytes of the table above. A status read is
+- A pointer context read is needed at V1, V2 and payload bytes, and an
+  overhead context read at V2 bytes and at payload bytes of a VT whose stored
+  pointer state is NORM. A status read is
   needed unless the port is lost or not yet initialized, since the override
   then replaces the word (section 5.7). Every read of a top bank is needed,
   because it serves a pair's visit or a configuration response.
@@ -185,18 +194,14 @@ status, write              89.6 to 89.9       2.2 to 2.5         2.2 to 2.5
 status, read               99.5               99.5               97.7 to 98.3
 =========================  =================  =================  ============
 
-Two partition ports are still enabled in cycles without a needed access. The
-overhead context is read at every payload byte, but a VT outside NORM uses
-none of these reads. With that rule 52.6 to 54.6% of rx_clk cycles need the
-read, against 82.0 to 82.6% enabled, a gap that comes from the run's many VTs
-in AIS and LOP. The pointer state is known only when the pointer context is
-captured, a cycle after both reads, so these reads can be left out only with a
-further pipeline stage that reads the overhead context a cycle after the
-pointer context. That stage needs about 60 flip-flops and writes the status
-one rx_clk cycle later, which changes the partition's outputs, so it is not
-built. The status read port is enabled in 99.5% of sys_clk cycles, and 1.2 to
-1.8 points of these fall while the port is lost or not yet initialized.
-status_data follows the SRAM output in every cycle, so these reads are kept.
+Release 1.5 read the overhead context at every payload byte, 82.0 to 82.6%
+of rx_clk cycles against 52.6 to 54.6% needed, since the pointer state was
+known only a cycle after both reads. Release 1.6 reads it a cycle after the
+pointer context, so the overhead read port is enabled exactly where the read
+is needed, and the SRAM activity test holds it to that. The status read port
+is enabled in 99.5% of sys_clk cycles, and 1.2 to 1.8 points of these fall
+while the port is lost or not yet initialized. status_data follows the SRAM
+output in every cycle, so these reads are kept.
 
 The top's six banks are not changed by this design. The same run gives the
 figures below for their single ports.
@@ -312,7 +317,7 @@ partition sys       rst_n                     loss flag set (port lost), toggles
                                               configuration shadow to its default
 partition rx        rst_n or line loss        pipeline and handshake ends cleared, line
                                               input ignored, then the LOP-V fill
-partition rx        rst_n only                activity toggle and its divider
+partition rx        rst_n only                activity toggle
 (activity)
 ==================  ========================  ==============================================
 
@@ -369,14 +374,15 @@ minimum time above, with the functional clocks stopped or running, since
 every synchronizer's clear follows rst_n directly. rst_n low at scan entry
 is recommended, not required (integration notes, section 8.1).
 
-In capture the activity toggle, its synchronizer and the loss monitor are
-ordinary logic on scan_clk and stay in the chains. The monitor takes its
-next state from the loaded one as in func. It counts a quiet cycle or
-restarts the count on a change of the synchronized toggle, and it sets or
-clears the loss flag where the loaded counts call for it (section 5.5). The
-loss flag reaches port_lost, the status override and the configuration
-shadow as in func, but not the rx reset, which follows rst_n while
-scan_mode is 1.
+In capture the activity toggle, its rising-edge synchronizer and the loss
+monitor are ordinary logic on scan_clk and stay in the chains. The
+falling-edge synchronizer (section 5.5) is held cleared while scan_mode is 1
+and is in no chain, so the monitor reads its sample as 0 in both scan modes.
+The monitor takes its next state from the loaded one as in func. It counts
+the samples since the last change, and it sets or clears the loss flag where
+the loaded counts call for it (section 5.5). The loss flag reaches port_lost,
+the status override and the configuration shadow as in func, but not the rx
+reset, which follows rst_n while scan_mode is 1.
 
 3.4 Clock Gating
 ----------------
@@ -702,16 +708,20 @@ defects with planted errors.
 The status word is computed from both context words and the port's
 configuration, and written where it changes (section 2.2). Every entry is also
 written once each VT multiframe, at the VT's V2 byte, where the word is
-computed whether or not it changes. An entry disturbed by a line-clock stop
-too short to be declared a loss (section 5.5), or upset in any other way,
-therefore holds the computed word again at the VT's first V2 byte after the
-disturbance, within one multiframe (38,880 rx_clk cycles, 500 us) of its line
-clock running plus the pipeline's latency. The status SRAM takes the write at
-the eighth rising rx_clk edge after the V2 byte is driven on the partition's
-pins. An
-entry that a status write with an upset address has overwritten is rewritten
-in the same way at its own VT's V2 byte. After every declared line loss the
-fill rewrites every entry (section 5.5).
+computed whether or not it changes. An entry upset in the array therefore
+holds the computed word again at the VT's first V2 byte after the upset,
+within one multiframe (38,880 rx_clk cycles, 500 us) plus the pipeline's
+latency. The status SRAM takes the write at the ninth rising rx_clk edge after
+the V2 byte is driven on the partition's pins. Every line-clock stop is
+declared a loss (section 5.5), and the fill then rewrites every entry.
+
+Bit 15 (parity) makes the number of ones in the 16-bit word and the entry's
+9-bit address together odd. A word written through an address with one
+flipped bit therefore reads with bad parity at the entry where it landed,
+until that entry's own VT rewrites it at its next V2 byte. The fill word of
+an entry is LOP-V with the parity of its address. The failed word that the
+top puts in place of a lost port's word is made at the top and is not
+checked for parity (section 5.8).
 
 The bound holds while the framer delivers the VT's V bytes (line_spe, line_v1
 and line_frame in step, section 5.1). While it does not, no byte of the VT is
@@ -724,41 +734,78 @@ the interface document.
 AIS-V and LOP-V follow the pointer state. UNEQ-V is an accepted label of 000, and
 PLM-V an accepted label that is neither 000, 001 nor the expected label, with
 an expected label of 000 or 001 disabling it. UNEQ-V, PLM-V, SD-V, SF-V and
-RDI-V are 0 while AIS-V or LOP-V is 1. Bit 15 makes the word's parity odd.
+RDI-V are 0 while AIS-V or LOP-V is 1.
 
 5.5 Line Loss and Restart
 -------------------------
 
-A toggle register in the rx domain flips every 2 rx_clk cycles. It and its
-divider are reset only by the chip reset, never by line loss, so that a
-stopped port can be seen to restart. The partition's sys logic synchronizes
-the toggle, which changes every 3 sys_clk cycles, and declares the line lost
-after 8 sys_clk cycles without a change. From the next status read the
-partition flags its words as failed (port_override), and the loss asserts the
-rx domain's reset asynchronously, in functional mode only (section 3.3). Any
-stop longer than about 5 rx_clk periods is therefore declared. The worst
-case for the 1,500-cycle bound is derived in the table.
+A line clock can stop for any number of periods, from one missing rising
+edge upward, and return at any phase. Every stop is declared a loss, because
+a stop mid-write can leave a disturbed status entry, and the framer's stream
+after the return need not be in step with the partition's byte counters.
+After the return every VT of the port reads the failed word and then the
+LOP-V fill word until its pointer interpreter leaves LOP.
+
+A toggle register in the rx domain (u_activity) flips at every rising rx_clk
+edge. It is reset only by the chip reset, never by line loss, so that a
+stopped port can be seen to restart. The partition's sys logic samples it on
+both edges of sys_clk. u_toggle_sync is a two-stage synchronizer on the rising
+edge, and u_toggle_fall_sync a two-stage synchronizer on the falling edge,
+whose output the loss monitor registers again on the rising edge. The monitor
+thus sees two samples a cycle, the falling-edge sample taken half a period
+before the rising-edge one, and counts the samples, in time order, since the
+last change of the toggle (the run). A run of 5 samples declares the line
+lost.
+
+A sample taken within the aperture of a toggle change can resolve either
+way, so a change is seen at the first sample after it or, where that sample
+lies within the aperture, at the next. The aperture a covers the flip-flop's
+metastability window, the difference of the toggle's delays to the two first
+stages and the difference of their clock arrivals. The toggle holds each
+level for one rx_clk period T, at most 12.8603 ns at +20 ppm, and a stop of
+one period holds it for at least 2T, 25.7195 ns at -20 ppm. The sys_clk period
+is S, and its high time lies between 40% and 60% of S at the first stages.
+
+- Uninterrupted, a level is read by at most 4 samples, since any 5
+  consecutive samples span exactly 2S, whatever the duty cycle, and 2S
+  exceeds T + 2a. This holds for a below 2.143 ns at 8.573 ns and 0.918 ns at
+  7.349 ns.
+- After one missing edge, the level is read by at least 5 samples, since any
+  5 consecutive intervals span at most 2.6S, and 2T - 2a exceeds 2.6S. This
+  holds for a below 1.715 ns at 8.573 ns and 3.307 ns at 7.349 ns.
+
+The design therefore needs a below 0.918 ns. The constraints bound the
+toggle's path to both first stages (section 6 of the constraints document),
+and make grade-report gives the difference of data and clock arrivals at the
+two first stages, which with the metastability window is the aperture.
+Longer stops give longer runs. From the loss, the partition flags its words
+as failed from the next status read (port_override), and the loss asserts the
+rx domain's reset asynchronously, in functional mode only (section 3.3).
+The worst case for the 1,500-cycle bound is derived in the table.
 
 =======================================================  ==========================
 Step                                                     sys_clk cycles after the
                                                          last rx_clk edge
 =======================================================  ==========================
-loss declared (toggle every 3, synchronizer 2, timeout   16
-8, flag 1, margin 2)
-every pair of the port read with the failed word         16 + 672 + 4 = 692
-last resulting post at the cross-connect pins            692 + 6 = 698
+loss declared (change seen 1, run of 5 in 2,             8
+synchronizer 2, flag 1, margin 2)
+every pair of the port read with the failed word         8 + 672 + 4 = 684
+last resulting post at the cross-connect pins            684 + 6 = 690
 required                                                 1,500
 =======================================================  ==========================
 
-When four changes of the toggle are seen in a row, each within the timeout,
-the loss flag clears and the rx reset releases on rx_clk. The rx domain then
-writes the LOP-V word into all 512 status entries and clears both contexts
-(512 rx_clk cycles), and raises init done, a level that the rx reset clears.
-The sys side synchronizes it, and the override is (line lost or not init
-done). A chip reset sets the loss flag, so the override holds from reset until
-each port's first init done. Every VT of the port reads LOP-V from the loss
-until its pointer interpreter leaves LOP again, and never a word from before
-the stop.
+While the line is lost, the monitor counts the changes of the toggle and
+clears that count on every run of 5. At the eighth change the loss flag
+clears and the rx reset releases on rx_clk. The rx domain then writes the
+LOP-V fill word into all 512 status entries and clears both contexts (512
+rx_clk cycles), and raises init done, a level that the rx reset clears. The
+sys side synchronizes it, and the override is (line lost or not init done). A
+chip reset sets the loss flag, so the override holds from reset until each
+port's first init done. Every VT of the port reads the failed word from the
+loss and LOP-V after init done, until its pointer interpreter leaves LOP
+again, and never a word from before the stop. A stop during a status write,
+during the fill or during the rx reset ends the same way, since the loss
+resets the rx domain and the fill starts again after the release.
 
 5.6 Port Configuration Shadow
 -----------------------------
@@ -830,9 +877,10 @@ reads one ring for two cycles and consecutive pairs alternate rings, so every
 status port reads in every cycle. A pair is revisited after 672 cycles, so the
 sweep needs no bypass.
 
-A visit is accepted when both reads of both members agree and hold odd
-parity, after the override has replaced the words of a failed port with the
-failed word. A rejected visit keeps the pair's state as it
+A visit is accepted when both reads of both members agree and each word
+holds odd parity over itself and the address read (the pair's VT, p div 2),
+after the override has replaced the words of a failed port with the failed
+word, which counts as holding good parity. A rejected visit keeps the pair's state as it
 was, but for the running hold-off and WTR counts, which still decrement on a
 timer tick. It counts the event in REJECT_COUNT, still makes the post of the
 post-all sweep from the kept state, and leaves a pending request waiting for
