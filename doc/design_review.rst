@@ -620,3 +620,62 @@ L8     Flop, sink and chain counts left out the     minor     Counts renewed fro
 L9     The capture budgets' reference had no row    minor     A capture row, with the reference of shift       Documents only
        in integration notes 2.3                               (the mean scan_clk arrival)
 =====  ===========================================  ========  ===============================================  ==============================
+
+11 Release 1.6 Review
+=====================
+
+Release 1.6 declares every line-clock stop a loss, puts the status entry's
+address under its parity and reads the overhead context only where it is
+needed. The plan (specification sections 2.2, 3.3, 5.4, 5.5 and 5.8, and
+interface section 3) was reviewed before the RTL was written, by a reader
+who had no part in it, with the requirements and the integration notes. The
+reader worked each case below through a sequence of clock edges, and
+checked the sampling bounds with a model of random phases (rx_clk at 77.76
+MHz plus or minus 20 ppm, sys_clk duty cycle 40% to 60%, both grades). Refs
+M1 to M9 follow on from L9.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Finding                                      Severity  Fix or finding                                   Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+M1     The bounds of 4 and 5 samples hold only if   minor     Specification 5.5 says so, and the monitor       make short-stop-test (one
+       the sample that shows a change is the                  counts it so, with the fifth sample of the run   missing period at both
+       first of its run. Counted from 0, as                   declaring the loss even where the next sample    grades)
+       release 1.5's monitor counted, 1,922 of                changes
+       20,000 one-period stops at 8.573 ns went
+       undeclared in the model
+M2     A clock that returns part-way through the    minor     A stop is a whole missing period (a gap of at    Documents only; make
+       next period leaves a gap between T and 2T,             least 2T). Specification 5.5 gives the band      short-stop-test draws whole
+       declared or not by phase (0% at 1.2T and               that may go either way (2S - 2a to 2.6S + 2a)    periods at random phase
+       80% at 1.6T at 8.573 ns)                               and why a stretched period writes nothing wrong
+M3     After a stop of one period the clock is      minor     The top also takes the failed word where         make short-stop-test (reads
+       back about 25.7 ns after its last edge,                port_lost is 1 at the edge that captures a       after the return on rtl/ and
+       and the override covers reads only from                word, and the loss is declared at most 4.6S +    both final netlists)
+       about 53 ns, so two or three reads between             a after the last edge, so every read after the
+       return the stored words unflagged                      return is replaced. The falling-edge sample is
+                                                              read at the next rising edge, half a cycle
+                                                              earlier than a retimed one
+M4     At 136.08 MHz a sweep (4,938.27 ns) equals   minor     Not fixed in this release. It predates release   Open (tb/pending,
+       the 384 rx_clk cycles between a VT's bytes             1.6: the collision rule is that of release 1.0   status-collision)
+       across a row boundary, so a status write
+       that collides with one visit can collide
+       with the next, and a post can reach the
+       pins about 2,027 cycles after a loss,
+       beyond 1,500
+M5     With the parity formed from the write        minor     The address parity is formed once from the VT    make status-parity-test
+       address register, an upset of that                     index that the byte locator issues and travels
+       register gives a word and parity that                  with the byte, and the fill forms it from the
+       agree, and the wrong entry reads good                  fill address (specification 5.4)
+M6     An entry with bad parity whose VT gets no    minor     Stated in interface section 3. A bound on the    Documents only
+       V bytes (framer out of step) is never                  pending wait is not built
+       rewritten, so its pair stays rejected and a
+       pending COMMAND or READ_STATE for it holds
+       cfg_in_ready at 0
+M7     Specification 2.2 gave release 1.5's         minor     The table is labelled release 1.5, and release   make sram-activity
+       figures as this design's, against its own              1.6's figures come from the SRAM activity test
+       text                                                   on its RTL
+M8     The ppm signs of the two bounds in 5.5 were  minor     Corrected (the longest period at -20 ppm), and   Documents only
+       swapped, and section 3.1 said plus 20 ppm              section 3.1 says plus or minus 20 ppm
+M9     The integration notes and the constraints    minor     Renewed with release 1.6's loss detection and    Documents only
+       document still described release 1.5's                 the crossing table
+       loss detection
+=====  ===========================================  ========  ===============================================  ==============================

@@ -133,7 +133,10 @@ pair that reads it is rejected at every visit, with nothing posted to the
 cross-connect beyond the post-all sweep's post of the kept state and nothing
 written to the event log, until the entry's own VT rewrites it at its next
 V2 byte. The entry that the write missed keeps its previous word until its
-own next write. Two flipped address bits are not detected.
+own next write. Two flipped address bits are not detected. While the framer
+does not deliver the VT's V bytes no V2 write comes, so the pair stays
+rejected, and a COMMAND or READ_STATE for it waits pending, holding
+cfg_in_ready at 0, until the entry is written again.
 
 4 Selector Words
 ================

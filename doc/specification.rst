@@ -179,12 +179,13 @@ without clock cycles or enabled cycles, and on a needed read without MEN.
 
 The table below gives, for each partition port, the share of the port's
 clock cycles in which MEN is 1 and in which the access is needed, for release
-1.0 (commit 1b5334b) and for this design. Each figure spans the four
-partitions. The needed shares are the same for both designs.
+1.0 (commit 1b5334b) and release 1.5 (commit 2fb83e6), with the needed shares
+of release 1.5's rules. Each figure spans the four partitions. Release 1.6's
+figures are given in section 2.3 from the SRAM activity test on its RTL.
 
 =========================  =================  =================  ============
-Port                       Enabled, release   Enabled, this      Needed (%)
-                           1.0 (%)            design (%)
+Port                       Enabled, release   Enabled, release   Needed (%)
+                           1.0 (%)            1.5 (%)
 =========================  =================  =================  ============
 pointer context, write     89.6 to 89.9       10.9 to 11.0       10.9 to 11.0
 pointer context, read      87.8 to 88.3       86.6 to 87.2       86.6 to 87.2
@@ -242,7 +243,7 @@ scan_clk_rx  20.0          scan_clk at a partition's rx_clk pin  the partition's
 ===========  ============  ====================================  =====================================
 
 sys_clk is 116.64 MHz (six times the 19.44 MHz SONET reference). The line
-clocks are 77.76 MHz plus 20 ppm, asynchronous to sys_clk and to each other,
+clocks are 77.76 MHz plus or minus 20 ppm, asynchronous to sys_clk and to each other,
 and each stops without warning on loss of signal. Setup uncertainty is 3% of
 the period (0.258 ns, 0.386 ns and 0.6 ns) and hold uncertainty is 0.05 ns.
 
@@ -716,9 +717,12 @@ the V2 byte is driven on the partition's pins. Every line-clock stop is
 declared a loss (section 5.5), and the fill then rewrites every entry.
 
 Bit 15 (parity) makes the number of ones in the 16-bit word and the entry's
-9-bit address together odd. A word written through an address with one
-flipped bit therefore reads with bad parity at the entry where it landed,
-until that entry's own VT rewrites it at its next V2 byte. The fill word of
+9-bit address together odd. The address parity is formed once, from the VT
+index that the byte locator issues, and travels with the byte to the status
+write, and the fill forms it from the fill address. A word written through an
+address with one flipped bit anywhere after the byte locator therefore reads
+with bad parity at the entry where it landed, until that entry's own VT
+rewrites it at its next V2 byte. The fill word of
 an entry is LOP-V with the parity of its address. The failed word that the
 top puts in place of a lost port's word is made at the top and is not
 checked for parity (section 5.8).
@@ -740,55 +744,68 @@ RDI-V are 0 while AIS-V or LOP-V is 1.
 -------------------------
 
 A line clock can stop for any number of periods, from one missing rising
-edge upward, and return at any phase. Every stop is declared a loss, because
-a stop mid-write can leave a disturbed status entry, and the framer's stream
-after the return need not be in step with the partition's byte counters.
-After the return every VT of the port reads the failed word and then the
-LOP-V fill word until its pointer interpreter leaves LOP.
+edge upward, and return at any phase. Every stop of at least one whole
+period is declared a loss, because a stop mid-write can leave a disturbed
+status entry, and the framer's stream after the return need not be in step
+with the partition's byte counters. From the declaration every VT of the
+port reads the failed word and then the LOP-V fill word until its pointer
+interpreter leaves LOP, and the top also takes the failed word for the reads
+made between the clock's return and the declaration (section 5.8).
 
 A toggle register in the rx domain (u_activity) flips at every rising rx_clk
 edge. It is reset only by the chip reset, never by line loss, so that a
 stopped port can be seen to restart. The partition's sys logic samples it on
 both edges of sys_clk. u_toggle_sync is a two-stage synchronizer on the rising
 edge, and u_toggle_fall_sync a two-stage synchronizer on the falling edge,
-whose output the loss monitor registers again on the rising edge. The monitor
-thus sees two samples a cycle, the falling-edge sample taken half a period
-before the rising-edge one, and counts the samples, in time order, since the
-last change of the toggle (the run). A run of 5 samples declares the line
-lost.
+whose output the loss monitor reads at the next rising edge. At each rising
+edge the monitor thus takes two samples in time order, the rising-edge sample
+of the cycle before and the falling-edge sample half a period after it. It
+counts the samples since the last change of the toggle (the run), the sample
+that shows the change being the first of its run, and declares the line lost
+at the fifth sample of a run.
 
 A sample taken within the aperture of a toggle change can resolve either
 way, so a change is seen at the first sample after it or, where that sample
 lies within the aperture, at the next. The aperture a covers the flip-flop's
-metastability window, the difference of the toggle's delays to the two first
-stages and the difference of their clock arrivals. The toggle holds each
-level for one rx_clk period T, at most 12.8603 ns at +20 ppm, and a stop of
-one period holds it for at least 2T, 25.7195 ns at -20 ppm. The sys_clk period
-is S, and its high time lies between 40% and 60% of S at the first stages.
+metastability window and the clock's jitter. A difference of the toggle's
+delays to the two first stages, or of their clock arrivals, moves the
+falling-edge samples against the rising-edge ones as a change of duty cycle
+would. The toggle holds each level for one rx_clk period T, at most 12.8603
+ns at -20 ppm, and a stop of one whole period holds it for at least 2T,
+25.7195 ns at +20 ppm. The sys_clk period is S, and the falling-edge
+samples lie between 40% and 60% of S after the rising-edge ones, with those
+differences included.
 
 - Uninterrupted, a level is read by at most 4 samples, since any 5
   consecutive samples span exactly 2S, whatever the duty cycle, and 2S
   exceeds T + 2a. This holds for a below 2.143 ns at 8.573 ns and 0.918 ns at
   7.349 ns.
-- After one missing edge, the level is read by at least 5 samples, since any
-  5 consecutive intervals span at most 2.6S, and 2T - 2a exceeds 2.6S. This
-  holds for a below 1.715 ns at 8.573 ns and 3.307 ns at 7.349 ns.
+- After one missing period, the level is read by at least 5 samples, since
+  any 5 consecutive intervals span at most 2.6S, and 2T - 2a exceeds 2.6S.
+  This holds for a below 1.715 ns at 8.573 ns and 3.307 ns at 7.349 ns.
 
-The design therefore needs a below 0.918 ns. The constraints bound the
-toggle's path to both first stages (section 6 of the constraints document),
-and make grade-report gives the difference of data and clock arrivals at the
-two first stages, which with the metastability window is the aperture.
+The design therefore needs a below 0.918 ns, and the sampling edges within
+40% to 60% of the period. The constraints hold the toggle's path to both
+first stages under 2 ns, and make grade-report gives the difference of data
+and clock arrivals at the two first stages. A gap between rising rx_clk edges
+below 2S - 2a (16.5 ns at 8.573 ns, 14.1 ns at 7.349 ns) is never declared,
+and one above 2.6S + 2a (22.9 ns and 19.7 ns with a of 0.3 ns) always is. A
+gap in between, a period stretched by less than one period, may be declared
+or not. Such a stretch leaves no rising edge out, so it writes nothing that an
+uninterrupted clock would not, and the logic only meets a longer period.
 Longer stops give longer runs. From the loss, the partition flags its words
 as failed from the next status read (port_override), and the loss asserts the
 rx domain's reset asynchronously, in functional mode only (section 3.3).
-The worst case for the 1,500-cycle bound is derived in the table.
+The loss is declared at most 4.6S + a after the last rx_clk edge before the
+stop, since the fifth sample of the run is taken at most 2.6S + a after that
+edge and reaches the flag within 2S. The worst case for the 1,500-cycle bound is derived in the table.
 
 =======================================================  ==========================
 Step                                                     sys_clk cycles after the
                                                          last rx_clk edge
 =======================================================  ==========================
 loss declared (change seen 1, run of 5 in 2,             8
-synchronizer 2, flag 1, margin 2)
+synchronizer and flag 2, margin 3)
 every pair of the port read with the failed word         8 + 672 + 4 = 684
 last resulting post at the cross-connect pins            684 + 6 = 690
 required                                                 1,500
@@ -880,7 +897,14 @@ sweep needs no bypass.
 A visit is accepted when both reads of both members agree and each word
 holds odd parity over itself and the address read (the pair's VT, p div 2),
 after the override has replaced the words of a failed port with the failed
-word, which counts as holding good parity. A rejected visit keeps the pair's state as it
+word, which counts as holding good parity. A port's words are also replaced
+where its port_lost pin is 1 at the edge that captures the word at the top
+(R+2 for the first read, R+3 for the second). The loss is declared at most
+4.6S + a after the last rx_clk edge, and the clock returns no earlier than
+2T after it, so a read at R after the return sees port_lost by R+1 and the
+top replaces its word. No read after the clock's return is therefore taken
+from the SRAM until the port's override covers it. A visit whose second word
+is replaced and whose first is not is rejected. A rejected visit keeps the pair's state as it
 was, but for the running hold-off and WTR counts, which still decrement on a
 timer tick. It counts the event in REJECT_COUNT, still makes the post of the
 post-all sweep from the kept state, and leaves a pending request waiting for
