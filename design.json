@@ -2,6 +2,7 @@
   "top": "vtsel_top",
   "files": [
     "rtl/common/vtsel_sync.sv",
+    "rtl/common/vtsel_sync_falling.sv",
     "rtl/common/vtsel_reset_sync.sv",
     "rtl/common/vtsel_enable_observe.sv",
     "rtl/common/vtsel_clock_mux.sv",

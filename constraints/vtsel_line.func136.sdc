@@ -106,9 +106,12 @@ set_false_path -hold -from [get_ports rst_n]
 # Each crossing below gets a length bound of one sys_clk period from the
 # source clock pin, and its hold check is dropped.
 
-# Activity toggle into its sys synchronizer
-set_max_delay 7.349 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_toggle_sync.stage1*]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_cells u_toggle_sync.stage1*]
+# Activity toggle into its two sys synchronizers. The loss monitor orders
+# their samples by the edge that took them, so the toggle must reach both
+# first stages at nearly the same time (specification, section 5.5).
+set toggle_first_stages [get_cells {u_toggle_sync.stage1* u_toggle_fall_sync.stage1*}]
+set_max_delay 2.000 -ignore_clock_latency -from [get_clocks rx_clk] -to $toggle_first_stages
+set_false_path -hold -from [get_clocks rx_clk] -to $toggle_first_stages
 
 # Init done level into its sys synchronizer
 set_max_delay 7.349 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_init_done_sync.stage1*]

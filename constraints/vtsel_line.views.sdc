@@ -120,7 +120,7 @@ set_output_delay {*}$scan_outside -min  0.000 -add_delay $shift_outputs
 # hold check is dropped, as in the func136 constraints. In shift these paths
 # belong to scan_clk and keep their checks.
 
-set rx_to_sys {u_toggle_sync.stage1* u_init_done_sync.stage1* u_ack_sync.stage1*}
+set rx_to_sys {u_toggle_sync.stage1* u_toggle_fall_sync.stage1* u_init_done_sync.stage1* u_ack_sync.stage1*}
 set sys_to_rx {u_load_sync.stage1* u_config_shadow.port_config* u_rx_reset_sync.stage*}
 
 set_max_delay 7.349 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells $rx_to_sys]

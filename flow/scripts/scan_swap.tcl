@@ -24,13 +24,33 @@ set enable_net [$enable_bterm getNet]
 # swap replaces them, and their looped scan input then reads them
 unset_dont_touch [get_cells -hierarchical *enable_observe.observed*]
 
+# A flop clocked through an inverter samples on the falling edge. Its
+# wrapper holds it cleared in scan mode, so it stays out of the chains.
+proc falling_edge {inst} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [regexp {^sg13g2_(inv|clkinv)_} [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
 # ------------------------------------------------------------------------------
 # Swap
 # ------------------------------------------------------------------------------
 set swapped 0
 set refused 0
+set kept    0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[dict exists $scan_twin $master_name] && [falling_edge $inst]} {
+    incr kept
+    continue
+  }
   if {![dict exists $scan_twin $master_name]} {
     if {[regexp {^sg13g2_(df|dlh|dll)} $master_name]} {
       incr refused
@@ -62,7 +82,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-utl::info FLW 923 "scan swap: $swapped flip-flops swapped, $refused without a twin"
+utl::info FLW 923 "scan swap: $swapped flip-flops swapped, $kept on the falling edge kept, $refused without a twin"
 if {$refused > 0} {
   utl::error FLW 924 "scan swap: $refused flip-flops have no scan twin"
 }

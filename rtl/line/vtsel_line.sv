@@ -103,6 +103,7 @@ module vtsel_line (
   logic [31:0] overhead_read_data;
   logic        pointer_read_enable;
   logic        overhead_read_enable;
+  logic [8:0]  overhead_read_addr;
   logic        pointer_write_enable;
   logic        overhead_write_enable;
   logic [8:0]  context_write_addr;
@@ -140,7 +141,7 @@ module vtsel_line (
     .read_clk      (rx_clk),
     .read_reset_n  (rx_reset_n),
     .read_enable   (overhead_read_enable),
-    .read_addr     (read_addr),
+    .read_addr     (overhead_read_addr),
     .read_data     (overhead_read_data),
     .scan_mode     (scan_mode),
     .write_observe (rx_enable_observe[2]),
@@ -150,6 +151,7 @@ module vtsel_line (
   vtsel_line_rx_pipeline u_rx_pipeline (
     .clk                    (rx_clk),
     .reset_n                (rx_reset_n),
+    .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .read_valid             (read_valid),
     .read_addr              (read_addr),
@@ -163,6 +165,7 @@ module vtsel_line (
     .port_config            (port_config),
     .pointer_read_enable    (pointer_read_enable),
     .overhead_read_enable   (overhead_read_enable),
+    .overhead_read_addr     (overhead_read_addr),
     .pointer_write_enable   (pointer_write_enable),
     .overhead_write_enable  (overhead_write_enable),
     .context_write_addr     (context_write_addr),
@@ -242,7 +245,8 @@ module vtsel_line (
   // ==========================================================================
 
   logic activity_toggle;
-  logic toggle_synced;
+  logic toggle_rise_sample;
+  logic toggle_fall_sample;
 
   vtsel_line_activity u_activity (
     .clk     (rx_clk),
@@ -250,18 +254,29 @@ module vtsel_line (
     .toggle  (activity_toggle)
   );
 
+  // The toggle is sampled on both sys_clk edges, so that a stop of one
+  // rx_clk period is seen at either grade
   vtsel_sync u_toggle_sync (
     .clk      (sys_clk),
     .reset_n  (sys_reset_n),
     .data_in  (activity_toggle),
-    .data_out (toggle_synced)
+    .data_out (toggle_rise_sample)
+  );
+
+  vtsel_sync_falling u_toggle_fall_sync (
+    .clk       (sys_clk),
+    .reset_n   (sys_reset_n),
+    .scan_mode (scan_mode),
+    .data_in   (activity_toggle),
+    .data_out  (toggle_fall_sample)
   );
 
   vtsel_line_loss_monitor u_loss_monitor (
-    .clk           (sys_clk),
-    .reset_n       (sys_reset_n),
-    .toggle_synced (toggle_synced),
-    .lost          (lost)
+    .clk         (sys_clk),
+    .reset_n     (sys_reset_n),
+    .rise_sample (toggle_rise_sample),
+    .fall_sample (toggle_fall_sample),
+    .lost        (lost)
   );
 
   assign port_lost = lost;

@@ -9,18 +9,13 @@ module vtsel_line_activity (
   output logic toggle
 );
 
-  logic divider;
-
-  // Flips every second rx_clk cycle, slow enough for the sys synchronizer
+  // Flips at every rx_clk edge, so one missing edge stretches a level to two
+  // periods, which the sys side samples on both of its edges
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      divider <= 1'b0;
-      toggle  <= 1'b0;
+      toggle <= 1'b0;
     end else begin
-      divider <= !divider;
-      if (divider) begin
-        toggle <= !toggle;
-      end
+      toggle <= !toggle;
     end
   end
 

@@ -6,6 +6,7 @@
 module vtsel_line_rx_pipeline (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        read_valid,
   input  logic [8:0]  read_addr,
@@ -19,6 +20,7 @@ module vtsel_line_rx_pipeline (
   input  logic [15:0] port_config,
   output logic        pointer_read_enable,
   output logic        overhead_read_enable,
+  output logic [8:0]  overhead_read_addr,
   output logic        pointer_write_enable,
   output logic        overhead_write_enable,
   output logic [8:0]  context_write_addr,
@@ -31,13 +33,11 @@ module vtsel_line_rx_pipeline (
 );
 
   // ==========================================================================
-  // SRAM read enables
+  // Pointer context read
   // ==========================================================================
 
-  // V3 and V4 bytes change neither context and V1 leaves the overhead
-  // context as it is, so those bytes read nothing
-  assign pointer_read_enable  = read_valid && !(v_byte && phase[1]);
-  assign overhead_read_enable = read_valid && !(v_byte && (phase != 2'd1));
+  // V3 and V4 bytes change neither context, so they read nothing
+  assign pointer_read_enable = read_valid && !(v_byte && phase[1]);
 
   // ==========================================================================
   // SRAM read stage
@@ -45,6 +45,7 @@ module vtsel_line_rx_pipeline (
 
   logic       read_valid_read;
   logic [8:0] addr_read;
+  logic       addr_parity_read;
   logic [7:0] data_read;
   logic       v_byte_read;
   logic [1:0] phase_read;
@@ -55,6 +56,7 @@ module vtsel_line_rx_pipeline (
     if (!reset_n) begin
       read_valid_read       <= 1'b0;
       addr_read             <= 9'd0;
+      addr_parity_read      <= 1'b0;
       data_read             <= 8'd0;
       v_byte_read           <= 1'b0;
       phase_read            <= 2'd0;
@@ -63,6 +65,7 @@ module vtsel_line_rx_pipeline (
     end else begin
       read_valid_read       <= read_valid;
       addr_read             <= read_addr;
+      addr_parity_read      <= ^read_addr;
       data_read             <= byte_data;
       v_byte_read           <= v_byte;
       phase_read            <= phase;
@@ -72,41 +75,102 @@ module vtsel_line_rx_pipeline (
   end
 
   // ==========================================================================
-  // Context capture stage
+  // Overhead context read
+  // ==========================================================================
+
+  // One cycle after the pointer context, at V2 bytes and at payload bytes of
+  // a VT whose stored pointer state is NORM. Outside NORM a payload byte
+  // changes only the BIP-2 sum, which the return to NORM restarts. The
+  // state is taken at the SRAM pins, and scan mode holds the term off them,
+  // since the SRAM output is unknown there.
+  logic pointer_norm_read;
+
+  assign pointer_norm_read    = scan_mode || (pointer_read_data[1:0] == 2'b01);
+  assign overhead_read_enable = read_valid_read && (v_byte_read ? (phase_read == 2'd1) : pointer_norm_read);
+  assign overhead_read_addr   = addr_read;
+
+  // ==========================================================================
+  // Pointer capture stage
   // ==========================================================================
 
   // Captured straight from the SRAM pins, since t(CQ) leaves little margin
-  logic [31:0] pointer_context;
-  logic [31:0] overhead_context;
+  logic [31:0] pointer_capture;
   logic        valid_capture;
   logic [8:0]  addr_capture;
+  logic        addr_parity_capture;
   logic [7:0]  data_capture;
   logic        v1_capture;
   logic        v2_capture;
   logic        payload_capture;
   logic [6:0]  position_capture;
+  logic        multiframe_start_capture;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      pointer_context  <= 32'd0;
-      overhead_context <= 32'd0;
-      valid_capture    <= 1'b0;
-      addr_capture     <= 9'd0;
-      data_capture     <= 8'd0;
-      v1_capture       <= 1'b0;
-      v2_capture       <= 1'b0;
-      payload_capture  <= 1'b0;
-      position_capture <= 7'd0;
+      pointer_capture          <= 32'd0;
+      valid_capture            <= 1'b0;
+      addr_capture             <= 9'd0;
+      addr_parity_capture      <= 1'b0;
+      data_capture             <= 8'd0;
+      v1_capture               <= 1'b0;
+      v2_capture               <= 1'b0;
+      payload_capture          <= 1'b0;
+      position_capture         <= 7'd0;
+      multiframe_start_capture <= 1'b0;
     end else begin
-      pointer_context  <= pointer_read_data;
-      overhead_context <= overhead_read_data;
-      valid_capture    <= read_valid_read;
-      addr_capture     <= addr_read;
-      data_capture     <= data_read;
-      v1_capture       <= v_byte_read && (phase_read == 2'd0);
-      v2_capture       <= v_byte_read && (phase_read == 2'd1);
-      payload_capture  <= !v_byte_read;
-      position_capture <= position_read;
+      pointer_capture          <= pointer_read_data;
+      valid_capture            <= read_valid_read;
+      addr_capture             <= addr_read;
+      addr_parity_capture      <= addr_parity_read;
+      data_capture             <= data_read;
+      v1_capture               <= v_byte_read && (phase_read == 2'd0);
+      v2_capture               <= v_byte_read && (phase_read == 2'd1);
+      payload_capture          <= !v_byte_read;
+      position_capture         <= position_read;
+      multiframe_start_capture <= multiframe_start_read;
+    end
+  end
+
+  // ==========================================================================
+  // Context stage
+  // ==========================================================================
+
+  // The overhead context arrives a cycle after the pointer context, so the
+  // byte waits for it here
+  logic [31:0] pointer_context;
+  logic [31:0] overhead_context;
+  logic        valid_context;
+  logic [8:0]  addr_context;
+  logic        addr_parity_context;
+  logic [7:0]  data_context;
+  logic        v1_context;
+  logic        v2_context;
+  logic        payload_context;
+  logic [6:0]  position_context;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pointer_context     <= 32'd0;
+      overhead_context    <= 32'd0;
+      valid_context       <= 1'b0;
+      addr_context        <= 9'd0;
+      addr_parity_context <= 1'b0;
+      data_context        <= 8'd0;
+      v1_context          <= 1'b0;
+      v2_context          <= 1'b0;
+      payload_context     <= 1'b0;
+      position_context    <= 7'd0;
+    end else begin
+      pointer_context     <= pointer_capture;
+      overhead_context    <= overhead_read_data;
+      valid_context       <= valid_capture;
+      addr_context        <= addr_capture;
+      addr_parity_context <= addr_parity_capture;
+      data_context        <= data_capture;
+      v1_context          <= v1_capture;
+      v2_context          <= v2_capture;
+      payload_context     <= payload_capture;
+      position_context    <= position_capture;
     end
   end
 
@@ -114,14 +178,14 @@ module vtsel_line_rx_pipeline (
   // Multiframe counter
   // ==========================================================================
 
-  // Advances with the capture stage, so a byte is judged against the count of
+  // Advances with the context stage, so a byte is judged against the count of
   // its own multiframe
   logic [26:0] multiframe_count;
   logic        multiframe_clk;
 
   vtsel_clock_gate u_multiframe_clock_gate (
     .clk         (clk),
-    .enable      (multiframe_start_read),
+    .enable      (multiframe_start_capture),
     .test_enable (scan_en),
     .gated_clk   (multiframe_clk)
   );
@@ -172,7 +236,7 @@ module vtsel_line_rx_pipeline (
     end else begin
       if (settings_change) begin
         resync_starts <= 2'd3;
-      end else if (multiframe_start_read && resync) begin
+      end else if (multiframe_start_capture && resync) begin
         resync_starts <= resync_starts - 2'd1;
       end
     end
@@ -191,9 +255,9 @@ module vtsel_line_rx_pipeline (
 
   vtsel_line_pointer u_pointer (
     .context_in      (pointer_context),
-    .byte_data       (data_capture),
-    .v1_byte         (v1_capture),
-    .v2_byte         (v2_capture),
+    .byte_data       (data_context),
+    .v1_byte         (v1_context),
+    .v2_byte         (v2_context),
     .context_out     (pointer_next),
     .restart_monitor (restart_monitor),
     .norm_change     (norm_change)
@@ -201,12 +265,12 @@ module vtsel_line_rx_pipeline (
 
   // V5 sits at the payload position equal to the active pointer
   assign in_norm = pointer_context[1:0] == 2'b01;
-  assign v5_byte = payload_capture && in_norm && (position_capture == pointer_context[8:2]);
+  assign v5_byte = payload_context && in_norm && (position_context == pointer_context[8:2]);
 
   vtsel_line_v5_monitor u_v5_monitor (
     .context_in       (overhead_context),
-    .byte_data        (data_capture),
-    .payload_byte     (payload_capture),
+    .byte_data        (data_context),
+    .payload_byte     (payload_context),
     .v5_byte          (v5_byte),
     .restart          (restart_monitor),
     .norm_change      (norm_change),
@@ -260,27 +324,22 @@ module vtsel_line_rx_pipeline (
   // ==========================================================================
 
   // A word is written only where it changes. The same VT is read again at
-  // least 48 cycles later, far beyond the three cycles from read to write,
+  // least 48 cycles later, far beyond the four cycles from read to write,
   // so the captured context is the stored word.
   logic pointer_used;
   logic overhead_used;
-  logic overhead_kept;
   logic pointer_write_needed;
   logic overhead_write_needed;
   logic status_write_needed;
 
-  assign pointer_used  = valid_capture && (v1_capture || v2_capture || payload_capture);
-  assign overhead_used = valid_capture && (v2_capture || payload_capture);
-
-  // Outside NORM a payload byte changes only the BIP-2 sum, which the first
-  // V5 after the return to NORM restarts unjudged, so that write is dropped
-  assign overhead_kept = overhead_used && (v2_capture || in_norm);
+  assign pointer_used  = valid_context && (v1_context || v2_context || payload_context);
+  assign overhead_used = valid_context && (v2_context || (payload_context && in_norm));
 
   assign pointer_write_needed  = pointer_used && (pointer_next != pointer_context);
-  assign overhead_write_needed = overhead_kept && (overhead_update != overhead_context);
+  assign overhead_write_needed = overhead_used && (overhead_update != overhead_context);
   // The status entry is also written at every V2 byte, once a multiframe, so
   // an entry that a short clock stop or an upset disturbed is rewritten
-  assign status_write_needed   = overhead_used && (v2_capture || (next_flags != held_flags));
+  assign status_write_needed   = overhead_used && (v2_context || (next_flags != held_flags));
 
   // ==========================================================================
   // Reset fill
@@ -312,6 +371,7 @@ module vtsel_line_rx_pipeline (
   // ==========================================================================
 
   logic        status_write_request;
+  logic        write_addr_parity;
   logic        pointer_data_load;
   logic        pointer_data_clk;
   logic [1:0]  pointer_state_write;
@@ -325,13 +385,15 @@ module vtsel_line_rx_pipeline (
       overhead_write_enable <= 1'b0;
       status_write_request  <= 1'b0;
       context_write_addr    <= 9'd0;
+      write_addr_parity     <= 1'b0;
       pointer_state_write   <= 2'd0;
       overhead_write_data   <= 32'd0;
     end else begin
       pointer_write_enable  <= pointer_data_load;
       overhead_write_enable <= fill_active || overhead_write_needed;
       status_write_request  <= fill_active || status_write_needed;
-      context_write_addr    <= fill_active ? fill_count[8:0] : addr_capture;
+      context_write_addr    <= fill_active ? fill_count[8:0] : addr_context;
+      write_addr_parity     <= fill_active ? ^fill_count[8:0] : addr_parity_context;
       pointer_state_write   <= fill_active ? 2'd0 : pointer_next[1:0];
       overhead_write_data   <= fill_active ? 32'd0 : overhead_update;
     end
@@ -360,7 +422,10 @@ module vtsel_line_rx_pipeline (
   // ==========================================================================
 
   // A cleared context gives the LOP-V fill word, so the fill needs no mux
-  // here. PLM-V is the one kept in overhead bit 31.
+  // here. PLM-V is the one kept in overhead bit 31. The parity covers the
+  // entry's address too, taken from the VT index as the byte locator issued
+  // it, so a word written through a wrong address fails parity where it
+  // lands.
   logic [9:0]  written_defect_flags;
   logic [9:0]  status_flags_next;
   logic [9:0]  status_flags;
@@ -404,7 +469,7 @@ module vtsel_line_rx_pipeline (
       status_flags      <= 10'd0;
     end else begin
       status_write_addr <= context_write_addr;
-      status_parity     <= ~^status_flags_next;
+      status_parity     <= ~^{status_flags_next, write_addr_parity};
       status_flags      <= status_flags_next;
     end
   end

@@ -8,8 +8,10 @@ module vtsel_status_capture (
   input  logic             reset_n,
   input  logic [3:0][15:0] status_data,
   input  logic [3:0]       port_override,
+  input  logic [3:0]       port_lost,
   input  logic             first_ring,
   input  logic             second_ring,
+  input  logic [8:0]       first_address,
   output logic [15:0]      word_even,
   output logic [15:0]      word_odd,
   output logic             accepted,
@@ -23,14 +25,20 @@ module vtsel_status_capture (
   // ----------------------------------------------------------------------------
 
   logic [3:0][15:0] captured_data;
+  logic [3:0]       replaced;
 
+  // A stop is declared a few cycles after the clock's last edge, when reads
+  // of the returned clock may have begun, so port_lost at the capture edge
+  // also replaces the word
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       captured_data <= '0;
       override_seen <= 4'hf;
+      replaced      <= 4'hf;
     end else begin
       captured_data <= status_data;
       override_seen <= port_override;
+      replaced      <= port_override | port_lost;
     end
   end
 
@@ -43,9 +51,12 @@ module vtsel_status_capture (
   logic        parity_even;
   logic        parity_odd;
 
-  assign first_even = override_seen[{first_ring, 1'b0}] ? FAILED_WORD : captured_data[{first_ring, 1'b0}];
-  assign first_odd  = override_seen[{first_ring, 1'b1}] ? FAILED_WORD : captured_data[{first_ring, 1'b1}];
+  assign first_even = replaced[{first_ring, 1'b0}] ? FAILED_WORD : captured_data[{first_ring, 1'b0}];
+  assign first_odd  = replaced[{first_ring, 1'b1}] ? FAILED_WORD : captured_data[{first_ring, 1'b1}];
 
+  // Parity covers the word and the entry's address, so a word written
+  // through a wrong address fails here. The failed word is made here and
+  // needs no parity.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       word_even   <= 16'd0;
@@ -55,8 +66,8 @@ module vtsel_status_capture (
     end else begin
       word_even   <= first_even;
       word_odd    <= first_odd;
-      parity_even <= ^first_even;
-      parity_odd  <= ^first_odd;
+      parity_even <= replaced[{first_ring, 1'b0}] || (^{captured_data[{first_ring, 1'b0}], first_address});
+      parity_odd  <= replaced[{first_ring, 1'b1}] || (^{captured_data[{first_ring, 1'b1}], first_address});
     end
   end
 
@@ -67,8 +78,8 @@ module vtsel_status_capture (
   logic [15:0] second_even;
   logic [15:0] second_odd;
 
-  assign second_even = override_seen[{second_ring, 1'b0}] ? FAILED_WORD : captured_data[{second_ring, 1'b0}];
-  assign second_odd  = override_seen[{second_ring, 1'b1}] ? FAILED_WORD : captured_data[{second_ring, 1'b1}];
+  assign second_even = replaced[{second_ring, 1'b0}] ? FAILED_WORD : captured_data[{second_ring, 1'b0}];
+  assign second_odd  = replaced[{second_ring, 1'b1}] ? FAILED_WORD : captured_data[{second_ring, 1'b1}];
 
   assign accepted = parity_even && parity_odd && (second_even == word_even) && (second_odd == word_odd);
 
