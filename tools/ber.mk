@@ -31,7 +31,7 @@ BER_BENCH     := model/vtsel_ber_model_pkg.sv \
 # Each run is one simulation thread, so the three runs share BER_THREADS cores
 ber_build = mkdir -p $(2) && cd $(2) && verilator --binary --timing +define+FUNCTIONAL \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ps/1ps --no-sched-zero-delay --threads 1 -j $(BER_THREADS) \
-	  $(BER_KIT) $(1)/rtl/common/vtsel_sync.sv $(1)/rtl/common/vtsel_reset_sync.sv $(1)/rtl/common/vtsel_enable_observe.sv $(1)/rtl/common/vtsel_clock_gate.sv \
+	  $(BER_KIT) $(1)/rtl/common/vtsel_sync.sv $(1)/rtl/common/vtsel_sync_falling.sv $(1)/rtl/common/vtsel_reset_sync.sv $(1)/rtl/common/vtsel_enable_observe.sv $(1)/rtl/common/vtsel_clock_gate.sv \
 	  $(1)/rtl/common/vtsel_sram_2p_*.sv $(1)/rtl/line/*.sv \
 	  $(addprefix $(CURDIR)/,$(BER_BENCH)) --top-module vtsel_ber_tb -o vtsel_ber_tb --Mdir obj \
 	  > build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
