@@ -240,7 +240,8 @@ in the table below with its scheme in the sign-off configuration.
 ====================================  ============================  ============  ============
 From                                  To                            Direction     Scheme
 ====================================  ============================  ============  ============
-u_activity.toggle                     u_toggle_sync                 rx to sys     synchroniser
+u_activity.toggle                     u_toggle_sync,                rx to sys     synchroniser
+                                      u_toggle_fall_sync
 u_rx_pipeline.init_done               u_init_done_sync              rx to sys     synchroniser
 u_config_shadow.ack_toggle            u_ack_sync                    rx to sys     synchroniser
 u_config_shadow.load_toggle           u_load_sync                   sys to rx     synchroniser
@@ -255,15 +256,18 @@ rst_n                                 u_sys_reset_sync,             pin to both 
 No clock groups or full false paths are used. In func each crossing gets
 set_max_delay -ignore_clock_latency of one sys_clk period (8.573 ns, the
 shorter of the two periods) from any register of the source clock to the
-destination register, and set_false_path -hold on the same paths.
+destination register, and set_false_path -hold on the same paths. The
+activity toggle's bound is 2 ns (below).
 
 The bound is long enough to leave the placer free and short enough for each
 scheme, as follows.
 
-- The activity toggle changes every 2 rx_clk cycles (25.7 ns). A spread of
-  up to 8.573 ns in its delay lets two seen changes lie at most 34.3 ns
-  (4 sys_clk cycles) apart, and one cycle of sampling makes 5, below the loss
-  timeout of 8 cycles.
+- The activity toggle changes at every rx_clk edge and is sampled on both
+  sys_clk edges. The loss monitor orders the two samples by the edges that
+  took them, so the toggle's path to both first stages is bound to 2 ns, not
+  a period. A difference of the two delays moves the falling-edge samples as
+  a change of duty cycle would, which the loss bounds allow up to 40% to 60%
+  of the period (specification, section 5.5).
 - The rx copy of the configuration is enabled from the output of the second
   stage of u_load_sync, so it samples the shadow at least two rx_clk periods
   (25.7 ns) after the shadow and the load toggle changed together. The shadow

@@ -136,7 +136,7 @@ load_ff = 20
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_activity.toggle*"]
-reason = "activity toggle of the rx domain, taken to sys_clk by u_toggle_sync"
+reason = "activity toggle of the rx domain, taken to sys_clk on both edges by u_toggle_sync and u_toggle_fall_sync"
 
 [[crossing]]
 scheme = "synchroniser"
