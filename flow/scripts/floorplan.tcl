@@ -87,8 +87,8 @@ set ::step_x 0.48
 # ------------------------------------------------------------------------------
 # Partition
 # ------------------------------------------------------------------------------
-# The pointer and overhead contexts are read for the same VT in the same
-# cycle, so they share the west column and the interpreter and V5 monitor sit
+# The pointer and overhead contexts are read for the same VT one cycle apart,
+# so they share the west column and the interpreter and V5 monitor sit
 # between their pins. The status SRAM takes the integrator's writes and the
 # sys reads, so it sits at the east end beside the sys pins.
 proc pin_net {inst pin} {
@@ -97,6 +97,24 @@ proc pin_net {inst pin} {
     return ""
   }
   return [[$iterm getNet] getName]
+}
+
+# D input net of the register that drives a net, or nothing
+proc register_input {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_s?dfrbpq_} [[$inst getMaster] getName]]} {
+        return ""
+      }
+      return [pin_net $inst D]
+    }
+  }
+  return ""
 }
 
 proc place_partition {} {
@@ -108,8 +126,8 @@ proc place_partition {} {
   if {[pin_net $status B_CLK] ne "sys_clk"} {
     utl::error FLW 905 "floorplan: the status SRAM is not read on sys_clk"
   }
-  if {[pin_net $pointer B_ADDR\[0\]] ne [pin_net $overhead B_ADDR\[0\]]} {
-    utl::error FLW 906 "floorplan: the context SRAMs are not read at one address"
+  if {[register_input [pin_net $overhead B_ADDR\[0\]]] ne [pin_net $pointer B_ADDR\[0\]]} {
+    utl::error FLW 906 "floorplan: the overhead context is not read at the pointer context's address a cycle later"
   }
 
   lassign [macro_size $pointer] pointer_w pointer_h
