@@ -133,8 +133,11 @@ def arcs(path):
     for pin in pins:
         for timing in (child for child in pin.children if child.kind == "timing"):
             side = "early" if "sdf_cond" in timing.attributes else "late"
+            # A clock pin that reaches sinks on both edges has a clock tree
+            # path of each sense
             key = (pin.name, timing.attributes.get("related_pin", "-"),
-                   timing.attributes.get("timing_type", "combinational"), side)
+                   timing.attributes.get("timing_type", "combinational"), side,
+                   timing.attributes.get("timing_sense", "-"))
             if key in found:
                 sys.exit(f"view_modes: {path}: arc {' '.join(key)} stands twice")
             tables = {}
