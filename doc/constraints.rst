@@ -257,17 +257,19 @@ No clock groups or full false paths are used. In func each crossing gets
 set_max_delay -ignore_clock_latency of one sys_clk period (8.573 ns, the
 shorter of the two periods) from any register of the source clock to the
 destination register, and set_false_path -hold on the same paths. The
-activity toggle's bound is 2 ns (below).
+activity toggle's bound is 4 ns (below).
 
 The bound is long enough to leave the placer free and short enough for each
 scheme, as follows.
 
 - The activity toggle changes at every rx_clk edge and is sampled on both
   sys_clk edges. The loss monitor orders the two samples by the edges that
-  took them, so the toggle's path to both first stages is bound to 2 ns, not
-  a period. A difference of the two delays moves the falling-edge samples as
-  a change of duty cycle would, which the loss bounds allow up to 40% to 60%
-  of the period (specification, section 5.5).
+  took them, so the toggle's path to both first stages is bound to 4 ns, not
+  a period, and make grade-report checks that the data and clock arrivals at
+  the two first stages differ by at most 1.1 ns. A difference moves the
+  falling-edge samples as a change of duty cycle would (specification,
+  section 5.5). Hold repair in the scan modes delays the path, so a tighter
+  bound would fight it.
 - The rx copy of the configuration is enabled from the output of the second
   stage of u_load_sync, so it samples the shadow at least two rx_clk periods
   (25.7 ns) after the shadow and the load toggle changed together. The shadow
