@@ -84,7 +84,7 @@ puts $handle ""
 puts $handle [format "%-32s %10s" synchronizer settling_ns]
 set synchronizers [list u_sys_reset_sync]
 foreach instance $::env(CHECK_INSTANCES) {
-  foreach name {u_sys_reset_sync u_toggle_sync u_init_done_sync u_ack_sync} {
+  foreach name {u_sys_reset_sync u_toggle_sync u_toggle_fall_sync u_init_done_sync u_ack_sync} {
     lappend synchronizers $instance/$name
   }
 }
@@ -99,6 +99,41 @@ foreach name $synchronizers {
     check_fail "$mode $corner: no timed path through synchronizer $name"
   }
   puts $handle [format "%-32s %10.3f" $name [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+# ------------------------------------------------------------------------------
+# Activity toggle at its two first stages
+# ------------------------------------------------------------------------------
+# The falling-edge sample sits half a period after the rising-edge one, moved
+# by the difference of the clock arrivals at the two first stages less the
+# difference of the toggle's arrivals. The loss bounds allow 1.1 ns
+# (specification, section 5.5).
+set offset_limit [expr {[info exists ::env(CHECK_TOGGLE_OFFSET_LIMIT)] ? $::env(CHECK_TOGGLE_OFFSET_LIMIT) : 1.1}]
+puts $handle ""
+puts $handle [format "%-32s %10s %10s %10s" toggle_sampling data_diff_ns clock_diff_ns offset_ns]
+foreach instance $::env(CHECK_INSTANCES) {
+  set arrivals [dict create]
+  foreach stage {u_toggle_sync u_toggle_fall_sync} {
+    set data_paths [find_timing_paths -from [get_pins $instance/u_activity.toggle*/CLK] \
+      -to [get_pins $instance/$stage.stage1*/D] -path_delay max]
+    set clock_paths [find_timing_paths -from [get_pins $instance/$stage.stage1*/CLK] \
+      -to [get_pins $instance/$stage.stage2*/D] -path_delay max]
+    if {[llength $data_paths] != 1 || [llength $clock_paths] != 1} {
+      check_fail "$mode $corner: $instance $stage has [llength $data_paths] toggle and [llength $clock_paths] stage paths"
+    }
+    set data_path  [lindex $data_paths 0]
+    set clock_path [lindex $clock_paths 0]
+    dict set arrivals $stage data  [sta::time_sta_ui [expr {[$data_path data_arrival_time] - [$data_path source_clk_latency]}]]
+    dict set arrivals $stage clock [sta::time_sta_ui [$clock_path source_clk_latency]]
+  }
+  set data_diff  [expr {[dict get $arrivals u_toggle_fall_sync data] - [dict get $arrivals u_toggle_sync data]}]
+  set clock_diff [expr {[dict get $arrivals u_toggle_fall_sync clock] - [dict get $arrivals u_toggle_sync clock]}]
+  set offset     [expr {$clock_diff - $data_diff}]
+  puts $handle [format "%-32s %10.3f %10.3f %10.3f" $instance $data_diff $clock_diff $offset]
+  if {abs($offset) > $offset_limit} {
+    check_fail [format "%s %s: %s samples the toggle %.3f ns off half a period, over %.1f ns" \
+      $mode $corner $instance $offset $offset_limit]
+  }
 }
 close $handle
 
