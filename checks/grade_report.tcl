@@ -104,30 +104,32 @@ foreach name $synchronizers {
 # ------------------------------------------------------------------------------
 # Activity toggle at its two first stages
 # ------------------------------------------------------------------------------
-# The falling-edge sample sits half a period after the rising-edge one, moved
-# by the difference of the clock arrivals at the two first stages less the
-# difference of the toggle's arrivals. The loss bounds allow 1.1 ns
-# (specification, section 5.5).
-set offset_limit [expr {[info exists ::env(CHECK_TOGGLE_OFFSET_LIMIT)] ? $::env(CHECK_TOGGLE_OFFSET_LIMIT) : 1.1}]
+# Each first stage samples the toggle as it left its register at the stage's
+# clock arrival less the toggle's delay to it. The falling-edge sample is due
+# half a period after the rising-edge one, and the loss bounds allow it 1.8 ns
+# off that (specification, section 5.5).
+set offset_limit [expr {[info exists ::env(CHECK_TOGGLE_OFFSET_LIMIT)] ? $::env(CHECK_TOGGLE_OFFSET_LIMIT) : 1.8}]
+set half_period [expr {[get_property [get_clocks sys_clk] period] / 2.0}]
 puts $handle ""
 puts $handle [format "%-32s %10s %10s %10s" toggle_sampling data_diff_ns clock_diff_ns offset_ns]
 foreach instance $::env(CHECK_INSTANCES) {
   set arrivals [dict create]
   foreach stage {u_toggle_sync u_toggle_fall_sync} {
+    set clock_pin  [get_pins $instance/$stage.stage1*/CLK]
     set data_paths [find_timing_paths -from [get_pins $instance/u_activity.toggle*/CLK] \
       -to [get_pins $instance/$stage.stage1*/D] -path_delay max]
-    set clock_paths [find_timing_paths -from [get_pins $instance/$stage.stage1*/CLK] \
-      -to [get_pins $instance/$stage.stage2*/D] -path_delay max]
-    if {[llength $data_paths] != 1 || [llength $clock_paths] != 1} {
-      check_fail "$mode $corner: $instance $stage has [llength $data_paths] toggle and [llength $clock_paths] stage paths"
+    if {[llength $clock_pin] != 1 || [llength $data_paths] != 1} {
+      check_fail "$mode $corner: $instance $stage has [llength $clock_pin] first stages and [llength $data_paths] toggle paths"
     }
-    set data_path  [lindex $data_paths 0]
-    set clock_path [lindex $clock_paths 0]
-    dict set arrivals $stage data  [sta::time_sta_ui [expr {[$data_path data_arrival_time] - [$data_path source_clk_latency]}]]
-    dict set arrivals $stage clock [sta::time_sta_ui [$clock_path source_clk_latency]]
+    set clock_arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $clock_arrival]} {
+      check_fail "$mode $corner: no clock arrival at $instance $stage"
+    }
+    dict set arrivals $stage data  [sta::time_sta_ui [[lindex $data_paths 0] data_arrival_time]]
+    dict set arrivals $stage clock $clock_arrival
   }
   set data_diff  [expr {[dict get $arrivals u_toggle_fall_sync data] - [dict get $arrivals u_toggle_sync data]}]
-  set clock_diff [expr {[dict get $arrivals u_toggle_fall_sync clock] - [dict get $arrivals u_toggle_sync clock]}]
+  set clock_diff [expr {[dict get $arrivals u_toggle_fall_sync clock] - [dict get $arrivals u_toggle_sync clock] - $half_period}]
   set offset     [expr {$clock_diff - $data_diff}]
   puts $handle [format "%-32s %10.3f %10.3f %10.3f" $instance $data_diff $clock_diff $offset]
   if {abs($offset) > $offset_limit} {

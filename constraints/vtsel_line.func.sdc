@@ -108,9 +108,10 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Activity toggle into its two sys synchronizers. The loss monitor orders
 # their samples by the edge that took them, so both first stages stay close
-# to the toggle, and make grade-report checks that it reaches them within
-# 1.1 ns of each other (specification, section 5.5). Hold repair in the scan
-# modes delays this path, so the bound is not tighter.
+# to the toggle, and make grade-report checks that the falling-edge sample
+# lies within 1.8 ns of half a period after the rising-edge one
+# (specification, section 5.5). Hold repair in the scan modes delays this
+# path, so the bound is not tighter.
 set toggle_first_stages [get_cells {u_toggle_sync.stage1* u_toggle_fall_sync.stage1*}]
 set_max_delay 4.000 -ignore_clock_latency -from [get_clocks rx_clk] -to $toggle_first_stages
 set_false_path -hold -from [get_clocks rx_clk] -to $toggle_first_stages

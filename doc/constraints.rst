@@ -265,10 +265,10 @@ scheme, as follows.
 - The activity toggle changes at every rx_clk edge and is sampled on both
   sys_clk edges. The loss monitor orders the two samples by the edges that
   took them, so the toggle's path to both first stages is bound to 4 ns, not
-  a period, and make grade-report checks that the data and clock arrivals at
-  the two first stages differ by at most 1.1 ns. A difference moves the
-  falling-edge samples as a change of duty cycle would (specification,
-  section 5.5). Hold repair in the scan modes delays the path, so a tighter
+  a period, and make grade-report checks that the falling-edge sample lies
+  at most 1.8 ns off half a period after the rising-edge one, counting the
+  clock arrivals and the toggle's delays at the two first stages. An offset
+  acts as a change of duty cycle would (specification, section 5.5). Hold repair in the scan modes delays the path, so a tighter
   bound would fight it.
 - The rx copy of the configuration is enabled from the output of the second
   stage of u_load_sync, so it samples the shadow at least two rx_clk periods

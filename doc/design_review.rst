@@ -645,11 +645,11 @@ M1     The bounds of 4 and 5 samples hold only if   minor     Specification 5.5 
        undeclared in the model
 M2     A clock that returns part-way through the    minor     A stop is a whole missing period (a gap of at    Documents only; make
        next period leaves a gap between T and 2T,             least 2T). Specification 5.5 gives the band      short-stop-test draws whole
-       declared or not by phase (0% at 1.2T and               that may go either way (2S - 2a to 2.7S + 2a)    periods at random phase
+       declared or not by phase (0% at 1.2T and               that may go either way (2S - 2a to 2.8S + 2a)    periods at random phase
        80% at 1.6T at 8.573 ns)                               and why a stretched period writes nothing wrong
 M3     After a stop of one period the clock is      minor     The top also takes the failed word where         make short-stop-test (reads
        back about 25.7 ns after its last edge,                port_lost is 1 at the edge that captures a       after the return on rtl/ and
-       and the override covers reads only from                word, and the loss is declared at most 4.7S +    both final netlists)
+       and the override covers reads only from                word, and the loss is declared at most 4.8S +    both final netlists)
        about 53 ns, so two or three reads between             a after the last edge, so every read after the
        return the stored words unflagged                      return is replaced. The falling-edge sample is
                                                               read at the next rising edge, half a cycle

@@ -1247,7 +1247,7 @@ both           shift,       not used   0.600        not used     20.0
 
 Every time that the design counts in sys_clk cycles is 14.3% shorter at
 136.08 MHz. The sweep of 672 pairs takes 4.94 us. A line clock that misses
-one whole period or more is declared lost within 4.7 sys_clk cycles and the
+one whole period or more is declared lost within 4.8 sys_clk cycles and the
 aperture of its last edge at either grade, since the activity toggle, which
 changes at every rx_clk edge, is sampled on both sys_clk edges
 (specification, section 5.5). The sys_clk duty cycle at the partition's pin

@@ -773,33 +773,34 @@ falling-edge samples against the rising-edge ones as a change of duty cycle
 would. The toggle holds each level for one rx_clk period T, at most 12.8603
 ns at -20 ppm, and a stop of one whole period holds it for at least 2T,
 25.7195 ns at +20 ppm. The sys_clk period is S, and the falling-edge
-samples lie between 30% and 70% of S after the rising-edge ones. That holds
+samples lie between 20% and 80% of S after the rising-edge ones. That holds
 with a sys_clk duty cycle of 45% to 55% at the partition's pin and the
-toggle and the clock reaching the two first stages within 1.1 ns of each
-other (0.15S at 7.349 ns).
+falling-edge sample at most 1.8 ns (0.245S at 7.349 ns) off half a period
+after the rising-edge one, counting the clock arrivals at the two first
+stages and the toggle's delays to them.
 
 - Uninterrupted, a level is read by at most 4 samples, since any 5
   consecutive samples span exactly 2S, whatever the duty cycle, and 2S
   exceeds T + 2a. This holds for a below 2.143 ns at 8.573 ns and 0.918 ns at
   7.349 ns.
 - After one missing period, the level is read by at least 5 samples, since
-  any 5 consecutive intervals span at most 2.7S, and 2T - 2a exceeds 2.7S.
-  This holds for a below 1.286 ns at 8.573 ns and 2.940 ns at 7.349 ns.
+  any 5 consecutive intervals span at most 2.8S, and 2T - 2a exceeds 2.8S.
+  This holds for a below 0.857 ns at 8.573 ns and 2.573 ns at 7.349 ns.
 
-The design therefore needs a below 0.918 ns. The constraints hold the
+The design therefore needs a below 0.857 ns. The constraints hold the
 toggle's path to both first stages under 4 ns, and make grade-report checks
-that the data and clock arrivals at the two first stages differ by at most
-1.1 ns. A gap between rising rx_clk edges below 2S - 2a (16.5 ns at 8.573
-ns, 14.1 ns at 7.349 ns, with a of 0.3 ns) is never declared, and one above
-2.7S + 2a (23.7 ns and 20.4 ns) always is. A
+the offset of the falling-edge sample against 1.8 ns. A gap between rising
+rx_clk edges below 2S - 2a (16.5 ns at 8.573 ns, 14.1 ns at 7.349 ns, with a
+of 0.3 ns) is never declared, and one above 2.8S + 2a (24.6 ns and 21.2 ns)
+always is. A
 gap in between, a period stretched by less than one period, may be declared
 or not. Such a stretch leaves no rising edge out, so it writes nothing that an
 uninterrupted clock would not, and the logic only meets a longer period.
 Longer stops give longer runs. From the loss, the partition flags its words
 as failed from the next status read (port_override), and the loss asserts the
 rx domain's reset asynchronously, in functional mode only (section 3.3).
-The loss is declared at most 4.7S + a after the last rx_clk edge before the
-stop, since the fifth sample of the run is taken at most 2.7S + a after that
+The loss is declared at most 4.8S + a after the last rx_clk edge before the
+stop, since the fifth sample of the run is taken at most 2.8S + a after that
 edge and reaches the flag within 2S. The worst case for the 1,500-cycle bound is derived in the table.
 
 =======================================================  ==========================
@@ -902,7 +903,7 @@ after the override has replaced the words of a failed port with the failed
 word, which counts as holding good parity. A port's words are also replaced
 where its port_lost pin is 1 at the edge that captures the word at the top
 (R+2 for the first read, R+3 for the second). The loss is declared at most
-4.7S + a after the last rx_clk edge, and the clock returns no earlier than
+4.8S + a after the last rx_clk edge, and the clock returns no earlier than
 2T after it, so a read at R after the return sees port_lost by R+1 and the
 top replaces its word. No read after the clock's return is therefore taken
 from the SRAM until the port's override covers it. A visit whose second word
