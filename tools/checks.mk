@@ -192,6 +192,21 @@ grade-report: check-spef margin-report
 	  test -f $$file && { echo "== $$file"; cat $$file; } || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "grade-report: FAIL"; exit 1; fi; echo "grade-report: PASS"
 
+# The toggle's sampling offset read against a limit below the layout's own
+# offset, which must fail the report for that reason
+GRADE_FAULT_LIMIT ?= 0.05
+
+.PHONY: grade-report-fault
+grade-report-fault: check-spef
+	@mkdir -p $(CHECK_FAULT_DIR)/grade
+	@$(call check_flat_env,func136,slow_1p08V_125C) CHECK_CLASS_REACH=$(CHECK_CLASS_REACH) \
+	  CHECK_OUT=$(CHECK_FAULT_DIR)/grade CHECK_TOGGLE_OFFSET_LIMIT=$(GRADE_FAULT_LIMIT) \
+	  $(LAYOUT_EXE) -threads $(CHECK_THREADS) -exit checks/grade_report.tcl \
+	  > $(CHECK_FAULT_DIR)/grade/grade.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "samples the toggle" $(CHECK_FAULT_DIR)/grade/grade.log; then \
+	    grep "samples the toggle" $(CHECK_FAULT_DIR)/grade/grade.log; echo "grade-report-fault: offset over $(GRADE_FAULT_LIMIT) ns detected"; \
+	  else tail -5 $(CHECK_FAULT_DIR)/grade/grade.log; echo "grade-report-fault: FAIL, the offset limit did not fail the report"; exit 1; fi
+
 # Setup and hold by path class in every mode at both corners, read back
 # whole by the table script
 CHECK_MARGIN_MODES ?= $(CHECK_MODES)
