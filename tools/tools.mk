@@ -287,14 +287,14 @@ views-line:
 # gate's scan term, which passes with scan_mode at 0. No mode has these
 # paths, but the SRAMs' MEN setup and hold then set the merged view's rst_n
 # tables, up to 647 ps above the capture view's in the release 1.5 partition
-# and 753 ps in release 1.6's (hold to rx_clk, slow corner), as placement
-# moves the enable gates. The model writer leaves out exceptions with -to,
-# so they can't be cut there. The excess is pessimism at the top, never
-# optimism, which the check still holds to 1 ps, so rst_n alone is allowed
-# 800 ps.
+# and 753 to 939 ps in release 1.6's layouts (hold to rx_clk, slow corner),
+# as placement moves the enable gates. The model writer leaves out
+# exceptions with -to, so they can't be cut there. The excess is pessimism
+# at the top, never optimism, which the check still holds to 1 ps, so rst_n
+# alone is allowed 1 ns.
 VIEW_MODES_DIR    := $(BUILD_DIR)/vtsel_line/view_modes
 VIEW_MODES_MARGIN ?= 0.020
-VIEW_MODES_RST_MARGIN ?= 0.800
+VIEW_MODES_RST_MARGIN ?= 1.000
 
 # $(1) corner, $(2) libraries, $(3) mode
 define view_mode_run
