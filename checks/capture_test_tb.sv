@@ -32,8 +32,10 @@ module capture_flop #(parameter int INDEX = 0) (
 
   assign Q = state;
 
+  // A flop held in reset keeps 0 whatever is loaded, as the falling-edge
+  // synchronizer stages do in scan mode, off every chain
   always @(capture_state::load)
-    state = capture_state::loaded[INDEX];
+    state = RESET_B === 1'b0 ? 1'b0 : capture_state::loaded[INDEX];
 
   always @(capture_state::sample)
     capture_state::captured[INDEX] = state;

@@ -112,9 +112,8 @@ set_false_path -hold -from [get_ports rst_n]
 # lies within 1.8 ns of half a period after the rising-edge one
 # (specification, section 5.5). Hold repair in the scan modes delays this
 # path, so the bound is not tighter.
-set toggle_first_stages [get_cells {u_toggle_sync.stage1* u_toggle_fall_sync.stage1*}]
-set_max_delay 4.000 -ignore_clock_latency -from [get_clocks rx_clk] -to $toggle_first_stages
-set_false_path -hold -from [get_clocks rx_clk] -to $toggle_first_stages
+set_max_delay 4.000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells {u_toggle_sync.stage1* u_toggle_fall_sync.stage1*}]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_cells {u_toggle_sync.stage1* u_toggle_fall_sync.stage1*}]
 
 # Init done level into its sys synchronizer
 set_max_delay 8.573 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_init_done_sync.stage1*]

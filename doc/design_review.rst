@@ -661,10 +661,11 @@ M4     At 136.08 MHz a sweep (4,938.27 ns) equals   minor     Not fixed in this 
        with the next, and a post can reach the
        pins about 2,027 cycles after a loss,
        beyond 1,500
-M5     With the parity formed from the write        minor     The address parity is formed once from the VT    make status-parity-test
-       address register, an upset of that                     index that the byte locator issues and travels
-       register gives a word and parity that                  with the byte, and the fill forms it from the
-       agree, and the wrong entry reads good                  fill address (specification 5.4)
+M5     With the parity formed from the write        minor     The address parity is formed once, in the        make status-parity-test
+       address register, an upset of that                     overhead capture stage, and travels with the
+       register gives a word and parity that                  byte to the status write (specification 5.4).
+       agree, and the wrong entry reads good                  An earlier upset moves the byte's reads and
+                                                              writes alike and stays undetected
 M6     An entry with bad parity whose VT gets no    minor     Stated in interface section 3. A bound on the    Documents only
        V bytes (framer out of step) is never                  pending wait is not built
        rewritten, so its pair stays rejected and a

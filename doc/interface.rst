@@ -118,7 +118,7 @@ the failed word from the loss until init done and LOP-V from the fill until
 each VT's pointer is acquired again (specification, section 5.5).
 
 An entry upset in the array reads wrong until that write: at most one VT
-multiframe (500 us) after the upset, plus nine rx_clk cycles. While it fails
+multiframe (500 us) after the upset, plus eight rx_clk cycles. While it fails
 parity, the selector rejects every visit of the pair, REJECT_COUNT counts
 one a sweep, and the pair keeps its state, so a failure of the other member
 is acted on only after the rewrite, at the next accepted visit and its post

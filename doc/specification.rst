@@ -123,7 +123,7 @@ pointer context, read      rx_clk   V1, V2 and payload bytes
 pointer context, write     rx_clk   the fill, and V1 and V2 bytes whose new word differs from the
                                     word read
 overhead context, read     rx_clk   V2 bytes, and payload bytes of a VT whose stored pointer state
-                                    is NORM, one cycle after the pointer context read
+                                    is NORM, one cycle after the byte's pointer context read
 overhead context, write    rx_clk   the fill, V2 bytes and payload bytes of a VT in NORM, where the
                                     new word differs from the word read
 status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload bytes of a
@@ -140,15 +140,19 @@ and the status word, which then follows the pointer state and the label
 alone, cannot change between two V bytes. Such a byte therefore neither
 reads nor writes the overhead context and writes no status.
 
-The overhead context is read one rx_clk cycle after the pointer context of
-the same byte, with its enable formed from the pointer state at the pointer
-SRAM's output pins (NORM is 01). The pointer word is held one cycle in a
-register stage, so both words reach the compute stage together, and every
-write of a byte follows the byte's pointer read by four rx_clk cycles and its
-overhead read by three. The next byte of the same VT is read at least 48
-cycles later, since a frame start is followed by four overhead columns of 12
-STS-1s, so the captured contexts are the stored words. In a regular frame the
-distance is 348 cycles.
+The pointer context is read one rx_clk cycle ahead of the overhead context,
+at the address that the byte locator's counters give a cycle before its
+address stage, and the overhead context's read enable is formed from the
+pointer state at the pointer SRAM's output pins (NORM is 01). The pointer
+interpreter runs a cycle ahead of the V5 monitor, and the pointer-derived
+bits that the monitor and the status word need (the state before and after
+the byte, the V5 position match and the restart) follow the byte for that
+cycle. Each context is written three rx_clk cycles after its read, as in
+release 1.5, and the status entry at the same cycle as in release 1.5. The
+next byte of the same VT is read at least 48 cycles later, since a frame
+start is followed by four overhead columns of 12 STS-1s, so the captured
+contexts are the stored words. In a regular frame the distance is 348
+cycles.
 
 The status word depends on the expected label only through PLM-V. Bit 31 of
 the overhead context holds the PLM-V last written to the VT's status entry
@@ -712,17 +716,18 @@ written once each VT multiframe, at the VT's V2 byte, where the word is
 computed whether or not it changes. An entry upset in the array therefore
 holds the computed word again at the VT's first V2 byte after the upset,
 within one multiframe (38,880 rx_clk cycles, 500 us) plus the pipeline's
-latency. The status SRAM takes the write at the ninth rising rx_clk edge after
-the V2 byte is driven on the partition's pins. Every line-clock stop is
+latency. The status SRAM takes the write at the eighth rising rx_clk edge
+after the V2 byte is driven on the partition's pins. Every line-clock stop is
 declared a loss (section 5.5), and the fill then rewrites every entry.
 
 Bit 15 (parity) makes the number of ones in the 16-bit word and the entry's
-9-bit address together odd. The address parity is formed once, from the VT
-index that the byte locator issues, and travels with the byte to the status
-write, and the fill forms it from the fill address. A word written through an
-address with one flipped bit anywhere after the byte locator therefore reads
-with bad parity at the entry where it landed, until that entry's own VT
-rewrites it at its next V2 byte. The fill word of
+9-bit address together odd. The address parity is formed once, in the
+overhead capture stage from the byte's address (the fill address during the
+fill), and travels with the byte to the status write. A word written through
+an address with one flipped bit in a later register therefore reads with bad
+parity at the entry where it landed, until that entry's own VT rewrites it at
+its next V2 byte. An upset of the address before that stage sends the
+byte's reads and writes to another VT alike and is not detected. The fill word of
 an entry is LOP-V with the parity of its address. The failed word that the
 top puts in place of a lost port's word is made at the top and is not
 checked for parity (section 5.8).
@@ -815,7 +820,7 @@ required                                                 1,500
 =======================================================  ==========================
 
 While the line is lost, the monitor counts the changes of the toggle and
-clears that count on every run of 5. At the eighth change the loss flag
+clears that count on every run of 5. At the fourth change the loss flag
 clears and the rx reset releases on rx_clk. The rx domain then writes the
 LOP-V fill word into all 512 status entries and clears both contexts (512
 rx_clk cycles), and raises init done, a level that the rx reset clears. The

@@ -70,6 +70,10 @@ module vtsel_line (
   // ==========================================================================
 
   logic       init_done;
+  logic       next_read_valid;
+  logic [8:0] next_read_addr;
+  logic       next_v_byte;
+  logic [1:0] next_phase;
   logic       read_valid;
   logic [8:0] read_addr;
   logic [7:0] byte_data;
@@ -86,6 +90,10 @@ module vtsel_line (
     .line_frame       (line_frame),
     .line_spe         (line_spe),
     .line_v1          (line_v1),
+    .next_read_valid  (next_read_valid),
+    .next_read_addr   (next_read_addr),
+    .next_v_byte      (next_v_byte),
+    .next_phase       (next_phase),
     .read_valid       (read_valid),
     .read_addr        (read_addr),
     .byte_data        (byte_data),
@@ -102,11 +110,12 @@ module vtsel_line (
   logic [31:0] pointer_read_data;
   logic [31:0] overhead_read_data;
   logic        pointer_read_enable;
+  logic [8:0]  pointer_read_addr;
   logic        overhead_read_enable;
-  logic [8:0]  overhead_read_addr;
   logic        pointer_write_enable;
+  logic [8:0]  pointer_write_addr;
   logic        overhead_write_enable;
-  logic [8:0]  context_write_addr;
+  logic [8:0]  overhead_write_addr;
   logic [31:0] pointer_write_data;
   logic [31:0] overhead_write_data;
   logic        status_write_enable;
@@ -120,12 +129,12 @@ module vtsel_line (
     .write_clk     (rx_clk),
     .write_reset_n (rx_reset_n),
     .write_enable  (pointer_write_enable),
-    .write_addr    (context_write_addr),
+    .write_addr    (pointer_write_addr),
     .write_data    (pointer_write_data),
     .read_clk      (rx_clk),
     .read_reset_n  (rx_reset_n),
     .read_enable   (pointer_read_enable),
-    .read_addr     (read_addr),
+    .read_addr     (pointer_read_addr),
     .read_data     (pointer_read_data),
     .scan_mode     (scan_mode),
     .write_observe (rx_enable_observe[0]),
@@ -136,12 +145,12 @@ module vtsel_line (
     .write_clk     (rx_clk),
     .write_reset_n (rx_reset_n),
     .write_enable  (overhead_write_enable),
-    .write_addr    (context_write_addr),
+    .write_addr    (overhead_write_addr),
     .write_data    (overhead_write_data),
     .read_clk      (rx_clk),
     .read_reset_n  (rx_reset_n),
     .read_enable   (overhead_read_enable),
-    .read_addr     (overhead_read_addr),
+    .read_addr     (read_addr),
     .read_data     (overhead_read_data),
     .scan_mode     (scan_mode),
     .write_observe (rx_enable_observe[2]),
@@ -153,6 +162,10 @@ module vtsel_line (
     .reset_n                (rx_reset_n),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
+    .next_read_valid        (next_read_valid),
+    .next_read_addr         (next_read_addr),
+    .next_v_byte            (next_v_byte),
+    .next_phase             (next_phase),
     .read_valid             (read_valid),
     .read_addr              (read_addr),
     .byte_data              (byte_data),
@@ -164,11 +177,12 @@ module vtsel_line (
     .overhead_read_data     (overhead_read_data),
     .port_config            (port_config),
     .pointer_read_enable    (pointer_read_enable),
+    .pointer_read_addr      (pointer_read_addr),
     .overhead_read_enable   (overhead_read_enable),
-    .overhead_read_addr     (overhead_read_addr),
     .pointer_write_enable   (pointer_write_enable),
+    .pointer_write_addr     (pointer_write_addr),
     .overhead_write_enable  (overhead_write_enable),
-    .context_write_addr     (context_write_addr),
+    .overhead_write_addr    (overhead_write_addr),
     .pointer_write_data     (pointer_write_data),
     .overhead_write_data    (overhead_write_data),
     .status_write_enable    (status_write_enable),

@@ -11,6 +11,10 @@ module vtsel_line_byte_locator (
   input  logic       line_frame,
   input  logic       line_spe,
   input  logic       line_v1,
+  output logic       next_read_valid,
+  output logic [8:0] next_read_addr,
+  output logic       next_v_byte,
+  output logic [1:0] next_phase,
   output logic       read_valid,
   output logic [8:0] read_addr,
   output logic [7:0] byte_data,
@@ -134,6 +138,13 @@ module vtsel_line_byte_locator (
   assign block            = frame_phase - 2'd1;
   assign payload_position = 7'(block) * 7'd26 + 7'(byte_number) - 7'd1;
 
+  // The pointer context is read a cycle ahead of the address stage, so that
+  // its state decides the overhead context's read
+  assign next_read_valid = enable && aligned && located_spe && vt_column;
+  assign next_read_addr  = vt_index;
+  assign next_v_byte     = byte_number == 5'd0;
+  assign next_phase      = frame_phase;
+
   // ==========================================================================
   // Address stage
   // ==========================================================================
@@ -149,11 +160,11 @@ module vtsel_line_byte_locator (
       position         <= 7'd0;
       multiframe_start <= 1'b0;
     end else begin
-      read_valid       <= enable && aligned && located_spe && vt_column;
-      read_addr        <= vt_index;
+      read_valid       <= next_read_valid;
+      read_addr        <= next_read_addr;
       byte_data        <= located_data;
-      v_byte           <= byte_number == 5'd0;
-      phase            <= frame_phase;
+      v_byte           <= next_v_byte;
+      phase            <= next_phase;
       position         <= payload_position;
       multiframe_start <= located_frame && (frame_phase == 2'd0);
     end

@@ -12,7 +12,7 @@ module vtsel_line_loss_monitor (
 );
 
   localparam logic [2:0] RUN_LIMIT    = 3'd5;
-  localparam logic [2:0] LAST_RESTART = 3'd7;
+  localparam logic [1:0] LAST_RESTART = 2'd3;
 
   logic       fall_seen;
   logic       early_change;
@@ -22,7 +22,7 @@ module vtsel_line_loss_monitor (
   logic [2:0] run_middle;
   logic [2:0] run_next;
   logic       stop;
-  logic [2:0] restart_count;
+  logic [1:0] restart_count;
 
   // The falling-edge sample reaches this edge half a cycle after it was
   // taken, and the rising-edge sample a whole cycle, so each edge brings two
@@ -58,21 +58,21 @@ module vtsel_line_loss_monitor (
     if (!reset_n) begin
       fall_seen     <= 1'b0;
       run           <= 3'd0;
-      restart_count <= 3'd0;
+      restart_count <= 2'd0;
       lost          <= 1'b1;
     end else begin
       fall_seen <= fall_sample;
       run       <= run_next;
 
       if (!lost) begin
-        restart_count <= 3'd0;
+        restart_count <= 2'd0;
         if (stop) begin
           lost <= 1'b1;
         end
       end else if (stop) begin
-        restart_count <= 3'd0;
+        restart_count <= 2'd0;
       end else if (change) begin
-        restart_count <= restart_count + 3'd1;
+        restart_count <= restart_count + 2'd1;
         if (restart_count == LAST_RESTART) begin
           lost <= 1'b0;
         end

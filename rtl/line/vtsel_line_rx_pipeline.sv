@@ -8,6 +8,10 @@ module vtsel_line_rx_pipeline (
   input  logic        reset_n,
   input  logic        scan_mode,
   input  logic        scan_en,
+  input  logic        next_read_valid,
+  input  logic [8:0]  next_read_addr,
+  input  logic        next_v_byte,
+  input  logic [1:0]  next_phase,
   input  logic        read_valid,
   input  logic [8:0]  read_addr,
   input  logic [7:0]  byte_data,
@@ -19,11 +23,12 @@ module vtsel_line_rx_pipeline (
   input  logic [31:0] overhead_read_data,
   input  logic [15:0] port_config,
   output logic        pointer_read_enable,
+  output logic [8:0]  pointer_read_addr,
   output logic        overhead_read_enable,
-  output logic [8:0]  overhead_read_addr,
   output logic        pointer_write_enable,
+  output logic [8:0]  pointer_write_addr,
   output logic        overhead_write_enable,
-  output logic [8:0]  context_write_addr,
+  output logic [8:0]  overhead_write_addr,
   output logic [31:0] pointer_write_data,
   output logic [31:0] overhead_write_data,
   output logic        status_write_enable,
@@ -33,39 +38,53 @@ module vtsel_line_rx_pipeline (
 );
 
   // ==========================================================================
-  // Pointer context read
+  // SRAM read enables
   // ==========================================================================
 
-  // V3 and V4 bytes change neither context, so they read nothing
-  assign pointer_read_enable = read_valid && !(v_byte && phase[1]);
+  // The pointer context is read a cycle ahead of the overhead context. V3
+  // and V4 bytes change neither context, so they read nothing.
+  assign pointer_read_enable = next_read_valid && !(next_v_byte && next_phase[1]);
+  assign pointer_read_addr   = next_read_addr;
+
+  // The overhead context is read at V2 bytes, and at payload bytes of a VT
+  // whose stored pointer state is NORM. Outside NORM a payload byte changes
+  // only the BIP-2 sum, which the return to NORM restarts. The state is
+  // taken at the pointer SRAM's pins, and scan mode holds the term off them,
+  // since the SRAM output is unknown there.
+  logic pointer_norm_read;
+
+  assign pointer_norm_read    = scan_mode || (pointer_read_data[1:0] == 2'b01);
+  assign overhead_read_enable = read_valid && (v_byte ? (phase == 2'd1) : pointer_norm_read);
 
   // ==========================================================================
   // SRAM read stage
   // ==========================================================================
 
-  logic       read_valid_read;
-  logic [8:0] addr_read;
-  logic       addr_parity_read;
-  logic [7:0] data_read;
-  logic       v_byte_read;
-  logic [1:0] phase_read;
-  logic [6:0] position_read;
-  logic       multiframe_start_read;
+  // The pointer context is captured straight from the SRAM pins, since
+  // t(CQ) leaves little margin
+  logic [31:0] pointer_context;
+  logic        read_valid_read;
+  logic [8:0]  addr_read;
+  logic [7:0]  data_read;
+  logic        v_byte_read;
+  logic [1:0]  phase_read;
+  logic [6:0]  position_read;
+  logic        multiframe_start_read;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      pointer_context       <= 32'd0;
       read_valid_read       <= 1'b0;
       addr_read             <= 9'd0;
-      addr_parity_read      <= 1'b0;
       data_read             <= 8'd0;
       v_byte_read           <= 1'b0;
       phase_read            <= 2'd0;
       position_read         <= 7'd0;
       multiframe_start_read <= 1'b0;
     end else begin
+      pointer_context       <= pointer_read_data;
       read_valid_read       <= read_valid;
       addr_read             <= read_addr;
-      addr_parity_read      <= ^read_addr;
       data_read             <= byte_data;
       v_byte_read           <= v_byte;
       phase_read            <= phase;
@@ -75,117 +94,150 @@ module vtsel_line_rx_pipeline (
   end
 
   // ==========================================================================
-  // Overhead context read
+  // Pointer interpreter
   // ==========================================================================
 
-  // One cycle after the pointer context, at V2 bytes and at payload bytes of
-  // a VT whose stored pointer state is NORM. Outside NORM a payload byte
-  // changes only the BIP-2 sum, which the return to NORM restarts. The
-  // state is taken at the SRAM pins, and scan mode holds the term off them,
-  // since the SRAM output is unknown there.
-  logic pointer_norm_read;
+  logic [31:0] pointer_next;
+  logic        restart_monitor;
+  logic        norm_change;
+  logic        v1_read;
+  logic        v2_read;
+  logic        payload_read;
+  logic        in_norm_read;
+  logic        v5_read;
 
-  assign pointer_norm_read    = scan_mode || (pointer_read_data[1:0] == 2'b01);
-  assign overhead_read_enable = read_valid_read && (v_byte_read ? (phase_read == 2'd1) : pointer_norm_read);
-  assign overhead_read_addr   = addr_read;
+  assign v1_read      = v_byte_read && (phase_read == 2'd0);
+  assign v2_read      = v_byte_read && (phase_read == 2'd1);
+  assign payload_read = !v_byte_read;
+
+  vtsel_line_pointer u_pointer (
+    .context_in      (pointer_context),
+    .byte_data       (data_read),
+    .v1_byte         (v1_read),
+    .v2_byte         (v2_read),
+    .context_out     (pointer_next),
+    .restart_monitor (restart_monitor),
+    .norm_change     (norm_change)
+  );
+
+  // V5 sits at the payload position equal to the active pointer
+  assign in_norm_read = pointer_context[1:0] == 2'b01;
+  assign v5_read      = payload_read && in_norm_read && (position_read == pointer_context[8:2]);
 
   // ==========================================================================
-  // Pointer capture stage
+  // Pointer context write-back
   // ==========================================================================
 
-  // Captured straight from the SRAM pins, since t(CQ) leaves little margin
-  logic [31:0] pointer_capture;
+  // A word is written only where it changes. The same VT is read again at
+  // least 48 cycles later, far beyond the three cycles from read to write,
+  // so the captured context is the stored word.
+  logic        pointer_write_needed;
+  logic        pointer_data_load;
+  logic        pointer_data_clk;
+  logic [1:0]  pointer_state_write;
+  logic [29:0] pointer_field_write;
+  logic [1:0]  next_state_capture;
+  logic [9:0]  fill_count;
+  logic        fill_active;
+
+  assign pointer_write_needed = read_valid_read && (v1_read || v2_read || payload_read) &&
+                                (pointer_next != pointer_context);
+  assign pointer_data_load    = fill_active || pointer_write_needed;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pointer_write_enable <= 1'b0;
+      pointer_state_write  <= 2'd0;
+    end else begin
+      pointer_write_enable <= pointer_data_load;
+      pointer_state_write  <= fill_active ? 2'd0 : pointer_next[1:0];
+    end
+  end
+
+  // Pointer bits 31:2 reach only the SRAM, so they load with its write
+  vtsel_clock_gate u_pointer_data_clock_gate (
+    .clk         (clk),
+    .enable      (pointer_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_data_clk)
+  );
+
+  always_ff @(posedge pointer_data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pointer_field_write <= 30'd0;
+    end else begin
+      pointer_field_write <= fill_active ? 30'd0 : pointer_next[31:2];
+    end
+  end
+
+  assign pointer_write_data = {pointer_field_write, pointer_state_write};
+
+  // ==========================================================================
+  // Overhead capture stage
+  // ==========================================================================
+
+  // The overhead context is captured straight from the SRAM pins, with what
+  // the pointer interpreter gave for the byte. During the fill the address
+  // is the fill count, which the pointer write takes from here. The address
+  // parity is formed here once and travels with the byte to the status
+  // write.
+  logic [8:0]  capture_addr_next;
+  logic [31:0] overhead_context;
   logic        valid_capture;
   logic [8:0]  addr_capture;
   logic        addr_parity_capture;
   logic [7:0]  data_capture;
-  logic        v1_capture;
   logic        v2_capture;
   logic        payload_capture;
-  logic [6:0]  position_capture;
-  logic        multiframe_start_capture;
+  logic [1:0]  held_state_capture;
+  logic        restart_capture;
+  logic        v5_capture;
+
+  assign capture_addr_next = fill_active ? fill_count[8:0] : addr_read;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      pointer_capture          <= 32'd0;
-      valid_capture            <= 1'b0;
-      addr_capture             <= 9'd0;
-      addr_parity_capture      <= 1'b0;
-      data_capture             <= 8'd0;
-      v1_capture               <= 1'b0;
-      v2_capture               <= 1'b0;
-      payload_capture          <= 1'b0;
-      position_capture         <= 7'd0;
-      multiframe_start_capture <= 1'b0;
-    end else begin
-      pointer_capture          <= pointer_read_data;
-      valid_capture            <= read_valid_read;
-      addr_capture             <= addr_read;
-      addr_parity_capture      <= addr_parity_read;
-      data_capture             <= data_read;
-      v1_capture               <= v_byte_read && (phase_read == 2'd0);
-      v2_capture               <= v_byte_read && (phase_read == 2'd1);
-      payload_capture          <= !v_byte_read;
-      position_capture         <= position_read;
-      multiframe_start_capture <= multiframe_start_read;
-    end
-  end
-
-  // ==========================================================================
-  // Context stage
-  // ==========================================================================
-
-  // The overhead context arrives a cycle after the pointer context, so the
-  // byte waits for it here
-  logic [31:0] pointer_context;
-  logic [31:0] overhead_context;
-  logic        valid_context;
-  logic [8:0]  addr_context;
-  logic        addr_parity_context;
-  logic [7:0]  data_context;
-  logic        v1_context;
-  logic        v2_context;
-  logic        payload_context;
-  logic [6:0]  position_context;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      pointer_context     <= 32'd0;
       overhead_context    <= 32'd0;
-      valid_context       <= 1'b0;
-      addr_context        <= 9'd0;
-      addr_parity_context <= 1'b0;
-      data_context        <= 8'd0;
-      v1_context          <= 1'b0;
-      v2_context          <= 1'b0;
-      payload_context     <= 1'b0;
-      position_context    <= 7'd0;
+      valid_capture       <= 1'b0;
+      addr_capture        <= 9'd0;
+      addr_parity_capture <= 1'b0;
+      data_capture        <= 8'd0;
+      v2_capture          <= 1'b0;
+      payload_capture     <= 1'b0;
+      held_state_capture  <= 2'd0;
+      restart_capture     <= 1'b0;
+      v5_capture          <= 1'b0;
     end else begin
-      pointer_context     <= pointer_capture;
       overhead_context    <= overhead_read_data;
-      valid_context       <= valid_capture;
-      addr_context        <= addr_capture;
-      addr_parity_context <= addr_parity_capture;
-      data_context        <= data_capture;
-      v1_context          <= v1_capture;
-      v2_context          <= v2_capture;
-      payload_context     <= payload_capture;
-      position_context    <= position_capture;
+      valid_capture       <= read_valid_read;
+      addr_capture        <= capture_addr_next;
+      addr_parity_capture <= ^capture_addr_next;
+      data_capture        <= data_read;
+      v2_capture          <= v2_read;
+      payload_capture     <= payload_read;
+      held_state_capture  <= pointer_context[1:0];
+      restart_capture     <= restart_monitor;
+      v5_capture          <= v5_read;
     end
   end
+
+  // The pointer state after the byte is the one that its write takes, but
+  // during the fill, when no byte is processed
+  assign pointer_write_addr = addr_capture;
+  assign next_state_capture = pointer_state_write;
 
   // ==========================================================================
   // Multiframe counter
   // ==========================================================================
 
-  // Advances with the context stage, so a byte is judged against the count of
+  // Advances with the capture stage, so a byte is judged against the count of
   // its own multiframe
   logic [26:0] multiframe_count;
   logic        multiframe_clk;
 
   vtsel_clock_gate u_multiframe_clock_gate (
     .clk         (clk),
-    .enable      (multiframe_start_capture),
+    .enable      (multiframe_start_read),
     .test_enable (scan_en),
     .gated_clk   (multiframe_clk)
   );
@@ -236,7 +288,7 @@ module vtsel_line_rx_pipeline (
     end else begin
       if (settings_change) begin
         resync_starts <= 2'd3;
-      end else if (multiframe_start_capture && resync) begin
+      end else if (multiframe_start_read && resync) begin
         resync_starts <= resync_starts - 2'd1;
       end
     end
@@ -246,34 +298,21 @@ module vtsel_line_rx_pipeline (
   // Compute stage
   // ==========================================================================
 
-  logic [31:0] pointer_next;
   logic [31:0] overhead_next;
-  logic        restart_monitor;
-  logic        norm_change;
   logic        in_norm;
-  logic        v5_byte;
+  logic        norm_change_capture;
 
-  vtsel_line_pointer u_pointer (
-    .context_in      (pointer_context),
-    .byte_data       (data_context),
-    .v1_byte         (v1_context),
-    .v2_byte         (v2_context),
-    .context_out     (pointer_next),
-    .restart_monitor (restart_monitor),
-    .norm_change     (norm_change)
-  );
-
-  // V5 sits at the payload position equal to the active pointer
-  assign in_norm = pointer_context[1:0] == 2'b01;
-  assign v5_byte = payload_context && in_norm && (position_context == pointer_context[8:2]);
+  // A V2 byte that enters or leaves NORM, as the pointer interpreter gave it
+  assign in_norm             = held_state_capture == 2'b01;
+  assign norm_change_capture = v2_capture && ((next_state_capture == 2'b01) != in_norm);
 
   vtsel_line_v5_monitor u_v5_monitor (
     .context_in       (overhead_context),
-    .byte_data        (data_context),
-    .payload_byte     (payload_context),
-    .v5_byte          (v5_byte),
-    .restart          (restart_monitor),
-    .norm_change      (norm_change),
+    .byte_data        (data_capture),
+    .payload_byte     (payload_capture),
+    .v5_byte          (v5_capture),
+    .restart          (restart_capture),
+    .norm_change      (norm_change_capture),
     .resync           (resync),
     .sd_threshold     (settings[5:0]),
     .sf_threshold     (settings[11:6]),
@@ -295,7 +334,7 @@ module vtsel_line_rx_pipeline (
   logic [9:0]  held_flags;
 
   vtsel_line_defects u_next_defects (
-    .pointer_state  (pointer_next[1:0]),
+    .pointer_state  (next_state_capture),
     .label          (overhead_next[5:3]),
     .sd             (overhead_next[22]),
     .sf             (overhead_next[23]),
@@ -306,7 +345,7 @@ module vtsel_line_rx_pipeline (
   );
 
   vtsel_line_defects u_held_defects (
-    .pointer_state  (pointer_context[1:0]),
+    .pointer_state  (held_state_capture),
     .label          (overhead_context[5:3]),
     .sd             (overhead_context[22]),
     .sf             (overhead_context[23]),
@@ -323,99 +362,70 @@ module vtsel_line_rx_pipeline (
   // Write gates
   // ==========================================================================
 
-  // A word is written only where it changes. The same VT is read again at
-  // least 48 cycles later, far beyond the four cycles from read to write,
-  // so the captured context is the stored word.
-  logic pointer_used;
+  // The overhead context was read only for these bytes. The status entry is
+  // also written at every V2 byte, once a multiframe, so an entry that an
+  // upset disturbed is rewritten.
   logic overhead_used;
-  logic pointer_write_needed;
   logic overhead_write_needed;
   logic status_write_needed;
 
-  assign pointer_used  = valid_context && (v1_context || v2_context || payload_context);
-  assign overhead_used = valid_context && (v2_context || (payload_context && in_norm));
-
-  assign pointer_write_needed  = pointer_used && (pointer_next != pointer_context);
+  assign overhead_used         = valid_capture && (v2_capture || (payload_capture && in_norm));
   assign overhead_write_needed = overhead_used && (overhead_update != overhead_context);
-  // The status entry is also written at every V2 byte, once a multiframe, so
-  // an entry that a short clock stop or an upset disturbed is rewritten
-  assign status_write_needed   = overhead_used && (v2_context || (next_flags != held_flags));
+  assign status_write_needed   = overhead_used && (v2_capture || (next_flags != held_flags));
 
   // ==========================================================================
   // Reset fill
   // ==========================================================================
 
-  logic [9:0] fill_count;
-  logic       fill_active;
-  logic       fill_done;
+  logic fill_behind;
+  logic fill_done;
 
   assign fill_active = !fill_count[9];
 
-  // init_done rises with the last fill write into the status SRAM
+  // The overhead and status fill follow the pointer fill by a cycle, with
+  // the fill count carried in the capture stage's address. init_done rises
+  // with the last fill write into the status SRAM.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      fill_count <= 10'd0;
-      fill_done  <= 1'b0;
-      init_done  <= 1'b0;
+      fill_count  <= 10'd0;
+      fill_behind <= 1'b0;
+      fill_done   <= 1'b0;
+      init_done   <= 1'b0;
     end else begin
       if (fill_active) begin
         fill_count <= fill_count + 10'd1;
       end
-      fill_done <= !fill_active;
-      init_done <= fill_done;
+      fill_behind <= fill_active;
+      fill_done   <= !fill_active && !fill_behind;
+      init_done   <= fill_done;
     end
   end
 
   // ==========================================================================
-  // Context write-back
+  // Overhead context write-back
   // ==========================================================================
 
-  logic        status_write_request;
-  logic        write_addr_parity;
-  logic        pointer_data_load;
-  logic        pointer_data_clk;
-  logic [1:0]  pointer_state_write;
-  logic [29:0] pointer_field_write;
-
-  assign pointer_data_load = fill_active || pointer_write_needed;
+  logic       status_write_request;
+  logic       write_addr_parity;
+  logic [1:0] status_state;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      pointer_write_enable  <= 1'b0;
       overhead_write_enable <= 1'b0;
       status_write_request  <= 1'b0;
-      context_write_addr    <= 9'd0;
+      overhead_write_addr   <= 9'd0;
       write_addr_parity     <= 1'b0;
-      pointer_state_write   <= 2'd0;
+      status_state          <= 2'd0;
       overhead_write_data   <= 32'd0;
     end else begin
-      pointer_write_enable  <= pointer_data_load;
-      overhead_write_enable <= fill_active || overhead_write_needed;
-      status_write_request  <= fill_active || status_write_needed;
-      context_write_addr    <= fill_active ? fill_count[8:0] : addr_context;
-      write_addr_parity     <= fill_active ? ^fill_count[8:0] : addr_parity_context;
-      pointer_state_write   <= fill_active ? 2'd0 : pointer_next[1:0];
-      overhead_write_data   <= fill_active ? 32'd0 : overhead_update;
+      overhead_write_enable <= fill_behind || overhead_write_needed;
+      status_write_request  <= fill_behind || status_write_needed;
+      overhead_write_addr   <= addr_capture;
+      write_addr_parity     <= addr_parity_capture;
+      status_state          <= fill_behind ? 2'd0 : next_state_capture;
+      overhead_write_data   <= fill_behind ? 32'd0 : overhead_update;
     end
   end
-
-  // Pointer bits 31:2 reach only the SRAM, so they load with its write
-  vtsel_clock_gate u_pointer_data_clock_gate (
-    .clk         (clk),
-    .enable      (pointer_data_load),
-    .test_enable (scan_en),
-    .gated_clk   (pointer_data_clk)
-  );
-
-  always_ff @(posedge pointer_data_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      pointer_field_write <= 30'd0;
-    end else begin
-      pointer_field_write <= fill_active ? 30'd0 : pointer_next[31:2];
-    end
-  end
-
-  assign pointer_write_data = {pointer_field_write, pointer_state_write};
 
   // ==========================================================================
   // Status write
@@ -432,7 +442,7 @@ module vtsel_line_rx_pipeline (
   logic        status_parity;
 
   vtsel_line_defects u_defects (
-    .pointer_state  (pointer_write_data[1:0]),
+    .pointer_state  (status_state),
     .label          (overhead_write_data[5:3]),
     .sd             (overhead_write_data[22]),
     .sf             (overhead_write_data[23]),
@@ -468,7 +478,7 @@ module vtsel_line_rx_pipeline (
       status_parity     <= 1'b0;
       status_flags      <= 10'd0;
     end else begin
-      status_write_addr <= context_write_addr;
+      status_write_addr <= overhead_write_addr;
       status_parity     <= ~^{status_flags_next, write_addr_parity};
       status_flags      <= status_flags_next;
     end
