@@ -374,8 +374,24 @@ if {$wrong_side == 0 && $unplaced == 0} {
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# Spare flops stay out of the chains, with their inputs tied
+# Spare flops stay out of the chains, with their inputs tied, and so do
+# flops on the falling clock edge, which their wrapper holds cleared in scan
+# mode (an inverter drives their clock pin)
+proc clocked_by_inverter {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [regexp {^sg13g2_(inv|clkinv)_} [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
 set plain 0
+set falling 0
 set scan_flops {}
 set spare_flops 0
 foreach inst [$block getInsts] {
@@ -384,12 +400,17 @@ foreach inst [$block getInsts] {
     incr spare_flops
   } elseif {[regexp {^sg13g2_sdf} $master_name]} {
     lappend scan_flops $inst
+  } elseif {[regexp {^sg13g2_dfrbpq} $master_name] && [clocked_by_inverter $inst]} {
+    incr falling
   } elseif {[regexp {^sg13g2_(df|dlh|dll)} $master_name]} {
     incr plain
   }
 }
 if {$spare_flops > 0} {
   puts "INFO scan: $spare_flops spare flops left out of the chains"
+}
+if {$falling > 0} {
+  puts "INFO scan: $falling falling-edge flops left out of the chains"
 }
 if {$plain > 0} {
   fail scan "$plain flip-flops are not scan flops"
