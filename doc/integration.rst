@@ -403,6 +403,40 @@ SDC, capture                    new at both levels (Timing Constraints, section 
 
 Chip integration must read every view of both levels again.
 
+1.9 Release 1.6
+---------------
+
+Release 1.6 is a functional revision of both levels, laid out again from the
+RTL in all layers with release 1.5's outline, pins and pin order. It changes
+what the ports show in three cases.
+
+- Every line-clock stop of one whole rx_clk period or more is declared a
+  loss, within 4.8 sys_clk cycles and the aperture of the clock's last edge,
+  at either grade (specification, section 5.5). port_lost then pulses for
+  about 11 sys_clk cycles after a one-period stop, the port's words read as
+  the failed word until init done and as LOP-V until each VT's pointer is
+  acquired again, and every pair whose active member is on that port is
+  switched and posted, as after a long stop. A stretch of one period by
+  less than a whole period may or may not be declared.
+- The status parity covers the entry's address. A word written through an
+  address with one flipped bit fails parity where it lands, and the pair
+  that reads it is rejected until the entry is rewritten (interface
+  document, section 3).
+- The top replaces a port's word with the failed word also where port_lost
+  is 1 at the edge that captures it, so no read made between a stopped
+  clock's return and its loss declaration is used.
+
+The partition samples sys_clk on both edges in one synchronizer
+(u_toggle_fall_sync), so the sys_clk duty cycle at its pin must lie between
+45% and 55%. Its two flops stay out of the scan chains and are held cleared
+in scan mode. The overhead context SRAM is read only where the read is
+needed (specification, section 2.2).
+
+Every view of both levels changes with the new layouts, and chip
+integration must read every view of both levels again. The pins, pin order
+and outline of both levels are release 1.5's (sign-off [frozen] against
+release 1.5's final DEFs, and make lef-compare).
+
 2 Pins
 ======
 
