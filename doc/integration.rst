@@ -412,8 +412,8 @@ what the ports show in three cases.
 
 - Every line-clock stop of one whole rx_clk period or more is declared a
   loss, within 4.8 sys_clk cycles and the aperture of the clock's last edge,
-  at either grade (specification, section 5.5). port_lost then pulses for
-  about 11 sys_clk cycles after a one-period stop, the port's words read as
+  at either grade (specification, section 5.5). port_lost then rises for a
+  few sys_clk cycles after a one-period stop, the port's words read as
   the failed word until init done and as LOP-V until each VT's pointer is
   acquired again, and every pair whose active member is on that port is
   switched and posted, as after a long stop. A stretch of one period by
