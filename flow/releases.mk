@@ -9,8 +9,8 @@
 # was made at 8 threads, and a layout repeats exactly only at the thread
 # count that made it. The outer make's flags and variables are kept out.
 # Release 1.2 changed release 1.1's layouts in metal, so its commit's make
-# eco follows make gds. Releases 1.3 and 1.4 were laid out from rtl/ with
-# all layers.
+# eco follows make gds. Releases 1.3, 1.4 and 1.5 were laid out from rtl/
+# with all layers.
 
 RELEASE_1_2       := e4c0ddc
 RELEASE_1_2_STEPS := gds eco
@@ -21,6 +21,9 @@ RELEASE_1_3_DIR   ?= $(BUILD_DIR)/release_1_3
 RELEASE_1_4       := 67abf2c
 RELEASE_1_4_STEPS := gds
 RELEASE_1_4_DIR   ?= $(BUILD_DIR)/release_1_4
+RELEASE_1_5       := 2fb83e6
+RELEASE_1_5_STEPS := gds
+RELEASE_1_5_DIR   ?= $(BUILD_DIR)/release_1_5
 
 # ------------------------------------------------------------------------------
 # Build, check and fault
@@ -70,6 +73,7 @@ endef
 $(eval $(call release_rules,1_2,1-2,1.2))
 $(eval $(call release_rules,1_3,1-3,1.3))
 $(eval $(call release_rules,1_4,1-4,1.4))
+$(eval $(call release_rules,1_5,1-5,1.5))
 
 # ------------------------------------------------------------------------------
 # Top pins
