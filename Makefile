@@ -71,7 +71,7 @@ ci-early: ci-flow
 # ------------------------------------------------------------------------------
 # Sign-off and hand-off
 # ------------------------------------------------------------------------------
-# From an empty build folder: release 1.4's layouts from its commit, which
+# From an empty build folder: release 1.5's layouts from its commit, which
 # the frozen tables start from, both levels to GDS from rtl/, the partition
 # signed off before the top that reads its views, then the project's own checks
 .PHONY: signoff
@@ -79,7 +79,7 @@ ci-early: ci-flow
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) release-1-4
+	$(MAKE) release-1-5
 	$(MAKE) gds
 	$(MAKE) scan-legs-picture
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -102,8 +102,8 @@ signoff:
 	$(MAKE) atpg-fault
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-2
-	$(MAKE) equivalence-release-1-4
-	$(MAKE) equivalence-release-1-4-fault
+	$(MAKE) equivalence-release-1-5
+	$(MAKE) equivalence-release-1-5-fault
 	$(MAKE) bench-136-faults
 	$(MAKE) bench-136
 	$(MAKE) grade-power
@@ -149,6 +149,6 @@ grade-power:
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
 
-# Releases 1.2, 1.3 and 1.4 from their commits, the top's pin list and the
-# abstract check against release 1.4
+# Releases 1.2 to 1.5 from their commits, the pin lists and the abstract
+# check against release 1.5
 include flow/releases.mk

@@ -95,11 +95,11 @@ line-pin-list: release-1-4
 	  > flow/vtsel_line/pins.txt
 
 # ------------------------------------------------------------------------------
-# Partition abstract against release 1.4's
+# Partition abstract against release 1.5's
 # ------------------------------------------------------------------------------
-# The chip keeps the partition's abstract of release 1.4: size, pins and their
+# The chip keeps the partition's abstract of release 1.5: size, pins and their
 # shapes must be equal, while obstructions and antenna figures are reported
-LEF_COMPARE_REFERENCE ?= $(BUILD_DIR)/release_1_4/vtsel_line/vtsel_line.lef
+LEF_COMPARE_REFERENCE ?= $(RELEASE_1_5_DIR)/vtsel_line/vtsel_line.lef
 LEF_COMPARE_LEF       ?= $(BUILD_DIR)/vtsel_line/vtsel_line.lef
 LEF_COMPARE_FAULT_DIR := $(BUILD_DIR)/checks/fault/lef_compare
 
