@@ -55,7 +55,7 @@ release-1-5-eq-modules: release-1-5-eq-rtl
 # gives its submodules.
 equivalence-release-1-5: release-1-5-eq-modules
 	@awk '$$2 != "unchanged" { print "equivalence release 1.5 " $$1 ": " $$2 ", not proved" }' $(EQ_1_5_DIR)/modules.txt
-	@boxes="$$(awk '$$2 != "unchanged" { print $$1 }' $(EQ_1_5_DIR)/modules.txt | tr '\n' ' ')"; \
+	@boxes="$$(awk '$$2 != "unchanged" { print $$1 }' $(EQ_1_5_DIR)/modules.txt | paste -sd' ' -)"; \
 	failed=""; proved=0; listed=""; \
 	for module in $$(awk '$$2 == "unchanged" { print $$1 }' $(EQ_1_5_DIR)/modules.txt); do \
 	  if $(MAKE) --no-print-directory equivalence-release-1-5-module EQ_1_5_MODULE=$$module EQ_1_5_BOXES="$$boxes" \
