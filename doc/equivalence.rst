@@ -196,3 +196,72 @@ Target             Registers and clock gates    Outputs       Box pins   Time
 equivalence-line   430 and 6                    27            808        1.1 s
 equivalence-top    2,695 and 84                 70            1,004      3.9 s
 =================  ===========================  ============  =========  ======
+
+4 Release 1.6 Against Release 1.5
+=================================
+
+4.1 Method
+----------
+
+Release 1.6 changes the loss detection of the partition
+(vtsel_line_activity, vtsel_line_loss_monitor, vtsel_line_rx_pipeline, the
+instances of vtsel_line and the new vtsel_sync_falling) and the top's status
+capture, with the address that vtsel_top passes to it. Every other module is
+proved equal to release 1.5's (commit 2fb83e6) by make
+equivalence-release-1-5. A module is taken as changed when a file that
+declares it differs between 2fb83e6 and the checked-out commit, or when one
+of the two trees lacks it. Changed modules are reported and not proved. An
+edit of rtl/ that is not committed is therefore proved like an untouched
+module, so a change of function there fails the target.
+
+Each unchanged module is synthesized from both trees with its unchanged
+submodules inside and every changed module as a box compared at its pins.
+The four jobs of section 2.1 then run on it, with scan_mode free in all four,
+because release 1.6 leaves the test logic as it is. The target passes only
+when every unchanged module passes. vtsel_enable_observe has no outputs, since
+only the scan chain reads its register, so its jobs have nothing to compare
+and end undecided. It is listed, and it passes only with that verdict in all
+four jobs and with its source equal to release 1.5's byte for byte.
+
+The proofs leave out the items below.
+
+=================================  ==================================================
+Item                               Reason
+=================================  ==================================================
+Changed modules                    their function changes on purpose
+Register of vtsel_enable_observe   no output shows it, so only its source is compared
+Parameters of a module alone       proved at the defaults, and at the values a parent
+                                   gives only inside an unchanged parent (once
+                                   vtsel_top changes, vtsel_event_log is proved at a
+                                   depth of 32, where the top sets 64)
+Glitches, timing, inserted scan    as in section 2.3
+=================================  ==================================================
+
+4.2 Results
+-----------
+
+The results below come from one run at commit 82f5f3a with 4 threads, before
+the release 1.6 RTL was merged, so every module was unchanged. The times are
+those of make, synthesis included.
+
+=============================  ==============================================  =======
+Target                         Result                                          Time
+=============================  ==============================================  =======
+equivalence-release-1-5        28 modules pass all four jobs,                  87 s
+                               vtsel_enable_observe passes as listed, no box
+equivalence-release-1-5-fault  both planted faults detected                    191 s
+=============================  ==============================================  =======
+
+make equivalence-release-1-5-fault applies each patch below to a copy of rtl/
+and proves the copy in full. The table gives what each fault gave.
+
+===============================  ====================  ==========================================
+Patch                            Module changed        Result
+===============================  ====================  ==========================================
+reset_sync_one_stage.patch       vtsel_reset_sync      NOT-EQUIVALENT in rtl_ref and release_ref
+                                                       of vtsel_reset_sync (reset_n), vtsel_line
+                                                       (a status_data bit) and vtsel_top (A_ADDR[0]
+                                                       of u_state_bank0)
+observe_scan_mode_dropped.patch  vtsel_enable_observe  its source reported as differing from
+                                                       release 1.5's
+===============================  ====================  ==========================================
