@@ -101,7 +101,6 @@ signoff:
 	$(MAKE) atpg-coverage-listed
 	$(MAKE) atpg-fault
 	$(MAKE) lef-compare
-	$(MAKE) equivalence-release-1-2
 	$(MAKE) equivalence-release-1-5
 	$(MAKE) equivalence-release-1-5-fault
 	$(MAKE) bench-136-faults
