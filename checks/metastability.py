@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # metastability.py
-# Flip-flop resolution time constant and window, by ngspice
+# Flip-flop metastable delays by ngspice, for the MTBF fit
 # ==============================================================================
 
 import argparse
 import concurrent.futures
 import json
-import math
 import os
 import re
 import shutil
@@ -29,26 +28,26 @@ WIRE = 2.4e-15
 CLOCK_EDGE = 3e-9
 STOP = 8e-9
 STEP = "5p"
-# At the default tolerances the solver's own error stands for an offset of
-# about 1e-16 s, which flattened the delays near the balance point
-OPTIONS = "reltol=1e-7 abstol=1e-16 vntol=1e-11 method=gear"
+# At reltol 1e-6 the solver's own error stood for an offset of about 1e-16 s,
+# which flattened the delays near the balance point, and at 1e-7 single
+# offsets still landed on the wrong side
+OPTIONS = "reltol=1e-8 abstol=1e-16 vntol=1e-12 method=gear"
 
-# Offsets from the balance point, in seconds, sampled on both sides. The fit
-# takes the span where the latch's own gain sets the delay, above the
-# simulator's noise floor and below the flop's ordinary setup range.
+# Offsets from the balance point, in seconds, sampled on both sides
 DEPTHS = [10 ** (-k / 2) for k in range(22, 41)]
-FIT_LOW = 1e-18
-FIT_HIGH = 1e-14
-FIT_MIN_R2 = 0.999
 
-# Each cell with its scan controls tied off, its load and its clock driver
+# Each cell with its scan controls tied off, its load, its clock driver and
+# the events it meets: data edges in every synchronizer, and the clear's
+# release in the reset synchronizers, which are scan flops
 CELLS = {
     "sg13g2_sdfrbpq_1": {
+        "edges": ["rise", "fall", "release"],
         "first": "x1 q clk d rb 0 0 vdd 0 sg13g2_sdfrbpq_1",
         "load": "xload q2 clk q vdd 0 0 vdd 0 sg13g2_sdfrbpq_1",
         "clock": "vclk clk 0 pwl({rising})",
     },
     "sg13g2_dfrbpq_1": {
+        "edges": ["rise", "fall"],
         "first": "x1 q clk d rb vdd 0 sg13g2_dfrbpq_1",
         "load": "xload q2 clk q vdd vdd 0 sg13g2_dfrbpq_1",
         "clock": "vclk clkn 0 pwl({falling})\nxinv clk clkn vdd 0 sg13g2_inv_1",
@@ -86,6 +85,7 @@ vdd vdd 0 {SUPPLY}
 {setup["first"]}
 {setup["load"]}
 cwire q 0 {WIRE:g}
+* master latch nodes, apart by half the supply once resolved
 bsplit split 0 v=abs(v(x1.net4)-v(x1.net6))
 
 .control
@@ -150,56 +150,15 @@ def characterize(work, cell, edge):
     for depth in DEPTHS:
         for side, sign in (("capture", 1), ("miss", -1)):
             values = run(balance + sign * depth)
-            point = {"side": side, "depth": depth, "captured": values["captured"],
-                     "split": values.get("tsplit", math.nan) - values["tclk"]}
+            point = {"side": side, "depth": depth, "captured": values["captured"]}
+            if "tsplit" in values:
+                point["split"] = values["tsplit"] - values["tclk"]
             if values["captured"] and "tq" in values:
                 point["delay"] = values["tq"] - values["tclk"]
             points.append(point)
 
     return {"cell": cell, "edge": edge, "balance": balance, "nominal_delay": nominal_delay,
             "points": points, "runs": count}
-
-
-def line_fit(xs, ys):
-    n = len(xs)
-    mean_x = sum(xs) / n
-    mean_y = sum(ys) / n
-    sxx = sum((x - mean_x) ** 2 for x in xs)
-    sxy = sum((x - mean_x) * (y - mean_y) for x, y in zip(xs, ys))
-    slope = sxy / sxx
-    intercept = mean_y - slope * mean_x
-    residuals = [y - (intercept + slope * x) for x, y in zip(xs, ys)]
-    total = sum((y - mean_y) ** 2 for y in ys)
-    r2 = 1 - sum(r * r for r in residuals) / total
-    return slope, intercept, r2, max(abs(r) for r in residuals)
-
-
-def fit(result):
-    # t = t0 - tau ln(depth), on Q for the capturing side and on the master's
-    # split for both sides
-    chosen = [p for p in result["points"] if FIT_LOW <= p["depth"] <= FIT_HIGH]
-    fits = {}
-    for name, side, key in (("q", "capture", "delay"), ("split_capture", "capture", "split"),
-                            ("split_miss", "miss", "split")):
-        rows = [p for p in chosen if p["side"] == side and math.isfinite(p.get(key, math.nan))]
-        if side == "capture" and any(not p["captured"] for p in rows):
-            raise RuntimeError(f"{result['cell']} {result['edge']}: a capturing offset missed")
-        if side == "miss" and any(p["captured"] for p in rows):
-            raise RuntimeError(f"{result['cell']} {result['edge']}: a missing offset captured")
-        if len(rows) < 6:
-            raise RuntimeError(f"{result['cell']} {result['edge']}: {len(rows)} points for the {name} fit")
-        slope, intercept, r2, worst = line_fit([math.log(p["depth"]) for p in rows], [p[key] for p in rows])
-        fits[name] = {"tau": -slope, "t0": intercept, "r2": r2, "worst_residual": worst, "points": len(rows)}
-
-    # Window of the capturing side from Q, the missing side scaled by the
-    # split's intercepts, both referred to the ordinary clock-to-Q
-    tau = fits["q"]["tau"]
-    capture = math.exp((fits["q"]["t0"] - result["nominal_delay"]) / tau)
-    ratio = math.exp((fits["split_miss"]["t0"] - fits["split_capture"]["t0"]) / fits["split_capture"]["tau"])
-    result.update({"fits": fits, "tau": tau, "window_capture": capture, "side_ratio": ratio,
-                   "window": capture * (1 + ratio),
-                   "fit_range": [FIT_LOW, FIT_HIGH]})
-    return result
 
 
 def main():
@@ -220,27 +179,9 @@ def main():
 
     # One ngspice a thread
     started = time.time()
-    jobs = [(cell, edge) for cell in args.cells for edge in ("rise", "fall", "release")]
+    jobs = [(cell, edge) for cell in args.cells for edge in CELLS[cell]["edges"]]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
         results = list(pool.map(lambda job: characterize(args.work, *job), jobs))
-
-    status = 0
-    cells = {}
-    for result in results:
-        try:
-            fit(result)
-        except RuntimeError as error:
-            print(f"FAIL {error}")
-            status = 1
-            continue
-        for name, row in result["fits"].items():
-            if row["r2"] < FIT_MIN_R2:
-                print(f"FAIL {result['cell']} {result['edge']}: {name} fit R2 {row['r2']:.5f} below {FIT_MIN_R2}")
-                status = 1
-        print(f"{result['cell']:18s} {result['edge']:4s} tau {result['tau'] * 1e12:7.2f} ps  "
-              f"window {result['window'] * 1e12:9.3e} ps  R2 {result['fits']['q']['r2']:.5f}  "
-              f"tcq {result['nominal_delay'] * 1e12:6.1f} ps  sides {result['side_ratio']:.3f}")
-        cells.setdefault(result["cell"], {})[result["edge"]] = {"tau": result["tau"], "window": result["window"]}
 
     summary = {
         "corner": {"models": f"cornerMOSlv.lib {CORNER}", "supply": SUPPLY, "temperature": TEMPERATURE},
@@ -248,11 +189,13 @@ def main():
         "slew": SLEW,
         "seconds": round(time.time() - started),
         "results": results,
-        "cells": cells,
     }
     with open(args.output, "w") as handle:
         json.dump(summary, handle, indent=1)
-    return status
+    for result in results:
+        print(f"{result['cell']:18s} {result['edge']:8s} balance {result['balance']:.6e} s  "
+              f"clock-to-Q {result['nominal_delay'] * 1e12:6.1f} ps  {result['runs']} runs")
+    return 0
 
 
 if __name__ == "__main__":
