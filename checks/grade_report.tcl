@@ -76,29 +76,54 @@ foreach entry $classes {
 }
 
 # ------------------------------------------------------------------------------
-# Synchronizers into sys_clk
+# Synchronizers
 # ------------------------------------------------------------------------------
 # The settling time that a first stage has is the slack of its path to the
-# second stage, since the path holds no logic
+# second stage, since the path holds no logic. Every first stage of the top
+# and of each partition is listed, whatever its clock, so a synchronizer
+# added to the RTL is reported without a change here.
 puts $handle ""
-puts $handle [format "%-32s %10s" synchronizer settling_ns]
-set synchronizers [list u_sys_reset_sync]
+puts $handle [format "%-32s %-10s %9s %-18s %10s" synchronizer clock period_ns cell settling_ns]
+set first_pins [get_pins -quiet *_sync.stage1*/CLK]
 foreach instance $::env(CHECK_INSTANCES) {
-  foreach name {u_sys_reset_sync u_toggle_sync u_init_done_sync u_ack_sync} {
-    lappend synchronizers $instance/$name
-  }
+  set first_pins [concat $first_pins [get_pins -quiet $instance/*_sync.stage1*/CLK]]
 }
-foreach name $synchronizers {
-  set first  [get_pins -quiet $name.stage1*/CLK]
-  set second [get_pins -quiet $name.stage2*/D]
-  if {[llength $first] != 1 || [llength $second] != 1} {
-    check_fail "$mode $corner: synchronizer $name has [llength $first] first and [llength $second] second stages"
+if {[llength $first_pins] == 0} {
+  check_fail "$mode $corner: no synchronizer first stage found"
+}
+set synchronizers [dict create]
+foreach pin $first_pins {
+  set pin_name [get_full_name $pin]
+  if {![regexp {^(.*_sync)\.stage1} $pin_name -> name]} {
+    check_fail "$mode $corner: first stage pin $pin_name names no synchronizer"
   }
+  if {[dict exists $synchronizers $name]} {
+    if {[get_full_name [dict get $synchronizers $name]] ne $pin_name} {
+      check_fail "$mode $corner: synchronizer $name has two first stages"
+    }
+    continue
+  }
+  dict set synchronizers $name $pin
+}
+foreach name [lsort [dict keys $synchronizers]] {
+  set first  [dict get $synchronizers $name]
+  set second [get_pins -quiet $name.stage2*/D]
+  if {[llength $second] != 1} {
+    check_fail "$mode $corner: synchronizer $name has [llength $second] second stages"
+  }
+  set clocks [get_property $first clocks]
+  if {[llength $clocks] != 1} {
+    check_fail "$mode $corner: synchronizer $name is clocked by [llength $clocks] clocks"
+  }
+  set clock [lindex $clocks 0]
   set paths [find_timing_paths -from $first -to $second -path_delay max]
   if {[llength $paths] == 0} {
     check_fail "$mode $corner: no timed path through synchronizer $name"
   }
-  puts $handle [format "%-32s %10.3f" $name [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  puts $handle [format "%-32s %-10s %9.3f %-18s %10.3f" $name [get_full_name $clock] \
+    [sta::time_sta_ui [$clock period]] \
+    [get_property [get_cells -of_objects $first] ref_name] \
+    [sta::time_sta_ui [[lindex $paths 0] slack]]]
 }
 close $handle
 
