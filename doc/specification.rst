@@ -1603,6 +1603,109 @@ partition u_init_done_sync                6.323       7.510
 partition u_ack_sync (configuration)      6.418       7.605
 ========================================  ==========  ==========
 
+8.4.1 Synchronizer MTBF
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The MTBF of one synchronizer is exp(t_r / tau) / (T_w x f_clk x f_in), where
+t_r is its first stage's settling time, tau and T_w are the resolution time
+constant and metastability window of that stage's flip-flop, f_clk is its
+clock and f_in is the rate of events at its input. The chip's MTBF is the
+inverse of the sum of the inverse MTBFs of every synchronizer at the top and
+in the four partitions, and it must be at least 1,000 years at each grade.
+
+tau and T_w were measured by transient simulation in ngspice with the kit's
+MOS models at the slow corner (cornerMOSlv.lib mos_ss, 1.08 V, 125 C) on the
+kit's transistor netlists of the cells, which carry no layout parasitics.
+Every first stage is sg13g2_sdfrbpq_1 with SCE and SCD at 0, except that of
+the falling-edge toggle synchronizer (section 5.5), which is sg13g2_dfrbpq_1
+behind an sg13g2_inv_1 on its clock. Q drives the D input of a second flop
+of the same cell and 2.4 fF of wire, about 5 fF in all, and the clock, data
+and clear ramps take 150 ps. Each event is simulated alone: a rising and a
+falling data edge, and for the scan flop also the release of the clear with
+D high, which is the event of a reset synchronizer. Bisection moves the
+event to within 1e-21 s of the balance point, the offset dt0 from the clock
+edge at which Q ends either way. The delay from the clock edge until the
+master latch's two nodes are half the supply apart then follows
+t = t0 - tau ln|dt - dt0| on both sides. The fit takes one tau for both
+sides, over offsets of 1e-19 to 1e-14 s from dt0 in half decades, where the
+latch's small-signal gain alone sets the delay. The simulator's tolerances
+were tightened to reltol 1e-8, because at 1e-6 its own error stood for an
+offset of about 1e-16 s and flattened the delays below that. Each side's
+window is exp((t0 + d - t_CQ) / tau), where t_CQ is the clock-to-Q with the
+data 1 ns ahead of the clock and d is the largest lag of Q behind the
+master seen in the fit range, and T_w is the sum of both sides. The results
+are listed in the table below (make metastability, commit 3527c0d).
+
+================  ==============  =======  ==========  =======  ======  ==========  ============
+First stage       Event           tau ps   T_w s       t_CQ ps  d ps    Fit R2      Worst
+                                                                                    residual ps
+================  ==============  =======  ==========  =======  ======  ==========  ============
+sg13g2_sdfrbpq_1  rising D        109.2    3.47e-11    316.5    125.7   0.999986    5.5
+sg13g2_sdfrbpq_1  falling D       109.3    5.14e-11    320.2    113.3   1.000000    0.7
+sg13g2_sdfrbpq_1  clear release   109.1    3.48e-11    317.0    126.2   0.999997    2.0
+sg13g2_dfrbpq_1   rising D        115.7    2.96e-11    268.8    66.3    0.999986    6.4
+sg13g2_dfrbpq_1   falling D       115.5    3.17e-11    262.1    10.2    0.999744    27.7
+================  ==============  =======  ==========  =======  ======  ==========  ============
+
+Each fit holds 22 points, 11 a side. Below 1e-19 s the delays leave the line,
+which marks the simulator's floor, and above 1e-14 s the large-signal part
+of the transition shortens them.
+
+For each data synchronizer the edge that gives the lower MTBF is taken. The
+rates are upper bounds that follow from the design and the rst_n rule of
+section 3.3, not from the traffic, and are listed in the table below.
+
+======================  ========  ==========  ==================================================
+Synchronizer            Event     Rate        Bound
+======================  ========  ==========  ==================================================
+u_toggle_sync           data      77.76 MHz   the activity toggle flips at every rx_clk edge
+                                              (77.76 MHz + 20 ppm)
+u_toggle_fall_sync      data      77.76 MHz   as u_toggle_sync
+u_load_sync             data      38.89 MHz   one change a load handshake, which takes at least
+                                              two rx_clk periods
+u_ack_sync              data      38.89 MHz   as u_load_sync
+u_init_done_sync        data      0.304 MHz   two changes a fill, which takes 512 rx_clk periods
+u_sys_reset_sync        release   14.58 MHz   one release a rst_n pulse, which is at least
+                                              68.6 ns low
+u_rx_chip_reset_sync    release   14.58 MHz   as u_sys_reset_sync
+u_rx_reset_sync         release   14.58 MHz   one release a rst_n pulse or line loss, the
+                                              losses at least eight toggle changes apart
+======================  ========  ==========  ==================================================
+
+The settling times and MTBFs at the slow corner are listed in the table
+below, by synchronizer. The four partitions give the same settling times to
+within 1 ps, and the rx_clk synchronizers the same figures at both grades.
+
+================================  ========  =========  =========  ============  ============
+Synchronizer                      Clock     t_r ns     t_r ns     MTBF years    MTBF years
+                                            7.349 ns   8.573 ns   136.08 MHz    116.64 MHz
+================================  ========  =========  =========  ============  ============
+top u_sys_reset_sync              sys_clk   6.417      7.604      1.60e13       9.91e17
+partition u_sys_reset_sync        sys_clk   6.416      7.603      1.59e13       9.82e17
+partition u_toggle_sync           sys_clk   6.434      7.621      2.17e12       1.32e17
+partition u_init_done_sync        sys_clk   6.374      7.561      3.21e14       1.96e19
+partition u_ack_sync              sys_clk   6.410      7.597      3.49e12       2.12e17
+partition u_load_sync             rx_clk    11.782     11.782     1.37e34       1.37e34
+partition u_rx_reset_sync         rx_clk    11.773     11.773     5.85e34       5.85e34
+partition u_rx_chip_reset_sync    rx_clk    11.748     11.748     4.65e34       4.65e34
+chip, 29 synchronizers                                            3.02e11       1.84e16
+================================  ========  =========  =========  ============  ============
+
+The scan flop resolves with a tau of 109 ps and the non-scan flop with
+116 ps. The falling data edge gives the lower MTBF of every data
+synchronizer at both grades, through its wider window. The chip's MTBF is
+3.02e11 years at 136.08 MHz and 1.84e16 years at 116.64 MHz, of which the
+four activity toggle synchronizers take the largest share, so both grades
+meet the 1,000 years. The settling times come from layouts built with make
+gds THREADS=4 from the sources of commit f30fdc5, which hold no
+falling-edge synchronizer yet, and the figures from make grade-report and
+make mtbf at commit 26d958e. The falling-edge synchronizer would reach
+1,000 years on its own with 4.26 ns of settling time at either grade, and
+make mtbf takes it into the sum once the layouts hold it. make mtbf fails
+below 1,000 years at either grade, and make mtbf-fault, which cuts the
+settling time of u_line2/u_toggle_sync to 0.5 ns at 7.349 ns, sees
+the chip's MTBF fall to 5.66e-12 years and the check fail.
+
 8.5 Cycle Bounds
 ----------------
 
