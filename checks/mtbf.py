@@ -37,10 +37,10 @@ def read_rates(path):
             if not text:
                 continue
             fields = text.split(None, 3)
-            if len(fields) < 3 or fields[1] not in ("data", "release"):
+            if len(fields) < 3 or fields[1] not in ("data", "release") \
+                    or not re.fullmatch(r"[0-9.]+(e[-+]?[0-9]+)?", fields[2]) or fields[0] in rates:
                 raise Missing(f"{path}:{number}: unparsed rate line: {line.rstrip()}")
-            rates[fields[0]] = {"event": fields[1], "rate": float(fields[2]),
-                                "bound": fields[3] if len(fields) > 3 else ""}
+            rates[fields[0]] = {"event": fields[1], "rate": float(fields[2])}
     if not rates:
         raise Missing(f"{path}: no rates")
     return rates
@@ -124,7 +124,10 @@ def fit(result):
 
     # Q follows the split by at most the largest lag seen, and the window is
     # referred to the ordinary clock-to-Q
-    lag = max(p["delay"] - p["split"] for p in sides["capture"] if "delay" in p)
+    lags = [p["delay"] - p["split"] for p in sides["capture"] if "delay" in p]
+    if not lags:
+        raise Missing(f"{name}: no Q delay on the capturing side")
+    lag = max(lags)
     windows = {side: math.exp((t0[side] + lag - result["nominal_delay"]) / tau) for side in t0}
     return {"tau": tau, "window": sum(windows.values()), "windows": windows, "r2": r2,
             "worst_residual": max(abs(r) for r in residuals), "lag": lag, "left_out": left_out,
@@ -189,6 +192,9 @@ def main():
             grades.append((name, path, evaluate(read_grade(path), rates, cells)))
     except Missing as error:
         print(f"FAIL mtbf: {error}")
+        return 2
+    except (KeyError, TypeError, ValueError) as error:
+        print(f"FAIL mtbf: unreadable input ({error!r})")
         return 2
 
     # Cells
