@@ -105,6 +105,17 @@ foreach pin $first_pins {
   }
   dict set synchronizers $name $pin
 }
+# A flop of a synchronizer instance that is neither stage would be left out
+set sync_pins [get_pins -quiet *_sync.*/CLK]
+foreach instance $::env(CHECK_INSTANCES) {
+  set sync_pins [concat $sync_pins [get_pins -quiet $instance/*_sync.*/CLK]]
+}
+foreach pin $sync_pins {
+  set pin_name [get_full_name $pin]
+  if {![regexp {^(.*_sync)\.stage[12]} $pin_name -> name] || ![dict exists $synchronizers $name]} {
+    check_fail "$mode $corner: flop $pin_name belongs to no listed synchronizer"
+  }
+}
 foreach name [lsort [dict keys $synchronizers]] {
   set first  [dict get $synchronizers $name]
   set second [get_pins -quiet $name.stage2*/D]
