@@ -86,6 +86,10 @@ signoff:
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(SIGNOFF_CMD) run signoff/vtsel_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
+	$(MAKE) grade-report
+	$(MAKE) grade-report-fault
+	$(MAKE) mtbf MTBF_THREADS=$(THREADS)
+	$(MAKE) mtbf-fault
 	$(MAKE) line-clock-test
 	$(MAKE) reset-x-test
 	$(MAKE) ber-test
