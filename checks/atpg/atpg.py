@@ -13,7 +13,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import (FLOP_CELLS, GATE_CELL, SRAM_CELL, Expression, fail, read_design,  # noqa: E402
+from netlist import (FLOP_CELLS, GATE_CELL, HELD_CELLS, SRAM_CELL, Expression, fail, read_design,  # noqa: E402
                      read_liberty, split_pins)
 
 # Source classes and frames, as faultsim.cpp numbers them
@@ -25,6 +25,8 @@ OP_AND, OP_OR, OP_XOR, OP_NOT, OP_ZERO, OP_ONE = range(6)
 FLOP_PINS     = ("Q", "D", "SCD", "SCE", "CLK", "RESET_B")
 FLOP_FUNCTION = "RESET_B * ((CLK * ((SCE * SCD) + (!SCE * D))) + (!CLK * Q))"
 GATE_PINS     = ("CLK", "GATE", "SCE")
+HELD_PINS     = ("RESET_B", "D", "CLK")
+HELD_FUNCTION = "RESET_B * !RESET_B * D * CLK"
 GATE_FUNCTION = "CLK * (GATE + SCE)"
 
 CLASS_NAMES = {
@@ -102,6 +104,7 @@ class Model:
         self.flop_q = {}
         self.sram_outputs = []
         self.sram_inputs = []
+        self.held_flops = []    # (instance, reset net) of flops off the chains
         self.clock_nets = set()
 
         # Chained flops and their masks
@@ -186,6 +189,17 @@ class Model:
                 if any(mask.search(cell.name) for mask in masks):
                     self.masked.add(cell.name)
                 self.add_pin_faults(cell, ["Q"], FLOP_PINS[1:], self.flop_next[cell.name], q)
+                continue
+            # A plain flop stays off the chains only where its wrapper holds it
+            # in reset in scan mode (the falling-edge synchronizer), so its Q
+            # is 0 in every frame. Its input faults can then show nowhere; a
+            # reset that is not held fails below.
+            if kind in HELD_CELLS:
+                q = cell.outputs.get("Q") or f"{cell.name}/Q"
+                connections = [cell.inputs.get(pin, "1'b0") for pin in HELD_PINS]
+                index = gate(q, "held_flop", HELD_FUNCTION, HELD_PINS, connections)
+                self.held_flops.append((cell.name, net(connections[0])))
+                self.add_pin_faults(cell, ["Q"], HELD_PINS, index, q)
                 continue
             if kind == GATE_CELL:
                 output = cell.outputs.get("GCLK") or f"{cell.name}/GCLK"
@@ -306,6 +320,8 @@ class Model:
                     if key == "flop":
                         continue
                     parity = 0
+                elif key == "held_flop":
+                    continue
                 elif key.startswith("sg13g2_inv"):
                     parity = 1 - polarity[net]
                     inverters.append(next_net)
@@ -643,13 +659,16 @@ def main():
     log(f"nets {len(model.net_name)}, clock nets {len(model.clock_nets)} ({model.clock_inverters} inverters), "
         f"levels {max(model.level) + 1}")
 
-    # SRAM read data reach only masked registers and SRAM inputs
+    # SRAM read data reach only masked registers and SRAM inputs, but where
+    # scan mode holds a net constant (the pointer state term of the overhead
+    # read enable)
+    capture_constant = constants(model, CAPTURE)
     from_sram = set()
     work = list(model.sram_outputs)
     while work:
         net = work.pop()
         for next_net in model.fanout[net]:
-            if next_net not in from_sram:
+            if next_net not in from_sram and capture_constant[next_net] is None:
                 from_sram.add(next_net)
                 work.append(next_net)
     leaks = sorted(from_sram & (model.observed[CAPTURE] | model.observed[RESET]))
@@ -667,6 +686,12 @@ def main():
     frames = [CAPTURE] + ([RESET] if args.reset_patterns else [])
     held = {frame: constants(model, frame) for frame in frames + [SHIFT]}
     reachable = {frame: live(model, held[frame], model.observed[frame]) for frame in frames + [SHIFT]}
+    for name, reset_net in model.held_flops:
+        for frame in frames + [SHIFT]:
+            if held[frame][reset_net] != 0:
+                fail(f"{name} is off the chains but its reset is not held low in every frame")
+    if model.held_flops:
+        log(f"{len(model.held_flops)} flops off the chains, held in reset in every frame")
     classes = [None] * len(model.faults)
     blocked = set()
     for number, fault in enumerate(model.faults):

@@ -7,6 +7,7 @@ import re
 import sys
 
 FLOP_CELLS  = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
+HELD_CELLS  = ("sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2")
 GATE_CELL   = "sg13g2_slgcp_1"
 SRAM_CELL   = re.compile(r"^RM_IHPSG13_(1P|2P)_\d+x\d+_\w+$")
 SRAM_OUTPUT = re.compile(r"^[AB]_DOUT$")

@@ -49,11 +49,11 @@ module vtsel_line_rx_pipeline (
   // The overhead context is read at V2 bytes, and at payload bytes of a VT
   // whose stored pointer state is NORM. Outside NORM a payload byte changes
   // only the BIP-2 sum, which the return to NORM restarts. The state is
-  // taken at the pointer SRAM's pins, and scan mode holds the term off them,
-  // since the SRAM output is unknown there.
+  // taken at the pointer SRAM's pins, and scan mode clears it there, since
+  // the SRAM output is unknown in scan mode and must reach no register.
   logic pointer_norm_read;
 
-  assign pointer_norm_read    = scan_mode || (pointer_read_data[1:0] == 2'b01);
+  assign pointer_norm_read    = !scan_mode && (pointer_read_data[1:0] == 2'b01);
   assign overhead_read_enable = read_valid && (v_byte ? (phase == 2'd1) : pointer_norm_read);
 
   // ==========================================================================
