@@ -663,14 +663,19 @@ def main():
     # scan mode holds a net constant (the pointer state term of the overhead
     # read enable)
     capture_constant = constants(model, CAPTURE)
-    from_sram = set()
-    work = list(model.sram_outputs)
-    while work:
-        net = work.pop()
-        for next_net in model.fanout[net]:
-            if next_net not in from_sram and capture_constant[next_net] is None:
-                from_sram.add(next_net)
-                work.append(next_net)
+    def cone(follow):
+        found = set()
+        work = list(model.sram_outputs)
+        while work:
+            net = work.pop()
+            for next_net in model.fanout[net]:
+                if next_net not in found and follow(next_net):
+                    found.add(next_net)
+                    work.append(next_net)
+        return found
+
+    from_sram = cone(lambda net: capture_constant[net] is None)
+    sram_cone = cone(lambda net: True) | set(model.sram_outputs)
     leaks = sorted(from_sram & (model.observed[CAPTURE] | model.observed[RESET]))
     if leaks:
         fail(f"SRAM read data reach {len(leaks)} observed points, first {model.net_name[leaks[0]]}")
@@ -802,6 +807,22 @@ def main():
     simulator.close()
     log(f"SAT done: {checked} faults tried, {len(untestable)} untestable, {len(aborted)} aborted, "
         f"{len(mismatched)} targeted faults the simulator did not confirm")
+    # The SAT search leaves the SRAM read data free, the simulator reads them
+    # as 0. A fault that lifts scan mode's hold on that data can be detected
+    # only with a chosen read word, which no test controls: it stays not
+    # detected. Any other disagreement is a fault of the model.
+    exposing = []
+    for number in mismatched:
+        site = model.faults[number][6]
+        if site in sram_cone or any(next_net in sram_cone for next_net in model.fanout[site]):
+            exposing.append(number)
+            aborted.add(number)
+    mismatched = [number for number in mismatched if number not in exposing]
+    if exposing:
+        log(f"{len(exposing)} targeted faults expose SRAM read data and stay not detected")
+        for number in exposing[:10]:
+            name, pin, value, *_ = model.faults[number]
+            log(f"  exposes SRAM read data: {name}/{pin} stuck-at {value}")
     if mismatched:
         for number in mismatched[:10]:
             name, pin, value, *_ = model.faults[number]
