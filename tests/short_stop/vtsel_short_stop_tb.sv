@@ -104,7 +104,7 @@ module vtsel_short_stop_tb;
     end
     $display("short-stop test: seed %0d mode %s fault '%s' sys_clk %0d ps", seed, mode, fault, sys_period_ps);
     for (int k = 0; k < PORTS; k++)
-      $display("port %0d: rx_clk %0.4f ps (%+0.1f ppm)", k, rx_period[k], rx_ppm[k]);
+      $display("FIGURE rx_clk port %0d %0.4f ps (%+0.1f ppm)", k, rx_period[k], rx_ppm[k]);
   end
 
   function automatic int random_range(input int low, input int high);
@@ -407,6 +407,7 @@ module vtsel_short_stop_tb;
   int          wrong_reads    [PORTS];
   real         worst_declare;
   int          first_init_cycle;
+  int          reads_checked;
 
   logic        monitor_valid_d1 [PORTS];
   logic        monitor_valid_d2 [PORTS];
@@ -416,6 +417,7 @@ module vtsel_short_stop_tb;
   initial begin
     worst_declare    = 0.0;
     first_init_cycle = 0;
+    reads_checked    = 0;
     for (int k = 0; k < PORTS; k++) begin
       phase[k]            = PHASE_INIT;
       override_seen[k]    = 1'b1;
@@ -467,6 +469,7 @@ module vtsel_short_stop_tb;
       return;
     end
     clear = vt_clear_word(port, vt);
+    reads_checked++;
 
     case (phase[port])
       PHASE_INIT: begin
@@ -1053,17 +1056,20 @@ module vtsel_short_stop_tb;
     if (reply_count != 1 || reply[0][7:0] !== 8'h00)
       fail($sformatf("PORT_STATE %h at the end, expected 00", reply[0]));
 
-    $display("visits checked %0d, posts checked %0d, rejected visits %0d", u_reference.checked_visits,
+    $display("FIGURE visits checked %0d, posts checked %0d, rejected visits %0d", u_reference.checked_visits,
              u_reference.checked_posts, u_reference.rejected_visits);
-    $display("worst read-to-pin latency %0d cycles", u_reference.worst_latency);
-    $display("FIGURE stops %0d", stops_done);
-    foreach (class_stops[class_key])
-      $display("FIGURE declared %0d %s: %0d of %0d stops", class_key / 4, kind_name(class_key % 4),
-               class_declared[class_key], class_stops[class_key]);
-    $display("FIGURE undeclared_stops %0d", undeclared_stops);
-    $display("FIGURE worst_declare_read %0.1f", worst_declare);
-    $display("FIGURE worst_port_lost %0.1f", worst_lost);
-    $display("FIGURE loss_cycles %0d", int'($ceil(worst_loss)));
+    $display("FIGURE reads checked %0d", reads_checked);
+    $display("FIGURE worst read-to-pin latency %0d cycles", u_reference.worst_latency);
+    if (mode != "clean") begin
+      $display("FIGURE stops %0d", stops_done);
+      foreach (class_stops[class_key])
+        $display("FIGURE declared %0d %s: %0d of %0d stops", class_key / 4, kind_name(class_key % 4),
+                 class_declared[class_key], class_stops[class_key]);
+      $display("FIGURE undeclared_stops %0d", undeclared_stops);
+      $display("FIGURE worst_declare_read %0.1f", worst_declare);
+      $display("FIGURE worst_port_lost %0.1f", worst_lost);
+      $display("FIGURE loss_cycles %0d", int'($ceil(worst_loss)));
+    end
     for (int k = 0; k < PORTS; k++)
       $display("FIGURE port_lost_rises port %0d %0d", k, lost_rises[k]);
     $display("short-stop test: %0d cycles, %0d errors", cycle, error_count);
