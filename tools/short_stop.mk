@@ -73,9 +73,10 @@ short-stop-test-rtl:
 # Clocks running at both ends of the offset, no stop
 # ------------------------------------------------------------------------------
 SHORT_STOP_CLEAN_CYCLES ?= 1000000
+SHORT_STOP_CLEAN_LEVELS ?= rtl gate
 
 short-stop-clean:
-	@$(MAKE) --no-print-directory short-stop-test SHORT_STOP_LEVELS=rtl \
+	@$(MAKE) --no-print-directory short-stop-test SHORT_STOP_LEVELS="$(SHORT_STOP_CLEAN_LEVELS)" \
 	  SHORT_STOP_ARGS="+mode=clean +cycles=$(SHORT_STOP_CLEAN_CYCLES) $(SHORT_STOP_ARGS)" \
 	  SHORT_STOP_DIR=$(SHORT_STOP_DIR)/clean
 
