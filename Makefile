@@ -41,7 +41,8 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test line-clock-two-state reset-x-test ber-test reject-test \
-    activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl
+    activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl short-stop-test-rtl \
+    short-stop-test-release-1-5
 
 # The 136.08 MHz runs on rtl/ alone, since ci lays out no top
 .PHONY: bench-136-rtl
@@ -86,6 +87,10 @@ signoff:
 	$(SIGNOFF_CMD) run signoff/vtsel_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 	$(MAKE) line-clock-test
+	$(MAKE) short-stop-test
+	$(MAKE) short-stop-clean
+	$(MAKE) short-stop-faults
+	$(MAKE) short-stop-test-release-1-5
 	$(MAKE) reset-x-test
 	$(MAKE) ber-test
 	$(MAKE) reject-test
