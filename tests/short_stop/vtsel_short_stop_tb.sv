@@ -31,6 +31,7 @@ module vtsel_short_stop_tb;
   localparam int  LONG_STOP      = 200;
   localparam int  CLEAN_CYCLES   = 1000000;
   localparam int  STOP_LIMIT     = 400000;
+  localparam int  LOST_BOUND     = 8;
 
   // Stop kinds
   localparam int KIND_PHASE      = 0;
@@ -58,6 +59,7 @@ module vtsel_short_stop_tb;
   int          cycle_limit;
   int          loss_bound;
   int          declare_bound;
+  int          lost_bound;
   real         rx_ppm       [PORTS];
   real         rx_period    [PORTS];
   int          rx_offset    [PORTS];
@@ -86,6 +88,7 @@ module vtsel_short_stop_tb;
 
     loss_bound    = fault == "bound" ? 100 : LOSS_BOUND;
     declare_bound = fault == "declare" ? 2 : DECLARE_BOUND;
+    lost_bound    = fault == "lost_bound" ? 4 : LOST_BOUND;
     cycle_limit   = mode == "clean" ? clean_cycles + 20000 : STOP_LIMIT;
 
     // The clean run puts two ports at each end of the offset range
@@ -775,14 +778,23 @@ module vtsel_short_stop_tb;
   endtask
 
   // Waits for the loss at the pins and says whether it came in the bound
-  task automatic wait_declared(input int port, input int rises_before, output bit declared);
+  // Waits for the loss at the pins and says whether it came in the bound.
+  // The flag itself must rise within the specification's 8 cycles.
+  task automatic wait_declared(input int port, input int rises_before, input string name, output bit declared);
     realtime limit;
+    real     elapsed;
     limit = stop_last_rise[port] + (declare_bound + 1) * sys_period_ps;
     while (lost_rises[port] == rises_before && $realtime < limit)
       @(negedge sys_clk);
     declared = lost_rises[port] != rises_before;
-    if (declared && cycles_since(stop_last_rise[port], lost_cycle[port]) > worst_lost)
-      worst_lost = cycles_since(stop_last_rise[port], lost_cycle[port]);
+    if (declared) begin
+      elapsed = cycles_since(stop_last_rise[port], lost_cycle[port]);
+      if (elapsed > worst_lost)
+        worst_lost = elapsed;
+      if (elapsed > lost_bound)
+        fail($sformatf("%s: port_lost rose %0.1f cycles after the last rising edge, bound %0d", name, elapsed,
+                       lost_bound));
+    end
   endtask
 
   task automatic stop_and_restart(input int port, input int kind, input int length);
@@ -831,7 +843,7 @@ module vtsel_short_stop_tb;
     phase[port] = PHASE_STOPPED;
     $display("%0t: %s, level %b, last rising edge at cycle %0.1f", $realtime, name, stop_level[port],
              $realtime / sys_period_ps);
-    wait_declared(port, rises_before, declared);
+    wait_declared(port, rises_before, name, declared);
 
     // A second stop inside the fill, seen at port_lost alone
     fill_declared = 1'b1;
@@ -846,7 +858,7 @@ module vtsel_short_stop_tb;
       rises_before = lost_rises[port];
       stop_clock(port, KIND_FILL, length);
       $display("%0t: %s, stopped again in the fill", $realtime, name);
-      wait_declared(port, rises_before, fill_declared);
+      wait_declared(port, rises_before, name, fill_declared);
     end
 
     wait (rx_running[port]);
