@@ -87,6 +87,7 @@ short-stop-clean:
 SHORT_STOP_FAULT_ARGS := +lengths=8 +write_stops=0 +fill_stops=0
 SHORT_STOP_FAULTS     := bound:pairs.posted.within.100.cycles \
                          declare:not.declared.at.port_lost.within.2.cycles \
+                         lost_bound:port_lost.rose.*bound.4 \
                          stale:stale.status \
                          x_output:unknown.control.output \
                          other_port:changed:.read \
