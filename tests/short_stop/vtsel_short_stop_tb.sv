@@ -88,7 +88,7 @@ module vtsel_short_stop_tb;
 
     loss_bound    = fault == "bound" ? 100 : LOSS_BOUND;
     declare_bound = fault == "declare" ? 2 : DECLARE_BOUND;
-    lost_bound    = fault == "lost_bound" ? 4 : LOST_BOUND;
+    lost_bound    = fault == "lost_bound" ? 3 : LOST_BOUND;
     cycle_limit   = mode == "clean" ? clean_cycles + 20000 : STOP_LIMIT;
 
     // The clean run puts two ports at each end of the offset range
@@ -134,7 +134,10 @@ module vtsel_short_stop_tb;
 
   // Release 1.6 takes the entry's address into the parity, and release 1.5
   // the word alone. The fill shows which, and every check then follows it.
+  // Release 1.6's top also takes the failed word where port_lost is set at
+  // the edge that captures a read, and so does the bench with that parity.
   bit address_parity;
+  bit lost_replaces;
 
   function automatic logic [15:0] entry_word(input logic [14:0] body, input int entry);
     logic [8:0] address;
@@ -168,6 +171,7 @@ module vtsel_short_stop_tb;
   realtime     last_rise        [PORTS];
   realtime     stop_last_rise   [PORTS];
   realtime     restart_time     [PORTS];
+  realtime     return_rise      [PORTS];
   wire         status_write     [PORTS];
 
   assign status_write[0] = `VTSEL_STATUS_WRITE(u_line0);
@@ -197,9 +201,12 @@ module vtsel_short_stop_tb;
     initial begin
       real next_edge;
       bit  writing;
-      rx_clk[k]       = 1'b0;
-      rx_running[k]   = 1'b1;
-      stop_request[k] = 1'b0;
+      rx_clk[k]         = 1'b0;
+      rx_running[k]     = 1'b1;
+      stop_request[k]   = 1'b0;
+      last_rise[k]      = -1.0;
+      stop_last_rise[k] = -2.0;
+      return_rise[k]    = 1.0e30;
       #1;
       next_edge = real'(rx_offset[k]) + 1.0;
       forever begin
@@ -210,14 +217,18 @@ module vtsel_short_stop_tb;
         end
         writing   = status_write[k] === 1'b1;
         rx_clk[k] = ~rx_clk[k];
-        if (rx_clk[k])
+        if (rx_clk[k]) begin
+          if (last_rise[k] == stop_last_rise[k])
+            return_rise[k] = $realtime;
           last_rise[k] = $realtime;
+        end
         next_edge += rx_period[k] / 2.0;
         if (stop_request[k] && rx_clk[k] === stop_level[k] &&
             (stop_kind[k] == KIND_PHASE || writing)) begin
           stop_request[k]   = 1'b0;
           rx_running[k]     = 1'b0;
           stop_last_rise[k] = last_rise[k];
+          return_rise[k]    = 1.0e30;
           next_edge += stop_hold[k];
         end
       end
@@ -310,14 +321,38 @@ module vtsel_short_stop_tb;
   int enable_cycle = 1000000000;
   bit reset_applied = 1'b0;
 
+  // The reference takes release 1.5's rules, parity over the word and the
+  // override alone. Under release 1.6's rules each word is shown to it with
+  // its parity bit moved onto the word, and port_lost joins the override.
+  logic [8:0]  data_addr_d1   [PORTS];
+  logic [8:0]  data_addr_d2   [PORTS];
+  logic [8:0]  data_addr_d3   [PORTS];
+  logic [15:0] shown_status   [PORTS];
+  logic        shown_override [PORTS];
+
+  always @(negedge sys_clk) begin
+    for (int k = 0; k < PORTS; k++) begin
+      data_addr_d1[k] <= pin_read_addr[k];
+      data_addr_d2[k] <= data_addr_d1[k];
+      data_addr_d3[k] <= data_addr_d2[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      shown_status[k]   = {pin_status[k][15] ^ (address_parity & ^data_addr_d3[k]), pin_status[k][14:0]};
+      shown_override[k] = pin_override[k] | (lost_replaces & pin_lost[k]);
+    end
+  end
+
   vtsel_selector_reference u_reference (
     .sys_clk       (sys_clk),
     .cycle         (cycle),
     .enable_cycle  (enable_cycle),
     .read_enable   (probe_read_enable),
     .read_addr     (probe_read_addr),
-    .status_data   (pin_status),
-    .port_override (pin_override),
+    .status_data   (shown_status),
+    .port_override (shown_override),
     .xc_valid      (reset_applied ? xc_valid : 1'b0),
     .xc_pair       (xc_pair),
     .xc_select     (xc_select)
@@ -407,6 +442,7 @@ module vtsel_short_stop_tb;
   int          lop_reads      [PORTS];
   bit          lop_vt_seen    [PORTS][VTS];
   int          stale_reads    [PORTS];
+  int          replaced_reads [PORTS];
   int          wrong_reads    [PORTS];
   real         worst_declare;
   int          first_init_cycle;
@@ -427,6 +463,7 @@ module vtsel_short_stop_tb;
       monitor_valid_d1[k] = 1'b0;
       monitor_valid_d2[k] = 1'b0;
       stale_reads[k]      = 0;
+      replaced_reads[k]   = 0;
       wrong_reads[k]      = 0;
       declare_cycle[k]    = 32'h7fffffff;
     end
@@ -463,9 +500,10 @@ module vtsel_short_stop_tb;
   endtask
 
   task automatic monitor_read(input int port, input int read_cycle, input int vt,
-                              input logic [15:0] word, input logic override);
+                              input logic [15:0] word, input logic override, input logic lost);
     logic [15:0] clear;
     real         elapsed;
+    bit          returned;
 
     if (vt >= VTS) begin
       fail($sformatf("port %0d read entry %0d", port, vt));
@@ -492,10 +530,13 @@ module vtsel_short_stop_tb;
                                      port, vt, word, override, clear, read_cycle));
       end
 
-      // Until the loss is declared the words from before the stop stand, and
-      // they must be undisturbed. After the bound any such word is stale.
+      // A read after the clock's return must reach the selector as the
+      // failed word. Before the return the words from before the stop may
+      // stand until the declaration, undisturbed, and after the bound any
+      // such word is stale.
       PHASE_STOPPED: begin
-        elapsed = cycles_since(stop_last_rise[port], read_cycle);
+        elapsed  = cycles_since(stop_last_rise[port], read_cycle);
+        returned = edge_time[read_cycle % 128] >= return_rise[port];
         if (override === 1'b1) begin
           phase[port]         = PHASE_DECLARED;
           declare_cycle[port] = read_cycle;
@@ -506,7 +547,9 @@ module vtsel_short_stop_tb;
                            port, elapsed, declare_bound));
         end else if (override !== 1'b0) begin
           fail($sformatf("port %0d: port_override unknown", port));
-        end else if (elapsed > declare_bound) begin
+        end else if (lost_replaces && lost === 1'b1) begin
+          replaced_reads[port]++;
+        end else if (returned || elapsed > declare_bound) begin
           if (word === clear)
             stale_reads[port]++;
           else
@@ -557,7 +600,7 @@ module vtsel_short_stop_tb;
   always @(negedge sys_clk) begin
     for (int k = 0; k < PORTS; k++) begin
       if (monitor_valid_d2[k] === 1'b1 && rst_n === 1'b1 && reset_applied)
-        monitor_read(k, cycle - 1, int'(monitor_addr_d2[k]), pin_status[k], pin_override[k]);
+        monitor_read(k, cycle - 1, int'(monitor_addr_d2[k]), pin_status[k], pin_override[k], pin_lost[k]);
       monitor_valid_d2[k] = monitor_valid_d1[k];
       monitor_addr_d2[k]  = monitor_addr_d1[k];
       monitor_valid_d1[k] = probe_read_enable[k] === 1'b1;
@@ -745,12 +788,15 @@ module vtsel_short_stop_tb;
   int  stops_done;
   int  class_stops    [int];
   int  class_declared [int];
+  int  class_stale    [int];
   int  undeclared_stops;
+  int  total_replaced;
 
   initial begin
     stop_number      = 0;
     stops_done       = 0;
     undeclared_stops = 0;
+    total_replaced   = 0;
   end
 
   task automatic wait_cycles(input int count);
@@ -826,6 +872,7 @@ module vtsel_short_stop_tb;
       lop_vt_seen[port][vt] = 1'b0;
     lop_reads[port]      = 0;
     stale_reads[port]    = 0;
+    replaced_reads[port] = 0;
     wrong_reads[port]    = 0;
     change_cycle[port]   = 32'h7fffffff;
     episode_posts[ring]  = 0;
@@ -866,6 +913,7 @@ module vtsel_short_stop_tb;
     if (!class_stops.exists(class_key)) begin
       class_stops[class_key]    = 0;
       class_declared[class_key] = 0;
+      class_stale[class_key]    = 0;
     end
     class_stops[class_key]++;
     if (declared && fill_declared)
@@ -908,8 +956,11 @@ module vtsel_short_stop_tb;
     if (declared && lop_reads[port] < VTS)
       fail($sformatf("%s: only %0d VTs read LOP-V after the restart", name, lop_reads[port]));
     if (stale_reads[port] != 0)
-      fail($sformatf("%s: %0d reads of words from before the stop after the declaration bound (stale status)",
+      fail($sformatf("%s: %0d reads of words from before the stop after the clock's return or the declaration bound (stale status)",
                      name, stale_reads[port]));
+    total_replaced += replaced_reads[port];
+    if (stale_reads[port] != 0)
+      class_stale[class_key]++;
     if (wrong_reads[port] > 1)
       fail($sformatf("%s: %0d wrong reads in all", name, wrong_reads[port]));
     $display("%0t: %s: %sdeclared, %0d of %0d pairs posted, last %0.1f cycles after the last rx_clk edge, %0d stale reads",
@@ -1022,7 +1073,9 @@ module vtsel_short_stop_tb;
       address_parity = 1'b0;
     else
       fail($sformatf("fill word %h at entry 1 of port 0", stored_status(0, 1)));
-    $display("status parity over the word%s", address_parity ? " and the entry's address" : " alone");
+    lost_replaces = address_parity && fault != "lost_ignored";
+    $display("status parity over the word%s, words replaced on port_override%s",
+             address_parity ? " and the entry's address" : " alone", lost_replaces ? " and port_lost" : "");
     for (int k = 0; k < PORTS; k++)
       check_filled_port(k);
 
@@ -1075,11 +1128,13 @@ module vtsel_short_stop_tb;
     if (mode != "clean") begin
       $display("FIGURE stops %0d", stops_done);
       foreach (class_stops[class_key])
-        $display("FIGURE declared %0d %s: %0d of %0d stops", class_key / 4, kind_name(class_key % 4),
-                 class_declared[class_key], class_stops[class_key]);
+        $display("FIGURE declared %0d %s: %0d of %0d stops, %0d with stale reads", class_key / 4,
+                 kind_name(class_key % 4), class_declared[class_key], class_stops[class_key],
+                 class_stale[class_key]);
       $display("FIGURE undeclared_stops %0d", undeclared_stops);
       $display("FIGURE worst_declare_read %0.1f", worst_declare);
       $display("FIGURE worst_port_lost %0.1f", worst_lost);
+      $display("FIGURE reads replaced on port_lost alone %0d", total_replaced);
       $display("FIGURE loss_cycles %0d", int'($ceil(worst_loss)));
     end
     for (int k = 0; k < PORTS; k++)
