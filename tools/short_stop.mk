@@ -14,6 +14,8 @@ SHORT_STOP_THREADS  ?= 4
 # SHORT_STOP_ROOT holds the rtl/ that the rtl level reads
 SHORT_STOP_ROOT     ?= $(CURDIR)
 SHORT_STOP_NETLISTS ?= $(CURDIR)/build/vtsel_line/final.v $(CURDIR)/build/vtsel_top/final.v
+SHORT_STOP_RTL       = $(sort $(wildcard $(addprefix $(SHORT_STOP_ROOT)/,rtl/common/*_pkg.sv rtl/line/*_pkg.sv rtl/top/*_pkg.sv))) \
+                       $(filter-out %_pkg.sv,$(sort $(wildcard $(addprefix $(SHORT_STOP_ROOT)/,rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv))))
 SHORT_STOP_BENCH     = $(LINE_TEST_BENCH) tests/short_stop/vtsel_short_stop_tb.sv
 SHORT_STOP_RELEASE  := 2fb83e6
 
@@ -24,7 +26,7 @@ SHORT_STOP_RELEASE  := 2fb83e6
 short_stop_files = { echo +define+FUNCTIONAL; \
 	  $(if $(filter gate,$(1)),echo +define+VTSEL_GATE;) \
 	  printf '%s\n' $(LINE_TEST_KIT) \
-	    $(if $(filter gate,$(1)),$(abspath $(SHORT_STOP_NETLISTS)),$(addprefix $(SHORT_STOP_ROOT)/,$(LINE_TEST_RTL))) \
+	    $(if $(filter gate,$(1)),$(abspath $(SHORT_STOP_NETLISTS)),$(SHORT_STOP_RTL)) \
 	    $(addprefix $(CURDIR)/,$(SHORT_STOP_BENCH)); } > $(2)
 
 # One run: $(1) folder holding files.f, $(2) log name, $(3) plusargs
@@ -37,7 +39,9 @@ short_stop_run = cd $(1) && poppy sim -f files.f -nospecify --timescale 1ns/1ps 
 short_stop_judge = { grep -q "^short-stop test: seed .* sys_clk $$(printf '%.0f' $$(echo "$(2) * 1000" | bc)) ps" $(1) && \
 	grep -q "^short-stop test: PASS" $(1); }
 
-short_stop_setup = @$(if $(filter gate,$(SHORT_STOP_LEVELS)),for file in $(SHORT_STOP_NETLISTS); do \
+short_stop_setup = @$(if $(filter rtl,$(SHORT_STOP_LEVELS)),test -n "$(strip $(SHORT_STOP_RTL))" || \
+	  { echo "short-stop test: FAIL: no RTL under $(SHORT_STOP_ROOT)"; exit 1; };) \
+	$(if $(filter gate,$(SHORT_STOP_LEVELS)),for file in $(SHORT_STOP_NETLISTS); do \
 	  test -f $$file || { echo "short-stop test: FAIL: no netlist $$file"; exit 1; }; done;) \
 	for level in $(SHORT_STOP_LEVELS); do mkdir -p $(SHORT_STOP_DIR)/$$level; done; \
 	$(if $(filter rtl,$(SHORT_STOP_LEVELS)),$(call short_stop_files,rtl,$(SHORT_STOP_DIR)/rtl/files.f);) \
@@ -83,14 +87,16 @@ short-stop-clean:
 # ------------------------------------------------------------------------------
 # Deliberate faults, as name:message with the run's own plusargs
 # ------------------------------------------------------------------------------
-# Stops of 8 periods alone, so that release 1.5's RTL passes the base run too
+# Stops of 8 periods alone, but for lost_ignored, which needs stops that end
+# before the declaration, and clean_lost, which runs the clean mode
 SHORT_STOP_FAULT_ARGS := +lengths=8 +write_stops=0 +fill_stops=0
 SHORT_STOP_FAULTS     := bound:pairs.posted.within.100.cycles \
                          declare:not.declared.at.port_lost.within.2.cycles \
-                         lost_bound:port_lost.rose.*bound.4 \
+                         lost_bound:port_lost.rose.*bound.3 \
                          stale:stale.status \
                          x_output:unknown.control.output \
                          other_port:changed:.read \
+                         lost_ignored:after.the.clock.s.return \
                          clean_lost:port_lost.rose
 
 short-stop-faults:
@@ -99,7 +105,11 @@ short-stop-faults:
 	  { echo "short-stop-faults: the run without a fault fails"; exit 1; }
 	@for item in $(SHORT_STOP_FAULTS); do \
 	  fault=$${item%%:*}; pattern=$${item#*:}; log=$(SHORT_STOP_DIR)/faults/rtl/fault_$$fault.log; \
-	  if [ $$fault = clean_lost ]; then args="+mode=clean +cycles=20000"; else args="$(SHORT_STOP_FAULT_ARGS)"; fi; \
+	  case $$fault in \
+	    clean_lost)   args="+mode=clean +cycles=20000" ;; \
+	    lost_ignored) args="+lengths=1 +write_stops=0 +fill_stops=0" ;; \
+	    *)            args="$(SHORT_STOP_FAULT_ARGS)" ;; \
+	  esac; \
 	  if $(call short_stop_run,$(SHORT_STOP_DIR)/faults/rtl,fault_$$fault,$$args +fault=$$fault) && \
 	     grep -q "^short-stop test: PASS" $$log; then echo "fault $$fault: not detected"; exit 1; fi; \
 	  grep -q -- "$$pattern" $$log || { echo "fault $$fault: failed without the message '$$pattern'"; exit 1; }; \
