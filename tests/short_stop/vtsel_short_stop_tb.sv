@@ -39,6 +39,14 @@ module vtsel_short_stop_tb;
   localparam int KIND_WRITE_LOW  = 2;
   localparam int KIND_FILL       = 3;
 
+  // High time in percent of the period, 40 to 60 at the first stages
+  function automatic int sys_duty_from_plusargs();
+    int duty;
+    if ($value$plusargs("sys_duty=%d", duty))
+      return duty;
+    return 50;
+  endfunction
+
   function automatic int sys_period_from_plusargs();
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -47,6 +55,7 @@ module vtsel_short_stop_tb;
   endfunction
 
   int          sys_period_ps = sys_period_from_plusargs();
+  int          sys_high_ps   = sys_period_ps * sys_duty_from_plusargs() / 100;
   int unsigned seed;
   int unsigned random_state;
   string       fault;
@@ -105,7 +114,8 @@ module vtsel_short_stop_tb;
         vt_label[k][v]   = 3'(random_range(1, 7));
       end
     end
-    $display("short-stop test: seed %0d mode %s fault '%s' sys_clk %0d ps", seed, mode, fault, sys_period_ps);
+    $display("short-stop test: seed %0d mode %s fault '%s' sys_clk %0d ps, high %0d ps", seed, mode, fault,
+             sys_period_ps, sys_high_ps);
     for (int k = 0; k < PORTS; k++)
       $display("FIGURE rx_clk port %0d %0.4f ps (%+0.1f ppm)", k, rx_period[k], rx_ppm[k]);
   end
@@ -182,8 +192,8 @@ module vtsel_short_stop_tb;
   initial begin
     sys_clk = 1'b0;
     forever begin
-      #(sys_period_ps / 2 + 1) sys_clk = 1'b1;
-      #(sys_period_ps / 2)     sys_clk = 1'b0;
+      #(sys_period_ps - sys_high_ps) sys_clk = 1'b1;
+      #(sys_high_ps)                 sys_clk = 1'b0;
     end
   end
 
