@@ -3,7 +3,8 @@
 # Short line-clock stops on rtl/ and the final netlists
 # ==============================================================================
 
-.PHONY: short-stop-test short-stop-test-rtl short-stop-clean short-stop-faults short-stop-test-release-1-5
+.PHONY: short-stop-test short-stop-test-rtl short-stop-clean short-stop-duty short-stop-faults \
+        short-stop-test-release-1-5
 
 SHORT_STOP_DIR      ?= $(CURDIR)/build/short_stop
 SHORT_STOP_SEED     ?= 1
@@ -83,6 +84,20 @@ short-stop-clean:
 	@$(MAKE) --no-print-directory short-stop-test SHORT_STOP_LEVELS="$(SHORT_STOP_CLEAN_LEVELS)" \
 	  SHORT_STOP_ARGS="+mode=clean +cycles=$(SHORT_STOP_CLEAN_CYCLES) $(SHORT_STOP_ARGS)" \
 	  SHORT_STOP_DIR=$(SHORT_STOP_DIR)/clean
+
+# ------------------------------------------------------------------------------
+# sys_clk high for 40% and 60% of the period, the ends of the sampling window
+# ------------------------------------------------------------------------------
+SHORT_STOP_DUTIES ?= 40 60
+
+short-stop-duty:
+	@for duty in $(SHORT_STOP_DUTIES); do \
+	  echo "sys_clk high $$duty%"; \
+	  $(MAKE) --no-print-directory short-stop-test SHORT_STOP_LEVELS=rtl SHORT_STOP_ARGS="+sys_duty=$$duty" \
+	    SHORT_STOP_DIR=$(SHORT_STOP_DIR)/duty_$$duty || exit 1; \
+	  $(MAKE) --no-print-directory short-stop-clean SHORT_STOP_CLEAN_LEVELS=rtl SHORT_STOP_ARGS="+sys_duty=$$duty" \
+	    SHORT_STOP_DIR=$(SHORT_STOP_DIR)/duty_$$duty || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Deliberate faults, as name:message with the run's own plusargs
