@@ -89,6 +89,7 @@ signoff:
 	$(MAKE) line-clock-test
 	$(MAKE) short-stop-test
 	$(MAKE) short-stop-clean
+	$(MAKE) short-stop-duty
 	$(MAKE) short-stop-faults
 	$(MAKE) short-stop-test-release-1-5
 	$(MAKE) reset-x-test
