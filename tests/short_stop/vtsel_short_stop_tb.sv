@@ -39,7 +39,7 @@ module vtsel_short_stop_tb;
   localparam int KIND_WRITE_LOW  = 2;
   localparam int KIND_FILL       = 3;
 
-  // High time in percent of the period, 40 to 60 at the first stages
+  // High time in percent of the period, which places the falling-edge samples
   function automatic int sys_duty_from_plusargs();
     int duty;
     if ($value$plusargs("sys_duty=%d", duty))
