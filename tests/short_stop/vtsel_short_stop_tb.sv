@@ -28,7 +28,6 @@ module vtsel_short_stop_tb;
 
   localparam real RX_NOMINAL_PS  = 1.0e6 / 77.76;
   localparam real PPM_LIMIT      = 20.0;
-  localparam int  LONG_STOP      = 200;
   localparam int  CLEAN_CYCLES   = 1000000;
   localparam int  STOP_LIMIT     = 400000;
   localparam int  LOST_BOUND     = 8;
@@ -899,7 +898,7 @@ module vtsel_short_stop_tb;
     end
     phase[port] = PHASE_STOPPED;
     $display("%0t: %s, level %b, last rising edge at cycle %0.1f", $realtime, name, stop_level[port],
-             $realtime / sys_period_ps);
+             stop_last_rise[port] / sys_period_ps);
     wait_declared(port, rises_before, name, declared);
 
     // A second stop inside the fill, seen at port_lost alone
