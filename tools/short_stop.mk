@@ -86,9 +86,9 @@ short-stop-clean:
 	  SHORT_STOP_DIR=$(SHORT_STOP_DIR)/clean
 
 # ------------------------------------------------------------------------------
-# sys_clk high for 30% and 70% of the period, the ends of the sampling window
+# sys_clk high for 20% and 80% of the period, the ends of the sampling window
 # ------------------------------------------------------------------------------
-SHORT_STOP_DUTIES ?= 30 70
+SHORT_STOP_DUTIES ?= 20 80
 
 short-stop-duty:
 	@for duty in $(SHORT_STOP_DUTIES); do \
