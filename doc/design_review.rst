@@ -645,11 +645,11 @@ M1     The bounds of 4 and 5 samples hold only if   minor     Specification 5.5 
        undeclared in the model
 M2     A clock that returns part-way through the    minor     A stop is a whole missing period (a gap of at    Documents only; make
        next period leaves a gap between T and 2T,             least 2T). Specification 5.5 gives the band      short-stop-test draws whole
-       declared or not by phase (0% at 1.2T and               that may go either way (2S - 2a to 2.7S + 2a)    periods at random phase
+       declared or not by phase (0% at 1.2T and               that may go either way (2S - 2a to 2.8S + 2a)    periods at random phase
        80% at 1.6T at 8.573 ns)                               and why a stretched period writes nothing wrong
 M3     After a stop of one period the clock is      minor     The top also takes the failed word where         make short-stop-test (reads
        back about 25.7 ns after its last edge,                port_lost is 1 at the edge that captures a       after the return on rtl/ and
-       and the override covers reads only from                word, and the loss is declared at most 4.7S +    both final netlists)
+       and the override covers reads only from                word, and the loss is declared at most 4.8S +    both final netlists)
        about 53 ns, so two or three reads between             a after the last edge, so every read after the
        return the stored words unflagged                      return is replaced. The falling-edge sample is
                                                               read at the next rising edge, half a cycle
@@ -661,10 +661,11 @@ M4     At 136.08 MHz a sweep (4,938.27 ns) equals   minor     Not fixed in this 
        with the next, and a post can reach the
        pins about 2,027 cycles after a loss,
        beyond 1,500
-M5     With the parity formed from the write        minor     The address parity is formed once from the VT    make status-parity-test
-       address register, an upset of that                     index that the byte locator issues and travels
-       register gives a word and parity that                  with the byte, and the fill forms it from the
-       agree, and the wrong entry reads good                  fill address (specification 5.4)
+M5     With the parity formed from the write        minor     The address parity is formed once, in the        make status-parity-test
+       address register, an upset of that                     overhead capture stage, and travels with the
+       register gives a word and parity that                  byte to the status write (specification 5.4).
+       agree, and the wrong entry reads good                  An earlier upset moves the byte's reads and
+                                                              writes alike and stays undetected
 M6     An entry with bad parity whose VT gets no    minor     Stated in interface section 3. A bound on the    Documents only
        V bytes (framer out of step) is never                  pending wait is not built
        rewritten, so its pair stays rejected and a

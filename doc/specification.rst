@@ -123,7 +123,7 @@ pointer context, read      rx_clk   V1, V2 and payload bytes
 pointer context, write     rx_clk   the fill, and V1 and V2 bytes whose new word differs from the
                                     word read
 overhead context, read     rx_clk   V2 bytes, and payload bytes of a VT whose stored pointer state
-                                    is NORM, one cycle after the pointer context read
+                                    is NORM, one cycle after the byte's pointer context read
 overhead context, write    rx_clk   the fill, V2 bytes and payload bytes of a VT in NORM, where the
                                     new word differs from the word read
 status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload bytes of a
@@ -140,15 +140,19 @@ and the status word, which then follows the pointer state and the label
 alone, cannot change between two V bytes. Such a byte therefore neither
 reads nor writes the overhead context and writes no status.
 
-The overhead context is read one rx_clk cycle after the pointer context of
-the same byte, with its enable formed from the pointer state at the pointer
-SRAM's output pins (NORM is 01). The pointer word is held one cycle in a
-register stage, so both words reach the compute stage together, and every
-write of a byte follows the byte's pointer read by four rx_clk cycles and its
-overhead read by three. The next byte of the same VT is read at least 48
-cycles later, since a frame start is followed by four overhead columns of 12
-STS-1s, so the captured contexts are the stored words. In a regular frame the
-distance is 348 cycles.
+The pointer context is read one rx_clk cycle ahead of the overhead context,
+at the address that the byte locator's counters give a cycle before its
+address stage, and the overhead context's read enable is formed from the
+pointer state at the pointer SRAM's output pins (NORM is 01). The pointer
+interpreter runs a cycle ahead of the V5 monitor, and the pointer-derived
+bits that the monitor and the status word need (the state before and after
+the byte, the V5 position match and the restart) follow the byte for that
+cycle. Each context is written three rx_clk cycles after its read, as in
+release 1.5, and the status entry at the same cycle as in release 1.5. The
+next byte of the same VT is read at least 48 cycles later, since a frame
+start is followed by four overhead columns of 12 STS-1s, so the captured
+contexts are the stored words. In a regular frame the distance is 348
+cycles.
 
 The status word depends on the expected label only through PLM-V. Bit 31 of
 the overhead context holds the PLM-V last written to the VT's status entry
@@ -712,17 +716,18 @@ written once each VT multiframe, at the VT's V2 byte, where the word is
 computed whether or not it changes. An entry upset in the array therefore
 holds the computed word again at the VT's first V2 byte after the upset,
 within one multiframe (38,880 rx_clk cycles, 500 us) plus the pipeline's
-latency. The status SRAM takes the write at the ninth rising rx_clk edge after
-the V2 byte is driven on the partition's pins. Every line-clock stop is
+latency. The status SRAM takes the write at the eighth rising rx_clk edge
+after the V2 byte is driven on the partition's pins. Every line-clock stop is
 declared a loss (section 5.5), and the fill then rewrites every entry.
 
 Bit 15 (parity) makes the number of ones in the 16-bit word and the entry's
-9-bit address together odd. The address parity is formed once, from the VT
-index that the byte locator issues, and travels with the byte to the status
-write, and the fill forms it from the fill address. A word written through an
-address with one flipped bit anywhere after the byte locator therefore reads
-with bad parity at the entry where it landed, until that entry's own VT
-rewrites it at its next V2 byte. The fill word of
+9-bit address together odd. The address parity is formed once, in the
+overhead capture stage from the byte's address (the fill address during the
+fill), and travels with the byte to the status write. A word written through
+an address with one flipped bit in a later register therefore reads with bad
+parity at the entry where it landed, until that entry's own VT rewrites it at
+its next V2 byte. An upset of the address before that stage sends the
+byte's reads and writes to another VT alike and is not detected. The fill word of
 an entry is LOP-V with the parity of its address. The failed word that the
 top puts in place of a lost port's word is made at the top and is not
 checked for parity (section 5.8).
@@ -773,33 +778,34 @@ falling-edge samples against the rising-edge ones as a change of duty cycle
 would. The toggle holds each level for one rx_clk period T, at most 12.8603
 ns at -20 ppm, and a stop of one whole period holds it for at least 2T,
 25.7195 ns at +20 ppm. The sys_clk period is S, and the falling-edge
-samples lie between 30% and 70% of S after the rising-edge ones. That holds
+samples lie between 20% and 80% of S after the rising-edge ones. That holds
 with a sys_clk duty cycle of 45% to 55% at the partition's pin and the
-toggle and the clock reaching the two first stages within 1.1 ns of each
-other (0.15S at 7.349 ns).
+falling-edge sample at most 1.8 ns (0.245S at 7.349 ns) off half a period
+after the rising-edge one, counting the clock arrivals at the two first
+stages and the toggle's delays to them.
 
 - Uninterrupted, a level is read by at most 4 samples, since any 5
   consecutive samples span exactly 2S, whatever the duty cycle, and 2S
   exceeds T + 2a. This holds for a below 2.143 ns at 8.573 ns and 0.918 ns at
   7.349 ns.
 - After one missing period, the level is read by at least 5 samples, since
-  any 5 consecutive intervals span at most 2.7S, and 2T - 2a exceeds 2.7S.
-  This holds for a below 1.286 ns at 8.573 ns and 2.940 ns at 7.349 ns.
+  any 5 consecutive intervals span at most 2.8S, and 2T - 2a exceeds 2.8S.
+  This holds for a below 0.857 ns at 8.573 ns and 2.573 ns at 7.349 ns.
 
-The design therefore needs a below 0.918 ns. The constraints hold the
+The design therefore needs a below 0.857 ns. The constraints hold the
 toggle's path to both first stages under 4 ns, and make grade-report checks
-that the data and clock arrivals at the two first stages differ by at most
-1.1 ns. A gap between rising rx_clk edges below 2S - 2a (16.5 ns at 8.573
-ns, 14.1 ns at 7.349 ns, with a of 0.3 ns) is never declared, and one above
-2.7S + 2a (23.7 ns and 20.4 ns) always is. A
+the offset of the falling-edge sample against 1.8 ns. A gap between rising
+rx_clk edges below 2S - 2a (16.5 ns at 8.573 ns, 14.1 ns at 7.349 ns, with a
+of 0.3 ns) is never declared, and one above 2.8S + 2a (24.6 ns and 21.2 ns)
+always is. A
 gap in between, a period stretched by less than one period, may be declared
 or not. Such a stretch leaves no rising edge out, so it writes nothing that an
 uninterrupted clock would not, and the logic only meets a longer period.
 Longer stops give longer runs. From the loss, the partition flags its words
 as failed from the next status read (port_override), and the loss asserts the
 rx domain's reset asynchronously, in functional mode only (section 3.3).
-The loss is declared at most 4.7S + a after the last rx_clk edge before the
-stop, since the fifth sample of the run is taken at most 2.7S + a after that
+The loss is declared at most 4.8S + a after the last rx_clk edge before the
+stop, since the fifth sample of the run is taken at most 2.8S + a after that
 edge and reaches the flag within 2S. The worst case for the 1,500-cycle bound is derived in the table.
 
 =======================================================  ==========================
@@ -814,7 +820,7 @@ required                                                 1,500
 =======================================================  ==========================
 
 While the line is lost, the monitor counts the changes of the toggle and
-clears that count on every run of 5. At the eighth change the loss flag
+clears that count on every run of 5. At the fourth change the loss flag
 clears and the rx reset releases on rx_clk. The rx domain then writes the
 LOP-V fill word into all 512 status entries and clears both contexts (512
 rx_clk cycles), and raises init done, a level that the rx reset clears. The
@@ -902,7 +908,7 @@ after the override has replaced the words of a failed port with the failed
 word, which counts as holding good parity. A port's words are also replaced
 where its port_lost pin is 1 at the edge that captures the word at the top
 (R+2 for the first read, R+3 for the second). The loss is declared at most
-4.7S + a after the last rx_clk edge, and the clock returns no earlier than
+4.8S + a after the last rx_clk edge, and the clock returns no earlier than
 2T after it, so a read at R after the return sees port_lost by R+1 and the
 top replaces its word. No read after the clock's return is therefore taken
 from the SRAM until the port's override covers it. A visit whose second word
