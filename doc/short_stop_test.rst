@@ -278,12 +278,13 @@ rejected visits                      54          60          matched by REJECT_C
 run time, rtl/ and netlists          3 and 20 s  3 and 17 s  wall time
 ===================================  ==========  ==========  ================================
 
-Seeds 2 to 8 passed on rtl/ at both periods as well, with port_lost at most
-4.5 cycles and the first overridden read at most 5.5 cycles after the last
-rising edge. make short-stop-duty passed at both periods with the worst
-port_lost at 4.7 cycles (30% high) and 4.3 cycles (70% high), against the
-specification's 4.7S + a, and with no port_lost rise in the clean runs.
-make short-stop-faults detected all eight faults.
+At commit 0ef662a, make short-stop-test-rtl passed with seeds 2 to 8 at both
+periods (67,125 to 73,103 cycles), with port_lost at most 4.5 cycles and the
+first overridden read at most 5.5 cycles after the last rising edge. make
+short-stop-duty passed at both periods, with the worst port_lost at 4.7
+cycles (30% high) and 4.3 cycles (70% high) against the specification's
+4.7S + a, and with no port_lost rise in its clean runs. make
+short-stop-faults detected all eight faults.
 
 make short-stop-clean at commit 2911cc7 passed on rtl/ and on both netlists
 at both periods, with ports 0 and 2 at +20 ppm and ports 1 and 3 at -20 ppm.
@@ -294,8 +295,8 @@ Each run held 1,000,485 cycles with no port_lost rise and every one of
 7 Results on Release 1.5
 ========================
 
-make short-stop-test-release-1-5 ran the bench on rtl/ of 2fb83e6, and every
-run failed as expected. The stops declared at port_lost, and the stops
+make short-stop-test-release-1-5 at commit 0ef662a ran the bench on rtl/ of
+2fb83e6, and every run failed as expected. The stops declared at port_lost, and the stops
 after which a word from before the stop reached the selector, are listed
 below by kind (declared, stale).
 
@@ -334,19 +335,20 @@ cleared 167 to 489 rx_clk cycles after the second restart, before a fill of
 restart, before the fill"). The pairs had already moved at the first stop,
 so the loss bound held there.
 
-The same bench on the final netlists of release 1.5's RTL, laid out with make
-gds THREADS=4 from commit f30fdc5 (whose rtl/ equals 2fb83e6's), failed with
-the same declared counts and cycle counts at both periods. It was run as
+The same bench at commit 0ef662a on the final netlists of release 1.5's RTL,
+laid out with make gds THREADS=4 from commit f30fdc5 (whose rtl/ equals
+2fb83e6's), failed with the same figures, declared counts and cycle counts at
+both periods, in 18 and 12 seconds. It was run as
 
 .. code-block:: text
 
    make short-stop-test SHORT_STOP_LEVELS=gate SHORT_STOP_NETLISTS="LINE_FINAL TOP_FINAL"
 
-with the two final netlists of that layout kept aside. That run and the
-clean run on those netlists (1,000,485 cycles at each period, no port_lost
-rise) were made at commit c8b2e09, before the bench checked the reads after
-the clock's return and the bound of 8 cycles. They are not make targets,
-because release 1.5's layouts are not kept in the build folder.
+with the two final netlists of that layout kept aside. It is not a make
+target, because release 1.5's layouts are not kept in the build folder. The
+clean run on the same netlists (make short-stop-clean with
+SHORT_STOP_CLEAN_LEVELS=gate and those netlists) passed at both periods, with
+1,000,485 cycles a run and no port_lost rise, in 206 and 205 seconds.
 
 8 Limits
 ========
