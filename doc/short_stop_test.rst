@@ -200,9 +200,9 @@ the post-all sweep.
 
 The simulation has no delays, so the falling-edge sample of the toggle is
 taken exactly the sys_clk high time after the rising-edge one. The
-specification allows that offset between 30% and 70% of the period (section
+specification allows that offset between 20% and 80% of the period (section
 5.5), and make short-stop-duty runs the stops and the clean run with sys_clk
-high for 30% and for 70% of it.
+high for 20% and for 80% of it.
 
 5 Targets
 =========
@@ -221,7 +221,7 @@ short-stop-test-rtl                the same on rtl/ alone (make ci)
 short-stop-clean                   the clean run on rtl/ and on both final netlists at both
                                    periods
 short-stop-duty                    the stops and the clean run on rtl/ at both periods, with
-                                   sys_clk high for 30% and for 70% of the period
+                                   sys_clk high for 20% and for 80% of the period
 short-stop-faults                  the faults below on rtl/ at 8.573 ns, each of which must
                                    fail with its message, after a run with stops of 8 periods
                                    alone and no fault, which must pass
@@ -256,7 +256,7 @@ clean_lost    port_lost of port 1 forced to 1 for three cycles in a clean run
 6 Results on Release 1.6
 ========================
 
-make short-stop-test at commit 2911cc7 (seed 1), with the final netlists laid
+make short-stop-test at commit c06eca0 (seed 1), with the final netlists laid
 out from that commit's rtl/ by make gds THREADS=4, passed on rtl/ and on both
 netlists at both periods. The figures of the four runs are listed below.
 rtl/ and the netlists gave the same figures.
@@ -264,7 +264,7 @@ rtl/ and the netlists gave the same figures.
 ===================================  ==========  ==========  ================================
 Figure                               8.573 ns    7.349 ns    Note
 ===================================  ==========  ==========  ================================
-run length                           66,681      71,995      sys_clk cycles
+run length                           66,749      71,839      sys_clk cycles
 stops declared                       38 of 38    38 of 38    every kind and length
 port_lost after the last rising edge 4.5         4.5         cycles, worst stop, limit 8
 first overridden read                5.5         5.5         cycles, worst stop, limit 17
@@ -273,30 +273,31 @@ stale reads                          0           0
 loss_cycles                          681         681         limit 1,500
 read-to-pin latency                  6           6           cycles, on every post
 posts checked                        12,768      12,768      38 stops of 336 pairs
-visits checked                       65,632      70,946
-rejected visits                      54          60          matched by REJECT_COUNT
-run time, rtl/ and netlists          3 and 20 s  3 and 17 s  wall time
+visits checked                       65,700      70,790
+rejected visits                      51          61          matched by REJECT_COUNT
+run time, rtl/ and netlists          2 and 16 s  4 and 15 s  wall time
 ===================================  ==========  ==========  ================================
 
-At commit 0ef662a, make short-stop-test-rtl passed with seeds 2 to 8 at both
-periods (67,125 to 73,103 cycles), with port_lost at most 4.5 cycles and the
-first overridden read at most 5.5 cycles after the last rising edge. make
-short-stop-duty passed at both periods, with the worst port_lost at 4.7
-cycles (30% high) and 4.3 cycles (70% high) against the specification's
-4.7S + a, and with no port_lost rise in its clean runs. make
-short-stop-faults detected all eight faults.
-
-make short-stop-clean at commit 2911cc7 passed on rtl/ and on both netlists
+make short-stop-clean at the same commit passed on rtl/ and on both netlists
 at both periods, with ports 0 and 2 at +20 ppm and ports 1 and 3 at -20 ppm.
 Each run held 1,000,485 cycles with no port_lost rise and every one of
-4,000,472 reads without override, in 28 and 25 seconds on rtl/ and 198 and
-196 seconds on the netlists (8.573 and 7.349 ns).
+4,000,472 reads without override, in 22 and 20 seconds on rtl/ and 205 and
+197 seconds on the netlists (8.573 and 7.349 ns).
+
+At the same commit, make short-stop-test-rtl passed with seeds 2 to 8 at both
+periods (67,027 to 72,989 cycles), with port_lost at most 4.5 cycles and the
+first overridden read at most 5.5 cycles after the last rising edge. make
+short-stop-duty passed at both periods, with the worst port_lost at 4.7 and
+4.8 cycles (20% high, 8.573 and 7.349 ns) and 4.2 and 4.1 cycles (80% high)
+against the specification's 4.8S + a, and with no port_lost rise in its
+clean runs. make short-stop-faults detected all eight faults.
 
 7 Results on Release 1.5
 ========================
 
-make short-stop-test-release-1-5 at commit 0ef662a ran the bench on rtl/ of
-2fb83e6, and every run failed as expected. The stops declared at port_lost, and the stops
+make short-stop-test-release-1-5 at commits 0ef662a and c06eca0 ran the bench
+on rtl/ of 2fb83e6, and every run failed as expected, with the same figures
+at both commits. The stops declared at port_lost, and the stops
 after which a word from before the stop reached the selector, are listed
 below by kind (declared, stale).
 
