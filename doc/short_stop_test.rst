@@ -259,7 +259,9 @@ clean_lost    port_lost of port 1 forced to 1 for three cycles in a clean run
 make short-stop-test at commit c06eca0 (seed 1), with the final netlists laid
 out from that commit's rtl/ by make gds THREADS=4, passed on rtl/ and on both
 netlists at both periods. The figures of the four runs are listed below.
-rtl/ and the netlists gave the same figures.
+rtl/ and the netlists gave the same figures, and so did make short-stop-test
+at commit 4ba7c84, whose rtl/ clears the pointer state at the SRAM pins in
+scan mode, on rtl/ and on netlists laid out from it.
 
 ===================================  ==========  ==========  ================================
 Figure                               8.573 ns    7.349 ns    Note
