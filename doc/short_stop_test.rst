@@ -263,22 +263,22 @@ rtl/ and the netlists gave the same figures, and so did make short-stop-test
 at commit 4ba7c84, whose rtl/ clears the pointer state at the SRAM pins in
 scan mode, on rtl/ and on netlists laid out from it.
 
-===================================  ==========  ==========  ================================
-Figure                               8.573 ns    7.349 ns    Note
-===================================  ==========  ==========  ================================
-run length                           66,749      71,839      sys_clk cycles
-stops declared                       38 of 38    38 of 38    every kind and length
-port_lost after the last rising edge 4.5         4.5         cycles, worst stop, limit 8
-first overridden read                5.5         5.5         cycles, worst stop, limit 17
-reads replaced on port_lost alone    76          76          two a stop
-stale reads                          0           0
-loss_cycles                          681         681         limit 1,500
-read-to-pin latency                  6           6           cycles, on every post
-posts checked                        12,768      12,768      38 stops of 336 pairs
-visits checked                       65,700      70,790
-rejected visits                      51          61          matched by REJECT_COUNT
-run time, rtl/ and netlists          2 and 16 s  4 and 15 s  wall time
-===================================  ==========  ==========  ================================
+=====================================  ==========  ==========  ================================
+Figure                                 8.573 ns    7.349 ns    Note
+=====================================  ==========  ==========  ================================
+run length                             66,749      71,839      sys_clk cycles
+stops declared                         38 of 38    38 of 38    every kind and length
+port_lost after the last rising edge   4.5         4.5         cycles, worst stop, limit 8
+first overridden read                  5.5         5.5         cycles, worst stop, limit 17
+reads replaced on port_lost alone      76          76          two a stop
+stale reads                            0           0
+loss_cycles                            681         681         limit 1,500
+read-to-pin latency                    6           6           cycles, on every post
+posts checked                          12,768      12,768      38 stops of 336 pairs
+visits checked                         65,700      70,790
+rejected visits                        51          61          matched by REJECT_COUNT
+run time, rtl/ and netlists            2 and 16 s  4 and 15 s  wall time
+=====================================  ==========  ==========  ================================
 
 make short-stop-clean at the same commit passed on rtl/ and on both netlists
 at both periods, with ports 0 and 2 at +20 ppm and ports 1 and 3 at -20 ppm.
@@ -303,19 +303,19 @@ at both commits. The stops declared at port_lost, and the stops
 after which a word from before the stop reached the selector, are listed
 below by kind (declared, stale).
 
-=================================  ================  ================
-Stops                              8.573 ns          7.349 ns
-=================================  ================  ================
-1 period, random phase             0 of 4, 4 stale   0 of 4, 4 stale
-1 period, status write, clock high 0 of 1, 1 stale   0 of 1, 1 stale
-1 period, status write, clock low  0 of 1, 1 stale   0 of 1, 1 stale
-1 period, inside the fill          0 of 4            0 of 4
-2 periods                          0 of 4, 4 stale   1 of 4, 4 stale
-3 periods                          1 of 4, 4 stale   4 of 4, 4 stale
-4 periods                          4 of 4, 4 stale   4 of 4, 4 stale
-5 periods                          4 of 4, 1 stale   4 of 4
-6, 8 and 200 periods               12 of 12          12 of 12
-=================================  ================  ================
+===================================  ================  ================
+Stops                                8.573 ns          7.349 ns
+===================================  ================  ================
+1 period, random phase               0 of 4, 4 stale   0 of 4, 4 stale
+1 period, status write, clock high   0 of 1, 1 stale   0 of 1, 1 stale
+1 period, status write, clock low    0 of 1, 1 stale   0 of 1, 1 stale
+1 period, inside the fill            0 of 4            0 of 4
+2 periods                            0 of 4, 4 stale   1 of 4, 4 stale
+3 periods                            1 of 4, 4 stale   4 of 4, 4 stale
+4 periods                            4 of 4, 4 stale   4 of 4, 4 stale
+5 periods                            4 of 4, 1 stale   4 of 4
+6, 8 and 200 periods                 12 of 12          12 of 12
+===================================  ================  ================
 
 An undeclared stop left its port reading its words from before the stop for
 the rest of the hold. Each reported lines like the following (time stamps
