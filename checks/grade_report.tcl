@@ -143,11 +143,13 @@ foreach name [lsort [dict keys $synchronizers]] {
 # Each first stage samples the toggle as it left its register at the stage's
 # clock arrival less the toggle's delay to it. The falling-edge sample is due
 # half a period after the rising-edge one, and the loss bounds allow it 1.8 ns
-# off that (specification, section 5.5).
+# off that, with the smaller of the two toggle delays under 1 ns
+# (specification, section 5.5).
 set offset_limit [expr {[info exists ::env(CHECK_TOGGLE_OFFSET_LIMIT)] ? $::env(CHECK_TOGGLE_OFFSET_LIMIT) : 1.8}]
+set delay_limit  1.0
 set half_period [expr {[get_property [get_clocks sys_clk] period] / 2.0}]
 puts $handle ""
-puts $handle [format "%-32s %10s %10s %10s" toggle_sampling data_diff_ns clock_diff_ns offset_ns]
+puts $handle [format "%-32s %10s %10s %10s %10s" toggle_sampling data_diff_ns clock_diff_ns offset_ns delay_ns]
 foreach instance $::env(CHECK_INSTANCES) {
   set arrivals [dict create]
   foreach stage {u_toggle_sync u_toggle_fall_sync} {
@@ -167,10 +169,16 @@ foreach instance $::env(CHECK_INSTANCES) {
   set data_diff  [expr {[dict get $arrivals u_toggle_fall_sync data] - [dict get $arrivals u_toggle_sync data]}]
   set clock_diff [expr {[dict get $arrivals u_toggle_fall_sync clock] - [dict get $arrivals u_toggle_sync clock] - $half_period}]
   set offset     [expr {$clock_diff - $data_diff}]
-  puts $handle [format "%-32s %10.3f %10.3f %10.3f" $instance $data_diff $clock_diff $offset]
+  set delay      [expr {min([dict get $arrivals u_toggle_fall_sync data], [dict get $arrivals u_toggle_sync data])}]
+  puts $handle [format "%-32s %10.3f %10.3f %10.3f %10.3f" $instance $data_diff $clock_diff $offset $delay]
   if {abs($offset) > $offset_limit} {
     check_fail [format "%s %s: %s samples the toggle %.3f ns off half a period, over %.1f ns" \
       $mode $corner $instance $offset $offset_limit]
+  }
+  # The loss declaration waits for the smaller of the two delays
+  if {$delay > $delay_limit} {
+    check_fail [format "%s %s: %s takes the toggle %.3f ns to its first stages, over %.1f ns" \
+      $mode $corner $instance $delay $delay_limit]
   }
 }
 close $handle

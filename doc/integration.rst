@@ -426,9 +426,9 @@ what the ports show in three cases.
   is 1 at the edge that captures it, so no read made between a stopped
   clock's return and its loss declaration is used.
 
-The partition samples sys_clk on both edges in one synchronizer
-(u_toggle_fall_sync), so the sys_clk duty cycle at its pin must lie between
-45% and 55%. Its two flops stay out of the scan chains and are held cleared
+The partition samples its activity toggle on both sys_clk edges, the
+falling one in u_toggle_fall_sync, so the sys_clk duty cycle at its pin must
+lie between 45% and 55%. Its two flops stay out of the scan chains and are held cleared
 in scan mode. The overhead context SRAM is read only where the read is
 needed (specification, section 2.2).
 

@@ -786,11 +786,11 @@ stages and the toggle's delays to them.
 
 - Uninterrupted, a level is read by at most 4 samples, since any 5
   consecutive samples span exactly 2S, whatever the duty cycle, and 2S
-  exceeds T + 2a. This holds for a below 2.143 ns at 8.573 ns and 0.918 ns at
+  exceeds T + 2a. This holds for a below 2.142 ns at 8.573 ns and 0.918 ns at
   7.349 ns.
 - After one missing period, the level is read by at least 5 samples, since
   any 5 consecutive intervals span at most 2.8S, and 2T - 2a exceeds 2.8S.
-  This holds for a below 0.857 ns at 8.573 ns and 2.573 ns at 7.349 ns.
+  This holds for a below 0.857 ns at 8.573 ns and 2.571 ns at 7.349 ns.
 
 The design therefore needs a below 0.857 ns. The constraints hold the
 toggle's path to both first stages under 4 ns, and make grade-report checks
@@ -804,9 +804,11 @@ uninterrupted clock would not, and the logic only meets a longer period.
 Longer stops give longer runs. From the loss, the partition flags its words
 as failed from the next status read (port_override), and the loss asserts the
 rx domain's reset asynchronously, in functional mode only (section 3.3).
-The loss is declared at most 4.8S + a after the last rx_clk edge before the
-stop, since the fifth sample of the run is taken at most 2.8S + a after that
-edge and reaches the flag within 2S. The worst case for the 1,500-cycle bound is derived in the table.
+The loss is declared at most 4.8S + a + d after the last rx_clk edge before
+the stop, where d is the smaller of the toggle's delays to the two first
+stages (their difference counts in the falling-edge sample's offset), since
+the fifth sample of the run is taken at most 2.8S + a + d after that edge and
+reaches the flag within 2S. make grade-report holds d under 1 ns. The worst case for the 1,500-cycle bound is derived in the table.
 
 =======================================================  ==========================
 Step                                                     sys_clk cycles after the
@@ -908,9 +910,10 @@ after the override has replaced the words of a failed port with the failed
 word, which counts as holding good parity. A port's words are also replaced
 where its port_lost pin is 1 at the edge that captures the word at the top
 (R+2 for the first read, R+3 for the second). The loss is declared at most
-4.8S + a after the last rx_clk edge, and the clock returns no earlier than
-2T after it, so a read at R after the return sees port_lost by R+1 and the
-top replaces its word. No read after the clock's return is therefore taken
+4.8S + a + d after the last rx_clk edge, and the clock returns no earlier
+than 2T after it. With d below 2T - 2.8S - a (1.4 ns at 8.573 ns and 4.8 ns
+at 7.349 ns, with a of 0.3 ns), a read at R after the return therefore sees
+port_lost by R+1 and the top replaces its word. No read after the clock's return is therefore taken
 from the SRAM until the port's override covers it. A visit whose second word
 is replaced and whose first is not is rejected. A rejected visit keeps the pair's state as it
 was, but for the running hold-off and WTR counts, which still decrement on a

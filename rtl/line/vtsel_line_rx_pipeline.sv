@@ -50,7 +50,8 @@ module vtsel_line_rx_pipeline (
   // whose stored pointer state is NORM. Outside NORM a payload byte changes
   // only the BIP-2 sum, which the return to NORM restarts. The state is
   // taken at the pointer SRAM's pins, and scan mode clears it there, since
-  // the SRAM output is unknown in scan mode and must reach no register.
+  // the SRAM output is unknown in scan mode and must not reach the enables
+  // and their observation register.
   logic pointer_norm_read;
 
   assign pointer_norm_read    = !scan_mode && (pointer_read_data[1:0] == 2'b01);
