@@ -680,3 +680,42 @@ M9     The integration notes and the constraints    minor     Renewed with relea
        document still described release 1.5's                 the crossing table
        loss detection
 =====  ===========================================  ========  ===============================================  ==============================
+
+The finished change was reviewed again by a reader who had no part in it,
+with the requirements, the changed sections of the specification and
+interface document, the integration notes, the short-stop test document and
+the RTL. The reader modelled the loss monitor's next state over the phase of
+a one-period stop in 5 ps steps and read the grade and margin reports, and
+ran no simulator. Refs M10 to M19 follow.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Finding                                      Severity  Fix or finding                                   Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+M10    A flipped bit of the capture stage's or the  minor     Not fixed: a check of each context write         Open (tb/pending,
+       overhead write's address sends the context             against the carried parity does not fit the      address-parity-scope)
+       writes to another VT with nothing to show              partition's outline at 52% +- 2 (53.99% now)
+       it, and that VT later writes a wrong status
+       with good parity
+M11    An upset of the read stage's address, ahead  minor     Specification 5.4 now says an earlier upset      Open (tb/pending,
+       of the parity, sends every write of the                goes undetected; forming the parity at the       address-parity-scope)
+       byte to another entry with that entry's                byte locator needs two more flip-flops and a
+       parity, undetected, where the text said                second parity tree, which do not fit either
+       reads and writes move alike
+M12    The MTBF figures still counted 29            minor     Renewed from make grade-report and make mtbf     make mtbf (R015)
+       synchronizers, without the falling-edge one            on the release 1.6 layouts (33 synchronizers)
+M13    Specification 2.2 pointed to a section 2.3   minor     Section 2.3 gives release 1.6's figures from     make sram-activity (R015)
+       that did not exist                                     the SRAM activity test
+M14    tb/pending, the README and review L2 still   minor     Renewed with this release                        Documents only
+       described release 1.5
+M15    The declaration bound left out the toggle's  minor     The bound is 4.8S + a + d with d the smaller     make grade-report (delay under
+       delay to the first stages (up to 4 ns by               delay, and the grade report holds d under 1 ns   1 ns)
+       the constraints)
+M16    Integration notes 1.9 said sys_clk is        minor     Corrected                                        Documents only
+       sampled on both edges
+M17    The measured falling-edge offset was in no   minor     Given in specification 5.5 from R015             make grade-report (R015)
+       document
+M18    One bound of 5.5 was rounded up              minor     Rounded down (2.571 ns)                          Documents only
+M19    A comment said the SRAM output reaches no    minor     The comment names the enables and their          Documents only
+       register in scan mode, though the context              observation register
+       registers take it (and are masked)
+=====  ===========================================  ========  ===============================================  ==============================
