@@ -8,6 +8,7 @@ BUILD_DIR     := $(CURDIR)/build
 
 -include $(sort $(wildcard tools/*.mk))
 include checks/checks.mk
+include checks/mutant_proofs.mk
 
 .PHONY: synth-line synth-top ci-flow floorplan-check
 
