@@ -23,7 +23,7 @@ ACTIVITY_ROOT   ?= $(CURDIR)
 activity_run = mkdir -p $(2) && \
 	{ test -d $(1)/rtl/line || { echo "activity: no RTL under '$(1)'"; exit 1; }; } && \
 	python3 $(CURDIR)/$(ACTIVITY_TOOL) $(addprefix $(CURDIR)/,$(ACTIVITY_PROBES)) $(2)/vtsel_activity_probe.sv && \
-	cd $(2) && verilator --binary --timing +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	cd $(2) && verilator --binary --timing +define+FUNCTIONAL +incdir+$(CURDIR)/tb -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -j 4 $(BENCH_KIT) $(1)/rtl/common/*.sv $(1)/rtl/line/*.sv $(1)/rtl/top/*.sv \
 	  $(addprefix $(CURDIR)/,$(BENCH_SOURCES)) $(2)/vtsel_activity_probe.sv \
 	  --top-module vtsel_tb -o vtsel_tb --Mdir obj > build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }; \

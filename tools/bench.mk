@@ -52,7 +52,7 @@ $(BENCH_DIR)/files.f: $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES)
 
 $(BENCH_BINARY): $(BENCH_DIR)/files.f
 	@cd $(BENCH_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-SPECIFYIGN -f files.f --top vtsel_tb -o vtsel_tb -j $(BENCH_THREADS) > build.log 2>&1 \
+	  -Wno-SPECIFYIGN +incdir+$(CURDIR)/tb -f files.f --top vtsel_tb -o vtsel_tb -j $(BENCH_THREADS) > build.log 2>&1 \
 	  || (tail -40 build.log; exit 1)
 
 bench-build: $(BENCH_BINARY)

@@ -251,7 +251,7 @@ $(SRAM_ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(SRAM_ACTIVITY_RTL) $(BENCH_SOURCES)
 
 $(SRAM_ACTIVITY_BINARY): $(SRAM_ACTIVITY_DIR)/files.f
 	@cd $(SRAM_ACTIVITY_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-SPECIFYIGN -f files.f --top vtsel_sram_activity_tb -o vtsel_sram_activity_tb -j 4 > build.log 2>&1 \
+	  -Wno-SPECIFYIGN +incdir+$(CURDIR)/tb -f files.f --top vtsel_sram_activity_tb -o vtsel_sram_activity_tb -j 4 > build.log 2>&1 \
 	  || (tail -40 build.log; exit 1)
 
 # The bench must pass as well as the monitors
@@ -451,7 +451,7 @@ scan-entry-exit-setup:
 # One run: $(1) log name, $(2) plusargs
 scan_exit_run = cd $(SCAN_EXIT_SETUP) && $(LINE_TEST_SIM) sim -f files.f -nospecify --timescale 1ns/1ps \
                 --threads $(SCAN_EXIT_THREADS) --build-threads $(SCAN_EXIT_THREADS) --cache $(SCAN_EXIT_DIR)/cache \
-                +incdir+$(SCAN_EXIT_SETUP) --top vtsel_scan_entry_exit_tb --seed $(SCAN_EXIT_SEED) \
+                +incdir+$(SCAN_EXIT_SETUP) +incdir+$(CURDIR)/tb --top vtsel_scan_entry_exit_tb --seed $(SCAN_EXIT_SEED) \
                 +seed=$(SCAN_EXIT_SEED) $(SCAN_EXIT_ARGS) $(2) > $(SCAN_EXIT_DIR)/$(1).log 2>&1
 
 scan-entry-exit-test: scan-entry-exit-setup
