@@ -774,6 +774,110 @@ with the fault list of commit c3eb07e limited to these two, and make
 capture-test passed on the same netlists. The activity figures are from make
 activity-check at commit 7a69ed6.
 
+6.7 Release 1.6
+---------------
+
+Two survivors that sections 6 and 6.3 argue equivalent are proved
+equivalent in functional mode (scan_mode and scan_en at 0) by make
+mutant-proofs. They are the top's post with stage3_valid stuck at 1 (the
+selector's post_now) and the byte locator's multiframe start register without
+reset (u_line2 in the top's draw). Each proof applies a patch under
+checks/mutant_proofs to a copy of rtl/. The patch gives the register the
+mutant's logic and keeps the unmutated logic beside it, with an assertion
+that both agree wherever the register is read. The model checker
+(SymbiYosys with ABC's PDR, on the RTL as Yosys reads it) proves the
+assertion in every state reachable from a power-up with rst_n low. The
+mutated register then loads what the unmutated design would load at every
+edge, so the two designs pass through the same states and no port differs in
+any cycle. Every clock is a free input, except that sys_clk changes at every
+step of the top's proof, and the kit's clock gate and clock mux are modelled
+as a latched gate and a mux. A counterexample, a run without a verdict or a
+run over 600 s fails the target.
+
+Modules that a proof does not need are cut at their instances, so that their
+outputs are free in every cycle and the proof holds whatever logic stands in
+their place. The two proofs are listed below.
+
+========================  ==========  ==================================  ======================================
+Proof                     Level       Assertion                           Modules kept, all others cut
+========================  ==========  ==================================  ======================================
+post_now                  vtsel_top   the post's next value equals the    sweep, selector, status capture, pair
+                                      unmutated one while the sys domain  banks, configuration, cross-connect
+                                      is out of reset                     port, each partition's status port,
+                                                                          reset synchronizers, clock gates,
+                                                                          clock muxes and SRAM wrappers (the
+                                                                          macros are cut)
+multiframe_start_unreset  vtsel_line  the register equals an unmutated    byte locator, reset synchronizers and
+                                      copy with reset while the rx reset  SRAM wrappers (the rx pipeline, loss
+                                      is released                         monitor, status port, configuration
+                                                                          shadow, activity divider,
+                                                                          synchronizers and macros are cut)
+========================  ==========  ==================================  ======================================
+
+The post_now proof needs less than the argument of section 6.3. Until the
+first visit reaches stage 3 the status capture holds the override of every
+port at its reset value, because a partition samples its override only at
+the status reads of the sweep, so both members grade failed. The pair-state
+and provisioning read registers still hold their reset values, since the
+sweep reads the banks later and the configuration port takes no word before
+the sweep runs. No pair changes, and nothing is posted. The LOP-V fill time,
+the line clocks and the loss monitors play no part, so the proof stands with
+the rx pipeline and the loss monitor of this release.
+
+The multiframe start register has one reader, multiframe_start_read in the
+rx pipeline, which the same rx reset clears, and the assertion covers every
+cycle in which that reset is released. The rx reset is released by an
+rx_clk edge of its synchronizer, and at that edge the mutant loads 0 from
+the cleared frame flag, whatever it held through a stop. lost is a free
+input, so the proof holds for any loss monitor. An RTL that reads
+multiframe_start anywhere else needs the assertion moved to that reader. The
+partition's proof covers the register in all four instances.
+
+make mutant-proofs-fault applies the two planted faults listed below and
+passes only where the model checker disproves each.
+
+========================  ==================================================  ==========
+Fault                     Bad input                                           Result
+========================  ==================================================  ==========
+provision_exchange_reset  the post_now patch on an RTL whose provisioning     disproved
+                          read registers leave reset with the exchange bit
+                          set, so every pair changes its select before the
+                          first visit
+multiframe_start_set      the multiframe start register set by the reset      disproved
+                          instead of cleared, a mutant that counts a
+                          multiframe at every release of the rx reset
+========================  ==================================================  ==========
+
+make mutant-proofs at commit 1252cd2 proved post_now in 16 s and
+multiframe_start_unreset in under a second. make mutant-proofs-fault at the
+same commit disproved provision_exchange_reset at step 7 and
+multiframe_start_set at step 4. The time of the PDR engine depends on the
+model. A version of the top's proof with sys_clk free at every step took
+545 s, close to the limit.
+
+The mutants check ran again at commit 1252cd2, with the bench's shared tasks
+in one file, with its default seed and four cores (signoff run
+signoff/vtsel_top.toml --only mutants -j 4, and the same for
+signoff/vtsel_line.toml). The scores and the survivors are those of section
+6.6, as listed below.
+
+==========  ==================  ==================  ==============================================
+Level       All (bar 85%)       Control (bar 70%)   Survivors
+==========  ==================  ==================  ==============================================
+vtsel_top   27 of 30 (90.0%)    16 of 20 (80.0%)    DROP_COUNT saturation, u_prov_bank1.observe,
+                                                    scan_mode at u_sys_clock_mux, parity check of
+                                                    the odd member, u_line0 load_waiting_next,
+                                                    u_line2 multiframe start register, post_now
+vtsel_line  28 of 30 (93.3%)    17 of 20 (85.0%)    held LOP-V, u_sys_reset_sync.stage1, status
+                                                    write request and pointer write enable without
+                                                    reset, V2 term of the status write
+==========  ==================  ==================  ==============================================
+
+The check still counts post_now and the multiframe start register as
+survivors, because its own proof leaves every input free, scan_mode and
+scan_en included. u_line0 load_waiting_next keeps the reason given in
+section 6, and no test for it was written in this release.
+
 7 Grade of 136.08 MHz
 =====================
 
