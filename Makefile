@@ -118,6 +118,8 @@ signoff:
 	$(MAKE) bench-136-faults
 	$(MAKE) bench-136
 	$(MAKE) grade-power
+	$(MAKE) mutant-proofs
+	$(MAKE) mutant-proofs-fault
 
 # ------------------------------------------------------------------------------
 # Power at both grades
