@@ -67,3 +67,9 @@ set_input_delay  {*}$scan_outside -max 10.000 $capture_inputs
 set_input_delay  {*}$scan_outside -min  0.000 $capture_inputs
 set_output_delay {*}$scan_outside -max 10.000 $capture_outputs
 set_output_delay {*}$scan_outside -min  0.000 $capture_outputs
+
+# The partitions' view keeps scan_mode free, so it holds rst_n's recovery to
+# the falling-edge synchronizer stages of the activity toggle. Their wrapper
+# clears them while scan_mode is 1, so no capture releases them, and no other
+# sink of rst_n takes the falling edge of scan_clk.
+set_false_path -from [get_ports rst_n] -fall_to [get_clocks scan_clk]
