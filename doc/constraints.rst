@@ -310,8 +310,9 @@ scan_in           u_line0..3 scan_in               func      other: loaded only 
 7 Exceptions
 ============
 
-The table lists every exception of the seven files. No multicycle path is
-used, and no false path or maximum delay lies inside one clock.
+The table lists every exception of the files. No multicycle path is used,
+and one false path lies inside one clock (scan_clk at the top in capture,
+below).
 
 =======================  =======  =========================================  ==================================================
 File                     Mode     Exception                                  Reason
@@ -324,8 +325,10 @@ both levels              func     set_max_delay 8.573 -ignore_clock_latency  rst
                                   and set_false_path -hold from rst_n        synchronizers
 both levels              func     set_max_delay 10.000 from scan_in and      no clock times the scan ports in func
                                   to scan_out
-vtsel_line.func.sdc      func     set_max_delay 8.573 -ignore_clock_latency  the six crossings of section 6.1
-                                  and set_false_path -hold, six pairs
+vtsel_line.func.sdc      func     set_max_delay 8.573 -ignore_clock_latency  the crossings of section 6.1, the activity toggle
+                                  and set_false_path -hold, six pairs        bound to 4 ns
+vtsel_top.capture.sdc    capture  set_false_path from rst_n to the falling   the falling-edge toggle synchronizer stages are
+                                  edge of scan_clk                           held cleared in scan mode
 vtsel_line.views.sdc     both     set_clock_groups -physically_exclusive,    the top's scan muxes pass either the functional
                                   sys_clk and rx_clk against scan_clk and    clocks or scan_clk, never both
                                   scan_clk_rx
@@ -342,6 +345,14 @@ u_toggle_sync, u_init_done_sync, u_ack_sync, u_load_sync and
 u_config_shadow.port_config. The repair on the routed database in capture
 (section 1) mends their hold. It took the partition's worst capture hold
 slack from -0.290 ns to +0.090 ns (run R012).
+
+The false path of the top's capture file is proved by the circuit, not by
+timing. The partitions' view keeps scan_mode free, so it carries rst_n's
+recovery to the falling-edge stages of u_toggle_fall_sync, whose clear is
+rst_n's reset AND NOT scan_mode. With scan_mode at 1 that clear is constant,
+which the stuck-at fault model checks in every frame (it fails where a flop
+off the chains is not held in reset), and the capture test holds both stages
+at 0 and passes. No other sink of rst_n takes the falling edge of scan_clk.
 
 8 Sign-off Configuration
 ========================
