@@ -1070,8 +1070,8 @@ module vtsel_ber_tb;
       fail($sformatf("VT %0d read with port_override", vt));
     if (word !== second_read[vt])
       fail($sformatf("VT %0d reads %h and %h differ", vt, word, second_read[vt]));
-    if (^word !== 1'b1)
-      fail($sformatf("VT %0d status %h has even parity", vt, word));
+    if ((^word ^ ^9'(vt)) !== 1'b1)
+      fail($sformatf("VT %0d status %h has even parity over the word and its address", vt, word));
     if (word[1:0] !== 2'b00)
       fail($sformatf("VT %0d status %h not in NORM", vt, word));
     if (word[4] !== state.sd || word[5] !== state.sf)

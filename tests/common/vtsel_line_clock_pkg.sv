@@ -28,7 +28,6 @@ package vtsel_line_clock_pkg;
   // Status words
   // ==========================================================================
 
-  localparam logic [15:0] FILL_WORD   = 16'h0002;
   localparam logic [15:0] FAILED_WORD = 16'h0422;
 
   // Request codes
@@ -43,16 +42,29 @@ package vtsel_line_clock_pkg;
   localparam logic [3:0] OPCODE_READ_STATUS = 4'd6;
   localparam logic [3:0] OPCODE_READ_REG    = 4'd9;
 
-  function automatic logic [15:0] with_parity(input logic [14:0] body);
-    return {~(^body), body};
+  // Release 1.5 took parity over the word alone. A bench sets this to run
+  // its own words by that rule against that release's RTL.
+  bit word_parity_only = 1'b0;
+
+  function automatic logic address_parity(input int entry);
+    return word_parity_only ? 1'b0 : ^9'(entry);
   endfunction
 
-  function automatic bit parity_holds(input logic [15:0] word);
-    return ^word === 1'b1;
+  // Odd over the word and the entry's 9-bit address
+  function automatic logic [15:0] with_parity(input logic [14:0] body, input int entry);
+    return {~(^body ^ address_parity(entry)), body};
   endfunction
 
-  function automatic logic [15:0] clear_word(input logic [2:0] label);
-    return with_parity({6'd0, 1'b0, label, 6'd0});
+  function automatic bit parity_holds(input logic [15:0] word, input int entry);
+    return (^word ^ address_parity(entry)) === 1'b1;
+  endfunction
+
+  function automatic logic [15:0] fill_word(input int entry);
+    return with_parity(15'h0002, entry);
+  endfunction
+
+  function automatic logic [15:0] clear_word(input logic [2:0] label, input int entry);
+    return with_parity({6'd0, 1'b0, label, 6'd0}, entry);
   endfunction
 
   // Failed 2, degraded 1, good 0

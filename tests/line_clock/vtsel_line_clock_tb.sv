@@ -328,7 +328,7 @@ module vtsel_line_clock_tb;
   task automatic load_port(input int port);
     for (int vt = 0; vt < VTS; vt++)
       load_vt(port, vt, norm_pointer_context(vt_pointer[port][vt]),
-              norm_overhead_context(vt_label[port][vt]), clear_word(vt_label[port][vt]));
+              norm_overhead_context(vt_label[port][vt]), clear_word(vt_label[port][vt], vt));
   endtask
 
   // ==========================================================================
@@ -438,7 +438,7 @@ module vtsel_line_clock_tb;
     bad_pointer = 0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       pointer_word = stored_pointer(port, entry);
-      if (stored_status(port, entry) !== FILL_WORD)
+      if (stored_status(port, entry) !== fill_word(entry))
         bad_status++;
       if ($isunknown(pointer_word) || pointer_word[1:0] == 2'b01 || pointer_word[1:0] == 2'b10)
         bad_pointer++;
@@ -458,16 +458,16 @@ module vtsel_line_clock_tb;
       fail($sformatf("port %0d read entry %0d", port, vt));
       return;
     end
-    clear = clear_word(vt_label[port][vt]);
+    clear = clear_word(vt_label[port][vt], vt);
 
     case (phase[port])
       PHASE_INIT: begin
-        if (override !== 1'b1 && word !== FILL_WORD)
+        if (override !== 1'b1 && word !== fill_word(vt))
           fail($sformatf("port %0d VT %0d read %h before loading, expected LOP-V", port, vt, word));
       end
 
       PHASE_LOADING: begin
-        if (override !== 1'b0 || word !== (read_cycle > change_cycle[port] ? clear : FILL_WORD))
+        if (override !== 1'b0 || word !== (read_cycle > change_cycle[port] ? clear : fill_word(vt)))
           fail($sformatf("port %0d VT %0d read %h override %b while loading", port, vt, word, override));
       end
 
@@ -506,19 +506,19 @@ module vtsel_line_clock_tb;
             for (int v = 0; v < VTS; v++)
               write_status(port, v, stopped_words[v]);
           if (fault == "fill")
-            write_status(port, VTS + 64, clear_word(3'd2));
+            write_status(port, VTS + 64, clear_word(3'd2, VTS + 64));
           check_filled_port(port);
-          if (word !== FILL_WORD)
-            fail($sformatf("port %0d VT %0d read %h after restart, expected LOP-V %h", port, vt, word, FILL_WORD));
+          if (word !== fill_word(vt))
+            fail($sformatf("port %0d VT %0d read %h after restart, expected LOP-V %h", port, vt, word, fill_word(vt)));
         end
       end
 
       PHASE_LOP: begin
         if (override !== 1'b0)
           fail($sformatf("port %0d VT %0d: override %b after init done", port, vt, override));
-        else if (word !== (read_cycle > change_cycle[port] ? clear : FILL_WORD))
+        else if (word !== (read_cycle > change_cycle[port] ? clear : fill_word(vt)))
           fail($sformatf("port %0d VT %0d read %h after restart, expected LOP-V %h (stale status)",
-                         port, vt, word, FILL_WORD));
+                         port, vt, word, fill_word(vt)));
         else if (read_cycle <= change_cycle[port] && !lop_vt_seen[port][vt]) begin
           lop_vt_seen[port][vt] = 1'b1;
           lop_reads[port]++;
@@ -778,7 +778,7 @@ module vtsel_line_clock_tb;
         wait (declared[port]);
         read_port_state(port);
         read_status(port, vt_ahead(port), 1'b1, failed_expected);
-        read_status(other, vt_ahead(other), 1'b1, clear_word(vt_label[other][vt_ahead(other)]));
+        read_status(other, vt_ahead(other), 1'b1, clear_word(vt_label[other][vt_ahead(other)], vt_ahead(other)));
       end
     join_none
 
@@ -813,7 +813,7 @@ module vtsel_line_clock_tb;
       fail($sformatf("port %0d: override still set 4000 cycles after restart", port));
       return;
     end
-    read_status(port, vt_ahead(port), 1'b1, FILL_WORD);
+    read_status(port, vt_ahead(port), 1'b1, fill_word(vt_ahead(port)));
     lop_cycles = 0;
     while ((lop_reads[port] < lop_target || lop_cycles < 700) && lop_cycles < 2000) begin
       @(negedge sys_clk);

@@ -53,6 +53,7 @@ module vtsel_selector_reference (
   int          run_start  [2];
   logic [8:0]  run_addr   [2];
   logic [15:0] run_word   [2][3][2];
+  bit          run_good   [2][3][2];
   int          extra_reads;
 
   string fault;
@@ -103,7 +104,8 @@ module vtsel_selector_reference (
 
   task automatic evaluate_visit(input int ring, input int first_cycle, input int vt,
                                 input logic [15:0] working_first, input logic [15:0] working_second,
-                                input logic [15:0] protection_first, input logic [15:0] protection_second);
+                                input logic [15:0] protection_first, input logic [15:0] protection_second,
+                                input bit working_good, input bit protection_good);
     int          pair;
     bit          accepted;
     bit          post;
@@ -112,7 +114,7 @@ module vtsel_selector_reference (
 
     pair     = 2 * vt + ring;
     accepted = working_first === working_second && protection_first === protection_second &&
-               parity_holds(working_first) && parity_holds(protection_first);
+               working_good && protection_good;
     first_read_cycle[pair] = first_cycle;
     sweep_vt[ring]         = vt;
     if (first_cycle < enable_cycle)
@@ -143,14 +145,16 @@ module vtsel_selector_reference (
       0: ;
       2: evaluate_visit(ring, run_start[ring], int'(run_addr[ring]),
                         run_word[ring][0][0], run_word[ring][1][0],
-                        run_word[ring][0][1], run_word[ring][1][1]);
+                        run_word[ring][0][1], run_word[ring][1][1],
+                        run_good[ring][0][0], run_good[ring][0][1]);
       3: begin
         extra_reads++;
         if (run_start[ring] >= enable_cycle)
           fail($sformatf("ring %0d read VT %0d three times from cycle %0d", ring, run_addr[ring], run_start[ring]));
         evaluate_visit(ring, run_start[ring] + 1, int'(run_addr[ring]),
                        run_word[ring][1][0], run_word[ring][2][0],
-                       run_word[ring][1][1], run_word[ring][2][1]);
+                       run_word[ring][1][1], run_word[ring][2][1],
+                       run_good[ring][1][0], run_good[ring][1][1]);
       end
       default: begin
         if (run_start[ring] >= enable_cycle)
@@ -166,14 +170,18 @@ module vtsel_selector_reference (
 
   always @(negedge sys_clk) begin
     logic [15:0] word [4];
+    bit          good [4];
     int          read_cycle;
     int          slot;
     int          latency;
 
-    // Reads whose words are on status_data now
+    // Reads whose words are on status_data now. The failed word is made at
+    // the top and counts as good parity.
     read_cycle = cycle - 1;
-    for (int k = 0; k < PORTS; k++)
+    for (int k = 0; k < PORTS; k++) begin
       word[k] = port_override[k] === 1'b1 ? FAILED_WORD : status_data[k];
+      good[k] = port_override[k] === 1'b1 || parity_holds(status_data[k], int'(read_addr_d2[k]));
+    end
 
     for (int ring = 0; ring < 2; ring++) begin
       int working;
@@ -192,6 +200,8 @@ module vtsel_selector_reference (
           read_cycle == run_start[ring] + run_length[ring]) begin
         run_word[ring][run_length[ring]][0] = word[working];
         run_word[ring][run_length[ring]][1] = word[protection];
+        run_good[ring][run_length[ring]][0] = good[working];
+        run_good[ring][run_length[ring]][1] = good[protection];
         run_length[ring]++;
       end else begin
         finish_run(ring);
@@ -201,6 +211,8 @@ module vtsel_selector_reference (
           run_addr[ring]       = read_addr_d2[working];
           run_word[ring][0][0] = word[working];
           run_word[ring][0][1] = word[protection];
+          run_good[ring][0][0] = good[working];
+          run_good[ring][0][1] = good[protection];
         end
       end
     end

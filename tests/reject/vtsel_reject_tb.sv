@@ -25,8 +25,6 @@ module vtsel_reject_tb;
   localparam logic [15:0] REJECT_INDEX = 16'd2;
   localparam logic [15:0] DROP_INDEX   = 16'd3;
   localparam logic [15:0] STATE_INDEX  = 16'd4;
-  localparam logic [15:0] EVEN_WORD    = 16'h0000;
-  localparam logic [15:0] GOOD_WORD    = 16'h8000;
   localparam logic [15:0] COUNT_TOP    = 16'hffff;
 
   // ==========================================================================
@@ -195,6 +193,15 @@ module vtsel_reject_tb;
   // Values planted in the design
   // ==========================================================================
 
+  // A word of good grade, with parity over the entry held or broken
+  function automatic logic [15:0] good_word(input int index);
+    return with_parity(15'd0, index);
+  endfunction
+
+  function automatic logic [15:0] even_word(input int index);
+    return good_word(index) ^ 16'h8000;
+  endfunction
+
   task automatic plant_status(input logic [15:0] word);
     plant_status_at(vt, word);
   endtask
@@ -235,7 +242,7 @@ module vtsel_reject_tb;
   // LOP-V switches the pair once, which is an event and a post
   task automatic cause_switch(input int index);
     switch_posts++;
-    plant_status_at(index, GOOD_WORD);
+    plant_status_at(index, good_word(index));
   endtask
 
   // ==========================================================================
@@ -269,16 +276,16 @@ module vtsel_reject_tb;
     $display("%0t: cycle %0d: every port initialized", $realtime, cycle);
 
     // ------------------------------------------------------------------------
-    // Case A: an even-parity word on the protection member
+    // Case A: a word failing parity on the protection member
     // ------------------------------------------------------------------------
 
     // Every visit is rejected, so the count rises by one a sweep
-    plant_status(EVEN_WORD);
+    plant_status(even_word(vt));
     repeat (8) @(negedge sys_clk);
     count_rise(COUNT_SWEEPS, rise);
     $display("FIGURE reject_rise %0d over %0d sweeps", rise, COUNT_SWEEPS);
     if (rise != COUNT_SWEEPS)
-      fail($sformatf("REJECT_COUNT rose by %0d over %0d sweeps with an even-parity word on port %0d VT %0d",
+      fail($sformatf("REJECT_COUNT rose by %0d over %0d sweeps with a word failing parity on port %0d VT %0d",
                      rise, COUNT_SWEEPS, PORT, vt));
 
     // A status read waits for an accepted visit
@@ -290,10 +297,10 @@ module vtsel_reject_tb;
                      PORT, vt, words[0], pair));
 
     // Repaired with the fill word, the next visit is accepted and serves it
-    plant_status(fault == "repair" ? EVEN_WORD : FILL_WORD);
+    plant_status(fault == "repair" ? even_word(vt) : fill_word(vt));
     collect(OPCODE_READ_STATUS, PAIRS + 40, words);
     status_wait = cycle - status_cycle;
-    expected    = FILL_WORD ^ (fault == "status_word" ? 16'h0001 : 16'h0000);
+    expected    = fill_word(vt) ^ (fault == "status_word" ? 16'h0001 : 16'h0000);
     if (words.size() != 1)
       fail($sformatf("READ_STATUS of port %0d VT %0d not answered within a sweep of the repair", PORT, vt));
     else if (words[0] !== expected)
@@ -323,7 +330,7 @@ module vtsel_reject_tb;
       fail($sformatf("REJECT_COUNT %h after the deposit, expected %h", value, expected));
 
     // Two or three rejected visits before the first read, one more before the second
-    plant_status(EVEN_WORD);
+    plant_status(even_word(vt));
     repeat (2 * PAIRS + 16) @(negedge sys_clk);
     read_register(REJECT_INDEX, value);
     $display("FIGURE reject_count_after_two %h", value);
@@ -334,7 +341,7 @@ module vtsel_reject_tb;
     $display("FIGURE reject_count_a_sweep_later %h", value);
     if (value !== COUNT_TOP)
       fail($sformatf("REJECT_COUNT %h a sweep later, expected %h held", value, COUNT_TOP));
-    plant_status(FILL_WORD);
+    plant_status(fill_word(vt));
 
     // ------------------------------------------------------------------------
     // Case C: DROP_COUNT saturation on a full log

@@ -202,7 +202,7 @@ module vtsel_reset_x_tb;
     while (cycle < TOTAL_RUN)
       @(negedge sys_clk);
     request(OPCODE_READ_REG, 16'd4, fault == "response" ? 16'h0001 : 16'h0000);
-    request(OPCODE_READ_STATUS, {5'd0, 2'd2, 9'd200}, FILL_WORD);
+    request(OPCODE_READ_STATUS, {5'd0, 2'd2, 9'd200}, fill_word(200));
 
     if (posts < PAIRS)
       fail($sformatf("post-all sweep posted %0d pairs", posts));

@@ -19,7 +19,7 @@ module vtsel_status_refresh_tb;
   localparam int CASES           = 16;
   localparam int FRAME_RX        = 9720;
   localparam int MULTIFRAME_RX   = 4 * FRAME_RX;
-  localparam int PIPELINE_RX     = 8;
+  localparam int PIPELINE_RX     = 9;
   localparam int REFRESH_BOUND   = MULTIFRAME_RX + PIPELINE_RX;
   localparam int SWITCH_MARGIN   = PAIRS + 4 + READ_TO_PIN_MAX;
   localparam int QUIET_SWEEPS    = 4;
@@ -337,7 +337,7 @@ module vtsel_status_refresh_tb;
   task automatic load_port(input int port);
     for (int vt = 0; vt < VTS; vt++)
       load_vt(port, vt, norm_pointer_context(vt_pointer[port][vt]),
-              norm_overhead_context(vt_label[port][vt]), clear_word(vt_label[port][vt]));
+              norm_overhead_context(vt_label[port][vt]), clear_word(vt_label[port][vt], vt));
   endtask
 
   // ==========================================================================
@@ -377,10 +377,10 @@ module vtsel_status_refresh_tb;
   task automatic plant_mixture(input int port, input logic [15:0] old_word, input logic [15:0] new_word);
     logic [15:0] mixture;
     mixture = (new_word & case_mask) | (old_word & ~case_mask);
-    if (old_word !== clear_word(vt_label[port][case_vt]) || new_word !== computed_word)
+    if (old_word !== clear_word(vt_label[port][case_vt], case_vt) || new_word !== computed_word)
       fail($sformatf("port %0d VT %0d: write at the stop was %h over %h, expected %h over %h", port, case_vt,
-                     new_word, old_word, computed_word, clear_word(vt_label[port][case_vt])));
-    if (parity_holds(mixture))
+                     new_word, old_word, computed_word, clear_word(vt_label[port][case_vt], case_vt)));
+    if (parity_holds(mixture, case_vt))
       fail($sformatf("port %0d VT %0d: mixture %h holds parity, so the visit is not rejected", port, case_vt,
                      mixture));
     write_status(port, case_vt, mixture);
@@ -609,10 +609,10 @@ module vtsel_status_refresh_tb;
           fail($sformatf("port %0d read entry %0d", k, vt));
         else if (vt != case_vt || k / 2 != ring) begin
           monitored_reads++;
-          if (probe_status[k] !== clear_word(vt_label[k][vt]) && !change_reported[k][vt]) begin
+          if (probe_status[k] !== clear_word(vt_label[k][vt], vt) && !change_reported[k][vt]) begin
             change_reported[k][vt] = 1'b1;
             fail($sformatf("port %0d VT %0d changed: read %h, expected %h", k, vt, probe_status[k],
-                           clear_word(vt_label[k][vt])));
+                           clear_word(vt_label[k][vt], vt)));
           end
         end
       end
@@ -783,9 +783,9 @@ module vtsel_status_refresh_tb;
     disturbed      = 1'b1;
     $display("%0t: cycle %0d: bench planted %h over %h in the SRAM model's array (bits %h flipped), %0d rx_clk cycles after the V2",
              $realtime, cycle, word ^ flip, word, flip, offset);
-    if (kind == KIND_UPSET && parity_holds(word ^ flip))
+    if (kind == KIND_UPSET && parity_holds(word ^ flip, case_vt))
       fail($sformatf("port %0d VT %0d: upset word %h holds parity", protection, case_vt, word ^ flip));
-    if (kind == KIND_DOUBLE && (!parity_holds(word ^ flip) || grade(word ^ flip) == grade(word)))
+    if (kind == KIND_DOUBLE && (!parity_holds(word ^ flip, case_vt) || grade(word ^ flip) == grade(word)))
       fail($sformatf("port %0d VT %0d: double upset %h does not keep parity with another grade", protection,
                      case_vt, word ^ flip));
   endtask
@@ -830,9 +830,9 @@ module vtsel_status_refresh_tb;
     // Acquired state in the SRAM models, then the sources
     for (int k = 0; k < PORTS; k++)
       load_port(k);
-    computed_word = clear_word(vt_label[protection][case_vt]);
+    computed_word = clear_word(vt_label[protection][case_vt], case_vt);
     if (kind == KIND_STOP && fault != "stop_word")
-      computed_word = with_parity(computed_word[14:0] | RDI_BIT[14:0]);
+      computed_word = with_parity(computed_word[14:0] | RDI_BIT[14:0], case_vt);
     wait_cycles(8);
     monitor_on    = 1'b1;
     sources_start = 1'b1;
@@ -845,7 +845,7 @@ module vtsel_status_refresh_tb;
     if (working_failed)
       fail($sformatf("working member failed at cycle %0d, before the disturbance", working_fail_cycle));
     if (fault == "other_pair")
-      write_status(working, (case_vt + 5) % VTS, with_parity(15'h0002));
+      write_status(working, (case_vt + 5) % VTS, fill_word((case_vt + 5) % VTS));
 
     // Refresh bound in rx_clk cycles of the protection port
     wait (rx_edges[protection] >= disturb_edge + refresh_bound);
@@ -923,6 +923,9 @@ module vtsel_status_refresh_tb;
     $display("FIGURE switch_after_rewrite %0d", switched && rewritten ? switch_cycle - rewrite_cycle : -1);
     $display("FIGURE rejected_while_disturbed %0d", 16'(reject_bound - reject_before));
     $display("FIGURE v2_write_rx_cycles %0d", v2_write_rx);
+    if (v2_write_rx != PIPELINE_RX + (fault == "write_edge" ? 1 : 0))
+      fail($sformatf("port %0d VT %0d: status write of a V2 byte at rising edge %0d after the byte, expected %0d",
+                     protection, case_vt, v2_write_rx, PIPELINE_RX));
     $display("FIGURE run_cycles %0d", cycle);
     if (error_count != 0)
       $fatal(1, "status-refresh test: case %0d failed, %0d errors", case_number, error_count);
@@ -954,8 +957,8 @@ module vtsel_status_refresh_tb;
     if (fault == "switch_back") begin
       wait (switched);
       wait_cycles(10);
-      write_status(working, case_vt, clear_word(vt_label[working][case_vt]));
-      write_status(protection, case_vt, with_parity(15'h0002));
+      write_status(working, case_vt, clear_word(vt_label[working][case_vt], case_vt));
+      write_status(protection, case_vt, fill_word(case_vt));
     end
   end
 
