@@ -1,0 +1,835 @@
+// ============================================================================
+// vtsel_status_parity_tb.sv
+// Status write through a flipped address bit
+// ============================================================================
+
+`timescale 1ps/1ps
+
+`define VTSEL_ARRAY(line, ram) u_harness.dut.line.ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+`define VTSEL_WRITE_PORT       u_harness.dut.u_line0.u_status_ram
+
+module vtsel_status_parity_tb;
+
+  import vtsel_line_clock_pkg::*;
+
+  // ==========================================================================
+  // Bounds
+  // ==========================================================================
+
+  localparam int FRAME_RX       = 9720;
+  localparam int MULTIFRAME_RX  = 4 * FRAME_RX;
+  localparam int RX_MAX_PS      = RX_PERIOD_PS + 1;
+  localparam int MULTIFRAME_SYS = MULTIFRAME_RX * RX_MAX_PS / SYS_PERIOD_PS + 1;
+  localparam int COUNT_SWEEPS   = 8;
+  localparam int QUIET_SWEEPS   = 4;
+  localparam int AIS_MULTIFRAME = 1;
+
+  localparam logic [31:0] SWITCHED     = 32'h0000_0013;
+  localparam logic [15:0] REJECT_INDEX = 16'd2;
+  localparam logic [15:0] STATE_INDEX  = 16'd4;
+  localparam logic [3:0]  OPCODE_DRAIN = 4'd7;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  // Port 0 carries the working members of ring 0. The status write of VT
+  // source_vt that first holds AIS-V lands in the entry of VT landing_vt,
+  // whose V2 byte comes earlier in the frame, so that entry fails parity for
+  // nearly a whole multiframe.
+  string       fault;
+  string       rules;
+  int unsigned seed;
+  int unsigned random_state;
+  int          source_vt;
+  int          landing_vt;
+  int          flipped_bit;
+  int          source_pair;
+  int          landing_pair;
+  int          pipeline_rx;
+  int          refresh_bound;
+  int          cycle_limit;
+  int          rx_period [PORTS];
+  int          rx_offset [PORTS];
+  int          source_delay [PORTS];
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random(random_state) % (high - low + 1));
+  endfunction
+
+  // Column of a VT's V byte within row 0
+  function automatic int v_column(input int vt);
+    return 12 * (4 + vt % 28) + vt / 28;
+  endfunction
+
+  initial begin
+    error_count = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
+    if (!$value$plusargs("rules=%s", rules))
+      rules = "1.6";
+    if (rules != "1.6" && rules != "1.5")
+      $fatal(1, "status-parity test: rules '%s', expected 1.6 or 1.5", rules);
+
+    // Release 1.5 took parity over the word alone and wrote at the eighth edge
+    word_parity_only = rules == "1.5";
+    pipeline_rx      = rules == "1.5" ? 8 : 9;
+
+    random_state = seed * 32'h2545F491 + 32'h6A09E667;
+    for (int k = 0; k < PORTS; k++) begin
+      rx_period[k]    = RX_PERIOD_PS - 1 + random_range(0, 2);
+      rx_offset[k]    = random_range(0, RX_PERIOD_PS);
+      source_delay[k] = random_range(0, 600);
+      for (int v = 0; v < VTS; v++) begin
+        vt_pointer[k][v] = 10'(random_range(0, 103));
+        vt_label[k][v]   = 3'(random_range(1, 7));
+      end
+    end
+    source_delay[0] = 0;
+    do begin
+      source_vt   = random_range(0, VTS - 1);
+      flipped_bit = random_range(0, 8);
+      landing_vt  = source_vt ^ (1 << flipped_bit);
+    end while (landing_vt >= VTS || v_column(landing_vt) >= v_column(source_vt));
+    source_pair  = 2 * source_vt;
+    landing_pair = 2 * landing_vt;
+
+    // Deliberately wrong expectations, each seen to fail once
+    refresh_bound = fault == "refresh_bound" ? 1000 : MULTIFRAME_RX + pipeline_rx;
+    cycle_limit   = fault == "cycle_limit" ? 20000 : (AIS_MULTIFRAME + 8) * MULTIFRAME_SYS + 30000;
+
+    $display("status-parity test: seed %0d, rules of release %s, fault '%s'", seed, rules, fault);
+    $display("status-parity test: port 0 VT %0d (pair %0d) written through address bit %0d into VT %0d (pair %0d)",
+             source_vt, source_pair, flipped_bit, landing_vt, landing_pair);
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic        sys_clk;
+  logic        rst_n;
+  logic [3:0]  rx_clk;
+  int          cycle;
+  int          rx_edges [PORTS];
+
+  initial begin
+    sys_clk = 1'b0;
+    forever begin
+      #(SYS_PERIOD_PS / 2 + 1) sys_clk = 1'b1;
+      #(SYS_PERIOD_PS / 2)     sys_clk = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+
+  always @(posedge sys_clk)
+    cycle = cycle + 1;
+
+  logic xc_frame;
+
+  initial begin
+    xc_frame = 1'b0;
+    forever begin
+      repeat (14580) @(negedge sys_clk);
+      xc_frame = 1'b1;
+      @(negedge sys_clk);
+      xc_frame = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Design and line sources
+  // ==========================================================================
+
+  bit          source_run [PORTS];
+  bit          sources_start;
+  logic [15:0] cfg_in_data;
+  logic        cfg_in_valid;
+  logic        cfg_in_ready;
+  logic [15:0] cfg_out_data;
+  logic        cfg_out_valid;
+  logic        cfg_out_ready;
+  logic [9:0]  xc_pair;
+  logic        xc_select;
+  logic        xc_valid;
+
+  initial sources_start = 1'b0;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_source
+    initial begin
+      source_run[k] = 1'b0;
+      wait (sources_start);
+      repeat (source_delay[k]) @(negedge sys_clk);
+      source_run[k] = 1'b1;
+    end
+  end
+
+  vtsel_top_harness u_harness (.*);
+
+  // ==========================================================================
+  // Probes and selection reference
+  // ==========================================================================
+
+  wire        probe_read_enable [PORTS];
+  wire [8:0]  probe_read_addr   [PORTS];
+  wire [15:0] probe_status      [PORTS];
+  wire        probe_override    [PORTS];
+
+  assign probe_read_enable[0] = u_harness.dut.u_line0.u_status_ram.read_enable;
+  assign probe_read_enable[1] = u_harness.dut.u_line1.u_status_ram.read_enable;
+  assign probe_read_enable[2] = u_harness.dut.u_line2.u_status_ram.read_enable;
+  assign probe_read_enable[3] = u_harness.dut.u_line3.u_status_ram.read_enable;
+  assign probe_read_addr[0]   = u_harness.dut.u_line0.u_status_ram.read_addr;
+  assign probe_read_addr[1]   = u_harness.dut.u_line1.u_status_ram.read_addr;
+  assign probe_read_addr[2]   = u_harness.dut.u_line2.u_status_ram.read_addr;
+  assign probe_read_addr[3]   = u_harness.dut.u_line3.u_status_ram.read_addr;
+  assign probe_status[0]      = u_harness.dut.u_line0.status_data;
+  assign probe_status[1]      = u_harness.dut.u_line1.status_data;
+  assign probe_status[2]      = u_harness.dut.u_line2.status_data;
+  assign probe_status[3]      = u_harness.dut.u_line3.status_data;
+  assign probe_override[0]    = u_harness.dut.u_line0.port_override;
+  assign probe_override[1]    = u_harness.dut.u_line1.port_override;
+  assign probe_override[2]    = u_harness.dut.u_line2.port_override;
+  assign probe_override[3]    = u_harness.dut.u_line3.port_override;
+
+  wire        write_enable = `VTSEL_WRITE_PORT.write_men;
+  wire [8:0]  write_addr   = `VTSEL_WRITE_PORT.write_addr;
+  wire [15:0] write_data   = `VTSEL_WRITE_PORT.write_data;
+  wire [8:0]  driven_addr  = u_harness.dut.u_line0.status_write_addr;
+
+  int enable_cycle = 1000000000;
+
+  vtsel_selector_reference u_reference (
+    .sys_clk       (sys_clk),
+    .cycle         (cycle),
+    .enable_cycle  (enable_cycle),
+    .read_enable   (probe_read_enable),
+    .read_addr     (probe_read_addr),
+    .status_data   (probe_status),
+    .port_override (probe_override),
+    .xc_valid      (xc_valid),
+    .xc_pair       (xc_pair),
+    .xc_select     (xc_select)
+  );
+
+  // ==========================================================================
+  // SRAM model access
+  // ==========================================================================
+
+  task automatic load_vt(input int port, input int vt, input logic [31:0] pointer_word,
+                         input logic [31:0] overhead_word, input logic [15:0] status_word);
+    case (port)
+      0: begin
+        `VTSEL_ARRAY(u_line0, u_pointer_ram)[vt]  = pointer_word;
+        `VTSEL_ARRAY(u_line0, u_overhead_ram)[vt] = overhead_word;
+        `VTSEL_ARRAY(u_line0, u_status_ram)[vt]   = status_word;
+      end
+      1: begin
+        `VTSEL_ARRAY(u_line1, u_pointer_ram)[vt]  = pointer_word;
+        `VTSEL_ARRAY(u_line1, u_overhead_ram)[vt] = overhead_word;
+        `VTSEL_ARRAY(u_line1, u_status_ram)[vt]   = status_word;
+      end
+      2: begin
+        `VTSEL_ARRAY(u_line2, u_pointer_ram)[vt]  = pointer_word;
+        `VTSEL_ARRAY(u_line2, u_overhead_ram)[vt] = overhead_word;
+        `VTSEL_ARRAY(u_line2, u_status_ram)[vt]   = status_word;
+      end
+      default: begin
+        `VTSEL_ARRAY(u_line3, u_pointer_ram)[vt]  = pointer_word;
+        `VTSEL_ARRAY(u_line3, u_overhead_ram)[vt] = overhead_word;
+        `VTSEL_ARRAY(u_line3, u_status_ram)[vt]   = status_word;
+      end
+    endcase
+  endtask
+
+  function automatic logic [15:0] stored_status(input int vt);
+    return `VTSEL_ARRAY(u_line0, u_status_ram)[vt];
+  endfunction
+
+  task automatic write_status(input int vt, input logic [15:0] word);
+    `VTSEL_ARRAY(u_line0, u_status_ram)[vt] = word;
+  endtask
+
+  // ==========================================================================
+  // Line clocks and the misdirected write
+  // ==========================================================================
+
+  bit          armed;
+  bit          landed;
+  int          landing_edge;
+  int          landing_cycle;
+  logic [15:0] landed_word;
+  logic [15:0] source_word;
+  logic [8:0]  forced_addr;
+  bit          source_rewritten;
+  int          source_rewrite_cycle;
+  bit          landing_rewritten;
+  int          landing_rewrite_edge;
+  int          landing_rewrite_cycle;
+  int          landing_v2_edge;
+  int          landing_rewrite_v2;
+
+  initial begin
+    armed             = 1'b0;
+    landed            = 1'b0;
+    source_rewritten  = 1'b0;
+    landing_rewritten = 1'b0;
+    landing_v2_edge   = -1000;
+  end
+
+  // Port 0's first write of the source VT with AIS-V is taken through the
+  // flipped address bit, forced at the status SRAM wrapper's write port for
+  // that one rising edge
+  task automatic misdirect();
+    int flips;
+    flips       = fault == "two_bits" ? (1 << flipped_bit) | (1 << ((flipped_bit + 1) % 9)) : 1 << flipped_bit;
+    forced_addr = 9'(source_vt ^ flips);
+    if (fault == "no_flip")
+      forced_addr = 9'(source_vt);
+    source_word = stored_status(source_vt);
+    landed_word = write_data;
+    force `VTSEL_WRITE_PORT.write_addr = forced_addr;
+    $display("%0t: cycle %0d: port 0 status write %h of VT %0d forced to entry %0d", $realtime, cycle, write_data,
+             source_vt, forced_addr);
+  endtask
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_clock
+    initial begin
+      int period;
+      bit hit;
+
+      rx_clk[k]   = 1'b0;
+      rx_edges[k] = 0;
+      #1;
+      period = rx_period[k];
+      #(rx_offset[k]);
+      forever begin
+        #(period - period / 2);
+        hit = 1'b0;
+        if (k == 0 && write_enable === 1'b1) begin
+          if (armed && write_addr === 9'(source_vt) && write_data[0] === 1'b1) begin
+            armed = 1'b0;
+            hit   = 1'b1;
+            misdirect();
+          end else if (landed && !source_rewritten && write_addr === 9'(source_vt)) begin
+            source_rewritten     = 1'b1;
+            source_rewrite_cycle = cycle;
+          end else if (landed && !landing_rewritten && write_addr === 9'(landing_vt)) begin
+            landing_rewritten     = 1'b1;
+            landing_rewrite_edge  = rx_edges[k] + 1;
+            landing_rewrite_cycle = cycle;
+            landing_rewrite_v2    = rx_edges[k] + 1 - landing_v2_edge;
+          end
+        end
+        rx_clk[k] = 1'b1;
+        rx_edges[k]++;
+        if (hit) begin
+          #1;
+          release `VTSEL_WRITE_PORT.write_addr;
+          #1;
+          landing_edge  = rx_edges[k];
+          landing_cycle = cycle;
+          landed        = 1'b1;
+          $display("%0t: cycle %0d: entry %0d holds %h, entry %0d holds %h", $realtime, cycle, forced_addr,
+                   stored_status(int'(forced_addr)), source_vt, stored_status(source_vt));
+          #(period / 2 - 2);
+        end else begin
+          #(period / 2);
+        end
+        rx_clk[k] = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bytes of the source and landing VTs
+  // ==========================================================================
+
+  bit         ais_on;
+  int         multiframe_index;
+  logic [7:0] forced_data;
+
+  initial begin
+    ais_on           = 1'b0;
+    multiframe_index = -1;
+  end
+
+  // AIS on the source VT from the first V1 of a multiframe, forced at the
+  // top's line input; the V2 byte of the landing VT is noted
+  always @(negedge rx_clk[0]) begin
+    int  row;
+    int  column;
+    int  frame_phase;
+    int  sts_column;
+    int  vt_column;
+    int  vt;
+    int  number;
+    bit  forced;
+
+    #1;
+    forced = 1'b0;
+    if (source_run[0] && u_harness.g_source[0].u_source.aligned) begin
+      row         = u_harness.g_source[0].u_source.row;
+      column      = u_harness.g_source[0].u_source.column;
+      frame_phase = u_harness.g_source[0].u_source.frame_phase;
+      if (row == 0 && column == 0 && frame_phase == 0)
+        multiframe_index++;
+      sts_column = column / 12;
+      vt_column  = -1;
+      if (sts_column >= 4 && sts_column <= 31)
+        vt_column = sts_column - 4;
+      else if (sts_column >= 33 && sts_column <= 60)
+        vt_column = sts_column - 5;
+      else if (sts_column >= 62)
+        vt_column = sts_column - 6;
+      if (vt_column >= 0) begin
+        vt     = (column % 12) * 28 + vt_column % 28;
+        number = 3 * row + vt_column / 28;
+        if (vt == landing_vt && number == 0 && frame_phase == 1)
+          landing_v2_edge = rx_edges[0];
+        if (vt == source_vt) begin
+          if (!ais_on && number == 0 && frame_phase == 0 && multiframe_index >= AIS_MULTIFRAME) begin
+            ais_on = 1'b1;
+            armed  = 1'b1;
+            $display("%0t: cycle %0d: AIS on port 0 VT %0d from multiframe %0d", $realtime, cycle, source_vt,
+                     multiframe_index);
+          end
+          if (ais_on) begin
+            forced_data = 8'hff;
+            force u_harness.dut.line0_data = forced_data;
+            forced = 1'b1;
+          end
+        end
+      end
+    end
+    if (forced) begin
+      @(posedge rx_clk[0]);
+      #1;
+      release u_harness.dut.line0_data;
+    end
+  end
+
+  // ==========================================================================
+  // Entries of the source and landing VTs
+  // ==========================================================================
+
+  // The missed entry keeps its word until its own next write, the landed
+  // entry keeps the stray word until its V2 rewrite
+  bit source_reported;
+  bit landing_reported;
+  bit stuck_reported;
+
+  initial begin
+    source_reported  = 1'b0;
+    landing_reported = 1'b0;
+    stuck_reported   = 1'b0;
+  end
+
+  always @(posedge rx_clk[0]) begin
+    #2;
+    if (landed && !source_rewritten && !source_reported && stored_status(source_vt) !== source_word) begin
+      source_reported = 1'b1;
+      fail($sformatf("port 0 VT %0d: entry missed by the write changed from %h to %h before its own next write",
+                     source_vt, source_word, stored_status(source_vt)));
+    end
+    if (landed && !landing_rewritten && !landing_reported && stored_status(landing_vt) !== landed_word) begin
+      landing_reported = 1'b1;
+      fail($sformatf("port 0 VT %0d: landed entry holds %h, not the stray word %h", landing_vt,
+                     stored_status(landing_vt), landed_word));
+    end
+    if (landed && write_addr !== driven_addr && !stuck_reported) begin
+      stuck_reported = 1'b1;
+      fail($sformatf("port 0: write port address %0d after the release, the pipeline drives %0d", write_addr,
+                     driven_addr));
+    end
+  end
+
+  // Deliberate faults on the entries
+  initial begin
+    #1;
+    if (fault == "missed_entry") begin
+      wait (landed);
+      repeat (20) @(negedge sys_clk);
+      write_status(source_vt, landed_word);
+    end
+  end
+
+  // ==========================================================================
+  // Reads of every other entry
+  // ==========================================================================
+
+  bit         monitor_on;
+  int         monitored_reads;
+  bit         change_reported [PORTS][VTS];
+  logic       monitor_valid_d1 [PORTS];
+  logic       monitor_valid_d2 [PORTS];
+  logic [8:0] monitor_addr_d1  [PORTS];
+  logic [8:0] monitor_addr_d2  [PORTS];
+
+  initial begin
+    monitor_on      = 1'b0;
+    monitored_reads = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      monitor_valid_d1[k] = 1'b0;
+      monitor_valid_d2[k] = 1'b0;
+    end
+  end
+
+  always @(negedge sys_clk) begin
+    int vt;
+    for (int k = 0; k < PORTS; k++) begin
+      if (monitor_on && probe_override[k] !== 1'b0 && !change_reported[k][0]) begin
+        change_reported[k][0] = 1'b1;
+        fail($sformatf("port %0d overridden at cycle %0d: a line loss declared", k, cycle));
+      end
+      if (monitor_on && monitor_valid_d2[k] === 1'b1) begin
+        vt = int'(monitor_addr_d2[k]);
+        if (vt >= VTS)
+          fail($sformatf("port %0d read entry %0d", k, vt));
+        else if (k != 0 || (vt != source_vt && vt != landing_vt)) begin
+          monitored_reads++;
+          if (probe_status[k] !== clear_word(vt_label[k][vt], vt) && !change_reported[k][vt]) begin
+            change_reported[k][vt] = 1'b1;
+            fail($sformatf("port %0d VT %0d changed: read %h, expected %h", k, vt, probe_status[k],
+                           clear_word(vt_label[k][vt], vt)));
+          end
+        end
+      end
+      monitor_valid_d2[k] = monitor_valid_d1[k];
+      monitor_addr_d2[k]  = monitor_addr_d1[k];
+      monitor_valid_d1[k] = probe_read_enable[k] === 1'b1;
+      monitor_addr_d1[k]  = probe_read_addr[k];
+    end
+  end
+
+  // ==========================================================================
+  // Unknown control outputs
+  // ==========================================================================
+
+  bit x_check;
+
+  initial x_check = 1'b0;
+
+  always @(negedge sys_clk) begin
+    if (x_check) begin
+      if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid) || $isunknown(xc_valid))
+        fail($sformatf("cycle %0d: unknown control output: cfg_in_ready %b cfg_out_valid %b xc_valid %b",
+                       cycle, cfg_in_ready, cfg_out_valid, xc_valid));
+      if (xc_valid === 1'b1 && ($isunknown(xc_select) || $isunknown(xc_pair)))
+        fail($sformatf("cycle %0d: post with unknown xc_pair %b or xc_select %b", cycle, xc_pair, xc_select));
+      if (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data))
+        fail($sformatf("cycle %0d: response word unknown %b", cycle, cfg_out_data));
+    end
+  end
+
+  // ==========================================================================
+  // Posts at the cross-connect pins
+  // ==========================================================================
+
+  // After the post-all sweep only the source pair may post, once, to
+  // protection, and only once its own entry holds AIS-V
+  int sweep_posts;
+  bit switched;
+  int switch_cycle;
+
+  initial begin
+    sweep_posts = 0;
+    switched    = 1'b0;
+  end
+
+  always @(negedge sys_clk) begin
+    if (xc_valid === 1'b1 && rst_n === 1'b1) begin
+      if (sweep_posts < PAIRS) begin
+        if (xc_pair !== 10'(sweep_posts) || xc_select !== 1'b0)
+          fail($sformatf("post-all sweep: post %0d was pair %0d select %b", sweep_posts, xc_pair, xc_select));
+        sweep_posts++;
+      end else if (int'(xc_pair) == landing_pair) begin
+        fail($sformatf("cycle %0d: post of pair %0d select %b, whose working entry failed parity", cycle, xc_pair,
+                       xc_select));
+      end else if (int'(xc_pair) != source_pair || switched || xc_select !== 1'b1) begin
+        fail($sformatf("cycle %0d: post of pair %0d select %b, not the one switch of pair %0d", cycle, xc_pair,
+                       xc_select, source_pair));
+      end else begin
+        switched     = 1'b1;
+        switch_cycle = cycle;
+        $display("%0t: cycle %0d: pair %0d switched to protection", $realtime, cycle, source_pair);
+        if (!source_rewritten)
+          fail($sformatf("pair %0d switched at cycle %0d, before its own entry was written with AIS-V",
+                         source_pair, cycle));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Configuration port
+  // ==========================================================================
+
+  logic [15:0] replies [$];
+  logic [7:0]  tag;
+  int          taken_cycle;
+  int          answer_cycle;
+
+  initial begin
+    cfg_in_data   = 16'd0;
+    cfg_in_valid  = 1'b0;
+    cfg_out_ready = 1'b1;
+    tag           = 8'h30;
+  end
+
+  always @(negedge sys_clk)
+    if (cfg_out_valid === 1'b1)
+      replies.push_back(cfg_out_data);
+
+  // Header and arguments; taken_cycle is the cycle the last word was taken,
+  // answer_cycle the cycle the response was whole
+  task automatic request(input logic [3:0] opcode, input logic [15:0] arguments [$], input int limit,
+                         output logic [15:0] words [$]);
+    logic [15:0] packet [$];
+    replies.delete();
+    tag++;
+    packet = {};
+    packet.push_back({opcode, 4'(arguments.size()), tag});
+    foreach (arguments[index])
+      packet.push_back(arguments[index]);
+    foreach (packet[index]) begin
+      cfg_in_data  = packet[index];
+      cfg_in_valid = 1'b1;
+      @(posedge sys_clk iff cfg_in_ready === 1'b1);
+      @(negedge sys_clk);
+      taken_cycle = cycle;
+    end
+    cfg_in_valid = 1'b0;
+    for (int waited = 0; waited < limit; waited++) begin
+      if (replies.size() != 0 && replies.size() >= 1 + int'(replies[0][11:8]))
+        break;
+      @(negedge sys_clk);
+    end
+    answer_cycle = cycle;
+    words = {};
+    if (replies.size() == 0 || replies.size() < 1 + int'(replies[0][11:8]))
+      fail($sformatf("no response to opcode %0d within %0d cycles", opcode, limit));
+    else if (replies[0] !== {opcode, 4'(replies.size() - 1), tag})
+      fail($sformatf("response header %h to opcode %0d tag %h", replies[0], opcode, tag));
+    else
+      words = replies[1:$];
+  endtask
+
+  task automatic read_register(input logic [15:0] index, output logic [15:0] value);
+    logic [15:0] words [$];
+    request(OPCODE_READ_REG, {index}, 3000, words);
+    value = 16'hxxxx;
+    if (words.size() != 1)
+      fail($sformatf("READ_REG %0d: %0d response words", index, words.size()));
+    else
+      value = words[0];
+  endtask
+
+  task automatic read_state(input int pair, input int limit, output logic [31:0] value);
+    logic [15:0] words [$];
+    request(OPCODE_READ_STATE, {16'(pair)}, limit, words);
+    value = 32'hxxxx_xxxx;
+    if (words.size() != 2)
+      fail($sformatf("READ_STATE pair %0d: %0d response words", pair, words.size()));
+    else
+      value = {words[1], words[0]};
+  endtask
+
+  // Two reads of REJECT_COUNT exactly sweeps x 672 cycles apart
+  task automatic count_rise(input int sweeps, output int rise);
+    logic [15:0] first;
+    logic [15:0] last;
+    int          start_cycle;
+    int          first_cycle;
+    start_cycle = cycle;
+    read_register(REJECT_INDEX, first);
+    first_cycle = taken_cycle;
+    while (cycle < start_cycle + sweeps * PAIRS)
+      @(negedge sys_clk);
+    read_register(REJECT_INDEX, last);
+    if (taken_cycle - first_cycle != sweeps * PAIRS)
+      fail($sformatf("REJECT_COUNT reads %0d cycles apart, not %0d sweeps", taken_cycle - first_cycle, sweeps));
+    rise = int'(16'(last - first));
+  endtask
+
+  // Every entry of the event log, oldest first
+  task automatic drain_log(output logic [15:0] entries [$]);
+    logic [15:0] words [$];
+    entries = {};
+    for (int index = 0; index < 70; index++) begin
+      request(OPCODE_DRAIN, {}, 3000, words);
+      if (words.size() != 2) begin
+        fail($sformatf("DRAIN_LOG: %0d response words", words.size()));
+        return;
+      end
+      if (words[0][15] !== 1'b1)
+        return;
+      entries.push_back(words[0]);
+    end
+    fail("DRAIN_LOG: the log did not empty");
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge sys_clk);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    logic [15:0] reject_base;
+    logic [15:0] reject_end;
+    logic [15:0] value;
+    logic [15:0] entries [$];
+    logic [31:0] state;
+    logic [31:0] expected_state;
+    int          rise;
+    int          deadline;
+    int          expected_rejects;
+    int          landing_entries;
+    int          source_entries;
+
+    // Chip reset, post-all sweep and the fill of every port
+    rst_n = 1'b0;
+    @(posedge sys_clk);
+    x_check = 1'b1;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    deadline = cycle + 4000;
+    while ((sweep_posts < PAIRS || probe_override[0] !== 1'b0 || probe_override[1] !== 1'b0 ||
+            probe_override[2] !== 1'b0 || probe_override[3] !== 1'b0) && cycle < deadline)
+      @(negedge sys_clk);
+    if (sweep_posts != PAIRS)
+      fail($sformatf("post-all sweep posted %0d pairs", sweep_posts));
+    enable_cycle = cycle + 2;
+    read_register(REJECT_INDEX, reject_base);
+    wait_cycles(8);
+
+    // Acquired state in the SRAM models, then the sources
+    for (int k = 0; k < PORTS; k++)
+      for (int vt = 0; vt < VTS; vt++)
+        load_vt(k, vt, norm_pointer_context(vt_pointer[k][vt]), norm_overhead_context(vt_label[k][vt]),
+                clear_word(vt_label[k][vt], vt));
+    wait_cycles(8);
+    monitor_on    = 1'b1;
+    sources_start = 1'b1;
+    $display("%0t: cycle %0d: acquired state loaded, sources started", $realtime, cycle);
+
+    // The misdirected write
+    wait (landed || cycle >= cycle_limit - 1000);
+    if (!landed)
+      fail($sformatf("port 0 VT %0d: no status write with AIS-V by cycle %0d", source_vt, cycle));
+    else if (parity_holds(landed_word, landing_vt))
+      fail($sformatf("port 0 VT %0d: stray word %h holds parity at entry %0d", source_vt, landed_word,
+                     landing_vt));
+
+    // Every visit of the landing pair is rejected, one a sweep
+    wait_cycles(8);
+    count_rise(COUNT_SWEEPS, rise);
+    $display("FIGURE parity_reject_rise %0d over %0d sweeps", rise, COUNT_SWEEPS);
+    if (rise != COUNT_SWEEPS + (fault == "count" ? 1 : 0))
+      fail($sformatf("REJECT_COUNT rose by %0d over %0d sweeps with the stray word in port 0 VT %0d",
+                     rise, COUNT_SWEEPS, landing_vt));
+
+    // A READ_STATE of the landing pair waits for the rewrite, and returns
+    // the kept state
+    read_state(landing_pair, MULTIFRAME_SYS + 2 * PAIRS, state);
+    expected_state = fault == "kept_state" ? 32'd4 : 32'd0;
+    if (state !== expected_state)
+      fail($sformatf("READ_STATE pair %0d returned %h, expected the kept state %h", landing_pair, state,
+                     expected_state));
+    if (!landing_rewritten || answer_cycle <= landing_rewrite_cycle)
+      fail($sformatf("READ_STATE pair %0d answered at cycle %0d, before its entry was rewritten", landing_pair,
+                     answer_cycle));
+
+    // Rewritten at the landing VT's own V2 byte, within one multiframe
+    if (!landing_rewritten)
+      fail($sformatf("port 0 VT %0d: landed entry not rewritten", landing_vt));
+    else begin
+      if (landing_rewrite_edge - landing_edge > refresh_bound)
+        fail($sformatf("port 0 VT %0d: landed entry rewritten %0d rx_clk cycles after the stray write, bound %0d",
+                       landing_vt, landing_rewrite_edge - landing_edge, refresh_bound));
+      if (landing_rewrite_v2 != pipeline_rx)
+        fail($sformatf("port 0 VT %0d: landed entry rewritten at rising edge %0d after its V2 byte, expected %0d",
+                       landing_vt, landing_rewrite_v2, pipeline_rx));
+      if (stored_status(landing_vt) !== clear_word(vt_label[0][landing_vt], landing_vt))
+        fail($sformatf("port 0 VT %0d: landed entry rewritten to %h, expected %h", landing_vt,
+                       stored_status(landing_vt), clear_word(vt_label[0][landing_vt], landing_vt)));
+    end
+
+    // Accepted again after the rewrite
+    if (fault == "second_stray")
+      write_status(landing_vt, landed_word);
+    count_rise(QUIET_SWEEPS, rise);
+    if (rise != 0)
+      fail($sformatf("REJECT_COUNT rose by %0d over %0d sweeps after the rewrite", rise, QUIET_SWEEPS));
+
+    // The source pair switches once its own entry holds AIS-V
+    deadline = landing_cycle + MULTIFRAME_SYS + 2 * PAIRS;
+    while (!switched && cycle < deadline)
+      @(negedge sys_clk);
+    if (!switched)
+      fail($sformatf("pair %0d not switched to protection within %0d cycles of the stray write", source_pair,
+                     deadline - landing_cycle));
+
+    // States, event log and counts at the end
+    read_state(source_pair, 3000, state);
+    if (state !== SWITCHED)
+      fail($sformatf("READ_STATE pair %0d returned %h, expected protection on SF (%h)", source_pair, state,
+                     SWITCHED));
+    read_state(landing_pair, 3000, state);
+    if (state !== 32'd0)
+      fail($sformatf("READ_STATE pair %0d returned %h at the end, expected the kept state 00000000",
+                     landing_pair, state));
+    drain_log(entries);
+    landing_entries = 0;
+    source_entries  = 0;
+    foreach (entries[index]) begin
+      if (int'(entries[index][9:0]) == landing_pair) begin
+        landing_entries++;
+        fail($sformatf("event log entry %h for pair %0d, whose working entry failed parity", entries[index],
+                       landing_pair));
+      end else if (int'(entries[index][9:0]) == source_pair && entries[index][11] === 1'b1) begin
+        source_entries++;
+      end else begin
+        fail($sformatf("event log entry %h for pair %0d", entries[index], int'(entries[index][9:0])));
+      end
+    end
+    if (source_entries != (fault == "log" ? 2 : 1))
+      fail($sformatf("%0d event log entries for the switch of pair %0d", source_entries, source_pair));
+    read_register(STATE_INDEX, value);
+    if (value !== 16'h0000)
+      fail($sformatf("PORT_STATE %h at the end, expected 0000", value));
+    read_register(REJECT_INDEX, reject_end);
+    expected_rejects = u_reference.rejected_visits;
+    if (16'(reject_end - reject_base) !== 16'(expected_rejects))
+      fail($sformatf("REJECT_COUNT rose by %0d, the reference rejected %0d visits", 16'(reject_end - reject_base),
+                     expected_rejects));
+
+    // Summary
+    $display("status-parity test: visits checked %0d, posts checked %0d, rejected visits %0d, other reads %0d",
+             u_reference.checked_visits, u_reference.checked_posts, u_reference.rejected_visits, monitored_reads);
+    $display("FIGURE stray_word %h at entry %0d", landed_word, landing_vt);
+    $display("FIGURE landed_rx_cycles %0d", landing_rewritten ? landing_rewrite_edge - landing_edge : -1);
+    $display("FIGURE landed_rewrite_after_v2 %0d", landing_rewritten ? landing_rewrite_v2 : -1);
+    $display("FIGURE rejected_visits %0d", 16'(reject_end - reject_base));
+    $display("FIGURE switch_cycles %0d", switched ? switch_cycle - landing_cycle : -1);
+    $display("FIGURE run_cycles %0d", cycle);
+    if (error_count != 0)
+      $fatal(1, "status-parity test: failed, %0d errors", error_count);
+    $display("status-parity test: PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    wait (cycle == cycle_limit);
+    fail($sformatf("no end after %0d cycles", cycle_limit));
+    $fatal(1, "status-parity test: failed, %0d errors", error_count);
+  end
+
+endmodule
