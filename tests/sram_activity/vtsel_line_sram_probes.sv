@@ -46,27 +46,28 @@ module vtsel_line_sram_probes (
   // Every write of the fill is needed, whatever the array held before
   logic fill;
   logic pointer_read_used;
+  logic overhead_read_next;
   logic overhead_read_used;
-  logic overhead_read_norm_used;
   logic overhead_change_unused;
   logic status_read_used;
 
   assign fill = init_done !== 1'b1;
 
-  // Pointer context: V1, V2 and payload bytes; overhead context: V2 and
-  // payload bytes; status: reads whose word the override does not replace
-  assign pointer_read_used  = read_valid && !(v_byte && phase[1]);
-  assign overhead_read_used = read_valid && !(v_byte && phase != 2'd1);
-  assign status_read_used   = status_read_enable && !lost && init_done_synced;
+  // Pointer context: V1, V2 and payload bytes; status: reads whose word the
+  // override does not replace
+  assign pointer_read_used = read_valid && !(v_byte && phase[1]);
+  assign status_read_used  = status_read_enable && !lost && init_done_synced;
+
+  // Overhead context: V2 bytes, and payload bytes of a VT whose stored
+  // pointer state is NORM, read one rx_clk cycle after the pointer context
+  assign overhead_read_next = read_valid && (v_byte ? phase == 2'd1 : pointer_state_read == 2'b01);
+
+  always @(posedge pointer_read_clk)
+    overhead_read_used <= overhead_read_next;
 
   // A change of the BIP-2 sum alone, in a VT outside NORM, is never judged
   assign overhead_change_unused = ((overhead_stored ^ overhead_write_data) & ~32'h3) == 32'd0 &&
                                   pointer_state_written != 2'b01;
-
-  // Outside NORM the BIP-2 sum of payload bytes is never judged, so this
-  // stricter count takes the overhead context as needed at V2 and at payload
-  // bytes of a VT whose stored pointer state is NORM
-  assign overhead_read_norm_used = read_valid && (v_byte ? phase == 2'd1 : pointer_state_read == 2'b01);
 
   // ==========================================================================
   // Monitors
@@ -114,17 +115,6 @@ module vtsel_line_sram_probes (
     .fill          (1'b0),
     .change_unused (1'b0),
     .read_used     (overhead_read_used)
-  );
-
-  vtsel_sram_port_monitor #(.WIDTH(32)) u_overhead_read_norm (
-    .clk           (overhead_read_clk),
-    .enable        (overhead_read_men),
-    .write         (1'b0),
-    .write_data    ('0),
-    .stored_data   ('0),
-    .fill          (1'b0),
-    .change_unused (1'b0),
-    .read_used     (overhead_read_norm_used)
   );
 
   vtsel_sram_port_monitor #(.WIDTH(16)) u_status_write (

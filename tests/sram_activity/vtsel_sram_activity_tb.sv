@@ -153,9 +153,25 @@ module vtsel_sram_activity_tb;
     `VTSEL_ROW("vtsel_line", {line, ".u_pointer_ram"}, "B (r)", probes.u_pointer_read) \
     `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "A (w)", probes.u_overhead_write) \
     `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "B (r)", probes.u_overhead_read) \
-    `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "B NORM", probes.u_overhead_read_norm) \
     `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "A (w)", probes.u_status_write) \
     `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "B (r)", probes.u_status_read)
+
+  // The overhead context read port is enabled only where the read is needed
+  function automatic void exact_row(input string instance_name, input longint enabled, input longint needed,
+                                    input longint missed);
+    longint unneeded;
+    unneeded = enabled - (needed - missed);
+    $display("EXACT %-8s %-15s B (r) %9d enabled %9d needed %9d enabled without need", instance_name,
+             "u_overhead_ram", enabled, needed, unneeded);
+    if (unneeded != 0) begin
+      errors++;
+      $display("sram-activity: %s u_overhead_ram port B (r): %0d enabled cycles without a needed read",
+               instance_name, unneeded);
+    end
+  endfunction
+
+  `define VTSEL_EXACT_ROW(line, probes) \
+    exact_row(line, probes.u_overhead_read.enabled, probes.u_overhead_read.needed, probes.u_overhead_read.missed);
 
   // Every partition write port must have seen at least one whole fill
   function automatic void fill_row(input string instance_name, input string ram, input int fills,
@@ -190,13 +206,17 @@ module vtsel_sram_activity_tb;
     `VTSEL_ROW("vtsel_top", "u_state_bank3", "A (rw)", u_state_bank3_port)
     `VTSEL_ROW("vtsel_top", "u_prov_bank0", "A (rw)", u_prov_bank0_port)
     `VTSEL_ROW("vtsel_top", "u_prov_bank1", "A (rw)", u_prov_bank1_port)
+    `VTSEL_EXACT_ROW("u_line0", u_line0_probes)
+    `VTSEL_EXACT_ROW("u_line1", u_line1_probes)
+    `VTSEL_EXACT_ROW("u_line2", u_line2_probes)
+    `VTSEL_EXACT_ROW("u_line3", u_line3_probes)
     `VTSEL_FILL_ROWS("u_line0", u_line0_probes)
     `VTSEL_FILL_ROWS("u_line1", u_line1_probes)
     `VTSEL_FILL_ROWS("u_line2", u_line2_probes)
     `VTSEL_FILL_ROWS("u_line3", u_line3_probes)
-    if (rows != 34) begin
+    if (rows != 30) begin
       errors++;
-      $display("sram-activity: %0d rows in the table, expected 34", rows);
+      $display("sram-activity: %0d rows in the table, expected 30", rows);
     end
     if (errors == 0)
       $display("sram-activity: PASS, 30 ports and 4 stricter overhead read counts");

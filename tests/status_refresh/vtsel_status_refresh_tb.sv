@@ -925,7 +925,7 @@ module vtsel_status_refresh_tb;
     $display("FIGURE v2_write_rx_cycles %0d", v2_write_rx);
     if (v2_write_rx != PIPELINE_RX + (fault == "write_edge" ? 1 : 0))
       fail($sformatf("port %0d VT %0d: status write of a V2 byte at rising edge %0d after the byte, expected %0d",
-                     protection, case_vt, v2_write_rx, PIPELINE_RX));
+                     protection, case_vt, v2_write_rx, PIPELINE_RX + (fault == "write_edge" ? 1 : 0)));
     $display("FIGURE run_cycles %0d", cycle);
     if (error_count != 0)
       $fatal(1, "status-refresh test: case %0d failed, %0d errors", case_number, error_count);
