@@ -258,7 +258,7 @@ $(SRAM_ACTIVITY_BINARY): $(SRAM_ACTIVITY_DIR)/files.f
 sram-activity: $(SRAM_ACTIVITY_BINARY)
 	@$(SRAM_ACTIVITY_BINARY) $(SRAM_ACTIVITY_RUN) > $(SRAM_ACTIVITY_DIR)/workload.log 2>&1 || \
 	  { tail -n 20 $(SRAM_ACTIVITY_DIR)/workload.log; echo "sram-activity: FAIL, the run stopped"; exit 1; }
-	@grep -E "^ACTIVITY|^FILL|^sram-activity" $(SRAM_ACTIVITY_DIR)/workload.log
+	@grep -E "^ACTIVITY|^EXACT|^FILL|^sram-activity" $(SRAM_ACTIVITY_DIR)/workload.log
 	@grep -q "^BENCH PASS" $(SRAM_ACTIVITY_DIR)/workload.log || { echo "sram-activity: FAIL, no BENCH PASS"; exit 1; }
 	@grep -q "^sram-activity: PASS" $(SRAM_ACTIVITY_DIR)/workload.log
 
@@ -310,9 +310,9 @@ status_refresh_expect = echo "$(3)" | tr ',' '\n' | while read -r message; do \
 
 # The RTL without the refresh must fail each case with these messages, as
 # case:patterns. It is rtl/ with the reverse patch, which equals release 1.1's RTL.
-STATUS_REFRESH_BASE := 1:not.rewritten.to.8280.within.38888,not.switched.to.protection,REJECT_COUNT.rose.from \
-                       2:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection,REJECT_COUNT.rose.from \
-                       3:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection
+STATUS_REFRESH_BASE := 1:not.rewritten.to.0280.within.38889,not.switched.to.protection,REJECT_COUNT.rose.from \
+                       2:not.rewritten.to.[0-9a-f]*.within.38889,not.switched.to.protection,REJECT_COUNT.rose.from \
+                       3:not.rewritten.to.[0-9a-f]*.within.38889,not.switched.to.protection
 
 # RTL faults are patches under tests/status_refresh/faults, each applied to a
 # scratch copy of the release 1.2 RTL, and some case must fail with every
@@ -323,12 +323,13 @@ STATUS_REFRESH_RTL_FAULTS   := refresh_v1:not.rewritten.to,not.switched.to.prote
                                refresh_dropped:not.rewritten.to,not.switched.to.protection
 STATUS_REFRESH_BENCH_FAULTS := missing_case:1:case.16.missing.or.incomplete \
                                bad_case:1:has.unusable.fields \
-                               stop_word:1:write.at.the.stop.was.8280.over \
+                               stop_word:1:write.at.the.stop.was.0280.over \
                                mixture:1:holds.parity..so.the.visit.is.not.rejected,REJECT_COUNT.did.not.rise \
                                mixture:2:upset.word.[0-9a-f]*.holds.parity \
                                mixture:3:does.not.keep.parity.with.another.grade \
                                no_rdi:1:no.status.write.at.its.V5.with.RDI-V \
-                               refresh_bound:1:not.rewritten.to.8280.within.1000 \
+                               refresh_bound:1:not.rewritten.to.0280.within.1000 \
+                               write_edge:1:status.write.of.a.V2.byte.at.rising.edge.9.after.the.byte..expected.10 \
                                second_upset:2:left.the.computed.word \
                                no_ais:2:working.member.not.failed \
                                early_ais:3:before.the.disturbance \
@@ -506,3 +507,84 @@ scan-entry-exit-faults: scan-entry-exit-setup
 	  echo "order $$name: passes, listed as not shown to matter"; \
 	done
 	@echo "scan-entry-exit-faults: PASS, every wrong order and fault of the lists is detected"
+
+# ------------------------------------------------------------------------------
+# Status write through a flipped address bit
+# ------------------------------------------------------------------------------
+.PHONY: status-parity-test status-parity-base status-parity-faults
+
+STATUS_PARITY_BENCH := tests/common/vtsel_line_clock_pkg.sv \
+                       tests/common/vtsel_line_source.sv \
+                       tests/common/vtsel_top_harness.sv \
+                       tests/line_clock/vtsel_selector_reference.sv \
+                       tests/status_parity/vtsel_status_parity_tb.sv
+STATUS_PARITY_SEEDS ?= 1 2 3
+
+# One run: $(1) root holding rtl/, $(2) seed, $(3) log name, $(4) plusargs
+status_parity_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
+                    $(addprefix $(1)/,$(LINE_TEST_RTL)) $(addprefix $(CURDIR)/,$(STATUS_PARITY_BENCH)) $(LINE_TEST_KIT) \
+                    --top vtsel_status_parity_tb --seed $(2) +seed=$(2) $(TEST_ARGS) $(4) > $(LINE_TEST_DIR)/$(3).log 2>&1
+
+# Every comma-separated pattern of $(3) must be in log $(2)
+status_parity_expect = echo "$(3)" | tr ',' '\n' | while read -r message; do \
+	  grep -q -- "$$message" $(2) || { echo "$(1): failed without the message '$$message'"; exit 1; }; \
+	  echo "$(1): $$(grep -m 1 -- "$$message" $(2) | sed -E 's/^(ERROR|FATAL): [^ ]*: //' | cut -c 1-120)"; \
+	done || exit 1
+
+status-parity-test:
+	@mkdir -p $(LINE_TEST_DIR)
+	@start=$$(date +%s); \
+	for seed in $(STATUS_PARITY_SEEDS); do \
+	  log=$(LINE_TEST_DIR)/status_parity_$$seed.log; \
+	  $(call status_parity_run,$(LINE_TEST_ROOT),$$seed,status_parity_$$seed,) || \
+	    { tail -n 30 $$log; echo "status-parity test: seed $$seed FAIL"; exit 1; }; \
+	  grep -q "^status-parity test: PASS" $$log || { echo "status-parity test: seed $$seed without a pass line"; exit 1; }; \
+	  grep -E "^FIGURE|written through|PASS" $$log | sed "s/^/seed $$seed: /"; \
+	done; \
+	echo "FIGURE status_parity_run_seconds $$(( $$(date +%s) - start ))"
+
+# Release 1.5 checked parity over the word alone. Its RTL, taken from git
+# into the build folder, must fail every seed with these messages, the bench
+# keeping that release's own rules (+rules=1.5).
+STATUS_PARITY_BASE_COMMIT := 2fb83e6
+STATUS_PARITY_BASE_DIR    := $(LINE_TEST_DIR)/status_parity_base
+STATUS_PARITY_BASE        := REJECT_COUNT.rose.by.0.over.8.sweeps \
+                             whose.working.entry.failed.parity \
+                             READ_STATE.pair.[0-9]*.returned.00000013 \
+                             event.log.entry.[0-9a-f]*.for.pair
+
+status-parity-base:
+	@mkdir -p $(LINE_TEST_DIR)
+	@rm -rf $(STATUS_PARITY_BASE_DIR) && mkdir -p $(STATUS_PARITY_BASE_DIR)
+	@git archive $(STATUS_PARITY_BASE_COMMIT) rtl | tar -x -C $(STATUS_PARITY_BASE_DIR)
+	@echo "status-parity base: rtl/ of $(STATUS_PARITY_BASE_COMMIT), bench rules of release 1.5"
+	@for seed in $(STATUS_PARITY_SEEDS); do \
+	  log=$(LINE_TEST_DIR)/status_parity_base_$$seed.log; \
+	  if $(call status_parity_run,$(STATUS_PARITY_BASE_DIR),$$seed,status_parity_base_$$seed,+rules=1.5); then \
+	    echo "status-parity base: seed $$seed passed on release 1.5"; exit 1; \
+	  fi; \
+	  ! grep -q "^status-parity test: PASS" $$log || { echo "status-parity base: seed $$seed printed a pass line"; exit 1; }; \
+	  $(call status_parity_expect,seed $$seed,$$log,$(subst $(space),$(comma),$(STATUS_PARITY_BASE))); \
+	done
+	@echo "status-parity base: release 1.5 fails every seed as expected"
+
+# Bench faults as name:patterns, each run with seed 1 on rtl/
+STATUS_PARITY_BENCH_FAULTS := no_flip:REJECT_COUNT.rose.by.0 \
+                              two_bits:not.the.stray.word,REJECT_COUNT.rose.by.0 \
+                              count:REJECT_COUNT.rose.by.8.over.8 \
+                              kept_state:expected.the.kept.state.00000004 \
+                              refresh_bound:bound.1000 \
+                              missed_entry:entry.missed.by.the.write.changed \
+                              second_stray:after.the.rewrite \
+                              log:event.log.entries.for.the.switch \
+                              cycle_limit:no.end.after
+
+status-parity-faults:
+	@mkdir -p $(LINE_TEST_DIR)
+	@for item in $(STATUS_PARITY_BENCH_FAULTS); do \
+	  name=$${item%%:*}; pattern=$${item#*:}; log=$(LINE_TEST_DIR)/status_parity_$$name.log; \
+	  if $(call status_parity_run,$(LINE_TEST_ROOT),1,status_parity_$$name,+fault=$$name); then \
+	    echo "fault $$name: not detected"; exit 1; \
+	  fi; \
+	  $(call status_parity_expect,fault $$name,$$log,$$pattern); \
+	done
