@@ -212,6 +212,7 @@ module vtsel_line_clock_tb;
   wire [8:0]  probe_read_addr   [PORTS];
   wire [15:0] probe_status      [PORTS];
   wire        probe_override    [PORTS];
+  wire        probe_lost        [PORTS];
 
   assign probe_read_enable[0] = u_harness.dut.u_line0.u_status_ram.read_enable;
   assign probe_read_enable[1] = u_harness.dut.u_line1.u_status_ram.read_enable;
@@ -229,6 +230,10 @@ module vtsel_line_clock_tb;
   assign probe_override[1]    = u_harness.dut.u_line1.port_override;
   assign probe_override[2]    = u_harness.dut.u_line2.port_override;
   assign probe_override[3]    = u_harness.dut.u_line3.port_override;
+  assign probe_lost[0]        = u_harness.dut.u_line0.port_lost;
+  assign probe_lost[1]        = u_harness.dut.u_line1.port_lost;
+  assign probe_lost[2]        = u_harness.dut.u_line2.port_lost;
+  assign probe_lost[3]        = u_harness.dut.u_line3.port_lost;
 
   wire [15:0] probe_port_config [PORTS];
 
@@ -243,7 +248,9 @@ module vtsel_line_clock_tb;
   // nothing it does then is judged
   bit reset_applied = 1'b0;
 
-  vtsel_selector_reference u_reference (
+  vtsel_selector_reference #(
+    .ENTRY_PARITY (1'b1)
+  ) u_reference (
     .sys_clk       (sys_clk),
     .cycle         (cycle),
     .enable_cycle  (enable_cycle),
@@ -251,6 +258,7 @@ module vtsel_line_clock_tb;
     .read_addr     (probe_read_addr),
     .status_data   (probe_status),
     .port_override (probe_override),
+    .port_lost     (probe_lost),
     .xc_valid      (reset_applied ? xc_valid : 1'b0),
     .xc_pair       (xc_pair),
     .xc_select     (xc_select)

@@ -5,7 +5,11 @@
 
 `timescale 1ps/1ps
 
-module vtsel_selector_reference (
+// ENTRY_PARITY 0 takes parity over the word alone, for a bench that folds the
+// entry's address parity into the words it shows here
+module vtsel_selector_reference #(
+  parameter bit ENTRY_PARITY = 1'b0
+) (
   input  logic        sys_clk,
   input  int          cycle,
   input  int          enable_cycle,
@@ -13,6 +17,7 @@ module vtsel_selector_reference (
   input  logic [8:0]  read_addr     [4],
   input  logic [15:0] status_data   [4],
   input  logic        port_override [4],
+  input  logic        port_lost     [4],
   input  logic        xc_valid,
   input  logic [9:0]  xc_pair,
   input  logic        xc_select
@@ -171,16 +176,19 @@ module vtsel_selector_reference (
   always @(negedge sys_clk) begin
     logic [15:0] word [4];
     bit          good [4];
+    bit          replaced;
     int          read_cycle;
     int          slot;
     int          latency;
 
-    // Reads whose words are on status_data now. The failed word is made at
-    // the top and counts as good parity.
+    // Reads whose words are on status_data now. The top replaces a word
+    // where the override or port_lost is 1 at its capture edge, and the
+    // failed word counts as good parity.
     read_cycle = cycle - 1;
     for (int k = 0; k < PORTS; k++) begin
-      word[k] = port_override[k] === 1'b1 ? FAILED_WORD : status_data[k];
-      good[k] = port_override[k] === 1'b1 || parity_holds(status_data[k], int'(read_addr_d2[k]));
+      replaced = port_override[k] === 1'b1 || port_lost[k] === 1'b1;
+      word[k]  = replaced ? FAILED_WORD : status_data[k];
+      good[k]  = replaced || parity_holds(status_data[k], ENTRY_PARITY ? int'(read_addr_d2[k]) : 0);
     end
 
     for (int ring = 0; ring < 2; ring++) begin
