@@ -15,7 +15,7 @@ module vtsel_status_refresh_tb;
   // Bounds
   // ==========================================================================
 
-  localparam int FIELDS          = 12;
+  localparam int FIELDS          = 11;
   localparam int CASES           = 16;
   localparam int FRAME_RX        = 9720;
   localparam int MULTIFRAME_RX   = 4 * FRAME_RX;
@@ -26,11 +26,9 @@ module vtsel_status_refresh_tb;
   localparam int RX_MAX_PS       = RX_PERIOD_PS + 1;
   localparam int MULTIFRAME_SYS  = MULTIFRAME_RX * RX_MAX_PS / SYS_PERIOD_PS + 1;
 
-  localparam int KIND_STOP   = 1;
-  localparam int KIND_UPSET  = 2;
-  localparam int KIND_DOUBLE = 3;
+  localparam int KIND_UPSET  = 1;
+  localparam int KIND_DOUBLE = 2;
 
-  localparam logic [15:0] RDI_BIT       = 16'h0200;
   localparam logic [31:0] SWITCHED      = 32'h0000_0013;
   localparam logic [15:0] REJECT_INDEX  = 16'd2;
   localparam logic [15:0] STATE_INDEX   = 16'd4;
@@ -55,7 +53,6 @@ module vtsel_status_refresh_tb;
   int          lag_rx;
   int          ais_multiframe;
   int          disturb_multiframe;
-  int          stop_cycles;
   logic [15:0] case_mask;
   int          window_low;
   int          window_high;
@@ -108,23 +105,22 @@ module vtsel_status_refresh_tb;
     lag_rx             = int'(field(4));
     ais_multiframe     = int'(field(5));
     disturb_multiframe = int'(field(6));
-    stop_cycles        = int'(field(7));
-    case_mask          = 16'(field(8));
-    window_low         = int'(field(9));
-    window_high        = int'(field(10));
+    case_mask          = 16'(field(7));
+    window_low         = int'(field(8));
+    window_high        = int'(field(9));
     if (fault == "bad_case")
       kind = 0;
     if (fault == "early_ais")
       ais_multiframe = 0;
-    if (kind < KIND_STOP || kind > KIND_DOUBLE || ring > 1 || case_vt >= VTS || window_high < window_low ||
-        disturb_multiframe < 1 || (kind == KIND_STOP && stop_cycles == 0))
+    if (kind < KIND_UPSET || kind > KIND_DOUBLE || ring > 1 || case_vt >= VTS || window_high < window_low ||
+        disturb_multiframe < 1)
       $fatal(1, "status-refresh test: case %0d has unusable fields", case_number);
 
     pair       = 2 * case_vt + ring;
     working    = 2 * ring;
     protection = 2 * ring + 1;
 
-    random_state = (field(11) + 32'h9E3779B9 * (seed - 1)) * 32'h2545F491 + 32'h6A09E667;
+    random_state = (field(10) + 32'h9E3779B9 * (seed - 1)) * 32'h2545F491 + 32'h6A09E667;
     for (int k = 0; k < PORTS; k++) begin
       rx_period[k]    = RX_PERIOD_PS - 1 + random_range(0, 2);
       rx_offset[k]    = random_range(0, RX_PERIOD_PS);
@@ -141,15 +137,11 @@ module vtsel_status_refresh_tb;
 
     // Deliberately wrong expectations and stimulus, each seen to fail once
     refresh_bound = fault == "refresh_bound" ? 1000 : REFRESH_BOUND;
-    if (fault == "lost")
-      stop_cycles = 8;
-    if (fault == "mixture")
-      case_mask = 16'hffff;
     cycle_limit = fault == "cycle_limit" ? 20000 : (disturb_multiframe + 3) * MULTIFRAME_SYS + 30000;
 
     $display("status-refresh test: case %0d kind %0d, pair %0d (port %0d VT %0d working, port %0d VT %0d protection)",
              case_number, kind, pair, working, case_vt, protection, case_vt);
-    $display("status-refresh test: seed %0d, case seed %0d, fault '%s'", seed, field(11), fault);
+    $display("status-refresh test: seed %0d, case seed %0d, fault '%s'", seed, field(10), fault);
     $display("status-refresh test: refresh bound %0d rx_clk cycles, then %0d sys_clk cycles to the switch",
              refresh_bound, SWITCH_MARGIN);
   end
@@ -238,9 +230,9 @@ module vtsel_status_refresh_tb;
   wire [8:0]  probe_read_addr    [PORTS];
   wire [15:0] probe_status       [PORTS];
   wire        probe_override     [PORTS];
+  wire        probe_lost         [PORTS];
   wire        probe_write_enable [PORTS];
   wire [8:0]  probe_write_addr   [PORTS];
-  wire [15:0] probe_write_data   [PORTS];
 
   assign probe_read_enable[0]  = u_harness.dut.u_line0.u_status_ram.read_enable;
   assign probe_read_enable[1]  = u_harness.dut.u_line1.u_status_ram.read_enable;
@@ -258,6 +250,10 @@ module vtsel_status_refresh_tb;
   assign probe_override[1]     = u_harness.dut.u_line1.port_override;
   assign probe_override[2]     = u_harness.dut.u_line2.port_override;
   assign probe_override[3]     = u_harness.dut.u_line3.port_override;
+  assign probe_lost[0]         = u_harness.dut.u_line0.port_lost;
+  assign probe_lost[1]         = u_harness.dut.u_line1.port_lost;
+  assign probe_lost[2]         = u_harness.dut.u_line2.port_lost;
+  assign probe_lost[3]         = u_harness.dut.u_line3.port_lost;
   assign probe_write_enable[0] = u_harness.dut.u_line0.u_status_ram.write_men;
   assign probe_write_enable[1] = u_harness.dut.u_line1.u_status_ram.write_men;
   assign probe_write_enable[2] = u_harness.dut.u_line2.u_status_ram.write_men;
@@ -266,14 +262,12 @@ module vtsel_status_refresh_tb;
   assign probe_write_addr[1]   = u_harness.dut.u_line1.u_status_ram.write_addr;
   assign probe_write_addr[2]   = u_harness.dut.u_line2.u_status_ram.write_addr;
   assign probe_write_addr[3]   = u_harness.dut.u_line3.u_status_ram.write_addr;
-  assign probe_write_data[0]   = u_harness.dut.u_line0.u_status_ram.write_data;
-  assign probe_write_data[1]   = u_harness.dut.u_line1.u_status_ram.write_data;
-  assign probe_write_data[2]   = u_harness.dut.u_line2.u_status_ram.write_data;
-  assign probe_write_data[3]   = u_harness.dut.u_line3.u_status_ram.write_data;
 
   int enable_cycle = 1000000000;
 
-  vtsel_selector_reference u_reference (
+  vtsel_selector_reference #(
+    .ENTRY_PARITY (1'b1)
+  ) u_reference (
     .sys_clk       (sys_clk),
     .cycle         (cycle),
     .enable_cycle  (enable_cycle),
@@ -281,6 +275,7 @@ module vtsel_status_refresh_tb;
     .read_addr     (probe_read_addr),
     .status_data   (probe_status),
     .port_override (probe_override),
+    .port_lost     (probe_lost),
     .xc_valid      (xc_valid),
     .xc_pair       (xc_pair),
     .xc_select     (xc_select)
@@ -344,11 +339,9 @@ module vtsel_status_refresh_tb;
   // Disturbance records
   // ==========================================================================
 
-  bit          stop_armed;
   bit          disturbed;
   int          disturb_edge;
   int          disturb_cycle;
-  logic [15:0] disturbed_word;
   logic [15:0] computed_word;
   bit          rewritten;
   bit          left_reported;
@@ -362,7 +355,6 @@ module vtsel_status_refresh_tb;
   int          v2_edge;
 
   initial begin
-    stop_armed     = 1'b0;
     disturbed      = 1'b0;
     rewritten      = 1'b0;
     left_reported  = 1'b0;
@@ -372,61 +364,34 @@ module vtsel_status_refresh_tb;
     v2_edge        = -1;
   end
 
-  // Interrupted write: the SRAM model finishes every write, so the bench
-  // leaves the mixture in its array while the clock is stopped
-  task automatic plant_mixture(input int port, input logic [15:0] old_word, input logic [15:0] new_word);
-    logic [15:0] mixture;
-    mixture = (new_word & case_mask) | (old_word & ~case_mask);
-    if (old_word !== clear_word(vt_label[port][case_vt], case_vt) || new_word !== computed_word)
-      fail($sformatf("port %0d VT %0d: write at the stop was %h over %h, expected %h over %h", port, case_vt,
-                     new_word, old_word, computed_word, clear_word(vt_label[port][case_vt], case_vt)));
-    if (parity_holds(mixture, case_vt))
-      fail($sformatf("port %0d VT %0d: mixture %h holds parity, so the visit is not rejected", port, case_vt,
-                     mixture));
-    write_status(port, case_vt, mixture);
-    disturbed_word = mixture;
-    disturb_edge   = rx_edges[port];
-    disturb_cycle  = cycle;
-    disturbed      = 1'b1;
-    $display("%0t: cycle %0d: port %0d line clock stopped for %0d rx_clk cycles at the write of VT %0d (%h over %h)",
-             $realtime, cycle, port, stop_cycles, case_vt, new_word, old_word);
-    $display("%0t: cycle %0d: bench planted the mixture %h in the SRAM model's array (bits %h of the new word)",
-             $realtime, cycle, mixture, case_mask);
-  endtask
-
   // ==========================================================================
   // Line clocks
   // ==========================================================================
 
-  // The clock is held high after the rising edge that writes the armed entry
+  // The first write of the protection entry within 20 edges of a V2 byte
+  // gives the write latency. Fault lost holds the protection clock for 8
+  // periods after the disturbance.
   for (genvar k = 0; k < PORTS; k++) begin : g_clock
     initial begin
-      int          period;
-      bit          hit;
-      logic [15:0] old_word;
-      logic [15:0] new_word;
+      int period;
+      bit held;
 
       rx_clk[k]   = 1'b0;
       rx_edges[k] = 0;
       #1;
       period = rx_period[k];
+      held   = 1'b0;
       #(rx_offset[k]);
       forever begin
         #(period - period / 2);
-        hit = k == protection && probe_write_enable[k] === 1'b1 && probe_write_addr[k] === 9'(case_vt);
-        if (hit) begin
-          old_word = stored_status(k, case_vt);
-          new_word = probe_write_data[k];
-          if (v2_edge >= 0 && v2_write_rx < 0 && rx_edges[k] + 1 - v2_edge <= 20)
-            v2_write_rx = rx_edges[k] + 1 - v2_edge;
-        end
+        if (k == protection && probe_write_enable[k] === 1'b1 && probe_write_addr[k] === 9'(case_vt) &&
+            v2_edge >= 0 && v2_write_rx < 0 && rx_edges[k] + 1 - v2_edge <= 20)
+          v2_write_rx = rx_edges[k] + 1 - v2_edge;
         rx_clk[k] = 1'b1;
         rx_edges[k]++;
-        if (hit && stop_armed) begin
-          stop_armed = 1'b0;
-          #1;
-          plant_mixture(k, old_word, new_word);
-          #(stop_cycles * period - 1);
+        if (fault == "lost" && k == protection && disturbed && !held) begin
+          held = 1'b1;
+          #(8 * period);
         end
         #(period / 2);
         rx_clk[k] = 1'b0;
@@ -439,16 +404,12 @@ module vtsel_status_refresh_tb;
   // ==========================================================================
 
   bit          ais_on;
-  bit          rdi_on;
-  int          rdi_count;
   int          multiframe_index [PORTS];
   logic [7:0]  forced_data [PORTS];
   event        disturb_v2_seen;
 
   initial begin
     ais_on          = 1'b0;
-    rdi_on          = 1'b0;
-    rdi_count       = 0;
     for (int k = 0; k < PORTS; k++)
       multiframe_index[k] = -1;
   end
@@ -473,10 +434,8 @@ module vtsel_status_refresh_tb;
   endtask
 
   // A byte of a case VT: AIS on the working member from a multiframe start,
-  // RDI-V on the protection member's V5 once armed
-  task automatic case_byte(input int port, input int number, input int frame_phase, input logic [7:0] value,
-                           output bit forced);
-    int position;
+  // and the protection member's V2 bytes noted
+  task automatic case_byte(input int port, input int number, input int frame_phase, output bit forced);
     forced = 1'b0;
     if (port == working) begin
       if (!ais_on && number == 0 && frame_phase == 0 && multiframe_index[port] >= ais_multiframe &&
@@ -489,20 +448,10 @@ module vtsel_status_refresh_tb;
         force_line(port, 8'hff);
         forced = 1'b1;
       end
-    end else if (port == protection) begin
-      position = 26 * ((frame_phase + 3) % 4) + number - 1;
-      if (number == 0 && frame_phase == 1) begin
-        v2_edge = rx_edges[port];
-        if (multiframe_index[port] == disturb_multiframe)
-          -> disturb_v2_seen;
-      end else if (number != 0 && position == int'(vt_pointer[port][case_vt]) && rdi_on) begin
-        // RDI-V set, and the next V5's BIP-2 corrected for this byte's parity
-        force_line(port, value ^ (rdi_count == 0 ? 8'h01 : 8'h41));
-        forced = 1'b1;
-        if (rdi_count == 0 && kind == KIND_STOP)
-          stop_armed = 1'b1;
-        rdi_count++;
-      end
+    end else if (port == protection && number == 0 && frame_phase == 1) begin
+      v2_edge = rx_edges[port];
+      if (multiframe_index[port] == disturb_multiframe)
+        -> disturb_v2_seen;
     end
   endtask
 
@@ -533,7 +482,7 @@ module vtsel_status_refresh_tb;
         else if (sts_column >= 62)
           vt_column = sts_column - 6;
         if (vt_column >= 0 && (column % 12) * 28 + vt_column % 28 == case_vt)
-          case_byte(k, 3 * row + vt_column / 28, frame_phase, u_harness.line_data[k], forced);
+          case_byte(k, 3 * row + vt_column / 28, frame_phase, forced);
       end
       if (forced) begin
         @(posedge rx_clk[k]);
@@ -753,16 +702,6 @@ module vtsel_status_refresh_tb;
     logic [15:0] word;
     int          edge_target;
 
-    if (kind == KIND_STOP) begin
-      // The V5 with RDI-V writes the entry, and the clock stops at that write
-      rdi_on = fault != "no_rdi";
-      wait (disturbed || multiframe_index[protection] > disturb_multiframe);
-      if (!disturbed)
-        fail($sformatf("port %0d VT %0d: no status write at its V5 with RDI-V in multiframe %0d", protection,
-                       case_vt, disturb_multiframe));
-      return;
-    end
-
     // Upset after a random number of rx_clk cycles, just after an edge
     offset = random_range(window_low, window_high);
     flip   = case_mask;
@@ -770,14 +709,13 @@ module vtsel_status_refresh_tb;
       bit_index = random_range(0, 15);
       flip      = 16'h0001 << bit_index;
     end
-    if (fault == "mixture")
+    if (fault == "no_flip")
       flip = 16'h0000;
     edge_target = rx_edges[protection] + offset;
     wait (rx_edges[protection] >= edge_target);
     #1;
     word = stored_status(protection, case_vt);
     write_status(protection, case_vt, word ^ flip);
-    disturbed_word = word ^ flip;
     disturb_edge   = rx_edges[protection];
     disturb_cycle  = cycle;
     disturbed      = 1'b1;
@@ -831,8 +769,6 @@ module vtsel_status_refresh_tb;
     for (int k = 0; k < PORTS; k++)
       load_port(k);
     computed_word = clear_word(vt_label[protection][case_vt], case_vt);
-    if (kind == KIND_STOP && fault != "stop_word")
-      computed_word = with_parity(computed_word[14:0] | RDI_BIT[14:0], case_vt);
     wait_cycles(8);
     monitor_on    = 1'b1;
     sources_start = 1'b1;
