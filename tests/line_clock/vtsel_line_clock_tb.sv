@@ -212,7 +212,6 @@ module vtsel_line_clock_tb;
   wire [8:0]  probe_read_addr   [PORTS];
   wire [15:0] probe_status      [PORTS];
   wire        probe_override    [PORTS];
-  wire        probe_lost        [PORTS];
 
   assign probe_read_enable[0] = u_harness.dut.u_line0.u_status_ram.read_enable;
   assign probe_read_enable[1] = u_harness.dut.u_line1.u_status_ram.read_enable;
@@ -230,10 +229,21 @@ module vtsel_line_clock_tb;
   assign probe_override[1]    = u_harness.dut.u_line1.port_override;
   assign probe_override[2]    = u_harness.dut.u_line2.port_override;
   assign probe_override[3]    = u_harness.dut.u_line3.port_override;
-  assign probe_lost[0]        = u_harness.dut.u_line0.port_lost;
-  assign probe_lost[1]        = u_harness.dut.u_line1.port_lost;
-  assign probe_lost[2]        = u_harness.dut.u_line2.port_lost;
-  assign probe_lost[3]        = u_harness.dut.u_line3.port_lost;
+
+  // Release 1.6's top also takes the failed word where port_lost is set at
+  // the edge that captures a read, so the reference sees port_lost with the
+  // override
+  wire        probe_lost     [PORTS];
+  wire        probe_replaced [PORTS];
+
+  assign probe_lost[0] = u_harness.dut.u_line0.port_lost;
+  assign probe_lost[1] = u_harness.dut.u_line1.port_lost;
+  assign probe_lost[2] = u_harness.dut.u_line2.port_lost;
+  assign probe_lost[3] = u_harness.dut.u_line3.port_lost;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_replaced
+    assign probe_replaced[k] = probe_override[k] | probe_lost[k];
+  end
 
   wire [15:0] probe_port_config [PORTS];
 
@@ -257,8 +267,7 @@ module vtsel_line_clock_tb;
     .read_enable   (probe_read_enable),
     .read_addr     (probe_read_addr),
     .status_data   (probe_status),
-    .port_override (probe_override),
-    .port_lost     (probe_lost),
+    .port_override (probe_replaced),
     .xc_valid      (reset_applied ? xc_valid : 1'b0),
     .xc_pair       (xc_pair),
     .xc_select     (xc_select)

@@ -17,7 +17,6 @@ module vtsel_selector_reference #(
   input  logic [8:0]  read_addr     [4],
   input  logic [15:0] status_data   [4],
   input  logic        port_override [4],
-  input  logic        port_lost     [4],
   input  logic        xc_valid,
   input  logic [9:0]  xc_pair,
   input  logic        xc_select
@@ -176,19 +175,16 @@ module vtsel_selector_reference #(
   always @(negedge sys_clk) begin
     logic [15:0] word [4];
     bit          good [4];
-    bit          replaced;
     int          read_cycle;
     int          slot;
     int          latency;
 
-    // Reads whose words are on status_data now. The top replaces a word
-    // where the override or port_lost is 1 at its capture edge, and the
-    // failed word counts as good parity.
+    // Reads whose words are on status_data now. The failed word counts as
+    // good parity.
     read_cycle = cycle - 1;
     for (int k = 0; k < PORTS; k++) begin
-      replaced = port_override[k] === 1'b1 || port_lost[k] === 1'b1;
-      word[k]  = replaced ? FAILED_WORD : status_data[k];
-      good[k]  = replaced || parity_holds(status_data[k], ENTRY_PARITY ? int'(read_addr_d2[k]) : 0);
+      word[k] = port_override[k] === 1'b1 ? FAILED_WORD : status_data[k];
+      good[k] = port_override[k] === 1'b1 || parity_holds(status_data[k], ENTRY_PARITY ? int'(read_addr_d2[k]) : 0);
     end
 
     for (int ring = 0; ring < 2; ring++) begin

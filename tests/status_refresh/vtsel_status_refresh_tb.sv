@@ -230,7 +230,6 @@ module vtsel_status_refresh_tb;
   wire [8:0]  probe_read_addr    [PORTS];
   wire [15:0] probe_status       [PORTS];
   wire        probe_override     [PORTS];
-  wire        probe_lost         [PORTS];
   wire        probe_write_enable [PORTS];
   wire [8:0]  probe_write_addr   [PORTS];
 
@@ -250,10 +249,6 @@ module vtsel_status_refresh_tb;
   assign probe_override[1]     = u_harness.dut.u_line1.port_override;
   assign probe_override[2]     = u_harness.dut.u_line2.port_override;
   assign probe_override[3]     = u_harness.dut.u_line3.port_override;
-  assign probe_lost[0]         = u_harness.dut.u_line0.port_lost;
-  assign probe_lost[1]         = u_harness.dut.u_line1.port_lost;
-  assign probe_lost[2]         = u_harness.dut.u_line2.port_lost;
-  assign probe_lost[3]         = u_harness.dut.u_line3.port_lost;
   assign probe_write_enable[0] = u_harness.dut.u_line0.u_status_ram.write_men;
   assign probe_write_enable[1] = u_harness.dut.u_line1.u_status_ram.write_men;
   assign probe_write_enable[2] = u_harness.dut.u_line2.u_status_ram.write_men;
@@ -262,6 +257,20 @@ module vtsel_status_refresh_tb;
   assign probe_write_addr[1]   = u_harness.dut.u_line1.u_status_ram.write_addr;
   assign probe_write_addr[2]   = u_harness.dut.u_line2.u_status_ram.write_addr;
   assign probe_write_addr[3]   = u_harness.dut.u_line3.u_status_ram.write_addr;
+
+  // The top also takes the failed word where port_lost is set at the edge
+  // that captures a read
+  wire        probe_lost     [PORTS];
+  wire        probe_replaced [PORTS];
+
+  assign probe_lost[0] = u_harness.dut.u_line0.port_lost;
+  assign probe_lost[1] = u_harness.dut.u_line1.port_lost;
+  assign probe_lost[2] = u_harness.dut.u_line2.port_lost;
+  assign probe_lost[3] = u_harness.dut.u_line3.port_lost;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_replaced
+    assign probe_replaced[k] = probe_override[k] | probe_lost[k];
+  end
 
   int enable_cycle = 1000000000;
 
@@ -274,8 +283,7 @@ module vtsel_status_refresh_tb;
     .read_enable   (probe_read_enable),
     .read_addr     (probe_read_addr),
     .status_data   (probe_status),
-    .port_override (probe_override),
-    .port_lost     (probe_lost),
+    .port_override (probe_replaced),
     .xc_valid      (xc_valid),
     .xc_pair       (xc_pair),
     .xc_select     (xc_select)
