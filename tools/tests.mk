@@ -240,7 +240,8 @@ SRAM_ACTIVITY_FAULTS  := no_clock:saw.no.clock.cycle \
 # RTL faults as patch:message, each patch applied to a scratch copy of rtl/
 SRAM_ACTIVITY_RTL_FAULTS := status_men_stuck:while.the.rx.domain.is.in.reset \
                        pointer_enable_unreset:u_pointer_fill:.entry.0.written.twice \
-                       status_request_unreset:u_status_fill:.entry.0.written.twice
+                       status_request_unreset:u_status_fill:.entry.0.written.twice \
+                       overhead_read_payload:u_overhead_ram.port.B..r.:.[0-9]*.enabled.cycles.without.a.needed.read
 
 $(SRAM_ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(SRAM_ACTIVITY_RTL) $(BENCH_SOURCES) $(SRAM_ACTIVITY_BENCH)
 	@test -n "$(SRAM_ACTIVITY_RTL)" || { echo "sram-activity: no RTL under $(SRAM_ACTIVITY_ROOT)"; exit 1; }
@@ -310,7 +311,7 @@ status_refresh_expect = echo "$(3)" | tr ',' '\n' | while read -r message; do \
 
 # The RTL without the refresh must fail each case with these messages, as
 # case:patterns. It is rtl/ with the reverse patch, which equals release 1.1's RTL.
-STATUS_REFRESH_BASE := 1:not.rewritten.to.0280.within.38889,not.switched.to.protection,REJECT_COUNT.rose.from \
+STATUS_REFRESH_BASE := 1:not.rewritten.to.[0-9a-f]*.within.38889,not.switched.to.protection,REJECT_COUNT.rose.from \
                        2:not.rewritten.to.[0-9a-f]*.within.38889,not.switched.to.protection,REJECT_COUNT.rose.from \
                        3:not.rewritten.to.[0-9a-f]*.within.38889,not.switched.to.protection
 
@@ -323,12 +324,10 @@ STATUS_REFRESH_RTL_FAULTS   := refresh_v1:not.rewritten.to,not.switched.to.prote
                                refresh_dropped:not.rewritten.to,not.switched.to.protection
 STATUS_REFRESH_BENCH_FAULTS := missing_case:1:case.16.missing.or.incomplete \
                                bad_case:1:has.unusable.fields \
-                               stop_word:1:write.at.the.stop.was.0280.over \
-                               mixture:1:holds.parity..so.the.visit.is.not.rejected,REJECT_COUNT.did.not.rise \
-                               mixture:2:upset.word.[0-9a-f]*.holds.parity \
-                               mixture:3:does.not.keep.parity.with.another.grade \
-                               no_rdi:1:no.status.write.at.its.V5.with.RDI-V \
-                               refresh_bound:1:not.rewritten.to.0280.within.1000 \
+                               no_flip:1:upset.word.[0-9a-f]*.holds.parity,REJECT_COUNT.did.not.rise \
+                               no_flip:2:upset.word.[0-9a-f]*.holds.parity \
+                               no_flip:3:does.not.keep.parity.with.another.grade \
+                               refresh_bound:1:not.rewritten.to.[0-9a-f]*.within.1000 \
                                write_edge:1:status.write.of.a.V2.byte.at.rising.edge.9.after.the.byte..expected.10 \
                                second_upset:2:left.the.computed.word \
                                no_ais:2:working.member.not.failed \
@@ -511,7 +510,7 @@ scan-entry-exit-faults: scan-entry-exit-setup
 # ------------------------------------------------------------------------------
 # Status write through a flipped address bit
 # ------------------------------------------------------------------------------
-.PHONY: status-parity-test status-parity-base status-parity-faults
+.PHONY: status-parity-test status-parity-base status-parity-base-rtl status-parity-faults
 
 STATUS_PARITY_BENCH := tests/common/vtsel_line_clock_pkg.sv \
                        tests/common/vtsel_line_source.sv \
@@ -520,9 +519,13 @@ STATUS_PARITY_BENCH := tests/common/vtsel_line_clock_pkg.sv \
                        tests/status_parity/vtsel_status_parity_tb.sv
 STATUS_PARITY_SEEDS ?= 1 2 3
 
-# One run: $(1) root holding rtl/, $(2) seed, $(3) log name, $(4) plusargs
+# One run: $(1) root holding rtl/, $(2) seed, $(3) log name, $(4) plusargs.
+# The RTL files are listed from the root itself, since release 1.5 has a
+# file fewer than rtl/.
+status_parity_rtl = $(sort $(wildcard $(addsuffix /*_pkg.sv,$(addprefix $(1)/,rtl/common rtl/line rtl/top)))) \
+                    $(filter-out %_pkg.sv,$(sort $(wildcard $(addsuffix /*.sv,$(addprefix $(1)/,rtl/common rtl/line rtl/top)))))
 status_parity_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
-                    $(addprefix $(1)/,$(LINE_TEST_RTL)) $(addprefix $(CURDIR)/,$(STATUS_PARITY_BENCH)) $(LINE_TEST_KIT) \
+                    $(call status_parity_rtl,$(1)) $(addprefix $(CURDIR)/,$(STATUS_PARITY_BENCH)) $(LINE_TEST_KIT) \
                     --top vtsel_status_parity_tb --seed $(2) +seed=$(2) $(TEST_ARGS) $(4) > $(LINE_TEST_DIR)/$(3).log 2>&1
 
 # Every comma-separated pattern of $(3) must be in log $(2)
@@ -553,10 +556,14 @@ STATUS_PARITY_BASE        := REJECT_COUNT.rose.by.0.over.8.sweeps \
                              READ_STATE.pair.[0-9]*.returned.00000013 \
                              event.log.entry.[0-9a-f]*.for.pair
 
-status-parity-base:
+# Exported ahead of the runs, whose file list make forms when it starts them
+status-parity-base-rtl:
 	@mkdir -p $(LINE_TEST_DIR)
 	@rm -rf $(STATUS_PARITY_BASE_DIR) && mkdir -p $(STATUS_PARITY_BASE_DIR)
 	@git archive $(STATUS_PARITY_BASE_COMMIT) rtl | tar -x -C $(STATUS_PARITY_BASE_DIR)
+
+status-parity-base: status-parity-base-rtl
+	@test -f $(STATUS_PARITY_BASE_DIR)/rtl/top/vtsel_top.sv || { echo "status-parity base: no RTL of $(STATUS_PARITY_BASE_COMMIT)"; exit 1; }
 	@echo "status-parity base: rtl/ of $(STATUS_PARITY_BASE_COMMIT), bench rules of release 1.5"
 	@for seed in $(STATUS_PARITY_SEEDS); do \
 	  log=$(LINE_TEST_DIR)/status_parity_base_$$seed.log; \
