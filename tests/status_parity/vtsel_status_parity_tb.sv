@@ -705,7 +705,6 @@ module vtsel_status_parity_tb;
     int          rise;
     int          deadline;
     int          expected_rejects;
-    int          landing_entries;
     int          source_entries;
 
     // Chip reset, post-all sweep and the fill of every port
@@ -801,11 +800,9 @@ module vtsel_status_parity_tb;
       fail($sformatf("READ_STATE pair %0d returned %h at the end, expected the kept state 00000000",
                      landing_pair, state));
     drain_log(entries);
-    landing_entries = 0;
-    source_entries  = 0;
+    source_entries = 0;
     foreach (entries[index]) begin
       if (int'(entries[index][9:0]) == landing_pair) begin
-        landing_entries++;
         fail($sformatf("event log entry %h for pair %0d, whose working entry failed parity", entries[index],
                        landing_pair));
       end else if (int'(entries[index][9:0]) == source_pair && entries[index][11] === 1'b1) begin
@@ -833,6 +830,7 @@ module vtsel_status_parity_tb;
     $display("FIGURE landed_rewrite_after_v2 %0d", landing_rewritten ? landing_rewrite_v2 : -1);
     $display("FIGURE rejected_visits %0d", 16'(reject_end - reject_base));
     $display("FIGURE switch_cycles %0d", switched ? switch_cycle - landing_cycle : -1);
+    $display("FIGURE switch_after_own_write %0d", switched && source_rewritten ? switch_cycle - source_rewrite_cycle : -1);
     $display("FIGURE run_cycles %0d", cycle);
     if (error_count != 0)
       $fatal(1, "status-parity test: failed, %0d errors", error_count);
