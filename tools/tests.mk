@@ -179,7 +179,7 @@ REJECT_BENCH_FAULTS := post_all:post-all.sweep.posted \
                        header:response.header \
                        spacing:REJECT_COUNT.reads.[0-9]*.cycles.apart \
                        repair:not.answered.within.a.sweep \
-                       status_word:returned.0002..expected.0003 \
+                       status_word:returned.[08]002..expected.[08]003 \
                        kept_state:READ_STATE.pair \
                        quiet:after.the.repair \
                        deposit:REJECT_COUNT.fffe.after.the.deposit \
