@@ -217,7 +217,8 @@ The checks are listed in the table below.
 Check                       Rule
 ==========================  ===============================================================
 status word                 every VT is read once a multiframe, after its V5: both reads
-                            agree, parity is odd, AIS-V and LOP-V are 0, port_override is
+                            agree, parity over the word and the VT's entry is odd, AIS-V
+                            and LOP-V are 0, port_override is
                             0, and SD-V and SF-V equal the model's
 overhead context            count, epoch, partial flag and defect of SD and SF in the SRAM
                             model equal the model's, at the same reads

@@ -70,7 +70,8 @@ pointer context    NORM, active and candidate pointer equal to the stimulus,
 overhead context   label and candidate label equal to the stimulus, five
                    labels seen, V5 seen (so the first BIP-2 is judged), no
                    errors, SD-V, SF-V or RDI-V
-status             the label with odd parity, no defect
+status             the label with odd parity over the word and the VT's
+                   entry, no defect
 =================  ===========================================================
 
 2 Sequence
@@ -136,9 +137,9 @@ read-to-pin latency                 assertion from the status SRAM read enable a
                                     pair's first read to its post at the pins: exactly 6
                                     cycles, and never over 7
 selection reference                 every visit rebuilt from both reads of both members at
-                                    the partition pins, with the override, agreement and
-                                    parity rules, and every post predicted by pair, select
-                                    and cycle, none missing or extra
+                                    the partition pins, with the override or port_lost,
+                                    agreement and parity rules, and every post predicted
+                                    by pair, select and cycle, none missing or extra
 other ports                         every read of a running port returns its clear word
                                     without override, posts come only from the stopped
                                     port's ring, and PORT_STATE shows no other port
@@ -148,9 +149,11 @@ unknown outputs                     cfg_in_ready, cfg_out_valid and xc_valid kno
 LOP-V after restart                 the override holds for at least the 512 rx_clk cycles
                                     of the fill, every status entry and pointer context
                                     of the port is LOP when it clears, and then every read
-                                    of every VT returns 16'h0002 until the reload
+                                    of every VT returns its LOP-V fill word (16'h0002 with
+                                    the parity of its entry) until the reload
 READ_STATUS                         each reply is the word of a visit after the request,
-                                    16'h0422 during a loss and 16'h0002 after restart
+                                    16'h0422 during a loss and the LOP-V fill word after
+                                    restart
 contexts                            a V1 sent over 5 us earlier is saved in a NORM context,
                                     a pointer left the context NORM on the stimulus value
                                     without an invalid count, and a V5 left the label, an

@@ -518,12 +518,14 @@ make sram-activity runs the same workload with monitors on every SRAM port
 of both levels: three two-port SRAMs in each partition and the six banks of
 the top. For each port it counts the clock cycles, the enabled cycles, the
 writes and the needed accesses by the rules of the specification (section
-2.2). The overhead read port is counted a second time with only its reads at
-NORM bytes as needed, so that row's waste gives the reads outside NORM
-(specification, section 2.2). Waste is reported and not judged. A fill monitor on each partition write port
+2.2). An overhead context read is needed one rx_clk cycle after the pointer
+context read of a V2 byte or of a payload byte whose stored pointer state is
+NORM, and the test fails where an overhead read port is enabled in a cycle
+without such a read (EXACT lines). The waste of the other ports is reported
+and not judged. A fill monitor on each partition write port
 follows the fill after every rx_clk reset. The test fails on a port without
 a clock cycle or an enabled cycle, a needed read without its enable, a write
-port without a whole fill, a fill error, a table of other than 34 rows, or
+port without a whole fill, a fill error, a table of other than 30 rows, or
 a bench run that does not end in BENCH PASS.
 
 8.3 Equivalence with Clock Gates

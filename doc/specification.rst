@@ -220,6 +220,30 @@ run, at typ_1p20V_25C in func, is 10.654 mW against 17.095 mW for release
 1.0, of which the three SRAMs draw 8.754 mW against 14.675 mW (signoff run
 --only power on a layout of this design from make layout-line).
 
+2.3 Partition SRAM Access of Release 1.6
+----------------------------------------
+
+The table below gives the shares of section 2.2 for release 1.6, whose RTL
+is that of commit 681742e, from make sram-activity on the workload run
+(433,275 sys_clk cycles). Each figure spans the four partitions, and the
+needed shares follow the rules of section 2.2.
+
+=========================  =================  ==============
+Port                       Enabled (%)        Needed (%)
+=========================  =================  ==============
+pointer context, write     11.36 to 11.49     11.36 to 11.49
+pointer context, read      85.94 to 86.53     85.94 to 86.53
+overhead context, write    37.49 to 40.46     37.49 to 40.46
+overhead context, read     52.54 to 54.39     52.54 to 54.39
+status, write              7.00 to 7.17       2.48 to 2.86
+status, read               99.36              97.36 to 97.95
+=========================  =================  ==============
+
+The overhead context read port is enabled exactly where the read is needed.
+The status write port also writes every entry at its VT's V2 byte (section
+5.4), which mostly stores the word already held, so its enabled share lies
+above the needed one.
+
 3 Clocks, Resets and Modes
 ==========================
 

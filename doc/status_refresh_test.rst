@@ -12,7 +12,10 @@ failed parity had every visit rejected (specification, sections 5.7 and 5.8)
 and stayed on a failed working member.
 Release 1.2 also writes every entry once a VT multiframe, at the VT's V2 byte,
 so a disturbed entry holds its computed word again within one multiframe
-(500 us) of the disturbance.
+(500 us) of the disturbance. Release 1.6 declares every line-clock stop of a
+whole period a loss and forms the parity over the word and the entry's
+address (specification, sections 5.4 and 5.5), so the cases are upsets of the
+array, and stops are run by the short-stop test.
 
 The status-refresh test runs vtsel_top from its pins, with the kit's
 functional SRAM models and cell models, in the simulator's four-state mode.
@@ -37,8 +40,6 @@ line data         STS-12 frames from the line-clock test's sources, every VT
                   (1 to 7), V5 with BIP-2 and random payload
 working VT        every byte of the VT forced to 8'hFF at the top's line input
                   from the first V1 of a chosen multiframe (AIS-V)
-protection VT     in the stop case, V5 sent with RDI-V set (V5 bit 8), and the
-                  next V5's BIP-2 corrected for it
 configuration     reset value (no label check, SD-V and SF-V disabled), then
                   READ_REG and READ_STATE packets
 xc_frame          one pulse every 14,580 cycles
@@ -69,8 +70,7 @@ case a line. The fields are listed below.
 =========  ===================================================================
 Field      Meaning
 =========  ===================================================================
-kind       1 clock stop mid-write, 2 single-bit upset, 3 two-bit upset with
-           good parity
+kind       1 single-bit upset, 2 two-bit upset with good parity
 ring, VT   pair 2 x VT + ring: working VT of port 2 x ring, protection VT of
            port 2 x ring + 1
 pointer    the protection VT's pointer, which sets its V5 position (3ff: drawn)
@@ -78,9 +78,7 @@ lag        rx_clk cycles from the protection source's start to the working
            source's
 ais        working multiframe of the first AIS pointer
 mf         protection multiframe whose V2 byte precedes the disturbance
-stop       rx_clk cycles the clock is held at the interrupted write
-mask       bits taken from the new word (kind 1), bits flipped (kind 3), 0 to
-           draw one bit (kind 2)
+mask       bits flipped (kind 2), 0 to draw one bit (kind 1)
 low, high  window of the upset in rx_clk cycles after the V2 byte
 seed       the case's draws, mixed with +seed
 =========  ===================================================================
@@ -92,7 +90,7 @@ multiframes of both parities of the port's multiframe count.
 ======  ======================  =====  =====  =======  ==========  =====  ====
 Case    Kind                    Ring   VT     Pair     Pointer     mf     Seed
 ======  ======================  =====  =====  =======  ==========  =====  ====
-1       clock stop, 2 cycles    0      37     74       12          2      1
+1       single-bit upset        0      37     74       12          2      1
 2       single-bit upset        1      250    501      drawn       2      2
 3       two-bit upset           0      301    602      drawn       3      3
 ======  ======================  =====  =====  =======  ==========  =====  ====
@@ -128,17 +126,9 @@ The SRAM model completes every write and never corrupts an entry by itself,
 so each disturbed word is planted in the model's array by the bench, and the
 log says so.
 
-In the clock-stop case the protection VT's V5 of multiframe mf carries RDI-V,
-so its status word changes from 16'h0080 to 16'h8280 and the entry is written
-at that V5 in both releases. The bench holds the protection port's rx_clk high
-after the rising edge that writes the entry, for 2 rx_clk periods, and plants
-a mixture of the old and the new word in the array: bits 14:0 of the new word
-and bit 15 of the old, 16'h0280, whose parity fails. The clock then runs on
-without a lost byte.
-
-In the upset cases the bench flips bits of the entry just after a rising edge
-of the protection port's rx_clk, a random number of cycles (1,000 to 18,000)
-after the V2 byte. Case 2 flips one drawn bit, so parity fails. Case 3 flips
+The bench flips bits of the entry just after a rising edge of the
+protection port's rx_clk, a random number of cycles (1,000 to 18,000) after
+the V2 byte. Cases 1 and 2 flip one drawn bit, so parity fails. Case 3 flips
 LOP-V and reserved bit 14, so parity holds and the protection member reads as
 failed. Without the refresh the selector then sees two failed members once the
 working VT reaches AIS-V and keeps the pair on working.
@@ -147,11 +137,12 @@ working VT reaches AIS-V and keeps the pair on working.
 ========
 
 The V2 bytes of a VT are 4 frames of 9 x 1,080 bytes apart, 38,880 rx_clk
-cycles. The write of a V2 byte is made at the 8th rising edge after the byte is
-driven (FIGURE v2_write_rx_cycles, 8 in every run). The entry must therefore
-hold its computed word again within 38,880 + 8 = 38,888 rising edges of the
-protection port's rx_clk after the disturbance, counted from the edge of the
-plant, so from the restart in the stop case. At 12.860 ns this is 500.1 us.
+cycles. The write of a V2 byte is made at the ninth rising edge after the byte
+is driven (specification, section 5.4), and the test fails a case whose
+FIGURE v2_write_rx_cycles is not 9. The entry must therefore hold its computed
+word again within 38,880 + 9 = 38,889 rising edges of the protection port's
+rx_clk after the disturbance, counted from the edge of the plant. At 12.860 ns
+this is 500.1 us.
 
 Once the word is rewritten, the next visit of the pair whose first read is
 after the write is accepted. A visit whose two reads straddle the write is
@@ -164,10 +155,6 @@ REJECT_COUNT is read at the switch bound and again exactly four sweeps
 (2,688 cycles) later. Each rejected visit of a disturbed pair adds one a sweep,
 so a count that still rises shows a disturbed entry.
 
-The stop is far below the loss declaration. The line is declared lost after
-8 sys_clk cycles without a change of the activity toggle, which flips every
-2 rx_clk cycles (specification, section 5.5). A stop of 2 rx_clk periods
-leaves at most 4 periods (51.4 ns, 6.0 sys_clk cycles) between changes.
 
 4 Checks
 ========
@@ -178,9 +165,9 @@ case with a non-zero exit.
 ===========================  =======================================================
 Check                        Rule
 ===========================  =======================================================
-refresh                      the entry holds the computed word (16'h8280, or the
-                             acquired clear word in the upset cases) within 38,888
-                             rx_clk cycles, and keeps it to the end
+refresh                      the entry holds the acquired clear word within 38,889
+                             rx_clk cycles, and keeps it to the end, and the V2
+                             write comes at the ninth rising edge
 switch                       the pair posts protection within 683 cycles of the
                              refresh bound, and in the parity cases not before the
                              entry was rewritten
@@ -190,8 +177,8 @@ REJECT_COUNT                 rose between the read before the disturbance and th
                              rejected visits of the selection reference
 other pairs and ports        no post after the post-all sweep but the case pair's
                              one switch, every read of every other VT returns its
-                             clear word, port_override stays 0 on every port (the
-                             stop is not declared), PORT_STATE is 0 at the end, and
+                             clear word, port_override stays 0 on every port (no
+                             loss is declared), PORT_STATE is 0 at the end, and
                              READ_STATE of six untouched pairs is 0 and equal to
                              the reference
 case pair                    READ_STATE protection on SF (32'h00000013)
@@ -200,8 +187,7 @@ unknown outputs              cfg_in_ready, cfg_out_valid and xc_valid known on
                              with xc_valid, cfg_out_data known with cfg_out_valid
 selection reference          every visit rebuilt from the partition pins and every
                              post predicted, as in the line-clock test
-scenario                     the case line is complete and usable, the write at the
-                             stop is the expected one, a mixture or single upset
+scenario                     the case line is complete and usable, a single upset
                              fails parity, a two-bit upset keeps it with another
                              grade, and the working member fails after the
                              disturbance and within the refresh bound
@@ -210,8 +196,41 @@ scenario                     the case line is complete and usable, the write at 
 5 Results
 =========
 
-5.1 Release 1.2
+5.1 Release 1.6
 ---------------
+
+make status-refresh-test ran every case on the release 1.6 RTL (commit
+681742e) with seed 1, and every case passed, in 23 s for the three cases on
+four threads. The V2 write came at the ninth rising edge in every case. The
+figures are listed below, in sys_clk cycles after the disturbance unless
+noted.
+
+==============================  ========  ========  ========
+Figure                          Case 1    Case 2    Case 3
+==============================  ========  ========  ========
+planted word (over)             8082      0280      c042
+                                (8080)    (0080)    (8040)
+refresh_rx_cycles (rx_clk)      21,384    36,517    27,678
+working_fail_cycles             2,914     25,615    12,339
+switch_cycles                   32,507    55,338    41,715
+switch_after_rewrite            429       569       196
+rejected_while_disturbed        48        82        0
+run_cycles                      223,546   200,453   271,786
+visits checked                  222,503   199,410   270,743
+reads of other VTs checked      888,604   796,372   1,081,280
+==============================  ========  ========  ========
+
+make status-refresh-base failed every case on the same RTL without the
+refresh, as it must: the entry was never rewritten, the pair was never
+switched, and in cases 1 and 2 REJECT_COUNT kept rising by one a sweep. make
+status-refresh-faults detected every fault of section 6 with its message.
+
+5.2 Release 1.2
+---------------
+
+The runs of this section and the next used the case file of commit ab0becd,
+whose case 1 stopped the protection port's rx_clk for 2 periods at the V5
+write with RDI-V and planted a mixture of the old and the new word.
 
 make status-refresh-test runs every case on the release 1.2 RTL copy that make
 builds in the build folder. With seed 1 at commit ab0becd every case passed, in
@@ -242,7 +261,7 @@ bench, passed the three cases with seed 1 from an all-ones and from an
 all-zeros start, with the figures of the four-state run. No make target runs
 it in two states.
 
-5.2 Release 1.1
+5.3 Release 1.1
 ---------------
 
 make status-refresh-base runs the same cases on rtl/, whose RTL last changed at
@@ -272,8 +291,8 @@ visit, because its disturbed word holds parity and the selector acted on it.
 
 make status-refresh-faults requires every fault below to end the test with a
 non-zero exit and its check's message. RTL faults are patches applied to a
-scratch copy of the release 1.2 RTL and run on every case. Bench faults run
-one case on the release 1.2 RTL with +fault=NAME. The faults are listed below.
+scratch copy of rtl/ and run on every case. Bench faults run one case on rtl/
+with +fault=NAME. The faults are listed below.
 
 ==================  ======  ===============================================================
 Fault               Case    Bad input
@@ -286,12 +305,11 @@ refresh_even        all     refresh only in multiframes of an even count (case 3
 refresh_dropped     all     refresh removed, as release 1.1
 missing_case        1       a case line that is not in the file
 bad_case            1       a kind of 0
-stop_word           1       the write at the stop expected without RDI-V
-mixture             1       the whole new word as the mixture, so parity holds
-mixture             2       no bit flipped
-mixture             3       no bit flipped
-no_rdi              1       V5 sent without RDI-V, so no write to interrupt
+no_flip             1       no bit flipped
+no_flip             2       no bit flipped
+no_flip             3       no bit flipped
 refresh_bound       1       refresh bound of 1,000 rx_clk cycles
+write_edge          1       V2 write expected at the tenth rising edge
 second_upset        2       the entry flipped again 100 cycles after its rewrite
 no_ais              2       no AIS on the working VT
 early_ais           3       AIS from working multiframe 0, so the working member fails
@@ -299,7 +317,8 @@ early_ais           3       AIS from working multiframe 0, so the working member
 switch_bound        2       switch bound of 1,000 cycles from the disturbance
 rewrite_time        1       rewrite taken as 5,000 cycles later than seen
 reject_window       1       REJECT_COUNT compared from before the disturbance
-lost                1       clock stop of 8 rx_clk cycles, which is declared
+lost                1       protection clock held for 8 periods after the upset, which
+                            is declared
 read_entry          2       port 1 status read address forced to 400 for a cycle
 other_pair          1       LOP-V with good parity planted on another working VT
 switch_back         1       after the switch, working entry cleared and protection entry
@@ -314,19 +333,17 @@ switched_state      2       one request bit of the case pair's expected state in
 cycle_limit         1       cycle limit of 20,000
 ==================  ======  ===============================================================
 
-At commit ab0becd every fault was detected with its message, the refresh_odd
-patch by cases 1 and 2 and refresh_even by case 3, in 252 s.
+On the release 1.6 RTL (commit 681742e) every fault was detected with its
+message, the refresh_odd patch by cases 1 and 2 and refresh_even by case 3.
 
 7 Limits
 ========
 
-A real interrupted write may leave any mixture of the two words. The test uses
-one mixture, chosen so that parity fails, and the stop case's disturbance is
-always at the V5 write of a fixed pointer. Stops of 3 to 5 rx_clk periods,
-near the declaration, are not run. The test writes the protection member's
-entry only, on three pairs, and checks the refresh bound of the disturbed
-entry alone. Other entries are checked by their reads, which in release 1.2
-show every refreshed word equal to its clear word. AIS-V is forced at the top's
+The test writes the protection member's entry only, on three pairs, and
+checks the refresh bound of the disturbed entry alone. Other entries are
+checked by their reads, which in releases 1.2 and 1.6 show every refreshed
+word equal to its clear word. Line-clock stops are not run here, since
+release 1.6 declares each of them a loss. AIS-V is forced at the top's
 line input rather than sent by the line source, and SD-V, SF-V and the label
 check stay disabled. A refresh write that changes a word can reject one visit
 when it falls between the visit's two reads (section 3). The odd and even

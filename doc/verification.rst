@@ -541,8 +541,9 @@ Three survivors need an own test that writes inside the design, which the
 sign-off bench may not do. The first two are caught by make reject-test. For
 the parity check of the member on port 2r+1, the test holds line_spe at 0 on
 every port with the line clocks running, so that no partition rewrites an
-entry and every entry keeps the fill word, deposits an even-parity word (16'h0000, a good
-word but for its parity) into the status SRAM model of partition 1 at one
+entry and every entry keeps the fill word, deposits a word of good grade whose
+parity over the word and the entry's address fails (16'h0000 or 16'h8000, by
+the VT's address) into the status SRAM model of partition 1 at one
 VT, and checks that every visit of that VT's pair is rejected, that
 REJECT_COUNT counts one a sweep, that the pair posts nothing and keeps its
 state, and that a READ_STATUS of the VT stays pending. For the saturation of
@@ -773,6 +774,119 @@ The two capture faults ran on the release 1.5 final netlists of both levels,
 with the fault list of commit c3eb07e limited to these two, and make
 capture-test passed on the same netlists. The activity figures are from make
 activity-check at commit 7a69ed6.
+
+6.7 Release 1.6 Status Parity and Overhead Reads
+------------------------------------------------
+
+Release 1.6 forms the status word's parity over the word and the entry's
+address, writes the status SRAM at the ninth rising rx_clk edge after a V2
+byte, and reads the overhead context only at V2 bytes and payload bytes in
+NORM (specification, sections 2.2 and 5.4). The line benches, the BER bench
+and the testbench's model form every word with the parity of its entry, and
+the selection references accept a word only with odd parity over itself and
+the VT read, the failed word counting as good. The testbench's status write
+window is 6 to 10 rx_clk cycles after the byte. Release 1.6 also declares
+every line-clock stop, so the testbench declares each of its stops and times
+the exact release of the override from the eighth toggle change counted on
+both sys_clk edges, and the status-refresh test has dropped its clock-stop
+case (Status-Refresh Test, section 1). With these changes the eight runs of
+the testbench passed on the release 1.6 RTL (commit 681742e) at 8.573 ns
+(make bench) and at 7.349 ns (make bench-136 BENCH_136_LEVELS=rtl, 8 release
+probes in the workload run at each period).
+
+No word of a run without faults lands in another VT's entry, so the bench
+cannot see the address in the parity. make status-parity-test runs vtsel_top
+from its pins with full traffic and the acquired state loaded, as the
+status-refresh test does. It sends AIS on one working VT of port 0 and forces
+one bit of the address at partition 0's status SRAM write port for that VT's
+first write with AIS-V, so that the word lands in the entry of a VT whose V2
+byte comes earlier in the frame. The seed draws the VT and the bit. The
+checks are listed below.
+
+===========================  =======================================================
+Check                        Rule
+===========================  =======================================================
+landed entry                 holds the stray word, which fails parity there, until
+                             the landing VT's next V2 byte, whose write comes at
+                             the ninth rising edge, within 38,889 rx_clk cycles
+rejection                    REJECT_COUNT rises by 8 over 8 sweeps after the stray
+                             write and by 0 over 4 sweeps after the rewrite
+kept state                   READ_STATE of the landed pair is answered only after
+                             the rewrite, with the default state, and again at the
+                             end
+posts and log                no post of the landed pair after the post-all sweep,
+                             and one post and one event log entry in all, the
+                             switch of the source pair, made only after the
+                             source VT's own entry holds AIS-V
+missed entry                 the source VT's entry keeps its word until its own
+                             next write
+reference and other reads    every visit and post as the selection reference
+                             predicts, every other VT read with its clear word,
+                             REJECT_COUNT equal to the reference's rejections,
+                             PORT_STATE 0
+===========================  =======================================================
+
+On the release 1.6 RTL (commit 681742e) seeds 1 to 3 passed, in 24 s on four
+threads. The figures are listed below.
+
+======  ===========  ==========  =======  ==========  ========  =========
+Seed    Source VT    Bit         Landing  Stray word  Rejected  Rewrite
+                                 VT                   visits    (rx_clk)
+======  ===========  ==========  =======  ==========  ========  =========
+1       128          4           144      0081        87        38,737
+2       75           1           73       0181        88        38,856
+3       270          4           286      8041        88        38,737
+======  ===========  ==========  =======  ==========  ========  =========
+
+make status-parity-base runs the same seeds on the RTL of release 1.5
+(commit 2fb83e6), which checks parity over the word alone, with the bench
+forming its words by that release's rule (+rules=1.5). It passes only where
+every seed fails with the four messages below, and every seed did. The
+excerpt is from seed 1.
+
+.. code-block:: text
+
+   REJECT_COUNT rose by 0 over 8 sweeps with the stray word in port 0 VT 144
+   cycle 191502: post of pair 288 select 1, whose working entry failed parity
+   READ_STATE pair 288 returned 00000013, expected the kept state 00000000
+   event log entry c920 for pair 288, whose working entry failed parity
+
+make status-parity-faults runs seed 1 with each bench fault of the table
+below and detected every one with its message.
+
+==============  ================================================================
+Fault           Bad input or expectation
+==============  ================================================================
+no_flip         the write forced to its own address
+two_bits        two address bits flipped, so the word holds parity where it lands
+count           one rejected visit more expected over the 8 sweeps
+kept_state      a request bit in the expected state of the landed pair
+refresh_bound   rewrite bound of 1,000 rx_clk cycles
+missed_entry    the stray word planted in the source VT's entry as well
+second_stray    the stray word planted again after the rewrite
+log             two event log entries expected for the source pair
+cycle_limit     cycle limit of 20,000
+==============  ================================================================
+
+The overhead context read cannot be seen at a port either, since a read that
+nothing uses changes no output. make sram-activity counts an overhead read as
+needed one rx_clk cycle after the pointer read of a V2 byte or of a payload
+byte whose stored pointer state is NORM, and fails where the port is enabled
+without such a read (Own Sign-off Checks, section 8.2). make activity-check
+also limits the read port's MEN to 57% of rx_clk cycles in each partition.
+On the release 1.6 RTL the workload run (433,275 sys_clk cycles) enabled the
+overhead read ports in 52.54 to 54.39% of rx_clk cycles, every one a needed
+read. The fault overhead_read_payload restores release 1.5's enable, a read
+at every payload byte. make sram-activity-faults saw it fail with 82,611
+cycles enabled without a needed read in u_line0, and make activity-faults with
+the MEN of every partition's overhead read port over its limit (81.26% in
+u_line0 against 57%).
+
+The mutant held_lop_wrong of section 6.5 is equivalent under release 1.6,
+since the held word now matters only at payload bytes in NORM, where bit 1 of
+the pointer state is 0 either way, and every V2 byte writes regardless of it.
+The activity check passed the patched RTL, and the fault was taken out of
+make activity-faults.
 
 7 Grade of 136.08 MHz
 =====================
