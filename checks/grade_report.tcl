@@ -76,29 +76,102 @@ foreach entry $classes {
 }
 
 # ------------------------------------------------------------------------------
-# Synchronizers into sys_clk
+# Synchronizers
 # ------------------------------------------------------------------------------
 # The settling time that a first stage has is the slack of its path to the
-# second stage, since the path holds no logic
+# second stage, since the path holds no logic. Every first stage of the top
+# and of each partition is listed, whatever its clock, so a synchronizer
+# added to the RTL is reported without a change here.
 puts $handle ""
-puts $handle [format "%-32s %10s" synchronizer settling_ns]
-set synchronizers [list u_sys_reset_sync]
+puts $handle [format "%-32s %-10s %9s %-18s %10s" synchronizer clock period_ns cell settling_ns]
+set first_pins [get_pins -quiet *_sync.stage1*/CLK]
 foreach instance $::env(CHECK_INSTANCES) {
-  foreach name {u_sys_reset_sync u_toggle_sync u_init_done_sync u_ack_sync} {
-    lappend synchronizers $instance/$name
+  set first_pins [concat $first_pins [get_pins -quiet $instance/*_sync.stage1*/CLK]]
+}
+if {[llength $first_pins] == 0} {
+  check_fail "$mode $corner: no synchronizer first stage found"
+}
+set synchronizers [dict create]
+foreach pin $first_pins {
+  set pin_name [get_full_name $pin]
+  if {![regexp {^(.*_sync)\.stage1} $pin_name -> name]} {
+    check_fail "$mode $corner: first stage pin $pin_name names no synchronizer"
+  }
+  if {[dict exists $synchronizers $name]} {
+    if {[get_full_name [dict get $synchronizers $name]] ne $pin_name} {
+      check_fail "$mode $corner: synchronizer $name has two first stages"
+    }
+    continue
+  }
+  dict set synchronizers $name $pin
+}
+# A flop of a synchronizer instance that is neither stage would be left out
+set sync_pins [get_pins -quiet *_sync.*/CLK]
+foreach instance $::env(CHECK_INSTANCES) {
+  set sync_pins [concat $sync_pins [get_pins -quiet $instance/*_sync.*/CLK]]
+}
+foreach pin $sync_pins {
+  set pin_name [get_full_name $pin]
+  if {![regexp {^(.*_sync)\.stage[12]} $pin_name -> name] || ![dict exists $synchronizers $name]} {
+    check_fail "$mode $corner: flop $pin_name belongs to no listed synchronizer"
   }
 }
-foreach name $synchronizers {
-  set first  [get_pins -quiet $name.stage1*/CLK]
+foreach name [lsort [dict keys $synchronizers]] {
+  set first  [dict get $synchronizers $name]
   set second [get_pins -quiet $name.stage2*/D]
-  if {[llength $first] != 1 || [llength $second] != 1} {
-    check_fail "$mode $corner: synchronizer $name has [llength $first] first and [llength $second] second stages"
+  if {[llength $second] != 1} {
+    check_fail "$mode $corner: synchronizer $name has [llength $second] second stages"
   }
+  set clocks [get_property $first clocks]
+  if {[llength $clocks] != 1} {
+    check_fail "$mode $corner: synchronizer $name is clocked by [llength $clocks] clocks"
+  }
+  set clock [lindex $clocks 0]
   set paths [find_timing_paths -from $first -to $second -path_delay max]
   if {[llength $paths] == 0} {
     check_fail "$mode $corner: no timed path through synchronizer $name"
   }
-  puts $handle [format "%-32s %10.3f" $name [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  puts $handle [format "%-32s %-10s %9.3f %-18s %10.3f" $name [get_full_name $clock] \
+    [sta::time_sta_ui [$clock period]] \
+    [get_property [get_cells -of_objects $first] ref_name] \
+    [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+# ------------------------------------------------------------------------------
+# Activity toggle at its two first stages
+# ------------------------------------------------------------------------------
+# Each first stage samples the toggle as it left its register at the stage's
+# clock arrival less the toggle's delay to it. The falling-edge sample is due
+# half a period after the rising-edge one, and the loss bounds allow it 1.8 ns
+# off that (specification, section 5.5).
+set offset_limit [expr {[info exists ::env(CHECK_TOGGLE_OFFSET_LIMIT)] ? $::env(CHECK_TOGGLE_OFFSET_LIMIT) : 1.8}]
+set half_period [expr {[get_property [get_clocks sys_clk] period] / 2.0}]
+puts $handle ""
+puts $handle [format "%-32s %10s %10s %10s" toggle_sampling data_diff_ns clock_diff_ns offset_ns]
+foreach instance $::env(CHECK_INSTANCES) {
+  set arrivals [dict create]
+  foreach stage {u_toggle_sync u_toggle_fall_sync} {
+    set clock_pin  [get_pins $instance/$stage.stage1*/CLK]
+    set data_paths [find_timing_paths -from [get_pins $instance/u_activity.toggle*/CLK] \
+      -to [get_pins $instance/$stage.stage1*/D] -path_delay max]
+    if {[llength $clock_pin] != 1 || [llength $data_paths] != 1} {
+      check_fail "$mode $corner: $instance $stage has [llength $clock_pin] first stages and [llength $data_paths] toggle paths"
+    }
+    set clock_arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $clock_arrival]} {
+      check_fail "$mode $corner: no clock arrival at $instance $stage"
+    }
+    dict set arrivals $stage data  [sta::time_sta_ui [[lindex $data_paths 0] data_arrival_time]]
+    dict set arrivals $stage clock $clock_arrival
+  }
+  set data_diff  [expr {[dict get $arrivals u_toggle_fall_sync data] - [dict get $arrivals u_toggle_sync data]}]
+  set clock_diff [expr {[dict get $arrivals u_toggle_fall_sync clock] - [dict get $arrivals u_toggle_sync clock] - $half_period}]
+  set offset     [expr {$clock_diff - $data_diff}]
+  puts $handle [format "%-32s %10.3f %10.3f %10.3f" $instance $data_diff $clock_diff $offset]
+  if {abs($offset) > $offset_limit} {
+    check_fail [format "%s %s: %s samples the toggle %.3f ns off half a period, over %.1f ns" \
+      $mode $corner $instance $offset $offset_limit]
+  }
 }
 close $handle
 

@@ -403,6 +403,40 @@ SDC, capture                    new at both levels (Timing Constraints, section 
 
 Chip integration must read every view of both levels again.
 
+1.9 Release 1.6
+---------------
+
+Release 1.6 is a functional revision of both levels, laid out again from the
+RTL in all layers with release 1.5's outline, pins and pin order. It changes
+what the ports show in three cases.
+
+- Every line-clock stop of one whole rx_clk period or more is declared a
+  loss, within 4.8 sys_clk cycles and the aperture of the clock's last edge,
+  at either grade (specification, section 5.5). port_lost then rises for a
+  few sys_clk cycles after a one-period stop, the port's words read as
+  the failed word until init done and as LOP-V until each VT's pointer is
+  acquired again, and every pair whose active member is on that port is
+  switched and posted, as after a long stop. A stretch of one period by
+  less than a whole period may or may not be declared.
+- The status parity covers the entry's address. A word written through an
+  address with one flipped bit fails parity where it lands, and the pair
+  that reads it is rejected until the entry is rewritten (interface
+  document, section 3).
+- The top replaces a port's word with the failed word also where port_lost
+  is 1 at the edge that captures it, so no read made between a stopped
+  clock's return and its loss declaration is used.
+
+The partition samples sys_clk on both edges in one synchronizer
+(u_toggle_fall_sync), so the sys_clk duty cycle at its pin must lie between
+45% and 55%. Its two flops stay out of the scan chains and are held cleared
+in scan mode. The overhead context SRAM is read only where the read is
+needed (specification, section 2.2).
+
+Every view of both levels changes with the new layouts, and chip
+integration must read every view of both levels again. The pins, pin order
+and outline of both levels are release 1.5's (sign-off [frozen] against
+release 1.5's final DEFs, and make lef-compare).
+
 2 Pins
 ======
 
@@ -1247,11 +1281,11 @@ both           shift,       not used   0.600        not used     20.0
 
 Every time that the design counts in sys_clk cycles is 14.3% shorter at
 136.08 MHz. The sweep of 672 pairs takes 4.94 us. A line clock that misses
-one whole period or more is declared lost within 4.6 sys_clk cycles and the
+one whole period or more is declared lost within 4.8 sys_clk cycles and the
 aperture of its last edge at either grade, since the activity toggle, which
 changes at every rx_clk edge, is sampled on both sys_clk edges
 (specification, section 5.5). The sys_clk duty cycle at the partition's pin
-must lie between 40% and 60%. rst_n must still be low for at
+must lie between 45% and 55%. rst_n must still be low for at
 least 68.6 ns, which is 10 cycles at 136.08 MHz (section 4), since the
 rx_clk periods do not shrink. The testbench's eight runs and the line-clock
 test run at both periods (Verification, section 7; line-clock test
@@ -1432,6 +1466,34 @@ Power at both grades is given in the specification, section 7.3.3: on the
 workload run of seed 1 the partition draws 10.748 mW at 116.64 MHz and
 11.207 mW at 136.08 MHz, and the top, partitions included, 53.976 and
 57.614 mW (R014, make grade-power).
+
+10.6 Synchronizer MTBF
+----------------------
+
+Every signal that crosses between sys_clk and a partition's rx_clk, and
+every release of rst_n, passes a two-stage synchronizer, so the chip sees a
+metastable failure of the block only where a first stage has not settled by
+the second stage's edge. The block holds 29 synchronizers, one at the top
+and seven in each partition. Their MTBF at the slow corner is derived in the
+specification (section 8.4.1) from the flip-flops' resolution time constant
+and window, simulated with the kit's models, the settling times of the
+layouts and upper bounds of the input rates. The combined figures are listed
+in the table below (make mtbf at commit 26d958e, on layouts built with make
+gds from the sources of commit f30fdc5, which do not yet hold the
+falling-edge toggle synchronizer).
+
+==========  =========  ==========================  ==========================
+Grade       sys_clk    Combined MTBF, years        Lowest single synchronizer
+==========  =========  ==========================  ==========================
+116.64 MHz  8.573 ns   1.84e16                     1.32e17 (u_toggle_sync)
+136.08 MHz  7.349 ns   3.02e11                     2.17e12 (u_toggle_sync)
+==========  =========  ==========================  ==========================
+
+The rates assume only what the block itself enforces and the reset rule of
+section 4: a line clock of at most 77.76 MHz + 20 ppm, and rst_n pulses of at
+least 68.6 ns low. The flip-flops were simulated at the slow corner alone.
+make mtbf repeats the figures from the grade report of the final layouts and
+fails below 1,000 years at either grade.
 
 11 Open Points
 ==============

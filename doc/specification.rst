@@ -123,7 +123,7 @@ pointer context, read      rx_clk   V1, V2 and payload bytes
 pointer context, write     rx_clk   the fill, and V1 and V2 bytes whose new word differs from the
                                     word read
 overhead context, read     rx_clk   V2 bytes, and payload bytes of a VT whose stored pointer state
-                                    is NORM, one cycle after the pointer context read
+                                    is NORM, one cycle after the byte's pointer context read
 overhead context, write    rx_clk   the fill, V2 bytes and payload bytes of a VT in NORM, where the
                                     new word differs from the word read
 status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload bytes of a
@@ -140,15 +140,19 @@ and the status word, which then follows the pointer state and the label
 alone, cannot change between two V bytes. Such a byte therefore neither
 reads nor writes the overhead context and writes no status.
 
-The overhead context is read one rx_clk cycle after the pointer context of
-the same byte, with its enable formed from the pointer state at the pointer
-SRAM's output pins (NORM is 01). The pointer word is held one cycle in a
-register stage, so both words reach the compute stage together, and every
-write of a byte follows the byte's pointer read by four rx_clk cycles and its
-overhead read by three. The next byte of the same VT is read at least 48
-cycles later, since a frame start is followed by four overhead columns of 12
-STS-1s, so the captured contexts are the stored words. In a regular frame the
-distance is 348 cycles.
+The pointer context is read one rx_clk cycle ahead of the overhead context,
+at the address that the byte locator's counters give a cycle before its
+address stage, and the overhead context's read enable is formed from the
+pointer state at the pointer SRAM's output pins (NORM is 01). The pointer
+interpreter runs a cycle ahead of the V5 monitor, and the pointer-derived
+bits that the monitor and the status word need (the state before and after
+the byte, the V5 position match and the restart) follow the byte for that
+cycle. Each context is written three rx_clk cycles after its read, as in
+release 1.5, and the status entry at the same cycle as in release 1.5. The
+next byte of the same VT is read at least 48 cycles later, since a frame
+start is followed by four overhead columns of 12 STS-1s, so the captured
+contexts are the stored words. In a regular frame the distance is 348
+cycles.
 
 The status word depends on the expected label only through PLM-V. Bit 31 of
 the overhead context holds the PLM-V last written to the VT's status entry
@@ -736,17 +740,18 @@ written once each VT multiframe, at the VT's V2 byte, where the word is
 computed whether or not it changes. An entry upset in the array therefore
 holds the computed word again at the VT's first V2 byte after the upset,
 within one multiframe (38,880 rx_clk cycles, 500 us) plus the pipeline's
-latency. The status SRAM takes the write at the ninth rising rx_clk edge after
-the V2 byte is driven on the partition's pins. Every line-clock stop is
+latency. The status SRAM takes the write at the eighth rising rx_clk edge
+after the V2 byte is driven on the partition's pins. Every line-clock stop is
 declared a loss (section 5.5), and the fill then rewrites every entry.
 
 Bit 15 (parity) makes the number of ones in the 16-bit word and the entry's
-9-bit address together odd. The address parity is formed once, from the VT
-index that the byte locator issues, and travels with the byte to the status
-write, and the fill forms it from the fill address. A word written through an
-address with one flipped bit anywhere after the byte locator therefore reads
-with bad parity at the entry where it landed, until that entry's own VT
-rewrites it at its next V2 byte. The fill word of
+9-bit address together odd. The address parity is formed once, in the
+overhead capture stage from the byte's address (the fill address during the
+fill), and travels with the byte to the status write. A word written through
+an address with one flipped bit in a later register therefore reads with bad
+parity at the entry where it landed, until that entry's own VT rewrites it at
+its next V2 byte. An upset of the address before that stage sends the
+byte's reads and writes to another VT alike and is not detected. The fill word of
 an entry is LOP-V with the parity of its address. The failed word that the
 top puts in place of a lost port's word is made at the top and is not
 checked for parity (section 5.8).
@@ -797,31 +802,34 @@ falling-edge samples against the rising-edge ones as a change of duty cycle
 would. The toggle holds each level for one rx_clk period T, at most 12.8603
 ns at -20 ppm, and a stop of one whole period holds it for at least 2T,
 25.7195 ns at +20 ppm. The sys_clk period is S, and the falling-edge
-samples lie between 40% and 60% of S after the rising-edge ones, with those
-differences included.
+samples lie between 20% and 80% of S after the rising-edge ones. That holds
+with a sys_clk duty cycle of 45% to 55% at the partition's pin and the
+falling-edge sample at most 1.8 ns (0.245S at 7.349 ns) off half a period
+after the rising-edge one, counting the clock arrivals at the two first
+stages and the toggle's delays to them.
 
 - Uninterrupted, a level is read by at most 4 samples, since any 5
   consecutive samples span exactly 2S, whatever the duty cycle, and 2S
   exceeds T + 2a. This holds for a below 2.143 ns at 8.573 ns and 0.918 ns at
   7.349 ns.
 - After one missing period, the level is read by at least 5 samples, since
-  any 5 consecutive intervals span at most 2.6S, and 2T - 2a exceeds 2.6S.
-  This holds for a below 1.715 ns at 8.573 ns and 3.307 ns at 7.349 ns.
+  any 5 consecutive intervals span at most 2.8S, and 2T - 2a exceeds 2.8S.
+  This holds for a below 0.857 ns at 8.573 ns and 2.573 ns at 7.349 ns.
 
-The design therefore needs a below 0.918 ns, and the sampling edges within
-40% to 60% of the period. The constraints hold the toggle's path to both
-first stages under 2 ns, and make grade-report gives the difference of data
-and clock arrivals at the two first stages. A gap between rising rx_clk edges
-below 2S - 2a (16.5 ns at 8.573 ns, 14.1 ns at 7.349 ns) is never declared,
-and one above 2.6S + 2a (22.9 ns and 19.7 ns with a of 0.3 ns) always is. A
+The design therefore needs a below 0.857 ns. The constraints hold the
+toggle's path to both first stages under 4 ns, and make grade-report checks
+the offset of the falling-edge sample against 1.8 ns. A gap between rising
+rx_clk edges below 2S - 2a (16.5 ns at 8.573 ns, 14.1 ns at 7.349 ns, with a
+of 0.3 ns) is never declared, and one above 2.8S + 2a (24.6 ns and 21.2 ns)
+always is. A
 gap in between, a period stretched by less than one period, may be declared
 or not. Such a stretch leaves no rising edge out, so it writes nothing that an
 uninterrupted clock would not, and the logic only meets a longer period.
 Longer stops give longer runs. From the loss, the partition flags its words
 as failed from the next status read (port_override), and the loss asserts the
 rx domain's reset asynchronously, in functional mode only (section 3.3).
-The loss is declared at most 4.6S + a after the last rx_clk edge before the
-stop, since the fifth sample of the run is taken at most 2.6S + a after that
+The loss is declared at most 4.8S + a after the last rx_clk edge before the
+stop, since the fifth sample of the run is taken at most 2.8S + a after that
 edge and reaches the flag within 2S. The worst case for the 1,500-cycle bound is derived in the table.
 
 =======================================================  ==========================
@@ -836,7 +844,7 @@ required                                                 1,500
 =======================================================  ==========================
 
 While the line is lost, the monitor counts the changes of the toggle and
-clears that count on every run of 5. At the eighth change the loss flag
+clears that count on every run of 5. At the fourth change the loss flag
 clears and the rx reset releases on rx_clk. The rx domain then writes the
 LOP-V fill word into all 512 status entries and clears both contexts (512
 rx_clk cycles), and raises init done, a level that the rx reset clears. The
@@ -924,7 +932,7 @@ after the override has replaced the words of a failed port with the failed
 word, which counts as holding good parity. A port's words are also replaced
 where its port_lost pin is 1 at the edge that captures the word at the top
 (R+2 for the first read, R+3 for the second). The loss is declared at most
-4.6S + a after the last rx_clk edge, and the clock returns no earlier than
+4.8S + a after the last rx_clk edge, and the clock returns no earlier than
 2T after it, so a read at R after the return sees port_lost by R+1 and the
 top replaces its word. No read after the clock's return is therefore taken
 from the SRAM until the port's override covers it. A visit whose second word
@@ -1650,6 +1658,109 @@ partition u_toggle_sync (activity)        6.400       7.587
 partition u_init_done_sync                6.323       7.510
 partition u_ack_sync (configuration)      6.418       7.605
 ========================================  ==========  ==========
+
+8.4.1 Synchronizer MTBF
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The MTBF of one synchronizer is exp(t_r / tau) / (T_w x f_clk x f_in), where
+t_r is its first stage's settling time, tau and T_w are the resolution time
+constant and metastability window of that stage's flip-flop, f_clk is its
+clock and f_in is the rate of events at its input. The chip's MTBF is the
+inverse of the sum of the inverse MTBFs of every synchronizer at the top and
+in the four partitions, and it must be at least 1,000 years at each grade.
+
+tau and T_w were measured by transient simulation in ngspice with the kit's
+MOS models at the slow corner (cornerMOSlv.lib mos_ss, 1.08 V, 125 C) on the
+kit's transistor netlists of the cells, which carry no layout parasitics.
+Every first stage is sg13g2_sdfrbpq_1 with SCE and SCD at 0, except that of
+the falling-edge toggle synchronizer (section 5.5), which is sg13g2_dfrbpq_1
+behind an sg13g2_inv_1 on its clock. Q drives the D input of a second flop
+of the same cell and 2.4 fF of wire, about 5 fF in all, and the clock, data
+and clear ramps take 150 ps. Each event is simulated alone: a rising and a
+falling data edge, and for the scan flop also the release of the clear with
+D high, which is the event of a reset synchronizer. Bisection moves the
+event to within 1e-21 s of the balance point, the offset dt0 from the clock
+edge at which Q ends either way. The delay from the clock edge until the
+master latch's two nodes are half the supply apart then follows
+t = t0 - tau ln|dt - dt0| on both sides. The fit takes one tau for both
+sides, over offsets of 1e-19 to 1e-14 s from dt0 in half decades, where the
+latch's small-signal gain alone sets the delay. The simulator's tolerances
+were tightened to reltol 1e-8, because at 1e-6 its own error stood for an
+offset of about 1e-16 s and flattened the delays below that. Each side's
+window is exp((t0 + d - t_CQ) / tau), where t_CQ is the clock-to-Q with the
+data 1 ns ahead of the clock and d is the largest lag of Q behind the
+master seen in the fit range, and T_w is the sum of both sides. The results
+are listed in the table below (make metastability, commit 3527c0d).
+
+================  ==============  =======  ==========  =======  ======  ==========  ============
+First stage       Event           tau ps   T_w s       t_CQ ps  d ps    Fit R2      Worst
+                                                                                    residual ps
+================  ==============  =======  ==========  =======  ======  ==========  ============
+sg13g2_sdfrbpq_1  rising D        109.2    3.47e-11    316.5    125.7   0.999986    5.5
+sg13g2_sdfrbpq_1  falling D       109.3    5.14e-11    320.2    113.3   1.000000    0.7
+sg13g2_sdfrbpq_1  clear release   109.1    3.48e-11    317.0    126.2   0.999997    2.0
+sg13g2_dfrbpq_1   rising D        115.7    2.96e-11    268.8    66.3    0.999986    6.4
+sg13g2_dfrbpq_1   falling D       115.5    3.17e-11    262.1    10.2    0.999744    27.7
+================  ==============  =======  ==========  =======  ======  ==========  ============
+
+Each fit holds 22 points, 11 a side. Below 1e-19 s the delays leave the line,
+which marks the simulator's floor, and above 1e-14 s the large-signal part
+of the transition shortens them.
+
+For each data synchronizer the edge that gives the lower MTBF is taken. The
+rates are upper bounds that follow from the design and the rst_n rule of
+section 3.3, not from the traffic, and are listed in the table below.
+
+======================  ========  ==========  ==================================================
+Synchronizer            Event     Rate        Bound
+======================  ========  ==========  ==================================================
+u_toggle_sync           data      77.76 MHz   the activity toggle flips at every rx_clk edge
+                                              (77.76 MHz + 20 ppm)
+u_toggle_fall_sync      data      77.76 MHz   as u_toggle_sync
+u_load_sync             data      38.89 MHz   one change a load handshake, which takes at least
+                                              two rx_clk periods
+u_ack_sync              data      38.89 MHz   as u_load_sync
+u_init_done_sync        data      0.304 MHz   two changes a fill, which takes 512 rx_clk periods
+u_sys_reset_sync        release   14.58 MHz   one release a rst_n pulse, which is at least
+                                              68.6 ns low
+u_rx_chip_reset_sync    release   14.58 MHz   as u_sys_reset_sync
+u_rx_reset_sync         release   14.58 MHz   one release a rst_n pulse or line loss, the
+                                              losses at least eight toggle changes apart
+======================  ========  ==========  ==================================================
+
+The settling times and MTBFs at the slow corner are listed in the table
+below, by synchronizer. The four partitions give the same settling times to
+within 1 ps, and the rx_clk synchronizers the same figures at both grades.
+
+================================  ========  =========  =========  ============  ============
+Synchronizer                      Clock     t_r ns     t_r ns     MTBF years    MTBF years
+                                            7.349 ns   8.573 ns   136.08 MHz    116.64 MHz
+================================  ========  =========  =========  ============  ============
+top u_sys_reset_sync              sys_clk   6.417      7.604      1.60e13       9.91e17
+partition u_sys_reset_sync        sys_clk   6.416      7.603      1.59e13       9.82e17
+partition u_toggle_sync           sys_clk   6.434      7.621      2.17e12       1.32e17
+partition u_init_done_sync        sys_clk   6.374      7.561      3.21e14       1.96e19
+partition u_ack_sync              sys_clk   6.410      7.597      3.49e12       2.12e17
+partition u_load_sync             rx_clk    11.782     11.782     1.37e34       1.37e34
+partition u_rx_reset_sync         rx_clk    11.773     11.773     5.85e34       5.85e34
+partition u_rx_chip_reset_sync    rx_clk    11.748     11.748     4.65e34       4.65e34
+chip, 29 synchronizers                                            3.02e11       1.84e16
+================================  ========  =========  =========  ============  ============
+
+The scan flop resolves with a tau of 109 ps and the non-scan flop with
+116 ps. The falling data edge gives the lower MTBF of every data
+synchronizer at both grades, through its wider window. The chip's MTBF is
+3.02e11 years at 136.08 MHz and 1.84e16 years at 116.64 MHz, of which the
+four activity toggle synchronizers take the largest share, so both grades
+meet the 1,000 years. The settling times come from layouts built with make
+gds THREADS=4 from the sources of commit f30fdc5, which hold no
+falling-edge synchronizer yet, and the figures from make grade-report and
+make mtbf at commit 26d958e. The falling-edge synchronizer would reach
+1,000 years on its own with 4.26 ns of settling time at either grade, and
+make mtbf takes it into the sum once the layouts hold it. make mtbf fails
+below 1,000 years at either grade, and make mtbf-fault, which cuts the
+settling time of u_line2/u_toggle_sync to 0.5 ns at 7.349 ns, sees
+the chip's MTBF fall to 5.66e-12 years and the check fail.
 
 8.5 Cycle Bounds
 ----------------
