@@ -31,6 +31,9 @@ module vtsel_line_sram_probes (
   input logic        status_read_men,
   input logic        rx_reset_n,
   input logic        init_done,
+  input logic        next_read_valid,
+  input logic        next_v_byte,
+  input logic [1:0]  next_phase,
   input logic        read_valid,
   input logic        v_byte,
   input logic [1:0]  phase,
@@ -46,24 +49,21 @@ module vtsel_line_sram_probes (
   // Every write of the fill is needed, whatever the array held before
   logic fill;
   logic pointer_read_used;
-  logic overhead_read_next;
   logic overhead_read_used;
   logic overhead_change_unused;
   logic status_read_used;
 
   assign fill = init_done !== 1'b1;
 
-  // Pointer context: V1, V2 and payload bytes; status: reads whose word the
-  // override does not replace
-  assign pointer_read_used = read_valid && !(v_byte && phase[1]);
+  // Pointer context: V1, V2 and payload bytes, read a cycle ahead of the
+  // byte; status: reads whose word the override does not replace
+  assign pointer_read_used = next_read_valid && !(next_v_byte && next_phase[1]);
   assign status_read_used  = status_read_enable && !lost && init_done_synced;
 
   // Overhead context: V2 bytes, and payload bytes of a VT whose stored
-  // pointer state is NORM, read one rx_clk cycle after the pointer context
-  assign overhead_read_next = read_valid && (v_byte ? phase == 2'd1 : pointer_state_read == 2'b01);
-
-  always @(posedge pointer_read_clk)
-    overhead_read_used <= overhead_read_next;
+  // pointer state is NORM (pointer_state_read, the entry the overhead port
+  // reads)
+  assign overhead_read_used = read_valid && (v_byte ? phase == 2'd1 : pointer_state_read == 2'b01);
 
   // A change of the BIP-2 sum alone, in a VT outside NORM, is never judged
   assign overhead_change_unused = ((overhead_stored ^ overhead_write_data) & ~32'h3) == 32'd0 &&

@@ -49,7 +49,7 @@ module vtsel_sram_activity_tb;
       .pointer_write_addr    (`VTSEL_MACRO(line, u_pointer_ram).A_ADDR), \
       .pointer_write_data    (`VTSEL_MACRO(line, u_pointer_ram).A_DIN), \
       .pointer_stored        (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR]), \
-      .pointer_state_read    (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).B_ADDR][1:0]), \
+      .pointer_state_read    (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_overhead_ram).B_ADDR][1:0]), \
       .pointer_state_written (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR][1:0]), \
       .pointer_read_clk      (`VTSEL_MACRO(line, u_pointer_ram).B_CLK), \
       .pointer_read_men      (`VTSEL_MACRO(line, u_pointer_ram).B_MEN), \
@@ -69,6 +69,9 @@ module vtsel_sram_activity_tb;
       .status_read_men       (`VTSEL_MACRO(line, u_status_ram).B_MEN), \
       .rx_reset_n            (u_bench.dut.line.u_rx_pipeline.reset_n), \
       .init_done             (u_bench.dut.line.u_rx_pipeline.init_done), \
+      .next_read_valid       (u_bench.dut.line.u_byte_locator.next_read_valid), \
+      .next_v_byte           (u_bench.dut.line.u_byte_locator.next_v_byte), \
+      .next_phase            (u_bench.dut.line.u_byte_locator.next_phase), \
       .read_valid            (u_bench.dut.line.u_byte_locator.read_valid), \
       .v_byte                (u_bench.dut.line.u_byte_locator.v_byte), \
       .phase                 (u_bench.dut.line.u_byte_locator.phase), \

@@ -23,6 +23,7 @@ module vtsel_status_parity_tb;
   localparam int COUNT_SWEEPS   = 8;
   localparam int QUIET_SWEEPS   = 4;
   localparam int AIS_MULTIFRAME = 1;
+  localparam int PIPELINE_RX    = 8;
 
   localparam logic [31:0] SWITCHED     = 32'h0000_0013;
   localparam logic [15:0] REJECT_INDEX = 16'd2;
@@ -46,7 +47,6 @@ module vtsel_status_parity_tb;
   int          flipped_bit;
   int          source_pair;
   int          landing_pair;
-  int          pipeline_rx;
   int          refresh_bound;
   int          cycle_limit;
   int          rx_period [PORTS];
@@ -73,9 +73,8 @@ module vtsel_status_parity_tb;
     if (rules != "1.6" && rules != "1.5")
       $fatal(1, "status-parity test: rules '%s', expected 1.6 or 1.5", rules);
 
-    // Release 1.5 took parity over the word alone and wrote at the eighth edge
+    // Release 1.5 took parity over the word alone
     word_parity_only = rules == "1.5";
-    pipeline_rx      = rules == "1.5" ? 8 : 9;
 
     random_state = seed * 32'h2545F491 + 32'h6A09E667;
     for (int k = 0; k < PORTS; k++) begin
@@ -97,7 +96,7 @@ module vtsel_status_parity_tb;
     landing_pair = 2 * landing_vt;
 
     // Deliberately wrong expectations, each seen to fail once
-    refresh_bound = fault == "refresh_bound" ? 1000 : MULTIFRAME_RX + pipeline_rx;
+    refresh_bound = fault == "refresh_bound" ? 1000 : MULTIFRAME_RX + PIPELINE_RX;
     cycle_limit   = fault == "cycle_limit" ? 20000 : (AIS_MULTIFRAME + 8) * MULTIFRAME_SYS + 30000;
 
     $display("status-parity test: seed %0d, rules of release %s, fault '%s'", seed, rules, fault);
@@ -767,9 +766,9 @@ module vtsel_status_parity_tb;
       if (landing_rewrite_edge - landing_edge > refresh_bound)
         fail($sformatf("port 0 VT %0d: landed entry rewritten %0d rx_clk cycles after the stray write, bound %0d",
                        landing_vt, landing_rewrite_edge - landing_edge, refresh_bound));
-      if (landing_rewrite_v2 != pipeline_rx)
+      if (landing_rewrite_v2 != PIPELINE_RX)
         fail($sformatf("port 0 VT %0d: landed entry rewritten at rising edge %0d after its V2 byte, expected %0d",
-                       landing_vt, landing_rewrite_v2, pipeline_rx));
+                       landing_vt, landing_rewrite_v2, PIPELINE_RX));
       if (stored_status(landing_vt) !== clear_word(vt_label[0][landing_vt], landing_vt))
         fail($sformatf("port 0 VT %0d: landed entry rewritten to %h, expected %h", landing_vt,
                        stored_status(landing_vt), clear_word(vt_label[0][landing_vt], landing_vt)));

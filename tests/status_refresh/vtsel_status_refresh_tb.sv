@@ -19,7 +19,7 @@ module vtsel_status_refresh_tb;
   localparam int CASES           = 16;
   localparam int FRAME_RX        = 9720;
   localparam int MULTIFRAME_RX   = 4 * FRAME_RX;
-  localparam int PIPELINE_RX     = 9;
+  localparam int PIPELINE_RX     = 8;
   localparam int REFRESH_BOUND   = MULTIFRAME_RX + PIPELINE_RX;
   localparam int SWITCH_MARGIN   = PAIRS + 4 + READ_TO_PIN_MAX;
   localparam int QUIET_SWEEPS    = 4;
