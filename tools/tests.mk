@@ -311,9 +311,9 @@ status_refresh_expect = echo "$(3)" | tr ',' '\n' | while read -r message; do \
 
 # The RTL without the refresh must fail each case with these messages, as
 # case:patterns. It is rtl/ with the reverse patch, which equals release 1.1's RTL.
-STATUS_REFRESH_BASE := 1:not.rewritten.to.[0-9a-f]*.within.38889,not.switched.to.protection,REJECT_COUNT.rose.from \
-                       2:not.rewritten.to.[0-9a-f]*.within.38889,not.switched.to.protection,REJECT_COUNT.rose.from \
-                       3:not.rewritten.to.[0-9a-f]*.within.38889,not.switched.to.protection
+STATUS_REFRESH_BASE := 1:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection,REJECT_COUNT.rose.from \
+                       2:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection,REJECT_COUNT.rose.from \
+                       3:not.rewritten.to.[0-9a-f]*.within.38888,not.switched.to.protection
 
 # RTL faults are patches under tests/status_refresh/faults, each applied to a
 # scratch copy of the release 1.2 RTL, and some case must fail with every
@@ -328,7 +328,7 @@ STATUS_REFRESH_BENCH_FAULTS := missing_case:1:case.16.missing.or.incomplete \
                                no_flip:2:upset.word.[0-9a-f]*.holds.parity \
                                no_flip:3:does.not.keep.parity.with.another.grade \
                                refresh_bound:1:not.rewritten.to.[0-9a-f]*.within.1000 \
-                               write_edge:1:status.write.of.a.V2.byte.at.rising.edge.9.after.the.byte..expected.10 \
+                               write_edge:1:status.write.of.a.V2.byte.at.rising.edge.8.after.the.byte..expected.9 \
                                second_upset:2:left.the.computed.word \
                                no_ais:2:working.member.not.failed \
                                early_ais:3:before.the.disturbance \
