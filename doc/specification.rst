@@ -228,22 +228,24 @@ run, at typ_1p20V_25C in func, is 10.654 mW against 17.095 mW for release
 ----------------------------------------
 
 The table below gives the shares of section 2.2 for release 1.6, whose RTL
-is that of commit 681742e, from make sram-activity on the workload run
-(433,275 sys_clk cycles). Each figure spans the four partitions, and the
+is that of commit 094644d, from make sram-activity on the workload run
+(427,942 sys_clk cycles). Each figure spans the four partitions, and the
 needed shares follow the rules of section 2.2.
 
 =========================  =================  ==============
 Port                       Enabled (%)        Needed (%)
 =========================  =================  ==============
-pointer context, write     11.36 to 11.49     11.36 to 11.49
-pointer context, read      85.94 to 86.53     85.94 to 86.53
-overhead context, write    37.49 to 40.46     37.49 to 40.46
-overhead context, read     52.54 to 54.39     52.54 to 54.39
-status, write              7.00 to 7.17       2.48 to 2.86
-status, read               99.36              97.36 to 97.95
+pointer context, write     11.07 to 11.19     11.07 to 11.19
+pointer context, read      86.76 to 87.33     86.76 to 87.33
+overhead context, write    37.50 to 40.46     37.42 to 40.34
+overhead context, read     52.95 to 54.87     52.95 to 54.87
+status, write              6.73 to 6.90       2.15 to 2.53
+status, read               99.51              97.71 to 98.31
 =========================  =================  ==============
 
 The overhead context read port is enabled exactly where the read is needed.
+0.08 to 0.16% of cycles write an overhead context word that the test does
+not count as needed, which release 1.6's RTL of commit 681742e did not do.
 The status write port also writes every entry at its VT's V2 byte (section
 5.4), which mostly stores the word already held, so its enabled share lies
 above the needed one.

@@ -137,10 +137,10 @@ working VT reaches AIS-V and keeps the pair on working.
 ========
 
 The V2 bytes of a VT are 4 frames of 9 x 1,080 bytes apart, 38,880 rx_clk
-cycles. The write of a V2 byte is made at the ninth rising edge after the byte
-is driven (specification, section 5.4), and the test fails a case whose
-FIGURE v2_write_rx_cycles is not 9. The entry must therefore hold its computed
-word again within 38,880 + 9 = 38,889 rising edges of the protection port's
+cycles. The write of a V2 byte is made at the eighth rising edge after the
+byte is driven (specification, section 5.4), and the test fails a case whose
+FIGURE v2_write_rx_cycles is not 8. The entry must therefore hold its computed
+word again within 38,880 + 8 = 38,888 rising edges of the protection port's
 rx_clk after the disturbance, counted from the edge of the plant. At 12.860 ns
 this is 500.1 us.
 
@@ -165,9 +165,9 @@ case with a non-zero exit.
 ===========================  =======================================================
 Check                        Rule
 ===========================  =======================================================
-refresh                      the entry holds the acquired clear word within 38,889
+refresh                      the entry holds the acquired clear word within 38,888
                              rx_clk cycles, and keeps it to the end, and the V2
-                             write comes at the ninth rising edge
+                             write comes at the eighth rising edge
 switch                       the pair posts protection within 683 cycles of the
                              refresh bound, and in the parity cases not before the
                              entry was rewritten
@@ -200,20 +200,19 @@ scenario                     the case line is complete and usable, a single upse
 ---------------
 
 make status-refresh-test ran every case on the release 1.6 RTL (commit
-681742e) with seed 1, and every case passed, in 23 s for the three cases on
-four threads. The V2 write came at the ninth rising edge in every case. The
-figures are listed below, in sys_clk cycles after the disturbance unless
-noted.
+094644d) with seed 1, and every case passed. The V2 write came at the eighth
+rising edge in every case. The figures are listed below, in sys_clk cycles
+after the disturbance unless noted.
 
 ==============================  ========  ========  ========
 Figure                          Case 1    Case 2    Case 3
 ==============================  ========  ========  ========
 planted word (over)             8082      0280      c042
                                 (8080)    (0080)    (8040)
-refresh_rx_cycles (rx_clk)      21,384    36,517    27,678
-working_fail_cycles             2,914     25,615    12,339
+refresh_rx_cycles (rx_clk)      21,383    36,516    27,677
+working_fail_cycles             2,913     25,614    12,338
 switch_cycles                   32,507    55,338    41,715
-switch_after_rewrite            429       569       196
+switch_after_rewrite            431       571       198
 rejected_while_disturbed        48        82        0
 run_cycles                      223,546   200,453   271,786
 visits checked                  222,503   199,410   270,743
@@ -309,7 +308,7 @@ no_flip             1       no bit flipped
 no_flip             2       no bit flipped
 no_flip             3       no bit flipped
 refresh_bound       1       refresh bound of 1,000 rx_clk cycles
-write_edge          1       V2 write expected at the tenth rising edge
+write_edge          1       V2 write expected at the ninth rising edge
 second_upset        2       the entry flipped again 100 cycles after its rewrite
 no_ais              2       no AIS on the working VT
 early_ais           3       AIS from working multiframe 0, so the working member fails
@@ -333,7 +332,7 @@ switched_state      2       one request bit of the case pair's expected state in
 cycle_limit         1       cycle limit of 20,000
 ==================  ======  ===============================================================
 
-On the release 1.6 RTL (commit 681742e) every fault was detected with its
+On the release 1.6 RTL (commit 094644d) every fault was detected with its
 message, the refresh_odd patch by cases 1 and 2 and refresh_even by case 3.
 
 7 Limits

@@ -779,18 +779,16 @@ activity-check at commit 7a69ed6.
 ------------------------------------------------
 
 Release 1.6 forms the status word's parity over the word and the entry's
-address, writes the status SRAM at the ninth rising rx_clk edge after a V2
-byte, and reads the overhead context only at V2 bytes and payload bytes in
+address and reads the overhead context only at V2 bytes and payload bytes in
 NORM (specification, sections 2.2 and 5.4). The line benches, the BER bench
 and the testbench's model form every word with the parity of its entry, and
 the selection references accept a word only with odd parity over itself and
-the VT read, the failed word counting as good. The testbench's status write
-window is 6 to 10 rx_clk cycles after the byte. Release 1.6 also declares
+the VT read, the failed word counting as good. Release 1.6 also declares
 every line-clock stop, so the testbench declares each of its stops and times
-the exact release of the override from the eighth toggle change counted on
-both sys_clk edges, and the status-refresh test has dropped its clock-stop
+the exact release of the override from the fourth toggle change counted on
+both sys_clk edges and a fill of 515 rx_clk edges, and the status-refresh test has dropped its clock-stop
 case (Status-Refresh Test, section 1). With these changes the eight runs of
-the testbench passed on the release 1.6 RTL (commit 681742e) at 8.573 ns
+the testbench passed on the release 1.6 RTL (commit 094644d) at 8.573 ns
 (make bench) and at 7.349 ns (make bench-136 BENCH_136_LEVELS=rtl, 8 release
 probes in the workload run at each period).
 
@@ -808,7 +806,7 @@ Check                        Rule
 ===========================  =======================================================
 landed entry                 holds the stray word, which fails parity there, until
                              the landing VT's next V2 byte, whose write comes at
-                             the ninth rising edge, within 38,889 rx_clk cycles
+                             the eighth rising edge, within 38,888 rx_clk cycles
 rejection                    REJECT_COUNT rises by 8 over 8 sweeps after the stray
                              write and by 0 over 4 sweeps after the rewrite
 kept state                   READ_STATE of the landed pair is answered only after
@@ -826,8 +824,8 @@ reference and other reads    every visit and post as the selection reference
                              PORT_STATE 0
 ===========================  =======================================================
 
-On the release 1.6 RTL (commit 681742e) seeds 1 to 3 passed, in 24 s on four
-threads. The figures are listed below.
+On the release 1.6 RTL (commit 094644d) seeds 1 to 3 passed. The figures are
+listed below.
 
 ======  ===========  ==========  =======  ==========  ========  =========
 Seed    Source VT    Bit         Landing  Stray word  Rejected  Rewrite
@@ -874,9 +872,9 @@ needed one rx_clk cycle after the pointer read of a V2 byte or of a payload
 byte whose stored pointer state is NORM, and fails where the port is enabled
 without such a read (Own Sign-off Checks, section 8.2). make activity-check
 also limits the read port's MEN to 57% of rx_clk cycles in each partition.
-On the release 1.6 RTL the workload run (433,275 sys_clk cycles) enabled the
-overhead read ports in 52.54 to 54.39% of rx_clk cycles, every one a needed
-read. The fault overhead_read_payload restores release 1.5's enable, a read
+On the release 1.6 RTL (commit 094644d) the workload run (427,942 sys_clk
+cycles) enabled the overhead read ports in 52.95 to 54.87% of rx_clk cycles,
+every one a needed read. The fault overhead_read_payload restores release 1.5's enable, a read
 at every payload byte. make sram-activity-faults saw it fail with 82,611
 cycles enabled without a needed read in u_line0, and make activity-faults with
 the MEN of every partition's overhead read port over its limit (81.26% in
