@@ -31,6 +31,9 @@ module vtsel_line_sram_probes (
   input logic        status_read_men,
   input logic        rx_reset_n,
   input logic        init_done,
+  input logic        next_read_valid,
+  input logic        next_v_byte,
+  input logic [1:0]  next_phase,
   input logic        read_valid,
   input logic        v_byte,
   input logic [1:0]  phase,
@@ -47,26 +50,24 @@ module vtsel_line_sram_probes (
   logic fill;
   logic pointer_read_used;
   logic overhead_read_used;
-  logic overhead_read_norm_used;
   logic overhead_change_unused;
   logic status_read_used;
 
   assign fill = init_done !== 1'b1;
 
-  // Pointer context: V1, V2 and payload bytes; overhead context: V2 and
-  // payload bytes; status: reads whose word the override does not replace
-  assign pointer_read_used  = read_valid && !(v_byte && phase[1]);
-  assign overhead_read_used = read_valid && !(v_byte && phase != 2'd1);
-  assign status_read_used   = status_read_enable && !lost && init_done_synced;
+  // Pointer context: V1, V2 and payload bytes, read a cycle ahead of the
+  // byte; status: reads whose word the override does not replace
+  assign pointer_read_used = next_read_valid && !(next_v_byte && next_phase[1]);
+  assign status_read_used  = status_read_enable && !lost && init_done_synced;
+
+  // Overhead context: V2 bytes, and payload bytes of a VT whose stored
+  // pointer state is NORM (pointer_state_read, the entry the overhead port
+  // reads)
+  assign overhead_read_used = read_valid && (v_byte ? phase == 2'd1 : pointer_state_read == 2'b01);
 
   // A change of the BIP-2 sum alone, in a VT outside NORM, is never judged
   assign overhead_change_unused = ((overhead_stored ^ overhead_write_data) & ~32'h3) == 32'd0 &&
                                   pointer_state_written != 2'b01;
-
-  // Outside NORM the BIP-2 sum of payload bytes is never judged, so this
-  // stricter count takes the overhead context as needed at V2 and at payload
-  // bytes of a VT whose stored pointer state is NORM
-  assign overhead_read_norm_used = read_valid && (v_byte ? phase == 2'd1 : pointer_state_read == 2'b01);
 
   // ==========================================================================
   // Monitors
@@ -114,17 +115,6 @@ module vtsel_line_sram_probes (
     .fill          (1'b0),
     .change_unused (1'b0),
     .read_used     (overhead_read_used)
-  );
-
-  vtsel_sram_port_monitor #(.WIDTH(32)) u_overhead_read_norm (
-    .clk           (overhead_read_clk),
-    .enable        (overhead_read_men),
-    .write         (1'b0),
-    .write_data    ('0),
-    .stored_data   ('0),
-    .fill          (1'b0),
-    .change_unused (1'b0),
-    .read_used     (overhead_read_norm_used)
   );
 
   vtsel_sram_port_monitor #(.WIDTH(16)) u_status_write (

@@ -49,7 +49,7 @@ module vtsel_sram_activity_tb;
       .pointer_write_addr    (`VTSEL_MACRO(line, u_pointer_ram).A_ADDR), \
       .pointer_write_data    (`VTSEL_MACRO(line, u_pointer_ram).A_DIN), \
       .pointer_stored        (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR]), \
-      .pointer_state_read    (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).B_ADDR][1:0]), \
+      .pointer_state_read    (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_overhead_ram).B_ADDR][1:0]), \
       .pointer_state_written (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR][1:0]), \
       .pointer_read_clk      (`VTSEL_MACRO(line, u_pointer_ram).B_CLK), \
       .pointer_read_men      (`VTSEL_MACRO(line, u_pointer_ram).B_MEN), \
@@ -69,6 +69,9 @@ module vtsel_sram_activity_tb;
       .status_read_men       (`VTSEL_MACRO(line, u_status_ram).B_MEN), \
       .rx_reset_n            (u_bench.dut.line.u_rx_pipeline.reset_n), \
       .init_done             (u_bench.dut.line.u_rx_pipeline.init_done), \
+      .next_read_valid       (u_bench.dut.line.u_byte_locator.next_read_valid), \
+      .next_v_byte           (u_bench.dut.line.u_byte_locator.next_v_byte), \
+      .next_phase            (u_bench.dut.line.u_byte_locator.next_phase), \
       .read_valid            (u_bench.dut.line.u_byte_locator.read_valid), \
       .v_byte                (u_bench.dut.line.u_byte_locator.v_byte), \
       .phase                 (u_bench.dut.line.u_byte_locator.phase), \
@@ -153,9 +156,25 @@ module vtsel_sram_activity_tb;
     `VTSEL_ROW("vtsel_line", {line, ".u_pointer_ram"}, "B (r)", probes.u_pointer_read) \
     `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "A (w)", probes.u_overhead_write) \
     `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "B (r)", probes.u_overhead_read) \
-    `VTSEL_ROW("vtsel_line", {line, ".u_overhead_ram"}, "B NORM", probes.u_overhead_read_norm) \
     `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "A (w)", probes.u_status_write) \
     `VTSEL_ROW("vtsel_line", {line, ".u_status_ram"}, "B (r)", probes.u_status_read)
+
+  // The overhead context read port is enabled only where the read is needed
+  function automatic void exact_row(input string instance_name, input longint enabled, input longint needed,
+                                    input longint missed);
+    longint unneeded;
+    unneeded = enabled - (needed - missed);
+    $display("EXACT %-8s %-15s B (r) %9d enabled %9d needed %9d enabled without need", instance_name,
+             "u_overhead_ram", enabled, needed, unneeded);
+    if (unneeded != 0) begin
+      errors++;
+      $display("sram-activity: %s u_overhead_ram port B (r): %0d enabled cycles without a needed read",
+               instance_name, unneeded);
+    end
+  endfunction
+
+  `define VTSEL_EXACT_ROW(line, probes) \
+    exact_row(line, probes.u_overhead_read.enabled, probes.u_overhead_read.needed, probes.u_overhead_read.missed);
 
   // Every partition write port must have seen at least one whole fill
   function automatic void fill_row(input string instance_name, input string ram, input int fills,
@@ -190,13 +209,17 @@ module vtsel_sram_activity_tb;
     `VTSEL_ROW("vtsel_top", "u_state_bank3", "A (rw)", u_state_bank3_port)
     `VTSEL_ROW("vtsel_top", "u_prov_bank0", "A (rw)", u_prov_bank0_port)
     `VTSEL_ROW("vtsel_top", "u_prov_bank1", "A (rw)", u_prov_bank1_port)
+    `VTSEL_EXACT_ROW("u_line0", u_line0_probes)
+    `VTSEL_EXACT_ROW("u_line1", u_line1_probes)
+    `VTSEL_EXACT_ROW("u_line2", u_line2_probes)
+    `VTSEL_EXACT_ROW("u_line3", u_line3_probes)
     `VTSEL_FILL_ROWS("u_line0", u_line0_probes)
     `VTSEL_FILL_ROWS("u_line1", u_line1_probes)
     `VTSEL_FILL_ROWS("u_line2", u_line2_probes)
     `VTSEL_FILL_ROWS("u_line3", u_line3_probes)
-    if (rows != 34) begin
+    if (rows != 30) begin
       errors++;
-      $display("sram-activity: %0d rows in the table, expected 34", rows);
+      $display("sram-activity: %0d rows in the table, expected 30", rows);
     end
     if (errors == 0)
       $display("sram-activity: PASS, 30 ports and 4 stricter overhead read counts");
