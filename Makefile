@@ -43,7 +43,7 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test line-clock-two-state reset-x-test ber-test reject-test \
-    activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl short-stop-test-rtl \
+    activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl short-stop-test-rtl status-parity-test \
     short-stop-test-release-1-5
 
 # The 136.08 MHz runs on rtl/ alone, since ci lays out no top
@@ -103,6 +103,11 @@ signoff:
 	$(MAKE) reject-test
 	$(MAKE) activity-check
 	$(MAKE) sram-activity
+	$(MAKE) sram-activity-faults
+	$(MAKE) activity-faults
+	$(MAKE) status-parity-test
+	$(MAKE) status-parity-base
+	$(MAKE) status-parity-faults
 	$(MAKE) status-refresh-test
 	$(MAKE) status-refresh-base
 	$(MAKE) status-refresh-faults
