@@ -875,16 +875,21 @@ also limits the read port's MEN to 57% of rx_clk cycles in each partition.
 On the release 1.6 RTL (commit 094644d) the workload run (427,942 sys_clk
 cycles) enabled the overhead read ports in 52.95 to 54.87% of rx_clk cycles,
 every one a needed read. The fault overhead_read_payload restores release 1.5's enable, a read
-at every payload byte. make sram-activity-faults saw it fail with 82,611
+at every payload byte. make sram-activity-faults saw it fail with 82,600
 cycles enabled without a needed read in u_line0, and make activity-faults with
-the MEN of every partition's overhead read port over its limit (81.26% in
+the MEN of every partition's overhead read port over its limit (82.03% in
 u_line0 against 57%).
 
 The mutant held_lop_wrong of section 6.5 is equivalent under release 1.6,
 since the held word now matters only at payload bytes in NORM, where bit 1 of
 the pointer state is 0 either way, and every V2 byte writes regardless of it.
 The activity check passed the patched RTL, and the fault was taken out of
-make activity-faults.
+make activity-faults. The mutant status_request_unreset of section 6.4 left
+make sram-activity-faults for the same reason: release 1.6's status write
+request loads from signals that their own resets hold at 0, so without its
+reset it loads 0 in reset and adds no write, and the fill check passed it. It
+was run in the two-state simulator only, so an unknown start state with the
+line clock stopped in reset was not examined.
 
 7 Grade of 136.08 MHz
 =====================
