@@ -9,6 +9,7 @@ BUILD_DIR     := $(CURDIR)/build
 -include $(sort $(wildcard tools/*.mk))
 include checks/checks.mk
 include checks/mtbf.mk
+include checks/mutant_proofs.mk
 
 .PHONY: synth-line synth-top ci-flow floorplan-check
 
@@ -42,7 +43,8 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test line-clock-two-state reset-x-test ber-test reject-test \
-    activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl
+    activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl short-stop-test-rtl \
+    short-stop-test-release-1-5
 
 # The 136.08 MHz runs on rtl/ alone, since ci lays out no top
 .PHONY: bench-136-rtl
@@ -91,6 +93,11 @@ signoff:
 	$(MAKE) mtbf MTBF_THREADS=$(THREADS)
 	$(MAKE) mtbf-fault
 	$(MAKE) line-clock-test
+	$(MAKE) short-stop-test
+	$(MAKE) short-stop-clean
+	$(MAKE) short-stop-duty
+	$(MAKE) short-stop-faults
+	$(MAKE) short-stop-test-release-1-5
 	$(MAKE) reset-x-test
 	$(MAKE) ber-test
 	$(MAKE) reject-test
@@ -111,6 +118,8 @@ signoff:
 	$(MAKE) bench-136-faults
 	$(MAKE) bench-136
 	$(MAKE) grade-power
+	$(MAKE) mutant-proofs
+	$(MAKE) mutant-proofs-fault
 
 # ------------------------------------------------------------------------------
 # Power at both grades
