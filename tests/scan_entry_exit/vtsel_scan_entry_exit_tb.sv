@@ -30,8 +30,10 @@ module capture_flop #(parameter int INDEX = 0) (
 
   assign Q = state;
 
+  // A flop held in reset keeps 0 whatever is loaded, as the falling-edge
+  // synchronizer stages do in scan mode, off every chain
   always @(scan_reference_state::load)
-    state = scan_reference_state::loaded[INDEX];
+    state = RESET_B === 1'b0 ? 1'b0 : scan_reference_state::loaded[INDEX];
 
   always @(scan_reference_state::sample)
     scan_reference_state::captured[INDEX] = state;
@@ -303,12 +305,15 @@ module vtsel_scan_entry_exit_tb;
       end
     end
 
-    // Fourth toggle change after the first edge of a release, the loss flag
-    // three sys_clk edges later, the rx reset two rx_clk edges after that,
-    // the fill, and the init done synchronizer ahead of the read register
+    // Fourth counted toggle change after the first edge of a release, the
+    // loss flag at the sys_clk edge that sees it, the rx reset two rx_clk
+    // edges after that, the fill, and the init done synchronizer ahead of
+    // the read register
     initial begin : release_timing
       int      serial;
+      int      first_edge;
       int      change_edge;
+      bit      first_falling;
       realtime change_time;
       realtime lost_clear;
       realtime rx_released;
@@ -322,18 +327,28 @@ module vtsel_scan_entry_exit_tb;
         serial = release_serial[port];
         if (toggle_base[port] < 0 || release_first[port] < 0)
           continue;
-        change_edge = release_first[port];
-        if (change_edge < toggle_base[port] + 4)
-          change_edge = toggle_base[port] + 4;
-        if ((change_edge - toggle_base[port]) % 2 != 0)
-          change_edge++;
-        change_edge += 6;
+        first_edge = release_first[port];
+        if (first_edge < toggle_base[port] + 3)
+          first_edge = toggle_base[port] + 3;
+        wait (rx_edges[port] >= first_edge || serial != release_serial[port] || rx_hold[port]);
+        if (serial != release_serial[port] || rx_hold[port] || rx_edges[port] != first_edge)
+          continue;
+
+        // A first change seen first by a falling-edge sample arrives with
+        // a rising-edge sample of the stopped level, which completes a run
+        // of 5 and restarts the count, so the fifth change clears the flag.
+        // After a chip reset the first change comes at least 2 rx_clk
+        // periods after rst_n rises, when the sys domain has run two edges
+        // and the run is complete too.
+        unsure        = 1'b0;
+        first_falling = falling_sample_first(rx_last_edge[port], unsure);
+        change_edge   = first_edge + (first_falling ? 4 : 3);
         wait (rx_edges[port] >= change_edge || serial != release_serial[port] || rx_hold[port]);
         if (serial != release_serial[port] || rx_hold[port] || rx_edges[port] != change_edge)
           continue;
         change_time = rx_last_edge[port];
-        unsure      = 1'b0;
-        lost_clear  = sys_edge_after(change_time, unsure) + 2.0 * sys_period;
+        lost_clear  = sys_edge_after(change_time, unsure) +
+                      (falling_sample_first(change_time, unsure) ? 1.0 : 2.0) * sys_period;
         rx_released = rx_edge_after(port, change_time, lost_clear, unsure) + rx_period[port];
         init_done   = rx_released + real'(FILL_EDGES) * rx_period[port];
         clear_time  = sys_edge_after(init_done, unsure) + 2.0 * sys_period;
