@@ -56,10 +56,20 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "INFO spare flops with a tied clock pin, not sinks: $spare_flops"
 
+# A sink behind an odd number of inverters takes the source's falling edge,
+# whose own time of half a period is left out of its insertion
 proc arrival {pin {kind max}} {
   set value [get_property $pin arrival_${kind}_rise]
   if {![string is double -strict $value] || abs($value) > 1e6} {
     check_fail "no clock arrival at [get_full_name $pin]"
+  }
+  set fall [get_property $pin arrival_${kind}_fall]
+  if {[string is double -strict $fall] && $value > $fall + 1.0} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      check_fail "falling-edge sink [get_full_name $pin] has [llength $clocks] clocks"
+    }
+    set value [expr {$value - [get_property [lindex $clocks 0] period] / 2.0}]
   }
   return $value
 }
