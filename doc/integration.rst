@@ -432,6 +432,15 @@ lie between 45% and 55%. Its two flops stay out of the scan chains and are held 
 in scan mode. The overhead context SRAM is read only where the read is
 needed (specification, section 2.2).
 
+The partition's timing view keeps scan_mode free, so it carries rst_n's
+recovery to those two falling-edge stages. The top's capture constraints
+cut it (set_false_path from rst_n to the falling edge of scan_clk), and a
+chip that times the partition in capture from its view needs the same
+exception. The view's rst_n hold arcs to rx_clk read up to 0.94 ns more
+pessimistic than the capture view's in the release 1.6 layouts (make
+check-view-modes allows rst_n 1 ns), through the SRAM enable paths that no
+mode has.
+
 Every view of both levels changes with the new layouts, and chip
 integration must read every view of both levels again. The pins, pin order
 and outline of both levels are release 1.5's (sign-off [frozen] against
