@@ -51,7 +51,7 @@
       "tb/vtsel_stimulus_pkg.sv",
       "tb/vtsel_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "plusargs": [
       "+test=workload +seed=1",

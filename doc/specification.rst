@@ -1729,8 +1729,9 @@ u_init_done_sync        data      0.304 MHz   two changes a fill, which takes 51
 u_sys_reset_sync        release   14.58 MHz   one release a rst_n pulse, which is at least
                                               68.6 ns low
 u_rx_chip_reset_sync    release   14.58 MHz   as u_sys_reset_sync
-u_rx_reset_sync         release   14.58 MHz   one release a rst_n pulse or line loss, the
-                                              losses at least eight toggle changes apart
+u_rx_reset_sync         release   14.58 MHz   one release a rst_n pulse or line loss, a loss
+                                              and its release taking a missing rx_clk
+                                              period and four toggle changes (77 ns)
 ======================  ========  ==========  ==================================================
 
 The settling times and MTBFs at the slow corner are listed in the table
