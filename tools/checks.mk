@@ -327,34 +327,37 @@ capture-test:
 # netlists with that plusarg, which leaves the SRAM read registers unknown. A
 # chain list with a flop that the reference lacks is tried last. The target
 # passes only when the test fails on every fault with its own summary line, so
-# a crash or a missing file is no detection.
+# a crash or a missing file is no detection. A numbered instance is a gate of
+# release 1.6's final netlists, found by its connections (each reset select's
+# mux, each SRAM enable gate), and moves with every new synthesis.
 CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   line_test_enable:line:u_config_shadow.u_shadow_clock_gate.u_gate:SCE:1'b1 \
                   line_data_stuck:line:u_rx_pipeline.overhead_context[5]:D:1'b0 \
                   line_sram_enable:line:u_status_ram.u_macro:B_MEN:1'b1 \
                   line_sram_unset:line:+sram_unset \
-                  line_sys_sync_output:line:_1158_:X:1'b1:drive \
-                  line_rx_sync_output:line:_1475_:X:1'b1:drive \
-                  line_rx_chip_sync_output:line:_2117_:X:1'b1:drive \
+                  line_sys_sync_output:line:_1181_:X:1'b1:drive \
+                  line_rx_sync_output:line:_1613_:X:1'b1:drive \
+                  line_rx_chip_sync_output:line:_2158_:X:1'b1:drive \
                   line_sys_sync_clear1:line:u_sys_reset_sync.stage1:RESET_B:1'b1 \
                   line_sys_sync_clear2:line:u_sys_reset_sync.stage2:RESET_B:1'b1 \
                   line_rx_sync_clear1:line:u_rx_reset_sync.stage1:RESET_B:1'b1 \
                   line_rx_sync_clear2:line:u_rx_reset_sync.stage2:RESET_B:1'b1 \
                   line_rx_chip_sync_clear1:line:u_rx_chip_reset_sync.stage1:RESET_B:1'b1 \
                   line_rx_chip_sync_clear2:line:u_rx_chip_reset_sync.stage2:RESET_B:1'b1 \
-                  line_loss_reset:line:_1474_:Y:1'b1:drive \
+                  line_loss_reset:line:_1612_:Y:1'b1:drive \
                   top_mux_select:top:u_rx_clock_mux2.u_mux:S:1'b0 \
                   top_sys_mux_select:top:u_sys_clock_mux.u_mux:S:1'b0 \
                   top_test_enable:top:u_config.u_header_clock_gate.u_gate:SCE:1'b1 \
                   top_data_stuck:top:u_selector.eval_state[31]:D:1'b0 \
                   top_sram_unset:top:+sram_unset \
-                  top_sys_sync_output:top:_04624_:X:1'b1:drive \
+                  top_sys_sync_output:top:_04969_:X:1'b1:drive \
                   top_sys_sync_clear1:top:u_sys_reset_sync.stage1:RESET_B:1'b1 \
                   top_sys_sync_clear2:top:u_sys_reset_sync.stage2:RESET_B:1'b1 \
-                  top_state0_gate:top:_04626_:A:1'b1 \
-                  top_state1_gate:top:_04684_:C:1'b1 \
-                  top_state2_gate:top:_04711_:A:1'b0 \
-                  top_state3_gate:top:_04734_:C:1'b1
+                  top_state0_gate:top:_04970_:C:1'b1 \
+                  top_state1_gate:top:_05032_:A:1'b0 \
+                  top_state2_gate:top:_05056_:C:1'b1 \
+                  top_state3_gate:top:_05080_:A:1'b0 \
+                  top_provision_observe_gate:top:_08234_:B:1'b0
 
 # Listed misses: the reset input of each SRAM enable gate held inactive, as
 # name:level:gate:pin:value:outcome. The gate's output is compared with the
@@ -362,14 +365,13 @@ CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
 # no difference, unobserved a pass with a difference at every edge with rst_n
 # low. Any other outcome fails the target (scan capture test document,
 # section 4).
-CAPTURE_FAULT_MISSES := line_status_write_gate:line:_1156_:A:1'b0:unexcited \
-                        line_status_read_gate:line:_1159_:A:1'b1:unexcited \
-                        line_overhead_write_gate:line:_1161_:A:1'b0:unexcited \
-                        line_overhead_read_gate:line:_1166_:A:1'b0:unexcited \
-                        line_pointer_write_gate:line:_1169_:A:1'b0:unexcited \
-                        line_pointer_read_gate:line:_1171_:B:1'b1:unexcited \
-                        top_provision_gates:top:_04363_:A:1'b1:unexcited \
-                        top_provision_observe_gate:top:_08173_:B1:1'b0:unobserved
+CAPTURE_FAULT_MISSES := line_status_write_gate:line:_1179_:A:1'b0:unexcited \
+                        line_status_read_gate:line:_1182_:A:1'b1:unexcited \
+                        line_overhead_write_gate:line:_1184_:A:1'b0:unexcited \
+                        line_overhead_read_gate:line:_1189_:A_N:1'b0:unexcited \
+                        line_pointer_write_gate:line:_1192_:A:1'b0:unexcited \
+                        line_pointer_read_gate:line:_1307_:B:1'b1:unexcited \
+                        top_provision_gates:top:_04693_:A:1'b1:unexcited
 
 capture_final = $(if $(filter top,$(1)),$(CAPTURE_TOP_FINAL),$(CAPTURE_LINE_FINAL))
 
