@@ -562,7 +562,7 @@ K8     The minimum reset is stated as 68.6 ns, 10 sys_clk cycles at 136.08 MHz  
        (specification 3.3, integration notes section 4)                            (reset_traffic passes)
 K9     None                                                                        make line-clock-test at both periods
 K10    None                                                                        R013, sign-off sdc at both levels
-K11    Open, no MTBF is given                                                      Open
+K11    Given in release 1.6 (specification 8.4.1)                                  make mtbf, make mtbf-fault
 K12    Open, no collision window is known                                          Open
 K13    None                                                                        R013, sign-off slack
 =====  ==========================================================================  ==============================================
@@ -588,8 +588,9 @@ L1     A capture pulse cannot show a reset pin      serious   A reset pattern th
        capture edge loads stage 1's 0 into stage
        2 in the good and the faulty circuit alike,
        and the unload cannot tell them apart
-L2     A line-clock stop of one or two rx_clk       serious   None in this release. The loss monitor's         Open (tb/pending,
-       periods stretches one activity interval to             timeout is a functional change outside a test    short-stop-status)
+L2     A line-clock stop of one or two rx_clk       serious   None in release 1.5. The loss monitor's          Closed in release 1.6
+       periods stretches one activity interval to             timeout is a functional change outside a test    (section 11, make
+                                                                                                               short-stop-test)
        4.5 to 6 sys_clk cycles, below the loss                logic release. The disturbed status entry is
        timeout, so no rx reset and no LOP-V fill              rewritten within one VT multiframe (release
        follow, and the disturbed entry reads                  1.2's refresh), which the requirements do not

@@ -995,6 +995,45 @@ reset it loads 0 in reset and adds no write, and the fill check passed it. It
 was run in the two-state simulator only, so an unknown start state with the
 line clock stopped in reset was not examined.
 
+6.9 Release 1.6 Mutants
+-----------------------
+
+Release 1.6's RTL moved the sign-off check's draw at the top. The check at
+commit 7a043e9 (the first release run, signoff run signoff/vtsel_top.toml
+with -j 8) caught 25 of 30 at the top, below the bar of 26. Five mutants of
+the draw survived. Two are those of section 6.6 (u_prov_bank1.observe stuck
+at 1, and scan_mode stuck at 0 at the select of u_sys_clock_mux), one is the
+DROP_COUNT saturation of section 6.3, and two are new.
+
+The select of u_sys_clock_mux now has a test of the bench. The reset_cross
+run starts in scan mode with scan_en at 0, releases rst_n and checks that
+cfg_in_ready rises between 336 and 376 scan_clk cycles later. Every domain
+then runs on scan_clk, so the top's initialization sweep takes 336 scan_clk
+cycles. With the select held at 0 the sys domain runs on sys_clk, and the
+sweep ends about 145 scan_clk cycles after rst_n. At commit a55f67d the check
+(signoff run signoff/vtsel_top.toml --only mutants,gatesim -j 8) caught 26
+of 30 over all modules (bar 85%) and 16 of 20 in control logic (bar 70%),
+and gatesim passed all sixteen runs on both netlists.
+
+The two new survivors are listed below with the reason that no bench test
+catches them.
+
+====================================================  ==============================================
+Survivor                                              Reason
+====================================================  ==============================================
+u_status_capture.captured_data[42] stuck at 0 in the  bit 10 (lost) of port 2's second read. No
+second read's mux                                     partition writes that bit, so it is 0 in every
+                                                      read. A bench force at the partition's port
+                                                      was tried, and caught it on the RTL and the
+                                                      netlists, but the check runs a flattened RTL
+                                                      in which that port keeps no name, so the force
+                                                      cannot stand in the bench
+u_line1.u_toggle_fall_sync: NOT scan_mode stuck at 1  the stages are cleared in scan mode only; in
+in the clear                                          functional mode the term is 1. The capture
+                                                      test holds both stages at 0 in scan mode and
+                                                      passes on the final netlists
+====================================================  ==============================================
+
 7 Grade of 136.08 MHz
 =====================
 
