@@ -1482,21 +1482,20 @@ workload run of seed 1 the partition draws 10.748 mW at 116.64 MHz and
 Every signal that crosses between sys_clk and a partition's rx_clk, and
 every release of rst_n, passes a two-stage synchronizer, so the chip sees a
 metastable failure of the block only where a first stage has not settled by
-the second stage's edge. The block holds 29 synchronizers, one at the top
-and seven in each partition. Their MTBF at the slow corner is derived in the
-specification (section 8.4.1) from the flip-flops' resolution time constant
-and window, simulated with the kit's models, the settling times of the
-layouts and upper bounds of the input rates. The combined figures are listed
-in the table below (make mtbf at commit 26d958e, on layouts built with make
-gds from the sources of commit f30fdc5, which do not yet hold the
-falling-edge toggle synchronizer).
+the second stage's edge. The block holds 33 synchronizers, one at the top
+and eight in each partition, the falling-edge toggle synchronizer among
+them. Their MTBF at the slow corner is derived in the specification
+(section 8.4.1) from the flip-flops' resolution time constant and window,
+simulated with the kit's models, the settling times of the layouts and
+upper bounds of the input rates. The combined figures are listed in the
+table below (make mtbf in R015, on release 1.6's layouts).
 
-==========  =========  ==========================  ==========================
+==========  =========  ==========================  ====================================
 Grade       sys_clk    Combined MTBF, years        Lowest single synchronizer
-==========  =========  ==========================  ==========================
-116.64 MHz  8.573 ns   1.84e16                     1.32e17 (u_toggle_sync)
-136.08 MHz  7.349 ns   3.02e11                     2.17e12 (u_toggle_sync)
-==========  =========  ==========================  ==========================
+==========  =========  ==========================  ====================================
+116.64 MHz  8.573 ns   3.19e15                     1.53e16 (u_toggle_fall_sync)
+136.08 MHz  7.349 ns   8.42e10                     4.57e11 (u_toggle_fall_sync)
+==========  =========  ==========================  ====================================
 
 The rates assume only what the block itself enforces and the reset rule of
 section 4: a line clock of at most 77.76 MHz + 20 ppm, and rst_n pulses of at

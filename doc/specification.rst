@@ -219,10 +219,9 @@ u_prov_bank0 and 1     50.2         0.5          50.2
 =====================  ===========  ===========  ============
 
 Nearly every write-back of a pair state stores the word that the bank already
-holds. With this design the sign-off power of the partition on the workload
-run, at typ_1p20V_25C in func, is 10.654 mW against 17.095 mW for release
-1.0, of which the three SRAMs draw 8.754 mW against 14.675 mW (signoff run
---only power on a layout of this design from make layout-line).
+holds. The sign-off power of the partition on the workload run, at
+typ_1p20V_25C in func, is 10.043 mW in release 1.6 (R015) against 10.748 mW
+in release 1.5 (R014) and 17.095 mW in release 1.0.
 
 2.3 Partition SRAM Access of Release 1.6
 ----------------------------------------
@@ -820,7 +819,10 @@ stages and the toggle's delays to them.
 
 The design therefore needs a below 0.857 ns. The constraints hold the
 toggle's path to both first stages under 4 ns, and make grade-report checks
-the offset of the falling-edge sample against 1.8 ns. A gap between rising
+the offset of the falling-edge sample against 1.8 ns. In R015 the offset is
+1.178 to 1.187 ns at the slow corner and 0.486 to 0.489 ns at the fast one,
+almost all of it hold repair on the rising-edge stage's path, and the
+smaller toggle delay is 0.353 ns and 0.145 ns. A gap between rising
 rx_clk edges below 2S - 2a (16.5 ns at 8.573 ns, 14.1 ns at 7.349 ns, with a
 of 0.3 ns) is never declared, and one above 2.8S + 2a (24.6 ns and 21.2 ns)
 always is. A
@@ -1650,18 +1652,20 @@ the setup uncertainty.
 
 Each synchronizer into sys_clk is a pair of flip-flops with no logic between
 the stages, so the first stage has the slack of that path to settle. The
-settling times at the slow corner are listed in the table below (make
-grade-report, commit 07e5db8, on release 1.3's layouts). The four
-partitions give the same figures to within 1 ps.
+falling-edge toggle synchronizer's stages both take the falling edge, so its
+first stage also has a whole period. The settling times at the slow corner
+are listed in the table below (make grade-report in R015, on release 1.6's
+layouts). The four partitions give the same figures to within 1 ps.
 
 ========================================  ==========  ==========
 Synchronizer                              7.349 ns    8.573 ns
 ========================================  ==========  ==========
-top u_sys_reset_sync                      6.383       7.570
-partition u_sys_reset_sync                6.397       7.584
-partition u_toggle_sync (activity)        6.400       7.587
-partition u_init_done_sync                6.323       7.510
-partition u_ack_sync (configuration)      6.418       7.605
+top u_sys_reset_sync                      6.346       7.533
+partition u_sys_reset_sync                6.414       7.601
+partition u_toggle_sync (activity)        6.442       7.629
+partition u_toggle_fall_sync (activity)   6.567       7.754
+partition u_init_done_sync                6.342       7.529
+partition u_ack_sync (configuration)      6.423       7.610
 ========================================  ==========  ==========
 
 8.4.1 Synchronizer MTBF
@@ -1735,38 +1739,37 @@ u_rx_reset_sync         release   14.58 MHz   one release a rst_n pulse or line 
 ======================  ========  ==========  ==================================================
 
 The settling times and MTBFs at the slow corner are listed in the table
-below, by synchronizer. The four partitions give the same settling times to
+below, by synchronizer, from make grade-report and make mtbf in R015 on
+release 1.6's layouts. The four partitions give the same settling times to
 within 1 ps, and the rx_clk synchronizers the same figures at both grades.
+The characterization of make metastability in R015 gave the fits of the
+table above again, figure for figure.
 
 ================================  ========  =========  =========  ============  ============
 Synchronizer                      Clock     t_r ns     t_r ns     MTBF years    MTBF years
                                             7.349 ns   8.573 ns   136.08 MHz    116.64 MHz
 ================================  ========  =========  =========  ============  ============
-top u_sys_reset_sync              sys_clk   6.417      7.604      1.60e13       9.91e17
-partition u_sys_reset_sync        sys_clk   6.416      7.603      1.59e13       9.82e17
-partition u_toggle_sync           sys_clk   6.434      7.621      2.17e12       1.32e17
-partition u_init_done_sync        sys_clk   6.374      7.561      3.21e14       1.96e19
-partition u_ack_sync              sys_clk   6.410      7.597      3.49e12       2.12e17
-partition u_load_sync             rx_clk    11.782     11.782     1.37e34       1.37e34
-partition u_rx_reset_sync         rx_clk    11.773     11.773     5.85e34       5.85e34
-partition u_rx_chip_reset_sync    rx_clk    11.748     11.748     4.65e34       4.65e34
-chip, 29 synchronizers                                            3.02e11       1.84e16
+top u_sys_reset_sync              sys_clk   6.346      7.533      8.35e12       5.17e17
+partition u_sys_reset_sync        sys_clk   6.414      7.601      1.56e13       9.64e17
+partition u_toggle_sync           sys_clk   6.442      7.629      2.34e12       1.42e17
+partition u_toggle_fall_sync      sys_clk   6.567      7.754      4.57e11       1.53e16
+partition u_init_done_sync        sys_clk   6.342      7.529      2.40e14       1.46e19
+partition u_ack_sync              sys_clk   6.423      7.610      3.93e12       2.39e17
+partition u_load_sync             rx_clk    11.766     11.766     1.18e34       1.18e34
+partition u_rx_reset_sync         rx_clk    11.784     11.784     6.47e34       6.47e34
+partition u_rx_chip_reset_sync    rx_clk    11.745     11.745     4.52e34       4.52e34
+chip, 33 synchronizers                                            8.42e10       3.19e15
 ================================  ========  =========  =========  ============  ============
 
 The scan flop resolves with a tau of 109 ps and the non-scan flop with
-116 ps. The falling data edge gives the lower MTBF of every data
-synchronizer at both grades, through its wider window. The chip's MTBF is
-3.02e11 years at 136.08 MHz and 1.84e16 years at 116.64 MHz, of which the
-four activity toggle synchronizers take the largest share, so both grades
-meet the 1,000 years. The settling times come from layouts built with make
-gds THREADS=4 from the sources of commit f30fdc5, which hold no
-falling-edge synchronizer yet, and the figures from make grade-report and
-make mtbf at commit 26d958e. The falling-edge synchronizer would reach
-1,000 years on its own with 4.26 ns of settling time at either grade, and
-make mtbf takes it into the sum once the layouts hold it. make mtbf fails
-below 1,000 years at either grade, and make mtbf-fault, which cuts the
-settling time of u_line2/u_toggle_sync to 0.5 ns at 7.349 ns, sees
-the chip's MTBF fall to 5.66e-12 years and the check fail.
+116 ps. The falling data edge gives the lower MTBF of the rising-edge data
+synchronizers, and the rising one that of the falling-edge toggle
+synchronizer, whose first stage takes its clock through an inverter. The
+chip's MTBF is 8.42e10 years at 136.08 MHz and 3.19e15 years at
+116.64 MHz, of which the four falling-edge toggle synchronizers take the
+largest share, so both grades meet the 1,000 years. make mtbf fails below
+1,000 years at either grade, and make mtbf-fault, which cuts the settling
+time of u_line2/u_toggle_sync to 0.5 ns at 7.349 ns, sees it fail.
 
 8.5 Cycle Bounds
 ----------------

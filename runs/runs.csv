@@ -31,3 +31,5 @@ R013,67abf2c,vtsel_line,signoff,0.234,0.000,0.064,0,0,50872,2919
 R013,67abf2c,vtsel_top,signoff,0.127,0.000,0.049,0,0,255838,11290
 R014,2fb83e6,vtsel_line,signoff,0.231,0.000,0.074,0,0,50883,2909
 R014,2fb83e6,vtsel_top,signoff,0.158,0.000,0.048,0,0,255404,11328
+R015,a55f67d,vtsel_line,signoff,0.241,0.000,0.065,0,0,51582,2961
+R015,a55f67d,vtsel_top,signoff,0.143,0.000,0.062,0,0,259178,11383
