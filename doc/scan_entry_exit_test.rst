@@ -11,10 +11,12 @@ levels, the top with four copies of the partition, from functional traffic
 into scan mode and back. Both netlists run with the kit's functional cell and
 SRAM models in the simulator's four-state mode, without delays, and every
 register and SRAM word starts unknown. The bench top is
-vtsel_scan_entry_exit_tb. It is a copy of the held testbench (tb/vtsel_tb.sv)
-that keeps the bench's clocks, line generators, configuration requests,
-monitors and models, and its own checks, and replaces the runs with one run
-built around the scan session. +seed=N draws every random choice,
+vtsel_scan_entry_exit_tb. It includes the files it shares with the held
+testbench (tb/vtsel_tb.sv): the run settings, the design instance and its
+signals, the release timing probe and line drive of each port, the tasks,
+monitors and models, the watchdog and the summary lines (tb/vtsel_tb_*.svh).
+It keeps its own clock generators and checks, and replaces the runs with one
+run built around the scan session. +seed=N draws every random choice,
 +patterns=N sets the number of capture patterns (8 by default), and
 +period_ns=N sets the sys_clk period (8.573 ns by default).
 
