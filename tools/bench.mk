@@ -30,6 +30,7 @@ BENCH_SOURCES  := model/vtsel_ber_model_pkg.sv \
                   model/vtsel_selector_model_pkg.sv \
                   tb/vtsel_stimulus_pkg.sv \
                   tb/vtsel_tb.sv
+BENCH_INCLUDES := $(wildcard tb/*.svh)
 
 # test:seed, one run each
 BENCH_RUNS     := workload:1 reset_traffic:2 line_restart:3 reset_cross:4 config:5 sncp:6 review:7 \
@@ -43,7 +44,7 @@ BENCH_BINARY   := $(BENCH_DIR)/obj_dir/vtsel_tb
 
 .PHONY: bench bench-build bench-poppy
 
-$(BENCH_DIR)/files.f: $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES)
+$(BENCH_DIR)/files.f: $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_DIR)
 	@echo "+define+FUNCTIONAL" > $@
 	@for file in $(BENCH_KIT); do echo $$file >> $@; done
