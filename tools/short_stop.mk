@@ -24,7 +24,7 @@ SHORT_STOP_RELEASE  := 2fb83e6
 # Runs
 # ------------------------------------------------------------------------------
 # File list of a level: $(1) rtl or gate, $(2) list file
-short_stop_files = { echo +define+FUNCTIONAL; \
+short_stop_files = { echo +define+FUNCTIONAL; echo +incdir+$(LINE_TEST_INCLUDE); \
 	  $(if $(filter gate,$(1)),echo +define+VTSEL_GATE;) \
 	  printf '%s\n' $(LINE_TEST_KIT) \
 	    $(if $(filter gate,$(1)),$(abspath $(SHORT_STOP_NETLISTS)),$(SHORT_STOP_RTL)) \

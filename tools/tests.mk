@@ -33,7 +33,11 @@ LINE_TEST_BENCH := tests/common/vtsel_line_clock_pkg.sv \
                    tests/common/vtsel_top_harness.sv \
                    tests/line_clock/vtsel_selector_reference.sv
 
-LINE_TEST_OPTIONS := +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4
+# The benches include their shared clocks, probes, SRAM access and requests
+# from tests/common
+LINE_TEST_INCLUDE := $(CURDIR)/tests/common
+LINE_TEST_OPTIONS := +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 \
+                     +incdir+$(LINE_TEST_INCLUDE)
 
 # One run: $(1) top, $(2) extra sources, $(3) log name, $(4) plusargs
 line_test_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
@@ -122,7 +126,7 @@ LINE_TWO_STATE_STARTS ?= 0 1
 line-clock-two-state:
 	@mkdir -p $(LINE_TEST_DIR)/two_state
 	@cd $(LINE_TEST_DIR)/two_state && $(LINE_TEST_SIM) verilate --binary --timing -j 4 +define+FUNCTIONAL \
-	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vtsel_line_clock_tb \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +incdir+$(LINE_TEST_INCLUDE) --top-module vtsel_line_clock_tb \
 	  $(addprefix $(LINE_TEST_ROOT)/,$(LINE_TEST_RTL)) $(addprefix $(CURDIR)/,$(LINE_TEST_BENCH) tests/line_clock/vtsel_line_clock_tb.sv) $(LINE_TEST_KIT) \
 	  --Mdir obj > build.log 2>&1 || { tail -n 20 build.log; exit 1; }
 	@for start in $(LINE_TWO_STATE_STARTS); do \
