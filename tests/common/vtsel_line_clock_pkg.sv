@@ -24,6 +24,14 @@ package vtsel_line_clock_pkg;
   localparam int WTR_TICKS        = 3000;
   localparam int CYCLE_LIMIT      = 50000;
 
+  // sys_clk period from +period_ns, as the sign-off bench takes it
+  function automatic int sys_period_from_plusargs();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      return int'(period_ns * 1000.0);
+    return SYS_PERIOD_PS;
+  endfunction
+
   // ==========================================================================
   // Status words
   // ==========================================================================
@@ -177,6 +185,34 @@ package vtsel_line_clock_pkg;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
+  endfunction
+
+  // Draws of a bench's own settings; each line source keeps its own state
+  int unsigned random_state;
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random(random_state) % (high - low + 1));
+  endfunction
+
+  // Pointer and label of every VT of a port
+  function automatic void draw_vts(input int port);
+    for (int vt = 0; vt < VTS; vt++) begin
+      vt_pointer[port][vt] = 10'(random_range(0, 103));
+      vt_label[port][vt]   = 3'(random_range(1, 7));
+    end
+  endfunction
+
+  // VT column of a byte's STS-12 column, -1 for path overhead and fixed stuff
+  function automatic int vt_column_at(input int column);
+    int sts_column;
+    sts_column = column / 12;
+    if (sts_column >= 4 && sts_column <= 31)
+      return sts_column - 4;
+    if (sts_column >= 33 && sts_column <= 60)
+      return sts_column - 5;
+    if (sts_column >= 62)
+      return sts_column - 6;
+    return -1;
   endfunction
 
   function automatic logic [1:0] byte_parity(input logic [7:0] value);

@@ -139,13 +139,7 @@ module vtsel_line_source #(
 
       sts        = column % 12;
       sts_column = column / 12;
-      vt_column  = -1;
-      if (sts_column >= 4 && sts_column <= 31)
-        vt_column = sts_column - 4;
-      else if (sts_column >= 33 && sts_column <= 60)
-        vt_column = sts_column - 5;
-      else if (sts_column >= 62)
-        vt_column = sts_column - 6;
+      vt_column  = vt_column_at(column);
 
       line_frame <= row == 0 && column == 0;
       line_v1    <= row == 0 && column == 0 && frame_phase == 0;

@@ -17,18 +17,10 @@ module vtsel_line_clock_tb;
   // keeps no error count, so the BIP-2 check needs both enabled.
   localparam logic [15:0] PORT_SETTING = {1'b0, 6'd3, 6'd5, 3'd0};
 
-  // sys_clk period from +period_ns, as the sign-off bench takes it. It is
-  // read in the initializer so that the clock starts with it at time 0.
-  function automatic int sys_period_from_plusargs();
-    real period_ns;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      return int'(period_ns * 1000.0);
-    return SYS_PERIOD_PS;
-  endfunction
-
+  // Read in the initializers so that the clock starts with the period at time 0
   int          sys_period_ps = sys_period_from_plusargs();
+  int          sys_high_ps   = sys_period_from_plusargs() / 2;
   int unsigned seed;
-  int unsigned random_state;
   string       fault;
   int          loss_bound;
   int          declare_bound;
@@ -65,17 +57,10 @@ module vtsel_line_clock_tb;
       rx_period[k]    = RX_PERIOD_PS - 1 + random_range(0, 2);
       rx_offset[k]    = random_range(0, RX_PERIOD_PS);
       source_delay[k] = random_range(0, 600);
-      for (int v = 0; v < VTS; v++) begin
-        vt_pointer[k][v] = 10'(random_range(0, 103));
-        vt_label[k][v]   = 3'(random_range(1, 7));
-      end
+      draw_vts(k);
     end
     $display("line-clock test: seed %0d fault '%s' sys_clk %0d ps", seed, fault, sys_period_ps);
   end
-
-  function automatic int random_range(input int low, input int high);
-    return low + int'(next_random(random_state) % (high - low + 1));
-  endfunction
 
   // ==========================================================================
   // Stop records
@@ -105,15 +90,11 @@ module vtsel_line_clock_tb;
       stop_count[k] = 0;
   end
 
-  // ==========================================================================
-  // Clocks and reset
-  // ==========================================================================
+  `include "vtsel_bench_clocks.svh"
 
-  logic        sys_clk;
-  logic        rst_n;
-  logic [3:0]  rx_clk;
-  int          cycle;
-  realtime     edge_time [128];
+  // ==========================================================================
+  // Line clocks
+  // ==========================================================================
 
   bit          rx_running         [PORTS];
   bit          rx_stop_request    [PORTS];
@@ -121,21 +102,6 @@ module vtsel_line_clock_tb;
   bit          rx_restart_request [PORTS];
   int          rx_restart_delay   [PORTS];
   realtime     last_rise          [PORTS];
-
-  initial begin
-    sys_clk = 1'b0;
-    forever begin
-      #(sys_period_ps / 2 + 1) sys_clk = 1'b1;
-      #(sys_period_ps / 2)     sys_clk = 1'b0;
-    end
-  end
-
-  initial cycle = 0;
-
-  always @(posedge sys_clk) begin
-    cycle = cycle + 1;
-    edge_time[cycle % 128] = $realtime;
-  end
 
   for (genvar k = 0; k < PORTS; k++) begin : g_clock
     initial begin
@@ -164,86 +130,15 @@ module vtsel_line_clock_tb;
     end
   end
 
-  // Frame strobe of the cross-connect, 8 kHz
-  logic xc_frame;
-
-  initial begin
-    xc_frame = 1'b0;
-    forever begin
-      repeat (14580) @(negedge sys_clk);
-      xc_frame = 1'b1;
-      @(negedge sys_clk);
-      xc_frame = 1'b0;
-    end
-  end
-
   // ==========================================================================
   // Design and line sources
   // ==========================================================================
 
-  bit          source_run [PORTS];
-
-  logic [15:0] cfg_in_data;
-  logic        cfg_in_valid;
-  logic        cfg_in_ready;
-  logic [15:0] cfg_out_data;
-  logic        cfg_out_valid;
-  logic        cfg_out_ready;
-  logic [9:0]  xc_pair;
-  logic        xc_select;
-  logic        xc_valid;
-
-  for (genvar k = 0; k < PORTS; k++) begin : g_source
-    initial begin
-      source_run[k] = 1'b0;
-      wait (sources_start);
-      repeat (source_delay[k]) @(negedge sys_clk);
-      source_run[k] = 1'b1;
-    end
-  end
-
-  vtsel_top_harness u_harness (.*);
+  `include "vtsel_bench_sources.svh"
 
   // ==========================================================================
   // Probes into the partitions
   // ==========================================================================
-
-  wire        probe_read_enable [PORTS];
-  wire [8:0]  probe_read_addr   [PORTS];
-  wire [15:0] probe_status      [PORTS];
-  wire        probe_override    [PORTS];
-
-  assign probe_read_enable[0] = u_harness.dut.u_line0.u_status_ram.read_enable;
-  assign probe_read_enable[1] = u_harness.dut.u_line1.u_status_ram.read_enable;
-  assign probe_read_enable[2] = u_harness.dut.u_line2.u_status_ram.read_enable;
-  assign probe_read_enable[3] = u_harness.dut.u_line3.u_status_ram.read_enable;
-  assign probe_read_addr[0]   = u_harness.dut.u_line0.u_status_ram.read_addr;
-  assign probe_read_addr[1]   = u_harness.dut.u_line1.u_status_ram.read_addr;
-  assign probe_read_addr[2]   = u_harness.dut.u_line2.u_status_ram.read_addr;
-  assign probe_read_addr[3]   = u_harness.dut.u_line3.u_status_ram.read_addr;
-  assign probe_status[0]      = u_harness.dut.u_line0.status_data;
-  assign probe_status[1]      = u_harness.dut.u_line1.status_data;
-  assign probe_status[2]      = u_harness.dut.u_line2.status_data;
-  assign probe_status[3]      = u_harness.dut.u_line3.status_data;
-  assign probe_override[0]    = u_harness.dut.u_line0.port_override;
-  assign probe_override[1]    = u_harness.dut.u_line1.port_override;
-  assign probe_override[2]    = u_harness.dut.u_line2.port_override;
-  assign probe_override[3]    = u_harness.dut.u_line3.port_override;
-
-  // Release 1.6's top also takes the failed word where port_lost is set at
-  // the edge that captures a read, so the reference sees port_lost with the
-  // override
-  wire        probe_lost     [PORTS];
-  wire        probe_replaced [PORTS];
-
-  assign probe_lost[0] = u_harness.dut.u_line0.port_lost;
-  assign probe_lost[1] = u_harness.dut.u_line1.port_lost;
-  assign probe_lost[2] = u_harness.dut.u_line2.port_lost;
-  assign probe_lost[3] = u_harness.dut.u_line3.port_lost;
-
-  for (genvar k = 0; k < PORTS; k++) begin : g_replaced
-    assign probe_replaced[k] = probe_override[k] | probe_lost[k];
-  end
 
   wire [15:0] probe_port_config [PORTS];
 
@@ -252,101 +147,13 @@ module vtsel_line_clock_tb;
   assign probe_port_config[2] = u_harness.dut.u_line2.port_config;
   assign probe_port_config[3] = u_harness.dut.u_line3.port_config;
 
-  int enable_cycle = 1000000000;
-
   // The design runs from its start state until rst_n first falls, and
   // nothing it does then is judged
   bit reset_applied = 1'b0;
 
-  vtsel_selector_reference #(
-    .ENTRY_PARITY (1'b1)
-  ) u_reference (
-    .sys_clk       (sys_clk),
-    .cycle         (cycle),
-    .enable_cycle  (enable_cycle),
-    .read_enable   (probe_read_enable),
-    .read_addr     (probe_read_addr),
-    .status_data   (probe_status),
-    .port_override (probe_replaced),
-    .xc_valid      (reset_applied ? xc_valid : 1'b0),
-    .xc_pair       (xc_pair),
-    .xc_select     (xc_select)
-  );
+  `include "vtsel_bench_probes.svh"
 
-  // ==========================================================================
-  // SRAM model access
-  // ==========================================================================
-
-  `define VTSEL_ARRAY(line, ram) u_harness.dut.line.ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-
-  task automatic load_vt(input int port, input int vt, input logic [31:0] pointer_word,
-                         input logic [31:0] overhead_word, input logic [15:0] status_word);
-    case (port)
-      0: begin
-        `VTSEL_ARRAY(u_line0, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line0, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line0, u_status_ram)[vt]   = status_word;
-      end
-      1: begin
-        `VTSEL_ARRAY(u_line1, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line1, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line1, u_status_ram)[vt]   = status_word;
-      end
-      2: begin
-        `VTSEL_ARRAY(u_line2, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line2, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line2, u_status_ram)[vt]   = status_word;
-      end
-      default: begin
-        `VTSEL_ARRAY(u_line3, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line3, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line3, u_status_ram)[vt]   = status_word;
-      end
-    endcase
-  endtask
-
-  task automatic write_status(input int port, input int vt, input logic [15:0] status_word);
-    case (port)
-      0:       `VTSEL_ARRAY(u_line0, u_status_ram)[vt] = status_word;
-      1:       `VTSEL_ARRAY(u_line1, u_status_ram)[vt] = status_word;
-      2:       `VTSEL_ARRAY(u_line2, u_status_ram)[vt] = status_word;
-      default: `VTSEL_ARRAY(u_line3, u_status_ram)[vt] = status_word;
-    endcase
-  endtask
-
-  function automatic logic [15:0] stored_status(input int port, input int entry);
-    case (port)
-      0:       return `VTSEL_ARRAY(u_line0, u_status_ram)[entry];
-      1:       return `VTSEL_ARRAY(u_line1, u_status_ram)[entry];
-      2:       return `VTSEL_ARRAY(u_line2, u_status_ram)[entry];
-      default: return `VTSEL_ARRAY(u_line3, u_status_ram)[entry];
-    endcase
-  endfunction
-
-  function automatic logic [31:0] stored_pointer(input int port, input int entry);
-    case (port)
-      0:       return `VTSEL_ARRAY(u_line0, u_pointer_ram)[entry];
-      1:       return `VTSEL_ARRAY(u_line1, u_pointer_ram)[entry];
-      2:       return `VTSEL_ARRAY(u_line2, u_pointer_ram)[entry];
-      default: return `VTSEL_ARRAY(u_line3, u_pointer_ram)[entry];
-    endcase
-  endfunction
-
-  function automatic logic [31:0] stored_overhead(input int port, input int entry);
-    case (port)
-      0:       return `VTSEL_ARRAY(u_line0, u_overhead_ram)[entry];
-      1:       return `VTSEL_ARRAY(u_line1, u_overhead_ram)[entry];
-      2:       return `VTSEL_ARRAY(u_line2, u_overhead_ram)[entry];
-      default: return `VTSEL_ARRAY(u_line3, u_overhead_ram)[entry];
-    endcase
-  endfunction
-
-  // Contexts and clear status of an acquired port, in the SRAMs and the bench
-  task automatic load_port(input int port);
-    for (int vt = 0; vt < VTS; vt++)
-      load_vt(port, vt, norm_pointer_context(vt_pointer[port][vt]),
-              norm_overhead_context(vt_label[port][vt]), clear_word(vt_label[port][vt], vt));
-  endtask
+  `include "vtsel_bench_memories.svh"
 
   // ==========================================================================
   // Contexts of running ports against the stream
@@ -427,44 +234,16 @@ module vtsel_line_clock_tb;
   real         worst_declare;
   logic [15:0] stopped_words  [VTS];
 
-  logic        monitor_valid_d1 [PORTS];
-  logic        monitor_valid_d2 [PORTS];
-  logic [8:0]  monitor_addr_d1  [PORTS];
-  logic [8:0]  monitor_addr_d2  [PORTS];
+  `include "vtsel_bench_reads.svh"
 
   initial begin
     worst_declare = 0.0;
     for (int k = 0; k < PORTS; k++) begin
-      phase[k]            = PHASE_INIT;
-      declared[k]         = 1'b0;
-      override_seen[k]    = 1'b1;
-      monitor_valid_d1[k] = 1'b0;
-      monitor_valid_d2[k] = 1'b0;
+      phase[k]         = PHASE_INIT;
+      declared[k]      = 1'b0;
+      override_seen[k] = 1'b1;
     end
   end
-
-  function automatic real cycles_since(input realtime start, input int edge_cycle);
-    return (edge_time[edge_cycle % 128] - start) / real'(sys_period_ps);
-  endfunction
-
-  task automatic check_filled_port(input int port);
-    int          bad_status;
-    int          bad_pointer;
-    logic [31:0] pointer_word;
-    bad_status  = 0;
-    bad_pointer = 0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      pointer_word = stored_pointer(port, entry);
-      if (stored_status(port, entry) !== fill_word(entry))
-        bad_status++;
-      if ($isunknown(pointer_word) || pointer_word[1:0] == 2'b01 || pointer_word[1:0] == 2'b10)
-        bad_pointer++;
-    end
-    if (bad_status != 0)
-      fail($sformatf("port %0d: %0d status entries not LOP-V when init done was seen", port, bad_status));
-    if (bad_pointer != 0)
-      fail($sformatf("port %0d: %0d pointer contexts not LOP when init done was seen", port, bad_pointer));
-  endtask
 
   task automatic monitor_read(input int port, input int read_cycle, input int vt,
                               input logic [15:0] word, input logic override);
@@ -551,10 +330,7 @@ module vtsel_line_clock_tb;
     for (int k = 0; k < PORTS; k++) begin
       if (monitor_valid_d2[k] === 1'b1 && rst_n === 1'b1 && reset_applied)
         monitor_read(k, cycle - 1, int'(monitor_addr_d2[k]), probe_status[k], probe_override[k]);
-      monitor_valid_d2[k] = monitor_valid_d1[k];
-      monitor_addr_d2[k]  = monitor_addr_d1[k];
-      monitor_valid_d1[k] = probe_read_enable[k] === 1'b1;
-      monitor_addr_d1[k]  = probe_read_addr[k];
+      shift_reads(k);
     end
   end
 
@@ -562,21 +338,7 @@ module vtsel_line_clock_tb;
   // Unknown control outputs
   // ==========================================================================
 
-  bit x_check;
-
-  initial x_check = 1'b0;
-
-  always @(negedge sys_clk) begin
-    if (x_check) begin
-      if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid) || $isunknown(xc_valid))
-        fail($sformatf("cycle %0d: unknown control output: cfg_in_ready %b cfg_out_valid %b xc_valid %b",
-                       cycle, cfg_in_ready, cfg_out_valid, xc_valid));
-      if (xc_valid === 1'b1 && ($isunknown(xc_select) || $isunknown(xc_pair)))
-        fail($sformatf("cycle %0d: post with unknown xc_pair %b or xc_select %b", cycle, xc_pair, xc_select));
-      if (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data))
-        fail($sformatf("cycle %0d: response word unknown %b", cycle, cfg_out_data));
-    end
-  end
+  `include "vtsel_bench_outputs.svh"
 
   // ==========================================================================
   // Posts at the cross-connect pins
@@ -620,69 +382,7 @@ module vtsel_line_clock_tb;
   // Configuration port
   // ==========================================================================
 
-  bit          config_busy;
-  logic [15:0] response_words [$];
-  logic [7:0]  next_tag;
-
-  initial begin
-    cfg_in_data   = 16'd0;
-    cfg_in_valid  = 1'b0;
-    cfg_out_ready = 1'b1;
-    config_busy   = 1'b0;
-    next_tag      = 8'h10;
-  end
-
-  always @(negedge sys_clk) begin
-    if (cfg_out_valid === 1'b1 && cfg_out_ready)
-      response_words.push_back(cfg_out_data);
-  end
-
-  task automatic config_request(input logic [3:0] opcode, input logic [15:0] argument,
-                                output logic [15:0] reply [3], output int reply_count, output int taken_cycle,
-                                input int argument_count = 1, input logic [15:0] second_argument = 16'd0);
-    logic [15:0] header;
-    logic [15:0] words [3];
-    int          waited;
-
-    while (config_busy)
-      @(negedge sys_clk);
-    config_busy = 1'b1;
-    @(negedge sys_clk);
-    response_words.delete();
-    header   = {opcode, 4'(argument_count), next_tag};
-    next_tag = next_tag + 8'd1;
-    words[0] = header;
-    words[1] = argument;
-    words[2] = second_argument;
-    for (int index = 0; index <= argument_count; index++) begin
-      cfg_in_data  = words[index];
-      cfg_in_valid = 1'b1;
-      while (cfg_in_ready !== 1'b1)
-        @(negedge sys_clk);
-      taken_cycle = cycle + 1;
-      @(negedge sys_clk);
-    end
-    cfg_in_valid = 1'b0;
-
-    waited = 0;
-    while ((response_words.size() == 0 || response_words.size() < 1 + int'(response_words[0][11:8])) &&
-           waited < 3000) begin
-      @(negedge sys_clk);
-      waited++;
-    end
-    reply_count = 0;
-    if (waited >= 3000) begin
-      fail($sformatf("no response to opcode %0d within 3000 cycles", opcode));
-    end else begin
-      if (response_words[0] !== {opcode, 4'(response_words.size() - 1), header[7:0]})
-        fail($sformatf("response header %h to request %h", response_words[0], header));
-      for (int index = 1; index < response_words.size() && index <= 3; index++) begin
-        reply[index - 1] = response_words[index];
-        reply_count++;
-      end
-    end
-    config_busy = 1'b0;
-  endtask
+  `include "vtsel_bench_config.svh"
 
   // The word must be one that the selector used at a visit in the window
   task automatic read_status(input int port, input int vt, input bit exact, input logic [15:0] expected);
@@ -749,10 +449,6 @@ module vtsel_line_clock_tb;
   // ==========================================================================
   // One stop and restart
   // ==========================================================================
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(negedge sys_clk);
-  endtask
 
   task automatic stop_and_restart(input int port);
     int      other;

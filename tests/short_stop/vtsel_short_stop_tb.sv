@@ -7,15 +7,9 @@
 
 // The final netlists keep the macro instances under escaped names
 `ifdef VTSEL_GATE
-  `define VTSEL_STATUS_ARRAY(line)   u_harness.dut.line.\u_status_ram.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define VTSEL_POINTER_ARRAY(line)  u_harness.dut.line.\u_pointer_ram.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define VTSEL_OVERHEAD_ARRAY(line) u_harness.dut.line.\u_overhead_ram.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define VTSEL_STATUS_WRITE(line)   u_harness.dut.line.\u_status_ram.u_macro .A_MEN
+  `define VTSEL_STATUS_WRITE(line) u_harness.dut.line.\u_status_ram.u_macro .A_MEN
 `else
-  `define VTSEL_STATUS_ARRAY(line)   u_harness.dut.line.u_status_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define VTSEL_POINTER_ARRAY(line)  u_harness.dut.line.u_pointer_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define VTSEL_OVERHEAD_ARRAY(line) u_harness.dut.line.u_overhead_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define VTSEL_STATUS_WRITE(line)   u_harness.dut.line.u_status_ram.u_macro.A_MEN
+  `define VTSEL_STATUS_WRITE(line) u_harness.dut.line.u_status_ram.u_macro.A_MEN
 `endif
 
 module vtsel_short_stop_tb;
@@ -46,17 +40,9 @@ module vtsel_short_stop_tb;
     return 50;
   endfunction
 
-  function automatic int sys_period_from_plusargs();
-    real period_ns;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      return int'(period_ns * 1000.0);
-    return SYS_PERIOD_PS;
-  endfunction
-
   int          sys_period_ps = sys_period_from_plusargs();
   int          sys_high_ps   = sys_period_ps * sys_duty_from_plusargs() / 100;
   int unsigned seed;
-  int unsigned random_state;
   string       fault;
   string       mode;
   string       lengths_text;
@@ -108,20 +94,13 @@ module vtsel_short_stop_tb;
       rx_period[k]    = RX_NOMINAL_PS / (1.0 + rx_ppm[k] * 1.0e-6);
       rx_offset[k]    = random_range(0, int'(RX_NOMINAL_PS));
       source_delay[k] = random_range(0, 600);
-      for (int v = 0; v < VTS; v++) begin
-        vt_pointer[k][v] = 10'(random_range(0, 103));
-        vt_label[k][v]   = 3'(random_range(1, 7));
-      end
+      draw_vts(k);
     end
     $display("short-stop test: seed %0d mode %s fault '%s' sys_clk %0d ps, high %0d ps", seed, mode, fault,
              sys_period_ps, sys_high_ps);
     for (int k = 0; k < PORTS; k++)
       $display("FIGURE rx_clk port %0d %0.4f ps (%+0.1f ppm)", k, rx_period[k], rx_ppm[k]);
   end
-
-  function automatic int random_range(input int low, input int high);
-    return low + int'(next_random(random_state) % (high - low + 1));
-  endfunction
 
   task automatic parse_lengths();
     string item;
@@ -142,35 +121,18 @@ module vtsel_short_stop_tb;
   // ==========================================================================
 
   // Release 1.6 takes the entry's address into the parity, and release 1.5
-  // the word alone. The fill shows which, and every check then follows it.
-  // Release 1.6's top also takes the failed word where port_lost is set at
-  // the edge that captures a read, and so does the bench with that parity.
+  // the word alone. The fill shows which, and every word of the bench then
+  // follows it through word_parity_only. Release 1.6's top also takes the
+  // failed word where port_lost is set at the edge that captures a read, and
+  // so does the bench with that parity.
   bit address_parity;
   bit lost_replaces;
 
-  function automatic logic [15:0] entry_word(input logic [14:0] body, input int entry);
-    logic [8:0] address;
-    address = 9'(entry);
-    return {~(^body ^ (address_parity ? ^address : 1'b0)), body};
-  endfunction
-
-  function automatic logic [15:0] fill_word(input int entry);
-    return entry_word(15'h0002, entry);
-  endfunction
-
-  function automatic logic [15:0] vt_clear_word(input int port, input int vt);
-    return entry_word({6'd0, 1'b0, vt_label[port][vt], 6'd0}, vt);
-  endfunction
+  `include "vtsel_bench_clocks.svh"
 
   // ==========================================================================
-  // Clocks and reset
+  // Line clocks
   // ==========================================================================
-
-  logic        sys_clk;
-  logic        rst_n;
-  logic [3:0]  rx_clk;
-  int          cycle;
-  realtime     edge_time [128];
 
   bit          rx_running       [PORTS];
   bit          stop_request     [PORTS];
@@ -187,21 +149,6 @@ module vtsel_short_stop_tb;
   assign status_write[1] = `VTSEL_STATUS_WRITE(u_line1);
   assign status_write[2] = `VTSEL_STATUS_WRITE(u_line2);
   assign status_write[3] = `VTSEL_STATUS_WRITE(u_line3);
-
-  initial begin
-    sys_clk = 1'b0;
-    forever begin
-      #(sys_period_ps - sys_high_ps) sys_clk = 1'b1;
-      #(sys_high_ps)                 sys_clk = 1'b0;
-    end
-  end
-
-  initial cycle = 0;
-
-  always @(posedge sys_clk) begin
-    cycle = cycle + 1;
-    edge_time[cycle % 128] = $realtime;
-  end
 
   // Edges at absolute times, so the offset holds over the run to within 1 ps.
   // A stop holds the level after an edge; a write stop takes the rising edge
@@ -244,45 +191,11 @@ module vtsel_short_stop_tb;
     end
   end
 
-  // Frame strobe of the cross-connect, 8 kHz
-  logic xc_frame;
-
-  initial begin
-    xc_frame = 1'b0;
-    forever begin
-      repeat (14580) @(negedge sys_clk);
-      xc_frame = 1'b1;
-      @(negedge sys_clk);
-      xc_frame = 1'b0;
-    end
-  end
-
   // ==========================================================================
   // Design and line sources
   // ==========================================================================
 
-  bit          source_run [PORTS];
-
-  logic [15:0] cfg_in_data;
-  logic        cfg_in_valid;
-  logic        cfg_in_ready;
-  logic [15:0] cfg_out_data;
-  logic        cfg_out_valid;
-  logic        cfg_out_ready;
-  logic [9:0]  xc_pair;
-  logic        xc_select;
-  logic        xc_valid;
-
-  for (genvar k = 0; k < PORTS; k++) begin : g_source
-    initial begin
-      source_run[k] = 1'b0;
-      wait (sources_start);
-      repeat (source_delay[k]) @(negedge sys_clk);
-      source_run[k] = 1'b1;
-    end
-  end
-
-  vtsel_top_harness u_harness (.*);
+  `include "vtsel_bench_sources.svh"
 
   // ==========================================================================
   // Partition pins
@@ -367,68 +280,7 @@ module vtsel_short_stop_tb;
     .xc_select     (xc_select)
   );
 
-  // ==========================================================================
-  // SRAM model access
-  // ==========================================================================
-
-  task automatic load_vt(input int port, input int vt, input logic [31:0] pointer_word,
-                         input logic [31:0] overhead_word, input logic [15:0] status_word);
-    case (port)
-      0: begin
-        `VTSEL_POINTER_ARRAY(u_line0)[vt]  = pointer_word;
-        `VTSEL_OVERHEAD_ARRAY(u_line0)[vt] = overhead_word;
-        `VTSEL_STATUS_ARRAY(u_line0)[vt]   = status_word;
-      end
-      1: begin
-        `VTSEL_POINTER_ARRAY(u_line1)[vt]  = pointer_word;
-        `VTSEL_OVERHEAD_ARRAY(u_line1)[vt] = overhead_word;
-        `VTSEL_STATUS_ARRAY(u_line1)[vt]   = status_word;
-      end
-      2: begin
-        `VTSEL_POINTER_ARRAY(u_line2)[vt]  = pointer_word;
-        `VTSEL_OVERHEAD_ARRAY(u_line2)[vt] = overhead_word;
-        `VTSEL_STATUS_ARRAY(u_line2)[vt]   = status_word;
-      end
-      default: begin
-        `VTSEL_POINTER_ARRAY(u_line3)[vt]  = pointer_word;
-        `VTSEL_OVERHEAD_ARRAY(u_line3)[vt] = overhead_word;
-        `VTSEL_STATUS_ARRAY(u_line3)[vt]   = status_word;
-      end
-    endcase
-  endtask
-
-  task automatic write_status(input int port, input int entry, input logic [15:0] status_word);
-    case (port)
-      0:       `VTSEL_STATUS_ARRAY(u_line0)[entry] = status_word;
-      1:       `VTSEL_STATUS_ARRAY(u_line1)[entry] = status_word;
-      2:       `VTSEL_STATUS_ARRAY(u_line2)[entry] = status_word;
-      default: `VTSEL_STATUS_ARRAY(u_line3)[entry] = status_word;
-    endcase
-  endtask
-
-  function automatic logic [15:0] stored_status(input int port, input int entry);
-    case (port)
-      0:       return `VTSEL_STATUS_ARRAY(u_line0)[entry];
-      1:       return `VTSEL_STATUS_ARRAY(u_line1)[entry];
-      2:       return `VTSEL_STATUS_ARRAY(u_line2)[entry];
-      default: return `VTSEL_STATUS_ARRAY(u_line3)[entry];
-    endcase
-  endfunction
-
-  function automatic logic [31:0] stored_pointer(input int port, input int entry);
-    case (port)
-      0:       return `VTSEL_POINTER_ARRAY(u_line0)[entry];
-      1:       return `VTSEL_POINTER_ARRAY(u_line1)[entry];
-      2:       return `VTSEL_POINTER_ARRAY(u_line2)[entry];
-      default: return `VTSEL_POINTER_ARRAY(u_line3)[entry];
-    endcase
-  endfunction
-
-  task automatic load_port(input int port);
-    for (int vt = 0; vt < VTS; vt++)
-      load_vt(port, vt, norm_pointer_context(vt_pointer[port][vt]),
-              norm_overhead_context(vt_label[port][vt]), vt_clear_word(port, vt));
-  endtask
+  `include "vtsel_bench_memories.svh"
 
   // ==========================================================================
   // Port phases and the read monitor
@@ -457,49 +309,21 @@ module vtsel_short_stop_tb;
   int          first_init_cycle;
   int          reads_checked;
 
-  logic        monitor_valid_d1 [PORTS];
-  logic        monitor_valid_d2 [PORTS];
-  logic [8:0]  monitor_addr_d1  [PORTS];
-  logic [8:0]  monitor_addr_d2  [PORTS];
+  `include "vtsel_bench_reads.svh"
 
   initial begin
     worst_declare    = 0.0;
     first_init_cycle = 0;
     reads_checked    = 0;
     for (int k = 0; k < PORTS; k++) begin
-      phase[k]            = PHASE_INIT;
-      override_seen[k]    = 1'b1;
-      monitor_valid_d1[k] = 1'b0;
-      monitor_valid_d2[k] = 1'b0;
-      stale_reads[k]      = 0;
-      replaced_reads[k]   = 0;
-      wrong_reads[k]      = 0;
-      declare_cycle[k]    = 32'h7fffffff;
+      phase[k]          = PHASE_INIT;
+      override_seen[k]  = 1'b1;
+      stale_reads[k]    = 0;
+      replaced_reads[k] = 0;
+      wrong_reads[k]    = 0;
+      declare_cycle[k]  = 32'h7fffffff;
     end
   end
-
-  function automatic real cycles_since(input realtime start, input int edge_cycle);
-    return (edge_time[edge_cycle % 128] - start) / real'(sys_period_ps);
-  endfunction
-
-  task automatic check_filled_port(input int port);
-    int          bad_status;
-    int          bad_pointer;
-    logic [31:0] pointer_word;
-    bad_status  = 0;
-    bad_pointer = 0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      pointer_word = stored_pointer(port, entry);
-      if (stored_status(port, entry) !== fill_word(entry))
-        bad_status++;
-      if ($isunknown(pointer_word) || pointer_word[1:0] == 2'b01 || pointer_word[1:0] == 2'b10)
-        bad_pointer++;
-    end
-    if (bad_status != 0)
-      fail($sformatf("port %0d: %0d status entries not LOP-V when init done was seen", port, bad_status));
-    if (bad_pointer != 0)
-      fail($sformatf("port %0d: %0d pointer contexts not LOP when init done was seen", port, bad_pointer));
-  endtask
 
   // A wrong read is reported once a stop, and counted
   task automatic wrong_read(input int port, input string message);
@@ -518,7 +342,7 @@ module vtsel_short_stop_tb;
       fail($sformatf("port %0d read entry %0d", port, vt));
       return;
     end
-    clear = vt_clear_word(port, vt);
+    clear = clear_word(vt_label[port][vt], vt);
     reads_checked++;
 
     case (phase[port])
@@ -610,10 +434,7 @@ module vtsel_short_stop_tb;
     for (int k = 0; k < PORTS; k++) begin
       if (monitor_valid_d2[k] === 1'b1 && rst_n === 1'b1 && reset_applied)
         monitor_read(k, cycle - 1, int'(monitor_addr_d2[k]), pin_status[k], pin_override[k], pin_lost[k]);
-      monitor_valid_d2[k] = monitor_valid_d1[k];
-      monitor_addr_d2[k]  = monitor_addr_d1[k];
-      monitor_valid_d1[k] = probe_read_enable[k] === 1'b1;
-      monitor_addr_d1[k]  = probe_read_addr[k];
+      shift_reads(k);
     end
   end
 
@@ -650,21 +471,7 @@ module vtsel_short_stop_tb;
   // Unknown control outputs
   // ==========================================================================
 
-  bit x_check;
-
-  initial x_check = 1'b0;
-
-  always @(negedge sys_clk) begin
-    if (x_check) begin
-      if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid) || $isunknown(xc_valid))
-        fail($sformatf("cycle %0d: unknown control output: cfg_in_ready %b cfg_out_valid %b xc_valid %b",
-                       cycle, cfg_in_ready, cfg_out_valid, xc_valid));
-      if (xc_valid === 1'b1 && ($isunknown(xc_select) || $isunknown(xc_pair)))
-        fail($sformatf("cycle %0d: post with unknown xc_pair %b or xc_select %b", cycle, xc_pair, xc_select));
-      if (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data))
-        fail($sformatf("cycle %0d: response word unknown %b", cycle, cfg_out_data));
-    end
-  end
+  `include "vtsel_bench_outputs.svh"
 
   // ==========================================================================
   // Posts at the cross-connect pins
@@ -731,63 +538,7 @@ module vtsel_short_stop_tb;
   // Configuration port
   // ==========================================================================
 
-  bit          config_busy;
-  logic [15:0] response_words [$];
-  logic [7:0]  next_tag;
-
-  initial begin
-    cfg_in_data   = 16'd0;
-    cfg_in_valid  = 1'b0;
-    cfg_out_ready = 1'b1;
-    config_busy   = 1'b0;
-    next_tag      = 8'h10;
-  end
-
-  always @(negedge sys_clk) begin
-    if (cfg_out_valid === 1'b1 && cfg_out_ready)
-      response_words.push_back(cfg_out_data);
-  end
-
-  task automatic config_request(input logic [3:0] opcode, input logic [15:0] argument,
-                                output logic [15:0] reply [3], output int reply_count);
-    logic [15:0] header;
-    int          waited;
-
-    while (config_busy)
-      @(negedge sys_clk);
-    config_busy = 1'b1;
-    @(negedge sys_clk);
-    response_words.delete();
-    header   = {opcode, 4'd1, next_tag};
-    next_tag = next_tag + 8'd1;
-    for (int index = 0; index < 2; index++) begin
-      cfg_in_data  = index == 0 ? header : argument;
-      cfg_in_valid = 1'b1;
-      while (cfg_in_ready !== 1'b1)
-        @(negedge sys_clk);
-      @(negedge sys_clk);
-    end
-    cfg_in_valid = 1'b0;
-
-    waited = 0;
-    while ((response_words.size() == 0 || response_words.size() < 1 + int'(response_words[0][11:8])) &&
-           waited < 3000) begin
-      @(negedge sys_clk);
-      waited++;
-    end
-    reply_count = 0;
-    if (waited >= 3000) begin
-      fail($sformatf("no response to opcode %0d within 3000 cycles", opcode));
-    end else begin
-      if (response_words[0] !== {opcode, 4'(response_words.size() - 1), header[7:0]})
-        fail($sformatf("response header %h to request %h", response_words[0], header));
-      for (int index = 1; index < response_words.size() && index <= 3; index++) begin
-        reply[index - 1] = response_words[index];
-        reply_count++;
-      end
-    end
-    config_busy = 1'b0;
-  endtask
+  `include "vtsel_bench_config.svh"
 
   // ==========================================================================
   // One stop and restart
@@ -807,10 +558,6 @@ module vtsel_short_stop_tb;
     undeclared_stops = 0;
     total_replaced   = 0;
   end
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(negedge sys_clk);
-  endtask
 
   function automatic string kind_name(input int kind);
     case (kind)
@@ -1048,6 +795,7 @@ module vtsel_short_stop_tb;
   initial begin
     logic [15:0] reply [3];
     int          reply_count;
+    int          taken_cycle;
     int          deadline;
     logic [15:0] reject_base;
 
@@ -1082,14 +830,15 @@ module vtsel_short_stop_tb;
       address_parity = 1'b0;
     else
       fail($sformatf("fill word %h at entry 1 of port 0", stored_status(0, 1)));
-    lost_replaces = address_parity && fault != "lost_ignored";
+    word_parity_only = !address_parity;
+    lost_replaces    = address_parity && fault != "lost_ignored";
     $display("status parity over the word%s, words replaced on port_override%s",
              address_parity ? " and the entry's address" : " alone", lost_replaces ? " and port_lost" : "");
     for (int k = 0; k < PORTS; k++)
       check_filled_port(k);
 
     enable_cycle = cycle + 2;
-    config_request(OPCODE_READ_REG, 16'd2, reply, reply_count);
+    config_request(OPCODE_READ_REG, 16'd2, reply, reply_count, taken_cycle);
     reject_base = reply[0];
     wait_cycles(8);
 
@@ -1122,11 +871,11 @@ module vtsel_short_stop_tb;
     end
 
     // Final counts and port state
-    config_request(OPCODE_READ_REG, 16'd2, reply, reply_count);
+    config_request(OPCODE_READ_REG, 16'd2, reply, reply_count, taken_cycle);
     if (reply_count != 1 || reply[0] - reject_base !== 16'(u_reference.rejected_visits))
       fail($sformatf("REJECT_COUNT rose by %0d, the reference rejected %0d visits", reply[0] - reject_base,
                      u_reference.rejected_visits));
-    config_request(OPCODE_READ_REG, 16'd4, reply, reply_count);
+    config_request(OPCODE_READ_REG, 16'd4, reply, reply_count, taken_cycle);
     if (reply_count != 1 || reply[0][7:0] !== 8'h00)
       fail($sformatf("PORT_STATE %h at the end, expected 00", reply[0]));
 

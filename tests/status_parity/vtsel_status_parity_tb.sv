@@ -5,8 +5,7 @@
 
 `timescale 1ps/1ps
 
-`define VTSEL_ARRAY(line, ram) u_harness.dut.line.ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-`define VTSEL_WRITE_PORT       u_harness.dut.u_line0.u_status_ram
+`define VTSEL_WRITE_PORT u_harness.dut.u_line0.u_status_ram
 
 module vtsel_status_parity_tb;
 
@@ -29,6 +28,7 @@ module vtsel_status_parity_tb;
   localparam logic [15:0] REJECT_INDEX = 16'd2;
   localparam logic [15:0] STATE_INDEX  = 16'd4;
   localparam logic [3:0]  OPCODE_DRAIN = 4'd7;
+  localparam logic [7:0]  FIRST_TAG    = 8'h30;
 
   // ==========================================================================
   // Run settings
@@ -41,7 +41,6 @@ module vtsel_status_parity_tb;
   string       fault;
   string       rules;
   int unsigned seed;
-  int unsigned random_state;
   int          source_vt;
   int          landing_vt;
   int          flipped_bit;
@@ -52,10 +51,6 @@ module vtsel_status_parity_tb;
   int          rx_period [PORTS];
   int          rx_offset [PORTS];
   int          source_delay [PORTS];
-
-  function automatic int random_range(input int low, input int high);
-    return low + int'(next_random(random_state) % (high - low + 1));
-  endfunction
 
   // Column of a VT's V byte within row 0
   function automatic int v_column(input int vt);
@@ -81,10 +76,7 @@ module vtsel_status_parity_tb;
       rx_period[k]    = RX_PERIOD_PS - 1 + random_range(0, 2);
       rx_offset[k]    = random_range(0, RX_PERIOD_PS);
       source_delay[k] = random_range(0, 600);
-      for (int v = 0; v < VTS; v++) begin
-        vt_pointer[k][v] = 10'(random_range(0, 103));
-        vt_label[k][v]   = 3'(random_range(1, 7));
-      end
+      draw_vts(k);
     end
     source_delay[0] = 0;
     do begin
@@ -104,169 +96,39 @@ module vtsel_status_parity_tb;
              source_vt, source_pair, flipped_bit, landing_vt, landing_pair);
   end
 
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
+  // sys_clk of the slower grade
+  int sys_period_ps = SYS_PERIOD_PS;
+  int sys_high_ps   = SYS_PERIOD_PS / 2;
 
-  logic        sys_clk;
-  logic        rst_n;
-  logic [3:0]  rx_clk;
-  int          cycle;
-  int          rx_edges [PORTS];
+  `include "vtsel_bench_clocks.svh"
 
-  initial begin
-    sys_clk = 1'b0;
-    forever begin
-      #(SYS_PERIOD_PS / 2 + 1) sys_clk = 1'b1;
-      #(SYS_PERIOD_PS / 2)     sys_clk = 1'b0;
-    end
-  end
-
-  initial cycle = 0;
-
-  always @(posedge sys_clk)
-    cycle = cycle + 1;
-
-  logic xc_frame;
-
-  initial begin
-    xc_frame = 1'b0;
-    forever begin
-      repeat (14580) @(negedge sys_clk);
-      xc_frame = 1'b1;
-      @(negedge sys_clk);
-      xc_frame = 1'b0;
-    end
-  end
+  int rx_edges [PORTS];
 
   // ==========================================================================
   // Design and line sources
   // ==========================================================================
 
-  bit          source_run [PORTS];
-  bit          sources_start;
-  logic [15:0] cfg_in_data;
-  logic        cfg_in_valid;
-  logic        cfg_in_ready;
-  logic [15:0] cfg_out_data;
-  logic        cfg_out_valid;
-  logic        cfg_out_ready;
-  logic [9:0]  xc_pair;
-  logic        xc_select;
-  logic        xc_valid;
+  bit sources_start;
 
   initial sources_start = 1'b0;
 
-  for (genvar k = 0; k < PORTS; k++) begin : g_source
-    initial begin
-      source_run[k] = 1'b0;
-      wait (sources_start);
-      repeat (source_delay[k]) @(negedge sys_clk);
-      source_run[k] = 1'b1;
-    end
-  end
-
-  vtsel_top_harness u_harness (.*);
+  `include "vtsel_bench_sources.svh"
 
   // ==========================================================================
   // Probes and selection reference
   // ==========================================================================
 
-  wire        probe_read_enable [PORTS];
-  wire [8:0]  probe_read_addr   [PORTS];
-  wire [15:0] probe_status      [PORTS];
-  wire        probe_override    [PORTS];
+  // rst_n is low from time 0
+  bit reset_applied = 1'b1;
 
-  assign probe_read_enable[0] = u_harness.dut.u_line0.u_status_ram.read_enable;
-  assign probe_read_enable[1] = u_harness.dut.u_line1.u_status_ram.read_enable;
-  assign probe_read_enable[2] = u_harness.dut.u_line2.u_status_ram.read_enable;
-  assign probe_read_enable[3] = u_harness.dut.u_line3.u_status_ram.read_enable;
-  assign probe_read_addr[0]   = u_harness.dut.u_line0.u_status_ram.read_addr;
-  assign probe_read_addr[1]   = u_harness.dut.u_line1.u_status_ram.read_addr;
-  assign probe_read_addr[2]   = u_harness.dut.u_line2.u_status_ram.read_addr;
-  assign probe_read_addr[3]   = u_harness.dut.u_line3.u_status_ram.read_addr;
-  assign probe_status[0]      = u_harness.dut.u_line0.status_data;
-  assign probe_status[1]      = u_harness.dut.u_line1.status_data;
-  assign probe_status[2]      = u_harness.dut.u_line2.status_data;
-  assign probe_status[3]      = u_harness.dut.u_line3.status_data;
-  assign probe_override[0]    = u_harness.dut.u_line0.port_override;
-  assign probe_override[1]    = u_harness.dut.u_line1.port_override;
-  assign probe_override[2]    = u_harness.dut.u_line2.port_override;
-  assign probe_override[3]    = u_harness.dut.u_line3.port_override;
-
-  // The top also takes the failed word where port_lost is set at the edge
-  // that captures a read
-  wire        probe_lost     [PORTS];
-  wire        probe_replaced [PORTS];
-
-  assign probe_lost[0] = u_harness.dut.u_line0.port_lost;
-  assign probe_lost[1] = u_harness.dut.u_line1.port_lost;
-  assign probe_lost[2] = u_harness.dut.u_line2.port_lost;
-  assign probe_lost[3] = u_harness.dut.u_line3.port_lost;
-
-  for (genvar k = 0; k < PORTS; k++) begin : g_replaced
-    assign probe_replaced[k] = probe_override[k] | probe_lost[k];
-  end
+  `include "vtsel_bench_probes.svh"
 
   wire        write_enable = `VTSEL_WRITE_PORT.write_men;
   wire [8:0]  write_addr   = `VTSEL_WRITE_PORT.write_addr;
   wire [15:0] write_data   = `VTSEL_WRITE_PORT.write_data;
   wire [8:0]  driven_addr  = u_harness.dut.u_line0.status_write_addr;
 
-  int enable_cycle = 1000000000;
-
-  vtsel_selector_reference #(
-    .ENTRY_PARITY (1'b1)
-  ) u_reference (
-    .sys_clk       (sys_clk),
-    .cycle         (cycle),
-    .enable_cycle  (enable_cycle),
-    .read_enable   (probe_read_enable),
-    .read_addr     (probe_read_addr),
-    .status_data   (probe_status),
-    .port_override (probe_replaced),
-    .xc_valid      (xc_valid),
-    .xc_pair       (xc_pair),
-    .xc_select     (xc_select)
-  );
-
-  // ==========================================================================
-  // SRAM model access
-  // ==========================================================================
-
-  task automatic load_vt(input int port, input int vt, input logic [31:0] pointer_word,
-                         input logic [31:0] overhead_word, input logic [15:0] status_word);
-    case (port)
-      0: begin
-        `VTSEL_ARRAY(u_line0, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line0, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line0, u_status_ram)[vt]   = status_word;
-      end
-      1: begin
-        `VTSEL_ARRAY(u_line1, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line1, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line1, u_status_ram)[vt]   = status_word;
-      end
-      2: begin
-        `VTSEL_ARRAY(u_line2, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line2, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line2, u_status_ram)[vt]   = status_word;
-      end
-      default: begin
-        `VTSEL_ARRAY(u_line3, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line3, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line3, u_status_ram)[vt]   = status_word;
-      end
-    endcase
-  endtask
-
-  function automatic logic [15:0] stored_status(input int vt);
-    return `VTSEL_ARRAY(u_line0, u_status_ram)[vt];
-  endfunction
-
-  task automatic write_status(input int vt, input logic [15:0] word);
-    `VTSEL_ARRAY(u_line0, u_status_ram)[vt] = word;
-  endtask
+  `include "vtsel_bench_memories.svh"
 
   // ==========================================================================
   // Line clocks and the misdirected write
@@ -304,7 +166,7 @@ module vtsel_status_parity_tb;
     forced_addr = 9'(source_vt ^ flips);
     if (fault == "no_flip")
       forced_addr = 9'(source_vt);
-    source_word = stored_status(source_vt);
+    source_word = stored_status(0, source_vt);
     landed_word = write_data;
     force `VTSEL_WRITE_PORT.write_addr = forced_addr;
     $display("%0t: cycle %0d: port 0 status write %h of VT %0d forced to entry %0d", $realtime, cycle, write_data,
@@ -349,7 +211,7 @@ module vtsel_status_parity_tb;
           landing_cycle = cycle;
           landed        = 1'b1;
           $display("%0t: cycle %0d: entry %0d holds %h, entry %0d holds %h", $realtime, cycle, forced_addr,
-                   stored_status(int'(forced_addr)), source_vt, stored_status(source_vt));
+                   stored_status(0, int'(forced_addr)), source_vt, stored_status(0, source_vt));
           #(period / 2 - 2);
         end else begin
           #(period / 2);
@@ -378,7 +240,6 @@ module vtsel_status_parity_tb;
     int  row;
     int  column;
     int  frame_phase;
-    int  sts_column;
     int  vt_column;
     int  vt;
     int  number;
@@ -392,14 +253,7 @@ module vtsel_status_parity_tb;
       frame_phase = u_harness.g_source[0].u_source.frame_phase;
       if (row == 0 && column == 0 && frame_phase == 0)
         multiframe_index++;
-      sts_column = column / 12;
-      vt_column  = -1;
-      if (sts_column >= 4 && sts_column <= 31)
-        vt_column = sts_column - 4;
-      else if (sts_column >= 33 && sts_column <= 60)
-        vt_column = sts_column - 5;
-      else if (sts_column >= 62)
-        vt_column = sts_column - 6;
+      vt_column = vt_column_at(column);
       if (vt_column >= 0) begin
         vt     = (column % 12) * 28 + vt_column % 28;
         number = 3 * row + vt_column / 28;
@@ -445,15 +299,15 @@ module vtsel_status_parity_tb;
 
   always @(posedge rx_clk[0]) begin
     #2;
-    if (landed && !source_rewritten && !source_reported && stored_status(source_vt) !== source_word) begin
+    if (landed && !source_rewritten && !source_reported && stored_status(0, source_vt) !== source_word) begin
       source_reported = 1'b1;
       fail($sformatf("port 0 VT %0d: entry missed by the write changed from %h to %h before its own next write",
-                     source_vt, source_word, stored_status(source_vt)));
+                     source_vt, source_word, stored_status(0, source_vt)));
     end
-    if (landed && !landing_rewritten && !landing_reported && stored_status(landing_vt) !== landed_word) begin
+    if (landed && !landing_rewritten && !landing_reported && stored_status(0, landing_vt) !== landed_word) begin
       landing_reported = 1'b1;
       fail($sformatf("port 0 VT %0d: landed entry holds %h, not the stray word %h", landing_vt,
-                     stored_status(landing_vt), landed_word));
+                     stored_status(0, landing_vt), landed_word));
     end
     if (landed && write_addr !== driven_addr && !stuck_reported) begin
       stuck_reported = 1'b1;
@@ -468,7 +322,7 @@ module vtsel_status_parity_tb;
     if (fault == "missed_entry") begin
       wait (landed);
       repeat (20) @(negedge sys_clk);
-      write_status(source_vt, landed_word);
+      write_status(0, source_vt, landed_word);
     end
   end
 
@@ -479,18 +333,12 @@ module vtsel_status_parity_tb;
   bit         monitor_on;
   int         monitored_reads;
   bit         change_reported [PORTS][VTS];
-  logic       monitor_valid_d1 [PORTS];
-  logic       monitor_valid_d2 [PORTS];
-  logic [8:0] monitor_addr_d1  [PORTS];
-  logic [8:0] monitor_addr_d2  [PORTS];
+
+  `include "vtsel_bench_reads.svh"
 
   initial begin
     monitor_on      = 1'b0;
     monitored_reads = 0;
-    for (int k = 0; k < PORTS; k++) begin
-      monitor_valid_d1[k] = 1'b0;
-      monitor_valid_d2[k] = 1'b0;
-    end
   end
 
   always @(negedge sys_clk) begin
@@ -513,10 +361,7 @@ module vtsel_status_parity_tb;
           end
         end
       end
-      monitor_valid_d2[k] = monitor_valid_d1[k];
-      monitor_addr_d2[k]  = monitor_addr_d1[k];
-      monitor_valid_d1[k] = probe_read_enable[k] === 1'b1;
-      monitor_addr_d1[k]  = probe_read_addr[k];
+      shift_reads(k);
     end
   end
 
@@ -524,21 +369,7 @@ module vtsel_status_parity_tb;
   // Unknown control outputs
   // ==========================================================================
 
-  bit x_check;
-
-  initial x_check = 1'b0;
-
-  always @(negedge sys_clk) begin
-    if (x_check) begin
-      if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid) || $isunknown(xc_valid))
-        fail($sformatf("cycle %0d: unknown control output: cfg_in_ready %b cfg_out_valid %b xc_valid %b",
-                       cycle, cfg_in_ready, cfg_out_valid, xc_valid));
-      if (xc_valid === 1'b1 && ($isunknown(xc_select) || $isunknown(xc_pair)))
-        fail($sformatf("cycle %0d: post with unknown xc_pair %b or xc_select %b", cycle, xc_pair, xc_select));
-      if (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data))
-        fail($sformatf("cycle %0d: response word unknown %b", cycle, cfg_out_data));
-    end
-  end
+  `include "vtsel_bench_outputs.svh"
 
   // ==========================================================================
   // Posts at the cross-connect pins
@@ -582,75 +413,7 @@ module vtsel_status_parity_tb;
   // Configuration port
   // ==========================================================================
 
-  logic [15:0] replies [$];
-  logic [7:0]  tag;
-  int          taken_cycle;
-  int          answer_cycle;
-
-  initial begin
-    cfg_in_data   = 16'd0;
-    cfg_in_valid  = 1'b0;
-    cfg_out_ready = 1'b1;
-    tag           = 8'h30;
-  end
-
-  always @(negedge sys_clk)
-    if (cfg_out_valid === 1'b1)
-      replies.push_back(cfg_out_data);
-
-  // Header and arguments; taken_cycle is the cycle the last word was taken,
-  // answer_cycle the cycle the response was whole
-  task automatic request(input logic [3:0] opcode, input logic [15:0] arguments [$], input int limit,
-                         output logic [15:0] words [$]);
-    logic [15:0] packet [$];
-    replies.delete();
-    tag++;
-    packet = {};
-    packet.push_back({opcode, 4'(arguments.size()), tag});
-    foreach (arguments[index])
-      packet.push_back(arguments[index]);
-    foreach (packet[index]) begin
-      cfg_in_data  = packet[index];
-      cfg_in_valid = 1'b1;
-      @(posedge sys_clk iff cfg_in_ready === 1'b1);
-      @(negedge sys_clk);
-      taken_cycle = cycle;
-    end
-    cfg_in_valid = 1'b0;
-    for (int waited = 0; waited < limit; waited++) begin
-      if (replies.size() != 0 && replies.size() >= 1 + int'(replies[0][11:8]))
-        break;
-      @(negedge sys_clk);
-    end
-    answer_cycle = cycle;
-    words = {};
-    if (replies.size() == 0 || replies.size() < 1 + int'(replies[0][11:8]))
-      fail($sformatf("no response to opcode %0d within %0d cycles", opcode, limit));
-    else if (replies[0] !== {opcode, 4'(replies.size() - 1), tag})
-      fail($sformatf("response header %h to opcode %0d tag %h", replies[0], opcode, tag));
-    else
-      words = replies[1:$];
-  endtask
-
-  task automatic read_register(input logic [15:0] index, output logic [15:0] value);
-    logic [15:0] words [$];
-    request(OPCODE_READ_REG, {index}, 3000, words);
-    value = 16'hxxxx;
-    if (words.size() != 1)
-      fail($sformatf("READ_REG %0d: %0d response words", index, words.size()));
-    else
-      value = words[0];
-  endtask
-
-  task automatic read_state(input int pair, input int limit, output logic [31:0] value);
-    logic [15:0] words [$];
-    request(OPCODE_READ_STATE, {16'(pair)}, limit, words);
-    value = 32'hxxxx_xxxx;
-    if (words.size() != 2)
-      fail($sformatf("READ_STATE pair %0d: %0d response words", pair, words.size()));
-    else
-      value = {words[1], words[0]};
-  endtask
+  `include "vtsel_bench_packets.svh"
 
   // Two reads of REJECT_COUNT exactly sweeps x 672 cycles apart
   task automatic count_rise(input int sweeps, output int rise);
@@ -684,10 +447,6 @@ module vtsel_status_parity_tb;
       entries.push_back(words[0]);
     end
     fail("DRAIN_LOG: the log did not empty");
-  endtask
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(negedge sys_clk);
   endtask
 
   // ==========================================================================
@@ -724,9 +483,7 @@ module vtsel_status_parity_tb;
 
     // Acquired state in the SRAM models, then the sources
     for (int k = 0; k < PORTS; k++)
-      for (int vt = 0; vt < VTS; vt++)
-        load_vt(k, vt, norm_pointer_context(vt_pointer[k][vt]), norm_overhead_context(vt_label[k][vt]),
-                clear_word(vt_label[k][vt], vt));
+      load_port(k);
     wait_cycles(8);
     monitor_on    = 1'b1;
     sources_start = 1'b1;
@@ -769,14 +526,14 @@ module vtsel_status_parity_tb;
       if (landing_rewrite_v2 != PIPELINE_RX)
         fail($sformatf("port 0 VT %0d: landed entry rewritten at rising edge %0d after its V2 byte, expected %0d",
                        landing_vt, landing_rewrite_v2, PIPELINE_RX));
-      if (stored_status(landing_vt) !== clear_word(vt_label[0][landing_vt], landing_vt))
+      if (stored_status(0, landing_vt) !== clear_word(vt_label[0][landing_vt], landing_vt))
         fail($sformatf("port 0 VT %0d: landed entry rewritten to %h, expected %h", landing_vt,
-                       stored_status(landing_vt), clear_word(vt_label[0][landing_vt], landing_vt)));
+                       stored_status(0, landing_vt), clear_word(vt_label[0][landing_vt], landing_vt)));
     end
 
     // Accepted again after the rewrite
     if (fault == "second_stray")
-      write_status(landing_vt, landed_word);
+      write_status(0, landing_vt, landed_word);
     count_rise(QUIET_SWEEPS, rise);
     if (rise != 0)
       fail($sformatf("REJECT_COUNT rose by %0d over %0d sweeps after the rewrite", rise, QUIET_SWEEPS));

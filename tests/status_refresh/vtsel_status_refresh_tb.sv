@@ -5,8 +5,6 @@
 
 `timescale 1ps/1ps
 
-`define VTSEL_ARRAY(line, ram) u_harness.dut.line.ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-
 module vtsel_status_refresh_tb;
 
   import vtsel_line_clock_pkg::*;
@@ -32,6 +30,7 @@ module vtsel_status_refresh_tb;
   localparam logic [31:0] SWITCHED      = 32'h0000_0013;
   localparam logic [15:0] REJECT_INDEX  = 16'd2;
   localparam logic [15:0] STATE_INDEX   = 16'd4;
+  localparam logic [7:0]  FIRST_TAG     = 8'h60;
 
   // ==========================================================================
   // Case and run settings
@@ -41,7 +40,6 @@ module vtsel_status_refresh_tb;
   string       case_file;
   string       fault;
   int unsigned seed;
-  int unsigned random_state;
   int          case_number;
 
   int          kind;
@@ -62,10 +60,6 @@ module vtsel_status_refresh_tb;
   int          rx_period [PORTS];
   int          rx_offset [PORTS];
   int          source_delay [PORTS];
-
-  function automatic int random_range(input int low, input int high);
-    return low + int'(next_random(random_state) % (high - low + 1));
-  endfunction
 
   function automatic logic [31:0] field(input int index);
     return case_words[(case_number - 1) * FIELDS + index];
@@ -125,10 +119,7 @@ module vtsel_status_refresh_tb;
       rx_period[k]    = RX_PERIOD_PS - 1 + random_range(0, 2);
       rx_offset[k]    = random_range(0, RX_PERIOD_PS);
       source_delay[k] = random_range(0, 600);
-      for (int v = 0; v < VTS; v++) begin
-        vt_pointer[k][v] = 10'(random_range(0, 103));
-        vt_label[k][v]   = 3'(random_range(1, 7));
-      end
+      draw_vts(k);
     end
     if (field(3) < 104)
       vt_pointer[protection][case_vt] = 10'(field(3));
@@ -146,59 +137,20 @@ module vtsel_status_refresh_tb;
              refresh_bound, SWITCH_MARGIN);
   end
 
-  // ==========================================================================
-  // Clocks and reset
-  // ==========================================================================
+  // sys_clk of the slower grade
+  int sys_period_ps = SYS_PERIOD_PS;
+  int sys_high_ps   = SYS_PERIOD_PS / 2;
 
-  logic        sys_clk;
-  logic        rst_n;
-  logic [3:0]  rx_clk;
-  int          cycle;
-  int          rx_edges [PORTS];
+  `include "vtsel_bench_clocks.svh"
 
-  initial begin
-    sys_clk = 1'b0;
-    forever begin
-      #(SYS_PERIOD_PS / 2 + 1) sys_clk = 1'b1;
-      #(SYS_PERIOD_PS / 2)     sys_clk = 1'b0;
-    end
-  end
-
-  initial cycle = 0;
-
-  always @(posedge sys_clk)
-    cycle = cycle + 1;
-
-  // Frame strobe of the cross-connect, 8 kHz
-  logic xc_frame;
-
-  initial begin
-    xc_frame = 1'b0;
-    forever begin
-      repeat (14580) @(negedge sys_clk);
-      xc_frame = 1'b1;
-      @(negedge sys_clk);
-      xc_frame = 1'b0;
-    end
-  end
+  int rx_edges [PORTS];
 
   // ==========================================================================
   // Design and line sources
   // ==========================================================================
 
-  bit          source_run [PORTS];
-  bit          sources_start;
-
-  logic [15:0] cfg_in_data;
-  logic        cfg_in_valid;
-  logic        cfg_in_ready;
-  logic [15:0] cfg_out_data;
-  logic        cfg_out_valid;
-  logic        cfg_out_ready;
-  logic [9:0]  xc_pair;
-  logic        xc_select;
-  logic        xc_valid;
-  realtime     protection_start;
+  bit      sources_start;
+  realtime protection_start;
 
   initial sources_start = 1'b0;
 
@@ -226,29 +178,9 @@ module vtsel_status_refresh_tb;
   // Probes into the partitions
   // ==========================================================================
 
-  wire        probe_read_enable  [PORTS];
-  wire [8:0]  probe_read_addr    [PORTS];
-  wire [15:0] probe_status       [PORTS];
-  wire        probe_override     [PORTS];
-  wire        probe_write_enable [PORTS];
-  wire [8:0]  probe_write_addr   [PORTS];
+  wire       probe_write_enable [PORTS];
+  wire [8:0] probe_write_addr   [PORTS];
 
-  assign probe_read_enable[0]  = u_harness.dut.u_line0.u_status_ram.read_enable;
-  assign probe_read_enable[1]  = u_harness.dut.u_line1.u_status_ram.read_enable;
-  assign probe_read_enable[2]  = u_harness.dut.u_line2.u_status_ram.read_enable;
-  assign probe_read_enable[3]  = u_harness.dut.u_line3.u_status_ram.read_enable;
-  assign probe_read_addr[0]    = u_harness.dut.u_line0.u_status_ram.read_addr;
-  assign probe_read_addr[1]    = u_harness.dut.u_line1.u_status_ram.read_addr;
-  assign probe_read_addr[2]    = u_harness.dut.u_line2.u_status_ram.read_addr;
-  assign probe_read_addr[3]    = u_harness.dut.u_line3.u_status_ram.read_addr;
-  assign probe_status[0]       = u_harness.dut.u_line0.status_data;
-  assign probe_status[1]       = u_harness.dut.u_line1.status_data;
-  assign probe_status[2]       = u_harness.dut.u_line2.status_data;
-  assign probe_status[3]       = u_harness.dut.u_line3.status_data;
-  assign probe_override[0]     = u_harness.dut.u_line0.port_override;
-  assign probe_override[1]     = u_harness.dut.u_line1.port_override;
-  assign probe_override[2]     = u_harness.dut.u_line2.port_override;
-  assign probe_override[3]     = u_harness.dut.u_line3.port_override;
   assign probe_write_enable[0] = u_harness.dut.u_line0.u_status_ram.write_men;
   assign probe_write_enable[1] = u_harness.dut.u_line1.u_status_ram.write_men;
   assign probe_write_enable[2] = u_harness.dut.u_line2.u_status_ram.write_men;
@@ -258,90 +190,12 @@ module vtsel_status_refresh_tb;
   assign probe_write_addr[2]   = u_harness.dut.u_line2.u_status_ram.write_addr;
   assign probe_write_addr[3]   = u_harness.dut.u_line3.u_status_ram.write_addr;
 
-  // The top also takes the failed word where port_lost is set at the edge
-  // that captures a read
-  wire        probe_lost     [PORTS];
-  wire        probe_replaced [PORTS];
+  // rst_n is low from time 0
+  bit reset_applied = 1'b1;
 
-  assign probe_lost[0] = u_harness.dut.u_line0.port_lost;
-  assign probe_lost[1] = u_harness.dut.u_line1.port_lost;
-  assign probe_lost[2] = u_harness.dut.u_line2.port_lost;
-  assign probe_lost[3] = u_harness.dut.u_line3.port_lost;
+  `include "vtsel_bench_probes.svh"
 
-  for (genvar k = 0; k < PORTS; k++) begin : g_replaced
-    assign probe_replaced[k] = probe_override[k] | probe_lost[k];
-  end
-
-  int enable_cycle = 1000000000;
-
-  vtsel_selector_reference #(
-    .ENTRY_PARITY (1'b1)
-  ) u_reference (
-    .sys_clk       (sys_clk),
-    .cycle         (cycle),
-    .enable_cycle  (enable_cycle),
-    .read_enable   (probe_read_enable),
-    .read_addr     (probe_read_addr),
-    .status_data   (probe_status),
-    .port_override (probe_replaced),
-    .xc_valid      (xc_valid),
-    .xc_pair       (xc_pair),
-    .xc_select     (xc_select)
-  );
-
-  // ==========================================================================
-  // SRAM model access
-  // ==========================================================================
-
-  task automatic load_vt(input int port, input int vt, input logic [31:0] pointer_word,
-                         input logic [31:0] overhead_word, input logic [15:0] status_word);
-    case (port)
-      0: begin
-        `VTSEL_ARRAY(u_line0, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line0, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line0, u_status_ram)[vt]   = status_word;
-      end
-      1: begin
-        `VTSEL_ARRAY(u_line1, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line1, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line1, u_status_ram)[vt]   = status_word;
-      end
-      2: begin
-        `VTSEL_ARRAY(u_line2, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line2, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line2, u_status_ram)[vt]   = status_word;
-      end
-      default: begin
-        `VTSEL_ARRAY(u_line3, u_pointer_ram)[vt]  = pointer_word;
-        `VTSEL_ARRAY(u_line3, u_overhead_ram)[vt] = overhead_word;
-        `VTSEL_ARRAY(u_line3, u_status_ram)[vt]   = status_word;
-      end
-    endcase
-  endtask
-
-  task automatic write_status(input int port, input int vt, input logic [15:0] status_word);
-    case (port)
-      0:       `VTSEL_ARRAY(u_line0, u_status_ram)[vt] = status_word;
-      1:       `VTSEL_ARRAY(u_line1, u_status_ram)[vt] = status_word;
-      2:       `VTSEL_ARRAY(u_line2, u_status_ram)[vt] = status_word;
-      default: `VTSEL_ARRAY(u_line3, u_status_ram)[vt] = status_word;
-    endcase
-  endtask
-
-  function automatic logic [15:0] stored_status(input int port, input int vt);
-    case (port)
-      0:       return `VTSEL_ARRAY(u_line0, u_status_ram)[vt];
-      1:       return `VTSEL_ARRAY(u_line1, u_status_ram)[vt];
-      2:       return `VTSEL_ARRAY(u_line2, u_status_ram)[vt];
-      default: return `VTSEL_ARRAY(u_line3, u_status_ram)[vt];
-    endcase
-  endfunction
-
-  task automatic load_port(input int port);
-    for (int vt = 0; vt < VTS; vt++)
-      load_vt(port, vt, norm_pointer_context(vt_pointer[port][vt]),
-              norm_overhead_context(vt_label[port][vt]), clear_word(vt_label[port][vt], vt));
-  endtask
+  `include "vtsel_bench_memories.svh"
 
   // ==========================================================================
   // Disturbance records
@@ -468,7 +322,6 @@ module vtsel_status_refresh_tb;
       int  row;
       int  column;
       int  frame_phase;
-      int  sts_column;
       int  vt_column;
       bit  forced;
 
@@ -481,14 +334,7 @@ module vtsel_status_refresh_tb;
         frame_phase = u_harness.g_source[k].u_source.frame_phase;
         if (row == 0 && column == 0 && frame_phase == 0)
           multiframe_index[k]++;
-        sts_column = column / 12;
-        vt_column  = -1;
-        if (sts_column >= 4 && sts_column <= 31)
-          vt_column = sts_column - 4;
-        else if (sts_column >= 33 && sts_column <= 60)
-          vt_column = sts_column - 5;
-        else if (sts_column >= 62)
-          vt_column = sts_column - 6;
+        vt_column = vt_column_at(column);
         if (vt_column >= 0 && (column % 12) * 28 + vt_column % 28 == case_vt)
           case_byte(k, 3 * row + vt_column / 28, frame_phase, forced);
       end
@@ -539,18 +385,12 @@ module vtsel_status_refresh_tb;
   int          monitored_reads;
   bit          override_reported [PORTS];
   bit          change_reported   [PORTS][VTS];
-  logic        monitor_valid_d1 [PORTS];
-  logic        monitor_valid_d2 [PORTS];
-  logic [8:0]  monitor_addr_d1  [PORTS];
-  logic [8:0]  monitor_addr_d2  [PORTS];
+
+  `include "vtsel_bench_reads.svh"
 
   initial begin
     monitor_on      = 1'b0;
     monitored_reads = 0;
-    for (int k = 0; k < PORTS; k++) begin
-      monitor_valid_d1[k] = 1'b0;
-      monitor_valid_d2[k] = 1'b0;
-    end
   end
 
   always @(negedge sys_clk) begin
@@ -573,10 +413,7 @@ module vtsel_status_refresh_tb;
           end
         end
       end
-      monitor_valid_d2[k] = monitor_valid_d1[k];
-      monitor_addr_d2[k]  = monitor_addr_d1[k];
-      monitor_valid_d1[k] = probe_read_enable[k] === 1'b1;
-      monitor_addr_d1[k]  = probe_read_addr[k];
+      shift_reads(k);
     end
   end
 
@@ -584,21 +421,7 @@ module vtsel_status_refresh_tb;
   // Unknown control outputs
   // ==========================================================================
 
-  bit x_check;
-
-  initial x_check = 1'b0;
-
-  always @(negedge sys_clk) begin
-    if (x_check) begin
-      if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid) || $isunknown(xc_valid))
-        fail($sformatf("cycle %0d: unknown control output: cfg_in_ready %b cfg_out_valid %b xc_valid %b",
-                       cycle, cfg_in_ready, cfg_out_valid, xc_valid));
-      if (xc_valid === 1'b1 && ($isunknown(xc_select) || $isunknown(xc_pair)))
-        fail($sformatf("cycle %0d: post with unknown xc_pair %b or xc_select %b", cycle, xc_pair, xc_select));
-      if (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data))
-        fail($sformatf("cycle %0d: response word unknown %b", cycle, cfg_out_data));
-    end
-  end
+  `include "vtsel_bench_outputs.svh"
 
   // ==========================================================================
   // Posts at the cross-connect pins
@@ -632,72 +455,7 @@ module vtsel_status_refresh_tb;
   // Configuration port
   // ==========================================================================
 
-  logic [15:0] replies [$];
-  logic [7:0]  tag;
-  int          taken_cycle;
-
-  initial begin
-    cfg_in_data   = 16'd0;
-    cfg_in_valid  = 1'b0;
-    cfg_out_ready = 1'b1;
-    tag           = 8'h60;
-  end
-
-  always @(negedge sys_clk)
-    if (cfg_out_valid === 1'b1)
-      replies.push_back(cfg_out_data);
-
-  // One-word request; taken_cycle is the cycle its argument was taken
-  task automatic request(input logic [3:0] opcode, input logic [15:0] argument, output logic [15:0] words [$]);
-    logic [15:0] packet [2];
-    replies.delete();
-    tag++;
-    packet = '{{opcode, 4'd1, tag}, argument};
-    foreach (packet[index]) begin
-      cfg_in_data  = packet[index];
-      cfg_in_valid = 1'b1;
-      @(posedge sys_clk iff cfg_in_ready === 1'b1);
-      @(negedge sys_clk);
-      taken_cycle = cycle;
-    end
-    cfg_in_valid = 1'b0;
-    for (int waited = 0; waited < 3000; waited++) begin
-      if (replies.size() != 0 && replies.size() >= 1 + int'(replies[0][11:8]))
-        break;
-      @(negedge sys_clk);
-    end
-    words = {};
-    if (replies.size() == 0 || replies.size() < 1 + int'(replies[0][11:8]))
-      fail($sformatf("no response to opcode %0d within 3000 cycles", opcode));
-    else if (replies[0] !== {opcode, 4'(replies.size() - 1), tag ^ (fault == "header" ? 8'h01 : 8'h00)})
-      fail($sformatf("response header %h to opcode %0d tag %h", replies[0], opcode, tag));
-    else
-      words = replies[1:$];
-  endtask
-
-  task automatic read_register(input logic [15:0] index, output logic [15:0] value);
-    logic [15:0] words [$];
-    request(OPCODE_READ_REG, index, words);
-    value = 16'hxxxx;
-    if (words.size() != 1)
-      fail($sformatf("READ_REG %0d: %0d response words", index, words.size()));
-    else
-      value = words[0];
-  endtask
-
-  task automatic read_state(input int index, output logic [31:0] value);
-    logic [15:0] words [$];
-    request(OPCODE_READ_STATE, 16'(index), words);
-    value = 32'hxxxx_xxxx;
-    if (words.size() != 2)
-      fail($sformatf("READ_STATE pair %0d: %0d response words", index, words.size()));
-    else
-      value = {words[1], words[0]};
-  endtask
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(negedge sys_clk);
-  endtask
+  `include "vtsel_bench_packets.svh"
 
   // ==========================================================================
   // Disturbance
@@ -838,7 +596,7 @@ module vtsel_status_refresh_tb;
       other = index < 2 ? pair ^ 1 : random_range(0, PAIRS - 1);
       if (other == pair)
         continue;
-      read_state(other, state);
+      read_state(other, 3000, state);
       if (fault == "pair_state" && index == 0)
         state ^= 32'd4;
       if (state !== u_reference.pair_state[other] || state !== 32'd0)
@@ -853,7 +611,7 @@ module vtsel_status_refresh_tb;
 
     // Last, since a READ_STATE waits for an accepted visit of its pair
     expected_state = fault == "switched_state" ? SWITCHED ^ 32'd4 : SWITCHED;
-    read_state(pair, state);
+    read_state(pair, 3000, state);
     if (state !== expected_state)
       fail($sformatf("READ_STATE pair %0d returned %h, expected protection on SF (%h)", pair, state,
                      expected_state));
@@ -883,6 +641,12 @@ module vtsel_status_refresh_tb;
     wait (cycle == cycle_limit);
     fail($sformatf("no end after %0d cycles", cycle_limit));
     $fatal(1, "status-refresh test: case %0d failed, %0d errors", case_number, error_count);
+  end
+
+  // Deliberate fault: a wrong tag expected in every response header
+  initial begin
+    #1;
+    wrong_tag = fault == "header";
   end
 
   // Deliberate fault: the entry upset again after its rewrite
