@@ -162,8 +162,10 @@ Closed:
   sram-activity and make activity-check, and the partition's power at
   10.043 mW; the synchronizers' MTBF from transient simulation (make mtbf);
   the post_now and unreset multiframe start survivors proved equivalent in
-  functional mode (make mutant-proofs); the bench tasks shared by the
-  sign-off bench and the scan entry and exit bench; the plan and the
+  functional mode (make mutant-proofs); the parts that the sign-off
+  bench and the scan entry and exit bench share, and those of the
+  line-clock, short-stop, status-parity and status-refresh benches, each
+  kept once in an include file (tb/ and tests/common); the plan and the
   finished change reviewed (design review, section 11, M1 to M19).
 - [frozen] at both levels starts from release 1.5's final DEFs, which make
   release-1-5 rebuilds from commit 2fb83e6 and checks against its sums, and
