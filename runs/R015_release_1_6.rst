@@ -114,6 +114,37 @@ func136 +0.231 and +0.158, and the worst hold +0.074 and +0.048. The flat
 check read func setup +1.326 ns and hold +0.061 ns, func136 setup +0.139 ns,
 shift +5.744 and +0.065 ns and capture +3.648 and +0.065 ns.
 
+The worst path of each level and mode is listed below, setup at the slow
+corner and hold at the fast one, as the sign-off command's setup and hold
+reports give it (register names without the synthesis suffix).
+
+==========  =======  =====  ========  ==============================================================
+Level       Mode     Check  Slack ns  Start and end
+==========  =======  =====  ========  ==============================================================
+vtsel_line  func     setup    +1.428  u_status_ram.u_macro to u_status_port.status_data[15]
+vtsel_line  func     hold     +0.065  u_byte_locator.read_addr[5] to u_overhead_ram.u_macro
+vtsel_line  func136  setup    +0.241  u_status_ram.u_macro to u_status_port.status_data[15]
+vtsel_line  func136  hold     +0.065  u_byte_locator.read_addr[5] to u_overhead_ram.u_macro
+vtsel_line  shift    setup    +7.256  u_rx_pipeline.pointer_field_write[8] to scan_out[1]
+vtsel_line  shift    hold     +0.106  u_toggle_fall_sync.stage1 to u_toggle_fall_sync.stage2
+vtsel_line  capture  setup    +4.812  rst_n to u_rx_pipeline.pointer_context[7]
+vtsel_line  capture  hold     +0.094  status_addr[1] to u_status_port.ram_read_addr[1]
+vtsel_top   func     setup    +1.330  u_prov_bank0.u_macro to u_pair_banks.provision_read[2]
+vtsel_top   func     hold     +0.064  u_sweep.init_address[0] to u_prov_bank1.u_macro
+vtsel_top   func136  setup    +0.143  u_prov_bank0.u_macro to u_pair_banks.provision_read[2]
+vtsel_top   func136  hold     +0.064  u_sweep.init_address[0] to u_prov_bank1.u_macro
+vtsel_top   shift    setup    +5.708  scan_in[27] to u_line3
+vtsel_top   shift    hold     +0.062  scan_in[34] to u_pair_banks.state_read[101]
+vtsel_top   capture  setup    +3.678  rst_n to u_line3
+vtsel_top   capture  hold     +0.062  scan_in[34] to u_pair_banks.state_read[101]
+==========  =======  =====  ========  ==============================================================
+
+The setup paths of func and func136 are SRAM reads into a register: the
+status SRAM into the partition's status port, and a provisioning bank into
+u_pair_banks at the top. In capture the worst setup is rst_n's recovery at
+both levels, and the top's shift setup is a scan input into u_line3's scan
+input pin.
+
 3 Margins against Release 1.5
 =============================
 
@@ -146,19 +177,20 @@ keeps +3.648 ns.
 4 Tests after own-checks
 ========================
 
-make signoff stopped at own-checks, so the targets that it runs after
-own-checks were run one by one with make in the same clone, on the same
-layouts, in its order, from 23:01Z in three streams of four to six threads.
-At 23:30Z the build disk filled (no space left on device) and the streams
-were stopped. The first runs of activity-faults, status-parity-faults and
-grade-power had failed while the disk was full (the build of one fault's
+make signoff stopped at own-checks, so the targets that it runs after own-
+checks were run one by one with make in the same clone, on the same layouts,
+in its order, from 23:01Z in three streams of four to six threads. At 23:30Z
+the build disk filled (no space left on device) and the streams were
+stopped. The first runs of activity-faults, status-parity-faults and grade-
+power had failed while the disk was full (the build of one fault's
 simulation stopped, one fault's run ended without its message, and the IR
-drop analysis gave no voltages), and capture-test-faults was cut short. Old build folders of other clones were removed, and those four
-targets and the ones still to come ran again from 23:32Z, the last ending
-at 00:07Z. Every target passed, as listed below with its closing lines or
-figures. The clone held, as uncommitted changes, only the files that the
-sign-off command's --record writes (runs/signoff.csv and the two layout
-pictures), which the scan entry and exit test's header reports.
+drop analysis gave no voltages), and capture-test-faults was cut short. Old
+build folders of other clones were removed, and those four targets and the
+ones still to come ran again from 23:32Z, the last ending at 00:07Z. Every
+target passed, as listed below with its closing lines or figures. The clone
+held, as uncommitted changes, only the files that the sign-off command's
+--record writes (runs/signoff.csv and the two layout pictures), which the
+scan entry and exit test's header reports.
 
 =================================  ==========================================================
 Target                             Result
