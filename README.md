@@ -33,7 +33,9 @@ and every other own check and test passed (row partition-utilization). make
 handoff wrote and read back every hand-off view of the four modes. make ci
 passed from a clean clone of a55f67d with an empty HOME (32 minutes, beside
 the release run). The commits after a55f67d hold the run's record and
-documents.
+documents, and the benches' shared parts kept once in include files, which
+print the same figures and keep the mutant scores; make ci passed from a
+clean clone of 60eafa6 with an empty HOME (29 minutes).
 
 Release 1.6 declares every line-clock stop of one whole rx_clk period or
 more a loss, at either grade. The activity toggle flips at every rx_clk edge,
