@@ -54,6 +54,53 @@ check-utilization:
 	if [ $$status -ne 0 ]; then echo "check-utilization: FAIL"; exit 1; fi; echo "check-utilization: PASS"
 
 # ------------------------------------------------------------------------------
+# Cell area by class
+# ------------------------------------------------------------------------------
+# Each level's final layout, with the LEF files that the utilization check
+# reads. The classes that the utilization counts must add up to its own cell
+# area. Another build's layouts are named by folder or file.
+AREA_LINE_DIR    ?= $(CHECK_LINE_DIR)
+AREA_TOP_DIR     ?= $(CHECK_TOP_DIR)
+AREA_DEF_LINE    ?= $(AREA_LINE_DIR)/final.def
+AREA_DEF_TOP     ?= $(AREA_TOP_DIR)/final.def
+AREA_SPARES_LINE ?= $(AREA_LINE_DIR)/spares.txt
+AREA_SPARES_TOP  ?= $(AREA_TOP_DIR)/spares.txt
+AREA_LINE_LEF    ?= $(AREA_LINE_DIR)/vtsel_line.lef
+
+area_line = $(CHECK_PYTHON) checks/area_report.py --level vtsel_line --core --def $(1) \
+  --spares $(AREA_SPARES_LINE) --lef $(CHECK_KIT_LEFS) --report $(2)
+
+.PHONY: area-report area-report-fault
+
+area-report:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call area_line,$(AREA_DEF_LINE),$(CHECK_DIR)/area_report_vtsel_line.txt) || status=1; echo; \
+	$(CHECK_PYTHON) checks/area_report.py --level vtsel_top --def $(AREA_DEF_TOP) --spares $(AREA_SPARES_TOP) \
+	  --lef $(CHECK_KIT_LEFS) $(AREA_LINE_LEF) --report $(CHECK_DIR)/area_report_vtsel_top.txt || status=1; \
+	if [ $$status -ne 0 ]; then echo "area-report: FAIL"; exit 1; fi; echo "area-report: PASS"
+
+# A copy of the partition's layout with its first synthesis cell renamed, in
+# its component and on its nets, which no rule can then class
+AREA_FAULT_DIR  ?= $(CHECK_DIR)/fault/area
+AREA_FAULT_NAME := area_fault_cell
+
+area-report-fault:
+	@rm -rf $(AREA_FAULT_DIR) && mkdir -p $(AREA_FAULT_DIR)
+	@name=$$(awk '/^COMPONENTS/ { inside = 1; next } inside && $$1 == "-" && $$2 ~ /^_[0-9]+_$$/ { print $$2; exit }' \
+	  $(AREA_DEF_LINE)); \
+	test -n "$$name" || { echo "area-report-fault: no synthesis cell in $(AREA_DEF_LINE)"; exit 2; }; \
+	sed -e "s/^\( *- \)$$name /\1$(AREA_FAULT_NAME) /" -e "s/( $$name /( $(AREA_FAULT_NAME) /g" $(AREA_DEF_LINE) \
+	  > $(AREA_FAULT_DIR)/final.def; \
+	grep -q "^ *- $(AREA_FAULT_NAME) " $(AREA_FAULT_DIR)/final.def && ! grep -q "( $$name " $(AREA_FAULT_DIR)/final.def \
+	  || { echo "area-report-fault: the fault was not planted"; exit 2; }; \
+	echo "area-report-fault: deliberate fault, $$name renamed $(AREA_FAULT_NAME) in a copy of the partition's layout"; \
+	$(call area_line,$(AREA_FAULT_DIR)/final.def,$(AREA_FAULT_DIR)/area_report.txt) > $(AREA_FAULT_DIR)/area_report.log 2>&1; \
+	status=$$?; grep '^FAIL' $(AREA_FAULT_DIR)/area_report.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL instance $(AREA_FAULT_NAME) .*no rule classes it' $(AREA_FAULT_DIR)/area_report.log; then \
+	  echo "area-report-fault: detected"; else echo "area-report-fault: NOT detected (exit $$status)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # TopMetal2 spacing
 # ------------------------------------------------------------------------------
 CHECK_TM2_GDS ?= $(CHECK_TOP_DIR)/final.gds
