@@ -4,12 +4,13 @@
 # ==============================================================================
 
 # Each release commit's own Makefile runs in a clean export of that commit,
-# with its own build folder inside, and the final DEFs and the partition's
-# abstract are kept and checked against the release's sums. Every release
-# was made at 8 threads, and a layout repeats exactly only at the thread
-# count that made it. The outer make's flags and variables are kept out.
-# Release 1.2 changed release 1.1's layouts in metal, so its commit's make
-# eco follows make gds. Releases 1.3, 1.4 and 1.5 were laid out from rtl/
+# with its own build folder inside, and the files that the release's sums
+# name are kept and checked against them: the final DEFs and the partition's
+# abstract, and from release 1.6 the final netlists of both levels. Every
+# release was made at 8 threads, and a layout repeats exactly only at the
+# thread count that made it. The outer make's flags and variables are kept
+# out. Release 1.2 changed release 1.1's layouts in metal, so its commit's
+# make eco follows make gds. Releases 1.3 to 1.6 were laid out from rtl/
 # with all layers.
 
 RELEASE_1_2       := e4c0ddc
@@ -24,12 +25,18 @@ RELEASE_1_4_DIR   ?= $(BUILD_DIR)/release_1_4
 RELEASE_1_5       := 2fb83e6
 RELEASE_1_5_STEPS := gds
 RELEASE_1_5_DIR   ?= $(BUILD_DIR)/release_1_5
+RELEASE_1_6       := a55f67d
+RELEASE_1_6_STEPS := gds
+RELEASE_1_6_DIR   ?= $(BUILD_DIR)/release_1_6
+
+# Files that a release's sums name, as paths below its folder
+release_files = sed -n 's/^[0-9a-f]\{64\}  //p' $(CURDIR)/eco/release_$(1).sha256
 
 # ------------------------------------------------------------------------------
 # Build, check and fault
 # ------------------------------------------------------------------------------
-# $(1) release as 1_2, $(2) as 1-2, $(3) as 1.2; the sums of the DEFs begin
-# as the release's run gives them
+# $(1) release as 1_2, $(2) as 1-2, $(3) as 1.2; the sums begin as the
+# release's run gives them
 define release_rules
 .PHONY: release-$(2) release-$(2)-check release-$(2)-fault
 
@@ -45,10 +52,10 @@ release-$(2):
 	    > $$(RELEASE_$(1)_DIR)/$$$$step.log 2>&1 \
 	    || { tail -30 $$(RELEASE_$(1)_DIR)/$$$$step.log; echo "release-$(2): make $$$$step failed"; exit 1; }; \
 	done; \
-	mkdir -p $$(RELEASE_$(1)_DIR)/vtsel_line $$(RELEASE_$(1)_DIR)/vtsel_top; \
-	cp $$(RELEASE_$(1)_DIR)/src/build/vtsel_line/final.def $$(RELEASE_$(1)_DIR)/src/build/vtsel_line/vtsel_line.lef \
-	  $$(RELEASE_$(1)_DIR)/vtsel_line/; \
-	cp $$(RELEASE_$(1)_DIR)/src/build/vtsel_top/final.def $$(RELEASE_$(1)_DIR)/vtsel_top/; \
+	for file in $$$$($(call release_files,$(1))); do \
+	  mkdir -p $$(RELEASE_$(1)_DIR)/$$$$(dirname $$$$file); \
+	  cp $$(RELEASE_$(1)_DIR)/src/build/$$$$file $$(RELEASE_$(1)_DIR)/$$$$file; \
+	done; \
 	$$(MAKE) --no-print-directory release-$(2)-check; \
 	rm -rf $$(RELEASE_$(1)_DIR)/src
 
@@ -60,11 +67,13 @@ release-$(2)-check:
 # A copy with one placed cell of the partition moved must fail the check
 release-$(2)-fault:
 	@echo "release-$(2)-fault: deliberate fault, the x of one placed cell of a copy of the partition's DEF scaled by ten"
-	@rm -rf $$(BUILD_DIR)/release_$(1)_fault && mkdir -p $$(BUILD_DIR)/release_$(1)_fault/vtsel_line $$(BUILD_DIR)/release_$(1)_fault/vtsel_top
+	@rm -rf $$(BUILD_DIR)/release_$(1)_fault
+	@for file in $$$$($(call release_files,$(1))); do \
+	  mkdir -p $$(BUILD_DIR)/release_$(1)_fault/$$$$(dirname $$$$file); \
+	  cp $$(RELEASE_$(1)_DIR)/$$$$file $$(BUILD_DIR)/release_$(1)_fault/$$$$file || exit 1; \
+	done
 	@awk '!done && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
 	  $$(RELEASE_$(1)_DIR)/vtsel_line/final.def > $$(BUILD_DIR)/release_$(1)_fault/vtsel_line/final.def
-	@cp $$(RELEASE_$(1)_DIR)/vtsel_line/vtsel_line.lef $$(BUILD_DIR)/release_$(1)_fault/vtsel_line/
-	@cp $$(RELEASE_$(1)_DIR)/vtsel_top/final.def $$(BUILD_DIR)/release_$(1)_fault/vtsel_top/
 	@if $$(MAKE) --no-print-directory release-$(2)-check RELEASE_$(1)_DIR=$$(BUILD_DIR)/release_$(1)_fault; then \
 	  echo "release-$(2)-fault: not detected"; exit 1; fi
 	@echo "release-$(2)-fault: detected"
@@ -74,6 +83,7 @@ $(eval $(call release_rules,1_2,1-2,1.2))
 $(eval $(call release_rules,1_3,1-3,1.3))
 $(eval $(call release_rules,1_4,1-4,1.4))
 $(eval $(call release_rules,1_5,1-5,1.5))
+$(eval $(call release_rules,1_6,1-6,1.6))
 
 # ------------------------------------------------------------------------------
 # Top pins
@@ -95,11 +105,11 @@ line-pin-list: release-1-4
 	  > flow/vtsel_line/pins.txt
 
 # ------------------------------------------------------------------------------
-# Partition abstract against release 1.5's
+# Partition abstract against release 1.6's
 # ------------------------------------------------------------------------------
-# The chip keeps the partition's abstract of release 1.5: size, pins and their
+# The chip keeps the partition's abstract of release 1.6: size, pins and their
 # shapes must be equal, while obstructions and antenna figures are reported
-LEF_COMPARE_REFERENCE ?= $(RELEASE_1_5_DIR)/vtsel_line/vtsel_line.lef
+LEF_COMPARE_REFERENCE ?= $(RELEASE_1_6_DIR)/vtsel_line/vtsel_line.lef
 LEF_COMPARE_LEF       ?= $(BUILD_DIR)/vtsel_line/vtsel_line.lef
 LEF_COMPARE_FAULT_DIR := $(BUILD_DIR)/checks/fault/lef_compare
 
