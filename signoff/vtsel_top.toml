@@ -146,13 +146,13 @@ figure = "cell_area_um2"
 max    = 284362
 
 # ------------------------------------------------------------------------------
-# Release 1.6: boundary of release 1.5
+# Boundary of release 1.6
 # ------------------------------------------------------------------------------
-# make release-1-5 rebuilds the start from the release commit
+# make release-1-6 rebuilds the start from the release commit
 [frozen]
-start  = "build/release_1_5/vtsel_top/final.def"
+start  = "build/release_1_6/vtsel_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6 changes the function of the partition and the top and is laid out again in all layers, while the chip's floorplan and the partition's abstract stay as release 1.5 left them"
+reason = "work after release 1.6 keeps the chip's floorplan and the partition's abstract as release 1.6 left them"
 
 # ------------------------------------------------------------------------------
 # Modes
