@@ -120,6 +120,8 @@ signoff:
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-5
 	$(MAKE) equivalence-release-1-5-fault
+	$(MAKE) equivalence-release-1-6
+	$(MAKE) equivalence-release-1-6-fault
 	$(MAKE) bench-136-faults
 	$(MAKE) bench-136
 	$(MAKE) grade-power

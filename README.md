@@ -169,9 +169,13 @@ Closed:
   line-clock, short-stop, status-parity and status-refresh benches, each
   kept once in an include file (tb/ and tests/common); the plan and the
   finished change reviewed (design review, section 11, M1 to M19).
-- [frozen] at both levels starts from release 1.5's final DEFs, which make
-  release-1-5 rebuilds from commit 2fb83e6 and checks against its sums, and
-  the modules that release 1.6 does not change are proved equal to release
+- After release 1.6: [frozen] at both levels starts from release 1.6's final
+  DEFs, which make release-1-6 rebuilds from commit a55f67d and checks
+  against the sums of R015's files, and each level's final netlist is proved
+  equal to release 1.6's with scan_mode and scan_en at 0 (make
+  equivalence-release-1-6, run on netlists equal to R015's). Release 1.6
+  itself was signed off with [frozen] starting from release 1.5's final
+  DEFs, and the modules that it does not change are proved equal to release
   1.5's (make equivalence-release-1-5).
 - Release 1.5: the reset network under test control
   (runs/R014_release_1_5.rst); the partition's pins are fixed from release
@@ -276,13 +280,14 @@ rtl/ at sys_clk 7.349 ns, the short-stop test on rtl/ and on release 1.5's
 RTL, where it must fail, and the status-parity test.
 
 Every test and the sign-off read rtl/. make signoff first rebuilds release
-1.5 from its commit, since the [frozen] tables of both levels start from its
+1.6 from its commit, since the [frozen] tables of both levels start from its
 final DEFs and keep their ports, pins, pin order and outline, then lays out
 both levels with make gds, runs the sign-off command at each level and the
 own checks and tests, among them the grade report and the synchronizer
 MTBF, the short-stop and status-parity tests, the capture test and its reset
 faults, the scan entry and exit test, the stuck-at coverage (a listed miss
-while its row stands), the proof against release 1.5 and the mutant proofs.
+while its row stands), the proofs against release 1.5 and release 1.6 and
+the mutant proofs.
 While row partition-utilization stands, make signoff stops at own-checks,
 and the targets after it are run one by one, as R015 did. make signoff
 THREADS=8 from an empty build folder reached own-checks in 34 minutes in
@@ -292,16 +297,18 @@ when the build disk filled.
 
 Each release is built from its own commit, as the table below gives. In a
 fresh clone of the commit with an empty build folder, make signoff THREADS=8
-builds and signs off that release again, as its run did. make release-1-4,
-make release-1-3 and make release-1-2 rebuild a release's final DEFs and
-partition abstract in this tree: each exports the commit to
-build/release_1_N/src, runs that commit's own make there at 8 threads, and
-keeps the files, checked against eco/release_1_N.sha256. A layout repeats
-exactly only at the thread count that made it.
+builds and signs off that release again, as its run did. make release-1-6
+down to make release-1-2 rebuild a release's final DEFs and partition
+abstract in this tree, and release 1.6's final netlists too: each exports
+the commit to build/release_1_N/src, runs that commit's own make there at 8
+threads, and keeps the files that eco/release_1_N.sha256 names, checked
+against it. A layout repeats exactly only at the thread count that made it.
+On commit 11d83a8, make release-1-6 rebuilt a55f67d in 101 seconds with all
+five sums of R015.
 
 | Release | Commit | Run | Build |
 |---|---|---|---|
-| 1.6 | a55f67d | R015 | `make signoff THREADS=8` in a clone of a55f67d, then the targets after own-checks by hand, or `make gds THREADS=8` for the layouts alone |
+| 1.6 | a55f67d | R015 | `make release-1-6` (make gds of the commit), or `make signoff THREADS=8` in a clone of a55f67d, then the targets after own-checks by hand |
 | 1.5 | 2fb83e6 | R014 | `make release-1-5` (make gds of the commit), or `make signoff THREADS=8` in a clone of 2fb83e6 |
 | 1.4 | 67abf2c | R013 | `make release-1-4` (make gds of the commit), or `make signoff THREADS=8` in a clone of 67abf2c |
 | 1.3 | 1404206 | R012 | `make release-1-3` (make gds of the commit), or `make signoff THREADS=8` in a clone of 1404206 |
@@ -322,12 +329,14 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make gds` | both levels to GDS from rtl/, with the partition's abstract and timing views |
-| `make signoff` | release 1.5's layouts from its commit, both levels from a clean build to GDS, the sign-off command at each level, the project's own checks and tests, the capture test, the scan entry and exit test, the stuck-at coverage, the abstract against release 1.5's, the unchanged modules against release 1.5, the bench at 7.349 ns, power at both grades and the mutant proofs |
+| `make signoff` | release 1.6's layouts and final netlists from its commit, both levels from a clean build to GDS, the sign-off command at each level, the project's own checks and tests, the capture test, the scan entry and exit test, the stuck-at coverage, the abstract against release 1.6's, the unchanged modules against release 1.5, both final netlists against release 1.6's, the bench at 7.349 ns, power at both grades and the mutant proofs |
+| `make release-1-6` | release 1.6's final DEFs, partition abstract and final netlists, rebuilt from commit a55f67d and checked against their sums (`make release-1-6-fault` plants a moved cell) |
 | `make release-1-5` | release 1.5's final DEFs and partition abstract, rebuilt from commit 2fb83e6 and checked against their sums (`make release-1-5-fault` plants a moved cell) |
 | `make short-stop-test`, `make short-stop-clean`, `make short-stop-duty`, `make short-stop-faults`, `make short-stop-test-release-1-5` | line-clock stops of 1 to 8 and 200 periods at both grades on rtl/ and both final netlists, the clean run of 10^6 cycles at +-20 ppm, sys_clk high 20% and 80%, the planted faults, and release 1.5's RTL, which must fail (Short-Stop Test document) |
 | `make status-parity-test`, `make status-parity-base`, `make status-parity-faults` | a status write through a flipped address bit, on rtl/ and on release 1.5's RTL (must fail), and the planted faults |
 | `make mtbf`, `make mtbf-fault`, `make metastability` | the chip's synchronizer MTBF at both grades from the grade report and the first-stage flops' transient characterization, and a planted short settling time (specification, section 8.4.1) |
 | `make mutant-proofs`, `make mutant-proofs-fault` | the post_now and unreset multiframe start survivors proved equivalent in functional mode, and planted non-equivalent mutants (verification document, section 6.7) |
+| `make equivalence-release-1-6` | each level's final netlist proved equal to release 1.6's with scan_mode and scan_en at 0, the partition a box at the top (`make equivalence-release-1-6-fault` plants an inverted output buffer) |
 | `make equivalence-release-1-5` | every module that release 1.6 does not change proved equal to release 1.5's (`make equivalence-release-1-5-fault` plants a change) |
 | `make release-1-4` | release 1.4's final DEFs and partition abstract, rebuilt from commit 67abf2c and checked against their sums (`make release-1-4-fault` plants a moved cell); `make line-pin-list` writes the partition's pins from them |
 | `make release-1-3` | release 1.3's final DEFs and partition abstract, rebuilt from commit 1404206 and checked against their sums (`make release-1-3-fault` plants a moved cell) |
@@ -335,7 +344,7 @@ Other targets:
 | `make grade-power` | power and static IR drop of both levels at both grades on the workload of seed 1, from the grade configurations signoff/vtsel_line.grade.toml and signoff/vtsel_top.grade.toml; part of make signoff, after everything else |
 | `make grade-report` | setup by path class and the settling time of each synchronizer into sys_clk, in func136 and func at both corners, and the margin report (specification, sections 8 and 9) |
 | `make margin-compare` | setup at 7.349 ns and hold in every mode by path class, one release's layouts against another's (specification, section 9) |
-| `make lef-compare` | the partition's abstract against release 1.5's: size and every pin's direction, use, layers and shapes (`make lef-compare-fault` plants a moved pin) |
+| `make lef-compare` | the partition's abstract against release 1.6's: size and every pin's direction, use, layers and shapes (`make lef-compare-fault` plants a moved pin) |
 | `make equivalence-release-1-4` | rtl/ with scan_mode at 0 proved equal to release 1.4's RTL at both levels (`make equivalence-release-1-4-fault` plants functional differences) |
 | `make equivalence-release-1-2` | the partition netlist of release 1.2's RTL proved equal to rtl/ with scan_mode at 0, and the two RTL trees compared |
 | `make capture-test`, `make capture-test-faults` | scan captures with and without rst_n pulses on both final netlists against their pre-scan netlists, and the planted faults, reset network faults among them (Scan Capture Test document) |
