@@ -33,6 +33,7 @@ FLOP_NAME = r"\S+\$_(S?DFFE?|DLATCH)_[PN01]+_"
 TIE       = r"sg13g2_tie(hi|lo)"
 BUFFER    = r"sg13g2_(buf|inv)_\d+"
 DELAY     = r"sg13g2_(buf_\d+|dlygate4sd[123]_1)"
+REPEATER  = r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd[123]_1)"
 CLOCK_MUX = r"u_\w*clock_mux\d*\.u_mux"
 
 RULES = [
@@ -71,16 +72,19 @@ RULES = [
 
     # Rebuffering and load splits of the setup repair (repair_timing, in the
     # floorplan stage and after the tree) and of timing-driven global placement
-    ("cells", "repair: rebuffer",             "CORE",             r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd[123]_1)", r"rebuffer\d+", "TIMING", None),
-    ("cells", "repair: split",                "CORE",             BUFFER,                     r"split\d+",                      "TIMING", None),
+    ("cells", "repair: rebuffer",             "CORE",             REPEATER,                   r"rebuffer\d+",                   "TIMING", None),
+    ("cells", "repair: split",                "CORE",             REPEATER,                   r"split\d+",                      "TIMING", None),
+
+    # Logic that the setup repair wrote anew for a cone (repair_timing remap)
+    ("cells", "repair: remapped logic",       "CORE",             r"sg13g2_\w+",              r"remap\d+",                      "TIMING", None),
 
     # Design repair of fanout, slew, load and length (repair_design, after
     # placement and after global routing)
-    ("cells", "repair: fanout",               "CORE",             BUFFER,                     r"fanout\d+",                     "TIMING", None),
-    ("cells", "repair: load_slew",            "CORE",             BUFFER,                     r"load_slew\d+",                  "TIMING", None),
-    ("cells", "repair: max_cap",              "CORE",             BUFFER,                     r"max_cap\d+",                    "TIMING", None),
-    ("cells", "repair: max_length",           "CORE",             BUFFER,                     r"max_length\d+",                 "TIMING", None),
-    ("cells", "repair: wire",                 "CORE",             BUFFER,                     r"wire\d+",                       "TIMING", None),
+    ("cells", "repair: fanout",               "CORE",             REPEATER,                   r"fanout\d+",                     "TIMING", None),
+    ("cells", "repair: load_slew",            "CORE",             REPEATER,                   r"load_slew\d+",                  "TIMING", None),
+    ("cells", "repair: max_cap",              "CORE",             REPEATER,                   r"max_cap\d+",                    "TIMING", None),
+    ("cells", "repair: max_length",           "CORE",             REPEATER,                   r"max_length\d+",                 "TIMING", None),
+    ("cells", "repair: wire",                 "CORE",             REPEATER,                   r"wire\d+",                       "TIMING", None),
 
     # Port buffers of global placement (buffer_ports); the repairs may size
     # them or give them a delay cell

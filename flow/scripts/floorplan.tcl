@@ -243,3 +243,8 @@ switch $::env(FLOORPLAN_LEVEL) {
   top       { place_top }
   default   { utl::error FLW 903 "floorplan: unknown level $::env(FLOORPLAN_LEVEL)" }
 }
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] tie_share.tcl]

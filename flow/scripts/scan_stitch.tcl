@@ -16,7 +16,11 @@ set ::stitch_chains     $::env(SCAN_CHAINS)
 set ::stitch_max_length 400
 set ::stitch_band       30.0
 set ::stitch_fanout     8
-set ::stitch_buffer     [$db findMaster sg13g2_buf_4]
+
+# A node of the scan_en tree drives eight scan enables or tree inputs, under
+# 60 fF with its wire against the 0.6 pF limit of sg13g2_buf_2, and scan_en
+# is timed only in capture, at a scan_clk period of 20 ns or more
+set ::stitch_buffer     [$db findMaster sg13g2_buf_2]
 set ::stitch_port_cell  [$db findMaster sg13g2_buf_2]
 
 # ------------------------------------------------------------------------------

@@ -58,6 +58,13 @@ foreach inst [$block getInsts] {
 }
 set groups [expr {int(ceil($cells * $::env(SPARE_SHARE) / 100.0 / $gates_per_group))}]
 
+# The share once counted a tie cell for every tied SRAM pin. Since these
+# share their tie cells, the share gives fewer groups, so the groups of the
+# metal-only plan stay as a floor.
+if {[info exists ::env(SPARE_GROUPS_MIN)] && $groups < $::env(SPARE_GROUPS_MIN)} {
+  set groups $::env(SPARE_GROUPS_MIN)
+}
+
 # ------------------------------------------------------------------------------
 # Rows and obstacles
 # ------------------------------------------------------------------------------

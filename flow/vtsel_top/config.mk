@@ -55,6 +55,9 @@ export SCAN_FIRST_PORT         = 32
 export SPARE_FOCUS             = u_selector u_pair_banks
 export SPARE_FOCUS_SHARE       = 50
 
+# The ten groups of releases 1.1 to 1.6 (Avesta-VTSEL Floorplan, section 3.2)
+export SPARE_GROUPS_MIN        = 10
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
