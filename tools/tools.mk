@@ -173,6 +173,14 @@ LAYOUT_DB=$(call orfs_results,$(1))/4_1_cts.odb LAYOUT_DB_OUT=$(call orfs_result
 	            $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/scan_legs.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }
 endef
 
+# Tie cells at the SRAM pins after a stage, against the floorplan's count:
+# $(1) level, $(2) database, $(3) stage
+tie_check_run = LAYOUT_DB=$(call orfs_results,$(1))/$(2) TIE_STAGE=$(3) \
+	      TIE_COUNT_FILE=$(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/tie_count.txt \
+	      $(LAYOUT_EXE) -exit flow/scripts/tie_check.tcl > $(BUILD_DIR)/$(1)/ties_$(3).log 2>&1 \
+	      || { grep -E '^FAIL|Error' $(BUILD_DIR)/$(1)/ties_$(3).log || tail -5 $(BUILD_DIR)/$(1)/ties_$(3).log; exit 1; }; \
+	      grep -h 'FLW-0975' $(BUILD_DIR)/$(1)/ties_$(3).log
+
 # $(1) level. Each step logs to build/LEVEL/layout_STEP.log.
 define layout_flow
 	mkdir -p $(call orfs_results,$(1))
@@ -182,11 +190,16 @@ define layout_flow
 	  case $$step in \
 	    place)  cp $(BUILD_DIR)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v; \
 	            cp $(call level_sdc,$(1)) $(call orfs_results,$(1))/1_2_yosys.sdc; \
-	            $(call orfs_call,$(1)) $(stages_place) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
-	    cts)    $(call orfs_call,$(1)) $(stages_cts) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
-	    legs)   $(if $(call config_value,$(1),SCAN_LEGS_LEAD),$(call scan_legs_run,$(1)),echo "no scan legs") ;; \
-	    grt)    $(call orfs_call,$(1)) $(stages_grt) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
-	    route)  $(call orfs_call,$(1)) $(stages_route) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
+	            $(call orfs_call,$(1)) $(stages_place) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	            $(call tie_check_run,$(1),2_floorplan.odb,floorplan); \
+	            $(call tie_check_run,$(1),3_place.odb,placement) ;; \
+	    cts)    $(call orfs_call,$(1)) $(stages_cts) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	            $(call tie_check_run,$(1),4_cts.odb,cts) ;; \
+	    legs)   $(if $(call config_value,$(1),SCAN_LEGS_LEAD),$(call scan_legs_run,$(1)); $(call tie_check_run,$(1),4_cts.odb,legs),echo "no scan legs") ;; \
+	    grt)    $(call orfs_call,$(1)) $(stages_grt) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	            $(call tie_check_run,$(1),5_1_grt.odb,grt) ;; \
+	    route)  $(call orfs_call,$(1)) $(stages_route) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	            $(call tie_check_run,$(1),5_route.odb,route) ;; \
 	    eco)    rm -f $(call orfs_results,$(1))/5_4_eco_markers.txt $(call orfs_results,$(1))/5_4_eco_drc.rpt; \
 	            for mode in $(call eco_modes,$(1)); do \
 	              drc=$(call orfs_reports,$(1))/5_route_drc.rpt; \
@@ -201,8 +214,10 @@ define layout_flow
 	              LEVEL_FILL_CELLS="$(call config_value,$(1),LEVEL_FILL_CELLS)" \
 	              $(LAYOUT_EXE) -threads $(THREADS) -exit tools/eco.tcl > $${log%.log}_$$mode.log 2>&1 \
 	                || { tail -30 $${log%.log}_$$mode.log; exit 1; }; \
+	              $(call tie_check_run,$(1),5_route.odb,eco_$$mode); \
 	            done ;; \
-	    finish) $(call orfs_call,$(1)) $(stages_finish) > $$log 2>&1 || { tail -30 $$log; exit 1; } ;; \
+	    finish) $(call orfs_call,$(1)) $(stages_finish) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	            $(call tie_check_run,$(1),6_final.odb,final) ;; \
 	  esac; \
 	done
 	$(if $(filter place,$(layout_steps)),$(call report_run,$(1),3_place.odb,0,placed))
@@ -249,6 +264,25 @@ layout-line-gp: $(BUILD_DIR)/vtsel_line/synth.v
 
 layout-top: $(BUILD_DIR)/vtsel_top/synth.v
 	$(call layout_flow,vtsel_top)
+
+# The partition placed with its shared SRAM ties left without dont_touch:
+# the repair after placement parts them, and the tie check must fail there
+TIE_FAULT_DIR := $(REAL_BUILD)/checks/fault/ties
+
+.PHONY: tie-keep-fault
+tie-keep-fault: $(BUILD_DIR)/vtsel_line/synth.v
+	@echo "tie-keep-fault: deliberate fault, the partition placed with TIE_SHARE_KEEP=0"
+	@rm -rf $(TIE_FAULT_DIR) && mkdir -p $(TIE_FAULT_DIR)/vtsel_line
+	@cp $(BUILD_DIR)/vtsel_line/synth.v $(TIE_FAULT_DIR)/vtsel_line/synth.v
+	@if $(MAKE) --no-print-directory layout-line FROM=place UNTIL=place BUILD_DIR=$(TIE_FAULT_DIR) \
+	    TIE_SHARE_KEEP=0 > $(TIE_FAULT_DIR)/make.log 2>&1; then \
+	  tail -5 $(TIE_FAULT_DIR)/make.log; echo "tie-keep-fault: not detected"; exit 1; fi
+	@grep -h 'FLW-0971\|FLW-0975\|^FAIL' $(TIE_FAULT_DIR)/vtsel_line/orfs/logs/ihp-sg13g2/vtsel_line/base/2_2_floorplan_macro.log \
+	  $(TIE_FAULT_DIR)/vtsel_line/ties_*.log
+	@grep -q '^FAIL ties placement: [0-9]* tie cells at SRAM pins' $(TIE_FAULT_DIR)/vtsel_line/ties_placement.log \
+	  || { tail -5 $(TIE_FAULT_DIR)/make.log; echo "tie-keep-fault: failed without the tie check's message"; exit 1; }
+	@echo "tie-keep-fault: detected"
+	@rm -rf $(TIE_FAULT_DIR)/vtsel_line/orfs/results
 
 # ------------------------------------------------------------------------------
 # Partition views for the top
