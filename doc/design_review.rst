@@ -655,13 +655,23 @@ M3     After a stop of one period the clock is      minor     The top also takes
        return the stored words unflagged                      return is replaced. The falling-edge sample is
                                                               read at the next rising edge, half a cycle
                                                               earlier than a retimed one
-M4     At 136.08 MHz a sweep (4,938.27 ns) equals   minor     Not fixed in this release. It predates release   Open (tb/pending,
-       the 384 rx_clk cycles between a VT's bytes             1.6: the collision rule is that of release 1.0   status-collision)
-       across a row boundary, so a status write
-       that collides with one visit can collide
-       with the next, and a post can reach the
-       pins about 2,027 cycles after a loss,
-       beyond 1,500
+M4     At 136.08 MHz a sweep (4,938.27 ns) equals   serious   Not fixed: release 1.7 makes no functional       Open (tb/pending,
+       the 384 rx_clk cycles between a VT's bytes             change (row status-collision). By analysis the   status-collision)
+       across a row boundary, so a status write               post reaches the pins about 2,025 cycles after
+       that collides with one visit can collide               the last edge: 5 to declare, 670 to the first
+       with the next, and a post can reach the                visit that reads the failed word twice (the
+       pins about 2,027 cycles after a loss,                  finding took 672), 1,344 for two rejected
+       beyond 1,500                                           visits and 6 to the pins. Where the clock
+                                                              returns and the override clears between the
+                                                              reads of the next visit, it is about 2,697.
+                                                              Without a port configuration load a word in
+                                                              NORM changes at V2 only by leaving NORM, which
+                                                              fails the member, so two rejected visits hold
+                                                              up a switch only where a load changes the other
+                                                              member's PLM-V at one of the two bytes. At
+                                                              116.64 MHz one collision and that release give
+                                                              about 2,025. The collision rule is that of
+                                                              release 1.0
 M5     With the parity formed from the write        minor     The address parity is formed once, in the        make status-parity-test
        address register, an upset of that                     overhead capture stage, and travels with the
        register gives a word and parity that                  byte to the status write (specification 5.4).

@@ -836,7 +836,7 @@ The loss is declared at most 4.8S + a + d after the last rx_clk edge before
 the stop, where d is the smaller of the toggle's delays to the two first
 stages (their difference counts in the falling-edge sample's offset), since
 the fifth sample of the run is taken at most 2.8S + a + d after that edge and
-reaches the flag within 2S. make grade-report holds d under 1 ns. The worst case for the 1,500-cycle bound is derived in the table.
+reaches the flag within 2S. make grade-report holds d under 1 ns. The table derives the 1,500-cycle bound for a pair whose first visit with the failed word in both reads is accepted.
 
 =======================================================  ==========================
 Step                                                     sys_clk cycles after the
@@ -848,6 +848,48 @@ every pair of the port read with the failed word         8 + 672 + 4 = 684
 last resulting post at the cross-connect pins            684 + 6 = 690
 required                                                 1,500
 =======================================================  ==========================
+
+A visit is rejected where a write that changes the other member's word falls
+between its two reads (section 5.7), and where the override clears after the
+clock's return between the two reads of the lost port's entry, because the
+failed word and the LOP-V fill word differ. Each rejected visit adds a sweep
+of 672 cycles. The lost port writes no status entry after its clock's last
+edge, and its words are replaced at the top, so no write of its own enters
+the sum. The fill alone takes 512 rx_clk cycles (896 sys_clk cycles at
+136.08 MHz and 768 at 116.64 MHz), so the override clears after the first
+visit that reads the failed word, and its release adds a rejected visit only
+behind a collision.
+
+At 136.08 MHz a sweep lasts 4,938.27 ns, exactly the 384 rx_clk cycles
+between the last byte of a VT in one row and its first byte in the next. A
+write at the next byte therefore falls at the same place in the next visit
+(0.1 ns later at 20 ppm) and rejects it too. Without a port configuration
+load a word in NORM changes at a V2 byte only by leaving NORM, which fails
+the member, so two rejected visits hold up a switch only where a load
+changes the other member's PLM-V at one of the two bytes and the pair's own
+expected label keeps that member good. At 116.64 MHz a sweep lasts 448
+rx_clk cycles, and no two bytes of a VT lie 448 cycles apart, so a collision
+rejects one visit at most. The worst case at 136.08 MHz for a pair with a
+hold-off of 0, counted without the margin of the table above, is derived
+below.
+
+=====================================================================  ==========================
+Step                                                                   sys_clk cycles after the
+                                                                       last rx_clk edge
+=====================================================================  ==========================
+loss declared (4.8S + a + d, a of 0.3 ns, d under 1 ns)                5
+next visit that reads the failed word twice (the visit in flight at    5 + 670 = 675
+the declaration is rejected)
+two visits rejected by writes of the other member's entry              675 + 2 x 672 = 2,019
+post of the accepted visit at the cross-connect pins                   2,019 + 6 = 2,025
+one visit more, rejected where the override clears between its         2,025 + 672 = 2,697
+reads
+required                                                               1,500
+=====================================================================  ==========================
+
+Both figures miss the bound, the first with the clock held stopped and the
+second where it returns. At 116.64 MHz one collision and the release of the
+override give 5 + 670 + 672 + 672 + 6 = 2,025 cycles, also beyond the bound.
 
 While the line is lost, the monitor counts the changes of the toggle and
 clears that count on every run of 5. At the fourth change the loss flag
@@ -1788,6 +1830,10 @@ last line-clock edge to every pair failed       689       689       1,500
 run length of the line-clock test               32,523    33,195    50,000
 sweep period at the xc pins                     672       672       672
 ==============================================  ========  ========  ========
+
+By analysis (section 5.5), visits rejected by status collisions and by the
+override's release bring the last line-clock edge to every pair failed to
+about 2,697 cycles at 7.349 ns and about 2,025 at 8.573 ns, beyond the limit.
 
 The held testbench's eight runs at 7.349 ns are run on the RTL and on the
 final netlists by make bench-136. In release 1.4 the workload run failed

@@ -94,7 +94,7 @@ grades.
 | Synchronizer settling into sys_clk (make grade-report, slow) | stated | 7.53 to 7.75 ns | 6.34 to 6.57 ns |
 | Chip's synchronizer MTBF, 33 synchronizers (make mtbf, slow) | >= 1,000 years | 3.19e15 years (lowest single: u_toggle_fall_sync, 1.53e16) | 8.42e10 years (lowest single: u_toggle_fall_sync, 4.57e11) |
 | Status read to selection at the xc pins (line-clock test) | <= 7 cycles | 6 | 6 |
-| Line clock's last edge to every pair failed (line-clock test) | <= 1,500 cycles | 681 | 680 |
+| Line clock's last edge to every pair failed (line-clock test) | <= 1,500 cycles | 681 | 680 in the line-clock test; about 2,697 by analysis (design review, M4): a miss |
 | Line-clock test length | < 50,000 cycles | 32,529 | 33,201 |
 | Testbench runs of design.json | all pass | 8 of 8 (sign-off bench and gatesim) | 8 of 8 on rtl/ and on both final netlists, 16 runs (make bench-136) |
 | Sweep period at the xc pins | <= 672 cycles | 672 (bench_sweep_cycles) | 672 |
@@ -218,9 +218,12 @@ Open:
   review, M10 and M11).
 - At 136.08 MHz a sweep equals the 384 rx_clk cycles between two bytes of a
   VT across a row boundary, so a status write can collide with two visits
-  running and a post can come about 2,027 cycles after a loss, beyond the
-  1,500-cycle bound (row status-collision; design review, M4). It predates
-  release 1.6.
+  running. By analysis a post can then reach the pins about 2,025 cycles
+  after a line clock's last edge, and about 2,697 where the clock returns and
+  the override clears between the two reads of the next visit. This misses
+  the 1,500-cycle bound at 136.08 MHz (row status-collision; design review,
+  M4). At 116.64 MHz one collision and that release give about 2,025 cycles,
+  also beyond the bound. The collision rule predates release 1.6.
 - The reset input of each partition SRAM enable gate is redundant in scan
   mode, and the top's provisioning banks' MEN gates take the reset beside
   NOT scan_mode, so the capture test cannot catch a stuck-inactive fault
