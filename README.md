@@ -94,7 +94,7 @@ grades.
 | Synchronizer settling into sys_clk (make grade-report, slow) | stated | 7.53 to 7.75 ns | 6.34 to 6.57 ns |
 | Chip's synchronizer MTBF, 33 synchronizers (make mtbf, slow) | >= 1,000 years | 3.19e15 years (lowest single: u_toggle_fall_sync, 1.53e16) | 8.42e10 years (lowest single: u_toggle_fall_sync, 4.57e11) |
 | Status read to selection at the xc pins (line-clock test) | <= 7 cycles | 6 | 6 |
-| Line clock's last edge to every pair failed (line-clock test) | <= 1,500 cycles | 681 | 680 in the line-clock test; about 2,697 by analysis (design review, M4): a miss |
+| Line clock's last edge to every pair failed (line-clock test) | <= 1,500 cycles | 681 in the line-clock test; about 2,025 by analysis (design review, M4): a miss | 680 in the line-clock test; about 2,697 by analysis (design review, M4): a miss |
 | Line-clock test length | < 50,000 cycles | 32,529 | 33,201 |
 | Testbench runs of design.json | all pass | 8 of 8 (sign-off bench and gatesim) | 8 of 8 on rtl/ and on both final netlists, 16 runs (make bench-136) |
 | Sweep period at the xc pins | <= 672 cycles | 672 (bench_sweep_cycles) | 672 |
