@@ -364,7 +364,8 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 
-# Recursive halving by location into groups of at most eight
+# Recursive halving by location into groups of at most eight. The cut falls
+# on a whole number of full groups, so a level takes the fewest buffers.
 proc split_groups {items} {
   if {[llength $items] <= $::stitch_fanout} {
     return [list $items]
@@ -378,7 +379,8 @@ proc split_groups {items} {
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
+  set groups [expr {([llength $sorted] + $::stitch_fanout - 1) / $::stitch_fanout}]
+  set half [expr {$groups / 2 * $::stitch_fanout}]
   return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
                  [split_groups [lrange $sorted $half end]]]
 }
