@@ -88,6 +88,9 @@ signoff:
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(SIGNOFF_CMD) run signoff/vtsel_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
+	$(MAKE) area-report
+	$(MAKE) area-report-fault
+	$(MAKE) tie-keep-fault
 	$(MAKE) grade-report
 	$(MAKE) grade-report-fault
 	$(MAKE) mtbf MTBF_THREADS=$(THREADS)
