@@ -17,10 +17,12 @@ set ::stitch_max_length 400
 set ::stitch_band       30.0
 set ::stitch_fanout     8
 
-# A node of the scan_en tree drives eight scan enables or tree inputs, under
-# 60 fF with its wire against the 0.6 pF limit of sg13g2_buf_2, and scan_en
-# is timed only in capture, at a scan_clk period of 20 ns or more
-set ::stitch_buffer     [$db findMaster sg13g2_buf_2]
+# The scan_en tree's leaves drive up to eight scan enables within a few tens
+# of microns and are sg13g2_buf_2, since scan_en is timed only in capture, at
+# a scan_clk period of 20 ns or more. The upper levels, whose nets span the
+# die, and leaves that reach a partition pin keep sg13g2_buf_4.
+set ::stitch_leaf_buffer [$db findMaster sg13g2_buf_2]
+set ::stitch_buffer     [$db findMaster sg13g2_buf_4]
 set ::stitch_port_cell  [$db findMaster sg13g2_buf_2]
 
 # ------------------------------------------------------------------------------
@@ -364,10 +366,21 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 
-# Recursive halving by location into groups of at most eight. The cut falls
-# on a whole number of full groups, so a level takes the fewest buffers.
+# Recursive halving by location into groups of at most eight loads. A
+# partition pin counts twice, since the antenna step puts a diode beside it.
+# Each cut splits the weight in proportion to the groups on either side, so
+# a level takes about the fewest buffers and no group is left with one load.
+proc group_weight {items} {
+  set weight 0
+  foreach item $items {
+    incr weight [lindex $item 3]
+  }
+  return $weight
+}
+
 proc split_groups {items} {
-  if {[llength $items] <= $::stitch_fanout} {
+  set weight [group_weight $items]
+  if {$weight <= $::stitch_fanout || [llength $items] == 1} {
     return [list $items]
   }
   set xs {}
@@ -379,16 +392,26 @@ proc split_groups {items} {
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $items]
-  set groups [expr {([llength $sorted] + $::stitch_fanout - 1) / $::stitch_fanout}]
-  set half [expr {$groups / 2 * $::stitch_fanout}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [split_groups [lrange $sorted $half end]]]
+  set groups [expr {($weight + $::stitch_fanout - 1) / $::stitch_fanout}]
+  set target [expr {$weight * ($groups / 2) / $groups}]
+  set cut 0
+  set sum 0
+  foreach item $sorted {
+    if {$cut > 0 && $sum + [lindex $item 3] > $target} {
+      break
+    }
+    incr sum [lindex $item 3]
+    incr cut
+  }
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]]] \
+                 [split_groups [lrange $sorted $cut end]]]
 }
 
 set level_items {}
 foreach iterm $sinks {
   lassign [iterm_center $iterm] x y
-  lappend level_items [list $iterm $x $y]
+  set weight [expr {[[[$iterm getInst] getMaster] getType] eq "BLOCK" ? 2 : 1}]
+  lappend level_items [list $iterm $x $y $weight]
 }
 set level 0
 set tree_cells 0
@@ -405,7 +428,11 @@ while {1} {
     }
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
-    set buffer [new_inst $::stitch_buffer "scan_enable_buffer_${level}_$tree_cells"]
+    set cell $::stitch_buffer
+    if {$level == 0 && [group_weight $group] == [llength $group]} {
+      set cell $::stitch_leaf_buffer
+    }
+    set buffer [new_inst $cell "scan_enable_buffer_${level}_$tree_cells"]
     set net [new_net "scan_enable_${level}_$tree_cells"]
     [$buffer findITerm X] connect $net
     foreach item $group {
@@ -414,7 +441,7 @@ while {1} {
     place_cell $buffer $x $y
     lappend tree_objects $buffer $net
     incr tree_cells
-    lappend next_items [list [$buffer findITerm A] $x $y]
+    lappend next_items [list [$buffer findITerm A] $x $y 1]
   }
   set level_items $next_items
   incr level

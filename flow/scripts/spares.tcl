@@ -61,6 +61,7 @@ set groups [expr {int(ceil($cells * $::env(SPARE_SHARE) / 100.0 / $gates_per_gro
 # The share once counted a tie cell for every tied SRAM pin. Since these
 # share their tie cells, the share gives fewer groups, so the groups of the
 # metal-only plan stay as a floor.
+set share_groups $groups
 if {[info exists ::env(SPARE_GROUPS_MIN)] && $groups < $::env(SPARE_GROUPS_MIN)} {
   set groups $::env(SPARE_GROUPS_MIN)
 }
@@ -420,7 +421,7 @@ foreach region $regions {
 }
 global_connect
 
-utl::info FLW 989 "spares: $group groups, $gates_per_group gates each, for $cells cells at $::env(SPARE_SHARE)%"
+utl::info FLW 989 "spares: $group groups, $gates_per_group gates each, for $cells cells at $::env(SPARE_SHARE)% ($share_groups by the share)"
 
 # ------------------------------------------------------------------------------
 # Spare list

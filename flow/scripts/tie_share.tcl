@@ -4,16 +4,26 @@
 # ==============================================================================
 
 # The floorplan's tie repair gives every tied input a cell of its own, so the
-# SRAMs' BIST, mask and unused pins held one tie cell each. Here the tied pins
-# of one value along one macro edge share a tie cell, at most the library's
-# default_max_fanout of eight pins, in their order along the edge. Each shared
-# cell and its net are marked dont_touch, since the repairs after placement
-# part merged ties again otherwise.
+# SRAMs' BIST, mask and unused pins held one tie cell each. Here the tied
+# pins of one value along one macro edge share a tie cell in their order
+# along it, at most the library's default_max_fanout of eight pins over at
+# most 60 um of the edge. Each shared cell and its net are marked dont_touch,
+# since the repairs after placement part merged ties again otherwise. A tie
+# whose net also reaches a port or another cell is left as it is.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set fanout [expr {[info exists ::env(TIE_SHARE_FANOUT)] ? $::env(TIE_SHARE_FANOUT) : 8}]
+set span   [expr {round(60.0 * $dbu)}]
 set keep   [expr {[info exists ::env(TIE_SHARE_KEEP)] ? $::env(TIE_SHARE_KEEP) : 1}]
+
+# Tie cell that drives a net of one tied input alone, or nothing
+proc own_tie {net} {
+  if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  return [tie_driver $net]
+}
 
 proc tie_driver {net} {
   foreach iterm [$net getITerms] {
@@ -60,8 +70,11 @@ foreach macro [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
-    set tie [tie_driver $net]
+    set tie [own_tie $net]
     if {$tie eq ""} {
+      if {[tie_driver $net] ne ""} {
+        utl::warn FLW 943 "tie share: [$macro getName]/[[$iterm getMTerm] getName] shares its tie net, left as it is"
+      }
       continue
     }
     lassign [pin_edge $macro $iterm] side place
@@ -75,39 +88,43 @@ foreach macro [$block getInsts] {
 set pins_total  0
 set cells_after 0
 set removed     0
+set most        0
 dict for {key pins} $groups {
-  lassign $key macro_name side master
   set pins [lsort -real -index 0 $pins]
-  for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
-    set chunk [lrange $pins $first [expr {$first + $fanout - 1}]]
-    set kept_iterm [lindex $chunk 0 1]
-    set kept_net   [$kept_iterm getNet]
-    set kept_tie   [tie_driver $kept_net]
+  set first 0
+  while {$first < [llength $pins]} {
+    set last $first
+    while {$last + 1 < [llength $pins] && $last + 1 - $first < $fanout &&
+           [lindex $pins [expr {$last + 1}] 0] - [lindex $pins $first 0] <= $span} {
+      incr last
+    }
+    set chunk [lrange $pins $first $last]
+    set kept_net [[lindex $chunk 0 1] getNet]
+    set kept_tie [tie_driver $kept_net]
     foreach entry [lrange $chunk 1 end] {
       set iterm [lindex $entry 1]
       set net   [$iterm getNet]
       set tie   [tie_driver $net]
       $iterm disconnect
       $iterm connect $kept_net
-      set others 0
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $tie} {
-          incr others
-        }
-      }
-      if {$others == 0} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-        incr removed
-      }
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
     }
     if {$keep} {
       $kept_tie setDoNotTouch 1
       $kept_net setDoNotTouch 1
     }
+    set most [expr {max($most, [llength $chunk])}]
     incr cells_after
+    set first [expr {$last + 1}]
   }
   incr pins_total [llength $pins]
 }
-utl::info FLW 971 [format "tie share: %d tied SRAM pins on %d tie cells, %d cells removed, at most %d pins a cell%s" \
-  $pins_total $cells_after $removed $fanout [expr {$keep ? ", kept by dont_touch" : ", not kept"}]]
+utl::info FLW 941 [format "tie share: %d tied SRAM pins on %d tie cells, %d cells removed, at most %d pins a cell%s" \
+  $pins_total $cells_after $removed $most [expr {$keep ? ", kept by dont_touch" : ", not kept"}]]
+
+# The tie check of the floorplan stage compares its count with this one
+set handle [open $::env(WORK_HOME)/tie_share.txt w]
+puts $handle "$cells_after $pins_total"
+close $handle
