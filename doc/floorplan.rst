@@ -154,8 +154,14 @@ the core, inside the utilization check's 52 +- 2%.
 
 scan_en reaches every scan enable through a buffer tree of its own, built by
 halving the loads by location into groups of at most eight, with one buffer
-a group. The tree is held against later repairs. The instance order of each
-chain is written with the layout, as scan_chains.txt beside it.
+a group. Each cut divides the loads in proportion to the groups on either
+side, so a level takes about the fewest buffers, and a partition pin counts
+as two loads, since the antenna step puts a diode beside it. The leaves are
+sg13g2_buf_2, because scan_en is timed only in capture, at a scan_clk period
+of 20 ns, and the upper levels, whose nets span the die, and the leaves that
+reach a partition pin are sg13g2_buf_4. The tree is held against later
+repairs. The instance order of each chain is written with the layout, as
+scan_chains.txt beside it.
 
 1.8 Clock Trees
 ---------------
@@ -448,9 +454,13 @@ level's final database, so that a later change can find them by name.
 ---------
 
 The groups amount to 1% of the level's cells (SPARE_SHARE of the flow
-settings), counted as gates without tie cells. The share is taken of the
-cells placed when the spares are created, after global placement and the
-scan stitch, and is rounded up to whole groups. The clock tree and repair
+settings). The share is taken of every cell placed when the spares are
+created, after global placement and the scan stitch, tie cells included, and
+is rounded up to whole groups. From release 1.7 the SRAMs' tied pins share
+their tie cells (section 4), so the share alone would give two groups in the
+partition and nine at the top. The groups of releases 1.1 to 1.6 stay as a
+floor (SPARE_GROUPS_MIN of each level, three and ten), and the layout log
+gives both counts (FLW-0989). The clock tree and repair
 then add cells, so the spare gates come to about 1% of the final cells. The
 counts of the release 1.1 layouts (run R009) are listed below.
 
