@@ -149,5 +149,11 @@ close $handle
 
 extract_parasitics -for_timing {*}$extract_args
 slack_line after
-puts "eco after: limit violations [limit_count]"
+set limits [limit_count]
+puts "eco after: limit violations $limits"
+# The tree of scan_en and the shared ties are dont_touch, so the repair
+# cannot mend a limit on them: the layout fails instead
+if {$limits > 0} {
+  utl::error FLW 949 "eco $mode: $limits slew, load or fanout violations remain after the repair"
+}
 write_db $dir/5_route.odb

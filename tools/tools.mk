@@ -177,9 +177,10 @@ endef
 # $(1) level, $(2) database, $(3) stage
 tie_check_run = LAYOUT_DB=$(call orfs_results,$(1))/$(2) TIE_STAGE=$(3) \
 	      TIE_COUNT_FILE=$(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/tie_count.txt \
-	      $(LAYOUT_EXE) -exit flow/scripts/tie_check.tcl > $(BUILD_DIR)/$(1)/ties_$(3).log 2>&1 \
+	      TIE_SHARE_FILE=$(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/tie_share.txt \
+	      $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/tie_check.tcl > $(BUILD_DIR)/$(1)/ties_$(3).log 2>&1 \
 	      || { grep -E '^FAIL|Error' $(BUILD_DIR)/$(1)/ties_$(3).log || tail -5 $(BUILD_DIR)/$(1)/ties_$(3).log; exit 1; }; \
-	      grep -h 'FLW-0975' $(BUILD_DIR)/$(1)/ties_$(3).log
+	      grep -h 'FLW-0945' $(BUILD_DIR)/$(1)/ties_$(3).log
 
 # $(1) level. Each step logs to build/LEVEL/layout_STEP.log.
 define layout_flow
@@ -188,7 +189,8 @@ define layout_flow
 	  echo "layout $(1): $$step"; \
 	  log=$(BUILD_DIR)/$(1)/layout_$$step.log; \
 	  case $$step in \
-	    place)  cp $(BUILD_DIR)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v; \
+	    place)  rm -f $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/tie_share.txt $(BUILD_DIR)/$(1)/$(LAYOUT_WORK)/tie_count.txt; \
+	            cp $(BUILD_DIR)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v; \
 	            cp $(call level_sdc,$(1)) $(call orfs_results,$(1))/1_2_yosys.sdc; \
 	            $(call orfs_call,$(1)) $(stages_place) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	            $(call tie_check_run,$(1),2_floorplan.odb,floorplan); \
@@ -265,8 +267,9 @@ layout-line-gp: $(BUILD_DIR)/vtsel_line/synth.v
 layout-top: $(BUILD_DIR)/vtsel_top/synth.v
 	$(call layout_flow,vtsel_top)
 
-# The partition placed with its shared SRAM ties left without dont_touch:
-# the repair after placement parts them, and the tie check must fail there
+# The partition placed with its shared SRAM ties left without dont_touch,
+# and the check of the marks off: the repair after placement parts them,
+# and the tie check must fail there on the count
 TIE_FAULT_DIR := $(REAL_BUILD)/checks/fault/ties
 
 .PHONY: tie-keep-fault
@@ -275,14 +278,49 @@ tie-keep-fault: $(BUILD_DIR)/vtsel_line/synth.v
 	@rm -rf $(TIE_FAULT_DIR) && mkdir -p $(TIE_FAULT_DIR)/vtsel_line
 	@cp $(BUILD_DIR)/vtsel_line/synth.v $(TIE_FAULT_DIR)/vtsel_line/synth.v
 	@if $(MAKE) --no-print-directory layout-line FROM=place UNTIL=place BUILD_DIR=$(TIE_FAULT_DIR) \
-	    TIE_SHARE_KEEP=0 > $(TIE_FAULT_DIR)/make.log 2>&1; then \
+	    TIE_SHARE_KEEP=0 TIE_CHECK_MARKS=0 > $(TIE_FAULT_DIR)/make.log 2>&1; then \
 	  tail -5 $(TIE_FAULT_DIR)/make.log; echo "tie-keep-fault: not detected"; exit 1; fi
-	@grep -h 'FLW-0971\|FLW-0975\|^FAIL' $(TIE_FAULT_DIR)/vtsel_line/orfs/logs/ihp-sg13g2/vtsel_line/base/2_2_floorplan_macro.log \
+	@grep -h 'FLW-0941\|FLW-0945\|^FAIL' $(TIE_FAULT_DIR)/vtsel_line/orfs/logs/ihp-sg13g2/vtsel_line/base/2_2_floorplan_macro.log \
 	  $(TIE_FAULT_DIR)/vtsel_line/ties_*.log
 	@grep -q '^FAIL ties placement: [0-9]* tie cells at SRAM pins' $(TIE_FAULT_DIR)/vtsel_line/ties_placement.log \
 	  || { tail -5 $(TIE_FAULT_DIR)/make.log; echo "tie-keep-fault: failed without the tie check's message"; exit 1; }
 	@echo "tie-keep-fault: detected"
 	@rm -rf $(TIE_FAULT_DIR)/vtsel_line/orfs/results
+
+# The layout tool's own tie sharing on release 1.6's partition, whose log
+# excerpt is tools/logs/tie_probe.txt
+.PHONY: tie-probe
+tie-probe: release-1-6
+	@mkdir -p $(REAL_BUILD)/checks
+	PROBE_LEFS="$(call level_lefs,vtsel_line)" PROBE_LIBS="$(call slow_libs,vtsel_line)" \
+	PROBE_DEF=$(RELEASE_1_6_DIR)/vtsel_line/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit tools/tie_probe.tcl > $(REAL_BUILD)/checks/tie_probe.log 2>&1 \
+	  || { tail -20 $(REAL_BUILD)/checks/tie_probe.log; exit 1; }
+	@grep -E '^probe:|RSZ-9491|RSZ-9912' $(REAL_BUILD)/checks/tie_probe.log
+
+# The tie check of the final partition against copies of the floorplan's
+# record: one with a tied pin's value turned over, one with a count one lower
+TIE_RECORD := $(BUILD_DIR)/vtsel_line/$(LAYOUT_WORK)/tie_count.txt
+
+.PHONY: tie-check-fault
+tie-check-fault:
+	@echo "tie-check-fault: deliberate faults, the floorplan's record of the final partition with one pin's tie value turned over and with a count one lower"
+	@rm -rf $(TIE_FAULT_DIR)/record && mkdir -p $(TIE_FAULT_DIR)/record
+	@awk 'NR == 2 { sub(/tielo$$/, "tiehiX"); sub(/tiehi$$/, "tielo"); sub(/tiehiX$$/, "tiehi") } { print }' $(TIE_RECORD) \
+	  > $(TIE_FAULT_DIR)/record/value.txt
+	@awk 'NR == 1 { $$1 = $$1 - 1 } { print }' $(TIE_RECORD) > $(TIE_FAULT_DIR)/record/count.txt
+	@for case in value count; do \
+	  if cmp -s $(TIE_RECORD) $(TIE_FAULT_DIR)/record/$$case.txt; then echo "tie-check-fault: the $$case fault was not planted"; exit 1; fi; \
+	  if LAYOUT_DB=$(call orfs_results,vtsel_line)/6_final.odb TIE_STAGE=final TIE_COUNT_FILE=$(TIE_FAULT_DIR)/record/$$case.txt \
+	      $(LAYOUT_EXE) -threads $(THREADS) -exit flow/scripts/tie_check.tcl > $(TIE_FAULT_DIR)/record/$$case.log 2>&1; then \
+	    echo "tie-check-fault: $$case not detected"; exit 1; fi; \
+	  grep '^FAIL' $(TIE_FAULT_DIR)/record/$$case.log || { tail -5 $(TIE_FAULT_DIR)/record/$$case.log; exit 1; }; \
+	done
+	@grep -q 'lost their tie or its value' $(TIE_FAULT_DIR)/record/value.log \
+	  || { echo "tie-check-fault: the value fault failed for another reason"; exit 1; }
+	@grep -q 'tie cells at SRAM pins, [0-9]* after the floorplan' $(TIE_FAULT_DIR)/record/count.log \
+	  || { echo "tie-check-fault: the count fault failed for another reason"; exit 1; }
+	@echo "tie-check-fault: detected"
 
 # ------------------------------------------------------------------------------
 # Partition views for the top
