@@ -91,6 +91,7 @@ signoff:
 	$(MAKE) area-report
 	$(MAKE) area-report-fault
 	$(MAKE) tie-keep-fault
+	$(MAKE) tie-check-fault
 	$(MAKE) grade-report
 	$(MAKE) grade-report-fault
 	$(MAKE) mtbf MTBF_THREADS=$(THREADS)
