@@ -87,15 +87,15 @@ export SPARE_LIST_FILE         = $(WORK_HOME)/spares.txt
 # Clock tree
 # ------------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too. Each level appends its
-# own skew bound, or the tree builder spends skew on timing.
+# own skew bound, or the tree builder spends skew on timing, and its own
+# cluster diameter.
 # The tree builder takes the constraints' clock-path slew limit (0.5 ns) as
 # its aim, which put the leaves at 167 ps, twice the libraries' pace, and
 # the top's sys_clk skew grew from 0.40 to 0.61 ns. The limit is a bound for
 # the checks, so the leaves aim at the libraries' pace of 83.6 ps, as the
 # trees of release 1.2 did.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
-                                 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                                 -max_slew 0.0836
+                                 -sink_clustering_size 8 -max_slew 0.0836
 export PRE_CTS_TCL             = $(SCRIPT_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(SCRIPT_DIR)/cts_post.tcl

@@ -46,7 +46,9 @@ export SPARE_GROUPS_MIN        = 3
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-export CTS_ARGS               += -max_skew 0.25
+# Within 60 um a leaf cluster held about four sinks, so the clusters may span
+# 100 um, which took the tree from 149 to 99 buffers at the same skew
+export CTS_ARGS               += -max_skew 0.25 -sink_clustering_max_diameter 100
 
 # ------------------------------------------------------------------------------
 # Pins

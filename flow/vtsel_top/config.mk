@@ -64,7 +64,7 @@ export SPARE_GROUPS_MIN        = 10
 # The partitions' sys_clk pins are sinks whose insertion comes from their
 # timing views, so the tree balances the top's registers against the
 # partitions' own. The scan clock muxes keep their one instance each.
-export CTS_ARGS               += -max_skew 0.4 -no_gate_clones
+export CTS_ARGS               += -max_skew 0.4 -no_gate_clones -sink_clustering_max_diameter 60
 export CLOCK_PORTS             = sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 
 # The clock muxes select by an input ahead of the reference pins, where the
