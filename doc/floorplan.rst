@@ -168,8 +168,10 @@ scan_chains.txt beside it.
 
 rx_clk enters at the west pin and sys_clk at the east pin. The kit's fanout
 limit of 8 holds on clock nets, so the tree's leaf clusters hold at most
-eight sinks within 60 um, and the skew the tree builder may spend is bounded
-by 0.25 ns. The SRAM clock pins are sinks of the same trees. After the tree
+eight sinks within 100 um, and the skew the tree builder may spend is
+bounded by 0.25 ns. Up to release 1.6 the clusters spanned at most 60 um,
+where a leaf held about four sinks, and the tree had 134 to 149 buffers in
+place of 99. The SRAM clock pins are sinks of the same trees. After the tree
 is built the constraints are read again, so that the port budgets count from
 the mean clock arrival of the tree, before setup and hold repair at the slow
 and fast corners.
@@ -615,3 +617,142 @@ make own-checks passed on those layouts, and so did make handoff once its
 read-back check took an open output pin as unloaded. Before that change the
 spare gates' open outputs gave the timer a null-net warning twice each, and
 the views check failed on those warnings.
+
+4 Cell Area by Class
+====================
+
+4.1 Report
+----------
+
+make area-report (checks/area_report.py) reads each level's final DEF with
+the kit's and the partition's LEF and gives the count and area of its cells
+by class. A class is read from the name that the flow step gave the cell,
+its master, the spare list, and what its output net reaches (an SRAM pin, a
+spare cell, a clock pin), never from its size, and the report fails on a
+cell that no rule classes (make area-report-fault renames one cell and must
+see that failure). Its counted classes must add up to the cell area of the
+utilization check. Fill cells are left out of that area, since they take
+space that any cell may take. The kit has no tap or end cap cells, because
+its tap step only cuts the rows at the macros. Antenna diodes are counted,
+as the utilization check counts every cell that is not a spacer.
+
+4.2 Partition
+-------------
+
+The partition's classes on the layouts of release 1.6 (run R015, the
+baseline) and release 1.7 (run R016) are listed below, in um2, with classes
+that are empty in both left out.
+
+==============================  =========  =========  =========  =========
+Class                           1.6 cells  1.6 area   1.7 cells  1.7 area
+==============================  =========  =========  =========  =========
+Tie cells at SRAM pins          667        4,840.8    R16        R16
+Tie cells at spare cells        9          65.3       R16        R16
+Tie cells elsewhere             4          29.0       R16        R16
+Spare cells                     30         462.7      R16        R16
+Clock tree buffers              134        1,473.3    R16        R16
+Clock inverter clones           2          10.9       R16        R16
+Clock gates                     6          185.1      R16        R16
+Scan enable buffers             73         1,059.6    R16        R16
+Scan port buffers               16         145.2      R16        R16
+Hold buffers                    341        4,200.3    R16        R16
+Repair: rebuffer                181        1,397.1    R16        R16
+Repair: fanout                  24         183.3      R16        R16
+Repair: load and slew           12         103.4      R16        R16
+Repair: load limit              0          0          R16        R16
+Input port buffers              39         295.7      R16        R16
+Output port buffers             19         190.5      R16        R16
+Scan flops                      430        27,339.4   R16        R16
+Other flops                     2          99.8       R16        R16
+Logic                           972        9,500.2    R16        R16
+Total                           2,961      51,581.6   R16        R16
+Utilization                                54.003%               R16
+==============================  =========  =========  =========  =========
+
+4.3 Top
+-------
+
+The top's classes are listed below in the same way. The four partitions and
+the six SRAMs are macros and are not in the table.
+
+==============================  =========  =========  =========  =========
+Class                           1.6 cells  1.6 area   1.7 cells  1.7 area
+==============================  =========  =========  =========  =========
+Tie cells at SRAM pins          566        4,107.8    R16        R16
+Tie cells at spare cells        30         217.7      R16        R16
+Tie cells elsewhere             2          14.5       R16        R16
+Spare cells                     100        1,542.2    R16        R16
+Clock tree buffers              1,179      15,975.8   R16        R16
+Clock port buffers              5          117.9      R16        R16
+Clock gates                     84         2,591.0    R16        R16
+Clock muxes                     5          98.0       R16        R16
+Scan clock legs                 20         480.8      R16        R16
+Scan enable buffers             585        8,491.4    R16        R16
+Scan port buffers               16         145.2      R16        R16
+Hold buffers                    75         885.4      R16        R16
+Repair: rebuffer                1,624      11,639.4   R16        R16
+Repair: remapped logic          0          0          R16        R16
+Repair: fanout                  233        1,779.9    R16        R16
+Repair: load and slew           130        1,734.6    R16        R16
+Repair: load limit              31         263.1      R16        R16
+Input port buffers              96         845.5      R16        R16
+Output port buffers             55         424.6      R16        R16
+Scan flops                      2,699      171,440.8  R16        R16
+Logic                           3,529      34,646.0   R16        R16
+Antenna diodes                  319        1,736.3    R16        R16
+Total                           11,383     259,178.0  R16        R16
+==============================  =========  =========  =========  =========
+
+4.4 Tie Cells
+-------------
+
+In release 1.6 every tied SRAM input had a tie cell of its own, since the
+floorplan stage's tie repair gives each tied input its own cell and the
+repairs after placement part ties that a script merges. The tied pins are
+the BIST inputs, the bit masks, the unused data inputs, the enables of
+unused ports and the delay selects (A_DLY and B_DLY, tied high as the SRAM
+datasheet asks), 667 in the partition and 566 at the top. From release 1.7
+the tied pins of one value along one SRAM edge share a tie cell in their
+order along the edge, at most eight pins, the library's default fanout
+limit, over at most 60 um of the edge, and each shared cell and its net are
+held against later repairs (dont_touch). The placer sets the shared cell
+beside its pins. A tie net carries no transition, and eight SRAM inputs of
+about 4 fF each with their wire stay far below the library's default load
+limit of 0.3 pF. A tie check after every stage of the layout compares the
+tie cells at SRAM pins and the value of every tied pin with the floorplan's
+and fails the layout where a stage has parted or changed them (make
+tie-keep-fault and make tie-check-fault show it failing). The spare groups
+keep their own three tie cells each, as section 3.1 gives.
+
+4.5 The Other Classes
+---------------------
+
+Each class that remains is sized by its function or by a stated margin, as
+follows.
+
+- Hold buffers. Most of the partition's hold buffers stand before SRAM data
+  and address pins, whose hold times are 0.34 to 1.03 ns at the smallest
+  slews (A_ADDR and A_DIN, fast and slow corner), well above the 0.1 ns
+  margin of the flow's hold repair. The others hold scan-mode paths: the
+  first stages of the synchronizers, which shift and capture time, and the
+  scan outputs. A partition laid out with the repair's margin at 0.05 ns in
+  place of 0.1 ns had more cell area (47,880 against 47,095 um2), because
+  the repair on the routed database then added hold buffers in capture. At
+  the top, 44 hold buffers are those of the partitions' line inputs, one a
+  pin, which the partition's timing view asks for.
+- Clock tree buffers. The trees aim at leaf slews of 83.6 ps (section 1.8),
+  so a leaf buffer drives about four sinks. At the top the 64 clock gates of
+  the event log's entries hold about two thirds of the tree cells. A top laid
+  out with a leaf aim of 0.12 ns had 2,346 um2 less tree area but 933 um2
+  more hold buffers, its sys_clk spread rose from 0.546 to 0.643 ns and its
+  slow func136 slack fell from 0.116 to 0.046 ns, so the aim was kept.
+- Scan enable buffers. One buffer stands for each group of at most eight
+  scan enables, and the groups are cut so that each level takes about the
+  fewest buffers (section 1.7).
+- Setup repair buffers (rebuffer) hold the func136 paths at 7.349 ns, and
+  the design repair's buffers (fanout, load and slew) the library's fanout,
+  load and slew limits with the 20% load margin of the flow (CAP_MARGIN).
+- Port buffers. Every port that switches has a buffer of its own, since the
+  sign-off wants one there.
+- Spare cells are those of the metal-only plan (section 3), and the flops,
+  clock gates, clock muxes and logic are those of the RTL.
