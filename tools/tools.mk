@@ -287,6 +287,33 @@ tie-keep-fault: $(BUILD_DIR)/vtsel_line/synth.v
 	@echo "tie-keep-fault: detected"
 	@rm -rf $(TIE_FAULT_DIR)/vtsel_line/orfs/results
 
+# The routed repair of the partition in capture on a copy of its routed
+# database, with a fanout limit of seven: the scan_en tree's leaves of eight
+# are dont_touch, so the repair cannot mend them and must fail the layout
+ECO_FAULT_DIR := $(REAL_BUILD)/checks/fault/eco_limit
+
+.PHONY: eco-limit-fault
+eco-limit-fault:
+	@echo "eco-limit-fault: deliberate fault, the partition's routed repair in capture with set_max_fanout 7"
+	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	@cp $(call orfs_results,vtsel_line)/5_route.odb $(ECO_FAULT_DIR)/5_route.odb
+	@{ cat constraints/vtsel_line.capture.sdc; echo "set_max_fanout 7 [current_design]"; } > $(ECO_FAULT_DIR)/capture.sdc
+	@if LAYOUT_DIR=$(ECO_FAULT_DIR) LAYOUT_MODE=capture LAYOUT_SDC=$(ECO_FAULT_DIR)/capture.sdc \
+	    LAYOUT_SLOW_LIBS="$(call slow_libs,vtsel_line)" LAYOUT_FAST_LIBS="$(call fast_libs,vtsel_line)" \
+	    LAYOUT_ECO=$(CURDIR)/flow/vtsel_line/eco.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    LAYOUT_DRC=$(call orfs_reports,vtsel_line)/5_route_drc.rpt \
+	    MIN_ROUTING_LAYER=$(call config_value,vtsel_line,MIN_ROUTING_LAYER) \
+	    MAX_ROUTING_LAYER=$(call config_value,vtsel_line,MAX_ROUTING_LAYER) \
+	    FASTROUTE_SCRIPT=$(CURDIR)/flow/scripts/fastroute.tcl \
+	    LEVEL_FILL_CELLS="$(call config_value,vtsel_line,LEVEL_FILL_CELLS)" \
+	    $(LAYOUT_EXE) -threads $(THREADS) -exit tools/eco.tcl > $(ECO_FAULT_DIR)/eco.log 2>&1; then \
+	  tail -5 $(ECO_FAULT_DIR)/eco.log; echo "eco-limit-fault: not detected"; exit 1; fi
+	@grep -h '^eco before\|^eco after: limit\|FLW-0949' $(ECO_FAULT_DIR)/eco.log
+	@grep -q 'FLW-0949' $(ECO_FAULT_DIR)/eco.log \
+	  || { tail -5 $(ECO_FAULT_DIR)/eco.log; echo "eco-limit-fault: failed without the repair's message"; exit 1; }
+	@echo "eco-limit-fault: detected"
+	@rm -f $(ECO_FAULT_DIR)/*.odb
+
 # The layout tool's own tie sharing on release 1.6's partition, whose log
 # excerpt is tools/logs/tie_probe.txt
 .PHONY: tie-probe
