@@ -92,6 +92,7 @@ signoff:
 	$(MAKE) area-report-fault
 	$(MAKE) tie-keep-fault
 	$(MAKE) tie-check-fault
+	$(MAKE) eco-limit-fault
 	$(MAKE) grade-report
 	$(MAKE) grade-report-fault
 	$(MAKE) mtbf MTBF_THREADS=$(THREADS)
