@@ -76,7 +76,7 @@ export SKIP_REPORT_METRICS     = 1
 # ------------------------------------------------------------------------------
 # scan_clk reaches each partition's rx_clk pin this long (ns, slow corner)
 # before its sys_clk pin, derived in Avesta-VTSEL Floorplan, section 2.7
-export SCAN_LEGS_LEAD          = 0.150
+export SCAN_LEGS_LEAD          = 0.185
 
 # ------------------------------------------------------------------------------
 # Pins
