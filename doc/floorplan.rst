@@ -416,9 +416,10 @@ Release 1.7's partition has shorter clock trees inside (rx_clk 0.413 to
 0.779 ns, sys_clk 0.213 to 0.486 ns at the slow corner), whose middles lie
 0.246 ns apart. With the lead aimed at 0.150 ns the routed top delivered
 -0.398 to +0.111 ns with the derates, 0.011 ns late of the window, since
-detailed routing lengthened the leads by 0.004 to 0.081 ns over the global
-route's. The lead is aimed at 0.185 ns (SCAN_LEGS_LEAD). The three aims were
-laid out on the same partition, with the results below at the slow corner.
+detailed routing lengthened the leads by 0.004 to 0.20 ns over the global
+route's in these layouts. The lead is aimed at 0.185 ns (SCAN_LEGS_LEAD).
+The three aims were laid out on the same partition, with the results below
+at the slow corner.
 
 =========  =========================  =========================
 Aim, ns    Delivered with derates     Margin early, late, ns
