@@ -104,11 +104,12 @@ RULES = [
     ("cells", "antenna diodes: partition pins", "CORE ANTENNACELL", r"sg13g2_antennanp",      r"partition_diode_\d+",           "-",   None),
     ("cells", "antenna diodes: antenna repair", "CORE ANTENNACELL", r"sg13g2_antennanp",      r"ANTENNA_\d+",                   "-",   None),
 
-    # Fill cells ahead of detailed routing (fill.tcl) and those that the
-    # routed repair puts back round new cells (filler_placement in its ECO);
+    # Fill cells ahead of detailed routing (fill.tcl), those that the antenna
+    # repair puts round its diodes and route_post.tcl replaces, and those
+    # that the routed repair puts back round new cells (filler_placement);
     # the tap cell step of the floorplan only cuts rows in this kit, so there
     # are no taps or end caps
-    ("out",   "fillers",                      "CORE SPACER",      r"sg13g2_fill_\d+",         r"FILLER_(\d+_\d+|ANT_\d+)",       None,  None),
+    ("out",   "fillers",                      "CORE SPACER",      r"sg13g2_fill_\d+",         r"FILLER_(\d+_\d+|ANT_\d+|ROUTE_\d+_\d+)", None, None),
     ("out",   "tap cells",                    "CORE WELLTAP",     r"\w+",                     r"TAP_\d+",                       None,  None),
     ("out",   "end caps",                     "ENDCAP",           r"\w+",                     r"PHY_\d+",                       None,  None),
 ]

@@ -109,3 +109,4 @@ export PRE_GLOBAL_ROUTE_TCL    = $(SCRIPT_DIR)/global_route_pre.tcl
 export FILL_CELLS              =
 export LEVEL_FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL    = $(SCRIPT_DIR)/fill.tcl
+export POST_DETAIL_ROUTE_TCL   = $(SCRIPT_DIR)/route_post.tcl
