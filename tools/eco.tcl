@@ -141,6 +141,10 @@ if {$repair} {
   set markers [clear_markers [finish_route]]
 }
 
+# The antenna repair of the router's clean-up fills round its diodes with
+# any spacer, so the level's fill cells are put back
+source flow/scripts/route_post.tcl
+
 puts "eco after: antenna violations [check_antennas]"
 puts "eco after: router markers $markers"
 set handle [open $dir/5_4_eco_markers.txt w]
