@@ -149,8 +149,9 @@ Chains     Tree       Flip-flops a chain
 
 The counts are those of the final layout, with the BER detectors' 47
 registers (426 in all). The sizing above predates the detectors and was not
-redone, because the outline was held: the routed partition fills 53.57% of
-the core, inside the utilization check's 52 +- 2%.
+redone, because the outline was held. The routed partition of release 1.6
+filled 54.00% of the core, above the utilization check's 52 +- 2%, and that
+of release 1.7 fills 53.43% (run R016), after the area recovery of section 4.
 
 scan_en reaches every scan enable through a buffer tree of its own, built by
 halving the loads by location into groups of at most eight, with one buffer
@@ -170,11 +171,12 @@ rx_clk enters at the west pin and sys_clk at the east pin. The kit's fanout
 limit of 8 holds on clock nets, so the tree's leaf clusters hold at most
 eight sinks within 100 um, and the skew the tree builder may spend is
 bounded by 0.25 ns. Up to release 1.6 the clusters spanned at most 60 um,
-where a leaf held about four sinks, and the tree had 134 to 149 buffers in
-place of 99. The SRAM clock pins are sinks of the same trees. After the tree
-is built the constraints are read again, so that the port budgets count from
-the mean clock arrival of the tree, before setup and hold repair at the slow
-and fast corners.
+and R015's tree had 134 buffers. A trial layout of release 1.7's flow with
+60 um clusters had 149, most leaves driving three to five sinks, and with
+100 um the tree has 99 (run R016). The SRAM clock pins are sinks of the same
+trees. After the tree is built the constraints are read again, so that the
+port budgets count from the mean clock arrival of the tree, before setup and
+hold repair at the slow and fast corners.
 
 2 Top
 =====
@@ -412,22 +414,23 @@ The derated difference stays inside the window with at least 0.225 ns to
 spare on the early side and 0.035 ns on the late side, both at the slow
 corner.
 
-Release 1.7's partition has shorter clock trees inside (rx_clk 0.413 to
-0.779 ns, sys_clk 0.213 to 0.486 ns at the slow corner), whose middles lie
-0.246 ns apart. With the lead aimed at 0.150 ns the routed top delivered
--0.398 to +0.111 ns with the derates, 0.011 ns late of the window, since
-detailed routing lengthened the leads by 0.004 to 0.20 ns over the global
-route's in these layouts. The lead is aimed at 0.185 ns (SCAN_LEGS_LEAD).
-The three aims were laid out on the same partition, with the results below
-at the slow corner.
+Release 1.7's partition trees (rx_clk 0.413 to 0.779 ns, sys_clk 0.213 to
+0.486 ns at the slow corner, run R016) have middles 0.246 ns apart, against
+0.268 ns in R012. With the lead aimed at 0.150 ns the first release run of
+release 1.7 (commit f6f3684) delivered -0.398 to +0.111 ns with the
+derates, 0.011 ns late of the window, since detailed routing lengthened the
+leads by up to 0.08 ns over the global route's. The lead is aimed at
+0.185 ns (SCAN_LEGS_LEAD). The three aims were laid out on the same
+partition, with the results below at the slow corner. The trial at 0.220 ns
+was not kept, and its routing lengthened the leads by 0.11 to 0.20 ns.
 
-=========  =========================  =========================
-Aim, ns    Delivered with derates     Margin early, late, ns
-=========  =========================  =========================
-0.150      -0.398 to +0.111           0.202, -0.011
-0.185      -0.458 to -0.055           0.142, 0.155
-0.220      -0.575 to -0.152           0.025, 0.252
-=========  =========================  =========================
+=========  =========================  ======================  ==============================
+Aim, ns    Delivered with derates     Margin early, late, ns  Layout
+=========  =========================  ======================  ==============================
+0.150      -0.398 to +0.111           0.202, -0.011           first release run, f6f3684
+0.185      -0.452 to +0.016           0.148, 0.084            R016, 5bb13ba
+0.220      -0.575 to -0.152           0.025, 0.252            trial layout, 4 threads
+=========  =========================  ======================  ==============================
 
 3 Spare Cells
 =============
@@ -479,9 +482,11 @@ is rounded up to whole groups. From release 1.7 the SRAMs' tied pins share
 their tie cells (section 4), so the share alone would give two groups in the
 partition and nine at the top. The groups of releases 1.1 to 1.6 stay as a
 floor (SPARE_GROUPS_MIN of each level, three and ten), and the layout log
-gives both counts (FLW-0989). The clock tree and repair
-then add cells, so the spare gates come to about 1% of the final cells. The
-counts of the release 1.1 layouts (run R009) are listed below.
+gives both counts (FLW-0989). The clock tree and repair then add cells, so
+the spare gates come to about 1% of the final cells (1.28% in the partition
+and 0.94% at the top in R016, since the tie cells that release 1.7 shares
+left the count). The counts of the release 1.1 layouts (run R009) are listed
+below.
 
 =========  ===============  ======  ===========  =========  ==============
 Level      Cells at spares  Groups  Spare gates  Tie cells  Final cells
@@ -656,34 +661,35 @@ as the utilization check counts every cell that is not a spacer.
 4.2 Partition
 -------------
 
-The partition's classes on the layouts of release 1.6 (run R015, the
-baseline) and release 1.7 (run R016) are listed below, in um2, with classes
-that are empty in both left out.
+The partition's classes on the layouts of release 1.6 (run R015, commit
+a55f67d, the baseline) and release 1.7 (run R016, commit 5bb13ba) are listed
+below, in um2, with classes that are empty in both left out.
 
 ==============================  =========  =========  =========  =========
 Class                           1.6 cells  1.6 area   1.7 cells  1.7 area
 ==============================  =========  =========  =========  =========
-Tie cells at SRAM pins          667        4,840.8    R16        R16
-Tie cells at spare cells        9          65.3       R16        R16
-Tie cells elsewhere             4          29.0       R16        R16
-Spare cells                     30         462.7      R16        R16
-Clock tree buffers              134        1,473.3    R16        R16
-Clock inverter clones           2          10.9       R16        R16
-Clock gates                     6          185.1      R16        R16
-Scan enable buffers             73         1,059.6    R16        R16
-Scan port buffers               16         145.2      R16        R16
-Hold buffers                    341        4,200.3    R16        R16
-Repair: rebuffer                181        1,397.1    R16        R16
-Repair: fanout                  24         183.3      R16        R16
-Repair: load and slew           12         103.4      R16        R16
-Repair: load limit              0          0          R16        R16
-Input port buffers              39         295.7      R16        R16
-Output port buffers             19         190.5      R16        R16
-Scan flops                      430        27,339.4   R16        R16
-Other flops                     2          99.8       R16        R16
-Logic                           972        9,500.2    R16        R16
-Total                           2,961      51,581.6   R16        R16
-Utilization                                54.003%               R16
+Tie cells at SRAM pins          667        4,840.8    89         645.9
+Tie cells at spare cells        9          65.3       9          65.3
+Tie cells elsewhere             4          29.0       2          14.5
+Spare cells                     30         462.7      30         462.7
+Clock tree buffers              134        1,473.3    99         1,393.5
+Clock inverter clones           2          10.9       2          10.9
+Clock gates                     6          185.1      6          185.1
+Scan enable buffers             73         1,059.6    63         615.1
+Scan port buffers               16         145.2      16         145.2
+Hold buffers                    341        4,200.3    345        4,058.8
+Repair: rebuffer                181        1,397.1    193        1,531.4
+Repair: fanout                  24         183.3      23         188.7
+Repair: load and slew           12         103.4      9          92.5
+Repair: load limit              0          0          2          23.6
+Input port buffers              39         295.7      39         303.0
+Output port buffers             19         190.5      19         197.8
+Scan flops                      430        27,339.4   430        27,328.5
+Other flops                     2          99.8       2          99.8
+Logic                           972        9,500.2    973        9,494.8
+Antenna diodes                  0          0          1          5.4
+Total                           2,961      51,581.6   2,352      46,862.3
+Utilization                                54.003%               53.425%
 ==============================  =========  =========  =========  =========
 
 4.3 Top
@@ -695,29 +701,28 @@ the six SRAMs are macros and are not in the table.
 ==============================  =========  =========  =========  =========
 Class                           1.6 cells  1.6 area   1.7 cells  1.7 area
 ==============================  =========  =========  =========  =========
-Tie cells at SRAM pins          566        4,107.8    R16        R16
-Tie cells at spare cells        30         217.7      R16        R16
-Tie cells elsewhere             2          14.5       R16        R16
-Spare cells                     100        1,542.2    R16        R16
-Clock tree buffers              1,179      15,975.8   R16        R16
-Clock port buffers              5          117.9      R16        R16
-Clock gates                     84         2,591.0    R16        R16
-Clock muxes                     5          98.0       R16        R16
-Scan clock legs                 20         480.8      R16        R16
-Scan enable buffers             585        8,491.4    R16        R16
-Scan port buffers               16         145.2      R16        R16
-Hold buffers                    75         885.4      R16        R16
-Repair: rebuffer                1,624      11,639.4   R16        R16
-Repair: remapped logic          0          0          R16        R16
-Repair: fanout                  233        1,779.9    R16        R16
-Repair: load and slew           130        1,734.6    R16        R16
-Repair: load limit              31         263.1      R16        R16
-Input port buffers              96         845.5      R16        R16
-Output port buffers             55         424.6      R16        R16
-Scan flops                      2,699      171,440.8  R16        R16
-Logic                           3,529      34,646.0   R16        R16
-Antenna diodes                  319        1,736.3    R16        R16
-Total                           11,383     259,178.0  R16        R16
+Tie cells at SRAM pins          566        4,107.8    84         609.6
+Tie cells at spare cells        30         217.7      30         217.7
+Tie cells elsewhere             2          14.5       2          14.5
+Spare cells                     100        1,542.2    100        1,542.2
+Clock tree buffers              1,179      15,975.8   1,260      14,457.1
+Clock port buffers              5          117.9      5          117.9
+Clock gates                     84         2,591.0    84         2,591.0
+Clock muxes                     5          98.0       5          98.0
+Scan clock legs                 20         480.8      20         493.5
+Scan enable buffers             585        8,491.4    400        3,928.2
+Scan port buffers               16         145.2      16         145.2
+Hold buffers                    75         885.4      57         791.1
+Repair: rebuffer                1,624      11,639.4   1,604      11,624.9
+Repair: fanout                  233        1,779.9    152        1,123.1
+Repair: load and slew           130        1,734.6    104        1,498.7
+Repair: load limit              31         263.1      19         161.5
+Input port buffers              96         845.5      95         925.3
+Output port buffers             55         424.6      55         442.7
+Scan flops                      2,699      171,440.8  2,699      171,435.4
+Logic                           3,529      34,646.0   3,516      34,488.1
+Antenna diodes                  319        1,736.3    319        1,736.3
+Total                           11,383     259,178.0  10,626     248,442.2
 ==============================  =========  =========  =========  =========
 
 4.4 Tie Cells
@@ -733,13 +738,14 @@ the tied pins of one value along one SRAM edge share a tie cell in their
 order along the edge, at most eight pins, the library's default fanout
 limit, over at most 60 um of the edge, and each shared cell and its net are
 held against later repairs (dont_touch). The placer sets the shared cell
-beside its pins. A tie net carries no transition, and eight SRAM inputs of
-about 4 fF each with their wire stay far below the library's default load
-limit of 0.3 pF. A tie check after every stage of the layout compares the
-tie cells at SRAM pins and the value of every tied pin with the floorplan's
-and fails the layout where a stage has parted or changed them (make
-tie-keep-fault and make tie-check-fault show it failing). The spare groups
-keep their own three tie cells each, as section 3.1 gives.
+beside its pins, and the longest routed tie net is 86.9 um in the partition
+and 83.1 um at the top (R016). A tie net carries no transition, and eight
+SRAM inputs of about 4 fF each with their wire stay far below the library's
+default load limit of 0.3 pF. A tie check after every stage of the layout
+compares the tie cells at SRAM pins and the value of every tied pin with the
+floorplan's and fails the layout where a stage has parted or changed them
+(make tie-keep-fault and make tie-check-fault show it failing). The spare
+groups keep their own three tie cells each, as section 3.1 gives.
 
 4.5 The Other Classes
 ---------------------
@@ -747,22 +753,26 @@ keep their own three tie cells each, as section 3.1 gives.
 Each class that remains is sized by its function or by a stated margin, as
 follows.
 
-- Hold buffers. Most of the partition's hold buffers stand before SRAM data
-  and address pins, whose hold times are 0.34 to 1.03 ns at the smallest
+- Hold buffers. Of the partition's 345 hold buffers in R016, 209 stand
+  before SRAM data and address pins, whose hold times are 0.34 to 1.03 ns at the smallest
   slews (A_ADDR and A_DIN, fast and slow corner), well above the 0.1 ns
   margin of the flow's hold repair. The others hold scan-mode paths: the
   first stages of the synchronizers, which shift and capture time, and the
   scan outputs. A partition laid out with the repair's margin at 0.05 ns in
   place of 0.1 ns had more cell area (47,880 against 47,095 um2), because
-  the repair on the routed database then added hold buffers in capture. At
-  the top, 44 hold buffers are those of the partitions' line inputs, one a
-  pin, which the partition's timing view asks for.
-- Clock tree buffers. The trees aim at leaf slews of 83.6 ps (section 1.8),
-  so a leaf buffer drives about four sinks. At the top the 64 clock gates of
-  the event log's entries hold about two thirds of the tree cells. A top laid
-  out with a leaf aim of 0.12 ns had 2,346 um2 less tree area but 933 um2
-  more hold buffers, its sys_clk spread rose from 0.546 to 0.643 ns and its
-  slow func136 slack fell from 0.116 to 0.046 ns, so the aim was kept.
+  the repair on the routed database then added hold buffers in capture.
+  Both were trial layouts of one flow at 4 threads and were not kept. At the top, 44 of the 57
+  hold buffers are those of the partitions' line inputs, one a pin, which
+  the partition's timing view asks for.
+- Clock tree buffers. The trees aim at leaf slews of 83.6 ps, as the flow's
+  clock tree settings give, and the partition's clusters span up to 100 um
+  (section 1.8). At the top the 64 clock gates of the event log's entries
+  hold 938 of the 1,285 cells of the clock trees, scan legs and clock port
+  buffers included (R016). Two trial layouts of the top at 3 threads, not
+  kept, compared a leaf aim of 0.12 ns with 83.6 ps. The looser aim saved
+  2,346 um2 of tree area and took 933 um2 more hold buffers, its sys_clk
+  spread rose from 0.546 to 0.643 ns and its slow func136 slack fell from
+  0.116 to 0.046 ns, so the aim was kept.
 - Scan enable buffers. One buffer stands for each group of at most eight
   scan enables, and the groups are cut so that each level takes about the
   fewest buffers (section 1.7).
