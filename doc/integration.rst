@@ -1488,13 +1488,13 @@ them. Their MTBF at the slow corner is derived in the specification
 (section 8.4.1) from the flip-flops' resolution time constant and window,
 simulated with the kit's models, the settling times of the layouts and
 upper bounds of the input rates. The combined figures are listed in the
-table below (make mtbf in R015, on release 1.6's layouts).
+table below (make mtbf in R016, on release 1.7's layouts).
 
 ==========  =========  ==========================  ====================================
 Grade       sys_clk    Combined MTBF, years        Lowest single synchronizer
 ==========  =========  ==========================  ====================================
-116.64 MHz  8.573 ns   3.19e15                     1.53e16 (u_toggle_fall_sync)
-136.08 MHz  7.349 ns   8.42e10                     4.57e11 (u_toggle_fall_sync)
+116.64 MHz  8.573 ns   3.00e15                     1.47e16 (u_toggle_fall_sync)
+136.08 MHz  7.349 ns   7.78e10                     4.42e11 (u_toggle_fall_sync)
 ==========  =========  ==========================  ====================================
 
 The rates assume only what the block itself enforces and the reset rule of

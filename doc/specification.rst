@@ -1781,9 +1781,10 @@ u_rx_reset_sync         release   14.58 MHz   one release a rst_n pulse or line 
 ======================  ========  ==========  ==================================================
 
 The settling times and MTBFs at the slow corner are listed in the table
-below, by synchronizer, from make grade-report and make mtbf in R015 on
-release 1.6's layouts. The four partitions give the same settling times to
-within 1 ps, and the rx_clk synchronizers the same figures at both grades.
+below, by synchronizer, from make grade-report and make mtbf in R016 on
+release 1.7's layouts (u_line0 for the partition). The four partitions give
+the same settling times to within 3 ps, and the rx_clk synchronizers the
+same figures at both grades.
 The characterization of make metastability in R015 gave the fits of the
 table above again, figure for figure.
 
@@ -1791,23 +1792,23 @@ table above again, figure for figure.
 Synchronizer                      Clock     t_r ns     t_r ns     MTBF years    MTBF years
                                             7.349 ns   8.573 ns   136.08 MHz    116.64 MHz
 ================================  ========  =========  =========  ============  ============
-top u_sys_reset_sync              sys_clk   6.346      7.533      8.35e12       5.17e17
-partition u_sys_reset_sync        sys_clk   6.414      7.601      1.56e13       9.64e17
-partition u_toggle_sync           sys_clk   6.442      7.629      2.34e12       1.42e17
-partition u_toggle_fall_sync      sys_clk   6.567      7.754      4.57e11       1.53e16
-partition u_init_done_sync        sys_clk   6.342      7.529      2.40e14       1.46e19
-partition u_ack_sync              sys_clk   6.423      7.610      3.93e12       2.39e17
-partition u_load_sync             rx_clk    11.766     11.766     1.18e34       1.18e34
-partition u_rx_reset_sync         rx_clk    11.784     11.784     6.47e34       6.47e34
-partition u_rx_chip_reset_sync    rx_clk    11.745     11.745     4.52e34       4.52e34
-chip, 33 synchronizers                                            8.42e10       3.19e15
+top u_sys_reset_sync              sys_clk   6.436      7.623      1.91e13       1.18e18
+partition u_sys_reset_sync        sys_clk   6.377      7.564      1.11e13       6.87e17
+partition u_toggle_sync           sys_clk   6.417      7.604      1.86e12       1.13e17
+partition u_toggle_fall_sync      sys_clk   6.563      7.750      4.42e11       1.47e16
+partition u_init_done_sync        sys_clk   6.408      7.595      4.38e14       2.67e19
+partition u_ack_sync              sys_clk   6.408      7.595      3.42e12       2.09e17
+partition u_load_sync             rx_clk    11.779     11.779     1.33e34       1.33e34
+partition u_rx_reset_sync         rx_clk    11.735     11.735     4.13e34       4.13e34
+partition u_rx_chip_reset_sync    rx_clk    11.710     11.710     3.28e34       3.28e34
+chip, 33 synchronizers                                            7.78e10       3.00e15
 ================================  ========  =========  =========  ============  ============
 
 The scan flop resolves with a tau of 109 ps and the non-scan flop with
 116 ps. The falling data edge gives the lower MTBF of the rising-edge data
 synchronizers, and the rising one that of the falling-edge toggle
 synchronizer, whose first stage takes its clock through an inverter. The
-chip's MTBF is 8.42e10 years at 136.08 MHz and 3.19e15 years at
+chip's MTBF is 7.78e10 years at 136.08 MHz and 3.00e15 years at
 116.64 MHz, of which the four falling-edge toggle synchronizers take the
 largest share, so both grades meet the 1,000 years. make mtbf fails below
 1,000 years at either grade, and make mtbf-fault, which cuts the settling
