@@ -39,8 +39,10 @@ Die           1,118.40 x 744.66   core from (4.80, 3.78) to (1,113.60, 740.88)
 ============  ==================  ===============================================
 
 The core area is 817,297 um2, so the planned cells and SRAMs fill 52.2% of
-it. After placement the cells take 38,097 um2 (678 of the 2,105 cells are
-tie cells of the SRAM's constant inputs), which gives 52.4%.
+it. After placement the cells of the first layout took 38,097 um2 (678 of
+the 2,105 cells were tie cells of the SRAMs' constant inputs), which gave
+52.4%. From release 1.7 those inputs share 89 tie cells (section 4), and the
+routed partition fills 53.43% (run R016).
 
 1.2 SRAMs
 ---------
@@ -754,16 +756,17 @@ Each class that remains is sized by its function or by a stated margin, as
 follows.
 
 - Hold buffers. Of the partition's 345 hold buffers in R016, 209 stand
-  before SRAM data and address pins, whose hold times are 0.34 to 1.03 ns at the smallest
-  slews (A_ADDR and A_DIN, fast and slow corner), well above the 0.1 ns
-  margin of the flow's hold repair. The others hold scan-mode paths: the
-  first stages of the synchronizers, which shift and capture time, and the
-  scan outputs. A partition laid out with the repair's margin at 0.05 ns in
-  place of 0.1 ns had more cell area (47,880 against 47,095 um2), because
-  the repair on the routed database then added hold buffers in capture.
-  Both were trial layouts of one flow at 4 threads and were not kept. At the top, 44 of the 57
-  hold buffers are those of the partitions' line inputs, one a pin, which
-  the partition's timing view asks for.
+  before SRAM data and address pins, whose hold times are 0.34 to 1.03 ns at
+  the smallest slews (A_ADDR and A_DIN, fast and slow corner), well above
+  the 0.1 ns margin of the flow's hold repair. The others hold scan-mode
+  paths, such as those into the first stages of the synchronizers, which
+  shift and capture time, and those to the scan outputs. A partition laid
+  out with the repair's margin at 0.05 ns in place of 0.1 ns had more cell
+  area (47,880 against 47,095 um2), because the repair on the routed
+  database then added hold buffers in capture. Both were trial layouts of
+  one flow at 4 threads and were not kept. At the top, 44 of the 57 hold
+  buffers are those of the partitions' line inputs, one a pin, which the
+  partition's timing view asks for.
 - Clock tree buffers. The trees aim at leaf slews of 83.6 ps, as the flow's
   clock tree settings give, and the partition's clusters span up to 100 um
   (section 1.8). At the top the 64 clock gates of the event log's entries
