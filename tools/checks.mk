@@ -328,8 +328,9 @@ capture-test:
 # chain list with a flop that the reference lacks is tried last. The target
 # passes only when the test fails on every fault with its own summary line, so
 # a crash or a missing file is no detection. A numbered instance is a gate of
-# release 1.6's final netlists, found by its connections (each reset select's
-# mux, each SRAM enable gate), and moves with every new synthesis.
+# release 1.7's final netlists, found by its connections (each reset select's
+# mux, each SRAM enable gate's reset input, the provisioning observation
+# gate's reset input), and moves with every new synthesis.
 CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   line_test_enable:line:u_config_shadow.u_shadow_clock_gate.u_gate:SCE:1'b1 \
                   line_data_stuck:line:u_rx_pipeline.overhead_context[5]:D:1'b0 \
@@ -350,14 +351,14 @@ CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   top_test_enable:top:u_config.u_header_clock_gate.u_gate:SCE:1'b1 \
                   top_data_stuck:top:u_selector.eval_state[31]:D:1'b0 \
                   top_sram_unset:top:+sram_unset \
-                  top_sys_sync_output:top:_04969_:X:1'b1:drive \
+                  top_sys_sync_output:top:_04668_:X:1'b1:drive \
                   top_sys_sync_clear1:top:u_sys_reset_sync.stage1:RESET_B:1'b1 \
                   top_sys_sync_clear2:top:u_sys_reset_sync.stage2:RESET_B:1'b1 \
-                  top_state0_gate:top:_04970_:C:1'b1 \
-                  top_state1_gate:top:_05032_:A:1'b0 \
-                  top_state2_gate:top:_05056_:C:1'b1 \
-                  top_state3_gate:top:_05080_:A:1'b0 \
-                  top_provision_observe_gate:top:_08234_:B:1'b0
+                  top_state0_gate:top:_05082_:C:1'b1 \
+                  top_state1_gate:top:_05138_:C:1'b1 \
+                  top_state2_gate:top:_05162_:C:1'b1 \
+                  top_state3_gate:top:_05185_:C:1'b1 \
+                  top_provision_observe_gate:top:_04669_:B:1'b1
 
 # Listed misses: the reset input of each SRAM enable gate held inactive, as
 # name:level:gate:pin:value:outcome. The gate's output is compared with the
@@ -371,7 +372,7 @@ CAPTURE_FAULT_MISSES := line_status_write_gate:line:_1179_:A:1'b0:unexcited \
                         line_overhead_read_gate:line:_1189_:A_N:1'b0:unexcited \
                         line_pointer_write_gate:line:_1192_:A:1'b0:unexcited \
                         line_pointer_read_gate:line:_1307_:B:1'b1:unexcited \
-                        top_provision_gates:top:_04693_:A:1'b1:unexcited
+                        top_provision_gates:top:_04816_:A:1'b1:unexcited
 
 capture_final = $(if $(filter top,$(1)),$(CAPTURE_TOP_FINAL),$(CAPTURE_LINE_FINAL))
 
