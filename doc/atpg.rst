@@ -231,15 +231,46 @@ Attempt  Kind                                            Result
          (release 1.5)
 =======  ==============================================  ===============================================
 
-A fourth kind, an observation register over the SRAM inputs, does not fit
-the partition as it stands. Its parity over the 116 distinct SRAM input
-nets of the partition takes about 115 two-input XOR gates of 14.5 um2
-each, about 1,670 um2, which would raise the partition's utilization from
-53.92% to about 54.2%, above the 52% +- 2 of the floorplan check, in an
-outline that the chip's floorplan holds. At the top, whose cell area is
-within its goal, it would fit, and would give about 98% (95.82% with the
-tie cells left out), at the cost of a layout and sign-off of both levels
-again.
+On the final netlists of release 1.7 (run R016, commit 5bb13ba), whose
+SRAMs' tied pins share their tie cells, make atpg-coverage gave the figures
+below. The faults of the tie cells at SRAM pins fell from 670 and 3,256 to
+92 and 462, and the search gave up on 3 faults of the partition and 12 of
+the top, which count as not detected.
+
+===============================  =========  =========
+Figure                           R016 line  R016 top
+===============================  =========  =========
+cells                            2,354      19,729
+faults                           15,522     139,554
+patterns, random and SAT         342 + 152  2,025 +
+                                            896
+DC chain test                    4,392      47,038
+DT capture                       8,560      74,452
+DR reset                         536        5,628
+UU unused                        87         638
+TI tied                          204        1,264
+UR redundant                     134        659
+AU untestable                    1,606      9,863
+ND not detected                  3          12
+testable                         15,097     136,993
+test coverage                    89.34%     92.79%
+fault coverage                   86.90%     91.09%
+===============================  =========  =========
+
+Of the untestable faults, 1,106 of the partition and 6,806 of the top are
+logic observable only at SRAM inputs. Neither level reaches 95%, and the
+row stays open.
+
+A fourth kind, an observation register over the SRAM inputs, did not fit the
+partition of release 1.6. Its parity over the 116 distinct SRAM input nets
+of the partition takes about 115 two-input XOR gates of 14.5 um2 each, about
+1,670 um2, which would have raised the partition's utilization from 53.92%
+to about 54.2%, above the 52% +- 2 of the floorplan check, in an outline
+that the chip's floorplan holds. Release 1.7 recovered 4,719 um2 of the
+partition's cell area (53.43%, run R016), which keeps room for it as a later
+change. At the top, whose cell area is within its goal, it would fit, and
+would give about 98% (95.82% with the tie cells left out), at the cost of a
+layout and sign-off of both levels again.
 
 4 Checks of the Tool
 ====================
