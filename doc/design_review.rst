@@ -730,3 +730,142 @@ M19    A comment said the SRAM output reaches no    minor     The comment names 
        register in scan mode, though the context              observation register
        registers take it (and are masked)
 =====  ===========================================  ========  ===============================================  ==============================
+
+12 Release 1.7 Review
+=====================
+
+Release 1.7 recovers cell area at both levels and keeps release 1.6's
+function, ports, pins and outline. The SRAMs' tied pins share tie cells,
+the scan_en tree and the partition's clock tree take fewer buffers, and the
+area report classes every cell (floorplan, section 4). A reader who had no
+part in the change reviewed the flow change, the tie check and its faults,
+the area report and the tools notes before the release run, with trial
+layouts of the change, their logs and area reports, and read the cells'
+timing and electrical figures in capture with the timer. Refs N1 to N14
+follow. A second reader reviewed the floorplan's new sections, the tools
+notes and the draft of the R016 record against R016's reports while its
+later tests ran, and ran no layout or test. Refs N15 to N33 follow.
+
+=====  ===========================================  ========  ===============================================  ==============================
+Ref    Finding                                      Severity  Fix or finding                                   Covered by
+=====  ===========================================  ========  ===============================================  ==============================
+N1     With the scan_en tree cut on whole groups    serious   A partition pin counts as two loads when the     Routed repair logs of R016 (no
+       of eight, the four top leaves that reach a             groups are cut, and those leaves keep            limit violation in any mode),
+       partition's scan_en pin held nine loads                sg13g2_buf_4. The routed repair now fails the    make eco-limit-fault
+       once the antenna step put a diode beside               layout where a slew, load or fanout violation
+       the pin, four fanout violations in capture             remains in any mode
+       that the tree's dont_touch kept through the
+       routed repair, and nothing failed
+N2     The figures of the flow change came from     serious   Release 1.7 laid out and signed off from a       Run R016 (sign-off of both
+       trial layouts at 3 and 4 threads, and no               clean clone at 8 threads, with the netlist       levels, make equivalence-
+       sign-off, equivalence check or test had run            proof against release 1.6                        release-1-6)
+       on the release 1.7 netlists
+N3     Groups cut by count alone let a shared tie   minor     A shared tie spans at most 60 um of the edge     Tie check of every stage in
+       span up to 127.5 um of the edge, and tie               (89 tie cells in the partition and 84 at the     R016
+       nets were routed up to 154 um (trial                   top in R016), and the tie check reports the
+       layout)                                                longest tie net, 86.9 and 83.1 um routed in
+                                                              R016
+N4     Enables, BIST controls and delay selects     minor     Not changed: a tie net is held by its tie cell   Sign-off in R016 (electrical,
+       share tie nets with BIST data pins, and no             and carries no transition, the SRAM pins of a    structure)
+       noise analysis was made                                net take the same value, and the sign-off's
+                                                              electrical and timing checks judge these nets
+                                                              like every other
+N5     The tie sharing took no account of a port    minor     Only ties that drive one SRAM pin alone are      Layout log of R016 (FLW-0941)
+       on a tie net or of other loads on the net              merged, others are left with a warning, and the
+       it kept, and its message gave the limit,               message gives the largest group
+       not the largest group
+N6     The tie check passed where no sharing had    minor     The floorplan's count must equal the one that    make tie-check-fault (value
+       happened, took a lost dont_touch mark as               the sharing wrote, every tied pin's value is     and count planted in copies of
+       information only and did not check the tie             recorded and compared at each later stage, and   the record)
+       value of each pin                                      a lost mark fails
+N7     The one fault target covered only a parted   minor     make tie-check-fault covers a changed value and  make tie-check-fault, make
+       tie, and the check ran without the layout's            a higher count, and the check runs at the        tie-keep-fault
+       thread count                                           layout's thread count
+N8     Floorplan 3.2 said that the spare count      minor     Section 3.2 says that the share counts every     Layout log of R016 (FLW-0989)
+       leaves out tie cells, which the script                 placed cell and states the floor of three and
+       never did, and the floor of groups was not             ten groups, and the spare log gives the groups
+       stated or logged                                       by the share beside the floor
+N9     The scan_en tree's comment gave loads under  minor     Only the leaves that drive scan enables alone    Capture timing in R016 (sign-
+       60 fF, where the reviewer measured 0.21 to             are sg13g2_buf_2, the upper levels and the       off slack and electrical)
+       0.24 pF and slews of 0.67 to 0.75 ns on                leaves at partition pins keep sg13g2_buf_4, and
+       sg13g2_buf_2 at the root and at a partition            each cut divides the loads in proportion to the
+       pin, and the cut left groups of one load               groups (9 loads give 4 and 5)
+N10    The top's hold buffers rose from 75 to 174   minor     In the trial the rise came from the routed       Area report and routed repair
+       in a trial layout, most at scan inputs,                repair in capture, which padded chain links      logs of R016
+       with no cause given                                    whose hold had fallen under the repair's floor
+                                                              of 50 ps (the flow's own margin is 0.1 ns). In
+                                                              R016 the top's routed repair ran in no mode,
+                                                              and the top holds 57 hold buffers against
+                                                              R015's 75
+N11    Floorplan 1.1 and 1.7 and the pending rows   minor     Floorplan 1.1 and 1.7 and the two pending rows   R016 record; floorplan
+       of the partition's utilization and the                 renewed from R016                                sections 1 and 4
+       stuck-at coverage still described release
+       1.6
+N12    The README's statements on the router's own  minor     make tie-probe runs the sharing on release       make tie-probe
+       tie sharing rested on scratch scripts with             1.6's partition and its log excerpt is kept in   (tools/logs/tie_probe.txt)
+       no log kept                                            tools/; the keep_tie_cells statement is marked
+                                                              as read from the tool's help
+N13    The area report computes its total again     minor     Not changed: the report's total is compared      make area-report, make area-
+       rather than with the utilization check's               with the utilization check's formula and fails   report-fault
+       code, its logic rule takes any cell with a             on a difference, which is the cross-check; the
+       synthesis name, and its fault covers one               logic rule is the last rule and takes only
+       branch                                                 names of synthesis
+N14    dont_touch keeps the shared ties' nets and   minor     No change: the placer set each shared tie 7 to   Tie check of every stage in
+       cells but not their places, and the marks              21 um from the edge in a trial layout, which no  R016
+       live in the database only                              check measures, and the tie check reads each
+                                                              stage's database; R016's longest routed tie
+                                                              nets are 86.9 and 83.1 um
+N15    The table of the scan legs' aims gave trial  serious   The 0.185 ns row gives R016's -0.452 to +0.016   Clock tree check of R016
+       figures for 0.185 ns, not what the release             ns, and each row names its layout, the 0.220 ns
+       delivered, and named no run                            row a trial that was not kept
+N16    Floorplan 2.7 called release 1.7's           minor     The text gives R016's insertions and the         Final summary of R016
+       partition trees shorter, while sys_clk is              middles' distance, 0.246 against 0.268 ns
+       longer and rx_clk ends later than in R012
+N17    The routed leads were said to grow by up to  minor     Up to 0.08 ns in the two release runs, and 0.11  Scan legs and clock tree logs
+       0.20 ns over the global route's, which no              to 0.20 ns in the trial at 0.220 ns, named as    of both release runs
+       kept run shows                                         such
+N18    Table 4.2 left out R016's antenna diode, so  serious   Row added                                        Area report of R016
+       its 1.7 column did not add up
+N19    The argument for keeping the leaf slew aim   serious   Both layouts of the comparison are named as      R016 record, section 3
+       rested on a trial whose baseline matched no            trials not kept, and the R016 record explains
+       run, and R016's top has the trial's low                the top's func136 slack from its path
+       slack for another reason
+N20    The hold margin trial rested on the text     minor     Named as two trial layouts of one flow that      Documents only
+       alone                                                  were not kept
+N21    Floorplan 1.8 put a trial's 149 clock        minor     R015's 134, the trial's 149 and R016's 99 are    Area reports of R015 and R016
+       buffers under release 1.6, and the four                named apart, and the leaves' three to five
+       sinks a leaf came from no report                       sinks are given as the trial's
+N22    The leaf aim of 83.6 ps was cited to a       minor     Cited to the flow's clock tree settings          Documents only
+       section that does not give it
+N23    938 of 1,285 tree cells took a total that    minor     The text says so                                 Area report of R016
+       includes the scan legs and port buffers
+N24    Tables 4.2 and 4.3 and the tools README      minor     Commits a55f67d and 5bb13ba given                Documents only
+       named runs but not commits
+N25    Floorplan 3.2 kept about 1% for the spare    minor     3.2 gives R016's shares (1.28% and 0.94%), and   Spare logs of R016
+       share, and the record's draft said that the            the record says that the shared ties took 578
+       share left out tie cells                               and 482 cells out of the count
+N26    The pending rows of the partition's          serious   The coverage row gives R016's figures. The       R016 (make atpg-coverage-
+       utilization and the stuck-at coverage were             utilization row now says that the own check      listed, make check-
+       not renewed, and N11 said they were                    passes at 53.43%, and it stays open, since make  utilization)
+                                                              signoff of the release commit stopped at
+                                                              capture-test-faults on renamed gates (R016
+                                                              record)
+N27    The record's draft named an aim of 53.7%     minor     Dropped from the record                          Documents only
+       that no project file gives
+N28    The record's draft cited the design          minor     Cited as design review, section 12, N1, with     Documents only
+       review's N1 before section 12 existed                  this section in
+N29    The record's draft left out the release 1.6  minor     A paragraph on the checks and documents added    R016 record
+       rebuild, the netlist proof, the latency
+       document, the area report and the new fault
+       targets
+N30    N2 named the netlist proof as covered        serious   Covered: equivalence-release-1-6 and its fault   R016 (make equivalence-
+       before it had run in R016                              passed on R016's layouts, in the copy of the     release-1-6)
+                                                              run's build folder
+N31    N3 and N14 leaned on trial figures           minor     R016's tie counts and longest tie nets given,    Tie check of every stage in
+                                                              trial figures named as such                      R016
+N32    N10's cause could not be confirmed in R016,  minor     N10 gives both runs' figures and says that the   Routed repair logs of R016
+       whose top ran no routed repair                         cause rests on the trial
+N33    A colon list in 4.5, unwrapped lines in      minor     Reworded and reflowed, and the probe run again   make tie-probe
+       3.2, 4.4 and 4.5, and the tie probe at 2               at 4 threads with the same figures
+       threads
+=====  ===========================================  ========  ===============================================  ==============================
