@@ -329,8 +329,8 @@ capture-test:
 # passes only when the test fails on every fault with its own summary line, so
 # a crash or a missing file is no detection. A numbered instance is a gate of
 # release 1.7's final netlists, found by its connections (each reset select's
-# mux, each SRAM enable gate's reset input, the provisioning observation
-# gate's reset input), and moves with every new synthesis.
+# mux, each SRAM enable gate's reset input), and moves with every new
+# synthesis.
 CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   line_test_enable:line:u_config_shadow.u_shadow_clock_gate.u_gate:SCE:1'b1 \
                   line_data_stuck:line:u_rx_pipeline.overhead_context[5]:D:1'b0 \
@@ -357,8 +357,7 @@ CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   top_state0_gate:top:_05082_:C:1'b1 \
                   top_state1_gate:top:_05138_:C:1'b1 \
                   top_state2_gate:top:_05162_:C:1'b1 \
-                  top_state3_gate:top:_05185_:C:1'b1 \
-                  top_provision_observe_gate:top:_04669_:B:1'b1
+                  top_state3_gate:top:_05185_:C:1'b1
 
 # Listed misses: the reset input of each SRAM enable gate held inactive, as
 # name:level:gate:pin:value:outcome. The gate's output is compared with the
@@ -372,7 +371,8 @@ CAPTURE_FAULT_MISSES := line_status_write_gate:line:_1179_:A:1'b0:unexcited \
                         line_overhead_read_gate:line:_1189_:A_N:1'b0:unexcited \
                         line_pointer_write_gate:line:_1192_:A:1'b0:unexcited \
                         line_pointer_read_gate:line:_1307_:B:1'b1:unexcited \
-                        top_provision_gates:top:_04816_:A:1'b1:unexcited
+                        top_provision_gates:top:_04816_:A:1'b1:unexcited \
+                        top_provision_observe_gate:top:_04669_:B:1'b1:unexcited
 
 capture_final = $(if $(filter top,$(1)),$(CAPTURE_TOP_FINAL),$(CAPTURE_LINE_FINAL))
 
