@@ -407,6 +407,14 @@ rst_n low, but both banks are enabled in reset, so their parity is 0 with and
 without the fault and no unloaded bit differs. No capture pattern can change
 this, because the reset that excites the fault also fixes both enables.
 
+Release 1.6's top netlist caught the observation term's held reset input.
+In release 1.7's top netlist (R016) synthesis put the reset after the XOR of
+the two banks' enables (_04669_, a NAND2 with the reset on B). Both banks
+are enabled while rst_n is low, so the XOR is 0 and the held input changes
+no output, and the fault ends as unexcited, a listed miss again. The names of the gates in this
+section are those of the netlists of their runs, and make
+capture-test-faults names release 1.7's.
+
 make sram-gate-reset-fault checks the reader itself. It removes the reset of
 u_rx_pipeline.status_write_enable in a copy of the partition netlist, and the
 reader must then report the status write gate as able to act. In C3 it did
