@@ -836,60 +836,64 @@ The loss is declared at most 4.8S + a + d after the last rx_clk edge before
 the stop, where d is the smaller of the toggle's delays to the two first
 stages (their difference counts in the falling-edge sample's offset), since
 the fifth sample of the run is taken at most 2.8S + a + d after that edge and
-reaches the flag within 2S. make grade-report holds d under 1 ns. The table derives the 1,500-cycle bound for a pair whose first visit with the failed word in both reads is accepted.
+reaches the flag within 2S. make grade-report holds d under 1 ns.
 
-=======================================================  ==========================
-Step                                                     sys_clk cycles after the
-                                                         last rx_clk edge
-=======================================================  ==========================
-loss declared (change seen 1, run of 5 in 2,             8
+The table derives the 1,500-cycle bound for a pair with a hold-off of 0. Each
+member of a pair is graded on its own (section 5.8), so the lost member is
+graded failed at the first visit whose two reads of it are both captured
+after the declaration, whatever the other member's reads give. Every step is
+counted in sys_clk cycles, and the table holds at 116.64 MHz and at 136.08
+MHz alike.
+
+=========================================================  ==========================
+Step                                                       sys_clk cycles after the
+                                                           last rx_clk edge
+=========================================================  ==========================
+loss declared (change seen 1, run of 5 in 2,               8
 synchronizer and flag 2, margin 3)
-every pair of the port read with the failed word         8 + 672 + 4 = 684
-last resulting post at the cross-connect pins            684 + 6 = 690
-required                                                 1,500
-=======================================================  ==========================
+visit in flight at the declaration (first read from the    up to 8 + 672
+SRAM, second replaced), then the next visit's first read
+both reads of the lost member captured, member graded      8 + 672 + 4 = 684
+failed
+last resulting post at the cross-connect pins              684 + 6 = 690
+required                                                   1,500
+=========================================================  ==========================
 
-A visit is rejected where a write that changes the other member's word falls
-between its two reads (section 5.7), and where the override clears after the
-clock's return between the two reads of the lost port's entry, because the
-failed word and the LOP-V fill word differ. Each rejected visit adds a sweep
-of 672 cycles. The lost port writes no status entry after its clock's last
-edge, and its words are replaced at the top, so no write of its own enters
-the sum. The fill alone takes 512 rx_clk cycles (896 sys_clk cycles at
-136.08 MHz and 768 at 116.64 MHz), so the override clears after the first
-visit that reads the failed word, and its release adds a rejected visit only
-behind a collision.
+The margin is 810 cycles at both grades. Without the 3 cycles of margin in
+the first row the post comes 687 cycles after the last edge. The cases below
+add no visit to the table.
 
-At 136.08 MHz a sweep lasts 4,938.27 ns, exactly the 384 rx_clk cycles
-between the last byte of a VT in one row and its first byte in the next. A
-write at the next byte therefore falls at the same place in the next visit
-(0.1 ns later at 20 ppm) and rejects it too. Without a port configuration
-load a word in NORM changes at a V2 byte only by leaving NORM, which fails
-the member, so two rejected visits hold up a switch only where a load
-changes the other member's PLM-V at one of the two bytes and the pair's own
-expected label keeps that member good. At 116.64 MHz a sweep lasts 448
-rx_clk cycles, and no two bytes of a VT lie 448 cycles apart, so a collision
-rejects one visit at most. The worst case at 136.08 MHz for a pair with a
-hold-off of 0, counted without the margin of the table above, is derived
-below.
+- A status write of the other member's entry between its two reads (section
+  5.7). That member is graded from its kept grade, the grade of its last
+  taken reads, as if the write had landed a cycle later. At 136.08 MHz a
+  sweep lasts 4,938.27 ns, exactly the 384 rx_clk cycles between the last
+  byte of a VT in one row and its first byte in the next, so writes can
+  fall between the reads of two visits running, and the member is then
+  graded from its kept grade twice. At 116.64 MHz a sweep lasts 448 rx_clk
+  cycles, no two bytes of a VT lie 448 cycles apart, and a collision
+  affects one visit at most.
+- The override's release between the two reads of the lost member after
+  the clock's return, at any phase of the return. The first read is the
+  failed word and the second the LOP-V fill word. Both show LOP-V, so the
+  reads are taken together and grade the member failed. Until the pointer
+  interpreter leaves LOP, which takes frames, every write of the entry
+  stores the fill word again.
+- The lost port's own writes. The port writes no entry after its clock's
+  last edge, and its words are replaced at the top until init done.
+- A timer tick. It moves only the running hold-off and WTR counts, and the
+  hold-off is 0.
+- A command for the pair. It waits for a visit at which all four reads are
+  taken and is then applied before the rules, so LO or FS can keep the
+  selection on the lost member, as their priority above SF requires, while
+  the pair state still records the member as failed.
+- A configuration access. A provisioning write uses the bank that the sweep
+  does not read in that cycle, and a pair state read is served at a visit.
 
-=====================================================================  ==========================
-Step                                                                   sys_clk cycles after the
-                                                                       last rx_clk edge
-=====================================================================  ==========================
-loss declared (4.8S + a + d, a of 0.3 ns, d under 1 ns)                5
-next visit that reads the failed word twice (the visit in flight at    5 + 670 = 675
-the declaration is rejected)
-two visits rejected by writes of the other member's entry              675 + 2 x 672 = 2,019
-post of the accepted visit at the cross-connect pins                   2,019 + 6 = 2,025
-one visit more, rejected where the override clears between its         2,025 + 672 = 2,697
-reads
-required                                                               1,500
-=====================================================================  ==========================
-
-Both figures miss the bound, the first with the clock held stopped and the
-second where it returns. At 116.64 MHz one collision and the release of the
-override give 5 + 670 + 672 + 672 + 6 = 2,025 cycles, also beyond the bound.
+A member that is not taken in a fourth visit running is graded failed
+(section 5.8). Collisions alone never reach that count. Where the other
+member has reached it (an entry with bad parity that is not rewritten), both
+members grade failed at the visit that takes the lost member's reads, the
+pair state records both as failed, and rule 10 keeps the active member.
 
 While the line is lost, the monitor counts the changes of the toggle and
 clears that count on every run of 5. At the fourth change the loss flag
@@ -926,8 +930,8 @@ by sys_clk. The 2P SRAM has no collision handling, so a read of an entry while
 it is written can return a mixture of the old and new word. Each visit
 therefore reads the entry twice on consecutive cycles. A write of a VT's entry
 occurs at most once every 300 rx_clk cycles, so one write can disturb only one
-of the two reads. The selector uses the word only when both reads agree and
-parity holds.
+of the two reads. The selector takes the two reads of a member only where
+both hold parity and they agree (section 5.8).
 
 The entry is written only at a byte of its own VT, at most once a byte, and a
 fixed number of rx_clk cycles after it. The multiframe refresh of section 5.4
@@ -938,8 +942,8 @@ included) and 32 STS columns apart across a row boundary (384 cycles), so two
 writes of one entry stay at least 348 rx_clk cycles apart, and the argument
 above holds. A frame start out of step can bring two bytes of a VT to 48
 cycles (section 2.2), as before the refresh. A refresh that rewrites an
-unchanged word gives a colliding read the same word, old or new, so it adds
-no rejected visit.
+unchanged word gives a colliding read the same word, old or new, so the
+reads are taken.
 
 5.8 Selector Sweep
 ------------------
@@ -974,22 +978,60 @@ reads one ring for two cycles and consecutive pairs alternate rings, so every
 status port reads in every cycle. A pair is revisited after 672 cycles, so the
 sweep needs no bypass.
 
-A visit is accepted when both reads of both members agree and each word
-holds odd parity over itself and the address read (the pair's VT, p div 2),
-after the override has replaced the words of a failed port with the failed
-word, which counts as holding good parity. A port's words are also replaced
-where its port_lost pin is 1 at the edge that captures the word at the top
-(R+2 for the first read, R+3 for the second). The loss is declared at most
-4.8S + a + d after the last rx_clk edge, and the clock returns no earlier
-than 2T after it. With d below 2T - 2.8S - a (1.4 ns at 8.573 ns and 4.8 ns
-at 7.349 ns, with a of 0.3 ns), a read at R after the return therefore sees
-port_lost by R+1 and the top replaces its word. No read after the clock's return is therefore taken
-from the SRAM until the port's override covers it. A visit whose second word
-is replaced and whose first is not is rejected. A rejected visit keeps the pair's state as it
-was, but for the running hold-off and WTR counts, which still decrement on a
-timer tick. It counts the event in REJECT_COUNT, still makes the post of the
-post-all sweep from the kept state, and leaves a pending request waiting for
-the next accepted visit.
+The two reads of a member are taken when each word holds odd parity over
+itself and the address read (the pair's VT, p div 2) and the two words are
+equal, or both show a defect that fails the member whatever the pair's label
+(AIS-V, LOP-V, UNEQ-V, SF-V or line lost). The override replaces the words
+of a failed port with the failed word, which counts as holding good parity.
+A port's words are also replaced where its port_lost pin is 1 at the edge
+that captures the word at the top (R+2 for the first read, R+3 for the
+second). The loss is declared at most 4.8S + a + d after the last rx_clk
+edge, and the clock returns no earlier than 2T after it. With d below 2T -
+2.8S - a (1.4 ns at 8.573 ns and 4.8 ns at 7.349 ns, with a of 0.3 ns), a
+read at R after the return therefore sees port_lost by R+1 and the top
+replaces its word. No read after the clock's return is therefore taken from
+the SRAM until the port's override covers it.
+
+A taken member is graded from its first word (section 5.10). One write
+disturbs at most one of the two reads, so the other read holds the entry's
+word from before the write or from after it. Where the two words differ and
+both show such a defect, the member is failed in either order of the write,
+and the grade is that of one of the two orders. The pair state keeps, for
+each of its two ports, the grade of its last taken reads (the kept grade)
+and the number of visits running in which its reads were not taken. A
+member that is not taken is graded from its kept grade, as if the write had
+landed a cycle later, and its count rises by one. A member not taken at a
+visit that finds its count at 3 is graded failed and the count stays at 3,
+since collisions leave a member untaken in at most two visits running
+(section 5.5) and a frame start out of step in one more, so the entry is
+treated as unreadable. A taken member stores its grade as the kept grade
+and clears its count.
+
+The table gives the outcome of a member's reads in the cases that the
+design meets.
+
+==================================  ======================  ======================  ==============================
+Case                                First word              Second word             Member
+==================================  ======================  ======================  ==============================
+no write between the reads          entry's word            entry's word            taken
+write that keeps the grade          old word                new word                kept grade
+good word turned AIS-V              good word               AIS-V word              kept grade (good)
+AIS-V turned LOP-V                  AIS-V word              LOP-V word              taken, failed
+read of a mixture                   mixture                 new word                taken only if both hold parity
+                                                                                    and show a defect that fails
+loss declared between the reads     word from the SRAM      failed word             taken, failed, if the first
+                                                                                    word shows such a defect, else
+                                                                                    kept grade
+override released between the       failed word             LOP-V fill word         taken, failed
+reads
+entry with bad parity               bad word                bad word                kept grade, failed from the
+                                                                                    fourth visit running
+==================================  ======================  ======================  ==============================
+
+Every visit evaluates the rules of section 5.10 with the two grades. A
+visit at which all four reads are taken is a full visit. A visit that is
+not full counts one in REJECT_COUNT and leaves a pending request waiting
+for the pair's next full visit.
 
 5.9 Initialization and Post-All Sweep
 -------------------------------------
@@ -1013,7 +1055,8 @@ label by the rule of section 5.4 against the pair's own label. The working
 member is W and the protection member P. The request codes in order of
 priority are LO (6), FS (5), SF (4), SD (3), MS (2), WTR (1) and NR (0).
 
-An accepted visit evaluates the rules below in order, and the first that
+Every visit evaluates the rules below in order, with each member's grade
+from its reads or its kept grade (section 5.8), and the first rule that
 applies sets the active role A and the request Q.
 
 =====  ==============================================  ==========================================
@@ -1043,7 +1086,7 @@ count at 0 with the grades still differing. Under every rule but 4 the
 hold-off stops (running 0, count 0), and under every rule but 8 and 9 the WTR
 count is 0.
 
-A command is applied at the pair's next accepted visit. LO is always accepted.
+A command is applied at the pair's next full visit. LO is always accepted.
 FS-P and FS-W are accepted unless LO is stored. MS-P and MS-W are accepted when
 neither LO nor FS is stored and the target member's grade is not worse than the
 other's. An accepted command replaces the stored one. Clear removes the stored
@@ -1078,7 +1121,7 @@ word count or an out-of-range pair, VT or register is discarded whole and
 answered with an error. The parser handles one packet at a time, and
 cfg_in_ready is 0 from the last word of a request until its response has been
 sent. A pair command, pair state read or status read waits in the pending
-register until an accepted visit of its pair, and then returns the state or
+register until a full visit of its pair, and then returns the state or
 status word after that visit. The event log is a FIFO of EVENT_LOG_DEPTH
 entries. A full log drops new events and counts them.
 
