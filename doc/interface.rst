@@ -121,10 +121,9 @@ An entry upset in the array reads wrong until that write: at most one VT
 multiframe (500 us) after the upset, plus eight rx_clk cycles. While it fails
 parity, the selector does not take that member's reads. The member is graded
 from its kept grade at three visits and failed from the fourth until the
-rewrite, REJECT_COUNT counts one a sweep, and a COMMAND or READ_STATE for
-the pair waits pending. The other member is graded from its own reads at
-every visit, so its failure is acted on within the bound of the
-specification (sections 5.5 and 5.8). With good parity the wrong word is
+rewrite, and REJECT_COUNT counts one a sweep. The other member is graded
+from its own reads at every visit, so its failure is acted on within the
+bound of the specification (sections 5.5 and 5.8). With good parity the wrong word is
 taken as the VT's status for that time. Either way it can raise a request,
 and with a hold-off of 0 switch the pair, which in revertive mode returns
 after the WTR time.
@@ -135,8 +134,9 @@ that member is graded as above until the entry's own VT rewrites it at its
 next V2 byte. The entry that the write missed keeps its previous word until
 its own next write. Two flipped address bits are not detected. While the
 framer does not deliver the VT's V bytes no V2 write comes, so the member
-stays failed, and a COMMAND or READ_STATE for the pair waits pending,
-holding cfg_in_ready at 0, until the entry is written again.
+stays failed until the entry is written again. A READ_STATUS of the entry
+returns the word with its bad parity, and requests for the pair are served
+as at any other visit.
 
 4 Selector Words
 ================
@@ -145,11 +145,11 @@ holding cfg_in_ready at 0, until the entry is written again.
 --------------
 
 The pair state is one 32-bit word per pair, in bank p mod 4 at address p div 4.
-Its default, written by the initialization sweep, is 0. The hold-off runs
-only under rule 4 and the WTR count only under rules 8 and 9 (specification,
-section 5.10), so the two counts never run together and share one field.
-The field holds the WTR time of up to 16,383 ticks, the range of
-WTR_TICKS, and the hold-off value of up to 127.
+Its default, written by the initialization sweep, is 0. The count holds
+the hold-off ticks left under rule 4, the WTR ticks left under rules 8 and
+9, and 0 under the other rules (specification, section 5.10), so the two
+timers share one field of 14 bits, which holds the WTR time of up to 16,383
+ticks (the range of WTR_TICKS) and the hold-off value of up to 127.
 
 ========  ==========  ===================================================================
 Bits      Field       Meaning
@@ -159,8 +159,8 @@ Bits      Field       Meaning
 4:2       request     LO 6, FS 5, SF 4, SD 3, MS 2, WTR 1, NR 0
 7:5       command     stored command: none 0, LO 1, FS-P 2, FS-W 3, MS-P 4, MS-W 5
 8         holdoff     hold-off running
-22:9      count       hold-off ticks left while holdoff is 1 (bits 15:9), else WTR ticks
-                      left
+22:9      count       hold-off ticks left while holdoff is 1 (bits 15:9, bits 22:16 at
+                      0), else WTR ticks left
 24:23     grade0      kept grade of port 2r: failed 2, degraded 1, good 0
 26:25     grade1      kept grade of port 2r+1
 28:27     untaken0    visits running in which port 2r's reads were not taken (0 to 3)
@@ -307,8 +307,8 @@ Code    Request         Words   Words after the header      Response words after
 
 Commands are 1 LO, 2 FS-P, 3 FS-W, 4 MS-P, 5 MS-W and 6 clear. The COMMAND
 result word is 1 when the command was accepted and 0 when it was refused.
-READ_STATUS returns the first word of VT v of the port as the selector read
-it at the full visit of pair 2v + port div 2, after the override.
+READ_STATUS returns the word of VT v of the port as both reads of a visit
+of pair 2v + port div 2 returned it, after the override.
 
 6.2 Errors
 ----------
@@ -332,16 +332,17 @@ Case                                        Outcome
 WRITE_PROV to a pair in the cycle its       The visit uses the old or the new word, never a mixture, and the
 visit reads its provisioning                next visit uses the new word. The order is free.
 COMMAND to a pair whose visit is in         The command waits in the pending register and is applied at the
-flight                                      next full visit whose evaluation starts after it was taken.
-COMMAND or READ_STATE at a visit that is    It stays pending until a full visit.
-not full
-READ_STATE while the pair switches          The state after the full visit that serves the request.
+flight                                      next visit whose evaluation starts after it was taken.
+READ_STATUS at a visit whose two reads of   It stays pending until a visit whose two reads are equal, at
+its port differ                             most three visits later under status collisions.
+READ_STATE while the pair switches          The state after the visit that serves the request.
 DRAIN_LOG on a full log while an event is   Both take effect: the oldest entry is returned and the new event
 posted                                      is kept. DROP_COUNT does not count.
 Event posted on a full log, no drain        The event is dropped and DROP_COUNT increments.
 Status read while the rx side writes the    The reads may return a mixture. The member is graded from its
-same entry                                  kept grade unless both reads hold odd parity and agree
-                                            (specification, section 5.8).
+same entry                                  kept grade unless both reads hold odd parity and are equal or
+                                            both show a defect that fails the member whatever the pair's
+                                            label (specification, section 5.8).
 Top reset in any cycle of a switch          Pair state and provisioning return to default, and the post-all
                                             sweep posts every pair from that state.
 WRITE_PORT during a line restart            The load waits until the outstanding load is acknowledged, or
@@ -349,6 +350,9 @@ WRITE_PORT during a line restart            The load waits until the outstanding
                                             written is kept on the sys side and loaded after init done.
 WRITE_PORT while the port is lost           Taken. The shadow is updated and loaded after init done.
 Line loss during a status read              Reads from the cycle after the loss is declared are overridden.
+                                            A member whose first read came from the SRAM and whose second
+                                            was overridden is taken only where both words fail it, and is
+                                            otherwise graded from its kept grade.
 Override released between the two reads     The failed word and the LOP-V fill word are taken together,
 of a member                                 and the member is graded failed.
 Status read while the rx side rewrites      The refresh stores the word that the entry holds, so both reads

@@ -851,16 +851,16 @@ Step                                                       sys_clk cycles after 
 =========================================================  ==========================
 loss declared (change seen 1, run of 5 in 2,               8
 synchronizer and flag 2, margin 3)
-visit in flight at the declaration (first read from the    up to 8 + 672
-SRAM, second replaced), then the next visit's first read
-both reads of the lost member captured, member graded      8 + 672 + 4 = 684
-failed
-last resulting post at the cross-connect pins              684 + 6 = 690
+visit in flight at the declaration, its first read         R + 3 = 8, R = 5
+captured at R + 2 before it and its second at R + 3
+next visit's first read                                    5 + 672 = 677
+both reads captured, member graded failed (R + 4)          677 + 4 = 681
+last resulting post at the cross-connect pins (R + 6)      677 + 6 = 683
 required                                                   1,500
 =========================================================  ==========================
 
-The margin is 810 cycles at both grades. Without the 3 cycles of margin in
-the first row the post comes 687 cycles after the last edge. The cases below
+The margin is 817 cycles at both grades. Without the 3 cycles of margin in
+the first row the post comes 680 cycles after the last edge. The cases below
 add no visit to the table.
 
 - A status write of the other member's entry between its two reads (section
@@ -882,18 +882,20 @@ add no visit to the table.
   last edge, and its words are replaced at the top until init done.
 - A timer tick. It moves only the running hold-off and WTR counts, and the
   hold-off is 0.
-- A command for the pair. It waits for a visit at which all four reads are
-  taken and is then applied before the rules, so LO or FS can keep the
-  selection on the lost member, as their priority above SF requires, while
-  the pair state still records the member as failed.
+- A command for the pair. It is applied at the pair's next visit, before
+  the rules, so LO or FS can keep the selection on the lost member, as
+  their priority above SF requires, while the pair state records the
+  member's kept grade as failed.
 - A configuration access. A provisioning write uses the bank that the sweep
-  does not read in that cycle, and a pair state read is served at a visit.
+  does not read in that cycle, and a pair state read is served at the
+  pair's next visit.
 
 A member that is not taken in a fourth visit running is graded failed
 (section 5.8). Collisions alone never reach that count. Where the other
 member has reached it (an entry with bad parity that is not rewritten), both
 members grade failed at the visit that takes the lost member's reads, the
-pair state records both as failed, and rule 10 keeps the active member.
+lost member's kept grade becomes failed in the pair state, and rule 10
+keeps the active member.
 
 While the line is lost, the monitor counts the changes of the toggle and
 clears that count on every run of 5. At the fourth change the loss flag
@@ -1028,10 +1030,19 @@ entry with bad parity               bad word                bad word            
                                                                                     fourth visit running
 ==================================  ======================  ======================  ==============================
 
-Every visit evaluates the rules of section 5.10 with the two grades. A
-visit at which all four reads are taken is a full visit. A visit that is
-not full counts one in REJECT_COUNT and leaves a pending request waiting
-for the pair's next full visit.
+Every visit evaluates the rules of section 5.10 with the two grades, and a
+visit at which a member is not taken counts one in REJECT_COUNT. A pending
+COMMAND or READ_STATE is served at the pair's next visit. A READ_STATUS is
+served at the next visit whose two reads of its port are equal words, so it
+returns a word as the partition wrote it, with its parity bit as read. A
+collision delays it by at most three visits.
+
+An upset of the active member's entry grades that member failed from the
+fourth visit until the entry is rewritten, within one multiframe (section
+5.4). With a hold-off of 0 the pair then switches, and in revertive mode it
+returns after the WTR time. A hold-off of one tick (100 ms) or more outlasts
+the rewrite, so no switch follows. A member in WTR whose entry is upset
+likewise ends the WTR count (rule 3), which restarts after the rewrite.
 
 5.9 Initialization and Post-All Sweep
 -------------------------------------
@@ -1083,10 +1094,14 @@ Hold-off starts when rule 4 first applies, loading the pair's hold-off value,
 and counts down one per timer tick. Rule 4 no longer applies once the running
 count is 0, so the switch of rule 5 is made at the first visit that finds the
 count at 0 with the grades still differing. Under every rule but 4 the
-hold-off stops (running 0, count 0), and under every rule but 8 and 9 the WTR
-count is 0.
+hold-off stops (running 0). The pair state holds one count for both timers
+(interface, section 4.1): the hold-off ticks left under rule 4, the WTR
+ticks left under rules 8 and 9, and 0 under every other rule. Rule 4 keeps
+Q, so a pair in WTR whose hold-off starts keeps Q at WTR with no WTR ticks
+left, and rule 9 returns it to W at the next visit that finds both members
+good, as in release 1.7.
 
-A command is applied at the pair's next full visit. LO is always accepted.
+A command is applied at the pair's next visit. LO is always accepted.
 FS-P and FS-W are accepted unless LO is stored. MS-P and MS-W are accepted when
 neither LO nor FS is stored and the target member's grade is not worse than the
 other's. An accepted command replaces the stored one. Clear removes the stored
@@ -1121,8 +1136,8 @@ word count or an out-of-range pair, VT or register is discarded whole and
 answered with an error. The parser handles one packet at a time, and
 cfg_in_ready is 0 from the last word of a request until its response has been
 sent. A pair command, pair state read or status read waits in the pending
-register until a full visit of its pair, and then returns the state or
-status word after that visit. The event log is a FIFO of EVENT_LOG_DEPTH
+register until a visit of its pair serves it (section 5.8), and then
+returns the state or status word after that visit. The event log is a FIFO of EVENT_LOG_DEPTH
 entries. A full log drops new events and counts them.
 
 A lost port can switch all 336 pairs of its ring whose active member it
