@@ -32,6 +32,7 @@ module vtsel_config (
 
   output logic        pending_valid,
   output logic        pending_is_command,
+  output logic        pending_is_status,
   output logic [9:0]  pending_pair,
   output logic [2:0]  pending_command,
   output logic        pending_member,
@@ -560,11 +561,13 @@ module vtsel_config (
   always_ff @(posedge pending_clk or negedge reset_n) begin
     if (!reset_n) begin
       pending_is_command <= 1'b0;
+      pending_is_status  <= 1'b0;
       pending_pair       <= 10'd0;
       pending_command    <= 3'd0;
       pending_member     <= 1'b0;
     end else begin
       pending_is_command <= (opcode == OPCODE_COMMAND);
+      pending_is_status  <= (opcode == OPCODE_READ_STATUS);
       pending_command    <= word2[2:0];
       if (opcode == OPCODE_READ_STATUS) begin
         pending_pair   <= {word1[8:0], word1[10]};

@@ -15,7 +15,10 @@ module vtsel_selector (
   input  logic        stage3_tick,
   input  logic        stage3_post_all,
 
-  input  logic        accepted,
+  input  logic        taken_even,
+  input  logic        taken_odd,
+  input  logic        equal_even,
+  input  logic        equal_odd,
   input  logic [15:0] word_even,
   input  logic [15:0] word_odd,
   input  logic [31:0] state_word,
@@ -24,6 +27,7 @@ module vtsel_selector (
 
   input  logic        pending_valid,
   input  logic        pending_is_command,
+  input  logic        pending_is_status,
   input  logic [9:0]  pending_pair,
   input  logic [2:0]  pending_command,
   input  logic        pending_member,
@@ -104,33 +108,74 @@ module vtsel_selector (
   logic [2:0]  request_old;
   logic [2:0]  command_old;
   logic        holdoff_old;
+  logic [13:0] count_old;
   logic [6:0]  hcount_old;
   logic [13:0] wcount_old;
+  logic [1:0]  kept_even_old;
+  logic [1:0]  kept_odd_old;
+  logic [1:0]  untaken_even_old;
+  logic [1:0]  untaken_odd_old;
   logic        revertive;
   logic        exchange;
   logic [2:0]  expected_label;
   logic [6:0]  holdoff_time;
-  logic [1:0]  grade_even;
-  logic [1:0]  grade_odd;
-  logic [1:0]  grade_working;
-  logic [1:0]  grade_protection;
 
   assign active_old       = state_word[0];
   assign posted_old       = state_word[1];
   assign request_old      = state_word[4:2];
   assign command_old      = state_word[7:5];
   assign holdoff_old      = state_word[8];
-  assign hcount_old       = state_word[15:9];
-  assign wcount_old       = state_word[29:16];
+  assign count_old        = state_word[22:9];
+  assign kept_even_old    = state_word[24:23];
+  assign kept_odd_old     = state_word[26:25];
+  assign untaken_even_old = state_word[28:27];
+  assign untaken_odd_old  = state_word[30:29];
   assign revertive        = provision_word[0];
   assign exchange         = provision_word[1];
   assign expected_label   = provision_word[4:2];
   assign holdoff_time     = provision_word[11:5];
 
-  assign grade_even       = member_grade(word_even, expected_label);
-  assign grade_odd        = member_grade(word_odd, expected_label);
+  // Hold-off (rule 4) and WTR (rules 8 and 9) never run together, so they
+  // share one count
+  assign hcount_old       = count_old[6:0];
+  assign wcount_old       = holdoff_old ? 14'd0 : count_old;
+
+  // ----------------------------------------------------------------------------
+  // Taken reads and kept grades
+  // ----------------------------------------------------------------------------
+
+  logic        full_visit;
+  logic [1:0]  read_grade_even;
+  logic [1:0]  read_grade_odd;
+  logic [1:0]  held_grade_even;
+  logic [1:0]  held_grade_odd;
+  logic [1:0]  grade_even;
+  logic [1:0]  grade_odd;
+  logic [1:0]  grade_working;
+  logic [1:0]  grade_protection;
+  logic [1:0]  kept_even_new;
+  logic [1:0]  kept_odd_new;
+  logic [1:0]  untaken_even_new;
+  logic [1:0]  untaken_odd_new;
+
+  assign full_visit       = taken_even && taken_odd;
+
+  assign read_grade_even  = member_grade(word_even, expected_label);
+  assign read_grade_odd   = member_grade(word_odd, expected_label);
+
+  // A member left untaken in three visits running is failed at the fourth
+  assign held_grade_even  = (untaken_even_old == 2'd3) ? GRADE_FAILED : kept_even_old;
+  assign held_grade_odd   = (untaken_odd_old == 2'd3) ? GRADE_FAILED : kept_odd_old;
+
+  assign grade_even       = taken_even ? read_grade_even : held_grade_even;
+  assign grade_odd        = taken_odd ? read_grade_odd : held_grade_odd;
   assign grade_working    = exchange ? grade_odd : grade_even;
   assign grade_protection = exchange ? grade_even : grade_odd;
+
+  assign kept_even_new    = taken_even ? read_grade_even : kept_even_old;
+  assign kept_odd_new     = taken_odd ? read_grade_odd : kept_odd_old;
+  assign untaken_even_new = taken_even ? 2'd0 : ((untaken_even_old == 2'd3) ? 2'd3 : untaken_even_old + 2'd1);
+  assign untaken_odd_new  = taken_odd ? 2'd0 : ((untaken_odd_old == 2'd3) ? 2'd3 : untaken_odd_old + 2'd1);
 
   // ----------------------------------------------------------------------------
   // Running counts
@@ -249,28 +294,23 @@ module vtsel_selector (
   // Next state and post (R+4)
   // ----------------------------------------------------------------------------
 
+  logic        serve_now;
   logic        select_new;
-  logic        select_kept;
   logic        changed_new;
-  logic        changed_kept;
-  logic        posted_kept;
-  logic [31:0] state_accepted;
-  logic [31:0] state_kept;
-  logic [6:0]  hcount_kept;
+  logic [13:0] count_new;
+  logic [31:0] state_new;
   logic        post_now;
   logic        status_load;
   logic        status_clk;
 
-  assign select_new     = active_new ^ exchange;
-  assign changed_new    = (select_new != posted_old);
-  assign state_accepted = {2'b00, wcount_new, hcount_new, holdoff_new, command_new, request_new, select_new, active_new};
+  // A status read returns a word as written, so it waits for two equal reads
+  assign serve_now   = stage3_valid && pending_hit && (!pending_is_status || (pending_member ? equal_odd : equal_even));
 
-  // A rejected visit still runs the hold-off and WTR counts and makes the post-all post
-  assign select_kept    = active_old ^ exchange;
-  assign changed_kept   = (select_kept != posted_old);
-  assign posted_kept    = stage3_post_all ? select_kept : posted_old;
-  assign hcount_kept    = holdoff_old ? hcount_counted : hcount_old;
-  assign state_kept     = {state_word[31:30], wcount_counted, hcount_kept, state_word[8:2], posted_kept, active_old};
+  assign select_new  = active_new ^ exchange;
+  assign changed_new = (select_new != posted_old);
+  assign count_new   = holdoff_new ? {7'd0, hcount_new} : wcount_new;
+  assign state_new   = {1'b0, untaken_odd_new, untaken_even_new, kept_odd_new, kept_even_new,
+                        count_new, holdoff_new, command_new, request_new, select_new, active_new};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -285,17 +325,17 @@ module vtsel_selector (
     end else begin
       eval_valid  <= stage3_valid;
       eval_pair   <= stage3_pair;
-      eval_state  <= accepted ? state_accepted : state_kept;
-      eval_event  <= stage3_valid && (accepted ? changed_new : (stage3_post_all && changed_kept));
-      post_now    <= stage3_valid && ((accepted && changed_new) || stage3_post_all);
-      eval_served <= stage3_valid && accepted && pending_hit;
+      eval_state  <= state_new;
+      eval_event  <= stage3_valid && changed_new;
+      post_now    <= stage3_valid && (changed_new || stage3_post_all);
+      eval_served <= serve_now;
       eval_result <= command_hit && command_accept;
-      eval_reject <= stage3_valid && !accepted;
+      eval_reject <= stage3_valid && !full_visit;
     end
   end
 
   // The status word is read only in the cycle that serves a status request
-  assign status_load = stage3_valid && accepted && pending_hit;
+  assign status_load = serve_now;
 
   vtsel_clock_gate u_status_clock_gate (
     .clk         (clk),

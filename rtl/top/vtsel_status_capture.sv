@@ -12,9 +12,13 @@ module vtsel_status_capture (
   input  logic             first_ring,
   input  logic             second_ring,
   input  logic [8:0]       first_address,
+  input  logic [8:0]       second_address,
   output logic [15:0]      word_even,
   output logic [15:0]      word_odd,
-  output logic             accepted,
+  output logic             taken_even,
+  output logic             taken_odd,
+  output logic             equal_even,
+  output logic             equal_odd,
   output logic [3:0]       override_seen
 );
 
@@ -77,10 +81,26 @@ module vtsel_status_capture (
 
   logic [15:0] second_even;
   logic [15:0] second_odd;
+  logic        second_parity_even;
+  logic        second_parity_odd;
 
   assign second_even = replaced[{second_ring, 1'b0}] ? FAILED_WORD : captured_data[{second_ring, 1'b0}];
   assign second_odd  = replaced[{second_ring, 1'b1}] ? FAILED_WORD : captured_data[{second_ring, 1'b1}];
 
-  assign accepted = parity_even && parity_odd && (second_even == word_even) && (second_odd == word_odd);
+  assign second_parity_even = replaced[{second_ring, 1'b0}] || (^{captured_data[{second_ring, 1'b0}], second_address});
+  assign second_parity_odd  = replaced[{second_ring, 1'b1}] || (^{captured_data[{second_ring, 1'b1}], second_address});
+
+  // Two different words are taken together where both fail the member
+  // whatever the pair's label, since a write between the reads then leaves
+  // the member failed in either order
+  function automatic logic failing(input logic [15:0] word);
+    return word[0] || word[1] || word[2] || word[5] || word[10];
+  endfunction
+
+  assign equal_even = (second_even == word_even);
+  assign equal_odd  = (second_odd == word_odd);
+
+  assign taken_even = parity_even && second_parity_even && (equal_even || (failing(word_even) && failing(second_even)));
+  assign taken_odd  = parity_odd && second_parity_odd && (equal_odd || (failing(word_odd) && failing(second_odd)));
 
 endmodule

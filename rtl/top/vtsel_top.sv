@@ -267,22 +267,29 @@ module vtsel_top #(
 
   logic [15:0] word_even;
   logic [15:0] word_odd;
-  logic        accepted;
+  logic        taken_even;
+  logic        taken_odd;
+  logic        equal_even;
+  logic        equal_odd;
   logic [3:0]  override_seen;
 
   vtsel_status_capture u_status_capture (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .status_data   (status_data),
-    .port_override (port_override),
-    .port_lost     (port_lost),
-    .first_ring    (stage2_pair[0]),
-    .second_ring   (stage3_pair[0]),
-    .first_address (stage2_pair[9:1]),
-    .word_even     (word_even),
-    .word_odd      (word_odd),
-    .accepted      (accepted),
-    .override_seen (override_seen)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .status_data    (status_data),
+    .port_override  (port_override),
+    .port_lost      (port_lost),
+    .first_ring     (stage2_pair[0]),
+    .second_ring    (stage3_pair[0]),
+    .first_address  (stage2_pair[9:1]),
+    .second_address (stage3_pair[9:1]),
+    .word_even      (word_even),
+    .word_odd       (word_odd),
+    .taken_even     (taken_even),
+    .taken_odd      (taken_odd),
+    .equal_even     (equal_even),
+    .equal_odd      (equal_odd),
+    .override_seen  (override_seen)
   );
 
   // ----------------------------------------------------------------------------
@@ -435,6 +442,7 @@ module vtsel_top #(
 
   logic        pending_valid;
   logic        pending_is_command;
+  logic        pending_is_status;
   logic [9:0]  pending_pair;
   logic [2:0]  pending_command;
   logic        pending_member;
@@ -457,7 +465,10 @@ module vtsel_top #(
     .stage3_pair        (stage3_pair),
     .stage3_tick        (stage3_tick),
     .stage3_post_all    (stage3_post_all),
-    .accepted           (accepted),
+    .taken_even         (taken_even),
+    .taken_odd          (taken_odd),
+    .equal_even         (equal_even),
+    .equal_odd          (equal_odd),
     .word_even          (word_even),
     .word_odd           (word_odd),
     .state_word         (state_word),
@@ -465,6 +476,7 @@ module vtsel_top #(
     .wtr_ticks          (wtr_ticks),
     .pending_valid      (pending_valid),
     .pending_is_command (pending_is_command),
+    .pending_is_status  (pending_is_status),
     .pending_pair       (pending_pair),
     .pending_command    (pending_command),
     .pending_member     (pending_member),
@@ -535,6 +547,7 @@ module vtsel_top #(
     .provision_read_data  (provision_read_data),
     .pending_valid        (pending_valid),
     .pending_is_command   (pending_is_command),
+    .pending_is_status    (pending_is_status),
     .pending_pair         (pending_pair),
     .pending_command      (pending_command),
     .pending_member       (pending_member),
