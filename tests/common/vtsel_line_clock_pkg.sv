@@ -112,8 +112,50 @@ package vtsel_line_clock_pkg;
   // Pair state and selection
   // ==========================================================================
 
+  // AIS-V, LOP-V, UNEQ-V, SF-V or lost: failed whatever the pair's label
+  function automatic bit label_free_failure(input logic [15:0] word);
+    return word[0] || word[1] || word[2] || word[5] || word[10];
+  endfunction
+
+  // Both reads of a member hold parity and agree
+  function automatic bit reads_taken(input logic [15:0] first, input logic [15:0] second,
+                                     input bit first_good, input bit second_good);
+    return first_good && second_good &&
+           (first === second || (label_free_failure(first) && label_free_failure(second)));
+  endfunction
+
+  // Grade of member 0 (port 2r) or 1 (port 2r+1) from its first read where
+  // taken, else from its kept grade, failed at an untaken count of 3. The
+  // state keeps the grade of the last taken reads and the count.
+  function automatic int member_grade(inout logic [31:0] state, input int member, input bit taken,
+                                      input logic [15:0] first);
+    logic [1:0] kept;
+    logic [1:0] untaken;
+    int         member_grade_value;
+    kept    = member ? state[26:25] : state[24:23];
+    untaken = member ? state[30:29] : state[28:27];
+    if (taken) begin
+      kept               = 2'(grade(first));
+      untaken            = 2'd0;
+      member_grade_value = int'(kept);
+    end else if (untaken == 2'd3)
+      member_grade_value = 2;
+    else begin
+      untaken++;
+      member_grade_value = int'(kept);
+    end
+    if (member) begin
+      state[26:25] = kept;
+      state[30:29] = untaken;
+    end else begin
+      state[24:23] = kept;
+      state[28:27] = untaken;
+    end
+    return member_grade_value;
+  endfunction
+
   // Rules for pairs without commands, hold-off 0 and no timer tick,
-  // which is all this bench provisions
+  // which is all this bench provisions; the count field holds WTR only
   function automatic logic [31:0] select_pair(input logic [31:0] state,
                                               input int        grade_working,
                                               input int        grade_protection,
@@ -127,7 +169,7 @@ package vtsel_line_clock_pkg;
 
     active     = state[0];
     request    = state[4:2];
-    wait_count = state[29:16];
+    wait_count = state[22:9];
 
     if (grade_working != grade_protection) begin
       better         = grade_working < grade_protection ? 1'b0 : 1'b1;
@@ -152,7 +194,8 @@ package vtsel_line_clock_pkg;
     next[0]     = active;
     next[1]     = active;
     next[4:2]   = request;
-    next[29:16] = wait_count;
+    next[22:9]  = wait_count;
+    next[30:23] = state[30:23];
     post        = active != state[1];
     return next;
   endfunction

@@ -643,9 +643,9 @@ module vtsel_line_clock_tb;
     config_request(OPCODE_READ_REG, 16'd2, reply, reply_count, taken_cycle);
     if (fault == "reject")
       reject_base--;
-    if (reply_count != 1 || reply[0] - reject_base !== 16'(u_reference.rejected_visits))
-      fail($sformatf("REJECT_COUNT rose by %0d, the reference rejected %0d visits", reply[0] - reject_base,
-                     u_reference.rejected_visits));
+    if (reply_count != 1 || reply[0] - reject_base !== 16'(u_reference.partial_visits))
+      fail($sformatf("REJECT_COUNT rose by %0d, the reference counted %0d visits that are not full",
+                     reply[0] - reject_base, u_reference.partial_visits));
     config_request(OPCODE_READ_REG, 16'd4, reply, reply_count, taken_cycle);
     if (reply_count != 1 || reply[0][7:0] !== (fault == "port_state" ? 8'h01 : 8'h00))
       fail($sformatf("PORT_STATE %h at the end, expected %h", reply[0], fault == "port_state" ? 8'h01 : 8'h00));
@@ -658,8 +658,8 @@ module vtsel_line_clock_tb;
     end
 
     // Summary
-    $display("visits checked %0d, posts checked %0d, rejected visits %0d", u_reference.checked_visits,
-             u_reference.checked_posts, u_reference.rejected_visits);
+    $display("visits checked %0d, posts checked %0d, visits not full %0d", u_reference.checked_visits,
+             u_reference.checked_posts, u_reference.partial_visits);
     $display("READ_STATUS responses %0d, with the lost bit %0d", status_reads, lost_bit_reads);
     $display("worst read-to-pin latency %0d cycles", u_reference.worst_latency);
     $display("worst declaration %0.1f cycles", worst_declare);

@@ -33,7 +33,7 @@ module vtsel_selector_reference #(
   int          sweep_vt         [2];
   logic [15:0] history_word     [PORTS][VTS][2];
   int          history_cycle    [PORTS][VTS][2];
-  int          rejected_visits;
+  int          partial_visits;
   int          checked_visits;
   int          checked_posts;
   int          worst_latency;
@@ -68,7 +68,7 @@ module vtsel_selector_reference #(
     expected_latency = fault == "latency" ? READ_TO_PIN - 1 : READ_TO_PIN;
     latency_limit    = fault == "limit" ? READ_TO_PIN - 1 : READ_TO_PIN_MAX;
     flip_select      = fault == "select";
-    rejected_visits  = 0;
+    partial_visits   = 0;
     checked_visits   = 0;
     checked_posts    = 0;
     worst_latency    = 0;
@@ -109,31 +109,39 @@ module vtsel_selector_reference #(
   task automatic evaluate_visit(input int ring, input int first_cycle, input int vt,
                                 input logic [15:0] working_first, input logic [15:0] working_second,
                                 input logic [15:0] protection_first, input logic [15:0] protection_second,
-                                input bit working_good, input bit protection_good);
+                                input bit working_first_good, input bit working_second_good,
+                                input bit protection_first_good, input bit protection_second_good);
     int          pair;
-    bit          accepted;
+    bit          working_taken;
+    bit          protection_taken;
+    int          grade_working;
+    int          grade_protection;
     bit          post;
     logic [31:0] next;
     int          slot;
 
-    pair     = 2 * vt + ring;
-    accepted = working_first === working_second && protection_first === protection_second &&
-               working_good && protection_good;
+    pair             = 2 * vt + ring;
+    working_taken    = reads_taken(working_first, working_second, working_first_good, working_second_good);
+    protection_taken = reads_taken(protection_first, protection_second, protection_first_good,
+                                   protection_second_good);
     first_read_cycle[pair] = first_cycle;
     sweep_vt[ring]         = vt;
     if (first_cycle < enable_cycle)
       return;
 
     checked_visits++;
-    post = 1'b0;
-    if (accepted) begin
-      next = select_pair(pair_state[pair], grade(working_first), grade(protection_first), post);
-      pair_state[pair] = next;
+    next             = pair_state[pair];
+    grade_working    = member_grade(next, 0, working_taken, working_first);
+    grade_protection = member_grade(next, 1, protection_taken, protection_first);
+    pair_state[pair] = select_pair(next, grade_working, grade_protection, post);
+
+    // A status read is served where its port's two reads are equal
+    if (working_first === working_second)
       record_history(2 * ring, vt, working_first, first_cycle);
+    if (protection_first === protection_second)
       record_history(2 * ring + 1, vt, protection_first, first_cycle);
-    end else begin
-      rejected_visits++;
-    end
+    if (!working_taken || !protection_taken)
+      partial_visits++;
 
     if (post) begin
       slot = (first_cycle + READ_TO_PIN) % 64;
@@ -150,7 +158,8 @@ module vtsel_selector_reference #(
       2: evaluate_visit(ring, run_start[ring], int'(run_addr[ring]),
                         run_word[ring][0][0], run_word[ring][1][0],
                         run_word[ring][0][1], run_word[ring][1][1],
-                        run_good[ring][0][0], run_good[ring][0][1]);
+                        run_good[ring][0][0], run_good[ring][1][0],
+                        run_good[ring][0][1], run_good[ring][1][1]);
       3: begin
         extra_reads++;
         if (run_start[ring] >= enable_cycle)
@@ -158,7 +167,8 @@ module vtsel_selector_reference #(
         evaluate_visit(ring, run_start[ring] + 1, int'(run_addr[ring]),
                        run_word[ring][1][0], run_word[ring][2][0],
                        run_word[ring][1][1], run_word[ring][2][1],
-                       run_good[ring][1][0], run_good[ring][1][1]);
+                       run_good[ring][1][0], run_good[ring][2][0],
+                       run_good[ring][1][1], run_good[ring][2][1]);
       end
       default: begin
         if (run_start[ring] >= enable_cycle)

@@ -1,11 +1,12 @@
 // ============================================================================
 // vtsel_reject_tb.sv
-// Rejected visits and REJECT_COUNT at the top
+// Untaken reads, kept grades and REJECT_COUNT at the top
 // ============================================================================
 
 `timescale 1ps/1ps
 
 `define VTSEL_STATUS_ARRAY u_harness.dut.u_line1.u_status_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+`define VTSEL_WORKING_ARRAY u_harness.dut.u_line0.u_status_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
 `define VTSEL_REJECT_COUNT u_harness.dut.u_config.reject_count
 `define VTSEL_LOG_LEVEL    u_harness.dut.u_event_log.level
 `define VTSEL_DROP_COUNT   u_harness.dut.u_event_log.drop_count
@@ -17,7 +18,6 @@ module vtsel_reject_tb;
   // Planted port, sweeps of each check and the run limit
   localparam int PORT           = 1;
   localparam int COUNT_SWEEPS   = 4;
-  localparam int PENDING_SWEEPS = 3;
   localparam int QUIET_SWEEPS   = 2;
   localparam int RUN_LIMIT      = 20000;
 
@@ -26,6 +26,13 @@ module vtsel_reject_tb;
   localparam logic [15:0] DROP_INDEX   = 16'd3;
   localparam logic [15:0] STATE_INDEX  = 16'd4;
   localparam logic [15:0] COUNT_TOP    = 16'hffff;
+
+  // Pair states: protection in WTR with the protection member untaken three
+  // visits, working on SF with it untaken and failed, and working on SF with
+  // it taken and failed after the repair
+  localparam logic [31:0] WAITING_STATE  = {1'b0, 2'd3, 2'd0, 2'd0, 2'd0, 14'(WTR_TICKS), 9'h007};
+  localparam logic [31:0] RETURNED_STATE = {1'b0, 2'd3, 2'd0, 2'd0, 2'd0, 14'd0, 9'h010};
+  localparam logic [31:0] REPAIRED_STATE = {1'b0, 2'd0, 2'd0, 2'd2, 2'd0, 14'd0, 9'h010};
 
   // ==========================================================================
   // Run settings
@@ -101,20 +108,53 @@ module vtsel_reject_tb;
 
   // Every member is LOP-V, so after the post-all sweep no pair may post but
   // the switches that the bench causes
-  int posts;
-  int switch_posts;
+  int   posts;
+  int   switch_posts;
+  int   pair_post_cycle;
+  logic pair_post_select;
 
   initial posts = 0;
   initial switch_posts = 0;
+  initial pair_post_cycle = -1;
 
   always @(negedge sys_clk) begin
     if (xc_valid === 1'b1) begin
       posts++;
       if (posts > PAIRS + switch_posts)
-        fail($sformatf("cycle %0d: post of pair %0d, select %b, after the post-all sweep (pair %0d rejected)",
+        fail($sformatf("cycle %0d: post of pair %0d, select %b, after the post-all sweep (planted pair %0d)",
                        cycle, xc_pair, xc_select, pair));
+      if (xc_pair === 10'(pair)) begin
+        pair_post_cycle  = cycle;
+        pair_post_select = xc_select;
+      end
     end
   end
+
+  // The sweep is fixed, so the pair posts 672 cycles apart from its post in
+  // the post-all sweep. Writes are planted half a sweep from its reads.
+  int pair_slot;
+
+  task automatic wait_between_visits();
+    do
+      @(negedge sys_clk);
+    while ((cycle - pair_slot) % PAIRS != PAIRS / 2);
+  endtask
+
+  // Checks the pair's post at the next visit: a post of select where post is
+  // 1, none where it is 0
+  task automatic check_visit(input string name, input bit post, input logic select);
+    int slot;
+    do
+      @(negedge sys_clk);
+    while ((cycle - pair_slot) % PAIRS != 0);
+    slot = cycle;
+    repeat (2) @(negedge sys_clk);
+    if (post && (pair_post_cycle != slot || pair_post_select !== select))
+      fail($sformatf("%s: pair %0d not posted with select %b at cycle %0d (last post at %0d, select %b)",
+                     name, pair, select, slot, pair_post_cycle, pair_post_select));
+    if (!post && pair_post_cycle == slot)
+      fail($sformatf("%s: pair %0d posted select %b at cycle %0d", name, pair, pair_post_select, slot));
+  endtask
 
   // ==========================================================================
   // Configuration port
@@ -171,8 +211,18 @@ module vtsel_reject_tb;
       value = words[0];
   endtask
 
+  // The state after the pair's next visit
+  task automatic read_state(input logic [31:0] expected, input string name);
+    logic [15:0] words [$];
+    send(OPCODE_READ_STATE, 16'(pair));
+    collect(OPCODE_READ_STATE, PAIRS + 40, words);
+    if (words.size() != 2 || {words[1], words[0]} !== expected)
+      fail($sformatf("READ_STATE pair %0d %s returned %0d words %p, expected %h", pair, name, words.size(), words,
+                     expected));
+  endtask
+
   // Two reads of REJECT_COUNT exactly sweeps x 672 cycles apart: the rise is
-  // the number of rejected visits in between
+  // the number of visits in between that are not full
   task automatic count_rise(input int sweeps, output int rise);
     logic [15:0] first;
     logic [15:0] last;
@@ -210,6 +260,12 @@ module vtsel_reject_tb;
     @(negedge sys_clk);
     `VTSEL_STATUS_ARRAY[index] = word;
     $display("%0t: cycle %0d: status entry of port %0d VT %0d set to %h", $realtime, cycle, PORT, index, word);
+  endtask
+
+  task automatic plant_working(input logic [15:0] word);
+    @(negedge sys_clk);
+    `VTSEL_WORKING_ARRAY[vt] = word;
+    $display("%0t: cycle %0d: status entry of port %0d VT %0d set to %h", $realtime, cycle, PORT - 1, vt, word);
   endtask
 
   // The count has a single writer, so it is deposited by force and release
@@ -279,45 +335,78 @@ module vtsel_reject_tb;
     // Case A: a word failing parity on the protection member
     // ------------------------------------------------------------------------
 
-    // Every visit is rejected, so the count rises by one a sweep
+    // Both members good, taken at a full visit
+    pair_slot = pair_post_cycle;
+    wait_between_visits();
+    plant_working(good_word(vt));
+    plant_status(good_word(vt));
+    check_visit("both members good", 1'b0, 1'b0);
+    read_state(32'h0000_0000, "both members good");
+
+    // The protection member is graded from its kept grade (good) for three
+    // visits, so the working member's failure switches the pair at once
+    wait_between_visits();
     plant_status(even_word(vt));
-    repeat (8) @(negedge sys_clk);
+    check_visit("first visit with a word failing parity", 1'b0, 1'b0);
+    wait_between_visits();
+    plant_working(fault == "kept_grade" ? good_word(vt) : fill_word(vt));
+    switch_posts++;
+    check_visit("working member failed, protection on its kept grade", 1'b1, 1'b1);
+
+    // The working member good again holds the pair on protection in WTR, with
+    // the untaken count at 3 in the state that the visit serves
+    wait_between_visits();
+    plant_working(good_word(vt));
+    fork
+      check_visit("third visit with a word failing parity", 1'b0, 1'b1);
+      read_state(WAITING_STATE, "protection in WTR at the third untaken visit");
+    join
+
+    // The fourth visit running grades the protection member failed and the
+    // pair returns to working, with the kept grade still good
+    switch_posts++;
+    check_visit("fourth visit with a word failing parity", 1'b1, 1'b0);
+    read_state(RETURNED_STATE, "working on SF after the fourth untaken visit");
+
+    // No visit is full, so the count rises by one a sweep
     count_rise(COUNT_SWEEPS, rise);
     $display("FIGURE reject_rise %0d over %0d sweeps", rise, COUNT_SWEEPS);
     if (rise != COUNT_SWEEPS)
       fail($sformatf("REJECT_COUNT rose by %0d over %0d sweeps with a word failing parity on port %0d VT %0d",
                      rise, COUNT_SWEEPS, PORT, vt));
 
-    // A status read waits for an accepted visit
+    // A status read returns the word with its parity as read
     send(OPCODE_READ_STATUS, {5'd0, 2'(PORT), 9'(vt)});
     status_cycle = taken_cycle;
-    collect(OPCODE_READ_STATUS, PENDING_SWEEPS * PAIRS, words);
-    if (words.size() != 0)
-      fail($sformatf("READ_STATUS of port %0d VT %0d answered %h while every visit of pair %0d is rejected",
-                     PORT, vt, words[0], pair));
-
-    // Repaired with the fill word, the next visit is accepted and serves it
-    plant_status(fault == "repair" ? even_word(vt) : fill_word(vt));
     collect(OPCODE_READ_STATUS, PAIRS + 40, words);
     status_wait = cycle - status_cycle;
-    expected    = fill_word(vt) ^ (fault == "status_word" ? 16'h0001 : 16'h0000);
+    if (words.size() != 1)
+      fail($sformatf("READ_STATUS of port %0d VT %0d not answered within a sweep while its entry fails parity",
+                     PORT, vt));
+    else if (words[0] !== even_word(vt))
+      fail($sformatf("READ_STATUS of port %0d VT %0d returned %h while its entry fails parity, expected %h", PORT,
+                     vt, words[0], even_word(vt)));
+    $display("FIGURE read_status_cycles %0d", status_wait);
+
+    // Repaired with the fill word, the member is taken at the next visit
+    plant_status(fault == "repair" ? even_word(vt) : fill_word(vt));
+    send(OPCODE_READ_STATUS, {5'd0, 2'(PORT), 9'(vt)});
+    collect(OPCODE_READ_STATUS, PAIRS + 40, words);
+    expected = fill_word(vt) ^ (fault == "status_word" ? 16'h0001 : 16'h0000);
     if (words.size() != 1)
       fail($sformatf("READ_STATUS of port %0d VT %0d not answered within a sweep of the repair", PORT, vt));
     else if (words[0] !== expected)
       fail($sformatf("READ_STATUS of port %0d VT %0d returned %h, expected %h", PORT, vt, words[0], expected));
-    $display("FIGURE read_status_cycles %0d", status_wait);
 
-    // No rejected visit changed the pair, so it keeps the default state
-    send(OPCODE_READ_STATE, 16'(pair));
-    collect(OPCODE_READ_STATE, 2000, words);
-    expected = fault == "kept_state" ? 16'h0004 : 16'h0000;
-    if (words.size() != 2 || words[0] !== expected || words[1] !== 16'h0000)
-      fail($sformatf("READ_STATE pair %0d returned %0d words %p, expected the kept state %h", pair, words.size(),
-                     words, {16'h0000, expected}));
+    // Working active and good, protection failed by its own reads, count clear
+    read_state(REPAIRED_STATE ^ (fault == "kept_state" ? 32'h4 : 32'h0), "after the repair");
 
     count_rise(QUIET_SWEEPS, rise);
     if (rise != (fault == "quiet" ? 1 : 0))
       fail($sformatf("REJECT_COUNT rose by %0d over %0d sweeps after the repair", rise, QUIET_SWEEPS));
+
+    // Both members LOP-V again, as every other pair
+    plant_working(fill_word(vt));
 
     // ------------------------------------------------------------------------
     // Case B: saturation from the top value less one
@@ -329,13 +418,15 @@ module vtsel_reject_tb;
     if (value !== expected)
       fail($sformatf("REJECT_COUNT %h after the deposit, expected %h", value, expected));
 
-    // Two or three rejected visits before the first read, one more before the second
+    // Two or three visits that are not full before the first read, one more
+    // before the second
     plant_status(even_word(vt));
     repeat (2 * PAIRS + 16) @(negedge sys_clk);
     read_register(REJECT_INDEX, value);
     $display("FIGURE reject_count_after_two %h", value);
     if (value !== COUNT_TOP)
-      fail($sformatf("REJECT_COUNT %h after two rejected visits from fffe, expected %h", value, COUNT_TOP));
+      fail($sformatf("REJECT_COUNT %h after two visits that are not full from fffe, expected %h", value,
+                     COUNT_TOP));
     repeat (PAIRS) @(negedge sys_clk);
     read_register(REJECT_INDEX, value);
     $display("FIGURE reject_count_a_sweep_later %h", value);

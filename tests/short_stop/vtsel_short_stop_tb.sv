@@ -872,15 +872,15 @@ module vtsel_short_stop_tb;
 
     // Final counts and port state
     config_request(OPCODE_READ_REG, 16'd2, reply, reply_count, taken_cycle);
-    if (reply_count != 1 || reply[0] - reject_base !== 16'(u_reference.rejected_visits))
-      fail($sformatf("REJECT_COUNT rose by %0d, the reference rejected %0d visits", reply[0] - reject_base,
-                     u_reference.rejected_visits));
+    if (reply_count != 1 || reply[0] - reject_base !== 16'(u_reference.partial_visits))
+      fail($sformatf("REJECT_COUNT rose by %0d, the reference counted %0d visits that are not full",
+                     reply[0] - reject_base, u_reference.partial_visits));
     config_request(OPCODE_READ_REG, 16'd4, reply, reply_count, taken_cycle);
     if (reply_count != 1 || reply[0][7:0] !== 8'h00)
       fail($sformatf("PORT_STATE %h at the end, expected 00", reply[0]));
 
-    $display("FIGURE visits checked %0d, posts checked %0d, rejected visits %0d", u_reference.checked_visits,
-             u_reference.checked_posts, u_reference.rejected_visits);
+    $display("FIGURE visits checked %0d, posts checked %0d, visits not full %0d", u_reference.checked_visits,
+             u_reference.checked_posts, u_reference.partial_visits);
     $display("FIGURE reads checked %0d", reads_checked);
     $display("FIGURE worst read-to-pin latency %0d cycles", u_reference.worst_latency);
     if (mode != "clean") begin

@@ -24,7 +24,12 @@ module vtsel_status_parity_tb;
   localparam int AIS_MULTIFRAME = 1;
   localparam int PIPELINE_RX    = 8;
 
-  localparam logic [31:0] SWITCHED     = 32'h0000_0013;
+  // Protection on SF with the working member's kept grade failed, protection
+  // in WTR with both members good and no timer tick, and protection on SF
+  // with the working member untaken at a count of 3
+  localparam logic [31:0] SWITCHED     = 32'h0100_0013;
+  localparam logic [31:0] WAITING      = {9'd0, 14'(WTR_TICKS), 9'h007};
+  localparam logic [31:0] LANDED       = 32'h1800_0013;
   localparam logic [15:0] REJECT_INDEX = 16'd2;
   localparam logic [15:0] STATE_INDEX  = 16'd4;
   localparam logic [3:0]  OPCODE_DRAIN = 4'd7;
@@ -37,7 +42,8 @@ module vtsel_status_parity_tb;
   // Port 0 carries the working members of ring 0. The status write of VT
   // source_vt that first holds AIS-V lands in the entry of VT landing_vt,
   // whose V2 byte comes earlier in the frame, so that entry fails parity for
-  // nearly a whole multiframe.
+  // nearly a whole multiframe. Its pair switches to protection at the fourth
+  // visit that does not take the entry's reads.
   string       fault;
   string       rules;
   int unsigned seed;
@@ -376,14 +382,18 @@ module vtsel_status_parity_tb;
   // ==========================================================================
 
   // After the post-all sweep only the source pair may post, once, to
-  // protection, and only once its own entry holds AIS-V
+  // protection, and only once its own entry holds AIS-V. The landing pair
+  // posts once, to protection, at the fourth visit after the stray write.
   int sweep_posts;
   bit switched;
   int switch_cycle;
+  bit landing_switched;
+  int landing_switch_cycle;
 
   initial begin
-    sweep_posts = 0;
-    switched    = 1'b0;
+    sweep_posts      = 0;
+    switched         = 1'b0;
+    landing_switched = 1'b0;
   end
 
   always @(negedge sys_clk) begin
@@ -393,8 +403,16 @@ module vtsel_status_parity_tb;
           fail($sformatf("post-all sweep: post %0d was pair %0d select %b", sweep_posts, xc_pair, xc_select));
         sweep_posts++;
       end else if (int'(xc_pair) == landing_pair) begin
-        fail($sformatf("cycle %0d: post of pair %0d select %b, whose working entry failed parity", cycle, xc_pair,
-                       xc_select));
+        if (!landed || landing_switched || xc_select !== 1'b1 || cycle - landing_cycle <= 3 * PAIRS ||
+            cycle - landing_cycle > 4 * PAIRS + READ_TO_PIN + 4)
+          fail($sformatf("cycle %0d: post of pair %0d select %b, whose working entry failed parity, %0d cycles after the stray write, expected one to protection between %0d and %0d",
+                         cycle, xc_pair, xc_select, landed ? cycle - landing_cycle : -1, 3 * PAIRS + 1,
+                         4 * PAIRS + READ_TO_PIN + 4));
+        else begin
+          landing_switched     = 1'b1;
+          landing_switch_cycle = cycle;
+          $display("%0t: cycle %0d: pair %0d switched to protection", $realtime, cycle, landing_pair);
+        end
       end else if (int'(xc_pair) != source_pair || switched || xc_select !== 1'b1) begin
         fail($sformatf("cycle %0d: post of pair %0d select %b, not the one switch of pair %0d", cycle, xc_pair,
                        xc_select, source_pair));
@@ -464,6 +482,7 @@ module vtsel_status_parity_tb;
     int          deadline;
     int          expected_rejects;
     int          source_entries;
+    int          landing_entries;
 
     // Chip reset, post-all sweep and the fill of every port
     rst_n = 1'b0;
@@ -497,7 +516,7 @@ module vtsel_status_parity_tb;
       fail($sformatf("port 0 VT %0d: stray word %h holds parity at entry %0d", source_vt, landed_word,
                      landing_vt));
 
-    // Every visit of the landing pair is rejected, one a sweep
+    // No visit of the landing pair is full, one a sweep
     wait_cycles(8);
     count_rise(COUNT_SWEEPS, rise);
     $display("FIGURE parity_reject_rise %0d over %0d sweeps", rise, COUNT_SWEEPS);
@@ -505,16 +524,24 @@ module vtsel_status_parity_tb;
       fail($sformatf("REJECT_COUNT rose by %0d over %0d sweeps with the stray word in port 0 VT %0d",
                      rise, COUNT_SWEEPS, landing_vt));
 
-    // A READ_STATE of the landing pair waits for the rewrite, and returns
-    // the kept state
-    read_state(landing_pair, MULTIFRAME_SYS + 2 * PAIRS, state);
-    expected_state = fault == "kept_state" ? 32'd4 : 32'd0;
+    // The working member failed from the fourth visit
+    if (!landing_switched)
+      fail($sformatf("pair %0d, whose working entry failed parity, not switched to protection by cycle %0d",
+                     landing_pair, cycle));
+
+    // A READ_STATE of the landing pair is served at its next visit, with the
+    // working member untaken at a count of 3 and its kept grade good
+    read_state(landing_pair, 2 * PAIRS, state);
+    expected_state = LANDED ^ (fault == "kept_state" ? 32'd4 : 32'd0);
     if (state !== expected_state)
-      fail($sformatf("READ_STATE pair %0d returned %h, expected the kept state %h", landing_pair, state,
+      fail($sformatf("READ_STATE pair %0d returned %h before the rewrite, expected %h", landing_pair, state,
                      expected_state));
-    if (!landing_rewritten || answer_cycle <= landing_rewrite_cycle)
-      fail($sformatf("READ_STATE pair %0d answered at cycle %0d, before its entry was rewritten", landing_pair,
+    if (landing_rewritten && answer_cycle > landing_rewrite_cycle)
+      fail($sformatf("READ_STATE pair %0d answered at cycle %0d, after its entry was rewritten", landing_pair,
                      answer_cycle));
+    deadline = landing_cycle + MULTIFRAME_SYS + 2 * PAIRS;
+    while (!landing_rewritten && cycle < deadline)
+      @(negedge sys_clk);
 
     // Rewritten at the landing VT's own V2 byte, within one multiframe
     if (!landing_rewritten)
@@ -531,7 +558,7 @@ module vtsel_status_parity_tb;
                        stored_status(0, landing_vt), clear_word(vt_label[0][landing_vt], landing_vt)));
     end
 
-    // Accepted again after the rewrite
+    // Full visits again after the rewrite
     if (fault == "second_stray")
       write_status(0, landing_vt, landed_word);
     count_rise(QUIET_SWEEPS, rise);
@@ -552,15 +579,18 @@ module vtsel_status_parity_tb;
       fail($sformatf("READ_STATE pair %0d returned %h, expected protection on SF (%h)", source_pair, state,
                      SWITCHED));
     read_state(landing_pair, 3000, state);
-    if (state !== 32'd0)
-      fail($sformatf("READ_STATE pair %0d returned %h at the end, expected the kept state 00000000",
-                     landing_pair, state));
+    if (state !== WAITING)
+      fail($sformatf("READ_STATE pair %0d returned %h at the end, expected protection in WTR %h",
+                     landing_pair, state, WAITING));
     drain_log(entries);
-    source_entries = 0;
+    source_entries  = 0;
+    landing_entries = 0;
     foreach (entries[index]) begin
       if (int'(entries[index][9:0]) == landing_pair) begin
-        fail($sformatf("event log entry %h for pair %0d, whose working entry failed parity", entries[index],
-                       landing_pair));
+        if (entries[index][11] !== 1'b1 || entries[index][14:12] !== REQUEST_SF)
+          fail($sformatf("event log entry %h for pair %0d, whose working entry failed parity, expected protection on SF",
+                         entries[index], landing_pair));
+        landing_entries++;
       end else if (int'(entries[index][9:0]) == source_pair && entries[index][11] === 1'b1) begin
         source_entries++;
       end else begin
@@ -569,22 +599,25 @@ module vtsel_status_parity_tb;
     end
     if (source_entries != (fault == "log" ? 2 : 1))
       fail($sformatf("%0d event log entries for the switch of pair %0d", source_entries, source_pair));
+    if (landing_entries != 1)
+      fail($sformatf("%0d event log entries for the switch of pair %0d", landing_entries, landing_pair));
     read_register(STATE_INDEX, value);
     if (value !== 16'h0000)
       fail($sformatf("PORT_STATE %h at the end, expected 0000", value));
     read_register(REJECT_INDEX, reject_end);
-    expected_rejects = u_reference.rejected_visits;
+    expected_rejects = u_reference.partial_visits;
     if (16'(reject_end - reject_base) !== 16'(expected_rejects))
-      fail($sformatf("REJECT_COUNT rose by %0d, the reference rejected %0d visits", 16'(reject_end - reject_base),
-                     expected_rejects));
+      fail($sformatf("REJECT_COUNT rose by %0d, the reference counted %0d visits that are not full",
+                     16'(reject_end - reject_base), expected_rejects));
 
     // Summary
-    $display("status-parity test: visits checked %0d, posts checked %0d, rejected visits %0d, other reads %0d",
-             u_reference.checked_visits, u_reference.checked_posts, u_reference.rejected_visits, monitored_reads);
+    $display("status-parity test: visits checked %0d, posts checked %0d, visits not full %0d, other reads %0d",
+             u_reference.checked_visits, u_reference.checked_posts, u_reference.partial_visits, monitored_reads);
     $display("FIGURE stray_word %h at entry %0d", landed_word, landing_vt);
     $display("FIGURE landed_rx_cycles %0d", landing_rewritten ? landing_rewrite_edge - landing_edge : -1);
     $display("FIGURE landed_rewrite_after_v2 %0d", landing_rewritten ? landing_rewrite_v2 : -1);
-    $display("FIGURE rejected_visits %0d", 16'(reject_end - reject_base));
+    $display("FIGURE visits_not_full %0d", 16'(reject_end - reject_base));
+    $display("FIGURE landing_switch_cycles %0d", landing_switched ? landing_switch_cycle - landing_cycle : -1);
     $display("FIGURE switch_cycles %0d", switched ? switch_cycle - landing_cycle : -1);
     $display("FIGURE switch_after_own_write %0d", switched && source_rewritten ? switch_cycle - source_rewrite_cycle : -1);
     $display("FIGURE run_cycles %0d", cycle);

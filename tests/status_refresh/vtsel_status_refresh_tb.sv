@@ -27,7 +27,8 @@ module vtsel_status_refresh_tb;
   localparam int KIND_UPSET  = 1;
   localparam int KIND_DOUBLE = 2;
 
-  localparam logic [31:0] SWITCHED      = 32'h0000_0013;
+  // Protection on SF, the working member's kept grade failed
+  localparam logic [31:0] SWITCHED      = 32'h0100_0013;
   localparam logic [15:0] REJECT_INDEX  = 16'd2;
   localparam logic [15:0] STATE_INDEX   = 16'd4;
   localparam logic [7:0]  FIRST_TAG     = 8'h60;
@@ -567,8 +568,16 @@ module vtsel_status_refresh_tb;
     if (!switched || switch_cycle > switch_deadline)
       fail($sformatf("pair %0d not switched to protection within %0d cycles of the disturbance", pair,
                      switch_deadline - disturb_cycle));
-    else if (kind != KIND_DOUBLE && rewritten &&
+    else if (kind != KIND_DOUBLE && working_failed && working_fail_cycle - disturb_cycle < 2 * PAIRS - 8) begin
+      // The working failure reaches a visit that still grades protection
+      // from its kept grade, good, so the pair switches at once
+      if (switch_cycle > working_fail_cycle + SWITCH_MARGIN || (rewritten && switch_cycle > rewrite_cycle))
+        fail($sformatf("pair %0d switched at cycle %0d, expected within %0d cycles of the working member's failure at cycle %0d, protection on its kept grade",
+                       pair, switch_cycle, SWITCH_MARGIN, working_fail_cycle));
+    end else if (kind != KIND_DOUBLE && rewritten && working_fail_cycle - disturb_cycle > 3 * PAIRS + 8 &&
              switch_cycle < rewrite_cycle + (fault == "rewrite_time" ? 5000 : 0))
+      // Protection is failed from the fourth visit that does not take its
+      // reads, so the pair waits for the rewrite
       fail($sformatf("pair %0d switched at cycle %0d, before its protection entry was rewritten at cycle %0d", pair,
                      switch_cycle, rewrite_cycle));
 
@@ -604,12 +613,12 @@ module vtsel_status_refresh_tb;
                        u_reference.pair_state[other]));
     end
     read_register(REJECT_INDEX, value);
-    expected_rejects = u_reference.rejected_visits + (fault == "reject_reference" ? 1 : 0);
+    expected_rejects = u_reference.partial_visits + (fault == "reject_reference" ? 1 : 0);
     if (16'(value - reject_base) !== 16'(expected_rejects))
-      fail($sformatf("REJECT_COUNT rose by %0d, the reference rejected %0d visits", 16'(value - reject_base),
-                     expected_rejects));
+      fail($sformatf("REJECT_COUNT rose by %0d, the reference counted %0d visits that are not full",
+                     16'(value - reject_base), expected_rejects));
 
-    // Last, since a READ_STATE waits for an accepted visit of its pair
+    // The case pair on protection, both members taken
     expected_state = fault == "switched_state" ? SWITCHED ^ 32'd4 : SWITCHED;
     read_state(pair, 3000, state);
     if (state !== expected_state)
@@ -617,13 +626,13 @@ module vtsel_status_refresh_tb;
                      expected_state));
 
     // Summary
-    $display("status-refresh test: visits checked %0d, posts checked %0d, rejected visits %0d, other reads %0d",
-             u_reference.checked_visits, u_reference.checked_posts, u_reference.rejected_visits, monitored_reads);
+    $display("status-refresh test: visits checked %0d, posts checked %0d, visits not full %0d, other reads %0d",
+             u_reference.checked_visits, u_reference.checked_posts, u_reference.partial_visits, monitored_reads);
     $display("FIGURE refresh_rx_cycles %0d", rewritten ? rewrite_edge - disturb_edge : -1);
     $display("FIGURE working_fail_cycles %0d", working_failed ? working_fail_cycle - disturb_cycle : -1);
     $display("FIGURE switch_cycles %0d", switched ? switch_cycle - disturb_cycle : -1);
     $display("FIGURE switch_after_rewrite %0d", switched && rewritten ? switch_cycle - rewrite_cycle : -1);
-    $display("FIGURE rejected_while_disturbed %0d", 16'(reject_bound - reject_before));
+    $display("FIGURE not_full_while_disturbed %0d", 16'(reject_bound - reject_before));
     $display("FIGURE v2_write_rx_cycles %0d", v2_write_rx);
     if (v2_write_rx != PIPELINE_RX + (fault == "write_edge" ? 1 : 0))
       fail($sformatf("port %0d VT %0d: status write of a V2 byte at rising edge %0d after the byte, expected %0d",
