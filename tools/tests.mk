@@ -182,9 +182,10 @@ REJECT_BENCH_FAULTS := post_all:post-all.sweep.posted \
                        reply_limit:READ_REG.4:.0.response.words \
                        header:response.header \
                        spacing:REJECT_COUNT.reads.[0-9]*.cycles.apart \
-                       repair:not.answered.within.a.sweep \
+                       repair:returned.[08]000..expected.[08]002 \
                        status_word:returned.[08]002..expected.[08]003 \
                        kept_state:READ_STATE.pair \
+                       kept_grade:working.member.failed..protection.on.its.kept.grade \
                        quiet:after.the.repair \
                        deposit:REJECT_COUNT.fffe.after.the.deposit \
                        drop_deposit:DROP_COUNT.fffe.after.the.deposit \
@@ -347,7 +348,7 @@ STATUS_REFRESH_BENCH_FAULTS := missing_case:1:case.16.missing.or.incomplete \
                                header:1:response.header \
                                port_state:1:PORT_STATE.0000.at.the.end \
                                pair_state:3:READ_STATE.of.untouched.pair \
-                               reject_reference:1:the.reference.rejected \
+                               reject_reference:1:the.reference.counted \
                                switched_state:2:expected.protection.on.SF \
                                cycle_limit:1:no.end.after
 
@@ -582,7 +583,7 @@ status-parity-base: status-parity-base-rtl
 STATUS_PARITY_BENCH_FAULTS := no_flip:REJECT_COUNT.rose.by.0 \
                               two_bits:not.the.stray.word,REJECT_COUNT.rose.by.0 \
                               count:REJECT_COUNT.rose.by.8.over.8 \
-                              kept_state:expected.the.kept.state.00000004 \
+                              kept_state:before.the.rewrite..expected.18000017 \
                               refresh_bound:bound.1000 \
                               missed_entry:entry.missed.by.the.write.changed \
                               second_stray:after.the.rewrite \
