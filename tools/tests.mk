@@ -174,7 +174,7 @@ reject_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
 # RTL faults are patches under tests/reject/faults, each applied to a scratch
 # copy of rtl/; bench faults run on the real RTL. Each entry is name:patterns,
 # and the run must fail and print every comma-separated pattern.
-REJECT_RTL_FAULTS   := parity_odd:REJECT_COUNT.rose.by.0.over,post.of.pair.[0-9]*..select.1,READ_STATUS.of.port.1.VT.[0-9]*.answered \
+REJECT_RTL_FAULTS   := parity_odd:REJECT_COUNT.rose.by.0.over,fourth.visit.with.a.word.failing.parity,READ_STATE.pair.[0-9]*.protection.in.WTR \
                        saturation:REJECT_COUNT.000[01].after.two,REJECT_COUNT.000[12].a.sweep.later \
                        drop_saturation:DROP_COUNT.000[01].after.two,DROP_COUNT.000[12].after.a.third
 REJECT_BENCH_FAULTS := post_all:post-all.sweep.posted \
