@@ -138,8 +138,10 @@ read-to-pin latency                 assertion from the status SRAM read enable a
                                     cycles, and never over 7
 selection reference                 every visit rebuilt from both reads of both members at
                                     the partition pins, with the override or port_lost,
-                                    agreement and parity rules, and every post predicted
-                                    by pair, select and cycle, none missing or extra
+                                    each member's reads taken or graded from its kept grade
+                                    in the reference's pair state (specification, section
+                                    5.8), and every post predicted by pair, select and
+                                    cycle, none missing or extra
 other ports                         every read of a running port returns its clear word
                                     without override, posts come only from the stopped
                                     port's ring, and PORT_STATE shows no other port
@@ -151,18 +153,18 @@ LOP-V after restart                 the override holds for at least the 512 rx_c
                                     of the port is LOP when it clears, and then every read
                                     of every VT returns its LOP-V fill word (16'h0002 with
                                     the parity of its entry) until the reload
-READ_STATUS                         each reply is the word of a visit after the request,
-                                    16'h0422 during a loss and the LOP-V fill word after
-                                    restart
+READ_STATUS                         each reply is the first word of a full visit after the
+                                    request, 16'h0422 during a loss and the LOP-V fill word
+                                    after restart
 contexts                            a V1 sent over 5 us earlier is saved in a NORM context,
                                     a pointer left the context NORM on the stimulus value
                                     without an invalid count, and a V5 left the label, an
                                     SF and an SD count of 0 and no partial-window flag,
                                     with the rx copy of the port configuration holding the
                                     bench's setting
-counters and state                  REJECT_COUNT rises by the reference's rejected visits,
-                                    PORT_STATE ends at 0, READ_STATE agrees with the
-                                    reference
+counters and state                  REJECT_COUNT rises by the reference's visits that are
+                                    not full, PORT_STATE ends at 0, READ_STATE agrees with
+                                    the reference, kept grades and untaken counts included
 reset                               cfg_in_ready and xc_valid stay 0 through the
                                     initialization sweep, and the post-all sweep posts
                                     pairs 0 to 671 in order on consecutive cycles
@@ -385,4 +387,12 @@ run time                   2 s         1 s         wall time, build included
 make line-clock-faults runs its 28 entries at both periods. All 56 were
 detected, the loss bound of 100 cycles with "249 of 336 pairs posted within
 100 cycles of the last rx_clk edge" at both periods, in 67 seconds in all.
+
+On the release 1.8 RTL (commit d7152f5) with the bench of commit 8d0e391,
+make line-clock-test passed at both periods with loss_cycles of 681 and 680
+and 7 and 3 visits not full, matched by REJECT_COUNT, and make
+line-clock-faults detected all 56 faults. On the release 1.7 RTL (commit
+5bb13ba) the test fails at 8.573 ns on REJECT_COUNT, 13 against the
+reference's 7, since that release rejects every visit whose two reads of a
+member differ, the failed word and the LOP-V word included.
 

@@ -177,15 +177,16 @@ other ports                         every read of a port that is not stopped ret
                                     ring has a stopped port and it selected that port,
                                     at most once a stop
 selection reference                 the line-clock test's reference rebuilds every visit
-                                    from the reads (section 1.2) and predicts every post
+                                    from the reads (section 1.2), takes each member's reads
+                                    or grades it from its kept grade, and predicts every post
                                     by pair, select and cycle, with a read-to-pin latency
                                     of exactly 6 cycles
 unknown outputs                     cfg_in_ready, cfg_out_valid and xc_valid known on
                                     every cycle from reset, xc_pair and xc_select with
                                     xc_valid, cfg_out_data with cfg_out_valid, and
                                     port_lost of every port after the first init done
-counters and state                  REJECT_COUNT rises by the reference's rejected visits,
-                                    and PORT_STATE ends at 0
+counters and state                  REJECT_COUNT rises by the reference's visits that are
+                                    not full, and PORT_STATE ends at 0
 ==================================  ========================================================
 
 4 Clean Run
@@ -253,7 +254,20 @@ clean_lost    port_lost of port 1 forced to 1 for three cycles in a clean run
               of 20,000 cycles
 ============  ==============================================================
 
-6 Results on Release 1.6
+6 Results on Release 1.8
+========================
+
+make short-stop-test-rtl passed on the release 1.8 RTL (commit d7152f5) with
+the bench of commit 8d0e391 at both periods, in 66,749 and 71,839 cycles with
+every stop declared, loss_cycles of 681, no stale read, and 34 and 40 visits
+not full, matched by REJECT_COUNT, where release 1.6 had 51 and 61 rejected
+visits. The lost member's LOP-V word and the failed word are now taken
+together, so fewer visits leave a member untaken. On the release 1.7 RTL
+(commit 5bb13ba) the test fails at both periods on REJECT_COUNT, which rises
+by 51 and 61 against the reference's 34 and 40. The netlist level was not
+run for release 1.8.
+
+7 Results on Release 1.6
 ========================
 
 make short-stop-test at commit c06eca0 (seed 1), with the final netlists laid
@@ -294,7 +308,7 @@ short-stop-duty passed at both periods, with the worst port_lost at 4.7 and
 against the specification's 4.8S + a, and with no port_lost rise in its
 clean runs. make short-stop-faults detected all eight faults.
 
-7 Results on Release 1.5
+8 Results on Release 1.5
 ========================
 
 make short-stop-test-release-1-5 at commits 0ef662a and c06eca0 ran the bench
@@ -353,7 +367,7 @@ clean run on the same netlists (make short-stop-clean with
 SHORT_STOP_CLEAN_LEVELS=gate and those netlists) passed at both periods, with
 1,000,485 cycles a run and no port_lost rise, in 206 and 205 seconds.
 
-8 Limits
+9 Limits
 ========
 
 The simulation has no delays, so a toggle change is never sampled within its

@@ -15,7 +15,12 @@ so a disturbed entry holds its computed word again within one multiframe
 (500 us) of the disturbance. Release 1.6 declares every line-clock stop of a
 whole period a loss and forms the parity over the word and the entry's
 address (specification, sections 5.4 and 5.5), so the cases are upsets of the
-array, and stops are run by the short-stop test.
+array, and stops are run by the short-stop test. Release 1.8 grades a member
+whose reads are not taken from its kept grade for three visits running and
+as failed from the fourth (specification, section 5.8). A working failure
+that reaches one of the first three visits after the disturbance therefore
+switches the pair at once, and a later one waits for the rewrite, as in every
+case of the case file.
 
 The status-refresh test runs vtsel_top from its pins, with the kit's
 functional SRAM models and cell models, in the simulator's four-state mode.
@@ -116,8 +121,8 @@ Step   Action
        the reference, READ_STATE of the case pair
 =====  ==================================================================
 
-READ_STATE of the case pair comes last, because the request waits for an
-accepted visit of its pair, which never comes while the entry fails parity.
+READ_STATE of the case pair comes last, once both members' reads are taken
+again.
 
 2.1 Disturbances
 ----------------
@@ -145,15 +150,15 @@ rx_clk after the disturbance, counted from the edge of the plant. At 12.860 ns
 this is 500.1 us.
 
 Once the word is rewritten, the next visit of the pair whose first read is
-after the write is accepted. A visit whose two reads straddle the write is
-rejected, and the next one is a sweep later. The post of the switch must
+after the write takes the protection member's reads. A visit whose two reads
+straddle the write does not take them, and the next one is a sweep later. The post of the switch must
 therefore reach the pins within 672 (sweep) + 4 (reads) + 7 (read-to-pin
 limit, specification, section 5.8) = 683 sys_clk cycles after the refresh
 bound. From the disturbance this was 59,008 to 59,020 cycles in the runs.
 
 REJECT_COUNT is read at the switch bound and again exactly four sweeps
-(2,688 cycles) later. Each rejected visit of a disturbed pair adds one a sweep,
-so a count that still rises shows a disturbed entry.
+(2,688 cycles) later. Each visit of a disturbed pair that is not full adds one
+a sweep, so a count that still rises shows a disturbed entry.
 
 
 4 Checks
@@ -169,12 +174,15 @@ refresh                      the entry holds the acquired clear word within 38,8
                              rx_clk cycles, and keeps it to the end, and the V2
                              write comes at the eighth rising edge
 switch                       the pair posts protection within 683 cycles of the
-                             refresh bound, and in the parity cases not before the
-                             entry was rewritten
+                             refresh bound. In the parity cases it posts within
+                             683 cycles of the working failure where that comes
+                             less than 1,336 cycles after the disturbance, and
+                             not before the entry was rewritten where it comes
+                             more than 2,024 cycles after it
 REJECT_COUNT                 rose between the read before the disturbance and the
                              switch bound (parity cases), is equal in the reads
                              four sweeps apart, and at the end has risen by the
-                             rejected visits of the selection reference
+                             visits of the selection reference that are not full
 other pairs and ports        no post after the post-all sweep but the case pair's
                              one switch, every read of every other VT returns its
                              clear word, port_override stays 0 on every port (no
@@ -196,7 +204,21 @@ scenario                     the case line is complete and usable, a single upse
 5 Results
 =========
 
-5.1 Release 1.6
+5.1 Release 1.8
+---------------
+
+make status-refresh-test ran the three cases on the release 1.8 RTL (commit
+d7152f5) with the bench of commit 8d0e391, and every case passed. Each case
+fails the working member more than four sweeps after the disturbance (2,913,
+25,614 and 12,338 cycles), so every switch waited for the rewrite and came
+431, 571 and 198 cycles after it, as in release 1.6. The visits that were not
+full while the entry was disturbed were 48, 82 and 0, and the case pair's
+READ_STATE returned 32'h01000013, with the working member's kept grade
+failed. make status-refresh-faults detected every fault. On the release 1.7
+RTL (commit 5bb13ba) case 1 fails on that READ_STATE, which returns the state
+without the kept grades (32'h00000013).
+
+5.2 Release 1.6
 ---------------
 
 make status-refresh-test ran every case on the release 1.6 RTL (commit
@@ -224,7 +246,7 @@ refresh, as it must: the entry was never rewritten, the pair was never
 switched, and in cases 1 and 2 REJECT_COUNT kept rising by one a sweep. make
 status-refresh-faults detected every fault of section 6 with its message.
 
-5.2 Release 1.2
+5.3 Release 1.2
 ---------------
 
 The runs of this section and the next used the case file of commit ab0becd,
@@ -260,7 +282,7 @@ bench, passed the three cases with seed 1 from an all-ones and from an
 all-zeros start, with the figures of the four-state run. No make target runs
 it in two states.
 
-5.3 Release 1.1
+5.4 Release 1.1
 ---------------
 
 make status-refresh-base runs the same cases on rtl/, whose RTL last changed at
@@ -344,8 +366,11 @@ checked by their reads, which in releases 1.2 and 1.6 show every refreshed
 word equal to its clear word. Line-clock stops are not run here, since
 release 1.6 declares each of them a loss. AIS-V is forced at the top's
 line input rather than sent by the line source, and SD-V, SF-V and the label
-check stay disabled. A refresh write that changes a word can reject one visit
-when it falls between the visit's two reads (section 3). The odd and even
+check stay disabled. A refresh write that changes a word can leave one visit
+not full when it falls between the visit's two reads (section 3). Every case
+of the case file fails the working member more than four sweeps after the
+disturbance, so the switch at once on the protection member's kept grade is
+left to the reject test. The odd and even
 refresh faults are caught only because the cases disturb in multiframes of both
 parities. A case file without that spread would miss one of them. Stops of
 the framer's signals, which hold the refresh back (specification, section

@@ -75,8 +75,21 @@ combination that does not give the observed post (or the observed absence of
 a post) is dropped. The check fails when no combination is left. A visit with
 settled words and one pair state takes a single evaluation.
 
+Each member's two reads are taken where both hold parity and they are equal
+or both show AIS-V, LOP-V, UNEQ-V, SF-V or the lost bit (specification,
+section 5.8). A taken member is graded from its first word, and the grade is
+kept in the pair state with the member's untaken count cleared. A member that
+is not taken is graded from its kept grade and its count rises, and at a
+count of 3 it is graded failed. Every visit evaluates the rules with these
+grades, so the pair states that the model keeps hold both members' kept
+grades and untaken counts, and two outcomes that differ only there stay
+apart until the next visit takes both members. A pending COMMAND or
+READ_STATE is served at the pair's next visit, and a READ_STATUS at the next
+visit whose two reads of its port are equal, with the first word as the
+answer. A visit at which a member is not taken counts in REJECT_COUNT.
+
 The model also holds the provisioning, the global registers, the pending
-request, the rejected visits and the event log. The event log is kept as the
+request, the visits that are not full and the event log. The event log is kept as the
 set of contents that the order of events and reads near each read allows, and
 the depth is learned from the LOG_LEVEL reads.
 
@@ -174,8 +187,6 @@ normal pointer in NORM                 A value equal to the active pointer clear
 hold-off and WTR start                 The starting visit loads the count without a
                                        decrement, even on a tick. Rule 4 keeps Q.
 Clear                                  Always accepted, also with LO stored
-rejected visit in the post-all sweep   Posts the kept active role with the provisioning
-                                       read at that visit
 TICK_FRAMES written as 0               Reads back as 0 or 1, and times as 1
 DRAIN_LOG of an empty log              Word 1 is 0, word 2 is not checked
 line_frame                             Restarts the locator at row 0, column 0
@@ -270,7 +281,8 @@ response words                         whole words against the model, or against
                                        visit
 cfg_in_ready                           0 from the last request word until the response
 cfg_out                                valid and data hold until taken
-REJECT_COUNT                           within the certain and possible rejected visits
+REJECT_COUNT                           within the certain and possible visits that are not
+                                       full
 PORT_STATE                             each bit within its lost or override window
 event log                              pair, port, cause and frame stamp of every drained
                                        entry, LOG_LEVEL and DROP_COUNT
@@ -337,7 +349,7 @@ sncp             6      compact streams, LO, FS, MS and clear with refusals, SF,
 review           7      compact streams, four-state outputs with line clocks stopped     84,014     2.0
                         and running, AIS and RDI changes at many read phases, one
                         and two writes before a stop, a write during a restart,
-                        commands pending across visits rejected by a loss
+                        commands served at visits with a loss between the reads
 windows          8      short compact frames, SD-V and SF-V of all eight settings in     203,216    4.8
                         five windows a port, saturation, changes of setting with
                         resynchronization and partial windows, disabled codes,
@@ -541,14 +553,24 @@ Three survivors need an own test that writes inside the design, which the
 sign-off bench may not do. The first two are caught by make reject-test. For
 the parity check of the member on port 2r+1, the test holds line_spe at 0 on
 every port with the line clocks running, so that no partition rewrites an
-entry and every entry keeps the fill word, deposits a word of good grade whose
-parity over the word and the entry's address fails (16'h0000 or 16'h8000, by
-the VT's address) into the status SRAM model of partition 1 at one
-VT, and checks that every visit of that VT's pair is rejected, that
-REJECT_COUNT counts one a sweep, that the pair posts nothing and keeps its
-state, and that a READ_STATUS of the VT stays pending. For the saturation of
-REJECT_COUNT, the test deposits 65,534 into the count, causes two rejected
-visits the same way, and reads 65,535 twice, a sweep apart. The third,
+entry and every entry keeps the fill word. It sets both members of one pair
+of ring 0 to a good word and then deposits a word of good grade whose parity
+over the word and the entry's address fails (16'h0000 or 16'h8000, by the
+VT's address) into the status SRAM model of partition 1 at that VT. It checks
+the rule of release 1.8 (specification, section 5.8) visit by visit at the
+pins. The protection member is graded from its kept grade, good, so a failure
+of the working member planted before the second visit switches the pair to
+protection at that visit. With the working member good again the pair stays
+on protection in WTR at the third visit, where READ_STATE returns the untaken
+count at 3 (32'h60177007), and at the fourth visit running without the
+protection member's reads that member is graded failed and the pair returns
+to working, with the kept grade still good (32'h60000010). REJECT_COUNT counts
+one a sweep, a READ_STATUS of the VT returns the word with its bad parity,
+and after the repair with the fill word READ_STATE returns the working member
+active on SF with the protection member's kept grade failed (32'h04000010).
+For the saturation of REJECT_COUNT, the test deposits 65,534 into the count,
+leaves two visits not full the same way, and reads 65,535 twice, a sweep
+apart. The third,
 the multiframe counter's bit 15 stuck at 1, is caught by make ber-test, whose
 long-window run loads the counter across the bit-15 carry. make
 reject-faults and make ber-faults apply each mutation to a scratch copy of
@@ -961,7 +983,7 @@ Fault           Bad input or expectation
 ==============  ================================================================
 no_flip         the write forced to its own address
 two_bits        two address bits flipped, so the word holds parity where it lands
-count           one rejected visit more expected over the 8 sweeps
+count           one visit more that is not full expected over the 8 sweeps
 kept_state      a request bit in the expected state of the landed pair
 refresh_bound   rewrite bound of 1,000 rx_clk cycles
 missed_entry    the stray word planted in the source VT's entry as well
@@ -1033,6 +1055,98 @@ in the clear                                          functional mode the term i
                                                       test holds both stages at 0 in scan mode and
                                                       passes on the final netlists
 ====================================================  ==============================================
+
+6.10 Release 1.8 Taken Reads
+----------------------------
+
+Release 1.8 takes each member's two status reads on their own, grades a
+member whose reads are not taken from its kept grade for three visits
+running and as failed from the fourth, evaluates the rules at every visit,
+serves COMMAND and READ_STATE at the pair's next visit and READ_STATUS at
+the next visit whose two reads of its port are equal, and adds the kept
+grades and untaken counts to the pair state (specification, sections 5.8
+and 5.10, and interface, section 4.1). The testbench's model follows
+section 2.2, and the line benches share one selection reference with the
+same rule. The changes to the own tests are listed below.
+
+=================  ================================================================
+Test               Checks of release 1.8
+=================  ================================================================
+reject             protection member with bad parity: no post at the first visit,
+                   switch to protection at the second on a working failure, WTR
+                   at the third with READ_STATE 32'h60177007, switch back at the
+                   fourth with READ_STATE 32'h60000010, REJECT_COUNT one a sweep,
+                   READ_STATUS returning the word with its bad parity, and after
+                   the repair READ_STATE 32'h04000010 (section 6.1)
+status-parity      the landed pair switches to protection once, on SF, more than
+                   3 and at most 4 sweeps after the stray write, READ_STATE
+                   before the rewrite returns 32'h18000013 (working untaken at a
+                   count of 3, kept grade good) and after it 32'h00177007
+                   (protection in WTR), and the event log holds its entry
+status-refresh     switch at once where the working failure comes less than
+                   1,336 cycles after the disturbance, after the rewrite where it
+                   comes more than 2,024 cycles after it, and the case pair's
+                   state with the working member's kept grade failed
+                   (32'h01000013)
+line-clock,        REJECT_COUNT against the reference's visits that are not full,
+short-stop         READ_STATE with kept grades and counts, READ_STATUS against
+                   the words of visits whose two reads of the port were equal
+bench              every response and post against the model; the review run's
+                   loss trials no longer require a visit that is not full
+=================  ================================================================
+
+The runs on the release 1.8 RTL (commit d7152f5) with the benches of commit
+8d0e391 all passed. The figures that the rule changes are listed below.
+
+======================================  ==============================  ======================
+Run                                     Result                          Release 1.7 (R016)
+======================================  ==============================  ======================
+make bench, 8 runs at 8.573 ns          8 of 8 pass                     8 of 8
+make bench-136-rtl, 8 runs              8 of 8 pass                     8 of 8
+make line-clock-test                    pass, 7 and 3 visits not full,  pass
+                                        loss_cycles 681 and 680
+make short-stop-test-rtl                pass, 34 and 40 visits not      pass, 51 and 61
+                                        full, loss_cycles 681           rejected visits
+make status-parity-test, seeds 1 to 3   pass, landed pair switched      pass, landed pair
+                                        2,529, 2,336 and 2,113 cycles   never switched
+                                        after the write
+make status-refresh-test, cases 1 to 3  pass, switch 431, 571 and 198   pass, the same switch
+                                        cycles after the rewrite        cycles
+make reject-test                        pass                            pass (old checks)
+make reset-x-test, make ber-test        pass                            pass
+make sram-activity,                     pass                            pass
+make activity-check
+signoff run, --only bench -j 4          16 of 16 items pass             16 of 16
+make reject-faults,                     every fault detected            every fault detected
+status-parity-faults,
+status-refresh-faults,
+line-clock-faults, reset-x-faults
+======================================  ==============================  ======================
+
+Release 1.8's status capture checks the parity of both reads, so the reject
+test's RTL fault parity_odd now removes the check of the port 2r+1 member
+from both reads. It is caught at the fourth visit, by the untaken count in
+READ_STATE and by REJECT_COUNT.
+
+The same benches were run on the release 1.7 RTL (commit 5bb13ba), exported
+into the build folder, to see that they tell the two rules apart. Seven of
+the bench's eight runs failed, six on the kept grades in the COMMAND and
+READ_STATE responses and review on REJECT_COUNT (3 where the model allows
+0), and windows passed. The line-clock test failed on REJECT_COUNT (13
+against the reference's 7), the short-stop test on REJECT_COUNT (51 and 61
+against 34 and 40), the reject test at the second and fourth visits (no
+post) and on a READ_STATE left pending, the status-parity test on the landed
+pair's missing switch and its states, and the status-refresh test on the
+pair state's layout. The reset-x test passed, since none of its reads is
+left untaken.
+
+Two checks are looser than before. The review run's loss trials had to see
+REJECT_COUNT rise, and the lost port's LOP-V words are now taken with the
+failed word, so no visit of the trials is left not full and the run only
+prints the count. The status-refresh cases all fail the working member more
+than four sweeps after the disturbance, so the switch on the kept grade is
+shown by the reject test alone. A READ_STATUS held back by two differing
+reads is checked only where the bench's own collisions produce one.
 
 7 Grade of 136.08 MHz
 =====================
