@@ -10,7 +10,7 @@
 # release was made at 8 threads, and a layout repeats exactly only at the
 # thread count that made it. The outer make's flags and variables are kept
 # out. Release 1.2 changed release 1.1's layouts in metal, so its commit's
-# make eco follows make gds. Releases 1.3 to 1.6 were laid out from rtl/
+# make eco follows make gds. Releases 1.3 to 1.7 were laid out from rtl/
 # with all layers.
 
 RELEASE_1_2       := e4c0ddc
@@ -28,6 +28,9 @@ RELEASE_1_5_DIR   ?= $(BUILD_DIR)/release_1_5
 RELEASE_1_6       := a55f67d
 RELEASE_1_6_STEPS := gds
 RELEASE_1_6_DIR   ?= $(BUILD_DIR)/release_1_6
+RELEASE_1_7       := 5bb13ba
+RELEASE_1_7_STEPS := gds
+RELEASE_1_7_DIR   ?= $(BUILD_DIR)/release_1_7
 
 # Files that a release's sums name, as paths below its folder
 release_files = sed -n 's/^[0-9a-f]\{64\}  //p' $(CURDIR)/eco/release_$(1).sha256
@@ -84,6 +87,7 @@ $(eval $(call release_rules,1_3,1-3,1.3))
 $(eval $(call release_rules,1_4,1-4,1.4))
 $(eval $(call release_rules,1_5,1-5,1.5))
 $(eval $(call release_rules,1_6,1-6,1.6))
+$(eval $(call release_rules,1_7,1-7,1.7))
 
 # ------------------------------------------------------------------------------
 # Top pins
@@ -105,11 +109,11 @@ line-pin-list: release-1-4
 	  > flow/vtsel_line/pins.txt
 
 # ------------------------------------------------------------------------------
-# Partition abstract against release 1.6's
+# Partition abstract against release 1.7's
 # ------------------------------------------------------------------------------
-# The chip keeps the partition's abstract of release 1.6: size, pins and their
+# The chip keeps the partition's abstract of release 1.7: size, pins and their
 # shapes must be equal, while obstructions and antenna figures are reported
-LEF_COMPARE_REFERENCE ?= $(RELEASE_1_6_DIR)/vtsel_line/vtsel_line.lef
+LEF_COMPARE_REFERENCE ?= $(RELEASE_1_7_DIR)/vtsel_line/vtsel_line.lef
 LEF_COMPARE_LEF       ?= $(BUILD_DIR)/vtsel_line/vtsel_line.lef
 LEF_COMPARE_FAULT_DIR := $(BUILD_DIR)/checks/fault/lef_compare
 
