@@ -9,7 +9,10 @@ EQ_1_6_DIR      ?= $(REAL_BUILD)/equivalence_1_6
 EQ_1_6_NETLISTS ?= $(BUILD_DIR)
 EQ_1_6_RELEASE  ?= $(RELEASE_1_6_DIR)
 
-eq_1_6_levels          := vtsel_line vtsel_top
+# Release 1.8 changes the top's function, so by default the partition alone
+# is compared. EQ_1_6_LEVELS="vtsel_line vtsel_top" compares both levels of a
+# layout that keeps the top's function, such as release 1.7's.
+EQ_1_6_LEVELS          ?= vtsel_line
 eq_1_6_boxes_vtsel_top := vtsel_line
 
 eq_1_6_libs   = $(CELL_SLOW) $(foreach s,$($(1)_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib)
@@ -48,7 +51,7 @@ define eq_1_6_job
 	done
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(call eq_1_6_libs,$(1)),'$(l)'))|" \
 	  -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(call eq_1_6_clocks,$(1))|" \
-	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/release_1_6.yaml.in > $(3)/job.yaml
+	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/release_netlist.yaml.in > $(3)/job.yaml
 	grep -q '^clock: \[.\+\]$$' $(3)/job.yaml || { echo "equivalence release 1.6 $(1): no clocks"; exit 1; }
 	cd $(3) && start=$$(date +%s.%N); $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  echo $$? > status; end=$$(date +%s.%N); \
@@ -57,27 +60,28 @@ define eq_1_6_job
 endef
 
 # ------------------------------------------------------------------------------
-# Both levels
+# Levels
 # ------------------------------------------------------------------------------
-# Each level's final netlist against release 1.6's, the partition a box at
-# the top. The release copy is checked against its sums first.
+# The final netlist of each level of EQ_1_6_LEVELS against release 1.6's,
+# the partition a box at the top. The release copy is checked against its
+# sums first.
 equivalence-release-1-6:
 	@$(MAKE) --no-print-directory release-1-6-check RELEASE_1_6_DIR=$(EQ_1_6_RELEASE) > /dev/null \
 	  || { echo "equivalence release 1.6: $(EQ_1_6_RELEASE) is not release 1.6 (make release-1-6)"; exit 1; }
 	$(call eq_1_6_job,vtsel_line,$(EQ_1_6_NETLISTS)/vtsel_line/final.v,$(EQ_1_6_DIR)/vtsel_line)
-	$(call eq_1_6_job,vtsel_top,$(EQ_1_6_NETLISTS)/vtsel_top/final.v,$(EQ_1_6_DIR)/vtsel_top)
-	@failed=""; for level in $(eq_1_6_levels); do \
+	$(if $(filter vtsel_top,$(EQ_1_6_LEVELS)),$(call eq_1_6_job,vtsel_top,$(EQ_1_6_NETLISTS)/vtsel_top/final.v,$(EQ_1_6_DIR)/vtsel_top))
+	@failed=""; for level in $(EQ_1_6_LEVELS); do \
 	  test "$$(cat $(EQ_1_6_DIR)/$$level/status)" = 0 || failed="$$failed $$level"; done; \
 	  if [ -n "$$failed" ]; then echo "equivalence release 1.6: FAIL in$$failed"; exit 1; fi; \
-	  echo "equivalence release 1.6: PASS, $(eq_1_6_levels) equal to release 1.6 with scan_mode and scan_en at 0"
+	  echo "equivalence release 1.6: PASS, $(EQ_1_6_LEVELS) equal to release 1.6 with scan_mode and scan_en at 0"
 
 # ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
-# The output buffer of one port made an inverter in a copy of each level's
-# netlist must give NOT-EQUIVALENT at that port. A copy with every register
-# renamed and the scan data of two flops swapped must still pass, so a pass
-# rests on more than equal text.
+# The output buffer of one port made an inverter in a copy of each compared
+# level's netlist must give NOT-EQUIVALENT at that port. A copy with every
+# register renamed and the scan data of two flops swapped must still pass, so
+# a pass rests on more than equal text.
 EQ_1_6_FAULT_DIR      ?= $(REAL_BUILD)/equivalence_1_6_fault
 eq_1_6_port_vtsel_line := status_data[0]
 eq_1_6_port_vtsel_top  := cfg_out_data[0]
@@ -115,9 +119,9 @@ define eq_1_6_fault
 endef
 
 equivalence-release-1-6-fault:
-	@echo "equivalence-release-1-6-fault: deliberate fault, one output buffer of a copy of each final netlist made an inverter"
+	@echo "equivalence-release-1-6-fault: deliberate fault, one output buffer of a copy of each compared final netlist made an inverter"
 	@$(MAKE) --no-print-directory release-1-6-check RELEASE_1_6_DIR=$(EQ_1_6_RELEASE) > /dev/null \
 	  || { echo "equivalence-release-1-6-fault: $(EQ_1_6_RELEASE) is not release 1.6 (make release-1-6)"; exit 1; }
 	@rm -rf $(EQ_1_6_FAULT_DIR)
 	$(call eq_1_6_fault,vtsel_line)
-	$(call eq_1_6_fault,vtsel_top)
+	$(if $(filter vtsel_top,$(EQ_1_6_LEVELS)),$(call eq_1_6_fault,vtsel_top))
