@@ -74,7 +74,7 @@ ci-early: ci-flow
 # ------------------------------------------------------------------------------
 # Sign-off and hand-off
 # ------------------------------------------------------------------------------
-# From an empty build folder: release 1.6's layouts from its commit, which
+# From an empty build folder: release 1.7's layouts from its commit, which
 # the frozen tables start from, both levels to GDS from rtl/, the partition
 # signed off before the top that reads its views, then the project's own checks
 .PHONY: signoff
@@ -82,7 +82,7 @@ ci-early: ci-flow
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) release-1-6
+	$(MAKE) release-1-7
 	$(MAKE) gds
 	$(MAKE) scan-legs-picture
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -125,8 +125,8 @@ signoff:
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-5
 	$(MAKE) equivalence-release-1-5-fault
-	$(MAKE) equivalence-release-1-6
-	$(MAKE) equivalence-release-1-6-fault
+	$(MAKE) equivalence-release-1-7
+	$(MAKE) equivalence-release-1-7-fault
 	$(MAKE) bench-136-faults
 	$(MAKE) bench-136
 	$(MAKE) grade-power
@@ -174,6 +174,6 @@ grade-power:
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
 
-# Releases 1.2 to 1.6 from their commits, the pin lists and the abstract
-# check against release 1.6
+# Releases 1.2 to 1.7 from their commits, the pin lists and the abstract
+# check against release 1.7
 include flow/releases.mk

@@ -194,13 +194,13 @@ figure = "power_mw"
 max    = 17.095
 
 # ------------------------------------------------------------------------------
-# Boundary of release 1.6
+# Boundary of release 1.7
 # ------------------------------------------------------------------------------
-# make release-1-6 rebuilds the start from the release commit
+# make release-1-7 rebuilds the start from the release commit
 [frozen]
-start  = "build/release_1_6/vtsel_line/final.def"
+start  = "build/release_1_7/vtsel_line/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "work after release 1.6 keeps the chip's floorplan and the partition's abstract as release 1.6 left them"
+reason = "work after release 1.7 keeps the chip's floorplan and the partition's abstract as release 1.7 left them"
 
 # Release 1.1 (run R009) gave 10.655 mW; the refresh adds one status write a
 # VT multiframe

@@ -146,13 +146,13 @@ figure = "cell_area_um2"
 max    = 284362
 
 # ------------------------------------------------------------------------------
-# Boundary of release 1.6
+# Boundary of release 1.7
 # ------------------------------------------------------------------------------
-# make release-1-6 rebuilds the start from the release commit
+# make release-1-7 rebuilds the start from the release commit
 [frozen]
-start  = "build/release_1_6/vtsel_top/final.def"
+start  = "build/release_1_7/vtsel_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "work after release 1.6 keeps the chip's floorplan and the partition's abstract as release 1.6 left them"
+reason = "work after release 1.7 keeps the chip's floorplan and the partition's abstract as release 1.7 left them"
 
 # ------------------------------------------------------------------------------
 # Modes
