@@ -16,6 +16,11 @@ EQ_1_7_RTL       = $(REAL_BUILD)/equivalence_1_7_release
 # be declared in both trees and proved equal to release 1.7's.
 EQ_1_7_CHANGED := vtsel_selector vtsel_status_capture vtsel_top
 
+# Outputs that release 1.8 adds to a module that it leaves otherwise as it
+# was, as module.port. The comparison with release 1.7 takes them off rtl/'s
+# reference and netlist, and every other output must be equal.
+EQ_1_7_ADDED_OUTPUTS := vtsel_config.pending_is_status
+
 # ------------------------------------------------------------------------------
 # Partition netlist
 # ------------------------------------------------------------------------------
@@ -98,6 +103,9 @@ release-1-7-eq-modules: release-1-7-eq-rtl
 	  $$2 == "removed" { print "equivalence release 1.7 " $$1 ": FAIL, missing from rtl/ and not listed as changed" }' \
 	  $(eq_1_7_modules_dir)/modules.txt
 	@! grep -q ' added$$\| removed$$' $(eq_1_7_modules_dir)/modules.txt
+	@failed=""; for module in $(sort $(basename $(EQ_1_7_ADDED_OUTPUTS))); do \
+	  grep -q "^$$module unchanged$$" $(eq_1_7_modules_dir)/modules.txt || failed="$$failed $$module"; done; \
+	  if [ -n "$$failed" ]; then echo "equivalence release 1.7: FAIL, added outputs named in modules not proved:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # All unchanged modules
@@ -157,14 +165,39 @@ define eq_1_7_build
 	  || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
+# The added outputs of the module, and rtl/'s reference and netlist without
+# them, the netlist's ports turned into wires
+eq_1_7_added = $(patsubst $(EQ_1_7_MODULE).%,%,$(filter $(EQ_1_7_MODULE).%,$(EQ_1_7_ADDED_OUTPUTS)))
+
+# $(1) folder of rtl/'s build
+define eq_1_7_cut
+	mkdir -p $(1)/cut
+	$(SYNTH_EXE) ref --top $(EQ_1_7_MODULE) $(foreach l,$(eq_1_7_libs),--lib $(l)) \
+	  $(foreach b,$(EQ_1_7_BOXES),--blackbox $(b)) $(foreach o,$(eq_1_7_added),--remove-port $(o)) \
+	  --findings $(1)/cut/findings.txt -o $(1)/cut/ref.v \
+	  $(call rtl_files,$(wildcard $(EQ_1_7_ROOT)/rtl/*)) > $(1)/cut/ref.log 2>&1 \
+	  || { tail -20 $(1)/cut/ref.log; exit 1; }
+	cp $(1)/synth/synth.v $(1)/cut/synth.v
+	for port in $(eq_1_7_added); do \
+	  grep -qE "^ *output( .*)? $$port;$$" $(1)/cut/synth.v \
+	    || { echo "equivalence release 1.7 $(EQ_1_7_MODULE): no output $$port in rtl/'s netlist"; exit 1; }; \
+	  awk -v port=$$port '/^module / { header = 1 } header { gsub("(^|[ (])" port ",", "&\001"); gsub(port ",\001 ?", "") } \
+	    header && /\);$$/ { header = 0 } $$1 == "output" && $$NF == port ";" { sub(/output/, "wire") } { print }' \
+	    $(1)/cut/synth.v > $(1)/cut/synth.v.next && mv $(1)/cut/synth.v.next $(1)/cut/synth.v; \
+	  if sed -n '/^module /,/);$$/p' $(1)/cut/synth.v | grep -qw "$$port" || grep -qE "^ *output( .*)? $$port;$$" $(1)/cut/synth.v; then \
+	    echo "equivalence release 1.7 $(EQ_1_7_MODULE): $$port still a port of rtl/'s netlist"; exit 1; fi; \
+	done
+endef
+
 # Each tree's reference against the other tree's netlist, and each netlist
 # against its own tree's reference
-# $(1) job, $(2) folder of the reference, $(3) folder of the netlist
+# $(1) job, $(2) folder of the reference, $(3) netlist, $(4) folder of the
+# netlist's synthesis stages
 define eq_1_7_job
 	rm -rf $(EQ_1_7_MODULE_DIR)/$(1) && mkdir -p $(EQ_1_7_MODULE_DIR)/$(1)/in
 	cp $(2)/ref.v $(2)/ref.v.boxes $(EQ_1_7_MODULE_DIR)/$(1)/in/
-	cp $(3)/synth/synth.v $(EQ_1_7_MODULE_DIR)/$(1)/in/net.v
-	cp -r $(3)/synth/synth_stages $(EQ_1_7_MODULE_DIR)/$(1)/in/stages
+	cp $(3) $(EQ_1_7_MODULE_DIR)/$(1)/in/net.v
+	cp -r $(4) $(EQ_1_7_MODULE_DIR)/$(1)/in/stages
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach l,$(eq_1_7_libs),'$(l)'))|" \
 	  -e "s|@TOP@|$(EQ_1_7_MODULE)|" -e "s|@CLOCKS@|$$(cat $(EQ_1_7_MODULE_DIR)/clocks.txt)|" \
 	  -e "s|^threads: .*|threads: $(THREADS)|" tools/eqcheck/module.yaml.in > $(EQ_1_7_MODULE_DIR)/$(1)/job.yaml
@@ -185,6 +218,11 @@ eq_1_7_same_source = for file in $$(awk '$$1 == "$(EQ_1_7_MODULE)" { print $$2 }
 	    || { echo "equivalence release 1.7 $(EQ_1_7_MODULE): FAIL, source $$file differs from release 1.7's"; exit 1; }; \
 	done
 
+eq_1_7_rtl_net        = $(EQ_1_7_MODULE_DIR)/rtl/$(if $(eq_1_7_added),cut/synth.v,synth/synth.v)
+eq_1_7_rtl_stages     = $(EQ_1_7_MODULE_DIR)/rtl/synth/synth_stages
+eq_1_7_release_net    = $(EQ_1_7_MODULE_DIR)/release/synth/synth.v
+eq_1_7_release_stages = $(EQ_1_7_MODULE_DIR)/release/synth/synth_stages
+
 # Clocks are the one-bit inputs named clk or ending in clk and a number
 equivalence-release-1-7-module:
 	@test -n "$(EQ_1_7_MODULE)" || { echo "equivalence release 1.7: no module named"; exit 1; }
@@ -193,10 +231,11 @@ equivalence-release-1-7-module:
 	$(call eq_1_7_build,$(EQ_1_7_MODULE_DIR)/release,$(EQ_1_7_RTL))
 	sed -n 's/^  input \([A-Za-z0-9_]*clk[0-9]*\);$$/'"'"'\1'"'"'/p' $(EQ_1_7_MODULE_DIR)/rtl/ref.v \
 	  | paste -sd, - | sed 's/,/, /g' > $(EQ_1_7_MODULE_DIR)/clocks.txt
-	$(call eq_1_7_job,rtl_ref,$(EQ_1_7_MODULE_DIR)/rtl,$(EQ_1_7_MODULE_DIR)/release)
-	$(call eq_1_7_job,release_ref,$(EQ_1_7_MODULE_DIR)/release,$(EQ_1_7_MODULE_DIR)/rtl)
-	$(call eq_1_7_job,rtl_own,$(EQ_1_7_MODULE_DIR)/rtl,$(EQ_1_7_MODULE_DIR)/rtl)
-	$(call eq_1_7_job,release_own,$(EQ_1_7_MODULE_DIR)/release,$(EQ_1_7_MODULE_DIR)/release)
+	$(if $(eq_1_7_added),$(call eq_1_7_cut,$(EQ_1_7_MODULE_DIR)/rtl))
+	$(call eq_1_7_job,rtl_ref,$(EQ_1_7_MODULE_DIR)/rtl$(if $(eq_1_7_added),/cut),$(eq_1_7_release_net),$(eq_1_7_release_stages))
+	$(call eq_1_7_job,release_ref,$(EQ_1_7_MODULE_DIR)/release,$(eq_1_7_rtl_net),$(eq_1_7_rtl_stages))
+	$(call eq_1_7_job,rtl_own,$(EQ_1_7_MODULE_DIR)/rtl,$(EQ_1_7_MODULE_DIR)/rtl/synth/synth.v,$(eq_1_7_rtl_stages))
+	$(call eq_1_7_job,release_own,$(EQ_1_7_MODULE_DIR)/release,$(eq_1_7_release_net),$(eq_1_7_release_stages))
 	@for job in rtl_ref release_ref rtl_own release_own; do \
 	  status=$$(cat $(EQ_1_7_MODULE_DIR)/$$job/status); \
 	  if [ -n "$(eq_1_7_listed)" ]; then \
@@ -209,6 +248,8 @@ equivalence-release-1-7-module:
 	@if [ -n "$(eq_1_7_listed)" ]; then \
 	  $(eq_1_7_same_source); \
 	  echo "equivalence release 1.7 $(EQ_1_7_MODULE): PASS as listed, no outputs and source equal to release 1.7's"; \
+	elif [ -n "$(eq_1_7_added)" ]; then \
+	  echo "equivalence release 1.7 $(EQ_1_7_MODULE): PASS, added outputs taken off: $(eq_1_7_added)"; \
 	else \
 	  echo "equivalence release 1.7 $(EQ_1_7_MODULE): PASS"; \
 	fi
@@ -223,7 +264,8 @@ equivalence-release-1-7:
 	$(MAKE) --no-print-directory equivalence-release-1-7-line || status=1; \
 	$(MAKE) --no-print-directory equivalence-release-1-7-modules || status=1; \
 	if [ $$status -ne 0 ]; then echo "equivalence release 1.7: FAIL"; exit 1; fi; \
-	echo "equivalence release 1.7: PASS, the partition's final netlist and every module but $(EQ_1_7_CHANGED) equal to release 1.7"
+	echo "equivalence release 1.7: PASS, the partition's final netlist and every module but $(EQ_1_7_CHANGED) equal to release 1.7," \
+	  "added outputs taken off: $(EQ_1_7_ADDED_OUTPUTS)"
 
 # ------------------------------------------------------------------------------
 # Planted faults
@@ -245,9 +287,13 @@ eq_1_7_renamed = awk 'NR == FNR { if (/^    \.SCD\(/ && !/spare_/ && count < 2) 
 
 # The modules: each patch changes a module that is not listed, on a copy of
 # rtl/, and the copy must fail with NOT-EQUIVALENT in both jobs that compare
-# the trees for every module that the patch edits. A copy without the file
-# of an unlisted module must fail on the missing module.
+# the trees for every module that the patch edits. So must a copy whose
+# module with an added output has an older output inverted. A copy without
+# the file of an unlisted module must fail on the missing module.
 EQ_1_7_FAULTS       := reset_sync_one_stage
+EQ_1_7_FAULT_MODULE := vtsel_config
+EQ_1_7_FAULT_FILE   := rtl/top/vtsel_config.sv
+EQ_1_7_FAULT_EDIT   := s/pending_is_command <= (opcode == OPCODE_COMMAND);/pending_is_command <= (opcode != OPCODE_COMMAND);/
 EQ_1_7_FAULT_REMOVE := rtl/common/vtsel_sync_falling.sv
 
 equivalence-release-1-7-fault:
@@ -293,6 +339,21 @@ equivalence-release-1-7-fault:
 	  done; \
 	  echo "equivalence-release-1-7-fault: $$fault detected in $$modules"; \
 	done
+	@scratch=$(EQ_1_7_FAULT_DIR)/older_output; \
+	  echo "equivalence-release-1-7-fault: deliberate fault, pending_is_command inverted in $(EQ_1_7_FAULT_FILE) of a copy of rtl/"; \
+	  rm -rf $$scratch && mkdir -p $$scratch/root && cp -r rtl $$scratch/root/rtl; \
+	  sed -i '$(EQ_1_7_FAULT_EDIT)' $$scratch/root/$(EQ_1_7_FAULT_FILE); \
+	  cmp -s $(EQ_1_7_FAULT_FILE) $$scratch/root/$(EQ_1_7_FAULT_FILE) \
+	    && { echo "equivalence-release-1-7-fault: the edit of $(EQ_1_7_FAULT_FILE) does not apply"; exit 1; }; \
+	  if $(MAKE) --no-print-directory equivalence-release-1-7-modules EQ_1_7_ROOT=$$scratch/root \
+	    EQ_1_7_DIR=$$scratch/equivalence > $$scratch/make.log 2>&1; then \
+	    tail -8 $$scratch/make.log; echo "equivalence-release-1-7-fault: inverted output not detected"; exit 1; fi; \
+	  grep -E '^equivalence release 1.7 .*(NOT-EQUIVALENT|FAIL)' $$scratch/make.log | cut -c 1-110; \
+	  for job in rtl_ref release_ref; do \
+	    grep -q "^equivalence release 1.7 $(EQ_1_7_FAULT_MODULE) $$job: Verdict: NOT-EQUIVALENT" $$scratch/make.log \
+	      || { echo "equivalence-release-1-7-fault: inverted output without NOT-EQUIVALENT in $(EQ_1_7_FAULT_MODULE) $$job"; exit 1; }; \
+	  done; \
+	  echo "equivalence-release-1-7-fault: inverted output detected in $(EQ_1_7_FAULT_MODULE)"
 	@scratch=$(EQ_1_7_FAULT_DIR)/removed; \
 	  echo "equivalence-release-1-7-fault: deliberate fault, $(EQ_1_7_FAULT_REMOVE) taken out of a copy of rtl/"; \
 	  rm -rf $$scratch && mkdir -p $$scratch/root && cp -r rtl $$scratch/root/rtl; \
