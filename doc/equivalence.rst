@@ -265,3 +265,156 @@ reset_sync_one_stage.patch       vtsel_reset_sync      NOT-EQUIVALENT in rtl_ref
 observe_scan_mode_dropped.patch  vtsel_enable_observe  its source reported as differing from
                                                        release 1.5's
 ===============================  ====================  ==========================================
+
+5 Release 1.8 Against Release 1.7
+=================================
+
+5.1 Design Change
+-----------------
+
+Release 1.8 changes how the selector takes and grades the status reads of
+each member. The change lies in vtsel_selector, vtsel_status_capture and
+their instances in vtsel_top, and vtsel_config gains one output
+(pending_is_status), which tells a pending status read apart from the other
+requests. The partition and every other module are unchanged, and so are
+the ports of both levels.
+
+5.2 Method
+----------
+
+make equivalence-release-1-7 runs the two proofs below against release 1.7
+(commit 5bb13ba), and passes only when both pass.
+
+=========  ===================================  ==========================================
+Proof      Compared                             Held
+=========  ===================================  ==========================================
+Partition  the final netlist of make gds        scan_mode and scan_en at 0, registers
+           against release 1.7's final          paired one to one, every output and every
+           netlist                              SRAM pin compared, scan_out a wire in both
+Modules    each module of rtl/ that is not      scan_mode free, the four jobs of section
+           listed as changed, against the same  2.1, every listed module a box compared at
+           module of release 1.7's rtl/         its pins
+=========  ===================================  ==========================================
+
+The partition proof reads release 1.7's netlist from the copy that make
+release-1-7 keeps, and checks that copy against its sums first. Its scan
+chains are left out of the comparison, because two layouts may stitch them
+in another order.
+
+The changed modules are one list in the makefile (vtsel_selector,
+vtsel_status_capture and vtsel_top), not the files that the commits since
+5bb13ba touched, as in section 4.1. A module that is not listed is proved
+whether its edit is committed or not, so an unplanned change of any module
+fails the target. A module that one tree lacks also fails, unless it is
+listed. A listed module whose source is still equal to release 1.7's is
+reported, since the list is then out of date.
+
+vtsel_config is proved with its new output taken off the reference and the
+netlist of rtl/ in the two jobs that compare the trees, so every output
+that release 1.7 has must stay equal. The job rtl_own proves the whole
+module, the new output included, against its own RTL. With the three
+modules listed and no output taken off, both jobs that compare the trees
+rejected vtsel_config on the port that release 1.7 lacks.
+vtsel_enable_observe is listed as having no outputs and passes on its
+source, as in section 4.1.
+
+The top's final netlist is not compared with release 1.7's, because release
+1.8 changes the function of the top at its outputs, so the two netlists
+cannot be equal. The top rests on its module proofs, on equivalence-top
+against rtl/, and on the sign-off's own checks of the final netlist.
+
+5.3 Earlier Proofs
+------------------
+
+make signoff rebuilds release 1.7 and no longer release 1.6, and the proofs
+against earlier releases are treated as follows.
+
+=============================  ==============================================================
+Target                         Treatment in release 1.8
+=============================  ==============================================================
+equivalence-release-1-6        compares the partition alone by default, because the top's
+                               final netlist now differs from release 1.6's by design.
+                               Both levels are compared with EQ_1_6_LEVELS="vtsel_line
+                               vtsel_top". It is out of make signoff, which keeps no release
+                               1.6 copy, and the partition proof against release 1.7 stands
+                               in for it (release 1.7's partition was proved equal to release
+                               1.6's in R016).
+equivalence-release-1-5        stays in make signoff. It proves modules, not a final netlist,
+                               and takes its changed modules from the commits since 2fb83e6,
+                               so release 1.8's modules are boxes there.
+=============================  ==============================================================
+
+5.4 What Is Left Out
+--------------------
+
+The proofs leave out the items below.
+
+=================================  ==================================================
+Item                               Reason
+=================================  ==================================================
+vtsel_selector,                    their function changes on purpose
+vtsel_status_capture, vtsel_top
+Top's final netlist                not equal to release 1.7's by design
+pending_is_status of vtsel_config  new in release 1.8, proved against rtl/ alone
+Register of vtsel_enable_observe   no output shows it, so only its source is compared
+Parameters of a module alone       as in section 4.1 (vtsel_event_log is proved at a
+                                   depth of 32, where the top sets 64)
+scan_mode at 1 in the partition    the partition proof holds it at 0, while the
+netlist                            module proofs leave it free
+Glitches, timing, inserted scan    as in section 2.3
+=================================  ==================================================
+
+5.5 Results
+-----------
+
+The results below come from runs with 4 threads at commit ac253c4, on
+release 1.8's RTL as merged from commit d7152f5. The final netlist of the
+release 1.8 partition was not laid out yet, so the partition proof ran on
+the netlist of the release 1.7 rebuild against itself. The times are those
+of make, synthesis included.
+
+=============================  ==============================================  =======
+Target                         Result                                          Time
+=============================  ==============================================  =======
+equivalence-release-1-7        partition EQUIVALENT (0.2 s, 432 registers),    63 s
+                               26 modules pass all four jobs (vtsel_config
+                               with pending_is_status taken off),
+                               vtsel_enable_observe passes as listed, 3 boxes
+equivalence-release-1-7-fault  every planted fault detected                    117 s
+equivalence-release-1-5        19 modules pass all four jobs,                  40 s
+                               vtsel_enable_observe passes as listed,
+                               10 boxes
+equivalence-release-1-5-fault  both planted faults detected                    74 s
+=============================  ==============================================  =======
+
+With the makefile of commit b35c7d4, which takes no output off, the module
+proof passed the same 26 modules on release 1.7's own RTL before the merge,
+and reported each listed module as equal in source to release 1.7's. On
+release 1.8's RTL the same makefile failed on vtsel_config, as section 5.2
+gives. At commit ac253c4 with vtsel_status_capture taken off the list on
+the command line, the proof failed on vtsel_status_capture, whose jobs
+rtl_ref and release_ref were rejected on its new ports.
+
+make equivalence-release-1-7-fault plants the faults below. Each must fail
+with a difference in the module or at the port named, and the copy with
+renamed registers must pass. Every fault gave what was expected, and the
+table gives the first difference that each job reported.
+
+==============================  ===========================================================
+Fault                           Result
+==============================  ===========================================================
+The output buffer of            NOT-EQUIVALENT at status_data[0]
+status_data[0] made an
+inverter in a copy of the
+partition netlist
+Every register of that copy     EQUIVALENT, with 432 registers paired as renamed
+renamed, the scan data of two
+flops swapped
+reset_sync_one_stage.patch on   NOT-EQUIVALENT in rtl_ref and release_ref of
+a copy of rtl/                  vtsel_reset_sync (reset_n) and of vtsel_line
+                                (status_data[11] and status_data[0])
+pending_is_command inverted in  NOT-EQUIVALENT in rtl_ref and release_ref of vtsel_config
+vtsel_config of a copy of rtl/  (pending_is_command)
+vtsel_sync_falling.sv taken     vtsel_sync_falling reported as missing from rtl/, before
+out of a copy of rtl/           any proof ran
+==============================  ===========================================================
