@@ -44,7 +44,7 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test line-clock-two-state reset-x-test ber-test reject-test \
     activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl short-stop-test-rtl status-parity-test \
-    short-stop-test-release-1-5
+    short-stop-test-release-1-5 collision-test-rtl collision-test-release-1-7
 
 # The 136.08 MHz runs on rtl/ alone, since ci lays out no top
 .PHONY: bench-136-rtl
@@ -103,6 +103,9 @@ signoff:
 	$(MAKE) short-stop-duty
 	$(MAKE) short-stop-faults
 	$(MAKE) short-stop-test-release-1-5
+	$(MAKE) collision-test
+	$(MAKE) collision-faults
+	$(MAKE) collision-test-release-1-7
 	$(MAKE) reset-x-test
 	$(MAKE) ber-test
 	$(MAKE) reject-test

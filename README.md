@@ -349,6 +349,7 @@ Other targets:
 | `make release-1-6` | release 1.6's final DEFs, partition abstract and final netlists, rebuilt from commit a55f67d and checked against their sums (`make release-1-6-fault` plants a moved cell) |
 | `make release-1-5` | release 1.5's final DEFs and partition abstract, rebuilt from commit 2fb83e6 and checked against their sums (`make release-1-5-fault` plants a moved cell) |
 | `make short-stop-test`, `make short-stop-clean`, `make short-stop-duty`, `make short-stop-faults`, `make short-stop-test-release-1-5` | line-clock stops of 1 to 8 and 200 periods at both grades on rtl/ and both final netlists, the clean run of 10^6 cycles at +-20 ppm, sys_clk high 20% and 80%, the planted faults, and release 1.5's RTL, which must fail (Short-Stop Test document) |
+| `make collision-test`, `make collision-faults`, `make collision-test-release-1-7` | a line loss with a status write of the other member between a visit's two reads (two visits running at 7.349 ns), the override's release between the lost member's reads, and both, at both grades on rtl/ and both final netlists, each pair's post against 1,500 cycles; the planted faults, and release 1.7's RTL, which must miss the limit (Collision Test document) |
 | `make status-parity-test`, `make status-parity-base`, `make status-parity-faults` | a status write through a flipped address bit, on rtl/ and on release 1.5's RTL (must fail), and the planted faults |
 | `make mtbf`, `make mtbf-fault`, `make metastability` | the chip's synchronizer MTBF at both grades from the grade report and the first-stage flops' transient characterization, and a planted short settling time (specification, section 8.4.1) |
 | `make mutant-proofs`, `make mutant-proofs-fault` | the post_now and unreset multiframe start survivors proved equivalent in functional mode, and planted non-equivalent mutants (verification document, section 6.7) |
