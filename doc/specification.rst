@@ -859,9 +859,9 @@ last resulting post at the cross-connect pins (R + 6)      677 + 6 = 683
 required                                                   1,500
 =========================================================  ==========================
 
-The margin is 817 cycles at both grades. Without the 3 cycles of margin in
-the first row the post comes 680 cycles after the last edge. The cases below
-add no visit to the table.
+The margin is 817 cycles at both grades. The collision test measures 673.9
+to 680.4 cycles (Collision Test, section 5). The cases below add no visit to
+the table.
 
 - A status write of the other member's entry between its two reads (section
   5.7). That member is graded from its kept grade, the grade of its last

@@ -65,6 +65,12 @@ export SPARE_GROUPS_MIN        = 10
 # timing views, so the tree balances the top's registers against the
 # partitions' own. The scan clock muxes keep their one instance each.
 export CTS_ARGS               += -max_skew 0.4 -no_gate_clones -sink_clustering_max_diameter 60
+
+# The pair-state and provisioning banks take over 5.4 ns of the 7.35 ns
+# cycle to their data pins, and their registers sit up to a few hundred
+# microns away. Repair works every path up to 0.3 ns of slack, which sizes
+# the buffers on those wires.
+export SETUP_SLACK_MARGIN     = 0.3
 export CLOCK_PORTS             = sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 
 # The clock muxes select by an input ahead of the reference pins, where the
