@@ -869,3 +869,52 @@ N33    A colon list in 4.5, unwrapped lines in      minor     Reworded and reflo
        3.2, 4.4 and 4.5, and the tie probe at 2               at 4 threads with the same figures
        threads
 =====  ===========================================  ========  ===============================================  ==============================
+
+13 Release 1.8 Review
+=====================
+
+Release 1.8 changes the selector so that the 1,500-cycle bou nd from a line
+clock's last edge to every pair of that port failed holds at  both grades,
+whatever status writes collide with the reads (specification , sections 5.5
+and 5.8). Each member's two reads are taken on their own, an d a member not
+taken is graded from its kept grade in the pair state. A rea der who had no
+part in the plan worked the cases of the changed sections of  the
+specification and the interface document through it before a ny RTL, with
+the requirements alone beside them. Refs P1 to P8 follow, an d the plan was
+fixed by them before the RTL was written.
+
+=====  ===========================================  =========  ===============================================  ==============================
+Ref    Finding                                      Severity   Fix or finding                                   Covered by
+=====  ===========================================  =========  ===============================================  ==============================
+P1     With one count field for both timers, the    serious    Section 5.10 states the count per rule: the      Held bench and line-clock test
+       text still said that the count is 0 under               hold-off ticks under rule 4, the WTR ticks       on rtl/ (WTR runs), reference
+       every rule but 4, so rule 8's WTR load read             under rules 8 and 9, and 0 under the others      model
+       as cleared and rule 9 could revert at once
+P2     Rule 4 keeps Q, so a pair in WTR whose       serious    The RTL takes the WTR count as 0 while the       Reference model, held bench
+       hold-off starts left the WTR ticks in the               hold-off runs, as release 1.7 did, and section
+       shared field undefined; rule 9 could then               5.10 states that the pair returns to W at the
+       read 5, 1,925 or 0 ticks                                next visit that finds both members good
+P3     A request waiting for a visit with all four  serious    COMMAND and READ_STATE are served at the         Collision test (requests at
+       reads taken could wait without bound behind             pair's next visit, and READ_STATUS at the next   lost pairs), status-parity
+       an entry with bad parity that is never                  visit whose two reads of its port are equal,     test, held bench
+       rewritten, holding cfg_in_ready at 0 for                at most three visits later under collisions
+       every other request
+P4     A READ_STATUS served where two different     minor      READ_STATUS waits for two equal reads, so it     Held bench (status reads)
+       failing words were taken together could                 returns a word as written, with its parity bit
+       return a mixture with good parity that was              as read
+       never written
+P5     Interface section 7 took reads only where    minor      The outcome rows give the rule of section 5.8    Documents only
+       they agree, against section 5.8's rule for              and the member's outcome at a line loss
+       two failing words, and its line-loss row
+       gave no outcome for the member
+P6     The bound table added the read-to-pin        editorial  The table counts from the next visit's first     Collision test, 673.9 to
+       latency to the evaluation edge: 690 stated              read at 677, graded at 681 and at the pins at    680.4 cycles at both grades
+       against 683                                             683, a margin of 817
+P7     Section 5.5 said the pair state records      editorial  Only the lost member's kept grade becomes        Documents only
+       both members failed, where an untaken                   failed, and section 5.5 says so
+       member keeps its kept grade
+P8     An upset of the active member's entry now    minor      Kept as the outcome of an unreadable entry and   Status-parity test, status-
+       switches a pair with a hold-off of 0 from               stated in section 5.8 and the interface          refresh test
+       the fourth visit and reverts after WTR,                 document: a hold-off of one tick outlasts the
+       where release 1.7 kept the state                        rewrite, so no switch follows
+=====  ===========================================  =========  ===============================================  ==============================
