@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -16,7 +17,7 @@ ENABLE   = re.compile(r"^[AB]_MEN$")
 
 
 def fail(message):
-    sys.exit(f"sram_gate_reset: {message}")
+    sys.exit(f"{os.path.splitext(os.path.basename(sys.argv[0]))[0]}: {message}")
 
 
 # ------------------------------------------------------------------------------
@@ -112,6 +113,8 @@ class Library:
     def __init__(self, paths):
         self.outputs = {}
         self.clears = {}
+        self.clear_pins = {}
+        self.buffers = {}
         for path in paths:
             try:
                 text = open(path).read()
@@ -122,8 +125,15 @@ class Library:
                 body = text[start.end():starts[number + 1].start() if number + 1 < len(starts) else len(text)]
                 self.read_cell(start.group(1), body)
 
+    def pin_of_output(self, cell):
+        pins = list(self.outputs.get(cell, {}))
+        if len(pins) != 1:
+            fail(f"{cell} has {len(pins)} outputs")
+        return pins[0]
+
     def read_cell(self, cell, body):
         outputs = {}
+        inputs = set()
         pins = list(re.finditer(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", body, re.M))
         for number, pin in enumerate(pins):
             block = body[pin.end():pins[number + 1].start() if number + 1 < len(pins) else len(body)]
@@ -131,9 +141,14 @@ class Library:
             function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", block)
             if direction and direction.group(1) == "output":
                 outputs[pin.group(1)] = function.group(1) if function else None
+            elif direction and direction.group(1) == "input":
+                inputs.add(pin.group(1))
         clear = re.search(r"\bclear\s*:\s*\"([^\"]*)\"", body)
         if re.search(r"^\s*ff\s*\(", body, re.M):
             self.clears[cell] = compile_function(clear.group(1)) if clear else None
+            self.clear_pins[cell] = set(re.findall(r"[A-Za-z_]\w*", clear.group(1))) if clear else set()
+        if len(outputs) == 1 and list(outputs.values())[0] in inputs:
+            self.buffers[cell] = list(outputs.values())[0]
         self.outputs[cell] = {}
         for pin, function in outputs.items():
             if function is None or re.search(r"\bIQN?\b|int_", function):
@@ -151,9 +166,11 @@ class Netlist:
             text = open(path).read()
         except OSError as error:
             fail(f"{path}: {error.strerror}")
+        self.path = path
         self.library = library
         self.cells = {}
         self.driver = {}
+        self.loads = {}
         for match in INSTANCE.finditer(text):
             cell, name = match.group(1), match.group(2).strip().lstrip("\\")
             if cell == "module":
@@ -166,9 +183,44 @@ class Netlist:
                     if net in self.driver:
                         fail(f"{path}: net {net} has two drivers")
                     self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
 
     def flop(self, name):
         return self.cells[name][0] in self.library.clears
+
+    def instance(self, name):
+        """A cell by its name, with or without the suffix after $"""
+        found = [cell for cell in self.cells if name in (cell, cell.split("$")[0])]
+        # A tie cell named after the flop it serves shares the name
+        if len(found) > 1:
+            found = [cell for cell in found if any(pin not in self.library.outputs.get(self.cells[cell][0], {})
+                                                   for pin in self.cells[cell][1])]
+        if len(found) != 1:
+            fail(f"instance {name} found {len(found)} times in {self.path}")
+        return found[0]
+
+    def output(self, name):
+        cell, pins = self.cells[name]
+        nets = [net for pin, net in pins.items() if pin in self.library.outputs.get(cell, {})]
+        return nets[0] if len(nets) == 1 else None
+
+    def source(self, net):
+        """The net behind a chain of buffers"""
+        while net in self.driver and self.cells[self.driver[net][0]][0] in self.library.buffers:
+            cell, pins = self.cells[self.driver[net][0]]
+            net = pins.get(self.library.buffers[cell])
+        return net
+
+    def sinks(self, net):
+        """Cell pins that a net reaches through buffers"""
+        found = []
+        for name, pin in self.loads.get(net, []):
+            if self.cells[name][0] in self.library.buffers and self.output(name):
+                found += self.sinks(self.output(name))
+            else:
+                found.append((name, pin))
+        return found
 
 
 # ------------------------------------------------------------------------------
@@ -264,6 +316,71 @@ def leaves(netlist, net, found=None, seen=None):
     return found
 
 
+# ------------------------------------------------------------------------------
+# Reset inputs
+# ------------------------------------------------------------------------------
+class ResetInputs:
+    """Where a net of the reset network enters the logic of an enable"""
+
+    def __init__(self, netlist, reset="rst_n", scan_mode="scan_mode", synchronizer=r"reset_sync\.stage\d"):
+        self.netlist = netlist
+        self.reset = reset
+        self.synchronizers = {name for name in netlist.cells
+                              if netlist.flop(name) and re.search(synchronizer, name)}
+        if not self.synchronizers:
+            fail(f"no flop matches {synchronizer}")
+        self.reset_nets = {reset, scan_mode, "1'b0", "1'b1"}
+
+        # Functional mode out of reset, and scan mode with rst_n low and high
+        self.released = Scenario(netlist, {reset: 1, scan_mode: 0}, {name: 1 for name in self.synchronizers})
+        self.scan = {level: Scenario(netlist, {reset: level, scan_mode: 1}, {}) for level in (0, 1)}
+
+    def reset_only(self, net):
+        return leaves(self.netlist, net) <= self.reset_nets | self.synchronizers
+
+    def carries_reset(self, net):
+        return self.reset_only(net) and bool(leaves(self.netlist, net) & ({self.reset} | self.synchronizers))
+
+    def entries(self, net):
+        """Gate inputs in the cone of a net that carry the reset into logic that does not"""
+        netlist = self.netlist
+        found = []
+        for name in sorted(cone(netlist, net)):
+            cell, pins = netlist.cells[name]
+            if netlist.flop(name):
+                continue
+            output_nets = [output for pin, output in pins.items() if pin in netlist.library.outputs[cell]]
+            if all(self.reset_only(output) for output in output_nets):
+                continue
+            for pin, input_net in sorted(pins.items()):
+                if (pin not in netlist.library.outputs[cell] and input_net not in self.reset_nets
+                        and self.carries_reset(input_net)):
+                    found.append((name, pin, input_net))
+        return found
+
+    def sites(self, gate, pin, net):
+        """A reset input, or where a term that scan mode holds constant merges
+        the reset with the scan gating, the pins behind that term that carry
+        the reset"""
+        netlist = self.netlist
+        constant = self.scan[0].net(net) is not None and self.scan[0].net(net) == self.scan[1].net(net)
+        if not constant or net not in netlist.driver:
+            return [(gate, pin, net)]
+        name, _ = netlist.driver[net]
+        cell, pins = netlist.cells[name]
+        if netlist.flop(name):
+            return [(gate, pin, net)]
+        found = []
+        for input_pin, input_net in sorted(pins.items()):
+            if (input_pin not in netlist.library.outputs[cell] and input_net not in self.reset_nets
+                    and self.carries_reset(input_net)):
+                found += self.sites(name, input_pin, input_net)
+        return found
+
+    def inactive(self, net):
+        return self.released.net(net)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -278,31 +395,15 @@ def main():
 
     library = Library(args.liberty)
     netlist = Netlist(args.netlist, library)
-    unknown = sorted({cell for cell, _ in netlist.cells.values()
-                      if cell.startswith("sg13g2_") and cell not in library.outputs})
-    if unknown:
-        fail(f"cells not in the library: {' '.join(unknown)}")
-    synchronizers = {name for name in netlist.cells if netlist.flop(name) and re.search(args.synchronizer, name)}
-    if not synchronizers:
-        fail(f"no flop matches {args.synchronizer}")
-    reset_nets = {args.reset, args.scan_mode, "1'b0", "1'b1"}
-
-    def reset_only(net):
-        found = leaves(netlist, net)
-        return found <= reset_nets | synchronizers
-
-    def carries_reset(net):
-        return reset_only(net) and bool(leaves(netlist, net) & ({args.reset} | synchronizers))
-
-    # Functional mode out of reset, and scan mode with rst_n low and high
-    released = Scenario(netlist, {args.reset: 1, args.scan_mode: 0}, {name: 1 for name in synchronizers})
-    scan = {level: Scenario(netlist, {args.reset: level, args.scan_mode: 1}, {}) for level in (0, 1)}
-    print(f"sram_gate_reset: {args.netlist}, {len(synchronizers)} synchronizer flops, "
+    check_cells(netlist)
+    inputs = ResetInputs(netlist, args.reset, args.scan_mode, args.synchronizer)
+    scan = inputs.scan
+    print(f"sram_gate_reset: {args.netlist}, {len(inputs.synchronizers)} synchronizer flops, "
           f"{len(scan[0].in_reset)} flops in reset with {args.reset} low in scan mode")
 
     # A net's value with one cell pin held, the pin inside the net's reset logic
     def forced(scenario, net, site, value):
-        if net not in netlist.driver or not reset_only(net):
+        if net not in netlist.driver or not inputs.reset_only(net):
             return scenario.net(net)
         name, pin = netlist.driver[net]
         cell, pins = netlist.cells[name]
@@ -321,46 +422,11 @@ def main():
                                         else forced(scenario, pins.get(input_pin), site, value)))
         return results
 
-    # Reset inputs: where a net that carries the reset enters the enable logic,
-    # and where a term that scan mode holds constant merges the reset with the
-    # scan gating, the pins behind that term that carry the reset
-    def reset_sites(gate, pin, net):
-        constant = scan[0].net(net) is not None and scan[0].net(net) == scan[1].net(net)
-        if not constant or net not in netlist.driver:
-            return [(gate, pin, net)]
-        name, _ = netlist.driver[net]
-        cell, pins = netlist.cells[name]
-        if netlist.flop(name):
-            return [(gate, pin, net)]
-        sites = []
-        for input_pin, input_net in sorted(pins.items()):
-            if input_pin not in library.outputs[cell] and input_net not in reset_nets and carries_reset(input_net):
-                sites += reset_sites(name, input_pin, input_net)
-        return sites
-
-    # Each MEN pin, and the D pin of each observation register
-    roots = []
-    for name, (cell, pins) in sorted(netlist.cells.items()):
-        if MACRO.match(cell):
-            roots += [(name, pin, net) for pin, net in sorted(pins.items()) if ENABLE.match(pin)]
-        elif netlist.flop(name) and re.search(args.observer, name):
-            roots.append((name, "D", pins.get("D")))
-
     excitable = 0
     sites_seen = 0
     gates_seen = set()
-    for macro, macro_pin, enable_net in roots:
-        entries = []
-        for name in sorted(cone(netlist, enable_net)):
-            gate_cell, gate_pins = netlist.cells[name]
-            if netlist.flop(name):
-                continue
-            output_nets = [net for pin, net in gate_pins.items() if pin in library.outputs[gate_cell]]
-            if all(reset_only(net) for net in output_nets):
-                continue
-            for pin, net in sorted(gate_pins.items()):
-                if pin not in library.outputs[gate_cell] and net not in reset_nets and carries_reset(net):
-                    entries.append((name, pin, net))
+    for macro, macro_pin, enable_net in enable_roots(netlist, args.observer):
+        entries = inputs.entries(enable_net)
         if not entries:
             fail(f"{macro}/{macro_pin}: no gate input found on the reset network")
         for gate, gate_pin, _ in entries:
@@ -374,7 +440,7 @@ def main():
                 if other_pin != gate_pin and other_pin not in library.outputs[gate_cell]:
                     registers |= leaves(netlist, other_net)
             flops = {leaf for leaf in registers if leaf in netlist.cells and netlist.flop(leaf)}
-            others = sorted(registers - flops - reset_nets)
+            others = sorted(registers - flops - inputs.reset_nets)
             held = sorted(flop for flop in flops if flop in scan[0].in_reset)
             print(f"{macro}/{macro_pin}: enable gate {gate} ({gate_cell}), reset input {gate_pin}")
             print(f"  enable side: {len(flops)} registers, {len(held)} of them in reset at 0 with "
@@ -383,9 +449,9 @@ def main():
                 print(f"  enable registers: {', '.join(sorted(flops))}")
             for flop in sorted(flops - set(held)):
                 print(f"  enable register not in reset: {flop}")
-            for name, pin, net in reset_sites(gate, gate_pin, gate_pins[gate_pin]):
+            for name, pin, net in inputs.sites(gate, gate_pin, gate_pins[gate_pin]):
                 sites_seen += 1
-                stuck = released.net(net)
+                stuck = inputs.inactive(net)
                 if stuck is None:
                     fail(f"{name}/{pin}: inactive level unknown")
                 same_everywhere = True
@@ -412,6 +478,24 @@ def main():
         sys.exit(1)
     print(f"SRAM GATE RESET UNEXCITABLE: none of the {sites_seen} reset inputs can change its gate's output "
           f"in scan mode")
+
+
+def check_cells(netlist):
+    unknown = sorted({cell for cell, _ in netlist.cells.values()
+                      if cell.startswith("sg13g2_") and cell not in netlist.library.outputs})
+    if unknown:
+        fail(f"cells not in the library: {' '.join(unknown)}")
+
+
+def enable_roots(netlist, observer=r"enable_observe\.observed"):
+    """Each MEN pin, and the D pin of each observation register"""
+    roots = []
+    for name, (cell, pins) in sorted(netlist.cells.items()):
+        if MACRO.match(cell):
+            roots += [(name, pin, net) for pin, net in sorted(pins.items()) if ENABLE.match(pin)]
+        elif netlist.flop(name) and re.search(observer, name):
+            roots.append((name, "D", pins.get("D")))
+    return roots
 
 
 if __name__ == "__main__":
