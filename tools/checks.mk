@@ -293,7 +293,7 @@ CAPTURE_ARGS_top  = --line-synth $(CAPTURE_LINE_SYNTH) --line-chains $(CHECK_LIN
 define capture_run
 	  rm -rf $(2) && mkdir -p $(2); start=$$(date +%s); \
 	  $(PYTHON_EXE) checks/capture_reference.py $(CAPTURE_ARGS_$(1)) --line-final $(3) \
-	    $(if $(4),--top-final $(4)) $(if $(6),--watch '$(6)') --out $(2) > $(2)/capture.log 2>&1; status=$$?; \
+	    $(if $(4),--top-final $(4)) $(if $(6),--watch "$(6)") --out $(2) > $(2)/capture.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then \
 	    { echo +define+FUNCTIONAL; printf '%s\n' $(CHECK_KIT_MODELS) $(abspath $(3) $(4)) \
 	        $(CURDIR)/checks/capture_test_tb.sv $(2)/reference.v; } > $(2)/files.f; \
@@ -307,7 +307,7 @@ define capture_run
 	  echo "$(1): simulator exit $$status, $$(( $$(date +%s) - start )) s";
 endef
 
-.PHONY: capture-test capture-test-faults
+.PHONY: capture-test capture-test-faults capture-fault-gates capture-fault-gates-fault
 
 capture-test:
 	@for file in $(CAPTURE_LINE_SYNTH) $(CAPTURE_LINE_FINAL) $(CHECK_LINE_CHAINS) \
@@ -321,74 +321,95 @@ capture-test:
 	if [ -n "$$failed" ]; then echo "capture-test: FAIL ($$failed )"; exit 1; fi; echo "capture-test: PASS"
 
 # Faults planted in copies of the final netlists, as
-# name:level:target:pin:value[:drive], the target an instance or net=NET for
-# the one cell whose pin the net reaches. With drive the pin is an output,
-# left open, and its whole net is tied. A target +NAME runs the unchanged
-# netlists with that plusarg, which leaves the SRAM read registers unknown. A
-# chain list with a flop that the reference lacks is tried last. The target
-# passes only when the test fails on every fault with its own summary line, so
-# a crash or a missing file is no detection. A numbered instance is a gate of
-# release 1.7's final netlists, found by its connections (each reset select's
-# mux, each SRAM enable gate's reset input), and moves with every new
-# synthesis.
+# name:level:target:pin:value[:drive], the target an instance, net=NET for
+# the one cell whose pin the net reaches, or a gate found by its connections
+# as the rules below. With drive the pin is an output, left open, and its
+# whole net is tied. A target +NAME runs the unchanged netlists with that
+# plusarg, which leaves the SRAM read registers unknown. A chain list with a
+# flop that the reference lacks is tried last. The target passes only when
+# the test fails on every fault with its own summary line, so a crash or a
+# missing file is no detection.
+#
+#   select=STAGE          cell on the stage's output that drives flop resets
+#   driver=INSTANCE/PIN   cell behind the buffers on that pin
+#   enable=MACRO/PIN      reset input of the SRAM pin's enable gate
+#   observe=REGISTER      reset input in the register's D cone that enables
+#                         no SRAM pin
+#
+# A found gate takes the pin output (its output) or reset (the reset input
+# found), and the value inactive (that input's level out of reset). A rule
+# that finds no gate or more than one stops capture-fault-gates, which runs
+# first.
 CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   line_test_enable:line:u_config_shadow.u_shadow_clock_gate.u_gate:SCE:1'b1 \
                   line_data_stuck:line:u_rx_pipeline.overhead_context[5]:D:1'b0 \
                   line_sram_enable:line:u_status_ram.u_macro:B_MEN:1'b1 \
                   line_sram_unset:line:+sram_unset \
-                  line_sys_sync_output:line:_1181_:X:1'b1:drive \
-                  line_rx_sync_output:line:_1613_:X:1'b1:drive \
-                  line_rx_chip_sync_output:line:_2158_:X:1'b1:drive \
+                  line_sys_sync_output:line:select=u_sys_reset_sync.stage2:output:1'b1:drive \
+                  line_rx_sync_output:line:select=u_rx_reset_sync.stage2:output:1'b1:drive \
+                  line_rx_chip_sync_output:line:select=u_rx_chip_reset_sync.stage2:output:1'b1:drive \
                   line_sys_sync_clear1:line:u_sys_reset_sync.stage1:RESET_B:1'b1 \
                   line_sys_sync_clear2:line:u_sys_reset_sync.stage2:RESET_B:1'b1 \
                   line_rx_sync_clear1:line:u_rx_reset_sync.stage1:RESET_B:1'b1 \
                   line_rx_sync_clear2:line:u_rx_reset_sync.stage2:RESET_B:1'b1 \
                   line_rx_chip_sync_clear1:line:u_rx_chip_reset_sync.stage1:RESET_B:1'b1 \
                   line_rx_chip_sync_clear2:line:u_rx_chip_reset_sync.stage2:RESET_B:1'b1 \
-                  line_loss_reset:line:_1612_:Y:1'b1:drive \
+                  line_loss_reset:line:driver=u_rx_reset_sync.stage1/RESET_B:output:1'b1:drive \
                   top_mux_select:top:u_rx_clock_mux2.u_mux:S:1'b0 \
                   top_sys_mux_select:top:u_sys_clock_mux.u_mux:S:1'b0 \
                   top_test_enable:top:u_config.u_header_clock_gate.u_gate:SCE:1'b1 \
                   top_data_stuck:top:u_selector.eval_state[31]:D:1'b0 \
                   top_sram_unset:top:+sram_unset \
-                  top_sys_sync_output:top:_04668_:X:1'b1:drive \
+                  top_sys_sync_output:top:select=u_sys_reset_sync.stage2:output:1'b1:drive \
                   top_sys_sync_clear1:top:u_sys_reset_sync.stage1:RESET_B:1'b1 \
                   top_sys_sync_clear2:top:u_sys_reset_sync.stage2:RESET_B:1'b1 \
-                  top_state0_gate:top:_05082_:C:1'b1 \
-                  top_state1_gate:top:_05138_:C:1'b1 \
-                  top_state2_gate:top:_05162_:C:1'b1 \
-                  top_state3_gate:top:_05185_:C:1'b1
+                  top_state0_gate:top:enable=u_state_bank0.u_macro/A_MEN:reset:inactive \
+                  top_state1_gate:top:enable=u_state_bank1.u_macro/A_MEN:reset:inactive \
+                  top_state2_gate:top:enable=u_state_bank2.u_macro/A_MEN:reset:inactive \
+                  top_state3_gate:top:enable=u_state_bank3.u_macro/A_MEN:reset:inactive
 
 # Listed misses: the reset input of each SRAM enable gate held inactive, as
-# name:level:gate:pin:value:outcome. The gate's output is compared with the
+# name:level:target:pin:value:outcome. The gate's output is compared with the
 # reference's at every capture edge. The outcome unexcited expects a pass with
 # no difference, unobserved a pass with a difference at every edge with rst_n
 # low. Any other outcome fails the target (scan capture test document,
-# section 4).
-CAPTURE_FAULT_MISSES := line_status_write_gate:line:_1179_:A:1'b0:unexcited \
-                        line_status_read_gate:line:_1182_:A:1'b1:unexcited \
-                        line_overhead_write_gate:line:_1184_:A:1'b0:unexcited \
-                        line_overhead_read_gate:line:_1189_:A_N:1'b0:unexcited \
-                        line_pointer_write_gate:line:_1192_:A:1'b0:unexcited \
-                        line_pointer_read_gate:line:_1307_:B:1'b1:unexcited \
-                        top_provision_gates:top:_04816_:A:1'b1:unexcited \
-                        top_provision_observe_gate:top:_04669_:B:1'b1:unexcited
+# section 4). Both provisioning banks share one MEN gate, found from bank 0.
+CAPTURE_FAULT_MISSES := line_status_write_gate:line:enable=u_status_ram.u_macro/A_MEN:reset:inactive:unexcited \
+                        line_status_read_gate:line:enable=u_status_ram.u_macro/B_MEN:reset:inactive:unexcited \
+                        line_overhead_write_gate:line:enable=u_overhead_ram.u_macro/A_MEN:reset:inactive:unexcited \
+                        line_overhead_read_gate:line:enable=u_overhead_ram.u_macro/B_MEN:reset:inactive:unexcited \
+                        line_pointer_write_gate:line:enable=u_pointer_ram.u_macro/A_MEN:reset:inactive:unexcited \
+                        line_pointer_read_gate:line:enable=u_pointer_ram.u_macro/B_MEN:reset:inactive:unexcited \
+                        top_provision_gates:top:enable=u_prov_bank0.u_macro/A_MEN:reset:inactive:unexcited \
+                        top_provision_observe_gate:top:observe=u_bank_enable_observe.observed:reset:inactive:unexcited
+
+# Cell functions for the rules
+CAPTURE_LIBERTY ?= $(CELL_TYP)
 
 capture_final = $(if $(filter top,$(1)),$(CAPTURE_TOP_FINAL),$(CAPTURE_LINE_FINAL))
+
+# Field $(1) of fault $(2), and a fault's target where a rule finds it
+capture_field = $(word $(1),$(subst :, ,$(2)))
+capture_found = $(if $(findstring =,$(call capture_field,3,$(1))),$(filter-out net=%,$(call capture_field,3,$(1))))
+
+# The fault generator's target arguments: $(1) target
+capture_fault_target = $(if $(filter net=%,$(1)),--net $(patsubst net=%,%,$(1)),$(if $(findstring =,$(1)),\
+  --find '$(1)' --liberty $(CAPTURE_LIBERTY),--instance '$(1)'))
 
 # The netlist under test: $(1) name, $(2) level, $(3) target
 capture_fault_netlist = $(if $(filter +%,$(3)),$(call capture_final,$(2)),$(CAPTURE_DIR)/fault/$(1).v)
 
 # $(1) name, $(2) level, $(3) target, $(4) pin, $(5) value, $(6) drive or empty,
-# $(7) watched cell
+# $(7) watch or empty, which compares the faulty cell's output
 define capture_fault_plant
 	  $(if $(filter +%,$(3)),\
 	  echo "=== $(1): the $(2) netlists run with $(3)"; ,\
 	  echo "=== $(1): $(3) pin $(4)$(if $(6), left open and its net,) tied to $(5) in the $(2) netlist"; \
 	  $(PYTHON_EXE) checks/capture_fault.py --netlist $(call capture_final,$(2)) $(if $(6),--drive) \
-	    $(if $(filter net=%,$(3)),--net $(patsubst net=%,%,$(3)),--instance '$(3)') --pin $(4) --value "$(5)" \
-	    --out $(CAPTURE_DIR)/fault/$(1).v; ) \
-	  $(call capture_run,$(2),$(CAPTURE_DIR)/fault/$(1),$(if $(filter top,$(2)),$(CAPTURE_LINE_FINAL),$(call capture_fault_netlist,$(1),$(2),$(3))),$(if $(filter top,$(2)),$(call capture_fault_netlist,$(1),$(2),$(3))),$(filter +%,$(3)),$(7))
+	    $(call capture_fault_target,$(3)) --pin $(4) --value "$(5)" \
+	    --out $(CAPTURE_DIR)/fault/$(1).v --gate-out $(CAPTURE_DIR)/fault/$(1).gate; \
+	  gate=$$(cat $(CAPTURE_DIR)/fault/$(1).gate 2>/dev/null); ) \
+	  $(call capture_run,$(2),$(CAPTURE_DIR)/fault/$(1),$(if $(filter top,$(2)),$(CAPTURE_LINE_FINAL),$(call capture_fault_netlist,$(1),$(2),$(3))),$(if $(filter top,$(2)),$(call capture_fault_netlist,$(1),$(2),$(3))),$(filter +%,$(3)),$(if $(7),$$gate))
 endef
 
 define capture_fault_run
@@ -398,12 +419,12 @@ define capture_fault_run
 
 endef
 
-# $(1) name, $(2) level, $(3) gate, $(4) pin, $(5) value, $(6) outcome
+# $(1) name, $(2) level, $(3) target, $(4) pin, $(5) value, $(6) outcome
 define capture_fault_miss
-	$(call capture_fault_plant,$(1),$(2),$(3),$(4),$(5),,$(3)) \
+	$(call capture_fault_plant,$(1),$(2),$(3),$(4),$(5),,watch) \
 	  log=$(CAPTURE_DIR)/fault/$(1)/capture.log; \
 	  edges=$$(sed -n 's/^captures with rst_n low through the capture edge: \([0-9]*\) patterns.*/\1/p' $$log); \
-	  differs=$$(sed -n 's|^watch $(3)/[XY]: differs from the reference at \([0-9]*\) of .*|\1|p' $$log); \
+	  differs=$$(sed -n 's|^watch [^ ]*/[XY]: differs from the reference at \([0-9]*\) of .*|\1|p' $$log); \
 	  if ! grep -q '^CAPTURE TEST PASS' $$log || [ -z "$$edges" ] || [ -z "$$differs" ]; then \
 	    echo "$(1): expected a listed miss ($(6)), the run did not pass"; missed="$$missed $(1)"; \
 	  elif [ $(6) = unexcited ] && [ $$differs -eq 0 ]; then \
@@ -415,7 +436,38 @@ define capture_fault_miss
 
 endef
 
-capture-test-faults:
+# Each found gate of the faults, on the netlists under test
+capture-fault-gates:
+	@failed=""; \
+	$(foreach fault,$(CAPTURE_FAULTS) $(CAPTURE_FAULT_MISSES),$(if $(call capture_found,$(fault)),\
+	  found=$$($(PYTHON_EXE) checks/capture_fault.py --netlist $(call capture_final,$(call capture_field,2,$(fault))) \
+	    --find '$(call capture_found,$(fault))' --liberty $(CAPTURE_LIBERTY) --pin $(call capture_field,4,$(fault)) \
+	    --value "$(call capture_field,5,$(fault))" 2>&1) || failed="$$failed $(call capture_field,1,$(fault))"; \
+	  echo "$(call capture_field,1,$(fault)): $${found#capture_fault: }"; )) \
+	if [ -n "$$failed" ]; then echo "capture-fault-gates: FAIL, not found once:$$failed"; exit 1; fi; \
+	echo "capture-fault-gates: PASS, every rule finds one gate"
+
+# The partition copy's rx synchronizer has its clear tied, so the loss reset
+# has no driver. The top copy's state bank 0 has MEN tied, so the enable rule
+# finds no gate for it and the observation rule finds two.
+CAPTURE_GATES_FAULT_DIR = $(CAPTURE_DIR)/gates_fault
+CAPTURE_GATES_FAULT_MISSED := line_loss_reset top_state0_gate top_provision_observe_gate
+
+capture-fault-gates-fault:
+	@echo "capture-fault-gates-fault: deliberate fault, u_rx_reset_sync.stage1/RESET_B and u_state_bank0.u_macro/A_MEN tied in netlist copies"
+	@rm -rf $(CAPTURE_GATES_FAULT_DIR) && mkdir -p $(CAPTURE_GATES_FAULT_DIR)
+	@$(PYTHON_EXE) checks/capture_fault.py --netlist $(CAPTURE_LINE_FINAL) --instance u_rx_reset_sync.stage1 \
+	  --pin RESET_B --value "1'b1" --out $(CAPTURE_GATES_FAULT_DIR)/line.v
+	@$(PYTHON_EXE) checks/capture_fault.py --netlist $(CAPTURE_TOP_FINAL) --instance u_state_bank0.u_macro \
+	  --pin A_MEN --value "1'b0" --out $(CAPTURE_GATES_FAULT_DIR)/top.v
+	@$(MAKE) --no-print-directory capture-fault-gates CAPTURE_LINE_FINAL=$(CAPTURE_GATES_FAULT_DIR)/line.v \
+	  CAPTURE_TOP_FINAL=$(CAPTURE_GATES_FAULT_DIR)/top.v > $(CAPTURE_GATES_FAULT_DIR)/gates.log 2>&1; \
+	status=$$?; for fault in $(CAPTURE_GATES_FAULT_MISSED); do grep "^$$fault:" $(CAPTURE_GATES_FAULT_DIR)/gates.log; done; \
+	if [ $$status -ne 0 ] && grep -qx 'capture-fault-gates: FAIL, not found once: $(CAPTURE_GATES_FAULT_MISSED)' \
+	    $(CAPTURE_GATES_FAULT_DIR)/gates.log; then echo "capture-fault-gates-fault: detected"; \
+	else echo "capture-fault-gates-fault: not detected"; exit 1; fi
+
+capture-test-faults: capture-fault-gates
 	@echo "capture-test-faults at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
 	  || echo ' with uncommitted changes'), seed $(CAPTURE_SEED)"
 	@rm -rf $(CAPTURE_DIR)/fault && mkdir -p $(CAPTURE_DIR)/fault; missed=""; start_all=$$(date +%s); \
