@@ -58,11 +58,15 @@ def find_driver(netlist, argument, rule):
 
 
 def find_enable(netlist, argument, rule, inputs):
-    """The reset input of the gate that enables an SRAM pin"""
+    """The reset input of the gate that enables an SRAM pin, taken ahead of
+    one behind a term that scan mode holds constant"""
     instance, pin = pin_of(argument, rule)
     net = netlist.cells[netlist.instance(instance)][1].get(pin)
-    found = [site for entry in inputs.entries(net) for site in inputs.sites(*entry)]
-    return one(rule, found, netlist)
+    direct, behind = [], []
+    for entry in inputs.entries(net):
+        sites = inputs.sites(*entry)
+        (direct if sites == [entry] else behind).extend(sites)
+    return one(rule, direct or behind, netlist)
 
 
 def find_observe(netlist, argument, rule, inputs):
