@@ -196,6 +196,11 @@ C4    release 1.4 layouts (commit 67abf2c)              make capture-test THREAD
                                                         CHECK_LINE_DIR=$R14/vtsel_line
                                                         CHECK_TOP_DIR=$R14/vtsel_top
                                                         CHECK_DIR=$PWD/build/checks_r14
+C5    release 1.7 layouts (R016), planted faults with   make capture-test-faults THREADS=4
+      the gates found by rule (section 4.2)             CHECK_THREADS=4
+                                                        CHECK_LINE_DIR=$R17/vtsel_line
+                                                        CHECK_TOP_DIR=$R17/vtsel_top
+                                                        CHECK_DIR=$PWD/build/checks
 ====  ================================================  ==============================================
 
 C1 to C4 ran at commit b6bb03c. R14 stands for the folder of the release 1.4
@@ -203,8 +208,10 @@ rebuild (make release-1-4). The layouts of C1 are those of release 1.5's
 rtl/ and constraints (commits 4f8ecfd and 1e7db09), laid out with the flow
 that keeps the enable observation registers through the floorplan (commit
 b8a98b9). Their final netlists have the MD5 sums 951d9c66 (partition) and
-f441d2a7 (top). The capture test reads only the netlists and chain
-descriptions.
+f441d2a7 (top). C5 ran at commit 0119a44. R17 stands for the build folder
+of the release 1.7 rebuild, whose final netlists equal R016's (SHA-256
+c3b27d62a3709959 for the partition and 5e7a2c0607c1fd20 for the top). The
+capture test reads only the netlists and chain descriptions.
 
 The figures of each run are listed below. A flop clock is one flop in one
 pattern, and a changed bit is a capture that differs from the bit loaded.
@@ -249,7 +256,8 @@ fault with the test's own summary line and the chain list with the
 generator's message, and when every listed miss of section 4.1 ends as
 listed. The fault runs use the patterns and seed of make capture-test. A
 reset fault holds its pin or net at the inactive level, 1 on an active-low
-reset. In run C2 every fault below was caught, with the failures listed,
+reset. A gate that synthesis numbers is found by its connections (section
+4.2). In run C2 every fault below was caught, with the failures listed,
 but for top_sys_mux_select, which was added later.
 
 ==========================  =====  ===========================================  ==========================
@@ -267,11 +275,11 @@ line_sram_enable            line   B_MEN of u_status_ram.u_macro tied to 1      
 line_sram_unset             line   SRAM read registers left unknown             unknown 102,400, reference
                                    (+sram_unset)                                unknown 102,400
 line_sys_sync_output        line   output net of u_sys_reset_sync (the reset    clock 1,008, mismatch
-                                   select, cell _1158_) tied to 1               17,764
-line_rx_sync_output         line   output net of u_rx_reset_sync (_1475_)       clock 27,760, mismatch
-                                   tied to 1                                    109,235
-line_rx_chip_sync_output    line   output net of u_rx_chip_reset_sync           mismatch 869
-                                   (_2117_) tied to 1
+                                   select) tied to 1                            17,764
+line_rx_sync_output         line   output net of u_rx_reset_sync tied to 1      clock 27,760, mismatch
+                                                                                109,235
+line_rx_chip_sync_output    line   output net of u_rx_chip_reset_sync tied to   mismatch 869
+                                   1
 line_sys_sync_clear1        line   RESET_B of u_sys_reset_sync.stage1 tied to   mismatch 650
                                    1
 line_sys_sync_clear2        line   RESET_B of u_sys_reset_sync.stage2 tied to   mismatch 128
@@ -283,7 +291,7 @@ line_rx_chip_sync_clear1    line   RESET_B of u_rx_chip_reset_sync.stage1       
 line_rx_chip_sync_clear2    line   RESET_B of u_rx_chip_reset_sync.stage2       mismatch 126
                                    tied to 1
 line_loss_reset             line   the rx reset source (rst_n AND (NOT lost OR  clock 27,760, mismatch
-                                   scan_mode), net of cell _1474_) tied to 1    110,154
+                                   scan_mode), its driver's net) tied to 1      110,154
 top_mux_select              top    S of u_rx_clock_mux2.u_mux tied to 0         load 64,642, clock
                                                                                 70,475, unknown 47,232,
                                                                                 mismatch 1,777
@@ -295,8 +303,8 @@ top_test_enable             top    SCE of u_config.u_header_clock_gate tied     
 top_data_stuck              top    D of u_selector.eval_state[31] tied to 0     mismatch 63
 top_sram_unset              top    SRAM read registers left unknown             unknown 61,392, reference
                                    (+sram_unset)                                unknown 61,392
-top_sys_sync_output         top    output net of u_sys_reset_sync (_04624_)     clock 11,625, mismatch
-                                   tied to 1                                    126,510
+top_sys_sync_output         top    output net of u_sys_reset_sync tied to 1     clock 11,625, mismatch
+                                                                                126,510
 top_sys_sync_clear1         top    RESET_B of u_sys_reset_sync.stage1 tied to   mismatch 81
                                    1
 top_sys_sync_clear2         top    RESET_B of u_sys_reset_sync.stage2 tied to   mismatch 15
@@ -331,6 +339,12 @@ where line_sys_sync_clear1 again gave 650 mismatches.
 
 The whole target took 1,146 s in C2, of which each partition run took 6 to
 13 s and each top run 58 to 88 s.
+
+In run C5 every fault was caught and every listed miss of section 4.1 ended
+as unexcited, so the target passed. Each failure count and each watched
+gate's count equalled those of R016's own runs of the target, which named the
+same gates by number. C5 took 1,735 s on four threads, each partition run 6
+to 12 s and each top run 44 to 167 s.
 
 4.1 SRAM Enable Gates
 ---------------------
@@ -411,15 +425,82 @@ Release 1.6's top netlist caught the observation term's held reset input.
 In release 1.7's top netlist (R016) synthesis put the reset after the XOR of
 the two banks' enables (_04669_, a NAND2 with the reset on B). Both banks
 are enabled while rst_n is low, so the XOR is 0 and the held input changes
-no output, and the fault ends as unexcited, a listed miss again. The names of the gates in this
-section are those of the netlists of their runs, and make
-capture-test-faults names release 1.7's.
+no output, and the fault ends as unexcited, a listed miss again. The gate
+names in this section are those of the netlists of their runs. make
+capture-test-faults finds each gate in the netlist under test (section 4.2).
 
 make sram-gate-reset-fault checks the reader itself. It removes the reset of
 u_rx_pipeline.status_write_enable in a copy of the partition netlist, and the
 reader must then report the status write gate as able to act. In C3 it did
 (1 of 6 reset inputs), and the reader exits 1 at the top, where the four state
 bank gates and the provisioning observation term act.
+
+4.2 Finding the Gates
+---------------------
+
+Synthesis numbers its cells anew in every run, so a fault on a reset select,
+the rx reset source or an SRAM enable gate names a rule in place of an
+instance. checks/capture_fault.py applies the rule to the final netlist
+under test. It reads each cell's function and reset pins from the cell
+library and follows buffers in both directions. A rule that places a reset
+input also gives its pin and its inactive level, which is the level out of
+reset with scan_mode low. make capture-fault-gates lists the gate that each
+rule finds, and fails where a rule finds no gate or more than one. make
+capture-test-faults runs it first, so such a netlist stops the target before
+any simulation.
+
+The rules are listed below.
+
+========  ==============================  ==============================================
+Rule      Faults                          Gate found
+========  ==============================  ==============================================
+select    line_sys_sync_output,           the one cell on the output of the
+          line_rx_sync_output,            synchronizer's second stage whose output
+          line_rx_chip_sync_output,       reaches the reset pin of a flop (the reset
+          top_sys_sync_output             select)
+driver    line_loss_reset                 the cell behind the buffers on the reset pin
+                                          of u_rx_reset_sync.stage1 (the rx reset
+                                          source)
+enable    top_state0_gate to              the reset input of the enable gate of one
+          top_state3_gate, the six        SRAM pin (u_state_bank0.u_macro/A_MEN and so
+          partition gates of section      on), traced as in section 4.1. Where the
+          4.1, top_provision_gates        reset enters that enable twice, the input
+                                          that scan mode does not hold off is taken.
+                                          Both provisioning banks share one gate,
+                                          which is found from u_prov_bank0.
+observe   top_provision_observe_gate      the reset input in the cone of the D pin of
+                                          u_bank_enable_observe.observed that is the
+                                          reset input of no MEN pin
+========  ==============================  ==============================================
+
+make capture-fault-gates ran at commit 1b8ee92 on the netlists listed
+below.
+
+================================  ==============================================
+Netlists                          Gates found
+================================  ==============================================
+release 1.7 (R016)                all 17, each the instance, pin and value that
+                                  release 1.7's fault list named
+release 1.5, hand-off copies      all 17, each the gate that runs C2 and C3 named,
+                                  with other numbers and, at state bank 2, the
+                                  other polarity (A of a NOR2 held at 0)
+release 1.6                       16 as its fault list named them, among them
+                                  two state bank gates held at 0 (A of a NOR3).
+                                  The observation rule finds two gates, one reset
+                                  term for each provisioning bank, so the target
+                                  fails there.
+later top synthesis from main     all 17. The MEN of state bank 2 also takes the
+(top SHA-256 31d2926a1b65b361)    provisioning banks' shared reset and scan
+                                  term, and the enable rule takes the bank's own
+                                  gate, as at the other three banks.
+================================  ==============================================
+
+make capture-fault-gates-fault checks the rules themselves. It ties the
+reset pin of u_rx_reset_sync.stage1 in a copy of the partition netlist and
+A_MEN of u_state_bank0.u_macro in a copy of the top netlist. make
+capture-fault-gates must then fail on exactly line_loss_reset (no driver),
+top_state0_gate (no gate) and top_provision_observe_gate (two gates, since
+the gate of state bank 0 now enables no MEN pin). On R016's netlists it did.
 
 5 Not Covered
 =============
