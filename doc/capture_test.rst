@@ -492,7 +492,9 @@ release 1.6                       16 as its fault list named them, among them
 later top synthesis from main     all 17. The MEN of state bank 2 also takes the
 (top SHA-256 31d2926a1b65b361)    provisioning banks' shared reset and scan
                                   term, and the enable rule takes the bank's own
-                                  gate, as at the other three banks.
+                                  gate, as at the other three banks. That fault
+                                  alone, run by make capture-test-faults at
+                                  commit 540b65a, was caught (mismatch 32).
 ================================  ==============================================
 
 make capture-fault-gates-fault checks the rules themselves. It ties the
