@@ -121,6 +121,7 @@ signoff:
 	$(MAKE) status-refresh-faults
 	$(MAKE) capture-test
 	$(MAKE) capture-test-faults
+	$(MAKE) capture-fault-gates-fault
 	$(MAKE) scan-entry-exit-test
 	$(MAKE) scan-entry-exit-faults
 	$(MAKE) atpg-coverage-listed
