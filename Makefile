@@ -44,7 +44,7 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test line-clock-two-state reset-x-test ber-test reject-test \
     activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl short-stop-test-rtl status-parity-test \
-    short-stop-test-release-1-5
+    short-stop-test-release-1-5 collision-test-rtl collision-test-release-1-7
 
 # The 136.08 MHz runs on rtl/ alone, since ci lays out no top
 .PHONY: bench-136-rtl
@@ -74,7 +74,7 @@ ci-early: ci-flow
 # ------------------------------------------------------------------------------
 # Sign-off and hand-off
 # ------------------------------------------------------------------------------
-# From an empty build folder: release 1.6's layouts from its commit, which
+# From an empty build folder: release 1.7's layouts from its commit, which
 # the frozen tables start from, both levels to GDS from rtl/, the partition
 # signed off before the top that reads its views, then the project's own checks
 .PHONY: signoff
@@ -82,7 +82,7 @@ ci-early: ci-flow
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) release-1-6
+	$(MAKE) release-1-7
 	$(MAKE) gds
 	$(MAKE) scan-legs-picture
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -103,6 +103,9 @@ signoff:
 	$(MAKE) short-stop-duty
 	$(MAKE) short-stop-faults
 	$(MAKE) short-stop-test-release-1-5
+	$(MAKE) collision-test
+	$(MAKE) collision-faults
+	$(MAKE) collision-test-release-1-7
 	$(MAKE) reset-x-test
 	$(MAKE) ber-test
 	$(MAKE) reject-test
@@ -118,6 +121,7 @@ signoff:
 	$(MAKE) status-refresh-faults
 	$(MAKE) capture-test
 	$(MAKE) capture-test-faults
+	$(MAKE) capture-fault-gates-fault
 	$(MAKE) scan-entry-exit-test
 	$(MAKE) scan-entry-exit-faults
 	$(MAKE) atpg-coverage-listed
@@ -125,8 +129,8 @@ signoff:
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-5
 	$(MAKE) equivalence-release-1-5-fault
-	$(MAKE) equivalence-release-1-6
-	$(MAKE) equivalence-release-1-6-fault
+	$(MAKE) equivalence-release-1-7
+	$(MAKE) equivalence-release-1-7-fault
 	$(MAKE) bench-136-faults
 	$(MAKE) bench-136
 	$(MAKE) grade-power
@@ -174,6 +178,6 @@ grade-power:
 # Views of both levels for integration, from the layouts of make gds
 include flow/handoff.mk
 
-# Releases 1.2 to 1.6 from their commits, the pin lists and the abstract
-# check against release 1.6
+# Releases 1.2 to 1.7 from their commits, the pin lists and the abstract
+# check against release 1.7
 include flow/releases.mk
