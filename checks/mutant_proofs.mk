@@ -12,14 +12,14 @@ MUTANT_PROOF_RUN := checks/mutant_proofs/run_proof.sh
 MUTANT_PROOFS := post_now:top:checks/mutant_proofs/post_now.patch \
                  multiframe_start_unreset:line:checks/mutant_proofs/multiframe_start_unreset.patch \
                  provision_observe_stuck:top:checks/mutant_proofs/provision_observe_stuck.patch \
-                 eval_valid_stuck:top:checks/mutant_proofs/eval_valid_stuck.patch \
+                 eval_valid_stuck:top_visit:checks/mutant_proofs/eval_valid_stuck.patch \
                  sync_falling_clear:line:checks/mutant_proofs/sync_falling_clear.patch
 
 # Each must be disproved
 MUTANT_PROOF_FAULTS := provision_exchange_reset:top:checks/mutant_proofs/post_now.patch,tests/faults/provision_exchange_reset.patch \
                        multiframe_start_set:line:tests/faults/multiframe_start_set.patch \
                        provision_observe_zero:top:checks/mutant_proofs/provision_observe_stuck.patch,tests/faults/provision_observe_zero.patch \
-                       writeback_over_init:top:checks/mutant_proofs/eval_valid_stuck.patch,tests/faults/writeback_over_init.patch \
+                       writeback_over_init:top_visit:checks/mutant_proofs/eval_valid_stuck.patch,tests/faults/writeback_over_init.patch \
                        sync_falling_unreset:line:checks/mutant_proofs/sync_falling_clear.patch,tests/faults/sync_falling_unreset.patch
 
 # $(1) list, $(2) folder, $(3) exit code that passes, $(4) word for a pass

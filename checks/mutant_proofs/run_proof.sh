@@ -36,7 +36,8 @@ for macro in $(grep -rhoE 'RM_IHPSG13_[A-Za-z0-9_]+' rtl | sort -u); do
        ports && !/^ *(input|output)/ && !/^ *$/ {print "endmodule"; exit}' "$kit/$macro.v"
 done > "$folder/srams.v"
 
-cp "$here/cells.v" "$here/env_$level.sv" "$here/$level.sby" "$folder/" || exit 10
+# A level named top_visit uses the environment of the top
+cp "$here/cells.v" "$here/env_${level%%_*}.sv" "$here/$level.sby" "$folder/" || exit 10
 cd "$folder" && sby -f "$level.sby" > sby.log 2>&1
 status=$?
 grep -E 'summary: engine_0|DONE' sby.log | sed 's/^SBY [0-9:]* //'
