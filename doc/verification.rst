@@ -845,7 +845,8 @@ and provisioning read registers still hold their reset values, since the
 sweep reads the banks later and the configuration port takes no word before
 the sweep runs. No pair changes, and nothing is posted. The LOP-V fill time,
 the line clocks and the loss monitors play no part, so the proof stands with
-the rx pipeline and the loss monitor of this release.
+the rx pipeline and the loss monitor of this release. Under release 1.8 the
+proof needs two premises of the first visit (section 6.11).
 
 The multiframe start register has one reader, multiframe_start_read in the
 rx pipeline, which the same rx reset clears, and the assertion covers every
@@ -1147,6 +1148,137 @@ prints the count. The status-refresh cases all fail the working member more
 than four sweeps after the disturbance, so the switch on the kept grade is
 shown by the reject test alone. A READ_STATUS held back by two differing
 reads is checked only where the bench's own collisions produce one.
+
+6.11 Release 1.8 Mutants
+------------------------
+
+The sign-off check of the top on the release 1.8 RTL at commit 931d872
+(signoff run signoff/vtsel_top.toml --only lock,design,bench,coverage,mutants)
+passed, with 27 of 30 mutants caught over all modules (90.0%, bar 85%) and 17
+of 20 in control logic (85.0%, bar 70%). Fifteen mutants were set aside by
+the check's own rule and redrawn. The six survivors are listed below with
+their outcome.
+
+============================================  ==================================================
+Survivor                                      Outcome
+============================================  ==================================================
+11 (all): DROP_COUNT saturation removed       not reached by the bench, caught by make
+(event_log 'drop_count != 16'hffff' stuck     reject-test as in section 6.3. Fault
+at 1)                                         drop_saturation of make reject-faults is this
+                                              mutant. It failed with DROP_COUNT 0000 after two
+                                              dropped events from fffe and 0001 after a third,
+                                              and the test passed on rtl/
+21 (all): u_line1.u_toggle_fall_sync,         equivalent in functional mode, proved by
+'~scan_mode' stuck at 1 in the clear          sync_falling_clear. The reason of section 6.9
+                                              stands
+26 (all): u_prov_bank1.observe stuck at 1     equivalent in functional mode, proved by
+                                              provision_observe_stuck. make activity-check
+                                              still limits the bank's enable (section 6.6)
+93 (control): u_line2 multiframe start        equivalent, proved by multiframe_start_unreset
+register never reset                          (section 6.7)
+100 (control): u_line0 load_waiting_next      visible only in the time of a WRITE_PORT
+with '!lost' inverted                         response, as argued in section 6. No test
+109 (control): u_selector.eval_valid stuck    equivalent in functional mode with line clocks
+at 1                                          of the specification, proved by eval_valid_stuck
+============================================  ==================================================
+
+The selector's eval_valid is the valid of the pair state's write-back and
+drives nothing else. Once the sweep runs, a visit reaches stage 3 in every
+cycle until the next reset, so the mutant differs from the design only during
+the initialization sweep, whose own writes take the state banks then, and in
+the six cycles between the sweep's end and pair 0's first evaluation. In those
+cycles eval_pair holds 0, and the selector evaluates the reset state while
+the status capture still replaces the reads of ports 0 and 1 by the failed
+word. The mutant therefore writes a state with both kept grades failed into
+pair 0's entry. That write takes bank 0 in the cycle of pair 0's read, so the
+read is dropped, and the bank's read register keeps its reset value 0, which
+is also the word the sweep wrote. Pair 0's first visit then yields a state
+with at least one kept grade failed, which differs from 0 and is written back
+in both designs, and from then on the two agree. The proof asserts that the
+unmutated valid stays set once it is set, that the state banks follow the
+sweep alone while it runs, that the added write-backs after it go to pair 0,
+and that pair 0's first visit reads 0 and writes back a state other than 0.
+The macros are cut, so the unmutated design's read of 0 rests on the sweep's
+writes, which no write-back precedes. The proof runs at level top_visit,
+which also cuts the partitions, the configuration block and the cross-connect
+port, so requests, provisioning accesses and WTR ticks are free in every
+cycle.
+
+This needs ports 0 and 1 to show their override until pair 0's first visit.
+A partition holds its override until its status fill of 515 rx_clk edges
+ends, about 770 sys_clk cycles after reset at 116.64 MHz and 900 at 136.08
+MHz with the line clocks at 77.76 MHz, while the first visit comes about 340
+cycles after reset. The proof takes this as a premise. A line clock more than
+twice as fast as the specification's would end the fill first. Where pair
+0's members are then both good, the unmutated design writes back no state,
+and by reading of the RTL the mutant's state stays in the entry and grades a
+member of pair 0 failed if it is left untaken before it is taken again. No
+test at such a clock was run.
+
+The post_now patch of section 6.7 no longer applied to the release 1.8
+selector. Rebased, the proof failed at step 685, about 342 sys_clk cycles
+after reset, where pair 0 reaches stage 3. The trace was not examined. In
+that cycle pair 0's provisioning word has been read, and both that word,
+which the cut macros leave free, and the override of ports 0 and 1 can let
+the mutant post. The post_now proof now takes the same override premise and
+a second one: bank 0 of the provisioning SRAM returns the default word
+16'h0001 until pair 0's first evaluation, because the sweep writes that word
+at every address. The proof asserts that no configuration write reaches a
+provisioning bank between the sweep's end and that evaluation.
+
+The provisioning bank proof mutates the wrapper, so both banks carry the
+mutant. It asserts that every access of the unmutated gate is kept, that an
+added access out of reset is a read, and that an added access in reset
+writes 16'h0001 to address 0, as the first access after reset does. An
+added read changes only the macro's output, which the bank's read register
+takes only in the cycle after a read of the unmutated design. The
+observation register samples the gate only in scan mode. The synchronizer
+proof asserts that the mutated clear equals the unmutated one, which holds
+because scan_mode is 0 in functional mode. The sign-off check still counts
+survivors 21, 26, 93 and 109, because its own proof leaves every input free.
+
+Survivor 100 keeps the reason of section 6, which covers the case with lost
+at 0. The case with lost set, where the mutant can keep a load waiting
+through a loss, was not examined, and no test for it was written.
+
+The proofs and their planted faults are listed below. Each fault patch is
+applied over the proof's own patch, and make mutant-proofs-fault passes only
+where the model checker disproves each.
+
+========================  ==========  ===============================================  ==========
+Proof or fault            Level       Premises, or bad input                           Result
+========================  ==========  ===============================================  ==========
+post_now                  vtsel_top   override of ports 0 and 1 and provisioning       proved
+                                      word of bank 0 until the first evaluation
+eval_valid_stuck          top_visit   override of ports 0 and 1 until the first        proved
+                                      evaluation
+provision_observe_stuck   vtsel_top   none                                             proved
+sync_falling_clear        vtsel_line  none                                             proved
+provision_exchange_reset  vtsel_top   read registers leave reset with the exchange     disproved
+                                      bit set (section 6.7)
+writeback_over_init       top_visit   the state banks take a changed write-back        disproved
+                                      ahead of the initialization sweep, harmless
+                                      while the valid follows stage 3, so the
+                                      mutant's write-backs replace the sweep's
+                                      writes of bank 0
+provision_observe_zero    vtsel_top   the bank's gate stuck at 0, so the banks are     disproved
+                                      never written or read
+sync_falling_unreset      vtsel_line  the synchronizer's clear tied to 1, so reset     disproved
+                                      leaves its stages as they were
+========================  ==========  ===============================================  ==========
+
+make mutant-proofs at commit 39cb436 passed. It proved post_now in 213 s,
+multiframe_start_unreset and sync_falling_clear in under a second,
+provision_observe_stuck in 3 s and eval_valid_stuck in 303 s, against the
+limit of 600 s. The times vary from run to run. post_now took 24 s in an
+earlier run of the same patch, and at the top's level, before the cut of
+level top_visit, eval_valid_stuck proved in 345 s in one run and timed out
+at 600 s in the next (commit 0952cb2). make mutant-proofs-fault at commit
+39cb436 disproved provision_exchange_reset at step 5, multiframe_start_set at
+step 4, writeback_over_init at step 7, provision_observe_zero at step 5 and
+sync_falling_unreset at step 0. The figures of survivor 11 are from make
+reject-test and from make reject-faults with drop_saturation as its only
+fault, both on the RTL of commit 931d872.
 
 7 Grade of 136.08 MHz
 =====================
