@@ -873,14 +873,14 @@ N33    A colon list in 4.5, unwrapped lines in      minor     Reworded and reflo
 13 Release 1.8 Review
 =====================
 
-Release 1.8 changes the selector so that the 1,500-cycle bou nd from a line
-clock's last edge to every pair of that port failed holds at  both grades,
-whatever status writes collide with the reads (specification , sections 5.5
-and 5.8). Each member's two reads are taken on their own, an d a member not
-taken is graded from its kept grade in the pair state. A rea der who had no
-part in the plan worked the cases of the changed sections of  the
-specification and the interface document through it before a ny RTL, with
-the requirements alone beside them. Refs P1 to P8 follow, an d the plan was
+Release 1.8 changes the selector so that the 1,500-cycle bound from a line
+clock's last edge to every pair of that port failed holds at both grades,
+whatever status writes collide with the reads (specification, sections 5.5
+and 5.8). Each member's two reads are taken on their own, and a member not
+taken is graded from its kept grade in the pair state. A reader who had no
+part in the plan worked the cases of the changed sections of the
+specification and the interface document through it before any RTL, with
+the requirements alone beside them. Refs P1 to P8 follow, and the plan was
 fixed by them before the RTL was written.
 
 =====  ===========================================  =========  ===============================================  ==============================

@@ -1885,14 +1885,15 @@ table below.
 Bound, sys_clk cycles                           8.573 ns  7.349 ns  Limit
 ==============================================  ========  ========  ========
 status read to selection at the xc pins         6         6         7
-last line-clock edge to every pair failed       689       689       1,500
-run length of the line-clock test               32,523    33,195    50,000
+last line-clock edge to every pair failed       681       680       1,500
+run length of the line-clock test               32,529    33,201    50,000
 sweep period at the xc pins                     672       672       672
 ==============================================  ========  ========  ========
 
-By analysis (section 5.5), visits rejected by status collisions and by the
-override's release bring the last line-clock edge to every pair failed to
-about 2,697 cycles at 7.349 ns and about 2,025 at 8.573 ns, beyond the limit.
+By analysis (section 5.5), status collisions and the override's release
+add no visit, so every pair of a lost port is failed within 683 cycles of
+the last line-clock edge at both grades, and the collision test measures
+673.9 to 680.4 cycles with those collisions and releases placed.
 
 The held testbench's eight runs at 7.349 ns are run on the RTL and on the
 final netlists by make bench-136. In release 1.4 the workload run failed
