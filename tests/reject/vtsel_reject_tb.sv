@@ -10,6 +10,8 @@
 `define VTSEL_REJECT_COUNT u_harness.dut.u_config.reject_count
 `define VTSEL_LOG_LEVEL    u_harness.dut.u_event_log.level
 `define VTSEL_DROP_COUNT   u_harness.dut.u_event_log.drop_count
+`define VTSEL_WORKING_MACRO u_harness.dut.u_line0.u_status_ram.u_macro
+`define VTSEL_STATUS_MACRO  u_harness.dut.u_line1.u_status_ram.u_macro
 
 module vtsel_reject_tb;
 
@@ -19,13 +21,22 @@ module vtsel_reject_tb;
   localparam int PORT           = 1;
   localparam int COUNT_SWEEPS   = 4;
   localparam int QUIET_SWEEPS   = 2;
-  localparam int RUN_LIMIT      = 20000;
+  localparam int RUN_LIMIT      = 60000;
 
   // Registers and words
   localparam logic [15:0] REJECT_INDEX = 16'd2;
   localparam logic [15:0] DROP_INDEX   = 16'd3;
   localparam logic [15:0] STATE_INDEX  = 16'd4;
   localparam logic [15:0] COUNT_TOP    = 16'hffff;
+
+  localparam logic [15:0] TICK_INDEX   = 16'd0;
+  localparam logic [15:0] WTR_INDEX    = 16'd1;
+  localparam logic [3:0]  OPCODE_WRITE_PROV = 4'd1;
+  localparam logic [3:0]  OPCODE_WRITE_REG  = 4'd8;
+
+  // Hold-off of case E and the short WTR time of its return
+  localparam int HOLDOFF_TICKS = 5;
+  localparam int SHORT_WTR     = 2;
 
   // Pair states: protection in WTR with the protection member untaken three
   // visits, working on SF with it untaken and failed, and working on SF with
@@ -168,12 +179,15 @@ module vtsel_reject_tb;
     if (cfg_out_valid === 1'b1)
       replies.push_back(cfg_out_data);
 
-  // Header and argument, taken_cycle the cycle the argument was taken
-  task automatic send(input logic [3:0] opcode, input logic [15:0] argument);
-    logic [15:0] request [2];
+  // Header and one or two arguments, taken_cycle the cycle the last was taken
+  task automatic send(input logic [3:0] opcode, input logic [15:0] argument, input int count = 1,
+                      input logic [15:0] second = 16'd0);
+    logic [15:0] request [$];
     replies.delete();
     tag++;
-    request = '{{opcode, 4'd1, tag}, argument};
+    request = {{opcode, 4'(count), tag}, argument};
+    if (count == 2)
+      request.push_back(second);
     foreach (request[index]) begin
       cfg_in_data  = request[index];
       cfg_in_valid = 1'b1;
@@ -209,6 +223,15 @@ module vtsel_reject_tb;
       fail($sformatf("READ_REG %0d: %0d response words", index, words.size()));
     else
       value = words[0];
+  endtask
+
+  // Writes answered by a header alone
+  task automatic write_two(input logic [3:0] opcode, input logic [15:0] first, input logic [15:0] second);
+    logic [15:0] words [$];
+    send(opcode, first, 2, second);
+    collect(opcode, 2000, words);
+    if (replies.size() != 1)
+      fail($sformatf("opcode %0d with %h, %h: %0d response words", opcode, first, second, replies.size()));
   endtask
 
   // The state after the pair's next visit
@@ -299,6 +322,125 @@ module vtsel_reject_tb;
   task automatic cause_switch(input int index);
     switch_posts++;
     plant_status_at(index, good_word(index));
+  endtask
+
+  // ==========================================================================
+  // Writes between the two reads of a visit
+  // ==========================================================================
+
+  function automatic logic [15:0] defect_word(input logic [14:0] defects, input int index);
+    return with_parity(defects, index);
+  endfunction
+
+  function automatic logic [31:0] pair_state(input bit active, input logic [2:0] request, input bit holdoff,
+                                             input int count, input int kept0, input int kept1,
+                                             input int untaken0, input int untaken1);
+    return {1'b0, 2'(untaken1), 2'(untaken0), 2'(kept1), 2'(kept0), 14'(count), holdoff, 3'd0, request, active,
+            active};
+  endfunction
+
+  // Member 0 is port 0 (working), member 1 port 1 (protection)
+  task automatic plant_member(input int member, input logic [15:0] word);
+    if (member == 0)
+      plant_working(word);
+    else
+      plant_status(word);
+  endtask
+
+  function automatic bit read_pending(input int member);
+    if (member == 0)
+      return `VTSEL_WORKING_MACRO.B_MEN === 1'b1 && `VTSEL_WORKING_MACRO.B_ADDR === 9'(vt);
+    return `VTSEL_STATUS_MACRO.B_MEN === 1'b1 && `VTSEL_STATUS_MACRO.B_ADDR === 9'(vt);
+  endfunction
+
+  function automatic logic [15:0] read_word(input int member);
+    return member == 0 ? `VTSEL_WORKING_MACRO.B_DOUT : `VTSEL_STATUS_MACRO.B_DOUT;
+  endfunction
+
+  // The word is deposited in the falling edge after the first read, so the
+  // second read returns it; both reads are checked at the macro's output
+  task automatic write_between_reads(input string name, input int member, input logic [15:0] first,
+                                     input logic [15:0] second);
+    logic [15:0] seen_first;
+    do
+      @(negedge sys_clk);
+    while (!read_pending(member));
+    @(negedge sys_clk);
+    if (!read_pending(member))
+      fail($sformatf("%s: no second read of port %0d VT %0d at cycle %0d", name, member, vt, cycle));
+    seen_first = read_word(member);
+    if (member == 0)
+      `VTSEL_WORKING_ARRAY[vt] = second;
+    else
+      `VTSEL_STATUS_ARRAY[vt] = second;
+    @(negedge sys_clk);
+    if (seen_first !== first || read_word(member) !== second)
+      fail($sformatf("%s: port %0d VT %0d read %h then %h, the write between the reads did not land", name,
+                     member, vt, seen_first, read_word(member)));
+    else
+      $display("%0t: cycle %0d: %s: port %0d VT %0d read %h then %h", $realtime, cycle, name, member, vt,
+               seen_first, read_word(member));
+  endtask
+
+  // A first word planted between visits and a second written between the
+  // reads of the next visit. Checks the post and the state of that visit,
+  // and the REJECT_COUNT rise over it.
+  task automatic collision_case(input string name, input int member, input logic [15:0] first,
+                                input logic [15:0] second, input bit post, input logic select,
+                                input logic [31:0] expected, input int expected_rise);
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    wait_between_visits();
+    plant_member(member, first);
+    read_register(REJECT_INDEX, count_before);
+    if (post)
+      switch_posts++;
+    fork
+      write_between_reads(name, member, first, second);
+      check_visit(name, post, select);
+      read_state(expected, name);
+    join
+    read_register(REJECT_INDEX, count_after);
+    if (int'(16'(count_after - count_before)) != expected_rise)
+      fail($sformatf("%s: REJECT_COUNT rose by %0d at the visit, expected %0d", name, int'(16'(count_after - count_before)),
+                     expected_rise));
+  endtask
+
+  // A word planted between visits, the next visit's post and state checked
+  task automatic step(input string name, input int member, input logic [15:0] word, input bit post,
+                      input logic select, input logic [31:0] expected);
+    wait_between_visits();
+    plant_member(member, word);
+    if (post)
+      switch_posts++;
+    fork
+      check_visit(name, post, select);
+      read_state(expected, name);
+    join
+  endtask
+
+  // A visit with no write, its post and state checked
+  task automatic hold(input string name, input bit post, input logic select, input logic [31:0] expected);
+    wait_between_visits();
+    if (post)
+      switch_posts++;
+    fork
+      check_visit(name, post, select);
+      read_state(expected, name);
+    join
+  endtask
+
+  // One xc_frame pulse a hundred cycles ahead of pair 0's visit, so the tick
+  // covers the pair's next visit after it; returns just before pair 0's post
+  task automatic tick_ahead();
+    do
+      @(negedge sys_clk);
+    while ((cycle - pair_slot + pair + 100) % PAIRS != 0);
+    xc_frame = fault != "tick";
+    @(negedge sys_clk);
+    xc_frame = 1'b0;
+    while ((cycle - pair_slot + pair + 1) % PAIRS != 0)
+      @(negedge sys_clk);
   endtask
 
   // ==========================================================================
@@ -461,6 +603,106 @@ module vtsel_reject_tb;
     if (posts != PAIRS + switch_posts + (fault == "switches" ? 1 : 0))
       fail($sformatf("%0d posts after the post-all sweep, expected one for each of %0d switches", posts - PAIRS,
                      switch_posts));
+
+    // ------------------------------------------------------------------------
+    // Case D: writes between the reads of a member with a good kept grade
+    // ------------------------------------------------------------------------
+
+    // A pair clear of the pairs above and late enough in the sweep that a
+    // request sent at pair 0's visit waits for its own
+    begin
+      int moved;
+      moved     = 20 + (vt + 100) % 300;
+      pair_slot = pair_slot + 2 * moved - pair;
+      vt        = moved;
+      pair      = 2 * vt;
+    end
+    plant_count(16'h0000);
+    $display("%0t: cycle %0d: cases D and E on pair %0d (VT %0d)", $realtime, cycle, pair, vt);
+
+    wait_between_visits();
+    plant_working(good_word(vt));
+    step("both members good again", 1, good_word(vt), 1'b0, 1'b0, pair_state(0, REQUEST_NR, 0, 0, 0, 0, 0, 0));
+
+    // A word failing parity at the second read leaves the member untaken on
+    // its good kept grade, whatever the two words show
+    collision_case("bad parity at the second read of port 0", 0, defect_word(15'h0001, vt),
+                   fill_word(vt) ^ 16'h8000, 1'b0, 1'b0, pair_state(0, REQUEST_NR, 0, 0, 0, 0, 1, 0), 1);
+    step("AIS-V of port 0 taken", 0, defect_word(15'h0001, vt), 1'b1, 1'b1,
+         pair_state(1, REQUEST_SF, 0, 0, 2, 0, 0, 0));
+    step("port 0 good, protection in WTR", 0, good_word(vt), 1'b0, 1'b1,
+         pair_state(1, REQUEST_WTR, 0, WTR_TICKS, 0, 0, 0, 0));
+    collision_case("bad parity at the second read of port 1", 1, defect_word(15'h0001, vt),
+                   fill_word(vt) ^ 16'h8000, 1'b0, 1'b1, pair_state(1, REQUEST_WTR, 0, WTR_TICKS, 0, 0, 0, 1), 1);
+    step("AIS-V of port 1 taken", 1, defect_word(15'h0001, vt), 1'b1, 1'b0,
+         pair_state(0, REQUEST_SF, 0, 0, 0, 2, 0, 0));
+    step("port 1 good", 1, good_word(vt), 1'b0, 1'b0, pair_state(0, REQUEST_NR, 0, 0, 0, 0, 0, 0));
+
+    // Two words that both fail the member are taken together and graded
+    // from the first, so the active member's failure switches at that visit
+    collision_case("UNEQ-V turned AIS-V", 0, defect_word(15'h0004, vt), defect_word(15'h0001, vt), 1'b1, 1'b1,
+                   pair_state(1, REQUEST_SF, 0, 0, 2, 0, 0, 0), 0);
+    step("port 0 good after UNEQ-V", 0, good_word(vt), 1'b0, 1'b1,
+         pair_state(1, REQUEST_WTR, 0, WTR_TICKS, 0, 0, 0, 0));
+    collision_case("AIS-V turned LOP-V", 1, defect_word(15'h0001, vt), fill_word(vt), 1'b1, 1'b0,
+                   pair_state(0, REQUEST_SF, 0, 0, 0, 2, 0, 0), 0);
+    step("port 1 good after LOP-V", 1, good_word(vt), 1'b0, 1'b0, pair_state(0, REQUEST_NR, 0, 0, 0, 0, 0, 0));
+    collision_case("SF-V turned LOP-V", 0, defect_word(15'h0020, vt), fill_word(vt), 1'b1, 1'b1,
+                   pair_state(1, REQUEST_SF, 0, 0, 2, 0, 0, 0), 0);
+    step("port 0 good after SF-V", 0, good_word(vt), 1'b0, 1'b1,
+         pair_state(1, REQUEST_WTR, 0, WTR_TICKS, 0, 0, 0, 0));
+
+    // ------------------------------------------------------------------------
+    // Case E: hold-off in WTR and upsets of the active member
+    // ------------------------------------------------------------------------
+
+    // The protection member degrades in WTR with a hold-off: Q stays WTR with
+    // the hold-off count, and both good again return the pair to working
+    write_two(OPCODE_WRITE_PROV, 16'(pair), {4'd0, 7'(fault == "holdoff" ? 0 : HOLDOFF_TICKS), 3'd0, 2'b01});
+    step("hold-off in WTR", 1, defect_word(15'h0010, vt), 1'b0, 1'b1,
+         pair_state(1, REQUEST_WTR, 1, HOLDOFF_TICKS, 0, 1, 0, 0));
+    step("both members good in WTR with the hold-off running", 1, good_word(vt), 1'b1, 1'b0,
+         pair_state(0, REQUEST_NR, 0, 0, 0, 0, 0, 0));
+
+    // An upset of the active member's entry with a hold-off: failed from
+    // the fourth visit, held off without a tick, no switch until the rewrite
+    step("first visit with the active entry upset, hold-off running", 0, even_word(vt), 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 0, 0, 0, 0, 1, 0));
+    hold("second visit with the active entry upset, hold-off running", 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 0, 0, 0, 0, 2, 0));
+    hold("third visit with the active entry upset, hold-off running", 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 0, 0, 0, 0, 3, 0));
+    hold("fourth visit with the active entry upset, hold-off running", 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 1, HOLDOFF_TICKS, 0, 0, 3, 0));
+    hold("fifth visit with the active entry upset, hold-off running", 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 1, HOLDOFF_TICKS, 0, 0, 3, 0));
+    step("active entry rewritten within the hold-off", 0, good_word(vt), 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 0, 0, 0, 0, 0, 0));
+
+    // The same upset with a hold-off of 0 switches at the fourth visit, and
+    // after the rewrite the pair returns once the WTR time has run
+    write_two(OPCODE_WRITE_PROV, 16'(pair), 16'h0001);
+    write_two(OPCODE_WRITE_REG, WTR_INDEX, 16'(SHORT_WTR));
+    write_two(OPCODE_WRITE_REG, TICK_INDEX, 16'd1);
+    step("first visit with the active entry upset, hold-off 0", 0, even_word(vt), 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 0, 0, 0, 0, 1, 0));
+    hold("second visit with the active entry upset, hold-off 0", 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 0, 0, 0, 0, 2, 0));
+    hold("third visit with the active entry upset, hold-off 0", 1'b0, 1'b0,
+         pair_state(0, REQUEST_NR, 0, 0, 0, 0, 3, 0));
+    hold("fourth visit with the active entry upset, hold-off 0", 1'b1, 1'b1,
+         pair_state(1, REQUEST_SF, 0, 0, 0, 0, 3, 0));
+    step("active entry rewritten, WTR", 0, good_word(vt), 1'b0, 1'b1,
+         pair_state(1, REQUEST_WTR, 0, SHORT_WTR, 0, 0, 0, 0));
+    hold("WTR without a tick", 1'b0, 1'b1, pair_state(1, REQUEST_WTR, 0, SHORT_WTR, 0, 0, 0, 0));
+    for (int ticks = 1; ticks <= SHORT_WTR; ticks++) begin
+      tick_ahead();
+      fork
+        check_visit($sformatf("WTR tick %0d", ticks), 1'b0, 1'b1);
+        read_state(pair_state(1, REQUEST_WTR, 0, SHORT_WTR - ticks, 0, 0, 0, 0), $sformatf("WTR tick %0d", ticks));
+      join
+    end
+    hold("WTR time over", 1'b1, 1'b0, pair_state(0, REQUEST_NR, 0, 0, 0, 0, 0, 0));
 
     // Summary
     repeat (PAIRS) @(negedge sys_clk);
