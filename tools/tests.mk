@@ -176,7 +176,12 @@ reject_run = cd $(LINE_TEST_DIR) && $(LINE_TEST_SIM) sim $(LINE_TEST_OPTIONS) \
 # and the run must fail and print every comma-separated pattern.
 REJECT_RTL_FAULTS   := parity_odd:REJECT_COUNT.rose.by.0.over,fourth.visit.with.a.word.failing.parity,READ_STATE.pair.[0-9]*.protection.in.WTR \
                        saturation:REJECT_COUNT.000[01].after.two,REJECT_COUNT.000[12].a.sweep.later \
-                       drop_saturation:DROP_COUNT.000[01].after.two,DROP_COUNT.000[12].after.a.third
+                       drop_saturation:DROP_COUNT.000[01].after.two,DROP_COUNT.000[12].after.a.third \
+                       second_parity:second.read.of.port.0:.pair.[0-9]*.posted.select.1,second.read.of.port.1:.pair.[0-9]*.posted.select.0,READ_STATE.pair.[0-9]*.bad.parity.at.the.second.read.of.port.0.returned,second.read.of.port.0:.REJECT_COUNT.rose.by.0 \
+                       failing_ais:AIS-V.turned.LOP-V:.pair.[0-9]*.not.posted,AIS-V.turned.LOP-V:.REJECT_COUNT.rose.by.1 \
+                       failing_uneq:UNEQ-V.turned.AIS-V:.pair.[0-9]*.not.posted,UNEQ-V.turned.AIS-V:.REJECT_COUNT.rose.by.1 \
+                       failing_sf:SF-V.turned.LOP-V:.pair.[0-9]*.not.posted,SF-V.turned.LOP-V:.REJECT_COUNT.rose.by.1 \
+                       wtr_count:good.in.WTR.with.the.hold-off.running:.pair.[0-9]*.not.posted,READ_STATE.pair.[0-9]*.both.members.good.in.WTR
 REJECT_BENCH_FAULTS := post_all:post-all.sweep.posted \
                        port_state:PORT_STATE.0000.at.cycle \
                        reply_limit:READ_REG.4:.0.response.words \
@@ -190,6 +195,8 @@ REJECT_BENCH_FAULTS := post_all:post-all.sweep.posted \
                        deposit:REJECT_COUNT.fffe.after.the.deposit \
                        drop_deposit:DROP_COUNT.fffe.after.the.deposit \
                        switches:posts.after.the.post-all.sweep..expected.one.for.each \
+                       holdoff:fourth.visit.with.the.active.entry.upset..hold-off.running:.pair.[0-9]*.posted \
+                       tick:READ_STATE.pair.[0-9]*.WTR.tick.1.returned,WTR.time.over:.pair.[0-9]*.not.posted \
                        cycle_limit:no.end.after
 
 reject_expect = grep -q "reject test: PASS" $(2) && { echo "fault $(1): not detected"; exit 1; }; \
