@@ -288,6 +288,8 @@ module vtsel_collision_tb;
     logic [15:0] pin_second;
     logic        override_first;
     logic        override_second;
+    logic        replaced_first;
+    logic        replaced_second;
   } visit_t;
 
   int          read_entry    [PORTS][8];
@@ -298,9 +300,12 @@ module vtsel_collision_tb;
   int          release_from  [PORTS];
   int          release_read  [PORTS];
   int          first_sweep_cycle;
+  int          untaken_visits;
+  int          untaken_cycle [2][$];
 
   initial begin
     first_sweep_cycle = 0;
+    untaken_visits    = 0;
     for (int k = 0; k < PORTS; k++) begin
       release_watch[k] = 1'b0;
       release_from[k]  = 0;
@@ -312,8 +317,54 @@ module vtsel_collision_tb;
     end
   end
 
+  // The top replaces a word where port_override or port_lost is set at its
+  // capture, and takes such a word as holding parity
+  function automatic bit member_taken(input visit_t seen, input int entry);
+    logic [15:0] first;
+    logic [15:0] second;
+    bit          first_good;
+    bit          second_good;
+    logic [15:0] mask;
+    // Bench faults lop_rule and rdi_rule leave LOP-V, or RDI-V with the
+    // parity bit, out of the words compared
+    mask        = fault == "lop_rule" ? 16'hfffd : fault == "rdi_rule" ? 16'h7dff : 16'hffff;
+    first       = (seen.replaced_first === 1'b1 ? FAILED_WORD : seen.pin_first) & mask;
+    second      = (seen.replaced_second === 1'b1 ? FAILED_WORD : seen.pin_second) & mask;
+    first_good  = seen.replaced_first === 1'b1 || parity_holds(seen.pin_first, entry);
+    second_good = seen.replaced_second === 1'b1 || parity_holds(seen.pin_second, entry);
+    return reads_taken(first, second, first_good, second_good);
+  endfunction
+
+  // A visit of a ring is whole once both its ports have their second read
+  task automatic count_visit(input int port, input int entry);
+    visit_t even;
+    visit_t odd;
+    if (port % 2 == 0 || visits[port - 1][entry].size() == 0 || visits[port][entry].size() == 0)
+      return;
+    even = visits[port - 1][entry][visits[port - 1][entry].size() - 1];
+    odd  = visits[port][entry][visits[port][entry].size() - 1];
+    if (even.cycle != odd.cycle)
+      return;
+    if (!member_taken(even, entry) || !member_taken(odd, entry)) begin
+      untaken_visits++;
+      untaken_cycle[port / 2].push_back(odd.cycle);
+      if (untaken_cycle[port / 2].size() > 64)
+        void'(untaken_cycle[port / 2].pop_front());
+      $display("%0t: pair %0d: visit of cycle %0d with a member not taken (port %0d %s, port %0d %s)", $realtime,
+               2 * entry + port / 2, odd.cycle, port - 1, member_taken(even, entry) ? "taken" : "not taken", port,
+               member_taken(odd, entry) ? "taken" : "not taken");
+    end
+  endtask
+
+  function automatic bit untaken_at(input int ring, input int first_cycle);
+    foreach (untaken_cycle[ring][index])
+      if (untaken_cycle[ring][index] == first_cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic read_done(input int port, input int read_cycle, input int entry, input logic [15:0] sram,
-                           input logic [15:0] pin, input logic override);
+                           input logic [15:0] pin, input logic override, input logic lost);
     if (entry >= VTS) begin
       fail($sformatf("port %0d read entry %0d at cycle %0d", port, entry, read_cycle));
       return;
@@ -324,15 +375,18 @@ module vtsel_collision_tb;
       open_visit[port][entry].sram_second     = sram;
       open_visit[port][entry].pin_second      = pin;
       open_visit[port][entry].override_second = override;
+      open_visit[port][entry].replaced_second = override | lost;
       visits[port][entry].push_back(open_visit[port][entry]);
       if (visits[port][entry].size() > KEPT_VISITS)
         void'(visits[port][entry].pop_front());
       open_visit[port][entry].cycle = -10;
+      count_visit(port, entry);
     end else begin
       open_visit[port][entry].cycle          = read_cycle;
       open_visit[port][entry].sram_first     = sram;
       open_visit[port][entry].pin_first      = pin;
       open_visit[port][entry].override_first = override;
+      open_visit[port][entry].replaced_first = override | lost;
     end
   endtask
 
@@ -347,7 +401,8 @@ module vtsel_collision_tb;
       if (read_entry[k][this_slot] >= 0)
         read_word[k][this_slot] = sram_word[k];
       if (read_entry[k][last_slot] >= 0 && reset_applied && rst_n === 1'b1)
-        read_done(k, cycle - 1, read_entry[k][last_slot], read_word[k][last_slot], pin_status[k], pin_override[k]);
+        read_done(k, cycle - 1, read_entry[k][last_slot], read_word[k][last_slot], pin_status[k], pin_override[k],
+                  pin_lost[k]);
       read_entry[k][last_slot] = -1;
       read_entry[k][next_slot] = sram_read[k] === 1'b1 ? int'(sram_addr[k]) : -1;
     end
@@ -517,6 +572,25 @@ module vtsel_collision_tb;
   end
 
   // ==========================================================================
+  // Target pair state
+  // ==========================================================================
+
+  // The other member active on SF, the lost member's kept grade failed and
+  // both untaken counts 0
+  function automatic logic [31:0] switched_state(input int member);
+    logic [31:0] state;
+    state      = 32'd0;
+    state[0]   = 1'(1 - member);
+    state[1]   = 1'(1 - member);
+    state[4:2] = REQUEST_SF;
+    if (member == 0)
+      state[24:23] = 2'd2;
+    else
+      state[26:25] = 2'd2;
+    return state;
+  endfunction
+
+  // ==========================================================================
   // One stop
   // ==========================================================================
 
@@ -553,6 +627,13 @@ module vtsel_collision_tb;
     logic [15:0] new_word;
     logic [15:0] provisioning;
     visit_t      seen;
+    int          untaken_before;
+    int          collisions_landed;
+    int          other_untaken;
+    logic [31:0] release_state;
+    logic [31:0] expected_state;
+    int          expected_rise;
+    bit          release_state_done;
     real         elapsed;
     real         episode_worst;
     bit          ok;
@@ -583,6 +664,9 @@ module vtsel_collision_tb;
     foreach (SAMPLE_VTS[index])
       read_pair_state(2 * SAMPLE_VTS[index] + (1 - ring), state_before[index]);
     read_reject_count(reject_before);
+    untaken_before     = untaken_visits;
+    collisions_landed  = 0;
+    release_state_done = 1'b0;
 
     // Stop and loss
     wait_cycles(random_range(50, 400));
@@ -677,6 +761,18 @@ module vtsel_collision_tb;
         $display("%0t: %s: return at cycle %0.3f for the release at the read of cycle %0d", $realtime, name,
                  t_return / sys_period_ps, release_target);
       end
+
+      // Sent half a sweep ahead, so the release visit serves it
+      fork
+        automatic int state_pair = 2 * target_vt[0] + ring;
+        automatic int send_cycle = release_target - 1 - PAIRS / 2;
+        begin
+          while (cycle < send_cycle)
+            @(negedge sys_clk);
+          read_pair_state(state_pair, release_state);
+          release_state_done = 1'b1;
+        end
+      join_none
     end
 
     // Calibration
@@ -763,9 +859,14 @@ module vtsel_collision_tb;
                  seen.sram_second !== (visit % 2 == 0 ? new_word : old_word))
           fail($sformatf("%s: pair %0d: port %0d read %h then %h at cycle %0d, the collision did not land",
                          name, pair, other, seen.sram_first, seen.sram_second, visit_cycle));
-        else
+        else begin
+          collisions_landed++;
+          if (!untaken_at(ring, visit_cycle))
+            fail($sformatf("%s: pair %0d: the collision visit of cycle %0d counted as taken", name, pair,
+                           visit_cycle));
           $display("%0t: %s: pair %0d: port %0d read %h then %h at cycle %0d (collision)", $realtime, name, pair,
                    other, seen.sram_first, seen.sram_second, visit_cycle);
+        end
       end
       if (index == 0 && release_target >= 0) begin
         visit_cycle = release_target - 1;
@@ -776,7 +877,22 @@ module vtsel_collision_tb;
         else
           $display("%0t: %s: pair %0d: port %0d read with the override, then %h without it, at cycle %0d (release)",
                    $realtime, name, pair, port, seen.pin_second, visit_cycle);
+        expected_state = switched_state(member) |
+                         (fault == "release_state" ? 32'h0800_0000 << (2 * member) : 32'd0);
+        if (untaken_at(ring, visit_cycle))
+          fail($sformatf("%s: pair %0d: a member not taken at the release visit of cycle %0d", name, pair,
+                         visit_cycle));
+        if (!release_state_done)
+          fail($sformatf("%s: pair %0d: READ_STATE at the release visit not answered", name, pair));
+        else if (release_state !== expected_state)
+          fail($sformatf("%s: pair %0d: READ_STATE at the release visit returned %h, expected %h", name, pair,
+                         release_state, expected_state));
       end
+      expected_state = switched_state(member) ^ (fault == "target_state" ? 32'h0100_0000 << (2 * member) : 32'd0);
+      read_pair_state(pair, state_after);
+      if (state_after !== expected_state)
+        fail($sformatf("%s: pair %0d: READ_STATE after the stop's visits returned %h, expected %h", name, pair,
+                       state_after, expected_state));
       if (post_cycle[pair] >= 0) begin
         elapsed = (sys_edge(post_cycle[pair]) - t_last) / sys_period_ps;
         if (elapsed > worst_target)
@@ -813,8 +929,19 @@ module vtsel_collision_tb;
         fail($sformatf("%s: pair %0d of ring %0d changed state from %h to %h", name,
                        2 * SAMPLE_VTS[index] + (1 - ring), 1 - ring, state_before[index], state_after));
     end
+    // Every visit with a member not taken counts one: the collisions, none
+    // at a release, and at most the visit that the declaration splits and
+    // the one that the rewrite of the port splits
     read_reject_count(reject_after);
-    $display("FIGURE %s: REJECT_COUNT rose by %0d", name, reject_after - reject_before);
+    other_untaken = untaken_visits - untaken_before - collisions_landed;
+    $display("FIGURE %s: REJECT_COUNT rose by %0d, %0d collisions landed, %0d other visits with a member not taken",
+             name, 16'(reject_after - reject_before), collisions_landed, other_untaken);
+    expected_rise = untaken_visits - untaken_before + (fault == "reject_count" ? 1 : 0);
+    if (int'(16'(reject_after - reject_before)) != expected_rise)
+      fail($sformatf("%s: REJECT_COUNT rose by %0d, expected %0d (%0d collisions, %0d other visits)", name,
+                     16'(reject_after - reject_before), expected_rise, collisions_landed, other_untaken));
+    if (other_untaken < 0 || other_untaken > (fault == "other_limit" ? 0 : 2))
+      fail($sformatf("%s: %0d visits with a member not taken besides the collisions", name, other_untaken));
     for (int index = 0; index < VTS; index++)
       expect_post[2 * index + ring] = 1'b0;
   endtask

@@ -402,8 +402,8 @@ module vtsel_reject_tb;
     join
     read_register(REJECT_INDEX, count_after);
     if (int'(16'(count_after - count_before)) != expected_rise)
-      fail($sformatf("%s: REJECT_COUNT rose by %0d at the visit, expected %0d", name, int'(16'(count_after - count_before)),
-                     expected_rise));
+      fail($sformatf("%s: REJECT_COUNT rose by %0d at the visit, expected %0d", name,
+                     int'(16'(count_after - count_before)), expected_rise));
   endtask
 
   // A word planted between visits, the next visit's post and state checked
