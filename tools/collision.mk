@@ -86,7 +86,13 @@ COLLISION_FAULTS := no_collision:the.collision.did.not.land \
                     release_late:the.release.did.not.land \
                     bound:limit.100 \
                     x_output:unknown.control.output \
-                    other_port:not.expected..state.change
+                    other_port:not.expected..state.change \
+                    reject_count:REJECT_COUNT.rose.by.[0-9]*,.expected \
+                    release_state:READ_STATE.at.the.release.visit.returned \
+                    target_state:READ_STATE.after.the.stop.s.visits.returned \
+                    lop_rule:a.member.not.taken.at.the.release.visit \
+                    rdi_rule:collision.visit.of.cycle.[0-9]*.counted.as.taken \
+                    other_limit:visits.with.a.member.not.taken.besides.the.collisions
 
 collision-faults:
 	@$(MAKE) --no-print-directory collision-test COLLISION_LEVELS=rtl COLLISION_PERIODS=7.349 \
