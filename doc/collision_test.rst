@@ -12,12 +12,15 @@ kept grade, and the override's release between the two reads of a lost
 member gives the failed word and the LOP-V fill word, which are taken
 together. Neither adds a visit to the loss bound of section 5.5, whose
 analysis puts the last post 683 cycles after the line clock's last edge
-against the limit of 1,500. Release 1.7 rejected the whole visit in both
-cases, and each rejected visit added a sweep of 672 cycles.
+against the limit of 1,500. In release 1.7 either disturbance left the
+whole visit without a decision, which added a sweep of 672 cycles.
 
 The collision test stops the line clock of a pair's active member while the
-other member is good, places those disturbances at the visits that decide
-the switch, and times each pair's post at the cross-connect pins. It runs
+other member is good, places the collisions at the visits that decide the
+switch and the override's release at the first visit after them that it can
+reach (section 2.3), and times each pair's post at the cross-connect pins.
+It also checks REJECT_COUNT and the target pairs' state against the reads
+that each visit received. It runs
 vtsel_top from its pins with the kit's functional SRAM and cell models, in
 the simulator's four-state mode, on rtl/ and on the final netlists (the
 top's with the partition's netlist in its four instances). The harness, line
@@ -125,6 +128,14 @@ override cleared 784.0 to 785.8 cycles after the return at 8.573 ns and
 913.7 to 914.1 cycles at 7.349 ns, and the clocks of the stops with a
 release returned 431 to 1,102 cycles after their last rising edge.
 
+The release cannot fall on the visit that decides the switch. That visit
+comes within 677 cycles of the last rising edge (specification, section
+5.5), while the clock returns no earlier than two periods after that edge
+and the override then holds for the rx reset and the fill of 512 rx_clk
+cycles, about 784 cycles or more as measured above. The release is
+therefore placed at the next visit, where the lost member is already graded
+failed, and the test checks that this visit takes both members' reads.
+
 3 Checks
 ========
 
@@ -157,10 +168,23 @@ unknown outputs        cfg_in_ready, cfg_out_valid and xc_valid known on every c
 loss and release       port_lost rises within 40 cycles of the stop, the override clears
                        within 3,000 cycles of the return, and a return can be placed for
                        the release
+REJECT_COUNT           the rise over each stop equals the number of visits with a member
+                       not taken by the bench's rule, every landed collision is such a
+                       visit, the release visit is not, and at most two others occur
+release state          READ_STATE sent half a sweep before the release visit, and so
+                       served by it, returns the other member active on SF, the lost
+                       member's kept grade failed and both untaken counts 0
+target state           READ_STATE of every target pair after the stop's visits returns
+                       the same state
 =====================  ==================================================================
 
-REJECT_COUNT is read before and after every stop and its rise printed, but
-not checked.
+The bench judges each visit of a pair from the words and port_override and
+port_lost of both ports at the partition pins, as the top captures them,
+with the rule of the specification (section 5.8). A replaced word is the
+failed word and holds parity. Besides the collisions, a stop leaves at most
+two visits with a member not taken: the visit whose first read precedes the
+declaration and whose second read is replaced, and the visit whose two reads
+straddle the bench's rewrite of the port's entries after the stop.
 
 4 Targets
 =========
@@ -188,16 +212,24 @@ collision-test-release-1-7  the stops on a git export of rtl/ at commit 5bb13ba 
 
 The deliberate faults are listed below.
 
-============  ==============================================================
-Fault         Effect
-============  ==============================================================
-no_collision  the forces are left out, so no collision lands
-release_late  the return one sys_clk period late
-bound         loss bound of 100 cycles
-x_output      cfg_in_ready unknown for two cycles
-other_port    port_override of port 2 forced to 1 for a sweep during the
-              collision stop
-============  ==============================================================
+=============  ==============================================================
+Fault          Effect
+=============  ==============================================================
+no_collision   the forces are left out, so no collision lands
+release_late   the return one sys_clk period late
+bound          loss bound of 100 cycles
+x_output       cfg_in_ready unknown for two cycles
+other_port     port_override of port 2 forced to 1 for a sweep during the
+               collision stop
+reject_count   one visit more expected in REJECT_COUNT
+release_state  the untaken count 1 expected at the release visit
+target_state   the lost member's kept grade expected good
+lop_rule       LOP-V left out of the words that the bench's rule compares, so
+               the release visit counts as not taken
+rdi_rule       RDI-V and the parity bit left out of the words compared, so a
+               collision visit counts as taken
+other_limit    no visit with a member not taken allowed besides the collisions
+=============  ==============================================================
 
 5 Results on Release 1.8
 ========================
@@ -210,28 +242,81 @@ netlists gave the same figures, listed below in sys_clk cycles after the
 last rising rx_clk edge with the pair in parentheses. Every collision and
 release landed, and no design write was displaced.
 
-======================  ===============  ===============  ===============
-Stop, pair              Disturbance      8.573 ns         7.349 ns
-======================  ===============  ===============  ===============
-collision, first pair   collisions       675.9 (224)      677.2 (226)
-collision, second pair  collisions       673.9 (222)      675.2 (224)
-both, first pair        collisions and   676.9 (180)      677.2 (180)
-                        release
-both, second pair       collisions       674.9 (178)      675.2 (178)
-plain                   none             676.7 (111)      677.0 (111)
-release                 release          677.3 (81)       678.4 (81)
-worst target pair                        677.3            678.4
-worst of all pairs                       679.9            680.4
-port_lost, worst stop                    4.3              4.4
-run length                               37,338           39,354
-run time, rtl/ and netlists              2 and 8 s        2 and 6 s
-======================  ===============  ===============  ===============
+===========================  ===============  ===============  ===============
+Stop, pair                   Disturbance      8.573 ns         7.349 ns
+===========================  ===============  ===============  ===============
+collision, first pair        collisions       675.9 (224)      677.2 (226)
+collision, second pair       collisions       673.9 (222)      675.2 (224)
+both, first pair             collisions and   676.9 (180)      677.2 (180)
+                             release
+both, second pair            collisions       674.9 (178)      675.2 (178)
+plain                        none             676.7 (111)      677.0 (111)
+release                      release          677.3 (81)       678.4 (81)
+worst target pair                             677.3            678.4
+worst of all pairs                            679.9            680.4
+port_lost, worst stop                         4.3              4.4
+run length                                    37,338           39,354
+run time, rtl/ and netlists                   2 and 8 s        2 and 6 s
+===========================  ===============  ===============  ===============
 
 The worst figures lie below the analysis's 683 cycles and far below the
 limit. At the same commit make collision-test-rtl passed at seeds 2 and 3
 too, with the worst pair at 679.9 and 679.7 cycles (seed 2) and 679.9 and
 680.0 cycles (seed 3, 8.573 and 7.349 ns), and make collision-faults
 detected all five faults.
+
+5.1 REJECT_COUNT and Target State
+---------------------------------
+
+The checks of REJECT_COUNT and of the target pairs' state were added at
+commit b9919ac. Their READ_STATE requests move the later stops by a few
+hundred cycles, so the figures differ slightly from those above. make
+collision-test-rtl at commit 5d02e86 (seed 1) passed at both periods, with
+the figures below. The final netlists were not run with these checks, since
+no layout of this commit was made.
+
+======================  ===============  ===============
+Stop, pair              8.573 ns         7.349 ns
+======================  ===============  ===============
+collision, first pair   675.9 (224)      677.2 (226)
+collision, second pair  673.9 (222)      675.2 (224)
+both, first pair        676.8 (180)      677.3 (180)
+both, second pair       674.8 (178)      675.3 (178)
+plain                   676.6 (111)      677.2 (111)
+release                 677.2 (81)       676.8 (81)
+worst of all pairs      679.9            679.3
+run length              41,370           43,386
+======================  ===============  ===============
+
+The REJECT_COUNT rise of each stop matched the bench's count of visits with
+a member not taken, as listed below (rise, of which collisions). Every other
+visit was one of the two kinds of section 3.
+
+=====================  ===============  ===============
+Stop                   8.573 ns         7.349 ns
+=====================  ===============  ===============
+calibration, port 1    1, 0             1, 0
+calibration, port 3    0, 0             2, 0
+collision              3, 2             4, 4
+both                   2, 2             4, 4
+plain                  0, 0             0, 0
+release                0, 0             0, 0
+=====================  ===============  ===============
+
+READ_STATE at the release visit returned 32'h04000010 for pair 180 (the
+both stop, port 1 lost) and pair 81 (the release stop, port 3 lost): the
+working member active on SF, the protection member's kept grade failed and
+both untaken counts 0. At the same commit make collision-test-rtl passed at
+seeds 2 and 3 (worst pair 679.8 and 679.7 cycles, 680.4 and 680.1 cycles),
+and make collision-faults detected all eleven faults.
+
+Selector mutants applied to a scratch copy of rtl/ were run with this
+bench. The one that leaves LOP-V out of the defects that take two different
+words together failed at both periods, on REJECT_COUNT and on the untaken
+count 1 in READ_STATE at the release visit (32'h24000010), where the
+earlier bench passed it at 8.573 ns. The one that leaves AIS-V out passes
+this test, as no collision here involves AIS-V. The reject test catches it
+(Verification, section 6.11).
 
 6 Results on Release 1.7
 ========================
@@ -276,3 +361,12 @@ has no delays. A return of the clock is tried at one phase a stop, and the
 release only after the switch, since the fill of 512 rx_clk cycles keeps
 the override from clearing before the first failed visit (specification,
 section 5.5).
+
+REJECT_COUNT is compared with the bench's own reading of the visits, which
+takes the rule from the line benches' shared package, so an error common to
+that rule and the design is not seen here. The two kinds of other visits are
+bounded by count, not matched to their cycles. The target pairs' state is
+read at the release visit and at one later visit, not at the collision
+visits, so the other member's untaken count after a collision is not read
+here. The reject test reads it after a write between the reads
+(Verification, section 6.11).

@@ -1148,6 +1148,98 @@ than four sweeps after the disturbance, so the switch on the kept grade is
 shown by the reject test alone. A READ_STATUS held back by two differing
 reads is checked only where the bench's own collisions produce one.
 
+6.11 Release 1.8 Writes Between Reads, Hold-Off and WTR
+-------------------------------------------------------
+
+The reject test gained two cases after case C (section 6.1), on a second
+pair of ring 0 whose VT is drawn from 20 to 319 (VT 44, pair 88, at seed
+1). REJECT_COUNT is deposited at 0 first, since case B leaves it at 65,535.
+Case D writes a second word into the status SRAM model in the falling edge
+between a member's two reads, and checks at the macro's output that the
+first read returned the planted word and the second the new one. The first
+word is planted half a sweep earlier, so the member's kept grade is good.
+Each step below is one visit, at which the test checks the post at the pins,
+READ_STATE served by that visit and, for the writes between the reads, the
+REJECT_COUNT rise over it.
+
+=================================  ====================  ========  ==============  ====
+Step                               Reads of the member   Post      READ_STATE      Rise
+=================================  ====================  ========  ==============  ====
+port 0, bad parity at the second   AIS-V, LOP-V with     none      32'h08000000    1
+read                               bad parity
+port 0 AIS-V taken                 AIS-V twice           port 1    32'h01000013
+port 1, bad parity at the second   AIS-V, LOP-V with     none      32'h20177007    1
+read (pair in WTR)                 bad parity
+port 1 AIS-V taken                 AIS-V twice           port 0    32'h04000010
+UNEQ-V turned AIS-V, port 0        UNEQ-V, AIS-V         port 1    32'h01000013    0
+AIS-V turned LOP-V, port 1         AIS-V, LOP-V          port 0    32'h04000010    0
+SF-V turned LOP-V, port 0          SF-V, LOP-V           port 1    32'h01000013    0
+=================================  ====================  ========  ==============  ====
+
+Case E provisions the pair with a hold-off of 5 ticks while it is on
+protection in WTR. SD-V on port 1 then starts the hold-off under rule 4
+with Q kept at WTR (32'h02000b07), and port 1 good again at the next visit
+returns the pair to working by rule 9 (post, 32'h00000000). With the same
+hold-off, a word failing parity on port 0, the active member, gives untaken
+counts 1 to 3 without a post, then the hold-off at the fourth and fifth
+visits (32'h18000b00), and the rewrite leaves the pair on working. With a
+hold-off of 0, WTR_TICKS 2 and TICK_FRAMES 1, the same upset switches the
+pair to protection at the fourth visit (32'h18000013), the rewrite starts
+WTR (32'h00000407), a visit without a tick keeps it, one xc_frame pulse
+ahead of each of the next two visits counts it to 1 and 0, and the visit
+after returns the pair to working.
+
+The faults added to make reject-faults are listed below. Each must fail the
+test with the messages listed in the make include.
+
+==============  ===========  ===================================================
+Fault           Kind         Effect
+==============  ===========  ===================================================
+second_parity   RTL patch    the second read's parity check removed, the first
+                             read's kept
+failing_ais     RTL patch    AIS-V left out of the defects that take two
+                             different words together
+failing_uneq    RTL patch    UNEQ-V left out of them
+failing_sf      RTL patch    SF-V left out of them
+wtr_count       RTL patch    the WTR count read from the shared field while the
+                             hold-off runs
+holdoff         bench        case E provisioned with a hold-off of 0
+tick            bench        no xc_frame pulse
+==============  ===========  ===================================================
+
+At commit 5d02e86, make reject-test passed (36,744 cycles, 1.7 s) and make
+reject-faults detected all 24 faults. The selector mutants of the release
+1.8 review were applied to scratch copies of rtl/ and run with the reject
+test of that commit. Each failed, as listed below.
+
+==================================  ===============================================
+Mutant                              First failure of make reject-test
+==================================  ===============================================
+AIS-V out of the failing set        UNEQ-V turned AIS-V: no post at the visit, the
+                                    member left untaken (32'h08000000), REJECT_COUNT
+                                    rising by 1, and the same at AIS-V turned LOP-V
+second read's parity ignored        post at the visit with bad parity at port 0's
+                                    second read, READ_STATE 32'h01000013, no
+                                    REJECT_COUNT rise
+WTR count read during the hold-off  no return at the visit with both members good,
+                                    READ_STATE 32'h00000a07 (WTR, count 5)
+==================================  ===============================================
+
+At the same commit make line-clock-test (loss_cycles 681 and 680) and make
+status-parity-test (seeds 1 to 3, landing pair switched 2,529, 2,336 and
+2,113 cycles after the write) passed. Their benches and tb/ are unchanged,
+and make bench was not run. The collision test's new checks are described in
+Collision Test, sections 3 and 5.1.
+
+Some points stay unchecked. The hold-off of 5 never expires in the run,
+because no tick comes while it runs, so the test shows that a running
+hold-off holds the switch through the rewrite but not that one tick
+(100 ms) outlasts one multiframe. The rewrite is a deposit into the SRAM
+model, not the V2 write of a running partition. The return after the WTR
+time is shown with WTR_TICKS 2 and TICK_FRAMES 1, not with the defaults. The
+writes between the reads are whole words, so a read of a mixture is not
+shown. No case was run on the final netlists.
+
 7 Grade of 136.08 MHz
 =====================
 
