@@ -890,14 +890,14 @@ P1     With one count field for both timers, the    serious    Section 5.10 stat
        text still said that the count is 0 under               hold-off ticks under rule 4, the WTR ticks       on rtl/ (WTR runs), reference
        every rule but 4, so rule 8's WTR load read             under rules 8 and 9, and 0 under the others      model
        as cleared and rule 9 could revert at once
-P2     Rule 4 keeps Q, so a pair in WTR whose       serious    The RTL takes the WTR count as 0 while the       Reference model, held bench
-       hold-off starts left the WTR ticks in the               hold-off runs, as release 1.7 did, and section
+P2     Rule 4 keeps Q, so a pair in WTR whose       serious    The RTL takes the WTR count as 0 while the       Reject test, case E (N3), and
+       hold-off starts left the WTR ticks in the               hold-off runs, as release 1.7 did, and section   its fault wtr_count
        shared field undefined; rule 9 could then               5.10 states that the pair returns to W at the
        read 5, 1,925 or 0 ticks                                next visit that finds both members good
-P3     A request waiting for a visit with all four  serious    COMMAND and READ_STATE are served at the         Collision test (requests at
-       reads taken could wait without bound behind             pair's next visit, and READ_STATUS at the next   lost pairs), status-parity
-       an entry with bad parity that is never                  visit whose two reads of its port are equal,     test, held bench
-       rewritten, holding cfg_in_ready at 0 for                at most three visits later under collisions
+P3     A request waiting for a visit with all four  serious    COMMAND and READ_STATE are served at the         Reject test (READ_STATE at
+       reads taken could wait without bound behind             pair's next visit, and READ_STATUS at the next   untaken visits, READ_STATUS of
+       an entry with bad parity that is never                  visit whose two reads of its port are equal,     an entry with bad parity),
+       rewritten, holding cfg_in_ready at 0 for                at most three visits later under collisions      status-parity test, held bench
        every other request
 P4     A READ_STATUS served where two different     minor      READ_STATUS waits for two equal reads, so it     Held bench (status reads)
        failing words were taken together could                 returns a word as written, with its parity bit
@@ -913,8 +913,49 @@ P6     The bound table added the read-to-pin        editorial  The table counts 
 P7     Section 5.5 said the pair state records      editorial  Only the lost member's kept grade becomes        Documents only
        both members failed, where an untaken                   failed, and section 5.5 says so
        member keeps its kept grade
-P8     An upset of the active member's entry now    minor      Kept as the outcome of an unreadable entry and   Status-parity test, status-
-       switches a pair with a hold-off of 0 from               stated in section 5.8 and the interface          refresh test
+P8     An upset of the active member's entry now    minor      Kept as the outcome of an unreadable entry and   Reject test, case E (N5),
+       switches a pair with a hold-off of 0 from               stated in section 5.8 and the interface          status-parity test
        the fourth visit and reverts after WTR,                 document: a hold-off of one tick outlasts the
        where release 1.7 kept the state                        rewrite, so no switch follows
+=====  ===========================================  =========  ===============================================  ==============================
+
+A second reader, who had no part in the change, read the finished RTL
+against release 1.7, the model and the held bench, the changed sections of
+the specification and the interface document, the collision test and the
+changed own tests, and ran eight mutants of the new rule in a copy of the
+repository. Of these, m1 (failed at the third untaken visit), m4 (kept
+grade stored when untaken), m5 (count not cleared when taken), m6
+(READ_STATUS served on unequal reads) and m7 (LOP-V left out of the failing
+set) failed a test, and m2 (AIS-V left out), m3 (the second read's parity
+ignored) and m8 (the WTR count read while the hold-off runs) passed every
+test run. The reader found no fault of the RTL against the specification.
+Refs N1 to N8 follow.
+
+=====  ===========================================  =========  ===============================================  ==============================
+Ref    Finding                                      Severity   Fix or finding                                   Covered by
+=====  ===========================================  =========  ===============================================  ==============================
+N1     No test wrote a word with bad parity         minor      Reject test case D writes AIS-V and then LOP-V   make reject-test, make
+       between a member's two reads, so the                    with bad parity between the reads of each        reject-faults (fault
+       second read's parity check could go                     member: no switch, untaken count 1, and          second_parity); m3 fails the
+       (mutant m3 passed)                                      REJECT_COUNT up by one                           reject test
+N2     No test made two failing words collide, so   minor      Reject test case D collides UNEQ-V with AIS-V,   make reject-faults (faults
+       AIS-V, UNEQ-V or SF-V could leave the                   AIS-V with LOP-V and SF-V with LOP-V: taken,     failing_ais, failing_uneq,
+       failing set (mutant m2 passed)                          failed at that visit, REJECT_COUNT unchanged     failing_sf); m2 fails
+N3     P2's fix had no test: no bench provisions a  minor      Reject test case E puts a pair in WTR on P,      make reject-faults (fault
+       hold-off while a pair is in WTR (mutant m8              starts a hold-off of 5 by SD-V on P and clears   wtr_count); m8 fails
+       passed)                                                 it: rule 9 returns the pair to W
+N4     P3 named the collision test, which sends no  minor      P3's column names the reject and status-parity   Documents only
+       request to a lost pair                                  tests, which serve requests at untaken visits
+N5     P8 named the status-refresh test, which      minor      Reject test case E upsets the active member:     make reject-test; a real 100 ms
+       upsets only the protection member, and no               with a hold-off of 5 no switch through the       tick against the rewrite is
+       test showed the hold-off or the return                  rewrite, with 0 the switch at the fourth visit   not run (the hold-off holds
+       after WTR                                               and the return after a WTR of 2 ticks            without a tick)
+N6     The collision test's release falls a visit   minor      The test checks each stop's REJECT_COUNT rise    make collision-test, make
+       after the deciding one and checked nothing              against the untaken visits it sees and the       collision-faults (11 faults);
+       there (mutant m7 passed at 8.573 ns)                    target pairs' state at the release visit, and    m7 fails at both periods
+                                                               its document says why the release comes later
+N7     The specification's section 8.5, the README  minor      Section 8.5 gives 683 cycles by analysis and     R017 (README, tb/pending)
+       and tb/pending still stated release 1.7's               681 and 680 from the line-clock test, and the
+       miss of the bound                                       README and tb/pending follow run R017
+N8     The section's opening paragraph was garbled  editorial  Retyped                                          Documents only
 =====  ===========================================  =========  ===============================================  ==============================
