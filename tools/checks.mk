@@ -358,7 +358,7 @@ CAPTURE_FAULTS := line_clock_stuck:line:net=rx_clk:A:1'b0 \
                   top_mux_select:top:u_rx_clock_mux2.u_mux:S:1'b0 \
                   top_sys_mux_select:top:u_sys_clock_mux.u_mux:S:1'b0 \
                   top_test_enable:top:u_config.u_header_clock_gate.u_gate:SCE:1'b1 \
-                  top_data_stuck:top:u_selector.eval_state[31]:D:1'b0 \
+                  top_data_stuck:top:u_selector.eval_state[30]:D:1'b0 \
                   top_sram_unset:top:+sram_unset \
                   top_sys_sync_output:top:select=u_sys_reset_sync.stage2:output:1'b1:drive \
                   top_sys_sync_clear1:top:u_sys_reset_sync.stage1:RESET_B:1'b1 \
