@@ -258,7 +258,12 @@ listed. The fault runs use the patterns and seed of make capture-test. A
 reset fault holds its pin or net at the inactive level, 1 on an active-low
 reset. A gate that synthesis numbers is found by its connections (section
 4.2). In run C2 every fault below was caught, with the failures listed,
-but for top_sys_mux_select, which was added later.
+but for top_sys_mux_select, which was added later, and top_data_stuck. In
+release 1.8 bit 31 of the pair state is reserved and constant, so the data
+fault that had stood at bit 31 went uncaught on release 1.8's final netlist
+of the main build folder (capture-test-faults at commit c6b1b7e). It now
+stands at bit 30, the port 2r+1 member's untaken count, and was caught
+there with the failures listed.
 
 ==========================  =====  ===========================================  ==========================
 Fault                       Level  Bad input                                    Failures seen
@@ -300,7 +305,7 @@ top_sys_mux_select          top    S of u_sys_clock_mux.u_mux tied to 0         
                                                                                 382,256, mismatch 1,940
 top_test_enable             top    SCE of u_config.u_header_clock_gate tied     clock 3,504, mismatch 977
                                    to 1
-top_data_stuck              top    D of u_selector.eval_state[31] tied to 0     mismatch 63
+top_data_stuck              top    D of u_selector.eval_state[30] tied to 0     mismatch 73
 top_sram_unset              top    SRAM read registers left unknown             unknown 61,392, reference
                                    (+sram_unset)                                unknown 61,392
 top_sys_sync_output         top    output net of u_sys_reset_sync tied to 1     clock 11,625, mismatch
