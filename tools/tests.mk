@@ -565,7 +565,7 @@ STATUS_PARITY_BASE_DIR    := $(LINE_TEST_DIR)/status_parity_base
 STATUS_PARITY_BASE        := REJECT_COUNT.rose.by.0.over.8.sweeps \
                              whose.working.entry.failed.parity \
                              READ_STATE.pair.[0-9]*.returned.00000013 \
-                             event.log.entry.[0-9a-f]*.for.pair
+                             failed.parity..[0-9]*.cycles.after.the.stray.write..expected.one.to.protection
 
 # Exported ahead of the runs, whose file list make forms when it starts them
 status-parity-base-rtl:
