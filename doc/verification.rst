@@ -965,15 +965,17 @@ Seed    Source VT    Bit         Landing  Stray word  Rejected  Rewrite
 make status-parity-base runs the same seeds on the RTL of release 1.5
 (commit 2fb83e6), which checks parity over the word alone, with the bench
 forming its words by that release's rule (+rules=1.5). It passes only where
-every seed fails with the four messages below, and every seed did. The
-excerpt is from seed 1.
+every seed fails with the messages below, and every seed did. The
+excerpt is from seed 1, on release 1.8's bench (commit 57b1bdb), where the
+stray word's early switch takes the place of release 1.7's unexpected event.
 
 .. code-block:: text
 
    REJECT_COUNT rose by 0 over 8 sweeps with the stray word in port 0 VT 144
-   cycle 191502: post of pair 288 select 1, whose working entry failed parity
-   READ_STATE pair 288 returned 00000013, expected the kept state 00000000
-   event log entry c920 for pair 288, whose working entry failed parity
+   cycle 191502: post of pair 288 select 1, whose working entry failed parity,
+     513 cycles after the stray write, expected one to protection between
+     2017 and 2698
+   READ_STATE pair 288 returned 00000013 before the rewrite, expected 18000013
 
 make status-parity-faults runs seed 1 with each bench fault of the table
 below and detected every one with its message.
