@@ -815,7 +815,7 @@ edge, so the two designs pass through the same states and no port differs in
 any cycle. Every clock is a free input, except that sys_clk changes at every
 step of the top's proof, and the kit's clock gate and clock mux are modelled
 as a latched gate and a mux. A counterexample, a run without a verdict or a
-run over 600 s fails the target.
+run over 1,500 s fails the target (600 s up to release 1.7).
 
 Modules that a proof does not need are cut at their instances, so that their
 outputs are free in every cycle and the proof holds whatever logic stands in
@@ -1364,7 +1364,8 @@ sync_falling_unreset      vtsel_line  the synchronizer's clear tied to 1, so res
 make mutant-proofs at commit 39cb436 passed. It proved post_now in 213 s,
 multiframe_start_unreset and sync_falling_clear in under a second,
 provision_observe_stuck in 3 s and eval_valid_stuck in 303 s, against the
-limit of 600 s. The times vary from run to run. post_now took 24 s in an
+limit of 600 s that the proofs then had. The times vary from run to run, so
+release 1.8 raises the limit to 1,500 s. post_now took 24 s in an
 earlier run of the same patch, and at the top's level, before the cut of
 level top_visit, eval_valid_stuck proved in 345 s in one run and timed out
 at 600 s in the next (commit 0952cb2). make mutant-proofs-fault at commit

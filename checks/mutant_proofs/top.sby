@@ -7,7 +7,7 @@
 mode prove
 multiclock on
 aigsmt none
-timeout 600
+timeout 1500
 
 [engines]
 abc pdr
