@@ -338,6 +338,21 @@ insertion, so the tree builder balances the top's registers and SRAMs
 against the partitions' internal sinks. The skew it may spend is bounded by
 0.4 ns, and the scan muxes keep their one instance each.
 
+The pair-state and provisioning banks take 5.43 and 6.60 ns of the 7.349
+ns cycle from their clock pins to their data pins at the slow corner, and
+the tree reaches those clock pins 0.17 to 0.26 ns after the registers that
+take the data. In R016 the repair stopped at zero slack, and the wire from a
+state bank's data pin to its register kept an sg13g2_buf_1 that drove 0.11
+pF in 0.58 ns, so the pair-state class fell to +0.426 ns and the
+provisioning class to +0.039 ns, against +0.752 and +0.139 ns in R015. The
+top's repair therefore works every path up to 0.3 ns of setup slack
+(SETUP_SLACK_MARGIN), which sizes the buffers on those wires. A trial
+layout of release 1.8's RTL (not kept) with the tree allowed 0.2 ns of
+useful skew gave +0.498 and +0.136 ns, since the tree builder found that
+skew did not pay and built the balanced tree (CTS-0911). With the repair
+margin a layout of the same RTL gave +0.795 and +0.206 ns for 90 um2 more
+cell area, and run R017 is made with it.
+
 2.7 Scan Clock Legs
 -------------------
 
