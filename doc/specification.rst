@@ -437,7 +437,10 @@ The gated banks are listed below. The last column is the share of sys_clk
 cycles with the gate's enable at 1 in the workload run of the testbench
 (+test=workload +seed=1, 423,817 cycles), from make activity with the gate
 list of tests/activity at commit 3b860b3. Each entry's own gate is enabled in
-about one cycle of 100,000 (4 pushes into entry 0).
+about one cycle of 100,000 (4 pushes into entry 0). Release 1.8 adds
+pending_is_status behind the pending gate and counts a visit with a member
+not taken in REJECT_COUNT, whose enable fell to 0.0019% (make activity at
+commit 931d872, 427,943 cycles).
 
 ============  ============================  ============================  ==========================  =======  =========
 Module        Registers                     Gate                          Enable                      Flops    Enable %
@@ -449,15 +452,16 @@ u_config      opcode, word_count, tag       u_header_clock_gate           reques
 u_config      word1                         u_word1_clock_gate            first request word taken    16       0.142
 u_config      word2                         u_word2_clock_gate            second request word taken   16       0.024
 u_config      response_word1..3             u_response_clock_gate         response loaded             48       0.197
-u_config      pending_is_command,           u_pending_clock_gate          request passed to the       15       0.026
-              pending_pair,                                               selector
+u_config      pending_is_command,           u_pending_clock_gate          request passed to the       16       0.026
+              pending_is_status,                                          selector
+              pending_pair,
               pending_command,
               pending_member
 u_config      pcfg_data                     u_port_data_clock_gate        WRITE_PORT executed         16       0.004
 u_config      tick_frames                   u_tick_clock_gate             WRITE_REG of TICK_FRAMES    16       0.0002
 u_config      wtr_ticks                     u_wtr_clock_gate              WRITE_REG of WTR_TICKS      14       0.0002
-u_config      reject_count                  u_reject_clock_gate           rejected visit, count       16       0.007
-                                                                          below 65,535
+u_config      reject_count                  u_reject_clock_gate           visit with a member not     16       0.007
+                                                                          taken, count below 65,535
 u_timer       frame_count, prescale_count   u_frame_clock_gate            frame pulse                 32       0.024
 u_sweep       init_done, init_address       u_init_clock_gate             initialization sweep        10       0.49
 u_selector    eval_status                   u_status_clock_gate           status request served       16       0.026
