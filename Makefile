@@ -83,6 +83,7 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) release-1-7
+	$(MAKE) release-1-6
 	$(MAKE) gds
 	$(MAKE) scan-legs-picture
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
