@@ -446,6 +446,28 @@ integration must read every view of both levels again. The pins, pin order
 and outline of both levels are release 1.5's (sign-off [frozen] against
 release 1.5's final DEFs, and make lef-compare).
 
+1.10 Release 1.8
+----------------
+
+Release 1.8 changes the top's selector alone (run R017). The partition's
+final DEF and netlist are release 1.7's, so its views are those of release
+1.7, and the top keeps release 1.7's pins, pin order and outline (sign-off
+[frozen] and make lef-compare). Chip integration reads the top's views
+again. The host sees the changes below at the configuration port
+(interface document, sections 4.1, 4.3 and 6.1).
+
+- The pair state that READ_STATE and COMMAND return holds the hold-off and
+  WTR counts in one field (bits 22:9), and each port's kept grade and
+  untaken count (bits 30:23).
+- REJECT_COUNT counts the visits at which a member's reads were not taken.
+- COMMAND and READ_STATE are served at the pair's next visit, and
+  READ_STATUS at the next visit whose two reads of its port are equal, so
+  no request waits for more than three visits under status collisions.
+
+With a hold-off of 0 a single upset of the active member's status entry
+now switches the pair from the fourth visit (specification, section 5.8). A
+hold-off of two ticks or more outlasts the entry's rewrite.
+
 2 Pins
 ======
 

@@ -1044,8 +1044,10 @@ collision delays it by at most three visits.
 An upset of the active member's entry grades that member failed from the
 fourth visit until the entry is rewritten, within one multiframe (section
 5.4). With a hold-off of 0 the pair then switches, and in revertive mode it
-returns after the WTR time. A hold-off of one tick (100 ms) or more outlasts
-the rewrite, so no switch follows. A member in WTR whose entry is upset
+returns after the WTR time. A hold-off of two ticks or more lasts at least
+one tick period (100 ms), longer than the rewrite, so no switch follows. A
+hold-off of one tick can end at the next tick, which may come within the
+multiframe. A member in WTR whose entry is upset
 likewise ends the WTR count (rule 3), which restarts after the rewrite.
 
 5.9 Initialization and Post-All Sweep

@@ -1236,8 +1236,8 @@ Collision Test, sections 3 and 5.1.
 
 Some points stay unchecked. The hold-off of 5 never expires in the run,
 because no tick comes while it runs, so the test shows that a running
-hold-off holds the switch through the rewrite but not that one tick
-(100 ms) outlasts one multiframe. The rewrite is a deposit into the SRAM
+hold-off holds the switch through the rewrite but not that a hold-off of
+two ticks (at least 100 ms) outlasts one multiframe. The rewrite is a deposit into the SRAM
 model, not the V2 write of a running partition. The return after the WTR
 time is shown with WTR_TICKS 2 and TICK_FRAMES 1, not with the defaults. The
 writes between the reads are whole words, so a read of a mixture is not
