@@ -35,3 +35,5 @@ R015,a55f67d,vtsel_line,signoff,0.241,0.000,0.065,0,0,51582,2961
 R015,a55f67d,vtsel_top,signoff,0.143,0.000,0.062,0,0,259178,11383
 R016,5bb13ba,vtsel_line,signoff,0.229,0.000,0.064,0,0,46862,2352
 R016,5bb13ba,vtsel_top,signoff,0.046,0.000,0.057,0,0,248442,10626
+R017,920c762,vtsel_line,signoff,0.229,0.000,0.064,0,0,46862,2352
+R017,920c762,vtsel_top,signoff,0.202,0.000,0.053,0,0,250523,10743

@@ -16,17 +16,17 @@ vtsel_line,timed_endpoints,5566
 vtsel_line,wire_length_um,145329
 vtsel_top,bench_cycles,427942
 vtsel_top,bench_sweep_cycles,672
-vtsel_top,cell_area_um2,248442
+vtsel_top,cell_area_um2,250523
 vtsel_top,core_area_um2,5.05832e+06
 vtsel_top,die_area_um2,5.10047e+06
 vtsel_top,excepted_endpoints,272
 vtsel_top,exceptions,17
-vtsel_top,hold_slack_ns,0.057317
+vtsel_top,hold_slack_ns,0.052938
 vtsel_top,max_delays_ns,25.922
 vtsel_top,period_ns,8.573
-vtsel_top,power_mw,51.3245
-vtsel_top,sequential_clock_power_mw,5.04971
-vtsel_top,setup_slack_ns,0.04585
-vtsel_top,synth_cells,6741
-vtsel_top,timed_endpoints,34361
-vtsel_top,wire_length_um,1.29944e+06
+vtsel_top,power_mw,51.2517
+vtsel_top,sequential_clock_power_mw,4.94026
+vtsel_top,setup_slack_ns,0.202322
+vtsel_top,synth_cells,6845
+vtsel_top,timed_endpoints,34369
+vtsel_top,wire_length_um,1.28666e+06
