@@ -592,19 +592,17 @@ corner in func136, where the merged view read 7.487 ns, the func136 view
 9 Results
 =========
 
-The results below come from R016, the release 1.7 sign-off run. make signoff
-SIGNOFF_ARGS=--record THREADS=8 was run in a fresh clone of commit 5bb13ba
+The results below come from R017, the release 1.8 sign-off run. make signoff
+SIGNOFF_ARGS=--record THREADS=8 was run in a fresh clone of commit 920c762
 with an empty build folder, and make handoff THREADS=8 after it. It rebuilt
-release 1.6 from its own commit, laid out both levels, ran the sign-off
-command on each, which gave SIGNOFF PASS at both in func, func136, shift and
-capture with the lock check, and then ran make own-checks, whose seven
-checks passed, and the targets after them up to capture-test-faults, where
-it stopped (below and runs/R016_release_1_7.rst). The
-tables of this section were printed by checks/signoff_tables.py on a copy
-of R016's build folder in which the last targets of make signoff and make
-handoff ran beside the run, as given below.
+releases 1.7 and 1.6 from their own commits, laid out both levels, ran the
+sign-off command on each, which gave SIGNOFF PASS at both in func, func136,
+shift and capture with the lock check, and then ran make own-checks, whose
+seven checks passed, and every target after them to its end
+(runs/R017_release_1_8.rst). The tables of this section were printed by
+checks/signoff_tables.py on the run's build folder after make handoff.
 
-The figures of release 1.6 (R015) are given in the text where they are
+The figures of release 1.7 (R016) are given in the text where they are
 compared, as the figures before the change. The layouts' files are listed
 below. The hashes are the first 16 hexadecimal digits of each file's
 SHA-256.
@@ -613,41 +611,42 @@ SHA-256.
 Level       File       SHA-256 (first 16)
 ==========  =========  ==================
 vtsel_line  final.def  6aa05ab7a1fa8dce
-vtsel_line  final.gds  b2c1b38b22050ce8
+vtsel_line  final.gds  24bc612f9121b34f
 vtsel_line  final.v    c3b27d62a3709959
-vtsel_top   final.def  54010f4267a0417d
-vtsel_top   final.gds  942c3e84ebfb26ed
-vtsel_top   final.v    5e7a2c0607c1fd20
+vtsel_top   final.def  7e7d422898b9a165
+vtsel_top   final.gds  e279d1eb4080306b
+vtsel_top   final.v    31d2926a1b65b361
 ==========  =========  ==================
 
-The outcome of each own check in R016 is given below. The utilization
-check, which failed at 54.00% in R015, passes at 53.43%.
+The outcome of each own check in R017 is given below. The utilization
+check passes at 53.43%, as in R016, since the partition's final DEF is
+R016's.
 
 =================  ======  ==================================================================
 Target             Result  Figures
 =================  ======  ==================================================================
-check-flat-timing  pass    func setup +1.226 ns and hold +0.066 ns, func136 setup +0.039 ns
-                           and hold +0.066 ns, shift setup +5.627 ns and hold +0.071 ns,
-                           capture setup +3.760 ns and hold +0.071 ns, the worst of both
+check-flat-timing  pass    func setup +1.393 ns and hold +0.066 ns, func136 setup +0.206 ns
+                           and hold +0.066 ns, shift setup +5.689 ns and hold +0.058 ns,
+                           capture setup +4.204 ns and hold +0.058 ns, the worst of both
                            corners
-check-clock-tree   pass    func sys_clk 1.921 ns and 0.368 ns over 2,973 sinks, func rx_clk
+check-clock-tree   pass    func sys_clk 1.967 ns and 0.437 ns over 2,974 sinks, func rx_clk
                            at most 0.759 ns and 0.328 ns over 371 sinks each, func136 sys_clk
-                           1.921 ns and 0.368 ns over 2,973 sinks, func136 rx_clk at most
-                           0.759 ns and 0.328 ns over 371 sinks each, shift scan_clk 2.624 ns
-                           and 0.479 ns over 4,457 sinks, capture scan_clk 2.624 ns and
-                           0.479 ns over 4,457 sinks, at the slow corner, 108 clock gates
+                           1.967 ns and 0.437 ns over 2,974 sinks, func136 rx_clk at most
+                           0.759 ns and 0.328 ns over 371 sinks each, shift scan_clk 2.556 ns
+                           and 0.456 ns over 4,458 sinks, capture scan_clk 2.556 ns and
+                           0.456 ns over 4,458 sinks, at the slow corner, 108 clock gates
                            listed
 check-utilization  pass    53.43%, aspect 1.504, channels 20.00 to 25.00 um
 check-tm2-spacing  pass    114 TopMetal2 shapes, widths 6.0 um, 0 pairs closer than 5 um over
                            a run of more than 50 um
-check-clock-slew   pass    worst 0.196 ns against 0.500 ns (slow), 0 pins over; worst
+check-clock-slew   pass    worst 0.189 ns against 0.500 ns (slow), 0 pins over; worst
                            0.080 ns against 0.500 ns (fast), 0 pins over, in func, func136,
                            shift and capture
 scan-shift-sim     pass    40 chains as listed (52 to 64 flops in the partitions, 337 to 338
                            at the top), 466 cycles
 =================  ======  ==================================================================
 
-The sign-off command's worst slack of each level, mode and corner in R016 is
+The sign-off command's worst slack of each level, mode and corner in R017 is
 listed below, as its report gives it.
 
 ==========  =======  ===============  ========  =======
@@ -665,98 +664,99 @@ vtsel_line  shift    fast_1p32V_m40C    +8.563   +0.107
 vtsel_line  capture  slow_1p08V_125C    +5.614   +0.322
 vtsel_line  capture  typ_1p20V_25C      +6.885   +0.186
 vtsel_line  capture  fast_1p32V_m40C    +7.602   +0.102
-vtsel_top   func     slow_1p08V_125C    +1.233   +0.305
-vtsel_top   func     typ_1p20V_25C      +2.182   +0.158
-vtsel_top   func     fast_1p32V_m40C    +2.392   +0.066
-vtsel_top   func136  slow_1p08V_125C    +0.046   +0.305
-vtsel_top   func136  typ_1p20V_25C      +0.995   +0.158
-vtsel_top   func136  fast_1p32V_m40C    +1.205   +0.066
-vtsel_top   shift    slow_1p08V_125C    +5.722   +0.303
-vtsel_top   shift    typ_1p20V_25C      +7.183   +0.144
-vtsel_top   shift    fast_1p32V_m40C    +7.959   +0.057
-vtsel_top   capture  slow_1p08V_125C    +3.800   +0.303
-vtsel_top   capture  typ_1p20V_25C      +5.975   +0.144
-vtsel_top   capture  fast_1p32V_m40C    +7.207   +0.057
+vtsel_top   func     slow_1p08V_125C    +1.389   +0.277
+vtsel_top   func     typ_1p20V_25C      +2.249   +0.155
+vtsel_top   func     fast_1p32V_m40C    +2.429   +0.079
+vtsel_top   func136  slow_1p08V_125C    +0.202   +0.277
+vtsel_top   func136  typ_1p20V_25C      +1.062   +0.155
+vtsel_top   func136  fast_1p32V_m40C    +1.242   +0.079
+vtsel_top   shift    slow_1p08V_125C    +5.749   +0.219
+vtsel_top   shift    typ_1p20V_25C      +7.224   +0.117
+vtsel_top   shift    fast_1p32V_m40C    +8.018   +0.053
+vtsel_top   capture  slow_1p08V_125C    +4.218   +0.219
+vtsel_top   capture  typ_1p20V_25C      +6.187   +0.117
+vtsel_top   capture  fast_1p32V_m40C    +7.345   +0.053
 ==========  =======  ===============  ========  =======
 
-The flat check's worst slack of each mode, corner and check in R016 is
+The flat check's worst slack of each mode, corner and check in R017 is
 listed below, with the endpoints that the timer counts.
 
 =======  ===============  =====  ========  =========  ========================================
 Mode     Corner           Check  Slack ns  Endpoints  Worst endpoint
 =======  ===============  =====  ========  =========  ========================================
-func     slow_1p08V_125C  setup    +1.226     14,561  u_pair_banks.provision_read[3] D
-func     slow_1p08V_125C  hold     +0.213     14,561  u_line0/u_overhead_ram.u_macro A_DIN[10]
-func     fast_1p32V_m40C  setup    +2.383     14,561  u_xc_port.frame_pulse D
-func     fast_1p32V_m40C  hold     +0.066     14,561  u_line0/u_overhead_ram.u_macro B_ADDR[5]
-func136  slow_1p08V_125C  setup    +0.039     14,561  u_pair_banks.provision_read[3] D
-func136  slow_1p08V_125C  hold     +0.213     14,561  u_line0/u_overhead_ram.u_macro A_DIN[10]
-func136  fast_1p32V_m40C  setup    +1.196     14,561  u_xc_port.frame_pulse D
-func136  fast_1p32V_m40C  hold     +0.066     14,561  u_line0/u_overhead_ram.u_macro B_ADDR[5]
-shift    slow_1p08V_125C  setup    +5.627     10,142  scan_out[28]
-shift    slow_1p08V_125C  hold     +0.282     10,142  u_event_log.entries[1013] SCD
-shift    fast_1p32V_m40C  setup    +7.920     10,142  scan_out[28]
-shift    fast_1p32V_m40C  hold     +0.071     10,142  u_pair_banks.state_read[108] SCD
-capture  slow_1p08V_125C  setup    +3.760     19,083  u_event_log.entries[454] RESET_B
-capture  slow_1p08V_125C  hold     +0.282     19,083  u_event_log.entries[1013] SCD
-capture  fast_1p32V_m40C  setup    +7.203     19,083  u_event_log.entries[454] RESET_B
-capture  fast_1p32V_m40C  hold     +0.071     19,083  u_pair_banks.state_read[108] SCD
+func     slow_1p08V_125C  setup    +1.393     14,563  u_pair_banks.provision_read[7] D
+func     slow_1p08V_125C  hold     +0.213     14,563  u_line0/u_overhead_ram.u_macro A_DIN[10]
+func     fast_1p32V_m40C  setup    +2.426     14,563  u_xc_port.frame_pulse D
+func     fast_1p32V_m40C  hold     +0.066     14,563  u_line0/u_overhead_ram.u_macro B_ADDR[5]
+func136  slow_1p08V_125C  setup    +0.206     14,563  u_pair_banks.provision_read[7] D
+func136  slow_1p08V_125C  hold     +0.213     14,563  u_line0/u_overhead_ram.u_macro A_DIN[10]
+func136  fast_1p32V_m40C  setup    +1.239     14,563  u_xc_port.frame_pulse D
+func136  fast_1p32V_m40C  hold     +0.066     14,563  u_line0/u_overhead_ram.u_macro B_ADDR[5]
+shift    slow_1p08V_125C  setup    +5.689     10,143  scan_out[26]
+shift    slow_1p08V_125C  hold     +0.257     10,143  u_pair_banks.state_read[101] SCD
+shift    fast_1p32V_m40C  setup    +7.981     10,143  scan_out[26]
+shift    fast_1p32V_m40C  hold     +0.058     10,143  u_pair_banks.state_read[101] SCD
+capture  slow_1p08V_125C  setup    +4.204     19,086  u_event_log.entries[1776] RESET_B
+capture  slow_1p08V_125C  hold     +0.224     19,086  u_xc_port.frame_pulse D
+capture  fast_1p32V_m40C  setup    +7.358     19,086  u_event_log.entries[1776] RESET_B
+capture  fast_1p32V_m40C  hold     +0.058     19,086  u_pair_banks.state_read[101] SCD
 =======  ===============  =====  ========  =========  ========================================
 
 The worst func and func136 setup path is a provisioning SRAM read into
-u_pair_banks.provision_read[3], as in R015 (bit 2 then). The func hold path
+u_pair_banks.provision_read[7], as in R016 (bit 3 then). The func hold path
 ends at a data pin of u_line0's overhead SRAM at the slow corner and at an
 address pin of the same SRAM at the fast one. The worst capture setup figure
 is the recovery check from rst_n to the reset pin of
-u_event_log.entries[454]. In R015 the flat check read func setup +1.326 ns
-and hold +0.061 ns, func136 setup +0.139 ns, shift setup +5.744 ns and hold
-+0.065 ns, and capture setup +3.648 ns and hold +0.065 ns.
+u_event_log.entries[1776]. In R016 the flat check read func setup +1.226 ns
+and hold +0.066 ns, func136 setup +0.039 ns, shift setup +5.627 ns and hold
++0.071 ns, and capture setup +3.760 ns and hold +0.071 ns.
 
 In shift mode the D pins below were not judged (section 2); capture times
-them with scan_en at 0, and none misses. R015 left 4,406 unjudged as well.
+them with scan_en at 0, and none misses. R016 left 4,406 unjudged as well.
 
 =====  ===============  ======  ==============  =============
 Mode   Corner           D pins  Worst setup ns  Worst hold ns
 =====  ===============  ======  ==============  =============
-shift  slow_1p08V_125C   4,406          +7.075         +0.322
-shift  fast_1p32V_m40C   4,406          +8.461         +0.095
+shift  slow_1p08V_125C   4,406          +7.077         +0.224
+shift  fast_1p32V_m40C   4,406          +8.492         +0.062
 =====  ===============  ======  ==============  =============
 
-The clock trees in R016 are listed below by mode and corner. func and
+The clock trees in R017 are listed below by mode and corner. func and
 func136 read the same trees.
 
 =======  ===============  ========  =====  ============  ===========  =======  ==========
 Mode     Corner           Clock     Sinks  Insertion ns  Earliest ns  Skew ns  Derated ns
 =======  ===============  ========  =====  ============  ===========  =======  ==========
-func     slow_1p08V_125C  sys_clk   2,973         1.921        1.554    0.368       0.516
+func     slow_1p08V_125C  sys_clk   2,974         1.967        1.530    0.437       0.583
 func     slow_1p08V_125C  rx_clk0     371         0.759        0.430    0.328       0.369
 func     slow_1p08V_125C  rx_clk1     371         0.759        0.431    0.328       0.369
 func     slow_1p08V_125C  rx_clk2     371         0.759        0.431    0.328       0.369
 func     slow_1p08V_125C  rx_clk3     371         0.759        0.430    0.328       0.369
-func     fast_1p32V_m40C  sys_clk   2,973         0.741        0.605    0.136       0.193
+func     fast_1p32V_m40C  sys_clk   2,974         0.786        0.600    0.186       0.243
 func     fast_1p32V_m40C  rx_clk0     371         0.318        0.184    0.134       0.152
 func     fast_1p32V_m40C  rx_clk1     371         0.319        0.184    0.134       0.152
 func     fast_1p32V_m40C  rx_clk2     371         0.319        0.184    0.134       0.152
 func     fast_1p32V_m40C  rx_clk3     371         0.318        0.184    0.134       0.152
-func136  slow_1p08V_125C  sys_clk   2,973         1.921        1.554    0.368       0.516
+func136  slow_1p08V_125C  sys_clk   2,974         1.967        1.530    0.437       0.583
 func136  slow_1p08V_125C  rx_clk0     371         0.759        0.430    0.328       0.369
 func136  slow_1p08V_125C  rx_clk1     371         0.759        0.431    0.328       0.369
 func136  slow_1p08V_125C  rx_clk2     371         0.759        0.431    0.328       0.369
 func136  slow_1p08V_125C  rx_clk3     371         0.759        0.430    0.328       0.369
-func136  fast_1p32V_m40C  sys_clk   2,973         0.741        0.605    0.136       0.193
+func136  fast_1p32V_m40C  sys_clk   2,974         0.786        0.600    0.186       0.243
 func136  fast_1p32V_m40C  rx_clk0     371         0.318        0.184    0.134       0.152
 func136  fast_1p32V_m40C  rx_clk1     371         0.319        0.184    0.134       0.152
 func136  fast_1p32V_m40C  rx_clk2     371         0.319        0.184    0.134       0.152
 func136  fast_1p32V_m40C  rx_clk3     371         0.318        0.184    0.134       0.152
-shift    slow_1p08V_125C  scan_clk  4,457         2.624        2.145    0.479       0.683
-shift    fast_1p32V_m40C  scan_clk  4,457         1.100        0.867    0.233       0.315
-capture  slow_1p08V_125C  scan_clk  4,457         2.624        2.145    0.479       0.683
-capture  fast_1p32V_m40C  scan_clk  4,457         1.100        0.867    0.233       0.315
+shift    slow_1p08V_125C  scan_clk  4,458         2.556        2.100    0.456       0.656
+shift    fast_1p32V_m40C  scan_clk  4,458         1.053        0.858    0.194       0.276
+capture  slow_1p08V_125C  scan_clk  4,458         2.556        2.100    0.456       0.656
+capture  fast_1p32V_m40C  scan_clk  4,458         1.053        0.858    0.194       0.276
 =======  ===============  ========  =====  ============  ===========  =======  ==========
 
-sys_clk reaches 2,973 sinks and scan_clk 4,457, as in R015. In R015 sys_clk
-read 1.835 ns and 0.430 ns, rx_clk 0.792 ns and 0.318 ns and scan_clk
-2.521 ns and 0.516 ns at the slow corner.
+sys_clk reaches 2,974 sinks and scan_clk 4,458, one more than in R016: the
+flop of pending_is_status. In R016 sys_clk read 1.921 ns and 0.368 ns,
+rx_clk 0.759 ns and 0.328 ns and scan_clk 2.624 ns and 0.479 ns at the slow
+corner.
 
 The arrival of scan_clk at each copy's rx_clk and sys_clk pins in capture is
 listed below, from the scan_clk top pin, with the window that the
@@ -765,34 +765,34 @@ partition's capture constraints state.
 =======  ===============  =========  ==========  =============  ================  ================
 Copy     Corner           rx_clk ns  sys_clk ns  Difference ns  With derates ns   Window ns
 =======  ===============  =========  ==========  =============  ================  ================
-u_line0  slow_1p08V_125C      1.848       2.025         -0.177  -0.353 to +0.016  -0.600 to +0.100
-u_line1  slow_1p08V_125C      1.860       2.078         -0.219  -0.396 to -0.021  -0.600 to +0.100
-u_line2  slow_1p08V_125C      1.866       2.053         -0.187  -0.365 to +0.009  -0.600 to +0.100
-u_line3  slow_1p08V_125C      1.783       2.065         -0.282  -0.452 to -0.085  -0.600 to +0.100
-u_line0  fast_1p32V_m40C      0.775       0.818         -0.042  -0.116 to +0.035  -0.600 to +0.100
-u_line1  fast_1p32V_m40C      0.780       0.835         -0.055  -0.129 to +0.025  -0.600 to +0.100
-u_line2  fast_1p32V_m40C      0.782       0.830         -0.048  -0.123 to +0.031  -0.600 to +0.100
-u_line3  fast_1p32V_m40C      0.768       0.830         -0.063  -0.136 to +0.017  -0.600 to +0.100
+u_line0  slow_1p08V_125C      1.764       2.027         -0.264  -0.432 to -0.071  -0.600 to +0.100
+u_line1  slow_1p08V_125C      1.738       2.001         -0.263  -0.429 to -0.073  -0.600 to +0.100
+u_line2  slow_1p08V_125C      1.726       2.010         -0.284  -0.449 to -0.093  -0.600 to +0.100
+u_line3  slow_1p08V_125C      1.670       1.981         -0.312  -0.471 to -0.123  -0.600 to +0.100
+u_line0  fast_1p32V_m40C      0.735       0.816         -0.081  -0.151 to -0.003  -0.600 to +0.100
+u_line1  fast_1p32V_m40C      0.733       0.808         -0.075  -0.145 to +0.002  -0.600 to +0.100
+u_line2  fast_1p32V_m40C      0.727       0.823         -0.096  -0.166 to -0.018  -0.600 to +0.100
+u_line3  fast_1p32V_m40C      0.715       0.815         -0.100  -0.168 to -0.023  -0.600 to +0.100
 =======  ===============  =========  ==========  =============  ================  ================
 
-Every copy is reached at its rx_clk pin before its sys_clk pin, by 0.177 to
-0.282 ns at the slow corner (0.148 to 0.329 ns in R015), and every figure
+Every copy is reached at its rx_clk pin before its sys_clk pin, by 0.263 to
+0.312 ns at the slow corner (0.177 to 0.282 ns in R016), and every figure
 with derates lies inside the window.
 
-The check found 108 clock gates in R016, as in R015. They are summarized
+The check found 108 clock gates in R017, as in R016. They are summarized
 below, with the arrival at the gates' clock pins and at the sinks behind
 them, from the clock's source.
 
 =======  ===============  =====  =====  =================  ===============
 Clock    Corner           Gates  Sinks  Gate clock pin ns  Sinks behind ns
 =======  ===============  =====  =====  =================  ===============
-sys_clk  slow_1p08V_125C     88  2,402  1.100 to 1.488     1.740 to 1.918
-rx_clk0  slow_1p08V_125C      5    107  0.697 to 0.721     1.073 to 1.176
+sys_clk  slow_1p08V_125C     88  2,403  0.943 to 1.440     1.707 to 1.967
+rx_clk0  slow_1p08V_125C      5    107  0.696 to 0.721     1.073 to 1.176
 rx_clk1  slow_1p08V_125C      5    107  0.698 to 0.722     1.074 to 1.177
-rx_clk2  slow_1p08V_125C      5    107  0.699 to 0.723     1.075 to 1.179
+rx_clk2  slow_1p08V_125C      5    107  0.699 to 0.723     1.075 to 1.178
 rx_clk3  slow_1p08V_125C      5    107  0.696 to 0.720     1.072 to 1.175
-sys_clk  fast_1p32V_m40C     88  2,402  0.420 to 0.574     0.672 to 0.741
-rx_clk0  fast_1p32V_m40C      5    107  0.297 to 0.308     0.451 to 0.493
+sys_clk  fast_1p32V_m40C     88  2,403  0.364 to 0.566     0.674 to 0.786
+rx_clk0  fast_1p32V_m40C      5    107  0.297 to 0.307     0.451 to 0.493
 rx_clk1  fast_1p32V_m40C      5    107  0.298 to 0.308     0.451 to 0.493
 rx_clk2  fast_1p32V_m40C      5    107  0.298 to 0.308     0.452 to 0.493
 rx_clk3  fast_1p32V_m40C      5    107  0.297 to 0.307     0.451 to 0.492
@@ -804,33 +804,33 @@ pin, as minimum, mean and maximum.
 ===============  =====  ===================  ===================
 Group            Sinks  Slow ns              Fast ns
 ===============  =====  ===================  ===================
-sys_clk gated    2,402  1.740, 1.848, 1.918  0.672, 0.716, 0.741
-sys_clk ungated    571  1.554, 1.793, 1.921  0.605, 0.696, 0.740
+sys_clk gated    2,403  1.707, 1.791, 1.967  0.674, 0.705, 0.786
+sys_clk ungated    571  1.530, 1.763, 1.831  0.600, 0.693, 0.719
 ===============  =====  ===================  ===================
 
-The clock slew of each mode and corner in R015 is listed below, against the
+The clock slew of each mode and corner in R017 is listed below, against the
 limit of the mode's constraints (section 6).
 
 =======  ===============  ==========  ====  ========  ========  =========================================
 Mode     Corner           Clock pins  Over  Worst ns  Limit ns  Worst pin
 =======  ===============  ==========  ====  ========  ========  =========================================
-func     slow_1p08V_125C       8,034     0     0.196     0.500  clkbuf_2_0__f__00283_/A (sys_clk)
-func     fast_1p32V_m40C       8,034     0     0.080     0.500  u_line0/clkbuf_leaf_0__0167_/A (rx_clk0)
-func136  slow_1p08V_125C       8,034     0     0.196     0.500  clkbuf_2_0__f__00283_/A (sys_clk)
-func136  fast_1p32V_m40C       8,034     0     0.080     0.500  u_line0/clkbuf_leaf_0__0167_/A (rx_clk0)
-shift    slow_1p08V_125C       8,062     0     0.196     0.500  clkbuf_2_0__f__00283_/A (scan_clk)
-shift    fast_1p32V_m40C       8,062     0     0.080     0.500  u_line0/clkbuf_leaf_0__0167_/A (scan_clk)
-capture  slow_1p08V_125C       8,062     0     0.196     0.500  clkbuf_2_0__f__00283_/A (scan_clk)
-capture  fast_1p32V_m40C       8,062     0     0.080     0.500  u_line0/clkbuf_leaf_0__0167_/A (scan_clk)
+func     slow_1p08V_125C       7,979     0     0.189     0.500  u_line0/clkbuf_leaf_0__0167_/A (rx_clk0)
+func     fast_1p32V_m40C       7,979     0     0.080     0.500  u_line0/clkbuf_leaf_0__0167_/A (rx_clk0)
+func136  slow_1p08V_125C       7,979     0     0.189     0.500  u_line0/clkbuf_leaf_0__0167_/A (rx_clk0)
+func136  fast_1p32V_m40C       7,979     0     0.080     0.500  u_line0/clkbuf_leaf_0__0167_/A (rx_clk0)
+shift    slow_1p08V_125C       8,005     0     0.189     0.500  u_line0/clkbuf_leaf_0__0167_/A (scan_clk)
+shift    fast_1p32V_m40C       8,005     0     0.080     0.500  u_line0/clkbuf_leaf_0__0167_/A (scan_clk)
+capture  slow_1p08V_125C       8,005     0     0.189     0.500  u_line0/clkbuf_leaf_0__0167_/A (scan_clk)
+capture  fast_1p32V_m40C       8,005     0     0.080     0.500  u_line0/clkbuf_leaf_0__0167_/A (scan_clk)
 =======  ===============  ==========  ====  ========  ========  =========================================
 
-The worst pin at the slow corner is the input of a buffer of the top's
-sys_clk tree next to its root, which carries scan_clk in shift and capture,
-and at the fast corner the input of a leaf buffer of a partition's rx_clk
-tree. In R015 the worst pin read 0.178 ns (slow) and 0.075 ns (fast).
+The worst pin at both corners is the input of a leaf buffer of a
+partition's rx_clk tree, which carries scan_clk in shift and capture. In
+R016 the worst pin read 0.196 ns (slow), at a buffer of the top's sys_clk
+tree, and 0.080 ns (fast).
 
 The checks of release 1.1 that make signoff and make handoff run gave the
-results below in R016.
+results below in R017.
 
 ====================  ======  ==================================================================
 Check                 Result  Figures
@@ -842,7 +842,7 @@ spare check           pass    partition 30 gates and 9 tie cells in 3 groups, to
 check-view-modes      pass    164 arcs a corner against func, func136, shift and capture, 8 only
                               in the merged view, largest excess 0.0 ps (slow), 0.0 ps (typ),
                               0.0 ps (fast), largest shortfall 0.0 ps
-hand-off chain trace  pass    8 chains of 430 flops in the partition, 40 chains of 4,419 flops
+hand-off chain trace  pass    8 chains of 430 flops in the partition, 40 chains of 4,420 flops
                               at the top
 ====================  ======  ==================================================================
 
@@ -852,35 +852,30 @@ func136, shift and capture (views check: PASS, 0 failures).
 The view modes check holds the arcs of rst_n to a margin of their own,
 1,000 ps, since a release 1.6 layout read up to 939 ps of merged-view
 pessimism on rst_n's hold to rx_clk (slow corner) during its closure; any
-optimism of the merged view is still held to 1 ps. In R016 the largest
-excess on rst_n was 715.3 ps (slow), 503.3 ps (typ) and 403.6 ps (fast),
-against 731.4, 460.1 and 378.9 ps in R015.
+optimism of the merged view is still held to 1 ps. In R017 the largest
+excess on rst_n was 715.3 ps (slow), 503.3 ps (typ) and 403.6 ps (fast), as
+in R016, since the partition's views come from the same layout.
 
 After own-checks, make signoff ran the area report with its fault, the tie
 check's two faults and the routed repair's limit fault, the grade report
 with its fault, the synchronizer MTBF with its fault, the line-clock test at
 both periods, the short-stop test with its clean, duty-cycle, fault and
-release 1.5 runs, the four-state reset test, the BER test, the
-planted-rejection test, the activity check, the SRAM activity test and the
-faults of both, the status-parity and status-refresh tests with their bases
-and faults, and the capture test, each of which passed in the run. The
-capture test's planted faults then failed on seven faults at the top, which
-named gates of release 1.6's netlist that the top's new synthesis had
-renamed, so make signoff stopped there. With the names renewed (commit
-a8fa15b) every planted fault but one failed the test as listed on R016's
-layouts, and the fault at the top's provisioning observation gate, which
-the new netlist leaves unexcited, ended as a listed miss in a second run
-with its listing (commit 23bb1ae). The scan entry
-and exit test with its wrong orders and faults, the stuck-at coverage with its planted fault, the
-comparison of the partition's abstract with release 1.6's, the equivalence
-with release 1.5 and with release 1.6 with their faults, the testbench at
-7.349 ns with its faults, the power runs of both grades and the mutant
-proofs with their fault ran from 06:34Z in a copy of the run's build folder
-at the same commit, in four streams of three threads, and each passed
-there. Two of them pass on listed misses: the stuck-at test coverage
-is 89.34% in the partition and 92.79% at the top, below the target of 95%
-(tb/pending, row atpg-coverage), and the reset inputs of the SRAM enable
-gates end as listed misses of the capture test (row reset-test).
+release 1.5 runs, the collision test on rtl/ and both final netlists with
+its faults and its run on release 1.7's RTL, the four-state reset test, the
+BER test, the planted-rejection test, the activity check, the SRAM activity
+test and the faults of both, the status-parity and status-refresh tests with
+their bases and faults, the capture test and its planted faults at gates
+found by their connections, with the finder's own fault, the scan entry and
+exit test with its wrong orders and faults, the stuck-at coverage with its
+planted fault, the comparison of the partition's abstract with release
+1.7's, the equivalence with release 1.5 and with release 1.7 with their
+faults, the testbench at 7.349 ns with its faults, the power runs of both
+grades and the mutant proofs with their fault, and each passed in the run.
+Two of them pass on listed misses: the stuck-at test coverage is 89.34% in
+the partition and 92.75% at the top, below the target of 95% (tb/pending,
+row atpg-coverage), and the reset inputs of the SRAM enable gates and the
+top's provisioning observation gate end as listed misses of the capture
+test (row reset-test).
 
 make bench-136 passed all sixteen runs (bench-136: PASS, 16 of 16 runs), the
 held testbench's eight on the RTL and on the final netlists, the workload
