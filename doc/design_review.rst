@@ -915,7 +915,7 @@ P7     Section 5.5 said the pair state records      editorial  Only the lost mem
        member keeps its kept grade
 P8     An upset of the active member's entry now    minor      Kept as the outcome of an unreadable entry and   Reject test, case E (N5),
        switches a pair with a hold-off of 0 from               stated in section 5.8 and the interface          status-parity test
-       the fourth visit and reverts after WTR,                 document: a hold-off of one tick outlasts the
+       the fourth visit and reverts after WTR,                 document: a hold-off of two ticks outlasts the
        where release 1.7 kept the state                        rewrite, so no switch follows
 =====  ===========================================  =========  ===============================================  ==============================
 
@@ -958,4 +958,36 @@ N7     The specification's section 8.5, the README  minor      Section 8.5 gives
        and tb/pending still stated release 1.7's               681 and 680 from the line-clock test, and the
        miss of the bound                                       README and tb/pending follow run R017
 N8     The section's opening paragraph was garbled  editorial  Retyped                                          Documents only
+=====  ===========================================  =========  ===============================================  ==============================
+
+A third reader, who had no part in the work, checked the draft of the R017
+record and the README's changes against the run's log, reports and margin
+comparison while the run's last targets ran. Refs Q1 to Q9 follow, with the
+editorial findings Q10 to Q24 (wording, reflow, repeated sentences) fixed
+in the documents and not listed.
+
+=====  ===========================================  =========  ===============================================  ==============================
+Ref    Finding                                      Severity   Fix or finding                                   Covered by
+=====  ===========================================  =========  ===============================================  ==============================
+Q1     The draft said make signoff ran to its end   serious    The record and the README were finished after    Run R017 (make signoff and
+       before the run had ended                                the run's last target and make handoff           make handoff logs)
+Q2     The draft gave results of targets still      serious    Each figure was taken from the run's own log     Run R017
+       running (handoff, equivalence, mutant                   once its target had passed
+       proofs, bench at 7.349 ns)
+Q3     The power figures came from a copy of the    serious    Replaced by the run's own make grade-power,      Run R017 (grade-power)
+       run's build folder                                      which gave the same figures
+Q4     The stuck-at coverage came from a run on     serious    Replaced by the run's own atpg-coverage-listed   Run R017 (atpg-coverage-
+       the main build folder                                                                                    listed)
+Q5     tb/pending still held R016's rows, and its   serious    Rows renewed from R017 after the run's end,      tb/pending
+       draft change would close partition-                     partition-utilization removed then
+       utilization before the run ended
+Q6     "The partition's layout is release 1.7's     minor      The final DEF and netlist are, the GDS differs   R017 record (file hashes)
+       byte for byte" does not hold for the GDS                by its write time, and the texts say so
+Q7     The top's func136 setup was said to be on    minor      Named as bit 7, bit 3 in R016                    R017 record, section 2
+       the same path as in R016
+Q8     The first run's log was overwritten, so its  minor      The record says so and quotes only what was      R017 record
+       quoted lines cannot be checked                          read from it
+Q9     The collision figures were said to cover     minor      The README and the record say that the release   Collision Test, section 2
+       the override's release, which can only                  falls a visit after the deciding one, where the
+       fall after the deciding visit                           test shows that it changes nothing
 =====  ===========================================  =========  ===============================================  ==============================
