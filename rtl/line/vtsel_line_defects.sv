@@ -6,6 +6,7 @@
 module vtsel_line_defects (
   input  logic [1:0]  pointer_state,
   input  logic [2:0]  label,
+  input  logic        label_accepted,
   input  logic        sd,
   input  logic        sf,
   input  logic        rdi,
@@ -27,7 +28,7 @@ module vtsel_line_defects (
   assign path_ok = !ais && !lop;
 
   assign label_checked = expected_label[2:1] != 2'b00;
-  assign uneq          = path_ok && (label == 3'd0);
+  assign uneq          = path_ok && label_accepted && (label == 3'd0);
   assign plm           = path_ok && label_checked && (label[2:1] != 2'b00) && (label != expected_label);
 
   // Status fields

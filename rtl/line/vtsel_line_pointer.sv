@@ -193,6 +193,9 @@ module vtsel_line_pointer (
   // Context update
   // ==========================================================================
 
+  // V1's byte is needed only until V2, so from V2 to the next V1 bits 24:23
+  // hold the superframe's justification for the V5 monitor
+
   always_comb begin
     context_out = context_in;
     if (v1_byte) begin
@@ -205,12 +208,14 @@ module vtsel_line_pointer (
       context_out[17:16] = ccount_next;
       context_out[20:18] = icount_next;
       context_out[22:21] = acount_next;
+      context_out[24:23] = {is_decrement, is_increment};
       context_out[31]    = 1'b0;
     end
   end
 
-  // Pointer change or NORM entry or exit
+  // A justification keeps the BIP-2 running, since its V3 and stuff bytes are
+  // counted as the SPE carries them
   assign norm_change     = v2_byte && ((state_next == STATE_NORM) != in_norm);
-  assign restart_monitor = norm_change || (v2_byte && (active_next != active));
+  assign restart_monitor = norm_change || (v2_byte && (active_next != active) && !is_increment && !is_decrement);
 
 endmodule

@@ -41,21 +41,27 @@ module vtsel_line_rx_pipeline (
   // SRAM read enables
   // ==========================================================================
 
-  // The pointer context is read a cycle ahead of the overhead context. V3
-  // and V4 bytes change neither context, so they read nothing.
-  assign pointer_read_enable = next_read_valid && !(next_v_byte && next_phase[1]);
+  // The pointer context is read a cycle ahead of the overhead context. V4
+  // bytes change neither context, so they read nothing. V3 bytes read it,
+  // since after a negative justification V3 carries a byte of the SPE.
+  assign pointer_read_enable = next_read_valid && !(next_v_byte && (next_phase == 2'd3));
   assign pointer_read_addr   = next_read_addr;
 
-  // The overhead context is read at V2 bytes, and at payload bytes of a VT
-  // whose stored pointer state is NORM. Outside NORM a payload byte changes
+  // The overhead context is read at V2 bytes, at payload bytes of a VT whose
+  // stored pointer state is NORM, and at V3 bytes of such a VT after a
+  // decrement, which carry an SPE byte. Outside NORM a payload byte changes
   // only the BIP-2 sum, which the return to NORM restarts. The state is
   // taken at the pointer SRAM's pins, and scan mode clears it there, since
   // the SRAM output is unknown in scan mode and must not reach the enables
   // and their observation register.
   logic pointer_norm_read;
+  logic pointer_decrement_read;
+  logic overhead_v_read;
 
-  assign pointer_norm_read    = !scan_mode && (pointer_read_data[1:0] == 2'b01);
-  assign overhead_read_enable = read_valid && (v_byte ? (phase == 2'd1) : pointer_norm_read);
+  assign pointer_norm_read      = !scan_mode && (pointer_read_data[1:0] == 2'b01);
+  assign pointer_decrement_read = pointer_norm_read && !pointer_read_data[31] && pointer_read_data[24];
+  assign overhead_v_read        = (phase == 2'd1) || ((phase == 2'd2) && pointer_decrement_read);
+  assign overhead_read_enable   = read_valid && (v_byte ? overhead_v_read : pointer_norm_read);
 
   // ==========================================================================
   // SRAM read stage
@@ -103,12 +109,14 @@ module vtsel_line_rx_pipeline (
   logic        norm_change;
   logic        v1_read;
   logic        v2_read;
+  logic        v3_read;
   logic        payload_read;
   logic        in_norm_read;
   logic        v5_read;
 
   assign v1_read      = v_byte_read && (phase_read == 2'd0);
   assign v2_read      = v_byte_read && (phase_read == 2'd1);
+  assign v3_read      = v_byte_read && (phase_read == 2'd2);
   assign payload_read = !v_byte_read;
 
   vtsel_line_pointer u_pointer (
@@ -121,9 +129,48 @@ module vtsel_line_rx_pipeline (
     .norm_change     (norm_change)
   );
 
-  // V5 sits at the payload position equal to the active pointer
+  // ==========================================================================
+  // V5 position
+  // ==========================================================================
+
+  // V5 sits at the payload position equal to the active pointer. In the
+  // superframe of a justification the pointer has moved at V2, but the SPE
+  // moves only at V3, so ahead of V3 the V5 keeps the pointer from before.
+  // After an increment the byte that follows V3 is stuff, and after a
+  // decrement V3 carries the SPE byte that stood at position 26.
+  logic       justified_up;
+  logic       justified_down;
+  logic [6:0] active_read;
+  logic [6:0] previous_pointer;
+  logic       ahead_of_v3;
+  logic       stuff_read;
+  logic       v3_data_read;
+  logic       spe_read;
+  logic [6:0] v5_position;
+
+  assign justified_up     = !pointer_context[31] && pointer_context[23];
+  assign justified_down   = !pointer_context[31] && pointer_context[24];
+  assign active_read      = pointer_context[8:2];
+  assign previous_pointer = justified_up ? ((active_read == 7'd0) ? 7'd103 : active_read - 7'd1)
+                                         : ((active_read == 7'd103) ? 7'd0 : active_read + 7'd1);
+  assign ahead_of_v3      = position_read < 7'd26;
+  assign stuff_read       = payload_read && justified_up && (position_read == 7'd26);
+  assign v3_data_read     = v3_read && justified_down;
+  assign spe_read         = (payload_read && !stuff_read) || v3_data_read;
+  assign v5_position      = ((justified_up || justified_down) && ahead_of_v3) ? previous_pointer : active_read;
+
+  // The record of the justification is cleared at the first payload byte
+  // after position 26, so that no superframe whose V1 and V2 were missed
+  // reads it again
+  logic        record_done;
+  logic [31:0] pointer_update;
+
+  assign record_done    = payload_read && (position_read > 7'd26) && (justified_up || justified_down);
+  assign pointer_update = record_done ? {pointer_next[31:25], 2'b00, pointer_next[22:0]} : pointer_next;
+
   assign in_norm_read = pointer_context[1:0] == 2'b01;
-  assign v5_read      = payload_read && in_norm_read && (position_read == pointer_context[8:2]);
+  assign v5_read      = in_norm_read && ((payload_read && !stuff_read && (position_read == v5_position)) ||
+                                         (v3_data_read && (active_read == 7'd25)));
 
   // ==========================================================================
   // Pointer context write-back
@@ -142,7 +189,7 @@ module vtsel_line_rx_pipeline (
   logic        fill_active;
 
   assign pointer_write_needed = read_valid_read && (v1_read || v2_read || payload_read) &&
-                                (pointer_next != pointer_context);
+                                (pointer_update != pointer_context);
   assign pointer_data_load    = fill_active || pointer_write_needed;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -151,7 +198,7 @@ module vtsel_line_rx_pipeline (
       pointer_state_write  <= 2'd0;
     end else begin
       pointer_write_enable <= pointer_data_load;
-      pointer_state_write  <= fill_active ? 2'd0 : pointer_next[1:0];
+      pointer_state_write  <= fill_active ? 2'd0 : pointer_update[1:0];
     end
   end
 
@@ -167,7 +214,7 @@ module vtsel_line_rx_pipeline (
     if (!reset_n) begin
       pointer_field_write <= 30'd0;
     end else begin
-      pointer_field_write <= fill_active ? 30'd0 : pointer_next[31:2];
+      pointer_field_write <= fill_active ? 30'd0 : pointer_update[31:2];
     end
   end
 
@@ -215,7 +262,7 @@ module vtsel_line_rx_pipeline (
       addr_parity_capture <= ^capture_addr_next;
       data_capture        <= data_read;
       v2_capture          <= v2_read;
-      payload_capture     <= payload_read;
+      payload_capture     <= spe_read;
       held_state_capture  <= pointer_context[1:0];
       restart_capture     <= restart_monitor;
       v5_capture          <= v5_read;
@@ -337,6 +384,7 @@ module vtsel_line_rx_pipeline (
   vtsel_line_defects u_next_defects (
     .pointer_state  (next_state_capture),
     .label          (overhead_next[5:3]),
+    .label_accepted (overhead_next[30]),
     .sd             (overhead_next[22]),
     .sf             (overhead_next[23]),
     .rdi            (overhead_next[24]),
@@ -348,6 +396,7 @@ module vtsel_line_rx_pipeline (
   vtsel_line_defects u_held_defects (
     .pointer_state  (held_state_capture),
     .label          (overhead_context[5:3]),
+    .label_accepted (overhead_context[30]),
     .sd             (overhead_context[22]),
     .sf             (overhead_context[23]),
     .rdi            (overhead_context[24]),
@@ -445,6 +494,7 @@ module vtsel_line_rx_pipeline (
   vtsel_line_defects u_defects (
     .pointer_state  (status_state),
     .label          (overhead_write_data[5:3]),
+    .label_accepted (overhead_write_data[30]),
     .sd             (overhead_write_data[22]),
     .sf             (overhead_write_data[23]),
     .rdi            (overhead_write_data[24]),

@@ -46,7 +46,7 @@ module vtsel_line_v5_monitor (
   assign sd_partial      = context_in[21];
   assign sd              = context_in[22];
   assign sf              = context_in[23];
-  assign sd_errors       = context_in[30:25];
+  assign sd_errors       = {1'b0, context_in[29:25]};
 
   // ==========================================================================
   // BIP-2 check
@@ -85,6 +85,7 @@ module vtsel_line_v5_monitor (
   logic       sf_epoch_next;
   logic       sf_partial_next;
   logic       sf_next;
+  logic [4:0] sd_errors_kept;
 
   vtsel_line_ber_window #(
     .DEGRADE (1'b1)
@@ -126,6 +127,10 @@ module vtsel_line_v5_monitor (
     .defect_next      (sf_next)
   );
 
+  // SD's T is at most 30 and its C at most 17, so a count kept to 31 gives
+  // every decision that a full count would
+  assign sd_errors_kept = sd_errors_next[5] ? 5'd31 : sd_errors_next[4:0];
+
   // ==========================================================================
   // Context update
   // ==========================================================================
@@ -139,7 +144,7 @@ module vtsel_line_v5_monitor (
     context_out[21]    = sd_partial_next;
     context_out[22]    = sd_next;
     context_out[23]    = sf_next;
-    context_out[30:25] = sd_errors_next;
+    context_out[29:25] = sd_errors_kept;
     if (v5_byte) begin
       context_out[1:0]  = byte_parity;
       context_out[2]    = 1'b1;
@@ -148,6 +153,7 @@ module vtsel_line_v5_monitor (
       context_out[24]   = byte_data[0];
       if (label_count_next >= 3'd5) begin
         context_out[5:3] = received_label;
+        context_out[30]  = 1'b1;
       end
     end else if (payload_byte) begin
       context_out[1:0] = bip ^ byte_parity;

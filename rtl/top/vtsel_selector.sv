@@ -282,9 +282,9 @@ module vtsel_selector (
     end else if (revert_ready && (request_old != REQUEST_WTR)) begin
       request_new = REQUEST_WTR;
       wcount_new  = wtr_ticks;
-    end else if (both_good && (request_old == REQUEST_WTR) && (wcount_old == 14'd0)) begin
+    end else if (both_good && revertive && (request_old == REQUEST_WTR) && (wcount_old == 14'd0)) begin
       active_new  = 1'b0;
-    end else if (both_good && (request_old == REQUEST_WTR)) begin
+    end else if (both_good && revertive && (request_old == REQUEST_WTR)) begin
       request_new = REQUEST_WTR;
       wcount_new  = wcount_counted;
     end
