@@ -353,6 +353,16 @@ skew did not pay and built the balanced tree (CTS-0911). With the repair
 margin a layout of the same RTL gave +0.795 and +0.206 ns for 90 um2 more
 cell area, and run R017 is made with it.
 
+Once the tree is built, each bank's clock pin is moved from its leaf net to
+the net that drives its leaf buffer, and a leaf buffer left without loads is
+removed (flow/scripts/sram_clock.tcl, SRAM_CLOCK_LIFT). A layout of release
+1.9's RTL without the move (not kept) clocked the provisioning bank 0.19 ns
+after its read registers and gave the provisioning class +0.099 ns at the
+slow corner. With the move the bank's clock pin is one buffer, about 0.15
+ns, earlier, which gave +0.189 ns on the same RTL, and the state banks'
+reads rose from +0.348 to +0.698 ns or more. The banks' input pins, whose
+setup the move costs the same time, keep over 1.1 ns of setup slack.
+
 2.7 Scan Clock Legs
 -------------------
 

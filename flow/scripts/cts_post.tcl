@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 
 source $::env(LAYOUT_TOOL_SETTINGS)
+if {[info exists ::env(SRAM_CLOCK_LIFT)] && $::env(SRAM_CLOCK_LIFT)} {
+  source [file join [file dirname [info script]] sram_clock.tcl]
+}
 estimate_parasitics -placement
 
 report_clock_skew -digits 3

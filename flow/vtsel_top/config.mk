@@ -71,6 +71,9 @@ export CTS_ARGS               += -max_skew 0.4 -no_gate_clones -sink_clustering_
 # microns away. Repair works every path up to 0.3 ns of slack, which sizes
 # the buffers on those wires.
 export SETUP_SLACK_MARGIN     = 0.3
+
+# The banks' clock pins one level nearer the root than the tree puts them
+export SRAM_CLOCK_LIFT         = 1
 export CLOCK_PORTS             = sys_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 
 # The clock muxes select by an input ahead of the reference pins, where the
