@@ -116,9 +116,10 @@ set_output_delay {*}$scan_outside -min  0.000 -add_delay $shift_outputs
 # ------------------------------------------------------------------------------
 
 # The functional clocks are unrelated. Each crossing gets a length bound of
-# one sys_clk period of the faster grade from the source clock pin, and its
-# hold check is dropped, as in the func136 constraints. In shift these paths
-# belong to scan_clk and keep their checks.
+# one sys_clk period of the faster grade (7.349 ns) from the source clock
+# pin, and its hold check is dropped. The func136 constraints bound the
+# activity toggle tighter, at 4.000 ns, and the partition's sign-off judges
+# that bound. In shift these paths belong to scan_clk and keep their checks.
 
 set rx_to_sys {u_toggle_sync.stage1* u_toggle_fall_sync.stage1* u_init_done_sync.stage1* u_ack_sync.stage1*}
 set sys_to_rx {u_load_sync.stage1* u_config_shadow.port_config* u_rx_reset_sync.stage*}

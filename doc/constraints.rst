@@ -245,7 +245,7 @@ u_activity.toggle                     u_toggle_sync,                rx to sys   
 u_rx_pipeline.init_done               u_init_done_sync              rx to sys     synchroniser
 u_config_shadow.ack_toggle            u_ack_sync                    rx to sys     synchroniser
 u_config_shadow.load_toggle           u_load_sync                   sys to rx     synchroniser
-u_config_shadow.shadow (15 bits)      u_config_shadow.port_config   sys to rx     qualified by
+u_config_shadow.shadow (16 bits)      u_config_shadow.port_config   sys to rx     qualified by
                                                                                   u_load_sync
 u_loss_monitor.lost                   u_rx_reset_sync (clear)       sys to rx     reset
 rst_n                                 u_sys_reset_sync,             pin to both   reset
@@ -332,8 +332,8 @@ vtsel_top.capture.sdc    capture  set_false_path from rst_n to the falling   the
 vtsel_line.views.sdc     both     set_clock_groups -physically_exclusive,    the top's scan muxes pass either the functional
                                   sys_clk and rx_clk against scan_clk and    clocks or scan_clk, never both
                                   scan_clk_rx
-vtsel_line.views.sdc     both     the crossing exceptions of the func136     as in func; in shift the crossings are paths of
-                                  file                                       scan_clk and keep their checks
+vtsel_line.views.sdc     both     set_max_delay 7.349 -ignore_clock_latency  as in func; in shift the crossings are paths of
+                                  and set_false_path -hold, every crossing   scan_clk and keep their checks
 =======================  =======  =========================================  ==================================================
 
 The scan port bounds are applied only once a scan input drives a pin, since
@@ -396,8 +396,9 @@ case analysis cuts off. The func file cuts the scan_en and scan_mode arcs,
 and the shift file cuts those and the rst_n arcs.
 
 The clocks of the file are listed below. sys_clk takes the values of
-func136, the faster grade, and its crossing bounds are those of the func136
-file. rst_n carries no exception, so the view keeps its recovery and removal
+func136, the faster grade, and every crossing, the activity toggle included,
+is bounded at its period (7.349 ns). The func136 file's tighter bound on the
+toggle (4.000 ns) is judged by the partition's own sign-off. rst_n carries no exception, so the view keeps its recovery and removal
 arcs to both clock pins, which the top times in capture. In the functional
 modes the top's own bound and removal exception on its rst_n port cover the
 route to the partition's synchronizers.
