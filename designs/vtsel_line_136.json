@@ -50,7 +50,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_line0",
-    "plusargs": ["+test=workload +seed=1", "+test=windows +seed=8"]
+    "plusargs": ["+test=workload +seed=1", "+test=windows +seed=8", "+test=justification +seed=9", "+test=uneq_fill +seed=10"]
   },
   "spec": "doc/specification.rst",
   "model": ["model/vtsel_ber_model_pkg.sv", "model/vtsel_line_model_pkg.sv"],

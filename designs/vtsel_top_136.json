@@ -61,7 +61,10 @@
       "+test=config +seed=5",
       "+test=sncp +seed=6",
       "+test=review +seed=7",
-      "+test=windows +seed=8"
+      "+test=windows +seed=8",
+      "+test=justification +seed=9",
+      "+test=uneq_fill +seed=10",
+      "+test=wtr_revert +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
