@@ -34,7 +34,7 @@ BENCH_INCLUDES := $(wildcard tb/*.svh)
 
 # test:seed, one run each
 BENCH_RUNS     := workload:1 reset_traffic:2 line_restart:3 reset_cross:4 config:5 sncp:6 review:7 \
-                  windows:8
+                  windows:8 justification:9 uneq_fill:10 wtr_revert:11
 
 BENCH_BINARY   := $(BENCH_DIR)/obj_dir/vtsel_tb
 
