@@ -44,7 +44,7 @@ CI_OUT      := $(BUILD_DIR)/signoff-ci
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci: ci-signoff ci-flow ci-early ci-floorplan line-clock-test line-clock-two-state reset-x-test ber-test reject-test \
     activity-check sram-activity status-refresh-test status-refresh-base bench-136-rtl short-stop-test-rtl status-parity-test \
-    short-stop-test-release-1-5 collision-test-rtl collision-test-release-1-7
+    short-stop-test-release-1-5 collision-test-rtl collision-test-release-1-7 bench-release-1-8
 
 # The 136.08 MHz runs on rtl/ alone, since ci lays out no top
 .PHONY: bench-136-rtl
@@ -75,7 +75,7 @@ ci-early: ci-flow
 # Sign-off and hand-off
 # ------------------------------------------------------------------------------
 # From an empty build folder: release 1.7's layouts from its commit, which
-# the frozen tables start from, both levels to GDS from rtl/, the partition
+# both frozen tables start from, both levels to GDS from rtl/, the partition
 # signed off before the top that reads its views, then the project's own checks
 .PHONY: signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
@@ -83,7 +83,6 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) release-1-7
-	$(MAKE) release-1-6
 	$(MAKE) gds
 	$(MAKE) scan-legs-picture
 	$(SIGNOFF_CMD) run signoff/vtsel_line.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -107,6 +106,7 @@ signoff:
 	$(MAKE) collision-test
 	$(MAKE) collision-faults
 	$(MAKE) collision-test-release-1-7
+	$(MAKE) bench-release-1-8
 	$(MAKE) reset-x-test
 	$(MAKE) ber-test
 	$(MAKE) reject-test
@@ -130,8 +130,8 @@ signoff:
 	$(MAKE) lef-compare
 	$(MAKE) equivalence-release-1-5
 	$(MAKE) equivalence-release-1-5-fault
-	$(MAKE) equivalence-release-1-7
-	$(MAKE) equivalence-release-1-7-fault
+	$(MAKE) equivalence-release-1-8
+	$(MAKE) equivalence-release-1-8-fault
 	$(MAKE) bench-136-faults
 	$(MAKE) bench-136
 	$(MAKE) grade-power

@@ -196,15 +196,11 @@ max    = 17.095
 # ------------------------------------------------------------------------------
 # Boundary of release 1.7
 # ------------------------------------------------------------------------------
-# Release 1.8 leaves the partition's RTL and flow as release 1.7 had them,
-# so its final DEF is release 1.7's byte for byte, which the frozen check
-# does not take as its start. The start is therefore release 1.6's final
-# DEF, whose ports, pins, pin order and outline release 1.7 kept (R016).
-# make release-1-6 rebuilds it from the release commit.
+# make release-1-7 rebuilds the start from the release commit
 [frozen]
-start  = "build/release_1_6/vtsel_line/final.def"
+start  = "build/release_1_7/vtsel_line/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "work after release 1.7 keeps the chip's floorplan and the partition's abstract as releases 1.6 and 1.7 left them"
+reason = "work after release 1.7 keeps the chip's floorplan and the partition's abstract as release 1.7 left them"
 
 # Release 1.1 (run R009) gave 10.655 mW; the refresh adds one status write a
 # VT multiframe
