@@ -460,9 +460,11 @@ again. The host sees the changes below at the configuration port
   WTR counts in one field (bits 22:9), and each port's kept grade and
   untaken count (bits 30:23).
 - REJECT_COUNT counts the visits at which a member's reads were not taken.
-- COMMAND and READ_STATE are served at the pair's next visit, and
-  READ_STATUS at the next visit whose two reads of its port are equal, so
-  no request waits for more than three visits under status collisions.
+- COMMAND and READ_STATE whose last word is taken at edge R-1 or earlier,
+  with R the edge of a visit's first read (specification, section 5.8), are
+  served at that visit, and later ones at the pair's next visit. READ_STATUS
+  is served at the first such visit whose two reads of its port are equal,
+  so no request waits for more than three visits under status collisions.
 
 With a hold-off of 0 a single upset of the active member's status entry
 now switches the pair from the fourth visit (specification, section 5.8). A

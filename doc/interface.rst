@@ -38,7 +38,8 @@ scan_out           out   40     scan_clk    chain outputs, same order
 =================  ====  =====  ==========  ==========================================================
 
 A request word is taken in the cycle in which cfg_in_valid and cfg_in_ready
-are both 1. cfg_out_data and cfg_out_valid hold until cfg_out_ready is 1.
+are both 1, at the sys_clk edge that ends it. cfg_out_data and cfg_out_valid
+hold until cfg_out_ready is 1.
 
 2 Partition Ports
 =================
@@ -98,7 +99,8 @@ Bits      Field       Meaning
 4         SD-V        SD-V of the BER detector (specification, section 5.3.1)
 5         SF-V        SF-V of the BER detector (specification, section 5.3.1), or the
                       failed word
-8:6       label       accepted signal label
+8:6       label       accepted signal label, 000 until a label is accepted after the
+                      fill
 9         RDI-V       V5 bit 8 of the last V5
 10        lost        line lost, only in the failed word
 14:11     reserved    0
@@ -177,11 +179,13 @@ The provisioning is one 16-bit word per pair, in bank p mod 2 at address p div
 ========  ==========  ===================================================================
 Bits      Field       Meaning
 ========  ==========  ===================================================================
-0         revertive   1: return to working after WTR
+0         revertive   1: return to working after WTR, 0: no return, and a WTR count in
+                      progress ends at the pair's next visit (specification, section
+                      5.10)
 1         exchange    1: working is port 2r+1, protection port 2r
 4:2       label       expected label, 000: use the partitions' PLM-V
 11:5      holdoff     hold-off time in timer ticks (0 to 127)
-15:12     reserved    0
+15:12     reserved    written 0, stored and read back as written
 ========  ==========  ===================================================================
 
 4.3 Global Registers
@@ -192,8 +196,10 @@ The global registers are written and read by packets.
 =====  ===============  ====  =========  =====================================================
 Index  Register         Bits  Default    Meaning
 =====  ===============  ====  =========  =====================================================
-0      TICK_FRAMES      16    800        xc_frame pulses per timer tick; 0 is read as 1
-1      WTR_TICKS        14    3000       WTR time in timer ticks
+0      TICK_FRAMES      16    800        xc_frame pulses per timer tick, 0 acts as 1 and
+                                           reads back as 0
+1      WTR_TICKS        14    3000       WTR time in timer ticks, bits 15:14 of a write
+                                           are ignored
 2      REJECT_COUNT     16    0          visits with a member's reads not taken, saturating,
                                            read only
 3      DROP_COUNT       16    0          events dropped on a full log, saturating, read only
@@ -216,7 +222,7 @@ Word     Bits      Meaning
 1        11        new selected port
 1        10        0
 1        9:0       pair
-2        15:0      frame count at the visit
+2        15:0      frame count at the visit, 0 when the log was empty
 =======  ========  ===================================================================
 
 5 Partition Context Words
@@ -241,7 +247,10 @@ Bits      Field       Meaning
 17:16     ccount      consecutive equal candidates or valid pointers seen
 20:18     icount      consecutive invalid pointers
 22:21     acount      consecutive AIS words
-30:23     v1          saved V1 byte
+30:23     v1          saved V1 byte, while v1seen is 1
+24:23     justified   justification made at the last V2 (bit 24 decrement, bit 23
+                      increment) while v1seen is 0, cleared by the first payload
+                      byte past position 26
 31        v1seen      V1 saved and V2 not yet seen
 ========  ==========  ===================================================================
 
@@ -251,8 +260,9 @@ The overhead context word is listed below.
 Bits      Field       Meaning
 ========  ==========  ===================================================================
 1:0       bip         BIP-2 accumulator, bit 1 odd bits, bit 0 even bits
-2         started     a V5 seen since the last pointer change
-5:3       label       accepted label
+2         started     a V5 seen since the last NDF or new pointer, or entry to or exit
+                      from NORM
+5:3       label       accepted label, 000 while bit 30 is 0
 8:6       clabel      candidate label
 11:9      lcount      consecutive V5s with the candidate label
 17:12     sf_errors   BIP-2 errors in the SF window, saturating at 63
@@ -263,7 +273,8 @@ Bits      Field       Meaning
 22        sd          SD-V
 23        sf          SF-V
 24        rdi         RDI-V
-30:25     sd_errors   BIP-2 errors in the SD window, saturating at 63
+29:25     sd_errors   BIP-2 errors in the SD window, saturating at 31
+30        accepted    a label accepted since the fill
 31        plm         PLM-V of the VT's status entry as last written
 ========  ==========  ===================================================================
 
@@ -289,7 +300,9 @@ Bits      Field       Meaning
 Every packet, request or response, starts with a header word: opcode in
 [15:12], the number of words that follow in [11:8] and a tag in [7:0], which
 the response repeats. The requests are listed below. Pair words carry the pair
-in [9:0] and must be below 672. A port word carries the port in [1:0].
+in [9:0] and must be below 672. A port word carries the port in [1:0]. The
+bits of a word above its field (pair, port, VT or command) are ignored. A
+register index is compared whole, so an index of 16'h0101 is error 3.
 
 ======  ==============  ======  ==========================  ======================================
 Code    Request         Words   Words after the header      Response words after the header
@@ -316,9 +329,9 @@ of pair 2v + port div 2 returned it, after the override.
 An error response is a header with opcode 15 and one word: 1 for an unknown
 opcode (0, 10 to 15), 2 for a word count that does not match the opcode, and 3
 for a pair of 672 or more, a VT of 336 or more, a command of 0 or 7, or a
-register index that the request cannot use. The request's words are read up to
-its word count before the error response is sent, and the request has no
-effect.
+register index that the request cannot use. A request with several faults
+gets the lowest of their codes. The request's words are read up to its word
+count before the error response is sent, and the request has no effect.
 
 7 Outcomes Where Requests Meet
 ==============================
@@ -331,8 +344,10 @@ Case                                        Outcome
 ==========================================  ================================================================
 WRITE_PROV to a pair in the cycle its       The visit uses the old or the new word, never a mixture, and the
 visit reads its provisioning                next visit uses the new word. The order is free.
-COMMAND to a pair whose visit is in         The command waits in the pending register and is applied at the
-flight                                      next visit whose evaluation starts after it was taken.
+COMMAND, READ_STATE or READ_STATUS to a     The request waits in the pending register. With its last word
+pair whose visit is in flight               taken at edge R-1 or earlier it can be served at the visit whose
+                                            first read is at R (specification, section 5.8), and taken
+                                            later it waits for the pair's next visit.
 READ_STATUS at a visit whose two reads of   It stays pending until a visit whose two reads are equal, at
 its port differ                             most three visits later under status collisions.
 READ_STATE while the pair switches          The state after the visit that serves the request.

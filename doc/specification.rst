@@ -119,22 +119,26 @@ to 3. The fill is the 512 rx_clk cycles after each release of the rx reset
 =========================  =======  ===============================================================
 Port                       Clock    Enabled in
 =========================  =======  ===============================================================
-pointer context, read      rx_clk   V1, V2 and payload bytes
-pointer context, write     rx_clk   the fill, and V1 and V2 bytes whose new word differs from the
-                                    word read
-overhead context, read     rx_clk   V2 bytes, and payload bytes of a VT whose stored pointer state
-                                    is NORM, one cycle after the byte's pointer context read
-overhead context, write    rx_clk   the fill, V2 bytes and payload bytes of a VT in NORM, where the
-                                    new word differs from the word read
-status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload bytes of a
-                                    VT in NORM whose status word differs from the held word (the
-                                    word formed from the two contexts read for the byte)
+pointer context, read      rx_clk   V1, V2, V3 and payload bytes
+pointer context, write     rx_clk   the fill, V1 and V2 bytes whose new word differs from the word
+                                    read, and the payload byte that clears a justification's record
+overhead context, read     rx_clk   V2 bytes, payload bytes of a VT whose stored pointer state is
+                                    NORM, and V3 bytes of such a VT whose pointer context records
+                                    a decrement, one cycle after the byte's pointer context read
+overhead context, write    rx_clk   the fill, V2 bytes, and payload and V3 bytes that read it,
+                                    where the new word differs from the word read
+status, write              rx_clk   the fill, every V2 byte (section 5.4), and payload and V3
+                                    bytes that read the overhead context and whose status word
+                                    differs from the held word (the word formed from the two
+                                    contexts read for the byte)
 status, read               sys_clk  each cycle after one with status_rd at 1 (section 5.7)
 =========================  =======  ===============================================================
 
-V3 and V4 bytes change neither context, and V1 changes only the pointer
-context, so these bytes read nothing. The pointer context changes only at V1
-and V2. Outside NORM a payload byte changes only the BIP-2 sum, which the
+V1 changes only the pointer context and V4 changes neither, so V1 reads no
+overhead context and V4 reads nothing. A V3 byte reads the pointer context,
+and the overhead context only in NORM after a decrement, where it carries a
+byte of the VT SPE (section 5.3). The pointer context changes only at V1
+and V2, but for the clearing of a justification's record (section 5.2). Outside NORM a payload byte changes only the BIP-2 sum, which the
 first V5 after the return to NORM restarts without judging it (section 5.3),
 and the status word, which then follows the pointer state and the label
 alone, cannot change between two V bytes. Such a byte therefore neither
@@ -166,9 +170,10 @@ An access is needed by the rules below, which the SRAM activity test (make
 sram-activity) applies to every SRAM port of both levels in the testbench's
 workload run (test workload, seed 1).
 
-- A pointer context read is needed at V1, V2 and payload bytes, and an
-  overhead context read at V2 bytes and at payload bytes of a VT whose stored
-  pointer state is NORM. A status read is
+- A pointer context read is needed at V1, V2, V3 and payload bytes, and an
+  overhead context read at V2 bytes, at payload bytes of a VT whose stored
+  pointer state is NORM and at V3 bytes of such a VT whose pointer context
+  records a decrement. A status read is
   needed unless the port is lost or not yet initialized, since the override
   then replaces the word (section 5.7). Every read of a top bank is needed,
   because it serves a pair's visit or a configuration response.
@@ -581,14 +586,16 @@ line_spe is 1 on SPE bytes. line_v1 is 1 together with line_frame on the frame
 whose VT bytes are V1, which the framer derives from H4.
 
 The byte locator counts rows (0 to 8) and columns c (0 to 1079) from
-line_frame, and the multiframe phase f (0 to 3) from line_v1. Column c belongs
-to STS-1 n = c mod 12 at STS column s = c div 12. Columns s = 0 to 2 are
-transport overhead, s = 3 is the path overhead, and s = 32 and s = 61 are fixed
-stuff. The 84 remaining columns, numbered k = 0 to 83 in order, carry the VTs:
-column k belongs to VT (n x 28 + k mod 28) and is column k div 28 of that VT.
-A VT byte is processed only where line_spe is 1. Its byte number in the frame
-is b = 3 x row + k div 28, and b = 0 is the VT's V byte (V1, V2, V3 and V4 in
-phases 0 to 3). Payload positions q count the other 104 bytes of the
+line_frame, and every line_frame restarts it at row 0, column 0. It counts the
+multiframe phase f (0 to 3) from line_v1, and a V1 frame of any length starts
+a multiframe and advances the multiframe counter (section 5.3.1). Column c
+belongs to STS-1 n = c mod 12 at STS column s = c div 12. Columns s = 0 to 2
+are transport overhead, s = 3 is the path overhead, and s = 32 and s = 61 are
+fixed stuff. The 84 remaining columns, numbered k = 0 to 83 in order, carry
+the VTs: column k belongs to VT (n x 28 + k mod 28) and is column k div 28 of
+that VT. A VT byte is processed only where line_spe is 1. Its byte number in
+the frame is b = 3 x row + k div 28, and b = 0 is the VT's V byte (V1, V2, V3
+and V4 in phases 0 to 3). Payload positions q count the other 104 bytes of the
 multiframe from the byte after V2: q = 26 x ((f + 3) mod 4) + b - 1.
 
 5.2 VT Pointer Interpreter
@@ -618,12 +625,13 @@ is not a pointer. The states are LOP (code 00, the cleared context), NORM (01)
 and AIS (10). Code 11 is read as LOP. Counters count consecutive pointers and
 clear on any other class.
 
-==========  =========================================  ==========================
+==========  =========================================  ================================
 State       Event                                      Next
-==========  =========================================  ==========================
-NORM        normal, value = active                     NORM
+==========  =========================================  ================================
+NORM        normal, value = active                     NORM, a run of new values ends
 NORM        increment or decrement                     NORM, active +1 or -1
-                                                       (modulo 104)
+                                                       (modulo 104), justification
+                                                       recorded
 NORM        NDF                                        NORM, active = value
 NORM        normal, value = candidate, third in a row  NORM, active = value
 NORM        AIS, third in a row                        AIS
@@ -631,22 +639,64 @@ any         invalid, eighth in a row                   LOP
 AIS         NDF                                        NORM, active = value
 AIS, LOP    normal, same value third in a row          NORM, active = value
 LOP         AIS, third in a row                        AIS
-==========  =========================================  ==========================
+LOP         NDF                                        LOP, counters cleared
+==========  =========================================  ================================
 
-Any change of the active pointer, and every entry to or exit from NORM, clears
-the V5 monitor's start flag, so that the first BIP-2 after it is not judged.
+Every V2 writes bits 24:23 of the pointer context with the justification that
+it made, 00 where it made none (interface document, section 5). The first
+payload byte past q = 26 clears the record, and the next V1 overwrites the
+bits with its saved byte. The record therefore holds from the V2 of a
+justification to q = 26 at the latest, and the rx pipeline places V5 by it
+(section 5.3).
+
+An NDF or a new pointer that changes the active pointer, and every entry to or
+exit from NORM, clear the V5 monitor's start flag, so that the first BIP-2
+after such a change is not judged. A justification leaves the flag set,
+because BIP-2 is counted across it (section 5.3).
 
 5.3 V5 Monitor
 --------------
 
-In NORM the byte at payload position q = active pointer is V5. From that V5
-to the byte before the next, every payload byte adds its bit parities to the
-BIP-2 accumulator (bit 1, the MSB, over the odd bits 1, 3, 5, 7, and bit 2 over
-the even bits). At each V5 the accumulator is compared with V5 bits 1 and 2
-when the start flag is set, and the mismatched bits (0 to 2) are added to the
-window's error count. The accumulator then restarts with V5's own parity and
-the start flag is set. V5 bits 5 to 7 are the signal label and bit 8 is RDI-V.
-A label is accepted after five consecutive equal V5 labels.
+In NORM the byte at payload position q = active pointer is V5, except in the
+superframe of a justification (below). From that V5 to the byte before the
+next, every payload byte adds its bit parities to the BIP-2 accumulator (bit
+1, the MSB, over the odd bits 1, 3, 5, 7, and bit 2 over the even bits). At
+each V5 the accumulator is compared with V5 bits 1 and 2 when the start flag
+is set, and the mismatched bits (0 to 2) are added to the window's error
+count. The accumulator then restarts with V5's own parity and the start flag
+is set. V5 bits 5 to 7 are the signal label and bit 8 is RDI-V.
+
+A label is accepted after five consecutive equal V5 labels, and a run of equal
+labels continues across changes of the pointer state. The first acceptance
+sets the label-accepted bit of the overhead context (interface document,
+section 5), which only the fill clears and on which UNEQ-V depends (section
+5.4).
+
+A VT's superframe runs from the byte after its V2 (q = 0) to the byte before
+its next V2 (q = 103). In the superframe whose V2 makes an increment or a
+decrement, old is the active pointer before the justification and new the one
+after it. A payload byte at q = 0 to 25 is V5 where q = old, and one at q = 26
+to 103 where q = new, except that after an increment the byte at q = 26 is
+the stuff byte and is never V5. After a decrement the V3 byte carries a byte
+of the VT SPE, and it is V5 where old is 26. The V5s of that superframe are
+listed below.
+
+=============  ============  =========================================================
+Justification  old           V5 in the superframe
+=============  ============  =========================================================
+increment      0 to 25       q = old
+increment      26 to 102     q = old + 1
+increment      103           none, the next V5 is at q = 0 of the next superframe
+decrement      1 to 25       q = old
+decrement      26            the V3 byte
+decrement      27 to 103     q = old - 1
+decrement      0             q = 0 and q = 103
+=============  ============  =========================================================
+
+BIP-2 across a justification is judged and counted as in GR-253-CORE, SONET
+Transport Systems: Common Generic Criteria. The stuff byte of an increment
+adds nothing to the accumulator, and the V3 byte of a decrement adds its
+parity as a payload byte does.
 
 SD-V and SF-V are declared from the BIP-2 errors of a window whose length
 follows the provisioned BER threshold, as set out in section 5.3.1.
@@ -696,24 +746,29 @@ SD      1E-8  2^22           0.58 h    34.9    3.49       19  9   0.998737  6.2e
 SD      1E-9  2^26           9.32 h    55.8    5.58       30  17  0.999941  4.4e-13  1.0000   1.1e-09
 ======  ====  =============  ========  ======  =========  ==  ==  ========  =======  =======  =======
 
-Every VT of a port receives one V5 a multiframe, so the window timing is kept
-once a port. A 27-bit multiframe counter in the rx domain advances at the
-start of every multiframe (the frame of phase 0), and the rx reset clears it.
-For a window of 2^k multiframes, bit k of the counter is the window's epoch.
-Each VT keeps, for SF and for SD, a 6-bit error count that saturates at 63,
-the epoch bit of its current window and a partial-window flag (interface
-document, section 5). At every V5 found in NORM, judged or not, the
-mismatched bits are added to both counts (a V5 with the start flag clear adds
-none). When the VT's epoch bit differs from bit k of the counter, the window
-has ended: the sum, this V5's errors included, is compared with T and C, the
-count restarts at 0 and the epoch bit takes the counter's bit. A VT therefore
-judges each window after 2^k of its V5s while its pointer holds. A pointer
-justification can put two V5s of one VT into one multiframe, or none, which
-lengthens or shortens one window by a multiframe.
+A locator multiframe holds one V5 of every VT in NORM, except where a
+justification moves a V5 across the multiframe's start (section 5.3). It then
+holds none of that VT's V5s, as after an increment from 77, or two, as after a
+decrement from 78. The window timing is therefore kept once a port. A 27-bit
+multiframe counter in the rx domain advances at the start of every multiframe
+(the frame of phase 0), and the rx reset clears it. For a window of 2^k
+multiframes, bit k of the counter is the window's epoch. Each VT keeps, for SF
+and for SD, an error count, the epoch bit of its current window and a
+partial-window flag (interface document, section 5). The SF count has 6 bits
+and saturates at 63, and the SD count has 5 bits and saturates at 31. At every
+V5 found in NORM, judged or not, the mismatched bits are added to both counts
+(a V5 with the start flag clear adds none). When the VT's epoch bit differs
+from bit k of the counter, the window has ended: the sum, this V5's errors
+included, is compared with T and C, the count restarts at 0 and the epoch bit
+takes the counter's bit. T is at most 30 and C at most 17, so a saturated
+count is judged as a wider count would be. A VT therefore judges each window
+after 2^k of its V5s while its pointer holds, and a multiframe with none or
+two of its V5s shortens or lengthens one window by a V5.
 
 Every entry to or exit from NORM clears both counts, SD-V and SF-V, so a path
 that returns from AIS or LOP is judged afresh, and its first window, which may
-be short, can only declare. A disabled defect reads 0 and its count stays 0.
+be short, can only declare. A disabled defect and its count clear at the VT's
+next V5 and stay 0 while the defect is disabled.
 
 A change of the SD or SF setting, or of the test-window bit, in the rx copy of
 the port's configuration starts a resynchronization of the port. It lasts
@@ -722,7 +777,7 @@ starts it again. Every VT in NORM has at least one V5 in that time, since a
 justification moves a V5 across one multiframe boundary at most. At each V5
 during the resynchronization, both counts restart at 0, both epoch bits take
 bit k of the counter under the new setting, both partial flags are set, and
-SD-V and SF-V hold their state, except that a disabled defect reads 0. No
+SD-V and SF-V hold their state, except that a disabled defect clears. No
 count from before the change is therefore judged against the new T and C.
 The first window after the resynchronization is partial: at its end the
 defect is set at T or more but never cleared, and the partial flag clears.
@@ -769,9 +824,11 @@ disturbed context word is mended by the pointer interpreter and the V5
 monitor as any bad input is (sections 5.2 and 5.3), and the status word that
 it gives is written at the next change or V2 byte. The fields are listed in
 the interface document.
-AIS-V and LOP-V follow the pointer state. UNEQ-V is an accepted label of 000, and
-PLM-V an accepted label that is neither 000, 001 nor the expected label, with
-an expected label of 000 or 001 disabling it. UNEQ-V, PLM-V, SD-V, SF-V and
+AIS-V and LOP-V follow the pointer state. UNEQ-V is an accepted label of 000
+with the label-accepted bit set (section 5.3), so after the fill UNEQ-V stays
+0 and the label field reads 000 until a label is accepted. PLM-V is an
+accepted label that is neither 000, 001 nor the expected label, with an
+expected label of 000 or 001 disabling it. UNEQ-V, PLM-V, SD-V, SF-V and
 RDI-V are 0 while AIS-V or LOP-V is 1.
 
 5.5 Line Loss and Restart
@@ -902,17 +959,20 @@ lost member's kept grade becomes failed in the pair state, and rule 10
 keeps the active member.
 
 While the line is lost, the monitor counts the changes of the toggle and
-clears that count on every run of 5. At the fourth change the loss flag
-clears and the rx reset releases on rx_clk. The rx domain then writes the
-LOP-V fill word into all 512 status entries and clears both contexts (512
-rx_clk cycles), and raises init done, a level that the rx reset clears. The
-sys side synchronizes it, and the override is (line lost or not init done). A
-chip reset sets the loss flag, so the override holds from reset until each
-port's first init done. Every VT of the port reads the failed word from the
-loss and LOP-V after init done, until its pointer interpreter leaves LOP
-again, and never a word from before the stop. A stop during a status write,
-during the fill or during the rx reset ends the same way, since the loss
-resets the rx domain and the fill starts again after the release.
+clears that count on every run of 5. At the fourth change the loss flag clears
+and the rx reset releases on rx_clk. The rx domain then writes the LOP-V fill
+word into all 512 status entries and clears both contexts (512 rx_clk cycles),
+and raises init done, a level that the rx reset clears. The byte locator
+passes VT bytes from the first V1 frame after the release, and the rx pipeline
+processes them from init done on, so the first multiframe after the fill can
+be entered part way. The sys side synchronizes init done, and the override is
+(line lost or not init done). A chip reset sets the loss flag, so the override
+holds from reset until each port's first init done. Every VT of the port reads
+the failed word from the loss and LOP-V after init done, until its pointer
+interpreter leaves LOP again, and never a word from before the stop. A stop
+during a status write, during the fill or during the rx reset ends the same
+way, since the loss resets the rx domain and the fill starts again after the
+release.
 
 5.6 Port Configuration Shadow
 -----------------------------
@@ -1035,11 +1095,15 @@ entry with bad parity               bad word                bad word            
 ==================================  ======================  ======================  ==============================
 
 Every visit evaluates the rules of section 5.10 with the two grades, and a
-visit at which a member is not taken counts one in REJECT_COUNT. A pending
-COMMAND or READ_STATE is served at the pair's next visit. A READ_STATUS is
-served at the next visit whose two reads of its port are equal words, so it
-returns a word as the partition wrote it, with its parity bit as read. A
-collision delays it by at most three visits.
+visit at which a member is not taken counts one in REJECT_COUNT. The pending
+register loads three edges after a request's last word is taken, and the
+selector's match, registered at R+3, takes the register as it stood after R+2.
+A pending COMMAND or READ_STATE whose last word is taken at edge R-1 or
+earlier is therefore served at the visit of R, and one taken later at the
+pair's next visit. A READ_STATUS is served at the first such visit whose two
+reads of its port are equal words, so it returns a word as the partition wrote
+it, with its parity bit as read. A collision delays it by at most three
+visits.
 
 An upset of the active member's entry grades that member failed from the
 fourth visit until the entry is rewritten, within one multiframe (section
@@ -1091,30 +1155,33 @@ Rule   Condition                                       Action
        Q is FS or MS (its command was cleared)
 8      grades equal and good, A = P, revertive,        Q = WTR, WTR count = WTR_TICKS
        Q is not WTR
-9      grades equal and good, Q = WTR                  at a count of 0, A = W and Q = NR, else the
+9      grades equal and good, revertive, Q = WTR       at a count of 0, A = W and Q = NR, else the
                                                        count decrements on a tick
 10     otherwise                                       A kept, Q = NR
 =====  ==============================================  ==========================================
 
-Hold-off starts when rule 4 first applies, loading the pair's hold-off value,
-and counts down one per timer tick. Rule 4 no longer applies once the running
-count is 0, so the switch of rule 5 is made at the first visit that finds the
-count at 0 with the grades still differing. Under every rule but 4 the
-hold-off stops (running 0). The pair state holds one count for both timers
-(interface, section 4.1): the hold-off ticks left under rule 4, the WTR
-ticks left under rules 8 and 9, and 0 under every other rule. Rule 4 keeps
-Q, so a pair in WTR whose hold-off starts keeps Q at WTR with no WTR ticks
-left, and rule 9 returns it to W at the next visit that finds both members
-good, as in release 1.7.
+Hold-off starts when rule 4 first applies. That visit loads the pair's whole
+hold-off value, and a visit under rule 8 the whole WTR_TICKS, also where the
+visit carries a tick. Each count then decrements one per timer tick. Rule 4 no
+longer applies once the running count is 0, so the switch of rule 5 is made at
+the first visit that finds the count at 0 with the grades still differing.
+Under every rule but 4 the hold-off stops (running 0). The pair state holds
+one count for both timers (interface, section 4.1): the hold-off ticks left
+under rule 4, the WTR ticks left under rules 8 and 9, and 0 under every other
+rule. Rule 4 keeps Q, so a pair in WTR whose hold-off starts keeps Q at WTR
+with no WTR ticks left, and rule 9 returns it to W at the next visit that
+finds both members good, as in release 1.7. A pair in WTR whose revertive bit
+is 0 at a visit comes under rule 10 where no earlier rule applies, so the
+count ends there and A is kept, with no post unless the selected port changes.
 
-A command is applied at the pair's next visit. LO is always accepted.
-FS-P and FS-W are accepted unless LO is stored. MS-P and MS-W are accepted when
-neither LO nor FS is stored and the target member's grade is not worse than the
-other's. An accepted command replaces the stored one. Clear removes the stored
-command, so a revertive pair on P returns to W at once by rule 7 when W is
-good. A refused command leaves the state as
-it was, and the response says so. Rules 1 to 10 are evaluated after the
-command has been applied.
+A command is applied at the visit that serves it (section 5.8). LO and Clear
+are always accepted, Clear also with LO stored. FS-P and FS-W are accepted
+unless LO is stored. MS-P and MS-W are accepted when neither LO nor FS is
+stored and the target member's grade is not worse than the other's. An
+accepted command replaces the stored one. Clear removes the stored command, so
+a revertive pair on P returns to W at once by rule 7 when W is good. A refused
+command leaves the state as it was, and the response says so. Rules 1 to 10
+are evaluated after the command has been applied.
 
 The selected physical port is 0 for port 2r and 1 for port 2r+1: it is A when
 the exchange bit is 0 and the inverse of A when it is 1. The pair state keeps
@@ -1126,12 +1193,15 @@ to the event log with its cause (Q) and the frame-count time stamp.
 5.11 Timers
 -----------
 
-xc_frame is the cross-connect's 8 kHz frame strobe, one sys_clk cycle wide.
-A prescaler counts xc_frame pulses and makes a timer tick every TICK_FRAMES
-frames (default 800, 100 ms). A tick is held for one full sweep starting at
-pair 0, so every pair sees each tick exactly once. Ticks that come faster
-than one a sweep are merged. The frame count for time stamps is a 16-bit
-counter of xc_frame pulses.
+xc_frame is the cross-connect's 8 kHz frame strobe, one sys_clk cycle wide. A
+prescaler counts xc_frame pulses and makes a timer tick every TICK_FRAMES
+frames (default 800, 100 ms). The tick comes at the pulse that brings the
+pulses since the last tick to TICK_FRAMES or more, so a value written below
+the count in progress gives a tick at the next pulse, and a TICK_FRAMES of 0
+acts as 1. A tick is held for one full sweep starting at pair 0, so every pair
+sees each tick exactly once. Ticks that come faster than one a sweep are
+merged. The frame count for time stamps is a 16-bit counter of xc_frame
+pulses.
 
 5.12 Configuration and Event Log
 --------------------------------
