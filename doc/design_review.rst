@@ -991,3 +991,54 @@ Q9     The collision figures were said to cover     minor      The README and th
        the override's release, which can only                  falls a visit after the deciding one, where the
        fall after the deciding visit                           test shows that it changes nothing
 =====  ===========================================  =========  ===============================================  ==============================
+
+14 Release 1.9 Review
+=====================
+
+Release 1.9 mends three faults of the line side and the selector against
+GR-253-CORE, SONET Transport Systems: Common Generic Criteria, and the
+interface document. Refs F1 to F4 give them, each with the bench run that
+fails on release 1.8's RTL (make bench-release-1-8) and passes on release
+1.9's. A reader who had no part in the change then worked the finished RTL
+through line-level and selector benches of their own, with every
+justification from every old offset class, missing V bytes, NDF, AIS and LOP
+around a justification, the SD count at 5 bits against 6, and the selector's
+WTR cases. Refs R1 and R2 follow, and both were fixed before the layouts of
+run R018.
+
+=====  ===========================================  =========  ===============================================  ==============================
+Ref    Finding                                      Severity   Fix or finding                                   Covered by
+=====  ===========================================  =========  ===============================================  ==============================
+F1     The pointer moved at the V2 of a             serious    Section 5.3 places V5 by the pointer from        Bench run justification,
+       justification, and the V5 monitor took the              before the justification ahead of V3 and by the  make bench-release-1-8
+       byte at the new pointer in the same                     new one after it, with the three edge cases;
+       superframe. A VT with its V5 at offsets 0               the stuff byte of an increment is left out of
+       to 25 took a data byte as V5 at every                   BIP-2 and the V3 byte of a decrement counted,
+       justification, read RDI-V where none was                so a justification no longer restarts BIP-2
+       sent and counted false BIP-2 errors, so at
+       about one justification a second SD-V was
+       declared on a path without errors
+F2     A label field of 000 after the fill read as  serious    The overhead context keeps a label-accepted      Bench run uneq_fill (after the
+       an accepted label 000, so every VT was                  bit (bit 30), set at the first acceptance and    chip reset and after a line
+       declared UNEQ-V for about four superframes              cleared only by the fill, and UNEQ-V needs it;   clock stop), make
+       after each chip reset or line-clock stop,               the SD count is kept at 5 bits to free it        bench-release-1-8
+       and the selector failed the member
+F3     Rule 9 had no revertive condition, so a      serious    Rule 9 applies to revertive pairs only, and a    Bench run wtr_revert, make
+       pair whose revertive bit was cleared while              non-revertive pair in WTR keeps its selection    bench-release-1-8
+       its WTR count ran returned to working at                by rule 10
+       the end of the count, with a hit on its
+       traffic
+F4     The partition's view constraints said that   editorial  The comment and the constraints document give    Documents only
+       their crossing bounds are those of the                  the 7.349 ns bound of every crossing
+       func136 file, which bounds the activity
+       toggle at 4.000 ns
+R1     The record of a justification held until     minor      The first payload byte past position 26 clears   Bench run justification, whose
+       the next V1 or V2 was processed, so a VT                the record (interface document, section 5), at   VTs lose their V1 and V2 after
+       whose V1 and V2 of the next multiframe were             the cost of one pointer write a justification    a justification
+       both lost took V5 at the old offset again,
+       read RDI-V (entry 16'h0280) and counted a
+       false BIP-2 error
+R2     The comment above the overhead context's     editorial  The comment names the V3 read after a            Documents only
+       read enable left out the V3 read after a                decrement
+       decrement
+=====  ===========================================  =========  ===============================================  ==============================

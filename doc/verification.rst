@@ -31,7 +31,16 @@ scan_clk     20 ns, in reset_cross only
 ===========  ==========================================================
 
 scan_mode and scan_en are 0 in every run, except in the shift-mode start of
-reset_cross.
+reset_cross. The justification, uneq_fill and wtr_revert runs hold rx_clk2
+and rx_clk3 stopped throughout, so every member on ports 2 and 3 reads the
+failed word.
+
+In Verilator every register starts at 0, so where rst_n first falls before
+any sys_clk edge no asynchronous reset sees a falling edge, and TICK_FRAMES
+and WTR_TICKS read 0 instead of 800 and 3000 until the next chip reset. The
+justification, uneq_fill and wtr_revert runs therefore let sys_clk run four
+cycles before their first chip reset, while in the other runs rst_n first
+falls within one sys_clk period of the start.
 
 2 Reference Model
 =================
@@ -47,15 +56,24 @@ receives the word somewhere in a latency window after that byte, so the model
 keeps the last eight words of each entry with the window in which each can
 take effect.
 
+In the superframe of an increment or decrement the model places V5 by the
+old and the new pointer, leaves the stuff byte out of BIP-2 and counts the
+V3 byte of a decrement, as specification section 5.3 sets out, so a
+justification leaves the start flag set. UNEQ-V needs the label-accepted
+bit, which the first accepted label sets and only the fill clears. The model
+counts the judged BIP-2 errors of every VT and, in the superframes of a
+justification, the V5s at the old offset, the V5s in V3 and the stuff bytes.
+
 The SD-V and SF-V detectors of every VT are stepped by the BER detector model
 (model/vtsel_ber_model_pkg.sv), which holds the counts, epoch bits and
 partial-window flags of the overhead context and the window, T and C of every
-setting. The line model calls it at every V5 found in NORM, with no
-mismatches where the start flag is clear, and clears both counts and both
-defects at every entry to or exit from NORM. A change of the SD or SF setting,
-or of the test-window bit, starts a resynchronization of the port, and until
-the third multiframe start after it every V5 in NORM is passed to the model's
-resynchronization step instead.
+setting. The SD count has 5 bits and saturates at 31, and the SF count has 6
+bits and saturates at 63. The line model calls it at every V5 found in NORM,
+with no mismatches where the start flag is clear, and clears both counts and
+both defects at every entry to or exit from NORM. A change of the SD or SF
+setting, or of the test-window bit, starts a resynchronization of the port,
+and until the third multiframe start after it every V5 in NORM is passed to
+the model's resynchronization step instead.
 
 The multiframe counter advances at every line_frame that puts the locator in
 phase 0. It is held at 0 until the latest time at which the rx reset can
@@ -87,6 +105,9 @@ apart until the next visit takes both members. A pending COMMAND or
 READ_STATE is served at the pair's next visit, and a READ_STATUS at the next
 visit whose two reads of its port are equal, with the first word as the
 answer. A visit at which a member is not taken counts in REJECT_COUNT.
+The model applies rule 9 to revertive pairs only (specification, section
+5.10). A response that fails its check also clears the model's pending
+request, so that the run goes on to its later checks.
 
 The model also holds the provisioning, the global registers, the pending
 request, the visits that are not full and the event log. The event log is kept as the
@@ -153,20 +174,14 @@ listed below.
 =====================================  =====================================================
 Point                                  Reading in the model
 =====================================  =====================================================
-label field after the fill             The cleared label 000 counts as accepted, so a VT
-                                       in NORM shows UNEQ-V until five equal labels
-multiframe start                       Every line_frame that puts the locator in phase 0
-                                       advances the counter, a short V1 frame included
 resynchronization                      The V5s processed before the third multiframe start
                                        after the rx copy changed are in it. The model
                                        starts it when the WRITE_PORT is taken.
 V5 in a resynchronization              Both counts restart at 0, and the V5's own
                                        mismatches are dropped with them
-disabled defect                        Its stored state clears at the VT's next V5, so
-                                       SD-V or SF-V leaves the status word there and not
-                                       at the next byte. Its epoch is held, and the
-                                       resynchronization that enabling it starts sets
-                                       the epoch before any window can end.
+disabled defect                        Its epoch is held, and the resynchronization that
+                                       enabling it starts sets the epoch before any
+                                       window can end.
 partial-window flags                   Kept over an entry to or exit from NORM, where both
                                        defects are cleared
 rx copy after a restart                The written value is kept, and its load after init
@@ -179,17 +194,6 @@ fill                                   Init done 514 rx_clk edges after the rx r
                                        releases
 load at init done                      Sent in the cycle before the override clears, from
                                        the same synchronized init done
-label acceptance                       At the fifth consecutive equal label, counted across
-                                       pointer state changes
-NDF in LOP                             Clears the counters and changes nothing else
-normal pointer in NORM                 A value equal to the active pointer clears the
-                                       candidate count
-hold-off and WTR start                 The starting visit loads the count without a
-                                       decrement, even on a tick. Rule 4 keeps Q.
-Clear                                  Always accepted, also with LO stored
-TICK_FRAMES written as 0               Reads back as 0 or 1, and times as 1
-DRAIN_LOG of an empty log              Word 1 is 0, word 2 is not checked
-line_frame                             Restarts the locator at row 0, column 0
 =====================================  =====================================================
 
 3 Stimulus
@@ -211,29 +215,39 @@ sys_clk cycles. The compact stream relies on line_frame restarting the
 locator, and its V5 can lie only at positions 0, 1, 78 and 79. The windows
 run cuts every compact frame after column 731, the last with a VT byte of
 b = 1, so its V5s lie at positions 0 and 78 and a multiframe takes 2,196
-sys_clk cycles. The workload
-sends full multiframes for acquisition, so that every V5 position has one
-judged BIP-2 over a full multiframe, and then turns every port compact, with
-an NDF that moves each VT's pointer to a compact position. One V3 frame of
-port 3 is sent without line_frame, so the locator wraps its row count by
-itself.
+sys_clk cycles. The workload sends full multiframes for acquisition, so that
+every V5 position has one judged BIP-2 over a full multiframe, and then turns
+every port compact, with an NDF that moves each VT's pointer to a compact
+position. One V3 frame of port 3 is sent without line_frame, so the locator
+wraps its row count by itself.
 
-The justification words invert exactly three I bits or three D bits, three
-of one kind with two of the other, two bits, or three of each, against the
-active pointer, and the generator moves its V5 only where the word is an
-increment or decrement. After every pointer word other than a plain normal
-one, the payload byte at the old V5 position carries BIP-2 bits that
-mismatch the accumulator of a receiver that kept the old pointer, for twelve
-multiframes, and the bytes beside it carry inverted BIP-2 bits. In the
-workload the NDF back to the VT's pointer follows a justification word after
-ten multiframes, so a receiver that misreads one counts 20 errors in one
-window and declares SD-V or SF-V. After the increment and decrement of two
-VT groups the workload plants errors two above and two below T in the same
-window, so that a V5 lost or misplaced by a wrong pointer moves the count
-across T. Errors are also placed on the first V5 after a change of the active
-pointer and after each entry to NORM, where they must not be counted. In the
-windows run one group has two errors under the lower T on judged V5s and two
-more on the V5 after a new pointer.
+The justification run sends four frames a multiframe on ports 0 and 1, each
+of one row until the pointers are acquired. A schedule action then switches
+each port to frames of nine rows at V1 and V2 and of one row at V3 and V4,
+so a multiframe takes 32,400 sys_clk cycles and V5 can lie at positions 0 to
+27, 52, 53 and 78 to 103, the stuff byte (position 26) included.
+
+The justification words invert exactly three I bits or three D bits, three of
+one kind with two of the other, two bits, or three of each, against the active
+pointer, and the generator moves its V5 only where the word is an increment or
+decrement. In the superframe of an increment or decrement it places V5 as the
+model takes it (section 2.1). It sends the stuff byte of an increment, and the
+V3 byte of a decrement where that byte is not V5, with both bit parities 1
+(parity 11), and counts the V3 byte in its BIP-2, so a receiver that counts
+the stuff byte or leaves out the V3 byte mismatches on both BIP-2 bits.
+
+After every pointer word other than a plain normal one, the payload byte at the old
+V5 position carries BIP-2 bits that mismatch the accumulator of a receiver
+that kept the old pointer, for twelve multiframes, and the bytes beside it
+carry inverted BIP-2 bits. In the workload the NDF back to the VT's pointer
+follows a justification word after ten multiframes, so a receiver that
+misreads one counts 20 errors in one window and declares SD-V or SF-V. After
+the increment and decrement of two VT groups the workload plants errors two
+above and two below T in the same window, so that a V5 lost or misplaced by a
+wrong pointer moves the count across T. Errors are also placed on the first V5
+after an NDF that moves the active pointer and after each entry to NORM, where
+they must not be counted. In the windows run one group has two errors under
+the lower T on judged V5s and two more on the V5 after a new pointer.
 
 SD-V and SF-V are run in test windows (bit 15 of the port configuration) of
 32 multiframes, and on port 3 of the windows run also in the service window
@@ -309,14 +323,16 @@ setting during traffic                 taken within the first 200 bytes of a fra
 
 The runs are listed in the table below. Cycles are sys_clk cycles of the run,
 and seconds are the wall time of the Verilator build of the RTL on one core.
-The times come from one sequential run of all eight (make bench) on a shared
-machine with a load average near 0.5, 23.4 seconds in all, against the
-sign-off limit of 40 seconds.
+The figures come from one sequential run of all eleven (make bench) on the
+release 1.9 RTL in its development, on a machine with a load average near 3,
+97.0 seconds in all. The sign-off check asks that all runs together take
+less than 40 seconds, and the eleven runs have not been timed on an idle
+machine.
 
 ===============  =====  ===============================================================  =========  =======
 Run              Seed   Checks                                                           Cycles     Seconds
 ===============  =====  ===============================================================  =========  =======
-workload         1      chip resets with status reads just before exact releases,        423,816    10.3
+workload         1      chip resets with status reads just before exact releases,        430,139    34.99
                         restarts with WRITE_PORT meeting the load at init done, five
                         full multiframes on four ports for acquisition, then compact
                         streams: provisioning, AIS, LOP by invalid pointers, AIS to
@@ -330,56 +346,64 @@ workload         1      chip resets with status reads just before exact releases
                         pairs failed over, one and two configuration writes
                         before a stop, writes during a restart and around init
                         done, FIGURE sweep_cycles
-reset_traffic    2      rst_n of 8 and 9 cycles under traffic, during the post-all       23,751     0.5
+reset_traffic    2      rst_n of 8 and 9 cycles under traffic, during the post-all       23,751     1.45
                         sweep and during a pending command, a request taken in the
                         first cycle of cfg_in_ready
-line_restart     3      compact streams, stops of 1 and 2 periods not declared, a        82,845     1.8
+line_restart     3      compact streams, stops of 1 and 2 periods not declared, a        76,261     4.74
                         live stop of 6 periods on port 0 and one of 300 on port 2,
                         loss bound, failed and LOP-V words, other ports unchanged
-reset_cross      4      shift-mode start, rst_n with line stops, rst_n at 16 offsets     45,915     1.2
+reset_cross      4      shift-mode start, rst_n with line stops, rst_n at 16 offsets     47,576     3.45
                         of a pcfg load and at 12 offsets of a switch
-config           5      every request type, every error code, gaps in packets,           44,698     1.0
+config           5      every request type, every error code, gaps in packets,           44,698     2.82
                         packets back to back, cfg_out_ready back-pressure,
                         WRITE_PROV and COMMAND around their visit, a full log
                         with drops, drains around new events
-sncp             6      compact streams, LO, FS, MS and clear with refusals, SF, SD      88,548     1.8
+sncp             6      compact streams, LO, FS, MS and clear with refusals, SF, SD      88,548     5.56
                         (error counts at and beside T in a test window), disabled
                         codes with errors, hold-off, WTR, revertive and
                         non-revertive pairs, exchange, pair label PLM
-review           7      compact streams, four-state outputs with line clocks stopped     84,014     2.0
+review           7      compact streams, four-state outputs with line clocks stopped     84,014     5.81
                         and running, AIS and RDI changes at many read phases, one
                         and two writes before a stop, a write during a restart,
                         commands served at visits with a loss between the reads
-windows          8      short compact frames, SD-V and SF-V of all eight settings in     203,216    4.8
+windows          8      short compact frames, SD-V and SF-V of all eight settings in     203,216    12.55
                         five windows a port, saturation, changes of setting with
                         resynchronization and partial windows, disabled codes,
                         service windows of SF 1E-3, exits from NORM, half of the
                         pairs exchanged
+justification    9      frames of one row, then of 9, 9, 1 and 1 rows, 272 VTs of        414,956    17.62
+                        port 0 justified four times in alternating directions,
+                        every case of V5 placement, 0, 8, T - 1 or T errors in one
+                        SD 1E-5 test window across the justifications, the
+                        model's error count of every VT
+uneq_fill        10     compact streams, no UNEQ-V between pointer acquisition and       102,084    5.94
+                        label acceptance after the chip reset and after a stop of
+                        40 periods on port 0, then label 000 on 20 VTs
+wtr_revert       11     compact streams, a pair switched on its pair label and made      50,350     2.05
+                        non-revertive while its WTR count runs, a revertive pair
+                        as control
 ===============  =====  ===============================================================  =========  =======
 
-The probe changes of section 7 lengthened the workload run to 425,461 cycles
-(make bench at commit a33dcc0), and the other seven runs kept their cycles.
-The four-state simulator ran all eight runs of this version on the release
-1.4 netlists at 8.573 ns (section 7), and all passed.
+The last three runs are described in section 6.13.
 
 The worst time from the last rx_clk edge of a stopped port to the post of
-its last pair was 688 to 690 cycles in the workload and line_restart runs,
+its last pair was 680 cycles in the workload run and 681 in line_restart,
 against the bound of 1,500 cycles.
 
-In the eight runs at commit a33dcc0, 219 releases of the override were
-timed exactly, and each cleared at its exact cycle. The workload judged eight
-status reads just before a release and four WRITE_PORTs that met the load at
-init done, which were answered after 10 or 11 cycles against 6 for a write
-to an idle port.
+In the eleven runs 224 releases of the override were timed exactly, and each
+cleared at its exact cycle. The workload judged eight status reads just
+before a release and four WRITE_PORTs that met the load at init done, which
+were answered after 10 or 11 cycles against 6 for a write to an idle port.
 
-Deliberate errors in copies of the model and the bench were each seen to fail
-a run. T of 1E-5 one higher, a resynchronization of two or of four multiframe
-starts, a partial window that can clear, counts kept over an exit from NORM,
-a count that wraps at 64 instead of saturating, and errors counted on a V5
-that is not judged each failed the windows run, and a fill of 513 or of 515
-rx_clk edges in the exact release failed the workload. With the previous
-version of the bench, nine deliberate errors in a copy of the reference model
-were each detected by the sncp run.
+Before release 1.0, deliberate errors in copies of the model and the bench
+were each seen to fail a run. T of 1E-5 one higher, a resynchronization of
+two or of four multiframe starts, a partial window that can clear, counts
+kept over an exit from NORM, a count that wraps at 64 instead of saturating,
+and errors counted on a V5 that is not judged each failed the windows run,
+and a fill of 513 or of 515 rx_clk edges in the exact release failed the
+workload. Nine deliberate errors in a copy of an earlier reference model
+were each detected by the sncp run. None of these errors was tried again
+with the release 1.9 models.
 
 5.1 SD-V and SF-V
 -----------------
@@ -390,25 +414,27 @@ from its fourth window. The full-length windows of every setting are not run
 by this bench. They are checked by a separate own test, the BER test
 (Avesta-VTSEL BER Detector Test).
 
-=========  ======  ================================================================
-Run        Port    Settings, in order
-=========  ======  ================================================================
-workload   0       SD code 21 (disabled), SF 1E-5
-workload   1 to 3  SD 1E-5, SF 1E-3
-sncp       0, 1    SD 1E-5, SF 1E-3
-sncp       2       SD code 4, SF code 6 (both disabled)
-sncp       3       SD code 0, SF code 19 (both disabled)
-windows    0       SD 1E-5 and SF 1E-3, then SD 1E-8 and SF 1E-4
-windows    1       SD 1E-6 and SF 1E-4, then SD 1E-5 and SF 1E-4 inside the third
-                   window
-windows    2       SD 1E-7 and SF 1E-5, then SD code 0 and SF code 35 (both
-                   disabled), then SD 1E-7 and SF 1E-5 again
-windows    3       SD 1E-9 and SF 1E-3, then from the fourth window SD code 37
-                   (disabled) and SF 1E-3 in service windows of 64 multiframes
-=========  ======  ================================================================
+=============  ======  ================================================================
+Run            Port    Settings, in order
+=============  ======  ================================================================
+workload       0       SD code 21 (disabled), SF 1E-5
+workload       1 to 3  SD 1E-5, SF 1E-3
+sncp           0, 1    SD 1E-5, SF 1E-3
+sncp           2       SD code 4, SF code 6 (both disabled)
+sncp           3       SD code 0, SF code 19 (both disabled)
+windows        0       SD 1E-5 and SF 1E-3, then SD 1E-8 and SF 1E-4
+windows        1       SD 1E-6 and SF 1E-4, then SD 1E-5 and SF 1E-4 inside the third
+                       window
+windows        2       SD 1E-7 and SF 1E-5, then SD code 0 and SF code 35 (both
+                       disabled), then SD 1E-7 and SF 1E-5 again
+windows        3       SD 1E-9 and SF 1E-3, then from the fourth window SD code 37
+                       (disabled) and SF 1E-3 in service windows of 64 multiframes
+justification  0, 1    SD 1E-5, SF 1E-3
+=============  ======  ================================================================
 
-line_restart and review run with SD and SF disabled (code 0), and reset_cross
-and config write settings while no VT carries traffic.
+line_restart, review, uneq_fill and wtr_revert run with SD and SF disabled
+(code 0), and reset_cross and config write settings while no VT carries
+traffic.
 
 The windows run ends five windows on each port. The first ends after
 acquisition, the second runs its full 32 multiframes, and bursts cut the
@@ -420,8 +446,8 @@ with two more on the V5 after a new pointer. The settings of ports 0 and 2
 change at the start of the third window, those of port 1 after nine of its
 multiframes and those of ports 2 and 3 at the start of the fourth, so that
 the window after each resynchronization is partial. Half of the pairs have
-the exchange bit, so that a defect of either member moves the selection. The window ends of the
-windows run are listed below by outcome.
+the exchange bit, so that a defect of either member moves the selection. The
+window ends of the windows run are listed below by outcome.
 
 =========================================  ======  ======
 Window end                                 SD      SF
@@ -431,7 +457,7 @@ left clear at T - 1                        84      84
 cleared at C                               55      44
 left set at C + 1                          50      40
 left set between C + 1 and T - 1           105     147
-more than 63 errors (saturated)            168     168
+saturated (SD over 31, SF over 63 errors)  168     168
 partial window, left set at C or less      104     104
 partial window, set at T or more           42      63
 =========================================  ======  ======
@@ -579,10 +605,11 @@ the RTL and see the test fail.
 6.2 Coverage
 ------------
 
-The sign-off coverage check of this version gave the line and branch
-coverage listed below, over the runs of each level (all eight for the top,
-workload and windows for the partition). Every line and branch was reached,
-the saturation of the window counts at 63 included.
+The sign-off coverage check of the version that added the BER detectors,
+before release 1.0, gave the line and branch coverage listed below, over the
+runs of each level (all eight for the top, workload and windows for the
+partition). Every line and branch was reached, the saturation of the window
+counts at 63 included.
 
 ==========  ===========  ============
 Level       Lines        Branches
@@ -1375,20 +1402,139 @@ sync_falling_unreset at step 0. The figures of survivor 11 are from make
 reject-test and from make reject-faults with drop_saturation as its only
 fault, both on the RTL of commit 931d872.
 
+6.13 Release 1.9 Justifications, Label Acceptance and WTR
+---------------------------------------------------------
+
+Release 1.9 places V5 in the superframe of a VT justification by the old and
+the new pointer and judges BIP-2 across it, declares UNEQ-V only from an
+accepted label 000, and applies rule 9 to revertive pairs only
+(specification, sections 5.2 to 5.4 and 5.10). The models follow (section
+2), and the three runs listed below test the changes.
+
+=============  ===============================================  ===============================================
+Run            Stimulus                                         Checks
+=============  ===============================================  ===============================================
+justification  port 0: VTs 0 to 271 in four groups of 68,       no RDI-V and no SF-V in the 2,208 reads of
+               justified at multiframes 4, 6, 8 and 10,         port 0 during the window and the 120 after it,
+               alternately in their first direction and back,   and no SD-V during the window
+               label 010, RDI-V 0
+                                                                SD-V after the window exactly at the VTs with
+                                                                18 errors
+               increments from offsets 0 to 26, 52, 78, 84,
+               85, 89, 90, 95, 96, 102 and 103, decrements      the model's count of judged errors equal to
+               from 0 to 27, 53, 79, 85, 86, 90, 91, 96, 97     the planted count at every VT, and its SD-V
+               and 103                                          in agreement
+
+               SD 1E-5 and SF 1E-3 in test windows, bursts      V5s at the old offset, V5s in V3 and stuff
+               making multiframes 3 to 12 one window, and       bytes each met at least once
+               0, 8, 17 (T - 1) or 18 (T) errors a group from
+               multiframe 4
+
+               port 0: VTs 272 to 279 justified once at         no RDI-V, SF-V or SD-V in the reads of VTs 272
+               multiframe 8 (increments from 0, 9, 17 and 25,   to 279 just after the byte where a stale record
+               decrements from 0, 8, 18 and 25), their V1 and   would take V5, and exactly 8 V2 bytes withheld
+               V2 withheld at multiframe 9 and the byte at the
+               old pointer sent with RDI-V set, 17 or 18
+               errors alternately
+
+               port 1: the protection members, unjustified,
+               a multiframe and four rows behind port 0, so
+               that no pair switches before the window ends
+uneq_fill      compact streams, labels 010 and 101 on           no UNEQ-V in any read without AIS-V or LOP-V
+               alternate VTs of port 0 and 011 and 010 on
+               port 1, SD and SF disabled                       at least 10 reads after each acquisition with
+                                                                the label field still 000, that is between
+               reads of both ports after the chip reset, and    the pointer's acquisition and the label's
+               of port 0 after the restart that ends a stop     acceptance
+               of 40 periods, until the labels are accepted
+                                                                UNEQ-V at all 20 VTs seven multiframes after
+               then label 000 on VTs 100 to 109 of port 0 and   the change to 000
+               120 to 129 of port 1
+wtr_revert     compact streams, label 010 on port 0 and 011     pair 80 on protection with SF after the first
+               on port 1, TICK_FRAMES 1, WTR_TICKS 3 and        WRITE_PROV, and in WTR with no hold-off before
+               xc_frame every 3,000 cycles                      its revertive bit is cleared
+
+               pairs 80 and 82, revertive with a hold-off of    six ticks later pair 80 active 1, NR and no
+               0: expected label 011 switches both to           count, with no post since the clear
+               protection by PLM of the working member, the
+               expected label 000 then starts WTR, and while    pair 82 active 0, NR and no count, with
+               it runs pair 80 is made non-revertive            exactly one post, to port 0
+=============  ===============================================  ===============================================
+
+The bench cannot read a count, so the groups of 17 and 18 errors show that
+no error is lost or added across a justification.
+
+make bench-release-1-8 builds the bench on release 1.8's rtl/ (commit 920c762)
+and passes only where each of the three runs ends in BENCH FAIL. Release 1.8
+takes V5 by the new pointer from the V2 of a justification, so it misplaces V5
+where the old offset is 0 to 25, and it leaves the first BIP-2 after a
+justification unjudged. It also shows UNEQ-V from the fill until a label is
+accepted, and ends the WTR count of a non-revertive pair by rule 9. The
+results on both releases are listed below.
+
+=============  ============================================  ============================================
+Run            Release 1.8 RTL                               Release 1.9 RTL
+=============  ============================================  ============================================
+justification  BENCH FAIL, 4,758 errors: RDI-V read where    BENCH PASS: 2,153 reads in the window, 33
+               none was sent, SD-V missing at VTs with 18    reads with SD-V after it, 840 V5s at the old
+               errors, and the model's mismatches on posts   offset, 16 in V3 and 548 stuff bytes
+               and responses
+uneq_fill      BENCH FAIL, 7,084 errors: UNEQ-V in all 337   BENCH PASS: 168 reads after the chip reset
+               reads between acquisition and acceptance,     and 169 after the stop between acquisition
+               UNEQ-V at the 20 VTs with label 000           and acceptance
+wtr_revert     BENCH FAIL, 3 errors: pair 80 back on         BENCH PASS: pair 80 state 00000003 with no
+               working (state 00000000) with one post, and   post, pair 82 state 00000000 with one post
+               the model's mismatch on that post
+=============  ============================================  ============================================
+
+Lines of the three runs on release 1.8 are listed below.
+
+.. code-block:: text
+
+   BENCH FAIL justification: RDI-V read at VT 117 of port 0 (word 0204), none was sent (cycle 191453, time 1641329465)
+   BENCH FAIL justification: SD-V 0 read at VT 269 of port 0 (word 0080) with 18 planted errors, window ended (cycle 404109, time 3464429353)
+   BENCH FAIL uneq_fill: UNEQ-V read at VT 282 of port 1 (word 0004), no label 000 was sent (cycle 11687, time 100195787)
+   BENCH FAIL wtr_revert: pair 80 after WTR with revertive 0: state 00000000, expected active 1 request 0 and no count (cycle 49508, time 424433692)
+   BENCH FAIL wtr_revert: pair 80 posted 1 times after its revertive bit was cleared, last select 0 (cycle 49508, time 424433692)
+
+With the release 1.9 models, workload, line_restart, sncp and review also
+fail on release 1.8's RTL (3,528, 4,074, 8 and 849 errors), each first on
+responses that follow from its UNEQ-V after a fill, and reset_traffic,
+reset_cross, config and windows pass.
+
+On release 1.9's RTL the three runs pass in Verilator in make bench
+(section 5), with seeds 21 to 23, and with their own seeds at 7.349 ns. In the four-state
+simulator on rtl/ at 8.573 ns (make bench-poppy), justification, uneq_fill,
+wtr_revert and review pass, in 414,957, 102,085, 50,351 and 84,029 cycles.
+
+Some points stay unchecked. Positions 28 to 51 and 54 to 77 cannot carry V5
+in the frames of the justification run, so neither an increment from 77 nor
+a decrement from 78 is run, and no locator multiframe holds none or two of a
+VT's V5s. Errors are planted only in test windows at SD 1E-5, where SF-V is
+only seen to stay clear. A VT is justified at every second superframe at
+most, and only on port 0. Ports 2 and 3 are stopped in all three runs
+(section 1), so ring 1 carries no traffic. wtr_revert runs with WTR_TICKS 3
+and TICK_FRAMES 1, not with the defaults. None of the three runs was made on
+a netlist.
+
+.. release 1.9 sign-off mutant figures, from run R018
+
+The sign-off's mutant figures of release 1.9 are given in run R018.
+
 7 Grade of 136.08 MHz
 =====================
 
 The second speed grade runs sys_clk at 7.349 ns (136.08 MHz) with the line
 clocks unchanged, so sys_clk runs 1.75 times as fast as rx_clk instead of 1.5
-times. make bench-136 runs the eight plusargs entries of design.json with
+times. make bench-136 runs the eleven plusargs entries of design.json with
 +period_ns=7.349 added last, as the sign-off bench adds its period. Each entry
 runs on rtl/ in Verilator, as make bench does, and on the final netlists of
 both levels (the top with the partition's netlist) in the four-state
 simulator, with the kit's cell and SRAM models, no delays, and every register
 and SRAM word unknown at the start. A run passes on a zero exit, sys_clk 7.349
 ns in its first line, BENCH PASS as its last BENCH line and no BENCH FAIL. The
-target runs all sixteen and fails if any fails. make signoff runs it after
-the other tests, and make ci runs the eight on rtl/ alone (make
+target runs all twenty-two and fails if any fails. make signoff runs it after
+the other tests, and make ci runs the eleven on rtl/ alone (make
 bench-136-rtl), since ci lays out no top.
 
 7.1 First Runs
@@ -1548,8 +1694,8 @@ vtsel_top   gatesim              pass, all eight runs on both netlists from
 vtsel_top   mutants              27 of 30, control 16 of 20
 ==========  ===================  ==========================================
 
-The workload run is no longer a listed miss. make bench-136 requires all
-sixteen runs to pass, and bench-136-faults runs the target on the faults
+The workload run is no longer a listed miss. make bench-136 requires every
+run to pass, and bench-136-faults runs the target on the faults
 listed below and passes only where each fails it with the fault's message.
 The two new faults are patches under tests/faults, applied to a copy of
 rtl/ and run in the workload at both periods. The fault listed_other, a
