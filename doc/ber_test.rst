@@ -143,7 +143,8 @@ Window  Count                                                          Defect af
 6       C + 1                                                          1
 7       C                                                              0
 8       between C + 1 and T - 1                                        0
-9       64, the count saturating at 63 (configurations 1, 3, 5) or 0   1 or 0
+9       64, the count saturating at 63 (SF) or 31 (SD), in             1 or 0
+        configurations 1, 3 and 5, or 0
 ======  =============================================================  ===========
 
 Window 1 therefore shows that counts from before a change are not judged
@@ -188,8 +189,8 @@ Role  First window                                Second window
 2     T - 1, and 1 on the ending V5: declare      C + 1: stays set
 3     T - 1, and 2 on the V5 after the end:       T - 2 more: declare
       no declare
-4     2 on each of 39 V5s, saturating at 63:      none: clear
-      declare
+4     2 on each of 39 V5s, saturating at 63       none: clear
+      (SF) or 31 (SD): declare
 5     none                                        none
 ====  ==========================================  ==========================================
 
@@ -224,8 +225,9 @@ overhead context            count, epoch, partial flag and defect of SD and SF i
                             model equal the model's, at the same reads
 planted counts              test_windows and long_windows: SD-V and SF-V of the role VTs
                             as listed in sections 3.2 and 3.3, and in long_windows the
-                            count T and the saturated 63 one V5 before the end, 0 at the
-                            end and the 2 carried into the next window
+                            count T and the saturated count (63 for SF, 31 for SD) one V5
+                            before the end, 0 at the end and the 2 carried into the next
+                            window
 window ends                 random: SD-V or SF-V changes only at a window end of its
                             setting, counted by the bench from the multiframes
 no flapping                 random: a change goes only to the defect that the ratio of

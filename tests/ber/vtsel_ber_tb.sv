@@ -787,7 +787,7 @@ module vtsel_ber_tb;
   int          target_last     [LONG_TARGETS];
 
   // Roles: 0 T then C, 1 T-1 then between, 2 T-1 and 1 on the ending V5
-  // then C+1, 3 T-1 and 2 just after the end then T-2, 4 63 then 0, 5 none
+  // then C+1, 3 T-1 and 2 just after the end then T-2, 4 saturated then 0, 5 none
   function automatic int long_count(input int vt, input int target, input bit second,
                                     input int declare, input int clear);
     case (vt % 6)
@@ -872,7 +872,7 @@ module vtsel_ber_tb;
     if (last == target_end[target] - 1 && vt % 6 == 0)
       return declare;
     if (last == target_end[target] - 1 && vt % 6 == 4)
-      return COUNT_MAX;
+      return is_sd ? SD_COUNT_LIMIT : SF_COUNT_LIMIT;
     if (last == target_end[target] && vt % 6 != 3)
       return 0;
     if (last == target_end[target] + 1 && vt % 6 == 3)
@@ -1078,7 +1078,7 @@ module vtsel_ber_tb;
       fail($sformatf("VT %0d status %h: SD-V %b SF-V %b, model %b %b (V5 of multiframe %0d, counter %h)",
                      vt, word, word[4], word[5], state.sd, state.sf, last, counter_at(last)));
 
-    stored.sd_errors  = context_word[30:25];
+    stored.sd_errors  = context_word[29:25];
     stored.sd_epoch   = context_word[19];
     stored.sf_errors  = context_word[17:12];
     stored.sf_epoch   = context_word[18];

@@ -15,7 +15,8 @@ package vtsel_ber_test_pkg;
   localparam int SYS_PERIOD_PS  = 8573;
   localparam int RX_PERIOD_PS   = 12859;
   localparam int FRAME_BYTES    = 1080;
-  localparam int COUNT_MAX      = 63;
+  localparam int SD_COUNT_LIMIT = 31;
+  localparam int SF_COUNT_LIMIT = 63;
 
   // Bits under each BIP-2 bit: a full multiframe, and the three error-carrying
   // payload bytes of a compact multiframe (the V5 is sent clean)

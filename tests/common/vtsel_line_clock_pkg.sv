@@ -105,6 +105,7 @@ package vtsel_line_clock_pkg;
     word[5:3]  = label;
     word[8:6]  = label;
     word[11:9] = 3'd5;
+    word[30]   = 1'b1;
     return word;
   endfunction
 

@@ -199,9 +199,9 @@ module vtsel_line_clock_tb;
       end
       if (vt_v5_sent[port][vt] >= 0.0 && vt_v5_sent[port][vt] < settled) begin
         bip_checks++;
-        if (overhead_word[2] !== 1'b1 || overhead_word[5:3] !== vt_label[port][vt] ||
-            overhead_word[17:12] !== 6'd0 || overhead_word[30:25] !== 6'd0 || overhead_word[24:22] !== 3'd0)
-          fail($sformatf("port %0d VT %0d: overhead context %h after V5, expected label %0d and no BIP-2 errors",
+        if (overhead_word[2] !== 1'b1 || overhead_word[5:3] !== vt_label[port][vt] || overhead_word[30] !== 1'b1 ||
+            overhead_word[17:12] !== 6'd0 || overhead_word[29:25] !== 5'd0 || overhead_word[24:22] !== 3'd0)
+          fail($sformatf("port %0d VT %0d: overhead context %h after V5, expected label %0d accepted and no BIP-2 errors",
                          port, vt, overhead_word, vt_label[port][vt]));
         if (overhead_word[21:20] !== 2'b00)
           fail($sformatf("port %0d VT %0d: overhead context %h after V5, counts restarted by a resynchronization",

@@ -11,7 +11,7 @@ module vtsel_line_sram_probes (
   input logic [8:0]  pointer_write_addr,
   input logic [31:0] pointer_write_data,
   input logic [31:0] pointer_stored,
-  input logic [1:0]  pointer_state_read,
+  input logic [31:0] pointer_context_read,
   input logic [1:0]  pointer_state_written,
   input logic        pointer_read_clk,
   input logic        pointer_read_men,
@@ -55,15 +55,22 @@ module vtsel_line_sram_probes (
 
   assign fill = init_done !== 1'b1;
 
-  // Pointer context: V1, V2 and payload bytes, read a cycle ahead of the
+  // Pointer context: V1, V2, V3 and payload bytes, read a cycle ahead of the
   // byte; status: reads whose word the override does not replace
-  assign pointer_read_used = next_read_valid && !(next_v_byte && next_phase[1]);
+  assign pointer_read_used = next_read_valid && !(next_v_byte && next_phase == 2'd3);
   assign status_read_used  = status_read_enable && !lost && init_done_synced;
 
-  // Overhead context: V2 bytes, and payload bytes of a VT whose stored
-  // pointer state is NORM (pointer_state_read, the entry the overhead port
-  // reads)
-  assign overhead_read_used = read_valid && (v_byte ? phase == 2'd1 : pointer_state_read == 2'b01);
+  // Overhead context: V2 bytes, payload bytes of a VT whose stored pointer
+  // state is NORM, and V3 bytes of such a VT whose pointer context records a
+  // decrement (pointer_context_read, the entry the overhead port reads). Bits
+  // 24:23 hold the record only while bit 31, the saved V1, is 0.
+  logic pointer_norm_read;
+  logic pointer_decrement_read;
+
+  assign pointer_norm_read      = pointer_context_read[1:0] == 2'b01;
+  assign pointer_decrement_read = pointer_norm_read && !pointer_context_read[31] && pointer_context_read[24];
+  assign overhead_read_used     = read_valid && (v_byte ? (phase == 2'd1 || (phase == 2'd2 && pointer_decrement_read))
+                                                        : pointer_norm_read);
 
   // A change of the BIP-2 sum alone, in a VT outside NORM, is never judged
   assign overhead_change_unused = ((overhead_stored ^ overhead_write_data) & ~32'h3) == 32'd0 &&

@@ -49,7 +49,7 @@ module vtsel_sram_activity_tb;
       .pointer_write_addr    (`VTSEL_MACRO(line, u_pointer_ram).A_ADDR), \
       .pointer_write_data    (`VTSEL_MACRO(line, u_pointer_ram).A_DIN), \
       .pointer_stored        (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR]), \
-      .pointer_state_read    (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_overhead_ram).B_ADDR][1:0]), \
+      .pointer_context_read  (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_overhead_ram).B_ADDR]), \
       .pointer_state_written (`VTSEL_ARRAY(line, u_pointer_ram)[`VTSEL_MACRO(line, u_pointer_ram).A_ADDR][1:0]), \
       .pointer_read_clk      (`VTSEL_MACRO(line, u_pointer_ram).B_CLK), \
       .pointer_read_men      (`VTSEL_MACRO(line, u_pointer_ram).B_MEN), \
