@@ -252,7 +252,8 @@ SRAM_ACTIVITY_FAULTS  := no_clock:saw.no.clock.cycle \
 # RTL faults as patch:message, each patch applied to a scratch copy of rtl/
 SRAM_ACTIVITY_RTL_FAULTS := status_men_stuck:while.the.rx.domain.is.in.reset \
                        pointer_enable_unreset:u_pointer_fill:.entry.0.written.twice \
-                       overhead_read_payload:u_overhead_ram.port.B..r.:.[0-9]*.enabled.cycles.without.a.needed.read
+                       overhead_read_payload:u_overhead_ram.port.B..r.:.[0-9]*.enabled.cycles.without.a.needed.read \
+                       overhead_read_v_bytes:u_overhead_ram.port.B..r.:.[0-9]*.enabled.cycles.without.a.needed.read
 
 $(SRAM_ACTIVITY_DIR)/files.f: $(BENCH_KIT) $(SRAM_ACTIVITY_RTL) $(BENCH_SOURCES) $(SRAM_ACTIVITY_BENCH)
 	@test -n "$(SRAM_ACTIVITY_RTL)" || { echo "sram-activity: no RTL under $(SRAM_ACTIVITY_ROOT)"; exit 1; }
