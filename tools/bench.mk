@@ -101,6 +101,13 @@ BENCH_136_THREADS  ?= 4
 BENCH_136_ONLY     ?=
 BENCH_136_EXTRA    ?=
 
+# Listed misses, as level/run: each must fail with the message below and
+# nothing else, and a listed run that passes fails the target. At 7.349 ns
+# the model's event log tracks more orders than its limit after the restart
+# of line_restart (row bench-136-line-restart).
+BENCH_136_MISSES   ?= rtl/test=line_restart,seed=3 gate/test=line_restart,seed=3
+BENCH_136_MISS_SAYS := event log orders exceed the model's limit
+
 # Each plusargs entry of design.json as one word, its spaces as commas
 BENCH_136_RUNS := $(shell python3 -c 'import json; \
   print(" ".join(e.replace(" ", ",") for e in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -117,7 +124,7 @@ bench-136: $(if $(filter rtl,$(BENCH_136_LEVELS)),$(BENCH_BINARY))
 	    $(addprefix $(CURDIR)/,$(BENCH_SOURCES)); } > $(BENCH_136_DIR)/gate/files.f
 	@echo "bench-136 at commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" \
 	  || echo ' with uncommitted changes'), sys_clk $(BENCH_136_PERIOD) ns"
-	@period=$$(printf '%.3f' $(BENCH_136_PERIOD)); failed=""; total=0; \
+	@period=$$(printf '%.3f' $(BENCH_136_PERIOD)); failed=""; listed=""; total=0; \
 	for level in $(BENCH_136_LEVELS); do \
 	  for run in $(bench_136_runs); do \
 	    plusargs=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+'); \
@@ -140,11 +147,17 @@ bench-136: $(if $(filter rtl,$(BENCH_136_LEVELS)),$(BENCH_BINARY))
 	    if [ "$$applied" != "$$period" ]; then \
 	      echo "     sys_clk $${applied:-not printed} ns, expected $$period ns"; failed="$$failed $$level/$$name"; \
 	    elif [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
-	      grep -m 3 '^BENCH FAIL' $$log | sed 's/^/     /'; failed="$$failed $$level/$$name"; \
+	      grep -m 3 '^BENCH FAIL' $$log | cut -c 1-300 | sed 's/^/     /'; \
+	      if echo " $(BENCH_136_MISSES) " | grep -q " $$level/$$name " && grep -q "$(BENCH_136_MISS_SAYS)" $$log; then \
+	        listed="$$listed $$level/$$name"; echo "     listed miss"; \
+	      else failed="$$failed $$level/$$name"; fi; \
+	    elif echo " $(BENCH_136_MISSES) " | grep -q " $$level/$$name "; then \
+	      echo "     listed as a miss but passed"; failed="$$failed $$level/$$name"; \
 	    fi; \
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-136: FAIL, $$(echo $$failed | wc -w) of $$total runs:$$failed"; exit 1; fi; \
+	if [ -n "$$listed" ]; then echo "bench-136: PASS but for $$(echo $$listed | wc -w) listed misses of $$total runs:$$listed"; exit 0; fi; \
 	echo "bench-136: PASS, $$total of $$total runs"
 
 # Each fault must fail the target with its message: a latency window that
@@ -164,11 +177,11 @@ bench_136_fault_args_latency_window = BENCH_136_LEVELS=rtl BENCH_136_ONLY=+test=
                                       BENCH_136_EXTRA="+latency_min_ns=0 +latency_max_ns=80"
 bench_136_fault_args_period         = BENCH_136_LEVELS=rtl BENCH_136_ONLY=+test=reset_traffic,+seed=2 \
                                       BENCH_136_EXTRA=+period_ns=8.573
-bench_136_fault_args_select_stuck   = BENCH_136_LEVELS=gate BENCH_136_ONLY=+test=line_restart,+seed=3 \
+bench_136_fault_args_select_stuck   = BENCH_136_LEVELS=gate BENCH_136_ONLY=+test=sncp,+seed=6 BENCH_136_MISSES= \
                                       BENCH_136_NETLISTS="$(firstword $(BENCH_136_NETLISTS)) $(BENCH_136_FAULT_DIR)/vtsel_top_select_stuck.v"
 bench_136_fault_says_latency_window = BENCH FAIL review
 bench_136_fault_says_period         = sys_clk 8.573 ns, expected 7.349 ns
-bench_136_fault_says_select_stuck   = BENCH FAIL line_restart
+bench_136_fault_says_select_stuck   = BENCH FAIL sncp
 
 # $(1) fault, $(2) period; one build of each faulty copy serves both periods
 define bench_136_rtl_fault
