@@ -101,11 +101,9 @@ BENCH_136_THREADS  ?= 4
 BENCH_136_ONLY     ?=
 BENCH_136_EXTRA    ?=
 
-# Listed misses, as level/run: each must fail with the message below and
-# nothing else, and a listed run that passes fails the target. At 7.349 ns
-# the model's event log tracks more orders than its limit after the restart
-# of line_restart (row bench-136-line-restart).
-BENCH_136_MISSES   ?= rtl/test=line_restart,seed=3 gate/test=line_restart,seed=3
+# Listed misses, as level/run: each must fail with the message below, and
+# a listed run that passes fails the target
+BENCH_136_MISSES   ?=
 BENCH_136_MISS_SAYS := event log orders exceed the model's limit
 
 # Each plusargs entry of design.json as one word, its spaces as commas
