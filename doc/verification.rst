@@ -110,9 +110,13 @@ The model applies rule 9 to revertive pairs only (specification, section
 request, so that the run goes on to its later checks.
 
 The model also holds the provisioning, the global registers, the pending
-request, the visits that are not full and the event log. The event log is kept as the
-set of contents that the order of events and reads near each read allows, and
-the depth is learned from the LOG_LEVEL reads.
+request, the visits that are not full and the event log. The event log is
+kept as the set of contents that the order of events and reads near each
+read allows, and the depth is learned from the LOG_LEVEL reads. Contents
+that differ in one position only are kept as one, whose position holds each
+entry that those orders leave there, so that a burst of posts around a
+series of drains keeps few contents (a read takes any entry of the oldest
+position that matches it).
 
 2.3 Timing Windows
 ------------------
@@ -324,15 +328,15 @@ setting during traffic                 taken within the first 200 bytes of a fra
 The runs are listed in the table below. Cycles are sys_clk cycles of the run,
 and seconds are the wall time of the Verilator build of the RTL on one core.
 The figures come from one sequential run of all eleven (make bench) on the
-release 1.9 RTL in its development, on a machine with a load average near 3,
-97.0 seconds in all. The sign-off check asks that all runs together take
+release 1.9 RTL in its development, on a machine with a load average near
+3.5, 94.8 seconds in all. The sign-off check asks that all runs together take
 less than 40 seconds, and the eleven runs have not been timed on an idle
 machine.
 
 ===============  =====  ===============================================================  =========  =======
 Run              Seed   Checks                                                           Cycles     Seconds
 ===============  =====  ===============================================================  =========  =======
-workload         1      chip resets with status reads just before exact releases,        430,139    34.99
+workload         1      chip resets with status reads just before exact releases,        430,139    31.92
                         restarts with WRITE_PORT meeting the load at init done, five
                         full multiframes on four ports for acquisition, then compact
                         streams: provisioning, AIS, LOP by invalid pointers, AIS to
@@ -346,40 +350,41 @@ workload         1      chip resets with status reads just before exact releases
                         pairs failed over, one and two configuration writes
                         before a stop, writes during a restart and around init
                         done, FIGURE sweep_cycles
-reset_traffic    2      rst_n of 8 and 9 cycles under traffic, during the post-all       23,751     1.45
+reset_traffic    2      rst_n of 8 and 9 cycles under traffic, during the post-all       23,751     1.54
                         sweep and during a pending command, a request taken in the
                         first cycle of cfg_in_ready
-line_restart     3      compact streams, stops of 1 and 2 periods not declared, a        76,261     4.74
+line_restart     3      compact streams, stops of 1 and 2 periods not declared, a        76,261     5.00
                         live stop of 6 periods on port 0 and one of 300 on port 2,
                         loss bound, failed and LOP-V words, other ports unchanged
-reset_cross      4      shift-mode start, rst_n with line stops, rst_n at 16 offsets     47,576     3.45
+reset_cross      4      shift-mode start, rst_n with line stops, rst_n at 16 offsets     47,576     3.35
                         of a pcfg load and at 12 offsets of a switch
-config           5      every request type, every error code, gaps in packets,           44,698     2.82
+config           5      every request type, every error code, gaps in packets,           44,698     2.69
                         packets back to back, cfg_out_ready back-pressure,
                         WRITE_PROV and COMMAND around their visit, a full log
                         with drops, drains around new events
-sncp             6      compact streams, LO, FS, MS and clear with refusals, SF, SD      88,548     5.56
+sncp             6      compact streams, LO, FS, MS and clear with refusals, SF, SD      88,548     5.46
                         (error counts at and beside T in a test window), disabled
                         codes with errors, hold-off, WTR, revertive and
                         non-revertive pairs, exchange, pair label PLM
-review           7      compact streams, four-state outputs with line clocks stopped     84,014     5.81
+review           7      compact streams, four-state outputs with line clocks stopped     84,014     5.51
                         and running, AIS and RDI changes at many read phases, one
                         and two writes before a stop, a write during a restart,
                         commands served at visits with a loss between the reads
-windows          8      short compact frames, SD-V and SF-V of all eight settings in     203,216    12.55
+windows          8      short compact frames, SD-V and SF-V of all eight settings in     203,216    12.37
                         five windows a port, saturation, changes of setting with
                         resynchronization and partial windows, disabled codes,
                         service windows of SF 1E-3, exits from NORM, half of the
                         pairs exchanged
-justification    9      frames of one row, then of 9, 9, 1 and 1 rows, 272 VTs of        414,956    17.62
-                        port 0 justified four times in alternating directions,
-                        every case of V5 placement, 0, 8, T - 1 or T errors in one
-                        SD 1E-5 test window across the justifications, the
-                        model's error count of every VT
-uneq_fill        10     compact streams, no UNEQ-V between pointer acquisition and       102,084    5.94
+justification    9      frames of one row, then of 9, 9, 1 and 1 rows, 272 VTs of        474,000    19.90
+                        ports 0 and 1 justified four times in alternating directions,
+                        8 more once with their next V1 and V2 withheld, every case
+                        of V5 placement, 0, 8, T - 1 or T errors in one SD 1E-5
+                        test window across the justifications, the model's error
+                        count of every VT
+uneq_fill        10     compact streams, no UNEQ-V between pointer acquisition and       102,084    4.36
                         label acceptance after the chip reset and after a stop of
                         40 periods on port 0, then label 000 on 20 VTs
-wtr_revert       11     compact streams, a pair switched on its pair label and made      50,350     2.05
+wtr_revert       11     compact streams, a pair switched on its pair label and made      50,350     2.68
                         non-revertive while its WTR count runs, a revertive pair
                         as control
 ===============  =====  ===============================================================  =========  =======
@@ -1414,10 +1419,10 @@ accepted label 000, and applies rule 9 to revertive pairs only
 =============  ===============================================  ===============================================
 Run            Stimulus                                         Checks
 =============  ===============================================  ===============================================
-justification  port 0: VTs 0 to 271 in four groups of 68,       no RDI-V and no SF-V in the 2,208 reads of
-               justified at multiframes 4, 6, 8 and 10,         port 0 during the window and the 120 after it,
-               alternately in their first direction and back,   and no SD-V during the window
-               label 010, RDI-V 0
+justification  port 0: VTs 0 to 271 in four groups of 68,       no RDI-V and no SF-V in the reads of ports 0
+               justified at multiframes 4, 6, 8 and 10,         and 1 during the window, alternately of each
+               alternately in their first direction and back,   port, and the 120 of each port after it, and
+               label 010, RDI-V 0                               no SD-V during the window
                                                                 SD-V after the window exactly at the VTs with
                                                                 18 errors
                increments from offsets 0 to 26, 52, 78, 84,
@@ -1437,9 +1442,10 @@ justification  port 0: VTs 0 to 271 in four groups of 68,       no RDI-V and no 
                old pointer sent with RDI-V set, 17 or 18
                errors alternately
 
-               port 1: the protection members, unjustified,
-               a multiframe and four rows behind port 0, so
-               that no pair switches before the window ends
+               port 1: the protection members with port 0's     no post of a changed selection before port 0's
+               plan, a multiframe and four rows behind port     window ends
+               0, so that no pair switches before the window
+               ends
 uneq_fill      compact streams, labels 010 and 101 on           no UNEQ-V in any read without AIS-V or LOP-V
                alternate VTs of port 0 and 011 and 010 on
                port 1, SD and SF disabled                       at least 10 reads after each acquisition with
@@ -1475,10 +1481,10 @@ results on both releases are listed below.
 =============  ============================================  ============================================
 Run            Release 1.8 RTL                               Release 1.9 RTL
 =============  ============================================  ============================================
-justification  BENCH FAIL, 4,758 errors: RDI-V read where    BENCH PASS: 2,153 reads in the window, 33
-               none was sent, SD-V missing at VTs with 18    reads with SD-V after it, 840 V5s at the old
-               errors, and the model's mismatches on posts   offset, 16 in V3 and 548 stuff bytes
-               and responses
+justification  BENCH FAIL, 5,684 errors: RDI-V read where    BENCH PASS: 1,049 reads of port 0 and 1,046
+               none was sent, SD-V missing at VTs with 18    of port 1 in the window, no post before its
+               errors, on both ports, and the model's        end and 72 after it, 840 V5s at the old
+               mismatches on posts and responses             offset, 16 in V3 and 548 stuff bytes a port
 uneq_fill      BENCH FAIL, 7,084 errors: UNEQ-V in all 337   BENCH PASS: 168 reads after the chip reset
                reads between acquisition and acceptance,     and 169 after the stop between acquisition
                UNEQ-V at the 20 VTs with label 000           and acceptance
@@ -1533,7 +1539,9 @@ both levels (the top with the partition's netlist) in the four-state
 simulator, with the kit's cell and SRAM models, no delays, and every register
 and SRAM word unknown at the start. A run passes on a zero exit, sys_clk 7.349
 ns in its first line, BENCH PASS as its last BENCH line and no BENCH FAIL. The
-target runs all twenty-two and fails if any fails. make signoff runs it after
+target runs all twenty-two and fails if any fails, but for a run listed as a
+miss (BENCH_136_MISSES, empty), which must fail with its named message and
+fails the target if it passes. make signoff runs it after
 the other tests, and make ci runs the eleven on rtl/ alone (make
 bench-136-rtl), since ci lays out no top.
 
