@@ -661,7 +661,8 @@ def main():
 
     # SRAM read data reach only masked registers and SRAM inputs, but where
     # scan mode holds a net constant (the pointer state term of the overhead
-    # read enable)
+    # read enable), or holds a gate's other inputs so that the gate's output
+    # does not follow the net whatever its unheld inputs are
     capture_constant = constants(model, CAPTURE)
     def cone(follow):
         found = set()
@@ -669,13 +670,34 @@ def main():
         while work:
             net = work.pop()
             for next_net in model.fanout[net]:
-                if next_net not in found and follow(next_net):
+                if next_net not in found and follow(net, next_net):
                     found.add(next_net)
                     work.append(next_net)
         return found
 
-    from_sram = cone(lambda net: capture_constant[net] is None)
-    sram_cone = cone(lambda net: True) | set(model.sram_outputs)
+    def follows(net, gate_net):
+        if capture_constant[gate_net] is not None:
+            return False
+        driver = model.driver[gate_net]
+        if driver[0] == "source":
+            return True
+        inputs = driver[2]
+        held = [capture_constant[i] for i in inputs]
+        free = sorted({i for i, value in zip(inputs, held) if value is None and i != net})
+        if len(free) > 8:
+            return True
+        for combination in range(1 << len(free)):
+            chosen = {free_net: (combination >> bit) & 1 for bit, free_net in enumerate(free)}
+            results = set()
+            for bit in (0, 1):
+                trial = [bit if i == net else chosen.get(i, value) for i, value in zip(inputs, held)]
+                results.add(evaluate_partial(model.type_steps[driver[1]], trial))
+            if len(results) > 1 or None in results:
+                return True
+        return False
+
+    from_sram = cone(follows)
+    sram_cone = cone(lambda net, next_net: True) | set(model.sram_outputs)
     leaks = sorted(from_sram & (model.observed[CAPTURE] | model.observed[RESET]))
     if leaks:
         fail(f"SRAM read data reach {len(leaks)} observed points, first {model.net_name[leaks[0]]}")
