@@ -1518,14 +1518,55 @@ in the frames of the justification run, so neither an increment from 77 nor
 a decrement from 78 is run, and no locator multiframe holds none or two of a
 VT's V5s. Errors are planted only in test windows at SD 1E-5, where SF-V is
 only seen to stay clear. A VT is justified at every second superframe at
-most, and only on port 0. Ports 2 and 3 are stopped in all three runs
-(section 1), so ring 1 carries no traffic. wtr_revert runs with WTR_TICKS 3
-and TICK_FRAMES 1, not with the defaults. None of the three runs was made on
-a netlist.
+most, and only on ports 0 and 1. Ports 2 and 3 are stopped in all three
+runs (section 1), so ring 1 carries no traffic. wtr_revert runs with
+WTR_TICKS 3 and TICK_FRAMES 1, not with the defaults. In run R018 the three
+runs passed on both final netlists in the sign-off's gatesim and at 7.349 ns
+in make bench-136.
 
-.. release 1.9 sign-off mutant figures, from run R018
+6.14 Release 1.9 Mutants
+------------------------
 
-The sign-off's mutant figures of release 1.9 are given in run R018.
+The sign-off's mutants check in run R018 caught 27 of 30 over all modules
+(90.0%) and 18 of 20 in control logic (90.0%) at the partition, and 27 of 30
+(90.0%) and 16 of 20 (80.0%) at the top. The partition's bench takes the
+runs justification and uneq_fill beside workload and windows. A first draw
+at the top left the mutant that takes V4 for V3 in port 1's partition
+('phase_read == 2'd2' with bit 0 of the constant inverted), since the
+justification run then justified port 0 alone. Port 1 now carries the same
+plan, and a copy of rtl/ with only port 1's partition mutated fails the run
+with SD-V missing at 25 of its VTs. The survivors of R018 that no earlier
+section gives are listed below with their outcome.
+
+============================================  ==================================================
+Survivor                                      Outcome
+============================================  ==================================================
+line 25 and top 105 (control): 'phase ==      power only: the overhead context is also read at
+2'd1' stuck at 1 in the overhead read         V1, V3 and V4 bytes, and nothing uses the word.
+enable's V byte term (u_rx_pipeline, and      Caught by make sram-activity, whose fault
+u_line3 at the top)                           overhead_read_v_bytes is this mutant: 17,124
+                                              enabled cycles without a needed read in u_line0's
+                                              overhead SRAM
+line 20 (all): pointer_state_write[0] stuck   equivalent at the ports, argued: the V2 that
+at 1 in the NORM test of the compute stage's  leaves NORM for LOP reads as staying in NORM, so
+NORM change                                   the BER counts and SD-V and SF-V are cleared one
+                                              V2 later, at the next V2 in LOP, which the mutant
+                                              reads as a NORM change. While the state is LOP no
+                                              V5 is judged and the status word masks SD-V and
+                                              SF-V, and a return to NORM takes three normal
+                                              pointers, so the contexts agree again before it.
+                                              No test catches it and no proof was run, since
+                                              the contexts live in the SRAMs
+============================================  ==================================================
+
+The other survivors keep the test or reason of an earlier section: at the
+top the DROP_COUNT saturation (make reject-test), the falling-edge stages'
+clear, u_prov_bank1.observe, the u_line2 multiframe start register and the
+write-back valid (make mutant-proofs, sections 6.9 and 6.12), and u_line0
+load_waiting_next (section 6); in the partition u_sys_reset_sync.stage1
+without reset (make capture-test-faults, section 6.6), the pointer write
+enable without reset (make sram-activity, section 6.4) and the V2 term of the
+status write inverted (make activity-check, section 6.5).
 
 7 Grade of 136.08 MHz
 =====================
