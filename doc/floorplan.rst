@@ -42,7 +42,7 @@ The core area is 817,297 um2, so the planned cells and SRAMs fill 52.2% of
 it. After placement the cells of the first layout took 38,097 um2 (678 of
 the 2,105 cells were tie cells of the SRAMs' constant inputs), which gave
 52.4%. From release 1.7 those inputs share 89 tie cells (section 4), and the
-routed partition fills 53.43% (run R016).
+routed partition of release 1.9 fills 53.47% (run R018).
 
 1.2 SRAMs
 ---------
@@ -152,8 +152,10 @@ Chains     Tree       Flip-flops a chain
 The counts are those of the final layout, with the BER detectors' 47
 registers (426 in all). The sizing above predates the detectors and was not
 redone, because the outline was held. The routed partition of release 1.6
-filled 54.00% of the core, above the utilization check's 52 +- 2%, and that
-of release 1.7 fills 53.43% (run R016), after the area recovery of section 4.
+filled 54.00% of the core, above the utilization check's 52 +- 2%, that of
+release 1.7 filled 53.43% (run R016), after the area recovery of section 4,
+and that of release 1.9 fills 53.47% (run R018) with the logic of its
+mends.
 
 scan_en reaches every scan enable through a buffer tree of its own, built by
 halving the loads by location into groups of at most eight, with one buffer
