@@ -37,3 +37,5 @@ R016,5bb13ba,vtsel_line,signoff,0.229,0.000,0.064,0,0,46862,2352
 R016,5bb13ba,vtsel_top,signoff,0.046,0.000,0.057,0,0,248442,10626
 R017,920c762,vtsel_line,signoff,0.229,0.000,0.064,0,0,46862,2352
 R017,920c762,vtsel_top,signoff,0.202,0.000,0.053,0,0,250523,10743
+R018,c1e0ce2,vtsel_line,signoff,0.258,0.000,0.068,0,0,47263,2388
+R018,c1e0ce2,vtsel_top,signoff,0.189,0.000,0.058,0,0,250863,10744
